@@ -1,0 +1,633 @@
+Interface of the segmentation offload card
+==========================================
+
+The card is seen by the host through its link, by the network through four RGMII
+ports, and by its SRAM through a 36-bit pipelined bus. This document fixes every
+bit that crosses those boundaries and every register. A testbench that follows it
+needs nothing else. Bytes are numbered little-endian within a word throughout
+(byte lane ``k`` of a word is bits ``[8k+7:8k]``), and network fields are
+big-endian within the frame as usual.
+
+Host link
+---------
+
+Lanes and blocks
+~~~~~~~~~~~~~~~~
+
+Each direction has ten data lanes and a forwarded clock, 500 Mb/s a lane. The
+gearing cells give four bits a lane each fabric cycle at 125 MHz. In a lane
+nibble, bit 0 is the earliest on the wire. The 40-bit cycle word carries lane
+``i`` in bits ``[4i+3:4i]``.
+
+Eight consecutive cycle words form a 320-bit block, cycle ``c`` in bits
+``[40c+39:40c]``. Block bits ``[64w+63:64w]`` are link word ``w`` (0 to 4), and
+word 0 is sent first. Each lane therefore carries 32 bits of every block.
+
+The transmitter sends its clock edge-aligned with the data. The receiver delays
+each data lane with its own DELAYF and trains.
+
+Training
+~~~~~~~~
+
+Training has two phases.
+
+In the alignment phase every lane of the transmitter carries the same 32-bit
+pattern in every block, bit 0 of the pattern in the first bit time of the block.
+The pattern is ``ALIGN_PATTERN = 0x3A5C96E1`` while the sender's own receiver is
+not yet aligned, and its inverse (``0xC5A3691E``) once it is. The 32 rotations of
+the pattern and of its inverse are all distinct, so a receiver finds its bit slip
+(0 to 3), its cycle within the block (0 to 7) and the skew between lanes (within
+±2 cycles) from the pattern alone. The receiver sweeps each lane's DELAYF taps,
+finds the window of taps over which the lane samples the same nibbles block after
+block, sets the centre of that window, then slips the lane and delays it to the
+latest lane.
+
+A side moves to the word phase when its own receiver is aligned and it has seen
+either the inverse pattern or a valid training word from its peer, and it has
+sent at least 16 blocks of the inverse pattern. From then on it sends training
+words through the gearbox, five a block, word ``w`` of the block with index
+``w``.
+
+.. list-table:: Training word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - Type, ``0x3C``
+   * - 55:53
+     - Index (0 to 4, the word's position in its block)
+   * - 52
+     - Ready
+   * - 51:8
+     - Content by index, below
+   * - 7:0
+     - CRC-8 of bits 63:8
+
+.. list-table:: Training word content
+   :header-rows: 1
+
+   * - Index
+     - Sent by the card
+     - Sent by the host
+   * - 0
+     - Bits 51:36 posted FIFO size in words, bits 35:28 register-read slots
+     - Bits 51:36 receive buffer size in words, bits 35:28 read-request slots
+   * - 1 to 4
+     - Port ``index-1``: bit 51 valid, bits 50:35 last send id accepted
+     - Port ``index-1``: bit 51 valid, bits 50:35 send id of the last status received
+
+Unused content bits are zero. A side sets Ready once it has received eight
+consecutive training words with good CRC-8 and the five indices in order. It
+ends training after it has both sent eight training words with Ready and received
+one with Ready. The first word after its last training word is an idle word at
+word 0 of a block, and that block is block 0 for the marker count. The link is
+then up in that direction, and each side's credit counters and the card's status
+resend start from the values that the training words gave.
+
+Link words
+~~~~~~~~~~
+
+After training every link word is either a control word, read between packets,
+or a payload or trailer word of a packet. The receiver tells them apart by
+position alone: a packet header gives the payload length, and the trailer
+follows the last payload word.
+
+.. list-table:: Control word types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Content
+   * - ``0x5A``
+     - Idle
+     - Bits 55:24 credit update, bits 23:8 zero, bits 7:0 CRC-8
+   * - ``0x69``
+     - Marker
+     - Bits 55:40 marker count, bits 39:8 zero, bits 7:0 CRC-8
+   * - ``0x3C``
+     - Training
+     - As above, never after the link is up
+   * - ``0x81`` to ``0x94``
+     - Packet header
+     - Below
+
+The CRC-8 uses the polynomial x^8+x^2+x+1 (``0x07``), starts at zero, has no
+reflection and no final inversion, and is taken over bits 63 down to 8, most
+significant bit first.
+
+A marker replaces word 0 of every 1,024th block, counting from block 0. It is
+inserted below the packet layer and may fall inside a packet, so the receiver
+removes it before framing. Its count starts at 0 after each training and is
+incremented by one for every marker. A marker word in any other position, a
+missing marker, a wrong count, a bad CRC-8 on any control word, a bad packet
+CRC-32, an unknown type or a training word after the link is up takes the link
+down, and both sides start training again.
+
+Packets
+~~~~~~~
+
+A packet is a header word, up to 255 payload words and a trailer word.
+
+.. list-table:: Packet header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - Type
+   * - 55:48
+     - Payload length in words, 0 to 255
+   * - 47:8
+     - Fields by type
+   * - 7:0
+     - CRC-8 of bits 63:8
+
+.. list-table:: Trailer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:32
+     - CRC-32 of the packet
+   * - 31:0
+     - Credit update
+
+The packet CRC-32 uses the polynomial ``0x04C11DB7``, starts at ``0xFFFFFFFF``,
+has no reflection and no final inversion, and is taken most significant bit first
+over the header word, every payload word and bits 31:0 of the trailer, in that
+order. It therefore covers the trailer's credit update.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Direction
+     - Name
+     - Header bits 47:8
+     - Payload
+   * - ``0x81``
+     - Host to card
+     - Posted write
+     - 47:24 byte address, multiple of 8; 17:16 first word halves; 19:18 last word halves
+     - Data, one 64-bit word for each 8 bytes of address
+   * - ``0x82``
+     - Host to card
+     - Register read
+     - 47:24 byte address, multiple of 4; 23:16 read tag
+     - None
+   * - ``0x83``
+     - Host to card
+     - Read completion
+     - 47:42 tag; 41 epoch; 40 error; 39:31 length minus one; 30:28 host address bits 2:0
+     - Read data, placed at its host byte lanes
+   * - ``0x91``
+     - Card to host
+     - Read requests
+     - Zero
+     - One to eight read-request words
+   * - ``0x92``
+     - Card to host
+     - Received frame
+     - 47:46 port; 45:34 frame length in bytes; 33:26 check result
+     - Frame bytes from the destination address up to and excluding the FCS
+   * - ``0x93``
+     - Card to host
+     - Send status
+     - Zero
+     - One to eight status words
+   * - ``0x94``
+     - Card to host
+     - Register read completion
+     - 23:16 read tag
+     - One word, data in bits 31:0
+
+In a posted write, the two half-enable bits of the first and the last payload word
+say which 32-bit halves are written (bit 16 or 18 for bits 31:0, bit 17 or 19 for
+bits 63:32). When the packet has one payload word both pairs apply. Every other
+word writes both halves. A posted write with no payload is legal and does nothing.
+
+A read completion carries the bytes of one read. Its first byte is at byte lane
+``address[2:0]`` of payload word 0, and it has
+``ceil((address[2:0] + length) / 8)`` payload words. Unused lanes are zero. A
+completion with the error bit set carries no payload and ends its send with an
+aborted status.
+
+Read-request, status and credit words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Read-request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:16
+     - Host byte address
+   * - 15:7
+     - Length in bytes minus one (1 to 512 bytes)
+   * - 6
+     - Epoch
+   * - 5:0
+     - Tag (bits 5:4 are the port)
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - Port
+   * - 61:60
+     - Result: 1 done, 2 aborted, 3 rejected
+   * - 59:44
+     - Send id
+   * - 43:28
+     - Segments handed complete to the port's MAC
+   * - 27:0
+     - Zero
+
+.. list-table:: Credit update
+   :header-rows: 1
+
+   * - Bits
+     - Sent by the card
+     - Sent by the host
+   * - 31:16
+     - Posted FIFO words freed since training, modulo 65,536
+     - Receive buffer words freed since training, modulo 65,536
+   * - 15:8
+     - Register-read slots freed since training, modulo 256
+     - Read-request slots freed since training, modulo 256
+   * - 7:0
+     - Zero
+     - Zero
+
+Credit updates are cumulative counts, so a receiver simply takes the latest
+value, and a lost update costs nothing. A sender may send a packet only while the
+credits it would use are free, where free credits are the initial size plus the
+freed count minus the count used since training.
+
+.. list-table:: Credit use
+   :header-rows: 1
+
+   * - Packet
+     - Uses
+   * - Posted write
+     - One posted FIFO word for the header and one for each payload word
+   * - Register read
+     - One posted FIFO word and one register-read slot
+   * - Read completion
+     - Nothing, the card reserved its ring space
+   * - Read requests
+     - One read-request slot for each request word
+   * - Received frame, send status
+     - One receive buffer word for the header and one for each payload word
+   * - Register read completion
+     - Nothing, the host reserved its slot
+
+Epochs and retraining
+~~~~~~~~~~~~~~~~~~~~~
+
+The card's epoch bit starts at 0 after configuration and toggles at the start of
+every training. Every read request carries it, and the host copies it into the
+completion. The card drops a completion whose epoch differs from its current
+epoch before it writes its ring. The host drops every pending completion when
+training starts.
+
+The card keeps the last sixteen statuses of each port. The host's training words
+give, for each port, the send id of the last status that it received. After
+training the card sends again, in their original order and ahead of any new
+status, every kept status of that port that followed the one named. When the host
+names none (valid bit clear), the card sends all kept statuses of the port again.
+The host therefore ignores a status for a send whose status it already holds.
+
+Send descriptor
+---------------
+
+A descriptor is four header words and one word for each fragment, 40 to 160
+bytes.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - Send id
+   * - 0
+     - 27:16
+     - Flow (0 to 4,095)
+   * - 0
+     - 31:28
+     - Fragment count minus one (1 to 16 fragments)
+   * - 0
+     - 48:32
+     - Total length in bytes, 1 to 65,536
+   * - 0
+     - 63:49
+     - Zero
+   * - 1
+     - 31:0
+     - TCP sequence number of the first payload byte
+   * - 1
+     - 63:32
+     - TCP acknowledgement number
+   * - 2
+     - 15:0
+     - TCP window
+   * - 2
+     - 31:16
+     - IPv4 identification of the first segment
+   * - 2
+     - 39:32
+     - TCP flags (CWR, ECE, URG, ACK, PSH, RST, SYN, FIN from bit 39 down)
+   * - 2
+     - 63:40
+     - Zero
+   * - 3
+     - 63:0
+     - Zero
+   * - 4 + i
+     - 47:0
+     - Host byte address of fragment ``i``
+   * - 4 + i
+     - 63:48
+     - Length of fragment ``i`` in bytes, where 0 means 65,536
+
+The host writes a descriptor into its port's queue window from offset 0, in one
+posted write or several in order. The write of the last fragment word
+(word ``3 + count``) rings the doorbell, and the card then owns the descriptor.
+A descriptor whose fragment lengths do not add up to its total length, or whose
+total length is zero, is not sent and gets a rejected status with zero segments.
+
+Every segment carries ``MSS`` payload bytes except the last, which carries the
+rest. Segment ``k`` has the sequence number ``seq + k * MSS`` and the IPv4
+identification ``id + k``, both modulo their field width. PSH and FIN are set
+only on the last segment, and only when the descriptor sets them. Every other flag
+is copied into every segment.
+
+Flow template
+-------------
+
+Each of the 4,096 flows has a 256-byte template in SRAM, 64 words of 32 data bits
+at SRAM word address ``flow * 64``. The host reads and writes it through the
+template window.
+
+.. list-table:: Template words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - Control word, below
+   * - 1 to 47
+     - Header bytes 0 to 187, byte ``k`` at word ``1 + k/4``, lane ``k mod 4``
+   * - 48 to 60
+     - Outer header bytes 0 to 51 for encapsulation (reserved in the shipping image)
+   * - 61 to 63
+     - Reserved, zero
+
+.. list-table:: Control word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Header length in bytes (Ethernet, optional VLAN tag, IP and TCP headers)
+   * - 8
+     - IPv6 (0 for IPv4)
+   * - 9
+     - VLAN tag present
+   * - 10
+     - Encapsulation enable (reserved, zero in the shipping image)
+   * - 15:11
+     - Zero
+   * - 29:16
+     - MSS in bytes
+   * - 31:30
+     - Zero
+
+The header is a complete frame header as it will be sent. The IP header starts
+at byte 14, or 18 with a VLAN tag. The TCP header follows a 40-byte IPv6 header
+or an IPv4 header of IHL words. The card writes these fields for each segment and
+copies every other byte.
+
+.. list-table:: Per-segment fields
+   :header-rows: 1
+
+   * - Header
+     - Field
+     - Value
+   * - IPv4
+     - Total length
+     - IP header length + TCP header length + segment payload
+   * - IPv4
+     - Identification
+     - Descriptor identification + segment index
+   * - IPv4
+     - Header checksum
+     - Over the IPv4 header with the fields above
+   * - IPv6
+     - Payload length
+     - TCP header length + segment payload
+   * - TCP
+     - Sequence number
+     - Descriptor sequence + segment offset
+   * - TCP
+     - Acknowledgement number
+     - Descriptor value
+   * - TCP
+     - Flags byte (byte 13)
+     - Descriptor flags, PSH and FIN on the last segment only
+   * - TCP
+     - Window
+     - Descriptor value
+   * - TCP
+     - Checksum
+     - Over the pseudo-header, the TCP header and the payload
+
+The TCP checksum uses the IPv4 pseudo-header (source, destination, zero, protocol
+6, TCP length) or the IPv6 one (source, destination, 32-bit upper-layer length,
+three zero bytes, next header 6). A frame shorter than 60 bytes is padded with
+zero bytes to 60 before the FCS, and the padding is outside both checksums.
+
+A template is legal when its header length is at least 54 bytes and at most 188,
+and the header length plus the MSS is at most 2,044 bytes. The MSS must be at
+least 1.
+
+SRAM bus
+--------
+
+Each SRAM word holds 32 data bits on ``DQ[31:0]`` and an even-parity bit for each
+byte on ``DQ[35:32]`` (bit ``32+k`` for byte lane ``k``). A word read with a parity
+error fails the fill that read it, and the send that needed it is rejected. Word
+addresses are ``A[18:0]``. Templates take addresses 0 to 262,143 and the rest is
+unused.
+
+Registers
+---------
+
+The register space has a 24-bit byte address. Registers are 32 bits wide at
+addresses that are multiples of 4. A read of an unmapped address returns
+``0xFFFFFFFF``, and a write to it is ignored. Ranges marked reserved are kept for
+the field upgrade and behave as unmapped in the shipping image.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Range
+     - Content
+   * - ``0x000000`` to ``0x0000FF``
+     - Global registers
+   * - ``0x000100`` to ``0x000FFF``
+     - Reserved
+   * - ``0x001000`` + port × ``0x100``
+     - Port registers, ``0x00`` to ``0x3F`` used, ``0x40`` to ``0xFF`` reserved
+   * - ``0x010000`` + port × ``0x1000``
+     - Queue window, write only, 160 bytes used
+   * - ``0x100000`` + flow × ``0x100``
+     - Template window, one flow a 256-byte block
+   * - ``0x200000`` to ``0x2FFFFF``
+     - Reserved
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x4F545331``
+   * - ``0x004``
+     - VERSION
+     - RO
+     - Bits 31:16 image (1 shipping, 2 upgrade), bits 15:0 revision
+   * - ``0x008``
+     - SCRATCH
+     - RW
+     - No effect, reset value 0
+   * - ``0x00C``
+     - STATUS
+     - RO
+     - Bit 0 link up, bit 1 PLL A locked, bit 2 PLL B locked, bits 7:4 PHY clock running on ports 3 to 0
+   * - ``0x010``
+     - LINK_TRAININGS
+     - RO
+     - Trainings completed since configuration
+   * - ``0x014``
+     - LINK_FAULTS
+     - RO
+     - Link-down events since configuration
+   * - ``0x018``
+     - EPOCH
+     - RO
+     - Bit 0 current epoch
+   * - ``0x020``
+     - MDIO_COMMAND
+     - RW
+     - Bit 31 start (reads as busy), bit 30 read, bits 25:21 PHY address, bits 20:16 register, bits 15:0 write data
+   * - ``0x024``
+     - MDIO_DATA
+     - RO
+     - Bits 15:0 last read data
+   * - ``0x028``
+     - PHY_RESET
+     - RW
+     - Bits 3:0 drive each port's PHY reset (1 asserts), reset value 0
+   * - ``0x030``
+     - FLASH_CONTROL
+     - RW
+     - Update control, described in the specification
+   * - ``0x034``
+     - FLASH_DATA
+     - RW
+     - Update control, described in the specification
+   * - ``0x038``
+     - REBOOT
+     - WO
+     - Writing ``0x5245424F`` pulses PROGRAMN and reloads the primary image
+
+.. list-table:: Port registers (offset from ``0x001000 + port * 0x100``)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - ``0x00``
+     - PORT_CONTROL
+     - RW
+     - Bit 0 transmit enable (reset 1), bit 1 receive enable (reset 1)
+   * - ``0x04``
+     - PORT_STATUS
+     - RO
+     - Bit 0 PHY clock running, bits 12:8 descriptors queued, bit 16 port flushing
+   * - ``0x08``
+     - SENDS_ACCEPTED
+     - RO
+     - Descriptors accepted
+   * - ``0x0C``
+     - SENDS_DONE
+     - RO
+     - Done statuses
+   * - ``0x10``
+     - SENDS_ABORTED
+     - RO
+     - Aborted and rejected statuses
+   * - ``0x14``
+     - POSTS_DROPPED
+     - RO
+     - Descriptors dropped because the queue was full
+   * - ``0x18``
+     - FRAMES_SENT
+     - RO
+     - Frames handed to the MAC
+   * - ``0x1C``
+     - BYTES_SENT
+     - RO
+     - Frame bytes handed to the MAC, without FCS, modulo 2^32
+   * - ``0x20``
+     - LAST_SEND_ID
+     - RO
+     - Bits 15:0 last send id accepted, bit 16 valid
+   * - ``0x24``
+     - RX_FRAMES
+     - RO
+     - Frames delivered to the host
+   * - ``0x28``
+     - RX_DROPPED
+     - RO
+     - Frames dropped for lack of buffer
+   * - ``0x2C``
+     - RX_FCS_ERRORS
+     - RO
+     - Frames dropped with a bad FCS
+   * - ``0x30``
+     - PAUSE_RECEIVED
+     - RO
+     - PAUSE frames received
+   * - ``0x34``
+     - PAUSE_SENT
+     - RO
+     - PAUSE frames sent
+   * - ``0x38``
+     - MAC_ADDRESS_LOW
+     - RW
+     - Source address bytes 2 to 5 for PAUSE frames
+   * - ``0x3C``
+     - MAC_ADDRESS_HIGH
+     - RW
+     - Bits 15:0 source address bytes 0 and 1
+
+Counters are 32 bits, wrap, and are cleared only by a reset of the core domain.
+
+A posted write to the template window is one template update. It must lie within
+one flow's block. The card writes its words to SRAM as one burst that no fill can
+enter, drops the flow from every flow cache, and retires the update only when the
+SRAM controller has acknowledged the burst. A register read of the template window
+returns the SRAM word.

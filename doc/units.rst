@@ -1,0 +1,375 @@
+Unit interfaces
+===============
+
+The design is one top level (``ouachita_top``) around nine kinds of unit. Every
+unit named here is a SystemVerilog module of that name, and every port is listed
+with its clock. Types come from ``tso_pkg``. Streams use ``valid`` and ``ready``:
+a beat moves in a cycle where both are high, and a sender never drops ``valid``
+or changes the beat while ``ready`` is low. A ``_pulse`` signal is high for one
+cycle per event. Per-port signals are arrays indexed by port, ``[PORTS]`` below.
+Resets are active high, asserted asynchronously and released synchronously to
+their own clock by the clocks unit.
+
+Core-domain resets and flushes
+------------------------------
+
+Every core-domain unit takes ``clk_core`` and ``rst_core``. In addition:
+
+* ``link_down_pulse`` (core) marks the link leaving the up state for any reason.
+  Fetch frees every tag and drops every read request not yet handed to the link,
+  every started send ends with an aborted status, and the queue manager aborts
+  every queued descriptor. The link stays down for at least 20 µs, so all of this
+  is finished before ``link_up`` rises again.
+* ``port_flush[p]`` (core) is high while port ``p`` is held for a stopped PHY
+  clock. The port takes no new descriptor, issues no read, discards its slots and
+  reports every started send as aborted once its outstanding completions have
+  arrived. The queue manager aborts the queued descriptors. ``port_idle[p]`` from
+  the port pipeline is high when it holds no send, and the clocks unit releases
+  ``port_flush[p]`` only when RXC runs steadily again and the port is idle.
+
+host_link
+---------
+
+Link receive and transmit with their I/O cells, training, gearbox, framing,
+CRCs, credits, the posted FIFO and the card-to-host FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``link_rx_clk_pin``, ``link_rx_data_pin[9:0]``
+     - in
+     - pins
+     - LVDS receive clock and data (P side of each pair)
+   * - ``link_tx_clk_pin``, ``link_tx_data_pin[9:0]``
+     - out
+     - pins
+     - LVDS transmit clock and data
+   * - ``clk_tx_fast``
+     - in
+     - 250 MHz
+     - PLL B output for the transmit edge clock
+   * - ``rst_link_request``
+     - in
+     - async
+     - Hold both link domains in reset (from the clocks unit)
+   * - ``clk_link_rx``, ``clk_link_tx``
+     - out
+     - 125 MHz
+     - CLKDIVF outputs, for the clock monitor and the ring write port
+   * - ``rst_link_rx``
+     - out
+     - link_rx
+     - Reset of the link_rx domain, for the ring write logic in fetch
+   * - ``posted_valid``, ``posted_ready``, ``posted_data[63:0]``, ``posted_first``, ``posted_last``
+     - stream out
+     - core
+     - Posted writes and register reads in arrival order, header word first, whole packets only
+   * - ``reg_read_slot_free_pulse``
+     - in
+     - core
+     - A register read completion has been queued
+   * - ``c2h_valid``, ``c2h_ready``, ``c2h_data[127:0]``, ``c2h_first``, ``c2h_last``, ``c2h_last_half``
+     - stream in
+     - core
+     - Card-to-host packet, header in bits 63:0 of the first beat, the word in bits 63:0 goes first; ``c2h_last_half`` marks a last beat that holds only bits 63:0. No trailer, the link adds it. ``c2h_ready`` is low while the link is not up
+   * - ``link_up``, ``link_down_pulse``, ``link_epoch``
+     - out
+     - core
+     - Link state, synchronized
+   * - ``rdreq_credit_limit[7:0]``, ``rxbuf_credit_limit[15:0]``
+     - out
+     - core
+     - Host's initial size plus freed count, modulo the field; the user keeps its own used count, cleared at ``link_up`` rising
+   * - ``host_status_valid[PORTS]``, ``host_status_id[PORTS][15:0]``
+     - out
+     - core
+     - Last status received, from the host's training words, valid when ``link_up`` rises
+   * - ``card_last_id_valid[PORTS]``, ``card_last_id[PORTS][15:0]``
+     - in
+     - core
+     - Last send id accepted, for the card's training words
+   * - ``ring_write_enable``, ``ring_write_port[1:0]``, ``ring_write_address[9:0]``, ``ring_write_data[63:0]``
+     - out
+     - link_rx
+     - Completion payload into a port's ring
+   * - ``tag_lookup_tag[5:0]``, ``tag_lookup_base[9:0]``, ``tag_lookup_words[6:0]``
+     - out, in, in
+     - link_rx
+     - Tag table read, data valid one link_rx cycle after the tag
+   * - ``tag_done_valid``, ``tag_done_tag[5:0]``, ``tag_done_error``
+     - out
+     - core
+     - A completion passed its CRC and is in the ring, or came back with the error bit
+   * - ``training_count[31:0]``, ``fault_count[31:0]``
+     - out
+     - core
+     - Counters for the global registers
+
+The link drops a completion whose epoch is stale, or whose length and address
+bits do not match the tag table, before it writes the ring, and a mismatch takes
+the link down.
+
+queue_manager
+-------------
+
+Packet decode, register map, descriptor queues, status keep and resend, and the
+card-to-host arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - posted stream, ``reg_read_slot_free_pulse``, c2h stream
+     - in, out, out
+     - To ``host_link``
+   * - ``link_up``, ``link_down_pulse``, ``rxbuf_credit_limit``, ``host_status_valid``, ``host_status_id``
+     - in
+     - From ``host_link``
+   * - ``card_last_id_valid``, ``card_last_id``
+     - out
+     - To ``host_link``
+   * - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_word[63:0]``
+     - stream in
+     - Read requests from fetch, packed up to eight a packet with priority over received frames
+   * - ``desc_valid[PORTS]``, ``desc_ready[PORTS]``, ``desc_data[PORTS][63:0]``, ``desc_last[PORTS]``
+     - stream out
+     - Head descriptor of each port, words 0 to ``3 + count`` in order
+   * - ``head_flow_valid[PORTS]``, ``head_flow[PORTS][11:0]``
+     - out
+     - Flow of the descriptor at the head of each queue, for an early template lookup
+   * - ``result_valid[PORTS]``, ``result_ready[PORTS]``, ``result[PORTS]`` (``send_result_t``)
+     - stream in
+     - One per started send, from the port's segmenter
+   * - ``rxf_valid[PORTS]``, ``rxf_ready[PORTS]``, ``rxf_data[PORTS][63:0]``, ``rxf_first[PORTS]``, ``rxf_last[PORTS]``
+     - stream in
+     - Received-frame packets from the receive check, header word first
+   * - ``sram_request_valid``, ``sram_request_ready``, ``sram_request`` (``sram_request_t``)
+     - stream out
+     - Template writes and reads
+   * - ``sram_response_valid``, ``sram_response_data[31:0]``, ``sram_response_error``, ``sram_write_ack_pulse``
+     - in
+     - Read data in order, and one acknowledgement per write burst
+   * - ``sram_reset_pulse``
+     - in
+     - The sram domain was reset; reissue the unacknowledged template update
+   * - ``invalidate_valid``, ``invalidate_flow[11:0]``
+     - out
+     - Drop a flow from every flow cache, applied in the next cycle
+   * - ``port_flush[PORTS]``
+     - in
+     - Abort queued descriptors of a held port
+   * - ``port_counters[PORTS]`` and ``global_status``
+     - in
+     - Counter and status inputs for the register map, below
+   * - ``port_control[PORTS][31:0]``, ``mac_address[PORTS][47:0]``, ``phy_reset[3:0]``, ``mdio_*``, ``flash_*``, ``reboot_pulse``
+     - out
+     - Register outputs
+
+Counter inputs per port, each a one-cycle increment pulse in the core domain:
+``frame_sent_pulse`` with ``frame_bytes[10:0]`` from the segmenter, and
+``rx_frame_pulse``, ``rx_drop_pulse``, ``rx_fcs_error_pulse``,
+``pause_received_pulse``, ``pause_sent_pulse`` from the MAC and receive check.
+The queue manager keeps the counters.
+
+fetch
+-----
+
+All four port engines, the shared fetch-ahead pipeline, the rings and the tag
+tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``desc_*``
+     - stream in
+     - From the queue manager
+   * - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_word[63:0]``
+     - stream out
+     - To the queue manager, epoch included
+   * - ``link_up``, ``link_down_pulse``, ``link_epoch``, ``rdreq_credit_limit``
+     - in
+     - From ``host_link``
+   * - ``clk_link_rx``, ``rst_link_rx``, ring write and tag lookup ports
+     - in, out
+     - From and to ``host_link``, link_rx domain
+   * - ``tag_done_*``
+     - in
+     - From ``host_link``
+   * - ``send_valid[PORTS]``, ``send_ready[PORTS]``, ``send_info[PORTS]`` (``send_info_t``)
+     - stream out
+     - One per send, before its chunks
+   * - ``chunk_valid[PORTS]``, ``chunk_ready[PORTS]``, ``chunk[PORTS]`` (``chunk_t``)
+     - stream out
+     - Chunks in send order, offered only once complete
+   * - ``ring_read_enable[PORTS]``, ``ring_read_address[PORTS][9:0]``, ``ring_read_data[PORTS][63:0]``
+     - in, in, out
+     - Ring read port, data one cycle after the address
+   * - ``chunk_release_pulse[PORTS]``
+     - in
+     - The segmenter has read the oldest released chunk
+   * - ``port_flush[PORTS]``, ``fetch_idle[PORTS]``
+     - in, out
+     - Hold and drain
+   * - ``read_timeout_pulse``
+     - out
+     - A read has been outstanding for 100 µs, the link must be retrained
+
+A descriptor that is rejected (fragment sum differs from the total, or total zero)
+still produces one ``send_info`` and one chunk with ``error`` and ``last`` set.
+
+segmenter
+---------
+
+One per port: rotator, MSS cut, line-buffer slots, payload checksum, frame copy
+to the MAC and the send result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``send_*``, ``chunk_*``, ring read, ``chunk_release_pulse``
+     - in, out
+     - From and to fetch
+   * - ``context_request_valid``, ``context_request_ready``, ``context_request`` (``send_info_t``)
+     - stream out
+     - Ask the header generator to set up a send
+   * - ``context_valid``, ``context_ready``, ``context`` (``context_t``)
+     - stream in
+     - Header length and MSS of the send
+   * - ``segment_valid``, ``segment_ready``, ``segment`` (``segment_t``)
+     - stream out
+     - A slot holds a closed segment's payload
+   * - ``header_write_enable``, ``header_write_slot[1:0]``, ``header_write_address[8:0]``, ``header_write_data[31:0]``, ``header_write_mask[3:0]``
+     - in
+     - Header area writes into a slot, 32-bit word address within the slot
+   * - ``header_done_valid``, ``header_done_slot[1:0]``
+     - in
+     - The slot's header is complete and it can be copied
+   * - ``tx_valid``, ``tx_ready``, ``tx_data[31:0]``, ``tx_last``, ``tx_last_bytes[1:0]``
+     - stream out
+     - Frame to the MAC, first byte in bits 7:0, ``tx_last_bytes`` is the number of valid bytes of the last word minus one
+   * - ``result_*``
+     - stream out
+     - To the queue manager
+   * - ``frame_sent_pulse``, ``frame_bytes[10:0]``
+     - out
+     - Counter pulse
+   * - ``port_flush``, ``link_down_pulse``, ``segmenter_idle``
+     - in, in, out
+     - Abort and drain
+
+header_generator
+----------------
+
+One per port: flow cache, send context and header fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``head_flow_valid``, ``head_flow[11:0]``
+     - in
+     - Early lookup
+   * - context request, context, segment, header write, header done
+     - in, out
+     - To and from the segmenter
+   * - ``fill_valid``, ``fill_ready``, ``fill_request`` (``sram_request_t``, reads only)
+     - stream out
+     - To the SRAM controller, one word a request, a fill's words back to back with ``last`` on its final word
+   * - ``fill_response_valid``, ``fill_response_data[31:0]``, ``fill_response_error``
+     - in
+     - Read data in order
+   * - ``invalidate_valid``, ``invalidate_flow[11:0]``, ``sram_reset_pulse``
+     - in
+     - Drop a flow, or empty the cache and reissue a pending fill
+   * - ``port_flush``, ``link_down_pulse``
+     - in
+     - Abort
+
+sram_controller
+---------------
+
+One in-order queue, five requesters (flow caches 0 to 3 and the queue manager as
+requester 4), the core to sram crossing and the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``request_valid[5]``, ``request_ready[5]``, ``request[5]`` (``sram_request_t``)
+     - stream in
+     - A requester keeps the grant from its first word until ``last``
+   * - ``response_valid[5]``, ``response_data[31:0]``, ``response_error``
+     - out
+     - Read data in request order, to its requester
+   * - ``write_ack_pulse``
+     - out
+     - A write burst of requester 4 has reached the SRAM
+   * - ``sram_reset_pulse``
+     - out
+     - The sram domain was reset, every request not yet answered is lost
+   * - ``clk_sram``, ``rst_sram``, ``clk_sram_capture``
+     - in
+     - 100 MHz clocks and reset
+   * - ``sram_clk``, ``sram_a[18:0]``, ``sram_dq[35:0]``, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld_n``, ``sram_oe_n``, ``sram_bw_n[3:0]``
+     - pins
+     - SRAM bus
+
+mac
+---
+
+One per port: transmit with RGMII, and receive into a dual-clock FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``tx_*``
+     - stream in, core
+     - Frame from the segmenter, stored whole before it is sent
+   * - ``clk_gtx``, ``clk_gtx90``, ``rst_gtx``
+     - in
+     - Transmit clocks
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - pins
+     - Transmit
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - pins
+     - Receive
+   * - ``clk_rx``, ``rst_rx``
+     - out, in
+     - Receive clock from the RXC pin, its reset from the clocks unit
+   * - ``rx_valid``, ``rx_ready``, ``rx_data[31:0]``, ``rx_last``, ``rx_last_bytes[1:0]``, ``rx_fcs_ok``
+     - stream out, core
+     - Received frame without FCS, result on the last beat
+   * - ``pause_request``, ``pause_quanta[15:0]``, ``mac_address[47:0]``
+     - in, core
+     - Send PAUSE while the receive buffer is short
+   * - ``pause_received_pulse``, ``pause_sent_pulse``, ``rx_fcs_error_pulse``
+     - out, core
+     - Counter pulses
+
+clocks_resets
+-------------
+
+PLLs, reset sequencing, clock monitors, MDIO, PHY resets, flash access and
+reboot. It gives ``clk_core``, ``clk_sram``, ``clk_sram_capture``, ``clk_gtx``,
+``clk_gtx90``, ``clk_tx_fast`` and every reset, watches ``clk_link_rx`` and each
+``clk_rx[p]``, and drives ``port_flush[p]`` and ``rst_link_request``.
