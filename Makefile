@@ -1,0 +1,90 @@
+# ouachita-tso build and test
+
+SHELL := /bin/bash
+BUILD := build
+STAGE := python3 scripts/stage.py
+YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
+DEVICE := --85k --package CABGA554 --speed 7
+LPF := constraints/ouachita.lpf
+SEED ?= 1
+SEEDS := 1 2 3 4
+
+PACKAGE_FILE := rtl/common/tso_pkg.sv
+RTL := $(PACKAGE_FILE) $(filter-out $(PACKAGE_FILE),$(sort $(wildcard rtl/*/*.sv)))
+PRIM_MODELS := $(sort $(wildcard sim/prim/*.sv))
+CELLS_BB := $(YOSYS_DATDIR)/ecp5/cells_bb.v
+
+.PHONY: ci lint model-test unit sim synth pack full pnr seeds ooc rate coverage gate four-state bitstream model mutants clean
+
+# continuous integration, about twenty minutes
+ci: lint model-test unit sim synth pack mutants
+
+$(BUILD)/rtl.f: FORCE
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(RTL) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+FORCE:
+
+# lint every RTL file from the top
+lint: $(BUILD)/rtl.f
+	@echo "lint: verilator on $(words $(RTL)) files"
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module ouachita_top -f $(BUILD)/rtl.f $(PRIM_MODELS) -Isim/prim
+
+# reference model unit tests
+model-test:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+# unit testbenches
+unit:
+	bash tests/unit/run_all.sh
+
+# short top-level test
+sim:
+	$(MAKE) -f tb/tb.mk short BUILD=$(abspath $(BUILD))/tb
+
+# synthesis of the whole design
+synth: $(BUILD)/rtl.f
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth --inputs $(RTL) flow/synth.ys --outputs $(BUILD)/synth/ouachita.json -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -D CELLS_BB=$(CELLS_BB) \
+	    -p "read_slang -v $(CELLS_BB) -f $(BUILD)/rtl.f --top ouachita_top" -s flow/synth.ys
+	python3 scripts/report_synth.py $(BUILD)/synth/stat.json
+
+# pack with the real pin constraints
+pack: synth
+	python3 scripts/check_pins.py $(LPF)
+	@mkdir -p $(BUILD)/pack
+	$(STAGE) pack --inputs $(BUILD)/synth/ouachita.json $(LPF) --outputs $(BUILD)/pack/pack.log -- \
+	  "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/ouachita.json --lpf $(LPF) --pack-only -l $(BUILD)/pack/pack.log > /dev/null 2>&1 || { tail -20 $(BUILD)/pack/pack.log; exit 1; }"
+	python3 scripts/report_pack.py $(BUILD)/pack/pack.log
+
+# place and route one seed
+pnr: synth
+	@mkdir -p $(BUILD)/pnr/seed$(SEED)
+	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/ouachita.json $(LPF) flow/floorplan.py --outputs $(BUILD)/pnr/seed$(SEED)/ouachita.config -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/ouachita.json --lpf $(LPF) --placer static \
+	    --pre-place flow/floorplan.py --seed $(SEED) \
+	    --textcfg $(BUILD)/pnr/seed$(SEED)/ouachita.config \
+	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	    --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	    -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	python3 scripts/report_timing.py $(BUILD)/pnr/seed$(SEED)
+
+# four seeds side by side
+seeds: synth
+	$(MAKE) -j4 $(foreach s,$(SEEDS),pnr-$(s))
+
+pnr-%:
+	$(MAKE) pnr SEED=$*
+
+# planted faults that the checks must catch
+mutants:
+	python3 scripts/mutants.py run tests/mutants.csv
+
+# protocol models, outside CI
+model:
+	bash formal/run_models.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,167 @@
+Rates, sizes and margins
+========================
+
+This chapter derives the card's sizes from the rates that the card must sustain.
+Every figure follows from the formats in the interface document and from the
+requirements. Figures that depend on the host or on the board are marked as
+assumed.
+
+Line rate and wire bytes
+------------------------
+
+A frame occupies its header, payload and FCS on the wire, plus 8 bytes of
+preamble and SFD and 12 bytes of inter-frame gap, so a frame of ``F`` bytes
+without FCS takes ``F + 24`` wire bytes. A frame shorter than 60 bytes is padded
+to 60. With the 54-byte IPv4 header and an MSS of 1,460, a full segment takes
+1,538 wire bytes. A port at line rate therefore carries ``10^9 / (8 * wire
+bytes)`` frames a second.
+
+Host-to-card link load
+----------------------
+
+The link carries 10 lanes at 500 Mb/s, which is 78.125 M words of 64 bits a
+second in each direction. Markers take one word in 5,120, which is ignored below.
+
+A read of ``L`` bytes at host address ``a`` comes back as a completion of
+``ceil((a mod 8 + L) / 8)`` payload words plus a header and a trailer. A
+descriptor of ``n`` fragments is ``4 + n`` words plus a header and a trailer. The
+load of a send is its words times 64 bits times the send rate of four ports.
+Line rate is required for every send made of fragments of 256 bytes or more, and
+70 % of line rate for every send of 64-byte fragments, so the worst send of each
+kind sets the budget.
+
+.. list-table:: Host-to-card load, four ports
+   :header-rows: 1
+
+   * - Send
+     - Wire bytes a send
+     - Sends a second a port
+     - Words a send
+     - Load
+   * - 16 × 256 bytes, odd address, MSS 1,460
+     - 1,538 + 1,538 + 1,254 = 4,330
+     - 28,868
+     - 16 × 35 + 22 = 582
+     - 4.30 Gb/s (86 %)
+   * - 5 × 258 bytes at address 7 mod 8, one frame
+     - 1,344 + 24 = 1,368
+     - 91,374
+     - 5 × 36 + 11 = 191
+     - 4.47 Gb/s (89 %)
+   * - 1 × 256 bytes, odd address
+     - 310 + 24 = 334
+     - 374,251
+     - 35 + 7 = 42
+     - 4.02 Gb/s (80 %)
+   * - 16 × 64 bytes at 70 %
+     - 1,078 + 24 = 1,102
+     - 79,401
+     - 16 × 11 + 22 = 198
+     - 4.02 Gb/s (80 %)
+   * - 1 × 64 bytes at 70 %
+     - 118 + 24 = 142
+     - 616,197
+     - 11 + 7 = 18
+     - 2.84 Gb/s (57 %)
+
+Every case fits the 5.0 Gb/s of the link. Sixteen 64-byte fragments at full line
+rate would need 5.75 Gb/s, so the link alone limits that send to 87 % of line
+rate, which is above the required 70 %.
+
+Card-to-host link load
+----------------------
+
+A received 1,514-byte frame is one packet of 190 payload words, a header and a
+trailer, 192 words. At line rate (81,274 frames a second a port) four ports take
+3.99 Gb/s. The heaviest request traffic comes from sixteen 64-byte fragments at
+70 %: sixteen request words in two packets of 10 words and one status word. With
+every status sent alone (3 words) a send costs 23 words, which is 0.47 Gb/s for
+four ports. The card-to-host total is at most 4.46 Gb/s (89 % of the link), and
+the 128-bit core side (9.6 Gb/s) is never the limit. Read requests and statuses
+go ahead of received frames, so transmit holds its rate when the host's receive
+credits run short.
+
+Core cycle budget
+-----------------
+
+A single 64-byte send at 70 % of line rate arrives 616,197 times a second on each
+port, which leaves 75 MHz / 616,197 = 121.7 core cycles a send. Every stage of a
+port (descriptor read, fetch issue, template lookup, segmenter, header, copy and
+status) must therefore finish a send within 120 cycles in steady state, with the
+stages overlapped. The engines move 32 bits a cycle, 2.4 Gb/s a port, against
+about 1 Gb/s of frame bytes.
+
+Fetch window
+------------
+
+The host's read round trip is assumed to be 4 µs (assumed, a host figure). A read
+completion can also wait behind a received frame of 192 words on the link, which
+adds 2.46 µs. A port at line rate moves about 118 MB/s of payload, so it needs
+6.5 µs × 118 MB/s = 770 bytes in flight. Sixteen tags of up to 512 bytes and an
+8 KB ring cover more than ten times that. With 64-byte reads at 70 %, sixteen
+tags hold 1,024 bytes, which covers 1,024 / 81.3 MB/s = 12.6 µs of round trip.
+
+A read of 512 bytes at address 7 mod 8 spans 65 ring words. The ring holds 1,024
+words, so sixteen such reads (1,040 words) do not all fit, and the fetch-ahead
+check then waits for ring space rather than for a tag. That happens only when
+the host's round trip exceeds 8 KB / 118 MB/s = 69 µs.
+
+SRAM template fills
+-------------------
+
+A fill reads the control word and ``ceil(header length / 4)`` header words. Every
+send misses in the worst case (sends spread over all 4,096 flows). The SRAM does
+100 M words a second.
+
+.. list-table:: Fill load, four ports, every send missing
+   :header-rows: 1
+
+   * - Send
+     - Header
+     - Words a fill
+     - Sends a second a port
+     - Load
+   * - 1 × 256 bytes at line rate
+     - 54 bytes
+     - 15
+     - 374,251
+     - 22 %
+   * - 1 × 64 bytes at 70 %
+     - 54 bytes
+     - 15
+     - 616,197
+     - 37 %
+   * - 1 × 64 bytes at 70 %
+     - 118 bytes (IPv6, VLAN, 40 bytes of options)
+     - 31
+     - 424,757
+     - 53 %
+   * - Same, with the 50 outer bytes of the field upgrade
+     - 168 bytes
+     - 44
+     - 341,797
+     - 60 %
+
+FIFO and credit depths
+----------------------
+
+The posted FIFO holds 512 words, so the host may have 512 words of posted writes
+in flight. The largest posted packet is a 20-word descriptor with its header. At
+the heaviest descriptor rate (374,251 sends a second a port, 6 words each) the
+card drains 9 M words a second, and the FIFO covers a credit return time of more
+than 50 µs.
+
+The card-to-host FIFO holds 512 words, so a whole 192-word received-frame packet
+and a full request packet fit together, and the transmitter can wait for a whole
+packet before it starts.
+
+Each port queue holds 16 descriptors, the host's limit of outstanding sends on a
+port. The card keeps the last 16 statuses of each port, which covers every
+status that can still be outstanding at the host.
+
+Link retraining
+---------------
+
+Alignment loss shows at the next marker, within 1,024 blocks × 8 cycles × 8 ns =
+65.5 µs. Training sweeps the delay taps, aligns lanes and exchanges training
+words in about 250 µs, so the link is back within 1 ms.

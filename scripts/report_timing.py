@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# Timing and utilization summary of a nextpnr run
+import json
+import os
+import re
+import sys
+
+folder = sys.argv[1]
+report_path = os.path.join(folder, "report.json")
+log_path = os.path.join(folder, "nextpnr.log")
+for path in (report_path, log_path):
+    if not os.path.isfile(path):
+        sys.exit(f"report_timing: missing {path}")
+with open(report_path) as handle:
+    report = json.load(handle)
+with open(log_path) as handle:
+    log = handle.read()
+if "fmax" not in report or "utilization" not in report:
+    sys.exit("report_timing: report has no fmax or utilization section")
+
+lines = []
+failures = 0
+
+# list every clock against its constraint
+lines.append(f"{'clock':40s} {'target MHz':>10s} {'achieved MHz':>12s}  result")
+for clock, figures in sorted(report["fmax"].items()):
+    achieved, target = figures["achieved"], figures["constraint"]
+    met = achieved >= target
+    failures += not met
+    lines.append(f"{clock:40s} {target:10.2f} {achieved:12.2f}  {'met' if met else 'FAILED'}")
+
+# count hold violations, which nextpnr prints only when there are some
+hold = re.findall(r"Hold/min time violation for (?:path|clock) '([^']*)'", log)
+hold_summary = re.search(r"(\d+) Hold/min time violations", log)
+hold_count = int(hold_summary.group(1)) if hold_summary else len(hold)
+failures += hold_count > 0
+lines.append(f"hold violations reported: {hold_count}")
+
+# list cross-domain paths with their routed delay
+for path in report.get("critical_paths", []):
+    if path["from"] != path["to"]:
+        delay = sum(step["delay"] for step in path["path"])
+        lines.append(f"crossing {path['from']} -> {path['to']}: {delay:.2f} ns")
+
+# show the resources that matter
+utilization = report["utilization"]
+for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO", "EHXPLLL", "DCCA",
+             "ECLKSYNCB", "CLKDIVF", "IDDRX2F", "ODDRX2F", "DELAYF", "IDDRX1F", "ODDRX1F", "MULT18X18D"):
+    if kind in utilization and utilization[kind]["used"]:
+        used, available = utilization[kind]["used"], utilization[kind]["available"]
+        lines.append(f"{kind:14s} {used:7d} of {available:7d} ({100.0 * used / available:5.1f} %)")
+
+if re.search(r"^ERROR", log, re.M):
+    failures += 1
+    lines.append("nextpnr reported an error")
+
+summary = "\n".join(lines)
+print(summary)
+with open(os.path.join(folder, "summary.txt"), "w") as handle:
+    handle.write(summary + "\n")
+print(f"timing: {len(report['fmax']) - sum(1 for f in report['fmax'].values() if f['achieved'] < f['constraint'])} passed, {failures} failed")
+sys.exit(1 if failures else 0)
