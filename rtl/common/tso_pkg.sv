@@ -96,7 +96,7 @@ package tso_pkg;
     logic [15:0] send_id;
     logic [11:0] flow;
     logic [16:0] total_length;
-    logic [31:0] sequence;
+    logic [31:0] sequence_number;
     logic [31:0] acknowledge;
     logic [15:0] window;
     logic [15:0] ip_id;

@@ -1,0 +1,222 @@
+// RGMII receive framing
+module mac_receive
+  import mac_crc::*;
+#(
+  parameter int MAX_BYTES = 1536
+) (
+  input  logic        clk_rx,
+  input  logic        reset,
+
+  input  logic        ctl_rise,
+  input  logic        ctl_fall,
+  input  logic [3:0]  data_rise,
+  input  logic [3:0]  data_fall,
+
+  output logic        write_enable,
+  output logic [35:0] write_data,
+  output logic        write_commit,
+  output logic        write_drop,
+  input  logic        write_space,
+
+  output logic        pause_toggle,
+  output logic [15:0] pause_quanta
+);
+  typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, DISCARD} state_t;
+
+  // Register the DDR samples
+  logic [7:0] rx_byte;
+  logic       rx_valid, rx_error;
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      rx_byte  <= '0;
+      rx_valid <= 1'b0;
+      rx_error <= 1'b0;
+    end else begin
+      rx_byte  <= {data_fall, data_rise};
+      rx_valid <= ctl_rise;
+      rx_error <= ctl_rise ^ ctl_fall;
+    end
+  end
+
+  state_t      state;
+  logic [31:0] crc;
+  logic [10:0] count;
+  logic [31:0] delay;
+  logic [2:0]  delay_fill;
+  logic [23:0] partial;
+  logic [1:0]  fill;
+  logic [31:0] pending;
+  logic        pending_valid;
+  logic        bad, overflow, pause_match, truncated, long_enough;
+  logic [15:0] quanta;
+
+  // Hold the four newest bytes back, so that the FCS never enters the FIFO
+  wire        push = state == DATA && rx_valid && delay_fill == 3'd4 && !truncated;
+  wire [7:0]  pushed = delay[31:24];
+  wire        frame_end = state == DATA && !rx_valid;
+  wire        good = crc == CRC_RESIDUE && !bad && long_enough;
+  wire        push_write = push && pending_valid;
+  wire        end_write = frame_end && (fill != '0 || pending_valid);
+
+  // Expected PAUSE bytes by position
+  function automatic logic pause_byte_ok(input logic [4:0] index, input logic [7:0] value);
+    case (index)
+      5'd0:  return value == 8'h01;
+      5'd1:  return value == 8'h80;
+      5'd2:  return value == 8'hC2;
+      5'd3:  return value == 8'h00;
+      5'd4:  return value == 8'h00;
+      5'd5:  return value == 8'h01;
+      5'd12: return value == 8'h88;
+      5'd13: return value == 8'h08;
+      5'd14: return value == 8'h00;
+      5'd15: return value == 8'h01;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Write full words one byte late, so that the last word can carry the end flags
+  // Every FIFO write is registered, and the last word follows the frame end by a cycle, to keep the
+  // CRC check and the pointer adders in separate cycles.
+  logic        final_write, final_drop;
+  logic [35:0] final_data;
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+      write_data   <= '0;
+      write_commit <= 1'b0;
+      write_drop   <= 1'b0;
+    end else begin
+      write_enable <= push_write && !overflow && write_space;
+      write_data   <= {2'd3, 1'b0, 1'b0, pending};
+      write_commit <= 1'b0;
+      write_drop   <= final_drop;
+      if (final_write) begin
+        write_enable <= 1'b1;
+        write_commit <= 1'b1;
+        write_data   <= final_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      final_write <= 1'b0;
+      final_drop  <= 1'b0;
+      final_data  <= '0;
+    end else begin
+      final_write <= 1'b0;
+      final_drop  <= 1'b0;
+      if (frame_end) begin
+        if (overflow || !end_write || !write_space || (good && pause_match)) final_drop <= 1'b1;
+        else final_write <= 1'b1;
+        if (fill != '0) final_data <= {fill - 2'd1, 1'b1, good, 8'h00, partial};
+        else            final_data <= {2'd3, 1'b1, good, pending};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      state         <= IDLE;
+      crc           <= '1;
+      count         <= '0;
+      delay         <= '0;
+      delay_fill    <= '0;
+      partial       <= '0;
+      fill          <= '0;
+      pending       <= '0;
+      pending_valid <= 1'b0;
+      bad           <= 1'b0;
+      overflow      <= 1'b0;
+      pause_match   <= 1'b0;
+      truncated     <= 1'b0;
+      long_enough   <= 1'b0;
+      quanta        <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (rx_valid) begin
+            if (rx_byte == 8'hD5)      state <= DATA;
+            else if (rx_byte == 8'h55) state <= PREAMBLE;
+            else                       state <= DISCARD;
+          end
+          crc           <= '1;
+          count         <= '0;
+          delay_fill    <= '0;
+          fill          <= '0;
+          pending_valid <= 1'b0;
+          bad           <= 1'b0;
+          overflow      <= 1'b0;
+          pause_match   <= 1'b1;
+          truncated     <= 1'b0;
+          long_enough   <= 1'b0;
+        end
+
+        // Wait for the SFD
+        PREAMBLE: begin
+          if (!rx_valid)                state <= IDLE;
+          else if (rx_byte == 8'hD5)    state <= DATA;
+          else if (rx_byte != 8'h55)    state <= DISCARD;
+        end
+
+        DATA: begin
+          if (!rx_valid) begin
+            state <= IDLE;
+          end else begin
+            crc   <= crc32_byte(crc, rx_byte);
+            delay <= {delay[23:0], rx_byte};
+            if (delay_fill != 3'd4) delay_fill <= delay_fill + 1'b1;
+            if (!truncated) count <= count + 1'b1;
+            if (count == 11'(MAX_BYTES + 3)) truncated <= 1'b1;
+            if (count == 11'd63) long_enough <= 1'b1;
+            if (rx_error || truncated) bad <= 1'b1;
+
+            // Check the PAUSE fields and keep the quanta
+            if (count[10:5] == '0 && !pause_byte_ok(count[4:0], rx_byte)) pause_match <= 1'b0;
+            if (count == 11'd16) quanta[15:8] <= rx_byte;
+            if (count == 11'd17) quanta[7:0]  <= rx_byte;
+
+            // Pack the byte that leaves the delay line
+            if (push) begin
+              if (push_write && !write_space) overflow <= 1'b1;
+              case (fill)
+                2'd0: partial[7:0]   <= pushed;
+                2'd1: partial[15:8]  <= pushed;
+                2'd2: partial[23:16] <= pushed;
+                default: ;
+              endcase
+              if (fill == 2'd3) begin
+                pending       <= {pushed, partial};
+                pending_valid <= 1'b1;
+              end else if (push_write) begin
+                pending_valid <= 1'b0;
+              end
+              fill <= fill + 1'b1;
+            end
+          end
+        end
+
+        // Ignore the rest of a malformed frame
+        DISCARD: if (!rx_valid) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Report a good PAUSE frame; these two have no reset so that a reset cannot fake an event
+  /* verilator lint_off PROCASSINIT */
+  logic        toggle = 1'b0;
+  logic [15:0] held_quanta = '0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk_rx) begin
+    if (frame_end && good && pause_match) begin
+      toggle      <= !toggle;
+      held_quanta <= quanta;
+    end
+  end
+  assign pause_toggle = toggle;
+  assign pause_quanta = held_quanta;
+endmodule

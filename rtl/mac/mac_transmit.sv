@@ -1,0 +1,230 @@
+// RGMII transmit framing
+module mac_transmit
+  import mac_crc::*;
+#(
+  parameter int GAP_BYTES = 12
+) (
+  input  logic        clk_gtx,
+  input  logic        reset,
+
+  input  logic        frame_available,
+  output logic        read_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0] read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        pause_request,
+  input  logic [15:0] pause_quanta,
+  input  logic [47:0] mac_address,
+  input  logic        pause_received,
+  input  logic [15:0] pause_received_quanta,
+  output logic        pause_sent,
+
+  output logic [7:0]  tx_byte,
+  output logic        tx_enable
+);
+  localparam int MIN_FRAME = 60;
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP} state_t;
+
+  state_t      state;
+  logic [3:0]  count;
+  logic [10:0] length;
+  logic [31:0] crc;
+  logic        crc_pending;
+  logic [31:0] word;
+  logic        word_last;
+  logic [1:0]  word_last_byte;
+  logic [1:0]  byte_index;
+  logic        sending_pause;
+  logic [15:0] pause_value;
+  logic        read_pending;
+  logic [31:0] next_word;
+  logic        next_last;
+  logic [1:0]  next_last_byte;
+
+  // Pause timers count in slots of 512 bit times (64 bytes)
+  logic [5:0]  slot_count;
+  logic [15:0] paused_slots;
+  logic [15:0] refresh_slots;
+  logic        pause_advertised;
+  wire         slot_tick = &slot_count;
+  wire         paused = paused_slots != '0;
+  logic        pause_due;
+
+  // Build the PAUSE frame body
+  function automatic logic [7:0] pause_byte(input logic [10:0] index, input logic [15:0] quanta,
+                                            input logic [47:0] source);
+    case (index)
+      11'd0:  return 8'h01;
+      11'd1:  return 8'h80;
+      11'd2:  return 8'hC2;
+      11'd5:  return 8'h01;
+      11'd6:  return source[47:40];
+      11'd7:  return source[39:32];
+      11'd8:  return source[31:24];
+      11'd9:  return source[23:16];
+      11'd10: return source[15:8];
+      11'd11: return source[7:0];
+      11'd12: return 8'h88;
+      11'd13: return 8'h08;
+      11'd15: return 8'h01;
+      11'd16: return quanta[15:8];
+      11'd17: return quanta[7:0];
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  wire [7:0] frame_byte = sending_pause ? pause_byte(length, pause_value, mac_address)
+                                        : word[8*byte_index +: 8];
+  wire       word_done  = byte_index == (word_last ? word_last_byte : 2'd3);
+
+  // Fold the byte sent last cycle into the CRC, one cycle behind the output
+  wire [31:0] crc_next = crc_pending ? crc32_byte(crc, tx_byte) : crc;
+
+  // Fetch the first word when a frame starts and the next one whenever a word is taken
+  // The block RAM output is slow, so it is only ever loaded into next_word and never decoded.
+  always_comb begin
+    read_enable = 1'b0;
+    if (state == IDLE && !pause_due && frame_available && !paused) read_enable = 1'b1;
+    if (!sending_pause && state == PREAMBLE && count == 4'd7 && !next_last) read_enable = 1'b1;
+    if (!sending_pause && state == DATA && word_done && !word_last && !next_last) read_enable = 1'b1;
+  end
+
+  always_ff @(posedge clk_gtx or posedge reset) begin
+    if (reset) begin
+      read_pending   <= 1'b0;
+      next_word      <= '0;
+      next_last      <= 1'b0;
+      next_last_byte <= '0;
+    end else begin
+      read_pending <= read_enable;
+      if (read_pending) begin
+        next_word      <= read_data[31:0];
+        next_last      <= read_data[33];
+        next_last_byte <= read_data[35:34];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gtx or posedge reset) begin
+    if (reset) begin
+      state            <= IDLE;
+      count            <= '0;
+      length           <= '0;
+      crc              <= '1;
+      crc_pending      <= 1'b0;
+      word             <= '0;
+      word_last        <= 1'b0;
+      word_last_byte   <= '0;
+      byte_index       <= '0;
+      sending_pause    <= 1'b0;
+      pause_value      <= '0;
+      slot_count       <= '0;
+      paused_slots     <= '0;
+      refresh_slots    <= '0;
+      pause_advertised <= 1'b0;
+      pause_due        <= 1'b0;
+      pause_sent       <= 1'b0;
+      tx_byte          <= '0;
+      tx_enable        <= 1'b0;
+    end else begin
+      pause_sent  <= 1'b0;
+      crc         <= crc_next;
+
+      // Decide a cycle ahead whether a PAUSE frame is due
+      pause_due <= (pause_request && pause_quanta != '0 && (!pause_advertised || refresh_slots == '0))
+                   || (!pause_request && pause_advertised);
+      crc_pending <= state == DATA || state == PAD;
+
+      // Run the pause timers
+      slot_count <= slot_count + 1'b1;
+      if (pause_received)              paused_slots <= pause_received_quanta;
+      else if (slot_tick && paused)    paused_slots <= paused_slots - 1'b1;
+      if (slot_tick && refresh_slots != '0) refresh_slots <= refresh_slots - 1'b1;
+
+      case (state)
+        IDLE: begin
+          tx_enable <= 1'b0;
+          count     <= '0;
+          crc       <= '1;
+          if (pause_due) begin
+            sending_pause    <= 1'b1;
+            pause_value      <= pause_request ? pause_quanta : 16'h0000;
+            pause_advertised <= pause_request;
+            refresh_slots    <= pause_quanta >> 1;
+            pause_sent       <= 1'b1;
+            state            <= PREAMBLE;
+          end else if (frame_available && !paused) begin
+            sending_pause <= 1'b0;
+            state         <= PREAMBLE;
+          end
+        end
+
+        // Send seven preamble bytes and the SFD
+        PREAMBLE: begin
+          tx_byte   <= (count == 4'd7) ? 8'hD5 : 8'h55;
+          tx_enable <= 1'b1;
+          count     <= count + 1'b1;
+          if (count == 4'd7) begin
+            length         <= '0;
+            byte_index     <= '0;
+            word           <= next_word;
+            word_last      <= next_last;
+            word_last_byte <= next_last_byte;
+            state          <= DATA;
+          end
+        end
+
+        DATA: begin
+          tx_byte <= frame_byte;
+          length  <= length + 1'b1;
+          if (sending_pause) begin
+            if (length == 11'(MIN_FRAME - 1)) begin
+              count <= '0;
+              state <= CHECK;
+            end
+          end else if (word_done) begin
+            byte_index <= '0;
+            if (word_last) begin
+              count <= '0;
+              state <= (length < 11'(MIN_FRAME - 1)) ? PAD : CHECK;
+            end else begin
+              word           <= next_word;
+              word_last      <= next_last;
+              word_last_byte <= next_last_byte;
+            end
+          end else begin
+            byte_index <= byte_index + 1'b1;
+          end
+        end
+
+        // Pad short frames with zeros to 60 bytes
+        PAD: begin
+          tx_byte <= 8'h00;
+          length  <= length + 1'b1;
+          if (length == 11'(MIN_FRAME - 1)) state <= CHECK;
+        end
+
+        // Send the FCS, low byte first
+        CHECK: begin
+          tx_byte <= ~crc_next[8*count[1:0] +: 8];
+          count   <= count + 1'b1;
+          if (count == 4'd3) begin
+            count <= '0;
+            state <= GAP;
+          end
+        end
+
+        // Hold the inter-frame gap
+        GAP: begin
+          tx_enable <= 1'b0;
+          count     <= count + 1'b1;
+          if (count == 4'(GAP_BYTES - 1)) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+endmodule

@@ -1,0 +1,288 @@
+// MAC unit testbench
+module tb_mac;
+  logic clk_core = 0, clk_gtx = 0, clk_gtx90 = 0, phy_rxc = 0;
+  logic rst_core = 1, rst_gtx = 1, rst_rx = 1;
+
+  // Core 75 MHz, gtx 125 MHz with its 90-degree copy, PHY receive clock 125 MHz
+  always #6667ps clk_core = !clk_core;
+  always #4000ps clk_gtx = !clk_gtx;
+  initial begin
+    #2000ps;
+    forever #4000ps clk_gtx90 = !clk_gtx90;
+  end
+  always #4001ps phy_rxc = !phy_rxc;
+
+  logic        tx_valid = 0, tx_ready, tx_last = 0;
+  logic [31:0] tx_data = 0;
+  logic [1:0]  tx_last_bytes = 0;
+  logic        rgmii_txc, rgmii_tx_ctl;
+  logic [3:0]  rgmii_txd;
+  logic        rgmii_rx_ctl = 0;
+  logic [3:0]  rgmii_rxd = 0;
+  logic        clk_rx;
+  logic        rx_valid, rx_last, rx_fcs_ok;
+  logic        rx_ready = 1;
+  logic [31:0] rx_data;
+  logic [1:0]  rx_last_bytes;
+  logic        pause_request = 0;
+  logic [15:0] pause_quanta = 16'h0100;
+  logic [47:0] mac_address = 48'h02_11_22_33_44_55;
+  logic        pause_received_pulse, pause_sent_pulse, rx_fcs_error_pulse;
+
+  mac dut (
+    .clk_core, .rst_core, .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
+    .clk_gtx, .clk_gtx90, .rst_gtx, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .rgmii_rxc(phy_rxc), .rgmii_rx_ctl, .rgmii_rxd, .clk_rx, .rst_rx,
+    .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+    .pause_request, .pause_quanta, .mac_address,
+    .pause_received_pulse, .pause_sent_pulse, .rx_fcs_error_pulse
+  );
+
+  int passed = 0, failed = 0;
+  bit fault;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // Reference CRC-32, bit by bit
+  function automatic logic [31:0] reference_fcs(input byte unsigned bytes[$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    foreach (bytes[i]) begin
+      for (int b = 0; b < 8; b++) begin
+        if (crc[0] ^ bytes[i][b]) crc = (crc >> 1) ^ 32'hEDB88320;
+        else crc = crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // Decode the transmit pins, one byte per TXC cycle
+  byte unsigned wire_frames[$][$];
+  int           gaps[$];
+  byte unsigned current[$];
+  int           idle_cycles = 0;
+  bit           in_frame = 0;
+  logic [3:0]   low_nibble;
+  logic         enable_rise;
+  always @(posedge rgmii_txc) begin
+    low_nibble  = rgmii_txd;
+    enable_rise = rgmii_tx_ctl;
+  end
+  always @(negedge rgmii_txc) begin
+    if (enable_rise && rgmii_tx_ctl) begin
+      if (!in_frame) gaps.push_back(idle_cycles);
+      in_frame = 1;
+      current.push_back({rgmii_txd, low_nibble});
+    end else begin
+      if (in_frame) begin
+        wire_frames.push_back(current);
+        current = {};
+        idle_cycles = 0;
+      end
+      in_frame = 0;
+      idle_cycles++;
+    end
+  end
+
+  // Send one frame into the transmit stream
+  task automatic send_frame(input byte unsigned bytes[$]);
+    int words = (bytes.size() + 3) / 4;
+    for (int w = 0; w < words; w++) begin
+      logic [31:0] word = 0;
+      for (int k = 0; k < 4; k++)
+        if (4 * w + k < bytes.size()) word[8*k +: 8] = bytes[4*w+k];
+      @(negedge clk_core);
+      tx_valid      = 1;
+      tx_data       = word;
+      tx_last       = (w == words - 1);
+      tx_last_bytes = 2'((bytes.size() - 1) % 4);
+      @(posedge clk_core);
+      while (!tx_ready) @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    tx_valid = 0;
+    tx_last  = 0;
+  endtask
+
+  function automatic void make_frame(output byte unsigned bytes[$], input int length, input int seed);
+    bytes = {};
+    for (int i = 0; i < length; i++) bytes.push_back(8'((i * 7 + seed * 13 + 1) & 8'hFF));
+  endfunction
+
+  // Expected wire image: preamble, SFD, padded frame and FCS
+  function automatic void wire_image(output byte unsigned image[$], input byte unsigned bytes[$]);
+    byte unsigned body[$] = bytes;
+    logic [31:0] fcs;
+    while (body.size() < 60) body.push_back(8'h00);
+    fcs = reference_fcs(body);
+    image = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+    foreach (body[i]) image.push_back(body[i]);
+    for (int k = 0; k < 4; k++) image.push_back(fcs[8*k +: 8]);
+  endfunction
+
+  // Drive one frame on the receive pins, centred between RXC edges
+  task automatic phy_send(input byte unsigned bytes[$], input bit corrupt);
+    byte unsigned stream[$] = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+    logic [31:0] fcs = reference_fcs(bytes);
+    foreach (bytes[i]) stream.push_back(bytes[i]);
+    for (int k = 0; k < 4; k++) stream.push_back(fcs[8*k +: 8] ^ ((corrupt && k == 2) ? 8'h10 : 8'h00));
+    foreach (stream[i]) begin
+      @(negedge phy_rxc);
+      #2000ps;
+      rgmii_rxd = stream[i][3:0];
+      rgmii_rx_ctl = 1;
+      @(posedge phy_rxc);
+      #2000ps;
+      rgmii_rxd = stream[i][7:4];
+    end
+    @(negedge phy_rxc);
+    #2000ps;
+    rgmii_rx_ctl = 0;
+    rgmii_rxd = 0;
+    repeat (12) @(posedge phy_rxc);
+  endtask
+
+  // Collect received frames from the core side
+  byte unsigned received[$][$];
+  bit           received_ok[$];
+  byte unsigned collecting[$];
+  int           fcs_errors = 0, pauses_received = 0, pauses_sent = 0;
+  always @(posedge clk_core) begin
+    if (rx_fcs_error_pulse) fcs_errors++;
+    if (pause_received_pulse) pauses_received++;
+    if (pause_sent_pulse) pauses_sent++;
+    if (rx_valid && rx_ready) begin
+      int count = rx_last ? int'(rx_last_bytes) + 1 : 4;
+      for (int k = 0; k < count; k++) collecting.push_back(rx_data[8*k +: 8]);
+      if (rx_last) begin
+        received.push_back(collecting);
+        received_ok.push_back(rx_fcs_ok);
+        collecting = {};
+      end
+    end
+  end
+
+  function automatic bit same(input byte unsigned a[$], input byte unsigned b[$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_frames(input int count, input int limit_cycles);
+    int waited = 0;
+    while (wire_frames.size() < count && waited < limit_cycles) begin
+      @(posedge clk_gtx);
+      waited++;
+    end
+  endtask
+
+  initial begin
+    byte unsigned frame[$], expected[$];
+    int lengths[$] = '{1, 59, 60, 61, 64, 100, 1514};
+    int first_gap;
+    fault = $test$plusargs("fault");
+
+    // Check the reference CRC on the standard check string
+    begin
+      byte unsigned check_string[$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+      check(reference_fcs(check_string) == 32'hCBF43926, "reference CRC of 123456789");
+    end
+
+    repeat (4) @(posedge clk_core);
+    rst_core = 0;
+    rst_gtx  = 0;
+    rst_rx   = 0;
+    repeat (20) @(posedge clk_core);
+
+    // Transmit frames of several lengths back to back
+    $display("transmit: %0d frames", lengths.size());
+    foreach (lengths[i]) begin
+      make_frame(frame, lengths[i], i);
+      send_frame(frame);
+    end
+    wait_frames(lengths.size(), 40000);
+    check(wire_frames.size() == lengths.size(), $sformatf("transmit frame count %0d", wire_frames.size()));
+    foreach (lengths[i]) begin
+      make_frame(frame, lengths[i], i);
+      wire_image(expected, frame);
+      if (fault && i == 1) expected[20] ^= 8'h01;
+      if (i < wire_frames.size())
+        check(same(wire_frames[i], expected),
+              $sformatf("transmit frame %0d (%0d bytes) preamble, data, padding and FCS", i, lengths[i]));
+    end
+    for (int i = 1; i < gaps.size(); i++)
+      check(gaps[i] >= 12, $sformatf("inter-frame gap %0d is %0d bytes", i, gaps[i]));
+
+    // Receive a good and a bad frame
+    $display("receive: good and bad FCS");
+    make_frame(frame, 100, 9);
+    phy_send(frame, 0);
+    make_frame(frame, 64, 10);
+    phy_send(frame, 1);
+    repeat (200) @(posedge clk_core);
+    check(received.size() == 2, $sformatf("receive frame count %0d", received.size()));
+    if (received.size() == 2) begin
+      make_frame(frame, 100, 9);
+      check(same(received[0], frame) && received_ok[0] == 1, "good frame delivered with rx_fcs_ok");
+      make_frame(frame, 64, 10);
+      check(same(received[1], frame) && received_ok[1] == (fault ? 1 : 0), "bad frame delivered without rx_fcs_ok");
+    end
+    check(fcs_errors == 1, $sformatf("FCS error pulses %0d", fcs_errors));
+
+    // Receive a PAUSE frame and hold transmission for its quanta
+    $display("receive PAUSE: 8 quanta");
+    wire_frames = {};
+    gaps = {};
+    frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h99, 8'h99, 8'h99, 8'h99, 8'h99,
+              8'h88, 8'h08, 8'h00, 8'h01, 8'h00, 8'h08};
+    while (frame.size() < 60) frame.push_back(8'h00);
+    phy_send(frame, 0);
+    repeat (10) @(posedge clk_core);
+    check(pauses_received == 1, "PAUSE received pulse");
+    check(received.size() == 2, "PAUSE frame not delivered");
+    make_frame(frame, 80, 11);
+    send_frame(frame);
+    first_gap = 0;
+    while (wire_frames.size() == 0 && first_gap < 5000) begin
+      @(posedge clk_gtx);
+      first_gap++;
+    end
+    check(first_gap >= 8 * 64 - 80, $sformatf("transmit held by PAUSE for %0d cycles", first_gap));
+    check(wire_frames.size() == 1, "transmit resumes after PAUSE");
+
+    // Send PAUSE on request and release it
+    $display("transmit PAUSE: request and release");
+    wire_frames = {};
+    pause_request = 1;
+    wait_frames(1, 4000);
+    pause_request = 0;
+    wait_frames(2, 4000);
+    check(wire_frames.size() >= 2, "PAUSE frames sent");
+    if (wire_frames.size() >= 2) begin
+      frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55,
+                8'h88, 8'h08, 8'h00, 8'h01, 8'h01, 8'h00};
+      wire_image(expected, frame);
+      check(same(wire_frames[0], expected), "PAUSE frame with quanta 0x0100");
+      frame[16] = 8'h00;
+      wire_image(expected, frame);
+      check(same(wire_frames[1], expected), "PAUSE frame with quanta 0");
+    end
+    repeat (10) @(posedge clk_core);
+    check(pauses_sent == 2, $sformatf("PAUSE sent pulses %0d", pauses_sent));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
