@@ -1,0 +1,357 @@
+// Top-level testbench core
+#include "bench.h"
+
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <random>
+
+#include "verilated.h"
+
+namespace bench {
+
+namespace {
+
+std::map<std::string, ScenarioFactory>& scenario_table() {
+  static std::map<std::string, ScenarioFactory> table;
+  return table;
+}
+
+constexpr uint32_t kQueueWindow = 0x010000;
+constexpr uint32_t kTemplateWindow = 0x100000;
+constexpr double kPi = 3.14159265358979323846;
+
+}  // namespace
+
+ScenarioRegistration::ScenarioRegistration(const std::string& name, ScenarioFactory factory) {
+  scenario_table()[name] = std::move(factory);
+}
+
+uint8_t host_memory(uint64_t address) {
+  uint64_t x = (address + 0x9E3779B97F4A7C15ull) * 0xBF58476D1CE4E5B9ull;
+  x ^= x >> 31;
+  return uint8_t(x >> 24);
+}
+
+// Checks
+
+void Checks::fail(const std::string& kind, const std::string& message) {
+  ++failed_[kind];
+  if (printed_++ < 100) {
+    std::printf("[%10.3f us] FAIL %s: %s\n", current_time / 1000.0, kind.c_str(), message.c_str());
+    std::fflush(stdout);
+  }
+}
+
+unsigned Checks::passed() const {
+  unsigned total = 0;
+  for (const auto& entry : passed_) total += entry.second;
+  return total;
+}
+
+unsigned Checks::failed() const {
+  unsigned total = 0;
+  for (const auto& entry : failed_) total += entry.second;
+  return total;
+}
+
+void Checks::summary() const {
+  std::map<std::string, std::pair<unsigned, unsigned>> kinds;
+  for (const auto& entry : passed_) kinds[entry.first].first = entry.second;
+  for (const auto& entry : failed_) kinds[entry.first].second = entry.second;
+  std::printf("checks by kind (a frame check covers one whole frame, a status check one send):\n");
+  for (const auto& entry : kinds)
+    std::printf("  %-12s %6u passed %6u failed\n", entry.first.c_str(), entry.second.first, entry.second.second);
+  std::printf("%u passed, %u failed\n", passed(), failed());
+  std::fflush(stdout);
+}
+
+// Bench
+
+double current_time = 0.0;
+
+// Start on first use, because the simulator's processes call in from time zero in no fixed order.
+Bench& Bench::instance() {
+  static Bench bench;
+  static bool started = false;
+  if (!started) {
+    started = true;
+    bench.start();
+  }
+  return bench;
+}
+
+Bench::Bench() {}
+
+std::string Bench::option(const std::string& name, const std::string& fallback) const {
+  std::string match = Verilated::commandArgsPlusMatch((name + "=").c_str());
+  std::string prefix = "+" + name + "=";
+  if (match.compare(0, prefix.size(), prefix) != 0) return fallback;
+  return match.substr(prefix.size());
+}
+
+double Bench::option(const std::string& name, double fallback) const {
+  std::string text = option(name, std::string());
+  return text.empty() ? fallback : std::atof(text.c_str());
+}
+
+void Bench::note(const std::string& message) const {
+  std::printf("[%10.3f us] %s\n", current_time / 1000.0, message.c_str());
+  std::fflush(stdout);
+}
+
+void Bench::progress(const std::string& message) const { note(message); }
+
+void Bench::start() {
+  case_name_ = option("case", std::string("short"));
+  uint32_t seed = uint32_t(option("seed", 1.0));
+  bool loopback = case_name_.rfind("loopback", 0) == 0;
+
+  LinkSettings settings;
+  settings.seed = seed;
+  settings.loopback = loopback;
+  settings.round_trip_ns = option("round_trip_ns", 4000.0);
+  settings.round_trip_spread_ns = option("round_trip_spread_ns", 0.0);
+  host_ = std::make_unique<HostLink>(settings);
+
+  // lane skews, jitter and drift
+  std::mt19937 random(seed * 7919u + 17u);
+  double skew = option("skew_ns", loopback ? 6.0 : 16.0);
+  jitter_ = option("jitter_ps", 40.0) / 1000.0;
+  std::uniform_real_distribution<double> uniform(-1.0, 1.0);
+  std::string skews;
+  for (unsigned i = 0; i < kLanes; ++i) {
+    double offset = skew * uniform(random);
+
+    // The host receiver samples at a fixed phase, so loopback skews stay near whole bit times.
+    if (loopback) offset = 2.0 * std::round(offset / 2.0) + 0.3 * uniform(random);
+    lane_delay_[i] = 16.0 + offset;
+    char text[16];
+    std::snprintf(text, sizeof text, " %.3f", offset);
+    skews += text;
+  }
+  host_ppm_ = option("host_ppm", 100.0);
+  phy_ppm_ = option("phy_ppm", 100.0);
+  drift_period_ = option("drift_period_us", 300.0) * 1000.0;
+
+  // host callbacks
+  host_->memory = host_memory;
+  host_->on_cycle = [this](double now) {
+    current_time = now;
+    ++cycles_;
+    if (scenario_) scenario_->tick(*this, now);
+  };
+  host_->on_error = [this](const std::string& message) { checks_.fail("link", message); };
+  host_->on_note = [this](const std::string& message) { note(message); };
+  host_->on_status = [this](uint64_t word) { status_word(word); };
+  host_->read_allowed = [this](unsigned port, uint64_t address, unsigned length) {
+    return open_fragment(port, address, length);
+  };
+
+  std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
+              case_name_.c_str(), seed, skews.c_str(), jitter_ * 1000.0, host_ppm_, phy_ppm_);
+  auto factory = scenario_table().find(case_name_);
+  if (factory == scenario_table().end()) {
+    checks_.fail("setup", "no case named " + case_name_);
+    finish();
+    return;
+  }
+  scenario_ = factory->second(*this);
+}
+
+double Bench::host_half_period(double now) const {
+  double ppm = host_ppm_ * std::sin(2.0 * kPi * now / drift_period_);
+  return 2.0 * (1.0 + ppm * 1e-6);
+}
+
+double Bench::phy_half_period(unsigned port, double now) const {
+  double ppm = phy_ppm_ * std::sin(2.0 * kPi * now / drift_period_ + 1.7 * (port + 1));
+  return 4.0 * (1.0 + ppm * 1e-6);
+}
+
+// Host actions
+
+void Bench::write_template(uint16_t flow, const tso::Template& flow_template) {
+  templates_[flow] = flow_template;
+  std::vector<uint64_t> words(32);
+  for (unsigned k = 0; k < 32; ++k)
+    words[k] = uint64_t(flow_template.words[2 * k]) | uint64_t(flow_template.words[2 * k + 1]) << 32;
+  host_->post_write(kTemplateWindow + flow * 0x100u, words);
+}
+
+void Bench::post_send(unsigned port, const tso::Descriptor& descriptor) {
+  scoreboard_.expect_send(port, descriptor, templates_[descriptor.flow], host_memory);
+  open_sends_[port][descriptor.send_id] = descriptor;
+  host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
+}
+
+bool Bench::open_fragment(unsigned port, uint64_t address, unsigned length) const {
+  for (const auto& send : open_sends_[port & 3])
+    for (const tso::Fragment& fragment : send.second.fragments)
+      if (address >= fragment.address && address + length <= fragment.address + fragment.length) return true;
+  return false;
+}
+
+void Bench::check_register(uint32_t address, uint32_t expected, const std::string& name, uint32_t mask) {
+  ++register_reads_pending_;
+  host_->register_read(address, [this, expected, name, mask](uint32_t value) {
+    --register_reads_pending_;
+    if ((value & mask) == (expected & mask)) {
+      checks_.pass("register");
+      return;
+    }
+    char text[128];
+    std::snprintf(text, sizeof text, "%s read 0x%08x, expected 0x%08x under mask 0x%08x", name.c_str(), value,
+                  expected, mask);
+    checks_.fail("register", text);
+  });
+}
+
+void Bench::status_word(uint64_t word) {
+  unsigned port = unsigned(word >> 62);
+  uint16_t send_id = uint16_t(word >> 44);
+  if (!scoreboard_.status(word)) return;
+  open_sends_[port].erase(send_id);
+  host_->note_status(port, send_id);
+}
+
+// PHY frames
+
+void Bench::frame_begin(unsigned port, double now, unsigned idle_cycles) {
+  capture_[port] = FrameCapture();
+  capture_[port].start = now;
+  capture_[port].idle_cycles = idle_cycles;
+}
+
+void Bench::frame_byte(unsigned port, uint8_t data, bool error) {
+  capture_[port].bytes.push_back(data);
+  capture_[port].error = capture_[port].error || error;
+}
+
+void Bench::frame_end(unsigned port, double now) {
+  FrameCapture& capture = capture_[port];
+  current_time = now;
+  std::string where = "port " + std::to_string(port);
+
+  // check preamble, SFD, TX_ER and gap
+  bool preamble = capture.bytes.size() >= 8 && capture.bytes[7] == 0xD5;
+  for (unsigned k = 0; preamble && k < 7; ++k) preamble = capture.bytes[k] == 0x55;
+  if (!preamble) checks_.fail("phy", where + ": bad preamble or SFD");
+  if (capture.error) checks_.fail("phy", where + ": TX_ER signalled in a frame");
+  if (capture.idle_cycles < 12)
+    checks_.fail("phy", where + ": gap of " + std::to_string(capture.idle_cycles) + " cycles before a frame");
+
+  std::vector<uint8_t> body;
+  if (capture.bytes.size() > 8) body.assign(capture.bytes.begin() + 8, capture.bytes.end());
+  scoreboard_.frame(port, body, capture.start);
+}
+
+// Run control
+
+int Bench::poll(double now) {
+  current_time = now;
+  if (finished_) return result_;
+
+  if (now >= next_progress_) {
+    next_progress_ = now + option("progress_us", 50.0) * 1000.0;
+    char text[256];
+    std::snprintf(text, sizeof text,
+                  "link %s, statuses %llu/%llu/%llu/%llu, frames %llu/%llu/%llu/%llu, reads served %llu",
+                  host_->up() ? "up" : "training", (unsigned long long)scoreboard_.statuses_seen(0),
+                  (unsigned long long)scoreboard_.statuses_seen(1), (unsigned long long)scoreboard_.statuses_seen(2),
+                  (unsigned long long)scoreboard_.statuses_seen(3), (unsigned long long)scoreboard_.frames_seen(0),
+                  (unsigned long long)scoreboard_.frames_seen(1), (unsigned long long)scoreboard_.frames_seen(2),
+                  (unsigned long long)scoreboard_.frames_seen(3),
+                  (unsigned long long)host_->counters().reads_served);
+    note(text);
+  }
+  if (scenario_) scenario_->poll(*this, now);
+  if (scenario_ && scenario_->done()) finish();
+  return finished_ ? result_ : 0;
+}
+
+void Bench::timeout(double now) {
+  current_time = now;
+  checks_.fail("timeout", "simulated time limit reached");
+  finish();
+}
+
+void Bench::finish() {
+  if (finished_) return;
+  finished_ = true;
+  if (scenario_ && scenario_->check_completion()) scoreboard_.final_check();
+  const LinkCounters& counters = host_->counters();
+  note("finished: " + std::to_string(counters.packets_sent) + " packets sent, " +
+       std::to_string(counters.packets_received) + " received, " + std::to_string(counters.markers_received) +
+       " markers, " + std::to_string(counters.trainings) + " trainings, " + std::to_string(counters.link_downs) +
+       " link faults, " + std::to_string(scoreboard_.duplicates()) + " repeated statuses ignored");
+  checks_.summary();
+  result_ = checks_.failed() == 0 && checks_.passed() > 0 ? 1 : 2;
+}
+
+}  // namespace bench
+
+// DPI entry points
+
+using bench::Bench;
+
+extern "C" {
+
+long long host_transmit_cycle(double now) { return (long long)Bench::instance().host().transmit_cycle(now); }
+
+void host_receive_group(double now, long long raw) {
+  Bench::instance().host().receive_group(now, (uint64_t)raw);
+}
+
+double host_half_period(double now) { return Bench::instance().host_half_period(now); }
+double host_lane_delay(int lane) { return Bench::instance().lane_delay(unsigned(lane)); }
+double host_jitter() { return Bench::instance().jitter(); }
+
+double phy_half_period(int port, double now) { return Bench::instance().phy_half_period(unsigned(port), now); }
+
+void phy_frame_begin(int port, double now, int idle_cycles) {
+  Bench::instance().frame_begin(unsigned(port), now, unsigned(idle_cycles));
+}
+
+void phy_frame_byte(int port, int data, int error) {
+  Bench::instance().frame_byte(unsigned(port), uint8_t(data), error != 0);
+}
+
+void phy_frame_end(int port, double now) { Bench::instance().frame_end(unsigned(port), now); }
+
+int phy_receive_symbol(int port) {
+  auto& queue = Bench::instance().phy_receive[port];
+  if (queue.empty()) return -1;
+  int symbol = queue.front();
+  queue.pop_front();
+  return symbol;
+}
+
+int phy_clock_running(int port) { return Bench::instance().phy_clock_running[port] ? 1 : 0; }
+
+int driver_symbol(int port) {
+  auto& queue = Bench::instance().driver_symbols[port];
+  if (queue.empty()) return -1;
+  int symbol = queue.front();
+  queue.pop_front();
+  return symbol;
+}
+
+void tb_pass(const char* kind) { Bench::instance().checks().pass(kind); }
+
+void tb_fail(const char* kind, const char* message, double now) {
+  Bench::instance().set_now(now);
+  Bench::instance().checks().fail(kind, message);
+}
+
+void tb_note(const char* message, double now) {
+  Bench::instance().set_now(now);
+  Bench::instance().note(message);
+}
+
+void tb_part_done() { Bench::instance().part_done(); }
+
+int tb_poll(double now) { return Bench::instance().poll(now); }
+
+void tb_timeout(double now) { Bench::instance().timeout(now); }
+}

@@ -1,0 +1,130 @@
+// Top-level testbench core
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "host_link.h"
+#include "scoreboard.h"
+#include "tso_model.h"
+
+namespace bench {
+
+class Checks {
+ public:
+  void pass(const std::string& kind) { ++passed_[kind]; }
+  void fail(const std::string& kind, const std::string& message);
+  unsigned passed() const;
+  unsigned failed() const;
+  void summary() const;
+
+ private:
+  std::map<std::string, unsigned> passed_, failed_;
+  unsigned printed_ = 0;
+};
+
+class Bench;
+
+class Scenario {
+ public:
+  virtual ~Scenario() = default;
+  virtual void tick(Bench& bench, double now) = 0;
+  virtual void poll(Bench& bench, double now) {}
+  virtual bool done() const = 0;
+  virtual bool check_completion() const { return true; }
+};
+
+using ScenarioFactory = std::function<std::unique_ptr<Scenario>(Bench&)>;
+
+struct ScenarioRegistration {
+  ScenarioRegistration(const std::string& name, ScenarioFactory factory);
+};
+
+extern double current_time;
+
+// Host memory holds a fixed byte for every address, so no buffer is ever allocated.
+uint8_t host_memory(uint64_t address);
+
+class Bench {
+ public:
+  static Bench& instance();
+
+  void start();
+  double now() const { return current_time; }
+  void set_now(double now) { current_time = now; }
+
+  HostLink& host() { return *host_; }
+  Scoreboard& scoreboard() { return scoreboard_; }
+  Checks& checks() { return checks_; }
+  void note(const std::string& message) const;
+  void progress(const std::string& message) const;
+
+  // plusargs
+  std::string option(const std::string& name, const std::string& fallback) const;
+  double option(const std::string& name, double fallback) const;
+
+  // host actions with expectations
+  void write_template(uint16_t flow, const tso::Template& flow_template);
+  void post_send(unsigned port, const tso::Descriptor& descriptor);
+  void check_register(uint32_t address, uint32_t expected, const std::string& name, uint32_t mask = ~0u);
+  unsigned register_reads_pending() const { return register_reads_pending_; }
+  bool open_fragment(unsigned port, uint64_t address, unsigned length) const;
+
+  // PHY side
+  void frame_begin(unsigned port, double now, unsigned idle_cycles);
+  void frame_byte(unsigned port, uint8_t data, bool error);
+  void frame_end(unsigned port, double now);
+  std::deque<int> phy_receive[4];
+  bool phy_clock_running[4] = {true, true, true, true};
+  std::deque<int> driver_symbols[4];
+
+  // clocks
+  double host_half_period(double now) const;
+  double phy_half_period(unsigned port, double now) const;
+  double lane_delay(unsigned lane) const { return lane_delay_[lane]; }
+  double jitter() const { return jitter_; }
+
+  // run control
+  int poll(double now);
+  void timeout(double now);
+  void part_done() { part_done_ = true; }
+  bool part_finished() const { return part_done_; }
+  uint64_t cycle_count() const { return cycles_; }
+
+ private:
+  Bench();
+  void status_word(uint64_t word);
+  void finish();
+
+  uint64_t cycles_ = 0;
+  std::string case_name_;
+  std::unique_ptr<HostLink> host_;
+  Checks checks_;
+  Scoreboard scoreboard_{checks_};
+  std::unique_ptr<Scenario> scenario_;
+  std::map<uint16_t, tso::Template> templates_;
+  std::multimap<uint16_t, std::pair<uint64_t, uint64_t>> open_fragments_[4];
+  std::map<uint16_t, tso::Descriptor> open_sends_[4];
+  unsigned register_reads_pending_ = 0;
+  double lane_delay_[kLanes] = {};
+  double jitter_ = 0.0;
+  double host_ppm_ = 0.0, phy_ppm_ = 0.0, drift_period_ = 0.0;
+  double next_progress_ = 0.0;
+  bool part_done_ = false;
+  bool finished_ = false;
+  int result_ = 0;
+
+  struct FrameCapture {
+    std::vector<uint8_t> bytes;
+    bool error = false;
+    double start = 0.0;
+    unsigned idle_cycles = 0;
+  } capture_[4];
+};
+
+}  // namespace bench

@@ -1,0 +1,622 @@
+// Host side of the card link
+#include "host_link.h"
+
+#include <algorithm>
+#include <cstdio>
+
+#include "tso_model.h"
+
+namespace bench {
+
+namespace {
+
+constexpr uint8_t kIdle = 0x5A;
+constexpr uint8_t kMarker = 0x69;
+constexpr uint8_t kTraining = 0x3C;
+constexpr uint8_t kPostedWrite = 0x81;
+constexpr uint8_t kRegisterRead = 0x82;
+constexpr uint8_t kReadCompletion = 0x83;
+constexpr uint8_t kReadRequests = 0x91;
+constexpr uint8_t kReceivedFrame = 0x92;
+constexpr uint8_t kSendStatus = 0x93;
+constexpr uint8_t kRegisterCompletion = 0x94;
+
+uint64_t field(uint64_t word, unsigned high, unsigned low) {
+  return (word >> low) & ((uint64_t(1) << (high - low + 1)) - 1);
+}
+
+uint64_t with_crc8(uint64_t word) { return (word & ~uint64_t(0xFF)) | tso::link_crc8(word); }
+
+bool crc8_good(uint64_t word) { return tso::link_crc8(word) == (word & 0xFF); }
+
+// Cut a 320-bit block of five link words into eight 40-bit cycle words.
+void words_to_cycles(const uint64_t words[5], uint64_t cycles[8]) {
+  for (unsigned c = 0; c < 8; ++c) {
+    unsigned offset = 40 * c;
+    unsigned index = offset / 64, shift = offset % 64;
+    uint64_t value = words[index] >> shift;
+    if (shift > 24 && index + 1 < 5) value |= words[index + 1] << (64 - shift);
+    cycles[c] = value & 0xFFFFFFFFFFull;
+  }
+}
+
+void cycles_to_words(const uint64_t cycles[8], uint64_t words[5]) {
+  for (unsigned w = 0; w < 5; ++w) words[w] = 0;
+  for (unsigned c = 0; c < 8; ++c) {
+    unsigned offset = 40 * c;
+    unsigned index = offset / 64, shift = offset % 64;
+    words[index] |= cycles[c] << shift;
+    if (shift > 24 && index + 1 < 5) words[index + 1] |= cycles[c] >> (64 - shift);
+  }
+}
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%016llx", static_cast<unsigned long long>(value));
+  return text;
+}
+
+}  // namespace
+
+HostLink::HostLink(const LinkSettings& settings) : settings_(settings), random_(settings.seed) {}
+
+// Transmit
+
+uint64_t HostLink::transmit_cycle(double now) {
+  now_ = now;
+  if (on_cycle) on_cycle(now);
+
+  // return freed receive words
+  while (!receive_frees_.empty() && receive_frees_.begin()->first <= now_) {
+    receive_freed_ = uint16_t(receive_freed_ + receive_frees_.begin()->second);
+    receive_frees_.erase(receive_frees_.begin());
+  }
+
+  if (cycle_index_ == 8) {
+    build_block();
+    cycle_index_ = 0;
+  }
+  uint64_t word = cycles_[cycle_index_++];
+
+  // apply an injected bit error
+  auto error_entry = bit_errors_.find(cycle_count_);
+  if (error_entry != bit_errors_.end()) {
+    word ^= uint64_t(1) << (error_entry->second % 40);
+    bit_errors_.erase(error_entry);
+  }
+  ++cycle_count_;
+  return word;
+}
+
+void HostLink::build_block() {
+  // leave the alignment phase
+  if (transmit_phase_ == Phase::Align && aligned_ && (peer_inverse_seen_ || peer_training_seen_) &&
+      inverse_blocks_sent_ >= 16) {
+    transmit_phase_ = Phase::Words;
+    note("transmit sends training words");
+  }
+
+  // end training
+  if (transmit_phase_ == Phase::Words && ready_words_sent_ >= 8 && peer_ready_seen_) {
+    transmit_phase_ = Phase::Up;
+    transmit_block_ = 0;
+    transmit_markers_ = 0;
+    posted_used_ = 0;
+    register_used_ = 0;
+    ++counters_.trainings;
+    note("transmit up");
+  }
+
+  uint64_t words[5] = {};
+  switch (transmit_phase_) {
+    case Phase::Align: {
+      uint32_t pattern = aligned_ ? ~kAlignPattern : kAlignPattern;
+      if (aligned_) ++inverse_blocks_sent_;
+      for (unsigned c = 0; c < 8; ++c) cycles_[c] = ((pattern >> (4 * c)) & 0xF) * 0x1111111111ull;
+      return;
+    }
+    case Phase::Words:
+      for (unsigned w = 0; w < 5; ++w) {
+        words[w] = training_word(w, own_ready_);
+        if (own_ready_) ++ready_words_sent_;
+      }
+      break;
+    case Phase::Up:
+      for (unsigned w = 0; w < 5; ++w) {
+        if (w == 0 && transmit_block_ != 0 && transmit_block_ % kMarkerInterval == 0) {
+          unsigned count = transmit_markers_++ + kFirstMarkerCount + (corrupt_marker_ ? 1 : 0);
+          corrupt_marker_ = false;
+          words[w] = with_crc8(uint64_t(kMarker) << 56 | uint64_t(count & 0xFFFF) << 40);
+        } else {
+          words[w] = next_link_word();
+        }
+      }
+      ++transmit_block_;
+      break;
+  }
+  words_to_cycles(words, cycles_);
+}
+
+uint64_t HostLink::training_word(unsigned index, bool ready) const {
+  uint64_t word = uint64_t(kTraining) << 56 | uint64_t(index) << 53 | uint64_t(ready) << 52;
+  if (index == 0) {
+    word |= uint64_t(settings_.receive_buffer_words) << 36 | uint64_t(settings_.read_request_slots) << 28;
+  } else if (last_status_valid_[index - 1]) {
+    word |= uint64_t(1) << 51 | uint64_t(last_status_id_[index - 1]) << 35;
+  }
+  return with_crc8(word);
+}
+
+uint32_t HostLink::host_credit_update() const {
+  return uint32_t(receive_freed_) << 16 | uint32_t(request_slots_freed_) << 8;
+}
+
+uint64_t HostLink::idle_word() {
+  uint32_t credit = host_credit_update();
+  receive_freed_advertised_ = uint16_t(credit >> 16);
+  request_slots_freed_advertised_ = uint8_t(credit >> 8);
+  return with_crc8(uint64_t(kIdle) << 56 | uint64_t(credit) << 24);
+}
+
+uint64_t HostLink::next_link_word() {
+  if (packet_position_ < packet_.size()) {
+    uint64_t word = packet_[packet_position_++];
+    if (packet_position_ == packet_.size()) {
+      receive_freed_advertised_ = uint16_t(packet_trailer_credit_ >> 16);
+      request_slots_freed_advertised_ = uint8_t(packet_trailer_credit_ >> 8);
+    }
+    return word;
+  }
+  if (start_packet()) return next_link_word();
+  return idle_word();
+}
+
+bool HostLink::start_packet() {
+  if (now_ < stall_until_) return false;
+
+  bool completion_ready = !completions_.empty() && completions_.begin()->first <= now_ &&
+                          now_ >= completion_hold_until_;
+  bool posted_ready = false;
+  if (!posted_queue_.empty()) {
+    const PostedPacket& head = posted_queue_.front();
+    uint16_t free_words = uint16_t(card_posted_size_ + card_posted_freed_ - posted_used_);
+    uint8_t free_slots = uint8_t(card_register_slots_ + card_register_freed_ - register_used_);
+    posted_ready = head.words.size() <= free_words && (!head.register_read || free_slots >= 1);
+  }
+  if (!completion_ready && !posted_ready) return false;
+
+  // alternate completions and posted packets when both wait
+  bool take_completion = completion_ready && (!posted_ready || prefer_completion_);
+  prefer_completion_ = !take_completion;
+
+  std::vector<uint64_t> words;
+  if (take_completion) {
+    PendingRead read = completions_.begin()->second;
+    completions_.erase(completions_.begin());
+    pending_reads_.erase(read.tag);
+    words = completion_packet(read);
+    request_slots_freed_ = uint8_t(request_slots_freed_ + 1);
+    ++counters_.reads_served;
+  } else {
+    PostedPacket head = std::move(posted_queue_.front());
+    posted_queue_.pop_front();
+    posted_used_ = uint16_t(posted_used_ + head.words.size());
+    if (head.register_read) register_used_ = uint8_t(register_used_ + 1);
+    words = std::move(head.words);
+  }
+  if (settings_.loopback) loopback_sent_.push_back(words);
+
+  // append the trailer
+  uint32_t credit = host_credit_update();
+  uint32_t crc = tso::link_crc32(words, credit);
+  words.push_back(uint64_t(crc) << 32 | credit);
+  packet_ = std::move(words);
+  packet_position_ = 0;
+  packet_trailer_credit_ = credit;
+  ++counters_.packets_sent;
+  return true;
+}
+
+std::vector<uint64_t> HostLink::completion_packet(const PendingRead& read) const {
+  unsigned lane = unsigned(read.address & 7);
+  unsigned count = (lane + read.length + 7) / 8;
+  std::vector<uint64_t> words(1 + count, 0);
+  words[0] = with_crc8(uint64_t(kReadCompletion) << 56 | uint64_t(count) << 48 | uint64_t(read.tag) << 42 |
+                       uint64_t(read.epoch) << 41 | uint64_t(read.length - 1) << 31 | uint64_t(lane) << 28);
+  for (unsigned k = 0; k < read.length; ++k) {
+    unsigned position = lane + k;
+    words[1 + position / 8] |= uint64_t(memory(read.address + k)) << (8 * (position % 8));
+  }
+  return words;
+}
+
+// Host requests
+
+void HostLink::post_write(uint32_t address, const std::vector<uint64_t>& words, unsigned first_halves,
+                          unsigned last_halves) {
+  if (address % 8 != 0 || words.size() > 255) {
+    error("illegal posted write at " + hex(address));
+    return;
+  }
+  PostedPacket packet;
+  packet.words.push_back(with_crc8(uint64_t(kPostedWrite) << 56 | uint64_t(words.size()) << 48 |
+                                   uint64_t(address & 0xFFFFFF) << 24 | uint64_t(last_halves & 3) << 18 |
+                                   uint64_t(first_halves & 3) << 16));
+  packet.words.insert(packet.words.end(), words.begin(), words.end());
+  posted_queue_.push_back(std::move(packet));
+}
+
+void HostLink::register_write(uint32_t address, uint32_t value) {
+  bool upper = address & 4;
+  unsigned halves = upper ? 2 : 1;
+  post_write(address & ~7u, {upper ? uint64_t(value) << 32 : uint64_t(value)}, halves, halves);
+}
+
+void HostLink::register_read(uint32_t address, std::function<void(uint32_t)> done) {
+  unsigned tag = next_register_tag_++ & 0xFF;
+  register_reads_[tag] = std::move(done);
+  PostedPacket packet;
+  packet.register_read = true;
+  packet.words.push_back(with_crc8(uint64_t(kRegisterRead) << 56 | uint64_t(address & 0xFFFFFF) << 24 |
+                                   uint64_t(tag) << 16));
+  posted_queue_.push_back(std::move(packet));
+}
+
+void HostLink::inject_bit_error(unsigned cycles_ahead, unsigned bit) {
+  bit_errors_[cycle_count_ + cycles_ahead] = bit;
+}
+
+// Receive
+
+void HostLink::receive_group(double now, uint64_t raw) {
+  now_ = now;
+  for (unsigned j = 0; j < 4; ++j) receive_bit_time(uint16_t((raw >> (10 * j)) & 0x3FF));
+}
+
+void HostLink::receive_bit_time(uint16_t lanes) {
+  uint64_t b = bit_index_++;
+  for (unsigned i = 0; i < kLanes; ++i) {
+    uint32_t bit = (lanes >> i) & 1;
+    history_[i][b % 128] = uint8_t(bit);
+    shift_[i] = (shift_[i] >> 1) | (bit << 31);
+  }
+
+  if (!aligned_) {
+    for (unsigned i = 0; i < kLanes; ++i) {
+      if (shift_[i] == kAlignPattern || shift_[i] == ~kAlignPattern) {
+        match_stable_[i] = (b - match_at_[i] == 32) ? match_stable_[i] + 1 : 1;
+        match_at_[i] = b;
+      }
+    }
+    search_alignment();
+    return;
+  }
+
+  // take a block once the latest lane has all its bits
+  if (b < read_latest_ + 31) return;
+  uint32_t lane_bits[kLanes];
+  uint64_t cycles[8] = {};
+  for (unsigned i = 0; i < kLanes; ++i) {
+    uint32_t bits = 0;
+    for (unsigned t = 0; t < 32; ++t) bits |= uint32_t(history_[i][(read_at_[i] + t) % 128]) << t;
+    read_at_[i] += 32;
+    lane_bits[i] = bits;
+    for (unsigned c = 0; c < 8; ++c) cycles[c] |= uint64_t((bits >> (4 * c)) & 0xF) << (4 * i);
+  }
+  read_latest_ += 32;
+  uint64_t words[5];
+  cycles_to_words(cycles, words);
+  receive_block(lane_bits, words);
+}
+
+void HostLink::search_alignment() {
+  uint64_t b = bit_index_ - 1;
+  for (unsigned i = 0; i < kLanes; ++i)
+    if (match_stable_[i] < 3 || b - match_at_[i] >= 32) return;
+
+  // delay every lane to the latest one
+  read_latest_ = 0;
+  std::string skews;
+  for (unsigned i = 0; i < kLanes; ++i) {
+    int64_t difference = int64_t(match_at_[i]) - int64_t(match_at_[0]);
+    difference = ((difference % 32) + 32 + 16) % 32 - 16;
+    read_at_[i] = match_at_[0] + difference + 1;
+    read_latest_ = std::max(read_latest_, read_at_[i]);
+    skews += " " + std::to_string(difference);
+  }
+  aligned_ = true;
+  note("receive lanes aligned, bit skews" + skews);
+}
+
+bool HostLink::training_word_good(uint64_t word, unsigned index) const {
+  return (word >> 56) == kTraining && field(word, 55, 53) == index && crc8_good(word);
+}
+
+void HostLink::take_training_word(uint64_t word, unsigned index) {
+  if (!peer_training_seen_) note("receive sees training words");
+  receive_phase_ = Phase::Words;
+  peer_training_seen_ = true;
+  if (++good_training_words_ >= 8 && !own_ready_) {
+    own_ready_ = true;
+    note("receive ready");
+  }
+  if (field(word, 52, 52)) peer_ready_seen_ = true;
+
+  // take the peer's sizes and send ids
+  if (index == 0) {
+    card_posted_size_ = uint16_t(field(word, 51, 36));
+    card_register_slots_ = uint8_t(field(word, 35, 28));
+    if (field(word, 27, 8) != 0) error("training word 0 has nonzero unused bits: " + hex(word));
+  } else {
+    card_last_valid_[index - 1] = field(word, 51, 51);
+    card_last_id_[index - 1] = uint16_t(field(word, 50, 35));
+    if (field(word, 34, 8) != 0) error("training word has nonzero unused bits: " + hex(word));
+  }
+}
+
+void HostLink::receive_block(const uint32_t lane_bits[kLanes], const uint64_t words[5]) {
+  bool pattern = true, inverse = true;
+  for (unsigned i = 0; i < kLanes; ++i) {
+    pattern = pattern && lane_bits[i] == kAlignPattern;
+    inverse = inverse && lane_bits[i] == ~kAlignPattern;
+  }
+
+  // link up
+  if (receive_phase_ == Phase::Up) {
+    if (pattern || inverse) {
+      link_down("peer sends the alignment pattern");
+      return;
+    }
+    for (unsigned w = 0; w < 5 && receive_phase_ == Phase::Up; ++w) {
+      if (w == 0 && receive_block_ != 0 && receive_block_ % kMarkerInterval == 0) {
+        uint64_t word = words[0];
+        unsigned expected = receive_markers_ + kFirstMarkerCount;
+        if ((word >> 56) != kMarker || !crc8_good(word) || field(word, 55, 40) != (expected & 0xFFFF) ||
+            field(word, 39, 8) != 0) {
+          link_down("bad or missing marker at block " + std::to_string(receive_block_) + ": " + hex(word));
+          return;
+        }
+        ++receive_markers_;
+        ++counters_.markers_received;
+        continue;
+      }
+      receive_up_word(words[w]);
+    }
+    ++receive_block_;
+    return;
+  }
+
+  // alignment phase
+  if (pattern || inverse) {
+    if (peer_training_seen_) {
+      note("peer restarted training");
+      restart_training();
+      return;
+    }
+    if (inverse && !peer_inverse_seen_) note("receive sees the inverse pattern");
+    peer_inverse_seen_ = peer_inverse_seen_ || inverse;
+    return;
+  }
+
+  // word phase
+  for (unsigned w = 0; w < 5; ++w) {
+    if (training_word_good(words[w], w)) {
+      take_training_word(words[w], w);
+      continue;
+    }
+    if (w == 0 && peer_ready_seen_ && (words[0] >> 56) == kIdle && crc8_good(words[0])) {
+      receive_phase_ = Phase::Up;
+      receive_block_ = 0;
+      receive_markers_ = 0;
+      receive_remaining_ = 0;
+      card_posted_freed_ = 0;
+      card_register_freed_ = 0;
+      note("receive up");
+      receive_block(lane_bits, words);
+      return;
+    }
+    note("training word " + std::to_string(w) + " not accepted: " + hex(words[w]));
+    restart_training();
+    return;
+  }
+}
+
+void HostLink::receive_up_word(uint64_t word) {
+  if (receive_remaining_ > 0) {
+    receive_packet_.push_back(word);
+    if (--receive_remaining_ == 0) receive_packet();
+    return;
+  }
+
+  uint8_t type = uint8_t(word >> 56);
+  if (!crc8_good(word)) {
+    link_down("control word CRC-8: " + hex(word));
+    return;
+  }
+  bool card_type = type >= kReadRequests && type <= kRegisterCompletion;
+  bool host_type = type >= kPostedWrite && type <= kReadCompletion;
+  if (type == kIdle) {
+    if (field(word, 23, 8) != 0) error("idle word has nonzero bits 23:8: " + hex(word));
+    take_card_credits(uint32_t(field(word, 55, 24)));
+  } else if (card_type || (settings_.loopback && host_type)) {
+    receive_packet_.assign(1, word);
+    receive_remaining_ = unsigned(field(word, 55, 48)) + 1;
+  } else if (type == kMarker) {
+    link_down("marker out of place: " + hex(word));
+  } else if (type == kTraining) {
+    link_down("training word after the link is up");
+  } else {
+    link_down("unknown type: " + hex(word));
+  }
+}
+
+void HostLink::receive_packet() {
+  std::vector<uint64_t> packet(receive_packet_.begin(), receive_packet_.end() - 1);
+  uint64_t trailer = receive_packet_.back();
+  uint32_t expected_crc = tso::link_crc32(packet, uint32_t(trailer));
+  if (expected_crc != uint32_t(trailer >> 32)) {
+    link_down("packet CRC-32, header " + hex(packet[0]));
+    return;
+  }
+  take_card_credits(uint32_t(trailer));
+  ++counters_.packets_received;
+
+  uint8_t type = uint8_t(packet[0] >> 56);
+  unsigned payload = unsigned(packet.size() - 1);
+  if (settings_.loopback) {
+    use_receive_words(unsigned(packet.size()));
+    if (loopback_sent_.empty() || loopback_sent_.front() != packet) {
+      error("loopback packet differs from the one sent, header " + hex(packet[0]));
+    } else {
+      loopback_sent_.pop_front();
+    }
+    if (on_loopback_packet) on_loopback_packet(packet);
+    return;
+  }
+
+  switch (type) {
+    case kReadRequests:
+      receive_read_requests(packet);
+      break;
+    case kReceivedFrame: {
+      use_receive_words(unsigned(packet.size()));
+      unsigned length = unsigned(field(packet[0], 45, 34));
+      if (payload != (length + 7) / 8) error("received frame packet length does not match " + hex(packet[0]));
+      std::vector<uint8_t> bytes;
+      for (unsigned k = 0; k < length && 1 + k / 8 < packet.size(); ++k)
+        bytes.push_back(uint8_t(packet[1 + k / 8] >> (8 * (k % 8))));
+      if (on_received_frame) on_received_frame(unsigned(field(packet[0], 47, 46)), bytes,
+                                               unsigned(field(packet[0], 33, 26)));
+      break;
+    }
+    case kSendStatus:
+      use_receive_words(unsigned(packet.size()));
+      receive_statuses(packet);
+      break;
+    case kRegisterCompletion: {
+      unsigned tag = unsigned(field(packet[0], 23, 16));
+      auto entry = register_reads_.find(tag);
+      if (payload != 1 || entry == register_reads_.end()) {
+        error("unexpected register read completion " + hex(packet[0]));
+        break;
+      }
+      auto done = std::move(entry->second);
+      register_reads_.erase(entry);
+      done(uint32_t(packet[1]));
+      break;
+    }
+  }
+}
+
+void HostLink::receive_read_requests(const std::vector<uint64_t>& packet) {
+  unsigned count = unsigned(packet.size() - 1);
+  if (count < 1 || count > 8 || field(packet[0], 47, 8) != 0)
+    error("malformed read-request packet " + hex(packet[0]));
+
+  for (unsigned k = 1; k < packet.size(); ++k) {
+    uint64_t word = packet[k];
+    PendingRead read;
+    read.address = word >> 16;
+    read.length = unsigned(field(word, 15, 7)) + 1;
+    read.epoch = unsigned(field(word, 6, 6));
+    read.tag = unsigned(field(word, 5, 0));
+
+    // check slots, tag and range
+    request_slots_used_ = uint8_t(request_slots_used_ + 1);
+    if (uint8_t(request_slots_used_ - request_slots_freed_advertised_) > settings_.read_request_slots)
+      error("card exceeded its read-request slots");
+    if (pending_reads_.count(read.tag)) error("tag " + std::to_string(read.tag) + " reused while outstanding");
+    if (read_allowed && !read_allowed(read.tag >> 4, read.address, read.length))
+      error("read of " + std::to_string(read.length) + " bytes at " + hex(read.address) + " by port " +
+            std::to_string(read.tag >> 4) + " lies outside every open fragment");
+
+    std::uniform_real_distribution<double> spread(0.0, settings_.round_trip_spread_ns);
+    read.due = now_ + settings_.round_trip_ns + spread(random_);
+    pending_reads_[read.tag] = read;
+    completions_.emplace(read.due, read);
+  }
+}
+
+void HostLink::receive_statuses(const std::vector<uint64_t>& packet) {
+  unsigned count = unsigned(packet.size() - 1);
+  if (count < 1 || count > 8 || field(packet[0], 47, 8) != 0)
+    error("malformed status packet " + hex(packet[0]));
+  for (unsigned k = 1; k < packet.size(); ++k) {
+    if (field(packet[k], 27, 0) != 0) error("status word has nonzero bits 27:0: " + hex(packet[k]));
+    ++counters_.statuses;
+    if (on_status) on_status(packet[k]);
+  }
+}
+
+void HostLink::take_card_credits(uint32_t update) {
+  if ((update & 0xFF) != 0) error("credit update has nonzero bits 7:0");
+  card_posted_freed_ = uint16_t(update >> 16);
+  card_register_freed_ = uint8_t(update >> 8);
+  if (uint16_t(posted_used_ - card_posted_freed_) > card_posted_size_)
+    error("card freed more posted words than were sent");
+  if (uint8_t(register_used_ - card_register_freed_) > card_register_slots_)
+    error("card freed more register-read slots than were used");
+}
+
+void HostLink::use_receive_words(unsigned words) {
+  receive_used_ = uint16_t(receive_used_ + words);
+  if (uint16_t(receive_used_ - receive_freed_advertised_) > settings_.receive_buffer_words)
+    error("card exceeded its receive-buffer credits");
+  receive_frees_.emplace(now_ + settings_.receive_free_delay_ns, words);
+}
+
+// Faults
+
+void HostLink::link_down(const std::string& reason) {
+  ++counters_.link_downs;
+  if (faults_expected_) {
+    note("link down: " + reason);
+  } else {
+    error("link down: " + reason);
+  }
+  restart_training();
+  if (on_link_down) on_link_down();
+}
+
+void HostLink::restart_training() {
+  // transmit side
+  transmit_phase_ = Phase::Align;
+  inverse_blocks_sent_ = 0;
+  ready_words_sent_ = 0;
+  own_ready_ = false;
+  packet_.clear();
+  packet_position_ = 0;
+  completions_.clear();
+  pending_reads_.clear();
+  loopback_sent_.clear();
+
+  // credits restart from the training words
+  receive_freed_ = 0;
+  request_slots_freed_ = 0;
+  receive_used_ = 0;
+  request_slots_used_ = 0;
+  receive_freed_advertised_ = 0;
+  request_slots_freed_advertised_ = 0;
+  receive_frees_.clear();
+
+  // receive side
+  aligned_ = false;
+  for (unsigned i = 0; i < kLanes; ++i) match_stable_[i] = 0;
+  receive_phase_ = Phase::Align;
+  peer_inverse_seen_ = false;
+  peer_training_seen_ = false;
+  peer_ready_seen_ = false;
+  good_training_words_ = 0;
+  receive_remaining_ = 0;
+  receive_packet_.clear();
+}
+
+void HostLink::error(const std::string& message) {
+  if (on_error) on_error("host link: " + message);
+}
+
+void HostLink::note(const std::string& message) {
+  if (on_note) on_note("host link: " + message);
+}
+
+}  // namespace bench

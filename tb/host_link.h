@@ -1,0 +1,213 @@
+// Host side of the card link
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace bench {
+
+constexpr uint32_t kAlignPattern = 0x3A5C96E1;
+constexpr unsigned kLanes = 10;
+constexpr unsigned kMarkerInterval = 1024;
+
+// The first marker, at block 1,024, carries count 0.
+constexpr unsigned kFirstMarkerCount = 0;
+
+struct LinkSettings {
+  uint16_t receive_buffer_words = 4096;
+  uint8_t read_request_slots = 64;
+  double round_trip_ns = 4000.0;
+  double round_trip_spread_ns = 0.0;
+  double receive_free_delay_ns = 0.0;
+  bool loopback = false;
+  uint32_t seed = 1;
+};
+
+struct LinkCounters {
+  uint64_t packets_sent = 0;
+  uint64_t packets_received = 0;
+  uint64_t reads_served = 0;
+  uint64_t statuses = 0;
+  uint64_t markers_received = 0;
+  uint64_t trainings = 0;
+  uint64_t link_downs = 0;
+};
+
+class HostLink {
+ public:
+  explicit HostLink(const LinkSettings& settings);
+
+  // pin side
+  uint64_t transmit_cycle(double now);
+  void receive_group(double now, uint64_t raw);
+
+  // link state
+  bool transmit_up() const { return transmit_phase_ == Phase::Up; }
+  bool receive_up() const { return receive_phase_ == Phase::Up; }
+  bool up() const { return transmit_up() && receive_up(); }
+  const LinkCounters& counters() const { return counters_; }
+  LinkSettings& settings() { return settings_; }
+  unsigned pending_reads() const { return unsigned(pending_reads_.size()); }
+  size_t posted_backlog() const { return posted_queue_.size(); }
+
+  // host requests
+  void post_write(uint32_t address, const std::vector<uint64_t>& words, unsigned first_halves = 3,
+                  unsigned last_halves = 3);
+  void register_write(uint32_t address, uint32_t value);
+  void register_read(uint32_t address, std::function<void(uint32_t)> done);
+
+  // card's training content
+  bool card_last_send_valid(unsigned port) const { return card_last_valid_[port]; }
+  uint16_t card_last_send_id(unsigned port) const { return card_last_id_[port]; }
+
+  // last status held, for the host's training words
+  void note_status(unsigned port, uint16_t send_id) {
+    last_status_valid_[port] = true;
+    last_status_id_[port] = send_id;
+  }
+
+  // fault hooks
+  void inject_bit_error(unsigned cycles_ahead, unsigned bit);
+  void corrupt_next_marker() { corrupt_marker_ = true; }
+  void expect_link_faults(bool expected) { faults_expected_ = expected; }
+  void stall_packets(double until) { stall_until_ = until; }
+  void hold_completions(double until) { completion_hold_until_ = until; }
+
+  // bench callbacks
+  std::function<void(double)> on_cycle;
+  std::function<void(const std::string&)> on_error;
+  std::function<void(const std::string&)> on_note;
+  std::function<void(uint64_t)> on_status;
+  std::function<void(unsigned, const std::vector<uint8_t>&, unsigned)> on_received_frame;
+  std::function<void(const std::vector<uint64_t>&)> on_loopback_packet;
+  std::function<bool(unsigned, uint64_t, unsigned)> read_allowed;
+  std::function<uint8_t(uint64_t)> memory;
+  std::function<void()> on_link_down;
+
+ private:
+  enum class Phase { Align, Words, Up };
+
+  struct PostedPacket {
+    std::vector<uint64_t> words;
+    bool register_read = false;
+  };
+
+  struct PendingRead {
+    uint64_t address;
+    unsigned length;
+    unsigned tag;
+    unsigned epoch;
+    double due;
+  };
+
+  // transmit
+  void build_block();
+  uint64_t next_link_word();
+  uint64_t idle_word();
+  uint64_t training_word(unsigned index, bool ready) const;
+  bool start_packet();
+  std::vector<uint64_t> completion_packet(const PendingRead& read) const;
+  uint32_t host_credit_update() const;
+
+  // receive
+  void receive_bit_time(uint16_t lanes);
+  void search_alignment();
+  void receive_block(const uint32_t lane_bits[kLanes], const uint64_t words[5]);
+  bool training_word_good(uint64_t word, unsigned index) const;
+  void take_training_word(uint64_t word, unsigned index);
+  void receive_up_word(uint64_t word);
+  void receive_packet();
+  void receive_read_requests(const std::vector<uint64_t>& packet);
+  void receive_statuses(const std::vector<uint64_t>& packet);
+  void take_card_credits(uint32_t update);
+  void use_receive_words(unsigned words);
+
+  // faults
+  void link_down(const std::string& reason);
+  void restart_training();
+  void error(const std::string& message);
+  void note(const std::string& message);
+
+  LinkSettings settings_;
+  LinkCounters counters_;
+  std::mt19937 random_;
+  double now_ = 0.0;
+
+  // transmit state
+  Phase transmit_phase_ = Phase::Align;
+  unsigned inverse_blocks_sent_ = 0;
+  unsigned ready_words_sent_ = 0;
+  uint64_t transmit_block_ = 0;
+  unsigned transmit_markers_ = 0;
+  uint64_t cycles_[8] = {};
+  unsigned cycle_index_ = 8;
+  std::vector<uint64_t> packet_;
+  size_t packet_position_ = 0;
+  uint32_t packet_trailer_credit_ = 0;
+  bool packet_is_completion_ = false;
+  bool prefer_completion_ = true;
+  std::deque<PostedPacket> posted_queue_;
+  std::multimap<double, PendingRead> completions_;
+  std::map<unsigned, PendingRead> pending_reads_;
+  std::map<unsigned, std::function<void(uint32_t)>> register_reads_;
+  unsigned next_register_tag_ = 0;
+  std::map<uint64_t, unsigned> bit_errors_;
+  uint64_t cycle_count_ = 0;
+  bool corrupt_marker_ = false;
+  bool faults_expected_ = false;
+  double stall_until_ = 0.0;
+  double completion_hold_until_ = 0.0;
+
+  // credits toward the card
+  uint16_t card_posted_size_ = 0;
+  uint8_t card_register_slots_ = 0;
+  uint16_t card_posted_freed_ = 0;
+  uint8_t card_register_freed_ = 0;
+  uint16_t posted_used_ = 0;
+  uint8_t register_used_ = 0;
+
+  // credits toward the host
+  uint16_t receive_freed_ = 0;
+  uint8_t request_slots_freed_ = 0;
+  uint16_t receive_used_ = 0;
+  uint8_t request_slots_used_ = 0;
+  uint16_t receive_freed_advertised_ = 0;
+  uint8_t request_slots_freed_advertised_ = 0;
+  std::multimap<double, unsigned> receive_frees_;
+
+  // training content
+  bool card_last_valid_[4] = {};
+  uint16_t card_last_id_[4] = {};
+  bool last_status_valid_[4] = {};
+  uint16_t last_status_id_[4] = {};
+
+  // receive bit alignment
+  uint64_t bit_index_ = 0;
+  uint32_t shift_[kLanes] = {};
+  uint64_t match_at_[kLanes] = {};
+  unsigned match_stable_[kLanes] = {};
+  uint8_t history_[kLanes][128] = {};
+  bool aligned_ = false;
+  uint64_t read_at_[kLanes] = {};
+  uint64_t read_latest_ = 0;
+
+  // receive words
+  Phase receive_phase_ = Phase::Align;
+  bool peer_inverse_seen_ = false;
+  bool peer_training_seen_ = false;
+  bool peer_ready_seen_ = false;
+  bool own_ready_ = false;
+  unsigned good_training_words_ = 0;
+  uint64_t receive_block_ = 0;
+  unsigned receive_markers_ = 0;
+  std::vector<uint64_t> receive_packet_;
+  unsigned receive_remaining_ = 0;
+  std::deque<std::vector<uint64_t>> loopback_sent_;
+};
+
+}  // namespace bench

@@ -1,0 +1,68 @@
+# Top-level testbench targets
+
+TB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TB_BUILD ?= $(TB_ROOT)/build/tb
+TB_JOBS ?= 2
+
+TB_SV := $(addprefix $(TB_ROOT)/tb/,tb_dpi_pkg.sv host_link_pins.sv rgmii_driver.sv rgmii_phy.sv sram_model.sv)
+TB_CPP := $(addprefix $(TB_ROOT)/tb/,bench.cpp host_link.cpp scoreboard.cpp)
+TB_MODEL_CPP = $(shell grep -L 'int main' $(TB_ROOT)/model/*.cpp)
+TB_RTL = $(TB_ROOT)/rtl/common/tso_pkg.sv \
+         $(filter-out $(TB_ROOT)/rtl/common/tso_pkg.sv,$(sort $(shell find $(TB_ROOT)/rtl -name '*.sv'))) \
+         $(sort $(wildcard $(TB_ROOT)/sim/prim/*.sv))
+
+TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+               -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
+               -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-rate-build tb-rate
+
+# Build the component self-tests
+tb-selftest-build:
+	@echo "tb: building component self-tests in $(TB_BUILD)/selftest"
+	$(TB_VERILATOR) --top-module tb_selftest --Mdir $(TB_BUILD)/selftest -o tb_selftest \
+	  $(TB_SV) $(TB_ROOT)/tb/sram_exerciser.sv $(TB_ROOT)/tb/tb_selftest.sv \
+	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/selftest_cases.cpp
+
+# Run each self-test, which must pass, and each planted fault, which must be caught
+TB_SELFTEST_PASS := loopback loopback_retrain phy sram
+TB_SELFTEST_FAIL := loopback_bit_error loopback_packet_error loopback_marker loopback_credit phy_corrupt phy_tx_error phy_preamble phy_gap \
+                    status_mismatch sram_contention sram_unwritten
+tb-selftest: tb-selftest-build
+	@cd $(TB_BUILD)/selftest && failures=0; \
+	for name in $(TB_SELFTEST_PASS); do \
+	  if ./tb_selftest +case=$$name > $$name.log 2>&1; then echo "self-test $$name: passed, $$(grep -m 1 ' passed, ' $$name.log)"; \
+	  else echo "self-test $$name: FAILED, see $(TB_BUILD)/selftest/$$name.log"; failures=$$((failures + 1)); fi; \
+	done; \
+	for name in $(TB_SELFTEST_FAIL); do \
+	  if ./tb_selftest +case=$$name > $$name.log 2>&1; then echo "planted fault $$name: NOT caught"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -m 1 FAIL $$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_SELFTEST_PASS) $(TB_SELFTEST_FAIL)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
+
+# Build the card testbench with short training timers
+tb-build:
+	@echo "tb: building the card testbench in $(TB_BUILD)/short"
+	$(TB_VERILATOR) --top-module tb_top -GSHORT_TIMERS=1 --Mdir $(TB_BUILD)/short -o tb_top \
+	  $(TB_RTL) $(TB_SV) $(TB_ROOT)/tb/tb_top.sv \
+	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/short_case.cpp $(TB_ROOT)/tests/cases/tb/rate_case.cpp
+
+# Run the short case
+tb-short: tb-build
+	@echo "tb: running the short case, log in $(TB_BUILD)/short/short.log"
+	cd $(TB_BUILD)/short && { ./tb_top +case=short $(TB_ARGS); echo $$? > short.status; } 2>&1 | tee short.log; \
+	  exit $$(cat short.status)
+
+# Build the card testbench with production timers
+tb-rate-build:
+	@echo "tb: building the card testbench in $(TB_BUILD)/rate"
+	$(TB_VERILATOR) --top-module tb_top -GSHORT_TIMERS=0 --Mdir $(TB_BUILD)/rate -o tb_top \
+	  $(TB_RTL) $(TB_SV) $(TB_ROOT)/tb/tb_top.sv \
+	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/short_case.cpp $(TB_ROOT)/tests/cases/tb/rate_case.cpp
+
+# Run the rate case
+tb-rate: tb-rate-build
+	@echo "tb: running the rate case, log in $(TB_BUILD)/rate/rate.log"
+	cd $(TB_BUILD)/rate && { ./tb_top +case=rate +timeout_us=4000 $(TB_ARGS); echo $$? > rate.status; } 2>&1 | tee rate.log; \
+	  exit $$(cat rate.status)

@@ -1,0 +1,111 @@
+// Card testbench top
+`timescale 1ns / 1ps
+
+module tb_top #(
+  parameter bit SHORT_TIMERS = 1
+);
+  import tb_dpi_pkg::*;
+
+  // board reference clock
+  logic ref_clk_25 = 1'b0;
+  always #20.0 ref_clk_25 = ~ref_clk_25;
+
+  // host link
+  wire       link_rx_clk_pin, link_tx_clk_pin;
+  wire [9:0] link_rx_data_pin, link_tx_data_pin;
+
+  host_link_pins host (
+    .enable        (1'b1),
+    .link_clock_out(link_rx_clk_pin),
+    .link_data_out (link_rx_data_pin),
+    .link_clock_in (link_tx_clk_pin),
+    .link_data_in  (link_tx_data_pin)
+  );
+
+  // PHYs
+  wire [3:0]  rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  wire [15:0] rgmii_txd, rgmii_rxd;
+
+  for (genvar p = 0; p < 4; p++) begin : phy
+    rgmii_phy #(.PORT(p)) model (
+      .txc   (rgmii_txc[p]),
+      .tx_ctl(rgmii_tx_ctl[p]),
+      .txd   (rgmii_txd[4*p+:4]),
+      .rxc   (rgmii_rxc[p]),
+      .rx_ctl(rgmii_rx_ctl[p]),
+      .rxd   (rgmii_rxd[4*p+:4])
+    );
+  end
+
+  // management, flash and reboot
+  wire       mdc, mdio, flash_cs_n, flash_mosi, reboot_n;
+  wire [3:0] phy_reset_n;
+  wire       flash_miso = 1'b1;
+
+  pullup (mdio);
+
+  // SRAM
+  wire        sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n;
+  wire [18:0] sram_a;
+  wire [35:0] sram_dq;
+  wire [3:0]  sram_bw_n;
+
+  sram_model memory (
+    .clk     (sram_clk),
+    .address (sram_a),
+    .dq      (sram_dq),
+    .ce_n    (sram_ce_n),
+    .we_n    (sram_we_n),
+    .adv_ld_n(sram_adv_ld_n),
+    .oe_n    (sram_oe_n),
+    .bw_n    (sram_bw_n)
+  );
+
+  // card
+  ouachita_top #(.SHORT_TIMERS(SHORT_TIMERS)) card (
+    .ref_clk_25   (ref_clk_25),
+    .link_rx_clk  (link_rx_clk_pin),
+    .link_rx_data (link_rx_data_pin),
+    .link_tx_clk  (link_tx_clk_pin),
+    .link_tx_data (link_tx_data_pin),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n),
+    .sram_clk     (sram_clk),
+    .sram_a       (sram_a),
+    .sram_dq      (sram_dq),
+    .sram_ce_n    (sram_ce_n),
+    .sram_we_n    (sram_we_n),
+    .sram_adv_ld_n(sram_adv_ld_n),
+    .sram_oe_n    (sram_oe_n),
+    .sram_bw_n    (sram_bw_n),
+    .reboot_n     (reboot_n),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso)
+  );
+
+  // run control and watchdog on simulated time
+  initial begin
+    int timeout_us;
+    int result;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2500;
+    forever begin
+      #1000.0;
+      result = tb_poll($realtime);
+      if (result == 1) $finish;
+      if (result == 2) $fatal(1, "test failed");
+      if ($realtime >= timeout_us * 1000.0) begin
+        tb_timeout($realtime);
+        $fatal(1, "test timed out");
+      end
+    end
+  end
+
+endmodule

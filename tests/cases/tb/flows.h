@@ -1,0 +1,43 @@
+// Flow templates for the top-level cases
+#pragma once
+
+#include <cstdint>
+
+#include "tso_model.h"
+
+namespace cases {
+
+inline tso::Template flow_template(uint16_t flow, bool ipv6, bool vlan, unsigned ip_options, unsigned tcp_options,
+                                   uint16_t mss) {
+  tso::FlowHeader header;
+  header.ipv6 = ipv6;
+  header.vlan = vlan;
+  header.vlan_tci = uint16_t(0x2000 | flow);
+  header.destination_mac = {0x02, 0x00, 0x5E, 0x10, uint8_t(flow >> 8), uint8_t(flow)};
+  header.source_mac = {0x02, 0x00, 0x5E, 0x20, 0x00, 0x01};
+  header.ipv4_source = {192, 168, 1, 10};
+  header.ipv4_destination = {192, 168, uint8_t(flow >> 8), uint8_t(flow)};
+  for (unsigned k = 0; k < 16; ++k) {
+    header.ipv6_source[k] = uint8_t(0x20 + k);
+    header.ipv6_destination[k] = uint8_t(0x90 + k + flow);
+  }
+  header.traffic_class = 0x28;
+  header.flow_label = 0x12345u + flow;
+  header.hop_limit = 61;
+
+  // IPv4 options are NOPs ending in an end-of-list, TCP options a timestamp padded with NOPs
+  header.ip_options.assign(ip_options, 0x01);
+  if (ip_options) header.ip_options.back() = 0x00;
+  header.tcp_options.assign(tcp_options, 0x01);
+  if (tcp_options >= 10) {
+    header.tcp_options[tcp_options - 10] = 8;
+    header.tcp_options[tcp_options - 9] = 10;
+    for (unsigned k = 0; k < 8; ++k) header.tcp_options[tcp_options - 8 + k] = uint8_t(0x11 * (k + 1));
+  }
+  header.source_port = uint16_t(40000 + flow);
+  header.destination_port = 443;
+  header.mss = mss;
+  return tso::make_template(header);
+}
+
+}  // namespace cases

@@ -1,0 +1,44 @@
+# Top-level testbench
+
+The testbench drives only the pins of `ouachita_top`. A host model trains the link, posts templates and descriptors, reads registers and serves the card's reads from host memory. A synchronous SRAM model sits on the SRAM bus, and four PHY models decode the RGMII transmit pins and drive the receive pins. Every frame and every send status is compared with the reference model in `model/`.
+
+Pin timing lives in SystemVerilog (`host_link_pins.sv`, `rgmii_phy.sv`, `rgmii_driver.sv`, `sram_model.sv`), and the link protocol, the scoreboard and the cases live in C++ behind DPI (`host_link.cpp`, `scoreboard.cpp`, `bench.cpp`, and `tests/cases/tb/`).
+
+## Running
+
+The targets are in `tb/tb.mk`. Run them from the repository root with `make -f tb/tb.mk <target>`, or include the file from another makefile.
+
+| Target | What it does |
+|---|---|
+| `tb-selftest` | Runs each component self-test, which must pass, and each planted fault, which must be caught |
+| `tb-short` | Builds with `SHORT_TIMERS=1` and runs the short case that CI runs |
+| `tb-rate` | Builds with production timers and runs the rate case, which is not part of CI |
+
+Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
+
+| Option | Default | Meaning |
+|---|---|---|
+| `+case=` | `short` | Case to run |
+| `+seed=` | 1 | Seed for skews, jitter and the host round trip |
+| `+timeout_us=` | 2500 | Watchdog on simulated time |
+| `+skew_ns=` | 16 | Largest static skew of a host lane, either way |
+| `+jitter_ps=` | 40 | Largest random shift of a host lane edge, either way |
+| `+host_ppm=`, `+phy_ppm=` | 100 | Amplitude of the host clock and RXC drift |
+| `+drift_period_us=` | 300 | Period of the drift |
+| `+round_trip_ns=`, `+round_trip_spread_ns=` | 4000, 0 | Host read round trip and its random extra |
+| `+rate_fragment_bytes=`, `+rate_fragments=`, `+rate_mss=` | 256, 16, 1460 | Sends of the rate case |
+| `+rate_warmup_us=`, `+rate_window_us=`, `+rate_target=` | 200, 1000, 0.99 | Rate measurement window and pass mark |
+
+## Host link model
+
+The host transmitter serializes each 40-bit cycle word on ten lanes at 500 Mb/s with an edge-aligned 250 MHz clock. The clock drifts sinusoidally against the card's 25 MHz reference, each lane has its own static delay, and each lane edge moves by a small random amount so that the card's delay sweep finds real eye edges. The host receiver samples the card's lanes a quarter clock period after each edge of the card's clock, then finds bit slip, block boundary and lane skew from the alignment pattern alone.
+
+Both directions follow the training, marker, credit and epoch rules of the interface specification. The first marker after training is at block 1,024 and carries count 0. Completions leave after the round trip plus a random extra, so they return out of order when the extra is non-zero. Received statuses that the host already holds are ignored, as the specification allows after a retrain.
+
+The host fails the run on a bad CRC-8 or CRC-32, a missing or wrong marker, an unknown type, a card that exceeds its receive-buffer or read-request credits or frees more posted credits than were used, a tag reused while outstanding, and a read outside every open fragment of its port. A link fault is a failure unless the case has announced it.
+
+## SRAM and PHY models
+
+The SRAM model is a 512K x 36 pipelined part with no dead cycles between reads and writes. An address clocked at edge n returns its data 2.5 ns after edge n+1 for capture at edge n+2, write data is taken at edge n+2, and byte enables are taken with the address. Parity bits are stored as written. The model fails the run on a read of a word that was never written, and when the bus differs from what it drives in a read window.
+
+Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it.
