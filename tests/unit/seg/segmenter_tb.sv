@@ -1,0 +1,817 @@
+// Segmenter unit testbench
+module segmenter_tb;
+  import tso_pkg::*;
+
+  class SendPlan;
+    int           id;
+    int           header_length;
+    int           mss;
+    bit           context_error;
+    int           lanes[$];
+    int           lengths[$];
+    int           error_at;
+    int           flush_at;
+    bit           link_down;
+    int           total;
+    byte unsigned payload[$];
+    int           frames_seen;
+    int           segments_seen;
+    bit           exposed;
+    bit           started;
+    bit           finished;
+
+    function new(int send_id);
+      id       = send_id;
+      error_at = -1;
+      flush_at = -1;
+    endfunction
+
+    function bit rejected();
+      return context_error || total == 0 || mss == 0 || header_length + mss > 2044;
+    endfunction
+
+    function int segment_length(int index);
+      int rest = total - index * mss;
+      return rest < mss ? rest : mss;
+    endfunction
+
+    function int full_segments();
+      return (total + mss - 1) / mss;
+    endfunction
+  endclass
+
+  // clock, reset and knobs
+  logic clk_core = 1'b0;
+  logic rst_core = 1'b1;
+  always #5 clk_core = ~clk_core;
+
+  int unsigned random_state = 32'h1234_5678;
+  int          tx_ready_percent      = 80;
+  int          segment_ready_percent = 80;
+  int          result_ready_percent  = 80;
+  int          context_ready_percent = 80;
+  int          context_delay_limit   = 6;
+  int          chunk_gap_limit       = 3;
+  int          header_gap_limit      = 2;
+  int          corrupt_send          = -1;
+
+  int passed = 0;
+  int failed = 0;
+
+  // device
+  logic         send_valid = 1'b0;
+  logic         send_ready;
+  send_info_t   send_info = '0;
+  logic         chunk_valid = 1'b0;
+  logic         chunk_ready;
+  chunk_t       chunk = '0;
+  logic         ring_read_enable;
+  logic [9:0]   ring_read_address;
+  logic [63:0]  ring_read_data;
+  logic         chunk_release_pulse;
+  logic         context_request_valid;
+  logic         context_request_ready = 1'b0;
+  send_info_t   context_request;
+  logic         context_valid = 1'b0;
+  logic         context_ready;
+  context_t     context_info = '0;
+  logic         segment_valid;
+  logic         segment_ready = 1'b0;
+  segment_t     segment;
+  logic         header_write_enable = 1'b0;
+  logic [1:0]   header_write_slot = '0;
+  logic [8:0]   header_write_address = '0;
+  logic [31:0]  header_write_data = '0;
+  logic [3:0]   header_write_mask = '0;
+  logic         header_done_valid = 1'b0;
+  logic [1:0]   header_done_slot = '0;
+  logic         tx_valid;
+  logic         tx_ready = 1'b0;
+  logic [31:0]  tx_data;
+  logic         tx_last;
+  logic [1:0]   tx_last_bytes;
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  send_result_t result;
+  logic         frame_sent_pulse;
+  logic [10:0]  frame_bytes;
+  logic         port_flush = 1'b0;
+  logic         link_down_pulse = 1'b0;
+  logic         segmenter_idle;
+
+  segmenter dut (.*);
+
+  // shared test state
+  SendPlan      pending_plans[$];
+  SendPlan      plan_by_id[int];
+  SendPlan      context_send;
+  logic [7:0]   ring_bytes [8192];
+  int           ring_used;
+  int           ring_next;
+  int           outstanding_start[$];
+  int           outstanding_length[$];
+  int           outstanding_words[$];
+  int           header_jobs_slot[$];
+  int           header_jobs_id[$];
+  int           header_jobs_index[$];
+  int           frame_lengths[$];
+  int           next_send_id = 1;
+  int           cycle_count;
+  int           results_seen;
+  int           progress_cycle;
+
+  //--------------------------------------------------------------------------
+  // Helpers
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  task automatic check(bit condition, string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 25)
+        $display("FAIL at cycle %0d: %s", cycle_count, what);
+    end
+  endtask
+
+  function automatic logic [7:0] header_byte(int id, int index, int position);
+    case (position)
+      0:       return 8'(id);
+      1:       return 8'(id >> 8);
+      2:       return 8'(index);
+      3:       return 8'(index >> 8);
+      default: return 8'(id * 7 + index * 13 + position * 29 + (position >> 3));
+    endcase
+  endfunction
+
+  // Sum the payload in pairs, first byte high, with end-around carry.
+  function automatic logic [15:0] reference_sum(SendPlan plan, int first, int length);
+    int unsigned sum = 0;
+    for (int i = 0; i < length; i += 2) begin
+      int unsigned high = plan.payload[first + i];
+      int unsigned low  = i + 1 < length ? int'(plan.payload[first + i + 1]) : 0;
+      sum += (high << 8) | low;
+    end
+    while (sum >> 16 != 0)
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+    return 16'(sum);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Fetch model
+
+  always @(posedge clk_core) begin
+    cycle_count <= cycle_count + 1;
+    if (ring_read_enable) begin
+      for (int lane = 0; lane < 8; lane++)
+        ring_read_data[8*lane +: 8] <= ring_bytes[ring_read_address * 8 + lane];
+    end else begin
+      ring_read_data <= {next_random(), next_random()};
+    end
+  end
+
+  // Poison every released byte, so a read after its release shows in a frame.
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (chunk_release_pulse) begin
+        check(outstanding_start.size() != 0, "release pulse without an outstanding chunk");
+        if (outstanding_start.size() != 0) begin
+          automatic int start  = outstanding_start.pop_front();
+          automatic int length = outstanding_length.pop_front();
+          for (int i = 0; i < length; i++)
+            ring_bytes[(start + i) % 8192] = 8'(next_random());
+          ring_used -= outstanding_words.pop_front();
+        end
+      end
+    end
+  end
+
+  task automatic present_chunk(chunk_t value);
+    repeat (random_range(0, chunk_gap_limit)) @(negedge clk_core);
+    chunk_valid = 1'b1;
+    chunk       = value;
+    while (!chunk_ready) @(negedge clk_core);
+    @(negedge clk_core);
+    chunk_valid = 1'b0;
+  endtask
+
+  task automatic raise_flush(SendPlan plan);
+    foreach (plan_by_id[id])
+      if (plan_by_id[id].started && !plan_by_id[id].finished)
+        plan_by_id[id].exposed = 1'b1;
+    if (plan.link_down) begin
+      link_down_pulse = 1'b1;
+      @(negedge clk_core);
+      link_down_pulse = 1'b0;
+    end else begin
+      port_flush = 1'b1;
+    end
+  endtask
+
+  task automatic send_one(SendPlan plan);
+    send_info_t info = '0;
+    chunk_t     value;
+    bit         ended = 1'b0;
+
+    info.send_id      = 16'(plan.id);
+    info.flow         = 12'(plan.id);
+    info.total_length = 17'(plan.total);
+    repeat (random_range(0, chunk_gap_limit)) @(negedge clk_core);
+    if (plan.flush_at == 0 && !plan.link_down && chance(50))
+      raise_flush(plan);
+    send_valid = 1'b1;
+    send_info  = info;
+    while (!send_ready) @(negedge clk_core);
+    @(negedge clk_core);
+    send_valid   = 1'b0;
+    plan.started = 1'b1;
+
+    for (int i = 0; i < plan.lengths.size() && !ended; i++) begin
+      int lane   = plan.lanes[i];
+      int length = plan.lengths[i];
+      int words  = (lane + length + 7) / 8;
+      int start;
+
+      bit flush_late = i < plan.lengths.size() - 1;
+
+      if (i == plan.flush_at && !flush_late) begin
+        repeat (random_range(0, 10)) @(negedge clk_core);
+        raise_flush(plan);
+        ended = 1'b1;
+      end else if (i == plan.error_at) begin
+        ended = 1'b1;
+      end else begin
+        while (ring_used + words > 1024) @(negedge clk_core);
+        start = ring_next * 8 + lane;
+        for (int b = 0; b < length; b++) begin
+          byte unsigned data = 8'(next_random());
+          ring_bytes[(start + b) % 8192] = data;
+          plan.payload.push_back(data);
+        end
+        if (plan.id == corrupt_send && i == 0)
+          ring_bytes[start % 8192] = ~ring_bytes[start % 8192];
+        outstanding_start.push_back(start);
+        outstanding_length.push_back(length);
+        outstanding_words.push_back(words);
+        ring_used += words;
+        ring_next = (ring_next + words) % 1024;
+
+        value            = '0;
+        value.ring_word  = 10'(start / 8);
+        value.first_lane = 3'(lane);
+        value.length     = 10'(length);
+        value.last       = i == plan.lengths.size() - 1;
+        present_chunk(value);
+
+        // Flush at any cycle after a chunk that does not end the send.
+        if (i == plan.flush_at) begin
+          repeat (random_range(0, 150)) @(negedge clk_core);
+          raise_flush(plan);
+          ended = 1'b1;
+        end
+      end
+    end
+
+    // End an empty, failed or flushed send with an error chunk, which is not released.
+    if (ended || plan.lengths.size() == 0) begin
+      value       = '0;
+      value.last  = 1'b1;
+      value.error = 1'b1;
+      present_chunk(value);
+    end
+
+    if (port_flush) begin
+      repeat (random_range(1, 20)) @(negedge clk_core);
+      while (!segmenter_idle) @(negedge clk_core);
+      port_flush = 1'b0;
+      @(negedge clk_core);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (!rst_core && pending_plans.size() != 0)
+        send_one(pending_plans.pop_front());
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Header generator model
+
+  // Drop held work on an abort, like the header generator. The model looks
+  // 1 ns after the falling edge, where the fetch model's abort is visible.
+  function automatic bit abort_now();
+    return port_flush || link_down_pulse;
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      #1;
+      context_request_ready = chance(context_ready_percent);
+      if (context_request_valid && context_request_ready) begin
+        automatic SendPlan plan = plan_by_id.exists(int'(context_request.send_id)) ?
+                                  plan_by_id[int'(context_request.send_id)] : null;
+        automatic bit dropped = abort_now();
+        check(plan != null, "context request for an unknown send");
+        @(negedge clk_core);
+        #1;
+        context_request_ready = 1'b0;
+        if (plan != null && !dropped) begin
+          check(plan.total != 0, "context request for an empty send");
+          context_send = plan;
+          repeat (random_range(0, context_delay_limit)) begin
+            dropped |= abort_now();
+            @(negedge clk_core);
+            #1;
+          end
+          if (!dropped && !abort_now()) begin
+            context_valid              = 1'b1;
+            context_info.header_length = 8'(plan.header_length);
+            context_info.mss           = 14'(plan.mss);
+            context_info.error         = plan.context_error;
+            while (!context_ready) begin
+              @(negedge clk_core);
+              #1;
+            end
+            @(negedge clk_core);
+            #1;
+            context_valid = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      #1;
+      segment_ready = chance(segment_ready_percent);
+      if (abort_now()) begin
+        header_jobs_slot.delete();
+        header_jobs_id.delete();
+        header_jobs_index.delete();
+      end
+      if (segment_valid && segment_ready) begin
+        automatic SendPlan plan  = context_send;
+        automatic int      index = 0;
+        check(!plan.rejected(), $sformatf("segment of rejected send %0d", plan.id));
+        if (!plan.rejected()) begin
+          automatic int length;
+          index  = int'(segment.offset) / plan.mss;
+          length = plan.segment_length(index);
+          check(int'(segment.offset) == index * plan.mss && index == plan.segments_seen,
+                $sformatf("send %0d segment offset %0d, expected segment %0d",
+                          plan.id, segment.offset, plan.segments_seen));
+          check(int'(segment.payload_length) == length,
+                $sformatf("send %0d segment %0d length %0d, expected %0d",
+                          plan.id, index, segment.payload_length, length));
+          check(segment.first == (index == 0) &&
+                segment.last == (index * plan.mss + length == plan.total),
+                $sformatf("send %0d segment %0d flags first %0b last %0b",
+                          plan.id, index, segment.first, segment.last));
+          check(index * plan.mss + length <= plan.payload.size(),
+                $sformatf("send %0d segment %0d beyond the delivered bytes", plan.id, index));
+          if (index * plan.mss + length <= plan.payload.size())
+            check(segment.payload_sum == reference_sum(plan, index * plan.mss, length),
+                  $sformatf("send %0d segment %0d payload sum %04h, expected %04h", plan.id, index,
+                            segment.payload_sum, reference_sum(plan, index * plan.mss, length)));
+        end
+        plan.segments_seen++;
+        if (!abort_now()) begin
+          header_jobs_slot.push_back(int'(segment.slot));
+          header_jobs_id.push_back(plan.id);
+          header_jobs_index.push_back(index);
+        end
+      end
+    end
+  end
+
+  // Write the header words, the last one partly, then report the slot.
+  task automatic write_header(int slot, int id, int index);
+    SendPlan plan    = plan_by_id[id];
+    bit      dropped = 1'b0;
+    repeat (random_range(0, header_gap_limit)) begin
+      dropped |= abort_now();
+      @(negedge clk_core);
+      #1;
+    end
+    for (int word = 0; word < (plan.header_length + 3) / 4 && !dropped; word++) begin
+      logic [31:0] data = '0;
+      logic [3:0]  mask = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (word * 4 + lane < plan.header_length) begin
+          data[8*lane +: 8] = header_byte(id, index, word * 4 + lane);
+          mask[lane]        = 1'b1;
+        end
+      end
+      dropped |= abort_now();
+      header_write_enable  = !dropped;
+      header_write_slot    = 2'(slot);
+      header_write_address = 9'(word);
+      header_write_data    = data;
+      header_write_mask    = mask;
+      @(negedge clk_core);
+      #1;
+      header_write_enable = 1'b0;
+      repeat (random_range(0, header_gap_limit)) begin
+        dropped |= abort_now();
+        @(negedge clk_core);
+        #1;
+      end
+    end
+    dropped |= abort_now();
+    if (!dropped) begin
+      header_done_valid = 1'b1;
+      header_done_slot  = 2'(slot);
+      @(negedge clk_core);
+      #1;
+      header_done_valid = 1'b0;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      #1;
+      if (header_jobs_slot.size() != 0 && !abort_now()) begin
+        automatic int slot  = header_jobs_slot.pop_front();
+        automatic int id    = header_jobs_id.pop_front();
+        automatic int index = header_jobs_index.pop_front();
+        write_header(slot, id, index);
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // MAC sink
+
+  initial begin
+    logic [7:0] frame[$];
+    forever begin
+      @(negedge clk_core);
+      tx_ready = chance(tx_ready_percent);
+      if (tx_valid && tx_ready) begin
+        automatic int count = tx_last ? int'(tx_last_bytes) + 1 : 4;
+        for (int lane = 0; lane < count; lane++)
+          frame.push_back(tx_data[8*lane +: 8]);
+        if (tx_last) begin
+          automatic int      id    = int'({frame[1], frame[0]});
+          automatic int      index = int'({frame[3], frame[2]});
+          automatic SendPlan plan  = plan_by_id.exists(id) ? plan_by_id[id] : null;
+          frame_lengths.push_back(frame.size());
+          check(plan != null, $sformatf("frame with unknown send id %0d", id));
+          if (plan != null) begin
+            automatic int length   = plan.segment_length(index);
+            automatic int first    = index * plan.mss;
+            automatic bit matching = 1'b1;
+            check(!plan.finished && index == plan.frames_seen,
+                  $sformatf("send %0d frame %0d out of order", id, index));
+            check(frame.size() == plan.header_length + length &&
+                  first + length <= plan.payload.size(),
+                  $sformatf("send %0d frame %0d has %0d bytes, expected %0d",
+                            id, index, frame.size(), plan.header_length + length));
+            if (frame.size() == plan.header_length + length &&
+                first + length <= plan.payload.size()) begin
+              for (int i = 0; i < plan.header_length; i++)
+                if (frame[i] != header_byte(id, index, i)) matching = 1'b0;
+              for (int i = 0; i < length; i++)
+                if (frame[plan.header_length + i] != plan.payload[first + i]) matching = 1'b0;
+              check(matching, $sformatf("send %0d frame %0d bytes differ", id, index));
+            end
+            plan.frames_seen++;
+          end
+          progress_cycle = cycle_count;
+          frame.delete();
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (frame_sent_pulse) begin
+        check(frame_lengths.size() != 0 && int'(frame_bytes) == frame_lengths[0],
+              "frame counter pulse does not match the frame");
+        if (frame_lengths.size() != 0)
+          void'(frame_lengths.pop_front());
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Result monitor
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      result_ready = chance(result_ready_percent);
+      if (result_valid && result_ready) begin
+        automatic int      id   = int'(result.send_id);
+        automatic SendPlan plan = plan_by_id.exists(id) ? plan_by_id[id] : null;
+        check(plan != null && plan.started && !plan.finished,
+              $sformatf("result for unexpected send %0d", id));
+        if (plan != null) begin
+          if (plan.rejected()) begin
+            check((result.result == STATUS_REJECTED ||
+                   (plan.exposed && result.result == STATUS_ABORTED)) &&
+                  result.segments == 0 && plan.frames_seen == 0,
+                  $sformatf("send %0d result %0d with %0d segments, expected rejected",
+                            id, result.result, result.segments));
+          end else if (plan.error_at >= 0 || plan.flush_at >= 0) begin
+            check(result.result == STATUS_ABORTED && int'(result.segments) == plan.frames_seen &&
+                  plan.frames_seen <= plan.payload.size() / plan.mss,
+                  $sformatf("send %0d result %0d with %0d segments, %0d frames seen",
+                            id, result.result, result.segments, plan.frames_seen));
+          end else if (result.result == STATUS_DONE) begin
+            check(int'(result.segments) == plan.full_segments() &&
+                  plan.frames_seen == plan.full_segments(),
+                  $sformatf("send %0d done with %0d segments, %0d frames, expected %0d",
+                            id, result.segments, plan.frames_seen, plan.full_segments()));
+          end else begin
+            check(plan.exposed && result.result == STATUS_ABORTED &&
+                  int'(result.segments) == plan.frames_seen,
+                  $sformatf("send %0d result %0d with %0d segments, expected done",
+                            id, result.result, result.segments));
+          end
+          plan.finished  = 1'b1;
+          progress_cycle = cycle_count;
+          results_seen++;
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Scenarios
+
+  function automatic SendPlan new_plan(int header_length, int mss);
+    SendPlan plan = new(next_send_id);
+    next_send_id = next_send_id % 65535 + 1;
+    plan.header_length = header_length;
+    plan.mss           = mss;
+    return plan;
+  endfunction
+
+  function automatic void add_chunk(SendPlan plan, int lane, int length);
+    plan.lanes.push_back(lane);
+    plan.lengths.push_back(length);
+    plan.total += length;
+  endfunction
+
+  function automatic int random_mss(int header_length);
+    case (random_range(0, 9))
+      0:       return 1;
+      1:       return random_range(2, 7);
+      2:       return 64;
+      3:       return random_range(8, 120);
+      4:       return 536;
+      5:       return 1460;
+      6:       return 2044 - header_length;
+      7:       return random_range(121, 1000);
+      default: return random_range(1, 600);
+    endcase
+  endfunction
+
+  function automatic int random_length();
+    case (random_range(0, 3))
+      0:       return random_range(1, 16);
+      1:       return 512;
+      default: return random_range(1, 512);
+    endcase
+  endfunction
+
+  function automatic SendPlan random_plan(int chunk_limit);
+    int      header_length = random_range(54, 120);
+    SendPlan plan          = new_plan(header_length, random_mss(header_length));
+    int      chunks        = plan.mss < 8 ? 2 : random_range(1, chunk_limit);
+    repeat (chunks)
+      add_chunk(plan, random_range(0, 7), plan.mss < 8 ? random_range(1, 40) : random_length());
+    return plan;
+  endfunction
+
+  // Stop the run when neither a frame nor a result has arrived for a long time.
+  task automatic wait_result(SendPlan plan);
+    while (!plan.finished) begin
+      @(negedge clk_core);
+      if (cycle_count - progress_cycle > 20_000) begin
+        check(1'b0, $sformatf("send %0d is stuck", plan.id));
+        $display("%0d passed, %0d failed", passed, failed);
+        $fatal(1, "segmenter testbench stopped");
+      end
+    end
+  endtask
+
+  task automatic run_plans(string name, SendPlan plans[$]);
+    int start_cycle  = cycle_count;
+    int frames       = 0;
+    int start_failed = failed;
+    foreach (plans[i]) begin
+      plan_by_id[plans[i].id] = plans[i];
+      pending_plans.push_back(plans[i]);
+    end
+    progress_cycle = cycle_count;
+    foreach (plans[i]) begin
+      wait_result(plans[i]);
+      frames += plans[i].frames_seen;
+    end
+    foreach (plans[i])
+      plan_by_id.delete(plans[i].id);
+    $display("%-40s %5d sends %6d frames %8d cycles %0d failures", name, plans.size(), frames,
+             cycle_count - start_cycle, failed - start_failed);
+  endtask
+
+  task automatic scenario_lanes();
+    SendPlan plans[$];
+    int      lengths[] = '{1, 2, 3, 4, 5, 7, 8, 9, 61, 64, 511, 512};
+    for (int header_length = 54; header_length <= 57; header_length++)
+      for (int lane = 0; lane < 8; lane++)
+        foreach (lengths[i]) begin
+          SendPlan plan = new_plan(header_length, 1460);
+          add_chunk(plan, lane, lengths[i]);
+          plans.push_back(plan);
+        end
+    run_plans("single chunk, every ring and output lane", plans);
+  endtask
+
+  task automatic scenario_carry();
+    SendPlan plans[$];
+    for (int header_length = 54; header_length <= 57; header_length++)
+      for (int first_lane = 0; first_lane < 8; first_lane++)
+        for (int second_lane = 0; second_lane < 8; second_lane++)
+          for (int carry = 1; carry <= 3; carry++) begin
+            SendPlan plan = new_plan(header_length, 1460);
+            add_chunk(plan, first_lane, 4 * random_range(0, 3) + carry);
+            add_chunk(plan, second_lane, random_range(1, 24));
+            add_chunk(plan, random_range(0, 7), random_range(1, 9));
+            plans.push_back(plan);
+          end
+    run_plans("residual bytes carried across chunks", plans);
+  endtask
+
+  task automatic scenario_cuts(int count);
+    SendPlan plans[$];
+    repeat (count) plans.push_back(random_plan(16));
+    run_plans("MSS cuts inside and across chunks", plans);
+  endtask
+
+  task automatic scenario_long();
+    SendPlan plans[$];
+    int      sizes[] = '{1460, 1990, 1, 100};
+    foreach (sizes[i]) begin
+      SendPlan plan = new_plan(54, sizes[i]);
+      for (int c = 0; c < 16; c++) add_chunk(plan, random_range(0, 7), 512);
+      plans.push_back(plan);
+    end
+    run_plans("sixteen 512-byte chunks", plans);
+  endtask
+
+  task automatic scenario_errors(int count);
+    SendPlan plans[$];
+    segment_ready_percent = 5;
+    tx_ready_percent      = 50;
+    repeat (count) begin
+      SendPlan plan = random_plan(8);
+      if (chance(60)) plan.error_at = random_range(0, plan.lengths.size() - 1);
+      plans.push_back(plan);
+    end
+    run_plans("error chunks", plans);
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
+  endtask
+
+  task automatic scenario_rejected(int count);
+    SendPlan plans[$];
+    repeat (count) begin
+      SendPlan plan = random_plan(4);
+      case (random_range(0, 4))
+        0: plan.context_error = 1'b1;
+        1: plan.mss = 0;
+        2: plan.mss = 2045 - plan.header_length;
+        3: begin
+          plan.lanes.delete();
+          plan.lengths.delete();
+          plan.total = 0;
+        end
+        default: ;
+      endcase
+      plans.push_back(plan);
+    end
+    run_plans("rejected sends", plans);
+  endtask
+
+  task automatic scenario_flush(int count);
+    SendPlan plans[$];
+    segment_ready_percent = 5;
+    tx_ready_percent      = 50;
+    repeat (count) begin
+      SendPlan plan = random_plan(8);
+      if (chance(40)) begin
+        plan.flush_at  = chance(20) ? 0 : random_range(0, plan.lengths.size() - 1);
+        plan.link_down = chance(50);
+      end
+      plans.push_back(plan);
+    end
+    run_plans("port flush and link down", plans);
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
+  endtask
+
+  // Measure steady-state cycles a send with every consumer ready.
+  task automatic scenario_budget(int chunks, int length);
+    SendPlan plans[$];
+    int      first_cycle;
+    int      first_results;
+    real     cycles_per_send;
+    tx_ready_percent      = 100;
+    segment_ready_percent = 100;
+    result_ready_percent  = 100;
+    context_ready_percent = 100;
+    context_delay_limit   = 0;
+    chunk_gap_limit       = 0;
+    header_gap_limit      = 0;
+    repeat (40) begin
+      SendPlan plan = new_plan(54, 1460);
+      repeat (chunks) add_chunk(plan, random_range(0, 7), length);
+      plans.push_back(plan);
+    end
+    foreach (plans[i]) begin
+      plan_by_id[plans[i].id] = plans[i];
+      pending_plans.push_back(plans[i]);
+    end
+    progress_cycle = cycle_count;
+    wait_result(plans[9]);
+    first_cycle   = cycle_count;
+    first_results = results_seen;
+    wait_result(plans[39]);
+    cycles_per_send = real'(cycle_count - first_cycle) / real'(results_seen - first_results);
+    foreach (plans[i]) plan_by_id.delete(plans[i].id);
+    $display("budget: %0d x %0d-byte chunks, %0.1f cycles a send", chunks, length, cycles_per_send);
+    if (chunks == 1)
+      check(cycles_per_send <= 120.0, "single 64-byte sends exceed 120 cycles");
+    else
+      check(cycles_per_send <= real'(chunks * length + 58) / 4.0 * 1.5,
+            "send throughput below 32 bits a cycle with margin");
+    tx_ready_percent      = 80;
+    segment_ready_percent = 80;
+    result_ready_percent  = 80;
+    context_ready_percent = 80;
+    context_delay_limit   = 6;
+    chunk_gap_limit       = 3;
+    header_gap_limit      = 2;
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) random_state = seed == 0 ? 1 : seed;
+    if ($value$plusargs("corrupt=%d", corrupt_send))
+      $display("corrupting one ring byte of send %0d", corrupt_send);
+    $display("segmenter testbench, seed %0d", random_state);
+    foreach (ring_bytes[i]) ring_bytes[i] = 8'(next_random());
+
+    repeat (5) @(negedge clk_core);
+    rst_core = 1'b0;
+    @(negedge clk_core);
+    check(segmenter_idle, "idle after reset");
+
+    scenario_lanes();
+    scenario_carry();
+    scenario_cuts(300);
+    scenario_long();
+    scenario_errors(200);
+    scenario_rejected(100);
+    scenario_flush(150);
+    scenario_cuts(200);
+    scenario_budget(1, 64);
+    scenario_budget(16, 64);
+    scenario_budget(1, 256);
+
+    repeat (50) @(negedge clk_core);
+    check(segmenter_idle, "idle at the end");
+    check(outstanding_start.size() == 0, "every chunk released");
+    check(frame_lengths.size() == 0, "one counter pulse a frame");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "segmenter testbench failed");
+    $finish;
+  end
+
+endmodule
