@@ -631,3 +631,108 @@ one flow's block. The card writes its words to SRAM as one burst that no fill ca
 enter, drops the flow from every flow cache, and retires the update only when the
 SRAM controller has acknowledged the burst. A register read of the template window
 returns the SRAM word.
+
+Ordering and collisions
+-----------------------
+
+Posted writes and register reads are decoded from one in-order queue, and the
+decoder takes no further packet until a template update has retired. The table
+gives the outcome wherever two requests can meet on one address or resource. Where
+it says that the order is free, a testbench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Template update and a send queued before it
+     - The send uses the old or the new template, never a mixture, also when an
+       sram reset falls inside the update. Which one is free.
+   * - Template update and a send already running
+     - The running send keeps the template that it copied when it started, for
+       every segment.
+   * - Template update and a descriptor posted after it
+     - The send uses the new template.
+   * - Two updates of one flow
+     - They are applied in posting order, and a send uses one of them whole.
+   * - Register write, then a read of the same address
+     - The read returns the written value. A read of the template window after an
+       update returns the updated word.
+   * - Register read and a counter event in the same cycle
+     - The read returns the count before or after the event. Which one is free.
+   * - Two ports sending on one flow
+     - Each port fills its own cache entry, and both sends use the template
+       independently. An update drops the flow from both caches.
+   * - Descriptor posted into a full queue
+     - The descriptor is dropped whole and counted in POSTS_DROPPED. It gets no
+       status and does not change LAST_SEND_ID, even if a slot frees before its
+       doorbell.
+   * - Descriptor posted to a held port, or while the link is down
+     - The send is accepted and ends with an aborted status.
+   * - Completion for a send that was aborted while its port was held
+     - The tag is still outstanding. The completion is written to the ring and
+       its data discarded, and the tag is then free.
+   * - Completion whose epoch is stale after a retrain
+     - It is dropped before it reaches a ring, and nothing else changes.
+   * - Completions of different reads
+     - They may arrive in any order. Each port uses its data in send order.
+   * - PAUSE received during a send
+     - Frames not yet started wait for the pause to expire, and the frame on the
+       wire completes. The status is sent when the last segment has been handed
+       to the MAC, which can be before the pause ends.
+   * - Send status lost by a retrain
+     - It is sent again after training, by the status keep rule in Epochs and
+       retraining. You may receive a status twice and ignore the repeat.
+   * - Statuses of one port
+     - They follow queue order. The order between ports is free.
+   * - Read requests, statuses and received frames to the host
+     - Read requests and statuses go before received frames, and no packet is
+       interrupted. The order between ports is free.
+   * - MDIO_COMMAND, FLASH_CONTROL or FLASH_DATA written while busy
+     - The write is ignored, so you poll the busy bit first.
+
+Received-frame check result
+---------------------------
+
+Bits 33:26 of a received-frame header carry the result of the receive check. Bits
+2 to 6 say what the check found in the frame, and bits 0 and 1 say whether the
+checksums that it could check are correct. A checksum bit is clear when its check
+was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result bit
+     - Header bit
+     - Set when
+   * - 0
+     - 26
+     - The IPv4 header checksum is correct
+   * - 1
+     - 27
+     - The TCP or UDP checksum is correct, or the frame is UDP over IPv4 with a
+       checksum field of zero
+   * - 2
+     - 28
+     - The frame carries IPv4
+   * - 3
+     - 29
+     - The frame carries IPv6
+   * - 4
+     - 30
+     - The IP packet carries TCP (not for a fragment)
+   * - 5
+     - 31
+     - The IP packet carries UDP (not for a fragment)
+   * - 6
+     - 32
+     - The frame has a VLAN tag
+   * - 7
+     - 33
+     - Never, it is zero
+
+The IPv4 header may carry options. An IPv6 packet whose next header is not TCP or
+UDP has bits 4 and 5 clear. A fragment (IPv4 more-fragments bit set or a non-zero
+offset) has bits 1, 4 and 5 clear. The TCP and UDP checksums cover the IP
+payload as the IP header gives its length, never the Ethernet padding, and a
+frame shorter than that length has bit 1 clear.

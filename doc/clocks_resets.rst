@@ -1,0 +1,310 @@
+Clock and reset plan
+====================
+
+The card runs from one 25 MHz board reference, two PLLs, the host's forwarded
+link clock and the four PHY receive clocks. Every pair of clock domains is
+treated as asynchronous, the outputs of one PLL included. Data crosses only
+through dual-clock FIFOs, the dual-clock fetch rings and handshake or Gray-coded
+synchronizers, and single control bits through two or three flops marked
+``async_reg``. The 250 MHz edge clocks drive only the gearing cells, whose fabric
+side runs on the CLKDIVF output of the same edge clock.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Source
+     - Used by
+   * - ref
+     - 25 MHz
+     - Board oscillator on ball C2 (ULC_GPLL0T_IN)
+     - PLL A, PLL B, power-on and PHY reset timers
+   * - core
+     - 75 MHz
+     - PLL B ``CLKOS``
+     - Every engine, register bus, MDIO, update control, clock monitors
+   * - sram
+     - 100 MHz
+     - PLL A ``CLKOS2``
+     - SRAM controller, forwarded SRAM clock (inverted)
+   * - sram capture
+     - 100 MHz, 2 ns after sram
+     - PLL A ``CLKOS3``
+     - Reserved for read capture, not used by the controller
+   * - gtx
+     - 125 MHz
+     - PLL A ``CLKOP`` (feedback)
+     - Four MAC transmitters, TXD and TX_CTL output cells
+   * - gtx90
+     - 125 MHz, 2 ns (90°) after gtx
+     - PLL A ``CLKOS``
+     - The four TXC output cells only
+   * - transmit edge
+     - 250 MHz
+     - PLL B ``CLKOP`` (feedback) through ECLKSYNCB
+     - ODDRX2F cells of the link transmitter and its forwarded clock
+   * - link_tx
+     - 125 MHz
+     - CLKDIVF (divide by 2) of the transmit edge clock
+     - Link transmitter
+   * - receive edge
+     - 250 MHz
+     - Host's forwarded clock on PCLKT6_1 (H3) through ECLKSYNCB
+     - IDDRX2F cells of the link receiver
+   * - link_rx
+     - 125 MHz
+     - CLKDIVF (divide by 2) of the receive edge clock
+     - Link receiver, write ports of the four fetch rings, fetch tag-table read
+   * - rx0 to rx3
+     - 125 MHz ±100 ppm
+     - Each PHY's RXC on a PCLK ball of its own bank
+     - One MAC receiver each
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - PLL
+     - Input and feedback
+     - VCO
+     - Outputs (divider, phase)
+   * - A
+     - 25 MHz, ``CLKI_DIV`` 1, ``CLKFB_DIV`` 5 on ``CLKOP``
+     - 500 MHz
+     - ``CLKOP`` 4 (125 MHz), ``CLKOS`` 4 with one extra phase step (125 MHz, +2 ns),
+       ``CLKOS2`` 5 (100 MHz), ``CLKOS3`` 5 with one extra phase step (100 MHz, +2 ns)
+   * - B
+     - 25 MHz, ``CLKI_DIV`` 1, ``CLKFB_DIV`` 10 on ``CLKOP``
+     - 750 MHz
+     - ``CLKOP`` 3 (250 MHz), ``CLKOS`` 10 (75 MHz)
+
+A coarse phase of ``DIV - 1`` gives zero phase, and each further step adds one VCO
+period, which is 2 ns in PLL A. That step is a quarter of the 8 ns gtx period, so
+``CLKOS`` of PLL A is the 90-degree copy. PLL A sits in the upper-left corner next
+to the reference ball, and PLL B in the upper-right corner, fed over the primary
+clock network.
+
+Reset sequence
+--------------
+
+Every domain reset is active high, asserted asynchronously and released through a
+synchronizer on its own clock (three flops, or two in the link unit). At
+configuration the power-on timer and the PHY hold timer start from their
+configuration values, because the reference domain has no reset of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted while
+     - Released
+   * - ``rst_gtx``, ``rst_sram``
+     - Power-on timer runs (4,096 ref cycles, 164 µs), or PLL A is out of lock
+     - Three gtx or sram cycles after both end
+   * - ``rst_core``
+     - Power-on timer runs, or PLL B is out of lock
+     - Three core cycles after both end
+   * - ``rst_link_request`` (both link domains)
+     - Core in reset, link_rx clock not running steadily, a link fault, and 15 core cycles after it
+     - Two link_rx or link_tx cycles after it ends
+   * - ``rst_rx[p]``
+     - Core in reset, or RXC ``p`` not running steadily
+     - Three RXC cycles after it ends
+   * - ``port_flush[p]``
+     - Core in reset, or RXC ``p`` stopped
+     - When RXC ``p`` runs steadily and the port holds no send
+   * - ``phy_reset_n[p]``
+     - Core in reset, the PHY hold timer runs (262,144 ref cycles, 10.5 ms), or PHY_RESET bit ``p`` is set
+     - One core cycle after all end
+
+The clock monitors run in the core domain. Each divides its watched clock by 8
+and samples the result through three flops, so an edge arrives every 32 ns (more
+than two core periods) and none is missed. A clock with no edge for 300 core
+cycles (4 µs) is stopped. It runs steadily again after 3,750 core cycles (50 µs)
+of edges for the link_rx clock, and after 75,000 core cycles (1 ms) for an RXC.
+
+After configuration, therefore, the PLLs lock and the timer ends after 164 µs, the
+core, sram and gtx domains run, the link domains follow 50 µs after the host clock
+is seen, and the link trains. The PHYs leave reset after 10.5 ms, and each port
+is released 1 ms after its RXC starts. What a reset of one domain alone does to
+the card and to the host is given in Specification of the segmentation offload
+card, section Resets.
+
+Clock crossings
+---------------
+
+The table lists every crossing in the RTL. A Gray-coded pointer or count is
+correct only when the routed delays of its bits differ by less than one period of
+its source clock, and a handshake or quasi-static bus only when its data arrives
+before the control that qualifies it, so those routed delays are the bounds that
+the routed design must meet. Latency is counted in destination cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal or FIFO
+     - Mechanism
+     - Bound
+   * - async
+     - ref
+     - PLL A and PLL B lock
+     - Two flops
+     - Lock changes are slow, latency 2
+   * - ref
+     - core, sram, gtx
+     - Power-on and lock hold
+     - ``reset_release``, asynchronous assert, three-flop release
+     - Release 3 cycles after the hold ends
+   * - async
+     - core
+     - PLL locks (STATUS register), PHY hold
+     - Two flops each
+     - Latency 2
+   * - core
+     - rx0 to rx3
+     - ``rx_hold`` to ``rst_rx[p]``
+     - ``reset_release`` in the rx domain
+     - Release 3 RXC cycles after the hold ends
+   * - rx0 to rx3, link_rx
+     - core
+     - Clock monitors
+     - Watched clock divided by 8, three flops, edge detect
+     - Half period of the divided clock 32 ns, more than two core periods
+   * - core
+     - link_rx, link_tx
+     - ``rst_link_request``
+     - ``link_sync_reset``, asynchronous assert, two-flop release
+     - Release 2 cycles after the request ends
+   * - link_rx
+     - core
+     - Posted FIFO, 512 × 66 bits
+     - ``link_fifo``, Gray pointers through two flops, packet committed at its end, both sides reset together
+     - Pointer bit skew below 8 ns, latency 3
+   * - core
+     - link_tx
+     - Posted words freed, 16-bit count
+     - ``link_sync_count``, Gray count through two flops, at most one step a core cycle
+     - Bit skew below 13.3 ns
+   * - core
+     - link_tx
+     - Register-read slots freed, 8-bit count
+     - ``link_sync_count``
+     - Bit skew below 13.3 ns
+   * - link_rx
+     - core
+     - Tag-done FIFO, 8 × 7 bits
+     - ``link_fifo``, committed on each entry
+     - Pointer bit skew below 8 ns, latency 3
+   * - link_rx
+     - core
+     - Fetch rings, 1,024 × 64 bits each
+     - Dual-clock EBR, written in link_rx and read in core only after the read's tag-done entry has crossed
+     - Last ring write at least 3 core cycles (40 ns) before the read
+   * - core
+     - link_rx
+     - Fetch tag table (ring base and span of each tag)
+     - Distributed RAM written in core at the grant and read in link_rx when the completion arrives
+     - Written at least one host round trip (1 µs or more) before it is read
+   * - link_rx
+     - core
+     - Link state, credit limits, host's last statuses (93 bits)
+     - ``link_sync_bus``, toggle request and acknowledge through two flops each
+     - Data delay below 13.3 ns, latency about 4
+   * - link_rx
+     - core
+     - Epoch
+     - Two flops, level
+     - Changes at the start of training, more than 20 µs before ``link_up``
+   * - link_rx
+     - link_tx
+     - Receiver training state (restart toggle, aligned, peer alive, ready, peer ready)
+     - Two flops a bit, each bit used alone
+     - Each level held for many cycles, latency 2
+   * - link_tx
+     - link_rx
+     - Transmitter up
+     - Two flops
+     - Latency 2
+   * - core
+     - link_tx
+     - Card's last accepted send ids (68 bits)
+     - ``link_sync_bus``
+     - Data delay below 8 ns
+   * - core
+     - link_tx
+     - Card-to-host FIFO, 512 × 65 bits
+     - ``link_fifo``, whole packets only, both sides reset together
+     - Pointer bit skew below 13.3 ns, latency 3
+   * - core
+     - gtx
+     - MAC transmit FIFO, 1,024 × 36 bits, each port
+     - ``mac_frame_fifo``, Gray pointers through two flops, frame committed at its end, both sides reset together, each side open only when the other is out of reset
+     - Pointer bit skew below 13.3 ns, latency 2
+   * - core
+     - gtx
+     - PAUSE request, each port
+     - Three flops, level
+     - Latency 3
+   * - core
+     - gtx
+     - PAUSE quanta and MAC address (64 bits), each port
+     - Quasi-static, three flops, taken when two samples agree
+     - Stable for 3 gtx cycles before use
+   * - rx0 to rx3
+     - gtx
+     - PAUSE received (toggle) and its quanta (16 bits)
+     - Toggle through three flops, quanta held until the next PAUSE frame
+     - Quanta stable for at least 672 ns after the toggle
+   * - rx0 to rx3
+     - core
+     - MAC receive FIFO, 1,024 × 36 bits
+     - ``mac_frame_fifo``, frame committed at its end, a bad frame dropped by rewinding the write pointer
+     - Pointer bit skew below 8 ns, latency 2
+   * - rx0 to rx3
+     - core
+     - PAUSE received (toggle) for PAUSE_RECEIVED
+     - Three flops, edge detect
+     - PAUSE frames at least 672 ns apart
+   * - gtx
+     - core
+     - PAUSE sent (toggle) for PAUSE_SENT
+     - Three flops, edge detect
+     - PAUSE frames at least 672 ns apart
+   * - core
+     - sram
+     - SRAM request queue, 16 × 56 bits
+     - ``sram_crossing_fifo``, Gray pointers through two flops
+     - Pointer bit skew below 10 ns, latency 3
+   * - sram
+     - core
+     - SRAM response queue, 512 × 36 bits
+     - ``sram_crossing_fifo``
+     - Pointer bit skew below 10 ns, latency 3
+   * - sram
+     - core
+     - sram reset, and the sram side running
+     - Reset held through three flops (``sram_reset_pulse`` at its end), running flag through two
+     - Latency 3
+   * - core
+     - sram
+     - core reset
+     - Two flops, asynchronous assert
+     - Latency 2
+   * - async
+     - core
+     - MDIO input, flash MISO
+     - Two flops each
+     - Sampled 2 core cycles late, allowed for in Timing budgets of the external interfaces
+   * - receive edge, transmit edge
+     - link_rx, link_tx
+     - IDDRX2F and ODDRX2F gearing
+     - Hard cells clocked by the edge clock and its own CLKDIVF
+     - Not a crossing, both clocks come from one edge clock
+
+The receive check has no RTL yet. By plan it runs entirely in the core domain and
+adds no crossing, since its input is the core side of the MAC receive FIFO.

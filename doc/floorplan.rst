@@ -1,0 +1,167 @@
+Floorplan
+=========
+
+The floorplan follows the pins. Ports 0 and 1 have their RGMII balls on the left
+edge and ports 2 and 3 on the right, so each port's engines sit in the quadrant of
+its MAC and take their block RAMs from the EBR rows of that quadrant. The link
+receiver sits by bank 6 in the lower left, the link transmitter by bank 3 in the
+lower right, the SRAM controller under the top banks, and the queue manager, which
+every port talks to, in the centre. The only long path is the completion write
+from the link receiver to the fetch rings of ports 2 and 3, which crosses the die
+and is registered on the way.
+
+Device grid
+-----------
+
+The figures below come from the Project Trellis database for the LFE5U-85F
+(tilegrid and package I/O tables). The tile grid has columns 0 to 126 and rows 0
+to 95, with row 0 at the top, and nextpnr places by the same column (x) and row
+(y). The 208 EBRs lie in four rows at tile rows 22, 46, 70 and 82, about 52 to a
+row between columns 4 and 122, about half of them on each side of column 63. The
+two upper rows serve the upper quadrants and the two lower rows the lower ones.
+
+.. list-table:: Where the pins are
+   :header-rows: 1
+
+   * - Interface
+     - Bank
+     - Edge
+     - Tile rows of its balls
+   * - RGMII port 0
+     - 7
+     - Left, column 0
+     - 35 to 44
+   * - RGMII port 1
+     - 6
+     - Left, column 0
+     - 47 to 77
+   * - RGMII port 2
+     - 2
+     - Right, column 126
+     - 35 to 44
+   * - RGMII port 3
+     - 3
+     - Right, column 126
+     - 47 to 77
+   * - Host link receive
+     - 6
+     - Left, column 0
+     - 47 to 89
+   * - Host link transmit
+     - 3
+     - Right, column 126
+     - 47 to 89
+   * - SRAM data
+     - 0
+     - Top, row 0
+     - Columns 4 to 65
+   * - SRAM address, clock and controls
+     - 1
+     - Top, row 0
+     - Columns 69 to 112
+   * - 25 MHz reference
+     - 7
+     - Left, column 0
+     - 11
+
+Regions
+-------
+
+The regions are set by the flow's nextpnr pre-place script, which constrains each
+unit's cells by hierarchical name and stops when a region matches no cell, so that
+a renamed instance cannot silently fall out of the floorplan. The I/O cells and
+gearing cells are left out, because their balls fix them. Regions may overlap, and
+the shared regions in the centre and along the edges overlap the port quadrants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Contents
+     - EBR rows
+   * - ``port0``
+     - 1 to 62
+     - 1 to 47
+     - Port 0: MAC, receive check, segmenter, header generator and flow cache,
+       fetch engine and fetch ring
+     - 22, 46
+   * - ``port1``
+     - 1 to 62
+     - 48 to 94
+     - Port 1, as port 0
+     - 70, 82
+   * - ``port2``
+     - 64 to 125
+     - 1 to 47
+     - Port 2, as port 0
+     - 22, 46
+   * - ``port3``
+     - 64 to 125
+     - 48 to 94
+     - Port 3, as port 0
+     - 70, 82
+   * - ``link_receive``
+     - 1 to 16
+     - 48 to 94
+     - Link receiver, training, gearbox and framing, write sides of the posted and tag-done FIFOs, first ring write register
+     - 70, 82
+   * - ``link_transmit``
+     - 110 to 125
+     - 48 to 94
+     - Link transmitter, read side of the card-to-host FIFO
+     - 70, 82
+   * - ``sram``
+     - 4 to 112
+     - 1 to 22
+     - SRAM controller and its request and response queues
+     - 22
+   * - ``centre``
+     - 50 to 76
+     - 30 to 64
+     - Queue manager, fetch-ahead pipeline, fetch tag table and read-request queue
+     - 46
+   * - ``ring_relay``
+     - 58 to 68
+     - 46 to 72
+     - Second ring write register, for the rings of ports 2 and 3
+     - None
+
+Block RAM use
+-------------
+
+Each port needs about 27 EBRs by the unit estimates of the requirements (5 for
+fetch, 12 for the segmenter, 2 for the flow cache, 4 for the MAC and 4 for the
+receive check), and each quadrant offers about 52 in its two rows, so a port uses
+about half of its quadrant's EBRs. The shared units need 14 more (8 for the
+queues, 4 for the link FIFOs and 2 for the SRAM controller), which come from the
+middle of row 46 and from the rows beside the link banks and under the SRAM.
+The line buffers and the fetch ring of a port are its largest memories, and both
+stay in its own quadrant, so the segmenter's rotator and checksum loop never
+reach across the die.
+
+Completion write path
+---------------------
+
+Completion payload is written into the fetch rings in the link_rx domain (8 ns)
+from the link receiver in the lower left. The rings of ports 0 and 1 are on the
+same side. The rings of ports 2 and 3 are more than 60 columns away, so the write
+(enable, port, address and 64 data bits) is registered once beside the receiver
+and once more in ``ring_relay`` at the centre before it reaches their rings. Each
+stage then spans about half the die. The extra stage delays the ring writes of
+ports 2 and 3 by one link_rx cycle, which the tag-done event covers, since it
+crosses to the core through a FIFO that takes at least three core cycles. The
+routed delay of each stage is read from the nextpnr timing report for the link_rx
+clock, and it must meet the 8 ns period like every other link_rx path.
+
+Other paths
+-----------
+
+The card-to-host FIFO is written at the centre and read at the right edge, and the
+posted FIFO is written at the left edge and read at the centre. Both are
+dual-clock EBRs whose pointers cross through synchronizers, so their long wires
+carry only data held in the memory and Gray-coded pointers, which the crossing
+bounds in Clock and reset plan limit. Each port's TXC, TXD and TX_CTL output cells
+and RXC input are fixed by the pin plan, and the MAC's FIFOs sit next to them in
+the port's quadrant.

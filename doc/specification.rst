@@ -1,0 +1,546 @@
+Specification of the segmentation offload card
+==============================================
+
+The card takes large TCP sends from an embedded host and transmits them on four
+gigabit Ethernet ports, cut at the flow's MSS, with IPv4 or IPv6 and TCP headers
+and both checksums filled in. It is a single LFE5U-85F (speed grade 7, CABGA554)
+between the host link, four RGMII PHYs and a 2 MB pipelined SRAM that holds the
+flow templates. There is no processor on the card. You reach the registers,
+templates and send queues through packets on the host link, and received frames
+come back to you the same way. The bits of those packets, the descriptor, the
+template and the register map are fixed in the Interface of the segmentation
+offload card. This chapter says what the card does with them.
+
+A send
+------
+
+A send goes through the card in these steps.
+
+#. You write the flow's template into the template window once, and again
+   whenever the flow changes. The card writes it to SRAM and drops the flow from
+   the flow caches before the update retires.
+#. You write a descriptor into the port's queue window. The write of its last
+   fragment word rings the doorbell, and the card accepts the send. It counts it
+   in SENDS_ACCEPTED, records its id in LAST_SEND_ID and queues it. Each port
+   queue holds 16 descriptors, which is also the number of sends you may have
+   outstanding on a port.
+#. When the descriptor reaches the head of its queue, the port's header generator
+   looks up the flow in its flow cache. On a miss it reads the control word and
+   the header words of the template from SRAM.
+#. Fetch walks the fragments and issues reads of at most 512 bytes, one tag and
+   one reservation of ring space for each read. The completions are written into
+   the port's 8 KB fetch ring as they arrive, in any order.
+#. The segmenter takes the completed reads in send order, packs their bytes
+   through the rotator into a 2 KB line-buffer slot behind the header area, and
+   closes the slot at the MSS or at the end of the send. The header generator
+   then writes the header with the per-segment fields and both checksums, and the
+   slot is copied to the MAC.
+#. When the last segment has been handed to the MAC, the card sends you a status
+   with the number of segments that left the port complete.
+
+The per-segment fields (sequence number, identification, lengths, flags and
+checksums) and the legal template are defined in the Interface of the
+segmentation offload card, sections Send descriptor and Flow template.
+
+Units
+-----
+
+A unit runs in the 75 MHz core domain unless the table says otherwise. The
+ports of each unit are listed in Unit interfaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Clocks
+     - Role
+   * - ``host_link``
+     - 1
+     - link_rx, link_tx, core
+     - Gearing, per-lane delay training, gearbox, packet framing and CRCs, credits, posted and card-to-host FIFOs
+   * - ``queue_manager``
+     - 1
+     - core
+     - Packet decode, registers, descriptor queues, status keep and resend, card-to-host arbiter, template updates
+   * - ``fetch``
+     - 1 (four port engines)
+     - core, link_rx
+     - Descriptor walk, fetch-ahead pipeline, tag tables, fetch rings
+   * - ``segmenter``
+     - 4
+     - core
+     - Rotator, MSS cut, line-buffer slots, payload sum, copy to the MAC, send result
+   * - ``header_generator``
+     - 4
+     - core
+     - Flow cache, send context, header fill and checksums
+   * - ``sram_controller``
+     - 1
+     - core, sram
+     - One in-order queue for five requesters, byte parity, SRAM pins
+   * - ``mac``
+     - 4
+     - core, gtx, rx0 to rx3
+     - RGMII cells, framing, FCS, PAUSE, transmit and receive FIFOs
+   * - Receive check
+     - 4
+     - core
+     - Parse, checksum check, 8 KB store-and-forward buffer, delivery to the host
+   * - ``clocks_resets``
+     - 1
+     - ref, core
+     - PLLs, resets, clock monitors, MDIO, PHY resets, update control, reboot
+
+The clocks and the crossings between them are given in Clock and reset plan.
+
+Port pipeline
+-------------
+
+The four ports are identical and independent. They share only the fetch-ahead
+pipeline, which grants one read a cycle round-robin across the ports, the host's
+read-request credits, the SRAM and the card-to-host direction of the link. A
+stall or abort on one port does not hold another, except through those shared
+resources.
+
+.. list-table:: Storage of one port
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Holds
+   * - Descriptor queue
+     - 16 descriptors of up to 160 bytes
+     - Accepted sends not yet started
+   * - Flow cache
+     - 16 templates
+     - Control word and header bytes of recently used flows
+   * - Tags
+     - 16
+     - Reads outstanding on the host link
+   * - Fetch ring
+     - 1,024 words of 64 bits (8 KB)
+     - Completion payload at its host byte lanes
+   * - Line-buffer slots
+     - 4 of 2 KB
+     - One frame image each, header area first
+   * - MAC transmit FIFO
+     - 1,024 words of 32 bits (4 KB)
+     - Whole frames only, so transmit cannot underrun
+   * - MAC receive FIFO
+     - 1,024 words of 32 bits (4 KB)
+     - Received frames crossing from the rx domain
+   * - Receive buffer
+     - 8 KB
+     - Checked frames waiting for host credits
+
+Every stage of a port must finish a send within 120 core cycles in steady state,
+because the smallest send that must reach 70 % of line rate (one 64-byte fragment)
+arrives every 121.7 cycles. The derivation and the other rate figures are in
+Rates, sizes and margins.
+
+A send ends in one of three results. It is rejected, with zero segments, when its
+fragment lengths do not add up to its total length, when its total length is
+zero, when its template is not legal, or when a template word read for it has a
+parity error. It is aborted when a completion for it comes back with the error
+bit, when its port is held for a stopped PHY clock, or when the link goes down.
+Otherwise it is done.
+
+Flow templates and the flow cache
+---------------------------------
+
+A template is 64 SRAM words at word address ``flow * 64``. Each port's flow cache
+keeps 16 templates and fills a missing one with the control word and
+``ceil(header length / 4)`` header words, so a fill is 15 words for a 54-byte
+IPv4 header and 48 words at the 188-byte limit. The lookup starts when a
+descriptor reaches the head of its queue, so the fill overlaps the previous send.
+
+When a send starts, its header bytes, header length and MSS are copied into the
+port's send context. All segments of the send are built from that copy, whatever
+happens to the template afterwards.
+
+A template update is one posted write to the template window, within one flow's
+256-byte block. The card handles it as follows.
+
+#. The queue manager stages the words and writes them to SRAM as one burst. The
+   SRAM controller keeps its grant for the whole burst, so no fill can read
+   between its words.
+#. When the last word of the burst has been queued, the queue manager drops the
+   flow from every flow cache. A fill of that flow that was in flight is
+   discarded when it returns, and the next lookup fills again.
+#. The update retires when the SRAM controller acknowledges the burst. The queue
+   manager takes no further posted packet until then, so a register read that
+   follows the update returns only after the update is in SRAM.
+
+A send that starts after the update has retired uses the new template. A send
+queued before it uses the old or the new template, never a mixture. The outcome
+of each such collision is listed in the Interface of the segmentation offload
+card, section Ordering and collisions.
+
+Receive path
+------------
+
+Each MAC receiver checks the preamble and the FCS in its own rx domain and passes
+the frame without FCS into its receive FIFO. The receive check parses Ethernet,
+one VLAN tag, IPv4 and IPv6, checks the IPv4 header checksum and the TCP or UDP
+checksum, and stores the frame in the port's 8 KB buffer. The frame then goes to
+you as one received-frame packet, with its port, length and check result
+(Interface of the segmentation offload card, section Received-frame check
+result). A frame is passed on only after all of it has been checked.
+
+A frame with a bad FCS is dropped and counted in RX_FCS_ERRORS. A frame that finds
+no room in the receive buffer is dropped and counted in RX_DROPPED. While receive
+enable in PORT_CONTROL is clear, the port's frames are dropped and counted
+in RX_DROPPED. A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by
+the transmitter, and it is not passed to you.
+
+The receive check asks its MAC to send PAUSE (quanta 0xFFFF) while the buffer has
+less than 4,096 bytes free, and to release it (quanta 0) once 6,144 bytes are
+free again. While PAUSE is requested the MAC repeats it every half quanta time.
+The threshold covers what can still arrive after the decision: the frame being
+received (1,522 bytes), a maximum frame that the peer starts while the card's own
+PAUSE waits behind a frame on the wire (1,522 bytes), and the peer's reaction
+time of 512 bit times (64 bytes), 3,108 bytes in all.
+
+Faults and aborts
+-----------------
+
+Every send that the card accepts ends with exactly one status (done, aborted or
+rejected) unless the core domain is reset, which is described under Resets. A
+descriptor posted to a port that is held, or while the link is down, is accepted
+and ends with an aborted status. A frame on the wire is not cut silently. It is
+either completed or ended with TX_ER. Slots that have already been handed to the
+MAC are always completed, and the other slots of an aborted send are discarded.
+
+Stopped PHY clock
+~~~~~~~~~~~~~~~~~
+
+The clocks unit watches each RXC from the core domain. When it sees no edge for
+300 core cycles (4 µs), it holds the port (``port_flush``) and holds the port's
+receiver in reset. While the port is held:
+
+* its queued descriptors, and any descriptor posted to it, end with an aborted
+  status in queue order,
+* fetch issues no read for it and keeps each tag until its completion arrives or
+  the link is reset,
+* the running send ends with an aborted status once its outstanding completions
+  have arrived, and its slots that are not yet on their way to the MAC are
+  discarded,
+* the transmitter keeps running on the gtx clock, so frames already in the MAC
+  leave complete.
+
+The port is released when RXC has run steadily for 75,000 core cycles (1 ms) and
+the port holds no send. The other three ports are not affected.
+
+Link loss
+~~~~~~~~~
+
+The link goes down on any fault listed in the Interface of the segmentation
+offload card, section Link words, on a read that has been outstanding for 100 µs
+(detected between 100 µs and 117 µs), and when the link_rx clock stops for 300
+core cycles. Both link domains are then reset, and the card:
+
+* frees all tags and drops the read requests that have not left the card,
+* ends all started and queued sends with an aborted status, keeping the
+  frames already handed to the MACs,
+* toggles its epoch at the start of the next training, so a completion for a read
+  issued before the loss is dropped before it reaches a ring,
+* trains again, and after training sends the statuses of the port that you have
+  not received, the aborted ones included.
+
+The card keeps the last 16 statuses of each port. After training it resends, in
+their original order and ahead of any new status, each kept status of a port
+that followed the send id named in your training words, or all of them when you
+name none. A lost marker is seen within 65.5 µs and a stalled read within
+117 µs, and training takes about 250 µs, so the link is back within 1 ms (Rates,
+sizes and margins, section Link retraining).
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released through
+a synchronizer on its own clock. The sequence at power-on, the causes of each
+reset and the crossings are in Clock and reset plan. No port of a unit accepts a
+transfer while the logic behind it is in reset. A dual-clock FIFO holds both
+its sides in reset while either side is, and each side reports ready only after
+both have left reset, so a transfer offered in the first cycle after a reset ends
+waits until the far side runs.
+
+The table gives what a reset of each domain alone does. In the card the sram and
+gtx domains are reset together (PLL A out of lock), and the link domains follow
+the core, but each is tested alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Cleared
+     - Seen by the rest of the card and by you
+   * - core
+     - Every register (to its reset value), counter, queue, flow cache, send
+       context, slot and kept status. Both sides of the posted, tag-done,
+       card-to-host, MAC transmit, MAC receive and SRAM request and response FIFOs.
+       The PHY resets are asserted for the duration.
+     - Both link domains are reset and the link trains again. Sends in the card
+       end without a status, and the card's training words name no last send
+       id, so you treat each send without a status as aborted. An update that
+       had not retired may be partly written, so you write again each template
+       written after your last completed register read. Frames waiting in the
+       MAC transmit FIFOs are discarded and a frame on the wire is ended with
+       TX_ER.
+   * - sram
+     - The SRAM controller and both sides of its request and response queues.
+       Requests not yet answered are lost.
+     - The controller accepts no request until the sram side runs. Then each
+       flow cache empties and restarts its pending fill, and the queue manager
+       writes an unretired template update again as a whole burst, ahead of any
+       fill. A register read of the template window is issued again. Running
+       sends keep their copied templates. You see only a delay.
+   * - gtx
+     - The four MAC transmitters, their PAUSE state and both sides of the four
+       transmit FIFOs.
+     - The frame on the wire stops, because its clock is the one that failed,
+       and fails its FCS at the PHY's link partner. Frames waiting in a
+       transmit FIFO (at most 4 KB a port) are lost after they were counted as
+       handed to the MAC, and TCP recovers them. The segmenters
+       wait (``tx_ready`` low) until the FIFOs run again.
+   * - rx0 to rx3
+     - One MAC receiver and both sides of its receive FIFO.
+     - A frame being received is dropped without being counted. Transmit and the
+       other ports continue.
+   * - link_rx
+     - Link receiver, training state, both sides of the posted and tag-done FIFOs.
+     - The link goes down and trains again, with the link-loss aborts above.
+   * - link_tx
+     - Link transmitter, both sides of the card-to-host FIFO.
+     - The packet being sent is cut, you see a link fault, and both sides train
+       again with the link-loss aborts above.
+
+Update control
+--------------
+
+The SPI flash holds two images. The shipping image at address 0x000000 is the
+fallback, and the image at 0x400000 is the primary. At configuration the device
+loads the primary image and falls back to the shipping image when the primary
+fails. Both images are built with ecppack from committed sources, and ecpmulti
+assembles the flash file. The flash is a 16 MB part, and each image must be
+smaller than 4 MB.
+
+.. list-table:: Flash map
+   :header-rows: 1
+
+   * - Range
+     - Content
+     - Written by update control
+   * - ``0x000000`` to ``0x3FFFFF``
+     - Shipping image (fallback)
+     - Never
+   * - ``0x400000`` to ``0x7FFFFF``
+     - Primary image
+     - Yes
+   * - ``0x800000`` to ``0xFFFFFF``
+     - Unused
+     - Yes
+
+You reach the flash through FLASH_CONTROL and FLASH_DATA. A transaction is the
+bytes written between selecting and deselecting the flash, and its first byte is
+the command. The card refuses any program or erase command whose address is
+below 0x400000, and each command that is not in the table, so update control
+cannot write the fallback region or change the flash's protection.
+
+.. list-table:: FLASH_CONTROL (``0x030``)
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 0
+     - 1 selects the flash and starts a transaction, 0 ends it (chip select high)
+     - Selected
+   * - 1
+     - Ignored
+     - Busy, a byte is being shifted
+   * - 2
+     - Ignored
+     - Refused, the transaction was refused and no further byte reaches the flash
+   * - 31:3
+     - Ignored
+     - Zero
+
+.. list-table:: FLASH_DATA (``0x034``)
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 7:0
+     - Next byte of the transaction, shifted out while the byte received is shifted in
+     - Last byte received
+   * - 8
+     - Ignored
+     - Busy
+   * - 31:9
+     - Ignored
+     - Zero
+
+.. list-table:: Commands passed to the flash
+   :header-rows: 1
+
+   * - Commands
+     - Passed
+   * - ``0x03``, ``0x0B`` (read), ``0x05``, ``0x35`` (status), ``0x9F`` (identification), ``0xAB`` (wake), ``0x06``, ``0x04`` (write enable and disable), ``0x66``, ``0x99`` (reset)
+     - Always
+   * - ``0x02`` (page program), ``0x20``, ``0x52``, ``0xD8`` (4 KB, 32 KB and 64 KB erase)
+     - Only when the 24-bit address is 0x400000 or above
+
+The card shifts in SPI mode 0 at the core clock divided by 8 (9.4 MHz), through
+USRMCLK and the configuration pins of bank 8. A write to FLASH_CONTROL or
+FLASH_DATA while the busy bit is set is ignored, so you poll busy before each
+byte.
+
+To update, erase the primary region, program it page by page, read it back, and
+then write the reboot key to REBOOT. The card drives PROGRAMN low for 128 core
+cycles (1.7 µs) and the device loads the primary image. If the primary fails to
+load, the device loads the shipping image, and VERSION tells you which one runs.
+
+Field upgrade
+-------------
+
+The first release fixes everything that the upgrade needs, so that the upgrade
+keeps the pins, the clocks, the floorplan and each existing register at its
+address. The upgrade adds VXLAN encapsulation. When bit 10 of a template's control
+word is set, each inner TCP segment is wrapped in an outer Ethernet, IPv4, UDP
+and VXLAN header of 50 bytes (14 + 20 + 8 + 8).
+
+.. list-table:: Encapsulated segment
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Outer header bytes
+     - Template words 48 to 60 (outer bytes 0 to 51, of which 0 to 49 are used)
+   * - Inner MSS
+     - Template MSS minus 50
+   * - Outer IPv4 total length
+     - 36 + inner frame length (inner header and payload)
+   * - Outer IPv4 header checksum
+     - Computed for each segment
+   * - UDP length
+     - 16 + inner frame length
+   * - UDP source port
+     - Outer bytes 34 and 35 of the template, written by you for the flow
+   * - UDP checksum
+     - Zero
+   * - Other outer bytes
+     - Copied from the template
+   * - Inner headers
+     - As without encapsulation, with both inner checksums
+
+Because the outer header adds 50 bytes and the inner MSS loses 50, an
+encapsulated frame is exactly as long as the plain frame of the same template. The
+2 KB slot and the legal template (header length plus MSS at most 2,044 bytes)
+therefore stay as they are. With a 54-byte inner header and an MSS of 1,460, the
+outer IPv4 packet is 50 + 54 + 1,410 − 14 = 1,500 bytes. In general it is header
+length + MSS − 14, which you keep within the network's MTU when you choose the
+template's MSS. The fill grows by the 13 outer words, which takes the worst SRAM
+load from 53 % to 60 % (Rates, sizes and margins, section SRAM template fills).
+
+The shipping image keeps the following free for the upgrade. They read as
+unmapped and ignore writes.
+
+* Template words 48 to 63 and control word bit 10.
+* Registers ``0x000100`` to ``0x000FFF``, port offsets ``0x40`` to ``0xFF`` and
+  ``0x200000`` to ``0x2FFFFF``.
+* VERSION bits 31:16 read 1 in the shipping image and 2 in the upgrade.
+
+The upgrade may grow the header generators and the segmenters by a tenth at
+most, from the estimated 6,000 to 6,600 LUTs and from 16,000 to 17,600 LUTs for
+all four ports. The whole design then stays below 56,300 LUTs (67 % of 83,640).
+The limit is applied to the synthesized figures of the shipping image, and both
+are recorded with the upgrade's run. The upgrade must close again on the same
+clocks and floorplan, and it is packed as the primary image beside the shipping
+image.
+
+Protocol models
+---------------
+
+The message and fetch-ahead protocols were model-checked before their RTL was
+written, with two Murphi models that ``make model`` runs. Each model is at the
+smallest size at which requests collide, and each design rule it relies on is a
+constant that is 1 in the card, so that a rule can be switched off to see its
+counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Rules the card must keep
+     - Checked
+   * - Messages
+     - 2 ports, 2 tags a port, 1 flow, 4 send ids, 2 outstanding sends, 2 kept statuses, one link loss, one port hold, one sram reset, one template write
+     - Completions of a stale epoch are dropped. A held port keeps its tags until
+       completion or link reset. Aborts follow queue order. The flow is dropped
+       with the burst. A reissued template burst goes ahead of every fill. A
+       dropped fill is discarded on return. Kept statuses are resent.
+     - A completion lands only in its own read's reservation, no frame carries
+       another read's data or a torn template, statuses stay in order, every
+       posted send gets its status, every template write retires
+   * - Fetch-ahead pipeline
+     - 2 ports, 2 tags a port, 3 ring words, 2 credits, reads of up to 2 words
+     - Stage 2 checks tags, ring space and credits again. A port granted in one
+       cycle is not eligible in the next. Stage 1 counts the credit that stage 2
+       is taking.
+     - No tag, ring word or credit is committed twice, every waiting read is
+       eventually issued, and no port is overtaken more than twice
+
+The models leave out data widths, byte lanes, timing and the card-to-host
+arbiter. Each counterexample found while writing them is a test of the unit
+that it concerns.
+
+Figures reconciled with the requirements
+----------------------------------------
+
+Where the requirements give a figure twice, the external one is kept and the
+arithmetic is recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Kept
+   * - About 54,000 LUTs
+     - The unit estimates add to 3,500 + 3,000 + 12,000 + 16,000 + 6,000 + 1,200
+       + 8,000 + 3,600 + 800 = 54,100 LUTs, 65 % of the device's 83,640. The two
+       agree within 0.2 %.
+     - 54,100, the unit table
+   * - 122 block RAMs
+     - 4 + 8 + 20 + 48 + 8 + 2 + 16 + 16 = 122 of 208 EBRs (59 %)
+     - 122
+   * - RGMII, 12 pins a port
+     - TXC, TX_CTL, TXD[3:0], RXC, RX_CTL and RXD[3:0] are 6 + 6 = 12, so four
+       ports take 48 pins, and MDC, MDIO and four PHY resets add 6
+     - 12
+   * - SRAM, about 64 pins
+     - DQ[35:0] 36, A[18:0] 19, CLK, CE#, WE#, ADV/LD# and OE# 5, BW#[3:0] 4,
+       which is exactly 64. A[18:0] addresses 512K words of 32 data bits, 2 MB,
+       of which the 4,096 templates of 256 bytes take 1 MB.
+     - 64
+   * - Sends of up to 64 KB from up to 16 buffers
+     - 64 KB is 65,536 bytes, one more than a 16-bit field holds. The total length
+       is 17 bits, and a fragment length of 0 means 65,536.
+     - 65,536
+   * - 64-byte fragments limit a send to 1 KB
+     - 16 × 64 = 1,024 bytes
+     - 1,024
+   * - Host link
+     - 10 lanes × 500 Mb/s = 5.0 Gb/s, which is 40 bits a 125 MHz cycle from
+       250 MHz edge clocks with DDR gearing
+     - 5.0 Gb/s
+   * - Core engines
+     - 32 bits × 75 MHz = 2.4 Gb/s a port against about 1 Gb/s of frame bytes
+     - 2.4 Gb/s
+   * - Retraining within 1 ms
+     - 117 µs to detect a stalled read, plus about 250 µs of training, is 367 µs
+     - 1 ms, met
