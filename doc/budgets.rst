@@ -146,10 +146,10 @@ FIFO and credit depths
 ----------------------
 
 The posted FIFO holds 512 words, so the host may have 512 words of posted writes
-in flight. The largest posted packet is a 20-word descriptor with its header. At
-the heaviest descriptor rate (374,251 sends a second a port, 6 words each) the
-card drains 9 M words a second, and the FIFO covers a credit return time of more
-than 50 µs.
+in flight. The largest posted packet is a 20-word descriptor with its header. The
+heaviest descriptor rate comes from single 64-byte sends at 70 % (616,197 sends a
+second a port, 6 words each), so the card drains 14.8 M words a second, and the
+FIFO covers a credit return time of 34.6 µs.
 
 The card-to-host FIFO holds 512 words, so a whole 192-word received-frame packet
 and a full request packet fit together, and the transmitter can wait for a whole

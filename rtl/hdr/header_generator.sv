@@ -1,0 +1,431 @@
+// Port header generator
+module header_generator
+  import tso_pkg::sram_request_t, tso_pkg::send_info_t, tso_pkg::context_t, tso_pkg::segment_t;
+(
+  input  logic          clk_core,
+  input  logic          rst_core,
+
+  input  logic          head_flow_valid,
+  input  logic [11:0]   head_flow,
+
+  input  logic          context_request_valid,
+  output logic          context_request_ready,
+  input  send_info_t    context_request,
+  output logic          context_valid,
+  input  logic          context_ready,
+  output context_t      send_context,
+
+  input  logic          segment_valid,
+  output logic          segment_ready,
+  input  segment_t      segment,
+  output logic          header_write_enable,
+  output logic [1:0]    header_write_slot,
+  output logic [8:0]    header_write_address,
+  output logic [31:0]   header_write_data,
+  output logic [3:0]    header_write_mask,
+  output logic          header_done_valid,
+  output logic [1:0]    header_done_slot,
+
+  output logic          fill_valid,
+  input  logic          fill_ready,
+  output sram_request_t fill_request,
+  input  logic          fill_response_valid,
+  input  logic [31:0]   fill_response_data,
+  input  logic          fill_response_error,
+
+  input  logic          invalidate_valid,
+  input  logic [11:0]   invalidate_flow,
+  input  logic          sram_reset_pulse,
+
+  input  logic          port_flush,
+  input  logic          link_down_pulse
+);
+
+  typedef enum logic [3:0] {
+    IDLE, LOOKUP, COPY, CONTEXT, SETUP, HEADER, DRAIN, FOLD, WRITE_IP, WRITE_TCP, DONE
+  } state_t;
+
+  state_t state;
+  logic   abort;
+
+  assign abort = port_flush || link_down_pulse;
+
+  // Send context
+  logic [11:0] send_flow;
+  logic [31:0] send_sequence;
+  logic [31:0] send_acknowledge;
+  logic [15:0] send_window;
+  logic [15:0] send_ip_id;
+  logic [7:0]  send_flags;
+  logic        send_failed;
+  logic [7:0]  header_length;
+  logic [13:0] mss;
+  logic        ipv6;
+  logic        vlan;
+  logic [3:0]  ip_words;
+  logic [3:0]  tcp_words;
+  logic [5:0]  header_words;
+  // Keep the send's header in LUT RAM so the cache keeps both block RAMs
+  (* ram_style = "distributed" *)
+  logic [31:0] context_words [48];
+
+  // Field positions, as header word indices
+  logic [5:0]  ip_word;
+  logic [5:0]  tcp_word;
+  logic [5:0]  tcp_end_word;
+  logic [5:0]  pseudo_first_word;
+  logic [5:0]  pseudo_last_word;
+  logic [7:0]  ip_header_bytes;
+  logic [7:0]  tcp_header_bytes;
+  logic [3:0]  last_word_mask;
+
+  // Segment in progress
+  segment_t    current;
+  logic [15:0] next_index;
+  logic [31:0] segment_sequence;
+  logic [15:0] segment_ip_id;
+  logic [15:0] segment_ip_length;
+  logic [15:0] segment_tcp_length;
+  logic [7:0]  segment_flags;
+  logic [5:0]  word;
+  logic        ip_high_in, pseudo_high_in, tcp_high_in;
+  logic [16:0] ip_add, tcp_add;
+  logic        add_valid;
+  logic [23:0] ip_sum, tcp_sum;
+  logic [16:0] ip_fold, tcp_fold;
+
+  // Copy progress
+  logic [3:0]  copy_entry;
+  logic [5:0]  copy_word;
+
+  // Flow cache
+  logic        lookup_hit;
+  logic [3:0]  lookup_entry;
+  logic        lookup_failed;
+  logic        cache_read_enable;
+  logic [9:0]  cache_read_address;
+  logic [31:0] cache_read_data;
+
+  flow_cache cache (
+    .clk_core,
+    .rst_core,
+    .head_flow_valid,
+    .head_flow,
+    .lookup_valid        (state == LOOKUP),
+    .lookup_flow         (send_flow),
+    .lookup_hit,
+    .lookup_entry,
+    .lookup_failed,
+    .pin_valid           (state == COPY),
+    .pin_entry           (copy_entry),
+    .read_enable         (cache_read_enable),
+    .read_address        (cache_read_address),
+    .read_data           (cache_read_data),
+    .fill_valid,
+    .fill_ready,
+    .fill_request,
+    .fill_response_valid,
+    .fill_response_data,
+    .fill_response_error,
+    .invalidate_valid,
+    .invalidate_flow,
+    .sram_reset_pulse
+  );
+
+  assign cache_read_enable  = (state == LOOKUP) || (state == COPY);
+  assign cache_read_address = (state == LOOKUP) ? {lookup_entry, 6'd0} : {copy_entry, copy_word + 6'd1};
+
+  // Handshakes
+  assign segment_ready         = state == IDLE;
+  assign context_request_ready = state == IDLE && (!segment_valid || abort);
+  assign context_valid         = state == CONTEXT;
+
+  logic illegal;
+
+  assign illegal = header_length < 8'd54 || header_length > 8'd188
+                   || 15'(header_length) + 15'(mss) > 15'd2044 || mss == '0;
+
+  always_comb begin
+    send_context.header_length = header_length;
+    send_context.mss           = mss;
+    send_context.error         = send_failed || illegal;
+  end
+
+  // Size the copy and the header pass
+  // Shorter headers are illegal, so copying at least 14 words costs nothing
+  // and keeps the control word off the block RAM output path.
+  logic [5:0] length_words;
+
+  always_comb begin
+    logic [6:0] words;
+    words = 7'((9'(header_length) + 9'd3) >> 2);
+    if (words < 7'd14)
+      length_words = 6'd14;
+    else if (words > 7'd47)
+      length_words = 6'd47;
+    else
+      length_words = words[5:0];
+  end
+
+  // Patch one header word
+  logic [31:0] template_word;
+  logic [31:0] patched;
+  logic [15:0] high_half, low_half;
+  logic        ip_low_in, pseudo_low_in, tcp_low_in;
+
+  assign template_word = context_words[word];
+
+  always_comb begin
+    high_half = {template_word[7:0], template_word[15:8]};
+    low_half  = {template_word[23:16], template_word[31:24]};
+
+    if (!ipv6 && word == ip_word + 6'd1) begin
+      high_half = segment_ip_length;
+      low_half  = segment_ip_id;
+    end
+    if (!ipv6 && word == ip_word + 6'd3)
+      high_half = '0;
+    if (ipv6 && word == ip_word + 6'd1)
+      low_half = segment_tcp_length;
+
+    if (word == tcp_word + 6'd1)
+      low_half = segment_sequence[31:16];
+    if (word == tcp_word + 6'd2) begin
+      high_half = segment_sequence[15:0];
+      low_half  = send_acknowledge[31:16];
+    end
+    if (word == tcp_word + 6'd3) begin
+      high_half = send_acknowledge[15:0];
+      low_half  = {low_half[15:8], segment_flags};
+    end
+    if (word == tcp_word + 6'd4) begin
+      high_half = send_window;
+      low_half  = '0;
+    end
+
+    patched = {low_half[7:0], low_half[15:8], high_half[7:0], high_half[15:8]};
+  end
+
+  // Sequence the send and the segments
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      state             <= IDLE;
+      send_flow         <= '0;
+      send_failed       <= 1'b0;
+      header_length     <= '0;
+      mss               <= '0;
+      ipv6              <= 1'b0;
+      vlan              <= 1'b0;
+      ip_words          <= 4'd5;
+      tcp_words         <= 4'd5;
+      copy_entry        <= '0;
+      copy_word         <= '0;
+      current           <= '0;
+      next_index        <= '0;
+      word              <= '0;
+      add_valid         <= 1'b0;
+      header_done_valid <= 1'b0;
+    end else begin
+      header_done_valid <= 1'b0;
+      add_valid         <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (segment_valid && !abort) begin
+            current <= segment;
+            state   <= SETUP;
+          end else if (context_request_valid && !abort) begin
+            send_flow        <= context_request.flow;
+            send_sequence    <= context_request.sequence_number;
+            send_acknowledge <= context_request.acknowledge;
+            send_window      <= context_request.window;
+            send_ip_id       <= context_request.ip_id;
+            send_flags       <= context_request.tcp_flags;
+            send_failed      <= 1'b0;
+            state            <= LOOKUP;
+          end
+        end
+
+        LOOKUP: begin
+          if (lookup_hit) begin
+            copy_entry <= lookup_entry;
+            copy_word  <= '0;
+            state      <= COPY;
+          end else if (lookup_failed) begin
+            send_failed <= 1'b1;
+            state       <= CONTEXT;
+          end
+        end
+
+        COPY: begin
+          copy_word <= copy_word + 6'd1;
+          if (copy_word == '0) begin
+            header_length <= cache_read_data[7:0];
+            ipv6          <= cache_read_data[8];
+            vlan          <= cache_read_data[9];
+            mss           <= cache_read_data[29:16];
+          end else begin
+            if (!ipv6 && copy_word - 6'd1 == ip_word)
+              ip_words <= cache_read_data[19:16];
+            if (copy_word - 6'd1 == tcp_word + 6'd3)
+              tcp_words <= cache_read_data[23:20];
+            if (copy_word == header_words)
+              state <= CONTEXT;
+          end
+        end
+
+        CONTEXT: begin
+          if (context_ready)
+            state <= IDLE;
+        end
+
+        SETUP: begin
+          word  <= '0;
+          state <= HEADER;
+        end
+
+        HEADER: begin
+          word      <= word + 6'd1;
+          add_valid <= 1'b1;
+          if (word == header_words - 6'd1)
+            state <= DRAIN;
+        end
+
+        DRAIN:     state <= FOLD;
+        FOLD:      state <= WRITE_IP;
+        WRITE_IP:  state <= WRITE_TCP;
+        WRITE_TCP: state <= DONE;
+
+        DONE: begin
+          header_done_valid <= 1'b1;
+          state             <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (abort && state != IDLE)
+        state <= IDLE;
+    end
+  end
+
+  // Derive field positions from the copied template
+  always_ff @(posedge clk_core) begin
+    header_words      <= length_words;
+    ip_word           <= vlan ? 6'd4 : 6'd3;
+    tcp_word          <= (vlan ? 6'd4 : 6'd3) + (ipv6 ? 6'd10 : 6'(ip_words));
+    tcp_end_word      <= tcp_word + 6'(tcp_words);
+    pseudo_first_word <= ip_word + (ipv6 ? 6'd2 : 6'd3);
+    pseudo_last_word  <= ip_word + (ipv6 ? 6'd9 : 6'd4);
+    ip_header_bytes   <= ipv6 ? 8'd40 : {2'b00, ip_words, 2'b00};
+    tcp_header_bytes  <= {2'b00, tcp_words, 2'b00};
+    case (header_length[1:0])
+      2'd0:    last_word_mask <= 4'b1111;
+      2'd1:    last_word_mask <= 4'b0001;
+      2'd2:    last_word_mask <= 4'b0011;
+      default: last_word_mask <= 4'b0111;
+    endcase
+  end
+
+  // Keep the copied header words
+  always_ff @(posedge clk_core)
+    if (state == COPY && copy_word != '0)
+      context_words[copy_word - 6'd1] <= cache_read_data;
+
+  // Compute the segment fields
+  always_ff @(posedge clk_core) begin
+    if (state == SETUP) begin
+      logic [15:0] index;
+      logic [15:0] tcp_length;
+      index      = current.first ? 16'd0 : next_index;
+      tcp_length = 16'(tcp_header_bytes) + 16'(current.payload_length);
+
+      next_index         <= index + 16'd1;
+      segment_ip_id      <= send_ip_id + index;
+      segment_sequence   <= send_sequence + 32'(current.offset);
+      segment_tcp_length <= tcp_length;
+      segment_ip_length  <= 16'(ip_header_bytes) + tcp_length;
+      segment_flags      <= current.last ? send_flags : send_flags & 8'hF6;
+    end
+  end
+
+  // Classify the byte pairs of the next word
+  // The high half of a word is the byte pair after the low half of the word
+  // before, so its flags are the low-half flags one word later.
+  logic [5:0] next_word;
+
+  assign next_word = (state == HEADER) ? word + 6'd1 : 6'd0;
+
+  always_ff @(posedge clk_core) begin
+    ip_low_in     <= !ipv6 && next_word >= ip_word && next_word < tcp_word;
+    pseudo_low_in <= next_word >= pseudo_first_word && next_word <= pseudo_last_word;
+    tcp_low_in    <= next_word >= tcp_word && next_word < tcp_end_word;
+  end
+
+  // Accumulate checksums as the words stream out
+  always_ff @(posedge clk_core) begin
+    if (state == SETUP) begin
+      ip_high_in     <= 1'b0;
+      pseudo_high_in <= 1'b0;
+      tcp_high_in    <= 1'b0;
+      ip_sum         <= '0;
+      tcp_sum        <= 24'(current.payload_sum) + 24'd6
+                        + 24'(tcp_header_bytes) + 24'(current.payload_length);
+    end else begin
+      if (state == HEADER) begin
+        ip_high_in     <= ip_low_in;
+        pseudo_high_in <= pseudo_low_in;
+        tcp_high_in    <= tcp_low_in;
+        ip_add  <= (ip_high_in ? 17'(high_half) : 17'd0) + (ip_low_in ? 17'(low_half) : 17'd0);
+        tcp_add <= ((pseudo_high_in || tcp_high_in) ? 17'(high_half) : 17'd0)
+                   + ((pseudo_low_in || tcp_low_in) ? 17'(low_half) : 17'd0);
+      end
+      if (add_valid) begin
+        ip_sum  <= ip_sum + 24'(ip_add);
+        tcp_sum <= tcp_sum + 24'(tcp_add);
+      end
+    end
+
+    ip_fold  <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
+    tcp_fold <= 17'(tcp_sum[15:0]) + 17'(tcp_sum[23:16]);
+  end
+
+  // Write the slot
+  logic [15:0] ip_checksum, tcp_checksum;
+
+  assign ip_checksum  = ~(ip_fold[15:0] + 16'(ip_fold[16]));
+  assign tcp_checksum = ~(tcp_fold[15:0] + 16'(tcp_fold[16]));
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      header_write_enable <= 1'b0;
+    end else begin
+      header_write_enable <= 1'b0;
+      case (state)
+        HEADER: begin
+          header_write_enable  <= !abort;
+          header_write_address <= 9'(word);
+          header_write_data    <= patched;
+          header_write_mask    <= (word == header_words - 6'd1) ? last_word_mask : 4'b1111;
+        end
+        WRITE_IP: begin
+          header_write_enable  <= !ipv6 && !abort;
+          header_write_address <= 9'(ip_word + 6'd3);
+          header_write_data    <= {16'd0, ip_checksum[7:0], ip_checksum[15:8]};
+          header_write_mask    <= 4'b0011;
+        end
+        WRITE_TCP: begin
+          header_write_enable  <= !abort;
+          header_write_address <= 9'(tcp_word + 6'd4);
+          header_write_data    <= {tcp_checksum[7:0], tcp_checksum[15:8], 16'd0};
+          header_write_mask    <= 4'b1100;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign header_write_slot = current.slot;
+  assign header_done_slot  = current.slot;
+
+endmodule

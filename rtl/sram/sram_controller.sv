@@ -1,0 +1,273 @@
+// SRAM controller
+module sram_controller
+  import tso_pkg::sram_request_t;
+(
+  input  logic          clk_core,
+  input  logic          rst_core,
+
+  input  logic          request_valid [5],
+  output logic          request_ready [5],
+  input  sram_request_t request [5],
+  output logic          response_valid [5],
+  output logic [31:0]   response_data,
+  output logic          response_error,
+  output logic          write_ack_pulse,
+  output logic          sram_reset_pulse,
+
+  input  logic          clk_sram,
+  input  logic          rst_sram,
+  input  logic          clk_sram_capture,
+
+  output logic          sram_clk,
+  output logic [18:0]   sram_a,
+  inout  wire  [35:0]   sram_dq,
+  output logic          sram_ce_n,
+  output logic          sram_we_n,
+  output logic          sram_adv_ld_n,
+  output logic          sram_oe_n,
+  output logic [3:0]    sram_bw_n
+);
+
+  localparam logic [2:0] ACK_CODE = 3'd7;
+
+  typedef struct packed {
+    logic        write;
+    logic        acknowledge;
+    logic [2:0]  requester;
+    logic [18:0] address;
+    logic [31:0] data;
+  } queued_request_t;
+
+  typedef struct packed {
+    logic [2:0]  code;
+    logic        error;
+    logic [31:0] data;
+  } queued_response_t;
+
+  // Hold both sides while either reset is asserted
+  logic [2:0] sram_reset_in_core;
+  logic [1:0] core_reset_in_sram;
+  logic       core_hold;
+  logic       sram_hold;
+
+  always_ff @(posedge clk_core or posedge rst_sram)
+    if (rst_sram)
+      sram_reset_in_core <= '1;
+    else
+      sram_reset_in_core <= {sram_reset_in_core[1:0], 1'b0};
+
+  always_ff @(posedge clk_sram or posedge rst_core)
+    if (rst_core)
+      core_reset_in_sram <= '1;
+    else
+      core_reset_in_sram <= {core_reset_in_sram[0], 1'b0};
+
+  assign core_hold = rst_core || sram_reset_in_core[1];
+  assign sram_hold = rst_sram || core_reset_in_sram[1];
+
+  // Pulse in the first core cycle after an sram reset has been released
+  assign sram_reset_pulse = sram_reset_in_core[2] && !sram_reset_in_core[1] && !rst_core;
+
+  // Accept nothing until the sram side runs
+  logic       sram_running;
+  logic [1:0] sram_running_in_core;
+
+  always_ff @(posedge clk_sram or posedge sram_hold)
+    if (sram_hold)
+      sram_running <= 1'b0;
+    else
+      sram_running <= 1'b1;
+
+  always_ff @(posedge clk_core or posedge core_hold)
+    if (core_hold)
+      sram_running_in_core <= '0;
+    else
+      sram_running_in_core <= {sram_running_in_core[0], sram_running};
+
+  // Arbitrate round robin, keeping the grant until last
+  logic            locked;
+  logic [2:0]      owner;
+  logic [2:0]      previous_grant;
+  logic [2:0]      selected;
+  logic            selected_valid;
+  logic            accept;
+  logic            queue_ready;
+  queued_request_t queued;
+
+  logic [2:0] next_in_turn;
+
+  always_comb begin
+    logic [3:0] candidate;
+    next_in_turn = previous_grant;
+    for (int step = 5; step >= 1; step--) begin
+      candidate = 4'(previous_grant) + 4'(step);
+      if (candidate >= 4'd5)
+        candidate = candidate - 4'd5;
+      if (request_valid[candidate[2:0]])
+        next_in_turn = candidate[2:0];
+    end
+  end
+
+  always_comb begin
+    selected       = locked ? owner : next_in_turn;
+    selected_valid = request_valid[selected];
+    accept         = selected_valid && queue_ready && sram_running_in_core[1] && !sram_reset_pulse;
+    for (int i = 0; i < 5; i++)
+      request_ready[i] = accept && selected == 3'(i);
+  end
+
+  always_comb begin
+    queued.write       = request[selected].write;
+    queued.acknowledge = request[selected].write && request[selected].last && selected == 3'd4;
+    queued.requester   = selected;
+    queued.address     = request[selected].address;
+    queued.data        = request[selected].data;
+  end
+
+  always_ff @(posedge clk_core or posedge core_hold) begin
+    if (core_hold) begin
+      locked         <= 1'b0;
+      owner          <= '0;
+      previous_grant <= 3'd4;
+    end else if (accept) begin
+      locked <= !request[selected].last;
+      owner  <= selected;
+      if (request[selected].last)
+        previous_grant <= selected;
+    end
+  end
+
+  // Cross to the sram domain
+  logic            issue_ready;
+  logic            pending_valid;
+  queued_request_t pending;
+
+  sram_crossing_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH_BITS(4)) request_queue (
+    .write_clock (clk_core),
+    .write_reset (core_hold),
+    .write_valid (accept),
+    .write_ready (queue_ready),
+    .write_data  (queued),
+    .read_clock  (clk_sram),
+    .read_reset  (sram_hold),
+    .read_valid  (pending_valid),
+    .read_ready  (issue_ready),
+    .read_data   (pending)
+  );
+
+  // Issue one access a cycle
+  // A write waits two cycles after a read, because the inverted SRAM clock
+  // makes the controller drive write data before the SRAM has released the bus.
+  logic [1:0] recent_read;
+  logic       issue;
+
+  assign issue       = pending_valid && !(pending.write && recent_read != '0);
+  assign issue_ready = issue;
+
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic        acknowledge;
+    logic [2:0]  requester;
+    logic [31:0] data;
+  } stage_t;
+
+  stage_t      stage [1:5];
+  logic [35:0] dq_output;
+  logic        dq_output_enable;
+  logic [35:0] dq_capture;
+
+  function automatic logic [3:0] byte_parity(input logic [31:0] data);
+    for (int k = 0; k < 4; k++)
+      byte_parity[k] = ^data[8 * k +: 8];
+  endfunction
+
+  always_ff @(posedge clk_sram or posedge sram_hold) begin
+    if (sram_hold) begin
+      recent_read      <= '0;
+      sram_a           <= '0;
+      sram_ce_n        <= 1'b1;
+      sram_we_n        <= 1'b1;
+      sram_bw_n        <= '1;
+      sram_oe_n        <= 1'b1;
+      dq_output        <= '0;
+      dq_output_enable <= 1'b0;
+      for (int s = 1; s <= 5; s++)
+        stage[s] <= '0;
+    end else begin
+      recent_read <= {recent_read[0], issue && !pending.write};
+
+      // Address and control
+      sram_a    <= pending.address;
+      sram_ce_n <= !issue;
+      sram_we_n <= !(issue && pending.write);
+      sram_bw_n <= (issue && pending.write) ? 4'b0000 : 4'b1111;
+      sram_oe_n <= 1'b0;
+
+      stage[1].valid       <= issue;
+      stage[1].write       <= pending.write;
+      stage[1].acknowledge <= pending.acknowledge;
+      stage[1].requester   <= pending.requester;
+      stage[1].data        <= pending.data;
+      for (int s = 2; s <= 5; s++)
+        stage[s] <= stage[s - 1];
+
+      // Write data two cycles after its address
+      dq_output        <= {byte_parity(stage[2].data), stage[2].data};
+      dq_output_enable <= stage[2].valid && stage[2].write;
+    end
+  end
+
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_dq       = dq_output_enable ? dq_output : 'z;
+
+  // Capture read data four cycles after its address
+  // clk_sram_capture is not used: with the inverted SRAM clock the read data
+  // settles in the fourth clk_sram cycle for round-trip delays of 3.5 to 11.5 ns.
+  always_ff @(posedge clk_sram)
+    dq_capture <= sram_dq;
+
+  // Return reads and acknowledgements in order
+  logic             response_write;
+  queued_response_t response_entry;
+
+  assign response_write       = stage[5].valid && (!stage[5].write || stage[5].acknowledge);
+  assign response_entry.code  = stage[5].write ? ACK_CODE : stage[5].requester;
+  assign response_entry.error = !stage[5].write && byte_parity(dq_capture[31:0]) != dq_capture[35:32];
+  assign response_entry.data  = dq_capture[31:0];
+
+  // The 512-entry response FIFO cannot fill, because the core side drains one
+  // entry a cycle and accepts at most one request a cycle.
+  logic             returned_valid;
+  queued_response_t returned;
+
+  sram_crossing_fifo #(.WIDTH($bits(queued_response_t)), .DEPTH_BITS(9)) response_queue (
+    .write_clock (clk_sram),
+    .write_reset (sram_hold),
+    .write_valid (response_write),
+    .write_ready (),
+    .write_data  (response_entry),
+    .read_clock  (clk_core),
+    .read_reset  (core_hold),
+    .read_valid  (returned_valid),
+    .read_ready  (1'b1),
+    .read_data   (returned)
+  );
+
+  // Route responses
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      response_valid[i] = returned_valid && returned.code == 3'(i);
+    response_data   = returned.data;
+    response_error  = returned.error;
+    write_ack_pulse = returned_valid && returned.code == ACK_CODE;
+  end
+
+  // Forward the SRAM clock inverted
+  `ifdef SYNTHESIS
+  ODDRX1F clock_forward (.D0(1'b0), .D1(1'b1), .SCLK(clk_sram), .RST(1'b0), .Q(sram_clk));
+  `else
+  assign sram_clk = ~clk_sram;
+  `endif
+
+endmodule

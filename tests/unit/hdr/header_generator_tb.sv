@@ -1,0 +1,717 @@
+// Header generator testbench
+`timescale 1ns / 1ps
+
+module header_generator_tb;
+  import tso_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic rst_core = 1'b1;
+
+  always #6.667 clk_core = ~clk_core;
+
+  logic          head_flow_valid = 1'b0;
+  logic [11:0]   head_flow = '0;
+  logic          context_request_valid = 1'b0;
+  logic          context_request_ready;
+  send_info_t    context_request = '0;
+  logic          context_valid;
+  logic          context_ready = 1'b0;
+  context_t      send_context;
+  logic          segment_valid = 1'b0;
+  logic          segment_ready;
+  segment_t      segment = '0;
+  logic          header_write_enable;
+  logic [1:0]    header_write_slot;
+  logic [8:0]    header_write_address;
+  logic [31:0]   header_write_data;
+  logic [3:0]    header_write_mask;
+  logic          header_done_valid;
+  logic [1:0]    header_done_slot;
+  logic          fill_valid;
+  logic          fill_ready = 1'b0;
+  sram_request_t fill_request;
+  logic          fill_response_valid = 1'b0;
+  logic [31:0]   fill_response_data = '0;
+  logic          fill_response_error = 1'b0;
+  logic          invalidate_valid = 1'b0;
+  logic [11:0]   invalidate_flow = '0;
+  logic          sram_reset_pulse = 1'b0;
+  logic          port_flush = 1'b0;
+  logic          link_down_pulse = 1'b0;
+
+  header_generator dut (.*);
+
+  int passed = 0;
+  int failed = 0;
+  string fault = "";
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // Template store and SRAM responder, which reads a word when it takes the request
+  logic [31:0] sram_words [int];
+  int          fill_words;
+  int          fill_bursts;
+  int          fill_last_errors;
+  int          response_latency = 8;
+  int          ready_percent = 100;
+  int          error_address = -1;
+  bit          drop_on_reset = 1'b1;
+  int          pending_address [$];
+  logic [31:0] pending_data [$];
+  int          pending_due [$];
+  int          cycle = 0;
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  function automatic logic [31:0] sram_read(input int address);
+    return sram_words.exists(address) ? sram_words[address] : 32'h0BAD_F00D;
+  endfunction
+
+  always @(posedge clk_core) begin
+    fill_ready <= ($urandom_range(99) < ready_percent) && !sram_reset_pulse;
+  end
+
+  // Check that each fill reads its flow's words from 0 in order
+  int burst_words = 0;
+  int burst_flow = 0;
+  int fill_order_errors = 0;
+
+  always @(posedge clk_core) begin
+    if (sram_reset_pulse) burst_words = 0;
+    if (fill_valid && fill_ready && !sram_reset_pulse) begin
+      if (burst_words == 0) burst_flow = int'(fill_request.address) / 64;
+      if (int'(fill_request.address) != burst_flow * 64 + burst_words || fill_request.write)
+        fill_order_errors++;
+      pending_address.push_back(int'(fill_request.address));
+      pending_data.push_back(sram_read(int'(fill_request.address)));
+      pending_due.push_back(cycle + response_latency);
+      fill_words++;
+      burst_words++;
+      if (fill_request.last) begin
+        fill_bursts++;
+        burst_words = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    fill_response_valid <= 1'b0;
+    fill_response_error <= 1'b0;
+    if (sram_reset_pulse && drop_on_reset) begin
+      pending_address.delete();
+      pending_data.delete();
+      pending_due.delete();
+    end else if (pending_due.size() > 0 && pending_due[0] <= cycle) begin
+      int address;
+      address = pending_address.pop_front();
+      void'(pending_due.pop_front());
+      fill_response_valid <= 1'b1;
+      fill_response_data  <= pending_data.pop_front();
+      if (address == error_address) begin
+        fill_response_error <= 1'b1;
+        error_address = -1;
+      end
+    end
+  end
+
+  // Slot memory
+  logic [7:0] slot_bytes [4][2048];
+  int         header_writes;
+
+  always @(posedge clk_core) begin
+    if (header_write_enable) begin
+      header_writes++;
+      for (int lane = 0; lane < 4; lane++)
+        if (header_write_mask[lane])
+          slot_bytes[header_write_slot][4 * int'(header_write_address) + lane] <= header_write_data[8 * lane +: 8];
+    end
+  end
+
+  // Templates
+  typedef struct {
+    int         length;
+    bit         ipv6;
+    bit         vlan;
+    int         mss;
+    logic [7:0] bytes [188];
+  } template_t;
+
+  function automatic template_t make_template(input bit ipv6, input bit vlan, input int ip_option_words,
+                                              input int tcp_option_words, input int mss);
+    template_t t;
+    int        ip;
+    int        tcp;
+    int        tcp_length;
+    for (int k = 0; k < 188; k++) t.bytes[k] = 8'($urandom);
+    t.ipv6 = ipv6;
+    t.vlan = vlan;
+    t.mss  = mss;
+    ip = vlan ? 18 : 14;
+    if (vlan) begin
+      t.bytes[12] = 8'h81; t.bytes[13] = 8'h00;
+      t.bytes[16] = ipv6 ? 8'h86 : 8'h08; t.bytes[17] = ipv6 ? 8'hDD : 8'h00;
+    end else begin
+      t.bytes[12] = ipv6 ? 8'h86 : 8'h08; t.bytes[13] = ipv6 ? 8'hDD : 8'h00;
+    end
+    if (ipv6) begin
+      t.bytes[ip] = 8'h60;
+      t.bytes[ip + 6] = 8'd6;
+      t.bytes[ip + 7] = 8'd64;
+      tcp = ip + 40;
+    end else begin
+      t.bytes[ip] = 8'(8'h45 + ip_option_words);
+      t.bytes[ip + 6] = 8'h40; t.bytes[ip + 7] = 8'h00;
+      t.bytes[ip + 8] = 8'd64;
+      t.bytes[ip + 9] = 8'd6;
+      tcp = ip + 20 + 4 * ip_option_words;
+    end
+    tcp_length = 20 + 4 * tcp_option_words;
+    t.bytes[tcp + 12] = 8'((5 + tcp_option_words) << 4);
+    t.length = tcp + tcp_length;
+    return t;
+  endfunction
+
+  task automatic store_template(input int flow, input template_t t);
+    logic [31:0] control;
+    control = 32'(t.length) | (32'(t.ipv6) << 8) | (32'(t.vlan) << 9) | (32'(t.mss) << 16);
+    sram_words[flow * 64] = control;
+    for (int w = 1; w < 64; w++) begin
+      logic [31:0] value;
+      value = 32'($urandom);
+      for (int lane = 0; lane < 4; lane++)
+        if (w <= 47) value[8 * lane +: 8] = t.bytes[4 * (w - 1) + lane];
+      sram_words[flow * 64 + w] = value;
+    end
+  endtask
+
+  task automatic store_control(input int flow, input int length, input int mss);
+    sram_words[flow * 64] = 32'(length) | (32'(mss) << 16);
+  endtask
+
+  // Reference frame header
+  function automatic int fold(input int sum);
+    while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
+    return sum;
+  endfunction
+
+  function automatic int byte_sum(input logic [7:0] data [], input int first, input int count);
+    int sum = 0;
+    for (int k = 0; k < count; k += 2) begin
+      int high = data[first + k];
+      int low  = (k + 1 < count) ? int'(data[first + k + 1]) : 0;
+      sum += (high << 8) | low;
+    end
+    return sum;
+  endfunction
+
+  typedef struct {
+    logic [31:0] sequence_number;
+    logic [31:0] acknowledge;
+    logic [15:0] window;
+    logic [15:0] ip_id;
+    logic [7:0]  flags;
+  } send_t;
+
+  function automatic void expected_header(input template_t t, input send_t s, input int offset,
+                                          input int index, input bit last, input logic [7:0] payload [],
+                                          output logic [7:0] header [188]);
+    int ip;
+    int ip_length;
+    int tcp;
+    int tcp_length;
+    int segment_length;
+    logic [31:0] sequence_number;
+    logic [15:0] ip_id;
+    logic [7:0] flags;
+    logic [7:0] pseudo [];
+    int sum;
+    header = t.bytes;
+    ip = (t.vlan && fault != "vlan") ? 18 : 14;
+    if (t.ipv6) begin
+      ip_length = 40;
+    end else if (fault == "options") begin
+      ip_length = 20;
+    end else begin
+      ip_length = 4 * int'(t.bytes[ip][3:0]);
+    end
+    tcp = ip + ip_length;
+    tcp_length = 4 * int'(t.bytes[tcp + 12][7:4]);
+    segment_length = tcp_length + payload.size();
+    sequence_number = s.sequence_number + 32'(offset);
+    ip_id = (fault == "ip_id") ? s.ip_id : s.ip_id + 16'(index);
+    flags = (last || fault == "flags") ? s.flags : s.flags & 8'hF6;
+
+    if (t.ipv6) begin
+      header[ip + 4] = 8'(segment_length >> 8);
+      header[ip + 5] = 8'(segment_length);
+    end else begin
+      header[ip + 2] = 8'((ip_length + segment_length) >> 8);
+      header[ip + 3] = 8'(ip_length + segment_length);
+      header[ip + 4] = ip_id[15:8];
+      header[ip + 5] = ip_id[7:0];
+      header[ip + 10] = 8'h00;
+      header[ip + 11] = 8'h00;
+      sum = fold(byte_sum(header, ip, ip_length));
+      header[ip + 10] = 8'(~sum >> 8);
+      header[ip + 11] = 8'(~sum);
+    end
+
+    {header[tcp + 4], header[tcp + 5], header[tcp + 6], header[tcp + 7]} = sequence_number;
+    {header[tcp + 8], header[tcp + 9], header[tcp + 10], header[tcp + 11]} = s.acknowledge;
+    header[tcp + 13] = flags;
+    {header[tcp + 14], header[tcp + 15]} = s.window;
+    header[tcp + 16] = 8'h00;
+    header[tcp + 17] = 8'h00;
+
+    // Sum the pseudo-header, TCP header and payload as one byte string
+    if (t.ipv6 && fault != "ipv6") begin
+      pseudo = new[40 + segment_length];
+      for (int k = 0; k < 32; k++) pseudo[k] = header[ip + 8 + k];
+      {pseudo[32], pseudo[33], pseudo[34], pseudo[35]} = 32'(segment_length);
+      {pseudo[36], pseudo[37], pseudo[38], pseudo[39]} = 32'd6;
+    end else begin
+      pseudo = new[12 + segment_length];
+      for (int k = 0; k < 8; k++) pseudo[k] = header[ip + 12 + k];
+      pseudo[8] = 8'h00;
+      pseudo[9] = 8'd6;
+      {pseudo[10], pseudo[11]} = 16'(segment_length);
+    end
+    begin
+      int base = pseudo.size() - segment_length;
+      for (int k = 0; k < tcp_length; k++) pseudo[base + k] = header[tcp + k];
+      for (int k = 0; k < payload.size(); k++) pseudo[base + tcp_length + k] = payload[k];
+    end
+    sum = fold(byte_sum(pseudo, 0, pseudo.size()));
+    header[tcp + 16] = 8'(~sum >> 8);
+    header[tcp + 17] = 8'(~sum);
+  endfunction
+
+  function automatic logic [15:0] payload_sum(input logic [7:0] payload []);
+    logic [31:0] sum = 0;
+    for (int k = 0; k < payload.size(); k++)
+      sum += (k % 2 == 0) ? {payload[k], 8'h00} : {8'h00, payload[k]};
+    return 16'(fold(int'(sum)));
+  endfunction
+
+  // Segmenter side
+  // Drive on the falling edge, so the design samples stable inputs
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic request_context(input int flow, input send_t s, output context_t result, output int cycles);
+    int start;
+    start = cycle;
+    context_request = '0;
+    context_request.flow = 12'(flow);
+    context_request.sequence_number = s.sequence_number;
+    context_request.acknowledge = s.acknowledge;
+    context_request.window = s.window;
+    context_request.ip_id = s.ip_id;
+    context_request.tcp_flags = s.flags;
+    context_request_valid = 1'b1;
+    while (!context_request_ready) @(negedge clk_core);
+    @(negedge clk_core);
+    context_request_valid = 1'b0;
+    context_ready = 1'b1;
+    while (!context_valid) @(negedge clk_core);
+    result = send_context;
+    @(negedge clk_core);
+    context_ready = 1'b0;
+    cycles = cycle - start;
+  endtask
+
+  task automatic run_segment(input int slot, input int offset, input int length, input bit first,
+                             input bit last, input logic [7:0] payload [], output int cycles);
+    int start;
+    logic [15:0] sum;
+    sum = payload_sum(payload);
+    if (fault == "payload_sum") sum ^= 16'h0001;
+    for (int k = 0; k < 2048; k++) slot_bytes[slot][k] = 8'hEE;
+    segment.slot           = 2'(slot);
+    segment.offset         = 17'(offset);
+    segment.payload_length = 11'(length);
+    segment.first          = first;
+    segment.last           = last;
+    segment.payload_sum    = sum;
+    segment_valid = 1'b1;
+    start = cycle;
+    while (!segment_ready) @(negedge clk_core);
+    @(negedge clk_core);
+    segment_valid = 1'b0;
+    while (!header_done_valid) @(negedge clk_core);
+    cycles = cycle - start;
+    check(header_done_slot == 2'(slot), $sformatf("header done slot %0d", slot));
+  endtask
+
+  function automatic bit compare_header(input template_t t, input int slot, input logic [7:0] expected [188],
+                                        input string what);
+    bit good = 1'b1;
+    for (int k = 0; k < t.length; k++) begin
+      if (slot_bytes[slot][k] !== expected[k]) begin
+        if (good) $display("  %s: byte %0d is %02x, expected %02x (length %0d, ipv6 %0d, vlan %0d)", what, k,
+                           slot_bytes[slot][k], expected[k], t.length, t.ipv6, t.vlan);
+        good = 1'b0;
+      end
+    end
+    for (int k = t.length; k < t.length + 8; k++)
+      if (slot_bytes[slot][k] !== 8'hEE) begin
+        if (good) $display("  %s: byte %0d past the header was written", what, k);
+        good = 1'b0;
+      end
+    return good;
+  endfunction
+
+  // Run one send and check every segment
+  task automatic run_send(input string name, input int flow, input template_t t, input send_t s,
+                          input int total, input int mss, output int longest_segment);
+    context_t result;
+    int       cycles;
+    int       offset = 0;
+    int       index = 0;
+    longest_segment = 0;
+    request_context(flow, s, result, cycles);
+    check(!result.error && int'(result.header_length) == t.length && int'(result.mss) == mss,
+          $sformatf("%s context (error %0d, length %0d, mss %0d)", name, result.error,
+                    result.header_length, result.mss));
+    while (offset < total) begin
+      int          length;
+      bit          last;
+      logic [7:0]  payload [];
+      logic [7:0]  expected [188];
+      length = (total - offset > mss) ? mss : total - offset;
+      last = offset + length == total;
+      payload = new[length];
+      foreach (payload[k]) payload[k] = 8'($urandom);
+      run_segment(index % 4, offset, length, index == 0, last, payload, cycles);
+      if (cycles > longest_segment) longest_segment = cycles;
+      expected_header(t, s, offset, index, last, payload, expected);
+      check(compare_header(t, index % 4, expected, $sformatf("%s segment %0d", name, index)),
+            $sformatf("%s segment %0d header", name, index));
+      offset += length;
+      index++;
+    end
+  endtask
+
+  function automatic send_t make_send();
+    send_t s;
+    s.sequence_number = 32'($urandom);
+    s.acknowledge     = 32'($urandom);
+    s.window          = 16'($urandom);
+    s.ip_id           = 16'($urandom);
+    s.flags           = 8'h19;
+    return s;
+  endfunction
+
+  // Tests
+  initial begin
+    template_t t_ipv4, t_vlan, t_options, t_ipv6, t_ipv6_vlan, t_new;
+    send_t     s;
+    context_t  result;
+    int        cycles;
+    int        longest;
+    int        words_before;
+
+    void'($value$plusargs("fault=%s", fault));
+    if (fault != "") $display("fault injected: %s", fault);
+
+    t_ipv4      = make_template(1'b0, 1'b0, 0, 0, 100);
+    t_vlan      = make_template(1'b0, 1'b1, 0, 0, 64);
+    t_options   = make_template(1'b0, 1'b0, 2, 3, 200);
+    t_ipv6      = make_template(1'b1, 1'b0, 0, 3, 120);
+    t_ipv6_vlan = make_template(1'b1, 1'b1, 0, 10, 1400);
+    store_template(5, t_ipv4);
+    store_template(6, t_vlan);
+    store_template(7, t_options);
+    store_template(8, t_ipv6);
+    store_template(4095, t_ipv6_vlan);
+
+    wait_cycles(4);
+    rst_core = 1'b0;
+    wait_cycles(2);
+
+    $display("test: IPv4, three segments, identification and sequence wrap");
+    s = make_send();
+    s.sequence_number = 32'hFFFF_FFC0;
+    s.ip_id = 16'hFFFE;
+    words_before = fill_words;
+    run_send("ipv4", 5, t_ipv4, s, 250, 100, longest);
+    check(fill_words - words_before == 15, $sformatf("ipv4 fill read %0d words, expected 15",
+                                                     fill_words - words_before));
+
+    $display("test: cache hit on the same flow");
+    words_before = fill_words;
+    s = make_send();
+    if (fault == "hit") begin
+      invalidate_flow = 12'd5;
+      invalidate_valid = 1'b1;
+      wait_cycles(1);
+      invalidate_valid = 1'b0;
+    end
+    run_send("ipv4 hit", 5, t_ipv4, s, 100, 100, longest);
+    check(fill_words == words_before, $sformatf("hit read %0d words", fill_words - words_before));
+
+    $display("test: IPv4 with a VLAN tag, odd payload");
+    s = make_send();
+    s.flags = 8'h18;
+    run_send("vlan", 6, t_vlan, s, 64 + 37, 64, longest);
+
+    $display("test: IPv4 and TCP options");
+    s = make_send();
+    s.flags = 8'h11;
+    run_send("options", 7, t_options, s, 455, 200, longest);
+
+    $display("test: IPv6 with TCP options");
+    s = make_send();
+    words_before = fill_words;
+    run_send("ipv6", 8, t_ipv6, s, 241, 120, longest);
+    check(fill_words - words_before == 1 + (t_ipv6.length + 3) / 4,
+          $sformatf("ipv6 fill read %0d words", fill_words - words_before));
+
+    $display("test: IPv6 with a VLAN tag and 40 option bytes, flow 4095");
+    s = make_send();
+    run_send("ipv6 vlan", 4095, t_ipv6_vlan, s, 3000, 1400, longest);
+
+    $display("test: IPv4 with a VLAN tag and the longest IP and TCP options, 138 bytes");
+    t_new = make_template(1'b0, 1'b1, 10, 10, 536);
+    store_template(3000, t_new);
+    s = make_send();
+    words_before = fill_words;
+    run_send("longest", 3000, t_new, s, 1100, 536, longest);
+    check(fill_words - words_before == 36, $sformatf("longest fill read %0d words, expected 36",
+                                                     fill_words - words_before));
+
+    $display("test: header time for a 54-byte header");
+    begin
+      int context_cycles;
+      logic [7:0] payload [];
+      logic [7:0] expected [188];
+      int budget;
+      budget = (fault == "budget") ? 10 : 24;
+      s = make_send();
+      request_context(5, s, result, context_cycles);
+      payload = new[10];
+      foreach (payload[k]) payload[k] = 8'($urandom);
+      run_segment(1, 0, 10, 1'b1, 1'b1, payload, cycles);
+      expected_header(t_ipv4, s, 0, 0, 1'b1, payload, expected);
+      check(compare_header(t_ipv4, 1, expected, "budget segment"), "budget segment header");
+      $display("  context on a hit in %0d cycles, header in %0d cycles", context_cycles, cycles);
+      check(cycles <= budget, $sformatf("header took %0d cycles", cycles));
+      check(context_cycles + cycles <= 60, "context and header of a one-segment send");
+    end
+
+    $display("test: parity error fails the send, a clean refill succeeds");
+    store_template(11, t_ipv4);
+    if (fault != "no_parity") error_address = 11 * 64 + 3;
+    request_context(11, make_send(), result, cycles);
+    check(result.error, "parity error gives context error");
+    s = make_send();
+    run_send("after parity", 11, t_ipv4, s, 90, 100, longest);
+
+    $display("test: illegal templates");
+    store_control(20, 50, 100);
+    request_context(20, make_send(), result, cycles);
+    check(result.error == (fault != "illegal"), "header length 50 is illegal");
+    store_control(21, 190, 100);
+    request_context(21, make_send(), result, cycles);
+    check(result.error, "header length 190 is illegal");
+    store_control(22, 54, 0);
+    request_context(22, make_send(), result, cycles);
+    check(result.error, "MSS 0 is illegal");
+    store_control(23, 100, 1945);
+    request_context(23, make_send(), result, cycles);
+    check(result.error, "header length plus MSS 2045 is illegal");
+    store_control(24, 100, 1944);
+    request_context(24, make_send(), result, cycles);
+    check(!result.error && result.mss == 14'd1944, "header length plus MSS 2044 is legal");
+
+    $display("test: invalidate during a fill");
+    t_new = make_template(1'b0, 1'b1, 1, 2, 300);
+    store_template(9, t_ipv4);
+    response_latency = 30;
+    head_flow = 12'd9;
+    head_flow_valid = 1'b1;
+    wait_cycles(6);
+    head_flow_valid = 1'b0;
+    store_template(9, t_new);
+    if (fault != "no_invalidate") begin
+      invalidate_flow = 12'd9;
+      invalidate_valid = 1'b1;
+      wait_cycles(1);
+      invalidate_valid = 1'b0;
+    end
+    wait_cycles(40);
+    response_latency = 8;
+    s = make_send();
+    run_send("refilled", 9, t_new, s, 500, 300, longest);
+
+    $display("test: send context kept across an invalidate");
+    begin
+      int          offset;
+      logic [7:0]  payload [];
+      logic [7:0]  expected [188];
+      t_new = make_template(1'b1, 1'b0, 0, 0, 100);
+      store_template(12, t_ipv4);
+      s = make_send();
+      request_context(12, s, result, cycles);
+      check(!result.error && result.header_length == 8'(t_ipv4.length), "context before the rewrite");
+      offset = 0;
+      for (int index = 0; index < 3; index++) begin
+        payload = new[100];
+        foreach (payload[k]) payload[k] = 8'($urandom);
+        if (index == 1) begin
+          store_template(12, t_new);
+          invalidate_flow = 12'd12;
+          invalidate_valid = 1'b1;
+          wait_cycles(1);
+          invalidate_valid = 1'b0;
+          head_flow = 12'd12;
+          head_flow_valid = 1'b1;
+          wait_cycles(40);
+          head_flow_valid = 1'b0;
+        end
+        run_segment(index, offset, 100, index == 0, index == 2, payload, cycles);
+        expected_header((index > 0 && fault == "keep") ? t_new : t_ipv4, s, offset, index, index == 2,
+                        payload, expected);
+        check(compare_header(t_ipv4, index, expected, $sformatf("kept segment %0d", index)),
+              $sformatf("kept context segment %0d", index));
+        offset += 100;
+      end
+      s = make_send();
+      run_send("after rewrite", 12, t_new, s, 150, 100, longest);
+    end
+
+    $display("test: sram reset in the middle of a fill");
+    begin
+      int bursts_before;
+      store_template(13, t_options);
+      response_latency = 5;
+      drop_on_reset = (fault != "stale_responses");
+      bursts_before = fill_bursts;
+      head_flow = 12'd13;
+      head_flow_valid = 1'b1;
+      wait_cycles(10);
+      sram_reset_pulse = 1'b1;
+      wait_cycles(1);
+      sram_reset_pulse = 1'b0;
+      wait_cycles(60);
+      head_flow_valid = 1'b0;
+      drop_on_reset = 1'b1;
+      response_latency = 8;
+      s = make_send();
+      run_send("after sram reset", 13, t_options, s, 300, 200, longest);
+      check(fill_bursts - bursts_before == 1, "one complete fill burst after the reset");
+      words_before = fill_words;
+      run_send("ipv4 refilled after sram reset", 5, t_ipv4, make_send(), 100, 100, longest);
+      check(fill_words - words_before == 15, "cache emptied by the sram reset");
+    end
+
+    $display("test: port flush in the middle of a send");
+    begin
+      logic [7:0] payload [];
+      int         done_count;
+      s = make_send();
+      request_context(6, s, result, cycles);
+      segment.slot = 2'd2;
+      segment.offset = '0;
+      segment.payload_length = 11'd64;
+      segment.first = 1'b1;
+      segment.last = 1'b0;
+      segment.payload_sum = '0;
+      segment_valid = 1'b1;
+      while (!segment_ready) @(negedge clk_core);
+      @(negedge clk_core);
+      segment_valid = 1'b0;
+      wait_cycles(4);
+      port_flush = 1'b1;
+      done_count = 0;
+      for (int k = 0; k < 30; k++) begin
+        @(negedge clk_core);
+        if (header_done_valid) done_count++;
+      end
+      port_flush = 1'b0;
+      check(done_count == 0, "no header done after a flush");
+      s = make_send();
+      run_send("after flush", 6, t_vlan, s, 64, 64, longest);
+    end
+
+    $display("test: link down while a lookup waits for its fill");
+    begin
+      int contexts;
+      store_template(30, t_vlan);
+      response_latency = 30;
+      context_request = '0;
+      context_request.flow = 12'd30;
+      context_request_valid = 1'b1;
+      while (!context_request_ready) @(negedge clk_core);
+      @(negedge clk_core);
+      context_request_valid = 1'b0;
+      context_ready = 1'b1;
+      wait_cycles(5);
+      link_down_pulse = fault != "no_link_down";
+      wait_cycles(1);
+      link_down_pulse = 1'b0;
+      contexts = 0;
+      for (int k = 0; k < 80; k++) begin
+        @(negedge clk_core);
+        if (context_valid) contexts++;
+      end
+      context_ready = 1'b0;
+      response_latency = 8;
+      check(contexts == 0, "no context after link down");
+      s = make_send();
+      run_send("after link down", 30, t_vlan, s, 100, 64, longest);
+    end
+
+    $display("test: random sends with fill stalls");
+    ready_percent = 60;
+    for (int n = 0; n < 40; n++) begin
+      int        flow;
+      template_t t;
+      int        mss;
+      int        which;
+      which = $urandom_range(4);
+      flow = 100 + which;
+      mss = 16 + $urandom_range(300);
+      case (which)
+        0: t = make_template(1'b0, 1'b0, 0, 0, mss);
+        1: t = make_template(1'b0, 1'b1, $urandom_range(10), $urandom_range(10), mss);
+        2: t = make_template(1'b1, 1'b0, 0, $urandom_range(10), mss);
+        3: t = make_template(1'b1, 1'b1, 0, $urandom_range(10), mss);
+        default: t = make_template(1'b0, 1'b0, $urandom_range(10), 0, mss);
+      endcase
+      store_template(flow, t);
+      invalidate_flow = 12'(flow);
+      invalidate_valid = 1'b1;
+      wait_cycles(1);
+      invalidate_valid = 1'b0;
+      head_flow = 12'(100 + $urandom_range(4));
+      head_flow_valid = 1'($urandom_range(1));
+      s = make_send();
+      s.flags = 8'($urandom);
+      run_send($sformatf("random %0d", n), flow, t, s, 1 + $urandom_range(3 * mss), mss, longest);
+    end
+    head_flow_valid = 1'b0;
+    ready_percent = 100;
+
+    check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
+    $display("%0d fill bursts, %0d fill words", fill_bursts, fill_words);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL: timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

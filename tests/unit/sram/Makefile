@@ -1,0 +1,44 @@
+# SRAM controller unit test
+ROOT    ?= $(abspath ../../..)
+BUILD   ?= /var/cache/ouachita-build/hdr/sram_tb
+PACKAGE ?= $(ROOT)/rtl/common/tso_pkg.sv
+RTL     := $(PACKAGE) $(ROOT)/rtl/sram/sram_crossing_fifo.sv $(ROOT)/rtl/sram/sram_controller.sv
+FAULTS  := capture_early latency silent_corruption write_parity split_burst no_reissue contention
+
+.PHONY: test lint faults ooc
+
+test: $(BUILD)/Vsram_controller_tb
+	$(BUILD)/Vsram_controller_tb | tee $(BUILD)/test.log
+	grep -q " 0 failed" $(BUILD)/test.log
+
+$(BUILD)/Vsram_controller_tb: $(RTL) zbt_sram_model.sv sram_controller_tb.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module sram_controller_tb \
+	  -Mdir $(BUILD) $(RTL) zbt_sram_model.sv sram_controller_tb.sv -o Vsram_controller_tb
+
+lint:
+	verilator --lint-only -Wall lint.vlt $(RTL) --top-module sram_controller
+
+faults: $(BUILD)/Vsram_controller_tb
+	for fault in $(FAULTS); do \
+	  echo "fault $$fault"; \
+	  $(BUILD)/Vsram_controller_tb +fault=$$fault > $(BUILD)/fault_$$fault.log; \
+	  grep -E "^FAIL" $(BUILD)/fault_$$fault.log | head -3; \
+	  grep "passed," $(BUILD)/fault_$$fault.log; \
+	  if grep -q " 0 failed" $(BUILD)/fault_$$fault.log; then echo "fault $$fault was not caught"; exit 1; fi; \
+	done
+
+# Out-of-context build at a third above each clock
+ooc: $(BUILD)/sram_controller_ooc.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --seed 1 \
+	  --json $< --sdc ooc.sdc --report $(BUILD)/sram_controller_report.json \
+	  --log $(BUILD)/sram_controller_pnr.log
+	grep -E "^Info: Max frequency|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:" $(BUILD)/sram_controller_pnr.log | tail -6
+
+# The clock-forwarding ODDRX1F and the DQ tristate buffers need their pads,
+# so the cell is dropped and the buffers become plain drivers for this run only.
+$(BUILD)/sram_controller_ooc.json: $(RTL)
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/sram_controller_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(RTL) --top sram_controller; synth_ecp5 -nowidelut -top sram_controller; stat; \
+	  delete t:ODDRX1F; tribuf -formal; opt_clean; write_json $@"

@@ -1,0 +1,147 @@
+// Pipelined ZBT SRAM model
+`timescale 1ns / 1ps
+
+// Sample controls and write data on sram_clk itself, as if the clock and the
+// other outputs had equal output delays, and drive read data after the whole
+// round trip, lumped and measured from the sram_clk edge at which it is due.
+module zbt_sram_model (
+  input  wire        sram_clk,
+  input  wire [18:0] sram_a,
+  inout  wire [35:0] sram_dq,
+  input  wire        sram_ce_n,
+  input  wire        sram_we_n,
+  input  wire        sram_adv_ld_n,
+  input  wire        sram_oe_n,
+  input  wire [3:0]  sram_bw_n,
+  input  wire        controller_drives
+);
+
+  // Assumed part and board figures
+  real valid_delay   = 9.7;   // 3.5 clock out + 0.5 board + 3.2 tCO + 0.5 board + 2.0 input
+  real hold_delay    = 8.0;   // same path with 1.5 tOH
+  real release_delay = 9.5;   // same path with 3.0 tCHZ
+  real low_z_delay   = 1.0;   // tCLZ at the SRAM pins
+  real high_z_delay  = 3.0;   // tCHZ at the SRAM pins
+  int  latency       = 2;
+
+  logic [35:0] memory [int];
+  int          write_parity_errors = 0;
+  int          contention_events = 0;
+  int          operations = 0;
+  bit          log_write [$];
+  int          log_address [$];
+  logic [31:0] log_data [$];
+  string       fault = "";
+
+  typedef struct {
+    bit          valid;
+    bit          write;
+    int          address;
+    logic [3:0]  byte_enable_n;
+  } operation_t;
+
+  operation_t pipeline [$];
+
+  logic [35:0] drive_value = 'x;
+  logic        drive_enable = 1'b0;
+  logic        sram_side_driving = 1'b0;
+
+  assign sram_dq = drive_enable ? drive_value : 'z;
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    if (fault == "capture_early") begin
+      valid_delay = 3.2;
+      hold_delay = 1.5;
+      release_delay = 3.0;
+    end
+    if (fault == "latency") latency = 3;
+    if (fault == "contention") high_z_delay = 16.0;
+    for (int k = 0; k < 3; k++) pipeline.push_back('{1'b0, 1'b0, 0, 4'hF});
+  end
+
+  function automatic logic [3:0] parity(input logic [31:0] data);
+    for (int k = 0; k < 4; k++) parity[k] = ^data[8 * k +: 8];
+  endfunction
+
+  function automatic logic [35:0] read_word(input int address);
+    return memory.exists(address) ? memory[address] : {parity(32'(address) ^ 32'hA5A5_0000), 32'(address) ^ 32'hA5A5_0000};
+  endfunction
+
+  always @(posedge sram_clk) begin
+    operation_t current;
+    operation_t due;
+    current.valid         = !sram_ce_n && !sram_adv_ld_n;
+    current.write         = !sram_we_n;
+    current.address       = int'(sram_a);
+    current.byte_enable_n = sram_bw_n;
+    if (current.valid) begin
+      operations++;
+      log_write.push_back(current.write);
+      log_address.push_back(current.address);
+    end
+    pipeline.push_back(current);
+    due = pipeline[pipeline.size() - 1 - latency];
+    void'(pipeline.pop_front());
+
+    // Take write data at its due edge
+    if (due.valid && due.write) log_data.push_back(sram_dq[31:0]);
+    if (due.valid && due.write) begin
+      logic [35:0] word;
+      logic [3:0]  expected_parity;
+      word = read_word(due.address);
+      expected_parity = parity(sram_dq[31:0]) ^ ((fault == "write_parity") ? 4'hF : 4'h0);
+      for (int k = 0; k < 4; k++) begin
+        if (!due.byte_enable_n[k]) begin
+          word[8 * k +: 8] = sram_dq[8 * k +: 8];
+          word[32 + k] = sram_dq[32 + k];
+          if (sram_dq[32 + k] !== expected_parity[k]) write_parity_errors++;
+        end
+      end
+      memory[due.address] = word;
+    end
+
+    // Drive read data after the round trip
+    if (due.valid && !due.write && !sram_oe_n) begin
+      logic [35:0] word;
+      word = read_word(due.address);
+      fork
+        begin
+          #(low_z_delay) sram_side_driving = 1'b1;
+        end
+        begin
+          #(hold_delay) drive_value = 'x;
+          drive_enable = 1'b1;
+          #(valid_delay - hold_delay) drive_value = word;
+        end
+      join_none
+    end else begin
+      fork
+        begin
+          #(high_z_delay) sram_side_driving = 1'b0;
+        end
+        begin
+          #(hold_delay) drive_value = 'x;
+          #(release_delay - hold_delay) drive_enable = 1'b0;
+        end
+      join_none
+    end
+  end
+
+  // Flag both sides driving the bus at the SRAM pins
+  always #0.25 begin
+    if (sram_side_driving && controller_drives) contention_events++;
+  end
+
+  task automatic corrupt(input int address, input int bit_index);
+    logic [35:0] word;
+    word = read_word(address);
+    word[bit_index] = ~word[bit_index];
+    memory[address] = word;
+  endtask
+
+  task automatic preload(input int address, input logic [31:0] data);
+    memory[address] = {parity(data), data};
+  endtask
+
+endmodule
