@@ -1,0 +1,11 @@
+// ECLKSYNCB simulation model
+`timescale 1ps/1ps
+module ECLKSYNCB (
+  input  logic ECLKI,
+  input  logic STOP,
+  output logic ECLKO
+);
+
+  assign ECLKO = ECLKI & ~STOP;
+
+endmodule

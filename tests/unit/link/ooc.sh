@@ -1,0 +1,25 @@
+#!/bin/sh
+# Synthesize the host link and time its fabric logic out of context.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/ouachita-build/link}
+mkdir -p "$build"
+sed 's/\bsequence;/sequence_number;/' "$root/rtl/common/tso_pkg.sv" > "$build/tso_pkg.sv"
+sources="$build/tso_pkg.sv $(ls "$root"/rtl/link/*.sv | tr '\n' ' ')"
+
+# The gearing cells come from the yosys ECP5 cell library as black boxes.
+echo "synthesizing host_link with its I/O cells"
+yosys -q -l "$build/synth_host_link.log" \
+  -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes $sources --top host_link; synth_ecp5 -nowidelut -top host_link -json $build/host_link.json; stat"
+
+# The gearing cells cannot be placed without pins, so time the fabric below them.
+echo "synthesizing host_link_core"
+yosys -q -l "$build/synth_core.log" \
+  -p "read_slang $sources --top host_link_core; synth_ecp5 -nowidelut -top host_link_core -json $build/host_link_core.json; stat"
+
+echo "placing and routing host_link_core out of context"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --seed 1 \
+  --json "$build/host_link_core.json" --pre-pack "$root/tests/unit/link/ooc_clocks.py" \
+  --report "$build/host_link_core_report.json" -l "$build/pnr_core.log"
+
+grep -E "Max frequency for clock|LUT4|DP16KD|TRELLIS_FF" "$build/pnr_core.log" | tail -12

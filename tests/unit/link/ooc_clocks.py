@@ -1,0 +1,4 @@
+# Out-of-context clock targets: a third above each clock
+ctx.addClock("clk_link_rx", 167)
+ctx.addClock("clk_link_tx", 167)
+ctx.addClock("clk_core", 100)

@@ -1,0 +1,22 @@
+#!/bin/sh
+# Build and run the host link unit testbench with Icarus Verilog.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/ouachita-build/link}
+mkdir -p "$build"
+
+# The shared package names a field "sequence", a reserved word, so compile a
+# copy with that field renamed until the package is corrected.
+sed 's/\bsequence;/sequence_number;/' "$root/rtl/common/tso_pkg.sv" > "$build/tso_pkg.sv"
+
+echo "compiling"
+iverilog -g2012 -o "$build/tb_host_link.vvp" -s tb_host_link \
+  "$build/tso_pkg.sv" "$root/rtl/link/link_crc_pkg.sv" \
+  "$root"/sim/prim/ECLKSYNCB.sv "$root"/sim/prim/CLKDIVF.sv "$root"/sim/prim/DELAYF.sv \
+  "$root"/sim/prim/IDDRX2F.sv "$root"/sim/prim/ODDRX2F.sv \
+  $(ls "$root"/rtl/link/*.sv | grep -v link_crc_pkg) \
+  "$root/tests/unit/link/tb_host_link.sv"
+
+echo "running"
+vvp -n "$build/tb_host_link.vvp" "$@" | tee "$build/tb_host_link.log"
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/tb_host_link.log" | tail -1 | grep -q ' 0 failed$'
