@@ -33,7 +33,7 @@ lint: $(BUILD)/rtl.f
 
 # reference model unit tests
 model-test:
-	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+	$(MAKE) --no-print-directory -f model/model.mk model-test MODEL_BUILD=$(BUILD)/model
 
 # unit testbenches
 unit:
@@ -41,14 +41,14 @@ unit:
 
 # short top-level test
 sim:
-	$(MAKE) -f tb/tb.mk short BUILD=$(abspath $(BUILD))/tb
+	@mkdir -p $(BUILD)/tb/short
+	$(MAKE) --no-print-directory -f tb/tb.mk tb-short TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
 
 # synthesis of the whole design
 synth: $(BUILD)/rtl.f
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.ys --outputs $(BUILD)/synth/ouachita.json -- \
-	  yosys -q -l $(BUILD)/synth/yosys.log -D CELLS_BB=$(CELLS_BB) \
-	    -p "read_slang -v $(CELLS_BB) -f $(BUILD)/rtl.f --top ouachita_top" -s flow/synth.ys
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth/ouachita.json -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	python3 scripts/report_synth.py $(BUILD)/synth/stat.json
 
 # pack with the real pin constraints

@@ -3,21 +3,26 @@
 import argparse
 import hashlib
 import os
+import shlex
 import subprocess
 import sys
 
+# split the stage options from the command at the first --
+if "--" not in sys.argv:
+    sys.exit("stage: usage: stage.py NAME [--inputs F...] [--outputs F...] -- COMMAND")
+split = sys.argv.index("--")
 parser = argparse.ArgumentParser()
 parser.add_argument("name")
 parser.add_argument("--inputs", nargs="*", default=[])
 parser.add_argument("--outputs", nargs="*", default=[])
-parser.add_argument("command", nargs=argparse.REMAINDER)
-args = parser.parse_args()
-command = args.command[1:] if args.command[:1] == ["--"] else args.command
+args = parser.parse_args(sys.argv[1:split])
+command = sys.argv[split + 1:]
+shell_line = command[0] if len(command) == 1 else shlex.join(command)
 if not command:
     sys.exit("stage: no command given")
 
 # hash the command and every input's content
-digest = hashlib.sha256(" ".join(command).encode())
+digest = hashlib.sha256(shell_line.encode())
 for path in sorted(set(args.inputs)):
     if not os.path.isfile(path):
         sys.exit(f"stage {args.name}: missing input {path}")
@@ -37,7 +42,7 @@ if os.path.isfile(stamp) and all(os.path.exists(p) for p in args.outputs):
 print(f"stage {args.name}: running", flush=True)
 if os.path.isfile(stamp):
     os.remove(stamp)
-result = subprocess.run(" ".join(command), shell=True)
+result = subprocess.run(shell_line, shell=True)
 if result.returncode != 0:
     sys.exit(f"stage {args.name}: failed with exit code {result.returncode}")
 missing = [p for p in args.outputs if not os.path.exists(p)]

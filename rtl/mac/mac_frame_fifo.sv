@@ -1,7 +1,8 @@
 // Dual-clock frame FIFO
 module mac_frame_fifo #(
-  parameter int WIDTH      = 36,
-  parameter int DEPTH_BITS = 10
+  parameter int WIDTH           = 36,
+  parameter int DEPTH_BITS      = 10,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic             write_clock,
   input  logic             write_reset,
@@ -42,7 +43,7 @@ module mac_frame_fifo #(
 
   logic [WIDTH-1:0] memory [1 << DEPTH_BITS];
 
-  logic [POINTER_BITS-1:0] write_pointer, commit_pointer, commit_gray;
+  logic [POINTER_BITS-1:0] write_pointer, commit_pointer, commit_gray, read_seen;
   logic [POINTER_BITS-1:0] read_pointer, read_gray;
   (* async_reg = "true" *) logic [POINTER_BITS-1:0] read_gray_sync [2];
   (* async_reg = "true" *) logic [POINTER_BITS-1:0] commit_gray_sync [2];
@@ -60,10 +61,12 @@ module mac_frame_fifo #(
       commit_gray       <= '0;
       read_gray_sync[0] <= '0;
       read_gray_sync[1] <= '0;
+      read_seen         <= '0;
       read_alive_sync   <= '0;
     end else begin
       read_gray_sync[0] <= read_gray;
       read_gray_sync[1] <= read_gray_sync[0];
+      read_seen         <= from_gray(read_gray_sync[1]);
       read_alive_sync   <= {read_alive_sync[0], 1'b1};
       if (write_drop) begin
         write_pointer <= commit_pointer;
@@ -78,16 +81,25 @@ module mac_frame_fifo #(
   end
 
   // Keep a registered space flag with three words in hand, since it is a cycle old and a writer may
-  // have one more write in its own pipeline
+  // have one more write in its own pipeline. The read pointer is decoded a cycle before it is used,
+  // which only makes the flag more cautious.
   always_ff @(posedge write_clock or posedge write_side_reset) begin
     if (write_side_reset) write_space <= 1'b0;
-    else write_space <= (write_pointer - from_gray(read_gray_sync[1])) < DEPTH - POINTER_BITS'(2);
+    else write_space <= (write_pointer - read_seen) < DEPTH - POINTER_BITS'(2);
   end
   assign write_open  = read_alive_sync[1];
 
   // Read side
+  logic [WIDTH-1:0] memory_data;
   always_ff @(posedge read_clock) begin
-    if (read_enable) read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+    if (read_enable) memory_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+  end
+
+  // Register the block RAM output when asked, so that read data follows read_enable by two cycles
+  if (OUTPUT_REGISTER) begin : g_output_register
+    always_ff @(posedge read_clock) read_data <= memory_data;
+  end else begin : g_direct
+    assign read_data = memory_data;
   end
 
   always_ff @(posedge read_clock or posedge read_side_reset) begin

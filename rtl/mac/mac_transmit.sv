@@ -38,7 +38,9 @@ module mac_transmit
   logic [1:0]  byte_index;
   logic        sending_pause;
   logic [15:0] pause_value;
-  logic        read_pending;
+  logic [4:0]  pause_index;
+  logic [7:0]  pause_next;
+  logic [1:0]  read_pending;
   logic [31:0] next_word;
   logic        next_last;
   logic [1:0]  next_last_byte;
@@ -53,37 +55,39 @@ module mac_transmit
   logic        pause_due;
 
   // Build the PAUSE frame body
-  function automatic logic [7:0] pause_byte(input logic [10:0] index, input logic [15:0] quanta,
+  function automatic logic [7:0] pause_byte(input logic [4:0] index, input logic [15:0] quanta,
                                             input logic [47:0] source);
     case (index)
-      11'd0:  return 8'h01;
-      11'd1:  return 8'h80;
-      11'd2:  return 8'hC2;
-      11'd5:  return 8'h01;
-      11'd6:  return source[47:40];
-      11'd7:  return source[39:32];
-      11'd8:  return source[31:24];
-      11'd9:  return source[23:16];
-      11'd10: return source[15:8];
-      11'd11: return source[7:0];
-      11'd12: return 8'h88;
-      11'd13: return 8'h08;
-      11'd15: return 8'h01;
-      11'd16: return quanta[15:8];
-      11'd17: return quanta[7:0];
+      5'd0:  return 8'h01;
+      5'd1:  return 8'h80;
+      5'd2:  return 8'hC2;
+      5'd5:  return 8'h01;
+      5'd6:  return source[47:40];
+      5'd7:  return source[39:32];
+      5'd8:  return source[31:24];
+      5'd9:  return source[23:16];
+      5'd10: return source[15:8];
+      5'd11: return source[7:0];
+      5'd12: return 8'h88;
+      5'd13: return 8'h08;
+      5'd15: return 8'h01;
+      5'd16: return quanta[15:8];
+      5'd17: return quanta[7:0];
       default: return 8'h00;
     endcase
   endfunction
 
-  wire [7:0] frame_byte = sending_pause ? pause_byte(length, pause_value, mac_address)
-                                        : word[8*byte_index +: 8];
+  // The PAUSE byte is looked up a cycle ahead from its own small index, to keep the frame length
+  // counter out of the byte multiplexer.
+  wire [7:0] frame_byte = sending_pause ? pause_next : word[8*byte_index +: 8];
   wire       word_done  = byte_index == (word_last ? word_last_byte : 2'd3);
 
   // Fold the byte sent last cycle into the CRC, one cycle behind the output
   wire [31:0] crc_next = crc_pending ? crc32_byte(crc, tx_byte) : crc;
 
   // Fetch the first word when a frame starts and the next one whenever a word is taken
-  // The block RAM output is slow, so it is only ever loaded into next_word and never decoded.
+  // Read data arrives two cycles after read_enable through the FIFO's output register, well within the
+  // four cycles that a word takes to send.
   always_comb begin
     read_enable = 1'b0;
     if (state == IDLE && !pause_due && frame_available && !paused) read_enable = 1'b1;
@@ -93,13 +97,13 @@ module mac_transmit
 
   always_ff @(posedge clk_gtx or posedge reset) begin
     if (reset) begin
-      read_pending   <= 1'b0;
+      read_pending   <= '0;
       next_word      <= '0;
       next_last      <= 1'b0;
       next_last_byte <= '0;
     end else begin
-      read_pending <= read_enable;
-      if (read_pending) begin
+      read_pending <= {read_pending[0], read_enable};
+      if (read_pending[1]) begin
         next_word      <= read_data[31:0];
         next_last      <= read_data[33];
         next_last_byte <= read_data[35:34];
@@ -120,6 +124,8 @@ module mac_transmit
       byte_index       <= '0;
       sending_pause    <= 1'b0;
       pause_value      <= '0;
+      pause_index      <= '0;
+      pause_next       <= '0;
       slot_count       <= '0;
       paused_slots     <= '0;
       refresh_slots    <= '0;
@@ -163,9 +169,11 @@ module mac_transmit
 
         // Send seven preamble bytes and the SFD
         PREAMBLE: begin
-          tx_byte   <= (count == 4'd7) ? 8'hD5 : 8'h55;
-          tx_enable <= 1'b1;
-          count     <= count + 1'b1;
+          tx_byte     <= (count == 4'd7) ? 8'hD5 : 8'h55;
+          tx_enable   <= 1'b1;
+          count       <= count + 1'b1;
+          pause_index <= 5'd1;
+          pause_next  <= pause_byte(5'd0, pause_value, mac_address);
           if (count == 4'd7) begin
             length         <= '0;
             byte_index     <= '0;
@@ -177,8 +185,10 @@ module mac_transmit
         end
 
         DATA: begin
-          tx_byte <= frame_byte;
-          length  <= length + 1'b1;
+          tx_byte    <= frame_byte;
+          length     <= length + 1'b1;
+          pause_next <= pause_byte(pause_index, pause_value, mac_address);
+          if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
           if (sending_pause) begin
             if (length == 11'(MIN_FRAME - 1)) begin
               count <= '0;

@@ -35,9 +35,6 @@ module ouachita_top
   output logic        flash_mosi,
   input  logic        flash_miso
 );
-  // PAUSE quanta sent while a receive buffer is short
-  localparam logic [15:0] PAUSE_QUANTA = 16'hFFFF;
-
   // Clocks and resets
   logic clk_core, clk_sram, clk_sram_capture, clk_gtx, clk_gtx90, clk_tx_fast;
   logic rst_core, rst_sram, rst_gtx, rst_link_request;
@@ -48,7 +45,6 @@ module ouachita_top
   // Outputs that nothing in this image reads yet
   /* verilator lint_off UNUSEDSIGNAL */
   logic         clk_link_tx, link_clock_running;
-  logic         rxf_ready [PORTS];
   logic [31:0]  port_control [PORTS];
   logic [31:0]  flash_control_status, flash_data_status;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -86,7 +82,7 @@ module ouachita_top
   logic [11:0]  head_flow [PORTS];
   logic         result_valid [PORTS], result_ready [PORTS];
   send_result_t result [PORTS];
-  logic         rxf_valid [PORTS], rxf_first [PORTS], rxf_last [PORTS];
+  logic         rxf_valid [PORTS], rxf_ready [PORTS], rxf_first [PORTS], rxf_last [PORTS];
   logic [63:0]  rxf_data [PORTS];
   logic         send_valid [PORTS], send_ready [PORTS];
   send_info_t   send_info [PORTS];
@@ -219,11 +215,11 @@ module ouachita_top
     logic        tx_valid, tx_ready, tx_last;
     logic [31:0] tx_data;
     logic [1:0]  tx_last_bytes;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        rx_valid, rx_last, rx_fcs_ok;
+    logic        rx_valid, rx_ready, rx_last, rx_fcs_ok;
     logic [31:0] rx_data;
     logic [1:0]  rx_last_bytes;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        pause_request;
+    logic [15:0] pause_quanta;
 
     assign port_flush[p]        = port_flush_vector[p];
     assign port_idle[p]         = fetch_idle[p] && segmenter_idle[p];
@@ -269,18 +265,19 @@ module ouachita_top
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[4*p +: 4]),
       .rgmii_rxc(rgmii_rxc[p]), .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),
       .clk_rx(clk_rx[p]), .rst_rx(rst_rx[p]),
-      .rx_valid, .rx_ready(1'b1), .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
-      .pause_request(1'b0), .pause_quanta(PAUSE_QUANTA), .mac_address(mac_address[p]),
+      .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+      .pause_request, .pause_quanta, .mac_address(mac_address[p]),
       .pause_received_pulse(pause_received_pulse[p]), .pause_sent_pulse(pause_sent_pulse[p]),
       .rx_fcs_error_pulse(rx_fcs_error_pulse[p])
     );
 
-    // Receive check is not built yet, so received frames are drained and nothing is delivered
-    assign rxf_valid[p]      = 1'b0;
-    assign rxf_data[p]       = '0;
-    assign rxf_first[p]      = 1'b0;
-    assign rxf_last[p]       = 1'b0;
-    assign rx_frame_pulse[p] = 1'b0;
-    assign rx_drop_pulse[p]  = 1'b0;
+    receive_check #(.PORT(2'(p))) receive (
+      .clk_core, .rst_core,
+      .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+      .rxf_valid(rxf_valid[p]), .rxf_ready(rxf_ready[p]), .rxf_data(rxf_data[p]),
+      .rxf_first(rxf_first[p]), .rxf_last(rxf_last[p]),
+      .pause_request, .pause_quanta,
+      .rx_frame_pulse(rx_frame_pulse[p]), .rx_drop_pulse(rx_drop_pulse[p])
+    );
   end
 endmodule

@@ -1,0 +1,508 @@
+// Receive check unit testbench
+module tb_receive_check;
+  typedef byte unsigned bytes_t[$];
+
+  localparam logic [1:0] PORT = 2'd2;
+
+  logic clk_core = 0, rst_core = 1;
+  always #6667ps clk_core = !clk_core;
+
+  logic        rx_valid = 0, rx_ready, rx_last = 0, rx_fcs_ok = 0;
+  logic [31:0] rx_data = 0;
+  logic [1:0]  rx_last_bytes = 0;
+  logic        rxf_valid, rxf_ready = 1, rxf_first, rxf_last;
+  logic [63:0] rxf_data;
+  logic        pause_request, rx_frame_pulse, rx_drop_pulse;
+  logic [15:0] pause_quanta;
+
+  receive_check #(.PORT(PORT)) dut (
+    .clk_core, .rst_core,
+    .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+    .rxf_valid, .rxf_ready, .rxf_data, .rxf_first, .rxf_last,
+    .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse
+  );
+
+  int passed = 0, failed = 0;
+  bit fault;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // Reference ones'-complement sum with the end-around carry taken at every word
+  function automatic int ones_sum(input bytes_t data, input int start, input int length, input int initial_sum);
+    int sum = initial_sum;
+    for (int i = 0; i < length; i += 2) begin
+      int word = {data[start+i], (i + 1 < length) ? data[start+i+1] : 8'h00};
+      sum += word;
+      if (sum > 'hFFFF) sum -= 'hFFFF;
+    end
+    return sum;
+  endfunction
+
+  // Reference CRC-8, polynomial 0x07, one byte at a time
+  function automatic logic [7:0] reference_crc8(input bytes_t data);
+    logic [7:0] crc = 8'h00;
+    foreach (data[n]) begin
+      crc ^= data[n];
+      for (int b = 0; b < 8; b++) crc = crc[7] ? {crc[6:0], 1'b0} ^ 8'h07 : {crc[6:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  function automatic void put16(ref bytes_t data, input int value);
+    data.push_back(8'(value >> 8));
+    data.push_back(8'(value));
+  endfunction
+
+  // Build the Ethernet header, with an optional VLAN tag
+  function automatic bytes_t ethernet(input bit vlan, input int ether_type);
+    bytes_t data = '{8'h02, 8'h00, 8'h5E, 8'h10, 8'h20, 8'h31, 8'h02, 8'h00, 8'h5E, 8'h77, 8'h66, 8'h55};
+    if (vlan) begin
+      put16(data, 'h8100);
+      put16(data, 'h2064);
+    end
+    put16(data, ether_type);
+    return data;
+  endfunction
+
+  // Build a TCP or UDP segment with a zero checksum field
+  function automatic bytes_t transport(input bit udp, input int payload, input int seed);
+    bytes_t data;
+    put16(data, 'h1F90 + seed);
+    put16(data, 'hC350);
+    if (udp) begin
+      put16(data, 8 + payload);
+      put16(data, 0);
+    end else begin
+      put16(data, 'h1234);
+      put16(data, 'h5678 + seed);
+      put16(data, 'h9ABC);
+      put16(data, 'hDEF0);
+      put16(data, 'h5018);
+      put16(data, 'hFFFF);
+      put16(data, 0);
+      put16(data, 0);
+    end
+    for (int i = 0; i < payload; i++) data.push_back(8'((i * 29 + seed * 7 + 3) & 'hFF));
+    return data;
+  endfunction
+
+  // Frame choices and the result the card must report for them
+  typedef struct {
+    bit ipv6;
+    bit vlan;
+    bit udp;
+    int payload;
+    int option_words;
+    bit no_checksum;
+    bit bad_ip;
+    bit bad_segment;
+    bit fragment;
+    int seed;
+  } frame_spec_t;
+
+  function automatic frame_spec_t spec(input bit ipv6, input bit vlan, input bit udp, input int payload);
+    frame_spec_t s;
+    s.ipv6 = ipv6;
+    s.vlan = vlan;
+    s.udp = udp;
+    s.payload = payload;
+    s.option_words = 0;
+    s.no_checksum = 0;
+    s.bad_ip = 0;
+    s.bad_segment = 0;
+    s.fragment = 0;
+    s.seed = payload % 11;
+    return s;
+  endfunction
+
+  function automatic logic [7:0] expected_result(input frame_spec_t s);
+    logic [7:0] result = '0;
+    result[6] = s.vlan;
+    if (s.ipv6) result[3] = 1'b1;
+    else begin
+      result[2] = 1'b1;
+      result[0] = !s.bad_ip;
+    end
+    if (!s.fragment) begin
+      result[4] = !s.udp;
+      result[5] = s.udp;
+      result[1] = !s.bad_segment;
+    end
+    return result;
+  endfunction
+
+  // Build a whole frame without FCS, padded to 60 bytes with non-zero bytes
+  function automatic bytes_t build(input frame_spec_t s);
+    bytes_t frame = ethernet(s.vlan, s.ipv6 ? 'h86DD : 'h0800);
+    bytes_t segment = transport(s.udp, s.payload, s.seed);
+    int protocol = s.udp ? 17 : 6;
+    int l3 = frame.size();
+    int checksum_at = s.udp ? 6 : 16;
+    int sum;
+
+    if (s.ipv6) begin
+      put16(frame, 'h6000);
+      put16(frame, 'h0000);
+      put16(frame, segment.size());
+      frame.push_back(8'(protocol));
+      frame.push_back(8'h40);
+      for (int i = 0; i < 32; i++) frame.push_back(8'(i * 17 + 1));
+      sum = ones_sum(frame, l3 + 8, 32, 0);
+      sum = ones_sum('{8'h00, 8'h00, 8'(segment.size() >> 8), 8'(segment.size()), 8'h00, 8'h00, 8'h00,
+                      8'(protocol)}, 0, 8, sum);
+    end else begin
+      int header_bytes = 20 + 4 * s.option_words;
+      put16(frame, {4'd4, 4'(5 + s.option_words), 8'h00});
+      put16(frame, header_bytes + segment.size());
+      put16(frame, 'h4D2E + s.seed);
+      put16(frame, s.fragment ? 'h2000 : 'h4000);
+      frame.push_back(8'h40);
+      frame.push_back(8'(protocol));
+      put16(frame, 0);
+      put16(frame, 'hC0A8);
+      put16(frame, 'h0A01 + s.seed);
+      put16(frame, 'hC0A8);
+      put16(frame, 'h0AFE);
+      for (int i = 0; i < 4 * s.option_words; i++) frame.push_back(i == 0 ? 8'h94 : 8'h01);
+      sum = ones_sum(frame, l3, header_bytes, 0);
+      frame[l3 + 10] = 8'(~sum >> 8) ^ 8'(s.bad_ip);
+      frame[l3 + 11] = 8'(~sum);
+      sum = ones_sum(frame, l3 + 12, 8, 0);
+      sum = ones_sum('{8'h00, 8'(protocol), 8'(segment.size() >> 8), 8'(segment.size())}, 0, 4, sum);
+    end
+
+    sum = ones_sum(segment, 0, segment.size(), sum);
+    sum = ~sum & 'hFFFF;
+    if (s.udp && sum == 0) sum = 'hFFFF;
+    if (s.udp && s.no_checksum) sum = 0;
+    if (s.bad_segment) sum ^= 'h0100;
+    if (fault && s.payload == 7) sum ^= 'h0001;
+    segment[checksum_at]     = 8'(sum >> 8);
+    segment[checksum_at + 1] = 8'(sum);
+
+    foreach (segment[i]) frame.push_back(segment[i]);
+    while (frame.size() < 60) frame.push_back(8'hA5);
+    return frame;
+  endfunction
+
+  // Expected delivery packets, header word first
+  typedef logic [63:0] words_t[$];
+  words_t expected[$];
+  int     expected_frames = 0, expected_drops = 0;
+
+  function automatic words_t packet(input bytes_t frame, input logic [7:0] result);
+    words_t words;
+    int count = (frame.size() + 7) / 8;
+    logic [55:0] fields = {8'h92, 8'(count), PORT, 12'(frame.size()), result, 18'd0};
+    bytes_t field_bytes;
+    for (int n = 6; n >= 0; n--) field_bytes.push_back(fields[8*n +: 8]);
+    words.push_back({fields, reference_crc8(field_bytes)});
+    for (int w = 0; w < count; w++) begin
+      logic [63:0] word = '0;
+      for (int k = 0; k < 8; k++) if (8 * w + k < frame.size()) word[8*k +: 8] = frame[8*w+k];
+      words.push_back(word);
+    end
+    return words;
+  endfunction
+
+  // Drive one frame, with garbage in the unused lanes of the last beat
+  int idle_percent = 0;
+  task automatic send(input bytes_t frame, input bit fcs_ok);
+    int beats = (frame.size() + 3) / 4;
+    for (int w = 0; w < beats; w++) begin
+      logic [31:0] word = $urandom;
+      for (int k = 0; k < 4; k++) if (4 * w + k < frame.size()) word[8*k +: 8] = frame[4*w+k];
+      @(negedge clk_core);
+      while (idle_percent != 0 && $urandom_range(99) < idle_percent) begin
+        rx_valid = 0;
+        @(negedge clk_core);
+      end
+      rx_valid      = 1;
+      rx_data       = word;
+      rx_last       = w == beats - 1;
+      rx_last_bytes = 2'((frame.size() - 1) % 4);
+      rx_fcs_ok     = rx_last ? fcs_ok : $urandom_range(1);
+      while (!rx_ready) @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    rx_valid = 0;
+    rx_last  = 0;
+  endtask
+
+  task automatic deliver(input frame_spec_t s);
+    bytes_t frame = build(s);
+    expected.push_back(packet(frame, expected_result(s)));
+    expected_frames++;
+    send(frame, 1);
+  endtask
+
+  // Take packets, stalling at random when asked
+  int     ready_percent = 100;
+  int     frames_seen = 0, drops_seen = 0, packets_checked = 0;
+  words_t collecting;
+  always @(negedge clk_core) begin
+    if (!rst_core) begin
+      rxf_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
+      if (rx_frame_pulse) frames_seen++;
+      if (rx_drop_pulse) drops_seen++;
+      if (rxf_valid && rxf_ready) begin
+        if (collecting.size() == 0 && !rxf_first) begin
+          failed++;
+          $display("FAIL packet word without rxf_first at start");
+        end
+        collecting.push_back(rxf_data);
+        if (rxf_last) begin
+          if (expected.size() == 0) begin
+            failed++;
+            $display("FAIL unexpected packet, header %h", collecting[0]);
+          end else begin
+            words_t want;
+            bit same;
+            want = expected[0];
+            expected.delete(0);
+            same = want.size() == collecting.size();
+            if (same) foreach (want[i]) if (want[i] !== collecting[i]) same = 0;
+            if (!same) $display("  got header %h, expected %h, %0d/%0d words",
+                                collecting[0], want[0], collecting.size(), want.size());
+            check(same, $sformatf("packet %0d matches", packets_checked));
+          end
+          packets_checked++;
+          collecting = {};
+        end else if (collecting.size() > 1 && rxf_first) begin
+          failed++;
+          $display("FAIL rxf_first inside a packet");
+        end
+      end
+    end
+  end
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    while ((expected.size() != 0 || collecting.size() != 0) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (4) @(negedge clk_core);
+  endtask
+
+  task automatic check_counts(input string what);
+    check(frames_seen == expected_frames && drops_seen == expected_drops && expected.size() == 0,
+          $sformatf("%s: %0d/%0d frames, %0d/%0d drops, %0d left", what, frames_seen, expected_frames,
+                    drops_seen, expected_drops, expected.size()));
+  endtask
+
+  initial begin
+    frame_spec_t s;
+    bytes_t frame;
+    int start_cycle, cycles;
+    fault = $test$plusargs("fault");
+
+    // Check the references on known values
+    check(reference_crc8('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) == 8'hF4,
+          "reference CRC-8 of 123456789");
+    begin
+      bytes_t header = '{8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11,
+                         8'h00, 8'h00, 8'hC0, 8'hA8, 8'h00, 8'h01, 8'hC0, 8'hA8, 8'h00, 8'hC7};
+      check((~ones_sum(header, 0, 20, 0) & 'hFFFF) == 'hB861, "reference IPv4 header checksum 0xB861");
+    end
+
+    // Hold reset and check that neither side moves
+    rx_valid = 1;
+    repeat (3) @(negedge clk_core);
+    check(!rx_ready && !rxf_valid, "no transfer while in reset");
+    rx_valid = 0;
+    rst_core = 0;
+    @(negedge clk_core);
+    check(pause_quanta == 16'hFFFF && !pause_request, "pause quanta 0xFFFF, no request after reset");
+
+    $display("IPv4 TCP and UDP, every end lane");
+    for (int payload = 0; payload < 12; payload++) deliver(spec(0, 0, 0, payload));
+    for (int payload = 0; payload < 12; payload++) deliver(spec(0, 0, 1, payload));
+    deliver(spec(0, 0, 0, 1000));
+    deliver(spec(0, 0, 1, 1001));
+    drain(20000);
+    check_counts("IPv4");
+
+    $display("IPv4 with options, UDP without checksum, fragment");
+    s = spec(0, 0, 0, 33);
+    s.option_words = 3;
+    deliver(s);
+    s.option_words = 10;
+    deliver(s);
+    s = spec(0, 0, 1, 40);
+    s.no_checksum = 1;
+    deliver(s);
+    s = spec(0, 0, 1, 5);
+    s.no_checksum = 1;
+    deliver(s);
+    s = spec(0, 0, 0, 100);
+    s.fragment = 1;
+    deliver(s);
+    drain(20000);
+    check_counts("IPv4 options");
+
+    $display("IPv6 TCP and UDP");
+    for (int payload = 0; payload < 9; payload++) deliver(spec(1, 0, payload[0], payload * 13));
+    deliver(spec(1, 0, 0, 1440));
+    drain(20000);
+    check_counts("IPv6");
+
+    $display("VLAN");
+    deliver(spec(0, 1, 0, 64));
+    deliver(spec(0, 1, 1, 7));
+    deliver(spec(1, 1, 0, 3));
+    deliver(spec(1, 1, 1, 200));
+    drain(20000);
+    check_counts("VLAN");
+
+    $display("bad IP and TCP/UDP checksums");
+    s = spec(0, 0, 0, 50);
+    s.bad_ip = 1;
+    deliver(s);
+    s = spec(0, 0, 0, 51);
+    s.bad_segment = 1;
+    deliver(s);
+    s = spec(0, 1, 1, 52);
+    s.bad_segment = 1;
+    deliver(s);
+    s = spec(1, 0, 0, 53);
+    s.bad_segment = 1;
+    deliver(s);
+    s = spec(1, 0, 1, 54);
+    s.no_checksum = 1;
+    s.bad_segment = 1;
+    deliver(s);
+    drain(20000);
+    check_counts("bad checksums");
+
+    $display("other frames: ARP-sized, non-IP");
+    frame = ethernet(0, 'h0806);
+    while (frame.size() < 60) frame.push_back(8'(frame.size()));
+    expected.push_back(packet(frame, 8'h00));
+    expected_frames++;
+    send(frame, 1);
+    drain(20000);
+    check_counts("non-IP");
+
+    $display("bad FCS, runts and oversize frames");
+    send(build(spec(0, 0, 0, 100)), 0);
+    frame = build(spec(0, 0, 0, 0));
+    frame = frame[0:39];
+    send(frame, 0);
+    send(frame, 1);
+    expected_drops++;
+    frame = build(spec(0, 0, 0, 5));
+    frame = frame[0:58];
+    send(frame, 1);
+    expected_drops++;
+    deliver(spec(0, 0, 0, 6));
+    deliver(spec(0, 0, 0, 1460));
+    deliver(spec(0, 1, 0, 1464));
+    deliver(spec(1, 1, 1, 1452));
+    frame = build(spec(0, 1, 0, 1464));
+    frame.push_back(8'h11);
+    send(frame, 1);
+    expected_drops++;
+    frame = build(spec(0, 1, 0, 1464));
+    repeat (40) frame.push_back(8'h22);
+    send(frame, 1);
+    expected_drops++;
+    deliver(spec(0, 0, 1, 9));
+    drain(20000);
+    check_counts("drops");
+
+    $display("back-to-back 64-byte frames");
+    @(negedge clk_core);
+    start_cycle = $time / 13334;
+    for (int i = 0; i < 100; i++) deliver(spec(0, 0, i[0], i[0] ? 18 : 6));
+    cycles = $time / 13334 - start_cycle;
+    $display("  100 frames took %0d cycles in", cycles);
+    check(cycles <= 100 * 50, $sformatf("64-byte frames within 50 cycles each (%0d cycles for 100)", cycles));
+    drain(20000);
+    check_counts("line rate");
+
+    $display("random stalls on both sides");
+    idle_percent  = 30;
+    ready_percent = 60;
+    for (int i = 0; i < 40; i++) deliver(spec(i % 4 == 1, i % 5 == 2, i % 3 == 0, (i * 37) % 300));
+    drain(40000);
+    check_counts("stalls");
+    idle_percent  = 0;
+    ready_percent = 100;
+
+    $display("buffer full: PAUSE and drops");
+    ready_percent = 0;
+    repeat (4) @(negedge clk_core);
+    for (int i = 0; i < 5; i++) begin
+      deliver(spec(0, 0, 0, 1460));
+      repeat (20) @(negedge clk_core);
+      check(pause_request == (i >= 3), $sformatf("PAUSE %s after %0d full frames", i >= 3 ? "on" : "off", i + 1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      send(build(spec(0, 0, 0, 1460)), 1);
+      expected_drops++;
+    end
+    for (int i = 0; i < 7; i++) deliver(spec(0, 0, 1, 18));
+    send(build(spec(0, 0, 1, 18)), 1);
+    expected_drops++;
+    repeat (20) @(negedge clk_core);
+    check(frames_seen == expected_frames && drops_seen == expected_drops,
+          $sformatf("full buffer keeps %0d frames and drops %0d", frames_seen, drops_seen));
+    check(pause_request, "PAUSE held while full");
+    ready_percent = 100;
+    drain(20000);
+    check(!pause_request, "PAUSE released after draining");
+    deliver(spec(0, 0, 0, 1460));
+    drain(20000);
+    check_counts("buffer full");
+
+    $display("reset in mid-frame and a frame in the first cycle after it");
+    fork
+      send(build(spec(0, 0, 0, 600)), 1);
+      begin
+        repeat (40) @(negedge clk_core);
+        rst_core = 1;
+      end
+    join_any
+    @(negedge clk_core);
+    check(!rx_ready && !rxf_valid, "no transfer while reset in mid-frame");
+    disable fork;
+    rx_valid = 0;
+    rx_last  = 0;
+    repeat (3) @(negedge clk_core);
+    expected = {};
+    collecting = {};
+    frames_seen = 0;
+    drops_seen = 0;
+    expected_frames = 0;
+    expected_drops = 0;
+
+    // Present the first beat while reset is still held, then release it
+    fork
+      deliver(spec(0, 0, 0, 10));
+      begin
+        @(negedge clk_core);
+        #1ps rst_core = 0;
+      end
+    join
+    deliver(spec(1, 0, 1, 11));
+    drain(20000);
+    check_counts("after reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule

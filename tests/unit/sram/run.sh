@@ -1,0 +1,6 @@
+#!/bin/bash
+# Unit test wrapper
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+make --no-print-directory -C "$here" test BUILD="${BUILD:-$root/build}/unit/sram"
