@@ -29,7 +29,7 @@ FORCE:
 # lint every RTL file from the top
 lint: $(BUILD)/rtl.f
 	@echo "lint: verilator on $(words $(RTL)) files"
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module ouachita_top -f $(BUILD)/rtl.f $(PRIM_MODELS) -Isim/prim
+	verilator --lint-only -Wall --timescale-override 1ns/1ps --top-module ouachita_top flow/lint.vlt -f $(BUILD)/rtl.f $(PRIM_MODELS)
 
 # reference model unit tests
 model-test:

@@ -2,8 +2,8 @@
 `timescale 1ns / 1ps
 
 module sram_model #(
-  parameter real CLOCK_TO_DATA = 2.5,
-  parameter real DATA_HOLD = 1.0
+  parameter real CLOCK_TO_DATA = 9.7,
+  parameter real DATA_HOLD = 8.0
 ) (
   input  logic        clk,
   input  logic [18:0] address,
@@ -37,7 +37,8 @@ module sram_model #(
   end
 
   // An address clocked at edge n is read out after edge n+1 for capture at edge n+2, and write
-  // data is taken at edge n+2, so reads and writes share the bus without dead cycles.
+  // data is taken at edge n+2. The drive delays lump the whole read round trip of the SRAM
+  // timing budget (card output, board, clock to output, board, card input).
   always @(posedge clk) begin
     operation_t  current;
     logic [35:0] sampled;

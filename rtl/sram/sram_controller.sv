@@ -156,12 +156,15 @@ module sram_controller
   );
 
   // Issue one access a cycle
-  // A write waits two cycles after a read, because the inverted SRAM clock
-  // makes the controller drive write data before the SRAM has released the bus.
+  // The inverted SRAM clock shifts the card's write data half a cycle late
+  // against the ZBT data slot, so a write waits two cycles after a read and a
+  // read waits one cycle after a write, to avoid both sides driving DQ.
   logic [1:0] recent_read;
+  logic       recent_write;
   logic       issue;
 
-  assign issue       = pending_valid && !(pending.write && recent_read != '0);
+  assign issue       = pending_valid && !(pending.write && recent_read != '0)
+                       && !(!pending.write && recent_write);
   assign issue_ready = issue;
 
   typedef struct packed {
@@ -172,7 +175,7 @@ module sram_controller
     logic [31:0] data;
   } stage_t;
 
-  stage_t      stage [1:5];
+  stage_t      stage [1:4];
   logic [35:0] dq_output;
   logic        dq_output_enable;
   logic [35:0] dq_capture;
@@ -185,6 +188,7 @@ module sram_controller
   always_ff @(posedge clk_sram or posedge sram_hold) begin
     if (sram_hold) begin
       recent_read      <= '0;
+      recent_write     <= 1'b0;
       sram_a           <= '0;
       sram_ce_n        <= 1'b1;
       sram_we_n        <= 1'b1;
@@ -192,10 +196,11 @@ module sram_controller
       sram_oe_n        <= 1'b1;
       dq_output        <= '0;
       dq_output_enable <= 1'b0;
-      for (int s = 1; s <= 5; s++)
+      for (int s = 1; s <= 4; s++)
         stage[s] <= '0;
     end else begin
-      recent_read <= {recent_read[0], issue && !pending.write};
+      recent_read  <= {recent_read[0], issue && !pending.write};
+      recent_write <= issue && pending.write;
 
       // Address and control
       sram_a    <= pending.address;
@@ -209,7 +214,7 @@ module sram_controller
       stage[1].acknowledge <= pending.acknowledge;
       stage[1].requester   <= pending.requester;
       stage[1].data        <= pending.data;
-      for (int s = 2; s <= 5; s++)
+      for (int s = 2; s <= 4; s++)
         stage[s] <= stage[s - 1];
 
       // Write data two cycles after its address
@@ -221,9 +226,10 @@ module sram_controller
   assign sram_adv_ld_n = 1'b0;
   assign sram_dq       = dq_output_enable ? dq_output : 'z;
 
-  // Capture read data four cycles after its address
-  // clk_sram_capture is not used: with the inverted SRAM clock the read data
-  // settles in the fourth clk_sram cycle for round-trip delays of 3.5 to 11.5 ns.
+  // Capture read data three cycles after its address
+  // clk_sram_capture is not used. The part drives read data after the SRAM edge
+  // that follows the address edge, and with the inverted SRAM clock that data is
+  // stable at the third clk_sram edge for round trips of 5 to 14.8 ns.
   always_ff @(posedge clk_sram)
     dq_capture <= sram_dq;
 
@@ -231,9 +237,9 @@ module sram_controller
   logic             response_write;
   queued_response_t response_entry;
 
-  assign response_write       = stage[5].valid && (!stage[5].write || stage[5].acknowledge);
-  assign response_entry.code  = stage[5].write ? ACK_CODE : stage[5].requester;
-  assign response_entry.error = !stage[5].write && byte_parity(dq_capture[31:0]) != dq_capture[35:32];
+  assign response_write       = stage[4].valid && (!stage[4].write || stage[4].acknowledge);
+  assign response_entry.code  = stage[4].write ? ACK_CODE : stage[4].requester;
+  assign response_entry.error = !stage[4].write && byte_parity(dq_capture[31:0]) != dq_capture[35:32];
   assign response_entry.data  = dq_capture[31:0];
 
   // The 512-entry response FIFO cannot fill, because the core side drains one

@@ -22,7 +22,8 @@ module zbt_sram_model (
   real release_delay = 9.5;   // same path with 3.0 tCHZ
   real low_z_delay   = 1.0;   // tCLZ at the SRAM pins
   real high_z_delay  = 3.0;   // tCHZ at the SRAM pins
-  int  latency       = 2;
+  int  read_latency  = 1;
+  int  write_latency = 2;
 
   logic [35:0] memory [int];
   int          write_parity_errors = 0;
@@ -55,8 +56,8 @@ module zbt_sram_model (
       hold_delay = 1.5;
       release_delay = 3.0;
     end
-    if (fault == "latency") latency = 3;
-    if (fault == "contention") high_z_delay = 16.0;
+    if (fault == "latency") read_latency = 2;
+    if (fault == "contention") high_z_delay = 26.0;
     for (int k = 0; k < 3; k++) pipeline.push_back('{1'b0, 1'b0, 0, 4'hF});
   end
 
@@ -71,6 +72,7 @@ module zbt_sram_model (
   always @(posedge sram_clk) begin
     operation_t current;
     operation_t due;
+    operation_t read_due;
     current.valid         = !sram_ce_n && !sram_adv_ld_n;
     current.write         = !sram_we_n;
     current.address       = int'(sram_a);
@@ -81,7 +83,8 @@ module zbt_sram_model (
       log_address.push_back(current.address);
     end
     pipeline.push_back(current);
-    due = pipeline[pipeline.size() - 1 - latency];
+    due = pipeline[pipeline.size() - 1 - write_latency];
+    read_due = pipeline[pipeline.size() - 1 - read_latency];
     void'(pipeline.pop_front());
 
     // Take write data at its due edge
@@ -102,9 +105,9 @@ module zbt_sram_model (
     end
 
     // Drive read data after the round trip
-    if (due.valid && !due.write && !sram_oe_n) begin
+    if (read_due.valid && !read_due.write && !sram_oe_n) begin
       logic [35:0] word;
-      word = read_word(due.address);
+      word = read_word(read_due.address);
       fork
         begin
           #(low_z_delay) sram_side_driving = 1'b1;

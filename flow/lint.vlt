@@ -1,0 +1,20 @@
+`verilator_config
+// Behavioural primitive models are simulation code, not RTL
+lint_off -file "*sim/prim/*"
+
+// Package constants are shared, and no unit uses all of them
+lint_off -rule UNUSEDPARAM -file "*rtl/common/tso_pkg.sv"
+
+// Each reset is asserted asynchronously and released synchronously, so units may sample it either way
+lint_off -rule SYNCASYNCNET -file "*rtl/top/ouachita_top.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/mac/mac.sv"
+lint_off -rule ZERODLY
+
+// Status outputs of the shared FIFOs and cells are left open where a user has no need for them
+lint_off -rule PINCONNECTEMPTY
+
+// The header generator takes the whole send record but needs only its header fields
+lint_off -rule UNUSEDSIGNAL -file "*rtl/hdr/header_generator.sv" -match "*context_request*"
+
+// The spare capture clock is wired to the controller so the budget can select it without a pin change
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/sram_controller.sv" -match "*clk_sram_capture*"
