@@ -216,10 +216,13 @@ middle of its 10 ns cycle. ADV/LD# is held low and OE# low, so every access is a
 single load. Write data follows its address by two cycles, as a pipelined ZBT
 part takes it.
 
-Read data is captured by a fabric flop on the clk_sram edge four cycles after the
-address edge (edge E5, when the address left on edge E1). The 2 ns-late capture
-clock of PLL A is not used. A write waits two cycles after a read, so that the
-card never drives DQ while the SRAM still does.
+Read data is captured by a fabric flop on the clk_sram edge three cycles after
+the address edge (edge E4, when the address left on edge E1). A pipelined ZBT part
+puts the data of an address on the bus in the cycle after the SRAM edge that
+follows the address edge, for reads and writes alike. Because the inverted clock
+puts the card's write data half a cycle late against that slot, a write waits two
+cycles after a read and a read waits one cycle after a write, so the card never
+drives DQ while the SRAM does. The 2 ns-late capture clock of PLL A is not used.
 
 .. list-table:: Figures used
    :header-rows: 1
@@ -234,11 +237,10 @@ card never drives DQ while the SRAM still does.
    * - SRAM setup and hold of address, controls and data
      - 1.5 ns, 0.5 ns
      - (assumed) same
-   * - Read data driven after the second SRAM clock edge that follows the address
-       edge
-     - 2 edges
-     - (assumed) the latency that the controller's capture edge requires, to be
-       confirmed in the chosen part's data sheet
+   * - Read data driven after the SRAM clock edge that follows the address edge
+     - 1 edge
+     - (assumed) the pipelined ZBT data slot, to be confirmed in the chosen
+       part's data sheet
    * - Card output delay, ODDRX1F clock or fabric flop to LVCMOS33 pin
      - 3.5 ns, with the fabric outputs up to 1.5 ns later than the clock
      - (assumed) no I/O register is used for the address, controls or data
@@ -264,23 +266,19 @@ card never drives DQ while the SRAM still does.
      - 5.0 ns (half cycle)
      - 1.5 ns board and buffer mismatch + 0.5 ns hold
      - 3.0 ns
-   * - Read data, setup at E5 (data valid 25 ns + 9.7 ns after E1)
-     - 40.0 ns
-     - 34.7 ns + 0.2 ns flop setup
+   * - Read data, setup at E4 (data valid 15 ns + 9.7 ns after E1)
+     - 30.0 ns
+     - 24.7 ns + 0.2 ns flop setup
      - 5.1 ns
-   * - Read data, hold at E5 (next data 35 ns + 8.0 ns after E1)
-     - 43.0 ns
-     - 40.0 ns
+   * - Read data, hold at E4 (next data 25 ns + 8.0 ns after E1)
+     - 33.0 ns
+     - 30.0 ns
      - 3.0 ns
 
 The read round trip (clock out, board, clock to output, board, input) is 9.7 ns
-at most and 8.0 ns at least with these figures, and capture at E5 works for any
-round trip between 5 ns and 14.8 ns. A part that drives read data after the first
-clock edge following the address, as many pipelined ZBT parts do, would need the
-capture one cycle earlier, at E4. The controller's unit-test SRAM model takes the
-latency of this budget and the top-level testbench's SRAM model takes one edge
-less, so the latency of the chosen part decides which capture edge is right, and
-until it is chosen the two models disagree.
+at most and 8.0 ns at least with these figures, and capture at E4 works for any
+round trip between 5 ns and 14.8 ns. Both SRAM models of the testbenches drive
+read data with this lumped round trip.
 
 MDIO
 ----
