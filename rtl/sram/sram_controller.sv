@@ -85,6 +85,9 @@ module sram_controller
       sram_running_in_core <= {sram_running_in_core[0], sram_running};
 
   // Arbitrate round robin, keeping the grant until last
+  // Give the queue manager the first grant for a short window after an sram
+  // reset, so a reissued template update reaches the SRAM ahead of every
+  // reissued fill.
   logic            locked;
   logic [2:0]      owner;
   logic [2:0]      previous_grant;
@@ -95,6 +98,8 @@ module sram_controller
   queued_request_t queued;
 
   logic [2:0] next_in_turn;
+  logic       favor_update;
+  logic [4:0] favor_cycles;
 
   always_comb begin
     logic [3:0] candidate;
@@ -106,6 +111,8 @@ module sram_controller
       if (request_valid[candidate[2:0]])
         next_in_turn = candidate[2:0];
     end
+    if (favor_update && request_valid[4])
+      next_in_turn = 3'd4;
   end
 
   always_comb begin
@@ -122,6 +129,20 @@ module sram_controller
     queued.requester   = selected;
     queued.address     = request[selected].address;
     queued.data        = request[selected].data;
+  end
+
+  always_ff @(posedge clk_core or posedge core_hold) begin
+    if (core_hold) begin
+      favor_update <= 1'b0;
+      favor_cycles <= '0;
+    end else if (sram_reset_pulse) begin
+      favor_update <= 1'b1;
+      favor_cycles <= '1;
+    end else if (favor_update) begin
+      favor_cycles <= favor_cycles - 5'd1;
+      if ((accept && selected == 3'd4 && request[4].last) || (favor_cycles == '0 && !locked))
+        favor_update <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk_core or posedge core_hold) begin

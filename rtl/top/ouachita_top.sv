@@ -173,7 +173,7 @@ module ouachita_top
     .mdio_start_pulse, .mdio_read, .mdio_phy_address, .mdio_register, .mdio_write_data,
     .mdio_busy, .mdio_read_data,
     .flash_control, .flash_data, .flash_control_write_pulse, .flash_data_write_pulse,
-    .reboot_pulse
+    .flash_control_status, .flash_data_status, .reboot_pulse
   );
 
   fetch #(.SHORT_TIMERS(SHORT_TIMERS)) fetcher (
