@@ -1,0 +1,92 @@
+// Segmentation reference model
+#pragma once
+
+#include <array>
+#include <cstddef>
+#include <cstdint>
+#include <functional>
+#include <vector>
+
+namespace tso {
+
+struct Fragment {
+  uint64_t address;
+  uint32_t length;  // 1 to 65,536
+};
+
+struct Descriptor {
+  uint16_t send_id = 0;
+  uint16_t flow = 0;
+  uint32_t total_length = 0;
+  uint32_t sequence = 0, acknowledge = 0;
+  uint16_t window = 0, ip_id = 0;
+  uint8_t tcp_flags = 0;
+  std::vector<Fragment> fragments;
+};
+
+struct Template {
+  uint32_t words[64] = {};
+};
+
+enum class Result : uint8_t { Done = 1, Aborted = 2, Rejected = 3 };
+
+struct Status {
+  Result result;
+  uint16_t send_id;
+  uint16_t segments;
+};
+
+using Memory = std::function<uint8_t(uint64_t)>;
+
+// send and descriptor
+Status segment_send(const Descriptor& descriptor, const Template& flow_template, const Memory& memory,
+                    std::vector<std::vector<uint8_t>>& frames);
+bool descriptor_legal(const Descriptor& descriptor);
+std::vector<uint64_t> encode_descriptor(const Descriptor& descriptor);
+Descriptor decode_descriptor(const std::vector<uint64_t>& words);
+
+// flow template
+struct FlowHeader {
+  bool ipv6 = false;
+  bool vlan = false;
+  uint16_t vlan_tci = 0;
+  std::array<uint8_t, 6> destination_mac{};
+  std::array<uint8_t, 6> source_mac{};
+  std::array<uint8_t, 4> ipv4_source{};
+  std::array<uint8_t, 4> ipv4_destination{};
+  std::array<uint8_t, 16> ipv6_source{};
+  std::array<uint8_t, 16> ipv6_destination{};
+  uint8_t traffic_class = 0;
+  uint32_t flow_label = 0;
+  uint8_t hop_limit = 64;
+  std::vector<uint8_t> ip_options;
+  uint16_t source_port = 0;
+  uint16_t destination_port = 0;
+  std::vector<uint8_t> tcp_options;
+  uint16_t mss = 1460;
+};
+
+std::vector<uint8_t> build_header(const FlowHeader& flow);
+Template make_template(const FlowHeader& flow);
+Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan);
+unsigned template_header_length(const Template& flow_template);
+unsigned template_mss(const Template& flow_template);
+bool template_ipv6(const Template& flow_template);
+bool template_vlan(const Template& flow_template);
+std::vector<uint8_t> template_header(const Template& flow_template);
+bool template_legal(const Template& flow_template);
+
+// receive check
+struct ReceiveCheck {
+  bool ipv4, ipv6, tcp, udp, vlan, ip_checksum_ok, l4_checksum_ok;
+  uint8_t result_bits;
+};
+
+ReceiveCheck check_frame(const std::vector<uint8_t>& frame_without_fcs);
+
+// CRCs
+uint32_t ethernet_fcs(const uint8_t* bytes, size_t length);
+uint8_t link_crc8(uint64_t word);
+uint32_t link_crc32(const std::vector<uint64_t>& header_and_payload, uint32_t trailer_low);
+
+}  // namespace tso

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Reference model test sensitivity
+set -u
+
+MODEL_BUILD=${MODEL_BUILD:-build/model}
+runner=$MODEL_BUILD/test_model
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+caught=0
+missed=0
+
+if [ ! -x "$runner" ]; then
+  echo "missing $runner, build it with make model-test"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# corrupt one expected value at a time
+for case_file in tests/cases/model/*.case; do
+  name=$(basename "$case_file")
+  for line in $(grep -n '^expect_' "$case_file" | cut -d: -f1); do
+    rm -rf "$work/cases"
+    cp -r tests/cases/model "$work/cases"
+    awk -v target="$line" 'NR == target {
+        token = $NF
+        digit = index("0123456789abcdef", tolower(substr(token, length(token), 1)))
+        $NF = substr(token, 1, length(token) - 1) substr("123456789abcdef0", digit, 1)
+      } { print }' "$case_file" > "$work/cases/$name"
+
+    "$runner" "$work/cases" > "$work/log"
+    failures=$(grep -c '^FAIL' "$work/log")
+    if [ "$failures" -eq 1 ] && grep -q "^FAIL  $name:$line " "$work/log"; then
+      caught=$((caught + 1))
+      echo "caught  $name:$line"
+    else
+      missed=$((missed + 1))
+      echo "MISSED  $name:$line ($failures failures)"
+    fi
+  done
+done
+
+# plant faults in copies of the model
+mutants=(
+  "s/if (!last) flags &= uint8_t(~(kPush | kFinish));/if (!last) flags \&= uint8_t(~kFinish);/"
+  "s/return sum == descriptor.total_length;/return sum >= descriptor.total_length;/"
+  "s/header_length + mss > kMaximumFrame/header_length + mss > kMaximumFrame + 1/"
+  "s/length == 0 ? kMaximumSend : length/length/"
+  "s/if (frame.size() < kMinimumFrame) frame.resize(kMinimumFrame, 0);//"
+  "s/(descriptor.ip_id + k) \& 0xFFFF/descriptor.ip_id/"
+)
+for index in "${!mutants[@]}"; do
+  mkdir -p "$work/mutant$index"
+  cp model/*.h model/*.cpp "$work/mutant$index/"
+  sed -i "${mutants[$index]}" "$work/mutant$index/tso_model.cpp"
+  if cmp -s model/tso_model.cpp "$work/mutant$index/tso_model.cpp"; then
+    missed=$((missed + 1))
+    echo "MISSED  mutant $index did not apply"
+    continue
+  fi
+
+  if ! g++ -std=c++17 -O2 -I"$work/mutant$index" tests/model/test_model.cpp "$work/mutant$index/tso_model.cpp" \
+       "$work/mutant$index/tso_case.cpp" -o "$work/mutant$index/test_model"; then
+    missed=$((missed + 1))
+    echo "MISSED  mutant $index does not build"
+    continue
+  fi
+
+  "$work/mutant$index/test_model" tests/cases/model > "$work/log"
+  failures=$(grep '^FAIL' "$work/log" | cut -c7- | cut -d: -f1 | sort -u | tr '\n' ' ')
+  if [ -n "$failures" ]; then
+    caught=$((caught + 1))
+    echo "caught  mutant $index by $failures"
+  else
+    missed=$((missed + 1))
+    echo "MISSED  mutant $index"
+  fi
+done
+
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]

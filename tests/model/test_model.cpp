@@ -1,0 +1,358 @@
+// Reference model unit tests
+#include <algorithm>
+#include <cstdio>
+#include <filesystem>
+#include <fstream>
+#include <random>
+#include <string>
+
+#include "tso_case.h"
+#include "tso_model.h"
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+
+void report(bool ok, const std::string& name, const std::string& detail = "") {
+  if (ok) {
+    ++passed;
+    std::printf("pass  %s\n", name.c_str());
+  } else {
+    ++failed;
+    std::printf("FAIL  %s%s%s\n", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
+  }
+  std::fflush(stdout);
+}
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%llx", static_cast<unsigned long long>(value));
+  return text;
+}
+
+std::string first_difference(const std::vector<uint8_t>& got, const std::vector<uint8_t>& expected) {
+  if (got.size() != expected.size())
+    return "length " + std::to_string(got.size()) + ", expected " + std::to_string(expected.size());
+  for (size_t i = 0; i < got.size(); ++i)
+    if (got[i] != expected[i]) return "byte " + std::to_string(i) + " is " + hex(got[i]) + ", expected " + hex(expected[i]);
+  return "";
+}
+
+// case file steps
+bool same_descriptor(const tso::Descriptor& left, const tso::Descriptor& right) {
+  bool same = left.send_id == right.send_id && left.flow == right.flow &&
+              left.total_length == right.total_length && left.sequence == right.sequence &&
+              left.acknowledge == right.acknowledge && left.window == right.window &&
+              left.ip_id == right.ip_id && left.tcp_flags == right.tcp_flags &&
+              left.fragments.size() == right.fragments.size();
+  for (size_t f = 0; same && f < left.fragments.size(); ++f)
+    same = left.fragments[f].address == right.fragments[f].address &&
+           left.fragments[f].length == right.fragments[f].length;
+  return same;
+}
+
+void run_send(const std::string& name, const tso::CaseStep& step, const tso::HostMemory& memory) {
+  std::vector<std::vector<uint8_t>> frames;
+  auto read = [&memory](uint64_t address) { return memory.read(address); };
+  tso::Status status = tso::segment_send(step.descriptor, step.flow_template, read, frames);
+
+  if (step.expect_status) {
+    const tso::Expected& expected = *step.expect_status;
+    bool ok = status.result == expected.result && status.segments == expected.value &&
+              status.send_id == step.descriptor.send_id;
+    report(ok, name + ":" + std::to_string(expected.line) + " status",
+           std::string(tso::result_name(status.result)) + " " + std::to_string(status.segments));
+  }
+
+  if (step.expect_descriptor) {
+    const tso::Expected& expected = *step.expect_descriptor;
+    std::vector<uint64_t> words = tso::encode_descriptor(step.descriptor);
+    std::string detail;
+    if (words != expected.words) {
+      for (size_t i = 0; i < std::max(words.size(), expected.words.size()); ++i) {
+        if (i >= words.size() || i >= expected.words.size() || words[i] != expected.words[i]) {
+          detail = "word " + std::to_string(i) + " differs";
+          break;
+        }
+      }
+    } else if (!same_descriptor(tso::decode_descriptor(words), step.descriptor)) {
+      detail = "decode does not round-trip";
+    }
+    report(detail.empty(), name + ":" + std::to_string(expected.line) + " descriptor", detail);
+  }
+
+  // Frames beyond the expected ones are caught by the status test or by a missing expectation.
+  for (size_t i = 0; i < step.expect_frames.size(); ++i) {
+    const tso::Expected& expected = step.expect_frames[i];
+    std::string test = name + ":" + std::to_string(expected.line) + " frame " + std::to_string(i);
+    if (i >= frames.size()) {
+      report(false, test, "model gave only " + std::to_string(frames.size()) + " frames");
+      continue;
+    }
+    std::string detail = first_difference(frames[i], expected.bytes);
+    report(detail.empty(), test, detail);
+  }
+
+  if (!step.expect_frames.empty() && frames.size() > step.expect_frames.size())
+    report(false, name + ":" + std::to_string(step.line) + " frame count",
+           std::to_string(frames.size()) + " frames, " + std::to_string(step.expect_frames.size()) + " expected");
+}
+
+void run_value(const std::string& name, const tso::CaseStep& step) {
+  uint64_t value = 0;
+  const char* what = "";
+  switch (step.action) {
+    case tso::Action::Receive:
+      value = tso::check_frame(step.bytes).result_bits;
+      what = "receive check";
+      break;
+    case tso::Action::Fcs:
+      value = tso::ethernet_fcs(step.bytes.data(), step.bytes.size());
+      what = "ethernet fcs";
+      break;
+    case tso::Action::Crc8:
+      value = tso::link_crc8(step.value);
+      what = "link crc8";
+      break;
+    case tso::Action::LinkCrc32:
+      value = tso::link_crc32(step.words, uint32_t(step.value));
+      what = "link crc32";
+      break;
+    case tso::Action::Send:
+      return;
+  }
+  if (!step.expect_value) {
+    report(false, name + ":" + std::to_string(step.line) + " " + what, "no expect_value");
+    return;
+  }
+  const tso::Expected& expected = *step.expect_value;
+  report(value == expected.value, name + ":" + std::to_string(expected.line) + " " + what,
+         "got " + hex(value) + ", expected " + hex(expected.value));
+}
+
+void run_case_file(const std::filesystem::path& path) {
+  std::string name = path.filename().string();
+  std::ifstream input(path);
+  tso::CaseFile file;
+  try {
+    file = tso::read_case(input);
+  } catch (const tso::CaseError& error) {
+    report(false, name, error.what());
+    return;
+  }
+  for (const tso::CaseStep& step : file.steps) {
+    if (step.action == tso::Action::Send)
+      run_send(name, step, file.memory);
+    else
+      run_value(name, step);
+  }
+}
+
+// random sends
+struct RandomSend {
+  tso::FlowHeader flow;
+  tso::Descriptor descriptor;
+};
+
+uint8_t memory_byte(uint64_t address) {
+  return uint8_t((address * 0x9E3779B1ull) >> 13);
+}
+
+RandomSend random_send(std::mt19937_64& random) {
+  auto pick = [&random](uint64_t low, uint64_t high) {
+    return std::uniform_int_distribution<uint64_t>(low, high)(random);
+  };
+
+  RandomSend send;
+  tso::FlowHeader& flow = send.flow;
+  flow.ipv6 = pick(0, 1);
+  flow.vlan = pick(0, 1);
+  flow.vlan_tci = uint16_t(pick(0, 0xFFFF));
+  for (auto& byte : flow.destination_mac) byte = uint8_t(pick(0, 255));
+  for (auto& byte : flow.source_mac) byte = uint8_t(pick(0, 255));
+  for (auto& byte : flow.ipv4_source) byte = uint8_t(pick(0, 255));
+  for (auto& byte : flow.ipv4_destination) byte = uint8_t(pick(0, 255));
+  for (auto& byte : flow.ipv6_source) byte = uint8_t(pick(0, 255));
+  for (auto& byte : flow.ipv6_destination) byte = uint8_t(pick(0, 255));
+  flow.traffic_class = uint8_t(pick(0, 255));
+  flow.hop_limit = uint8_t(pick(1, 255));
+  if (!flow.ipv6) flow.ip_options.assign(4 * pick(0, 2), 0x01);
+  flow.tcp_options.resize(4 * pick(0, 10));
+  for (auto& byte : flow.tcp_options) byte = uint8_t(pick(0, 255));
+  flow.source_port = uint16_t(pick(0, 0xFFFF));
+  flow.destination_port = uint16_t(pick(0, 0xFFFF));
+
+  size_t header_length = tso::build_header(flow).size();
+  unsigned mss_limit = unsigned(2044 - header_length);
+  switch (pick(0, 3)) {
+    case 0: flow.mss = uint16_t(pick(1, 64)); break;
+    case 1: flow.mss = uint16_t(pick(1, mss_limit)); break;
+    case 2: flow.mss = uint16_t(std::min(1460u, mss_limit)); break;
+    default: flow.mss = uint16_t(mss_limit); break;
+  }
+
+  tso::Descriptor& descriptor = send.descriptor;
+  descriptor.send_id = uint16_t(pick(0, 0xFFFF));
+  descriptor.flow = uint16_t(pick(0, 4095));
+  descriptor.sequence = uint32_t(pick(0, 0xFFFFFFFF));
+  descriptor.acknowledge = uint32_t(pick(0, 0xFFFFFFFF));
+  descriptor.window = uint16_t(pick(0, 0xFFFF));
+  descriptor.ip_id = uint16_t(pick(0, 0xFFFF));
+  descriptor.tcp_flags = uint8_t(pick(0, 255));
+  size_t count = pick(1, 16);
+  uint32_t room = 65536;
+  for (size_t i = 0; i < count && room > 0; ++i) {
+    uint32_t limit = std::min<uint32_t>(room, pick(0, 3) ? 300 : 65536);
+    uint32_t length = uint32_t(pick(1, limit));
+    descriptor.fragments.push_back({pick(0, 0xFFFFFFFFFFFFull - 70000), length});
+    descriptor.total_length += length;
+    room -= length;
+  }
+  return send;
+}
+
+std::string check_random_send(const RandomSend& send) {
+  std::vector<std::vector<uint8_t>> frames;
+  tso::Template flow_template = tso::make_template(send.flow);
+  tso::Status status = tso::segment_send(send.descriptor, flow_template, memory_byte, frames);
+
+  const tso::Descriptor& descriptor = send.descriptor;
+  const std::vector<uint8_t> header = tso::build_header(send.flow);
+  const unsigned mss = send.flow.mss;
+  const uint32_t count = (descriptor.total_length + mss - 1) / mss;
+  if (status.result != tso::Result::Done) return "not done";
+  if (status.segments != uint16_t(count) || frames.size() != count) return "segment count";
+
+  // expected payload
+  std::vector<uint8_t> payload;
+  for (const tso::Fragment& fragment : descriptor.fragments)
+    for (uint32_t i = 0; i < fragment.length; ++i) payload.push_back(memory_byte(fragment.address + i));
+
+  const unsigned ip_start = send.flow.vlan ? 18 : 14;
+  const unsigned tcp_start = ip_start + (send.flow.ipv6 ? 40 : 20 + unsigned(send.flow.ip_options.size()));
+  const uint8_t good = uint8_t((send.flow.ipv6 ? 0x1A : 0x17) | (send.flow.vlan ? 0x40 : 0));
+  for (uint32_t k = 0; k < count; ++k) {
+    const std::vector<uint8_t>& frame = frames[k];
+    uint32_t offset = k * mss;
+    uint32_t length = std::min<uint32_t>(mss, descriptor.total_length - offset);
+    size_t body = header.size() + length;
+    if (frame.size() != std::max<size_t>(body, 60) + 4) return "frame length";
+    if (tso::ethernet_fcs(frame.data(), frame.size()) != 0x2144DF1C) return "FCS residue";
+    if (!std::equal(payload.begin() + offset, payload.begin() + offset + length, frame.begin() + header.size()))
+      return "payload bytes";
+    if (std::any_of(frame.begin() + body, frame.end() - 4, [](uint8_t byte) { return byte != 0; }))
+      return "padding";
+
+    auto read32 = [&frame](size_t at) {
+      return uint32_t(frame[at]) << 24 | uint32_t(frame[at + 1]) << 16 | uint32_t(frame[at + 2]) << 8 | frame[at + 3];
+    };
+    if (read32(tcp_start + 4) != descriptor.sequence + offset) return "sequence";
+    if (read32(tcp_start + 8) != descriptor.acknowledge) return "acknowledge";
+    uint8_t flags = k + 1 == count ? descriptor.tcp_flags : descriptor.tcp_flags & 0xF6;
+    if (frame[tcp_start + 13] != flags) return "flags";
+    if ((read32(tcp_start + 12) & 0xFFFF) != descriptor.window) return "window";
+    if (!send.flow.ipv6 && (read32(ip_start + 4) >> 16) != uint16_t(descriptor.ip_id + k)) return "identification";
+
+    // untouched template bytes
+    for (size_t i = 0; i < header.size(); ++i) {
+      size_t ip = i - ip_start, tcp = i - tcp_start;
+      bool written = send.flow.ipv6 ? (i >= ip_start && ip >= 4 && ip < 6)
+                                    : (i >= ip_start && ((ip >= 2 && ip < 6) || (ip >= 10 && ip < 12)));
+      written = written || (i >= tcp_start && tcp >= 4 && tcp < 18 && tcp != 12);
+      if (!written && frame[i] != header[i]) return "template byte " + std::to_string(i);
+    }
+
+    std::vector<uint8_t> received(frame.begin(), frame.end() - 4);
+    tso::ReceiveCheck check = tso::check_frame(received);
+    if (check.result_bits != good) return "receive check " + hex(check.result_bits);
+  }
+  return "";
+}
+
+void run_random_sends() {
+  std::mt19937_64 random(20261220);
+  std::string detail;
+  int sends = 0;
+  for (; sends < 300 && detail.empty(); ++sends) detail = check_random_send(random_send(random));
+  report(detail.empty(), "random sends (" + std::to_string(sends) + ")", detail);
+}
+
+void run_random_rejects() {
+  std::mt19937_64 random(7);
+  std::string detail;
+  for (int i = 0; i < 200 && detail.empty(); ++i) {
+    RandomSend send = random_send(random);
+    tso::Descriptor& descriptor = send.descriptor;
+    switch (i % 3) {
+      case 0: descriptor.total_length += 1; break;
+      case 1: descriptor.total_length -= 1; break;
+      default: descriptor.total_length = 0; break;
+    }
+    std::vector<std::vector<uint8_t>> frames{{1}};
+    tso::Status status = tso::segment_send(descriptor, tso::make_template(send.flow), memory_byte, frames);
+    if (status.result != tso::Result::Rejected || status.segments != 0 || !frames.empty())
+      detail = "descriptor " + std::to_string(i) + " was not rejected";
+  }
+  report(detail.empty(), "rejected descriptors (200)", detail);
+}
+
+void run_illegal_templates() {
+  std::mt19937_64 random(11);
+  std::string detail;
+  for (int i = 0; i < 200 && detail.empty(); ++i) {
+    RandomSend send = random_send(random);
+    tso::Template flow_template = tso::make_template(send.flow);
+    unsigned header_length = tso::template_header_length(flow_template);
+    switch (i % 4) {
+      case 0: flow_template.words[0] &= 0xFFFF; break;
+      case 1: flow_template.words[0] = (flow_template.words[0] & 0xFFFF) | (2045 - header_length) << 16; break;
+      case 2: flow_template.words[0] = (flow_template.words[0] & ~0xFFu) | unsigned(std::uniform_int_distribution<>(0, 53)(random)); break;
+      default: flow_template.words[0] = (flow_template.words[0] & 0xC000FF00) | 189 | 1 << 16; break;
+    }
+    std::vector<std::vector<uint8_t>> frames;
+    tso::Status status = tso::segment_send(send.descriptor, flow_template, memory_byte, frames);
+    if (status.result != tso::Result::Rejected || status.segments != 0 || !frames.empty())
+      detail = "template " + std::to_string(i) + " was not rejected";
+  }
+  report(detail.empty(), "illegal templates (200)", detail);
+}
+
+void run_descriptor_round_trip() {
+  std::mt19937_64 random(3);
+  std::string detail;
+  for (int i = 0; i < 500 && detail.empty(); ++i) {
+    tso::Descriptor descriptor = random_send(random).descriptor;
+    if (i % 5 == 0) descriptor.fragments.back().length = 65536;
+    if (!same_descriptor(tso::decode_descriptor(tso::encode_descriptor(descriptor)), descriptor))
+      detail = "descriptor " + std::to_string(i);
+  }
+  report(detail.empty(), "descriptor round trip (500)", detail);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  if (argc != 2) {
+    std::fprintf(stderr, "usage: test_model CASE_DIRECTORY\n");
+    return 2;
+  }
+
+  // collect case files
+  std::vector<std::filesystem::path> paths;
+  std::error_code error;
+  for (const auto& entry : std::filesystem::directory_iterator(argv[1], error))
+    if (entry.path().extension() == ".case") paths.push_back(entry.path());
+  std::sort(paths.begin(), paths.end());
+  if (error || paths.empty()) report(false, std::string("case files in ") + argv[1], "none found");
+
+  for (const auto& path : paths) run_case_file(path);
+
+  run_random_sends();
+  run_random_rejects();
+  run_illegal_templates();
+  run_descriptor_round_trip();
+
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}

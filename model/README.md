@@ -1,0 +1,86 @@
+# Segmentation reference model
+
+The model gives the exact frames that the card must send for a descriptor, a flow template and host memory, the status of the send, and the check result of a received frame. It follows the Interface of the segmentation offload card, sections Send descriptor and Flow template, bit for bit. The library (`tso_model.h`, namespace `tso`) links into the top-level testbench through DPI, and the `tso_model` program writes expected-frame files for Icarus runs.
+
+## Building and testing
+
+You build and test the model from the repository root:
+
+```
+make -f model/model.mk model-build model-test
+```
+
+The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI object), the program and the test runner go to `build/model`, or to the folder that you give in `MODEL_BUILD`. `model-test` runs every case file in `tests/cases/model` and four seeded random checks, and ends with the usual pass and fail count. `model-test-fail-once` corrupts each expected value of the case files in turn, and plants six faults in copies of the model, and passes only when every one of them is caught. It takes about two minutes.
+
+## Library
+
+| Call | Result |
+|---|---|
+| `segment_send(descriptor, template, memory, frames)` | Status, and `frames` replaced by every frame from the destination address through the padding and the FCS |
+| `encode_descriptor(descriptor)` | Words 0 to `3 + count` as the host writes them |
+| `decode_descriptor(words)` | The descriptor back, a length field of 0 read as 65,536 |
+| `make_template(flow)`, `make_template(header, mss, ipv6, vlan)` | The 64 SRAM words of a template |
+| `build_header(flow)` | The header bytes that `make_template(flow)` stores |
+| `check_frame(frame)` | Receive check of a frame without its FCS, with the 8-bit check result |
+| `ethernet_fcs(bytes, length)` | IEEE 802.3 CRC-32, byte `i` of the FCS on the wire is bits `8i+7:8i` |
+| `link_crc8(word)`, `link_crc32(words, trailer_low)` | Link CRCs of a control word or a packet |
+
+A send is rejected, with zero segments and no frames, when its descriptor or its template is illegal. These are the rules the model applies:
+
+| Rejected when | Source |
+|---|---|
+| Fragment lengths do not add up to the total length, or the total is zero | Interface, Send descriptor |
+| Total length above 65,536, no fragment or more than 16, a fragment of length 0 or above 65,536 | Field ranges of the descriptor |
+| Header length below 54 or above 188, MSS of zero, header length plus MSS above 2,044 | Interface, Flow template |
+| IPv4 IHL below 5, or fewer than 20 bytes from the TCP header start to the header length | Model decision, the per-segment fields would otherwise fall outside the header |
+
+Reserved control bits (encapsulation enable and the zero fields) are ignored. The segment count in the status is 16 bits wide, so a 65,536-segment send (MSS 1) reports 0.
+
+## Case files
+
+A case file is plain text, one statement a line. Blank lines are ignored, and `#` starts a comment. Numbers are decimal or `0x` hexadecimal. Byte strings are hexadecimal digits without a prefix, and spaces may split them anywhere between bytes. Memory statements apply to the whole file. Template statements stay in force until changed, and descriptor statements apply to the next `send` only.
+
+| Statement | Meaning |
+|---|---|
+| `fill xor` | A host byte not given by `bytes` is the XOR of the six bytes of its address (the default) |
+| `fill byte V` | A host byte not given by `bytes` is `V` |
+| `bytes A HEX` | Host bytes from address `A` |
+| `header HEX` | Template header bytes, and the header length is their count. Clears `header_length` and `template_word` |
+| `header_length N` | Header length field, when it must differ from the byte count |
+| `mss N`, `ipv6 0/1`, `vlan 0/1` | Control word fields (MSS 1,460, IPv4 and no VLAN unless given) |
+| `template_word I V` | Raw value of template word `I`, applied last |
+| `port P` | Port of the send, copied to the output (0 unless given) |
+| `send_id`, `flow`, `sequence`, `acknowledge`, `window`, `ip_id`, `flags` | Descriptor fields, zero unless given |
+| `total N` | Total length, the sum of the fragments unless given |
+| `fragment A N` | One fragment, in order, `N` from 1 to 65,536 |
+| `send` | Runs the send |
+| `receive HEX` | Runs the receive check on a frame without FCS |
+| `fcs HEX`, `crc8 W`, `link_crc32 T W...` | Runs a CRC, `T` being the trailer's bits 31:0 |
+
+Expectations follow the step they judge, and each is one test of `model-test`:
+
+| Statement | Judges |
+|---|---|
+| `expect_status RESULT SEGMENTS` | Status of the last send, `RESULT` being `done`, `aborted` or `rejected` |
+| `expect_frame HEX` | The next frame of the last send, FCS included |
+| `expect_descriptor W...` | Encoded descriptor words, and that they decode to the same descriptor |
+| `expect_value V` | Check result or CRC of the last `receive`, `fcs`, `crc8` or `link_crc32` |
+
+The expected values in `tests/cases/model` were worked by hand or with an independent calculation (zlib's CRC-32 and plain ones'-complement sums), never with this model.
+
+## Output of tso_model
+
+`tso_model CASE [OUT]` writes one record a line, to standard output unless you name a file. Fields are separated by single spaces, so a testbench reads them with `$fscanf` and `%d` or `%h`. Expectations in the case file are ignored.
+
+| Record | Fields |
+|---|---|
+| `fill xor` or `fill byte HH` | Memory rule |
+| `bytes AAAAAAAAAAAA N HH...` | `N` host bytes from a hexadecimal address |
+| `template FLOW W0 ... W63` | Flow in decimal, then 64 words of 8 hexadecimal digits |
+| `descriptor PORT COUNT W...` | Port and word count in decimal, then the words in 16 hexadecimal digits |
+| `frame SEND_ID SEGMENT LENGTH HH...` | Send id, segment index and length in decimal, then the frame bytes with the FCS last |
+| `status PORT SEND_ID RESULT SEGMENTS` | Decimal, `RESULT` coded as in the status word |
+| `check HH` | Check result of a `receive` |
+| `value H...` | Result of a CRC step |
+
+Each send gives its `template`, `descriptor`, `frame` and `status` records in that order.
