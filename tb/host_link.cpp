@@ -368,6 +368,8 @@ void HostLink::receive_block(const uint32_t lane_bits[kLanes], const uint64_t wo
       return;
     }
     for (unsigned w = 0; w < 5 && receive_phase_ == Phase::Up; ++w) {
+      recent_words_.push_back(words[w]);
+      if (recent_words_.size() > 12) recent_words_.pop_front();
       if (w == 0 && receive_block_ != 0 && receive_block_ % kMarkerInterval == 0) {
         uint64_t word = words[0];
         unsigned expected = receive_markers_ + kFirstMarkerCount;
@@ -455,7 +457,10 @@ void HostLink::receive_packet() {
   uint64_t trailer = receive_packet_.back();
   uint32_t expected_crc = tso::link_crc32(packet, uint32_t(trailer));
   if (expected_crc != uint32_t(trailer >> 32)) {
-    link_down("packet CRC-32, header " + hex(packet[0]));
+    std::string words;
+    for (uint64_t packet_word : receive_packet_)
+      words += " " + hex(packet_word);
+    link_down("packet CRC-32, header " + hex(packet[0]) + ", expected CRC " + hex(expected_crc) + ", words" + words);
     return;
   }
   take_card_credits(uint32_t(trailer));
@@ -569,10 +574,14 @@ void HostLink::use_receive_words(unsigned words) {
 
 void HostLink::link_down(const std::string& reason) {
   ++counters_.link_downs;
+  std::string recent;
+  for (uint64_t word : recent_words_)
+    recent += " " + hex(word);
+  recent_words_.clear();
   if (faults_expected_) {
     note("link down: " + reason);
   } else {
-    error("link down: " + reason);
+    error("link down: " + reason + ", last words received" + recent);
   }
   restart_training();
   if (on_link_down) on_link_down();

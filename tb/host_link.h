@@ -205,6 +205,7 @@ class HostLink {
   unsigned good_training_words_ = 0;
   uint64_t receive_block_ = 0;
   unsigned receive_markers_ = 0;
+  std::deque<uint64_t> recent_words_;
   std::vector<uint64_t> receive_packet_;
   unsigned receive_remaining_ = 0;
   std::deque<std::vector<uint64_t>> loopback_sent_;

@@ -1,0 +1,6 @@
+# Protocol models
+
+.PHONY: model
+
+model:
+	bash formal/run_models.sh
