@@ -110,6 +110,7 @@ package tso_pkg;
     logic [9:0]  length;         // 1 to 512 bytes, 0 only with error
     logic        last;           // last chunk of the send
     logic        error;          // send aborted, no data
+    logic        rejected;       // with error, the descriptor was malformed
   } chunk_t;
 
   // template context, header generator to segmenter

@@ -65,6 +65,7 @@ module fetch_port
     logic [6:0]  span;
     logic        last;
     logic        aborted;
+    logic        rejected;
   } entry_t;
 
   state_t       state;
@@ -153,6 +154,8 @@ module fetch_port
   logic [9:0]  out_length;
   logic        out_last;
   logic        out_aborted;
+  logic        out_rejected;
+  logic        finish_rejected;
   logic        out_pending;
   logic        out_complete;
   logic        out_failed;
@@ -308,7 +311,8 @@ module fetch_port
         length:     read_entry[0].length,
         span:       read_entry[0].span,
         last:       read_entry[0].last,
-        aborted:    1'b0
+        aborted:    1'b0,
+        rejected:   1'b0
       };
     else if (push_aborted)
       entry_memory[queue_tail[4:0]] <= '{
@@ -317,7 +321,8 @@ module fetch_port
         length:     10'd0,
         span:       7'd0,
         last:       1'b1,
-        aborted:    1'b1
+        aborted:    1'b1,
+        rejected:   finish_rejected
       };
 
   always_ff @(posedge clk_core)
@@ -333,6 +338,7 @@ module fetch_port
     out_length     <= entry_memory[queue_out[4:0]].length;
     out_last       <= entry_memory[queue_out[4:0]].last;
     out_aborted    <= entry_memory[queue_out[4:0]].aborted;
+    out_rejected   <= entry_memory[queue_out[4:0]].rejected;
     out_complete   <= entry_complete[queue_out[4:0]];
     out_failed     <= entry_failed[queue_out[4:0]];
   end
@@ -359,6 +365,7 @@ module fetch_port
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       state               <= IDLE;
+      finish_rejected     <= 1'b0;
       split_state         <= SPLIT_DONE;
       send_id             <= '0;
       flow                <= '0;
@@ -463,6 +470,7 @@ module fetch_port
         fragment_index <= '0;
         split_state    <= SPLIT_LOAD;
         state          <= send_accepted ? ISSUE : FINISH;
+        finish_rejected <= !send_accepted && !intake_abort;
       end
 
       // split fragments into reads of up to 512 bytes
@@ -510,6 +518,7 @@ module fetch_port
           state <= IDLE;
         else if (read_clear) begin
           state       <= FINISH;
+          finish_rejected <= 1'b0;
           split_state <= SPLIT_DONE;
           read_count  <= '0;
         end
@@ -589,14 +598,16 @@ module fetch_port
       if (out_load) begin
         chunk_valid <= 1'b1;
         if (out_doomed)
-          chunk <= '{ring_word: '0, first_lane: '0, length: '0, last: 1'b1, error: 1'b1};
+          chunk <= '{ring_word: '0, first_lane: '0, length: '0, last: 1'b1, error: 1'b1,
+                     rejected: out_aborted && out_rejected};
         else
           chunk <= '{
             ring_word:  out_ring_word,
             first_lane: out_first_lane,
             length:     out_length,
             last:       out_last,
-            error:      1'b0
+            error:      1'b0,
+            rejected:   1'b0
           };
       end
 

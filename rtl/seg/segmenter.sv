@@ -373,7 +373,7 @@ module segmenter
             chunk_error <= chunk.error;
             chunk_last  <= chunk.last || chunk_bad;
             if (chunk_bad) begin
-              send_result <= STATUS_ABORTED;
+              send_result <= (chunk.error && chunk.rejected) ? STATUS_REJECTED : STATUS_ABORTED;
               send_state  <= SEND_DRAIN;
             end
           end else if (allocate) begin

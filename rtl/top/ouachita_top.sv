@@ -176,7 +176,9 @@ module ouachita_top
     .flash_control_status, .flash_data_status, .reboot_pulse
   );
 
-  fetch #(.SHORT_TIMERS(SHORT_TIMERS)) fetcher (
+  // Keep the 100 us read timeout in every build, because four ports of
+  // 512-byte reads can legitimately wait about 52 us behind each other.
+  fetch fetcher (
     .clk_core, .rst_core,
     .desc_valid, .desc_ready, .desc_data, .desc_last,
     .rdreq_valid, .rdreq_ready, .rdreq_word,
