@@ -151,9 +151,10 @@ heaviest descriptor rate comes from single 64-byte sends at 70 % (616,197 sends 
 second a port, 6 words each), so the card drains 14.8 M words a second, and the
 FIFO covers a credit return time of 34.6 µs.
 
-The card-to-host FIFO holds 512 words, so a whole 192-word received-frame packet
-and a full request packet fit together, and the transmitter can wait for a whole
-packet before it starts.
+The card-to-host FIFO holds 512 beats of two words (1,024 words), so several
+192-word received-frame packets and full request packets fit together, and the
+transmitter can wait for a whole packet before it starts. The core writes one
+128-bit beat a cycle, 9.6 Gb/s against the 4.46 Gb/s worst case.
 
 Each port queue holds 16 descriptors, the host's limit of outstanding sends on a
 port. The card keeps the last 16 statuses of each port, which covers every

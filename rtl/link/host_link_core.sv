@@ -90,6 +90,10 @@ module host_link_core
   logic [15:0] rx_rxbuf_limit;
   logic [3:0]  rx_status_valid;
   logic [63:0] rx_status_id;
+  logic        receiver_ring_enable;
+  logic [1:0]  receiver_ring_port;
+  logic [9:0]  receiver_ring_address;
+  logic [63:0] receiver_ring_data;
 
   link_receiver #(.SHORT_TIMERS(SHORT_TIMERS)) receiver (
     .clk(clk_link_rx), .reset(rst_link_rx), .lane_data(rx_lane_data),
@@ -98,12 +102,23 @@ module host_link_core
     .ready(rx_ready), .peer_ready(rx_peer_ready), .up(rx_up),
     .queue_clear(rx_queue_clear),
     .posted_write_enable, .posted_write_data, .posted_write_commit, .posted_write_free,
-    .ring_write_enable, .ring_write_port, .ring_write_address, .ring_write_data,
+    .ring_write_enable(receiver_ring_enable), .ring_write_port(receiver_ring_port),
+    .ring_write_address(receiver_ring_address), .ring_write_data(receiver_ring_data),
     .tag_lookup_tag, .tag_lookup_base, .tag_lookup_words,
     .tag_done_write, .tag_done_data, .tag_done_free,
     .rdreq_credit_limit(rx_rdreq_limit), .rxbuf_credit_limit(rx_rxbuf_limit),
     .host_status_valid(rx_status_valid), .host_status_id(rx_status_id)
   );
+
+  // Register the ring write once more at the edge of the unit. The rings of
+  // ports 2 and 3 sit across the die, so this stage is free to move towards them.
+  always_ff @(posedge clk_link_rx) begin
+    if (rst_link_rx) ring_write_enable <= 1'b0;
+    else ring_write_enable <= receiver_ring_enable;
+    ring_write_port    <= receiver_ring_port;
+    ring_write_address <= receiver_ring_address;
+    ring_write_data    <= receiver_ring_data;
+  end
 
   // ------------------------------------------------------------------
   // transmitter, link_tx domain
@@ -114,9 +129,9 @@ module host_link_core
   logic [67:0] tx_last_id;
   logic [15:0] tx_posted_freed;
   logic [7:0]  tx_reg_read_freed;
-  logic        c2h_read_valid;
-  logic        c2h_read_ready;
-  logic [64:0] c2h_read_data;
+  logic         c2h_read_valid;
+  logic         c2h_read_ready;
+  logic [129:0] c2h_read_data;
 
   // receiver training state, link_rx to link_tx, levels
   link_sync_bit #(.WIDTH(5)) rx_state_synchronizer (
@@ -252,65 +267,32 @@ module host_link_core
     .destination_data(tx_last_id)
   );
 
-  logic        c2h_write_active;
-  logic [9:0]  c2h_write_free;
-  logic        c2h_write_enable;
-  logic [64:0] c2h_write_data;
-  logic        c2h_write_commit;
-  logic        high_pending;
-  logic [64:0] high_word;
-  logic        in_packet;
-  logic        beat_accept;
-  logic        beat_keep;
-  logic        beat_single;
+  logic         c2h_write_active;
+  logic [9:0]   c2h_write_free;
+  logic         c2h_write_enable;
+  logic         in_packet;
+  logic         c2h_space;
 
-  // The FIFO is 64 bits wide to fit two EBRs, so a full beat takes two
-  // cycles to write and c2h_ready drops for one cycle after it.
-  logic c2h_space;
+  // Judge the space a cycle early, leaving room for the beat written then.
+  always_ff @(posedge clk_core) c2h_space <= (c2h_write_free >= 10'd2);
 
-  // Judge the space a cycle early, leaving room for the word written then.
-  always_ff @(posedge clk_core) c2h_space <= (c2h_write_free >= 10'd4);
-
-  assign c2h_ready   = link_up && c2h_write_active && !high_pending && c2h_space;
-  assign beat_accept = c2h_valid && c2h_ready;
-  assign beat_keep   = beat_accept && (c2h_first || in_packet);
-  assign beat_single = c2h_last && c2h_last_half;
-
-  always_comb begin
-    c2h_write_enable = 1'b0;
-    c2h_write_data   = {beat_single, c2h_data[63:0]};
-    c2h_write_commit = 1'b0;
-    if (high_pending) begin
-      c2h_write_enable = 1'b1;
-      c2h_write_data   = high_word;
-      c2h_write_commit = high_word[64];
-    end else if (beat_keep) begin
-      c2h_write_enable = 1'b1;
-      c2h_write_commit = beat_single;
-    end
-  end
+  assign c2h_ready        = link_up && c2h_write_active && c2h_space;
+  assign c2h_write_enable = c2h_valid && c2h_ready && (c2h_first || in_packet);
 
   // Drop beats until the next first beat after a flush, so that a packet
   // cut by the link going down never joins the next one.
   always_ff @(posedge clk_core) begin
-    if (!c2h_write_active) begin
-      high_pending <= 1'b0;
-      high_word    <= '0;
-      in_packet    <= 1'b0;
-    end else begin
-      if (high_pending) high_pending <= 1'b0;
-      if (beat_accept) in_packet <= beat_keep && !c2h_last;
-      if (beat_keep && !beat_single) begin
-        high_pending <= 1'b1;
-        high_word    <= {c2h_last, c2h_data[127:64]};
-      end
-    end
+    if (!c2h_write_active) in_packet <= 1'b0;
+    else if (c2h_valid && c2h_ready) in_packet <= c2h_write_enable && !c2h_last;
   end
 
-  link_fifo #(.WIDTH(65), .ADDR_BITS(9)) c2h_fifo (
+  // one beat a cycle, read as 64-bit words by the transmitter
+  link_fifo #(.WIDTH(130), .ADDR_BITS(9)) c2h_fifo (
     .write_clk(clk_core), .write_reset(rst_core),
-    .write_enable(c2h_write_enable), .write_data(c2h_write_data),
-    .write_commit(c2h_write_commit), .write_active(c2h_write_active), .write_free(c2h_write_free),
+    .write_enable(c2h_write_enable),
+    .write_data({c2h_last, c2h_last && c2h_last_half, c2h_data}),
+    .write_commit(c2h_write_enable && c2h_last), .write_active(c2h_write_active),
+    .write_free(c2h_write_free),
     .read_clk(clk_link_tx), .read_reset(rst_link_tx | tx_queue_clear),
     .read_valid(c2h_read_valid), .read_ready(c2h_read_ready), .read_data(c2h_read_data),
     .read_pop_pulse()

@@ -38,7 +38,21 @@ package link_crc_pkg;
     return masks;
   endfunction
 
+  // word step followed by the trailer's half step, as one matrix
+  function automatic logic [32*128-1:0] trailer_masks();
+    logic [32*128-1:0] masks;
+    for (int i = 0; i < 128; i++) begin
+      logic [31:0] response;
+      if (i < 32) response = crc32_half(crc32_word(32'h0, 64'h0), 32'h1 << i);
+      else if (i < 96) response = crc32_half(crc32_word(32'h0, 64'h1 << (i - 32)), 32'h0);
+      else response = crc32_half(crc32_word(32'h1 << (i - 96), 64'h0), 32'h0);
+      for (int j = 0; j < 32; j++) masks[128*j + i] = response[j];
+    end
+    return masks;
+  endfunction
+
   localparam logic [32*96-1:0] WORD_MASKS    = word_masks();
+  localparam logic [32*128-1:0] TRAILER_MASKS = trailer_masks();
   localparam logic [32*64-1:0] HALF_MASKS    = half_masks();
   localparam logic [8*56-1:0]  CONTROL_MASKS = control_masks();
 
@@ -53,6 +67,14 @@ package link_crc_pkg;
   function automatic logic [31:0] link_crc32_half(input logic [31:0] crc, input logic [31:0] half);
     logic [31:0] result;
     for (int j = 0; j < 32; j++) result[j] = ^({crc, half} & HALF_MASKS[64*j +: 64]);
+    return result;
+  endfunction
+
+  // CRC-32 of a trailer whose packet ends with the given word
+  function automatic logic [31:0] link_crc32_trailer(input logic [31:0] crc, input logic [63:0] word,
+                                                     input logic [31:0] half);
+    logic [31:0] result;
+    for (int j = 0; j < 32; j++) result[j] = ^({crc, word, half} & TRAILER_MASKS[128*j +: 128]);
     return result;
   endfunction
 

@@ -93,9 +93,16 @@ module link_fifo #(
     .async_in(commit_gray), .sync_out(commit_gray_sync)
   );
 
-  assign commit_sync = gray_to_binary(commit_gray_sync);
+  // Judge emptiness for both outcomes of this cycle's fetch, so that the
+  // next fetch only picks one of two flags. The commit pointer is a cycle
+  // older for it, which can only hold a word back.
+  logic fetched;
+  logic filled_after_fetch;
+  logic filled_after_hold;
+
   assign read_move  = memory_valid && (!read_valid || read_ready);
-  assign read_fetch = (read_pointer != commit_sync) && (!memory_valid || read_move);
+  assign read_fetch = (fetched ? filled_after_fetch : filled_after_hold) &&
+                      (!memory_valid || !read_valid || read_ready);
 
   always_ff @(posedge read_clk) begin
     if (read_fetch) memory_data <= memory[read_pointer[ADDR_BITS-1:0]];
@@ -104,13 +111,21 @@ module link_fifo #(
 
   always_ff @(posedge read_clk) begin
     if (read_local_reset) begin
-      read_pointer   <= '0;
-      read_gray      <= '0;
-      memory_valid   <= 1'b0;
-      read_valid     <= 1'b0;
-      read_pop_pulse <= 1'b0;
+      read_pointer       <= '0;
+      read_gray          <= '0;
+      commit_sync        <= '0;
+      fetched            <= 1'b0;
+      filled_after_fetch <= 1'b0;
+      filled_after_hold  <= 1'b0;
+      memory_valid       <= 1'b0;
+      read_valid         <= 1'b0;
+      read_pop_pulse     <= 1'b0;
     end else begin
-      read_pop_pulse <= read_fetch;
+      read_pop_pulse     <= read_fetch;
+      commit_sync        <= gray_to_binary(commit_gray_sync);
+      fetched            <= read_fetch;
+      filled_after_fetch <= (read_pointer + 1'b1 != commit_sync);
+      filled_after_hold  <= (read_pointer != commit_sync);
       if (read_fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);

@@ -54,8 +54,8 @@ module link_receiver #(
   localparam logic [2:0] FAULT_COMPLETION = 3'd6;
   localparam logic [2:0] FAULT_OVERFLOW   = 3'd7;
 
-  typedef enum logic [1:0] {START, ALIGN, TRAIN, UP} state_t;
-  typedef enum logic [1:0] {BETWEEN, PAYLOAD, TRAILER} frame_t;
+  typedef enum logic [3:0] {START = 4'b0001, ALIGN = 4'b0010, TRAIN = 4'b0100, UP = 4'b1000} state_t;
+  typedef enum logic [2:0] {BETWEEN = 3'b001, PAYLOAD = 3'b010, TRAILER = 3'b100} frame_t;
 
   state_t state;
   frame_t frame;
@@ -93,7 +93,10 @@ module link_receiver #(
     .cycle_word, .cycle_index, .block_valid, .block_normal, .block_inverse
   );
 
-  assign align_enable = (state != START);
+  // Enable the alignment a cycle after the state, off its long reset paths.
+  // The state machine waits for the enable, so no old result is taken.
+  always_ff @(posedge clk) align_enable <= !reset && (state != START);
+
   assign epoch        = epoch_state;
   assign aligned      = (state == TRAIN) || (state == UP);
   assign up           = (state == UP);
@@ -158,52 +161,100 @@ module link_receiver #(
   end
 
   // ------------------------------------------------------------------
-  // word decode
+  // word decode, with the type and field checks taken from the gearbox word
+  // so that the framing below sees single flags
+
+  logic [9:0]  block_count;
+  logic        block_last;
+  logic [15:0] marker_expected;
 
   logic        b_valid;
   logic [63:0] b_word;
   logic [2:0]  b_slot;
   logic        b_crc8_ok;
-  logic [7:0]  b_type;
+  logic        b_idle;
+  logic        b_marker;
+  logic        b_training;
+  logic        b_training_index;
+  logic        b_posted;
+  logic        b_completion;
+  logic        b_length_zero;
+  logic        b_length_one;
+  logic        b_marker_count;
+  logic        b_marker_slot;
+  logic        b_slot_zero;
+  logic        b_stale;
+  logic [9:0]  b_expected;
+  logic [31:0] b_crc_word;
+  logic [31:0] b_crc_half;
 
   always_ff @(posedge clk) begin
-    b_valid   <= a_valid;
-    b_word    <= a_word;
-    b_slot    <= a_slot;
-    b_crc8_ok <= (link_crc8(a_word[63:8]) == a_word[7:0]);
+    b_valid           <= a_valid;
+    b_word            <= a_word;
+    b_slot            <= a_slot;
+    b_crc8_ok         <= (link_crc8(a_word[63:8]) == a_word[7:0]);
+    b_idle            <= (a_word[63:56] == LW_IDLE);
+    b_marker          <= (a_word[63:56] == LW_MARKER);
+    b_training        <= (a_word[63:56] == LW_TRAIN);
+    b_training_index  <= (a_word[63:56] == LW_TRAIN) && (a_word[55:53] == a_slot);
+    b_posted          <= (a_word[63:56] == PT_POSTED_WRITE) || (a_word[63:56] == PT_REG_READ);
+    b_completion      <= (a_word[63:56] == PT_READ_COMPLETION);
+    b_length_zero     <= (a_word[55:48] == 8'd0);
+    b_length_one      <= (a_word[55:48] == 8'd1);
+    b_marker_count    <= (a_word[55:40] == marker_expected);
+    b_marker_slot     <= (a_slot == 3'd0) && block_last;
+    b_slot_zero       <= (a_slot == 3'd0);
+    b_stale           <= (a_word[41] != epoch_state);
+    b_expected        <= (10'(a_word[30:28]) + 10'(a_word[39:31]) + 10'd8) >> 3;
+    block_last        <= (block_count == 10'd1023);
+
+    // CRC-32 terms of the word alone, for the packet and the trailer
+    b_crc_word        <= link_crc32_word(32'h0, a_word);
+    b_crc_half        <= link_crc32_half(32'h0, a_word[31:0]);
   end
 
-  assign b_type = b_word[63:56];
+  // words by their place in the framing
+  logic live;
+  logic marker_word;
+  logic marker_good;
+  logic frame_word;
+  logic idle_word;
+  logic header_word;
+  logic payload_word;
+  logic trailer_word;
+  logic good_training;
 
-  logic b_good_training;
-  logic b_good_idle;
-  assign b_good_training = b_crc8_ok && (b_type == LW_TRAIN) && (b_word[55:53] == b_slot);
-  assign b_good_idle     = b_crc8_ok && (b_type == LW_IDLE);
+  assign live          = b_valid && (state == UP);
+  assign marker_word   = live && b_marker_slot;
+  assign marker_good   = b_crc8_ok && b_marker && b_marker_count;
+  assign frame_word    = live && !b_marker_slot;
+  assign idle_word     = frame_word && (frame == BETWEEN) && b_crc8_ok && b_idle;
+  assign header_word   = frame_word && (frame == BETWEEN) && b_crc8_ok && (b_posted || b_completion);
+  assign payload_word  = frame_word && (frame == PAYLOAD);
+  assign trailer_word  = frame_word && (frame == TRAILER);
+  assign good_training = b_crc8_ok && b_training_index;
 
   // ------------------------------------------------------------------
   // framing state
 
-  logic [9:0]  block_count;
-  logic [15:0] marker_expected;
-  logic        marker_slot;
   logic [7:0]  payload_remaining;
+  logic        payload_last;
   logic [7:0]  payload_index;
   logic        packet_completion;
   logic [31:0] crc_state;
-  logic [31:0] crc_next;
 
   logic [5:0]  completion_tag;
   logic        completion_stale;
   logic        completion_error;
   logic [7:0]  completion_length;
   logic [9:0]  completion_expected;
-  logic [9:0]  completion_expected_reg;
 
   logic        lookup_step1;
   logic        lookup_step2;
   logic        completion_write_ok;
   logic [9:0]  completion_base;
   logic        completion_mismatch;
+  logic        lookup_mismatch;
 
   logic        trailer_check;
   logic [31:0] trailer_calculated;
@@ -223,6 +274,7 @@ module link_receiver #(
   logic        result_completion;
   logic        result_stale;
   logic [6:0]  result_tag_done;
+  logic        overflow;
 
   logic        ring_stage1_valid;
   logic [7:0]  ring_stage1_index;
@@ -231,17 +283,37 @@ module link_receiver #(
   logic [7:0]  ring_stage2_index;
   logic [63:0] ring_stage2_data;
 
-  assign marker_slot = (b_slot == 3'd0) && (block_count == 10'd1023);
-  assign crc_next    = link_crc32_word((frame == BETWEEN) ? 32'hFFFF_FFFF : crc_state, b_word);
+  assign lookup_mismatch = !completion_stale &&
+                           (completion_error ? (completion_length != 8'd0)
+                                             : (10'(completion_length) != completion_expected ||
+                                                completion_length != 8'(tag_lookup_words)));
 
-  logic lookup_mismatch;
+  // Data stages load every cycle and only their valid bits follow the
+  // framing, which keeps the framing decode off the wide enables.
+  always_ff @(posedge clk) begin
+    posted_stage_data  <= {frame == BETWEEN, (frame == BETWEEN) ? b_length_zero : payload_last, b_word};
+    posted_stage2_data <= posted_stage_data;
+    posted_write_data  <= posted_stage2_data;
 
-  always_comb begin
-    completion_expected = (10'(b_word[30:28]) + 10'(b_word[39:31]) + 10'd8) >> 3;
-    lookup_mismatch     = !completion_stale &&
-                          (completion_error ? (completion_length != 8'd0)
-                                            : (10'(completion_length) != completion_expected_reg ||
-                                               completion_length != 8'(tag_lookup_words)));
+    ring_stage1_index  <= payload_index;
+    ring_stage1_data   <= b_word;
+    ring_stage2_index  <= ring_stage1_index;
+    ring_stage2_data   <= ring_stage1_data;
+    ring_write_address <= completion_base + 10'(ring_stage2_index);
+    ring_write_port    <= completion_tag[5:4];
+    ring_write_data    <= ring_stage2_data;
+
+    trailer_calculated <= b_crc_half ^ link_crc32_half(crc_state, 32'h0);
+    trailer_received   <= b_word[63:32];
+    trailer_credit     <= b_word[31:8];
+    trailer_completion <= packet_completion;
+    trailer_stale      <= completion_stale;
+    trailer_tag_done   <= {completion_error, completion_tag};
+    trailer_match      <= (trailer_calculated == trailer_received);
+    result_credit      <= trailer_credit;
+    result_completion  <= trailer_completion;
+    result_stale       <= trailer_stale;
+    result_tag_done    <= trailer_tag_done;
   end
 
   always_ff @(posedge clk) begin
@@ -264,38 +336,25 @@ module link_receiver #(
       block_count         <= '0;
       marker_expected     <= '0;
       payload_remaining   <= '0;
+      payload_last        <= 1'b0;
       payload_index       <= '0;
       packet_completion   <= 1'b0;
-      crc_state           <= '0;
+      crc_state           <= '1;
       completion_tag      <= '0;
       completion_stale    <= 1'b0;
       completion_error    <= 1'b0;
       completion_length   <= '0;
-      completion_expected_reg <= '0;
+      completion_expected <= '0;
       lookup_step1        <= 1'b0;
       lookup_step2        <= 1'b0;
       completion_write_ok <= 1'b0;
       completion_base     <= '0;
       completion_mismatch <= 1'b0;
       trailer_check       <= 1'b0;
-      trailer_calculated  <= '0;
-      trailer_received    <= '0;
-      trailer_credit      <= '0;
-      trailer_completion  <= 1'b0;
-      trailer_stale       <= 1'b0;
-      trailer_tag_done    <= '0;
-      posted_stage_enable <= 1'b0;
-      posted_stage_data   <= '0;
-      posted_write_enable <= 1'b0;
-      posted_write_data   <= '0;
-      posted_stage2_enable <= 1'b0;
-      posted_stage2_data   <= '0;
       trailer_result      <= 1'b0;
-      trailer_match       <= 1'b0;
-      result_credit       <= '0;
-      result_completion   <= 1'b0;
-      result_stale        <= 1'b0;
-      result_tag_done     <= '0;
+      posted_stage_enable <= 1'b0;
+      posted_stage2_enable <= 1'b0;
+      posted_write_enable <= 1'b0;
       posted_write_commit <= 1'b0;
       ring_stage1_valid   <= 1'b0;
       ring_stage2_valid   <= 1'b0;
@@ -303,46 +362,76 @@ module link_receiver #(
       tag_lookup_tag      <= '0;
       tag_done_write      <= 1'b0;
       tag_done_data       <= '0;
+      overflow            <= 1'b0;
     end else begin
-      posted_stage_enable <= 1'b0;
       posted_write_commit <= 1'b0;
-      ring_stage1_valid   <= 1'b0;
       tag_done_write      <= 1'b0;
-      trailer_check       <= 1'b0;
-      lookup_step1        <= 1'b0;
+      lookup_step1        <= header_word && b_completion;
       lookup_step2        <= lookup_step1;
       completion_mismatch <= 1'b0;
+      trailer_check       <= trailer_word;
+      trailer_result      <= trailer_check;
       queue_clear         <= !((state == TRAIN) || (state == UP));
 
       // Write posted words two cycles late, so that the commit, taken two
       // cycles after the trailer, never takes in the next packet's header.
+      posted_stage_enable  <= (header_word && b_posted) || (payload_word && !packet_completion);
       posted_stage2_enable <= posted_stage_enable;
-      posted_stage2_data   <= posted_stage_data;
       posted_write_enable  <= posted_stage2_enable;
-      posted_write_data    <= posted_stage2_data;
-
-      // compare the trailer CRC a cycle after it is computed
-      trailer_result    <= trailer_check;
-      trailer_match     <= (trailer_calculated == trailer_received);
-      result_credit     <= trailer_credit;
-      result_completion <= trailer_completion;
-      result_stale      <= trailer_stale;
-      result_tag_done   <= trailer_tag_done;
 
       // delay completion payload until its tag lookup is checked
+      ring_stage1_valid <= payload_word && packet_completion;
       ring_stage2_valid <= ring_stage1_valid;
-      ring_stage2_index <= ring_stage1_index;
-      ring_stage2_data  <= ring_stage1_data;
-      ring_write_enable  <= ring_stage2_valid && completion_write_ok;
-      ring_write_address <= completion_base + 10'(ring_stage2_index);
-      ring_write_port    <= completion_tag[5:4];
-      ring_write_data    <= ring_stage2_data;
+      ring_write_enable <= ring_stage2_valid && completion_write_ok;
+
+      // Judge an overflow a cycle late, off the framing path. The link goes
+      // down for it anyway, and both sides of the FIFO are cleared.
+      overflow <= (posted_write_enable && posted_write_free == 10'd0) ||
+                  (tag_done_write && tag_done_free == 4'd0);
 
       // check the completion against the tag table
       if (lookup_step2) begin
         completion_base     <= tag_lookup_base;
         completion_write_ok <= !completion_stale && !completion_error && !lookup_mismatch;
         completion_mismatch <= lookup_mismatch;
+      end
+
+      // Hold the framing at rest outside the up state, so that entering it
+      // needs no term here.
+      if (state != UP) begin
+        frame     <= BETWEEN;
+        crc_state <= '1;
+      end
+
+      // headers
+      if (header_word) begin
+        payload_remaining <= b_word[55:48];
+        payload_last      <= b_length_one;
+        payload_index     <= '0;
+        packet_completion <= b_completion;
+        if (b_length_zero) frame <= TRAILER;
+        else frame <= PAYLOAD;
+      end
+      if (header_word && b_completion) begin
+        completion_tag      <= b_word[47:42];
+        completion_stale    <= b_stale;
+        completion_error    <= b_word[40];
+        completion_length   <= b_word[55:48];
+        completion_expected <= b_expected;
+        tag_lookup_tag      <= b_word[47:42];
+      end
+
+      // payload and trailer
+      if (header_word || payload_word) crc_state <= b_crc_word ^ link_crc32_word(crc_state, 64'h0);
+      if (payload_word) begin
+        payload_remaining <= payload_remaining - 1'b1;
+        payload_last      <= (payload_remaining == 8'd2);
+        payload_index     <= payload_index + 1'b1;
+        if (payload_last) frame <= TRAILER;
+      end
+      if (trailer_word) begin
+        crc_state <= '1;
+        frame     <= BETWEEN;
       end
 
       case (state)
@@ -356,8 +445,8 @@ module link_receiver #(
         end
 
         ALIGN: begin
-          if (align_failed) state <= START;
-          else if (align_aligned) state <= TRAIN;
+          if (align_enable && align_failed) state <= START;
+          else if (align_enable && align_aligned) state <= TRAIN;
         end
 
         // training words
@@ -367,24 +456,23 @@ module link_receiver #(
           if (block_valid && block_inverse) peer_alive <= 1'b1;
           if (block_valid && block_normal && peer_alive) state <= START;
           if (b_valid) begin
-            if (b_good_training) begin
+            if (good_training) begin
               peer_alive <= 1'b1;
               if (b_word[52]) peer_ready <= 1'b1;
               if (good_words == 4'd7) ready <= 1'b1;
               if (good_words != 4'd8) good_words <= good_words + 1'b1;
-              if (b_slot == 3'd0) begin
+              if (b_slot_zero) begin
                 host_rxbuf_size  <= b_word[51:36];
                 host_rdreq_slots <= b_word[35:28];
               end else begin
-                host_status_valid[2'(b_slot - 3'd1)]      <= b_word[51];
+                host_status_valid[2'(b_slot - 3'd1)]         <= b_word[51];
                 host_status_id[16 * 2'(b_slot - 3'd1) +: 16] <= b_word[50:35];
               end
             end else begin
               good_words <= '0;
               if (peer_ready) begin
-                if (b_good_idle && b_slot == 3'd0) begin
+                if (b_crc8_ok && b_idle && b_slot_zero) begin
                   state           <= UP;
-                  frame           <= BETWEEN;
                   block_count     <= '0;
                   marker_expected <= '0;
                   rxbuf_freed     <= b_word[55:40];
@@ -398,7 +486,7 @@ module link_receiver #(
         end
 
         UP: begin
-          if (b_valid && b_slot == 3'd0) block_count <= block_count + 1'b1;
+          if (b_valid && b_slot_zero) block_count <= block_count + 1'b1;
 
           // trailer result of the packet before
           if (trailer_result && trailer_match) begin
@@ -411,64 +499,11 @@ module link_receiver #(
             end
           end
 
-          if (b_valid && marker_slot) begin
-            if (b_crc8_ok && b_type == LW_MARKER && b_word[55:40] == marker_expected)
-              marker_expected <= marker_expected + 1'b1;
-          end else if (b_valid) begin
-            case (frame)
-              BETWEEN: begin
-                if (b_crc8_ok && b_type == LW_IDLE) begin
-                  rxbuf_freed <= b_word[55:40];
-                  rdreq_freed <= b_word[39:32];
-                end else if (b_crc8_ok && (b_type == PT_POSTED_WRITE || b_type == PT_REG_READ ||
-                                           b_type == PT_READ_COMPLETION)) begin
-                  crc_state         <= crc_next;
-                  payload_remaining <= b_word[55:48];
-                  payload_index     <= '0;
-                  if (b_word[55:48] == 8'd0) frame <= TRAILER;
-                  else frame <= PAYLOAD;
-                  packet_completion <= (b_type == PT_READ_COMPLETION);
-                  if (b_type == PT_READ_COMPLETION) begin
-                    completion_tag    <= b_word[47:42];
-                    completion_stale  <= (b_word[41] != epoch_state);
-                    completion_error  <= b_word[40];
-                    completion_length <= b_word[55:48];
-                    completion_expected_reg <= completion_expected;
-                    tag_lookup_tag    <= b_word[47:42];
-                    lookup_step1      <= 1'b1;
-                  end else begin
-                    posted_stage_enable <= 1'b1;
-                    posted_stage_data   <= {1'b1, (b_word[55:48] == 8'd0), b_word};
-                  end
-                end
-              end
+          if (marker_word && marker_good) marker_expected <= marker_expected + 1'b1;
 
-              PAYLOAD: begin
-                crc_state         <= crc_next;
-                payload_remaining <= payload_remaining - 1'b1;
-                payload_index     <= payload_index + 1'b1;
-                if (payload_remaining == 8'd1) frame <= TRAILER;
-                if (packet_completion) begin
-                  ring_stage1_valid <= 1'b1;
-                  ring_stage1_index <= payload_index;
-                  ring_stage1_data  <= b_word;
-                end else begin
-                  posted_stage_enable <= 1'b1;
-                  posted_stage_data   <= {1'b0, (payload_remaining == 8'd1), b_word};
-                end
-              end
-
-              default: begin
-                trailer_check      <= 1'b1;
-                trailer_calculated <= link_crc32_half(crc_state, b_word[31:0]);
-                trailer_received   <= b_word[63:32];
-                trailer_credit     <= b_word[31:8];
-                trailer_completion <= packet_completion;
-                trailer_stale      <= completion_stale;
-                trailer_tag_done   <= {completion_error, completion_tag};
-                frame              <= BETWEEN;
-              end
-            endcase
+          if (idle_word) begin
+            rxbuf_freed <= b_word[55:40];
+            rdreq_freed <= b_word[39:32];
           end
 
           if (fault) begin
@@ -488,19 +523,18 @@ module link_receiver #(
   always_comb begin
     fault      = 1'b0;
     fault_code = '0;
-    if (b_valid && marker_slot) begin
-      if (!(b_crc8_ok && b_type == LW_MARKER && b_word[55:40] == marker_expected)) begin
+    if (marker_word) begin
+      if (!marker_good) begin
         fault = 1'b1; fault_code = FAULT_MARKER;
       end
-    end else if (b_valid && frame == BETWEEN) begin
+    end else if (frame_word && frame == BETWEEN) begin
       if (!b_crc8_ok) begin
         fault = 1'b1; fault_code = FAULT_CRC8;
-      end else if (b_type == LW_MARKER) begin
+      end else if (b_marker) begin
         fault = 1'b1; fault_code = FAULT_MARKER;
-      end else if (b_type == LW_TRAIN) begin
+      end else if (b_training) begin
         fault = 1'b1; fault_code = FAULT_TRAINING;
-      end else if (!(b_type == LW_IDLE || b_type == PT_POSTED_WRITE || b_type == PT_REG_READ ||
-                     b_type == PT_READ_COMPLETION)) begin
+      end else if (!(b_idle || b_posted || b_completion)) begin
         fault = 1'b1; fault_code = FAULT_TYPE;
       end
     end
@@ -510,8 +544,7 @@ module link_receiver #(
     if (completion_mismatch) begin
       fault = 1'b1; fault_code = FAULT_COMPLETION;
     end
-    if ((posted_write_enable && posted_write_free == 10'd0) ||
-        (tag_done_write && tag_done_free == 4'd0)) begin
+    if (overflow) begin
       fault = 1'b1; fault_code = FAULT_OVERFLOW;
     end
   end

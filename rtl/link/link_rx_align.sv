@@ -42,7 +42,6 @@ module link_rx_align #(
   logic [2:0] best_candidate;
   logic [2:0] best_spread;
   logic [2:0] spread;
-  logic [2:0] relative;
   logic [3:0] lane_index;
   logic [2:0] block_end;
   logic [1:0] good_blocks;
@@ -55,13 +54,30 @@ module link_rx_align #(
   logic [7:0]  run_length  [LANES];
   logic [7:0]  best_length [LANES];
   logic [6:0]  centre      [LANES];
-  logic [7:0]  lane_run;
+  logic        select_valid;
+  logic [3:0]  select_lane;
+  logic        select_stable;
+  logic [7:0]  select_length;
+  logic [6:0]  select_start;
+  logic [7:0]  select_best;
+  logic [6:0]  select_tap;
   logic        evaluate_valid;
   logic [3:0]  evaluate_lane;
   logic        evaluate_stable;
   logic [7:0]  evaluate_run;
   logic [6:0]  evaluate_start;
   logic [7:0]  evaluate_best;
+  logic        update_valid;
+  logic [3:0]  update_lane;
+  logic        update_stable;
+  logic        update_longer;
+  logic [7:0]  update_run;
+  logic [6:0]  update_start;
+  logic [6:0]  update_centre;
+  logic        deskew_select_valid;
+  logic        deskew_select_last;
+  logic [2:0]  deskew_select_candidate;
+  logic [2:0]  deskew_select_phase;
   logic        deskew_valid;
   logic        deskew_last;
   logic [2:0]  deskew_candidate;
@@ -83,10 +99,7 @@ module link_rx_align #(
   logic [LANES-1:0] block_all_normal;
   logic [LANES-1:0] block_all_inverse;
 
-  // evaluated lane, one a cycle
-  assign relative      = phase[lane_index] - candidate;
   assign deskew_spread = (deskew_relative > spread) ? deskew_relative : spread;
-  assign lane_run = run_length[lane_index] + 8'd1;
 
   // slip, compare and deskew each lane
   always_comb begin
@@ -102,6 +115,11 @@ module link_rx_align #(
       block_all_inverse[i] = lane_inverse[i];
     end
   end
+
+  // check the windows found
+  logic any_window_short;
+
+  always_ff @(posedge clk) any_window_short <= |window_short;
 
   // Compare the window a cycle late for timing. The phases found are one
   // cycle late too, which the cycle index below takes back.
@@ -139,7 +157,11 @@ module link_rx_align #(
       best_spread   <= '1;
       spread        <= '0;
       lane_index    <= '0;
+      select_valid    <= 1'b0;
       evaluate_valid  <= 1'b0;
+      update_valid    <= 1'b0;
+      deskew_select_valid <= 1'b0;
+      deskew_select_last  <= 1'b0;
       deskew_valid    <= 1'b0;
       deskew_last     <= 1'b0;
       deskew_candidate <= '0;
@@ -173,13 +195,18 @@ module link_rx_align #(
       free_cycle    <= free_cycle + 1'b1;
       failed        <= 1'b0;
       delay_move    <= '0;
-      evaluate_valid <= 1'b0;
+      select_valid   <= 1'b0;
 
-      // pick the reference phase that gives the smallest spread
-      deskew_valid     <= (state == DESKEW);
-      deskew_last      <= (lane_index == 4'(LANES - 1));
-      deskew_candidate <= candidate;
-      deskew_relative  <= relative;
+      // Pick the reference phase that gives the smallest spread. The lane is
+      // selected in one cycle and compared in the next, for timing.
+      deskew_select_valid     <= (state == DESKEW);
+      deskew_select_last      <= (lane_index == 4'(LANES - 1));
+      deskew_select_candidate <= candidate;
+      deskew_select_phase     <= phase[lane_index];
+      deskew_valid            <= deskew_select_valid;
+      deskew_last             <= deskew_select_last;
+      deskew_candidate        <= deskew_select_candidate;
+      deskew_relative         <= deskew_select_phase - deskew_select_candidate;
       if (deskew_valid) begin
         spread <= deskew_last ? 3'd0 : deskew_spread;
         if (deskew_last && deskew_spread < best_spread) begin
@@ -188,16 +215,32 @@ module link_rx_align #(
         end
       end
 
-      // extend or end the run, keeping the centre of the longest
-      if (evaluate_valid) begin
-        if (!evaluate_stable) begin
-          run_length[evaluate_lane] <= '0;
+      // extend or end the run of the selected lane
+      evaluate_valid  <= select_valid;
+      evaluate_lane   <= select_lane;
+      evaluate_stable <= select_stable;
+      evaluate_run    <= select_length + 8'd1;
+      evaluate_start  <= (select_length == 8'd0) ? select_tap : select_start;
+      evaluate_best   <= select_best;
+
+      // compare with the longest run, then keep its centre
+      update_valid  <= evaluate_valid;
+      update_lane   <= evaluate_lane;
+      update_stable <= evaluate_stable;
+      update_longer <= (evaluate_run > evaluate_best);
+      update_run    <= evaluate_run;
+      update_start  <= evaluate_start;
+      update_centre <= evaluate_start + evaluate_run[7:1];
+
+      if (update_valid) begin
+        if (!update_stable) begin
+          run_length[update_lane] <= '0;
         end else begin
-          run_start[evaluate_lane]  <= evaluate_start;
-          run_length[evaluate_lane] <= evaluate_run;
-          if (evaluate_run > evaluate_best) begin
-            best_length[evaluate_lane] <= evaluate_run;
-            centre[evaluate_lane]      <= evaluate_start + evaluate_run[7:1];
+          run_start[update_lane]  <= update_start;
+          run_length[update_lane] <= update_run;
+          if (update_longer) begin
+            best_length[update_lane] <= update_run;
+            centre[update_lane]      <= update_centre;
           end
         end
       end
@@ -264,12 +307,13 @@ module link_rx_align #(
         // read each lane's run of stable taps, one lane a cycle
         EVALUATE: begin
           lane_index      <= lane_index + 1'b1;
-          evaluate_valid  <= 1'b1;
-          evaluate_lane   <= lane_index;
-          evaluate_stable <= !mismatch[lane_index];
-          evaluate_run    <= lane_run;
-          evaluate_start  <= (run_length[lane_index] == 8'd0) ? tap : run_start[lane_index];
-          evaluate_best   <= best_length[lane_index];
+          select_valid    <= 1'b1;
+          select_lane     <= lane_index;
+          select_stable   <= !mismatch[lane_index];
+          select_length   <= run_length[lane_index];
+          select_start    <= run_start[lane_index];
+          select_best     <= best_length[lane_index];
+          select_tap      <= tap;
           if (lane_index == 4'(LANES - 1)) begin
             timer <= '0;
             if (tap == 7'd127) state <= CENTRE_LOAD;
@@ -285,19 +329,20 @@ module link_rx_align #(
           state <= SETTLE_WAIT;
         end
 
-        // go back to tap 0 and step each lane to the centre of its window
+        // Go back to tap 0 and step each lane to the centre of its window.
+        // The window check waits for the last lane's update to land.
         CENTRE_LOAD: begin
-          if (|window_short) begin
-            failed <= 1'b1;
-            state  <= IDLE;
-          end else begin
-            delay_loadn <= 1'b0;
-            timer       <= timer + 1'b1;
-            tap         <= '0;
-            if (timer == 8'd3) begin
-              delay_loadn <= 1'b1;
-              timer       <= '0;
-              state       <= CENTRE_STEP;
+          delay_loadn <= 1'b0;
+          timer       <= timer + 1'b1;
+          tap         <= '0;
+          if (timer == 8'd7) begin
+            delay_loadn <= 1'b1;
+            timer       <= '0;
+            if (any_window_short) begin
+              failed <= 1'b1;
+              state  <= IDLE;
+            end else begin
+              state <= CENTRE_STEP;
             end
           end
         end
@@ -363,7 +408,7 @@ module link_rx_align #(
 
         // delay every lane to the latest one
         DESKEW_APPLY: begin
-          if (deskew_valid) begin
+          if (deskew_select_valid || deskew_valid) begin
             state <= DESKEW_APPLY;
           end else if (best_spread > 3'(MAX_SPREAD)) begin
             failed <= 1'b1;

@@ -1,32 +1,32 @@
 // Link transmitter
 module link_transmitter (
-  input  logic        clk,
-  input  logic        reset,
+  input  logic         clk,
+  input  logic         reset,
 
-  input  logic        restart,
-  input  logic        rx_aligned,
-  input  logic        peer_alive,
-  input  logic        rx_ready,
-  input  logic        peer_ready,
-  input  logic [3:0]  card_last_id_valid,
-  input  logic [63:0] card_last_id,
-  input  logic [15:0] posted_freed,
-  input  logic [7:0]  reg_read_freed,
+  input  logic         restart,
+  input  logic         rx_aligned,
+  input  logic         peer_alive,
+  input  logic         rx_ready,
+  input  logic         peer_ready,
+  input  logic [3:0]   card_last_id_valid,
+  input  logic [63:0]  card_last_id,
+  input  logic [15:0]  posted_freed,
+  input  logic [7:0]   reg_read_freed,
 
-  input  logic        packet_valid,
-  output logic        packet_ready,
-  input  logic [64:0] packet_data,
-  output logic        queue_clear,
+  input  logic         packet_valid,
+  output logic         packet_ready,
+  input  logic [129:0] packet_data,
+  output logic         queue_clear,
 
-  output logic [39:0] lane_data,
-  output logic        up
+  output logic [39:0]  lane_data,
+  output logic         up
 );
 
   import tso_pkg::*;
   import link_crc_pkg::*;
 
   typedef enum logic [1:0] {ALIGN, TRAIN, UP} mode_t;
-  typedef enum logic [1:0] {BETWEEN, PACKET, TRAILER} frame_t;
+  typedef enum logic [2:0] {BETWEEN = 3'b001, PACKET = 3'b010, TRAILER = 3'b100} frame_t;
 
   // Spread a 32-bit lane pattern over the five words of a block.
   function automatic logic [319:0] pattern_block(input logic [31:0] pattern);
@@ -42,67 +42,79 @@ module link_transmitter (
   localparam logic [319:0] INVERSE_BLOCK = pattern_block(~ALIGN_PATTERN);
 
   mode_t  mode;
+  mode_t  mode_decided;
   frame_t frame;
 
   logic [2:0]  cycle;
   logic        generate_word;
   logic [2:0]  slot;
   logic        inverse;
+  logic        inverse_decided;
+  logic        restart_decided;
+  logic        marker_decided;
   logic [4:0]  inverse_blocks;
   logic [3:0]  ready_words;
   logic        restart_seen;
   logic [9:0]  block_count;
   logic [15:0] marker_count;
-  logic        marker_due;
-  logic [31:0] crc_state;
   logic [15:0] posted_base;
   logic [7:0]  reg_read_base;
   logic [31:0] credit;
   logic [63:0] next_word;
   logic [63:0] residue;
 
-  // slot of the word generated in each cycle, loaded one cycle later
+  // Words go out in cycles 7, 0, 2, 3 and 5 (slots 0 to 4). Each is
+  // prepared in the cycle before, and a training word two cycles before.
+  logic       prepare_word;
+  logic [2:0] prepare_slot;
+  logic [2:0] training_slot;
+
   always_comb begin
-    generate_word = 1'b1;
-    slot          = '0;
+    prepare_word = 1'b1;
     case (cycle)
-      3'd7: slot = 3'd0;
-      3'd0: slot = 3'd1;
-      3'd2: slot = 3'd2;
-      3'd3: slot = 3'd3;
-      3'd5: slot = 3'd4;
-      default: generate_word = 1'b0;
+      3'd6: prepare_slot = 3'd0;
+      3'd7: prepare_slot = 3'd1;
+      3'd1: prepare_slot = 3'd2;
+      3'd2: prepare_slot = 3'd3;
+      3'd4: prepare_slot = 3'd4;
+      default: begin prepare_slot = 3'd0; prepare_word = 1'b0; end
+    endcase
+
+    case (cycle)
+      3'd5: training_slot = 3'd0;
+      3'd6: training_slot = 3'd1;
+      3'd0: training_slot = 3'd2;
+      3'd1: training_slot = 3'd3;
+      default: training_slot = 3'd4;
     endcase
   end
 
   always_ff @(posedge clk) credit <= {posted_freed - posted_base, reg_read_freed - reg_read_base, 8'h00};
-  logic marker_decided;
+
+  // CRC-32 term of the credit in a trailer, kept with the credit it is for
+  logic [31:0] credit_held;
+  logic [31:0] credit_term;
 
   always_ff @(posedge clk) begin
-    if (cycle == 3'd6) marker_decided <= (mode == UP) && (block_count == 10'd1023);
+    credit_held <= credit;
+    credit_term <= link_crc32_trailer(32'h0, 64'h0, credit);
   end
 
-  assign marker_due = (slot == 3'd0) && marker_decided;
-  assign up         = (mode == UP);
+  assign up = (mode == UP);
 
-  // Decide the mode of the next block in cycle 6, a cycle without a word,
-  // and apply it when word 0 is generated in cycle 7.
-  mode_t      mode_decided;
-  logic       inverse_decided;
-  logic       restart_decided;
-  mode_t      mode_now;
-  logic       inverse_now;
-  logic       restart_now;
-
+  // Decide the next block in cycle 5, after the last of its inputs is read
+  // and two cycles before word 0 of that block is generated.
   always_ff @(posedge clk) begin
     if (reset) begin
       mode_decided    <= ALIGN;
       inverse_decided <= 1'b0;
       restart_decided <= 1'b0;
-    end else if (cycle == 3'd6) begin
+      marker_decided  <= 1'b0;
+    end else if (cycle == 3'd5) begin
       mode_decided    <= mode;
       inverse_decided <= inverse;
       restart_decided <= (restart != restart_seen);
+      marker_decided  <= (mode == UP) && (block_count == 10'd1023);
       if (restart != restart_seen) begin
         mode_decided    <= ALIGN;
         inverse_decided <= 1'b0;
@@ -119,21 +131,7 @@ module link_transmitter (
     end
   end
 
-  always_comb begin
-    if (generate_word && slot == 3'd0) begin
-      mode_now    = mode_decided;
-      inverse_now = inverse_decided;
-    end else begin
-      mode_now    = mode;
-      inverse_now = inverse;
-    end
-  end
-
-  assign restart_now = restart_decided;
-
-  // Build the control words for the next slot a cycle ahead, each with its
-  // CRC-8, so that generating a word is only a choice between them.
-  logic [2:0]  upcoming_slot;
+  // build each control word with its CRC-8 ahead of its slot
   logic [63:8] training_content;
   logic [63:8] idle_content;
   logic [63:8] marker_content;
@@ -141,28 +139,19 @@ module link_transmitter (
   logic [63:0] idle_word;
   logic [63:0] marker_word;
   logic [63:0] control_word;
-  logic        packet_word;
-  logic [63:0] packet_word_data;
+  logic        packet_slot;
 
   always_comb begin
-    case (cycle)
-      3'd6: upcoming_slot = 3'd0;
-      3'd7: upcoming_slot = 3'd1;
-      3'd1: upcoming_slot = 3'd2;
-      3'd2: upcoming_slot = 3'd3;
-      default: upcoming_slot = 3'd4;
-    endcase
-
     training_content        = '0;
     training_content[63:56] = LW_TRAIN;
-    training_content[55:53] = upcoming_slot;
+    training_content[55:53] = training_slot;
     training_content[52]    = rx_ready;
-    if (upcoming_slot == 3'd0) begin
+    if (training_slot == 3'd0) begin
       training_content[51:36] = 16'(POSTED_FIFO_WORDS);
       training_content[35:28] = 8'(REG_READ_SLOTS);
     end else begin
-      training_content[51]    = card_last_id_valid[2'(upcoming_slot - 3'd1)];
-      training_content[50:35] = card_last_id[16 * 2'(upcoming_slot - 3'd1) +: 16];
+      training_content[51]    = card_last_id_valid[2'(training_slot - 3'd1)];
+      training_content[50:35] = card_last_id[16 * 2'(training_slot - 3'd1) +: 16];
     end
 
     idle_content          = '0;
@@ -180,36 +169,79 @@ module link_transmitter (
     marker_word   <= {marker_content, link_crc8(marker_content)};
   end
 
-  always_comb begin
-    if (mode_now == TRAIN) control_word = training_word;
-    else if (marker_due) control_word = marker_word;
-    else control_word = idle_word;
-  end
-
-  logic [31:0] crc_next;
-  assign crc_next = link_crc32_word((frame == BETWEEN) ? 32'hFFFF_FFFF : crc_state, packet_data[63:0]);
-
-  // packet words from the queue
-  always_comb begin
-    packet_word      = 1'b0;
-    packet_word_data = packet_data[63:0];
-    packet_ready     = 1'b0;
-    if (generate_word && mode_now == UP && mode == UP && !marker_due) begin
-      case (frame)
-        BETWEEN: begin
-          packet_word  = packet_valid;
-          packet_ready = packet_word;
-        end
-        PACKET: begin
-          packet_word  = 1'b1;
-          packet_ready = 1'b1;
-        end
-        default: begin
-          packet_word      = 1'b1;
-          packet_word_data = {link_crc32_half(crc_state, credit), credit};
-        end
+  // choose the control word and the slot type a cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      generate_word <= 1'b0;
+      slot          <= '0;
+      packet_slot   <= 1'b0;
+      control_word  <= '0;
+    end else begin
+      generate_word <= prepare_word;
+      slot          <= prepare_slot;
+      packet_slot   <= prepare_word && (mode_decided == UP) &&
+                       (prepare_slot != 3'd0 || (mode == UP && !marker_decided));
+      case (mode_decided)
+        ALIGN:   control_word <= inverse_decided ? INVERSE_BLOCK[64*prepare_slot +: 64]
+                                                 : NORMAL_BLOCK[64*prepare_slot +: 64];
+        TRAIN:   control_word <= training_word;
+        default: control_word <= (prepare_slot == 3'd0 && marker_decided) ? marker_word : idle_word;
       endcase
     end
+  end
+
+  // Hold one beat with the CRC-32 terms of each of its words, taken with the
+  // credit that its trailer would carry. A packet word then only adds the
+  // running CRC's own term. The whole packet is in the FIFO before its first
+  // beat shows, so a beat is always there once a packet has started.
+  logic         beat_valid;
+  logic [63:0]  beat_low;
+  logic [63:0]  beat_high;
+  logic         beat_last;
+  logic         beat_single;
+  logic [31:0]  beat_crc_low;
+  logic [31:0]  beat_crc_high;
+  logic [31:0]  beat_trailer_low;
+  logic [31:0]  beat_trailer_high;
+  logic [31:0]  beat_credit;
+  logic         beat_done;
+  logic         beat_load;
+
+  logic         half;
+  logic         take;
+  logic         trailer_slot;
+  logic [63:0]  taken_word;
+  logic         taken_last;
+  logic [31:0]  crc_state;
+  logic [31:0]  trailer_crc;
+  logic [31:0]  trailer_credit;
+
+  assign take         = packet_slot && (frame == PACKET || (frame == BETWEEN && beat_valid));
+  assign trailer_slot = packet_slot && (frame == TRAILER);
+  assign taken_word   = half ? beat_high : beat_low;
+  assign taken_last   = half ? beat_last : beat_single;
+  assign beat_done    = take && (half || beat_single);
+  assign beat_load    = packet_valid && (!beat_valid || beat_done);
+  assign packet_ready = beat_load;
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_low          <= packet_data[63:0];
+      beat_high         <= packet_data[127:64];
+      beat_last         <= packet_data[129];
+      beat_single       <= packet_data[128];
+      beat_crc_low      <= link_crc32_word(32'h0, packet_data[63:0]);
+      beat_crc_high     <= link_crc32_word(32'h0, packet_data[127:64]);
+      beat_trailer_low  <= link_crc32_trailer(32'h0, packet_data[63:0], 32'h0) ^ credit_term;
+      beat_trailer_high <= link_crc32_trailer(32'h0, packet_data[127:64], 32'h0) ^ credit_term;
+      beat_credit       <= credit_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || mode != UP) beat_valid <= 1'b0;
+    else if (beat_load) beat_valid <= 1'b1;
+    else if (beat_done) beat_valid <= 1'b0;
   end
 
   // word generator
@@ -218,13 +250,16 @@ module link_transmitter (
       cycle          <= '0;
       mode           <= ALIGN;
       frame          <= BETWEEN;
+      half           <= 1'b0;
       inverse        <= 1'b0;
       inverse_blocks <= '0;
       ready_words    <= '0;
-      restart_seen     <= restart;
+      restart_seen   <= restart;
       block_count    <= '0;
       marker_count   <= '0;
-      crc_state      <= '0;
+      crc_state      <= '1;
+      trailer_crc    <= '0;
+      trailer_credit <= '0;
       posted_base    <= '0;
       reg_read_base  <= '0;
       next_word      <= '0;
@@ -232,59 +267,60 @@ module link_transmitter (
     end else begin
       cycle       <= cycle + 1'b1;
       queue_clear <= (mode != UP);
-      if (generate_word) begin
-        mode    <= mode_now;
-        inverse <= inverse_now;
 
-        if (slot == 3'd0) begin
-          if (restart_decided) restart_seen <= ~restart_seen;
-          if (mode_now == ALIGN) begin
-            inverse_blocks <= (restart_now || !inverse) ? 5'd0
-                            : inverse_blocks + 5'(inverse_blocks != 5'd16);
-          end
-          if (mode == ALIGN && mode_now == TRAIN) begin
-            ready_words   <= '0;
-            posted_base   <= posted_freed;
-            reg_read_base <= reg_read_freed;
-          end
-          if (mode_now == UP) block_count <= (mode == UP) ? block_count + 1'b1 : 10'd0;
-          if (mode != UP && mode_now == UP) begin
-            frame        <= BETWEEN;
-            marker_count <= '0;
-          end
+      // start of a block
+      if (generate_word && slot == 3'd0) begin
+        mode    <= mode_decided;
+        inverse <= inverse_decided;
+        if (restart_decided) restart_seen <= ~restart_seen;
+        if (mode_decided == ALIGN) begin
+          inverse_blocks <= (restart_decided || !inverse) ? 5'd0
+                          : inverse_blocks + 5'(inverse_blocks != 5'd16);
         end
+        if (mode == ALIGN && mode_decided == TRAIN) begin
+          posted_base   <= posted_freed;
+          reg_read_base <= reg_read_freed;
+        end
+        if (mode_decided == UP) block_count <= (mode == UP) ? block_count + 1'b1 : 10'd0;
+        if (mode != UP && mode_decided == UP) marker_count <= '0;
+      end
 
-        case (mode_now)
-          ALIGN: next_word <= inverse_now ? INVERSE_BLOCK[64*slot +: 64] : NORMAL_BLOCK[64*slot +: 64];
-          TRAIN: begin
-            next_word <= control_word;
-            if (training_word[52] && ready_words != 4'd8) ready_words <= ready_words + 1'b1;
-          end
-          default: begin
-            if (mode != UP) begin
-              next_word <= control_word;
-            end else if (marker_due) begin
-              next_word    <= control_word;
-              marker_count <= marker_count + 1'b1;
-            end else if (packet_word) begin
-              next_word <= packet_word_data;
-              case (frame)
-                BETWEEN: begin
-                  crc_state <= crc_next;
-                  if (packet_data[64]) frame <= TRAILER;
-                  else frame <= PACKET;
-                end
-                PACKET: begin
-                  crc_state <= crc_next;
-                  if (packet_data[64]) frame <= TRAILER;
-                end
-                default: frame <= BETWEEN;
-              endcase
-            end else begin
-              next_word <= control_word;
-            end
-          end
-        endcase
+      // count training words sent with Ready, from the first one of this training
+      if (generate_word && mode_decided == TRAIN) begin
+        if (slot == 3'd0 && mode != TRAIN) ready_words <= 4'(control_word[52]);
+        else if (control_word[52] && ready_words != 4'd8) ready_words <= ready_words + 1'b1;
+      end
+      if (generate_word && slot == 3'd0 && mode == UP && marker_decided)
+        marker_count <= marker_count + 1'b1;
+
+      // packet word, trailer or control word
+      if (generate_word) begin
+        if (take) next_word <= taken_word;
+        else if (trailer_slot) next_word <= {trailer_crc, trailer_credit};
+        else next_word <= control_word;
+      end
+
+      // Hold the framing at rest outside the up state, so that entering it
+      // needs no term here.
+      if (mode != UP) begin
+        frame     <= BETWEEN;
+        half      <= 1'b0;
+        crc_state <= '1;
+      end
+
+      // keep the trailer ready for the slot after every packet word
+      if (take) begin
+        crc_state      <= (half ? beat_crc_high : beat_crc_low) ^ link_crc32_word(crc_state, 64'h0);
+        trailer_crc    <= (half ? beat_trailer_high : beat_trailer_low) ^
+                          link_crc32_trailer(crc_state, 64'h0, 32'h0);
+        trailer_credit <= beat_credit;
+        half           <= !half && !beat_single;
+        if (taken_last) frame <= TRAILER;
+        else frame <= PACKET;
+      end
+      if (trailer_slot) begin
+        crc_state <= '1;
+        frame     <= BETWEEN;
       end
     end
   end

@@ -187,7 +187,7 @@ module tb_host_link;
 
   // compare every trailer on the wire with the reference CRC
   always @(posedge clk_link_rx) begin
-    if (dut.core.receiver.trailer_check && dut.core.receiver.state == 2'd3) begin
+    if (dut.core.receiver.trailer_check && dut.core.receiver.up) begin
       if (sent_head == sent_tail) begin
         unexpected++;
         $display("%0t FAIL trailer without a sent packet", $realtime);
@@ -443,7 +443,7 @@ module tb_host_link;
     fork
       post_write(200, 24'h100200, 1'b0);
       begin
-        wait (dut.core.transmitter.frame == 2'd1);
+        wait (dut.core.transmitter.frame == 3'b010);
         repeat (100) @(posedge clk_link_tx);
         flip_lane(6);
       end
@@ -460,9 +460,9 @@ module tb_host_link;
     check(link_up, "link up after the first marker");
     $display("%0t first marker passed, suppressing the second", $realtime);
     wait (dut.core.transmitter.block_count == 10'd1000);
-    force dut.core.transmitter.marker_due = 1'b0;
+    force dut.core.transmitter.marker_decided = 1'b0;
     wait (dut.core.transmitter.block_count == 10'd2);
-    release dut.core.transmitter.marker_due;
+    release dut.core.transmitter.marker_decided;
     wait_down(3'd4, "missing marker");
     wait_up("marker fault");
     check(fault_count == 3, "fault count after the marker fault");
