@@ -15,7 +15,7 @@ import subprocess
 import sys
 import tempfile
 
-FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check", "note"]
 
 # fixed operator list
 def flip_equality(text):
@@ -118,7 +118,8 @@ def draw(arguments):
         if mutant is None or mutant == text:
             continue
         rows.append({"id": str(next_id), "file": path, "line": str(number + 1), "operator": name,
-                     "original": text.strip(), "mutant": mutant.strip(), "check": check_for(path)})
+                     "original": text.strip(), "mutant": mutant.strip(), "check": check_for(path),
+                     "note": ""})
         taken.add((path, str(number + 1)))
         print(f"drawn {next_id}: {path}:{number + 1} {name}")
         next_id += 1
@@ -136,6 +137,9 @@ def run(arguments):
     caught = missed = 0
     for row in rows:
         if arguments.only and row["id"] not in arguments.only:
+            continue
+        if row.get("note", "").startswith("equivalent"):
+            print(f"mutant {row['id']}: listed as {row['note']}, not run")
             continue
         work = tempfile.mkdtemp(prefix=f"mutant{row['id']}_")
         for path in tracked:
@@ -171,6 +175,9 @@ def run(arguments):
             missed += 1
         shutil.rmtree(work, ignore_errors=True)
     print(f"mutants: {caught} passed, {missed} failed")
+    if caught < 3:
+        print("mutants: fewer than three planted faults were run and caught")
+        sys.exit(1)
     sys.exit(1 if missed else 0)
 
 parser = argparse.ArgumentParser()

@@ -6,7 +6,11 @@ module reset_release #(
   input  logic reset_in,
   output logic reset_out
 );
-  logic [STAGES-1:0] chain;
+  // Start in reset from configuration, because the clock may not run and the
+  // reset input may never rise before the first release.
+  /* verilator lint_off PROCASSINIT */
+  logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   // Assert at once, release after STAGES clock edges
   always_ff @(posedge clock or posedge reset_in) begin

@@ -57,6 +57,13 @@ module tb_clocks_resets;
     end
   endtask
 
+  // Watch that no domain leaves reset during power-on or while its PLL is unlocked
+  int early_releases = 0;
+  always @(posedge ref_clk_25) begin
+    if ((dut.por_active || !dut.lock_a) && (!rst_gtx || !rst_sram)) early_releases++;
+    if ((dut.por_active || !dut.lock_b) && !rst_core) early_releases++;
+  end
+
   // Measure a clock period and its rising edge time
   task automatic measure(ref logic clock, output realtime period, output realtime edge_time);
     @(posedge clock);
@@ -148,6 +155,7 @@ module tb_clocks_resets;
     check($realtime - gtx_edge > 1.99ns && $realtime - gtx_edge < 2.01ns, "clk_gtx90 lags clk_gtx by 2 ns");
     wait (!rst_core && !rst_gtx && !rst_sram);
     check(1, "domain resets released");
+    check(early_releases == 0, $sformatf("%0d reference cycles with a domain released during power-on or without lock", early_releases));
 
     // Clock monitors reach running and release the ports and the link
     $display("monitor: start, stop and restart of RXC 1");
