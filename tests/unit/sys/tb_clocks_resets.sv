@@ -157,6 +157,7 @@ module tb_clocks_resets;
     check(1, "domain resets released");
     check(early_releases == 0, $sformatf("%0d reference cycles with a domain released during power-on or without lock", early_releases));
 
+
     // Clock monitors reach running and release the ports and the link
     $display("monitor: start, stop and restart of RXC 1");
     repeat (1000) @(posedge clk_core);
@@ -242,6 +243,16 @@ module tb_clocks_resets;
     check(!reboot_n, "reboot_n driven low");
     repeat (130) @(posedge clk_core);
     check(reboot_n, "reboot_n released");
+
+    // Drop the lock of each PLL and expect its domains held
+    // The forced lock nets keep their value after a release, so this runs last.
+    $display("clocks: PLL lock loss");
+    force dut.lock_a = 1'b0;
+    repeat (8) @(posedge ref_clk_25);
+    check(rst_gtx && rst_sram && !rst_core, "PLL A lock loss holds gtx and sram only");
+    force dut.lock_b = 1'b0;
+    repeat (8) @(posedge ref_clk_25);
+    check(rst_core, "PLL B lock loss holds core");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
