@@ -1,26 +1,22 @@
 #!/usr/bin/env python3
 # Continuous integration driver
+import os
 import re
 import subprocess
 import sys
 import time
 
-STEPS = ["lint", "model-test", "unit", "sim", "synth", "pack", "mutants"]
+# quick checks first, then the long steps side by side
+SERIAL = ["lint", "model-test"]
+PARALLEL = [["unit"], ["sim"], ["synth", "pack"], ["mutants"]]
 COUNT = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.M)
-
-passed = failed = 0
-broken = []
+LOGS = os.path.join("build", "ci")
+os.makedirs(LOGS, exist_ok=True)
 start = time.time()
-for step in STEPS:
-    print(f"=== {step} ({time.time() - start:.0f} s)", flush=True)
-    process = subprocess.Popen(["make", "--no-print-directory", step], stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
-    output = []
-    for line in process.stdout:
-        print(line, end="", flush=True)
-        output.append(line)
-    code = process.wait()
-    counts = COUNT.findall("".join(output))
+
+
+def report(step, code, output):
+    counts = COUNT.findall(output)
     step_passed = sum(int(p) for p, _ in counts)
     step_failed = sum(int(f) for _, f in counts)
 
@@ -29,11 +25,53 @@ for step in STEPS:
         step_passed, step_failed = (1, 0) if code == 0 else (0, 1)
     if code != 0 and step_failed == 0:
         step_failed = 1
+    print(f"=== {step}: exit {code}, {step_passed} passed, {step_failed} failed", flush=True)
+    return step_passed, step_failed
+
+
+def run_chain(chain):
+    # run a chain of make targets into one log, stopping at the first failure
+    log_path = os.path.join(LOGS, "-".join(chain) + ".log")
+    script = " && ".join(f"make --no-print-directory {step}" for step in chain)
+    handle = open(log_path, "w")
+    return subprocess.Popen(["bash", "-c", f"set -o pipefail; {script}"], stdout=handle,
+                            stderr=subprocess.STDOUT), log_path
+
+
+passed = failed = 0
+broken = []
+for step in SERIAL:
+    print(f"=== {step} ({time.time() - start:.0f} s)", flush=True)
+    result = subprocess.run(["make", "--no-print-directory", step], stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    print(result.stdout, end="", flush=True)
+    step_passed, step_failed = report(step, result.returncode, result.stdout)
     passed += step_passed
     failed += step_failed
-    if code != 0:
+    if result.returncode != 0:
         broken.append(step)
-    print(f"=== {step}: exit {code}, {step_passed} passed, {step_failed} failed", flush=True)
+
+# start the long steps together and report each as it ends
+running = {}
+for chain in PARALLEL:
+    name = "+".join(chain)
+    print(f"=== {name} started ({time.time() - start:.0f} s)", flush=True)
+    running[name] = run_chain(chain)
+while running:
+    for name, (process, log_path) in list(running.items()):
+        if process.poll() is None:
+            continue
+        del running[name]
+        with open(log_path) as handle:
+            output = handle.read()
+        print(f"=== {name} ended ({time.time() - start:.0f} s), log follows", flush=True)
+        print(output, end="", flush=True)
+        step_passed, step_failed = report(name, process.returncode, output)
+        passed += step_passed
+        failed += step_failed
+        if process.returncode != 0:
+            broken.append(name)
+    time.sleep(2)
 
 print(f"=== steps failed: {' '.join(broken) if broken else 'none'} ({time.time() - start:.0f} s)")
 print(f"ci: {passed} passed, {failed} failed")
