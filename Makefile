@@ -62,21 +62,35 @@ pack: synth
 # place and route one seed
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/ouachita.json $(LPF) flow/floorplan.py --outputs $(BUILD)/pnr/seed$(SEED)/ouachita.config -- \
+	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/ouachita.json $(LPF) flow/floorplan.py --outputs $(BUILD)/pnr/seed$(SEED)/ouachita.config $(BUILD)/pnr/seed$(SEED)/placed.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/ouachita.json --lpf $(LPF) --placer static \
 	    --pre-place flow/floorplan.py --seed $(SEED) \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/ouachita.config \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
-	    --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	    --write $(BUILD)/pnr/seed$(SEED)/placed.json \
 	    -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	python3 scripts/report_timing.py $(BUILD)/pnr/seed$(SEED)
+	python3 scripts/placement_png.py $(BUILD)/pnr/seed$(SEED)/placed.json $(BUILD)/pnr/seed$(SEED)/placement.png
 
-# four seeds side by side
+# four seeds side by side, each reported even when another fails
 seeds: synth
-	$(MAKE) -j4 $(foreach s,$(SEEDS),pnr-$(s))
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),pnr-$(s))
+	python3 scripts/seed_summary.py $(BUILD)/pnr $(SEEDS)
 
 pnr-%:
 	$(MAKE) pnr SEED=$*
+
+# bitstream of the committed seed
+bitstream: pnr
+	ecppack --compress --input $(BUILD)/pnr/seed$(SEED)/ouachita.config --bit $(BUILD)/ouachita.bit
+	@ls -l $(BUILD)/ouachita.bit
+
+# every full-size result, outside CI
+full: ci seeds bitstream
+	bash verif/coverage.sh
+	bash verif/netlist_smoke.sh
+	bash verif/four_state.sh
+	$(MAKE) --no-print-directory -f tb/tb.mk tb-rate TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
 
 # planted faults that the checks must catch
 mutants:
