@@ -1,6 +1,7 @@
 // Top-level testbench core
 #include "bench.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -147,6 +148,10 @@ void Bench::start() {
   host_->read_allowed = [this](unsigned port, uint64_t address, unsigned length) {
     return open_fragment(port, address, length);
   };
+  host_->on_received_frame = [this](unsigned port, const std::vector<uint8_t>& bytes, unsigned result) {
+    scoreboard_.received(port, bytes, result);
+  };
+  for (unsigned p = 0; p < 4; ++p) mac_address[p] = 0;
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
               case_name_.c_str(), seed, skews.c_str(), jitter_ * 1000.0, host_ppm_, phy_ppm_);
@@ -185,6 +190,12 @@ void Bench::post_send(unsigned port, const tso::Descriptor& descriptor) {
   host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
 }
 
+void Bench::post_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& other) {
+  scoreboard_.expect_send_either(port, descriptor, templates_[descriptor.flow], other, host_memory);
+  open_sends_[port][descriptor.send_id] = descriptor;
+  host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
+}
+
 bool Bench::open_fragment(unsigned port, uint64_t address, unsigned length) const {
   for (const auto& send : open_sends_[port & 3])
     for (const tso::Fragment& fragment : send.second.fragments)
@@ -215,10 +226,31 @@ void Bench::status_word(uint64_t word) {
   host_->note_status(port, send_id);
 }
 
+int Bench::reset_hold(double now) const {
+  int mask = 0;
+  for (unsigned d = 0; d < Domains; ++d)
+    if (now < reset_until_[d]) mask |= 1 << d;
+  return mask;
+}
+
+void Bench::send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool good_fcs, bool expected,
+                         unsigned gap_cycles) {
+  if (expected && good_fcs) scoreboard_.expect_received(port, frame, phy_symbols_queued(port));
+  std::deque<int>& queue = phy_receive[port];
+  for (unsigned k = 0; k < 7; ++k) queue.push_back(0x155);
+  queue.push_back(0x1D5);
+  for (uint8_t byte : frame) queue.push_back(0x100 | byte);
+  uint32_t fcs = tso::ethernet_fcs(frame.data(), frame.size());
+  if (!good_fcs) fcs ^= 0x00010000;
+  for (unsigned k = 0; k < 4; ++k) queue.push_back(0x100 | ((fcs >> (8 * k)) & 0xFF));
+  for (unsigned k = 0; k < gap_cycles; ++k) queue.push_back(-1);
+}
+
 // PHY frames
 
 void Bench::frame_begin(unsigned port, double now, unsigned idle_cycles) {
   capture_[port] = FrameCapture();
+  on_wire_[port] = true;
   capture_[port].start = now;
   capture_[port].idle_cycles = idle_cycles;
 }
@@ -231,7 +263,22 @@ void Bench::frame_byte(unsigned port, uint8_t data, bool error) {
 void Bench::frame_end(unsigned port, double now) {
   FrameCapture& capture = capture_[port];
   current_time = now;
+  on_wire_[port] = false;
   std::string where = "port " + std::to_string(port);
+
+  std::vector<uint8_t> body;
+  if (capture.bytes.size() > 8) body.assign(capture.bytes.begin() + 8, capture.bytes.end());
+  bool fcs_good = body.size() >= 4 && tso::ethernet_fcs(body.data(), body.size() - 4) ==
+                                          (uint32_t(body[body.size() - 4]) | uint32_t(body[body.size() - 3]) << 8 |
+                                           uint32_t(body[body.size() - 2]) << 16 | uint32_t(body[body.size() - 1]) << 24);
+
+  // accept a frame that a fault ended with TX_ER, or cut short with a bad FCS, where the case allows it
+  if ((capture.error && tx_error_allowed_[port]) || (!capture.error && !fcs_good && truncated_allowed_[port])) {
+    ++frames_cut_[port];
+    note(where + ": frame of " + std::to_string(body.size()) + " bytes ended " +
+         (capture.error ? "with TX_ER" : "early with a bad FCS"));
+    return;
+  }
 
   // check preamble, SFD, TX_ER and gap
   bool preamble = capture.bytes.size() >= 8 && capture.bytes[7] == 0xD5;
@@ -241,8 +288,28 @@ void Bench::frame_end(unsigned port, double now) {
   if (capture.idle_cycles < 12)
     checks_.fail("phy", where + ": gap of " + std::to_string(capture.idle_cycles) + " cycles before a frame");
 
-  std::vector<uint8_t> body;
-  if (capture.bytes.size() > 8) body.assign(capture.bytes.begin() + 8, capture.bytes.end());
+  // take PAUSE frames apart from the sends
+  static const uint8_t pause_address[6] = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01};
+  if (body.size() >= 18 && std::equal(pause_address, pause_address + 6, body.begin()) && body[12] == 0x88 &&
+      body[13] == 0x08) {
+    ++pauses_seen_[port];
+    uint16_t quanta = uint16_t(body[16] << 8 | body[17]);
+    uint64_t source = 0;
+    for (unsigned k = 0; k < 6; ++k) source = source << 8 | body[6 + k];
+    bool padding_zero = std::all_of(body.begin() + 18, body.end() - 4, [](uint8_t b) { return b == 0; });
+    char text[160];
+    std::snprintf(text, sizeof text, "%s: PAUSE with quanta 0x%04x from %012llx, %zu bytes", where.c_str(), quanta,
+                  (unsigned long long)source, body.size());
+    if (body.size() == 64 && fcs_good && body[14] == 0 && body[15] == 1 && padding_zero &&
+        source == mac_address[port]) {
+      checks_.pass("pause");
+      note(text);
+    } else {
+      checks_.fail("pause", std::string(text) + ", malformed");
+    }
+    if (on_pause) on_pause(port, quanta);
+    return;
+  }
   scoreboard_.frame(port, body, capture.start);
 }
 
@@ -304,6 +371,15 @@ void host_receive_group(double now, long long raw) {
 }
 
 double host_half_period(double now) { return Bench::instance().host_half_period(now); }
+int host_clock_running() { return Bench::instance().host_clock_running ? 1 : 0; }
+
+void sram_write_seen(int address, double now) {
+  Bench& bench = Bench::instance();
+  bench.set_now(now);
+  if (bench.on_sram_write) bench.on_sram_write(uint32_t(address));
+}
+
+int tb_reset_hold(double now) { return Bench::instance().reset_hold(now); }
 double host_lane_delay(int lane) { return Bench::instance().lane_delay(unsigned(lane)); }
 double host_jitter() { return Bench::instance().jitter(); }
 
@@ -324,6 +400,7 @@ int phy_receive_symbol(int port) {
   if (queue.empty()) return -1;
   int symbol = queue.front();
   queue.pop_front();
+  ++Bench::instance().phy_symbols_taken[port];
   return symbol;
 }
 

@@ -71,6 +71,7 @@ class Bench {
   // host actions with expectations
   void write_template(uint16_t flow, const tso::Template& flow_template);
   void post_send(unsigned port, const tso::Descriptor& descriptor);
+  void post_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& other);
   void check_register(uint32_t address, uint32_t expected, const std::string& name, uint32_t mask = ~0u);
   unsigned register_reads_pending() const { return register_reads_pending_; }
   bool open_fragment(unsigned port, uint64_t address, unsigned length) const;
@@ -80,14 +81,42 @@ class Bench {
   void frame_byte(unsigned port, uint8_t data, bool error);
   void frame_end(unsigned port, double now);
   std::deque<int> phy_receive[4];
+  uint64_t phy_symbols_taken[4] = {};
   bool phy_clock_running[4] = {true, true, true, true};
   std::deque<int> driver_symbols[4];
+
+  // Queue a frame, given without its FCS, on a PHY's receive pins and expect it at the host.
+  void send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool good_fcs = true, bool expected = true,
+                    unsigned gap_cycles = 12);
+  uint64_t phy_symbols_queued(unsigned port) const { return phy_symbols_taken[port] + phy_receive[port].size(); }
+
+  // frames on the wire that a fault may end early
+  void allow_tx_error(unsigned port, bool allowed) { tx_error_allowed_[port] = allowed; }
+  void allow_truncated(unsigned port, bool allowed) { truncated_allowed_[port] = allowed; }
+  unsigned frames_cut(unsigned port) const { return frames_cut_[port]; }
+  bool frame_on_wire(unsigned port) const { return on_wire_[port]; }
+  std::function<void(unsigned, uint16_t)> on_pause;
+  unsigned pauses_seen(unsigned port) const { return pauses_seen_[port]; }
+  uint64_t mac_address[4] = {};
 
   // clocks
   double host_half_period(double now) const;
   double phy_half_period(unsigned port, double now) const;
   double lane_delay(unsigned lane) const { return lane_delay_[lane]; }
   double jitter() const { return jitter_; }
+  void set_drift(double host_ppm, double phy_ppm, double period_ns) {
+    host_ppm_ = host_ppm;
+    phy_ppm_ = phy_ppm;
+    drift_period_ = period_ns;
+  }
+  bool host_clock_running = true;
+
+  // domain resets forced through their synchronizers, bit numbers as in tb_top
+  enum Domain { Core = 0, Sram = 1, Gtx = 2, Rx0 = 3, LinkRx = 7, LinkTx = 8, Domains = 9 };
+  void hold_reset(unsigned domain, double duration) { reset_until_[domain] = current_time + duration; }
+  bool in_reset(unsigned domain) const { return current_time < reset_until_[domain]; }
+  int reset_hold(double now) const;
+  std::function<void(uint32_t)> on_sram_write;
 
   // run control
   int poll(double now);
@@ -115,6 +144,12 @@ class Bench {
   double jitter_ = 0.0;
   double host_ppm_ = 0.0, phy_ppm_ = 0.0, drift_period_ = 0.0;
   double next_progress_ = 0.0;
+  double reset_until_[Domains] = {};
+  bool tx_error_allowed_[4] = {};
+  bool truncated_allowed_[4] = {};
+  unsigned frames_cut_[4] = {};
+  bool on_wire_[4] = {};
+  unsigned pauses_seen_[4] = {};
   bool part_done_ = false;
   bool finished_ = false;
   int result_ = 0;

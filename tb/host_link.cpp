@@ -67,7 +67,7 @@ uint64_t HostLink::transmit_cycle(double now) {
   if (on_cycle) on_cycle(now);
 
   // return freed receive words
-  while (!receive_frees_.empty() && receive_frees_.begin()->first <= now_) {
+  while (!credits_withheld_ && !receive_frees_.empty() && receive_frees_.begin()->first <= now_) {
     receive_freed_ = uint16_t(receive_freed_ + receive_frees_.begin()->second);
     receive_frees_.erase(receive_frees_.begin());
   }
@@ -153,9 +153,19 @@ uint32_t HostLink::host_credit_update() const {
 
 uint64_t HostLink::idle_word() {
   uint32_t credit = host_credit_update();
+  bool changed = uint16_t(credit >> 16) != receive_freed_advertised_ ||
+                 uint8_t(credit >> 8) != request_slots_freed_advertised_;
   receive_freed_advertised_ = uint16_t(credit >> 16);
   request_slots_freed_advertised_ = uint8_t(credit >> 8);
-  return with_crc8(uint64_t(kIdle) << 56 | uint64_t(credit) << 24);
+  uint64_t word = with_crc8(uint64_t(kIdle) << 56 | uint64_t(credit) << 24);
+
+  // flip a credit bit after the CRC-8 of an idle word that carries new credits
+  if (corrupt_idle_bit_ >= 0 && changed) {
+    word ^= uint64_t(1) << corrupt_idle_bit_;
+    note("flipped bit " + std::to_string(corrupt_idle_bit_) + " of an idle word carrying credits " + hex(word));
+    corrupt_idle_bit_ = -1;
+  }
+  return word;
 }
 
 uint64_t HostLink::next_link_word() {
@@ -173,6 +183,27 @@ uint64_t HostLink::next_link_word() {
 
 bool HostLink::start_packet() {
   if (now_ < stall_until_) return false;
+
+  // Deliver the completion kept over the training once its tag is reused, or at the deadline.
+  if (kept_ && transmit_phase_ == Phase::Up &&
+      (pending_reads_.count(kept_read_.tag) || now_ >= kept_deadline_)) {
+    kept_ = false;
+    kept_delivered_ = true;
+    auto reused = pending_reads_.find(kept_read_.tag);
+    note("delivering the completion of tag " + std::to_string(kept_read_.tag) + " from epoch " +
+         std::to_string(kept_read_.epoch) +
+         (reused != pending_reads_.end() ? ", its tag now reused by a read of epoch " + std::to_string(reused->second.epoch)
+                                         : ""));
+    std::vector<uint64_t> words = completion_packet(kept_read_);
+    uint32_t credit = host_credit_update();
+    words.push_back(uint64_t(tso::link_crc32(words, credit)) << 32 | credit);
+    packet_ = std::move(words);
+    packet_position_ = 0;
+    packet_trailer_credit_ = credit;
+    packet_is_completion_ = true;
+    ++counters_.packets_sent;
+    return true;
+  }
 
   bool completion_ready = !completions_.empty() && completions_.begin()->first <= now_ &&
                           now_ >= completion_hold_until_;
@@ -213,6 +244,7 @@ bool HostLink::start_packet() {
   packet_ = std::move(words);
   packet_position_ = 0;
   packet_trailer_credit_ = credit;
+  packet_is_completion_ = take_completion;
   ++counters_.packets_sent;
   return true;
 }
@@ -425,6 +457,14 @@ void HostLink::receive_block(const uint32_t lane_bits[kLanes], const uint64_t wo
 
 void HostLink::receive_up_word(uint64_t word) {
   if (receive_remaining_ > 0) {
+    // flip a bit of the first status word, which the packet CRC-32 must catch
+    if (corrupt_status_bit_ >= 0 && receive_packet_.size() == 1 && uint8_t(receive_packet_[0] >> 56) == kSendStatus) {
+      note("flipped bit " + std::to_string(corrupt_status_bit_) + " of a status packet");
+      status_packet_corrupted_ = true;
+      last_status_bit_ = unsigned(corrupt_status_bit_);
+      word ^= uint64_t(1) << corrupt_status_bit_;
+      corrupt_status_bit_ = -1;
+    }
     receive_packet_.push_back(word);
     if (--receive_remaining_ == 0) receive_packet();
     return;
@@ -457,6 +497,16 @@ void HostLink::receive_packet() {
   uint64_t trailer = receive_packet_.back();
   uint32_t expected_crc = tso::link_crc32(packet, uint32_t(trailer));
   if (expected_crc != uint32_t(trailer >> 32)) {
+    // record the statuses lost with a corrupted status packet
+    if (status_packet_corrupted_) {
+      status_packet_corrupted_ = false;
+      for (size_t k = 1; k < packet.size(); ++k) {
+        uint64_t status = k == 1 ? packet[k] ^ (uint64_t(1) << last_status_bit_) : packet[k];
+        corrupted_statuses_.push_back(uint32_t(status >> 62) << 16 | uint16_t(status >> 44));
+        note("status of port " + std::to_string(status >> 62) + " send " + hex(uint16_t(status >> 44)) +
+             " lost with the packet");
+      }
+    }
     std::string words;
     for (uint64_t packet_word : receive_packet_)
       words += " " + hex(packet_word);
@@ -536,6 +586,7 @@ void HostLink::receive_read_requests(const std::vector<uint64_t>& packet) {
             std::to_string(read.tag >> 4) + " lies outside every open fragment");
 
     std::uniform_real_distribution<double> spread(0.0, settings_.round_trip_spread_ns);
+    read.requested = now_;
     read.due = now_ + settings_.round_trip_ns + spread(random_);
     pending_reads_[read.tag] = read;
     completions_.emplace(read.due, read);
@@ -574,6 +625,22 @@ void HostLink::use_receive_words(unsigned words) {
 
 void HostLink::link_down(const std::string& reason) {
   ++counters_.link_downs;
+
+  // report the oldest read still pending, which a read timeout would explain
+  double oldest = now_;
+  unsigned oldest_tag = 0;
+  for (const auto& entry : pending_reads_) {
+    if (entry.second.requested < oldest) {
+      oldest = entry.second.requested;
+      oldest_tag = entry.first;
+    }
+  }
+  if (!pending_reads_.empty()) {
+    char text[128];
+    std::snprintf(text, sizeof text, "oldest pending read is tag %u, requested %.3f us ago, due %.3f us ago, %zu completions queued", oldest_tag,
+                  (now_ - oldest) / 1000.0, (now_ - pending_reads_[oldest_tag].due) / 1000.0, completions_.size());
+    note(text);
+  }
   std::string recent;
   for (uint64_t word : recent_words_)
     recent += " " + hex(word);
@@ -588,6 +655,20 @@ void HostLink::link_down(const std::string& reason) {
 }
 
 void HostLink::restart_training() {
+  // keep one pending read of the chosen port over the training
+  if (keep_port_ >= 0) {
+    for (const auto& entry : pending_reads_) {
+      if (int(entry.second.tag >> 4) != keep_port_) continue;
+      kept_read_ = entry.second;
+      kept_ = true;
+      kept_deadline_ = now_ + keep_latest_delay_;
+      keep_port_ = -1;
+      note("keeping the completion of tag " + std::to_string(kept_read_.tag) + ", epoch " +
+           std::to_string(kept_read_.epoch) + ", over the training");
+      break;
+    }
+  }
+
   // transmit side
   transmit_phase_ = Phase::Align;
   inverse_blocks_sent_ = 0;

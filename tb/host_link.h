@@ -53,6 +53,11 @@ class HostLink {
   const LinkCounters& counters() const { return counters_; }
   LinkSettings& settings() { return settings_; }
   unsigned pending_reads() const { return unsigned(pending_reads_.size()); }
+  unsigned pending_reads(unsigned port) const {
+    unsigned count = 0;
+    for (const auto& entry : pending_reads_) count += (entry.first >> 4) == port;
+    return count;
+  }
   size_t posted_backlog() const { return posted_queue_.size(); }
 
   // host requests
@@ -77,6 +82,19 @@ class HostLink {
   void expect_link_faults(bool expected) { faults_expected_ = expected; }
   void stall_packets(double until) { stall_until_ = until; }
   void hold_completions(double until) { completion_hold_until_ = until; }
+  void corrupt_next_status(unsigned bit) { corrupt_status_bit_ = int(bit % 64); }
+  void corrupt_next_credit_idle(unsigned bit) { corrupt_idle_bit_ = int(bit % 64); }
+  void keep_completion_over_training(unsigned port, double latest_delay) {
+    keep_port_ = int(port);
+    keep_latest_delay_ = latest_delay;
+  }
+  void withhold_receive_credits(bool withheld) { credits_withheld_ = withheld; }
+  bool posted_in_flight() const { return packet_position_ < packet_.size() && !packet_is_completion_; }
+  bool completion_in_flight() const { return packet_position_ < packet_.size() && packet_is_completion_; }
+  bool receiving_packet() const { return receive_phase_ == Phase::Up && receive_remaining_ > 0; }
+  bool kept_completion_delivered() const { return kept_delivered_; }
+  // port in bits 17:16 and send id in bits 15:0 of each status lost with a corrupted packet
+  const std::vector<uint32_t>& corrupted_statuses() const { return corrupted_statuses_; }
 
   // bench callbacks
   std::function<void(double)> on_cycle;
@@ -103,6 +121,7 @@ class HostLink {
     unsigned tag;
     unsigned epoch;
     double due;
+    double requested;
   };
 
   // transmit
@@ -162,6 +181,20 @@ class HostLink {
   bool faults_expected_ = false;
   double stall_until_ = 0.0;
   double completion_hold_until_ = 0.0;
+  int corrupt_status_bit_ = -1;
+  int corrupt_idle_bit_ = -1;
+  std::vector<uint32_t> corrupted_statuses_;
+  bool status_packet_corrupted_ = false;
+  unsigned last_status_bit_ = 0;
+  bool credits_withheld_ = false;
+
+  // completion kept over a training
+  int keep_port_ = -1;
+  double keep_latest_delay_ = 0.0;
+  bool kept_ = false;
+  bool kept_delivered_ = false;
+  PendingRead kept_read_{};
+  double kept_deadline_ = 0.0;
 
   // credits toward the card
   uint16_t card_posted_size_ = 0;

@@ -41,6 +41,14 @@ module host_link_pins #(
     make_cycle();
     make_cycle();
     for (longint unsigned k = 0; ; k++) begin
+      // Hold the clock while the bench stops it, then move the edges already laid out past the stop.
+      if (host_clock_running() == 0) begin
+        real shift;
+        while (host_clock_running() == 0) #(20.0);
+        shift = $realtime + 2.0 - edge_time[k % EDGES];
+        for (longint unsigned j = k; j < edges_made; j++) edge_time[j % EDGES] += shift;
+        next_edge = next_edge + shift;
+      end
       #(edge_time[k % EDGES] - $realtime);
       link_clock_out = ~link_clock_out;
       if (k % 4 == 3) make_cycle();

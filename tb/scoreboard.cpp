@@ -56,33 +56,135 @@ void Scoreboard::expect_status(unsigned port, uint16_t send_id, tso::Result resu
   statuses_[port].push_back({send_id, result, segments});
 }
 
+void Scoreboard::expect_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& before,
+                                    const tso::Template& after, const tso::Memory& memory) {
+  expect_send(port, descriptor, before, memory);
+  Alternative alternative;
+  alternative.status = tso::segment_send(descriptor, after, memory, alternative.frames);
+  alternatives_[port][descriptor.send_id] = std::move(alternative);
+}
+
+bool Scoreboard::frame_matches(const std::vector<uint8_t>& bytes, const ExpectedFrame& expected) const {
+  return bytes == expected.bytes;
+}
+
+// A send may end early while its status is unknown, or once it reported as many segments as left.
+bool Scoreboard::may_cut(unsigned port, uint16_t send_id) const {
+  if (!aborts_allowed_[port]) return false;
+  auto entry = tracks_[port].find(send_id);
+  if (entry == tracks_[port].end()) return true;
+  const SendTrack& track = entry->second;
+  if (track.done) return false;
+  return !track.aborted || track.seen == track.segments;
+}
+
+// Switch a send to its other template when its first frame matches that one.
+bool Scoreboard::take_alternative(unsigned port, uint16_t send_id, const std::vector<uint8_t>& bytes) {
+  auto entry = alternatives_[port].find(send_id);
+  if (entry == alternatives_[port].end()) return false;
+  Alternative& alternative = entry->second;
+  if (alternative.frames.empty() || alternative.frames[0] != bytes) return false;
+
+  auto& frames = frames_[port];
+  auto first = std::find_if(frames.begin(), frames.end(), [&](const ExpectedFrame& f) { return f.send_id == send_id; });
+  auto last = std::find_if(first, frames.end(), [&](const ExpectedFrame& f) { return f.send_id != send_id; });
+  size_t at = size_t(first - frames.begin());
+  frames.erase(first, last);
+  for (size_t k = 0; k < alternative.frames.size(); ++k)
+    frames.insert(frames.begin() + at + k, {alternative.frames[k], send_id, unsigned(k)});
+  for (ExpectedStatus& status : statuses_[port]) {
+    if (status.send_id != send_id) continue;
+    status.result = alternative.status.result;
+    status.segments = alternative.status.segments;
+  }
+  alternatives_[port].erase(entry);
+  return true;
+}
+
+void Scoreboard::cut(unsigned port, size_t from, size_t to) {
+  auto& frames = frames_[port];
+  for (size_t k = from; k < to; ++k) {
+    SendTrack& track = tracks_[port][frames[k].send_id];
+    if (loss_allowed_[port]) {
+      track.lost = true;
+      ++lost_[port];
+    } else {
+      track.cut = true;
+    }
+  }
+  frames.erase(frames.begin() + from, frames.begin() + to);
+}
+
 void Scoreboard::frame(unsigned port, const std::vector<uint8_t>& bytes, double start) {
   ++frames_seen_[port];
   if (start >= window_start_ && start < window_end_) window_bytes_[port] += 8 + bytes.size() + 12;
 
-  if (frames_[port].empty()) {
+  // a frame that was on the wire at a core reset may still complete
+  if (!abandoned_[port].empty()) {
+    const std::vector<uint8_t>& head = abandoned_[port].front().bytes;
+    bool prefix = bytes.size() < head.size() && std::equal(bytes.begin(), bytes.end(), head.begin());
+    if (start < abandoned_until_ && frame_matches(bytes, abandoned_[port].front())) {
+      abandoned_[port].clear();
+      checks_.pass("frame");
+      return;
+    }
+    if (start < abandoned_until_) {
+      checks_.fail("frame", "port " + std::to_string(port) + ": frame on the wire at the core reset ended after " +
+                                std::to_string(bytes.size()) + " of " + std::to_string(head.size()) + " bytes without TX_ER" +
+                                (prefix ? ", cut silently" : ", and its bytes differ"));
+      abandoned_[port].clear();
+      return;
+    }
+    abandoned_[port].clear();
+  }
+
+  auto& frames = frames_[port];
+  if (frames.empty()) {
     checks_.fail("frame", "port " + std::to_string(port) + ": unexpected frame of " +
                               std::to_string(bytes.size()) + " bytes");
     return;
   }
-  ExpectedFrame expected = std::move(frames_[port].front());
-  frames_[port].pop_front();
-  std::string where = describe(port, expected.send_id, expected.segment);
 
-  // compare bit for bit, FCS included
-  size_t common = std::min(bytes.size(), expected.bytes.size());
-  size_t first = std::mismatch(bytes.begin(), bytes.begin() + common, expected.bytes.begin()).first - bytes.begin();
-  if (first == common && bytes.size() == expected.bytes.size()) {
-    checks_.pass("frame");
+  // Look past the frames of sends that may have ended early or been lost.
+  size_t found = frames.size();
+  for (size_t at = 0; at < frames.size();) {
+    const ExpectedFrame& candidate = frames[at];
+    if (frame_matches(bytes, candidate) ||
+        (candidate.segment == 0 && take_alternative(port, candidate.send_id, bytes))) {
+      found = at;
+      break;
+    }
+    if (loss_allowed_[port] && at < 8) {
+      ++at;
+      continue;
+    }
+    if (!may_cut(port, candidate.send_id)) break;
+    uint16_t send_id = candidate.send_id;
+    while (at < frames.size() && frames[at].send_id == send_id) ++at;
+  }
+
+  if (found == frames.size()) {
+    ExpectedFrame expected = std::move(frames.front());
+    frames.pop_front();
+    std::string message = describe(port, expected.send_id, expected.segment) + ": " + std::to_string(bytes.size()) +
+                          " bytes, expected " + std::to_string(expected.bytes.size());
+    size_t common = std::min(bytes.size(), expected.bytes.size());
+    size_t first = std::mismatch(bytes.begin(), bytes.begin() + common, expected.bytes.begin()).first - bytes.begin();
+    if (first < common) {
+      message += ", first difference at byte " + std::to_string(first) + ", got" + bytes_around(bytes, first) +
+                 " expected" + bytes_around(expected.bytes, first);
+    }
+    checks_.fail("frame", message);
     return;
   }
-  std::string message = where + ": " + std::to_string(bytes.size()) + " bytes, expected " +
-                        std::to_string(expected.bytes.size());
-  if (first < common) {
-    message += ", first difference at byte " + std::to_string(first) + ", got" + bytes_around(bytes, first) +
-               " expected" + bytes_around(expected.bytes, first);
-  }
-  checks_.fail("frame", message);
+
+  cut(port, 0, found);
+  uint16_t send_id = frames.front().send_id;
+  if (frames.front().segment == 0) alternatives_[port].erase(send_id);
+  frames.pop_front();
+  ++tracks_[port][send_id].seen;
+  ++frames_passed_[port];
+  checks_.pass("frame");
 }
 
 bool Scoreboard::status(uint64_t word) {
@@ -108,42 +210,138 @@ bool Scoreboard::status(uint64_t word) {
     checks_.fail("status", std::string(text) + (later ? ", out of order" : ", unexpected"));
     return true;
   }
+
+  // a done count that fits only the other template settles the choice before any frame
+  auto alternative = alternatives_[port].find(send_id);
+  if (alternative != alternatives_[port].end() && result == unsigned(tso::Result::Done) &&
+      segments != queue.front().segments && segments == alternative->second.status.segments &&
+      !alternative->second.frames.empty())
+    take_alternative(port, send_id, alternative->second.frames[0]);
   ExpectedStatus expected = queue.front();
   queue.pop_front();
+  SendTrack& track = tracks_[port][send_id];
+  char wanted[64];
+  std::snprintf(wanted, sizeof wanted, ", expected %s with %u", result_name(unsigned(expected.result)),
+                expected.segments);
 
-  // An aborted send keeps the segments that left complete and drops the rest.
-  if (aborts_allowed_ && result == unsigned(tso::Result::Aborted) && segments <= expected.segments) {
+  if (result == unsigned(tso::Result::Aborted) && aborts_allowed_[port] && segments <= expected.segments) {
+    track.aborted = true;
+    track.segments = segments;
+    ++ended_seen_[port];
+
+    // drop the segments that will never leave
     auto& frames = frames_[port];
-    unsigned kept = 0;
     for (auto entry = frames.begin(); entry != frames.end();) {
-      if (entry->send_id == send_id && kept++ >= segments) {
+      if (entry->send_id == send_id && entry->segment >= segments) {
         entry = frames.erase(entry);
       } else {
         ++entry;
       }
     }
-    checks_.pass("status");
+    alternatives_[port].erase(send_id);
+    if (track.seen > segments) {
+      checks_.fail("status", std::string(text) + ", but " + std::to_string(track.seen) + " frames of it left");
+    } else if (track.cut && track.seen != segments) {
+      checks_.fail("status", std::string(text) + ", but only " + std::to_string(track.seen) + " frames of it left");
+    } else {
+      checks_.pass("status");
+    }
     return true;
   }
+
   if (result != unsigned(expected.result) || segments != expected.segments) {
-    char wanted[64];
-    std::snprintf(wanted, sizeof wanted, ", expected %s with %u", result_name(unsigned(expected.result)),
-                  expected.segments);
     checks_.fail("status", std::string(text) + wanted);
     return true;
+  }
+  if (result == unsigned(tso::Result::Done)) {
+    track.done = true;
+    ++done_seen_[port];
+    if (track.cut) {
+      checks_.fail("status", std::string(text) + ", but only " + std::to_string(track.seen) + " frames of it left");
+      return true;
+    }
+  } else {
+    ++ended_seen_[port];
   }
   checks_.pass("status");
   return true;
 }
 
+unsigned Scoreboard::abandon_open_sends(double until) {
+  unsigned open = 0;
+  for (unsigned p = 0; p < 4; ++p) {
+    open += unsigned(statuses_[p].size());
+    statuses_[p].clear();
+    abandoned_[p].clear();
+    if (!frames_[p].empty()) abandoned_[p].push_back(frames_[p].front());
+    frames_[p].clear();
+    alternatives_[p].clear();
+    done_seen_[p] = ended_seen_[p] = frames_passed_[p] = 0;
+  }
+  abandoned_until_ = until;
+  return open;
+}
+
+// Received frames
+
+void Scoreboard::expect_received(unsigned port, std::vector<uint8_t> frame, uint64_t start_symbol) {
+  receive_[port].push_back({std::move(frame), start_symbol, false});
+}
+
+void Scoreboard::allow_receive_drops(unsigned port, uint64_t started_before) {
+  for (ExpectedReceive& entry : receive_[port])
+    if (entry.start_symbol < started_before) entry.droppable = true;
+}
+
+unsigned Scoreboard::received_waiting(unsigned port) const {
+  return unsigned(std::count_if(receive_[port].begin(), receive_[port].end(),
+                                [](const ExpectedReceive& entry) { return !entry.droppable; }));
+}
+
+void Scoreboard::received(unsigned port, const std::vector<uint8_t>& bytes, unsigned result) {
+  ++received_seen_[port];
+  auto& queue = receive_[port];
+  size_t at = 0;
+  while (at < queue.size() && queue[at].bytes != bytes && queue[at].droppable) ++at;
+  std::string where = "port " + std::to_string(port) + " received frame of " + std::to_string(bytes.size()) + " bytes";
+  if (at == queue.size()) {
+    checks_.fail("receive", where + ", unexpected");
+    return;
+  }
+  if (queue[at].bytes != bytes) {
+    const std::vector<uint8_t>& expected = queue[at].bytes;
+    size_t common = std::min(bytes.size(), expected.size());
+    size_t first = std::mismatch(bytes.begin(), bytes.begin() + common, expected.begin()).first - bytes.begin();
+    checks_.fail("receive", where + ", expected " + std::to_string(expected.size()) + " bytes, first difference at byte " +
+                                std::to_string(first));
+    queue.erase(queue.begin(), queue.begin() + at + 1);
+    return;
+  }
+  queue.erase(queue.begin(), queue.begin() + at + 1);
+
+  // compare the check result with the model's
+  tso::ReceiveCheck check = tso::check_frame(bytes);
+  if (check.result_bits != result) {
+    char text[96];
+    std::snprintf(text, sizeof text, ", check result 0x%02x, expected 0x%02x", result, check.result_bits);
+    checks_.fail("receive", where + text);
+    return;
+  }
+  checks_.pass("receive");
+}
+
 bool Scoreboard::idle() const {
   for (unsigned p = 0; p < 4; ++p)
-    if (!frames_[p].empty() || !statuses_[p].empty()) return false;
+    if (!frames_[p].empty() || !statuses_[p].empty() || received_waiting(p) != 0) return false;
   return true;
 }
 
 void Scoreboard::final_check() {
   for (unsigned p = 0; p < 4; ++p) {
+    if (!frames_[p].empty() && loss_allowed_[p]) {
+      lost_[p] += unsigned(frames_[p].size());
+      frames_[p].clear();
+    }
     if (!frames_[p].empty()) {
       const ExpectedFrame& next = frames_[p].front();
       checks_.fail("completion", std::to_string(frames_[p].size()) + " expected frames never sent, first " +
@@ -155,6 +353,9 @@ void Scoreboard::final_check() {
                     statuses_[p].size(), statuses_[p].front().send_id);
       checks_.fail("completion", text);
     }
+    if (received_waiting(p) != 0)
+      checks_.fail("completion", "port " + std::to_string(p) + ": " + std::to_string(received_waiting(p)) +
+                                     " received frames never delivered to the host");
   }
 }
 

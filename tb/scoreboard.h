@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <map>
 #include <set>
 #include <string>
 #include <vector>
@@ -22,11 +23,37 @@ class Scoreboard {
                           const tso::Memory& memory);
   void expect_frame(unsigned port, std::vector<uint8_t> frame, uint16_t send_id = 0, unsigned segment = 0);
   void expect_status(unsigned port, uint16_t send_id, tso::Result result, uint16_t segments);
-  void allow_aborts(bool allowed) { aborts_allowed_ = allowed; }
+  void allow_aborts(bool allowed) {
+    for (bool& port : aborts_allowed_) port = allowed;
+  }
+  void allow_aborts(unsigned port, bool allowed) { aborts_allowed_[port] = allowed; }
+
+  // A send queued before a template update may use either template, never a mixture.
+  void expect_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& before,
+                          const tso::Template& after, const tso::Memory& memory);
+
+  // Frames handed to the MAC may be lost on the port, as in a gtx reset.
+  void allow_frame_loss(unsigned port, bool allowed) { loss_allowed_[port] = allowed; }
+  unsigned frames_lost(unsigned port) const { return lost_[port]; }
+
+  // A core reset ends every open send without a status, and the frame on the wire may still complete.
+  unsigned abandon_open_sends(double until);
+
+  // received frames
+  void expect_received(unsigned port, std::vector<uint8_t> frame, uint64_t start_symbol);
+  void allow_receive_drops(unsigned port, uint64_t started_before);
+  void received(unsigned port, const std::vector<uint8_t>& bytes, unsigned result);
+  unsigned received_waiting(unsigned port) const;
+  uint64_t received_seen(unsigned port) const { return received_seen_[port]; }
 
   // observations
   void frame(unsigned port, const std::vector<uint8_t>& bytes, double start);
   bool status(uint64_t word);
+
+  // results seen, for the port counters
+  unsigned done_seen(unsigned port) const { return done_seen_[port]; }
+  unsigned ended_seen(unsigned port) const { return ended_seen_[port]; }
+  unsigned frames_passed(unsigned port) const { return frames_passed_[port]; }
 
   // progress
   unsigned outstanding(unsigned port) const { return unsigned(statuses_[port].size()); }
@@ -34,6 +61,7 @@ class Scoreboard {
   uint64_t frames_seen(unsigned port) const { return frames_seen_[port]; }
   uint64_t statuses_seen(unsigned port) const { return statuses_seen_[port]; }
   uint64_t duplicates() const { return duplicates_; }
+  bool held(unsigned port, uint16_t send_id) const { return held_[port].count(send_id) != 0; }
   bool idle() const;
   void final_check();
 
@@ -55,6 +83,28 @@ class Scoreboard {
     tso::Result result;
     uint16_t segments;
   };
+  struct SendTrack {
+    unsigned seen = 0;
+    bool cut = false;
+    bool lost = false;
+    bool aborted = false;
+    bool done = false;
+    unsigned segments = 0;
+  };
+  struct Alternative {
+    std::vector<std::vector<uint8_t>> frames;
+    tso::Status status;
+  };
+  struct ExpectedReceive {
+    std::vector<uint8_t> bytes;
+    uint64_t start_symbol;
+    bool droppable;
+  };
+
+  bool frame_matches(const std::vector<uint8_t>& bytes, const ExpectedFrame& expected) const;
+  bool may_cut(unsigned port, uint16_t send_id) const;
+  bool take_alternative(unsigned port, uint16_t send_id, const std::vector<uint8_t>& bytes);
+  void cut(unsigned port, size_t from, size_t to);
 
   Checks& checks_;
   std::deque<ExpectedFrame> frames_[4];
@@ -63,7 +113,16 @@ class Scoreboard {
   uint64_t frames_seen_[4] = {};
   uint64_t statuses_seen_[4] = {};
   uint64_t duplicates_ = 0;
-  bool aborts_allowed_ = false;
+  bool aborts_allowed_[4] = {};
+  bool loss_allowed_[4] = {};
+  unsigned lost_[4] = {};
+  std::map<uint16_t, SendTrack> tracks_[4];
+  std::map<uint16_t, Alternative> alternatives_[4];
+  std::deque<ExpectedFrame> abandoned_[4];
+  double abandoned_until_ = 0.0;
+  std::deque<ExpectedReceive> receive_[4];
+  uint64_t received_seen_[4] = {};
+  unsigned done_seen_[4] = {}, ended_seen_[4] = {}, frames_passed_[4] = {};
   double window_start_ = 0.0, window_end_ = 0.0;
   uint64_t window_bytes_[4] = {};
 };

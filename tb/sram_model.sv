@@ -59,6 +59,7 @@ module sram_model #(
         end
       end
       written[before_previous.address] = 1'b1;
+      sram_write_seen(int'(before_previous.address), $realtime);
     end
 
     // decode the new cycle

@@ -4,6 +4,7 @@ TB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TB_BUILD ?= $(TB_ROOT)/build/tb
 TB_JOBS ?= 2
 
+TB_CASES = $(filter-out %/selftest_cases.cpp,$(sort $(wildcard $(TB_ROOT)/tests/cases/tb/*.cpp)))
 TB_SV := $(addprefix $(TB_ROOT)/tb/,tb_dpi_pkg.sv host_link_pins.sv rgmii_driver.sv rgmii_phy.sv sram_model.sv)
 TB_CPP := $(addprefix $(TB_ROOT)/tb/,bench.cpp host_link.cpp scoreboard.cpp)
 TB_MODEL_CPP = $(shell grep -L 'int main' $(TB_ROOT)/model/*.cpp)
@@ -15,11 +16,12 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-rate-build tb-rate
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-rate-build tb-rate tb-rate-small
 
 # Build the component self-tests
 tb-selftest-build:
 	@echo "tb: building component self-tests in $(TB_BUILD)/selftest"
+	@mkdir -p $(TB_BUILD)/selftest
 	$(TB_VERILATOR) --top-module tb_selftest --Mdir $(TB_BUILD)/selftest -o tb_selftest \
 	  $(TB_SV) $(TB_ROOT)/tb/sram_exerciser.sv $(TB_ROOT)/tb/tb_selftest.sv \
 	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/selftest_cases.cpp
@@ -44,9 +46,10 @@ tb-selftest: tb-selftest-build
 # Build the card testbench with short training timers
 tb-build:
 	@echo "tb: building the card testbench in $(TB_BUILD)/short"
+	@mkdir -p $(TB_BUILD)/short
 	$(TB_VERILATOR) --top-module tb_top -GSHORT_TIMERS=1 --Mdir $(TB_BUILD)/short -o tb_top \
 	  $(TB_RTL) $(TB_SV) $(TB_ROOT)/tb/tb_top.sv \
-	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/short_case.cpp $(TB_ROOT)/tests/cases/tb/rate_case.cpp
+	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_CASES)
 
 # Run the short case
 tb-short: tb-build
@@ -57,12 +60,40 @@ tb-short: tb-build
 # Build the card testbench with production timers
 tb-rate-build:
 	@echo "tb: building the card testbench in $(TB_BUILD)/rate"
+	@mkdir -p $(TB_BUILD)/rate
 	$(TB_VERILATOR) --top-module tb_top -GSHORT_TIMERS=0 --Mdir $(TB_BUILD)/rate -o tb_top \
 	  $(TB_RTL) $(TB_SV) $(TB_ROOT)/tb/tb_top.sv \
-	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_ROOT)/tests/cases/tb/short_case.cpp $(TB_ROOT)/tests/cases/tb/rate_case.cpp
+	  $(TB_CPP) $(TB_MODEL_CPP) $(TB_CASES)
 
 # Run the rate case
 tb-rate: tb-rate-build
 	@echo "tb: running the rate case, log in $(TB_BUILD)/rate/rate.log"
 	cd $(TB_BUILD)/rate && { ./tb_top +case=rate +timeout_us=4000 $(TB_ARGS); echo $$? > rate.status; } 2>&1 | tee rate.log; \
 	  exit $$(cat rate.status)
+
+# Run every CI case, each in its own process, and fail if any fails
+TB_ALL_CASES := short reset_core reset_sram reset_gtx reset_rx reset_link_rx reset_link_tx reset_link_clock \
+                status_error credit_error late_completion host_stall phy_stop drift template_rewrite queue_full \
+                receive pause
+tb-all: tb-build
+	@cd $(TB_BUILD)/short && failures=0; \
+	for name in $(TB_ALL_CASES); do \
+	  start=$$(date +%s); \
+	  if ./tb_top +case=$$name $(TB_ARGS) > $$name.log 2>&1; then result=passed; else result=FAILED; failures=$$((failures + 1)); fi; \
+	  echo "case $$name: $$result in $$(( $$(date +%s) - start )) s, $$(grep -a -m 1 -E '^[0-9]+ passed, [0-9]+ failed' $$name.log || echo 'no summary'), log $(TB_BUILD)/short/$$name.log"; \
+	done; \
+	echo "$$(( $(words $(TB_ALL_CASES)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
+
+# Run the rate case with 64-byte fragments, sixteen to a send and one to a send (70 % of line rate)
+tb-rate-small: tb-rate-build
+	@cd $(TB_BUILD)/rate && failures=0; \
+	for fragments in 16 1; do \
+	  name=rate_64x$$fragments; \
+	  echo "tb: running the rate case with $$fragments fragments of 64 bytes, log in $(TB_BUILD)/rate/$$name.log"; \
+	  if ./tb_top +case=rate +rate_fragment_bytes=64 +rate_fragments=$$fragments +timeout_us=4000 $(TB_ARGS) > $$name.log 2>&1; \
+	  then echo "$$name: passed"; else echo "$$name: FAILED"; failures=$$((failures + 1)); fi; \
+	  grep -a "of line rate" $$name.log; \
+	done; \
+	echo "$$(( 2 - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0

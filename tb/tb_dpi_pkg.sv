@@ -7,6 +7,7 @@ package tb_dpi_pkg;
   import "DPI-C" function real host_half_period(input real now);
   import "DPI-C" function real host_lane_delay(input int lane);
   import "DPI-C" function real host_jitter();
+  import "DPI-C" function int host_clock_running();
 
   // PHYs
   import "DPI-C" function real phy_half_period(input int port, input real now);
@@ -16,6 +17,10 @@ package tb_dpi_pkg;
   import "DPI-C" function int phy_receive_symbol(input int port);
   import "DPI-C" function int phy_clock_running(input int port);
   import "DPI-C" function int driver_symbol(input int port);
+
+  // SRAM writes and domain resets
+  import "DPI-C" function void sram_write_seen(input int address, input real now);
+  import "DPI-C" function int tb_reset_hold(input real now);
 
   // checks and run control
   import "DPI-C" function void tb_pass(input string kind);

@@ -91,6 +91,66 @@ module tb_top #(
     .flash_miso   (flash_miso)
   );
 
+  // Domain resets that no pin can cause
+  // The bench forces a domain's reset synchronizer, which asserts at once and releases on the
+  // domain's own clock as a lock loss would. Bits: 0 core, 1 sram, 2 gtx, 3 to 6 rx0 to rx3,
+  // 7 link_rx, 8 link_tx.
+  initial begin
+    int hold, previous;
+    previous = 0;
+    forever begin
+      #(4.0);
+      hold = tb_reset_hold($realtime);
+      if (hold == previous) continue;
+
+      // check that each forced reset reached its domain before it ends
+      if ((previous & ~hold) != 0) begin
+        logic [8:0] seen;
+        seen = {card.link.core.rst_link_tx, card.rst_link_rx, card.rst_rx, card.rst_gtx, card.rst_sram, card.rst_core};
+        if ((previous & ~hold & ~seen) == 0) tb_pass("reset");
+        else tb_fail("reset", $sformatf("forced resets 0x%h, domain resets seen 0x%h", previous & ~hold, seen), $realtime);
+      end
+
+      // check the PHY resets before the core reset ends
+      if (previous[0] && !hold[0]) begin
+        if (phy_reset_n == 4'b0000) tb_pass("reset");
+        else tb_fail("reset", $sformatf("PHY resets 0x%h while the core is in reset", phy_reset_n), $realtime);
+      end
+
+      if (hold[0] && !previous[0]) force card.clocks.core_release.chain = '1;
+      if (!hold[0] && previous[0]) release card.clocks.core_release.chain;
+      if (hold[1] && !previous[1]) force card.clocks.sram_release.chain = '1;
+      if (!hold[1] && previous[1]) release card.clocks.sram_release.chain;
+      if (hold[2] && !previous[2]) force card.clocks.gtx_release.chain = '1;
+      if (!hold[2] && previous[2]) release card.clocks.gtx_release.chain;
+      if (hold[3] && !previous[3]) force card.clocks.g_port[0].rx_release.chain = '1;
+      if (!hold[3] && previous[3]) release card.clocks.g_port[0].rx_release.chain;
+      if (hold[4] && !previous[4]) force card.clocks.g_port[1].rx_release.chain = '1;
+      if (!hold[4] && previous[4]) release card.clocks.g_port[1].rx_release.chain;
+      if (hold[5] && !previous[5]) force card.clocks.g_port[2].rx_release.chain = '1;
+      if (!hold[5] && previous[5]) release card.clocks.g_port[2].rx_release.chain;
+      if (hold[6] && !previous[6]) force card.clocks.g_port[3].rx_release.chain = '1;
+      if (!hold[6] && previous[6]) release card.clocks.g_port[3].rx_release.chain;
+      if (hold[7] && !previous[7]) begin
+        force card.link.core.rx_reset_synchronizer.meta = 1'b1;
+        force card.link.core.rx_reset_synchronizer.reset = 1'b1;
+      end
+      if (!hold[7] && previous[7]) begin
+        release card.link.core.rx_reset_synchronizer.meta;
+        release card.link.core.rx_reset_synchronizer.reset;
+      end
+      if (hold[8] && !previous[8]) begin
+        force card.link.core.tx_reset_synchronizer.meta = 1'b1;
+        force card.link.core.tx_reset_synchronizer.reset = 1'b1;
+      end
+      if (!hold[8] && previous[8]) begin
+        release card.link.core.tx_reset_synchronizer.meta;
+        release card.link.core.tx_reset_synchronizer.reset;
+      end
+      previous = hold;
+    end
+  end
+
   // run control and watchdog on simulated time
   initial begin
     int timeout_us;

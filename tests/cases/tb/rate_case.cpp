@@ -29,7 +29,7 @@ class RateCase : public bench::Scenario {
   void tick(Bench& bench, double now) override {
     if (finished_) return;
     if (start_ < 0) {
-      if (!bench.host().up()) return;
+      if (!bench.host().up() || !ports_released(bench)) return;
       start_ = now;
       for (uint16_t p = 0; p < 4; ++p) {
         templates_[p] = cases::flow_template(uint16_t(10 + p), false, false, 0, 0, mss_);
@@ -66,6 +66,20 @@ class RateCase : public bench::Scenario {
   bool check_completion() const override { return false; }
 
  private:
+  // Poll STATUS until every PHY clock has run long enough for its port to be released.
+  bool ports_released(Bench& bench) {
+    if (released_) return true;
+    if (polling_ || bench.now() < next_poll_) return false;
+    polling_ = true;
+    bench.host().register_read(0x00C, [this, &bench](uint32_t value) {
+      polling_ = false;
+      next_poll_ = bench.now() + 20000.0;
+      released_ = ((value >> 4) & 0xF) == 0xF;
+      if (released_) bench.progress("every port released");
+    });
+    return false;
+  }
+
   void post(Bench& bench, unsigned p) {
     tso::Descriptor d;
     uint32_t index = sends_[p]++;
@@ -94,6 +108,9 @@ class RateCase : public bench::Scenario {
   uint32_t sends_[4] = {};
   double start_ = -1.0;
   bool finished_ = false;
+  bool released_ = false;
+  bool polling_ = false;
+  double next_poll_ = 0.0;
 };
 
 bench::ScenarioRegistration registration("rate", [](Bench& bench) {

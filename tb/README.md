@@ -11,8 +11,10 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | Target | What it does |
 |---|---|
 | `tb-selftest` | Runs each component self-test, which must pass, and each planted fault, which must be caught |
-| `tb-short` | Builds with `SHORT_TIMERS=1` and runs the short case that CI runs |
+| `tb-short` | Builds with `SHORT_TIMERS=1` and runs the short case |
+| `tb-all` | Builds with `SHORT_TIMERS=1` and runs every case in the table below, each in its own process, and fails if any fails |
 | `tb-rate` | Builds with production timers and runs the rate case, which is not part of CI |
+| `tb-rate-small` | Runs the rate case with sixteen 64-byte fragments a send, then one, against 70 % of line rate, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
 
@@ -28,6 +30,32 @@ Each run prints its progress with the simulated time and ends with a line `N pas
 | `+round_trip_ns=`, `+round_trip_spread_ns=` | 4000, 0 | Host read round trip and its random extra |
 | `+rate_fragment_bytes=`, `+rate_fragments=`, `+rate_mss=` | 256, 16, 1460 | Sends of the rate case |
 | `+rate_warmup_us=`, `+rate_window_us=`, `+rate_target=` | 200, 1000, 0.99 | Rate measurement window and pass mark |
+
+## Cases
+
+Every case checks each frame, status and received frame against the reference model, and ends with the port counters. The first eleven also run traffic both ways through the whole case.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `short` | Every alignment, sends from 1 byte to 64 KB, sixteen fragments, wrapping sequence numbers, a rejected send, host round trip varied and stalled | Every frame bit-exact, every status, registers |
+| `reset_core` | Core reset for 2 µs while frames are on the wire | The link trains again and names no last send id, the frame on the wire ends with TX_ER, PHY resets are asserted, later sends are done |
+| `reset_sram` | Sram reset at word 10 of the burst of a template update, fills in flight | Nothing seen but a delay, the update is read back whole and used |
+| `reset_gtx` | Gtx reset for 2 µs while frames are on the wire | The frame on the wire fails its FCS, frames in the transmit FIFOs may be lost, every status is done |
+| `reset_rx` | Reset of rx1 alone in mid-frame | Only that frame is dropped, transmit and the other ports go on |
+| `reset_link_rx`, `reset_link_tx` | Reset of one link domain alone while a completion or a card-to-host packet is on the wire | The link trains again, open sends end aborted with the segments that left complete, later sends are done |
+| `reset_link_clock` | The host's forwarded clock stops for 5 µs in mid-completion | As for a link domain reset |
+| `status_error` | A bit flipped in a status packet at the host | The link trains again and every status of that packet arrives once |
+| `credit_error` | A credit bit flipped in an idle word after its CRC-8 | The link trains again and the card never exceeds the host's credits |
+| `late_completion` | Completions held past the read timeout, one kept over the training and delivered when its tag is reused | EPOCH toggles, the stale completion is dropped, no frame carries its bytes |
+| `host_stall` | The host sends nothing and frees no credit for 30 µs | Every send done, no link fault |
+| `phy_stop` | RXC of port 2 stops with reads outstanding and restarts before their completions arrive | Port 2 aborts in queue order, keeps its tags, is released, the other ports run on |
+| `drift` | Host clock and RXC drift 150 and 100 ppm, swinging every 25 µs | Every frame both ways |
+| `template_rewrite` | Flow 9 rewritten from 54 to 58 header bytes under a 64 KB send of one fragment at an odd address | The running send keeps the old template, queued sends use one whole, later sends the new |
+| `queue_full` | Port 0 held by completions while posts fill its queue, then one more | The extra descriptor is dropped and counted, with no status and no change of LAST_SEND_ID |
+| `receive` | IPv4 and IPv6, TCP and UDP, VLAN, options, fragments, bad checksums, bad FCS, 60 to 1,518 bytes, a PAUSE into port 3 | Check result equal to the model's, counters, no frame started during the pause |
+| `pause` | Host receive credits withheld while every port receives at line rate, port 3's partner ignoring PAUSE | PAUSE sent and released on every port, port 3's drops counted |
+
+No pin resets the core, sram or gtx domain alone, one rx domain without holding its port, or one link domain alone, and the PLL models never lose lock. For those cases `tb_top.sv` forces the domain's reset synchronizer, which asserts the reset at once and releases it on the domain's own clock, as a lock loss would, and checks that the domain's reset net followed. `reset_link_clock`, `phy_stop` and the link fault cases use the pins only.
 
 ## Host link model
 
