@@ -112,16 +112,24 @@ module mac (
   always_ff @(posedge clk_gtx) pause_gtx_sync <= {pause_gtx_sync[1:0], receive_pause_toggle};
   wire pause_received_gtx = pause_gtx_sync[2] ^ pause_gtx_sync[1];
 
+  // Bring the FIFO clear into the gtx domain as a level
+  // The transmitter keeps its own reset, so a core reset that clears the FIFO in
+  // mid-frame ends the frame on the wire with TX_ER instead of cutting it.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] abort_sync = '1;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk_gtx) abort_sync <= {abort_sync[0], transmit_read_reset};
+
   logic [7:0] tx_byte;
-  logic       tx_enable, pause_sent_gtx;
+  logic       tx_enable, tx_error, pause_sent_gtx;
   mac_transmit transmitter (
-    .clk_gtx, .reset(transmit_read_reset),
+    .clk_gtx, .reset(rst_gtx), .abort(abort_sync[1]),
     .frame_available(transmit_available), .read_enable(transmit_read_enable),
     .read_data(transmit_read_data),
     .pause_request(request_sync[2]), .pause_quanta(gtx_quanta), .mac_address(gtx_address),
     .pause_received(pause_received_gtx), .pause_received_quanta(receive_pause_quanta),
     .pause_sent(pause_sent_gtx),
-    .tx_byte, .tx_enable
+    .tx_byte, .tx_enable, .tx_error
   );
 
   // Drive the RGMII transmit pins
@@ -129,7 +137,7 @@ module mac (
   for (genvar i = 0; i < 4; i++) begin : g_txd
     ODDRX1F data_out (.SCLK(clk_gtx), .RST(1'b0), .D0(tx_byte[i]), .D1(tx_byte[4+i]), .Q(rgmii_txd[i]));
   end
-  ODDRX1F control_out (.SCLK(clk_gtx), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(rgmii_tx_ctl));
+  ODDRX1F control_out (.SCLK(clk_gtx), .RST(1'b0), .D0(tx_enable), .D1(tx_enable ^ tx_error), .Q(rgmii_tx_ctl));
   ODDRX1F clock_out (.SCLK(clk_gtx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   // Sample the RGMII receive pins on both RXC edges

@@ -6,6 +6,7 @@ module mac_transmit
 ) (
   input  logic        clk_gtx,
   input  logic        reset,
+  input  logic        abort,
 
   input  logic        frame_available,
   output logic        read_enable,
@@ -21,11 +22,12 @@ module mac_transmit
   output logic        pause_sent,
 
   output logic [7:0]  tx_byte,
-  output logic        tx_enable
+  output logic        tx_enable,
+  output logic        tx_error
 );
   localparam int MIN_FRAME = 60;
 
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP} state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP, ABORT} state_t;
 
   state_t      state;
   logic [3:0]  count;
@@ -134,8 +136,10 @@ module mac_transmit
       pause_sent       <= 1'b0;
       tx_byte          <= '0;
       tx_enable        <= 1'b0;
+      tx_error         <= 1'b0;
     end else begin
       pause_sent  <= 1'b0;
+      tx_error    <= 1'b0;
       crc         <= crc_next;
 
       // Decide a cycle ahead whether a PAUSE frame is due
@@ -161,7 +165,7 @@ module mac_transmit
             refresh_slots    <= pause_quanta >> 1;
             pause_sent       <= 1'b1;
             state            <= PREAMBLE;
-          end else if (frame_available && !paused) begin
+          end else if (frame_available && !paused && !abort) begin
             sending_pause <= 1'b0;
             state         <= PREAMBLE;
           end
@@ -226,6 +230,15 @@ module mac_transmit
           end
         end
 
+        // End a frame whose data was lost with TX_ER
+        ABORT: begin
+          tx_byte   <= '0;
+          tx_enable <= 1'b1;
+          tx_error  <= 1'b1;
+          count     <= '0;
+          state     <= GAP;
+        end
+
         // Hold the inter-frame gap
         GAP: begin
           tx_enable <= 1'b0;
@@ -235,6 +248,10 @@ module mac_transmit
 
         default: state <= IDLE;
       endcase
+
+      // Give up a frame whose FIFO was cleared by a core reset
+      if (abort && !sending_pause && (state == PREAMBLE || state == DATA || state == PAD || state == CHECK))
+        state <= ABORT;
     end
   end
 endmodule
