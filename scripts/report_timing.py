@@ -36,11 +36,20 @@ hold_count = int(hold_summary.group(1)) if hold_summary else len(hold)
 failures += hold_count > 0
 lines.append(f"hold violations reported: {hold_count}")
 
-# list cross-domain paths with their routed delay
+# list cross-domain paths with their routed delay, bounded by the faster clock's period
+# Every crossing goes through a synchronizer, a gray-coded pointer or a handshake,
+# so its routed delay must stay below one period of either clock.
+periods = {f"posedge {clock}": 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
 for path in report.get("critical_paths", []):
     if path["from"] != path["to"]:
         delay = sum(step["delay"] for step in path["path"])
-        lines.append(f"crossing {path['from']} -> {path['to']}: {delay:.2f} ns")
+        bounds = [periods[end] for end in (path["from"], path["to"]) if end in periods]
+        bound = min(bounds) if bounds else None
+        verdict = "" if bound is None else (" within" if delay < bound else " OVER")
+        if bound is not None and delay >= bound:
+            failures += 1
+        bound_text = "" if bound is None else f" (bound {bound:.2f} ns{verdict})"
+        lines.append(f"crossing {path['from']} -> {path['to']}: {delay:.2f} ns{bound_text}")
 
 # show the resources that matter
 utilization = report["utilization"]
