@@ -26,7 +26,8 @@ testbench, and a row whose test does not exist yet says so.
        its completion spans.
      - ``fetch_tb``, 512-byte reads at alignments 0 to 7. Top-level short case,
        every 512-byte read alignment. ``tb_host_link``, a 255-word posted write and
-       a 512-byte completion at address 7 mod 8. Received frames of 1,514 and 1,518 bytes: not yet written.
+       a 512-byte completion at address 7 mod 8. Top-level ``receive`` case, received
+       frames of 1,514 and 1,518 bytes.
    * - 2
      - Read requests of three words each, with line-rate receive on every port and
        sixteen 64-byte fragments a send at 70 %, needed 5.09 Gb/s card to host
@@ -62,8 +63,8 @@ testbench, and a row whose test does not exist yet says so.
      - Every tag carries an epoch toggled at each training, the host drops pending
        completions at training, the card drops stale completions before the ring,
        and a core reset also retrains the link.
-     - Message model. ``fetch_tb``, read timeout and link down. Top-level case with
-       a completion held over training: not yet written.
+     - Message model. ``fetch_tb``, read timeout and link down. Top-level
+       ``late_completion`` case, a completion held over a read-timeout retrain.
    * - 6
      - A link loss cleared the posted FIFO after 10 of a descriptor's 22 words, and
        the next packet completed the descriptor and rang its doorbell. An sram
@@ -74,15 +75,16 @@ testbench, and a row whose test does not exist yet says so.
        reset empties the caches and reissues fills.
      - ``sram_controller_tb``, sram reset and core reset in mid-traffic, access in
        the first cycle after a reset. ``queue_manager_tb``, link drop mid-frame.
-       Top-level reset of each domain alone: not yet written.
+       Top-level ``reset_core``, ``reset_sram``, ``reset_gtx``, ``reset_rx``,
+       ``reset_link_rx``, ``reset_link_tx`` and ``reset_link_clock`` cases.
    * - 7
      - A rewrite of flow 9's template from 54 to 58 header bytes during segment 2 of
        a 4,096-byte send overwrote four payload bytes at slot close.
      - Medium
      - A send copies header, header length and MSS into its context when it
        starts, and the order of a write against a queued send is free.
-     - ``header_generator_tb``, after rewrite. Top-level rewrite in the middle of a
-       64 KB send: not yet written.
+     - ``header_generator_tb``, after rewrite. Top-level ``template_rewrite``
+       case, a rewrite from 54 to 58 bytes under a 64 KB send.
    * - 8
      - Five 258-byte fragments at address 7 mod 8 in one segment load the link at
        4.47 Gb/s, above the 4.30 Gb/s of the plan's worst case.
@@ -102,7 +104,8 @@ testbench, and a row whose test does not exist yet says so.
      - High
      - The card keeps the last 16 statuses of each port and, after training, sends
        again those after the host's last received id.
-     - ``queue_manager_tb``, statuses and resend. Message model.
+     - ``queue_manager_tb``, statuses and resend. Message model. Top-level
+       ``status_error`` case, a bit error in a status packet.
    * - 11
      - Credit updates had no error check, so one flipped bit could let a sender
        overrun the peer's buffer or stop it for good.
@@ -110,7 +113,8 @@ testbench, and a row whose test does not exist yet says so.
      - Every idle word has a CRC-8, the trailer's credit field is inside the packet
        CRC-32, an update applies only after its check, and counts are
        cumulative.
-     - ``tb_host_link``, CRC-8 fault and CRC-32 fault, credit checks.
+     - ``tb_host_link``, CRC-8 fault and CRC-32 fault, credit checks. Top-level
+       ``credit_error`` case, a bit error in a credit-carrying idle word.
    * - 12
      - An sram reset during a template write lost the burst, its acknowledgement
        never came, and the register bus hung.
@@ -118,7 +122,8 @@ testbench, and a row whose test does not exist yet says so.
      - The update is held in the core domain until acknowledged and written again
        after an sram reset.
      - ``queue_manager_tb``, sram reset. ``header_generator_tb``, after sram reset.
-       Message model.
+       Message model. Top-level ``reset_sram`` case, an sram reset at word 10 of a
+       template burst with fills in flight.
    * - 13
      - A send queued before a template write could take some words of the old
        template and some of the new.
@@ -134,4 +139,5 @@ testbench, and a row whose test does not exist yet says so.
      - Medium
      - A fragment length of 0 means 65,536, and fetch carries lengths in 17 bits.
      - ``fetch_tb``, one 65,536-byte fragment at an odd address. Top-level short
-       case, 65,536-byte sends.
+       case, 65,536-byte sends, and ``template_rewrite`` case, one 65,536-byte
+       fragment at an odd address.
