@@ -1,0 +1,37 @@
+#!/bin/bash
+# Out-of-context timing of one unit
+# usage: flow/ooc.sh TOP SEED CLOCK=MHZ [CLOCK=MHZ ...] -- FILE...
+set -euo pipefail
+top=$1
+seed=$2
+shift 2
+clocks=()
+while [ "$1" != "--" ]; do clocks+=("$1"); shift; done
+shift
+build=${OOC_BUILD:-build/ooc}/$top/seed$seed
+mkdir -p "$build"
+cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+echo "ooc $top: synthesis"
+yosys -q -l "$build/synth.log" -p "
+  read_slang -v $cells_bb rtl/common/tso_pkg.sv $* --top $top
+  synth_ecp5 -nowidelut -top $top -json $build/$top.json
+  tee -q -o $build/stat.txt stat"
+
+# Constrain each clock a third above its rate
+: > "$build/clocks.sdc"
+for clock in "${clocks[@]}"; do
+  name=${clock%%=*}
+  period=$(python3 -c "print(f'{1000.0 / ${clock##*=}:.3f}')")
+  echo "create_clock -period $period -name $name [get_ports $name]" >> "$build/clocks.sdc"
+done
+
+echo "ooc $top: place and route, seed $seed"
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed "$seed" \
+  --json "$build/$top.json" --sdc "$build/clocks.sdc" --report "$build/report.json" \
+  -l "$build/nextpnr.log" > /dev/null 2>&1 || status=$?
+grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" "$build/nextpnr.log" | sed 's/^Info: *//' || true
+grep -E "Max frequency" "$build/nextpnr.log" | tail -${#clocks[@]} | sed 's/^Info: *//;s/^ERROR: *//'
+echo "ooc $top: nextpnr exit $status"
+exit $status
