@@ -68,6 +68,19 @@ module host_link_core
     .clk(clk_link_tx), .async_reset(rst_link_request), .reset(rst_link_tx)
   );
 
+  // Carry each link domain's reset to the other one as a level, so that a
+  // reset of either domain alone sends both back through training.
+  logic rx_transmitter_reset;
+  logic tx_receiver_reset;
+
+  link_sync_bit tx_reset_level_synchronizer (
+    .clk(clk_link_rx), .reset(rst_link_rx), .async_in(rst_link_tx), .sync_out(rx_transmitter_reset)
+  );
+
+  link_sync_bit rx_reset_level_synchronizer (
+    .clk(clk_link_tx), .reset(rst_link_tx), .async_in(rst_link_rx), .sync_out(tx_receiver_reset)
+  );
+
   // ------------------------------------------------------------------
   // receiver, link_rx domain
 
@@ -96,7 +109,8 @@ module host_link_core
   logic [63:0] receiver_ring_data;
 
   link_receiver #(.SHORT_TIMERS(SHORT_TIMERS)) receiver (
-    .clk(clk_link_rx), .reset(rst_link_rx), .lane_data(rx_lane_data),
+    .clk(clk_link_rx), .reset(rst_link_rx), .transmitter_reset(rx_transmitter_reset),
+    .lane_data(rx_lane_data),
     .delay_loadn(rx_delay_loadn), .delay_move(rx_delay_move),
     .epoch(rx_epoch), .restart(rx_restart), .aligned(rx_aligned), .peer_alive(rx_peer_alive),
     .ready(rx_ready), .peer_ready(rx_peer_ready), .up(rx_up),
@@ -141,7 +155,7 @@ module host_link_core
   );
 
   link_transmitter transmitter (
-    .clk(clk_link_tx), .reset(rst_link_tx),
+    .clk(clk_link_tx), .reset(rst_link_tx), .receiver_reset(tx_receiver_reset),
     .restart(tx_rx_state[4]), .rx_aligned(tx_rx_state[3]), .peer_alive(tx_rx_state[2]),
     .rx_ready(tx_rx_state[1]), .peer_ready(tx_rx_state[0]),
     .card_last_id_valid(tx_last_id[67:64]), .card_last_id(tx_last_id[63:0]),

@@ -4,6 +4,7 @@ module link_receiver #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        transmitter_reset,
   input  logic [39:0] lane_data,
 
   output logic        delay_loadn,
@@ -104,11 +105,12 @@ module link_receiver #(
   // Toggle the epoch at the start of a training after reset or after the
   // link was up, not on a retry. It takes its initial value from
   // configuration and has no reset, so that a link reset can never bring
-  // back an old epoch.
+  // back an old epoch. The toggle waits for the end of the reset, because
+  // the state rests in START through it and would count its cycles.
   logic epoch_pending;
 
   always_ff @(posedge clk) begin
-    if (state == START && epoch_pending) epoch_state <= ~epoch_state;
+    if (!reset && state == START && epoch_pending) epoch_state <= ~epoch_state;
   end
 
   // toggle on every start, to send the transmitter back to the pattern
@@ -117,9 +119,9 @@ module link_receiver #(
       restart       <= 1'b0;
       epoch_pending <= 1'b1;
     end else if (state == START) begin
-      restart       <= ~restart;
+      if (!transmitter_reset) restart <= ~restart;
       epoch_pending <= 1'b0;
-    end else if (state == UP && fault) begin
+    end else if (state == UP) begin
       epoch_pending <= 1'b1;
     end
   end
@@ -514,6 +516,11 @@ module link_receiver #(
 
         default: state <= START;
       endcase
+
+      // Hold the training at its start while the transmitter is in reset.
+      // The host trains again after the cut packet, so the transmitter must
+      // not announce an alignment left over from before.
+      if (transmitter_reset) state <= START;
     end
   end
 

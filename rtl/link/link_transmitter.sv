@@ -3,6 +3,7 @@ module link_transmitter (
   input  logic         clk,
   input  logic         reset,
 
+  input  logic         receiver_reset,
   input  logic         restart,
   input  logic         rx_aligned,
   input  logic         peer_alive,
@@ -55,6 +56,7 @@ module link_transmitter (
   logic [4:0]  inverse_blocks;
   logic [3:0]  ready_words;
   logic        restart_seen;
+  logic        restart_pending;
   logic [9:0]  block_count;
   logic [15:0] marker_count;
   logic [15:0] posted_base;
@@ -102,6 +104,16 @@ module link_transmitter (
 
   assign up = (mode == UP);
 
+  // Catch each restart of the receiver when it arrives. The decision below
+  // samples once a block, and a short reset of the receiver flips the toggle
+  // twice within one block.
+  always_ff @(posedge clk) begin
+    restart_seen <= restart;
+    if (reset) restart_pending <= 1'b0;
+    else if (restart != restart_seen || receiver_reset) restart_pending <= 1'b1;
+    else if (cycle == 3'd5) restart_pending <= 1'b0;
+  end
+
   // Decide the next block in cycle 5, after the last of its inputs is read
   // and two cycles before word 0 of that block is generated.
   always_ff @(posedge clk) begin
@@ -113,9 +125,9 @@ module link_transmitter (
     end else if (cycle == 3'd5) begin
       mode_decided    <= mode;
       inverse_decided <= inverse;
-      restart_decided <= (restart != restart_seen);
+      restart_decided <= restart_pending;
       marker_decided  <= (mode == UP) && (block_count == 10'd1023);
-      if (restart != restart_seen) begin
+      if (restart_pending) begin
         mode_decided    <= ALIGN;
         inverse_decided <= 1'b0;
       end else begin
@@ -254,7 +266,6 @@ module link_transmitter (
       inverse        <= 1'b0;
       inverse_blocks <= '0;
       ready_words    <= '0;
-      restart_seen   <= restart;
       block_count    <= '0;
       marker_count   <= '0;
       crc_state      <= '1;
@@ -272,7 +283,6 @@ module link_transmitter (
       if (generate_word && slot == 3'd0) begin
         mode    <= mode_decided;
         inverse <= inverse_decided;
-        if (restart_decided) restart_seen <= ~restart_seen;
         if (mode_decided == ALIGN) begin
           inverse_blocks <= (restart_decided || !inverse) ? 5'd0
                           : inverse_blocks + 5'(inverse_blocks != 5'd16);

@@ -17,3 +17,7 @@ lint_off -rule PROCASSINIT -file "*/tb_host_link.sv"
 lint_off -rule ZERODLY -file "*/tb_host_link.sv"
 // The models keep every parameter of the cell library, used or not.
 lint_off -rule UNUSEDPARAM -file "*/sim/prim/*"
+// A forced flop looks asynchronous to the lint, and the testbench forces
+// these two on purpose.
+lint_off -rule SYNCASYNCNET -file "*/rtl/link/*" -match "*transmitter.marker_decided*"
+lint_off -rule SYNCASYNCNET -file "*/rtl/link/*" -match "*tx_reset_synchronizer*"

@@ -293,6 +293,7 @@ module tb_host_link;
     check(link_up, {"link up after ", what});
     settle(4);
     check(!rst_link_rx && down_pulses == fault_count, "link_rx out of reset and one link_down_pulse a fault");
+    check(link_epoch == training_count[0], "epoch toggled once for each training");
     $display("%0t link up after %s, trainings %0d, faults %0d, epoch %0d",
              $realtime, what, training_count, fault_count, link_epoch);
   endtask
@@ -482,6 +483,29 @@ module tb_host_link;
     completion(6'h11, link_epoch, 1'b0, 33, 3'd5, 10'd200, 0, 1'b1);
     check_drained("final traffic");
     check(crc_checked >= 10, $sformatf("%0d trailers checked against the reference CRC", crc_checked));
+
+    // (d) reset of link_tx alone, then of both link domains for two lengths
+    $display("%0t link_tx reset alone", $realtime);
+    force dut.core.tx_reset_synchronizer.meta  = 1'b1;
+    force dut.core.tx_reset_synchronizer.reset = 1'b1;
+    #2000000;
+    release dut.core.tx_reset_synchronizer.meta;
+    release dut.core.tx_reset_synchronizer.reset;
+    wait_up("link_tx reset");
+
+    for (int cycles = 20; cycles <= 21; cycles++) begin
+      $display("%0t link reset for %0d core cycles", $realtime, cycles);
+      @(negedge clk_core);
+      rst_link_request = 1'b1;
+      repeat (cycles) @(negedge clk_core);
+      rst_link_request = 1'b0;
+      while (link_up) @(posedge clk_core);
+      wait_up($sformatf("link reset for %0d core cycles", cycles));
+    end
+    check(training_count == 8, "trainings after the link resets");
+
+    post_write(9, 24'h0100C8, 1'b1);
+    check_drained("traffic after the link resets");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
