@@ -42,7 +42,7 @@ unit:
 # short top-level test
 sim:
 	@mkdir -p $(BUILD)/tb/short
-	$(MAKE) --no-print-directory -f tb/tb.mk tb-short TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
+	$(MAKE) --no-print-directory -f tb/tb.mk tb-all TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
 
 # synthesis of the whole design
 synth: $(BUILD)/rtl.f

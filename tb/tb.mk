@@ -71,16 +71,19 @@ tb-rate: tb-rate-build
 	cd $(TB_BUILD)/rate && { ./tb_top +case=rate +timeout_us=4000 $(TB_ARGS); echo $$? > rate.status; } 2>&1 | tee rate.log; \
 	  exit $$(cat rate.status)
 
-# Run every CI case, each in its own process, and fail if any fails
+# Run every CI case, each in its own process, side by side, and fail if any fails
 TB_ALL_CASES := short reset_core reset_sram reset_gtx reset_rx reset_link_rx reset_link_tx reset_link_clock \
                 status_error credit_error late_completion host_stall phy_stop drift template_rewrite queue_full \
                 receive pause
 tb-all: tb-build
-	@cd $(TB_BUILD)/short && failures=0; \
+	@cd $(TB_BUILD)/short && rm -f *.status && \
+	printf '%s\n' $(TB_ALL_CASES) | xargs -P $(TB_JOBS) -I NAME sh -c \
+	  'start=$$(date +%s); ./tb_top +case=NAME $(TB_ARGS) > NAME.log 2>&1; echo "$$? $$(( $$(date +%s) - start ))" > NAME.status'; \
+	failures=0; \
 	for name in $(TB_ALL_CASES); do \
-	  start=$$(date +%s); \
-	  if ./tb_top +case=$$name $(TB_ARGS) > $$name.log 2>&1; then result=passed; else result=FAILED; failures=$$((failures + 1)); fi; \
-	  echo "case $$name: $$result in $$(( $$(date +%s) - start )) s, $$(grep -a -m 1 -E '^[0-9]+ passed, [0-9]+ failed' $$name.log || echo 'no summary'), log $(TB_BUILD)/short/$$name.log"; \
+	  set -- $$(cat $$name.status 2>/dev/null || echo "1 0"); \
+	  if [ "$$1" = 0 ]; then result=passed; else result=FAILED; failures=$$((failures + 1)); fi; \
+	  echo "case $$name: $$result in $$2 s, $$(grep -a -m 1 -E '^[0-9]+ passed, [0-9]+ failed' $$name.log || echo 'no summary'), log $(TB_BUILD)/short/$$name.log"; \
 	done; \
 	echo "$$(( $(words $(TB_ALL_CASES)) - failures )) passed, $$failures failed"; \
 	test $$failures -eq 0

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${FETCH_BUILD:-/var/cache/ouachita-build/fetch}/mutants
+build=${FETCH_BUILD:-$root/build/unit/fetch}/mutants
 caught=0
 missed=0
 

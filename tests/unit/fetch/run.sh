@@ -3,15 +3,12 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${FETCH_BUILD:-/var/cache/ouachita-build/fetch}
+build=${FETCH_BUILD:-${BUILD:-$root/build}/unit/fetch}
 seed=${1:-1}
 rtl=${FETCH_RTL:-$root/rtl/fetch}
 mkdir -p "$build/src"
 
-# The package names a field with the reserved word sequence, which no tool parses, so build from a renamed copy.
-sed 's/\bsequence;/sequence_number;/' "$root/rtl/common/tso_pkg.sv" > "$build/src/tso_pkg.sv"
-
-sources="$build/src/tso_pkg.sv $rtl/fetch_ring.sv $rtl/fetch_port.sv $rtl/fetch.sv"
+sources="$root/rtl/common/tso_pkg.sv $rtl/fetch_ring.sv $rtl/fetch_port.sv $rtl/fetch.sv"
 
 echo "lint"
 verilator --lint-only -Wall "$root/tests/unit/fetch/lint.vlt" $sources --top-module fetch

@@ -1,6 +1,6 @@
 # Header generator unit test
 ROOT    ?= $(abspath ../../..)
-BUILD   ?= /var/cache/ouachita-build/hdr/tb
+BUILD   ?= $(ROOT)/build/unit/hdr
 PACKAGE ?= $(ROOT)/rtl/common/tso_pkg.sv
 RTL     := $(PACKAGE) $(ROOT)/rtl/hdr/flow_cache.sv $(ROOT)/rtl/hdr/header_generator.sv
 FAULTS  := payload_sum flags ip_id vlan options ipv6 hit budget no_parity illegal no_invalidate keep stale_responses no_link_down

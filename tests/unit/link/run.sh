@@ -2,16 +2,12 @@
 # Build and run the host link unit testbench with Icarus Verilog.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/ouachita-build/link}
+build=${BUILD_DIR:-${BUILD:-$root/build}/unit/link}
 mkdir -p "$build"
-
-# The shared package names a field "sequence", a reserved word, so compile a
-# copy with that field renamed until the package is corrected.
-sed 's/\bsequence;/sequence_number;/' "$root/rtl/common/tso_pkg.sv" > "$build/tso_pkg.sv"
 
 echo "compiling"
 iverilog -g2012 -o "$build/tb_host_link.vvp" -s tb_host_link \
-  "$build/tso_pkg.sv" "$root/rtl/link/link_crc_pkg.sv" \
+  "$root/rtl/common/tso_pkg.sv" "$root/rtl/link/link_crc_pkg.sv" \
   "$root"/sim/prim/ECLKSYNCB.sv "$root"/sim/prim/CLKDIVF.sv "$root"/sim/prim/DELAYF.sv \
   "$root"/sim/prim/IDDRX2F.sv "$root"/sim/prim/ODDRX2F.sv \
   $(ls "$root"/rtl/link/*.sv | grep -v link_crc_pkg) \

@@ -1,7 +1,7 @@
 # Queue manager unit test and lint
 
 REPOSITORY := $(abspath ../../..)
-BUILD      ?= /var/cache/ouachita-build/qm
+BUILD      ?= $(REPOSITORY)/build/unit/qm
 PACKAGE    ?= $(REPOSITORY)/rtl/common/tso_pkg.sv
 SOURCES    := $(PACKAGE) $(wildcard $(REPOSITORY)/rtl/qm/*.sv)
 

@@ -6,7 +6,7 @@
 
 here=$(cd "$(dirname "$0")" && pwd)
 repository=$(cd "$here/../../.." && pwd)
-build=${1:-/var/cache/ouachita-build/qm}/faults
+build=${1:-$repository/build/unit/qm}/faults
 package=${2:-$repository/rtl/common/tso_pkg.sv}
 caught=0
 missed=0

@@ -1,6 +1,6 @@
 # SRAM controller unit test
 ROOT    ?= $(abspath ../../..)
-BUILD   ?= /var/cache/ouachita-build/hdr/sram_tb
+BUILD   ?= $(ROOT)/build/unit/sram
 PACKAGE ?= $(ROOT)/rtl/common/tso_pkg.sv
 RTL     := $(PACKAGE) $(ROOT)/rtl/sram/sram_crossing_fifo.sv $(ROOT)/rtl/sram/sram_controller.sv
 FAULTS  := capture_early latency silent_corruption write_parity split_burst no_reissue contention
