@@ -49,7 +49,7 @@ synth: $(BUILD)/rtl.f
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth/ouachita.json -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	python3 scripts/report_synth.py $(BUILD)/synth/stat.json
+	python3 scripts/report_synth.py $(BUILD)/synth/stat.json $(BUILD)/synth/yosys.log
 
 # pack with the real pin constraints
 pack: synth

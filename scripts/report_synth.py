@@ -19,3 +19,12 @@ print(f"logic estimate {luts + 2 * carries} LUT4 of 83,640, block RAM {rams} of 
       f"(specification estimates 54,100 and 122)")
 if luts == 0:
     sys.exit("report_synth: no LUTs, the design was optimized away")
+
+# refuse a netlist in which yosys resolved conflicting drivers
+if len(sys.argv) > 2:
+    with open(sys.argv[2]) as handle:
+        conflicts = [line for line in handle if "conflicting driver" in line or "Driver-driver conflict" in line]
+    if conflicts:
+        print(conflicts[0].rstrip())
+        sys.exit(f"report_synth: {len(conflicts)} conflicting-driver warnings, the netlist differs from the RTL")
+    print("synthesis log: no conflicting drivers")
