@@ -67,66 +67,20 @@ two upper rows serve the upper quadrants and the two lower rows the lower ones.
 Regions
 -------
 
-The regions are set by the flow's nextpnr pre-place script, which constrains each
-unit's cells by hierarchical name and stops when a region matches no cell, so that
-a renamed instance cannot silently fall out of the floorplan. The I/O cells and
-gearing cells are left out, because their balls fix them. Regions may overlap, and
-the shared regions in the centre and along the edges overlap the port quadrants.
+The shipped flow places the design without regions. The pins fix every MAC, the
+link gearing cells and the SRAM I/O, and the timing-driven static placer then
+keeps each port's engines near its MAC without help.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Columns
-     - Rows
-     - Contents
-     - EBR rows
-   * - ``port0``
-     - 1 to 62
-     - 1 to 47
-     - Port 0: MAC, receive check, segmenter, header generator and flow cache,
-       fetch engine and fetch ring
-     - 22, 46
-   * - ``port1``
-     - 1 to 62
-     - 48 to 94
-     - Port 1, as port 0
-     - 70, 82
-   * - ``port2``
-     - 64 to 125
-     - 1 to 47
-     - Port 2, as port 0
-     - 22, 46
-   * - ``port3``
-     - 64 to 125
-     - 48 to 94
-     - Port 3, as port 0
-     - 70, 82
-   * - ``link_receive``
-     - 1 to 16
-     - 48 to 94
-     - Link receiver, training, gearbox and framing, write sides of the posted and tag-done FIFOs, first ring write register
-     - 70, 82
-   * - ``link_transmit``
-     - 110 to 125
-     - 48 to 94
-     - Link transmitter, read side of the card-to-host FIFO
-     - 70, 82
-   * - ``sram``
-     - 4 to 112
-     - 1 to 22
-     - SRAM controller and its request and response queues
-     - 22
-   * - ``centre``
-     - 50 to 76
-     - 30 to 64
-     - Queue manager, fetch-ahead pipeline, fetch tag table and read-request queue
-     - 46
-   * - ``ring_relay``
-     - 58 to 68
-     - 46 to 72
-     - Second ring write register, for the rings of ports 2 and 3
-     - None
+Regions were tried and removed. Holding each unit's cells in a quadrant by
+hierarchical name left carry chains split between a region and the rest of the
+die, which neither the static nor the heap legaliser could place (the static one
+did not finish its strict legalisation in 20 minutes, the heap one stopped on a
+carry cell). Holding only each port's block RAMs in its quadrant placed, but its
+placement estimates were worse than the unconstrained run on the same netlist
+(gtx 99.5 MHz against 126.4 MHz routed without regions, rx[3] 107.4 MHz against
+149.4 MHz), and routing congested: after 31 minutes of routing, 110,000 arcs were
+still unrouted, where the unconstrained run finished in 13 minutes. The record of
+these runs is under Full place and route 1 in ``runs/``.
 
 Block RAM use
 -------------
@@ -145,15 +99,14 @@ Completion write path
 ---------------------
 
 Completion payload is written into the fetch rings in the link_rx domain (8 ns)
-from the link receiver in the lower left. The rings of ports 0 and 1 are on the
-same side. The rings of ports 2 and 3 are more than 60 columns away, so the write
-(enable, port, address and 64 data bits) is registered once beside the receiver
-and once more in ``ring_relay`` at the centre before it reaches their rings. Each
-stage then spans about half the die. The extra stage delays the ring writes of
-ports 2 and 3 by one link_rx cycle, which the tag-done event covers, since it
-crosses to the core through a FIFO that takes at least three core cycles. The
-routed delay of each stage is read from the nextpnr timing report for the link_rx
-clock, and it must meet the 8 ns period like every other link_rx path.
+from the link receiver in the lower left. The rings of ports 2 and 3 are more
+than 60 columns away, so the write (enable, port, address and 64 data bits) is
+registered at the output of the link core and once more in fetch before it
+reaches a ring, and the placer is free to put the second register anywhere on
+the way. The extra stage delays every ring write by one link_rx cycle, which the
+tag-done event covers, since it crosses to the core through a FIFO that takes at
+least three core cycles. The routed delay of each stage must meet the 8 ns
+period like every other link_rx path.
 
 Other paths
 -----------
