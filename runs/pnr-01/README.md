@@ -44,6 +44,8 @@ Causes, read from the critical path reports:
 
 No placement picture was written by this run; the flow now writes one with
 `--write` and `scripts/placement_png.py`. A second run of the same netlist with
-each port's block RAMs held in its quadrant (`flow/floorplan.py`) finished
-with clk_core 63.30 MHz, link_rx 81.79 MHz and link_tx 95.69 MHz as placement
-estimates before routing; its routed figures were not kept.
+each port's block RAMs held in its quadrant by a pre-place script gave, as
+placement estimates before routing, clk_core 63.30 MHz, link_rx 81.79 MHz,
+link_tx 95.69 MHz, gtx 99.54 MHz and rx[3] 107.35 MHz. A third run of commit
+cf8b2be with the same regions was still routing after 31 minutes with 110,000
+arcs unrouted and was stopped. The regions were then removed from the flow.
