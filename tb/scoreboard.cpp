@@ -117,7 +117,12 @@ void Scoreboard::cut(unsigned port, size_t from, size_t to) {
 
 void Scoreboard::frame(unsigned port, const std::vector<uint8_t>& bytes, double start) {
   ++frames_seen_[port];
-  if (start >= window_start_ && start < window_end_) window_bytes_[port] += 8 + bytes.size() + 12;
+  if (start >= window_start_ && start < window_end_) {
+    last_window_bytes_[port] = 8 + bytes.size() + 12;
+    window_bytes_[port] += last_window_bytes_[port];
+    if (window_frames_[port]++ == 0) first_window_start_[port] = start;
+    last_window_start_[port] = start;
+  }
 
   // a frame that was on the wire at a core reset may still complete
   if (!abandoned_[port].empty()) {

@@ -72,6 +72,14 @@ class Scoreboard {
   }
   uint64_t window_bytes(unsigned port) const { return window_bytes_[port]; }
 
+  // Share of line rate from the first to the last frame start in the window, so
+  // that no partly counted frame at either edge skews the figure.
+  double window_share(unsigned port) const {
+    if (window_frames_[port] < 2) return 0.0;
+    return double(window_bytes_[port] - last_window_bytes_[port]) * 8.0 /
+           (last_window_start_[port] - first_window_start_[port]);
+  }
+
  private:
   struct ExpectedFrame {
     std::vector<uint8_t> bytes;
@@ -125,6 +133,10 @@ class Scoreboard {
   unsigned done_seen_[4] = {}, ended_seen_[4] = {}, frames_passed_[4] = {};
   double window_start_ = 0.0, window_end_ = 0.0;
   uint64_t window_bytes_[4] = {};
+  uint64_t last_window_bytes_[4] = {};
+  uint64_t window_frames_[4] = {};
+  double first_window_start_[4] = {};
+  double last_window_start_[4] = {};
 };
 
 }  // namespace bench

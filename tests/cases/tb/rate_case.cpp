@@ -49,9 +49,9 @@ class RateCase : public bench::Scenario {
     // report each port's share of line rate
     finished_ = true;
     for (unsigned p = 0; p < 4; ++p) {
-      double share = bench.scoreboard().window_bytes(p) * 8.0 / window_;
+      double share = bench.scoreboard().window_share(p);
       char text[128];
-      std::snprintf(text, sizeof text, "port %u: %.2f %% of line rate over the window (target %.0f %%)", p,
+      std::snprintf(text, sizeof text, "port %u: %.2f %% of line rate between the first and last frame of the window (target %.0f %%)", p,
                     100.0 * share, 100.0 * target_);
       bench.progress(text);
       if (share >= target_) {
