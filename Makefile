@@ -93,11 +93,13 @@ full: ci seeds bitstream
 	$(MAKE) --no-print-directory -f tb/tb.mk tb-rate TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
 
 # out-of-context timing of the units, a third above their clocks
+# Fetch uses the heap placer: out of context the static placer did not spread
+# its distributed RAM and ran for over half an hour without converging.
 OOC_SEED ?= 1
 ooc:
 	mkdir -p $(BUILD)/ooc
 	bash flow/ooc.sh segmenter $(OOC_SEED) clk_core=100 -- rtl/seg/*.sv > $(BUILD)/ooc/segmenter.txt 2>&1 & \
-	bash flow/ooc.sh fetch $(OOC_SEED) clk_core=100 clk_link_rx=167 -- rtl/fetch/*.sv > $(BUILD)/ooc/fetch.txt 2>&1 & \
+	PLACER=heap bash flow/ooc.sh fetch $(OOC_SEED) clk_core=100 clk_link_rx=167 -- rtl/fetch/*.sv > $(BUILD)/ooc/fetch.txt 2>&1 & \
 	bash flow/ooc.sh host_link_core $(OOC_SEED) clk_core=100 clk_link_rx=167 clk_link_tx=167 -- \
 	  $(filter-out rtl/link/host_link.sv,$(wildcard rtl/link/*.sv)) > $(BUILD)/ooc/host_link_core.txt 2>&1 & \
 	wait; cat $(BUILD)/ooc/segmenter.txt $(BUILD)/ooc/fetch.txt $(BUILD)/ooc/host_link_core.txt
