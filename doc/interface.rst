@@ -288,11 +288,13 @@ freed count minus the count used since training.
 Epochs and retraining
 ~~~~~~~~~~~~~~~~~~~~~
 
-The card's epoch bit starts at 0 after configuration and toggles at the start of
-every training. Every read request carries it, and the host copies it into the
-completion. The card drops a completion whose epoch differs from its current
-epoch before it writes its ring. The host drops every pending completion when
-training starts.
+The card's epoch bit starts at 0 after configuration and toggles once at the
+start of the training that follows every link-down, whatever took the link down
+(a fault, a read timeout, a stopped clock or a reset). A training attempt that
+fails before the link comes up does not toggle it again. Every read request
+carries it, and the host copies it into the completion. The card drops a
+completion whose epoch differs from its current epoch before it writes its ring.
+The host drops every pending completion when training starts.
 
 The card keeps the last sixteen statuses of each port. The host's training words
 give, for each port, the send id of the last status that it received. After
@@ -618,11 +620,11 @@ the field upgrade and behave as unmapped in the shipping image.
    * - ``0x38``
      - MAC_ADDRESS_LOW
      - RW
-     - Source address bytes 2 to 5 for PAUSE frames
+     - Source address bytes 2 to 5 for PAUSE frames, byte 2 in bits 7:0
    * - ``0x3C``
      - MAC_ADDRESS_HIGH
      - RW
-     - Bits 15:0 source address bytes 0 and 1
+     - Bits 15:0 source address bytes 0 and 1, byte 0 in bits 7:0
 
 Counters are 32 bits, wrap, and are cleared only by a reset of the core domain.
 
