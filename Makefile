@@ -62,9 +62,9 @@ pack: synth
 # place and route one seed
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/ouachita.json $(LPF) --outputs $(BUILD)/pnr/seed$(SEED)/ouachita.config $(BUILD)/pnr/seed$(SEED)/placed.json -- \
+	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/ouachita.json $(LPF) flow/floorplan.py --outputs $(BUILD)/pnr/seed$(SEED)/ouachita.config $(BUILD)/pnr/seed$(SEED)/placed.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/ouachita.json --lpf $(LPF) --placer static \
-	    --seed $(SEED) \
+	    --pre-place flow/floorplan.py --seed $(SEED) \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/ouachita.config \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(BUILD)/pnr/seed$(SEED)/placed.json \

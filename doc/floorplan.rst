@@ -67,20 +67,46 @@ two upper rows serve the upper quadrants and the two lower rows the lower ones.
 Regions
 -------
 
-The shipped flow places the design without regions. The pins fix every MAC, the
-link gearing cells and the SRAM I/O, and the timing-driven static placer then
-keeps each port's engines near its MAC without help.
+The flow's nextpnr pre-place script (``flow/floorplan.py``) holds the block RAMs
+of each port (line buffers, flow cache, fetch ring, MAC FIFOs and receive
+buffer, 18 a port) in the quadrant of its MAC pins, and stops when a quadrant
+matches no block RAM, so that a renamed instance cannot silently fall out of the
+floorplan. The logic is left to the timing-driven static placer, which follows
+the block RAMs and the pins. The link, queue manager and SRAM controller are not
+held; their I/O cells fix their edges.
 
-Regions were tried and removed. Holding each unit's cells in a quadrant by
-hierarchical name left carry chains split between a region and the rest of the
-die, which neither the static nor the heap legaliser could place (the static one
-did not finish its strict legalisation in 20 minutes, the heap one stopped on a
-carry cell). Holding only each port's block RAMs in its quadrant placed, but its
-placement estimates were worse than the unconstrained run on the same netlist
-(gtx 99.5 MHz against 126.4 MHz routed without regions, rx[3] 107.4 MHz against
-149.4 MHz), and routing congested: after 31 minutes of routing, 110,000 arcs were
-still unrouted, where the unconstrained run finished in 13 minutes. The record of
-these runs is under Full place and route 1 in ``runs/``.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - EBR rows
+   * - ``port0``
+     - 1 to 62
+     - 1 to 47
+     - 22, 46
+   * - ``port1``
+     - 1 to 62
+     - 48 to 94
+     - 70, 82
+   * - ``port2``
+     - 64 to 125
+     - 1 to 47
+     - 22, 46
+   * - ``port3``
+     - 64 to 125
+     - 48 to 94
+     - 70, 82
+
+Regions that held every cell of a unit were tried first and dropped. They left
+carry chains split between a region and the rest of the die, which neither the
+static nor the heap legaliser could place. The block-RAM regions were compared
+with no regions on the same netlists (records under Full place and route 1 in
+``runs/``). The results were mixed on commit c80f084 and better with regions on
+commit cf8b2be, where seed 2 routed in 17 minutes and met every clock but the
+core clock, whose limiting path was later fixed in the RTL. Without regions,
+one seed of a later netlist did not finish routing in 31 minutes.
 
 Block RAM use
 -------------

@@ -43,9 +43,19 @@ Causes, read from the critical path reports:
   directly; also replaced in d916541.
 
 No placement picture was written by this run; the flow now writes one with
-`--write` and `scripts/placement_png.py`. A second run of the same netlist with
-each port's block RAMs held in its quadrant by a pre-place script gave, as
-placement estimates before routing, clk_core 63.30 MHz, link_rx 81.79 MHz,
-link_tx 95.69 MHz, gtx 99.54 MHz and rx[3] 107.35 MHz. A third run of commit
-cf8b2be with the same regions was still routing after 31 minutes with 110,000
-arcs unrouted and was stopped. The regions were then removed from the flow.
+`--write` and `scripts/placement_png.py`.
+
+Two more runs decided the floorplan. Routed figures, MHz:
+
+| Run | Regions | core | link_tx | link_rx | gtx | rx[3] |
+|---|---|---|---|---|---|---|
+| c80f084 seed 1 (above) | none | 69.31 | 101.83 | 106.70 | 126.36 | 149.41 |
+| c80f084 seed 1 | block RAMs by port quadrant | 71.04 | 109.06 | 103.83 | 121.61 | 120.35 |
+| cf8b2be seed 2 | block RAMs by port quadrant | 70.60 | 133.92 | 133.99 | 127.83 | 132.03 |
+
+The last run met every clock but clk_core and routed in 17 minutes. Seed 1 of
+cf8b2be with the same regions was stopped after 31 minutes of routing with
+about 110,000 arcs unrouted; so was seed 2 of a later netlist without regions.
+Regions holding every cell of each port's units could not be legalised at all,
+since carry chains crossed the region edges. The flow keeps the block-RAM
+regions.
