@@ -3,8 +3,8 @@ Design review
 
 The table keeps every fault found in the architecture by working concrete cases
 through it, with the fix and the test or run that covers it. Rows 1 to 9 were
-found before design work began and rows 10 to 14 in a second review of the same
-plan. Every fault is fixed in the design and no requirement was eased. A test
+found before design work began, rows 10 to 14 in a second review of the same
+plan, and row 15 in a review of a proposed change to the floorplan. Every fault is fixed in the design and no requirement was eased. A test
 named here is a unit testbench (with its phase) or a case of the top-level
 testbench, and a row whose test does not exist yet says so.
 
@@ -141,3 +141,12 @@ testbench, and a row whose test does not exist yet says so.
      - ``fetch_tb``, one 65,536-byte fragment at an odd address. Top-level short
        case, 65,536-byte sends, and ``template_rewrite`` case, one 65,536-byte
        fragment at an odd address.
+   * - 15
+     - A later proposal to drop the floorplan regions rested on placement
+       estimates compared with routed figures, and no second seed had closed
+       without regions.
+     - Medium
+     - The proposal was withdrawn. Each port's block RAMs stay in its quadrant,
+       and the seed sweep decides closure on the committed netlist.
+     - Full place and route 1 in ``runs/``, region comparison, and the seed sweep
+       of the release.
