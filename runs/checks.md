@@ -1,0 +1,17 @@
+# Checks seen to fail
+
+Each check that the flow scripts make was run once on a bad input and failed,
+with a non-zero exit, as listed here. The checks of the testbenches, unit tests,
+reference model and coverage, netlist and four-state scripts record their own
+failing runs in their commit messages and READMEs.
+
+| Check | Bad input | Result |
+|---|---|---|
+| `scripts/report_timing.py` | Full place and route 1, three clocks below target | "timing: 7 passed, 4 failed", exit 1 |
+| `scripts/report_synth.py` | Synthesis log of commit cf8b2be with two processes driving one register | "192 conflicting-driver warnings", exit 1 |
+| `scripts/report_pack.py` | A log with no utilisation section | "no utilisation section in the pack log", exit 1 |
+| `scripts/placement_png.py` | A netlist with no placed cell | "no placed cells in the netlist", exit 1 |
+| `scripts/seed_summary.py` | One seed failing timing and one with no summary | "seeds: 0 passed, 2 failed", exit 1 |
+| `scripts/stage.py` | A missing input file | "missing input", exit 1 |
+| `scripts/mutants.py` | Planted faults 1 and 3 of `tests/mutants.csv` before the clocks test was extended | "2 passed, 2 failed", exit 1 |
+| `scripts/check_pins.py` | Ten planted pin-plan errors in its own test | each caught |
