@@ -233,7 +233,9 @@ module fetch
         credit_available <= stage_grant ? rdreq_credit_limit != issued_plus_one
                                         : rdreq_credit_limit != issued_count;
       end
-      rdreq_space <= stage_grant ? rdreq_used < 4'(RDREQ_ENTRIES - 1) : rdreq_used < 4'(RDREQ_ENTRIES);
+      // Leave room for this cycle's grant whether or not it happens, so the
+      // grant, which gathers from every port, does not reach this register.
+      rdreq_space <= rdreq_used < 4'(RDREQ_ENTRIES - 1);
     end
 
   // Read-request queue

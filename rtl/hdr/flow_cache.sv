@@ -48,12 +48,29 @@ module flow_cache
   logic        fill_error;
   logic        control_known;
   logic        issue_done;
+  logic        issue_blind;
   logic [5:0]  issue_word;
   logic [5:0]  response_word;
   logic [5:0]  final_word;
   logic [3:0]  victim_pointer;
 
   logic [31:0] template_memory [1024];
+
+  // Register fill responses
+  // They arrive from the SRAM controller across the die, so they are taken
+  // into local registers before any decision uses them.
+  logic        response_valid;
+  logic [31:0] response_data;
+  logic        response_error;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      response_valid <= 1'b0;
+    else
+      response_valid <= fill_response_valid && !sram_reset_pulse;
+    response_data  <= fill_response_data;
+    response_error <= fill_response_error;
+  end
 
   // Compare tags
   // One registered comparator bank serves invalidates, send lookups and head
@@ -117,7 +134,7 @@ module flow_cache
   // Clamp the fill length from the control word
   always_comb begin
     logic [6:0] words;
-    words = 7'((9'(fill_response_data[7:0]) + 9'd3) >> 2);
+    words = 7'((9'(response_data[7:0]) + 9'd3) >> 2);
     if (words <= 7'(BLIND_WORDS))
       control_final_word = BLIND_WORDS;
     else if (words > 7'(LAST_HEADER_WORD))
@@ -137,7 +154,7 @@ module flow_cache
   end
 
   // Issue fill reads
-  assign fill_valid = fill_active && !issue_done && (issue_word < BLIND_WORDS || control_known);
+  assign fill_valid = fill_active && !issue_done && (issue_blind || control_known);
 
   always_comb begin
     fill_request         = '0;
@@ -149,9 +166,9 @@ module flow_cache
   // Track the fill
   logic fill_complete;
 
-  assign fill_complete = fill_active && fill_response_valid && !sram_reset_pulse
+  assign fill_complete = fill_active && response_valid && !sram_reset_pulse
                          && control_known && response_word == final_word;
-  assign lookup_failed = fill_complete && (fill_error || fill_response_error) && !fill_stale
+  assign lookup_failed = fill_complete && (fill_error || response_error) && !fill_stale
                          && !invalidate_hits_fill && lookup_valid && lookup_flow == fill_flow;
 
   always_ff @(posedge clk_core) begin
@@ -163,6 +180,7 @@ module flow_cache
       fill_error     <= 1'b0;
       control_known  <= 1'b0;
       issue_done     <= 1'b0;
+      issue_blind    <= 1'b1;
       issue_word     <= '0;
       response_word  <= '0;
       final_word     <= BLIND_WORDS;
@@ -173,6 +191,7 @@ module flow_cache
       fill_error    <= 1'b0;
       control_known <= 1'b0;
       issue_done    <= 1'b0;
+      issue_blind   <= 1'b1;
       issue_word    <= '0;
       response_word <= '0;
     end else begin
@@ -184,21 +203,24 @@ module flow_cache
         fill_error     <= 1'b0;
         control_known  <= 1'b0;
         issue_done     <= 1'b0;
+        issue_blind    <= 1'b1;
         issue_word     <= '0;
         response_word  <= '0;
         victim_pointer <= victim_entry + 4'd1;
       end
 
       if (fill_valid && fill_ready) begin
-        if (fill_request.last)
+        if (fill_request.last) begin
           issue_done <= 1'b1;
-        else
-          issue_word <= issue_word + 6'd1;
+        end else begin
+          issue_word  <= issue_word + 6'd1;
+          issue_blind <= issue_word < BLIND_WORDS - 6'd1;
+        end
       end
 
-      if (fill_active && fill_response_valid) begin
+      if (fill_active && response_valid) begin
         response_word <= response_word + 6'd1;
-        if (fill_response_error)
+        if (response_error)
           fill_error <= 1'b1;
         if (response_word == '0) begin
           control_known <= 1'b1;
@@ -220,7 +242,7 @@ module flow_cache
   assign invalidate_match = (compare_kind == COMPARE_INVALIDATE) ? compare_match : '0;
 
   assign entry_clear = start_fill ? 16'(1) << victim_entry : '0;
-  assign entry_set   = (fill_complete && !fill_error && !fill_response_error && !fill_stale
+  assign entry_set   = (fill_complete && !fill_error && !response_error && !fill_stale
                         && !invalidate_hits_fill)
                        ? 16'(1) << fill_entry : '0;
 
@@ -236,8 +258,8 @@ module flow_cache
 
   // Store template words
   always_ff @(posedge clk_core)
-    if (fill_active && fill_response_valid)
-      template_memory[{fill_entry, response_word}] <= fill_response_data;
+    if (fill_active && response_valid)
+      template_memory[{fill_entry, response_word}] <= response_data;
 
   always_ff @(posedge clk_core)
     if (read_enable)

@@ -73,6 +73,7 @@ module header_generator
   logic [5:0]  ip_word;
   logic [5:0]  tcp_word;
   logic [5:0]  tcp_end_word;
+  logic [5:0]  header_last_word;
   logic [5:0]  pseudo_first_word;
   logic [5:0]  pseudo_last_word;
   logic [7:0]  ip_header_bytes;
@@ -172,6 +173,8 @@ module header_generator
   logic [31:0] patched;
   logic [15:0] high_half, low_half;
   logic        ip_low_in, pseudo_low_in, tcp_low_in;
+  logic        at_ip_length_word, at_ip_checksum_word;
+  logic [4:1]  at_tcp_word;
 
   assign template_word = context_words[word];
 
@@ -179,26 +182,26 @@ module header_generator
     high_half = {template_word[7:0], template_word[15:8]};
     low_half  = {template_word[23:16], template_word[31:24]};
 
-    if (!ipv6 && word == ip_word + 6'd1) begin
+    if (!ipv6 && at_ip_length_word) begin
       high_half = segment_ip_length;
       low_half  = segment_ip_id;
     end
-    if (!ipv6 && word == ip_word + 6'd3)
+    if (!ipv6 && at_ip_checksum_word)
       high_half = '0;
-    if (ipv6 && word == ip_word + 6'd1)
+    if (ipv6 && at_ip_length_word)
       low_half = segment_tcp_length;
 
-    if (word == tcp_word + 6'd1)
+    if (at_tcp_word[1])
       low_half = segment_sequence[31:16];
-    if (word == tcp_word + 6'd2) begin
+    if (at_tcp_word[2]) begin
       high_half = segment_sequence[15:0];
       low_half  = send_acknowledge[31:16];
     end
-    if (word == tcp_word + 6'd3) begin
+    if (at_tcp_word[3]) begin
       high_half = send_acknowledge[15:0];
       low_half  = {low_half[15:8], segment_flags};
     end
-    if (word == tcp_word + 6'd4) begin
+    if (at_tcp_word[4]) begin
       high_half = send_window;
       low_half  = '0;
     end
@@ -221,7 +224,6 @@ module header_generator
       copy_entry        <= '0;
       copy_word         <= '0;
       current           <= '0;
-      next_index        <= '0;
       word              <= '0;
       add_valid         <= 1'b0;
       header_done_valid <= 1'b0;
@@ -287,7 +289,7 @@ module header_generator
         HEADER: begin
           word      <= word + 6'd1;
           add_valid <= 1'b1;
-          if (word == header_words - 6'd1)
+          if (word == header_last_word)
             state <= DRAIN;
         end
 
@@ -312,6 +314,7 @@ module header_generator
   // Derive field positions from the copied template
   always_ff @(posedge clk_core) begin
     header_words      <= length_words;
+    header_last_word  <= header_words - 6'd1;
     ip_word           <= vlan ? 6'd4 : 6'd3;
     tcp_word          <= (vlan ? 6'd4 : 6'd3) + (ipv6 ? 6'd10 : 6'(ip_words));
     tcp_end_word      <= tcp_word + 6'(tcp_words);
@@ -334,7 +337,9 @@ module header_generator
 
   // Compute the segment fields
   always_ff @(posedge clk_core) begin
-    if (state == SETUP) begin
+    if (rst_core) begin
+      next_index <= '0;
+    end else if (state == SETUP) begin
       logic [15:0] index;
       logic [15:0] tcp_length;
       index      = current.first ? 16'd0 : next_index;
@@ -360,6 +365,14 @@ module header_generator
     ip_low_in     <= !ipv6 && next_word >= ip_word && next_word < tcp_word;
     pseudo_low_in <= next_word >= pseudo_first_word && next_word <= pseudo_last_word;
     tcp_low_in    <= next_word >= tcp_word && next_word < tcp_end_word;
+  end
+
+  // Flag the patched fields of the next word
+  always_ff @(posedge clk_core) begin
+    at_ip_length_word   <= next_word == ip_word + 6'd1;
+    at_ip_checksum_word <= next_word == ip_word + 6'd3;
+    for (int k = 1; k <= 4; k++)
+      at_tcp_word[k] <= next_word == tcp_word + 6'(k);
   end
 
   // Accumulate checksums as the words stream out
@@ -406,7 +419,7 @@ module header_generator
           header_write_enable  <= !abort;
           header_write_address <= 9'(word);
           header_write_data    <= patched;
-          header_write_mask    <= (word == header_words - 6'd1) ? last_word_mask : 4'b1111;
+          header_write_mask    <= (word == header_last_word) ? last_word_mask : 4'b1111;
         end
         WRITE_IP: begin
           header_write_enable  <= !ipv6 && !abort;

@@ -85,50 +85,93 @@ module sram_controller
       sram_running_in_core <= {sram_running_in_core[0], sram_running};
 
   // Arbitrate round robin, keeping the grant until last
+  // The grant for the next cycle is chosen from this cycle's requests and held
+  // in a register, so request_ready comes from registers alone and no
+  // requester's valid reaches another requester's ready in the same cycle.
   // Give the queue manager the first grant for a short window after an sram
   // reset, so a reissued template update reaches the SRAM ahead of every
   // reissued fill.
+  logic [4:0]      grant;
+  logic [2:0]      grant_index;
   logic            locked;
-  logic [2:0]      owner;
   logic [2:0]      previous_grant;
-  logic [2:0]      selected;
-  logic            selected_valid;
+  logic            input_open;
   logic            accept;
-  logic            queue_ready;
+  logic            accept_last;
+  logic            accepted_valid;
+  queued_request_t accepted;
   queued_request_t queued;
+  logic            queue_room;
 
-  logic [2:0] next_in_turn;
+  logic [4:0] choice_after_previous;
+  logic [4:0] choice_after_grant;
+  logic [4:0] choice;
   logic       favor_update;
   logic [4:0] favor_cycles;
 
-  always_comb begin
+  function automatic logic [4:0] round_robin(input logic [2:0] after, input logic [4:0] valid,
+                                             input logic favor);
     logic [3:0] candidate;
-    next_in_turn = previous_grant;
+    round_robin = '0;
     for (int step = 5; step >= 1; step--) begin
-      candidate = 4'(previous_grant) + 4'(step);
+      candidate = 4'(after) + 4'(step);
       if (candidate >= 4'd5)
         candidate = candidate - 4'd5;
-      if (request_valid[candidate[2:0]])
-        next_in_turn = candidate[2:0];
+      if (valid[candidate[2:0]])
+        round_robin = 5'(1) << candidate[2:0];
     end
-    if (favor_update && request_valid[4])
-      next_in_turn = 3'd4;
-  end
+    if (favor && valid[4])
+      round_robin = 5'b10000;
+  endfunction
 
-  always_comb begin
-    selected       = locked ? owner : next_in_turn;
-    selected_valid = request_valid[selected];
-    accept         = selected_valid && queue_ready && sram_running_in_core[1] && !sram_reset_pulse;
+  logic [4:0] requesting;
+
+  always_comb
     for (int i = 0; i < 5; i++)
-      request_ready[i] = accept && selected == 3'(i);
-  end
+      requesting[i] = request_valid[i];
+
+  // Pick the next owner both ways and choose once the current word is known
+  assign choice_after_previous = round_robin(previous_grant, requesting, favor_update);
+  assign choice_after_grant    = round_robin(grant_index, requesting, favor_update);
 
   always_comb begin
-    queued.write       = request[selected].write;
-    queued.acknowledge = request[selected].write && request[selected].last && selected == 3'd4;
-    queued.requester   = selected;
-    queued.address     = request[selected].address;
-    queued.data        = request[selected].data;
+    accept      = 1'b0;
+    accept_last = 1'b0;
+    queued      = '0;
+    for (int i = 0; i < 5; i++) begin
+      request_ready[i] = grant[i] && input_open;
+      if (grant[i]) begin
+        accept             = request_valid[i] && input_open;
+        accept_last        = request_valid[i] && input_open && request[i].last;
+        queued.write       = request[i].write;
+        queued.acknowledge = request[i].write && request[i].last && i == 4;
+        queued.requester   = 3'(i);
+        queued.address     = request[i].address;
+        queued.data        = request[i].data;
+      end
+    end
+    choice = accept_last ? choice_after_grant : choice_after_previous;
+  end
+
+  always_ff @(posedge clk_core or posedge core_hold) begin
+    if (core_hold) begin
+      grant          <= '0;
+      grant_index    <= 3'd4;
+      locked         <= 1'b0;
+      previous_grant <= 3'd4;
+    end else begin
+      if (accept) begin
+        locked <= !accept_last;
+        if (accept_last)
+          previous_grant <= grant_index;
+      end
+      if (accept ? accept_last : !locked) begin
+        grant <= choice;
+        for (int i = 0; i < 5; i++)
+          if (choice[i])
+            grant_index <= 3'(i);
+      end
+    end
   end
 
   always_ff @(posedge clk_core or posedge core_hold) begin
@@ -140,21 +183,24 @@ module sram_controller
       favor_cycles <= '1;
     end else if (favor_update) begin
       favor_cycles <= favor_cycles - 5'd1;
-      if ((accept && selected == 3'd4 && request[4].last) || (favor_cycles == '0 && !locked))
+      if ((accept_last && grant[4]) || (favor_cycles == '0 && !locked))
         favor_update <= 1'b0;
     end
   end
 
+  // Register the accepted word
+  // The input opens a cycle after the room is seen, and by then two words can
+  // be on their way into the queue, so it opens only while three entries are free.
   always_ff @(posedge clk_core or posedge core_hold) begin
     if (core_hold) begin
-      locked         <= 1'b0;
-      owner          <= '0;
-      previous_grant <= 3'd4;
-    end else if (accept) begin
-      locked <= !request[selected].last;
-      owner  <= selected;
-      if (request[selected].last)
-        previous_grant <= selected;
+      input_open     <= 1'b0;
+      accepted_valid <= 1'b0;
+      accepted       <= '0;
+    end else begin
+      input_open     <= sram_running_in_core[1] && !sram_reset_pulse && queue_room;
+      accepted_valid <= accept;
+      if (accept)
+        accepted <= queued;
     end
   end
 
@@ -163,12 +209,13 @@ module sram_controller
   logic            pending_valid;
   queued_request_t pending;
 
-  sram_crossing_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH_BITS(4)) request_queue (
+  sram_crossing_fifo #(.WIDTH($bits(queued_request_t)), .DEPTH_BITS(4), .ROOM(3)) request_queue (
     .write_clock (clk_core),
     .write_reset (core_hold),
-    .write_valid (accept),
-    .write_ready (queue_ready),
-    .write_data  (queued),
+    .write_valid (accepted_valid),
+    .write_ready (),
+    .write_room  (queue_room),
+    .write_data  (accepted),
     .read_clock  (clk_sram),
     .read_reset  (sram_hold),
     .read_valid  (pending_valid),
@@ -273,6 +320,7 @@ module sram_controller
     .write_reset (sram_hold),
     .write_valid (response_write),
     .write_ready (),
+    .write_room  (),
     .write_data  (response_entry),
     .read_clock  (clk_core),
     .read_reset  (core_hold),
@@ -282,12 +330,22 @@ module sram_controller
   );
 
   // Route responses
-  always_comb begin
-    for (int i = 0; i < 5; i++)
-      response_valid[i] = returned_valid && returned.code == 3'(i);
-    response_data   = returned.data;
-    response_error  = returned.error;
-    write_ack_pulse = returned_valid && returned.code == ACK_CODE;
+  // Register them, since the queue's block RAM output is slow and the flow
+  // caches sit across the die.
+  always_ff @(posedge clk_core or posedge core_hold) begin
+    if (core_hold) begin
+      for (int i = 0; i < 5; i++)
+        response_valid[i] <= 1'b0;
+      response_data   <= '0;
+      response_error  <= 1'b0;
+      write_ack_pulse <= 1'b0;
+    end else begin
+      for (int i = 0; i < 5; i++)
+        response_valid[i] <= returned_valid && returned.code == 3'(i);
+      response_data   <= returned.data;
+      response_error  <= returned.error;
+      write_ack_pulse <= returned_valid && returned.code == ACK_CODE;
+    end
   end
 
   // Forward the SRAM clock inverted

@@ -1,12 +1,14 @@
 // Dual-clock FIFO
 module sram_crossing_fifo #(
   parameter int WIDTH      = 36,
-  parameter int DEPTH_BITS = 4
+  parameter int DEPTH_BITS = 4,
+  parameter int ROOM       = 1
 ) (
   input  logic             write_clock,
   input  logic             write_reset,
   input  logic             write_valid,
   output logic             write_ready,
+  output logic             write_room,
   input  logic [WIDTH-1:0] write_data,
 
   input  logic             read_clock,
@@ -26,6 +28,7 @@ module sram_crossing_fifo #(
 
   logic [DEPTH_BITS:0] write_pointer;
   logic [DEPTH_BITS:0] write_gray;
+  logic [DEPTH_BITS:0] write_gray_ahead [ROOM];
   logic [DEPTH_BITS:0] read_gray_meta, read_gray_sync;
   logic [DEPTH_BITS:0] full_pattern;
   logic [DEPTH_BITS:0] read_pointer;
@@ -38,18 +41,30 @@ module sram_crossing_fifo #(
   assign full_pattern = {~read_gray_sync[DEPTH_BITS:DEPTH_BITS-1], read_gray_sync[DEPTH_BITS-2:0]};
   assign write_ready  = write_gray != full_pattern;
 
+  // Flag at least ROOM free entries, from registers only
+  always_comb begin
+    write_room = 1'b1;
+    for (int k = 0; k < ROOM; k++)
+      if (write_gray_ahead[k] == full_pattern)
+        write_room = 1'b0;
+  end
+
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
       write_pointer  <= '0;
       write_gray     <= '0;
       read_gray_meta <= '0;
       read_gray_sync <= '0;
+      for (int k = 0; k < ROOM; k++)
+        write_gray_ahead[k] <= to_gray((DEPTH_BITS + 1)'(k));
     end else begin
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       if (write_valid && write_ready) begin
         write_pointer <= write_pointer + 1'b1;
         write_gray    <= to_gray(write_pointer + 1'b1);
+        for (int k = 0; k < ROOM; k++)
+          write_gray_ahead[k] <= to_gray(write_pointer + (DEPTH_BITS + 1)'(k + 1));
       end
     end
   end

@@ -154,6 +154,21 @@ module sram_controller_tb;
     if (rst_core || sram_reset_pulse) owner = -1;
   end
 
+  // Check that request_ready changes only at clock edges
+  // A ready that follows the requests within a cycle would close a
+  // combinational loop through the requesters.
+  logic ready_after_edge [5];
+  int   ready_changes = 0;
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < 5; i++)
+      if (!rst_core && !sram_reset_active && request_ready[i] !== ready_after_edge[i])
+        ready_changes++;
+    #0.1;
+    for (int i = 0; i < 5; i++)
+      ready_after_edge[i] = request_ready[i];
+  end
+
   // Requesters
   logic [31:0] shadow [int];
   int          generation = 1;
@@ -359,6 +374,7 @@ module sram_controller_tb;
     check(one_hot_errors == 0, "one response or acknowledgement a cycle");
     check(model.contention_events == 0, $sformatf("bus driven from both sides for %0d samples",
                                                   model.contention_events));
+    check(ready_changes == 0, $sformatf("request_ready changed between clock edges %0d times", ready_changes));
 
     $display("test: sram reset in the middle of traffic");
     fork
