@@ -92,6 +92,9 @@ module tb_top #(
   );
 
   // Domain resets that no pin can cause
+  // The flat netlist does not keep these hierarchical names, so the
+  // forced-reset cases run on the RTL only.
+`ifndef NETLIST
   // The bench forces a domain's reset synchronizer, which asserts at once and releases on the
   // domain's own clock as a lock loss would. Bits: 0 core, 1 sram, 2 gtx, 3 to 6 rx0 to rx3,
   // 7 link_rx, 8 link_tx.
@@ -150,6 +153,7 @@ module tb_top #(
       previous = hold;
     end
   end
+`endif
 
   // run control and watchdog on simulated time
   initial begin
