@@ -115,9 +115,12 @@ module mac (
   // Bring the FIFO clear into the gtx domain as a level
   // The transmitter keeps its own reset, so a core reset that clears the FIFO in
   // mid-frame ends the frame on the wire with TX_ER instead of cutting it.
+  // Keep each port's copy, because the four ports' copies have the same input
+  // and merged into one they drive all four MACs from one place on the die.
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [1:0] abort_sync = '1;
   /* verilator lint_on PROCASSINIT */
+  (* keep *)
   always_ff @(posedge clk_gtx) abort_sync <= {abort_sync[0], transmit_read_reset};
 
   logic [7:0] tx_byte;

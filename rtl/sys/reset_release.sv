@@ -13,6 +13,9 @@ module reset_release #(
   /* verilator lint_on PROCASSINIT */
 
   // Assert at once, release after STAGES clock edges
+  // Keep every instance, because instances with the same inputs would otherwise
+  // merge into one chain that drives units on both sides of the die.
+  (* keep *)
   always_ff @(posedge clock or posedge reset_in) begin
     if (reset_in) chain <= '1;
     else          chain <= {chain[STAGES-2:0], 1'b0};
