@@ -1,4 +1,4 @@
-# Coverage and four-state run 1, commit 9170f0e
+# Coverage and four-state run 1, commit 5658f9d
 
 ## Line coverage
 
