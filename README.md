@@ -2,7 +2,7 @@
 
 Production image of a four-port gigabit TCP segmentation offload card on a
 Lattice LFE5U-85F (speed grade 7, CABGA554). The host posts send descriptors
-over a ten-lane LVDS link; for each send the card fetches the fragments, packs
+over a ten-lane LVDS link. For each send the card fetches the fragments, packs
 them through a byte-lane rotator into line buffers, cuts them at the flow's MSS,
 builds IPv4 or IPv6 and TCP headers from a per-flow template in external SRAM,
 fills in both checksums and transmits on one of four RGMII ports. Received
@@ -29,55 +29,70 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It lints the RTL, runs the reference-model and unit tests, runs the pin-level
-top-level test against the reference model, synthesizes the whole design,
-packs it with the real pin constraints and checks that the planted faults of
-`tests/mutants.csv` are caught. It ends with a line `ci: N passed, N failed`.
+It lints the RTL, runs the reference-model tests and the nine unit
+testbenches, runs the eighteen pin-level top-level cases against the
+reference model, synthesizes the whole design, packs it with the real pin
+constraints and checks that the planted faults of `tests/mutants.csv` are
+caught. The long steps run side by side, and the whole takes about fifteen
+minutes. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
 and g++ 12. `build/` holds every result and can be a link to a folder outside
-the checkout; stages are keyed on the content of their inputs.
+the checkout; stages are keyed on the content of their inputs, not on dates.
 
 | Target | What it does |
 |---|---|
-| `make ci` | Everything CI runs, about ten minutes |
+| `make ci` | Everything CI runs |
 | `make pnr SEED=n` | Place and route one seed of the whole design, with timing summary and placement picture |
 | `make seeds` | Seeds 1 to 4 side by side; the committed seed is 1 |
+| `make ooc` | Out-of-context timing of the segmenter, fetch and host link core |
 | `make bitstream` | Bitstream of the committed seed |
 | `make full` | Every full-size result from committed files: CI, four seeds, bitstream, coverage, netlist smoke test, four-state run, long rate run |
-| `make model` | The Murphi models (needs the `rumur` package) |
+| `make model` | The Murphi models (needs the Debian package `rumur`) |
 
 ## Status
 
-Figures below come from the runs recorded under `runs/`, each of which names
-its commit.
+Each figure names the run under `runs/` that made it, and each run names its
+commit.
 
 ### Met
 
-- The pin-level top-level test passes on all four ports at once: IPv4 and IPv6,
-  alignments 0 to 7, single- and sixteen-fragment sends, short sends, two
-  65,536-byte sends, host stalls and out-of-order completions; 283 frames, 67
-  statuses and 40 register reads checked bit for bit against the reference model.
-- Every unit test and the reference-model tests pass, and each check was seen to
-  fail on a planted fault.
+- The eighteen top-level cases pass on all four ports at once (commit 4e2fd75
+  and later, CI): IPv4 and IPv6, alignments 0 to 7, single- and
+  sixteen-fragment sends, short sends, 65,536-byte sends in one and in sixteen
+  fragments, host stalls, out-of-order completions, a reset of each clock domain
+  alone in mid-traffic, bit errors in status and credit words, a completion held
+  over a retrain, a PHY clock stop, drifting clocks, a template rewrite under a
+  64 KB send, a full queue, the receive path and PAUSE.
+- Every unit test and the reference-model tests pass, and every check was seen
+  to fail on a bad input (`runs/checks.md`).
+- Rates (`runs/rate-01`, commit 88e7d84): 99.93 % of line rate on every port at
+  MSS 1,460 with 256-byte fragments at odd alignment, 86.95 % with sixteen
+  64-byte fragments a send and 99.30 % with single 64-byte sends, against the
+  required line rate and 70 %.
+- Line coverage of the RTL by the top-level cases is 91.9 % (`runs/verif-01`,
+  commit 5658f9d), and the four-state run finds no unknown control output
+  after reset.
 - Both Murphi models run to completion (`runs/models.md`).
-- The whole design synthesizes and packs with every pin placed and checked
-  against the Trellis database.
+- Every pin has its ball, bank and I/O standard, checked against the Trellis
+  database.
 
 ### Open
 
-See the known issues below.
+See the known issues below, and the full place-and-route records under `runs/`.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Core clock misses 75 MHz in the full device | First full runs reach 69 to 71 MHz; the limiting path is the combinational request handshake between the flow caches and the SRAM arbiter |
-| Host link clocks miss 125 MHz in the full device | First full runs reach 102 to 123 MHz on link_rx and link_tx |
-| Host link and MAC miss the out-of-context target of 167 MHz | Block RAM clock-to-output (5.05 ns) in front of a fabric register; Yosys does not infer the DP16KD output register |
-| Receive path, resets of each domain alone, link faults and PHY clock stop not yet in the top-level test | Unit tests cover them; top-level cases are being written |
-| Line coverage, netlist smoke test and four-state run not yet recorded | Scripts not yet committed |
-| Long rate runs not yet recorded | |
+| Timing closure on the committed seed and one other is not shown | See the place-and-route records; routing with router1 does not converge on some seeds within 30 minutes |
+| Host link core misses the out-of-context target of 167 MHz (156.7 and 153.4 MHz, `runs/ooc-01`) | Block RAM clock-to-output (5.05 ns) in front of a fabric register on link_tx, and the CRC-8 check into the framing state on link_rx; both pass 125 MHz. Three attempts raised them from 120 and 131 MHz |
+| The four-state run uses a rewritten copy of the RTL | Icarus 13 cannot parse named struct patterns, member selects of struct array elements and enum conditionals; the unchanged RTL was not run in Icarus |
+| The netlist smoke test is outside CI | It takes about 15 minutes to build |
+| No top-level case exercises the flash access and some global register reads | Coverage of `rtl/sys` is 61 % |
+| Long runs of review rows 2, 3 and 4 are not written | 64-byte sends at 70 % with maximum received frames on every port, single sends over all 4,096 flows, back-to-back maximum received frames |
+| The 5 × 258-byte rate case at address 7 mod 8 was not run | |
+| A side that loses alignment after sending the inverse pattern and before any training word waits for its peer's training words | The training rules leave this case open; no test covers it |
 | Field upgrade (VXLAN) not built | Later work; template room, register ranges and flash map are reserved |
-| Host link, queue manager, MAC transmit and receive check exceed their LUT estimates | Estimates are not targets; the design is neither padded nor cut |
+| Host link, queue manager and receive check exceed their LUT estimates | Estimates are not targets; the design is neither padded nor cut |
