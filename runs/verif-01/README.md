@@ -1,4 +1,4 @@
-# Coverage and four-state run 1, commit 5658f9d
+# Coverage, four-state run and netlist smoke test 1, commit 5658f9d
 
 ## Line coverage
 
@@ -46,3 +46,17 @@ RTL was not run in Icarus. The run covers the idle state only: the link lanes ar
 held low and never train, and the SRAM bus floats. Eight assertion messages
 from `fetch_port.sv` at 109 ns are printed before the core reset is known and
 do not fail the run.
+
+## Netlist smoke test
+
+`verif/netlist_smoke.sh` wrote the synthesized netlist of commit 5658f9d
+(25,904 LUT4, 23,966 flip-flops, 90 block RAMs) as Verilog and ran it in place
+of the RTL in the pin-level testbench (testbench of commit 6289cd6, which keeps
+the forced-reset hooks out of the netlist build), with production timers: link
+training, two flow templates, then three sends on each port. 51 passed,
+0 failed (28 frames, 12 statuses, 11 register reads), in 902 s of wall time, 721
+of them building. The netlist of the earlier commit c80f084 had failed the same
+test with the IPv4 identification stuck at the first segment's value, the
+double-driver fault described in the commit that fixed it. The block RAM model
+used for the netlist is the project's own (`verif/netlist/DP16KD.sv`), because
+the DP16KD of the installed cell library is an empty blackbox.
