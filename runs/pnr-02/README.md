@@ -10,7 +10,8 @@ record was written. The placement picture of seed 1 colours each tile by the
 unit with most cells in it: port 0 blue, port 1 green, port 2 red, port 3
 purple (lighter for each port's MAC, receive check, segmenter and header
 generator, darker for its fetch engine), host link orange, queue manager grey,
-SRAM controller yellow, clocks and resets black. The bitstream of seed 1 packs
+SRAM controller yellow, and fetch's shared pipeline, clocks and resets near
+black. The bitstream of seed 1 packs
 with ecppack (1,114,332 bytes compressed); it is not committed.
 
 | Clock | Target MHz | Seed 1 | Seed 3 |
