@@ -58,8 +58,8 @@ commit.
 
 ### Met
 
-- The eighteen top-level cases pass on all four ports at once (commit 4e2fd75
-  and later, CI): IPv4 and IPv6, alignments 0 to 7, single- and
+- The eighteen top-level cases pass on all four ports at once (CI, last run on
+  commit 4e2fd75): IPv4 and IPv6, alignments 0 to 7, single- and
   sixteen-fragment sends, short sends, 65,536-byte sends in one and in sixteen
   fragments, host stalls, out-of-order completions, a reset of each clock domain
   alone in mid-traffic, bit errors in status and credit words, a completion held
@@ -73,23 +73,26 @@ commit.
   required line rate and 70 %.
 - Line coverage of the RTL by the top-level cases is 91.9 % (`runs/verif-01`,
   commit 5658f9d), and the four-state run finds no unknown control output
-  after reset.
+  after reset. The synthesized netlist passes the smoke test (51 checks).
 - Both Murphi models run to completion (`runs/models.md`).
 - Every pin has its ball, bank and I/O standard, checked against the Trellis
   database.
 
 ### Open
 
-See the known issues below, and the full place-and-route records under `runs/`.
+Timing closure of clk_gtx and clk_link_rx in the full device, and the other
+known issues below. The place-and-route records are `runs/pnr-01` (first run and
+the floorplan comparison) and `runs/pnr-02` (seed sweep), out-of-context timing
+is in `runs/ooc-01`.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Timing closure on the committed seed and one other is not shown | See the place-and-route records; routing with router1 does not converge on some seeds within 30 minutes |
+| Timing is not met on the committed seed or any other (`runs/pnr-02`, commit 4e2fd75) | clk_gtx reaches 118.7 and 120.7 MHz on seeds 1 and 3 (MAC transmit byte and FCS select, nine LUT levels) and clk_link_rx 121.4 and 123.9 MHz (link_rx reset fan-out into lane alignment); every other clock passes, clk_core with 16 % margin, and no hold violation is reported. Seeds 2 and 4 did not finish routing with router1 within half an hour |
 | Host link core misses the out-of-context target of 167 MHz (156.7 and 153.4 MHz, `runs/ooc-01`) | Block RAM clock-to-output (5.05 ns) in front of a fabric register on link_tx, and the CRC-8 check into the framing state on link_rx; both pass 125 MHz. Three attempts raised them from 120 and 131 MHz |
 | The four-state run uses a rewritten copy of the RTL | Icarus 13 cannot parse named struct patterns, member selects of struct array elements and enum conditionals; the unchanged RTL was not run in Icarus |
-| The netlist smoke test is outside CI | It takes about 15 minutes to build |
+| The netlist smoke test runs outside CI | It takes about 15 minutes to build |
 | No top-level case exercises the flash access and some global register reads | Coverage of `rtl/sys` is 61 % |
 | Long runs of review rows 2, 3 and 4 are not written | 64-byte sends at 70 % with maximum received frames on every port, single sends over all 4,096 flows, back-to-back maximum received frames |
 | The 5 × 258-byte rate case at address 7 mod 8 was not run | |
