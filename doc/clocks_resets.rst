@@ -142,6 +142,13 @@ its source clock, and a handshake or quasi-static bus only when its data arrives
 before the control that qualifies it, so those routed delays are the bounds that
 the routed design must meet. Latency is counted in destination cycles.
 
+The timing summary of every place-and-route run (``scripts/report_timing.py``)
+lists the worst routed delay between each pair of clocks and fails a run whose
+crossing delay reaches the period of the faster clock. In the seed sweep of
+commit 4e2fd75 the largest was 6.3 ns, from the core to the gtx domain,
+against 8 ns. That check bounds the whole path; the skew between the bits of
+one pointer is smaller and is not reported separately.
+
 .. list-table::
    :header-rows: 1
 
@@ -230,6 +237,11 @@ the routed design must meet. Latency is counted in destination cycles.
      - Transmitter up
      - Two flops
      - Latency 2
+   * - link_rx, link_tx
+     - link_tx, link_rx
+     - Each link domain's reset, as a level for the other domain
+     - Two flops (``rx_reset_level_synchronizer``, ``tx_reset_level_synchronizer``)
+     - Held for the whole reset, latency 2
    * - core
      - link_tx
      - Card's last accepted send ids (68 bits)
@@ -237,7 +249,7 @@ the routed design must meet. Latency is counted in destination cycles.
      - Data delay below 8 ns
    * - core
      - link_tx
-     - Card-to-host FIFO, 512 × 65 bits
+     - Card-to-host FIFO, 512 × 130 bits
      - ``link_fifo``, whole packets only, both sides reset together
      - Pointer bit skew below 13.3 ns, latency 3
    * - core
