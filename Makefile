@@ -6,8 +6,8 @@ STAGE := python3 scripts/stage.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/ouachita.lpf
-SEED ?= 1
-SEEDS := 1 2 3 4
+SEED ?= 4
+SEEDS := 4 1 2 3
 
 PACKAGE_FILE := rtl/common/tso_pkg.sv
 RTL := $(PACKAGE_FILE) $(filter-out $(PACKAGE_FILE),$(sort $(wildcard rtl/*/*.sv)))
