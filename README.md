@@ -74,6 +74,9 @@ commit.
 - Line coverage of the RTL by the top-level cases is 91.9 % (`runs/verif-01`,
   commit 5658f9d), and the four-state run finds no unknown control output
   after reset. The synthesized netlist passes the smoke test (51 checks).
+- The committed seed 4 of commit 4e2fd75 meets every clock with no hold
+  violation and every crossing within its bound, and its bitstream packs
+  (`runs/pnr-02`).
 - Both Murphi models run to completion (`runs/models.md`).
 - Every pin has its ball, bank and I/O standard, checked against the Trellis
   database.
