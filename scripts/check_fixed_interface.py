@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
-# Pins, clocks, floorplan and registers against the shipping image
+# Pins, clocks, floorplan and registers against earlier releases
 import argparse
 import ast
+import difflib
+import json
 import os
 import re
 import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--commit", required=True, help="commit of the shipping image")
+parser.add_argument("--commit", required=True, action="append",
+                    help="commit of a release whose interface must be kept, given once for each release")
 parser.add_argument("--tree", default=".", help="checkout whose files are compared")
+parser.add_argument("--database", default="/usr/local/share/trellis/database/ECP5/LFE5U-85F",
+                    help="Project Trellis database folder of the device")
+parser.add_argument("--verbose", action="store_true", help="list the changed lines of floorplan code")
 arguments = parser.parse_args()
 
 LPF = "constraints/ouachita.lpf"
@@ -18,6 +24,7 @@ INTERFACE = "doc/interface.rst"
 SPECIFICATION = "doc/specification.rst"
 PACKAGE = "rtl/common/tso_pkg.sv"
 UPDATE_CONTROL = "rtl/sys/flash_access.sv"
+BALL_PACKAGE = "CABGA554"
 passed = 0
 failures = []
 
@@ -31,10 +38,14 @@ def check(ok, message):
         print(f"fixed: CHANGED {message}", flush=True)
 
 
-def shipping_file(path):
-    result = subprocess.run(["git", "show", f"{arguments.commit}:{path}"], capture_output=True, text=True)
+def note(message):
+    print(f"fixed: {message}", flush=True)
+
+
+def release_file(commit, path):
+    result = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"fixed: cannot read {path} at {arguments.commit}: {result.stderr.strip()}")
+        sys.exit(f"fixed: cannot read {path} at {commit}: {result.stderr.strip()}")
     return result.stdout
 
 
@@ -45,23 +56,23 @@ def current_file(path):
     return open(full).read()
 
 
-def shipping_files(pattern):
-    result = subprocess.run(["git", "ls-tree", "-r", "--name-only", arguments.commit], capture_output=True, text=True)
+def release_files(commit, pattern):
+    result = subprocess.run(["git", "ls-tree", "-r", "--name-only", commit], capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"fixed: cannot list {arguments.commit}: {result.stderr.strip()}")
+        sys.exit(f"fixed: cannot list {commit}: {result.stderr.strip()}")
     return sorted(path for path in result.stdout.split() if re.fullmatch(pattern, path))
 
 
 # Compare two dictionaries of named settings
-def compare(kind, shipping, current, describe=lambda key: " ".join(map(str, key))):
-    for key in sorted(set(shipping) | set(current), key=str):
+def compare(kind, before, now, describe=lambda key: " ".join(map(str, key))):
+    for key in sorted(set(before) | set(now), key=str):
         name = describe(key)
-        if key not in current:
-            check(False, f"{kind} {name}: {shipping[key]} in the shipping image, gone now")
-        elif key not in shipping:
-            check(False, f"{kind} {name}: {current[key]} added")
+        if key not in now:
+            check(False, f"{kind} {name}: {before[key]} in the release, gone now")
+        elif key not in before:
+            check(False, f"{kind} {name}: {now[key]} added")
         else:
-            check(shipping[key] == current[key], f"{kind} {name}: {shipping[key]} became {current[key]}")
+            check(before[key] == now[key], f"{kind} {name}: {before[key]} became {now[key]}")
 
 
 # Constraints, one entry a pin, attribute, bank, clock or configuration setting
@@ -93,17 +104,131 @@ def lpf_settings(text, source):
     return settings
 
 
-# Floorplan regions and the code that fills them
+# EBR sites of the device by column and tile row, from the tile grid
+def ebr_sites():
+    path = os.path.join(arguments.database, "tilegrid.json")
+    try:
+        grid = json.load(open(path))
+    except (OSError, ValueError) as error:
+        sys.exit(f"fixed: cannot read the tile grid {path}: {error}")
+    sites = set()
+    for tile, info in grid.items():
+        for site in info.get("sites", []):
+            if re.fullmatch(r"EBR\d", site["name"]):
+                sites.add((int(site["pos_col"]), int(re.search(r"R(\d+)C", tile).group(1))))
+    if not sites:
+        sys.exit(f"fixed: no EBR site in {path}")
+    return sites
+
+
+# Column and tile row of the RGMII balls of each port
+def rgmii_balls(pins):
+    path = os.path.join(arguments.database, "iodb.json")
+    try:
+        balls = json.load(open(path))["packages"][BALL_PACKAGE]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"fixed: cannot read the {BALL_PACKAGE} balls from {path}: {error}")
+    found = {}
+    for key, ball in pins.items():
+        match = re.fullmatch(r"rgmii_(\w+)\[(\d+)\]", key[1])
+        if key[0] != "pin" or not match:
+            continue
+        index = int(match.group(2))
+        port = index // 4 if match.group(1) in ("txd", "rxd") else index
+        if ball not in balls:
+            sys.exit(f"fixed: ball {ball} of {key[1]} is not in {BALL_PACKAGE}")
+        found.setdefault(port, []).append((balls[ball]["col"], balls[ball]["row"]))
+    if not found:
+        sys.exit("fixed: no RGMII ball located")
+    return found
+
+
+# Floorplan regions, stated block RAM stores and the code that applies them
 def floorplan(text, source):
     tree = ast.parse(text)
-    regions = None
+    regions = stores = None
+    data_lines = set()
     for node in tree.body:
-        if isinstance(node, ast.Assign) and any(getattr(target, "id", "") == "QUADRANTS" for target in node.targets):
-            regions = ast.literal_eval(node.value)
+        if isinstance(node, ast.Assign) and isinstance(node.targets[0], ast.Name):
+            if node.targets[0].id == "QUADRANTS":
+                regions = ast.literal_eval(node.value)
+            elif node.targets[0].id == "STORES":
+                stores = ast.literal_eval(node.value)
+            else:
+                continue
+            data_lines.update(range(node.lineno, node.end_lineno + 1))
     if not regions:
         sys.exit(f"fixed: no QUADRANTS in {source}")
-    code = [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
-    return {("region", f"port {port}"): tuple(box) for port, box in regions.items()}, code
+    code = [line.strip() for number, line in enumerate(text.splitlines(), 1)
+            if number not in data_lines and line.strip() and not line.strip().startswith("#")]
+    return regions, stores, code
+
+
+def box_text(box):
+    x0, y0, x1, y1 = box
+    return f"columns {x0}-{x1}, rows {y0}-{y1}"
+
+
+def sites_in(box, sites):
+    x0, y0, x1, y1 = box
+    return sum(1 for column, row in sites if x0 <= column <= x1 and y0 <= row <= y1)
+
+
+# Regions may move or grow for the block RAMs, but each port's region stays by its
+# own pins, overlaps no other region and holds the block RAMs stated for the port.
+def compare_floorplan(commit, sites, balls):
+    release_regions, _, release_code = floorplan(release_file(commit, FLOORPLAN), f"{commit}:{FLOORPLAN}")
+    regions, stores, code = floorplan(current_file(FLOORPLAN), FLOORPLAN)
+    edge_columns = (min(column for column, _ in sites), max(column for column, _ in sites))
+    for port in sorted(release_regions):
+        if port not in regions:
+            check(False, f"floorplan region of port {port} gone")
+            continue
+        before, now = tuple(release_regions[port]), tuple(regions[port])
+        if before != now:
+            note(f"floorplan port {port}: {box_text(before)} ({sites_in(before, sites)} EBR sites) became "
+                 f"{box_text(now)} ({sites_in(now, sites)} EBR sites)")
+        columns = {column for column, _ in balls.get(port, [])}
+        rows = [row for _, row in balls.get(port, [])]
+        x0, y0, x1, y1 = now
+        beside = bool(rows) and y0 <= max(rows) and y1 >= min(rows) and \
+            ((columns <= {0} and x0 <= edge_columns[0]) or (columns <= {126} and x1 >= edge_columns[1]))
+        check(beside, f"floorplan port {port}: {box_text(now)} is not beside its RGMII balls "
+                      f"(columns {sorted(columns)}, rows {min(rows, default='-')}-{max(rows, default='-')})")
+    for port in sorted(set(regions) - set(release_regions)):
+        note(f"floorplan region of port {port} is new")
+    ports = sorted(regions)
+    for index, first in enumerate(ports):
+        for second in ports[index + 1:]:
+            a, b = regions[first], regions[second]
+            apart = a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
+            check(apart, f"floorplan regions of ports {first} and {second} overlap")
+
+    # block RAMs stated for each port against the EBR sites of its region
+    if stores:
+        taken = 0
+        for port in ports:
+            need = sum(count for _, count in stores.values())
+            offered = sites_in(regions[port], sites)
+            taken += need
+            listing = ", ".join(f"{name} {count}" for name, (_, count) in stores.items())
+            check(need <= offered, f"floorplan port {port}: {need} block RAMs stated, {offered} EBR sites in its region")
+            if need <= offered:
+                note(f"floorplan port {port}: {need} block RAMs ({listing}) in {offered} EBR sites")
+        note(f"floorplan: {len(sites) - taken} of {len(sites)} EBR sites left to the shared units")
+
+    # code other than the regions and stores, reported line by line
+    changes = [line for line in difflib.unified_diff(release_code, code, lineterm="", n=0)
+               if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+    added = sum(1 for line in changes if line[0] == "+")
+    if changes:
+        note(f"floorplan code: {added} lines added, {len(changes) - added} removed"
+             + ("" if arguments.verbose else " (--verbose lists them)"))
+    for line in changes if arguments.verbose else []:
+        note(f"floorplan code {line[0]} {line[1:]}")
+    kept = "constrainCellToRegion" in " ".join(code) and "raise" in " ".join(code)
+    check(kept, "floorplan code no longer constrains block RAMs to regions or stops on a name that matches none")
+    return len(release_regions), len(changes)
 
 
 # Rows of the named list tables of a document, keyed by their first cell
@@ -128,6 +253,7 @@ def tables(text, titles, source):
 
 BITS = re.compile(r"\b[Bb]its? \d+(?::\d+)?")
 RESET = re.compile(r"\breset(?: value)? [\w']+")
+HEX = r"``(0x[0-9A-Fa-f]+)``"
 
 
 # Say what changed in one register row
@@ -146,9 +272,9 @@ def register_change(old, new):
     return "; ".join(kinds) or f"'{text_old}' became '{text_new}'"
 
 
-def compare_tables(shipping, current, source, registers):
-    for title, rows in shipping.items():
-        now = current[title]
+def compare_tables(before, now_tables, registers):
+    for title, rows in before.items():
+        now = now_tables[title]
         where = {row[0]: key for key, row in now.items() if row}
         for key, row in rows.items():
             label = f"{row[0]} ({title}) at {key}" if registers else f"{title} row {key}"
@@ -161,18 +287,145 @@ def compare_tables(shipping, current, source, registers):
                         and RESET.findall(" ".join(row)) == RESET.findall(" ".join(now[key])))
                 check(kept, f"{label}: {register_change(row, now[key])}")
                 if kept and now[key] != row:
-                    print(f"fixed: note {label} is described anew")
+                    note(f"note {label} is described anew")
             else:
                 check(now[key] == row, f"{label}: {register_change(row, now[key])}")
-        for key in now:
-            if key not in rows:
-                print(f"fixed: note {title} row {key} is new")
+
+
+# The address map as ranges of a block, each used with its content or reserved (None).
+# A block is the whole space ("address") or one repeated window ((base, stride, name)).
+def address_map(rows, source):
+    ranges = []
+    for key, cells in rows.items():
+        content = cells[0] if cells else ""
+        absolute = re.fullmatch(rf"{HEX} to {HEX}", key)
+        repeated = re.fullmatch(rf"{HEX} \+ (\w+) × {HEX}", key)
+        if absolute:
+            block, low, high = "address", int(absolute.group(1), 16), int(absolute.group(2), 16)
+        elif repeated:
+            stride = int(repeated.group(3), 16)
+            block, low, high = (int(repeated.group(1), 16), stride, repeated.group(2)), 0, stride - 1
+        else:
+            sys.exit(f"fixed: unparsed address map range '{key}' in {source}")
+        if content.lower() == "reserved":
+            ranges.append((block, low, high, None))
+            continue
+        parts = [part.strip() for part in content.split(",")]
+        spans = [re.fullmatch(rf"{HEX}(?: to {HEX})? (used|reserved)", part) for part in parts]
+        if not any(spans):
+            ranges.append((block, low, high, content))
+            continue
+        label = ", ".join(part for part, span in zip(parts, spans) if not span)
+        for span in filter(None, spans):
+            first = int(span.group(1), 16)
+            last = int(span.group(2), 16) if span.group(2) else first + 3
+            if not low <= first <= last <= high:
+                sys.exit(f"fixed: range {span.group(0)} lies outside '{key}' in {source}")
+            ranges.append((block, first, last, label if span.group(3) == "used" else None))
+    return ranges
+
+
+def block_text(block):
+    return "address" if block == "address" else f"{block[2]} offset"
+
+
+def span_text(first, last, width):
+    return f"0x{first:0{width}X}-0x{last:0{width}X}"
+
+
+# Registers of the two register tables by block and address
+def register_rows(text, tables_found, source):
+    title_line = re.search(r"\.\. list-table:: Port registers \(offset from ``(0x[0-9A-Fa-f]+) \+ (\w+) \* (0x[0-9A-Fa-f]+)``\)",
+                           text)
+    if not title_line:
+        sys.exit(f"fixed: no base and stride in the title of the port registers in {source}")
+    port_block = (int(title_line.group(1), 16), int(title_line.group(3), 16), title_line.group(2))
+    found = {}
+    for title, block in (("Global registers", "address"), ("Port registers", port_block)):
+        for key, row in tables_found[title].items():
+            address = re.fullmatch(HEX, key)
+            if not address or not row:
+                sys.exit(f"fixed: unparsed register address '{key}' in {source}")
+            found[(block, int(address.group(1), 16))] = row[0]
+    return found, port_block
+
+
+# Every register of the release is kept, and a new one lies only in a range that
+# the release's address map marks reserved. A reserved range may shrink only by
+# the words of new registers.
+def compare_registers(commit, release_text, text):
+    titles = ("Global registers", "Port registers")
+    release_rows = tables(release_text, ("Address map",) + titles, f"{commit}:{INTERFACE}")
+    rows = tables(text, ("Address map",) + titles, INTERFACE)
+    compare_tables({title: release_rows[title] for title in titles}, rows, True)
+    release_registers, release_port = register_rows(release_text, release_rows, f"{commit}:{INTERFACE}")
+    registers, port_block = register_rows(text, rows, INTERFACE)
+    check(release_port == port_block, f"port register block 0x{release_port[0]:X} + {release_port[2]} × "
+                                      f"0x{release_port[1]:X} became 0x{port_block[0]:X} + {port_block[2]} × 0x{port_block[1]:X}")
+    release_map = address_map(release_rows["Address map"], f"{commit}:{INTERFACE}")
+    now_map = address_map(rows["Address map"], INTERFACE)
+    new = {key: name for key, name in registers.items() if key not in release_registers}
+    release_names = {name: key for key, name in release_registers.items()}
+
+    # new registers, each in a reserved range of the release
+    for (block, address), name in sorted(new.items(), key=str):
+        width = 2 if block != "address" else 3
+        where = f"{block_text(block)} 0x{address:0{width}X}"
+        home = [(low, high) for range_block, low, high, label in release_map
+                if range_block == block and label is None and low <= address and address + 3 <= high]
+        inside = [label for range_block, low, high, label in release_map
+                  if range_block == block and label and low <= address <= high]
+        check(address % 4 == 0, f"new register {name} at {where} is not on a word address")
+        check(name not in release_names, f"new register {name} at {where} takes the name of the register at "
+                                         f"{release_names.get(name, ('', 0))[1]:#x}")
+        if home:
+            note(f"new register {name} at {where}, in reserved range {span_text(*home[0], width)}")
+            check(True, "")
+        else:
+            check(False, f"new register {name} at {where} is not in a range that {commit[:7]} marks reserved"
+                         + (f" (it lies in {inside[0]})" if inside else ""))
+
+    # the map itself: used ranges kept, reserved ranges kept or holding new registers
+    for block, low, high, label in release_map:
+        width = 6 if block == "address" else 2
+        place = f"address map {block_text(block)} {span_text(low, high, width)}"
+        pieces = sorted((max(low, first), min(high, last), now_label) for now_block, first, last, now_label in now_map
+                        if now_block == block and first <= high and last >= low)
+        covered = low
+        for first, last, _ in pieces:
+            if first > covered:
+                break
+            covered = max(covered, last + 1)
+        check(covered > high, f"{place}: part of the range is no longer in the map")
+        if label is not None:
+            labels = sorted({str(now_label) for _, _, now_label in pieces})
+            check(labels == [label], f"{place}: '{label}' became {labels}")
+            continue
+        for first, last, now_label in pieces:
+            if now_label is None:
+                continue
+            words = range(first - first % 4, last + 1, 4)
+            empty = [word for word in words if (block, word) not in new]
+            check(not empty, f"{place}: reserved in {commit[:7]}, {span_text(empty[0], empty[-1] + 3, width)} is now "
+                             f"'{now_label}' without a new register" if empty else "")
+            if not empty:
+                note(f"{place}: reserved in {commit[:7]}, {span_text(first, last, width)} now holds "
+                     f"{', '.join(sorted({new[(block, word)] for word in words}))}")
+    for block, first, last, label in now_map:
+        covered = first
+        for low, high in sorted((low, high) for old_block, low, high, _ in release_map if old_block == block):
+            if low <= covered <= high:
+                covered = high + 1
+        width = 6 if block == "address" else 2
+        check(covered > last, f"address map range {block_text(block)} {span_text(first, last, width)} reaches "
+                              f"outside the release's map")
+    return sum(len(release_rows[title]) for title in ("Address map",) + titles), new, port_block
 
 
 # Address and value constants of the package and of update control
 def constants(text, source, pattern):
     found = {}
-    for name, width, value in re.findall(r"localparam logic \[(?:\d+):0\]\s+(\w+)\s*=\s*(\d+)'h([0-9A-Fa-f_]+);", text):
+    for name, value in re.findall(r"localparam logic \[\d+:0\]\s+(\w+)\s*=\s*\d+'h([0-9A-Fa-f_]+);", text):
         if re.fullmatch(pattern, name):
             found[("constant", name)] = int(value.replace("_", ""), 16)
     if not found:
@@ -180,11 +433,46 @@ def constants(text, source, pattern):
     return found
 
 
+# Constants of the release kept; a new register constant must name a new register of the document
+def compare_constants(commit, new_registers, port_block):
+    pattern = r"REG_\w+|PR_\w+|\w+_BASE|ID_VALUE|VERSION_VALUE|REBOOT_KEY|UNMAPPED_VALUE"
+    before = constants(release_file(commit, PACKAGE), f"{commit}:{PACKAGE}", pattern)
+    now = constants(current_file(PACKAGE), PACKAGE, pattern)
+    before.update(constants(release_file(commit, UPDATE_CONTROL), f"{commit}:{UPDATE_CONTROL}", r"PRIMARY_BASE"))
+    now.update(constants(current_file(UPDATE_CONTROL), UPDATE_CONTROL, r"PRIMARY_BASE"))
+
+    # VERSION keeps its revision, and its image number never falls
+    key = ("constant", "VERSION_VALUE")
+    if key in before and key in now:
+        old, new = before.pop(key), now.pop(key)
+        check(new & 0xFFFF == old & 0xFFFF, f"VERSION_VALUE revision 0x{old & 0xFFFF:04X} became 0x{new & 0xFFFF:04X}")
+        check(new >> 16 >= old >> 16, f"VERSION_VALUE image {old >> 16} became {new >> 16}, lower than the release's")
+        if new != old:
+            note(f"VERSION_VALUE 0x{old:08X} became 0x{new:08X}, image {old >> 16} to {new >> 16}")
+    else:
+        check(key in now, "VERSION_VALUE missing")
+    for key in sorted(set(before) | set(now), key=str):
+        name = key[1]
+        if key not in now:
+            check(False, f"RTL constant {name}: 0x{before[key]:X} in the release, gone now")
+        elif key in before:
+            check(before[key] == now[key], f"RTL constant {name}: 0x{before[key]:X} became 0x{now[key]:X}")
+        else:
+            block = port_block if name.startswith("PR_") else "address" if name.startswith("REG_") else None
+            found = new_registers.get((block, now[key]))
+            normal = lambda text: text.upper().removeprefix("PORT_").replace("ADDRESS_", "")
+            check(found is not None and normal(found) == normal(re.sub(r"^(PR|REG)_", "", name)),
+                  f"RTL constant {name} = 0x{now[key]:X} added without a new register of that name there in the document")
+            if found:
+                note(f"new RTL constant {name} = 0x{now[key]:X} for {found}")
+    return len(before)
+
+
 # Parameters of every PLL instance
 def plls(texts, source):
     found = {}
     for path, text in texts:
-        for index, match in enumerate(re.finditer(r"EHXPLLL\s*#\s*\((.*?)\)\s*(\w+)\s*\(", text, re.S)):
+        for match in re.finditer(r"EHXPLLL\s*#\s*\((.*?)\)\s*(\w+)\s*\(", text, re.S):
             instance = f"{os.path.basename(path)}:{match.group(2)}"
             for name, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(1)):
                 found[("PLL", instance, name)] = " ".join(value.split())
@@ -210,48 +498,9 @@ def pll_frequencies(settings, reference):
             sys.exit(f"fixed: cannot derive the frequencies of {instance}: {error}")
 
 
-print(f"fixed: comparing {os.path.abspath(arguments.tree)} with the shipping image at {arguments.commit}", flush=True)
-
-# pins, I/O types and attributes, banks, clocks, configuration
-shipping_lpf = lpf_settings(shipping_file(LPF), f"{arguments.commit}:{LPF}")
+sites = ebr_sites()
 current_lpf = lpf_settings(current_file(LPF), LPF)
-compare("constraint", shipping_lpf, current_lpf)
-print(f"fixed: {len(shipping_lpf)} constraint settings compared", flush=True)
-
-# floorplan regions
-shipping_regions, shipping_code = floorplan(shipping_file(FLOORPLAN), f"{arguments.commit}:{FLOORPLAN}")
-current_regions, current_code = floorplan(current_file(FLOORPLAN), FLOORPLAN)
-compare("floorplan", shipping_regions, current_regions)
-differing = [k for k in range(max(len(shipping_code), len(current_code)))
-             if k >= len(shipping_code) or k >= len(current_code) or shipping_code[k] != current_code[k]]
-check(not differing, "floorplan code: " + (f"'{shipping_code[differing[0]] if differing[0] < len(shipping_code) else ''}' "
-                                           f"became '{current_code[differing[0]] if differing[0] < len(current_code) else ''}'"
-                                           if differing else ""))
-print(f"fixed: {len(shipping_regions)} floorplan regions and {len(shipping_code)} lines of floorplan code compared", flush=True)
-
-# register tables of the interface document and the update control tables of the specification
-for path, titles in ((INTERFACE, ("Address map",)), (INTERFACE, ("Global registers", "Port registers")),
-                     (SPECIFICATION, ("FLASH_CONTROL", "FLASH_DATA", "Commands passed to the flash"))):
-    shipping_tables = tables(shipping_file(path), titles, f"{arguments.commit}:{path}")
-    compare_tables(shipping_tables, tables(current_file(path), titles, path), path, "registers" in titles[0])
-    print(f"fixed: {sum(len(rows) for rows in shipping_tables.values())} rows of {path} compared", flush=True)
-
-# register addresses and values in the RTL, VERSION's image number aside
-pattern = r"REG_\w+|PR_\w+|\w+_BASE|ID_VALUE|VERSION_VALUE|REBOOT_KEY|UNMAPPED_VALUE"
-shipping_constants = constants(shipping_file(PACKAGE), f"{arguments.commit}:{PACKAGE}", pattern)
-current_constants = constants(current_file(PACKAGE), PACKAGE, pattern)
-shipping_constants.update(constants(shipping_file(UPDATE_CONTROL), UPDATE_CONTROL, r"PRIMARY_BASE"))
-current_constants.update(constants(current_file(UPDATE_CONTROL), UPDATE_CONTROL, r"PRIMARY_BASE"))
-for table in (shipping_constants, current_constants):
-    if ("constant", "VERSION_VALUE") in table:
-        table[("constant", "VERSION_VALUE bits 15:0")] = table.pop(("constant", "VERSION_VALUE")) & 0xFFFF
-hexadecimal = {key: f"0x{value:X}" for key, value in shipping_constants.items()}
-compare("RTL", hexadecimal, {key: f"0x{value:X}" for key, value in current_constants.items()})
-print(f"fixed: {len(shipping_constants)} register constants of the RTL compared", flush=True)
-
-# PLL settings, which set every clock frequency
-shipping_sources = [(path, shipping_file(path)) for path in shipping_files(r"rtl/.*\.sv")]
-shipping_sources = [(path, text) for path, text in shipping_sources if "EHXPLLL" in text]
+balls = rgmii_balls(current_lpf)
 current_sources = []
 for root, _, names in os.walk(os.path.join(arguments.tree, "rtl")):
     for name in sorted(names):
@@ -259,13 +508,44 @@ for root, _, names in os.walk(os.path.join(arguments.tree, "rtl")):
             text = open(os.path.join(root, name)).read()
             if "EHXPLLL" in text:
                 current_sources.append((os.path.join(root, name), text))
-shipping_plls = plls(shipping_sources, arguments.commit)
 current_plls = plls(current_sources, arguments.tree)
-compare("clock", shipping_plls, current_plls)
+
+for commit in arguments.commit:
+    start_passed, start_failed = passed, len(failures)
+    note(f"comparing {os.path.abspath(arguments.tree)} with the release at {commit}")
+
+    # pins, I/O types and attributes, banks, clocks, configuration
+    release_lpf = lpf_settings(release_file(commit, LPF), f"{commit}:{LPF}")
+    compare("constraint", release_lpf, current_lpf)
+    note(f"{len(release_lpf)} constraint settings compared")
+
+    # floorplan regions and code
+    count, changed = compare_floorplan(commit, sites, balls)
+    note(f"{count} floorplan regions compared, {changed} lines of floorplan code differ")
+
+    # register tables and address map of the interface document
+    rows, new_registers, port_block = compare_registers(commit, release_file(commit, INTERFACE), current_file(INTERFACE))
+    note(f"{rows} rows of {INTERFACE} compared, {len(new_registers)} new registers")
+
+    # update control tables of the specification, word for word
+    titles = ("FLASH_CONTROL", "FLASH_DATA", "Commands passed to the flash")
+    release_tables = tables(release_file(commit, SPECIFICATION), titles, f"{commit}:{SPECIFICATION}")
+    compare_tables(release_tables, tables(current_file(SPECIFICATION), titles, SPECIFICATION), False)
+    note(f"{sum(len(rows) for rows in release_tables.values())} rows of {SPECIFICATION} compared")
+
+    # register addresses and values in the RTL
+    count = compare_constants(commit, new_registers, port_block)
+    note(f"{count} register constants of the RTL compared")
+
+    # PLL settings, which set every clock frequency
+    release_sources = [(path, release_file(commit, path)) for path in release_files(commit, r"rtl/.*\.sv")]
+    release_plls = plls([(path, text) for path, text in release_sources if "EHXPLLL" in text], commit)
+    compare("clock", release_plls, current_plls)
+    note(f"{len(release_plls)} PLL settings compared")
+    note(f"against {commit[:7]}: {passed - start_passed} kept, {len(failures) - start_failed} changed")
+
 reference = float(current_lpf.get(("frequency", "ref_clk_25"), "0 MHz").split()[0])
 for line in pll_frequencies(current_plls, reference):
-    print(f"fixed: {line}")
-print(f"fixed: {len(shipping_plls)} PLL settings compared", flush=True)
-
+    note(line)
 print(f"fixed: {passed} passed, {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# Fixed-interface check on copies of the tree
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+build = os.path.join(os.environ.get("BUILD", os.path.join(root, "build")), "fixed")
+commits = sys.argv[1:]
+if not commits:
+    sys.exit("fixed test: no release commit given")
+INTERFACE = "doc/interface.rst"
+PACKAGE = "rtl/common/tso_pkg.sv"
+FLOORPLAN = "flow/floorplan.py"
+LPF = "constraints/ouachita.lpf"
+
+OVERSIZE_ROW = """   * - ``0x40``
+     - RX_OVERSIZE
+     - RO
+     - Frames dropped for exceeding 9,022 bytes with FCS
+"""
+
+
+def edit(tree, path, old, new, count=1):
+    full = os.path.join(tree, path)
+    text = open(full).read()
+    if old not in text:
+        raise RuntimeError(f"'{old.strip()[:60]}' not found in {path}")
+    open(full, "w").write(text.replace(old, new, count))
+
+
+def edit_pattern(tree, path, pattern, replacement):
+    full = os.path.join(tree, path)
+    text, found = re.subn(pattern, replacement, open(full).read(), count=1, flags=re.M)
+    if not found:
+        raise RuntimeError(f"/{pattern}/ not found in {path}")
+    open(full, "w").write(text)
+
+
+# Add the jumbo release's register unless the tree has it already
+def jumbo_registers(tree, offset="0x40", map_text="``0x00`` to ``0x43`` used, ``0x44`` to ``0xFF`` reserved"):
+    text = open(os.path.join(tree, INTERFACE)).read()
+    if "RX_OVERSIZE" not in text:
+        edit_pattern(tree, INTERFACE, r"^(   \* - ``0x3C``\n     - MAC_ADDRESS_HIGH\n(?:     .*\n)+?)(?=\n)",
+                     r"\1" + OVERSIZE_ROW.replace("0x40", offset))
+    edit_pattern(tree, INTERFACE, r"``0x00`` to ``0x[0-9A-F]+`` used, ``0x[0-9A-F]+`` to ``0xFF`` reserved", map_text)
+    package = open(os.path.join(tree, PACKAGE)).read()
+    if "PR_RX_OVERSIZE" not in package:
+        edit_pattern(tree, PACKAGE, r"^(\s*localparam logic \[7:0\] PR_MAC_HIGH\s*=\s*8'h3C;\n)",
+                     r"\1  localparam logic [7:0] PR_RX_OVERSIZE    = 8'h" + offset[2:] + ";\n")
+    edit_pattern(tree, PACKAGE, r"VERSION_VALUE\s*=\s*32'h[0-9A-Fa-f_]+;", "VERSION_VALUE  = 32'h0003_0001;")
+
+
+def region(tree, port, box):
+    edit_pattern(tree, FLOORPLAN, rf"^(\s*{port}: )\([\d, ]+\)", rf"\g<1>{box}")
+
+
+# name, edit of the copy, expected exit, text the output must hold
+CASES = [
+    ("tree as it is", lambda tree: None, 0, r"fixed: \d+ passed, 0 failed"),
+    ("release 3.0 registers", jumbo_registers, 0,
+     r"new register RX_OVERSIZE at port offset 0x40, in reserved range 0x40-0xFF"),
+    ("RX_FRAMES moved to 0x40",
+     lambda tree: edit(tree, INTERFACE, "   * - ``0x24``\n     - RX_FRAMES", "   * - ``0x40``\n     - RX_FRAMES"),
+     1, r"RX_FRAMES \(Port registers\) at ``0x24`` moved to ``0x40``"),
+    ("new register in the used global block",
+     lambda tree: (jumbo_registers(tree), edit(tree, INTERFACE, "   * - ``0x020``\n     - MDIO_COMMAND",
+                                               "   * - ``0x01C``\n     - CARD_TEMPERATURE\n     - RO\n     - Bits 7:0 degrees\n"
+                                               "   * - ``0x020``\n     - MDIO_COMMAND")),
+     1, r"new register CARD_TEMPERATURE at address 0x01C is not in a range that \w+ marks reserved "
+        r"\(it lies in Global registers\)"),
+    ("reserved range given up beyond the new register",
+     lambda tree: jumbo_registers(tree, map_text="``0x00`` to ``0x47`` used, ``0x48`` to ``0xFF`` reserved"),
+     1, r"0x44-0x47 is now 'Port registers' without a new register"),
+    ("reserved range left out of the map",
+     lambda tree: jumbo_registers(tree, map_text="``0x00`` to ``0x43`` used, ``0x48`` to ``0xFF`` reserved"),
+     1, r"address map port offset 0x40-0xFF: part of the range is no longer in the map"),
+    ("new RTL constant without a register",
+     lambda tree: edit_pattern(tree, PACKAGE, r"^(\s*localparam logic \[7:0\] PR_MAC_HIGH\s*=\s*8'h3C;\n)",
+                               r"\1  localparam logic [7:0] PR_SPARE = 8'h44;\n"),
+     1, r"RTL constant PR_SPARE = 0x44 added without a new register"),
+    ("register access changed",
+     lambda tree: edit(tree, INTERFACE, "     - RX_DROPPED\n     - RO", "     - RX_DROPPED\n     - RW"),
+     1, r"RX_DROPPED \(Port registers\) at ``0x28``: access RO became RW"),
+    ("VERSION revision changed",
+     lambda tree: edit_pattern(tree, PACKAGE, r"VERSION_VALUE\s*=\s*32'h[0-9A-Fa-f_]+;", "VERSION_VALUE = 32'h0003_0002;"),
+     1, r"VERSION_VALUE revision 0x0001 became 0x0002"),
+    ("VERSION image lowered",
+     lambda tree: edit_pattern(tree, PACKAGE, r"VERSION_VALUE\s*=\s*32'h[0-9A-Fa-f_]+;", "VERSION_VALUE = 32'h0000_0001;"),
+     1, r"VERSION_VALUE image \d became 0, lower than the release's"),
+    ("pin moved",
+     lambda tree: edit(tree, LPF, 'LOCATE COMP "rgmii_rxc[0]" SITE "K4";', 'LOCATE COMP "rgmii_rxc[0]" SITE "K5";'),
+     1, r"constraint pin rgmii_rxc\[0\]: K4 became K5"),
+    ("floorplan region narrowed, still beside its pins",
+     lambda tree: region(tree, 0, "(1, 1, 60, 47)"), 0,
+     r"floorplan port 0: columns 1-62, rows 1-47 \(54 EBR sites\) became columns 1-60, rows 1-47 \(52 EBR sites\)"),
+    ("floorplan region away from its pins",
+     lambda tree: region(tree, 0, "(30, 1, 62, 47)"), 1, r"floorplan port 0: columns 30-62, rows 1-47 is not beside"),
+    ("floorplan region too small",
+     lambda tree: region(tree, 3, "(64, 48, 125, 75)"), 1,
+     r"floorplan port 3: \d+ block RAMs stated, 25 EBR sites in its region"),
+    ("floorplan regions overlap",
+     lambda tree: region(tree, 1, "(1, 40, 62, 94)"), 1, r"floorplan regions of ports 0 and 1 overlap"),
+    ("floorplan code that no longer stops",
+     lambda tree: edit_pattern(tree, FLOORPLAN, r"^    raise RuntimeError.*$", "    print(problems)"), 1,
+     r"floorplan code no longer constrains block RAMs to regions or stops"),
+    ("address map row unparsed",
+     lambda tree: edit(tree, INTERFACE, "   * - ``0x200000`` to ``0x2FFFFF``", "   * - above ``0x200000``"),
+     1, r"unparsed address map range 'above ``0x200000``'"),
+]
+
+passed = failed = 0
+for number, (name, change, expected, pattern) in enumerate(CASES, 1):
+    tree = os.path.join(build, f"case{number}")
+    shutil.rmtree(tree, ignore_errors=True)
+    for folder in ("constraints", "doc", "flow", "rtl"):
+        shutil.copytree(os.path.join(root, folder), os.path.join(tree, folder))
+    try:
+        change(tree)
+    except RuntimeError as error:
+        print(f"fixed test {number}: {name}: FAILED, the copy could not be made: {error}")
+        failed += 1
+        continue
+    command = [sys.executable, os.path.join(root, "scripts/check_fixed_interface.py"), "--tree", tree]
+    for commit in commits:
+        command += ["--commit", commit]
+    result = subprocess.run(command, cwd=root, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    with open(os.path.join(build, f"case{number}.log"), "w") as handle:
+        handle.write(output)
+    found = re.search(pattern, output)
+    if result.returncode == expected and found:
+        print(f"fixed test {number}: {name}: passed (exit {result.returncode}, '{found.group(0)}')")
+        passed += 1
+    else:
+        print(f"fixed test {number}: {name}: FAILED, exit {result.returncode} (expected {expected}), "
+              f"{'text found' if found else 'no line matching ' + repr(pattern)}; last lines:")
+        for line in output.strip().splitlines()[-6:]:
+            print(f"    {line}")
+        failed += 1
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
