@@ -9,23 +9,70 @@ QUADRANTS = {
     3: (64, 48, 125, 94),   # lower right, bank 3
 }
 
+# block RAMs of one port by instance name, with the count of each store
+STORES = {
+    "line buffer": ("g_port[{port}].segment_engine.buffer.", 8),
+    "MAC transmit FIFO": ("g_port[{port}].port_mac.transmit_fifo.", 8),
+    "MAC receive FIFO": ("g_port[{port}].port_mac.receive_fifo.", 2),
+    "receive buffer": ("g_port[{port}].receive.buffer.", 16),
+    "fetch ring": ("fetcher.port[{port}].ring.", 4),
+    "flow cache": ("g_port[{port}].header_engine.cache.", 2),
+}
+
 # create one region a port
 for port, (x0, y0, x1, y1) in QUADRANTS.items():
     ctx.createRectangularRegion(f"port{port}", x0, y0, x1, y1)
 
-# constrain the block RAMs of each port by their hierarchical name
-prefixes = {port: (f"g_port[{port}].", f"fetcher.port[{port}].") for port in QUADRANTS}
-counts = {port: 0 for port in QUADRANTS}
+# count the EBR sites of each region
+sites = {port: 0 for port in QUADRANTS}
+total_sites = 0
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) != "DP16KD":
+        continue
+    total_sites += 1
+    location = ctx.getBelLocation(bel)
+    for port, (x0, y0, x1, y1) in QUADRANTS.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            sites[port] += 1
+
+# constrain the block RAMs of each store by their hierarchical name
+# A block RAM under a port's hierarchy that no store names stops the run, so that
+# a new memory cannot stay out of the floorplan unseen.
+counts = {(port, store): 0 for port in QUADRANTS for store in STORES}
+shared = 0
+problems = []
 for name, cell in ctx.cells:
     if cell.type != "DP16KD":
         continue
-    for port, names in prefixes.items():
-        if name.startswith(names):
-            ctx.constrainCellToRegion(name, f"port{port}")
-            counts[port] += 1
-            break
+    owner = None
+    for port in QUADRANTS:
+        for store, (pattern, _) in STORES.items():
+            if name.startswith(pattern.format(port=port)):
+                owner = (port, store)
+        if owner is None and name.startswith((f"g_port[{port}].", f"fetcher.port[{port}].")):
+            problems.append(f"block RAM {name} of port {port} is in no store")
+    if owner is None:
+        shared += 1
+        continue
+    ctx.constrainCellToRegion(name, f"port{owner[0]}")
+    counts[owner] += 1
 
-for port, count in counts.items():
-    print(f"floorplan: port {port} quadrant holds {count} block RAMs")
-    if count == 0:
-        raise RuntimeError(f"floorplan: no block RAM matched port {port}, the hierarchy names changed")
+# report each region against its stated stores and its sites
+for port in QUADRANTS:
+    held = sum(counts[(port, store)] for store in STORES)
+    listing = ", ".join(f"{store} {counts[(port, store)]}" for store in STORES)
+    print(f"floorplan: port {port} region holds {held} block RAMs in {sites[port]} EBR sites ({listing})")
+    for store, (pattern, stated) in STORES.items():
+        if counts[(port, store)] == 0:
+            problems.append(f"no block RAM matched {pattern.format(port=port)}, the hierarchy names changed")
+        elif counts[(port, store)] != stated:
+            problems.append(f"{store} of port {port}: {counts[(port, store)]} block RAMs matched, {stated} stated")
+    if held > sites[port]:
+        problems.append(f"port {port}: {held} block RAMs for {sites[port]} EBR sites")
+free = total_sites - sum(counts.values())
+print(f"floorplan: {shared} shared block RAMs placed freely in {free} EBR sites left by the ports")
+
+for problem in problems:
+    print(f"floorplan: {problem}")
+if problems:
+    raise RuntimeError(f"floorplan: {len(problems)} problems, first: {problems[0]}")
