@@ -6,8 +6,9 @@ package tso_pkg;
   localparam int TAGS_PER_PORT  = 16;
   localparam int RING_WORDS     = 1024;      // 8 KB of 64-bit words a port
   localparam int QUEUE_DEPTH    = 16;
-  localparam int SLOTS          = 4;         // 2 KB line-buffer slots a port
-  localparam int SLOT_WORDS     = 512;       // 32-bit words a slot
+  localparam int SLOTS          = 4;         // 4 KB line-buffer slots a port
+  localparam int SLOT_WORDS     = 1024;      // 32-bit words a slot
+  localparam int FRAME_LIMIT    = 9018;      // frame bytes without FCS
   localparam int MAX_READ_BYTES = 512;
   localparam int POSTED_FIFO_WORDS  = 512;
   localparam int REG_READ_SLOTS     = 4;
@@ -125,7 +126,7 @@ package tso_pkg;
   typedef struct packed {
     logic [1:0]  slot;
     logic [16:0] offset;         // payload offset within the send
-    logic [10:0] payload_length;
+    logic [13:0] payload_length;
     logic        first;
     logic        last;
     logic [15:0] payload_sum;    // folded ones'-complement sum of the payload

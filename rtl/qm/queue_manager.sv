@@ -72,7 +72,7 @@ module queue_manager
 
   // counter events
   input  logic           frame_sent_pulse [PORTS],
-  input  logic [10:0]    frame_bytes [PORTS],
+  input  logic [13:0]    frame_bytes [PORTS],
   input  logic           rx_frame_pulse [PORTS],
   input  logic           rx_drop_pulse [PORTS],
   input  logic           rx_fcs_error_pulse [PORTS],

@@ -21,7 +21,7 @@ module queue_register_file
   input  logic        done_pulse [PORTS],
   input  logic        aborted_pulse [PORTS],
   input  logic        frame_sent_pulse [PORTS],
-  input  logic [10:0] frame_bytes [PORTS],
+  input  logic [13:0] frame_bytes [PORTS],
   input  logic        rx_frame_pulse [PORTS],
   input  logic        rx_drop_pulse [PORTS],
   input  logic        rx_fcs_error_pulse [PORTS],
@@ -85,9 +85,9 @@ module queue_register_file
   // Size the pending counts for a 64-cycle sweep plus read stalls: 127 events, or eight frames of bytes.
   logic        events [64];
   logic [6:0]  pending_events [64];
-  logic [13:0] pending_bytes [PORTS];
+  logic [16:0] pending_bytes [PORTS];
   logic [5:0]  amount_index;
-  logic [13:0] amount;
+  logic [16:0] amount;
 
   logic        clearing;
   logic [5:0]  clear_index;
@@ -95,10 +95,10 @@ module queue_register_file
   logic        sweep_enable;
   logic        sweep_read_valid;
   logic [5:0]  sweep_read_index;
-  logic [13:0] sweep_read_amount;
+  logic [16:0] sweep_read_amount;
   logic        sweep_write_valid;
   logic [5:0]  sweep_write_index;
-  logic [13:0] sweep_write_amount;
+  logic [16:0] sweep_write_amount;
   logic [31:0] sweep_base;
   logic        sweep_busy;
 
@@ -107,7 +107,7 @@ module queue_register_file
   logic [5:0]  read_counter_index;
   logic        read_is_counter;
   logic [31:0] read_direct;
-  logic [13:0] read_amount;
+  logic [16:0] read_amount;
   logic [31:0] read_base;
 
   logic [31:0] scratch;
@@ -148,7 +148,7 @@ module queue_register_file
     sweep_busy            = sweep_read_valid || sweep_write_valid;
     counter_write         = clearing || sweep_write_valid;
     counter_write_address = clearing ? clear_index : sweep_write_index;
-    counter_write_data    = clearing ? 32'd0 : sweep_base + {18'd0, sweep_write_amount};
+    counter_write_data    = clearing ? 32'd0 : sweep_base + {15'd0, sweep_write_amount};
     counter_read          = sweep_enable || (read_state == READ_DECODE && read_is_counter && !sweep_busy);
     counter_read_address  = sweep_enable ? sweep_index : read_counter_index;
   end
@@ -156,7 +156,7 @@ module queue_register_file
   // Select one pending amount for the sweep or for a register read, by registered state only
   assign amount_index = read_state == READ_IDLE ? sweep_index : read_counter_index;
   assign amount       = amount_index[3:0] == BYTES_SLOT ? pending_bytes[amount_index[5:4]]
-                                                        : {7'd0, pending_events[amount_index]};
+                                                        : {10'd0, pending_events[amount_index]};
 
   // Sweep the counters and collect events
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -198,7 +198,7 @@ module queue_register_file
         end
       end
       for (int p = 0; p < PORTS; p++) begin
-        if (sweep_enable && sweep_index == {2'(p), BYTES_SLOT}) pending_bytes[p] <= frame_sent_pulse[p] ? {3'd0, frame_bytes[p]} : 14'd0;
+        if (sweep_enable && sweep_index == {2'(p), BYTES_SLOT}) pending_bytes[p] <= frame_sent_pulse[p] ? {3'd0, frame_bytes[p]} : 17'd0;
         else if (frame_sent_pulse[p]) pending_bytes[p] <= pending_bytes[p] + {3'd0, frame_bytes[p]};
       end
     end
@@ -352,7 +352,7 @@ module queue_register_file
         end
         READ_SUM: begin
           register_read_done <= 1'b1;
-          register_read_data <= read_base + {18'd0, read_amount};
+          register_read_data <= read_base + {15'd0, read_amount};
           read_state         <= READ_IDLE;
         end
         default: read_state <= READ_IDLE;

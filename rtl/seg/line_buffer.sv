@@ -3,28 +3,28 @@ module line_buffer (
   input  logic        clk_core,
 
   input  logic        fill_write_enable,
-  input  logic [10:0] fill_address,
+  input  logic [11:0] fill_address,
   input  logic [31:0] fill_data,
   input  logic [3:0]  fill_mask,
 
   input  logic        header_write_enable,
-  input  logic [10:0] header_address,
+  input  logic [11:0] header_address,
   input  logic [31:0] header_data,
   input  logic [3:0]  header_mask,
 
   input  logic        copy_read_enable,
-  input  logic [10:0] copy_address,
+  input  logic [11:0] copy_address,
   output logic [31:0] copy_data
 );
 
-  logic [10:0] shared_address;
+  logic [11:0] shared_address;
 
   assign shared_address = header_write_enable ? header_address : copy_address;
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     // The fill port and the shared port never touch the same slot, so the
     // collision check is switched off to let yosys map a true dual-port EBR.
-    (* no_rw_check *) logic [7:0] lane_memory [2048];
+    (* no_rw_check *) logic [7:0] lane_memory [4096];
 
     // fill port
     always_ff @(posedge clk_core) begin

@@ -50,7 +50,7 @@ module segmenter
   input  logic         result_ready,
   output send_result_t result,
   output logic         frame_sent_pulse,
-  output logic [10:0]  frame_bytes,
+  output logic [13:0]  frame_bytes,
 
   // abort and drain
   input  logic         port_flush,
@@ -58,8 +58,8 @@ module segmenter
   output logic         segmenter_idle
 );
 
-  localparam int FRAME_LIMIT      = 2044;
   localparam int OUTER_BYTES      = 50;
+  localparam int SLOT_BYTES       = 4 * SLOT_WORDS;
   localparam int COPY_QUEUE_DEPTH = 8;
 
   typedef enum logic [2:0] {
@@ -73,7 +73,7 @@ module segmenter
     logic [7:0]  word_count;
     logic [1:0]  shift;
     logic [1:0]  slot;
-    logic [8:0]  word_start;
+    logic [11:0] word_start;
     logic [3:0]  first_mask;
     logic [3:0]  last_mask;
     logic        release_chunk;
@@ -84,7 +84,8 @@ module segmenter
     logic        write;
     logic        high_half;
     logic [1:0]  shift;
-    logic [10:0] address;
+    logic [1:0]  slot;
+    logic [11:0] address;
     logic [3:0]  mask;
     logic        release_chunk;
     logic        close;
@@ -106,9 +107,11 @@ module segmenter
   logic [3:0]  discard_next;
   logic [3:0]  pending_next;
   logic [3:0]  handed_next;
+  logic [3:0]  in_use_next;
+  logic [3:0]  slot_members        [4];
   logic [16:0] slot_offset         [4];
-  logic [10:0] slot_payload_length [4];
-  logic [10:0] slot_frame_length   [4];
+  logic [13:0] slot_payload_length [4];
+  logic [13:0] slot_frame_length   [4];
   logic        slot_first          [4];
   logic        slot_last           [4];
 
@@ -118,7 +121,11 @@ module segmenter
   logic [1:0]  send_result;
   logic        abort_pending;
   logic [7:0]  header_length;
-  logic [10:0] segment_limit;
+  logic [13:0] segment_limit;
+  logic [14:0] largest_frame;
+  logic [1:0]  send_span;
+  logic [3:0]  span_members;
+  logic [3:0]  fill_members;
 
   logic        chunk_held;
   logic        chunk_error;
@@ -129,9 +136,9 @@ module segmenter
   logic        segment_open;
   logic [1:0]  segment_slot;
   logic        segment_first;
-  logic [10:0] segment_room;
-  logic [10:0] segment_bytes;
-  logic [10:0] segment_fill;
+  logic [13:0] segment_room;
+  logic [13:0] segment_bytes;
+  logic [13:0] segment_fill;
   logic [16:0] segment_offset;
   logic [16:0] send_offset;
   logic [1:0]  fill_slot;
@@ -155,7 +162,7 @@ module segmenter
   logic        beat_close;
   logic [10:0] beat_half;
   logic [7:0]  beat_left;
-  logic [8:0]  beat_word;
+  logic [11:0] beat_word;
   logic        beat_writing;
   logic        beat_first;
   logic        take_piece;
@@ -168,24 +175,26 @@ module segmenter
   logic        align_write;
   logic        align_close;
   logic [1:0]  align_shift;
-  logic [10:0] align_address;
+  logic [1:0]  align_slot;
+  logic [11:0] align_address;
   logic [3:0]  align_mask;
   logic [31:0] align_current;
   logic [31:0] align_previous;
   logic        store_valid;
   logic        store_write;
   logic        store_close;
-  logic [10:0] store_address;
+  logic [1:0]  store_slot;
+  logic [11:0] store_address;
   logic [3:0]  store_mask;
   logic [31:0] store_data;
   logic        sum_valid;
   logic        sum_close;
   logic [1:0]  sum_slot;
   logic [16:0] sum_pair;
-  logic [25:0] sum_accumulator;
+  logic [29:0] sum_accumulator;
   logic        fold_valid;
   logic [1:0]  fold_slot;
-  logic [25:0] fold_total;
+  logic [29:0] fold_total;
   logic        close_valid;
   logic [1:0]  close_slot;
   logic [16:0] close_partial;
@@ -211,9 +220,9 @@ module segmenter
   // copy
   logic        copy_active;
   logic [1:0]  copy_slot;
-  logic [8:0]  copy_address;
-  logic [8:0]  copy_words_left;
-  logic [10:0] copy_length;
+  logic [11:0] copy_address;
+  logic [11:0] copy_words_left;
+  logic [13:0] copy_length;
   logic        copy_read;
   logic        copy_data_valid;
   logic        copy_data_last;
@@ -261,9 +270,9 @@ module segmenter
   assign abort_all             = port_flush || link_down_pulse;
 
   // Refuse an encapsulated send whose MSS leaves no inner payload.
+  assign largest_frame = {7'd0, context_info.header_length} + {1'b0, context_info.mss};
   assign context_legal = !context_info.error && context_info.mss != '0 &&
-                         ({7'd0, context_info.header_length} + {1'b0, context_info.mss}
-                          <= 15'(FRAME_LIMIT)) &&
+                         largest_frame <= 15'(FRAME_LIMIT) &&
                          !(context_info.outer && context_info.mss <= 14'(OUTER_BYTES));
 
   always_comb begin
@@ -283,8 +292,18 @@ module segmenter
   assign drain_release = send_state == SEND_DRAIN && pipeline_empty &&
                          ((chunk_held && !chunk_error) || (chunk_take && !chunk.error));
 
+  // Take the span's slots from the fill slot on, wrapping past slot 3
+  always_comb begin
+    case (fill_slot)
+      2'd0:    fill_members = span_members;
+      2'd1:    fill_members = {span_members[2:0], span_members[3]};
+      2'd2:    fill_members = {span_members[1:0], span_members[3:2]};
+      default: fill_members = {span_members[0], span_members[3:1]};
+    endcase
+  end
+
   assign allocate  = send_state == SEND_RUN && !abort_pending && chunk_held && !segment_open &&
-                     !slot_in_use[fill_slot] && queue_credit != '0;
+                     (slot_in_use & fill_members) == '0 && queue_credit != '0;
   assign cut_step  = send_state == SEND_RUN && !abort_pending && chunk_held && segment_open &&
                      !cut_valid;
   assign emit_step = send_state == SEND_RUN && !abort_pending && cut_valid && !piece_valid;
@@ -381,7 +400,7 @@ module segmenter
             end
           end else if (allocate) begin
             segment_open <= 1'b1;
-            fill_slot    <= fill_slot + 2'd1;
+            fill_slot    <= fill_slot + send_span;
           end else if (cut_step) begin
             cut_valid <= 1'b1;
           end else if (emit_step) begin
@@ -423,6 +442,25 @@ module segmenter
     end
   end
 
+  // Size the span from the largest frame of the send, with the last word of the span spare
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      send_span    <= 2'd1;
+      span_members <= 4'b0001;
+    end else if (send_state == SEND_CONTEXT && context_valid) begin
+      if (largest_frame <= 15'(SLOT_BYTES - 4)) begin
+        send_span    <= 2'd1;
+        span_members <= 4'b0001;
+      end else if (largest_frame <= 15'(2 * SLOT_BYTES - 4)) begin
+        send_span    <= 2'd2;
+        span_members <= 4'b0011;
+      end else begin
+        send_span    <= 2'd3;
+        span_members <= 4'b0111;
+      end
+    end
+  end
+
   // planner data
   always_ff @(posedge clk_core) begin
     if (send_take)
@@ -431,7 +469,7 @@ module segmenter
     // Put the payload after the outer header and cut it at the inner MSS.
     if (send_state == SEND_CONTEXT && context_valid) begin
       header_length  <= context_info.header_length + (context_info.outer ? 8'(OUTER_BYTES) : 8'd0);
-      segment_limit  <= context_info.mss[10:0] - (context_info.outer ? 11'(OUTER_BYTES) : 11'd0);
+      segment_limit  <= context_info.mss - (context_info.outer ? 14'(OUTER_BYTES) : 14'd0);
       send_offset    <= '0;
       segment_first  <= 1'b1;
     end
@@ -445,16 +483,16 @@ module segmenter
       segment_slot   <= fill_slot;
       segment_room   <= segment_limit;
       segment_bytes  <= '0;
-      segment_fill   <= {3'd0, header_length};
+      segment_fill   <= {6'd0, header_length};
       segment_offset <= send_offset;
     end
 
     // Cut at the MSS or at the chunk end, whichever comes first.
     if (cut_step) begin
-      cut_length        <= {1'b0, chunk_remaining} < segment_room ? chunk_remaining
+      cut_length        <= {4'd0, chunk_remaining} < segment_room ? chunk_remaining
                                                                   : segment_room[9:0];
-      cut_fills_segment <= segment_room <= {1'b0, chunk_remaining};
-      cut_ends_chunk    <= {1'b0, chunk_remaining} <= segment_room;
+      cut_fills_segment <= segment_room <= {4'd0, chunk_remaining};
+      cut_ends_chunk    <= {4'd0, chunk_remaining} <= segment_room;
     end
 
     if (emit_step) begin
@@ -462,7 +500,7 @@ module segmenter
       piece.shift         <= emit_base[1:0];
       piece.word_count    <= emit_words;
       piece.slot          <= segment_slot;
-      piece.word_start    <= segment_fill[10:2];
+      piece.word_start    <= {segment_slot + segment_fill[13:12], segment_fill[11:2]};
       piece.first_mask    <= 4'b1111 << emit_lane;
       piece.last_mask     <= 4'b1111 >> (2'd3 - emit_end_lane);
       piece.release_chunk <= cut_ends_chunk;
@@ -470,9 +508,9 @@ module segmenter
 
       chunk_address   <= chunk_address + {3'd0, cut_length};
       chunk_remaining <= chunk_remaining - cut_length;
-      segment_room    <= segment_room - {1'b0, cut_length};
-      segment_bytes   <= segment_bytes + {1'b0, cut_length};
-      segment_fill    <= segment_fill + {1'b0, cut_length};
+      segment_room    <= segment_room - {4'd0, cut_length};
+      segment_bytes   <= segment_bytes + {4'd0, cut_length};
+      segment_fill    <= segment_fill + {4'd0, cut_length};
       send_offset     <= send_offset + {7'd0, cut_length};
       if (segment_closes)
         segment_first <= 1'b0;
@@ -483,8 +521,8 @@ module segmenter
   always_ff @(posedge clk_core) begin
     if (emit_step && segment_closes) begin
       slot_offset[segment_slot]         <= segment_offset;
-      slot_payload_length[segment_slot] <= segment_bytes + {1'b0, cut_length};
-      slot_frame_length[segment_slot]   <= segment_fill + {1'b0, cut_length};
+      slot_payload_length[segment_slot] <= segment_bytes + {4'd0, cut_length};
+      slot_frame_length[segment_slot]   <= segment_fill + {4'd0, cut_length};
       slot_first[segment_slot]          <= segment_first;
       slot_last[segment_slot]           <= send_closes;
     end
@@ -545,6 +583,17 @@ module segmenter
       pending_next[close_slot] = 1'b1;
   end
 
+  // Free every slot of a segment's span when its copy ends or it is dropped.
+  always_comb begin
+    in_use_next = slot_in_use;
+    if (copy_done)
+      in_use_next = in_use_next & ~slot_members[copy_slot];
+    if (copy_drop)
+      in_use_next = in_use_next & ~slot_members[copy_queue_head.slot];
+    if (allocate)
+      in_use_next = in_use_next | fill_members;
+  end
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       slot_in_use  <= '0;
@@ -553,6 +602,7 @@ module segmenter
       slot_pending <= '0;
       slot_handed  <= '0;
     end else begin
+      slot_in_use  <= in_use_next;
       slot_discard <= discard_next;
       slot_pending <= pending_next;
       slot_handed  <= handed_next;
@@ -560,16 +610,15 @@ module segmenter
       if (send_take)
         slot_current <= '0;
 
-      if (allocate) begin
-        slot_in_use[fill_slot]  <= 1'b1;
+      if (allocate)
         slot_current[fill_slot] <= 1'b1;
-      end
-
-      if (copy_done)
-        slot_in_use[copy_slot] <= 1'b0;
-      if (copy_drop)
-        slot_in_use[copy_queue_head.slot] <= 1'b0;
     end
+  end
+
+  // Keep the span with the segment's record at its first slot
+  always_ff @(posedge clk_core) begin
+    if (allocate)
+      slot_members[fill_slot] <= fill_members;
   end
 
   //--------------------------------------------------------------------------
@@ -582,7 +631,8 @@ module segmenter
     beat_out.write         = beat_writing;
     beat_out.high_half     = beat_half[0];
     beat_out.shift         = beat_shift;
-    beat_out.address       = {beat_slot, beat_word};
+    beat_out.slot          = beat_slot;
+    beat_out.address       = beat_word;
     beat_out.mask          = (beat_first ? beat_first_mask : 4'b1111) &
                              (beat_left == '0 ? beat_last_mask : 4'b1111);
     beat_out.release_chunk = beat_left == '0 && beat_release;
@@ -619,7 +669,7 @@ module segmenter
       beat_left    <= beat_left - 8'd1;
       beat_writing <= 1'b1;
       if (beat_writing) begin
-        beat_word  <= beat_word + 9'd1;
+        beat_word  <= beat_word + 12'd1;
         beat_first <= 1'b0;
       end
     end
@@ -651,12 +701,12 @@ module segmenter
       close_valid         <= fold_valid;
       chunk_release_pulse <= (ring_valid && ring_beat.release_chunk) || drain_release;
 
-      // Accumulate without an end-around carry; 511 words cannot overflow 26 bits.
+      // Accumulate without an end-around carry; 2,255 words cannot overflow 30 bits.
       // A discarded segment never closes, so its partial sum is cleared here.
       if (send_state == SEND_DISCARD)
         sum_accumulator <= '0;
       else if (sum_valid)
-        sum_accumulator <= sum_close ? '0 : sum_accumulator + {9'd0, sum_pair};
+        sum_accumulator <= sum_close ? '0 : sum_accumulator + {13'd0, sum_pair};
     end
   end
 
@@ -667,6 +717,7 @@ module segmenter
     align_write    <= ring_beat.write;
     align_close    <= ring_beat.close;
     align_shift    <= ring_beat.shift;
+    align_slot     <= ring_beat.slot;
     align_address  <= ring_beat.address;
     align_mask     <= ring_beat.mask;
     align_current  <= ring_beat.high_half ? ring_read_data[63:32] : ring_read_data[31:0];
@@ -675,6 +726,7 @@ module segmenter
     // Shift by the lane difference fixed for the piece.
     store_write   <= align_valid && align_write;
     store_close   <= align_close;
+    store_slot    <= align_slot;
     store_address <= align_address;
     store_mask    <= align_mask;
     case (align_shift)
@@ -686,7 +738,7 @@ module segmenter
 
     // Add the two byte pairs of the written lanes, first byte high.
     sum_close <= store_close;
-    sum_slot  <= store_address[10:9];
+    sum_slot  <= store_slot;
     sum_pair  <= {1'b0, store_mask[0] ? store_data[7:0]   : 8'd0,
                         store_mask[1] ? store_data[15:8]  : 8'd0}
                + {1'b0, store_mask[2] ? store_data[23:16] : 8'd0,
@@ -694,9 +746,9 @@ module segmenter
 
     // Fold once per segment.
     fold_slot     <= sum_slot;
-    fold_total    <= sum_accumulator + {9'd0, sum_pair};
+    fold_total    <= sum_accumulator + {13'd0, sum_pair};
     close_slot    <= fold_slot;
-    close_partial <= {1'b0, fold_total[15:0]} + {7'd0, fold_total[25:16]};
+    close_partial <= {1'b0, fold_total[15:0]} + {3'd0, fold_total[29:16]};
   end
 
   line_buffer buffer (
@@ -706,11 +758,11 @@ module segmenter
     .fill_data           (store_data),
     .fill_mask           (store_mask),
     .header_write_enable (header_write_enable),
-    .header_address      ({header_write_slot, header_write_address}),
+    .header_address      ({header_write_slot, 1'b0, header_write_address}),
     .header_data         (header_write_data),
     .header_mask         (header_write_mask),
     .copy_read_enable    (copy_read),
-    .copy_address        ({copy_slot, copy_address}),
+    .copy_address        (copy_address),
     .copy_data           (tx_data)
   );
 
@@ -849,16 +901,16 @@ module segmenter
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
       copy_slot       <= copy_queue_head.slot;
-      copy_address    <= '0;
+      copy_address    <= {copy_queue_head.slot, 10'd0};
       copy_length     <= slot_frame_length[copy_queue_head.slot];
-      copy_words_left <= 9'((slot_frame_length[copy_queue_head.slot] + 11'd3) >> 2);
+      copy_words_left <= 12'((slot_frame_length[copy_queue_head.slot] + 14'd3) >> 2);
     end else if (copy_read) begin
-      copy_address    <= copy_address + 9'd1;
-      copy_words_left <= copy_words_left - 9'd1;
+      copy_address    <= copy_address + 12'd1;
+      copy_words_left <= copy_words_left - 12'd1;
     end
 
     if (copy_read)
-      copy_data_last <= copy_words_left == 9'd1;
+      copy_data_last <= copy_words_left == 12'd1;
 
     if (copy_done)
       frame_bytes <= copy_length;

@@ -104,7 +104,7 @@ module ouachita_top
   logic [31:0]  flash_control, flash_data;
   logic         flash_control_write_pulse, flash_data_write_pulse, reboot_pulse;
   logic         frame_sent_pulse [PORTS];
-  logic [10:0]  frame_bytes [PORTS];
+  logic [13:0]  frame_bytes [PORTS];
   logic         rx_frame_pulse [PORTS], rx_drop_pulse [PORTS], rx_fcs_error_pulse [PORTS];
   logic         pause_received_pulse [PORTS], pause_sent_pulse [PORTS];
 
