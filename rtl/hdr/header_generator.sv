@@ -1,6 +1,7 @@
 // Port header generator
 module header_generator
-  import tso_pkg::sram_request_t, tso_pkg::send_info_t, tso_pkg::context_t, tso_pkg::segment_t;
+  import tso_pkg::sram_request_t, tso_pkg::send_info_t, tso_pkg::context_t, tso_pkg::segment_t,
+         tso_pkg::FRAME_LIMIT;
 (
   input  logic          clk_core,
   input  logic          rst_core,
@@ -177,7 +178,7 @@ module header_generator
   // never sends an encapsulated flow unwrapped. Bit 10 with bit 9 is rejected
   // as well, because an encapsulated frame carries no inner VLAN tag.
   assign illegal = header_length < 8'd54 || header_length > 8'd188
-                   || 15'(header_length) + 15'(mss) > 15'd2044 || mss == '0 || reserved_set;
+                   || 15'(header_length) + 15'(mss) > 15'(FRAME_LIMIT) || mss == '0 || reserved_set;
 
   always_comb begin
     send_context.header_length = header_length;
@@ -415,14 +416,14 @@ module header_generator
 
   always_ff @(posedge clk_core) begin
     if (length_load) begin
-      logic [11:0] tcp_length;
-      logic [12:0] ip_length;
-      tcp_length = (outer_lengths ? 12'(udp_base_bytes) : 12'(tcp_header_bytes))
-                   + 12'(current.payload_length);
-      ip_length  = (outer_lengths ? 13'd20 : 13'(ip_header_bytes)) + 13'(tcp_length);
+      logic [15:0] tcp_length;
+      logic [15:0] ip_length;
+      tcp_length = (outer_lengths ? 16'(udp_base_bytes) : 16'(tcp_header_bytes))
+                   + 16'(current.payload_length);
+      ip_length  = (outer_lengths ? 16'd20 : 16'(ip_header_bytes)) + tcp_length;
 
-      segment_tcp_length <= 16'(tcp_length);
-      segment_ip_length  <= 16'(ip_length);
+      segment_tcp_length <= tcp_length;
+      segment_ip_length  <= ip_length;
     end
   end
 
