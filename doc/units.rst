@@ -172,7 +172,7 @@ card-to-host arbiter.
      - Register outputs
 
 Counter inputs per port, each a one-cycle increment pulse in the core domain:
-``frame_sent_pulse`` with ``frame_bytes[10:0]`` from the segmenter, and
+``frame_sent_pulse`` with ``frame_bytes[13:0]`` from the segmenter, and
 ``rx_frame_pulse``, ``rx_drop_pulse``, ``rx_fcs_error_pulse``,
 ``pause_received_pulse``, ``pause_sent_pulse`` from the MAC and receive check.
 The queue manager keeps the counters.
@@ -262,7 +262,7 @@ to the MAC and the send result.
    * - ``result_*``
      - stream out
      - To the queue manager
-   * - ``frame_sent_pulse``, ``frame_bytes[10:0]``
+   * - ``frame_sent_pulse``, ``frame_bytes[13:0]``
      - out
      - Counter pulse
    * - ``port_flush``, ``link_down_pulse``, ``segmenter_idle``
