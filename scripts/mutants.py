@@ -5,6 +5,8 @@
 #       append them to the table. Rows are never removed or redrawn.
 # run:  apply each row to a fresh copy of the tree and run its check, which
 #       must fail. A row whose line has gone is reported and counts as a miss.
+#       Each check also runs once on a clean copy, and a row counts as caught
+#       only if its check passed there.
 #
 # A draw can be aimed at units (folders or files) and at lines that match a
 # pattern, and the line is still drawn at random among the matching ones.
@@ -181,24 +183,26 @@ def locate(lines, row):
     return matches[0] if len(matches) == 1 else None
 
 def run_row(row, tracked, timeout, logs):
-    # copy the tree and plant the fault
+    # copy the tree and plant the fault, or leave it clean for a baseline
     work = tempfile.mkdtemp(prefix=f"mutant{row['id']}_")
     try:
         for path in tracked:
             if os.path.isfile(path):
                 os.makedirs(os.path.join(work, os.path.dirname(path)), exist_ok=True)
                 shutil.copy2(path, os.path.join(work, path))
-        target = os.path.join(work, row["file"])
-        with open(target) as handle:
-            lines = handle.read().split("\n")
-        index = locate(lines, row)
-        if index is None:
-            return False, f"line gone in {row['file']}:{row['line']}, counted as a miss"
-        moved = "" if index + 1 == int(row["line"]) else f", line now {index + 1}"
-        indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
-        lines[index] = indent + row["mutant"]
-        with open(target, "w") as handle:
-            handle.write("\n".join(lines))
+        moved = ""
+        if row["file"]:
+            target = os.path.join(work, row["file"])
+            with open(target) as handle:
+                lines = handle.read().split("\n")
+            index = locate(lines, row)
+            if index is None:
+                return "gone", f"line gone in {row['file']}:{row['line']}, counted as a miss"
+            moved = "" if index + 1 == int(row["line"]) else f", line now {index + 1}"
+            indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+            lines[index] = indent + row["mutant"]
+            with open(target, "w") as handle:
+                handle.write("\n".join(lines))
         os.makedirs(os.path.join(work, "build"), exist_ok=True)
 
         # run the check in the copy with its own build folder
@@ -212,11 +216,11 @@ def run_row(row, tracked, timeout, logs):
                 result = subprocess.run(row["check"], shell=True, cwd=work, stdout=log, stderr=subprocess.STDOUT,
                                         env=environment, timeout=timeout)
             except subprocess.TimeoutExpired:
-                return False, f"check timed out after {timeout} s{moved}, counted as a miss, log {log_path}"
+                return "timeout", f"check timed out after {timeout} s{moved}, counted as a miss, log {log_path}"
         seconds = time.time() - start
         if result.returncode != 0:
-            return True, f"caught in {seconds:.0f} s{moved}, log {log_path}"
-        return False, f"MISSED in {seconds:.0f} s{moved}, the check passed on the faulty copy, log {log_path}"
+            return "failed", f"caught in {seconds:.0f} s{moved}, log {log_path}"
+        return "passed", f"MISSED in {seconds:.0f} s{moved}, the check passed on the faulty copy, log {log_path}"
     finally:
         shutil.rmtree(work, ignore_errors=True)
 
@@ -236,24 +240,46 @@ def run(arguments):
             continue
         selected.append(row)
 
-    # run the rows side by side and report each as it ends
-    caught = missed = 0
+    # run each check once on a clean copy, then the rows, side by side
+    checks = sorted({row["check"] for row in selected})
+    clean = {}
+    verdicts = {}
     start = time.time()
-    print(f"mutants: {len(selected)} rows, {arguments.jobs} at a time", flush=True)
+    print(f"mutants: {len(selected)} rows and {len(checks)} clean runs of their checks, {arguments.jobs} at a time",
+          flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
+        for number, check in enumerate(checks, 1):
+            baseline = {"id": f"_clean{number}", "file": "", "line": "0", "check": check}
+            print(f"clean run {number}: check: {check}", flush=True)
+            futures[pool.submit(run_row, baseline, tracked, arguments.timeout, logs)] = baseline
         for row in selected:
             print(f"mutant {row['id']}: {row['file']}:{row['line']} {row['operator']}, check: {row['check']}",
                   flush=True)
             futures[pool.submit(run_row, row, tracked, arguments.timeout, logs)] = row
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
-            was_caught, message = future.result()
+            outcome, message = future.result()
+            if not row["file"]:
+                clean[row["check"]] = outcome == "passed"
+                state = {"passed": "passed", "failed": "FAILED", "timeout": "TIMED OUT"}[outcome]
+                print(f"clean run {row['id'][6:]}: {state} without a fault, log {message.rsplit('log ', 1)[-1]}",
+                      flush=True)
+                continue
+            verdicts[row["id"]] = outcome
             print(f"mutant {row['id']}: {message}", flush=True)
-            if was_caught:
-                caught += 1
-            else:
-                missed += 1
+
+    # a fault counts as caught only by a check that passes without it
+    caught = missed = 0
+    for row in selected:
+        caught_here = verdicts[row["id"]] == "failed"
+        if caught_here and not clean[row["check"]]:
+            print(f"mutant {row['id']}: not counted as caught, its check does not pass on the clean tree", flush=True)
+            caught_here = False
+        if caught_here:
+            caught += 1
+        else:
+            missed += 1
     print(f"mutants: wall time {time.time() - start:.0f} s")
     print(f"mutants: {caught} passed, {missed} failed")
     if caught < 3:
