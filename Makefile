@@ -196,7 +196,10 @@ rate:
 # out-of-context timing of the units, a third above their clocks
 # Fetch uses the heap placer: out of context the static placer did not spread
 # its distributed RAM and ran for over half an hour without converging.
+# The whole MAC is timed as well, because its FIFOs' depths and modes are set
+# where mac instantiates them and the units alone keep the defaults.
 OOC_SEED ?= 1
+OOC_UNITS := segmenter fetch host_link_core mac_transmit mac_receive mac receive_check sram_controller header_generator
 ooc:
 	mkdir -p $(BUILD)/ooc
 	status=0; \
@@ -208,13 +211,16 @@ ooc:
 	bash flow/ooc.sh mac_transmit $(OOC_SEED) clk_gtx=167 -- rtl/mac/mac_crc.sv rtl/mac/mac_transmit.sv \
 	  > $(BUILD)/ooc/mac_transmit.txt 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
+	bash flow/ooc.sh mac_receive $(OOC_SEED) clk_rx=167 -- rtl/mac/mac_crc.sv rtl/mac/mac_receive.sv \
+	  > $(BUILD)/ooc/mac_receive.txt 2>&1 & first=$$!; \
+	bash flow/ooc.sh mac $(OOC_SEED) clk_core=100 clk_gtx=167 clk_gtx90=167 rgmii_rxc=167 -- \
+	  rtl/sys/reset_release.sv rtl/mac/*.sv > $(BUILD)/ooc/mac.txt 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
 	bash flow/ooc.sh receive_check $(OOC_SEED) clk_core=100 -- rtl/rx/*.sv > $(BUILD)/ooc/receive_check.txt 2>&1 & first=$$!; \
 	bash flow/ooc.sh sram_controller $(OOC_SEED) clk_core=100 clk_sram=133 -- rtl/sram/*.sv > $(BUILD)/ooc/sram_controller.txt 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	bash flow/ooc.sh header_generator $(OOC_SEED) clk_core=100 -- rtl/hdr/*.sv > $(BUILD)/ooc/header_generator.txt 2>&1 || status=1; \
-	cat $(BUILD)/ooc/segmenter.txt $(BUILD)/ooc/fetch.txt $(BUILD)/ooc/host_link_core.txt \
-	  $(BUILD)/ooc/mac_transmit.txt $(BUILD)/ooc/receive_check.txt $(BUILD)/ooc/sram_controller.txt \
-	  $(BUILD)/ooc/header_generator.txt; \
+	cat $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit).txt); \
 	exit $$status
 
 # sizes of the header generator and the segmenter, each synthesized alone
