@@ -2,7 +2,8 @@
 module mac_frame_fifo #(
   parameter int WIDTH           = 36,
   parameter int DEPTH_BITS      = 10,
-  parameter bit OUTPUT_REGISTER = 1'b0
+  parameter bit OUTPUT_REGISTER = 1'b0,
+  parameter bit CUT_THROUGH     = 1'b0
 ) (
   input  logic             write_clock,
   input  logic             write_reset,
@@ -49,6 +50,12 @@ module mac_frame_fifo #(
   (* async_reg = "true" *) logic [POINTER_BITS-1:0] commit_gray_sync [2];
   (* async_reg = "true" *) logic [1:0] read_alive_sync, write_alive_sync;
 
+  // Publish every word at once in cut-through mode, which never drops
+  // The commit registers then follow the write pointer one step at a time, so the Gray code that
+  // crosses changes in one bit a write.
+  wire commit = CUT_THROUGH || write_commit;
+  wire drop   = !CUT_THROUGH && write_drop;
+
   // Write side
   always_ff @(posedge write_clock) begin
     if (write_enable) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
@@ -68,11 +75,11 @@ module mac_frame_fifo #(
       read_gray_sync[1] <= read_gray_sync[0];
       read_seen         <= from_gray(read_gray_sync[1]);
       read_alive_sync   <= {read_alive_sync[0], 1'b1};
-      if (write_drop) begin
+      if (drop) begin
         write_pointer <= commit_pointer;
       end else if (write_enable) begin
         write_pointer <= write_pointer + 1'b1;
-        if (write_commit) begin
+        if (commit) begin
           commit_pointer <= write_pointer + 1'b1;
           commit_gray    <= to_gray(write_pointer + 1'b1);
         end
