@@ -34,7 +34,8 @@ module mac (
   input  logic [47:0] mac_address,
   output logic        pause_received_pulse,
   output logic        pause_sent_pulse,
-  output logic        rx_fcs_error_pulse
+  output logic        rx_fcs_error_pulse,
+  output logic        rx_oversize_pulse
 );
   // The RXC ball drives a global clock directly
   assign clk_rx = rgmii_rxc;
@@ -156,7 +157,7 @@ module mac (
   end
   IDDRX1F control_in (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
-  logic        receive_write_enable, receive_commit, receive_drop, receive_space, receive_write_reset;
+  logic        receive_write_enable, receive_commit, receive_space, receive_write_reset;
   logic [35:0] receive_write_data;
   logic        receive_read_enable, receive_available, receive_open;
   logic [35:0] receive_read_data;
@@ -165,15 +166,16 @@ module mac (
     .clk_rx, .reset(receive_write_reset),
     .ctl_rise, .ctl_fall, .data_rise, .data_fall,
     .write_enable(receive_write_enable), .write_data(receive_write_data),
-    .write_commit(receive_commit), .write_drop(receive_drop), .write_space(receive_space),
+    .write_commit(receive_commit), .write_space(receive_space),
     .pause_toggle(receive_pause_toggle), .pause_quanta(receive_pause_quanta)
   );
 
+  // Pass received words on as they arrive, so that a jumbo frame needs no room for all of it
   /* verilator lint_off PINCONNECTEMPTY */
-  mac_frame_fifo #(.WIDTH(36), .DEPTH_BITS(10)) receive_fifo (
+  mac_frame_fifo #(.WIDTH(36), .DEPTH_BITS(10), .CUT_THROUGH(1'b1)) receive_fifo (
     .write_clock(clk_rx), .write_reset(rst_rx),
     .write_enable(receive_write_enable), .write_data(receive_write_data),
-    .write_commit(receive_commit), .write_drop(receive_drop),
+    .write_commit(receive_commit), .write_drop(1'b0),
     .write_space(receive_space), .write_open(), .write_side_reset(receive_write_reset),
     .read_clock(clk_core), .read_reset(rst_core),
     .read_enable(receive_read_enable), .read_data(receive_read_data),
@@ -221,6 +223,7 @@ module mac (
   end
 
   // Close a frame that a receive reset cut off, so that the next frame is never spliced on
+  // The reset is still seen when the closing word is taken, so taking it wins over setting it again.
   logic delivering, closing;
   (* async_reg = "true" *) logic [1:0] receive_reset_seen;
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -230,8 +233,8 @@ module mac (
       closing            <= 1'b0;
     end else begin
       receive_reset_seen <= {receive_reset_seen[0], receive_read_reset};
-      if (receive_reset_seen[1] && delivering) closing <= 1'b1;
-      else if (take && closing) closing <= 1'b0;
+      if (take && closing) closing <= 1'b0;
+      else if (receive_reset_seen[1] && delivering) closing <= 1'b1;
       if (take) delivering <= !rx_last;
     end
   end
@@ -253,6 +256,8 @@ module mac (
   end
 
   // Counter pulses
+  // A last word without the good flag names its reason in data bits 31:30: 0 a bad FCS, runt or
+  // RX_ER, 1 oversize, 2 no room in the FIFO (counted by the receive check) and 3 a PAUSE frame.
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [2:0] pause_core_sync = '0;
   (* async_reg = "true" *) logic [2:0] sent_core_sync = '0;
@@ -266,5 +271,7 @@ module mac (
 
   assign pause_received_pulse = !rst_core && (pause_core_sync[2] ^ pause_core_sync[1]);
   assign pause_sent_pulse     = !rst_core && (sent_core_sync[2] ^ sent_core_sync[1]);
-  assign rx_fcs_error_pulse   = take && rx_last && !rx_fcs_ok && !closing;
+  wire   frame_failed         = take && rx_last && !rx_fcs_ok && !closing;
+  assign rx_fcs_error_pulse   = frame_failed && rx_data[31:30] == 2'd0;
+  assign rx_oversize_pulse    = frame_failed && rx_data[31:30] == 2'd1;
 endmodule

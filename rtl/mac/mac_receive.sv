@@ -2,7 +2,7 @@
 module mac_receive
   import mac_crc::*;
 #(
-  parameter int MAX_BYTES = 1536
+  parameter int MAX_BYTES = 9022
 ) (
   input  logic        clk_rx,
   input  logic        reset,
@@ -15,7 +15,6 @@ module mac_receive
   output logic        write_enable,
   output logic [35:0] write_data,
   output logic        write_commit,
-  output logic        write_drop,
   input  logic        write_space,
 
   output logic        pause_toggle,
@@ -44,18 +43,18 @@ module mac_receive
   state_t      state = IDLE;
   /* verilator lint_on PROCASSINIT */
   logic [31:0] crc;
-  logic [10:0] count;
+  logic [13:0] count;
   logic [31:0] delay;
   logic [2:0]  delay_fill;
   logic [23:0] partial;
   logic [1:0]  fill;
   logic [31:0] pending;
   logic        pending_valid;
-  logic        bad, overflow, pause_match, truncated, long_enough;
+  logic        bad, overflow, opened, pause_match, oversize, long_enough;
   logic [15:0] quanta;
 
   // Hold the four newest bytes back, so that the FCS never enters the FIFO
-  wire        push = state == DATA && rx_valid && delay_fill == 3'd4 && !truncated;
+  wire        push = state == DATA && rx_valid && delay_fill == 3'd4 && !oversize;
   wire [7:0]  pushed = delay[31:24];
   wire        frame_end = state == DATA && !rx_valid;
   wire        good = crc == CRC_RESIDUE && !bad && long_enough;
@@ -79,10 +78,25 @@ module mac_receive
     endcase
   endfunction
 
+  // Name why a frame is not passed on, in data bits 31:30 of its last word
+  localparam logic [1:0] REASON_BAD      = 2'd0;
+  localparam logic [1:0] REASON_OVERSIZE = 2'd1;
+  localparam logic [1:0] REASON_NO_ROOM  = 2'd2;
+  localparam logic [1:0] REASON_PAUSE    = 2'd3;
+
+  logic [1:0] reason;
+  always_comb begin
+    if (oversize)         reason = REASON_OVERSIZE;
+    else if (!good)       reason = REASON_BAD;
+    else if (pause_match) reason = REASON_PAUSE;
+    else                  reason = REASON_NO_ROOM;
+  end
+  wire passed = good && !oversize && !pause_match && !overflow;
+
   // Write full words one byte late, so that the last word can carry the end flags
   // Every FIFO write is registered, and the last word follows the frame end by a cycle, to keep the
   // CRC check and the pointer adders in separate cycles.
-  logic        final_write, final_drop;
+  logic        final_write;
   logic [35:0] final_data;
 
   always_ff @(posedge clk_rx or posedge reset) begin
@@ -90,12 +104,10 @@ module mac_receive
       write_enable <= 1'b0;
       write_data   <= '0;
       write_commit <= 1'b0;
-      write_drop   <= 1'b0;
     end else begin
       write_enable <= push_write && !overflow && write_space;
       write_data   <= {2'd3, 1'b0, 1'b0, pending};
       write_commit <= 1'b0;
-      write_drop   <= final_drop;
       if (final_write) begin
         write_enable <= 1'b1;
         write_commit <= 1'b1;
@@ -104,19 +116,20 @@ module mac_receive
     end
   end
 
+  // End every frame that has a word in the FIFO with a last word, which needs no space check
+  // The space flag keeps three words in hand and data words are four cycles apart, so every data word
+  // written leaves room for the last one. A frame with no word in the FIFO is closed
+  // only when the flag shows room, and is lost uncounted otherwise.
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
       final_write <= 1'b0;
-      final_drop  <= 1'b0;
       final_data  <= '0;
     end else begin
-      final_write <= 1'b0;
-      final_drop  <= 1'b0;
+      final_write <= frame_end && end_write && (opened || write_space);
       if (frame_end) begin
-        if (overflow || !end_write || !write_space || (good && pause_match)) final_drop <= 1'b1;
-        else final_write <= 1'b1;
-        if (fill != '0) final_data <= {fill - 2'd1, 1'b1, good, 8'h00, partial};
-        else            final_data <= {2'd3, 1'b1, good, pending};
+        if (fill != '0) final_data <= {fill - 2'd1, 1'b1, passed, 8'h00, partial};
+        else            final_data <= {2'd3, 1'b1, passed, pending};
+        if (!passed) final_data[31:30] <= reason;
       end
     end
   end
@@ -134,8 +147,9 @@ module mac_receive
       pending_valid <= 1'b0;
       bad           <= 1'b0;
       overflow      <= 1'b0;
+      opened        <= 1'b0;
       pause_match   <= 1'b0;
-      truncated     <= 1'b0;
+      oversize      <= 1'b0;
       long_enough   <= 1'b0;
       quanta        <= '0;
     end else begin
@@ -153,8 +167,9 @@ module mac_receive
           pending_valid <= 1'b0;
           bad           <= 1'b0;
           overflow      <= 1'b0;
+          opened        <= 1'b0;
           pause_match   <= 1'b1;
-          truncated     <= 1'b0;
+          oversize      <= 1'b0;
           long_enough   <= 1'b0;
         end
 
@@ -172,19 +187,22 @@ module mac_receive
             crc   <= crc32_byte(crc, rx_byte);
             delay <= {delay[23:0], rx_byte};
             if (delay_fill != 3'd4) delay_fill <= delay_fill + 1'b1;
-            if (!truncated) count <= count + 1'b1;
-            if (count == 11'(MAX_BYTES + 3)) truncated <= 1'b1;
-            if (count == 11'd63) long_enough <= 1'b1;
-            if (rx_error || truncated) bad <= 1'b1;
+            // Mark a frame oversize at its first byte past the limit, FCS included
+            if (!oversize) count <= count + 1'b1;
+            if (count == 14'(MAX_BYTES)) oversize <= 1'b1;
+            if (count == 14'd63) long_enough <= 1'b1;
+            if (rx_error) bad <= 1'b1;
 
             // Check the PAUSE fields and keep the quanta
-            if (count[10:5] == '0 && !pause_byte_ok(count[4:0], rx_byte)) pause_match <= 1'b0;
-            if (count == 11'd16) quanta[15:8] <= rx_byte;
-            if (count == 11'd17) quanta[7:0]  <= rx_byte;
+            if (count[13:5] == '0 && !pause_byte_ok(count[4:0], rx_byte)) pause_match <= 1'b0;
+            if (count == 14'd16) quanta[15:8] <= rx_byte;
+            if (count == 14'd17) quanta[7:0]  <= rx_byte;
 
             // Pack the byte that leaves the delay line
+            // A word refused for lack of space ends the frame's data, and its last word says so.
             if (push) begin
               if (push_write && !write_space) overflow <= 1'b1;
+              if (push_write && write_space && !overflow) opened <= 1'b1;
               case (fill)
                 2'd0: partial[7:0]   <= pushed;
                 2'd1: partial[15:8]  <= pushed;
@@ -216,7 +234,7 @@ module mac_receive
   logic [15:0] held_quanta = '0;
   /* verilator lint_on PROCASSINIT */
   always_ff @(posedge clk_rx) begin
-    if (frame_end && good && pause_match) begin
+    if (frame_end && good && !oversize && pause_match) begin
       toggle      <= !toggle;
       held_quanta <= quanta;
     end
