@@ -27,9 +27,9 @@ module receive_check
   output logic        rx_drop_pulse
 );
   localparam int          MIN_FRAME      = 60;
-  localparam int          MAX_FRAME      = 1522;
-  localparam logic [8:0]  MAX_BEATS      = 9'((MAX_FRAME + 7) / 8 * 2);
-  localparam logic [3:0]  LAST_STEP      = 4'd8;
+  localparam int          MAX_FRAME      = 9018;
+  localparam logic [11:0] MAX_BEATS      = 12'((MAX_FRAME + 7) / 8 * 2);
+  localparam logic [3:0]  HEADER_STEP    = 4'd7;
 
   typedef enum logic [1:0] {START, RECEIVE, FINISH} state_t;
 
@@ -51,31 +51,38 @@ module receive_check
     end
   end
 
-  // Buffer pointers, 1,024 words with one wrap bit
-  logic [63:0] buffer [1024];
-  logic [10:0] write_pointer, commit_pointer, read_pointer;
+  // Buffer pointers, 4,096 words with one wrap bit
+  logic [63:0] buffer [4096];
+  logic [12:0] write_pointer, commit_pointer, read_pointer;
   logic        write_enable;
-  logic [9:0]  write_address;
+  logic [11:0] write_address;
   logic [63:0] write_data;
-  wire         room = write_pointer[10] == read_pointer[10] || write_pointer[9:0] != read_pointer[9:0];
+  logic        room;
 
   // Frame in progress
-  logic [8:0]  beat_index;
+  // A frame is stored as packets of up to 255 payload words, each behind a header word, so header k
+  // sits 256k words after the frame's first header. The slot of a further header is skipped only when
+  // a word follows a full group.
+  logic [11:0] beat_index;
   logic [31:0] lower_beat;
   logic [15:0] upper_half;
-  logic [11:0] frame_length;
+  logic [14:0] frame_length;
   logic        frame_fcs_ok, no_room;
+  logic [1:0]  frame_reason;
+  logic [7:0]  group_words;
+  logic [2:0]  packets;
+  wire         group_full = group_words == 8'd255;
   wire         word_due = take && (beat_index[0] || rx_last) && beat_index < MAX_BEATS;
   wire         data_write = word_due && room && !no_room;
 
   // Parse and checksum pipeline
   logic        aligned_valid, in_l3;
   logic [31:0] aligned_word;
-  logic [8:0]  aligned_index, relative;
+  logic [11:0] aligned_index, relative;
   logic [31:0] header_masked, segment_masked;
   logic [16:0] header_pair, segment_pair;
   logic [20:0] header_sum;
-  logic [25:0] segment_sum;
+  logic [28:0] segment_sum;
   logic [16:0] header_fold, segment_fold;
 
   // Header fields
@@ -88,23 +95,25 @@ module receive_check
   logic [16:0] segment_length;
   logic        length_fits;
   logic [55:0] header_fields;
+  logic [2:0]  header_index;
+  logic [11:0] header_offset;
 
   // Locate the word against the IP header, which starts 14 or 18 bytes in, so on a 32-bit boundary of
   // the realigned stream. Aligned word n leaves with beat n + 1, and the VLAN tag is seen in beat 3.
   wire         type_ipv4 = ether_type == 16'h0800;
   wire         type_ipv6 = ether_type == 16'h86DD;
-  wire  [8:0]  l3_beat = vlan ? 9'd5 : 9'd4;
+  wire  [11:0] l3_beat = vlan ? 12'd5 : 12'd4;
   wire  [3:0]  segment_start = type_ipv6 ? 4'd10 : ihl;
   wire  [14:0] end_word = ip_length[16:2];
 
-  wire near = relative[8:4] == '0;
+  wire near = relative[11:4] == '0;
   wire header_region  = in_l3 && type_ipv4 && near && (relative[3:0] < 4'd5 || relative[3:0] < ihl);
   wire address_region = in_l3 && near &&
                         (type_ipv4 ? (relative[3:0] == 4'd3 || relative[3:0] == 4'd4)
                                    : (type_ipv6 && relative[3:0] >= 4'd2 && relative[3:0] <= 4'd9));
   wire segment_region = in_l3 && (type_ipv4 || type_ipv6) && !(near && relative[3:0] < 4'd5) &&
-                        !(near && relative[3:0] < segment_start) && {6'd0, relative} <= end_word;
-  wire segment_partial = {6'd0, relative} == end_word;
+                        !(near && relative[3:0] < segment_start) && {3'd0, relative} <= end_word;
+  wire segment_partial = {3'd0, relative} == end_word;
 
   logic [3:0] segment_lanes;
   always_comb begin
@@ -121,7 +130,7 @@ module receive_check
   wire       is_tcp = l3_good && whole && protocol == 8'd6 &&
                       (segment_length[16:5] != '0 || segment_length[4:0] >= 5'd20);
   wire       is_udp = l3_good && whole && protocol == 8'd17 && segment_length[16:3] != '0;
-  // Compare the fold without its end-around carry. A fold that carries is at most 0x103FE, so only a
+  // Compare the fold without its end-around carry. A fold that carries is at most 0x11FFE, so only a
   // fold of exactly 0x0FFFF ends as 0xFFFF.
   wire       header_ok = is_ipv4 && l3_good && header_fold == 17'h0FFFF;
   wire       segment_ok = (is_tcp || is_udp) &&
@@ -129,22 +138,27 @@ module receive_check
                            (is_udp && is_ipv4 && udp_zero));
   wire [7:0] check_result = {1'b0, vlan, is_udp, is_tcp, is_ipv6, is_ipv4, segment_ok, header_ok};
   wire       keep = frame_fcs_ok && !no_room &&
-                    frame_length >= 12'(MIN_FRAME) && frame_length <= 12'(MAX_FRAME);
-  wire [7:0] payload_words = 8'((frame_length + 12'd7) >> 3);
+                    frame_length >= 15'(MIN_FRAME) && frame_length <= 15'(MAX_FRAME);
+  wire       last_packet = header_index == packets - 3'd1;
+  wire [3:0] commit_step = HEADER_STEP + {1'b0, packets};
 
   // Sequence each frame
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       state          <= START;
       step           <= '0;
-      write_pointer  <= 11'd1;
+      write_pointer  <= 13'd1;
       commit_pointer <= '0;
       beat_index     <= '0;
       lower_beat     <= '0;
       upper_half     <= '0;
       frame_length   <= '0;
       frame_fcs_ok   <= 1'b0;
+      frame_reason   <= '0;
       no_room        <= 1'b0;
+      group_words    <= '0;
+      packets        <= 3'd1;
+      header_index   <= '0;
       write_enable   <= 1'b0;
       write_address  <= '0;
       write_data     <= '0;
@@ -167,7 +181,7 @@ module receive_check
 
         RECEIVE: begin
           if (take) begin
-            if (beat_index != 9'h1FF) beat_index <= beat_index + 1'b1;
+            if (beat_index != 12'hFFF) beat_index <= beat_index + 1'b1;
             if (!beat_index[0]) lower_beat <= beat;
             upper_half <= beat[31:16];
 
@@ -177,21 +191,26 @@ module receive_check
             aligned_index <= beat_index - 1'b1;
             in_l3         <= beat_index >= l3_beat;
             relative      <= beat_index - l3_beat;
-            if (beat_index == 9'd3) vlan <= beat[15:0] == 16'h0081;
+            if (beat_index == 12'd3) vlan <= beat[15:0] == 16'h0081;
 
-            // Store a 64-bit word on every second beat and on the last
+            // Store a 64-bit word on every second beat and on the last, past the next header's slot
+            // when the group is full
             if (word_due && !room) no_room <= 1'b1;
             if (data_write) begin
               write_enable  <= 1'b1;
-              write_address <= write_pointer[9:0];
+              write_address <= group_full ? write_pointer[11:0] + 12'd1 : write_pointer[11:0];
               write_data    <= beat_index[0] ? {beat, lower_beat} : {32'd0, beat};
-              write_pointer <= write_pointer + 1'b1;
+              write_pointer <= write_pointer + (group_full ? 13'd2 : 13'd1);
+              group_words   <= group_full ? 8'd1 : group_words + 1'b1;
+              if (group_full) packets <= packets + 1'b1;
             end
 
             if (rx_last) begin
-              frame_length <= {1'b0, beat_index, 2'b00} + {10'd0, rx_last_bytes} + 12'd1;
+              frame_length <= {1'b0, beat_index, 2'b00} + {13'd0, rx_last_bytes} + 15'd1;
               frame_fcs_ok <= rx_fcs_ok;
+              frame_reason <= rx_data[31:30];
               step         <= '0;
+              header_index <= '0;
               state        <= FINISH;
             end
           end
@@ -209,15 +228,17 @@ module receive_check
             relative      <= beat_index - l3_beat;
           end
 
-          // Write the packet header into the slot ahead of the frame
-          if (step == LAST_STEP - 4'd1 && keep) begin
+          // Write one packet header a cycle into the slots ahead of each group
+          if (step >= HEADER_STEP - 4'd1) header_index <= header_index + 1'b1;
+          if (step >= HEADER_STEP && step != commit_step && keep) begin
             write_enable  <= 1'b1;
-            write_address <= commit_pointer[9:0];
+            write_address <= commit_pointer[11:0] + header_offset;
             write_data    <= {header_fields, crc8_word({header_fields, 8'd0})};
           end
 
           // Commit or drop the frame
-          if (step == LAST_STEP) begin
+          // A frame that the MAC cut for lack of FIFO room is counted here, and its other failures there.
+          if (step == commit_step) begin
             if (keep) begin
               commit_pointer <= write_pointer;
               write_pointer  <= write_pointer + 1'b1;
@@ -225,9 +246,11 @@ module receive_check
               write_pointer  <= commit_pointer + 1'b1;
             end
             rx_frame_pulse <= keep;
-            rx_drop_pulse  <= frame_fcs_ok && !keep;
+            rx_drop_pulse  <= frame_fcs_ok ? !keep : frame_reason == 2'd2;
             beat_index     <= '0;
             no_room        <= 1'b0;
+            group_words    <= '0;
+            packets        <= 3'd1;
             state          <= RECEIVE;
           end
         end
@@ -249,22 +272,22 @@ module receive_check
       udp_zero      <= 1'b0;
       udp_word_next <= 1'b0;
     end else if (aligned_valid) begin
-      if (aligned_index == 9'd2) ether_type <= {aligned_word[23:16], aligned_word[31:24]};
-      if (aligned_index == 9'd3 && vlan) ether_type <= {aligned_word[23:16], aligned_word[31:24]};
-      if (in_l3 && relative == 9'd0) begin
+      if (aligned_index == 12'd2) ether_type <= {aligned_word[23:16], aligned_word[31:24]};
+      if (aligned_index == 12'd3 && vlan) ether_type <= {aligned_word[23:16], aligned_word[31:24]};
+      if (in_l3 && relative == 12'd0) begin
         version <= aligned_word[7:4];
         ihl     <= aligned_word[3:0];
         if (type_ipv4) ip_length <= {1'b0, aligned_word[23:16], aligned_word[31:24]};
       end
-      if (in_l3 && relative == 9'd1) begin
+      if (in_l3 && relative == 12'd1) begin
         fragment <= aligned_word[21:16] != '0 || aligned_word[31:24] != '0;
         if (type_ipv6) begin
           ip_length <= {1'b0, aligned_word[7:0], aligned_word[15:8]} + 17'd40;
           protocol  <= aligned_word[23:16];
         end
       end
-      if (in_l3 && relative == 9'd2 && type_ipv4) protocol <= aligned_word[15:8];
-      udp_word_next <= in_l3 && relative == {5'd0, segment_start};
+      if (in_l3 && relative == 12'd2 && type_ipv4) protocol <= aligned_word[15:8];
+      udp_word_next <= in_l3 && relative == {8'd0, segment_start};
       if (udp_word_next) udp_zero <= {aligned_word[23:16], aligned_word[31:24]} == '0;
     end
   end
@@ -283,6 +306,7 @@ module receive_check
       segment_length <= '0;
       length_fits    <= 1'b0;
       header_fields  <= '0;
+      header_offset  <= '0;
     end else begin
       header_masked <= aligned_valid && header_region ? aligned_word : '0;
       for (int k = 0; k < 4; k++)
@@ -297,21 +321,25 @@ module receive_check
       segment_pair <= {1'b0, segment_masked[7:0], segment_masked[15:8]} +
                       {1'b0, segment_masked[23:16], segment_masked[31:24]};
 
-      if (state == FINISH && step == LAST_STEP) begin
+      if (state == FINISH && step == commit_step) begin
         header_sum  <= '0;
         segment_sum <= '0;
       end else begin
         header_sum  <= header_sum + {4'd0, header_pair};
-        segment_sum <= segment_sum + {9'd0, segment_pair};
+        segment_sum <= segment_sum + {12'd0, segment_pair};
       end
 
       // Fold both sums
       segment_length <= ip_length - {11'd0, segment_start, 2'b00};
-      length_fits    <= ip_length + (vlan ? 17'd18 : 17'd14) <= {5'd0, frame_length};
+      length_fits    <= ip_length + (vlan ? 17'd18 : 17'd14) <= {2'd0, frame_length};
       header_fold    <= {1'b0, header_sum[15:0]} + {12'd0, header_sum[20:16]};
-      segment_fold   <= {1'b0, segment_sum[15:0]} + {7'd0, segment_sum[25:16]};
+      segment_fold   <= {1'b0, segment_sum[15:0]} + {4'd0, segment_sum[28:16]};
 
-      header_fields <= {PT_RX_FRAME, payload_words, PORT, frame_length, check_result, 18'd0};
+      // Build the header of packet header_index, with the frame length's top bits, the packet index
+      // and a flag for further packets behind the check result
+      header_fields <= {PT_RX_FRAME, last_packet ? group_words : 8'd255, PORT, frame_length[11:0], check_result,
+                        frame_length[13:12], header_index, !last_packet, 12'd0};
+      header_offset <= {1'b0, header_index, 8'd0};
     end
   end
 
@@ -320,12 +348,12 @@ module receive_check
     if (write_enable) buffer[write_address] <= write_data;
   end
 
-  // Request PAUSE while fewer than 640 words are free, until 768 are free again
-  // The level counts every word written, the frame in progress and the reserved header word included,
+  // Request PAUSE while fewer than 2,432 words are free, until 2,688 are free again
+  // The level counts every word written, the frame in progress and the reserved header words included,
   // so it is crossed within the frame that reaches it rather than when that frame is committed.
-  localparam logic [10:0] PAUSE_ON_USED  = 11'd384;
-  localparam logic [10:0] PAUSE_OFF_USED = 11'd256;
-  logic [10:0] buffer_used;
+  localparam logic [12:0] PAUSE_ON_USED  = 13'd1664;
+  localparam logic [12:0] PAUSE_OFF_USED = 13'd1408;
+  logic [12:0] buffer_used;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -338,6 +366,16 @@ module receive_check
     end
   end
 
+  // Keep a registered room flag with five words in hand
+  // The flag is a cycle old and a frame's last word can follow the word before it at once, a word can
+  // take a header slot with it, and the commit reserves the next frame's header slot unchecked. That
+  // needs four words at most.
+  localparam logic [12:0] ROOM_USED = 13'd4091;
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) room <= 1'b0;
+    else room <= write_pointer - read_pointer <= ROOM_USED;
+  end
+
   // Read committed words through the block RAM register and one output register
   logic [63:0] read_data;
   logic        read_data_valid;
@@ -346,7 +384,7 @@ module receive_check
   wire         issue = advance && read_pointer != commit_pointer;
 
   always_ff @(posedge clk_core) begin
-    if (issue) read_data <= buffer[read_pointer[9:0]];
+    if (issue) read_data <= buffer[read_pointer[11:0]];
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
