@@ -52,7 +52,7 @@ package tso_pkg;
   localparam logic [23:0] TEMPLATE_BASE      = 24'h100000;   // + flow * 0x100
 
   localparam logic [31:0] ID_VALUE       = 32'h4F545331;
-  localparam logic [31:0] VERSION_VALUE  = 32'h0002_0001;
+  localparam logic [31:0] VERSION_VALUE  = 32'h0003_0001;
   localparam logic [31:0] REBOOT_KEY     = 32'h5245424F;
   localparam logic [31:0] UNMAPPED_VALUE = 32'hFFFFFFFF;
 
@@ -73,6 +73,7 @@ package tso_pkg;
   localparam logic [7:0] PR_PAUSE_SENT     = 8'h34;
   localparam logic [7:0] PR_MAC_LOW        = 8'h38;
   localparam logic [7:0] PR_MAC_HIGH       = 8'h3C;
+  localparam logic [7:0] PR_RX_OVERSIZE    = 8'h40;
 
   // read request word
   typedef struct packed {

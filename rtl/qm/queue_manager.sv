@@ -76,6 +76,7 @@ module queue_manager
   input  logic           rx_frame_pulse [PORTS],
   input  logic           rx_drop_pulse [PORTS],
   input  logic           rx_fcs_error_pulse [PORTS],
+  input  logic           rx_oversize_pulse [PORTS],
   input  logic           pause_received_pulse [PORTS],
   input  logic           pause_sent_pulse [PORTS],
 
@@ -277,6 +278,7 @@ module queue_manager
     .rx_frame_pulse            (rx_frame_pulse),
     .rx_drop_pulse             (rx_drop_pulse),
     .rx_fcs_error_pulse        (rx_fcs_error_pulse),
+    .rx_oversize_pulse         (rx_oversize_pulse),
     .pause_received_pulse      (pause_received_pulse),
     .pause_sent_pulse          (pause_sent_pulse),
     .link_up                   (link_up),

@@ -25,6 +25,7 @@ module queue_register_file
   input  logic        rx_frame_pulse [PORTS],
   input  logic        rx_drop_pulse [PORTS],
   input  logic        rx_fcs_error_pulse [PORTS],
+  input  logic        rx_oversize_pulse [PORTS],
   input  logic        pause_received_pulse [PORTS],
   input  logic        pause_sent_pulse [PORTS],
 
@@ -111,6 +112,7 @@ module queue_register_file
   logic [31:0] read_base;
 
   logic [31:0] scratch;
+  logic [31:0] oversize_count [PORTS];
   logic [1:0]  control [PORTS];
   logic [31:0] mac_low [PORTS];
   logic [15:0] mac_high [PORTS];
@@ -205,6 +207,15 @@ module queue_register_file
   end
 
   assign registers_ready = !clearing;
+
+  // Count oversize frames in flops, because the counter RAM has no free slot
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      for (int p = 0; p < PORTS; p++) oversize_count[p] <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) if (rx_oversize_pulse[p]) oversize_count[p] <= oversize_count[p] + 1'b1;
+    end
+  end
 
   // Decode register writes
   assign write_global     = register_write_valid && register_write_address[23:8] == 16'h0000;
@@ -313,6 +324,7 @@ module queue_register_file
         PR_LAST_SEND_ID: read_direct = {15'd0, last_id_valid[port], last_id[port]};
         PR_MAC_LOW:      read_direct = mac_low[port];
         PR_MAC_HIGH:     read_direct = {16'd0, mac_high[port]};
+        PR_RX_OVERSIZE:  read_direct = oversize_count[port];
         default: ;
       endcase
     end

@@ -106,6 +106,7 @@ module ouachita_top
   logic         frame_sent_pulse [PORTS];
   logic [10:0]  frame_bytes [PORTS];
   logic         rx_frame_pulse [PORTS], rx_drop_pulse [PORTS], rx_fcs_error_pulse [PORTS];
+  logic         rx_oversize_pulse [PORTS];
   logic         pause_received_pulse [PORTS], pause_sent_pulse [PORTS];
 
   // SRAM requests, flow caches 0 to 3 and the queue manager as requester 4
@@ -166,7 +167,7 @@ module ouachita_top
     .sram_response_valid(sram_response_valid[4]), .sram_response_data, .sram_response_error,
     .sram_write_ack_pulse, .sram_reset_pulse, .invalidate_valid, .invalidate_flow,
     .port_flush,
-    .frame_sent_pulse, .frame_bytes, .rx_frame_pulse, .rx_drop_pulse, .rx_fcs_error_pulse,
+    .frame_sent_pulse, .frame_bytes, .rx_frame_pulse, .rx_drop_pulse, .rx_fcs_error_pulse, .rx_oversize_pulse,
     .pause_received_pulse, .pause_sent_pulse,
     .pll_a_locked, .pll_b_locked, .phy_clock_running, .training_count, .fault_count,
     .port_control, .mac_address, .phy_reset,
@@ -284,7 +285,7 @@ module ouachita_top
       .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
       .pause_request, .pause_quanta, .mac_address(mac_address[p]),
       .pause_received_pulse(pause_received_pulse[p]), .pause_sent_pulse(pause_sent_pulse[p]),
-      .rx_fcs_error_pulse(rx_fcs_error_pulse[p])
+      .rx_fcs_error_pulse(rx_fcs_error_pulse[p]), .rx_oversize_pulse(rx_oversize_pulse[p])
     );
 
     receive_check #(.PORT(2'(p))) receive (
