@@ -340,7 +340,7 @@ none unlisted (``runs/xcheck-01``).
    * - rx0 to rx3, core
      - core, rx0 to rx3
      - MAC receive FIFO, 1,024 × 36 bits
-     - ``mac_frame_fifo``, frame committed at its end, a bad frame dropped by rewinding the write pointer
+     - ``mac_frame_fifo`` in cut-through mode, whose commit registers follow every write, so the Gray write pointer crosses through two flops one step at a time. Nothing is taken back, and both sides reset together
      - Pointer bit skew below 8 ns, latency 2
      - ``g_port[*].port_mac.receive_fifo.commit_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.read_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.memory.*`` ``g_port[*].port_mac.receive_fifo.read_release.chain[*]`` ``g_port[*].port_mac.receive_fifo.write_release.chain[*]``
    * - rx0 to rx3
@@ -398,5 +398,6 @@ none unlisted (``runs/xcheck-01``).
      - Not a crossing, both clocks come from one edge clock
      - ``link.rx_lane[*].gearing`` ``link.tx_lane[*].gearing`` ``link.tx_clock_gearing``
 
-The receive check has no RTL yet. By plan it runs entirely in the core domain and
-adds no crossing, since its input is the core side of the MAC receive FIFO.
+The receive check runs entirely in the core domain and adds no crossing, since
+its input is the core side of the MAC receive FIFO. RX_OVERSIZE is counted from
+a core-domain pulse of the MAC's core side and adds none either.

@@ -174,8 +174,10 @@ card-to-host arbiter.
 Counter inputs per port, each a one-cycle increment pulse in the core domain:
 ``frame_sent_pulse`` with ``frame_bytes[10:0]`` from the segmenter, and
 ``rx_frame_pulse``, ``rx_drop_pulse``, ``rx_fcs_error_pulse``,
-``pause_received_pulse``, ``pause_sent_pulse`` from the MAC and receive check.
-The queue manager keeps the counters.
+``rx_oversize_pulse``, ``pause_received_pulse``, ``pause_sent_pulse`` from the
+MAC and receive check. The queue manager keeps the counters. RX_OVERSIZE is kept
+in four flop counters and read directly, because every slot of the counter RAM
+is taken.
 
 fetch
 -----
@@ -371,11 +373,11 @@ One per port: transmit with RGMII, and receive into a dual-clock FIFO.
      - Receive clock from the RXC pin, its reset from the clocks unit
    * - ``rx_valid``, ``rx_ready``, ``rx_data[31:0]``, ``rx_last``, ``rx_last_bytes[1:0]``, ``rx_fcs_ok``
      - stream out, core
-     - Received frame without FCS, result on the last beat
+     - Received frame without FCS, passed on as it arrives, result on the last beat
    * - ``pause_request``, ``pause_quanta[15:0]``, ``mac_address[47:0]``
      - in, core
      - Send PAUSE while the receive buffer is short
-   * - ``pause_received_pulse``, ``pause_sent_pulse``, ``rx_fcs_error_pulse``
+   * - ``pause_received_pulse``, ``pause_sent_pulse``, ``rx_fcs_error_pulse``, ``rx_oversize_pulse``
      - out, core
      - Counter pulses
 
@@ -398,6 +400,113 @@ output register and the transmitter's own word register). The transmitter reads
 each word after the first one byte time before the word ahead of it has been
 sent, so the word is in place one cycle before it is needed. The MAC testbench
 checks that cycle and the exact gap at the pins.
+
+The receive FIFO runs cut-through: its core side sees every word once the
+write pointer has crossed, so a frame streams into the receive check while it
+arrives, and the receiver never takes a word back. The receiver counts the
+frame with its FCS up to 9,022 bytes and stops storing a longer frame at the
+first byte past that limit. Every frame that has a word in the FIFO ends with
+a last word. The FIFO's space flag keeps three words in hand and the data words
+of a frame are four rx cycles apart, so a data word written always leaves room
+for that last word. A frame that has no word in the FIFO is closed only if the
+flag shows room at its end, and is otherwise lost without a count. That needs
+the core side stalled for about 1,000 words, which the receive check never
+does.
+
+``rx_fcs_ok`` on the last beat is set for a good frame. Otherwise data bits
+31:30 of the last beat give the reason, and the frame's other bits are of no
+use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 31:30
+     - Frame
+     - Counted in
+   * - 0
+     - Bad FCS, shorter than 64 bytes with FCS, or RX_ER seen
+     - RX_FCS_ERRORS, by ``rx_fcs_error_pulse``
+   * - 1
+     - Longer than 9,022 bytes with FCS, whatever its FCS
+     - RX_OVERSIZE, by ``rx_oversize_pulse``
+   * - 2
+     - A word found no room in the receive FIFO
+     - RX_DROPPED, by the receive check's ``rx_drop_pulse``
+   * - 3
+     - A good PAUSE frame
+     - PAUSE_RECEIVED only, from the rx-domain toggle
+
+The reasons are taken in the order 1, 0, 3, 2. When an rx reset cuts a frame
+that the core side has started, the MAC ends it with a last word of reason 0
+that no counter sees.
+
+receive_check
+-------------
+
+One per port, in the core domain: parse, checksum check, the 32 KB receive
+buffer (4,096 words of 64 bits) and delivery as received-frame packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``rx_valid``, ``rx_ready``, ``rx_data[31:0]``, ``rx_last``, ``rx_last_bytes[1:0]``, ``rx_fcs_ok``
+     - stream in
+     - From the MAC. ``rx_ready`` is low only in the finish steps of a frame
+   * - ``rxf_valid``, ``rxf_ready``, ``rxf_data[63:0]``, ``rxf_first``, ``rxf_last``
+     - stream out
+     - Received-frame packets, header word first, to the queue manager
+   * - ``pause_request``, ``pause_quanta[15:0]``
+     - out
+     - To the MAC
+   * - ``rx_frame_pulse``, ``rx_drop_pulse``
+     - out
+     - Counter pulses for RX_FRAMES and RX_DROPPED
+
+A frame of F bytes is stored as ceil(F / 2,040) packets of 255 payload words,
+the last one shorter, and header k is kept at the frame's first word plus 256k.
+The frame is checked as it is stored. In its finish steps the headers are
+written one a cycle and then all packets are committed together. A frame of at
+most 2,040 bytes is one packet with bits 25:8 of its header zero.
+
+.. list-table:: Received-frame header, bits 47:8
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - Port
+   * - 45:34
+     - Frame length bits 11:0
+   * - 33:26
+     - Check result
+   * - 25:24
+     - Frame length bits 13:12
+   * - 23:21
+     - Packet index k, 0 to 4
+   * - 20
+     - Set when further packets of this frame follow
+   * - 19:8
+     - Zero
+
+A frame is kept when its FCS is good, it is 60 to 9,018 bytes long and every
+word found room. Room is a registered flag that needs at least five free words,
+because the flag is a cycle old, the last word of a frame can follow the word
+before it in the next cycle, a word can take a header slot with it, and the
+commit reserves the next frame's header slot. ``rx_drop_pulse`` is raised once
+for a frame with a good FCS that is not kept, and for a frame that the MAC
+closed with reason 2.
+
+PAUSE is requested while more than 1,664 words are used (fewer than 2,432
+free) and released once at most 1,408 are used (at least 2,688 free). The level
+is taken on every word written, and counts the frame being stored and the
+header slots that it reserves.
+
+The finish steps take 8 + n cycles for a frame of n packets, so a minimum frame
+(15 beats) keeps the unit busy for 24 of the 50.4 core cycles that it takes on
+the wire, and a 9,018-byte frame for 2,268 of 5,425.
 
 clocks_resets
 -------------
