@@ -247,6 +247,9 @@ def tables(text, titles, source):
             rows.append(cells)
         if len(rows) < 2:
             sys.exit(f"fixed: no rows parsed in table '{title}' of {source}")
+        keys = [row[0] for row in rows[1:]]
+        for key in sorted({key for key in keys if keys.count(key) > 1}):
+            check(False, f"{title} of {source} has {keys.count(key)} rows at {key}")
         found[title] = {row[0]: row[1:] for row in rows[1:]}
     return found
 
@@ -384,6 +387,13 @@ def compare_registers(commit, release_text, text):
         else:
             check(False, f"new register {name} at {where} is not in a range that {commit[:7]} marks reserved"
                          + (f" (it lies in {inside[0]})" if inside else ""))
+
+    # every register of the document lies in a range that its own map marks used
+    for (block, address), name in sorted(registers.items(), key=str):
+        used = any(range_block == block and label is not None and low <= address <= high
+                   for range_block, low, high, label in now_map)
+        check(used, f"register {name} at {block_text(block)} 0x{address:02X} lies outside the used ranges of "
+                    f"the document's own address map")
 
     # the map itself: used ranges kept, reserved ranges kept or holding new registers
     for block, low, high, label in release_map:

@@ -39,18 +39,22 @@ def edit_pattern(tree, path, pattern, replacement):
     open(full, "w").write(text)
 
 
-# Add the jumbo release's register unless the tree has it already
-def jumbo_registers(tree, offset="0x40", map_text="``0x00`` to ``0x43`` used, ``0x44`` to ``0xFF`` reserved"):
+# Give the copy release 3.0's register where the tree does not have it yet
+def jumbo_registers(tree):
     text = open(os.path.join(tree, INTERFACE)).read()
     if "RX_OVERSIZE" not in text:
         edit_pattern(tree, INTERFACE, r"^(   \* - ``0x3C``\n     - MAC_ADDRESS_HIGH\n(?:     .*\n)+?)(?=\n)",
-                     r"\1" + OVERSIZE_ROW.replace("0x40", offset))
-    edit_pattern(tree, INTERFACE, r"``0x00`` to ``0x[0-9A-F]+`` used, ``0x[0-9A-F]+`` to ``0xFF`` reserved", map_text)
+                     r"\1" + OVERSIZE_ROW)
+        port_map(tree, "``0x00`` to ``0x43`` used, ``0x44`` to ``0xFF`` reserved")
     package = open(os.path.join(tree, PACKAGE)).read()
     if "PR_RX_OVERSIZE" not in package:
         edit_pattern(tree, PACKAGE, r"^(\s*localparam logic \[7:0\] PR_MAC_HIGH\s*=\s*8'h3C;\n)",
-                     r"\1  localparam logic [7:0] PR_RX_OVERSIZE    = 8'h" + offset[2:] + ";\n")
+                     r"\1  localparam logic [7:0] PR_RX_OVERSIZE    = 8'h40;\n")
     edit_pattern(tree, PACKAGE, r"VERSION_VALUE\s*=\s*32'h[0-9A-Fa-f_]+;", "VERSION_VALUE  = 32'h0003_0001;")
+
+
+def port_map(tree, ranges):
+    edit_pattern(tree, INTERFACE, r"(Port registers, )``0x00`` to .*", r"\g<1>" + ranges)
 
 
 def region(tree, port, box):
@@ -58,24 +62,28 @@ def region(tree, port, box):
 
 
 # name, edit of the copy, expected exit, text the output must hold
+# Every copy first gets release 3.0's register, so that the cases hold before
+# and after the interface document lists it.
 CASES = [
-    ("tree as it is", lambda tree: None, 0, r"fixed: \d+ passed, 0 failed"),
-    ("release 3.0 registers", jumbo_registers, 0,
+    ("release 3.0 registers", lambda tree: None, 0,
      r"new register RX_OVERSIZE at port offset 0x40, in reserved range 0x40-0xFF"),
-    ("RX_FRAMES moved to 0x40",
+    ("RX_FRAMES moved to 0x44",
+     lambda tree: edit(tree, INTERFACE, "   * - ``0x24``\n     - RX_FRAMES", "   * - ``0x44``\n     - RX_FRAMES"),
+     1, r"RX_FRAMES \(Port registers\) at ``0x24`` moved to ``0x44``"),
+    ("RX_FRAMES moved onto RX_OVERSIZE",
      lambda tree: edit(tree, INTERFACE, "   * - ``0x24``\n     - RX_FRAMES", "   * - ``0x40``\n     - RX_FRAMES"),
-     1, r"RX_FRAMES \(Port registers\) at ``0x24`` moved to ``0x40``"),
+     1, r"Port registers of doc/interface.rst has 2 rows at ``0x40``"),
     ("new register in the used global block",
-     lambda tree: (jumbo_registers(tree), edit(tree, INTERFACE, "   * - ``0x020``\n     - MDIO_COMMAND",
-                                               "   * - ``0x01C``\n     - CARD_TEMPERATURE\n     - RO\n     - Bits 7:0 degrees\n"
-                                               "   * - ``0x020``\n     - MDIO_COMMAND")),
+     lambda tree: edit(tree, INTERFACE, "   * - ``0x020``\n     - MDIO_COMMAND",
+                       "   * - ``0x01C``\n     - CARD_TEMPERATURE\n     - RO\n     - Bits 7:0 degrees\n"
+                       "   * - ``0x020``\n     - MDIO_COMMAND"),
      1, r"new register CARD_TEMPERATURE at address 0x01C is not in a range that \w+ marks reserved "
         r"\(it lies in Global registers\)"),
     ("reserved range given up beyond the new register",
-     lambda tree: jumbo_registers(tree, map_text="``0x00`` to ``0x47`` used, ``0x48`` to ``0xFF`` reserved"),
+     lambda tree: port_map(tree, "``0x00`` to ``0x47`` used, ``0x48`` to ``0xFF`` reserved"),
      1, r"0x44-0x47 is now 'Port registers' without a new register"),
     ("reserved range left out of the map",
-     lambda tree: jumbo_registers(tree, map_text="``0x00`` to ``0x43`` used, ``0x48`` to ``0xFF`` reserved"),
+     lambda tree: port_map(tree, "``0x00`` to ``0x43`` used, ``0x48`` to ``0xFF`` reserved"),
      1, r"address map port offset 0x40-0xFF: part of the range is no longer in the map"),
     ("new RTL constant without a register",
      lambda tree: edit_pattern(tree, PACKAGE, r"^(\s*localparam logic \[7:0\] PR_MAC_HIGH\s*=\s*8'h3C;\n)",
@@ -118,6 +126,7 @@ for number, (name, change, expected, pattern) in enumerate(CASES, 1):
     for folder in ("constraints", "doc", "flow", "rtl"):
         shutil.copytree(os.path.join(root, folder), os.path.join(tree, folder))
     try:
+        jumbo_registers(tree)
         change(tree)
     except RuntimeError as error:
         print(f"fixed test {number}: {name}: FAILED, the copy could not be made: {error}")
