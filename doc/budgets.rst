@@ -34,6 +34,12 @@ a warm-up:
 Sends of 64-byte fragments must reach a share of 70 % by the same count, and the
 gap rule applies to them as well.
 
+In release 3.0 a full IPv4 segment at an MSS of 8,960 is a 9,014-byte frame
+(9,038 wire bytes), and a 65,536-byte send is seven such frames and one of
+2,870 bytes (2,816 of payload), 65,968 frame bytes and 66,160 wire bytes. The
+line buffer and the MAC transmit FIFO hold two such frames behind the one on the
+wire (specification, Jumbo frames), so the same gap rule applies to them.
+
 Host-to-card link load
 ----------------------
 
@@ -82,6 +88,14 @@ kind sets the budget.
      - 11 + 7 = 18
      - 2.84 Gb/s (57 %)
 
+The jumbo sends of release 3.0 load the link no more heavily. A 65,536-byte
+send of sixteen 4,096-byte fragments at odd addresses, at an MSS of 8,960,
+takes 66,160 wire bytes, so a port makes 1,889 of them a second. Each fragment
+is read as eight reads of 512 bytes of 65 payload words, so a send is
+16 × 8 × 67 + 22 = 8,598 words and four ports take 4.16 Gb/s (83 %). Sixteen
+256-byte fragments make one 4,150-byte frame (4,174 wire bytes, 29,947 sends a
+second) of 582 words, 4.46 Gb/s (89 %) for four ports.
+
 Every case fits the 5.0 Gb/s of the link. Sixteen 64-byte fragments at full line
 rate would need 5.75 Gb/s, so the link alone limits that send to 87 % of line
 rate, which is above the required 70 %.
@@ -129,7 +143,11 @@ trailer, 192 words. At line rate (81,274 frames a second a port) four ports take
 70 %: sixteen request words in two packets of 10 words and one status word. With
 every status sent alone (3 words) a send costs 23 words, which is 0.47 Gb/s for
 four ports. The card-to-host total is at most 4.46 Gb/s (89 % of the link), and
-the 128-bit core side (9.6 Gb/s) is never the limit. Read requests and statuses
+the 128-bit core side (9.6 Gb/s) is never the limit. In release 3.0 a
+9,018-byte frame is five packets of 1,128 payload words and ten header and
+trailer words, so 9,018-byte frames at line rate (13,824 a second a port) take
+4.03 Gb/s for four ports, and 4.50 Gb/s (90 %) with the request traffic of
+64-byte sends. Read requests and statuses
 go ahead of received frames, so transmit holds its rate when the host's receive
 credits run short.
 
@@ -261,72 +279,134 @@ status that can still be outstanding at the host.
 Receive buffer and PAUSE
 ------------------------
 
-Each port's receive buffer holds 1,024 words of 64 bits. A stored frame of ``F``
-bytes takes a header word and ``ceil(F / 8)`` payload words, so a 1,514-byte or
-1,518-byte frame takes 191 words and the largest frame that the receive check
-accepts (1,522 bytes without FCS) takes 192. When you hold back receive
-credits, the buffer fills, and the PAUSE request level must leave room for
-every word that can still be written once the level has been crossed. The
-figures below are at 1 Gb/s, where a byte time is 8 ns.
+Each port's receive buffer holds 4,096 words of 64 bits. A stored frame of ``F``
+bytes takes ``ceil(F / 8)`` payload words and one header word for each of its
+``ceil(F / 2,040)`` packets, so a 1,518-byte frame takes 191 words and a
+9,018-byte frame 1,133. When you hold back receive credits, the buffer fills,
+and the PAUSE request level must leave room for every word that can still be
+written once the level has been crossed. The figures below are at 1 Gb/s, where
+a byte time is 8 ns.
 
-The level is taken on every word written. The worst word to cross it on is the
-first payload word of a 1,522-byte frame, whose other 190 words are still to be
-written. The receive check writes at 2.4 Gb/s, so crossing on a later word
-leaves fewer words of the frame and adds fewer of the frames behind it. The
-frame has already ended at the pins, because the MAC receive FIFO passes on
-whole frames only, so every later word belongs to a frame that ends at the pins
-after it. The partner sends such frames until the end of its last
-frame, and the span from the end of the frame being stored to that point is
-the sum below.
+The level is taken on every word written. The MAC receive FIFO passes each
+frame on as it arrives, so a word is stored a short, bounded time after its
+bytes have passed the pins, and every later word belongs to bytes that reach the
+pins after the crossing, or shortly before it. The partner sends such bytes
+until the end of its last frame, and the span from the crossing to that point
+is the sum below.
 
-.. list-table:: Byte times from the end of the frame being stored to the end of the partner's last frame
+.. list-table:: Byte times from the crossing word to the end of the partner's last frame
    :header-rows: 1
 
    * - Step
      - Byte times
-   * - From the end of the frame at the pins to its first stored word, estimated at about 21 (four rx cycles and ten core cycles)
-     - 32
+   * - Bytes past the pins but not yet stored, estimated at about 40 (the MAC's four-byte delay line and word packing, the FIFO and its pointer synchronizer, the pairing of two beats into a word, and the finish steps of the frame before)
+     - 64
    * - From the crossing word to the PAUSE decision in the transmitter (two core registers, the three-flop synchronizer and the decision register)
      - 16
-   * - The card's own send frame that the PAUSE frame waits behind, with preamble, FCS and gap (8 + 1,518 + 4 + 12)
-     - 1,542
+   * - The card's own send frame that the PAUSE frame waits behind, with preamble, FCS and gap (8 + 9,018 + 4 + 12)
+     - 9,042
    * - The PAUSE frame with its preamble (8 + 64)
      - 72
    * - 100 m of cable both ways, 570 ns each, and 460 ns for the card's PHY in both directions (assumed, cable and PHY figures)
      - 200
    * - The partner's reaction, from the PAUSE frame at its MDI to the start of its last frame, taken as two pause quanta (assumed, IEEE 802.3 Annex 31B)
      - 128
-   * - The partner's last frame with its preamble and FCS (8 + 1,522 + 4)
-     - 1,534
+   * - The partner's last frame with its preamble and FCS (8 + 9,018 + 4)
+     - 9,030
    * - Total ``S``
-     - 3,524
+     - 18,552
 
-A frame of ``F`` bytes takes at most ``(F + 15) / 8`` words and ``F + 24`` byte
-times on the wire, and the gap after the last frame can fall outside the span,
-so frames that end within ``S`` byte times take at most ``(S + 3) / 8`` = 440
-words. With the 190 words of the frame being stored, at most 630 words (5,040
-bytes) can be written after the crossing.
+A frame of ``F`` bytes takes ``F + 24`` byte times on the wire, and its words
+are written as its bytes arrive, a header word as each packet starts. Counting
+the words of back-to-back frames of every length from 60 to 9,018 bytes whose
+bytes fall in a window of ``S`` byte times, at every phase, gives at most 2,328
+words (8,169-byte frames; 2,326 for 9,018-byte frames and 2,305 for 1,514-byte
+ones). The window therefore admits at most 2,328 words after the crossing.
 
-The request level is therefore fewer than 640 free words (5,120 bytes). At
-least 639 words are free when it is crossed, which leaves 9 words (72 bytes) to
-spare, so a partner that honors PAUSE never loses a frame. The spare bytes
-cover send frames of up to 1,590 bytes. A template whose header length plus MSS
-is larger delays the PAUSE frame by the difference, and a partner that honors
-PAUSE can then lose a frame. Had the level been taken only when a frame is
-committed, it could be overshot by a whole frame of 191 words, and the buffer
-cannot spare those as well.
+The request level is therefore fewer than 2,432 free words (19,456 bytes). At
+least 2,431 words are free after the crossing word, which leaves 103 words (824
+bytes) to spare, so a partner that honors PAUSE never loses a frame. The
+template limit keeps every send frame within 9,018 bytes, so no template can
+delay the PAUSE frame past the spare. The release level is 2,688 free words
+(21,504 bytes), 256 words of hysteresis.
 
-The release level is 768 free words (6,144 bytes), 128 words of hysteresis.
-Because the partner can send up to 630 more words after a request, the level
-usually rises well past the request level, and a request and its release are
-then several frames of delivery to you apart, so PAUSE frames (84 byte times
-each) take a small share of the send direction. With credits to spare the
-buffer drains into the 1,024-word card-to-host FIFO as frames are committed,
-so it stays well below the request level, and the long rate cases with
-received frames check that no port sends PAUSE. The long cases ``pause_hold``
-and ``pause_hold_ignored`` withhold your credits until every port has sent
-PAUSE, five times, while every port sends at line rate and receives maximum
-frames back to back, and count every frame.
+With credits to spare the buffer stays well below the request level. A port
+commits a whole frame, at most 1,133 words, and the card-to-host arbiter then
+takes one packet of each port in turn, so each port's frame drains at a quarter
+of the link (about 1.25 Gb/s) while its next frame arrives at 1 Gb/s. A full
+card-to-host FIFO ahead of it (1,024 words, 13.1 µs) adds at most 205 words of
+the next frame, so the buffer holds at most about 1,345 words, below the 1,664
+words in use at which the request is made. The long rate cases with received
+frames check that no port sends PAUSE, and ``pause_hold`` and
+``pause_hold_ignored`` withhold your credits until every port has sent PAUSE,
+while every port sends at line rate and receives maximum frames back to back,
+and count every frame.
+
+Release 2.0 had an 8 KB buffer of 1,024 words, whose request level of 640 free
+words left 72 bytes to spare for send frames of up to 1,518 bytes.
+
+Block RAMs
+----------
+
+The device has 208 DP16KD block RAMs of 18 Kb. Each store is sized from the
+figures above and from the specification's frame limit.
+
+.. list-table:: Block RAMs
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Release 2.0
+     - Release 3.0
+   * - Fetch ring, a port
+     - 1,024 × 64 bits
+     - 4
+     - 4
+   * - Flow cache, a port
+     - 1,024 × 32 bits
+     - 2
+     - 2
+   * - Line buffer, a port
+     - 2,048, then 4,096 × 32 bits
+     - 4
+     - 8
+   * - MAC transmit FIFO, a port
+     - 1,024, then 4,096 × 36 bits
+     - 2
+     - 8
+   * - MAC receive FIFO, a port
+     - 1,024 × 36 bits
+     - 2
+     - 2
+   * - Receive buffer, a port
+     - 1,024, then 4,096 × 64 bits
+     - 4
+     - 16
+   * - Four ports
+     -
+     - 72
+     - 160
+   * - Posted and card-to-host FIFOs
+     - 512 × 66 and 512 × 130 bits
+     - 6
+     - 6
+   * - Descriptor queues
+     - 4 × 512 × 64 bits
+     - 8
+     - 8
+   * - Posted staging, counters, status keep, SRAM responses
+     -
+     - 4
+     - 4
+   * - Device
+     -
+     - 90 (43 %)
+     - 178 (86 %)
+
+The 122 block RAMs of the requirements' estimate gave 48 to the segmenters and
+16 each to the MACs and the receive checks. Release 3.0 gives the line buffers
+32 and the MACs 40, and the receive checks 64, because the receive buffer must
+hold a jumbo frame and the 2,328 words that can follow a PAUSE request.
 
 Link retraining
 ---------------

@@ -200,8 +200,8 @@ order. It therefore covers the trailer's credit update.
    * - ``0x92``
      - Card to host
      - Received frame
-     - 47:46 port; 45:34 frame length in bytes; 33:26 check result
-     - Frame bytes from the destination address up to and excluding the FCS
+     - 47:46 port; 45:34 frame length bits 11:0; 33:26 check result; 25:24 frame length bits 13:12; 23:21 packet index; 20 more packets follow
+     - Frame bytes from the destination address up to and excluding the FCS, at most 255 words
    * - ``0x93``
      - Card to host
      - Send status
@@ -212,6 +212,15 @@ order. It therefore covers the trailer's credit update.
      - Register read completion
      - 23:16 read tag
      - One word, data in bits 31:0
+
+A received frame of ``F`` bytes is carried in ``ceil(F / 2,040)`` packets.
+Packet ``k`` (index ``k``, 0 to 4) carries frame bytes ``2,040 × k`` up to
+``min(2,040 × k + 2,039, F − 1)``, byte ``j`` of the packet in byte lane
+``j mod 8`` of payload word ``j / 8``, and unused lanes of its last word are
+zero. Bit 20 is set in every packet but the last. Every packet of the frame
+carries the same port, frame length and check result. A frame of at most 2,040
+bytes is one packet with bits 25:20 clear, as in earlier images, whose frames
+are at most 1,522 bytes. Bits 19:8 are zero.
 
 In a posted write, the two half-enable bits of the first and the last payload word
 say which 32-bit halves are written (bit 16 or 18 for bits 31:0, bit 17 or 19 for
@@ -485,22 +494,28 @@ for.
 
    * - Rule
      - Shipping image
-     - Upgrade
+     - Upgrade, release 2.0
+     - Release 3.0
    * - Header length
+     - 54 to 188 bytes
      - 54 to 188 bytes
      - 54 to 188 bytes
    * - MSS
      - At least 1
      - At least 1, and at least 51 when bit 10 is set
+     - At least 1, and at least 51 when bit 10 is set
    * - Header length plus MSS
      - At most 2,044 bytes
      - At most 2,044 bytes
+     - At most 9,018 bytes
    * - Control word bits 15:11 and 31:30
+     - Clear
      - Clear
      - Clear
    * - Control word bit 10
      - Clear
      - Clear when bit 9 is set, so an encapsulated flow has no inner VLAN tag
+     - Clear when bit 9 is set
 
 The card checks no other template byte, so the outer bytes of an encapsulated
 flow are sent as you wrote them, apart from the outer fields that it writes.
@@ -508,12 +523,12 @@ flow are sent as you wrote them, apart from the outer fields that it writes.
 Encapsulation
 ~~~~~~~~~~~~~
 
-In the upgrade image (VERSION bits 31:16 read 2), a template with control word
-bit 10 set is encapsulated. Each segment is the plain segment of the same
-template, built with the inner MSS (the template's MSS less 50) and with both
-inner checksums, preceded by 50 outer bytes. The frame is the outer header, the
-inner header and the payload, in that order. The outer header is Ethernet
-without a VLAN tag, IPv4 without options, UDP and VXLAN.
+In the upgrade image and in release 3.0 (VERSION bits 31:16 read 2 or 3), a
+template with control word bit 10 set is encapsulated. Each segment is the plain
+segment of the same template, built with the inner MSS (the template's MSS less
+50) and with both inner checksums, preceded by 50 outer bytes. The frame is the
+outer header, the inner header and the payload, in that order. The outer header
+is Ethernet without a VLAN tag, IPv4 without options, UDP and VXLAN.
 
 .. list-table:: Outer header
    :header-rows: 1
@@ -608,8 +623,9 @@ Registers
 The register space has a 24-bit byte address. Registers are 32 bits wide at
 addresses that are multiples of 4. A read of an unmapped address returns
 ``0xFFFFFFFF``, and a write to it is ignored. Ranges marked reserved behave as
-unmapped. The upgrade image adds no register, so they stay reserved in both
-images, and every register has the same address and meaning in both. Bits that a
+unmapped. The upgrade image adds no register. Release 3.0 adds RX_OVERSIZE at
+port offset ``0x40``, in a range that earlier images reserve, and every other
+register has the same address and meaning in every image. Bits that a
 register does not name read as zero, and a write to a read-only register is
 ignored.
 
@@ -623,7 +639,7 @@ ignored.
    * - ``0x000100`` to ``0x000FFF``
      - Reserved
    * - ``0x001000`` + port × ``0x100``
-     - Port registers, ``0x00`` to ``0x3F`` used, ``0x40`` to ``0xFF`` reserved
+     - Port registers, ``0x00`` to ``0x43`` used, ``0x44`` to ``0xFF`` reserved (``0x40`` to ``0xFF`` before release 3.0)
    * - ``0x010000`` + port × ``0x1000``
      - Queue window, write only, 160 bytes used
    * - ``0x100000`` + flow × ``0x100``
@@ -645,7 +661,7 @@ ignored.
    * - ``0x004``
      - VERSION
      - RO
-     - Bits 31:16 image (1 shipping, 2 upgrade), bits 15:0 revision
+     - Bits 31:16 image (1 shipping, 2 upgrade, 3 release 3.0), bits 15:0 revision
    * - ``0x008``
      - SCRATCH
      - RW
@@ -762,6 +778,10 @@ ignored.
      - MAC_ADDRESS_HIGH
      - RW
      - Bits 15:0 source address bytes 0 and 1, byte 0 in bits 7:0
+   * - ``0x40``
+     - RX_OVERSIZE
+     - RO
+     - Frames dropped for exceeding 9,022 bytes with FCS (release 3.0, unmapped before)
 
 Counters are 32 bits, wrap, and are cleared only by a reset of the core domain.
 

@@ -31,7 +31,7 @@ A send goes through the card in these steps.
    one reservation of ring space for each read. The completions are written into
    the port's 8 KB fetch ring as they arrive, in any order.
 #. The segmenter takes the completed reads in send order, packs their bytes
-   through the rotator into a 2 KB line-buffer slot behind the header area, and
+   through the rotator into a line-buffer slot behind the header area, and
    closes the slot at the MSS or at the end of the send. The header generator
    then writes the header with the per-segment fields and both checksums, and the
    slot is copied to the MAC.
@@ -86,7 +86,7 @@ ports of each unit are listed in Unit interfaces.
    * - Receive check
      - 4
      - core
-     - Parse, checksum check, 8 KB store-and-forward buffer, delivery to the host
+     - Parse, checksum check, 32 KB store-and-forward buffer, delivery to the host
    * - ``clocks_resets``
      - 1
      - ref, core
@@ -122,16 +122,16 @@ resources.
      - 1,024 words of 64 bits (8 KB)
      - Completion payload at its host byte lanes
    * - Line-buffer slots
-     - 4 of 2 KB
-     - One frame image each, header area first
+     - 4 of 4 KB
+     - One frame image in 1 to 3 consecutive slots, header area first
    * - MAC transmit FIFO
-     - 1,024 words of 32 bits (4 KB)
+     - 4,096 words of 32 bits (16 KB)
      - Whole frames only, so transmit cannot underrun
    * - MAC receive FIFO
      - 1,024 words of 32 bits (4 KB)
-     - Received frames crossing from the rx domain
+     - Received frames crossing from the rx domain as they arrive
    * - Receive buffer
-     - 8 KB
+     - 4,096 words of 64 bits (32 KB)
      - Checked frames waiting for host credits
 
 Every stage of a port must finish a send within 120 core cycles in steady state,
@@ -203,27 +203,29 @@ Receive path
 Each MAC receiver checks the preamble and the FCS in its own rx domain and passes
 the frame without FCS into its receive FIFO. The receive check parses Ethernet,
 one VLAN tag, IPv4 and IPv6, checks the IPv4 header checksum and the TCP or UDP
-checksum, and stores the frame in the port's 8 KB buffer. The frame then goes to
-you as one received-frame packet, with its port, length and check result
-(Interface of the segmentation offload card, section Received-frame check
-result). A frame is passed on only after all of it has been checked.
+checksum, and stores the frame in the port's 32 KB buffer. The frame then goes
+to you as one received-frame packet, or as several for a frame longer than 2,040
+bytes, with its port, length and check result (Interface of the segmentation
+offload card, sections Packets and Received-frame check result). A frame is
+passed on only after all of it has been checked.
 
-A frame with a bad FCS is dropped and counted in RX_FCS_ERRORS. A frame that finds
-no room in the receive buffer is dropped and counted in RX_DROPPED. While receive
+A frame with a bad FCS is dropped and counted in RX_FCS_ERRORS, and a frame
+longer than 9,022 bytes with its FCS is dropped and counted in RX_OVERSIZE. A
+frame that finds no room in the receive buffer is dropped and counted in
+RX_DROPPED. While receive
 enable in PORT_CONTROL is clear, the port's frames are dropped and counted
 in RX_DROPPED. A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by
 the transmitter, and it is not passed to you.
 
 The receive check asks its MAC to send PAUSE (quanta 0xFFFF) while fewer than
-5,120 bytes (640 of the 1,024 buffer words) are free, and to release it (quanta
-0) once at least 6,144 bytes (768 words) are free again. The level is taken on
+19,456 bytes (2,432 of the 4,096 buffer words) are free, and to release it
+(quanta 0) once at least 21,504 bytes (2,688 words) are free again. The level is taken on
 every word written, counting the frame being stored and the word kept for the
 next frame's header, so it is crossed inside the frame that reaches it. The
 PAUSE frame goes out ahead of any queued send frame, after the frame already on
 the wire, and while PAUSE is requested the MAC repeats it every half quanta
 time. A partner that honors PAUSE therefore never has a frame dropped for lack
-of room while your send frames stay within 1,518 bytes (Rates, sizes and
-margins, section Receive buffer and PAUSE).
+of room (Rates, sizes and margins, section Receive buffer and PAUSE).
 
 Faults and aborts
 -----------------
@@ -343,7 +345,7 @@ the core, but each is tested alone.
        transmit FIFOs.
      - The frame on the wire stops, because its clock is the one that failed,
        and fails its FCS at the PHY's link partner. Frames waiting in a
-       transmit FIFO (at most 4 KB a port) are lost after they were counted as
+       transmit FIFO (at most 16 KB a port) are lost after they were counted as
        handed to the MAC, and TCP recovers them. The segmenters
        wait (``tx_ready`` low) until the FIFOs run again.
    * - rx0 to rx3
@@ -615,7 +617,7 @@ Template words 48 to 63 are stored and read back through the template window
 like every other template word, but the shipping image never uses them.
 
 You read VERSION after each configuration and set bit 10 only when bits 31:16
-read 2. After a fallback (bits 31:16 read 1), you move encapsulated flows to
+read 2 or more. After a fallback (bits 31:16 read 1), you move encapsulated flows to
 encapsulation in software. You never move them to plain flows, which would put
 frames addressed to the overlay onto the underlay network.
 
@@ -654,6 +656,155 @@ the estimates the limit works out as follows.
 The whole design then stays at most 54,100 + 600 + 1,600 = 56,300 LUTs (67.3 %
 of 83,640). The upgrade must close again on the same pins, clocks and floorplan,
 and it is packed as the primary image beside the shipping image.
+
+Jumbo frames
+------------
+
+Release 3.0 adds jumbo frames on all four ports, in both directions, for
+storage networks that run an MTU of 9,000 bytes. It is loaded as the primary
+image in place of release 2.0, and the shipping image stays the fallback.
+Everything that release 2.0 does, release 3.0 does in the same way, VXLAN
+included, and every register of release 2.0 keeps its address and meaning.
+VERSION bits 31:16 read 3.
+
+Frame limit
+~~~~~~~~~~~
+
+The card sends and receives frames of up to 9,018 bytes without FCS (9,022
+bytes with it), with or without a VLAN tag. An MTU of 9,000 gives 9,018-byte
+frames with FCS, or 9,022 bytes with a VLAN tag, so both fit.
+
+.. list-table:: Frame limits
+   :header-rows: 1
+
+   * - Rule
+     - Releases 1.1 and 2.0
+     - Release 3.0
+   * - Legal template, header length plus MSS
+     - At most 2,044 bytes
+     - At most 9,018 bytes
+   * - Largest received frame that is checked and delivered, without FCS
+     - 1,522 bytes
+     - 9,018 bytes
+   * - Longer received frame
+     - Dropped, and counted in RX_DROPPED, or in RX_FCS_ERRORS once the MAC
+       has cut it at 1,536 bytes
+     - Dropped and counted in RX_OVERSIZE only, whatever its FCS
+
+With 20-byte TCP headers an IPv4 flow can therefore use an MSS of 8,960 (a
+54-byte header) and an IPv6 flow an MSS of 8,940 (a 74-byte header). A send
+whose template breaks the limit is rejected when it starts, with zero segments
+and nothing on the wire, as in every image. An encapsulated flow keeps the rules
+of the field upgrade, so its frames also stay within header length plus MSS,
+and its inner MSS is the MSS less 50. To keep the outer IPv4 packet within an
+underlay MTU of 9,000 bytes you keep the header length plus the MSS at most
+9,014 bytes on an encapsulated template.
+
+The limit is fixed rather than set per port, because the buffer sizes and the
+PAUSE levels below are derived from it and a smaller limit would free nothing in
+the card. You bound your own send frames with each template's MSS, and the link
+partner bounds its frames with its MTU. A frame longer than the limit is not
+passed on in part.
+
+You read VERSION after each configuration and write a template whose header
+length plus MSS exceeds 2,044 bytes only when bits 31:16 read 3 or more. After
+a fallback to the shipping image such a template is rejected on every send
+(result 3), so no frame leaves the card in a form that you did not ask for, and
+you return the flow to an MSS that fits 2,044 bytes. Received frames longer
+than 2,040 bytes reach you split into several packets (next section), which a
+driver for an earlier image does not expect, so you also check VERSION before
+you enable jumbo frames at the link partner.
+
+Delivery of a received frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link packet carries at most 255 payload words, so a received frame of ``F``
+bytes reaches you as ``ceil(F / 2,040)`` received-frame packets. Packet ``k``
+carries frame bytes ``2,040 × k`` onwards, 255 words in every packet but the
+last. Every packet of the frame carries the port, the frame length and the check
+result, with its own packet index and a bit that says whether more packets of
+the frame follow (Interface of the segmentation offload card, section Packets).
+A frame of at most 2,040 bytes is one packet, exactly as in release 2.0.
+
+All packets of a frame are stored before the first of them is sent, so a frame
+still reaches you only after all of it has been checked. The packets of one port
+arrive in order, with no packet of another frame of that port between them.
+Packets of other ports, read requests and statuses can come between them. Each
+packet takes its own receive credits (one word for the header and one for each
+payload word), so you can free the credits of a packet before the rest of its
+frame has arrived.
+
+Buffering
+~~~~~~~~~
+
+A 9,018-byte frame does not fit the 2 KB slots, the 4 KB MAC FIFOs or the
+8 KB receive buffers of release 2.0, so the stores of each port change as the
+table gives. The block RAMs of the device are counted in Rates, sizes and
+margins, section Block RAMs.
+
+.. list-table:: Stores of one port that release 3.0 changes
+   :header-rows: 1
+
+   * - Store
+     - Release 2.0
+     - Release 3.0
+   * - Line buffer
+     - 4 slots of 2 KB
+     - 4 slots of 4 KB (16 KB). A segment takes 1, 2 or 3 consecutive slots
+   * - MAC transmit FIFO
+     - 4 KB, whole frames
+     - 16 KB, whole frames
+   * - MAC receive FIFO
+     - 4 KB, whole frames
+     - 4 KB, cut-through
+   * - Receive buffer
+     - 8 KB
+     - 32 KB
+
+A segment takes as many consecutive slots as its frame needs, one for a frame
+of up to 4,092 bytes, two up to 8,188 bytes and three up to 9,018 bytes. The
+count is fixed for the whole send from its header length plus MSS, and the
+slots wrap from the last to the first. Sends of up to 4,092-byte frames
+therefore keep four segments in the line buffer as in release 2.0, and a jumbo
+send keeps one. The MAC transmit FIFO holds a whole 9,018-byte frame behind the
+one on the wire, so the segmenter fills and copies the next jumbo frame (about
+30 µs at 2.4 Gb/s) while the MAC sends the previous one (72.3 µs), and each
+frame still follows the one before it after exactly 12 gap bytes.
+
+The MAC receive FIFO passes each frame on as it arrives, so a whole jumbo frame
+need not wait in it, and the receive check stores the frame in the receive
+buffer at line rate. The MAC ends every frame with a last word that says
+whether the frame is good and, when it is not, why (bad FCS, too long, no room
+in the FIFO, or a PAUSE frame). The receive check drops a frame that is not
+good and rewinds its buffer to the frame's start, so none of it reaches you.
+The counters are kept as before, with RX_OVERSIZE for frames that are too
+long.
+
+The PAUSE levels of the receive buffer (section Receive path) are derived for
+jumbo frames both ways. The card's own PAUSE frame can wait behind a 9,018-byte
+send frame, and the partner can finish a 9,018-byte frame after it, so the
+request level leaves room for both (Rates, sizes and margins, section Receive
+buffer and PAUSE), and a partner that honors PAUSE never loses a frame for lack
+of room.
+
+Resets and faults
+~~~~~~~~~~~~~~~~~
+
+Every rule of Faults and aborts and of Resets holds with jumbo frames. A reset
+of the gtx domain can now lose up to 16 KB of frames waiting in a transmit
+FIFO. A reset of an rx domain, or a PHY clock that stops, cuts the frame being
+received, and the receive check drops the part already stored without counting
+it. A link loss cuts at most the packet on the wire, and the rest of the frame
+is lost with it, as for any frame that has left its receive buffer.
+
+Size and closure
+~~~~~~~~~~~~~~~~
+
+Release 3.0 uses 178 of the 208 DP16KD (Rates, sizes and margins, section Block
+RAMs). It keeps the pins, I/O settings, banks and clocks of the shipping image.
+The floorplan changes only where the new block RAMs need room (Floorplan,
+section Block RAM use), and it is packed as the primary image beside the
+shipping image.
 
 Protocol models
 ---------------
