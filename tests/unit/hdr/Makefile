@@ -7,7 +7,7 @@ PACKAGE ?= $(RTL_ROOT)/rtl/common/tso_pkg.sv
 RTL     := $(PACKAGE) $(RTL_ROOT)/rtl/hdr/flow_cache.sv $(RTL_ROOT)/rtl/hdr/header_generator.sv
 FAULTS  := payload_sum flags ip_id vlan options ipv6 hit budget no_parity illegal no_invalidate keep stale_responses no_link_down no_hold_release
 
-.PHONY: test lint faults vxlan hold_mutants outer_mutants
+.PHONY: test lint faults vxlan jumbo hold_mutants outer_mutants
 
 test: $(BUILD)/Vheader_generator_tb
 	$(BUILD)/Vheader_generator_tb | tee $(BUILD)/test.log
@@ -22,6 +22,11 @@ $(BUILD)/Vheader_generator_tb: $(RTL) header_generator_tb.sv
 vxlan: $(BUILD)/Vheader_generator_tb
 	$(BUILD)/Vheader_generator_tb +case=vxlan | tee $(BUILD)/vxlan.log
 	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/vxlan.log
+
+# Run the jumbo cases of release 3.0 alone
+jumbo: $(BUILD)/Vheader_generator_tb
+	$(BUILD)/Vheader_generator_tb +case=jumbo | tee $(BUILD)/jumbo.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/jumbo.log
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module header_generator

@@ -45,9 +45,12 @@ module header_generator_tb;
   int failed = 0;
   string fault = "";
 
-  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade)
-  localparam bit    UPGRADE = VERSION_VALUE[31:16] >= 16'd2;
-  localparam string IMAGE   = UPGRADE ? "upgrade image" : "shipping image";
+  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 release 3.0)
+  localparam int    RELEASE     = int'(VERSION_VALUE[31:16]);
+  localparam bit    UPGRADE     = RELEASE >= 2;
+  localparam bit    JUMBO       = RELEASE >= 3;
+  localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
+  localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
 
   // Read the outer bit by position, because the shipping image's context has no such field.
   function automatic bit context_outer(input context_t value);
@@ -403,7 +406,7 @@ module header_generator_tb;
     for (int k = 0; k < 2048; k++) slot_bytes[slot][k] = 8'hEE;
     segment.slot           = 2'(slot);
     segment.offset         = 17'(offset);
-    segment.payload_length = 11'(length);
+    segment.payload_length = $bits(segment.payload_length)'(length);
     segment.first          = first;
     segment.last           = last;
     segment.payload_sum    = sum;
@@ -681,6 +684,86 @@ module header_generator_tb;
     end
   endtask
 
+  // Jumbo templates of release 3.0, header length plus MSS up to 9,018 bytes
+  task automatic run_jumbo_cases();
+    template_t t;
+    template_t regular;
+    outer_t    o;
+    send_t     s;
+    context_t  result;
+    int        cycles;
+    int        longest;
+    int        words_before;
+
+    $display("test: jumbo, IPv4 with a 54-byte header and MSS 8,960, 9,014-byte frames");
+    t = make_template(1'b0, 1'b0, 0, 0, 8960);
+    store_template(700, t);
+    s = make_send();
+    s.sequence_number = 32'hFFFF_C000;
+    words_before = fill_words;
+    run_send("jumbo ipv4", 700, t, s, 2 * 8960 + 1001, 8960, longest);
+    check(fill_words - words_before == 15, $sformatf("jumbo ipv4 fill read %0d words, expected 15",
+                                                     fill_words - words_before));
+
+    $display("test: jumbo, a 1,500-byte send after a jumbo send on the same port, and the reverse");
+    regular = make_template(1'b0, 1'b0, 0, 0, 1460);
+    store_template(701, regular);
+    run_send("1,500 after jumbo", 701, regular, make_send(), 3000, 1460, longest);
+    run_send("jumbo after 1,500", 700, t, make_send(), 8960 + 7, 8960, longest);
+
+    $display("test: jumbo, IPv6 with a 74-byte header and MSS 8,940");
+    t = make_template(1'b1, 1'b0, 0, 0, 8940);
+    store_template(702, t);
+    run_send("jumbo ipv6", 702, t, make_send(), 2 * 8940 + 3, 8940, longest);
+
+    $display("test: jumbo, VLAN IPv4 header 58 plus MSS 8,960 is legal, plus 8,961 is not");
+    t = make_template(1'b0, 1'b1, 0, 0, 8960);
+    store_template(703, t);
+    run_send("jumbo vlan", 703, t, make_send(), 8960 + 8959, 8960, longest);
+    t = make_template(1'b0, 1'b1, 0, 0, 8961);
+    store_template(704, t);
+    request_context(704, make_send(), result, cycles);
+    check(result.error, "VLAN IPv4 header 58 plus MSS 8,961 (9,019 bytes) is illegal");
+
+    $display("test: jumbo, VLAN IPv4 with the longest options, 138 plus 8,880, and plus 8,881");
+    t = make_template(1'b0, 1'b1, 10, 10, 8880);
+    store_template(705, t);
+    run_send("jumbo longest", 705, t, make_send(), 8880 + 1, 8880, longest);
+    t.mss = 8881;
+    store_template(706, t);
+    request_context(706, make_send(), result, cycles);
+    check(result.error, "header 138 plus MSS 8,881 (9,019 bytes) is illegal");
+
+    $display("test: jumbo, IPv6 with VLAN and 40 option bytes, 118 plus 8,900");
+    t = make_template(1'b1, 1'b1, 0, 10, 8900);
+    store_template(707, t);
+    run_send("jumbo ipv6 vlan", 707, t, make_send(), 3 * 8900, 8900, longest);
+
+    $display("test: jumbo vxlan, inner IPv4 54 plus MSS 8,960, inner MSS 8,910");
+    t = make_template(1'b0, 1'b0, 0, 0, 8960);
+    o = make_outer();
+    store_encapsulated(710, t, o);
+    s = make_send();
+    s.ip_id = 16'hFFFF;
+    run_encapsulated("jumbo vxlan ipv4", 710, t, o, s, 2 * 8910 + 11);
+
+    $display("test: jumbo vxlan, 54 plus MSS 8,964 gives 9,018-byte frames, plus 8,965 is illegal");
+    t = make_template(1'b0, 1'b0, 0, 0, 8964);
+    o = make_outer();
+    store_encapsulated(711, t, o);
+    run_encapsulated("jumbo vxlan 9,018", 711, t, o, make_send(), 8914 + 1);
+    t = make_template(1'b0, 1'b0, 0, 0, 8965);
+    store_encapsulated(712, t, make_outer());
+    request_context(712, make_send(), result, cycles);
+    check(result.error, "encapsulated header 54 plus MSS 8,965 (9,019 bytes) is illegal");
+
+    $display("test: jumbo vxlan, inner IPv6 74 plus MSS 8,940");
+    t = make_template(1'b1, 1'b0, 0, 0, 8940);
+    o = make_outer();
+    store_encapsulated(713, t, o);
+    run_encapsulated("jumbo vxlan ipv6", 713, t, o, make_send(), 2 * 8890);
+  endtask
+
   int shipping_reserved [3] = '{10, 12, 30};
 
   // Tests
@@ -711,6 +794,17 @@ module header_generator_tb;
     wait_cycles(2);
 
     $display("header generator testbench, %s, VERSION %08x", IMAGE, VERSION_VALUE);
+
+    // Run the jumbo cases alone with +case=jumbo
+    if ($test$plusargs("case=jumbo")) begin
+      if (JUMBO) run_jumbo_cases();
+      else check(1'b0, $sformatf("jumbo cases need release 3.0, VERSION bits 31:16 read %0d", RELEASE));
+      check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
+      check(outer_end_errors == 0, $sformatf("%0d encapsulated fills not ending at word 60", outer_end_errors));
+      $display("%0d fill bursts, %0d fill words", fill_bursts, fill_words);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Run the encapsulated cases alone with +case=vxlan
     if ($test$plusargs("case=vxlan")) begin
@@ -811,12 +905,18 @@ module header_generator_tb;
     store_control(22, 54, 0);
     request_context(22, make_send(), result, cycles);
     check(result.error, "MSS 0 is illegal");
-    store_control(23, 100, 1945);
+    store_control(23, 100, FRAME_LIMIT + 1 - 100);
     request_context(23, make_send(), result, cycles);
-    check(result.error, "header length plus MSS 2045 is illegal");
-    store_control(24, 100, 1944);
+    check(result.error, $sformatf("header length plus MSS %0d is illegal", FRAME_LIMIT + 1));
+    store_control(24, 100, FRAME_LIMIT - 100);
     request_context(24, make_send(), result, cycles);
-    check(!result.error && result.mss == 14'd1944, "header length plus MSS 2044 is legal");
+    check(!result.error && int'(result.mss) == FRAME_LIMIT - 100,
+          $sformatf("header length plus MSS %0d is legal", FRAME_LIMIT));
+    if (JUMBO) begin
+      store_control(25, 100, 1945);
+      request_context(25, make_send(), result, cycles);
+      check(!result.error && result.mss == 14'd1945, "header length plus MSS 2045 is legal in release 3.0");
+    end
 
     // Bit 10 is reserved in the shipping image and encapsulates in the upgrade.
     $display("test: %s with control bits 10, 12 and 30", IMAGE);
@@ -1105,6 +1205,8 @@ module header_generator_tb;
     // Run the encapsulated cases after the others on the upgrade image
     if (UPGRADE) run_vxlan_cases();
     else $display("encapsulated cases skipped: the shipping image rejects control bit 10");
+    if (JUMBO) run_jumbo_cases();
+    else $display("jumbo cases skipped: %s keeps the 2,044-byte limit", IMAGE);
 
     check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
     check(outer_end_errors == 0, $sformatf("%0d encapsulated fills not ending at word 60", outer_end_errors));

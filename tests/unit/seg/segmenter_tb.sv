@@ -2,6 +2,13 @@
 module segmenter_tb;
   import tso_pkg::*;
 
+  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 release 3.0)
+  localparam int    RELEASE     = int'(VERSION_VALUE[31:16]);
+  localparam bit    UPGRADE     = RELEASE >= 2;
+  localparam bit    JUMBO       = RELEASE >= 3;
+  localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
+  localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
+
   class SendPlan;
     int           id;
     int           header_length;
@@ -13,11 +20,13 @@ module segmenter_tb;
     int           error_at;
     int           flush_at;
     bit           link_down;
+    int           pattern;
     int           total;
     byte unsigned payload[$];
     int           frames_seen;
     int           segments_seen;
     bit           exposed;
+    bit           aborting;
     bit           started;
     bit           finished;
 
@@ -28,7 +37,7 @@ module segmenter_tb;
     endfunction
 
     function bit rejected();
-      return context_error || total == 0 || mss == 0 || header_length + mss > 2044 || (outer && mss <= 50);
+      return context_error || total == 0 || mss == 0 || header_length + mss > FRAME_LIMIT || (outer && mss <= 50);
     endfunction
 
     // An encapsulated frame carries the 50 outer bytes ahead of its header and
@@ -54,6 +63,16 @@ module segmenter_tb;
     function int full_segments();
       return (total + cut() - 1) / cut();
     endfunction
+
+    // A release 3.0 segment takes one 4 KB slot for a frame of up to 4,092
+    // bytes, two up to 8,188 and three beyond, fixed for the send by its
+    // largest frame, header length plus MSS.
+    function int span();
+      if (!JUMBO) return 1;
+      if (header_length + mss <= 4092) return 1;
+      if (header_length + mss <= 8188) return 2;
+      return 3;
+    endfunction
   endclass
 
   // clock, reset and knobs
@@ -73,10 +92,6 @@ module segmenter_tb;
 
   int passed = 0;
   int failed = 0;
-
-  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade)
-  localparam bit    UPGRADE = VERSION_VALUE[31:16] >= 16'd2;
-  localparam string IMAGE   = UPGRADE ? "upgrade image" : "shipping image";
 
   // device
   logic         send_valid = 1'b0;
@@ -114,7 +129,7 @@ module segmenter_tb;
   logic         result_ready = 1'b0;
   send_result_t result;
   logic         frame_sent_pulse;
-  logic [10:0]  frame_bytes;
+  logic [13:0]  frame_bytes;
   logic         port_flush = 1'b0;
   logic         link_down_pulse = 1'b0;
   logic         segmenter_idle;
@@ -139,6 +154,16 @@ module segmenter_tb;
   int           cycle_count;
   int           results_seen;
   int           progress_cycle;
+
+  // Line-buffer slots held by closed segments until their copy ends
+  bit           slot_held [4];
+  int           slot_holder_id [4];
+  int           slot_holder_index [4];
+  int           next_slot = -1;
+  int           span_segments [4];
+  int           wrapped_segments [4];
+  int           largest_frame;
+  int           frames_total;
 
   //--------------------------------------------------------------------------
   // Helpers
@@ -236,10 +261,19 @@ module segmenter_tb;
     chunk_valid = 1'b0;
   endtask
 
+  // Forget the expected slot after an abort, which discards the open slots
+  function automatic void forget_slots();
+    next_slot = -1;
+    foreach (slot_held[k]) slot_held[k] = 1'b0;
+  endfunction
+
   task automatic raise_flush(SendPlan plan);
+    forget_slots();
     foreach (plan_by_id[id])
-      if (plan_by_id[id].started && !plan_by_id[id].finished)
-        plan_by_id[id].exposed = 1'b1;
+      if (plan_by_id[id].started && !plan_by_id[id].finished) begin
+        plan_by_id[id].exposed  = 1'b1;
+        plan_by_id[id].aborting = 1'b1;
+      end
     if (plan.link_down) begin
       link_down_pulse = 1'b1;
       @(negedge clk_core);
@@ -280,12 +314,14 @@ module segmenter_tb;
         raise_flush(plan);
         ended = 1'b1;
       end else if (i == plan.error_at) begin
+        forget_slots();
+        plan.aborting = 1'b1;
         ended = 1'b1;
       end else begin
         while (ring_used + words > 1024) @(negedge clk_core);
         start = ring_next * 8 + lane;
         for (int b = 0; b < length; b++) begin
-          byte unsigned data = 8'(next_random());
+          byte unsigned data = plan.pattern == 1 ? 8'hFF : plan.pattern == 2 ? 8'h00 : 8'(next_random());
           ring_bytes[(start + b) % 8192] = data;
           plan.payload.push_back(data);
         end
@@ -418,6 +454,7 @@ module segmenter_tb;
                   $sformatf("%s segment %0d payload sum %04h, expected %04h", plan.name(), index,
                             segment.payload_sum, reference_sum(plan, index * plan.cut(), length)));
         end
+        if (!plan.rejected() && !abort_now()) check_slots(plan, index);
         plan.segments_seen++;
         if (!abort_now()) begin
           header_jobs_slot.push_back(int'(segment.slot));
@@ -427,6 +464,34 @@ module segmenter_tb;
       end
     end
   end
+
+  // Each segment starts where the one before it ended, takes its send's span
+  // of consecutive slots modulo 4, and finds none of them held by a segment
+  // still waiting for its copy.
+  task automatic check_slots(SendPlan plan, int index);
+    int first = int'(segment.slot);
+    int span  = plan.span();
+    span_segments[span]++;
+    if (first + span > 4) wrapped_segments[span]++;
+
+    // A segment of an aborted send may be discarded before its copy
+    if (plan.aborting) begin
+      next_slot = -1;
+      return;
+    end
+    if (next_slot >= 0)
+      check(first == next_slot, $sformatf("%s segment %0d in slot %0d, expected slot %0d",
+                                          plan.name(), index, first, next_slot));
+    for (int k = 0; k < span; k++) begin
+      int slot = (first + k) % 4;
+      check(!slot_held[slot], $sformatf("%s segment %0d takes slot %0d, held by send %0d segment %0d",
+                                        plan.name(), index, slot, slot_holder_id[slot], slot_holder_index[slot]));
+      slot_held[slot]         = 1'b1;
+      slot_holder_id[slot]    = plan.id;
+      slot_holder_index[slot] = index;
+    end
+    next_slot = (first + span) % 4;
+  endtask
 
   // Write the header words, the last one partly, then report the slot.
   task automatic write_header(int slot, int id, int index);
@@ -501,6 +566,10 @@ module segmenter_tb;
           automatic int      index = int'({frame[3], frame[2]});
           automatic SendPlan plan  = plan_by_id.exists(id) ? plan_by_id[id] : null;
           frame_lengths.push_back(frame.size());
+          if (frame.size() > largest_frame) largest_frame = frame.size();
+          frames_total++;
+          foreach (slot_held[k])
+            if (slot_held[k] && slot_holder_id[k] == id && slot_holder_index[k] == index) slot_held[k] = 1'b0;
           check(plan != null, $sformatf("frame with unknown send id %0d", id));
           if (plan != null) begin
             automatic int length   = plan.segment_length(index);
@@ -600,7 +669,20 @@ module segmenter_tb;
     plan.total += length;
   endfunction
 
+  // Cover the span limits of release 3.0 and every length between
+  function automatic int random_jumbo_mss(int header_length);
+    case (random_range(0, 5))
+      0:       return 4092 - header_length;
+      1:       return 4093 - header_length;
+      2:       return 8188 - header_length;
+      3:       return 8189 - header_length;
+      4:       return FRAME_LIMIT - header_length;
+      default: return random_range(2045, FRAME_LIMIT) - header_length;
+    endcase
+  endfunction
+
   function automatic int random_mss(int header_length);
+    if (JUMBO && chance(15)) return random_jumbo_mss(header_length);
     case (random_range(0, 9))
       0:       return 1;
       1:       return random_range(2, 7);
@@ -633,6 +715,7 @@ module segmenter_tb;
 
   // Cover inner MSS 1 to 7, every output lane and the longest inner header
   function automatic int random_outer_mss(int header_length);
+    if (JUMBO && chance(15)) return random_jumbo_mss(header_length);
     case (random_range(0, 9))
       0:       return 51;
       1:       return random_range(52, 57);
@@ -759,7 +842,7 @@ module segmenter_tb;
       case (random_range(0, 4))
         0: plan.context_error = 1'b1;
         1: plan.mss = 0;
-        2: plan.mss = 2045 - plan.header_length;
+        2: plan.mss = FRAME_LIMIT + 1 - plan.header_length;
         3: begin
           plan.lanes.delete();
           plan.lengths.delete();
@@ -827,7 +910,7 @@ module segmenter_tb;
           plan.outer = 1'b0;
           plan.mss   = random_range(1, 50);
         end
-        4: plan.mss = 2045 - plan.header_length;
+        4: plan.mss = FRAME_LIMIT + 1 - plan.header_length;
         5: plan.context_error = 1'b1;
         6: plan.mss = 50;
         default: ;
@@ -860,6 +943,163 @@ module segmenter_tb;
     run_plans("encapsulated error chunks, flush and link down", plans);
     segment_ready_percent = 80;
     tx_ready_percent      = 80;
+  endtask
+
+  // Jumbo sends of release 3.0
+  function automatic void fill_send(SendPlan plan, int total);
+    while (plan.total < total) begin
+      int length = random_range(1, 512);
+      if (plan.total + length > total) length = total - plan.total;
+      add_chunk(plan, random_range(0, 7), length);
+    end
+  endfunction
+
+  function automatic SendPlan jumbo_plan(int header_length, int mss, bit outer, int total);
+    SendPlan plan = new_plan(header_length, mss);
+    plan.outer = outer;
+    fill_send(plan, total);
+    return plan;
+  endfunction
+
+  function automatic SendPlan random_jumbo_plan();
+    int      header_length = chance(10) ? 188 : random_range(54, 134);
+    SendPlan plan          = new_plan(header_length, random_jumbo_mss(header_length));
+    plan.outer = chance(30);
+    fill_send(plan, random_range(1, 3 * plan.cut() + 100));
+    return plan;
+  endfunction
+
+  // Take the largest legal frame of each kind and reject the next byte
+  task automatic scenario_jumbo_limit();
+    SendPlan plans[$];
+    plans.push_back(jumbo_plan(54, 8960, 1'b0, 2 * 8960 + 1000));
+    plans.push_back(jumbo_plan(74, 8940, 1'b0, 2 * 8940 + 77));
+    plans.push_back(jumbo_plan(58, 8960, 1'b0, 3 * 8960));
+    plans.push_back(jumbo_plan(58, 8961, 1'b0, 3000));
+    plans.push_back(jumbo_plan(54, 8964, 1'b0, 9001));
+    plans.push_back(jumbo_plan(54, 8965, 1'b0, 100));
+    plans.push_back(jumbo_plan(188, 8830, 1'b0, 2 * 8830 + 1));
+    plans.push_back(jumbo_plan(188, 8831, 1'b0, 8831));
+    plans.push_back(jumbo_plan(54, 8960, 1'b1, 2 * 8910 + 5));
+    plans.push_back(jumbo_plan(54, 8964, 1'b1, 3 * 8914));
+    plans.push_back(jumbo_plan(54, 8965, 1'b1, 500));
+    plans.push_back(jumbo_plan(54, 8960, 1'b0, 65536));
+    foreach (plans[i])
+      $display("  %s, header %0d, MSS %0d, %0d bytes: %s", plans[i].name(), plans[i].header_length,
+               plans[i].mss, plans[i].total, plans[i].rejected() ? "rejected" : "sent");
+    run_plans("frame limit 9,018 bytes", plans);
+  endtask
+
+  // Put a short send ahead of each large one, so spans also start in odd slots
+  task automatic scenario_jumbo_spans();
+    SendPlan plans[$];
+    int      header_lengths[] = '{54, 57, 74, 131};
+    int      frames[] = '{4092, 4093, 8188, 8189, 9018};
+    foreach (frames[f])
+      foreach (header_lengths[h]) begin
+        int mss = frames[f] - header_lengths[h];
+        plans.push_back(jumbo_plan(54, 1460, 1'b0, random_range(1, 1460)));
+        plans.push_back(jumbo_plan(header_lengths[h], mss, 1'b0, 2 * mss + random_range(1, 3000)));
+      end
+    run_plans("segments of one, two and three slots", plans);
+  endtask
+
+  // Largest payload sums: every byte 0xFF, and every byte zero
+  task automatic scenario_jumbo_sums();
+    SendPlan plans[$];
+    SendPlan plan;
+    plan = jumbo_plan(54, 8960, 1'b0, 2 * 8960 + 3);
+    plan.pattern = 1;
+    plans.push_back(plan);
+    plan = jumbo_plan(74, 8940, 1'b0, 8940 + 8939);
+    plan.pattern = 1;
+    plans.push_back(plan);
+    plan = jumbo_plan(58, 8960, 1'b1, 2 * 8910);
+    plan.pattern = 1;
+    plans.push_back(plan);
+    plan = jumbo_plan(54, 8964, 1'b0, 8964 + 1);
+    plan.pattern = 2;
+    plans.push_back(plan);
+    run_plans("payload sums of 9,014 and 9,018-byte frames", plans);
+  endtask
+
+  // Follow 1,500-byte sends with jumbo ones and the reverse
+  task automatic scenario_jumbo_mix(int count);
+    SendPlan plans[$];
+    repeat (count) begin
+      int kind = random_range(0, 3);
+      SendPlan plan;
+      case (kind)
+        0: plan = jumbo_plan(54, 1460, chance(20), random_range(1, 12000));
+        1: plan = jumbo_plan(54, 8960, chance(20), random_range(1, 27000));
+        2: plan = jumbo_plan(random_range(54, 80), random_range(4093, 8188) - 80, 1'b0, random_range(1, 20000));
+        default: plan = random_plan(16);
+      endcase
+      plans.push_back(plan);
+    end
+    run_plans("1,500-byte and jumbo sends in turn", plans);
+  endtask
+
+  task automatic scenario_jumbo_faults(int count);
+    SendPlan plans[$];
+    segment_ready_percent = 5;
+    tx_ready_percent      = 50;
+    repeat (count) begin
+      SendPlan plan = chance(70) ? random_jumbo_plan() : random_plan(8);
+      if (chance(35)) begin
+        plan.error_at = random_range(0, plan.lengths.size() - 1);
+      end else if (chance(60)) begin
+        plan.flush_at  = chance(20) ? 0 : random_range(0, plan.lengths.size() - 1);
+        plan.link_down = chance(50);
+      end
+      plans.push_back(plan);
+    end
+    run_plans("jumbo error chunks, flush and link down", plans);
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
+  endtask
+
+  // A 9,014-byte frame takes 9,038 byte times on the wire (72.3 us, 5,422
+  // core cycles at 75 MHz), and the segmenter must fill and copy the next
+  // one within that time.
+  task automatic scenario_jumbo_budget();
+    SendPlan plans[$];
+    int      first_cycle;
+    int      first_frames;
+    real     cycles_per_frame;
+    tx_ready_percent      = 100;
+    segment_ready_percent = 100;
+    result_ready_percent  = 100;
+    context_ready_percent = 100;
+    context_delay_limit   = 0;
+    chunk_gap_limit       = 0;
+    header_gap_limit      = 0;
+    repeat (8) begin
+      SendPlan plan = new_plan(54, 8960);
+      repeat (35) add_chunk(plan, random_range(0, 7), 512);
+      plans.push_back(plan);
+    end
+    foreach (plans[i]) begin
+      plan_by_id[plans[i].id] = plans[i];
+      pending_plans.push_back(plans[i]);
+    end
+    progress_cycle = cycle_count;
+    wait_result(plans[1]);
+    first_cycle  = cycle_count;
+    first_frames = frames_total;
+    wait_result(plans[7]);
+    cycles_per_frame = real'(cycle_count - first_cycle) / real'(frames_total - first_frames);
+    foreach (plans[i]) plan_by_id.delete(plans[i].id);
+    $display("budget: 9,014-byte frames, %0.1f cycles a frame, 5,422 on the wire", cycles_per_frame);
+    check(cycles_per_frame <= 5422.0, $sformatf("9,014-byte frames take %0.1f cycles each, the wire 5,422",
+                                                cycles_per_frame));
+    tx_ready_percent      = 80;
+    segment_ready_percent = 80;
+    result_ready_percent  = 80;
+    context_ready_percent = 80;
+    context_delay_limit   = 6;
+    chunk_gap_limit       = 3;
+    header_gap_limit      = 2;
   endtask
 
   // Measure steady-state cycles a send with every consumer ready.
@@ -934,6 +1174,21 @@ module segmenter_tb;
       scenario_outer_faults(100);
     end else begin
       $display("encapsulated scenarios skipped: the shipping image's context has no outer bit");
+    end
+    if (JUMBO) begin
+      scenario_jumbo_limit();
+      scenario_jumbo_spans();
+      scenario_jumbo_sums();
+      scenario_jumbo_mix(40);
+      scenario_jumbo_faults(60);
+      scenario_jumbo_budget();
+      $display("segments by span: %0d, %0d and %0d, wrapping past slot 3: %0d of two slots, %0d of three",
+               span_segments[1], span_segments[2], span_segments[3], wrapped_segments[2], wrapped_segments[3]);
+      check(span_segments[2] != 0 && span_segments[3] != 0 && wrapped_segments[2] != 0 && wrapped_segments[3] != 0,
+            "segments of two and three slots, each also wrapping from slot 3 to slot 0");
+      check(largest_frame == FRAME_LIMIT, $sformatf("largest frame %0d bytes, expected %0d", largest_frame, FRAME_LIMIT));
+    end else begin
+      $display("jumbo scenarios skipped: %s keeps the 2,044-byte limit", IMAGE);
     end
     scenario_budget(1, 64);
     scenario_budget(16, 64);
