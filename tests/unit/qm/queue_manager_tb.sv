@@ -76,10 +76,11 @@ module queue_manager_tb;
   logic [11:0]    invalidate_flow;
   logic           port_flush [PORTS];
   logic           frame_sent_pulse [PORTS];
-  logic [10:0]    frame_bytes [PORTS];
+  logic [13:0]    frame_bytes [PORTS];
   logic           rx_frame_pulse [PORTS];
   logic           rx_drop_pulse [PORTS];
   logic           rx_fcs_error_pulse [PORTS];
+  logic           rx_oversize_pulse [PORTS];
   logic           pause_received_pulse [PORTS];
   logic           pause_sent_pulse [PORTS];
   logic           pll_a_locked;
@@ -447,7 +448,7 @@ module queue_manager_tb;
     post_write(REG_SCRATCH, '{64'h0000_0000_1234_5678});
     expect_register(REG_SCRATCH, 32'h1234_5678, "SCRATCH");
     expect_register(REG_ID, ID_VALUE, "ID");
-    expect_register(REG_VERSION, VERSION_VALUE, "VERSION");
+    expect_register(REG_VERSION, 32'h0003_0001, "VERSION of release 3.0");
     expect_register(REG_STATUS, 32'h0000_00D7, "STATUS");
     expect_register(REG_LINK_TRAININGS, 32'd3, "LINK_TRAININGS");
     post_write(REG_PHY_RESET, '{64'h0000_0000_0000_0005});
@@ -491,7 +492,11 @@ module queue_manager_tb;
     $display("test: unmapped reads");
     expect_register(24'h00001C, UNMAPPED_VALUE, "global hole 0x1C");
     expect_register(24'h000100, UNMAPPED_VALUE, "reserved 0x100");
-    expect_register(port_register(1, 8'h40), UNMAPPED_VALUE, "port reserved 0x40");
+    expect_register(port_register(1, 8'h40), 32'd0, "RX_OVERSIZE at port offset 0x40 after reset");
+    expect_register(port_register(1, 8'h44), UNMAPPED_VALUE, "port reserved 0x44");
+    expect_register(port_register(3, 8'h48), UNMAPPED_VALUE, "port reserved 0x48");
+    expect_register(port_register(0, 8'h80), UNMAPPED_VALUE, "port reserved 0x80");
+    expect_register(port_register(2, 8'hFC), UNMAPPED_VALUE, "port reserved 0xFC");
     expect_register(24'h200000, UNMAPPED_VALUE, "reserved 0x200000");
     expect_register(queue_address(0, 0), UNMAPPED_VALUE, "queue window read");
     post_write(24'h000100, '{64'hFFFF_FFFF_FFFF_FFFF});
@@ -855,6 +860,59 @@ module queue_manager_tb;
     expect_register(port_register(0, PR_RX_FRAMES), 32'd0, "RX_FRAMES untouched");
   endtask
 
+  // Space the frame pulses as a copy at 32 bits a cycle would
+  task automatic send_frames(input int port, input int lengths [$]);
+    foreach (lengths[i]) begin
+      wait_cycles((lengths[i] + 3) / 4);
+      @(posedge clk_core);
+      frame_sent_pulse[port] = 1'b1;
+      frame_bytes[port]      = 14'(lengths[i]);
+      @(posedge clk_core);
+      frame_sent_pulse[port] = 1'b0;
+    end
+  endtask
+
+  task automatic test_jumbo_counters;
+    int lengths [$] = '{9018, 60, 9014, 9018, 64, 9017};
+    int total = 0;
+    $display("test: BYTES_SENT of jumbo frames, RX_OVERSIZE");
+    foreach (lengths[i]) total += lengths[i];
+    fork
+      send_frames(1, lengths);
+      send_frames(3, '{9018, 9018, 9018});
+    join
+    expect_register(port_register(1, PR_FRAMES_SENT), 32'd6, "FRAMES_SENT of jumbo frames");
+    expect_register(port_register(1, PR_BYTES_SENT), 32'(total), "BYTES_SENT of jumbo frames");
+    expect_register(port_register(3, PR_BYTES_SENT), 32'd27054, "BYTES_SENT of three 9,018-byte frames");
+    expect_register(port_register(2, PR_BYTES_SENT), 32'd7570, "BYTES_SENT of another port untouched");
+
+    // Count oversize frames on two ports, two cycles apart and back to back
+    for (int i = 0; i < 7; i++) begin
+      @(posedge clk_core);
+      rx_oversize_pulse[3] = 1'b1;
+      rx_oversize_pulse[0] = i < 2;
+      @(posedge clk_core);
+      rx_oversize_pulse[3] = i >= 4;
+      rx_oversize_pulse[0] = 1'b0;
+    end
+    @(posedge clk_core);
+    rx_oversize_pulse[3] = 1'b0;
+    expect_register(port_register(3, 8'h40), 32'd10, "RX_OVERSIZE of port 3");
+    expect_register(port_register(0, 8'h40), 32'd2, "RX_OVERSIZE of port 0");
+    expect_register(port_register(2, 8'h40), 32'd0, "RX_OVERSIZE of port 2 untouched");
+    expect_register(port_register(3, PR_RX_DROPPED), 32'd0, "RX_DROPPED untouched by oversize frames");
+    expect_register(port_register(3, PR_RX_FCS_ERRORS), 32'd0, "RX_FCS_ERRORS untouched by oversize frames");
+    expect_register(port_register(3, PR_RX_FRAMES), 32'd0, "RX_FRAMES untouched by oversize frames");
+
+    // Write the read-only counter and the reserved offsets after it
+    post_write(port_register(3, 8'h40), '{64'h0000_0000_0000_0000});
+    post_write(port_register(3, 8'h40), '{64'h1234_5678_9ABC_DEF0});
+    post_write(port_register(3, 8'h44), '{64'h0000_0000_5555_5555}, 2'b01, 2'b01);
+    expect_register(port_register(3, 8'h40), 32'd10, "RX_OVERSIZE kept by writes");
+    expect_register(port_register(3, 8'h44), UNMAPPED_VALUE, "port reserved 0x44 after a write");
+    expect_register(REG_SCRATCH, 32'h1234_5678, "SCRATCH after writes to RX_OVERSIZE");
+  endtask
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       host_status_valid[p]    = 1'b0;
@@ -865,6 +923,7 @@ module queue_manager_tb;
       rx_frame_pulse[p]       = 1'b0;
       rx_drop_pulse[p]        = 1'b0;
       rx_fcs_error_pulse[p]   = 1'b0;
+      rx_oversize_pulse[p]    = 1'b0;
       pause_received_pulse[p] = 1'b0;
       pause_sent_pulse[p]     = 1'b0;
       phy_clock_running[p]    = p != 1;
@@ -904,6 +963,7 @@ module queue_manager_tb;
     test_frame_credits();
     test_link_drop_mid_frame();
     test_counters();
+    test_jumbo_counters();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
