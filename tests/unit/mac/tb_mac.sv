@@ -74,7 +74,8 @@ module tb_mac;
   logic [3:0]   low_nibble;
   logic         enable_rise;
   int           data_frames_sent = 0, pause_frames_sent = 0, exact_gaps = 0;
-  bit           queued_at_gap = 0, paused_in_gap = 0;
+  bit           queued_at_gap = 0, paused_in_gap = 0, committed_at_start = 0;
+  int           early_starts = 0;
   always @(posedge rgmii_txc) begin
     low_nibble  = rgmii_txd;
     enable_rise = rgmii_tx_ctl;
@@ -83,6 +84,7 @@ module tb_mac;
     if (enable_rise && rgmii_tx_ctl) begin
       if (!in_frame) begin
         gaps.push_back(idle_cycles);
+        committed_at_start = commits > data_frames_sent;
         // Require exactly 12 gap bytes whenever a whole frame was queued as the gap began
         if (idle_cycles < 12)
           check(0, $sformatf("gap of %0d bytes before wire frame %0d", idle_cycles, data_frames_sent + pause_frames_sent));
@@ -99,8 +101,11 @@ module tb_mac;
         if (current.size() > 13 && current[8] == 8'h01 && current[9] == 8'h80 && current[10] == 8'hC2 &&
             current[20] == 8'h88 && current[21] == 8'h08)
           pause_frames_sent++;
-        else
+        else begin
+          // A data frame leaves only once all of it is in the transmit FIFO
+          if (!committed_at_start) early_starts++;
           data_frames_sent++;
+        end
         wire_frames.push_back(current);
         current = {};
         idle_cycles = 0;
@@ -131,7 +136,8 @@ module tb_mac;
   // Send one frame into the transmit stream
   task automatic send_frame(input byte unsigned bytes[$]);
     int words = (bytes.size() + 3) / 4;
-    for (int w = 0; w < words; w++) begin
+    int waited = 0;
+    for (int w = 0; w < words && waited < 100000; w++) begin
       logic [31:0] word = 0;
       for (int k = 0; k < 4; k++)
         if (4 * w + k < bytes.size()) word[8*k +: 8] = bytes[4*w+k];
@@ -141,8 +147,13 @@ module tb_mac;
       tx_last       = (w == words - 1);
       tx_last_bytes = 2'((bytes.size() - 1) % 4);
       @(posedge clk_core);
-      while (!tx_ready) @(posedge clk_core);
+      while (!tx_ready && waited < 100000) begin
+        @(posedge clk_core);
+        waited++;
+      end
     end
+    check(waited < 100000, $sformatf("transmit FIFO took no word for 100,000 cycles in a %0d-byte frame",
+                                     bytes.size()));
     @(negedge clk_core);
     tx_valid = 0;
     tx_last  = 0;
@@ -187,20 +198,27 @@ module tb_mac;
   endtask
 
   // Collect received frames from the core side
+  // The last word of a frame that is not good gives the reason in data bits 31:30
+  localparam int REASON_FCS = 0, REASON_OVERSIZE = 1, REASON_NO_ROOM = 2, REASON_PAUSE = 3;
   byte unsigned received[$][$];
   bit           received_ok[$];
+  int           received_reason[$];
   byte unsigned collecting[$];
-  int           fcs_errors = 0, pauses_received = 0, pauses_sent = 0;
+  int           fcs_errors = 0, pauses_received = 0, pauses_sent = 0, words_received = 0;
+  time          first_word_time = 0;
   always @(posedge clk_core) begin
     if (rx_fcs_error_pulse) fcs_errors++;
     if (pause_received_pulse) pauses_received++;
     if (pause_sent_pulse) pauses_sent++;
     if (rx_valid && rx_ready) begin
       int count = rx_last ? int'(rx_last_bytes) + 1 : 4;
+      if (collecting.size() == 0) first_word_time = $time;
+      words_received++;
       for (int k = 0; k < count; k++) collecting.push_back(rx_data[8*k +: 8]);
       if (rx_last) begin
         received.push_back(collecting);
         received_ok.push_back(rx_fcs_ok);
+        received_reason.push_back(rx_fcs_ok ? -1 : int'(rx_data[31:30]));
         collecting = {};
       end
     end
@@ -218,6 +236,164 @@ module tb_mac;
       @(posedge clk_gtx);
       waited++;
     end
+  endtask
+
+  // Check one received frame: good with the sent bytes, or not good with a reason
+  task automatic check_received(input int index, input byte unsigned sent[$], input int reason, input string what);
+    if (index >= received.size()) begin
+      check(0, $sformatf("%s: no last word, %0d frames received", what, received.size()));
+    end else if (reason < 0) begin
+      check(received_ok[index] && same(received[index], sent),
+            $sformatf("%s: good %0d, %0d bytes, expected good with %0d bytes", what, received_ok[index],
+                      received[index].size(), sent.size()));
+    end else begin
+      check(!received_ok[index] && received_reason[index] == reason,
+            $sformatf("%s: good %0d reason %0d, expected not good with reason %0d", what, received_ok[index],
+                      received_reason[index], reason));
+    end
+  endtask
+
+  // Three 9,018-byte frames queued back to back leave 12 byte times apart
+  task automatic transmit_jumbo();
+    byte unsigned frame[$], expected[$];
+    int jumbo_lengths[$] = '{9018, 9018, 60, 9014, 9018};
+    int exact_before;
+    $display("transmit: jumbo frames back to back through the 16 KB FIFO");
+    wire_frames = {};
+    gaps = {};
+    exact_before = exact_gaps;
+    foreach (jumbo_lengths[i]) begin
+      make_frame(frame, jumbo_lengths[i], 40 + i);
+      send_frame(frame);
+    end
+    wait_frames(jumbo_lengths.size(), 100000);
+    check(wire_frames.size() == jumbo_lengths.size(), $sformatf("jumbo transmit frame count %0d", wire_frames.size()));
+    foreach (jumbo_lengths[i]) begin
+      make_frame(frame, jumbo_lengths[i], 40 + i);
+      wire_image(expected, frame);
+      if (i < wire_frames.size())
+        check(same(wire_frames[i], expected),
+              $sformatf("jumbo transmit frame %0d (%0d bytes, %0d on the wire) preamble, data and FCS", i,
+                        jumbo_lengths[i], wire_frames[i].size()));
+    end
+    for (int i = 1; i < gaps.size(); i++)
+      check(gaps[i] == 12, $sformatf("gap %0d after a jumbo frame is %0d bytes", i, gaps[i]));
+    check(exact_gaps - exact_before == jumbo_lengths.size() - 1,
+          $sformatf("%0d of %0d jumbo frames were whole in the FIFO when the gap before them began",
+                    exact_gaps - exact_before, jumbo_lengths.size() - 1));
+  endtask
+
+  // Frames of 9,018 and 9,022 bytes with FCS are taken, 9,023 and longer are oversize
+  task automatic receive_jumbo();
+    byte unsigned frame[$];
+    int   first = received.size();
+    int   fcs_before = fcs_errors, pause_before = pauses_received;
+    int   words_before, words_at_end;
+    time  start_time, jumbo_first_word;
+    $display("receive: 9,014, 9,018, 9,019 and 9,600 bytes without FCS, a runt and PAUSE");
+    make_frame(frame, 9014, 50);
+    phy_send(frame, 0);
+    make_frame(frame, 9018, 51);
+    start_time   = $time;
+    words_before = words_received;
+    fork
+      phy_send(frame, 0);
+      begin
+        // Words pass the FIFO while the frame is still arriving
+        repeat (8 + 9018 + 4) @(posedge phy_rxc);
+        words_at_end     = words_received;
+        jumbo_first_word = first_word_time;
+      end
+    join
+    make_frame(frame, 9019, 52);
+    phy_send(frame, 0);
+    make_frame(frame, 9019, 53);
+    phy_send(frame, 1);
+    make_frame(frame, 9600, 54);
+    phy_send(frame, 0);
+    make_frame(frame, 40, 55);
+    phy_send(frame, 0);
+    frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h99, 8'h99, 8'h99, 8'h99, 8'h99,
+              8'h88, 8'h08, 8'h00, 8'h01, 8'h00, 8'h01};
+    while (frame.size() < 60) frame.push_back(8'h00);
+    phy_send(frame, 0);
+    make_frame(frame, 64, 56);
+    phy_send(frame, 0);
+    repeat (400) @(posedge clk_core);
+    make_frame(frame, 9014, 50);
+    check_received(first, frame, -1, "9,018 bytes with FCS");
+    make_frame(frame, 9018, 51);
+    check_received(first + 1, frame, -1, "9,022 bytes with FCS");
+    check(jumbo_first_word > start_time && jumbo_first_word < start_time + 2us,
+          $sformatf("first word of the 9,022-byte frame taken %0t ps after its preamble began",
+                    jumbo_first_word - start_time));
+    check(words_at_end - words_before >= 2000,
+          $sformatf("%0d of 2,255 words had passed when the last byte of the 9,022-byte frame reached the pins",
+                    words_at_end - words_before));
+    check_received(first + 2, frame, REASON_OVERSIZE, "9,023 bytes with FCS");
+    check_received(first + 3, frame, REASON_OVERSIZE, "9,023 bytes with a bad FCS");
+    check_received(first + 4, frame, REASON_OVERSIZE, "9,604 bytes with FCS");
+    check_received(first + 5, frame, REASON_FCS, "44-byte runt");
+    check_received(first + 6, frame, REASON_PAUSE, "PAUSE frame");
+    make_frame(frame, 64, 56);
+    check_received(first + 7, frame, -1, "64-byte frame after PAUSE");
+    check(received.size() == first + 8, $sformatf("%0d frames received, expected 8", received.size() - first));
+    check(fcs_errors - fcs_before == 1, $sformatf("%0d FCS error pulses, expected 1 for the runt only",
+                                                  fcs_errors - fcs_before));
+    check(pauses_received - pause_before == 1, "PAUSE received pulse");
+  endtask
+
+  // A full receive FIFO ends the frame with reason 2, and the next frame is taken again
+  task automatic receive_no_room();
+    byte unsigned frame[$];
+    int first = received.size();
+    int fcs_before = fcs_errors;
+    $display("receive: no room in the FIFO while the core side waits");
+    rx_ready = 0;
+    make_frame(frame, 9018, 60);
+    phy_send(frame, 0);
+    make_frame(frame, 100, 61);
+    phy_send(frame, 0);
+    repeat (100) @(posedge clk_core);
+    rx_ready = 1;
+    repeat (2000) @(posedge clk_core);
+    make_frame(frame, 300, 62);
+    phy_send(frame, 0);
+    repeat (200) @(posedge clk_core);
+    check_received(first, frame, REASON_NO_ROOM, "9,018 bytes into a FIFO that the core does not read");
+    check_received(first + 1, frame, REASON_NO_ROOM, "100 bytes into a full FIFO");
+    make_frame(frame, 300, 62);
+    check_received(first + 2, frame, -1, "300 bytes once the FIFO has drained");
+    check(received.size() == first + 3, $sformatf("%0d frames received, expected 3", received.size() - first));
+    check(fcs_errors == fcs_before, "no FCS error pulse for frames without room");
+  endtask
+
+  // An rx reset in mid-frame closes the frame on the core side without counting it
+  task automatic receive_reset();
+    byte unsigned frame[$];
+    int first = received.size();
+    int fcs_before = fcs_errors;
+    $display("receive: rx reset in mid-frame");
+    make_frame(frame, 9018, 70);
+    fork
+      phy_send(frame, 0);
+      begin
+        repeat (3000) @(posedge phy_rxc);
+        rst_rx = 1;
+        repeat (20) @(posedge phy_rxc);
+        rst_rx = 0;
+      end
+    join
+    repeat (200) @(posedge clk_core);
+    make_frame(frame, 200, 71);
+    phy_send(frame, 0);
+    repeat (200) @(posedge clk_core);
+    check_received(first, frame, REASON_FCS, "frame cut by an rx reset");
+    make_frame(frame, 200, 71);
+    check_received(first + 1, frame, -1, "frame after the rx reset");
+    check(received.size() == first + 2, $sformatf("%0d frames received around the reset, expected 2",
+                                                 received.size() - first));
+    check(fcs_errors == fcs_before, "no FCS error pulse for the frame cut by the reset");
   endtask
 
   initial begin
@@ -274,7 +450,8 @@ module tb_mac;
       make_frame(frame, 100, 9);
       check(same(received[0], frame) && received_ok[0] == 1, "good frame delivered with rx_fcs_ok");
       make_frame(frame, 64, 10);
-      check(same(received[1], frame) && received_ok[1] == (fault ? 1 : 0), "bad frame delivered without rx_fcs_ok");
+      check(received_ok[1] == (fault ? 1 : 0) && received_reason[1] == REASON_FCS,
+            "bad frame ends without rx_fcs_ok and with reason 0");
     end
     check(fcs_errors == 1, $sformatf("FCS error pulses %0d", fcs_errors));
 
@@ -288,7 +465,8 @@ module tb_mac;
     phy_send(frame, 0);
     repeat (10) @(posedge clk_core);
     check(pauses_received == 1, "PAUSE received pulse");
-    check(received.size() == 2, "PAUSE frame not delivered");
+    check(received.size() == 3 && !received_ok[2] && received_reason[2] == REASON_PAUSE,
+          "PAUSE frame ends with reason 3 and is not good");
     make_frame(frame, 80, 11);
     send_frame(frame);
     first_gap = 0;
@@ -359,12 +537,18 @@ module tb_mac;
     check(exact_gaps >= 14, $sformatf("%0d gaps checked with a frame queued", exact_gaps));
     check(handovers > 500, $sformatf("%0d FIFO words taken with a cycle to spare", handovers));
 
+    transmit_jumbo();
+    receive_jumbo();
+    receive_no_room();
+    receive_reset();
+    check(early_starts == 0, $sformatf("%0d data frames started before all of them was in the FIFO", early_starts));
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

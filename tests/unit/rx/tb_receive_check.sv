@@ -12,15 +12,28 @@ module tb_receive_check;
   logic [1:0]  rx_last_bytes = 0;
   logic        rxf_valid, rxf_ready = 1, rxf_first, rxf_last;
   logic [63:0] rxf_data;
-  logic        pause_request, rx_frame_pulse, rx_drop_pulse;
+  logic        pause_request, rx_frame_pulse, rx_drop_pulse, rx_oversize_pulse;
   logic [15:0] pause_quanta;
 
   receive_check #(.PORT(PORT)) dut (
     .clk_core, .rst_core,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
     .rxf_valid, .rxf_ready, .rxf_data, .rxf_first, .rxf_last,
-    .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse
+    .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse, .rx_oversize_pulse
   );
+
+  // Buffer and frame sizes of release 3.0
+  localparam int BUFFER_WORDS = 4096;
+  localparam int PACKET_BYTES = 2040;
+  localparam int FRAME_LIMIT  = 9018;
+
+  // Reason codes in bits 31:30 of a last word that is not good
+  localparam logic [1:0] REASON_FCS = 2'd0, REASON_OVERSIZE = 2'd1, REASON_NO_ROOM = 2'd2, REASON_PAUSE = 2'd3;
+
+  // Words a stored frame takes, its payload words and one header word a packet
+  function automatic int frame_words(input int length);
+    return (length + 7) / 8 + (length + PACKET_BYTES - 1) / PACKET_BYTES;
+  endfunction
 
   int passed = 0, failed = 0;
   bit fault;
@@ -194,26 +207,39 @@ module tb_receive_check;
   // Expected delivery packets, header word first
   typedef logic [63:0] words_t[$];
   words_t expected[$];
-  int     expected_frames = 0, expected_drops = 0;
+  int     expected_frames = 0, expected_drops = 0, expected_oversize = 0;
+  int     stored_lengths [$];
 
-  function automatic words_t packet(input bytes_t frame, input logic [7:0] result);
+  // Packet k of a frame of F bytes carries bytes 2,040k onwards, at most 255 words.
+  function automatic words_t packet(input bytes_t frame, input logic [7:0] result, input int index);
     words_t words;
-    int count = (frame.size() + 7) / 8;
-    logic [55:0] fields = {8'h92, 8'(count), PORT, 12'(frame.size()), result, 18'd0};
+    int first = PACKET_BYTES * index;
+    int count = (frame.size() - first > PACKET_BYTES ? PACKET_BYTES : frame.size() - first);
+    int packets = (frame.size() + PACKET_BYTES - 1) / PACKET_BYTES;
+    int length = frame.size();
+    logic [55:0] fields = {8'h92, 8'((count + 7) / 8), PORT, 12'(length), result, 2'(length >> 12), 3'(index),
+                           index < packets - 1, 12'd0};
     bytes_t field_bytes;
     for (int n = 6; n >= 0; n--) field_bytes.push_back(fields[8*n +: 8]);
     words.push_back({fields, reference_crc8(field_bytes)});
-    for (int w = 0; w < count; w++) begin
+    for (int w = 0; w < (count + 7) / 8; w++) begin
       logic [63:0] word = '0;
-      for (int k = 0; k < 8; k++) if (8 * w + k < frame.size()) word[8*k +: 8] = frame[8*w+k];
+      for (int k = 0; k < 8; k++) if (8 * w + k < count) word[8*k +: 8] = frame[first+8*w+k];
       words.push_back(word);
     end
     return words;
   endfunction
 
+  function automatic void expect_frame(input bytes_t frame, input logic [7:0] result);
+    for (int k = 0; k < (frame.size() + PACKET_BYTES - 1) / PACKET_BYTES; k++)
+      expected.push_back(packet(frame, result, k));
+    stored_lengths.push_back(frame.size());
+    expected_frames++;
+  endfunction
+
   // Drive one frame, with garbage in the unused lanes of the last beat
   int idle_percent = 0;
-  task automatic send(input bytes_t frame, input bit fcs_ok);
+  task automatic send(input bytes_t frame, input bit fcs_ok, input logic [1:0] reason = REASON_FCS);
     int beats = (frame.size() + 3) / 4;
     for (int w = 0; w < beats; w++) begin
       logic [31:0] word = $urandom;
@@ -228,6 +254,7 @@ module tb_receive_check;
       rx_last       = w == beats - 1;
       rx_last_bytes = 2'((frame.size() - 1) % 4);
       rx_fcs_ok     = rx_last ? fcs_ok : $urandom_range(1);
+      if (rx_last && !fcs_ok) rx_data[31:30] = reason;
       while (!rx_ready) @(negedge clk_core);
     end
     @(negedge clk_core);
@@ -237,21 +264,22 @@ module tb_receive_check;
 
   task automatic deliver(input frame_spec_t s);
     bytes_t frame = build(s);
-    expected.push_back(packet(frame, expected_result(s)));
-    expected_frames++;
+    expect_frame(frame, expected_result(s));
     send(frame, 1);
   endtask
 
   // Take packets, stalling at random when asked
   int     ready_percent = 100;
-  int     frames_seen = 0, drops_seen = 0, packets_checked = 0;
+  int     frames_seen = 0, drops_seen = 0, oversize_seen = 0, packets_checked = 0, words_taken = 0;
   words_t collecting;
   always @(negedge clk_core) begin
     if (!rst_core) begin
       rxf_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
       if (rx_frame_pulse) frames_seen++;
       if (rx_drop_pulse) drops_seen++;
+      if (rx_oversize_pulse) oversize_seen++;
       if (rxf_valid && rxf_ready) begin
+        words_taken++;
         if (collecting.size() == 0 && !rxf_first) begin
           failed++;
           $display("FAIL packet word without rxf_first at start");
@@ -283,17 +311,17 @@ module tb_receive_check;
   end
 
   // Follow the PAUSE request against the free words of the buffer, two cycles behind
-  // It must be asserted while fewer than 640 of the 1,024 words are free and released once 768 are free.
-  localparam int FREE_ON = 640, FREE_OFF = 768;
+  // It must be asserted while fewer than 2,432 of the 4,096 words are free and released once 2,688 are free.
+  localparam int FREE_ON = 2432, FREE_OFF = 2688;
   int  free_words [3];
   bit  pause_expected = 0, pause_in_frame = 0, pause_before = 0;
-  int  pause_mismatches = 0, lowest_free = 1024;
+  int  pause_mismatches = 0, lowest_free = BUFFER_WORDS;
   always @(posedge clk_core) begin
     if (rst_core) begin
       pause_expected <= 0;
-      free_words     <= '{1023, 1023, 1023};
+      free_words     <= '{BUFFER_WORDS - 1, BUFFER_WORDS - 1, BUFFER_WORDS - 1};
     end else begin
-      free_words[0] <= 1024 - int'(11'(dut.write_pointer - dut.read_pointer));
+      free_words[0] <= BUFFER_WORDS - int'(13'(dut.write_pointer - dut.read_pointer));
       free_words[1] <= free_words[0];
       if (free_words[0] < FREE_ON) pause_expected <= 1;
       else if (free_words[0] >= FREE_OFF) pause_expected <= 0;
@@ -312,6 +340,43 @@ module tb_receive_check;
     end
   end
 
+  // Follow the PAUSE request from outside as well, while no frame arrives.
+  // The words in use are the words of every stored frame, less the words
+  // taken, plus the word kept for the next header. Within four words of a
+  // level either state is accepted.
+  localparam int USED_ON = BUFFER_WORDS - FREE_ON, USED_OFF = BUFFER_WORDS - FREE_OFF;
+  int  stored_words = 0, quiet_cycles = 0, level_checks_on = 0, level_checks_off = 0, level_checks_between = 0;
+  int  level_failures = 0;
+  bit  level_state = 0;
+  always @(negedge clk_core) begin
+    if (rst_core) begin
+      stored_words = 0;
+      words_taken  = 0;
+      level_state  = 0;
+      stored_lengths.delete();
+    end else begin
+      int used;
+      if (rx_frame_pulse && stored_lengths.size() != 0) stored_words += frame_words(stored_lengths.pop_front());
+      quiet_cycles = rx_valid ? 0 : quiet_cycles + 1;
+      used = stored_words - words_taken + 1;
+      if (used >= USED_ON + 4) level_state = 1;
+      if (used <= USED_OFF - 4) level_state = 0;
+      if (quiet_cycles > 8) begin
+        bit want_known = used >= USED_ON + 4 || used <= USED_OFF - 4 || (used > USED_OFF + 4 && used < USED_ON - 4);
+        if (want_known) begin
+          if (used >= USED_ON + 4) level_checks_on++;
+          else if (used <= USED_OFF - 4) level_checks_off++;
+          else level_checks_between++;
+          if (pause_request !== level_state) begin
+            level_failures++;
+            if (level_failures <= 3)
+              $display("FAIL PAUSE request %b with about %0d words in use, expected %b", pause_request, used, level_state);
+          end
+        end
+      end
+    end
+  end
+
   task automatic drain(input int limit);
     int waited = 0;
     while ((expected.size() != 0 || collecting.size() != 0) && waited < limit) begin
@@ -322,10 +387,16 @@ module tb_receive_check;
   endtask
 
   task automatic check_counts(input string what);
-    check(frames_seen == expected_frames && drops_seen == expected_drops && expected.size() == 0,
-          $sformatf("%s: %0d/%0d frames, %0d/%0d drops, %0d left", what, frames_seen, expected_frames,
-                    drops_seen, expected_drops, expected.size()));
+    check(frames_seen == expected_frames && drops_seen == expected_drops && oversize_seen == expected_oversize
+          && expected.size() == 0,
+          $sformatf("%s: %0d/%0d frames, %0d/%0d drops, %0d/%0d oversize, %0d packets left", what, frames_seen,
+                    expected_frames, drops_seen, expected_drops, oversize_seen, expected_oversize, expected.size()));
   endtask
+
+  // An IPv4 TCP frame of exactly the given length without FCS
+  function automatic frame_spec_t sized(input int length);
+    return spec(0, 0, 0, length - 54);
+  endfunction
 
   initial begin
     frame_spec_t s;
@@ -414,38 +485,100 @@ module tb_receive_check;
     $display("other frames: ARP-sized, non-IP");
     frame = ethernet(0, 'h0806);
     while (frame.size() < 60) frame.push_back(8'(frame.size()));
-    expected.push_back(packet(frame, 8'h00));
-    expected_frames++;
+    expect_frame(frame, 8'h00);
     send(frame, 1);
     drain(20000);
     check_counts("non-IP");
 
-    $display("bad FCS, runts and oversize frames");
-    send(build(spec(0, 0, 0, 100)), 0);
+    $display("last words: bad FCS, runt, no room in the MAC FIFO, oversize, PAUSE");
+    send(build(spec(0, 0, 0, 100)), 0, REASON_FCS);
     frame = build(spec(0, 0, 0, 0));
     frame = frame[0:39];
-    send(frame, 0);
+    send(frame, 0, REASON_FCS);
     send(frame, 1);
     expected_drops++;
     frame = build(spec(0, 0, 0, 5));
     frame = frame[0:58];
     send(frame, 1);
     expected_drops++;
+    send(build(spec(0, 0, 1, 300)), 0, REASON_NO_ROOM);
+    expected_drops++;
+    send(build(sized(9018)), 0, REASON_OVERSIZE);
+    expected_oversize++;
+    frame = build(sized(9018));
+    repeat (600) frame.push_back(8'h5A);
+    send(frame, 0, REASON_OVERSIZE);
+    expected_oversize++;
+    frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h99, 8'h99, 8'h99, 8'h99, 8'h99,
+              8'h88, 8'h08, 8'h00, 8'h01, 8'hFF, 8'hFF};
+    while (frame.size() < 60) frame.push_back(8'h00);
+    send(frame, 0, REASON_PAUSE);
     deliver(spec(0, 0, 0, 6));
     deliver(spec(0, 0, 0, 1460));
     deliver(spec(0, 1, 0, 1464));
     deliver(spec(1, 1, 1, 1452));
-    frame = build(spec(0, 1, 0, 1464));
+    drain(20000);
+    check_counts("last words");
+
+    // Bytes past the IP length are padding, so these frames keep their result
+    $display("frames of 1,523 and 1,562 bytes, longer than release 2.0 took");
+    s = spec(0, 1, 0, 1464);
+    frame = build(s);
     frame.push_back(8'h11);
+    expect_frame(frame, expected_result(s));
     send(frame, 1);
-    expected_drops++;
-    frame = build(spec(0, 1, 0, 1464));
+    frame = build(s);
     repeat (40) frame.push_back(8'h22);
+    expect_frame(frame, expected_result(s));
     send(frame, 1);
-    expected_drops++;
     deliver(spec(0, 0, 1, 9));
     drain(20000);
-    check_counts("drops");
+    check_counts("longer than 1,522 bytes");
+
+    $display("split delivery: 2,040, 2,041, 4,096, 4,100, 8,192 and 9,018 bytes");
+    deliver(sized(2040));
+    deliver(sized(2041));
+    deliver(sized(4080));
+    deliver(sized(4081));
+    deliver(sized(4096));
+    deliver(sized(4100));
+    deliver(sized(8192));
+    deliver(sized(9018));
+    deliver(sized(64));
+    drain(40000);
+    check_counts("split delivery");
+
+    $display("checksums over 9,018-byte frames");
+    deliver(spec(1, 0, 1, 9018 - 62));
+    deliver(spec(0, 1, 0, 9018 - 58));
+    deliver(spec(1, 1, 0, 9018 - 78));
+    s = spec(0, 0, 1, 9018 - 42);
+    s.bad_segment = 1;
+    deliver(s);
+    s = spec(0, 0, 0, 9018 - 54);
+    s.bad_ip = 1;
+    deliver(s);
+    s = spec(1, 0, 0, 9018 - 74);
+    s.bad_segment = 1;
+    deliver(s);
+    s = spec(0, 0, 1, 9018 - 42);
+    s.no_checksum = 1;
+    deliver(s);
+    drain(40000);
+    check_counts("jumbo checksums");
+
+    // A frame longer than the limit is not passed on in part, even when the MAC calls it good
+    $display("9,019 bytes marked good");
+    send(build(sized(9019)), 1);
+    deliver(sized(60));
+    drain(40000);
+    check(frames_seen == expected_frames && expected.size() == 0,
+          $sformatf("9,019 bytes not delivered, %0d of %0d frames, %0d packets left", frames_seen, expected_frames,
+                    expected.size()));
+    $display("  9,019 bytes marked good: %0d drops, %0d oversize", drops_seen - expected_drops,
+             oversize_seen - expected_oversize);
+    expected_drops    = drops_seen;
+    expected_oversize = oversize_seen;
 
     $display("back-to-back 64-byte frames");
     @(negedge clk_core);
@@ -460,45 +593,62 @@ module tb_receive_check;
     $display("random stalls on both sides");
     idle_percent  = 30;
     ready_percent = 60;
-    for (int i = 0; i < 40; i++) deliver(spec(i % 4 == 1, i % 5 == 2, i % 3 == 0, (i * 37) % 300));
-    drain(40000);
+    for (int i = 0; i < 40; i++)
+      deliver(spec(i % 4 == 1, i % 5 == 2, i % 3 == 0, i % 8 == 7 ? 2000 + (i * 997) % 6900 : (i * 37) % 300));
+    drain(80000);
     check_counts("stalls");
     idle_percent  = 0;
     ready_percent = 100;
 
-    $display("buffer full: PAUSE and drops");
+    // Withhold credits: 9,018 and 4,176 bytes take 1,133 and 525 words, so 1,659
+    // words are in use with the kept header word, and 64 bytes take 9 more.
+    $display("buffer full: PAUSE at 2,432 free words, release at 2,688, frames without room");
     ready_percent = 0;
     repeat (4) @(negedge clk_core);
     pause_in_frame = 0;
-    for (int i = 0; i < 5; i++) begin
-      deliver(spec(0, 0, 0, 1460));
-      repeat (20) @(negedge clk_core);
-      check(pause_request == (i >= 2), $sformatf("PAUSE %s after %0d full frames", i >= 2 ? "on" : "off", i + 1));
-    end
-    check(pause_in_frame, "PAUSE requested inside the third full frame, before its last beat");
-    for (int i = 0; i < 3; i++) begin
-      send(build(spec(0, 0, 0, 1460)), 1);
+    deliver(sized(9018));
+    deliver(sized(4176));
+    repeat (30) @(negedge clk_core);
+    check(!pause_request, $sformatf("no PAUSE with about %0d words in use", stored_words - words_taken + 1));
+    deliver(sized(64));
+    repeat (30) @(negedge clk_core);
+    check(pause_request, $sformatf("PAUSE with about %0d words in use", stored_words - words_taken + 1));
+    check(pause_in_frame, "PAUSE requested inside the 64-byte frame, before its last beat");
+    deliver(sized(9018));
+    deliver(sized(9018));
+    for (int i = 0; i < 2; i++) begin
+      send(build(sized(i == 0 ? 9018 : 1514)), 1);
       expected_drops++;
     end
-    for (int i = 0; i < 7; i++) deliver(spec(0, 0, 1, 18));
-    send(build(spec(0, 0, 1, 18)), 1);
+    send(build(sized(9018)), 0, REASON_OVERSIZE);
+    expected_oversize++;
+    deliver(sized(1000));
+    deliver(sized(64));
+    send(build(sized(300)), 1);
     expected_drops++;
-    repeat (20) @(negedge clk_core);
-    check(frames_seen == expected_frames && drops_seen == expected_drops,
-          $sformatf("full buffer keeps %0d frames and drops %0d", frames_seen, drops_seen));
+    repeat (30) @(negedge clk_core);
+    check(frames_seen == expected_frames && drops_seen == expected_drops && oversize_seen == expected_oversize,
+          $sformatf("full buffer keeps %0d of %0d frames, drops %0d of %0d, %0d of %0d oversize", frames_seen,
+                    expected_frames, drops_seen, expected_drops, oversize_seen, expected_oversize));
     check(pause_request, "PAUSE held while full");
-    ready_percent = 100;
-    drain(20000);
+
+    // Drain slowly, so the release follows the level within a word or two
+    ready_percent = 30;
+    drain(60000);
     check(!pause_request, "PAUSE released after draining");
-    deliver(spec(0, 0, 0, 1460));
+    ready_percent = 100;
+    deliver(sized(9018));
     drain(20000);
     check_counts("buffer full");
+    check(level_checks_on > 0 && level_checks_off > 0 && level_checks_between > 0 && level_failures == 0,
+          $sformatf("PAUSE follows the words in use from outside (%0d failures in %0d checks above the request level, %0d below the release level, %0d between)",
+                    level_failures, level_checks_on, level_checks_off, level_checks_between));
 
     $display("reset in mid-frame and a frame in the first cycle after it");
     fork
-      send(build(spec(0, 0, 0, 600)), 1);
+      send(build(sized(9018)), 1);
       begin
-        repeat (40) @(negedge clk_core);
+        repeat (600) @(negedge clk_core);
         rst_core = 1;
       end
     join_any
@@ -512,8 +662,11 @@ module tb_receive_check;
     collecting = {};
     frames_seen = 0;
     drops_seen = 0;
+    oversize_seen = 0;
     expected_frames = 0;
     expected_drops = 0;
+    expected_oversize = 0;
+    stored_lengths.delete();
 
     // Present the first beat while reset is still held, then release it
     fork
