@@ -66,7 +66,7 @@ plant abort_order queue_descriptor_port.sv \
   "abort_valid = in_flight == 5'd0;" \
   "abort_valid = 1'b1;"
 plant counter_pending queue_register_file.sv \
-  "register_read_data <= read_base + {18'd0, read_amount};" \
+  "register_read_data <= read_base + {15'd0, read_amount};" \
   "register_read_data <= read_base;"
 
 echo "$caught caught, $missed missed"
