@@ -315,10 +315,10 @@ none unlisted (``runs/xcheck-01``).
      - ``link.core.c2h_fifo.commit_pointer_synchronizer.meta[*]`` ``link.core.c2h_fifo.read_pointer_synchronizer.meta[*]`` ``link.core.c2h_fifo.registered.block[*].ram`` ``link.core.c2h_fifo.*_reset_bridge.*``
    * - core, gtx
      - gtx, core
-     - MAC transmit FIFO, 1,024 × 36 bits, each port
+     - MAC transmit FIFO, 4,096 × 36 bits, each port
      - ``mac_frame_fifo``, Gray pointers through two flops, frame committed at its end, both sides reset together, each side open only when the other is out of reset
      - Pointer bit skew below 13.3 ns, latency 2
-     - ``g_port[*].port_mac.transmit_fifo.commit_gray_sync[11:21]`` ``g_port[*].port_mac.transmit_fifo.read_gray_sync[11:21]`` ``g_port[*].port_mac.transmit_fifo.memory.*`` ``g_port[*].port_mac.transmit_fifo.read_release.chain[*]`` ``g_port[*].port_mac.transmit_fifo.write_release.chain[*]``
+     - ``g_port[*].port_mac.transmit_fifo.commit_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.read_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.memory.*`` ``g_port[*].port_mac.transmit_fifo.read_release.chain[*]`` ``g_port[*].port_mac.transmit_fifo.write_release.chain[*]``
    * - core
      - gtx
      - PAUSE request, each port
