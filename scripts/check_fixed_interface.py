@@ -313,7 +313,8 @@ def address_map(rows, source):
         if content.lower() == "reserved":
             ranges.append((block, low, high, None))
             continue
-        parts = [part.strip() for part in content.split(",")]
+        # a remark in parentheses, such as an earlier image's range, is not part of the map
+        parts = [re.sub(r"\s*\([^()]*\)", "", part).strip() for part in content.split(",")]
         spans = [re.fullmatch(rf"{HEX}(?: to {HEX})? (used|reserved)", part) for part in parts]
         if not any(spans):
             ranges.append((block, low, high, content))
