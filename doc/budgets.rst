@@ -37,8 +37,8 @@ gap rule applies to them as well.
 In release 3.0 a full IPv4 segment at an MSS of 8,960 is a 9,014-byte frame
 (9,038 wire bytes), and a 65,536-byte send is seven such frames and one of
 2,870 bytes (2,816 of payload), 65,968 frame bytes and 66,160 wire bytes. The
-line buffer and the MAC transmit FIFO hold two such frames behind the one on the
-wire (specification, Jumbo frames), so the same gap rule applies to them.
+same gap rule applies to them, and section Jumbo frames on the send path shows
+that the card keeps it.
 
 Host-to-card link load
 ----------------------
@@ -96,6 +96,10 @@ is read as eight reads of 512 bytes of 65 payload words, so a send is
 256-byte fragments make one 4,150-byte frame (4,174 wire bytes, 29,947 sends a
 second) of 582 words, 4.46 Gb/s (89 %) for four ports.
 
+The heaviest jumbo send is sixteen 258-byte fragments at address 7 mod 8, which
+make one 4,182-byte frame (4,206 wire bytes, 29,719 sends a second) of
+16 × 36 + 22 = 598 words, 4.55 Gb/s (91 %) for four ports.
+
 Every case fits the 5.0 Gb/s of the link. Sixteen 64-byte fragments at full line
 rate would need 5.75 Gb/s, so the link alone limits that send to 87 % of line
 rate, which is above the required 70 %.
@@ -134,6 +138,32 @@ At line rate an encapsulated flow therefore carries about 3.6 % less payload. Th
 host link carries the same descriptor and completions for the send, spread over more wire
 time, so the host-to-card table above holds for encapsulated sends.
 
+Jumbo frames on the send path
+-----------------------------
+
+A full IPv4 segment at an MSS of 8,960 is a 9,014-byte frame of 2,254 words of
+32 bits, and it takes 9,038 byte times (72.3 µs) on the wire. The segmenter
+fills 4 bytes a core cycle, so the payload takes 2,240 cycles (29.9 µs), and
+the copy to the MAC takes one word a cycle, 30.1 µs. A full segment takes three
+of the four line-buffer slots, so the next one is filled only after its copy
+has ended, and the line buffer gives one frame every 60.0 µs plus the header
+write and hand-overs, which take well under a microsecond.
+
+The fetch ring holds 8 KB, less than a jumbo payload, so part of each fill
+waits for completions. Between two fills the ring takes in what the link
+brings while the line buffer copies and waits, about 42 µs at the 124 MB/s that
+a port needs (5.2 KB). The fill then drains the ring at 300 MB/s while the link
+adds 124 MB/s, so it ends after about 30.3 µs, and the line buffer cycle is
+about 60.4 µs against the 72.3 µs of a frame on the wire, a margin of about
+12 µs a frame.
+
+The transmit FIFO holds 4,096 words. When frame A starts on the wire, the FIFO
+holds A and has 1,842 words free, so the next frame B is whole in the FIFO
+once 412 words of A have left, 13.2 µs after A started. The copy of B is paced
+by that room, and the segmenter then fills the frame after B, which is whole in
+the FIFO 13.2 µs into B. Every frame is therefore whole in the FIFO about 59 µs
+before the one ahead of it ends, and each gap is exactly 12 bytes.
+
 Card-to-host link load
 ----------------------
 
@@ -164,12 +194,18 @@ about 1 Gb/s of frame bytes.
 Fetch window
 ------------
 
-The host's read round trip is assumed to be 4 µs (assumed, a host figure). A read
-completion can also wait behind a received frame of 192 words on the link, which
-adds 2.46 µs. A port at line rate moves about 118 MB/s of payload, so it needs
-6.5 µs × 118 MB/s = 770 bytes in flight. Sixteen tags of up to 512 bytes and an
-8 KB ring cover more than ten times that. With 64-byte reads at 70 %, sixteen
-tags hold 1,024 bytes, which covers 1,024 / 81.3 MB/s = 12.6 µs of round trip.
+The host's read round trip is assumed to be 4 µs (assumed, a host figure). A
+read request can wait in the card-to-host FIFO behind the received-frame packet
+on the link and one more, because the arbiter adds a received-frame packet only
+while at most 129 beats wait in the FIFO. Two packets of 257 words take 6.58 µs,
+so the round trip is at most 10.6 µs. Without that rule a full FIFO of 1,024
+words (13.1 µs) could stand ahead of every request while four ports receive
+jumbo frames, and sixteen 64-byte reads (1,024 bytes in flight) would carry only
+1,024 / 17.1 µs = 60 MB/s, about 52 % of line rate. A port at line rate moves
+about 118 MB/s of payload, so it needs 10.6 µs × 118 MB/s = 1,251 bytes in
+flight. Sixteen tags of up to 512 bytes and an 8 KB ring cover more than six
+times that. With 64-byte reads at 70 %, sixteen tags hold 1,024 bytes, which
+covers 1,024 / 81.3 MB/s = 12.6 µs of round trip, more than the 10.6 µs above.
 
 A read of 512 bytes at address 7 mod 8 spans 65 ring words. The ring holds 1,024
 words, so sixteen such reads (1,040 words) do not all fit, and the fetch-ahead

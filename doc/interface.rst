@@ -222,6 +222,12 @@ carries the same port, frame length and check result. A frame of at most 2,040
 bytes is one packet with bits 25:20 clear, as in earlier images, whose frames
 are at most 1,522 bytes. Bits 19:8 are zero.
 
+When training starts, you discard every frame of which you hold only some
+packets, because the card does not send the rest again. The packets of a frame
+that had not all left the card at a link loss can still follow after training,
+so a port's first packets after training can carry a packet index above 0. You
+discard each such packet up to the next one with index 0.
+
 In a posted write, the two half-enable bits of the first and the last payload word
 say which 32-bit halves are written (bit 16 or 18 for bits 31:0, bit 17 or 19 for
 bits 63:32). When the packet has one payload word both pairs apply. Every other
@@ -304,6 +310,13 @@ freed count minus the count used since training.
      - One receive buffer word for the header and one for each payload word
    * - Register read completion
      - Nothing, the host reserved its slot
+
+The card sends a packet only while all of its credits are free, so your receive
+buffer size in the training words must be at least 257 words, the largest
+packet, and you free the credits of each received-frame packet once you have
+taken it, without waiting for the rest of its frame. Credits held back for a
+whole jumbo frame (1,138 words) would otherwise stop every later packet of the
+card, send statuses included.
 
 Epochs and retraining
 ~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +520,7 @@ for.
    * - Header length plus MSS
      - At most 2,044 bytes
      - At most 2,044 bytes
-     - At most 9,018 bytes
+     - At most 9,014 bytes, or 9,018 with bit 9 set (an IP packet of at most 9,000 bytes)
    * - Control word bits 15:11 and 31:30
      - Clear
      - Clear
@@ -602,8 +615,9 @@ counts the outer bytes.
 
 The outer IPv4 packet of a full segment is header length + MSS − 14 bytes. For
 an encapsulated template you therefore keep the header length plus the MSS at
-most 1,514 bytes, which keeps the outer IPv4 packet within 1,500 bytes (54 + 1,460
-with a 54-byte inner header).
+most 1,514 bytes for an underlay MTU of 1,500 (54 + 1,460 with a 54-byte inner
+header). In release 3.0 the template limit (section Flow template) keeps the
+outer IPv4 packet within 9,000 bytes.
 
 The shipping image does not define bit 10, so it rejects every send on a flow
 that sets it, and it never reads template words 48 to 60 for a send.

@@ -209,19 +209,26 @@ bytes, with its port, length and check result (Interface of the segmentation
 offload card, sections Packets and Received-frame check result). A frame is
 passed on only after all of it has been checked.
 
-A frame with a bad FCS is dropped and counted in RX_FCS_ERRORS, and a frame
-longer than 9,022 bytes with its FCS is dropped and counted in RX_OVERSIZE. A
-frame that finds no room in the receive buffer is dropped and counted in
-RX_DROPPED. While receive
-enable in PORT_CONTROL is clear, the port's frames are dropped and counted
-in RX_DROPPED. A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by
-the transmitter, and it is not passed to you.
+A dropped frame is counted once, in the first counter of this list that
+applies to it.
+
+#. RX_DROPPED, when receive enable in PORT_CONTROL was clear as the frame
+   started. The bit is taken at the start of each frame.
+#. RX_OVERSIZE, when the frame is longer than 9,022 bytes with its FCS. The MAC
+   stores none of it past byte 9,018.
+#. RX_FCS_ERRORS, when its FCS is bad, when it carries RX_ER, or when it is
+   shorter than 64 bytes with its FCS.
+#. RX_DROPPED, when it finds no room in the MAC receive FIFO or in the receive
+   buffer.
+
+A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by the
+transmitter, and it is not passed to you.
 
 The receive check asks its MAC to send PAUSE (quanta 0xFFFF) while fewer than
 19,456 bytes (2,432 of the 4,096 buffer words) are free, and to release it
-(quanta 0) once at least 21,504 bytes (2,688 words) are free again. The level is taken on
-every word written, counting the frame being stored and the word kept for the
-next frame's header, so it is crossed inside the frame that reaches it. The
+(quanta 0) once at least 21,504 bytes (2,688 words) are free again. The level is
+taken on every word written, counting the frame being stored and the word kept
+for the next frame's header, so it is crossed inside the frame that reaches it. The
 PAUSE frame goes out ahead of any queued send frame, after the frame already on
 the wire, and while PAUSE is requested the MAC repeats it every half quanta
 time. A partner that honors PAUSE therefore never has a frame dropped for lack
@@ -682,7 +689,7 @@ frames with FCS, or 9,022 bytes with a VLAN tag, so both fit.
      - Release 3.0
    * - Legal template, header length plus MSS
      - At most 2,044 bytes
-     - At most 9,018 bytes
+     - At most 9,014 bytes, or 9,018 with a VLAN tag
    * - Largest received frame that is checked and delivered, without FCS
      - 1,522 bytes
      - 9,018 bytes
@@ -691,20 +698,27 @@ frames with FCS, or 9,022 bytes with a VLAN tag, so both fit.
        has cut it at 1,536 bytes
      - Dropped and counted in RX_OVERSIZE only, whatever its FCS
 
-With 20-byte TCP headers an IPv4 flow can therefore use an MSS of 8,960 (a
-54-byte header) and an IPv6 flow an MSS of 8,940 (a 74-byte header). A send
-whose template breaks the limit is rejected when it starts, with zero segments
-and nothing on the wire, as in every image. An encapsulated flow keeps the rules
-of the field upgrade, so its frames also stay within header length plus MSS,
-and its inner MSS is the MSS less 50. To keep the outer IPv4 packet within an
-underlay MTU of 9,000 bytes you keep the header length plus the MSS at most
-9,014 bytes on an encapsulated template.
+The template limit keeps the IP packet of every send frame within 9,000 bytes.
+With 20-byte TCP headers an IPv4 flow can use an MSS of up to 8,960 (a 54-byte
+header, or 58 bytes with a VLAN tag) and an IPv6 flow up to 8,940 (a 74-byte
+header), and one byte more is rejected. A send whose template breaks the limit
+is rejected when it starts, with zero segments and nothing on the wire, as in
+every image. An encapsulated flow keeps the rules of the field upgrade, so its
+frames also stay within header length plus MSS, and its inner MSS is the MSS
+less 50. Its template has no VLAN tag, so its outer IPv4 packet also stays
+within 9,000 bytes.
 
-The limit is fixed rather than set per port, because the buffer sizes and the
-PAUSE levels below are derived from it and a smaller limit would free nothing in
-the card. You bound your own send frames with each template's MSS, and the link
-partner bounds its frames with its MTU. A frame longer than the limit is not
-passed on in part.
+On receive the card accepts 9,022 bytes with FCS whether the frame is tagged or
+not, as earlier images accept 1,522 bytes without FCS either way. An untagged
+frame of 9,019 to 9,022 bytes with FCS is above an MTU of 9,000 and is still
+delivered, so that the limit is one figure that the MAC can apply before it
+parses the frame.
+
+The limits are fixed rather than set per port, because the buffer sizes and the
+PAUSE levels below are derived from them and a smaller limit would free nothing
+in the card. You bound your own send frames with each template's MSS, and the
+link partner bounds its frames with its MTU. A frame longer than the limit is
+not passed on in part.
 
 You read VERSION after each configuration and write a template whose header
 length plus MSS exceeds 2,044 bytes only when bits 31:16 read 3 or more. After
@@ -727,7 +741,11 @@ the frame follow (Interface of the segmentation offload card, section Packets).
 A frame of at most 2,040 bytes is one packet, exactly as in release 2.0.
 
 All packets of a frame are stored before the first of them is sent, so a frame
-still reaches you only after all of it has been checked. The packets of one port
+still reaches you only after all of it has been checked. The card-to-host
+arbiter puts a received-frame packet into the 1,024-word card-to-host FIFO only
+while at most 258 words (129 beats) wait in it, so a read request or a status
+never waits behind more than two received-frame packets (Rates, sizes and
+margins, section Fetch window). The packets of one port
 arrive in order, with no packet of another frame of that port between them.
 Packets of other ports, read requests and statuses can come between them. Each
 packet takes its own receive credits (one word for the header and one for each
@@ -761,15 +779,16 @@ margins, section Block RAMs.
      - 8 KB
      - 32 KB
 
-A segment takes as many consecutive slots as its frame needs, one for a frame
-of up to 4,092 bytes, two up to 8,188 bytes and three up to 9,018 bytes. The
-count is fixed for the whole send from its header length plus MSS, and the
-slots wrap from the last to the first. Sends of up to 4,092-byte frames
-therefore keep four segments in the line buffer as in release 2.0, and a jumbo
-send keeps one. The MAC transmit FIFO holds a whole 9,018-byte frame behind the
-one on the wire, so the segmenter fills and copies the next jumbo frame (about
-30 µs at 2.4 Gb/s) while the MAC sends the previous one (72.3 µs), and each
-frame still follows the one before it after exactly 12 gap bytes.
+A segment takes as many consecutive slots as its own frame needs, one for a
+frame of up to 4,092 bytes, two up to 8,188 bytes and three up to 9,018 bytes,
+and the slots wrap from the last to the first. The segmenter takes the frame
+length from the header length and the smaller of the MSS and the bytes of the
+send still to come, so a short send on a jumbo flow takes one slot, and frames
+of up to 4,092 bytes keep four segments in the line buffer as in release 2.0. A
+full jumbo segment leaves one slot free, so the next one is filled only after
+its copy to the MAC has ended. The derivation in Rates, sizes and margins,
+section Jumbo frames on the send path, shows that each frame still follows the
+one before it after exactly 12 gap bytes.
 
 The MAC receive FIFO passes each frame on as it arrives, so a whole jumbo frame
 need not wait in it, and the receive check stores the frame in the receive
@@ -792,10 +811,17 @@ Resets and faults
 
 Every rule of Faults and aborts and of Resets holds with jumbo frames. A reset
 of the gtx domain can now lose up to 16 KB of frames waiting in a transmit
-FIFO. A reset of an rx domain, or a PHY clock that stops, cuts the frame being
-received, and the receive check drops the part already stored without counting
-it. A link loss cuts at most the packet on the wire, and the rest of the frame
-is lost with it, as for any frame that has left its receive buffer.
+FIFO. A frame that is being copied into the FIFO when the FIFO is cleared is
+dropped whole, because the MAC discards the rest of its words, and its segment
+still counts as handed to the MAC, as the frames in the FIFO do. A reset of an
+rx domain, or a PHY clock that stops, cuts the frame being received, and the
+receive check drops the part already stored without counting it.
+
+A link loss clears the card-to-host FIFO, so every packet in it is lost with the
+packet on the wire, and a frame of which some packets have already reached you
+is lost whole. The packets of that frame still in its receive buffer can follow
+after training, and you discard them (Interface of the segmentation offload
+card, section Packets).
 
 Size and closure
 ~~~~~~~~~~~~~~~~
