@@ -30,6 +30,7 @@ module host_link
   input  logic         c2h_first,
   input  logic         c2h_last,
   input  logic         c2h_last_half,
+  output logic         c2h_frame_room,
 
   output logic         link_up,
   output logic         link_down_pulse,
@@ -114,7 +115,7 @@ module host_link
     .clk_core, .rst_core,
     .posted_valid, .posted_ready, .posted_data, .posted_first, .posted_last,
     .reg_read_slot_free_pulse,
-    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half,
+    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half, .c2h_frame_room,
     .link_up, .link_down_pulse, .link_epoch, .rdreq_credit_limit, .rxbuf_credit_limit,
     .host_status_valid, .host_status_id, .card_last_id_valid, .card_last_id,
     .ring_write_enable, .ring_write_port, .ring_write_address, .ring_write_data,

@@ -30,6 +30,7 @@ module host_link_core
   input  logic         c2h_first,
   input  logic         c2h_last,
   input  logic         c2h_last_half,
+  output logic         c2h_frame_room,
 
   output logic         link_up,
   output logic         link_down_pulse,
@@ -304,6 +305,10 @@ module host_link_core
 
   // Judge the space a cycle early, leaving room for the beat written then.
   always_ff @(posedge clk_core) c2h_space <= (c2h_write_free >= 10'd2);
+
+  // Admit a received-frame packet only while at most 129 beats wait, so that a read request or a
+  // status never queues behind more than two of them.
+  always_ff @(posedge clk_core) c2h_frame_room <= (c2h_write_free >= 10'd383);
 
   assign c2h_ready        = link_up && c2h_write_active && c2h_space;
   assign c2h_write_enable = c2h_valid && c2h_ready && (c2h_first || in_packet);

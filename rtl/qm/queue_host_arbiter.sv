@@ -37,7 +37,8 @@ module queue_host_arbiter
   output logic [127:0] c2h_data,
   output logic         c2h_first,
   output logic         c2h_last,
-  output logic         c2h_last_half
+  output logic         c2h_last_half,
+  input  logic         c2h_frame_room
 );
 
   typedef enum logic [2:0] {
@@ -150,7 +151,7 @@ module queue_host_arbiter
       if (rxf_valid[2'(frame_last_port + 2'(k))] && rxf_first[2'(frame_last_port + 2'(k))]) frame_choice = {1'b1, 2'(frame_last_port + 2'(k))};
     end
     frame_need = {1'b0, rxf_data[frame_choice[1:0]][55:48]} + 9'd1;
-    frame_ok   = candidate_valid && credit_free >= {7'd0, candidate_need};
+    frame_ok   = candidate_valid && credit_free >= {7'd0, candidate_need} && c2h_frame_room;
   end
 
   // Emit one word a cycle

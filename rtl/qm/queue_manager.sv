@@ -20,6 +20,7 @@ module queue_manager
   output logic           c2h_first,
   output logic           c2h_last,
   output logic           c2h_last_half,
+  input  logic           c2h_frame_room,
 
   // link state
   input  logic           link_up,
@@ -254,7 +255,8 @@ module queue_manager
     .c2h_data           (c2h_data),
     .c2h_first          (c2h_first),
     .c2h_last           (c2h_last),
-    .c2h_last_half      (c2h_last_half)
+    .c2h_last_half      (c2h_last_half),
+    .c2h_frame_room     (c2h_frame_room)
   );
 
   queue_register_file registers (

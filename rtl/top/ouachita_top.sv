@@ -52,7 +52,7 @@ module ouachita_top
   // Host link
   logic         posted_valid, posted_ready, posted_first, posted_last, reg_read_slot_free_pulse;
   logic [63:0]  posted_data;
-  logic         c2h_valid, c2h_ready, c2h_first, c2h_last, c2h_last_half;
+  logic         c2h_valid, c2h_ready, c2h_first, c2h_last, c2h_last_half, c2h_frame_room;
   logic [127:0] c2h_data;
   logic         link_up, link_down_pulse, link_epoch;
   logic [7:0]   rdreq_credit_limit;
@@ -141,7 +141,7 @@ module ouachita_top
     .clk_core, .rst_core,
     .posted_valid, .posted_ready, .posted_data, .posted_first, .posted_last,
     .reg_read_slot_free_pulse,
-    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half,
+    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half, .c2h_frame_room,
     .link_up, .link_down_pulse, .link_epoch, .rdreq_credit_limit, .rxbuf_credit_limit,
     .host_status_valid, .host_status_id, .card_last_id_valid, .card_last_id,
     .ring_write_enable, .ring_write_port, .ring_write_address, .ring_write_data,
@@ -154,7 +154,7 @@ module ouachita_top
     .clk_core, .rst_core,
     .posted_valid, .posted_ready, .posted_data, .posted_first, .posted_last,
     .reg_read_slot_free_pulse,
-    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half,
+    .c2h_valid, .c2h_ready, .c2h_data, .c2h_first, .c2h_last, .c2h_last_half, .c2h_frame_room,
     .link_up, .link_down_pulse, .link_epoch, .rxbuf_credit_limit,
     .host_status_valid, .host_status_id, .card_last_id_valid, .card_last_id,
     .rdreq_valid, .rdreq_ready, .rdreq_word,

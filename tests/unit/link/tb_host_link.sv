@@ -38,6 +38,7 @@ module tb_host_link;
   logic         c2h_first     = 1'b0;
   logic         c2h_last      = 1'b0;
   logic         c2h_last_half = 1'b0;
+  logic         c2h_frame_room;
   logic         link_up;
   logic         link_down_pulse;
   logic         link_epoch;

@@ -39,6 +39,7 @@ module queue_manager_tb;
   logic           c2h_first;
   logic           c2h_last;
   logic           c2h_last_half;
+  logic           c2h_frame_room = 1'b1;
   logic           link_up;
   logic           link_down_pulse;
   logic           link_epoch;
