@@ -11,7 +11,10 @@ Rows 31 to 38 come from reading release 1.0 and a rebuild of it on another
 machine, and rows 39 to 47 from the review of the field upgrade, which worked
 cases through its specification before its RTL was written. Rows 48 and 49 were
 found by the long fault cases of release 1.1, and row 50 by building the
-two-image flash file. Every
+two-image flash file. Row 52 comes from reading the rebuild of release 2.0,
+rows 53 to 63 from the review of the jumbo-frame specification of release 3.0
+before its RTL was merged, and row 64 from reading the RTL against the
+specification while writing it. Every
 fault is fixed in the design and no requirement was eased, and a row whose fix
 falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
@@ -596,3 +599,125 @@ testbench, and a row whose test does not exist yet says so.
        check that name.
      - Cases ``reset_link_rx``, ``reset_link_tx``, ``reset_link_clock`` and
        ``vxlan_reset_link_rx`` in CI.
+   * - 52
+     - The long cases judged received-frame delivery against 99 % of line rate.
+       A delivery deficit of half a percent over a 4 ms window is about 2.5 KB a
+       port, which the card-to-host FIFO and the receive buffer hold below the
+       PAUSE request level, so neither a drop, a PAUSE frame nor the mark shows
+       it.
+     - Medium
+     - Delivery is judged exactly: every frame offered in the window is
+       delivered within the latency bound of Rates, sizes and margins, and the
+       offered span is checked against the wire arithmetic with both edges at
+       frame starts.
+     - The long cases with received traffic. The check was seen to fail with
+       the host returning credits half a percent too slowly (``runs/checks.md``).
+   * - 53
+     - A host that frees a jumbo frame's credits only when the whole frame is
+       in, with a 1,024-word receive buffer, holds 1,024 credits after four
+       packets, so the fifth (109 credits) and every later packet, send statuses
+       included, wait for ever.
+     - Medium
+     - The interface requires a receive buffer of at least 257 words and the
+       credits of each packet to be freed once it is taken.
+     - Host model in the top-level testbench, which frees each packet's credits
+       as it takes it. No case tries a host that breaks the rule.
+   * - 54
+     - With the slot count fixed per send from header length plus MSS, single
+       256-byte sends on a flow with an MSS of 8,960 each take three slots, so
+       fill and copy of small segments run in series and the 120-cycle stage
+       budget no longer holds.
+     - Low
+     - The slot count is taken per segment from its own frame length.
+     - ``segmenter_tb`` (short sends on a jumbo flow take one slot) and the
+       top-level case with jumbo and 1,500-MTU flows interleaved on one port.
+   * - 55
+     - A limit of 9,018 bytes on header length plus MSS let an untagged IPv4
+       template with an MSS of 8,961 send 9,019-byte frames with FCS (a 9,001-byte
+       IP packet), and an encapsulated template a 9,004-byte outer IP packet.
+     - High
+     - A template is legal when header length plus MSS is at most 9,014, or
+       9,018 with a VLAN tag, which keeps every IP packet within 9,000 bytes. The
+       receive limit of 9,022 bytes with FCS for tagged and untagged frames is
+       kept as a stated tolerance.
+     - ``header_generator_tb`` and the top-level jumbo limit case (largest legal
+       and first illegal template, tagged and untagged).
+   * - 56
+     - A gtx reset while a 9,014-byte segment is being copied into its transmit
+       FIFO could let the rest of the segment be committed as a frame of its own
+       with a good FCS.
+     - Medium
+     - The MAC drops the rest of a frame cut by a transmit FIFO reset, as it
+       already did, and the specification says so and counts the segment as
+       handed to the MAC.
+     - Top-level jumbo fault case with a gtx reset during the copy of a jumbo
+       segment.
+   * - 57
+     - The clock and reset plan still gave the MAC FIFOs of release 2.0, whose
+       receive FIFO commits whole frames and so could never pass a frame longer
+       than 4 KB, and whose rewind is impossible once a reader has seen the
+       words.
+     - Medium
+     - The plan gives the 4,096-word transmit FIFO and the cut-through receive
+       FIFO with its write-pointer synchronizer and status last word.
+     - ``make crossings`` in CI against the synthesized netlist.
+   * - 58
+     - A frame that was both too long and short of room, or too long while
+       receive was disabled, had no stated counter, a jabber had no stated
+       stop, and a runt was covered nowhere.
+     - Low
+     - Each dropped frame is counted once by a stated precedence, the MAC stores
+       nothing past byte 9,018, receive enable is taken at a frame's start, and
+       runts count as FCS errors.
+     - ``tb_mac`` and ``receive_check_tb``, and the top-level jumbo receive case
+       with frames of 9,018, 9,022 and 9,023 bytes.
+   * - 59
+     - A jumbo frame cut by a link loss after some of its packets had reached
+       the host left the host without a rule, and the rest of the frame could
+       follow after training with a packet index above 0.
+     - Low
+     - The host discards partial frames when training starts and packets with
+       an index above 0 until the next index 0. The specification says that the
+       whole card-to-host FIFO is lost with a link loss.
+     - Host model in the top-level testbench, top-level jumbo fault case with a
+       retrain during split deliveries.
+   * - 60
+     - With four ports receiving jumbo frames in step, a full 1,024-word
+       card-to-host FIFO (13.1 µs) stood ahead of every read request, so
+       sixteen 64-byte reads carried about 52 % of line rate against the 70 %
+       required. Release 2.0 had the same fault with 192-word packets.
+     - Medium
+     - The arbiter adds a received-frame packet only while at most 129 beats
+       wait in the FIFO, so a request waits behind at most two packets (6.6 µs).
+     - Long case with 64-byte sends under 9,022-byte frames received on every
+       port.
+   * - 61
+     - The host-to-card table missed the heaviest jumbo send, sixteen 258-byte
+       fragments at 7 mod 8 in one 4,182-byte frame, 4.55 Gb/s.
+     - Low
+     - The row is added. The load still fits the link.
+     - Rates, sizes and margins, section Host-to-card link load.
+   * - 62
+     - The send-path text claimed that the transmit FIFO holds a whole jumbo
+       frame behind the one on the wire from its start and that fill and copy
+       overlap, neither of which holds with three slots a segment.
+     - Low
+     - Rates, sizes and margins derives the send path: 60.4 µs a frame in the
+       line buffer against 72.3 µs on the wire, and each frame whole in the FIFO
+       13.2 µs into the one ahead of it.
+     - Long jumbo line-rate cases judged by the 12-byte gap check.
+   * - 63
+     - The floorplan still gave 18 block RAMs a port and about 52 sites a
+       quadrant, where the right-hand quadrants offer 50.
+     - Low
+     - The floorplan counts each port's 40 block RAMs and each region's sites,
+       and the pre-place script stops when a region is too small.
+     - ``flow/floorplan.py`` in every place and route.
+   * - 64
+     - PORT_CONTROL's receive enable bit was written and read back but never
+       reached the receive path, so frames were delivered with receive
+       disabled.
+     - Medium
+     - The receive check takes the bit at each frame's start and drops and
+       counts the frame when it is clear.
+     - ``receive_check_tb``. The top-level testbench does not clear the bit.
