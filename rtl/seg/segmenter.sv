@@ -123,8 +123,14 @@ module segmenter
   logic [7:0]  header_length;
   logic [13:0] segment_limit;
   logic [14:0] largest_frame;
-  logic [1:0]  send_span;
+  logic        context_load;
+  logic [1:0]  largest_span;
+  logic [13:0] one_slot_payload;
+  logic [13:0] two_slot_payload;
+  logic [16:0] send_remaining;
+  logic [1:0]  segment_span;
   logic [3:0]  span_members;
+  logic        span_settled;
   logic [3:0]  fill_members;
 
   logic        chunk_held;
@@ -303,7 +309,7 @@ module segmenter
   end
 
   assign allocate  = send_state == SEND_RUN && !abort_pending && chunk_held && !segment_open &&
-                     (slot_in_use & fill_members) == '0 && queue_credit != '0;
+                     span_settled && (slot_in_use & fill_members) == '0 && queue_credit != '0;
   assign cut_step  = send_state == SEND_RUN && !abort_pending && chunk_held && segment_open &&
                      !cut_valid;
   assign emit_step = send_state == SEND_RUN && !abort_pending && cut_valid && !piece_valid;
@@ -400,7 +406,7 @@ module segmenter
             end
           end else if (allocate) begin
             segment_open <= 1'b1;
-            fill_slot    <= fill_slot + send_span;
+            fill_slot    <= fill_slot + segment_span;
           end else if (cut_step) begin
             cut_valid <= 1'b1;
           end else if (emit_step) begin
@@ -442,21 +448,39 @@ module segmenter
     end
   end
 
-  // Size the span from the largest frame of the send, with the last word of the span spare
+  // Size each segment's span from the smaller of the MSS and the rest of the send
+  // A span holds a frame of up to its bytes less one word. The rest of the send
+  // is exact, because fetch rejects a descriptor whose fragments do not add up
+  // to its total length. The span is registered a cycle after the offset
+  // moves, so allocation waits for span_settled.
+  assign context_load = send_state == SEND_CONTEXT && context_valid;
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      send_span    <= 2'd1;
+      largest_span <= 2'd1;
+      segment_span <= 2'd1;
       span_members <= 4'b0001;
-    end else if (send_state == SEND_CONTEXT && context_valid) begin
-      if (largest_frame <= 15'(SLOT_BYTES - 4)) begin
-        send_span    <= 2'd1;
-        span_members <= 4'b0001;
-      end else if (largest_frame <= 15'(2 * SLOT_BYTES - 4)) begin
-        send_span    <= 2'd2;
+      span_settled <= 1'b0;
+    end else begin
+      if (context_load) begin
+        if (largest_frame <= 15'(SLOT_BYTES - 4))
+          largest_span <= 2'd1;
+        else if (largest_frame <= 15'(2 * SLOT_BYTES - 4))
+          largest_span <= 2'd2;
+        else
+          largest_span <= 2'd3;
+      end
+
+      span_settled <= !(context_load || emit_step);
+      if (largest_span == 2'd3 && send_remaining > {3'd0, two_slot_payload}) begin
+        segment_span <= 2'd3;
+        span_members <= 4'b0111;
+      end else if (largest_span != 2'd1 && send_remaining > {3'd0, one_slot_payload}) begin
+        segment_span <= 2'd2;
         span_members <= 4'b0011;
       end else begin
-        send_span    <= 2'd3;
-        span_members <= 4'b0111;
+        segment_span <= 2'd1;
+        span_members <= 4'b0001;
       end
     end
   end
@@ -467,11 +491,18 @@ module segmenter
       send_current <= send_info;
 
     // Put the payload after the outer header and cut it at the inner MSS.
-    if (send_state == SEND_CONTEXT && context_valid) begin
+    if (context_load) begin
       header_length  <= context_info.header_length + (context_info.outer ? 8'(OUTER_BYTES) : 8'd0);
       segment_limit  <= context_info.mss - (context_info.outer ? 14'(OUTER_BYTES) : 14'd0);
       send_offset    <= '0;
+      send_remaining <= send_current.total_length;
       segment_first  <= 1'b1;
+
+      // Find the payload bytes that fit one and two slots behind the header
+      one_slot_payload <= (context_info.outer ? 14'(SLOT_BYTES - 4 - OUTER_BYTES) : 14'(SLOT_BYTES - 4))
+                          - {6'd0, context_info.header_length};
+      two_slot_payload <= (context_info.outer ? 14'(2 * SLOT_BYTES - 4 - OUTER_BYTES) : 14'(2 * SLOT_BYTES - 4))
+                          - {6'd0, context_info.header_length};
     end
 
     if (send_state == SEND_RUN && chunk_take) begin
@@ -512,6 +543,7 @@ module segmenter
       segment_bytes   <= segment_bytes + {4'd0, cut_length};
       segment_fill    <= segment_fill + {4'd0, cut_length};
       send_offset     <= send_offset + {7'd0, cut_length};
+      send_remaining  <= send_remaining - {7'd0, cut_length};
       if (segment_closes)
         segment_first <= 1'b0;
     end
