@@ -177,8 +177,11 @@ module header_generator
   // Reject reserved control bits so that a board fallen back from the upgrade
   // never sends an encapsulated flow unwrapped. Bit 10 with bit 9 is rejected
   // as well, because an encapsulated frame carries no inner VLAN tag.
+  // Allow 4 bytes less than the frame limit without a VLAN tag, which keeps the
+  // IP packet within 9,000 bytes.
   assign illegal = header_length < 8'd54 || header_length > 8'd188
-                   || 15'(header_length) + 15'(mss) > 15'(FRAME_LIMIT) || mss == '0 || reserved_set;
+                   || 15'(header_length) + 15'(mss) > 15'(FRAME_LIMIT) - (vlan ? 15'd0 : 15'd4)
+                   || mss == '0 || reserved_set;
 
   always_comb begin
     send_context.header_length = header_length;
