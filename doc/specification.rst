@@ -212,14 +212,13 @@ passed on only after all of it has been checked.
 A dropped frame is counted once, in the first counter of this list that
 applies to it.
 
-#. RX_DROPPED, when receive enable in PORT_CONTROL was clear as the frame
-   started. The bit is taken at the start of each frame.
 #. RX_OVERSIZE, when the frame is longer than 9,022 bytes with its FCS. The MAC
    stores none of it past byte 9,018.
 #. RX_FCS_ERRORS, when its FCS is bad, when it carries RX_ER, or when it is
    shorter than 64 bytes with its FCS.
-#. RX_DROPPED, when it finds no room in the MAC receive FIFO or in the receive
-   buffer.
+#. RX_DROPPED, when receive enable in PORT_CONTROL was clear as the frame
+   started, or when it finds no room in the MAC receive FIFO or in the receive
+   buffer. The enable bit is taken at the start of each frame.
 
 A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by the
 transmitter, and it is not passed to you.

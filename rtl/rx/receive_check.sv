@@ -14,6 +14,7 @@ module receive_check
   input  logic        rx_last,
   input  logic [1:0]  rx_last_bytes,
   input  logic        rx_fcs_ok,
+  input  logic        receive_enable,
 
   output logic        rxf_valid,
   input  logic        rxf_ready,
@@ -67,7 +68,7 @@ module receive_check
   logic [31:0] lower_beat;
   logic [15:0] upper_half;
   logic [14:0] frame_length;
-  logic        frame_fcs_ok, no_room;
+  logic        frame_fcs_ok, frame_enabled, no_room;
   logic [1:0]  frame_reason;
   logic [7:0]  group_words;
   logic [2:0]  packets;
@@ -137,7 +138,7 @@ module receive_check
                           ((segment_fold == 17'h0FFFF && !(is_udp && is_ipv6 && udp_zero)) ||
                            (is_udp && is_ipv4 && udp_zero));
   wire [7:0] check_result = {1'b0, vlan, is_udp, is_tcp, is_ipv6, is_ipv4, segment_ok, header_ok};
-  wire       keep = frame_fcs_ok && !no_room &&
+  wire       keep = frame_fcs_ok && frame_enabled && !no_room &&
                     frame_length >= 15'(MIN_FRAME) && frame_length <= 15'(MAX_FRAME);
   wire       last_packet = header_index == packets - 3'd1;
   wire [3:0] commit_step = HEADER_STEP + {1'b0, packets};
@@ -154,6 +155,7 @@ module receive_check
       upper_half     <= '0;
       frame_length   <= '0;
       frame_fcs_ok   <= 1'b0;
+      frame_enabled  <= 1'b1;
       frame_reason   <= '0;
       no_room        <= 1'b0;
       group_words    <= '0;
@@ -192,6 +194,7 @@ module receive_check
             in_l3         <= beat_index >= l3_beat;
             relative      <= beat_index - l3_beat;
             if (beat_index == 12'd3) vlan <= beat[15:0] == 16'h0081;
+            if (beat_index == '0) frame_enabled <= receive_enable;
 
             // Store a 64-bit word on every second beat and on the last, past the next header's slot
             // when the group is full

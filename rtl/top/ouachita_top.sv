@@ -291,6 +291,7 @@ module ouachita_top
     receive_check #(.PORT(2'(p))) receive (
       .clk_core, .rst_core,
       .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+      .receive_enable(port_control[p][1]),
       .rxf_valid(rxf_valid[p]), .rxf_ready(rxf_ready[p]), .rxf_data(rxf_data[p]),
       .rxf_first(rxf_first[p]), .rxf_last(rxf_last[p]),
       .pause_request, .pause_quanta,
