@@ -14,11 +14,14 @@ Device grid
 -----------
 
 The figures below come from the Project Trellis database for the LFE5U-85F
-(tilegrid and package I/O tables). The tile grid has columns 0 to 126 and rows 0
-to 95, with row 0 at the top, and nextpnr places by the same column (x) and row
-(y). The 208 EBRs lie in four rows at tile rows 22, 46, 70 and 82, about 52 to a
-row between columns 4 and 122, about half of them on each side of column 63. The
-two upper rows serve the upper quadrants and the two lower rows the lower ones.
+(tile grid, with the EBR sites of its MIB_EBR tiles, and the package I/O
+tables). The tile grid has columns 0 to 126 and rows 0 to 95, with row 0 at the
+top, and nextpnr places by the same column (x) and row (y). A block RAM is
+placed at the column of its EBR site and the row of its tile row. The 208 EBRs
+lie in four rows at tile rows 22, 46, 70 and 82, 52 to a row between columns 4
+and 120. In every row 27 sites lie at or left of column 62 and 25 from column 64
+on, and none at column 63. The two upper rows serve the upper quadrants and the
+two lower rows the lower ones.
 
 .. list-table:: Where the pins are
    :header-rows: 1
@@ -68,12 +71,14 @@ Regions
 -------
 
 The flow's nextpnr pre-place script (``flow/floorplan.py``) holds the block RAMs
-of each port (line buffers, flow cache, fetch ring, MAC FIFOs and receive
-buffer, 18 a port) in the quadrant of its MAC pins, and stops when a quadrant
-matches no block RAM, so that a renamed instance cannot silently fall out of the
-floorplan. The logic is left to the timing-driven static placer, which follows
-the block RAMs and the pins. The link, queue manager and SRAM controller are not
-held; their I/O cells fix their edges.
+of each port in the quadrant of its MAC pins. It names each of the port's stores
+with its count of block RAMs (table below) and stops the run when a store matches
+no block RAM or another count, when a block RAM under a port's hierarchy belongs
+to no store, or when a region has fewer EBR sites than the block RAMs it holds.
+A renamed or added memory therefore cannot silently fall out of the floorplan.
+The logic is left to the timing-driven static placer, which follows the block
+RAMs and the pins. The link, queue manager and SRAM controller are not held;
+their I/O cells fix their edges.
 
 .. list-table::
    :header-rows: 1
@@ -82,22 +87,32 @@ held; their I/O cells fix their edges.
      - Columns
      - Rows
      - EBR rows
+     - EBR sites
+     - Block RAMs held
    * - ``port0``
      - 1 to 62
      - 1 to 47
      - 22, 46
+     - 54
+     - 40
    * - ``port1``
      - 1 to 62
      - 48 to 94
      - 70, 82
+     - 54
+     - 40
    * - ``port2``
      - 64 to 125
      - 1 to 47
      - 22, 46
+     - 50
+     - 40
    * - ``port3``
      - 64 to 125
      - 48 to 94
      - 70, 82
+     - 50
+     - 40
 
 Regions that held every cell of a unit were tried first and dropped. They left
 carry chains split between a region and the rest of the die, which neither the
@@ -111,15 +126,56 @@ one seed of a later netlist did not finish routing in 31 minutes.
 Block RAM use
 -------------
 
-Each port needs about 27 EBRs by the unit estimates of the requirements (5 for
-fetch, 12 for the segmenter, 2 for the flow cache, 4 for the MAC and 4 for the
-receive check), and each quadrant offers about 52 in its two rows, so a port uses
-about half of its quadrant's EBRs. The shared units need 14 more (8 for the
-queues, 4 for the link FIFOs and 2 for the SRAM controller), which come from the
-middle of row 46 and from the rows beside the link banks and under the SRAM.
-The line buffers and the fetch ring of a port are its largest memories, and both
-stay in its own quadrant, so the segmenter's rotator and checksum loop never
-reach across the die.
+Jumbo frames raise each port from 18 to 40 block RAMs, and the device from 90 to
+178 of its 208. The stores of one port are listed below with the instance names
+that the pre-place script matches after synthesis (port 0 shown).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Instances
+     - Block RAMs
+   * - Line buffer, four 4 KB slots
+     - ``g_port[0].segment_engine.buffer.*``
+     - 8
+   * - MAC transmit FIFO, 4,096 × 36
+     - ``g_port[0].port_mac.transmit_fifo.*``
+     - 8
+   * - MAC receive FIFO, 1,024 × 36
+     - ``g_port[0].port_mac.receive_fifo.*``
+     - 2
+   * - Receive buffer, 4,096 × 64
+     - ``g_port[0].receive.buffer.*``
+     - 16
+   * - Fetch ring
+     - ``fetcher.port[0].ring.*``
+     - 4
+   * - Flow cache
+     - ``g_port[0].header_engine.cache.*``
+     - 2
+   * - Port total
+     -
+     - 40
+
+A port fills 40 of the 54 EBR sites of a left quadrant (74 %) and 40 of the 50 of
+a right one (80 %). The four ports take 160 sites, and 48 remain: 14 in each left
+quadrant and 10 in each right one. The shared units need 18 of them (6 for the
+link FIFOs, 8 for the send queues, one each for the posted-write staging, the
+counters, the status ring and the SRAM response queue). They are not held, so
+each takes a free site near its own logic.
+
+The quadrants are those of release 2.0. Each already offers at least 50 sites,
+so the added line-buffer, MAC transmit FIFO and receive-buffer block RAMs fit in
+the quadrant of their port, and no region had to grow or move. What changes is
+how full the EBR rows are. In release 2.0 a port used about a third of its
+quadrant's sites, and the shared units took most of theirs from the middle of
+rows 22 and 46. Now a port uses three quarters or more, and the shared units take
+the sites that the ports leave. The regions were not narrowed to keep the middle
+columns free for the queue manager, because that would leave a right port 48
+sites for its 40 block RAMs and steer the placer where its timing does not ask.
+The line buffers and the fetch ring of a port stay in its own quadrant, so the
+segmenter's rotator and checksum loop never reach across the die.
 
 Completion write path
 ---------------------
