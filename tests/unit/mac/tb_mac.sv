@@ -27,7 +27,7 @@ module tb_mac;
   logic        pause_request = 0;
   logic [15:0] pause_quanta = 16'h0100;
   logic [47:0] mac_address = 48'h02_11_22_33_44_55;
-  logic        pause_received_pulse, pause_sent_pulse, rx_fcs_error_pulse;
+  logic        pause_received_pulse, pause_sent_pulse, rx_fcs_error_pulse, rx_oversize_pulse;
 
   mac dut (
     .clk_core, .rst_core, .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
@@ -35,7 +35,7 @@ module tb_mac;
     .rgmii_rxc(phy_rxc), .rgmii_rx_ctl, .rgmii_rxd, .clk_rx, .rst_rx,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
     .pause_request, .pause_quanta, .mac_address,
-    .pause_received_pulse, .pause_sent_pulse, .rx_fcs_error_pulse
+    .pause_received_pulse, .pause_sent_pulse, .rx_fcs_error_pulse, .rx_oversize_pulse
   );
 
   int passed = 0, failed = 0;
@@ -204,10 +204,11 @@ module tb_mac;
   bit           received_ok[$];
   int           received_reason[$];
   byte unsigned collecting[$];
-  int           fcs_errors = 0, pauses_received = 0, pauses_sent = 0, words_received = 0;
+  int           fcs_errors = 0, oversize_frames = 0, pauses_received = 0, pauses_sent = 0, words_received = 0;
   time          first_word_time = 0;
   always @(posedge clk_core) begin
     if (rx_fcs_error_pulse) fcs_errors++;
+    if (rx_oversize_pulse) oversize_frames++;
     if (pause_received_pulse) pauses_received++;
     if (pause_sent_pulse) pauses_sent++;
     if (rx_valid && rx_ready) begin
@@ -287,7 +288,7 @@ module tb_mac;
   task automatic receive_jumbo();
     byte unsigned frame[$];
     int   first = received.size();
-    int   fcs_before = fcs_errors, pause_before = pauses_received;
+    int   fcs_before = fcs_errors, pause_before = pauses_received, oversize_before = oversize_frames;
     int   words_before, words_at_end;
     time  start_time, jumbo_first_word;
     $display("receive: 9,014, 9,018, 9,019 and 9,600 bytes without FCS, a runt and PAUSE");
@@ -341,13 +342,15 @@ module tb_mac;
     check(fcs_errors - fcs_before == 1, $sformatf("%0d FCS error pulses, expected 1 for the runt only",
                                                   fcs_errors - fcs_before));
     check(pauses_received - pause_before == 1, "PAUSE received pulse");
+    check(oversize_frames - oversize_before == 3, $sformatf("%0d oversize pulses, expected 3",
+                                                          oversize_frames - oversize_before));
   endtask
 
   // A full receive FIFO ends the frame with reason 2, and the next frame is taken again
   task automatic receive_no_room();
     byte unsigned frame[$];
     int first = received.size();
-    int fcs_before = fcs_errors;
+    int fcs_before = fcs_errors, oversize_before = oversize_frames;
     $display("receive: no room in the FIFO while the core side waits");
     rx_ready = 0;
     make_frame(frame, 9018, 60);
@@ -361,18 +364,22 @@ module tb_mac;
     phy_send(frame, 0);
     repeat (200) @(posedge clk_core);
     check_received(first, frame, REASON_NO_ROOM, "9,018 bytes into a FIFO that the core does not read");
-    check_received(first + 1, frame, REASON_NO_ROOM, "100 bytes into a full FIFO");
+    if (received.size() == first + 2)
+      check(0, "100 bytes into a full FIFO: no last word, the frame is lost without a count");
+    else
+      check_received(first + 1, frame, REASON_NO_ROOM, "100 bytes into a full FIFO");
     make_frame(frame, 300, 62);
-    check_received(first + 2, frame, -1, "300 bytes once the FIFO has drained");
+    check_received(received.size() - 1, frame, -1, "300 bytes once the FIFO has drained");
     check(received.size() == first + 3, $sformatf("%0d frames received, expected 3", received.size() - first));
-    check(fcs_errors == fcs_before, "no FCS error pulse for frames without room");
+    check(fcs_errors == fcs_before && oversize_frames == oversize_before,
+          "no FCS error or oversize pulse for frames without room");
   endtask
 
   // An rx reset in mid-frame closes the frame on the core side without counting it
   task automatic receive_reset();
     byte unsigned frame[$];
     int first = received.size();
-    int fcs_before = fcs_errors;
+    int fcs_before = fcs_errors, oversize_before = oversize_frames;
     $display("receive: rx reset in mid-frame");
     make_frame(frame, 9018, 70);
     fork
@@ -393,7 +400,8 @@ module tb_mac;
     check_received(first + 1, frame, -1, "frame after the rx reset");
     check(received.size() == first + 2, $sformatf("%0d frames received around the reset, expected 2",
                                                  received.size() - first));
-    check(fcs_errors == fcs_before, "no FCS error pulse for the frame cut by the reset");
+    check(fcs_errors == fcs_before && oversize_frames == oversize_before,
+          "no FCS error or oversize pulse for the frame cut by the reset");
   endtask
 
   initial begin

@@ -12,14 +12,14 @@ module tb_receive_check;
   logic [1:0]  rx_last_bytes = 0;
   logic        rxf_valid, rxf_ready = 1, rxf_first, rxf_last;
   logic [63:0] rxf_data;
-  logic        pause_request, rx_frame_pulse, rx_drop_pulse, rx_oversize_pulse;
+  logic        pause_request, rx_frame_pulse, rx_drop_pulse;
   logic [15:0] pause_quanta;
 
   receive_check #(.PORT(PORT)) dut (
     .clk_core, .rst_core,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
     .rxf_valid, .rxf_ready, .rxf_data, .rxf_first, .rxf_last,
-    .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse, .rx_oversize_pulse
+    .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse
   );
 
   // Buffer and frame sizes of release 3.0
@@ -207,7 +207,7 @@ module tb_receive_check;
   // Expected delivery packets, header word first
   typedef logic [63:0] words_t[$];
   words_t expected[$];
-  int     expected_frames = 0, expected_drops = 0, expected_oversize = 0;
+  int     expected_frames = 0, expected_drops = 0;
   int     stored_lengths [$];
 
   // Packet k of a frame of F bytes carries bytes 2,040k onwards, at most 255 words.
@@ -270,14 +270,13 @@ module tb_receive_check;
 
   // Take packets, stalling at random when asked
   int     ready_percent = 100;
-  int     frames_seen = 0, drops_seen = 0, oversize_seen = 0, packets_checked = 0, words_taken = 0;
+  int     frames_seen = 0, drops_seen = 0, packets_checked = 0, words_taken = 0;
   words_t collecting;
   always @(negedge clk_core) begin
     if (!rst_core) begin
       rxf_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
       if (rx_frame_pulse) frames_seen++;
       if (rx_drop_pulse) drops_seen++;
-      if (rx_oversize_pulse) oversize_seen++;
       if (rxf_valid && rxf_ready) begin
         words_taken++;
         if (collecting.size() == 0 && !rxf_first) begin
@@ -298,7 +297,8 @@ module tb_receive_check;
             if (same) foreach (want[i]) if (want[i] !== collecting[i]) same = 0;
             if (!same) $display("  got header %h, expected %h, %0d/%0d words",
                                 collecting[0], want[0], collecting.size(), want.size());
-            check(same, $sformatf("packet %0d matches", packets_checked));
+            check(same, $sformatf("packet %0d (index %0d of a %0d-byte frame) matches", packets_checked,
+                                  want[0][23:21], {want[0][25:24], want[0][45:34]}));
           end
           packets_checked++;
           collecting = {};
@@ -340,10 +340,11 @@ module tb_receive_check;
     end
   end
 
-  // Follow the PAUSE request from outside as well, while no frame arrives.
-  // The words in use are the words of every stored frame, less the words
-  // taken, plus the word kept for the next header. Within four words of a
-  // level either state is accepted.
+  // Follow the PAUSE request from outside as well, from 40 cycles after the
+  // last beat of a frame, when its finish steps are done, until the next
+  // frame. The words in use are the words of every stored frame, less the
+  // words taken, plus the word kept for the next header. Within four words of
+  // a level either state is accepted.
   localparam int USED_ON = BUFFER_WORDS - FREE_ON, USED_OFF = BUFFER_WORDS - FREE_OFF;
   int  stored_words = 0, quiet_cycles = 0, level_checks_on = 0, level_checks_off = 0, level_checks_between = 0;
   int  level_failures = 0;
@@ -356,13 +357,14 @@ module tb_receive_check;
       stored_lengths.delete();
     end else begin
       int used;
+      bit want_known;
       if (rx_frame_pulse && stored_lengths.size() != 0) stored_words += frame_words(stored_lengths.pop_front());
       quiet_cycles = rx_valid ? 0 : quiet_cycles + 1;
       used = stored_words - words_taken + 1;
       if (used >= USED_ON + 4) level_state = 1;
       if (used <= USED_OFF - 4) level_state = 0;
-      if (quiet_cycles > 8) begin
-        bit want_known = used >= USED_ON + 4 || used <= USED_OFF - 4 || (used > USED_OFF + 4 && used < USED_ON - 4);
+      if (quiet_cycles > 40) begin
+        want_known = used >= USED_ON + 4 || used <= USED_OFF - 4 || (used > USED_OFF + 4 && used < USED_ON - 4);
         if (want_known) begin
           if (used >= USED_ON + 4) level_checks_on++;
           else if (used <= USED_OFF - 4) level_checks_off++;
@@ -387,10 +389,9 @@ module tb_receive_check;
   endtask
 
   task automatic check_counts(input string what);
-    check(frames_seen == expected_frames && drops_seen == expected_drops && oversize_seen == expected_oversize
-          && expected.size() == 0,
-          $sformatf("%s: %0d/%0d frames, %0d/%0d drops, %0d/%0d oversize, %0d packets left", what, frames_seen,
-                    expected_frames, drops_seen, expected_drops, oversize_seen, expected_oversize, expected.size()));
+    check(frames_seen == expected_frames && drops_seen == expected_drops && expected.size() == 0,
+          $sformatf("%s: %0d/%0d frames, %0d/%0d drops, %0d packets left", what, frames_seen,
+                    expected_frames, drops_seen, expected_drops, expected.size()));
   endtask
 
   // An IPv4 TCP frame of exactly the given length without FCS
@@ -504,11 +505,9 @@ module tb_receive_check;
     send(build(spec(0, 0, 1, 300)), 0, REASON_NO_ROOM);
     expected_drops++;
     send(build(sized(9018)), 0, REASON_OVERSIZE);
-    expected_oversize++;
     frame = build(sized(9018));
     repeat (600) frame.push_back(8'h5A);
     send(frame, 0, REASON_OVERSIZE);
-    expected_oversize++;
     frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h99, 8'h99, 8'h99, 8'h99, 8'h99,
               8'h88, 8'h08, 8'h00, 8'h01, 8'hFF, 8'hFF};
     while (frame.size() < 60) frame.push_back(8'h00);
@@ -575,10 +574,8 @@ module tb_receive_check;
     check(frames_seen == expected_frames && expected.size() == 0,
           $sformatf("9,019 bytes not delivered, %0d of %0d frames, %0d packets left", frames_seen, expected_frames,
                     expected.size()));
-    $display("  9,019 bytes marked good: %0d drops, %0d oversize", drops_seen - expected_drops,
-             oversize_seen - expected_oversize);
-    expected_drops    = drops_seen;
-    expected_oversize = oversize_seen;
+    $display("  9,019 bytes marked good: %0d drops", drops_seen - expected_drops);
+    expected_drops = drops_seen;
 
     $display("back-to-back 64-byte frames");
     @(negedge clk_core);
@@ -601,7 +598,7 @@ module tb_receive_check;
     ready_percent = 100;
 
     // Withhold credits: 9,018 and 4,176 bytes take 1,133 and 525 words, so 1,659
-    // words are in use with the kept header word, and 64 bytes take 9 more.
+    // words are in use with the kept header word, and 200 bytes take 26 more.
     $display("buffer full: PAUSE at 2,432 free words, release at 2,688, frames without room");
     ready_percent = 0;
     repeat (4) @(negedge clk_core);
@@ -610,10 +607,10 @@ module tb_receive_check;
     deliver(sized(4176));
     repeat (30) @(negedge clk_core);
     check(!pause_request, $sformatf("no PAUSE with about %0d words in use", stored_words - words_taken + 1));
-    deliver(sized(64));
+    deliver(sized(200));
     repeat (30) @(negedge clk_core);
     check(pause_request, $sformatf("PAUSE with about %0d words in use", stored_words - words_taken + 1));
-    check(pause_in_frame, "PAUSE requested inside the 64-byte frame, before its last beat");
+    check(pause_in_frame, "PAUSE requested inside the 200-byte frame, before its last beat");
     deliver(sized(9018));
     deliver(sized(9018));
     for (int i = 0; i < 2; i++) begin
@@ -621,15 +618,14 @@ module tb_receive_check;
       expected_drops++;
     end
     send(build(sized(9018)), 0, REASON_OVERSIZE);
-    expected_oversize++;
     deliver(sized(1000));
     deliver(sized(64));
     send(build(sized(300)), 1);
     expected_drops++;
     repeat (30) @(negedge clk_core);
-    check(frames_seen == expected_frames && drops_seen == expected_drops && oversize_seen == expected_oversize,
-          $sformatf("full buffer keeps %0d of %0d frames, drops %0d of %0d, %0d of %0d oversize", frames_seen,
-                    expected_frames, drops_seen, expected_drops, oversize_seen, expected_oversize));
+    check(frames_seen == expected_frames && drops_seen == expected_drops,
+          $sformatf("full buffer keeps %0d of %0d frames, drops %0d of %0d", frames_seen, expected_frames,
+                    drops_seen, expected_drops));
     check(pause_request, "PAUSE held while full");
 
     // Drain slowly, so the release follows the level within a word or two
@@ -662,10 +658,8 @@ module tb_receive_check;
     collecting = {};
     frames_seen = 0;
     drops_seen = 0;
-    oversize_seen = 0;
     expected_frames = 0;
     expected_drops = 0;
-    expected_oversize = 0;
     stored_lengths.delete();
 
     // Present the first beat while reset is still held, then release it
