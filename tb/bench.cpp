@@ -119,6 +119,7 @@ void Bench::start() {
   settings.loopback = loopback;
   settings.round_trip_ns = option("round_trip_ns", 4000.0);
   settings.round_trip_spread_ns = option("round_trip_spread_ns", 0.0);
+  settings.receive_free_delay_ns = option("receive_free_delay_ns", 0.0);
   host_ = std::make_unique<HostLink>(settings);
 
   // lane skews, jitter and drift
