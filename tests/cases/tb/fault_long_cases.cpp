@@ -27,11 +27,6 @@ class FaultBase : public LongBase {
       if (!on && paused_[port]) pause_off_[port].push_back(bench.now());
       paused_[port] = on;
     };
-    auto deliver = bench.host().on_received_frame;
-    bench.host().on_received_frame = [this, deliver](unsigned port, const std::vector<uint8_t>& bytes, unsigned result) {
-      trace(port & 3, bytes);
-      deliver(port, bytes, result);
-    };
   }
 
  protected:
@@ -41,47 +36,28 @@ class FaultBase : public LongBase {
     for (unsigned p = 0; p < 4; ++p) {
       if (!partner_on_[p] || (paused_[p] && !ignores_pause_[p]) || bench.phy_receive[p].size() >= 16) continue;
       cases::ReceiveFrame spec;
-      unsigned count = unsigned(starts_[p].size());
+      unsigned count = unsigned(offers_[p].size());
       spec.vlan = count % 2;
       spec.payload = 1460;
       spec.seed = uint8_t(count * 7 + p);
-      std::vector<uint8_t> frame = cases::build_received(spec);
-      starts_[p].push_back(bench.phy_symbols_queued(p));
-      queued_at_[p].push_back(bench.now());
-      bench.send_to_card(p, frame, !bad_fcs_next_[p], !bad_fcs_next_[p], 12);
+      offer(bench, p, cases::build_received(spec), !bad_fcs_next_[p]);
       bad_fcs_next_[p] = false;
-      uint64_t before = offered_[p].empty() ? 0 : offered_[p].back();
-      offered_[p].push_back(before + frame.size() + 24);
       if (loss_window_[p]) bench.scoreboard().allow_receive_drops(p, bench.phy_symbols_queued(p));
     }
   }
 
-  // Frame n of port p carries n * 7 + p in its last source address byte, so n is known modulo 256.
-  void trace(unsigned port, const std::vector<uint8_t>& bytes) {
-    if (bytes.size() < 12) return;
-    uint64_t next = next_arrival_[port];
-    uint8_t residue = uint8_t((bytes[11] - port) * 183);
-    uint64_t index = next + uint8_t(residue - uint8_t(next));
-    if (arrived_[port].size() <= index) arrived_[port].resize(index + 1, false);
-    arrived_[port][index] = true;
-    next_arrival_[port] = index + 1;
-  }
-
   // frames of a port whose first symbol went out before a symbol count
   uint64_t started_before(unsigned port, uint64_t symbol) const {
-    return uint64_t(std::lower_bound(starts_[port].begin(), starts_[port].end(), symbol) - starts_[port].begin());
+    return uint64_t(std::lower_bound(offers_[port].begin(), offers_[port].end(), symbol,
+                                     [](const Offer& entry, uint64_t value) { return entry.start < value; }) -
+                    offers_[port].begin());
   }
 
-  uint64_t offered(unsigned port) const { return starts_[port].size(); }
-
-  // frames of a port queued at its partner before a time, each within 16 byte times of its start
-  uint64_t offered_before(unsigned port, double time) const {
-    return uint64_t(std::lower_bound(queued_at_[port].begin(), queued_at_[port].end(), time) - queued_at_[port].begin());
-  }
+  uint64_t offered(unsigned port) const { return offers_[port].size(); }
 
   unsigned lost(unsigned port, uint64_t from, uint64_t to) const {
     unsigned count = 0;
-    for (uint64_t n = from; n < to; ++n) count += n >= arrived_[port].size() || !arrived_[port][n];
+    for (uint64_t n = from; n < to; ++n) count += n >= offers_[port].size() || offers_[port][n].delivered < 0.0;
     return count;
   }
 
@@ -89,24 +65,17 @@ class FaultBase : public LongBase {
     unsigned runs = 0;
     bool previous = false;
     for (uint64_t n = from; n < to; ++n) {
-      bool missing = n >= arrived_[port].size() || !arrived_[port][n];
+      bool missing = n >= offers_[port].size() || offers_[port][n].delivered < 0.0;
       runs += missing && !previous;
       previous = missing;
     }
     return runs;
   }
 
-  // Forget the frames that a stopped PHY has not started.
   void stop_partner(Bench& bench, unsigned port) {
     partner_on_[port] = false;
-    uint64_t taken = bench.phy_symbols_taken[port];
     bench.scoreboard().allow_receive_drops(port, bench.phy_symbols_queued(port));
-    bench.phy_receive[port].clear();
-    while (!starts_[port].empty() && starts_[port].back() >= taken) {
-      starts_[port].pop_back();
-      queued_at_[port].pop_back();
-      offered_[port].pop_back();
-    }
+    stop_offers(bench, port);
   }
 
   void stop_partners() {
@@ -151,11 +120,7 @@ class FaultBase : public LongBase {
   bool paused_[4] = {};
   bool loss_window_[4] = {};
   std::vector<double> pause_on_[4], pause_off_[4];
-  std::vector<uint64_t> starts_[4];
-  std::vector<double> queued_at_[4];
   bool bad_fcs_next_[4] = {};
-  std::vector<bool> arrived_[4];
-  uint64_t next_arrival_[4] = {};
   ReceiveCounters counters_[4];
 
  private:
@@ -342,9 +307,9 @@ class RetrainFaultCase : public FaultBase {
       std::string where = "port " + std::to_string(p);
       check_line_rate(bench, where + " send after the retrain", p, spans_[p][0]);
       if (receive_)
-        bench.progress(where + format(" receive after the retrain: %.2f %% of line rate delivered, not checked, because the "
-                                      "backlog of the link loss may still drain",
-                                      100.0 * receive_spans_[p][0].share()));
+        bench.progress(where + format(" receive after the retrain: %.2f %% of line rate by delivery times, not checked, "
+                                      "because the backlog of the link loss may still drain",
+                                      100.0 * delivery_span(p, measured_from_, measured_from_ + 500 * kUs).share()));
     }
   }
 
@@ -443,7 +408,7 @@ class PhyStopReceiveCase : public FaultBase {
       // The frame on the wire is cut, and the partner sends no frame after it.
       uint64_t taken = b.phy_symbols_taken[port_];
       started_ = started_before(port_, taken);
-      in_flight_symbols_ = started_ == 0 ? 0 : taken - starts_[port_][started_ - 1];
+      in_flight_symbols_ = started_ == 0 ? 0 : taken - offers_[port_][started_ - 1].start;
 
       // A partner that goes on sending while the port is held loses its frames, which the case must see.
       if (b.option("plant_receive_while_held", 0.0) != 0.0) {
@@ -550,24 +515,12 @@ class PhyStopReceiveCase : public FaultBase {
     for (unsigned p = 0; p < 4; ++p) {
       if (p == port_) continue;
       std::string where = "port " + std::to_string(p);
-      bench.progress(where + format(" send before the stop %.2f %%, after %.2f %%; receive before %.2f %%, after %.2f %%",
+      bench.progress(where + format(" send before the stop %.2f %%, after %.2f %%; receive by delivery times before %.2f %%, "
+                                    "after %.2f %%",
                                     100.0 * spans_[p][1].share(), 100.0 * spans_[p][2].share(),
-                                    100.0 * receive_spans_[p][1].share(), 100.0 * receive_spans_[p][2].share()));
+                                    100.0 * delivery_span(p, window_, window_ + 200 * kUs).share(),
+                                    100.0 * delivery_span(p, window_ + 200 * kUs, window_ + 1000 * kUs).share()));
       check_line_rate(bench, where + " send over 1,000 us around the stop", p, spans_[p][0]);
-
-      // A partner that the port has paused offers less than line rate, so judge that port by delivery.
-      const Span& receive = receive_spans_[p][0];
-      pauses_in_window_[p] = bench.pauses_seen(p, receive.from, receive.to);
-      if (pauses_in_window_[p] == 0) {
-        check_receive_rate(bench, where + " receive over 1,000 us around the stop", receive);
-        continue;
-      }
-      window_first_[p] = offered_before(p, receive.from);
-      window_end_[p] = offered_before(p, receive.to);
-      bench.progress(format("figure port %.0f receive over 1,000 us around the stop: %.2f %% of line rate delivered, not held "
-                            "to 99 %% because the port sent %.0f PAUSE frames in the window, so every one of the %.0f frames "
-                            "offered in it must be delivered",
-                            p, 100.0 * receive.share(), pauses_in_window_[p], double(window_end_[p] - window_first_[p])));
     }
   }
 
@@ -584,7 +537,7 @@ class PhyStopReceiveCase : public FaultBase {
       expect_equal(bench, where + " RX_FRAMES", c.frames, arrived);
       if (p != port_) {
         expect_equal(bench, where + " frames lost", lost(p, 0, offered(p)), 0);
-        if (pauses_in_window_[p] != 0) judge_delivery(bench, p);
+        judge_window(bench, p);
         continue;
       }
       unsigned before = lost(p, 0, started_ == 0 ? 0 : started_ - 1);
@@ -601,25 +554,17 @@ class PhyStopReceiveCase : public FaultBase {
     }
   }
 
-  // A port that keeps running loses no frame, so every frame offered in its window must arrive.
-  void judge_delivery(Bench& bench, unsigned port) {
-    uint64_t offered_in_window = window_end_[port] - window_first_[port];
-    unsigned missing = lost(port, window_first_[port], window_end_[port]);
-    std::string text = format("port %.0f receive over 1,000 us around the stop, %.0f PAUSE frames sent: %.0f of %.0f frames "
-                              "offered in the window delivered",
-                              port, pauses_in_window_[port], double(offered_in_window - missing), double(offered_in_window));
-    bench.progress("figure " + text);
-    if (missing == 0 && offered_in_window != 0) {
-      bench.checks().pass("rate");
-    } else {
-      bench.checks().fail("rate", text + ", every one required");
-    }
+  // A port that keeps running delivers every frame that ended at its pins in the window. Host credits are
+  // withheld for part of it, so the latency bound is not held against each frame, and a port that sent PAUSE
+  // slowed its partner, so its share of line rate is not judged.
+  void judge_window(Bench& bench, unsigned port) {
+    unsigned pauses = bench.pauses_seen(port, window_, window_ + 1000 * kUs);
+    judge_delivery(bench, "port " + std::to_string(port) + " receive over 1,000 us around the stop", port, window_,
+                   window_ + 1000 * kUs, pauses == 0, false);
   }
 
   unsigned port_ = 2;
   int planted_bad_fcs_ = -1;
-  unsigned pauses_in_window_[4] = {};
-  uint64_t window_first_[4] = {}, window_end_[4] = {};
   double window_ = 0.0, stop_ = 0.0, restart_ = 0.0, released_at_ = 0.0;
   double extra_posted_ = 0.0;
   double first_abort_ = -1.0, last_abort_ = -1.0, last_open_abort_ = -1.0;

@@ -23,7 +23,6 @@ struct RatePlan {
   bool receive;
   double warmup_us = 300.0;
   double window_us = 4000.0;
-  bool receive_rate_checked = true;
   bool large_headers = false;
   bool reused_flows = false;
   unsigned new_flow_every = 0;
@@ -86,6 +85,13 @@ class LongRateCase : public LongBase {
       return true;
     });
     drain(1500 * kUs);
+    if (plan.receive) {
+      step("judging the received frames", [this](Bench& b, double) {
+        for (unsigned p = 0; p < 4; ++p)
+          judge_delivery(b, "port " + std::to_string(p) + " receive", p, start_, start_ + window_);
+        return true;
+      });
+    }
     step("checking counters", [this](Bench& b, double) {
       check_counters(b, plan_.receive, 1, 0);
       check_host_link(b, 0);
@@ -114,16 +120,12 @@ class LongRateCase : public LongBase {
         report_parts(bench, where + " send", spans_[p]);
         check_line_rate(bench, where + " send", p, spans_[p][0], target_);
       }
-      if (plan_.receive && plan_.receive_rate_checked) {
-        report_parts(bench, where + " receive", receive_spans_[p]);
-        check_share(bench, where + " receive, " + std::to_string(receive_spans_[p][0].frames) + " frames",
-                    receive_spans_[p][0].share(), 0.99);
+      if (plan_.receive) {
+        std::vector<Span> parts;
+        for (unsigned k = 0; k <= parts_; ++k)
+          parts.push_back(delivery_span(p, spans_[p][k].from, spans_[p][k].to));
+        report_parts(bench, where + " receive by delivery times", parts);
       }
-
-      // A delivery can wait a few microseconds behind other ports' frames, which a short window does not average out.
-      if (plan_.receive && !plan_.receive_rate_checked)
-        bench.progress(where + format(" receive: %.2f %% of line rate, not checked over a window this short",
-                                      100.0 * receive_spans_[p][0].share()));
     }
   }
 
@@ -166,58 +168,58 @@ bench::ScenarioRegistration long_flows_64(
     "long_flows_64", rate({"long case: single 64-byte sends over all 4,096 flows", 64, 1, false, true, true, false}));
 bench::ScenarioRegistration long_flows_64_large(
     "long_flows_64_large", rate({"long case: single 64-byte sends over all 4,096 flows with 118-byte headers", 64, 1, false,
-                                 true, true, false, 300.0, 4000.0, true, true}));
+                                 true, true, false, 300.0, 4000.0, true}));
 bench::ScenarioRegistration long_flows_reused_large(
     "long_flows_reused_large",
     rate({"long case: single 64-byte sends with 118-byte headers, eight reused flows a port between new ones", 64, 1, false,
-          true, true, false, 300.0, 4000.0, true, true, true}));
+          true, true, false, 300.0, 4000.0, true, true}));
 
 bench::ScenarioRegistration long_flows_reused_256(
     "long_flows_reused_256",
     rate({"long case: single 256-byte sends with 118-byte headers, eight reused flows a port between new ones", 256, 1, false,
-          true, true, false, 300.0, 4000.0, true, true, true}));
+          true, true, false, 300.0, 4000.0, true, true}));
 
 // A template write for a new flow every 64 sends on each port, the rate that the specification states
 bench::ScenarioRegistration long_template_writes(
     "long_template_writes",
     rate({"long case: single 256-byte sends, a new flow with its own template write every 64 sends on each port", 256, 1,
-          false, false, true, false, 300.0, 4000.0, true, false, false, 64}));
+          false, false, true, false, 300.0, 4000.0, false, false, 64}));
 
 // reduced form of long_64x16_receive for CI
 bench::ScenarioRegistration receive_load(
     "receive_load", rate({"receive load case: 16 fragments of 64 bytes a send, maximum frames received at line rate on every port",
-                          64, 16, false, false, true, true, 100.0, 300.0, false}));
+                          64, 16, false, false, true, true, 100.0, 300.0}));
 bench::ScenarioRegistration long_receive(
     "long_receive", rate({"long case: maximum frames received back to back on every port", 64, 1, false, false, false, true}));
 
 // Field upgrade: encapsulated flows at MSS 1,460 (inner 1,410), which the upgrade image must carry at the same rates
 bench::ScenarioRegistration long_vxlan_256(
     "long_vxlan_256", rate({"long case: encapsulated flows, 16 fragments of 256 bytes at odd alignment", 256, 16, false, false, true,
-                            false, 300.0, 4000.0, true, false, false, 0, true}));
+                            false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_258(
     "long_vxlan_258", rate({"long case: encapsulated flows, 5 fragments of 258 bytes at address 7 mod 8", 258, 5, true, false, true,
-                            false, 300.0, 4000.0, true, false, false, 0, true}));
+                            false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_64x16_receive(
     "long_vxlan_64x16_receive",
     rate({"long case: encapsulated flows, 16 fragments of 64 bytes a send, maximum frames received at line rate on every port", 64,
-          16, false, false, true, true, 300.0, 4000.0, true, false, false, 0, true}));
+          16, false, false, true, true, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_64x1_receive(
     "long_vxlan_64x1_receive",
     rate({"long case: encapsulated flows, single 64-byte sends, maximum frames received at line rate on every port", 64, 1, false,
-          false, true, true, 300.0, 4000.0, true, false, false, 0, true}));
+          false, true, true, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_256(
     "long_vxlan_flows_256", rate({"long case: single 256-byte sends over all 4,096 flows, every one encapsulated", 256, 1, false, true,
-                                  true, false, 300.0, 4000.0, true, false, false, 0, true}));
+                                  true, false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_64(
     "long_vxlan_flows_64", rate({"long case: single 64-byte sends over all 4,096 flows, every one encapsulated", 64, 1, false, true,
-                                 true, false, 300.0, 4000.0, true, false, false, 0, true}));
+                                 true, false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_64_large(
     "long_vxlan_flows_64_large",
     rate({"long case: single 64-byte sends over all 4,096 flows, every one encapsulated with a 114-byte inner IPv6 header", 64, 1,
-          false, true, true, false, 300.0, 4000.0, true, true, false, 0, true}));
+          false, true, true, false, 300.0, 4000.0, true, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_mix(
     "long_vxlan_mix", rate({"long case: plain and encapsulated flows in turn on every port, 16 fragments of 256 bytes at odd alignment",
-                            256, 16, false, false, true, false, 300.0, 4000.0, true, false, false, 0, false, true}));
+                            256, 16, false, false, true, false, 300.0, 4000.0, false, false, 0, false, true}));
 
 // A host lane is corrupted or slipped while every port sends at line rate.
 class RetrainCase : public LongBase {

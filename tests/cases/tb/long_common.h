@@ -42,6 +42,24 @@ struct Span {
   double share() const { return frames < 2 ? 0.0 : double(bytes - last_bytes) * 8.0 / (last - first); }
 };
 
+// A frame offered by a partner: its first symbol in the partner's queue, its length without FCS, when
+// its last FCS byte left the receive pins and when its last packet reached the host
+struct Offer {
+  uint64_t start = 0;
+  uint32_t bytes = 0;
+  double end = -1.0;
+  double delivered = -1.0;
+};
+
+// Latency bound in ns from a frame's end at the receive pins to its last packet at the host, with every
+// receive credit returned at once (Rates, sizes and margins, section Received-frame latency)
+inline double delivery_bound(uint32_t bytes) {
+  const double core_cycle = 1000.0 / 75.0, link_word = 1000.0 / 78.125;
+  double commit = ((bytes + 3) / 4 + 20) * core_cycle;
+  unsigned words = (bytes + 7) / 8 + 2;
+  return 500.0 + commit + (1024 + 3 * 193 + words) * link_word;
+}
+
 // Send traffic kept sixteen deep on each enabled port
 class SendStream {
  public:
@@ -149,7 +167,13 @@ class LongBase : public cases::StepCase {
     every_tick = [this](Bench& b, double now) {
       if (posting_) stream_.keep_full(b);
       if (receiving_) keep_receiving(b);
-      watch_received(b, now);
+      time_offers(b, now);
+    };
+    auto deliver = bench.host().on_received_frame;
+    bench.host().on_received_frame = [this, deliver, &bench](unsigned port, const std::vector<uint8_t>& bytes,
+                                                               unsigned result) {
+      trace(port & 3, bytes, bench.now());
+      deliver(port, bytes, result);
     };
   }
 
@@ -197,27 +221,157 @@ class LongBase : public cases::StepCase {
     for (unsigned p = 0; p < 4; ++p) {
       while (receive_on_[p] && bench.phy_receive[p].size() < 4000) {
         cases::ReceiveFrame spec;
-        unsigned count = unsigned(offered_[p].size());
+        unsigned count = unsigned(offers_[p].size());
         spec.vlan = count % 2;
         spec.payload = 1460;
         spec.seed = uint8_t(count * 7 + p);
-        std::vector<uint8_t> frame = cases::build_received(spec);
-        bench.send_to_card(p, frame, true, true, 12);
-        uint64_t before = offered_[p].empty() ? 0 : offered_[p].back();
-        offered_[p].push_back(before + frame.size() + 24);
+        offer(bench, p, cases::build_received(spec));
       }
     }
   }
 
-  // Time each received frame by its delivery at the host.
-  void watch_received(Bench& bench, double now) {
+  // Queue a frame at a partner with a 12-byte gap after it, and keep its place for the delivery judgement.
+  // Frame n of port p carries n * 7 + p in its last source address byte, which the trace below reads back.
+  void offer(Bench& bench, unsigned port, const std::vector<uint8_t>& frame, bool good_fcs = true) {
+    Offer entry;
+    entry.start = bench.phy_symbols_queued(port);
+    entry.bytes = uint32_t(frame.size());
+    offers_[port].push_back(entry);
+    bench.send_to_card(port, frame, good_fcs, good_fcs, 12);
+  }
+
+  // Time each frame's end at the receive pins, and note each host cycle at which a partner's queue was
+  // empty, since its PHY may then leave RXC cycles idle between frames.
+  void time_offers(Bench& bench, double now) {
     for (unsigned p = 0; p < 4; ++p) {
-      while (delivered_[p] < bench.scoreboard().received_seen(p) && delivered_[p] < offered_[p].size()) {
-        uint64_t n = delivered_[p]++;
-        uint64_t wire = offered_[p][n] - (n == 0 ? 0 : offered_[p][n - 1]);
-        for (Span& span : receive_spans_[p]) span.add(wire - 20, now);
-      }
+      std::vector<Offer>& offers = offers_[p];
+      while (timed_[p] < offers.size() &&
+             bench.phy_symbols_taken[p] >= offers[timed_[p]].start + 8 + offers[timed_[p]].bytes + 4)
+        offers[timed_[p]++].end = now;
+      bool empty = !offers.empty() && bench.phy_receive[p].empty();
+      if (empty && !partner_idle_[p]) idle_[p].push_back({now, 1e30});
+      if (!empty && partner_idle_[p]) idle_[p].back().second = now;
+      partner_idle_[p] = empty;
     }
+  }
+
+  // Forget the frames that a stopped partner has not started, and leave the one that it cut untimed.
+  void stop_offers(Bench& bench, unsigned port) {
+    time_offers(bench, bench.now());
+    uint64_t taken = bench.phy_symbols_taken[port];
+    bench.phy_receive[port].clear();
+    while (!offers_[port].empty() && offers_[port].back().start >= taken) offers_[port].pop_back();
+    timed_[port] = offers_[port].size();
+  }
+
+  void trace(unsigned port, const std::vector<uint8_t>& bytes, double now) {
+    if (bytes.size() < 12) return;
+    uint64_t next = next_arrival_[port];
+    uint8_t residue = uint8_t((bytes[11] - port) * 183);
+    uint64_t index = next + uint8_t(residue - uint8_t(next));
+    if (index < offers_[port].size()) offers_[port][index].delivered = now;
+    next_arrival_[port] = index + 1;
+  }
+
+  // Judge a port's received frames over a window at the receive pins. Every frame whose last FCS byte
+  // left the pins in the window must reach the host by the window's close plus its latency bound, and
+  // with `line_rate` set the partner must have sent back to back with no PAUSE frame from the card, so
+  // that the wire bytes delivered equal the byte times from the first frame's end to the last exactly.
+  // With `within_bound` set every frame must also reach the host within its bound of its own end.
+  void judge_delivery(Bench& bench, const std::string& where, unsigned port, double from, double to, bool line_rate = true,
+                      bool within_bound = true) {
+    const std::vector<Offer>& offers = offers_[port];
+    unsigned count = 0, on_time = 0, over_bound = 0, missing = 0;
+    uint64_t span = 0, delivered_bytes = 0;
+    double first_end = 0.0, last_end = 0.0;
+    double smallest = 0.0, largest = 0.0, largest_bound = 0.0, worst = 0.0;
+    uint32_t largest_bytes = 0;
+    for (const Offer& entry : offers) {
+      if (entry.end < from || entry.end >= to) continue;
+      double bound = delivery_bound(entry.bytes);
+      bool arrived = entry.delivered >= 0.0;
+      bool in_time = arrived && entry.delivered <= to + bound;
+      on_time += in_time;
+      if (count++ == 0) {
+        first_end = entry.end;
+      } else {
+        span += entry.bytes + 24;
+        if (in_time) delivered_bytes += entry.bytes + 24;
+      }
+      last_end = entry.end;
+      if (!arrived) {
+        ++over_bound;
+        ++missing;
+        continue;
+      }
+      double latency = entry.delivered - entry.end;
+      over_bound += latency > bound;
+      if (count == missing + 1 || latency < smallest) smallest = latency;
+      if (count == missing + 1 || latency > largest) {
+        largest = latency;
+        largest_bound = bound;
+        largest_bytes = entry.bytes;
+      }
+      worst = std::max(worst, latency / bound);
+    }
+    unsigned pauses = bench.pauses_seen(port, from, to);
+    unsigned idle = unsigned(std::count_if(idle_[port].begin(), idle_[port].end(), [&](const std::pair<double, double>& gap) {
+      return gap.first < last_end && gap.second > first_end;
+    }));
+    double share = span == 0 ? 0.0 : double(delivered_bytes) / double(span);
+
+    std::string text = where + format(": %.0f frames ended at the receive pins in the window, %.0f of them at the host by its "
+                                      "close plus their latency bound, ",
+                                      count, on_time);
+    text += line_rate ? format("%.4f %% of line rate delivered (required exactly 100 %%)", 100.0 * share)
+                      : format("%.4f %% of the wire bytes offered delivered (the partner's rate not judged)", 100.0 * share);
+    text += format(", %.0f byte times from the first frame's end at the pins to the last for %.0f wire bytes delivered "
+                   "(frames after the first, each with its gap, preamble, SFD and FCS), window edges of %.0f and %.0f byte "
+                   "times left out",
+                   double(span), double(delivered_bytes), (first_end - from) / 8.0, (to - last_end) / 8.0);
+    text += format(", %.0f PAUSE frames sent, the partner's queue found empty %.0f times in the span", pauses, idle);
+    bench.progress("figure " + text);
+    std::string latency_text =
+        where + format(" latency from the end at the pins to the host: %.2f to %.2f us, the largest for a %.0f-byte frame "
+                       "against its bound of %.2f us, at most %.1f %% of the bound",
+                       smallest / kUs, largest / kUs, largest_bytes, largest_bound / kUs, 100.0 * worst);
+    if (missing != 0) latency_text += format(", %.0f frames never delivered", missing);
+    Span timed = delivery_span(port, from, to);
+    latency_text += format("; by delivery times %.4f %% of line rate", 100.0 * timed.share());
+    bench.progress("figure " + latency_text);
+
+    if (count == 0 || on_time != count) {
+      bench.checks().fail("receive rate", where + format(": %.0f of %.0f frames that ended at the pins in the window reached "
+                                                         "the host by its close plus their bound", on_time, count));
+    } else if (line_rate && (count < 2 || pauses != 0 || idle != 0 || delivered_bytes != span)) {
+      bench.checks().fail("receive rate", where + format(": %.4f %% of line rate delivered, %.0f PAUSE frames sent, the "
+                                                         "partner's queue found empty %.0f times, exactly 100 %% required "
+                                                         "from a partner sending back to back",
+                                                         100.0 * share, pauses, idle));
+    } else {
+      bench.checks().pass("receive rate");
+    }
+    if (!within_bound) return;
+    if (over_bound == 0 && count != 0) {
+      bench.checks().pass("latency");
+    } else {
+      bench.checks().fail("latency", where + format(": %.0f of %.0f frames reached the host later than their bound after "
+                                                    "their end at the pins or never, the largest latency %.2f us against %.2f us",
+                                                    over_bound, count, largest / kUs, largest_bound / kUs));
+    }
+  }
+
+  // Share of line rate by delivery times, between the first and last frame that reached the host in a window
+  Span delivery_span(unsigned port, double from, double to) const {
+    Span span;
+    span.from = from;
+    span.to = to;
+    std::vector<std::pair<double, uint32_t>> deliveries;
+    for (const Offer& entry : offers_[port])
+      if (entry.delivered >= from && entry.delivered < to) deliveries.push_back({entry.delivered, entry.bytes});
+    std::sort(deliveries.begin(), deliveries.end());
+    for (const auto& delivery : deliveries) span.add(delivery.second + 4, delivery.first);
+    return span;
   }
 
   void open_span(unsigned p, double from, double to) {
@@ -225,27 +379,11 @@ class LongBase : public cases::StepCase {
     span.from = from;
     span.to = to;
     spans_[p].push_back(span);
-    receive_spans_[p].push_back(span);
   }
 
   // Judge a send span at the pins: its gaps after a queued frame and its share against the wire arithmetic.
   void check_line_rate(Bench& bench, const std::string& where, unsigned port, const Span& span, double target = 1.0) {
     bench.judge_line_rate(where, port, span.from, span.to, target);
-  }
-  // Judge a port's deliveries to the host against line rate
-  void check_receive_rate(Bench& bench, const std::string& what, const Span& span) {
-    check_share(bench, what, span.share(), 0.99);
-  }
-
-
-  void check_share(Bench& bench, const std::string& what, double share, double target) {
-    std::string text = what + format(": %.2f %% of line rate (required %.0f %%)", 100.0 * share, 100.0 * target);
-    bench.progress("figure " + text);
-    if (share >= target) {
-      bench.checks().pass("rate");
-    } else {
-      bench.checks().fail("rate", text);
-    }
   }
 
   // A lane fault may also cut a card-to-host packet, so a retrain case only reports CRC errors.
@@ -305,16 +443,20 @@ class LongBase : public cases::StepCase {
   bool posting_ = false;
   bool receiving_ = false;
   bool receive_on_[4] = {true, true, true, true};
-  std::vector<uint64_t> offered_[4];
+  std::vector<Offer> offers_[4];
   std::vector<Span> spans_[4];
-  std::vector<Span> receive_spans_[4];
-  uint64_t delivered_[4] = {};
   double last_frame_[4] = {};
   double warmup_ = 0.0;
   double link_up_ = 0.0;
   bool released_ = false;
   bool polling_ = false;
   double next_poll_ = 0.0;
+
+ private:
+  size_t timed_[4] = {};
+  uint64_t next_arrival_[4] = {};
+  bool partner_idle_[4] = {};
+  std::vector<std::pair<double, double>> idle_[4];
 };
 
 }  // namespace long_run

@@ -130,14 +130,11 @@ class PauseHoldCase : public LongBase {
     for (unsigned p = 0; p < 4; ++p) {
       if (!partner_on_[p] || (paused_[p] && !ignores_pause_[p]) || bench.phy_receive[p].size() >= 16) continue;
       cases::ReceiveFrame spec;
-      unsigned count = unsigned(offered_[p].size());
+      unsigned count = unsigned(offers_[p].size());
       spec.vlan = count % 2;
       spec.payload = 1460;
       spec.seed = uint8_t(count * 7 + p);
-      std::vector<uint8_t> frame = cases::build_received(spec);
-      bench.send_to_card(p, frame, true, true, 12);
-      uint64_t before = offered_[p].empty() ? 0 : offered_[p].back();
-      offered_[p].push_back(before + frame.size() + 24);
+      offer(bench, p, cases::build_received(spec));
       if (announced_[p]) bench.scoreboard().allow_receive_drops(p, bench.phy_symbols_queued(p));
     }
   }
@@ -161,14 +158,14 @@ class PauseHoldCase : public LongBase {
       bench.progress(format("figure PAUSE hold port %.0f: %.0f PAUSE requests and %.0f releases, %.0f PAUSE frames, ", p,
                             pause_on_[p], pause_off_[p], bench.pauses_seen(p)) +
                      format("%.0f of them right behind a send frame, %.0f send frames, %.0f frames offered",
-                            behind_send(bench, p), send_frames(bench, p), double(offered_[p].size())));
+                            behind_send(bench, p), send_frames(bench, p), double(offers_[p].size())));
   }
 
   void account(Bench& bench) {
     for (unsigned p = 0; p < 4; ++p) {
       const ReceiveCounters& c = counters_[p];
       std::string where = "port " + std::to_string(p);
-      uint64_t offered = offered_[p].size();
+      uint64_t offered = offers_[p].size();
       uint64_t delivered = bench.scoreboard().received_seen(p);
       uint64_t lost = offered >= delivered ? offered - delivered : 0;
       bench.progress("figure PAUSE hold receive " + where +
