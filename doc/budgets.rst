@@ -133,6 +133,82 @@ the 128-bit core side (9.6 Gb/s) is never the limit. Read requests and statuses
 go ahead of received frames, so transmit holds its rate when the host's receive
 credits run short.
 
+Received-frame latency
+----------------------
+
+A received frame reaches you as one packet once all of it has been checked. For
+a frame of ``F`` bytes without FCS, the time from the end of its FCS at the RGMII
+receive pins to the trailer of its packet at your receiver is at most
+
+.. code-block:: text
+
+   L(F) = 0.5 µs + (ceil(F / 4) + 20) / 75 MHz
+                 + (1,024 + 3 × 193 + ceil(F / 8) + 2) / 78.125 M words/s
+
+The first term is an allowance for the MAC's FCS check and commit in the rx
+domain, the crossing into the link domain, the link's gearbox and your
+deserializer, which take about 0.2 µs together. The second is the commit. The
+MAC receive FIFO passes on whole frames only, the receive check reads the frame
+at one 32-bit word a core cycle and commits it nine cycles after the last word,
+and the synchronizers and the buffer read add about ten cycles. The third is the
+card-to-host path. The arbiter serves the ports in turn, so at most one packet of
+each other port (193 words at most, with header and trailer) goes ahead of the
+frame's own packet of ``ceil(F / 8) + 2`` words, and ahead of these the
+card-to-host FIFO holds at most 1,024 words. Every word leaves at 78.125 M words
+a second.
+
+.. list-table:: Latency bound
+   :header-rows: 1
+
+   * - Frame without FCS
+     - Commit
+     - Card-to-host path
+     - ``L(F)``
+   * - 64 bytes
+     - 0.48 µs
+     - 20.65 µs
+     - 21.6 µs
+   * - 1,514 bytes
+     - 5.32 µs
+     - 22.98 µs
+     - 28.8 µs
+   * - 1,522 bytes
+     - 5.35 µs
+     - 22.99 µs
+     - 28.8 µs
+
+The FIFO term takes the FIFO as full, which it never is while the link is up.
+The link sends a packet faster than the arbiter writes one (78.125 M words a
+second against 75 M), so the FIFO holds at most the packet on the link and what
+the arbiter writes while it goes out, about 390 words. The rest of the term
+covers what the sum leaves out: the packet being written when the frame is
+committed, the read requests and statuses that go ahead of received frames (at
+most 0.47 Gb/s), the arbiter's lower word rate, and the own packet's time on the
+link once it is whole. Counted that way through the arbiter, the worst case for
+a 1,518-byte frame is about 23 µs.
+
+The bound holds while you return receive credits as packets arrive. Credits held
+back add their own wait, which the bound does not cover.
+
+The long simulation runs judge delivery by this bound over a window at the
+receive pins:
+
+* Every frame whose FCS ends in the window must reach you by the window's close
+  plus ``L(F)``, and, where credits are returned at once, within ``L(F)`` of its
+  own end.
+* With the partner sending back to back and no PAUSE frame from the card, the
+  wire bytes of the frames delivered (8 bytes of preamble and SFD, the frame
+  with its FCS and a 12-byte gap each) must equal the byte times from the first
+  frame's end in the window to the last one's. Both ends of this span are frame
+  ends, so the edges of the window are left out exactly, and the share of line
+  rate is exactly 100 %.
+
+A card that delivers a little below line rate falls further behind with every
+frame, so the latency of its frames grows by that share of the time since the
+traffic began. The judgement sees it once the growth passes ``L(F)`` less the
+latency that the card has without it, which in the long runs is 10.5 to 19.8 µs
+for 1,514 and 1,518-byte frames on four ports.
+
 Core cycle budget
 -----------------
 

@@ -31,6 +31,7 @@ Each run prints its progress with the simulated time and ends with a line `N pas
 | `+host_ppm=`, `+phy_ppm=` | 100 | Amplitude of the host clock and RXC drift |
 | `+drift_period_us=` | 300 | Period of the drift |
 | `+round_trip_ns=`, `+round_trip_spread_ns=` | 4000, 0 | Host read round trip and its random extra |
+| `+receive_free_delay_ns=` | 0 | Time from a packet's arrival at the host to the return of its receive credits. Four ports receiving 1,514 and 1,518-byte frames need 62.0 M credit words a second, and the host's 4,096 credit words go round in this delay plus about 6.6 µs in the card and on the link, so 59,650 holds delivery about 0.6 % below line rate |
 | `+rate_fragment_bytes=`, `+rate_fragments=`, `+rate_mss=` | 256, 16, 1460 | Sends of the rate case |
 | `+rate_warmup_us=`, `+rate_window_us=`, `+rate_target=` | 200, 1000, 1.0 or 0.70 | Rate measurement window and the share it must reach, 1.0 (line rate) for fragments of 256 bytes or more |
 | `+flash_pages=` | 2 | Pages of the update sector that the flash case programs and reads back whole, 2 (the first and last) or 16 |
@@ -141,11 +142,20 @@ A PAUSE frame goes out after the frame on the wire and ahead of any queued send,
 
 `Bench::judge_line_rate(where, port, from, to, target)` does both and prints two `figure` lines for each window. The rate case, every long rate case, the windows of `retrain_corrupt`, `retrain_slip` and `phy_stop_rate` on the ports that keep running, and the `phy` self-test use it. The `phy` self-test puts a PAUSE frame between two of PHY 0's frames, and the self-tests `phy_gap_long` and `phy_gap_pause` plant one 13-byte gap in PHY 0's source, after a send frame or after the PAUSE frame, and must fail it.
 
+## Received-frame judgement
+
+Received frames are judged against the latency bound of the budget chapter (Rates, sizes and margins, section Received-frame latency), over a window at the receive pins. The case times each frame's end at the pins, when the partner's PHY model has taken the frame's last FCS symbol, and its arrival at the host, when the host model takes its packet, both to the host cycle of 8 ns. A frame belongs to the window when its FCS ends in it.
+
+* Delivery. Every frame of the window must reach the host by the window's close plus its bound `L(F)`. Where host credits flow freely (every long rate case), every frame must also reach the host within `L(F)` of its own end.
+* Share. With the partner sending back to back, the byte times from the first frame's end in the window to the last one's equal the wire bytes of the frames after the first, each 8 bytes of preamble and SFD, its frame with FCS, and a 12-byte gap. The frames that met their deadline are counted against that span, so the share is exactly 100 % when every frame arrives in time. It is judged only when the card sent no PAUSE frame in the window and the partner's queue was never found empty in the span, because either would slow the partner below line rate.
+
+`LongBase::judge_delivery(where, port, from, to, line_rate, within_bound)` prints two `figure` lines for each window: the counts, the share, the span and the window's edges, then the smallest and largest latency against the bound and, for comparison, the share by delivery times between the first and last frame that reached the host in the window. The long rate cases with received frames and the ports of `phy_stop_receive` that keep running use it. On release 2.0, `long_receive +receive_free_delay_ns=59650` delivers 99.38 to 99.40 % of line rate by delivery times, which a 99 % mark passes, and the judgement fails it on every port: 323 or 324 of the 325 frames of the window reach the host by its close plus the bound, and the largest latencies are 36.2 to 45.7 µs against 28.8 µs. That run also fails for the PAUSE frames that the backlog raises, one request a port late in the window, because on release 2.0 the PAUSE level is crossed once about one frame waits in the receive buffer.
+
 ## Long runs
 
 The long cases run with production timers and are not part of CI. `make -f tb/tb.mk tb-long` builds them in `build/tb/long`, together with `link_word_check.sv`, and runs them four at a time. `make full` runs them too. The build adds one check to the card: a module bound into the link transmitter fails the run when a packet word slot finds no word waiting once its packet has started, and passes each packet that ends complete. The host model counts every CRC-8 and CRC-32 error it sees. Each rate case and the PHY stop cases require none, and the retrain cases report the count.
 
-Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. Received frames are timed by their delivery at the host. After the window the case drains, checks every frame and status against the model and reads the port and link counters.
+Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. After the window the case drains, checks every frame and status against the model, judges every received frame of the window as described above, and reads the port and link counters.
 
 | Case | What happens | What must hold |
 |---|---|---|
@@ -160,7 +170,7 @@ Each rate case keeps every port sixteen sends deep, judges each port's gaps and 
 | `phy_stop_rate` | At line rate, RXC of port 2 stops, two sends are posted to the held port, then RXC restarts | Every open send of port 2 ends, the other ports keep line rate, port 2 sends again after its release |
 | `retrain_receive` | As `retrain_corrupt`, while every port receives 1,514 and 1,518-byte frames back to back. The partners of ports 0 to 2 honor PAUSE, and port 3's ignores it | As `retrain_corrupt`, and every delivered frame is correct. Frames lost with the link all started before the fault and are the excess of RX_FRAMES over the frames delivered, frames dropped later are counted in RX_DROPPED, and no port behind a partner that honors PAUSE drops a frame |
 | `retrain_host_lane` | As `retrain_receive`, but one of the card's lanes is inverted for 2 µs at the host receiver while a received-frame packet is on the wire, so that the host takes the link down | As `retrain_receive` |
-| `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. A port that sent no PAUSE in the window delivers at least 99 % of line rate, and for one that did, whose partner then offered less, every frame offered in the window must be delivered instead. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
+| `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. Every frame that ended at their pins in the window reaches the host by its close plus the latency bound, and a port that sent no PAUSE in the window delivers exactly line rate. The bound is not held against each frame, because host credits are withheld for part of the window. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
 
 | Option | Default | Meaning |
 |---|---|---|
@@ -178,4 +188,4 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 
 `make -f tb/tb.mk tb-long-faults` runs each planted fault on a short window and fails unless every one is caught.
 
-A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the counters and the host's CRC count. Its receive rate is printed but not checked, because a delivery can wait a few microseconds behind other ports' frames and a window this short does not average that out.
+A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the delivery of the window's received frames as the long cases do, the counters and the host's CRC count.
