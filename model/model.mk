@@ -26,6 +26,7 @@ $(MODEL_BUILD)/test_model: tests/model/test_model.cpp $(MODEL_BUILD)/libtso_mode
 
 model-test: $(MODEL_BUILD)/test_model
 	python3 tests/cases/model/vxlan_cases.py --check tests/cases/model
+	python3 tests/cases/model/jumbo_cases.py --check tests/cases/model
 	$(MODEL_BUILD)/test_model tests/cases/model
 
 model-test-fail-once: $(MODEL_BUILD)/test_model

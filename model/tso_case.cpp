@@ -53,18 +53,37 @@ struct Reader {
     return value;
   }
 
+  // A token COUNT*HEX stands for HEX written COUNT times, COUNT in decimal.
   std::vector<uint8_t> hex_bytes(size_t first) const {
-    std::string digits;
-    for (size_t i = first; i < tokens.size(); ++i) digits += tokens[i];
-    if (digits.size() % 2) fail("odd number of hex digits");
-
     std::vector<uint8_t> bytes;
+    std::string digits;
+    for (size_t i = first; i < tokens.size(); ++i) {
+      size_t star = tokens[i].find('*');
+      if (star == std::string::npos) {
+        digits += tokens[i];
+        continue;
+      }
+      append_hex(bytes, digits);
+      digits.clear();
+      std::string count_text = tokens[i].substr(0, star);
+      if (count_text.empty() || count_text.find_first_not_of("0123456789") != std::string::npos || count_text.size() > 6)
+        fail("not a repeat count: " + tokens[i]);
+      std::vector<uint8_t> pattern;
+      append_hex(pattern, tokens[i].substr(star + 1));
+      if (pattern.empty()) fail("empty repeat: " + tokens[i]);
+      for (unsigned long k = std::stoul(count_text); k > 0; --k) bytes.insert(bytes.end(), pattern.begin(), pattern.end());
+    }
+    append_hex(bytes, digits);
+    return bytes;
+  }
+
+  void append_hex(std::vector<uint8_t>& bytes, const std::string& digits) const {
+    if (digits.size() % 2) fail("odd number of hex digits");
     for (size_t i = 0; i < digits.size(); i += 2) {
       std::string pair = digits.substr(i, 2);
       if (pair.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos) fail("not hex: " + pair);
       bytes.push_back(uint8_t(std::stoul(pair, nullptr, 16)));
     }
-    return bytes;
   }
 
   std::vector<uint64_t> words(size_t first) const {
@@ -100,6 +119,12 @@ Result parse_result(const Reader& reader, const std::string& text) {
   if (text == "aborted" || text == "2") return Result::Aborted;
   if (text == "rejected" || text == "3") return Result::Rejected;
   reader.fail("unknown result: " + text);
+}
+
+Delivery parse_delivery(const Reader& reader, const std::string& text) {
+  for (Delivery delivery : {Delivery::Delivered, Delivery::FcsError, Delivery::Oversize, Delivery::TooLong})
+    if (text == delivery_name(delivery)) return delivery;
+  reader.fail("unknown delivery: " + text);
 }
 
 }  // namespace
@@ -174,8 +199,10 @@ CaseFile read_case(std::istream& input) {
         image = Image::Shipping;
       } else if (reader.tokens[1] == "upgrade") {
         image = Image::Upgrade;
+      } else if (reader.tokens[1] == "jumbo") {
+        image = Image::Jumbo;
       } else {
-        reader.fail("image takes shipping or upgrade");
+        reader.fail("image takes shipping, upgrade or jumbo");
       }
     } else if (keyword == "template_word") {
       reader.need(2);
@@ -233,12 +260,20 @@ CaseFile read_case(std::istream& input) {
       file.steps.push_back(pending);
       pending = CaseStep();
       total_given = false;
-    } else if (keyword == "receive" || keyword == "fcs" || keyword == "crc8" || keyword == "link_crc32") {
+    } else if (keyword == "receive" || keyword == "receive_frame" || keyword == "fcs" || keyword == "crc8" || keyword == "link_crc32") {
       CaseStep step;
       step.line = reader.line;
       if (keyword == "receive") {
         step.action = Action::Receive;
         step.bytes = reader.hex_bytes(1);
+      } else if (keyword == "receive_frame") {
+        if (reader.tokens.size() < 4) reader.fail("receive_frame takes a port, good or bad, and the frame");
+        step.action = Action::ReceiveFrame;
+        step.port = unsigned(reader.number(1, 3));
+        if (reader.tokens[2] != "good" && reader.tokens[2] != "bad") reader.fail("the FCS is good or bad");
+        step.value = reader.tokens[2] == "good";
+        step.image = image;
+        step.bytes = reader.hex_bytes(3);
       } else if (keyword == "fcs") {
         step.action = Action::Fcs;
         step.bytes = reader.hex_bytes(1);
@@ -280,11 +315,31 @@ CaseFile read_case(std::istream& input) {
     } else if (keyword == "expect_value") {
       reader.need(1);
       CaseStep& step = last_step(keyword);
-      if (step.action == Action::Send) reader.fail("expect_value follows a check, not a send");
+      if (step.action == Action::Send || step.action == Action::ReceiveFrame)
+        reader.fail("expect_value follows a check, not a send or receive_frame");
       Expected expected;
       expected.line = reader.line;
       expected.value = reader.number(1, ~0ull);
       step.expect_value = expected;
+    } else if (keyword == "expect_receive") {
+      if (reader.tokens.size() != 2 && reader.tokens.size() != 3) reader.fail("expect_receive takes a delivery and a check result");
+      CaseStep& step = last_step(keyword);
+      if (step.action != Action::ReceiveFrame) reader.fail("expect_receive follows a receive_frame");
+      Expected expected;
+      expected.line = reader.line;
+      expected.delivery = parse_delivery(reader, reader.tokens[1]);
+      if (expected.delivery == Delivery::Delivered && reader.tokens.size() != 3) reader.fail("a delivered frame needs its check result");
+      if (expected.delivery != Delivery::Delivered && reader.tokens.size() != 2) reader.fail("only a delivered frame has a check result");
+      if (reader.tokens.size() == 3) expected.value = reader.number(2, 0xFF);
+      step.expect_receive = expected;
+    } else if (keyword == "expect_packet") {
+      reader.need(1);
+      CaseStep& step = last_step(keyword);
+      if (step.action != Action::ReceiveFrame) reader.fail("expect_packet follows a receive_frame");
+      Expected expected;
+      expected.line = reader.line;
+      expected.value = reader.number(1, ~0ull);
+      step.expect_packets.push_back(expected);
     } else {
       reader.fail("unknown statement: " + keyword);
     }

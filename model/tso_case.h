@@ -30,9 +30,10 @@ struct Expected {
   std::vector<uint64_t> words;
   uint64_t value = 0;
   Result result = Result::Done;
+  Delivery delivery = Delivery::Delivered;
 };
 
-enum class Action { Send, Receive, Fcs, Crc8, LinkCrc32 };
+enum class Action { Send, Receive, ReceiveFrame, Fcs, Crc8, LinkCrc32 };
 
 struct CaseStep {
   Action action;
@@ -49,6 +50,8 @@ struct CaseStep {
   std::optional<Expected> expect_descriptor;
   std::vector<Expected> expect_frames;
   std::optional<Expected> expect_value;
+  std::optional<Expected> expect_receive;
+  std::vector<Expected> expect_packets;
 };
 
 struct CaseFile {

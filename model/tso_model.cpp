@@ -11,6 +11,8 @@ namespace {
 constexpr unsigned kMinimumHeader = 54;
 constexpr unsigned kMaximumHeader = 188;
 constexpr unsigned kMaximumFrame = 2044;
+constexpr unsigned kJumboFrame = 9018;
+constexpr unsigned kMaximumReceive = 1522;
 constexpr unsigned kMinimumFrame = 60;
 constexpr unsigned kFirstOuterWord = 48;
 constexpr unsigned kOuterIpStart = 14;
@@ -141,13 +143,16 @@ bool template_ipv6(const Template& flow_template) { return (flow_template.words[
 bool template_vlan(const Template& flow_template) { return (flow_template.words[0] >> 9) & 1; }
 
 bool template_encapsulated(const Template& flow_template, Image image) {
-  return image == Image::Upgrade && (flow_template.words[0] & kEncapsulateBit);
+  return image != Image::Shipping && (flow_template.words[0] & kEncapsulateBit);
 }
 
 // Bit 10 is reserved in the shipping image, so a fallen-back board rejects an encapsulated flow.
 uint32_t template_reserved_bits(Image image) {
-  return image == Image::Upgrade ? kReservedBits : kReservedBits | kEncapsulateBit;
+  return image == Image::Shipping ? kReservedBits | kEncapsulateBit : kReservedBits;
 }
+
+// largest header length plus MSS, the frame without FCS
+unsigned template_limit(Image image) { return image == Image::Jumbo ? kJumboFrame : kMaximumFrame; }
 
 // An encapsulated flow's MSS of 50 or less gives no inner MSS, and its template is illegal.
 unsigned template_inner_mss(const Template& flow_template, Image image) {
@@ -184,7 +189,7 @@ bool template_legal(const Template& flow_template, Image image) {
   unsigned header_length = template_header_length(flow_template);
   unsigned mss = template_mss(flow_template);
   if (header_length < kMinimumHeader || header_length > kMaximumHeader) return false;
-  if (mss == 0 || header_length + mss > kMaximumFrame) return false;
+  if (mss == 0 || header_length + mss > template_limit(image)) return false;
   if (flow_template.words[0] & template_reserved_bits(image)) return false;
   if (template_encapsulated(flow_template, image) && (flow_template.words[0] & kVlanBit)) return false;
   if (template_inner_mss(flow_template, image) == 0) return false;
@@ -397,6 +402,55 @@ ReceiveCheck check_frame(const std::vector<uint8_t>& frame) {
   check.result_bits = uint8_t(check.ip_checksum_ok | check.l4_checksum_ok << 1 | check.ipv4 << 2 |
                               check.ipv6 << 3 | check.tcp << 4 | check.udp << 5 | check.vlan << 6);
   return check;
+}
+
+// received-frame delivery
+unsigned receive_limit(Image image) { return image == Image::Jumbo ? kJumboFrame : kMaximumReceive; }
+
+// A frame goes to the host in packets of up to 2,040 bytes (255 payload words), each header
+// repeating the port, length and check result with the packet index and a more bit.
+std::vector<ReceivePacket> receive_packets(unsigned port, size_t length, uint8_t result) {
+  std::vector<ReceivePacket> packets;
+  size_t count = length == 0 ? 1 : (length + kPacketFrameBytes - 1) / kPacketFrameBytes;
+  for (size_t k = 0; k < count; ++k) {
+    ReceivePacket packet;
+    packet.first_byte = k * kPacketFrameBytes;
+    packet.bytes = std::min<size_t>(kPacketFrameBytes, length - packet.first_byte);
+    bool more = k + 1 < count;
+    uint64_t header = uint64_t(0x92) << 56 | uint64_t((packet.bytes + 7) / 8) << 48 |
+                      uint64_t(port & 3) << 46 | uint64_t(length & 0xFFF) << 34 | uint64_t(result) << 26 |
+                      uint64_t((length >> 12) & 3) << 24 | uint64_t(k & 7) << 21 | uint64_t(more) << 20;
+    packet.header = header | link_crc8(header);
+    packets.push_back(packet);
+  }
+  return packets;
+}
+
+// Oversize goes first, so a frame above the limit is counted there whatever its FCS. The earlier
+// images drop a frame above 1,522 bytes without a counter that this model names.
+Reception receive_frame(unsigned port, const std::vector<uint8_t>& frame, bool fcs_good, Image image) {
+  Reception reception{Delivery::Delivered, {}, {}};
+  if (frame.size() > receive_limit(image)) {
+    reception.delivery = image == Image::Jumbo ? Delivery::Oversize : Delivery::TooLong;
+    return reception;
+  }
+  if (!fcs_good) {
+    reception.delivery = Delivery::FcsError;
+    return reception;
+  }
+  reception.check = check_frame(frame);
+  reception.packets = receive_packets(port, frame.size(), reception.check.result_bits);
+  return reception;
+}
+
+const char* delivery_name(Delivery delivery) {
+  switch (delivery) {
+    case Delivery::Delivered: return "delivered";
+    case Delivery::FcsError: return "fcs_error";
+    case Delivery::Oversize: return "oversize";
+    case Delivery::TooLong: return "too_long";
+  }
+  return "unknown";
 }
 
 // CRCs

@@ -31,7 +31,8 @@ struct Template {
 enum class Result : uint8_t { Done = 1, Aborted = 2, Rejected = 3 };
 
 // The value is VERSION bits 31:16 of the image. Bit 10 of the control word is reserved in Shipping.
-enum class Image : uint8_t { Shipping = 1, Upgrade = 2 };
+// Jumbo keeps every rule of Upgrade and raises the frame limit both ways.
+enum class Image : uint8_t { Shipping = 1, Upgrade = 2, Jumbo = 3 };
 
 struct Status {
   Result result;
@@ -101,6 +102,7 @@ std::vector<uint8_t> template_header(const Template& flow_template);
 std::vector<uint8_t> template_outer_header(const Template& flow_template);
 bool template_legal(const Template& flow_template, Image image = Image::Shipping);
 uint32_t template_reserved_bits(Image image);
+unsigned template_limit(Image image);
 
 // receive check
 struct ReceiveCheck {
@@ -109,6 +111,29 @@ struct ReceiveCheck {
 };
 
 ReceiveCheck check_frame(const std::vector<uint8_t>& frame_without_fcs);
+
+// received-frame delivery
+constexpr unsigned kPacketFrameBytes = 2040;
+
+enum class Delivery : uint8_t { Delivered, FcsError, Oversize, TooLong };
+
+struct ReceivePacket {
+  uint64_t header;     // received-frame packet header with its CRC-8
+  size_t first_byte;   // first frame byte that the packet carries
+  size_t bytes;
+};
+
+struct Reception {
+  Delivery delivery;
+  ReceiveCheck check;
+  std::vector<ReceivePacket> packets;
+};
+
+unsigned receive_limit(Image image);
+std::vector<ReceivePacket> receive_packets(unsigned port, size_t length, uint8_t result);
+Reception receive_frame(unsigned port, const std::vector<uint8_t>& frame_without_fcs, bool fcs_good,
+                        Image image = Image::Shipping);
+const char* delivery_name(Delivery delivery);
 
 // CRCs
 uint32_t ethernet_fcs(const uint8_t* bytes, size_t length);

@@ -85,6 +85,15 @@ int main(int argc, char** argv) {
       case tso::Action::Receive:
         std::fprintf(out, "check %02x\n", tso::check_frame(step.bytes).result_bits);
         break;
+      case tso::Action::ReceiveFrame: {
+        tso::Reception reception = tso::receive_frame(step.port, step.bytes, step.value != 0, step.image);
+        std::fprintf(out, "reception %u %s %02x %zu\n", step.port, tso::delivery_name(reception.delivery),
+                     reception.check.result_bits, reception.packets.size());
+        for (const tso::ReceivePacket& packet : reception.packets)
+          std::fprintf(out, "packet %016llx %zu %zu\n", static_cast<unsigned long long>(packet.header), packet.first_byte,
+                       packet.bytes);
+        break;
+      }
       case tso::Action::Fcs:
         std::fprintf(out, "value %08x\n", tso::ethernet_fcs(step.bytes.data(), step.bytes.size()));
         break;

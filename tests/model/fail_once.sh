@@ -21,10 +21,16 @@ for case_file in tests/cases/model/*.case; do
   for line in $(grep -n '^expect_' "$case_file" | cut -d: -f1); do
     rm -rf "$work/cases"
     cp -r tests/cases/model "$work/cases"
+    # A delivery name is replaced by another one, any other value has its last digit stepped.
     awk -v target="$line" 'NR == target {
         token = $NF
-        digit = index("0123456789abcdef", tolower(substr(token, length(token), 1)))
-        $NF = substr(token, 1, length(token) - 1) substr("123456789abcdef0", digit, 1)
+        if (token == "fcs_error") $NF = "oversize"
+        else if (token == "oversize") $NF = "too_long"
+        else if (token == "too_long") $NF = "fcs_error"
+        else {
+          digit = index("0123456789abcdef", tolower(substr(token, length(token), 1)))
+          $NF = substr(token, 1, length(token) - 1) substr("123456789abcdef0", digit, 1)
+        }
       } { print }' "$case_file" > "$work/cases/$name"
 
     "$runner" "$work/cases" > "$work/log"
@@ -51,6 +57,17 @@ else
   echo "caught  edited vxlan_ipv4.case by vxlan_cases.py --check"
 fi
 
+rm -rf "$work/cases"
+cp -r tests/cases/model "$work/cases"
+sed -i '0,/^expect_packet 0x92/s/^expect_packet 0x92/expect_packet 0x93/' "$work/cases/jumbo_receive.case"
+if python3 tests/cases/model/jumbo_cases.py --check "$work/cases" > "$work/log"; then
+  missed=$((missed + 1))
+  echo "MISSED  edited jumbo_receive.case"
+else
+  caught=$((caught + 1))
+  echo "caught  edited jumbo_receive.case by jumbo_cases.py --check"
+fi
+
 # plant faults in copies of the model, one name and one sed expression each
 names=(
   "PSH kept on every segment"
@@ -71,11 +88,20 @@ names=(
   "bits 31:30 not reserved"
   "bit 10 with bit 9 accepted"
   "outer flags and offset copied"
+  "jumbo template limit one byte high"
+  "jumbo image keeps the 2,044-byte template limit"
+  "jumbo receive limit one byte high"
+  "oversize frame with a bad FCS counted as an FCS error"
+  "packets split at 2,048 bytes"
+  "more bit set on the last packet"
+  "length bits 13:12 left out of the packet header"
+  "jumbo image does not encapsulate"
+  "jumbo image rejects bit 10"
 )
 mutants=(
   "s/if (!last) flags &= uint8_t(~(kPush | kFinish));/if (!last) flags \&= uint8_t(~kFinish);/"
   "s/return sum == descriptor.total_length;/return sum >= descriptor.total_length;/"
-  "s/header_length + mss > kMaximumFrame/header_length + mss > kMaximumFrame + 1/"
+  "s/header_length + mss > template_limit(image)/header_length + mss > template_limit(image) + 1/"
   "s/length == 0 ? kMaximumSend : length/length/"
   "s/if (frame.size() < kMinimumFrame) frame.resize(kMinimumFrame, 0);//"
   "s/(descriptor.ip_id + k) \& 0xFFFF/descriptor.ip_id/"
@@ -84,13 +110,22 @@ mutants=(
   "s/put16(frame, kOuterUdpStart + 4, 16 + inner_length);/put16(frame, kOuterUdpStart + 4, 8 + inner_length);/"
   "s/put16(frame, kOuterUdpStart + 6, 0);//"
   "s/return mss > kOuterLength ? mss - kOuterLength : 0;/return mss > kOuterLength ? mss - kOuterLength : 1;/"
-  "s/return image == Image::Upgrade \&\& /return /"
+  "s/return image != Image::Shipping \&\& /return /"
   "s/if (flow_template.words\[0\] & template_reserved_bits(image)) return false;/if (image == Image::Upgrade \&\& (flow_template.words[0] \& template_reserved_bits(image))) return false;/"
-  "s/kReservedBits : kReservedBits | kEncapsulateBit;/kReservedBits : kReservedBits;/"
-  "s/return image == Image::Upgrade ? kReservedBits/return image == Image::Upgrade ? 0u/"
+  "s/kReservedBits | kEncapsulateBit : kReservedBits;/kReservedBits : kReservedBits;/"
+  "s/kEncapsulateBit : kReservedBits;/kEncapsulateBit : 0u;/"
   "s/kReservedBits = 0xC000F800u;/kReservedBits = 0x0000F800u;/"
   "s/if (template_encapsulated(flow_template, image) \&\& (flow_template.words\[0\] \& kVlanBit)) return false;//"
   "s/put16(frame, kOuterIpStart + 6, 0x4000);//"
+  "s/image == Image::Jumbo ? kJumboFrame : kMaximumFrame/image == Image::Jumbo ? kJumboFrame + 1 : kMaximumFrame/"
+  "s/image == Image::Jumbo ? kJumboFrame : kMaximumFrame/kMaximumFrame/"
+  "s/image == Image::Jumbo ? kJumboFrame : kMaximumReceive/image == Image::Jumbo ? kJumboFrame + 1 : kMaximumReceive/"
+  "s/if (frame.size() > receive_limit(image)) {/if (fcs_good \&\& frame.size() > receive_limit(image)) {/"
+  "s/(length + kPacketFrameBytes - 1) \/ kPacketFrameBytes/(length + 2047) \/ 2048/;s/k \* kPacketFrameBytes/k * 2048/;s/std::min<size_t>(kPacketFrameBytes,/std::min<size_t>(2048,/"
+  "s/bool more = k + 1 < count;/bool more = true;/"
+  "s/uint64_t((length >> 12) \& 3) << 24 | //"
+  "s/return image != Image::Shipping \&\& /return image == Image::Upgrade \&\& /"
+  "s/return image == Image::Shipping ? kReservedBits | kEncapsulateBit : kReservedBits;/return image != Image::Upgrade ? kReservedBits | kEncapsulateBit : kReservedBits;/"
 )
 if [ "${#names[@]}" -ne "${#mutants[@]}" ]; then
   echo "fault names and expressions differ in count"

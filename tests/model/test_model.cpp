@@ -120,6 +120,7 @@ void run_value(const std::string& name, const tso::CaseStep& step) {
       what = "link crc32";
       break;
     case tso::Action::Send:
+    case tso::Action::ReceiveFrame:
       return;
   }
   if (!step.expect_value) {
@@ -129,6 +130,36 @@ void run_value(const std::string& name, const tso::CaseStep& step) {
   const tso::Expected& expected = *step.expect_value;
   report(value == expected.value, name + ":" + std::to_string(expected.line) + " " + what,
          "got " + hex(value) + ", expected " + hex(expected.value));
+}
+
+// received frame: delivery, check result and every packet header
+void run_receive_frame(const std::string& name, const tso::CaseStep& step) {
+  tso::Reception reception = tso::receive_frame(step.port, step.bytes, step.value != 0, step.image);
+  std::string where = name + ":" + std::to_string(step.line);
+  if (!step.expect_receive) {
+    report(false, where + " receive_frame", "no expect_receive");
+    return;
+  }
+
+  const tso::Expected& expected = *step.expect_receive;
+  bool delivered = reception.delivery == tso::Delivery::Delivered;
+  bool ok = reception.delivery == expected.delivery && (!delivered || reception.check.result_bits == expected.value);
+  report(ok, name + ":" + std::to_string(expected.line) + " delivery",
+         std::string(tso::delivery_name(reception.delivery)) + " " + hex(reception.check.result_bits) + " for " +
+             std::to_string(step.bytes.size()) + " bytes");
+
+  for (size_t i = 0; i < step.expect_packets.size(); ++i) {
+    const tso::Expected& packet = step.expect_packets[i];
+    std::string test = name + ":" + std::to_string(packet.line) + " packet " + std::to_string(i);
+    if (i >= reception.packets.size()) {
+      report(false, test, "model gave only " + std::to_string(reception.packets.size()) + " packets");
+      continue;
+    }
+    report(reception.packets[i].header == packet.value, test, "header " + hex(reception.packets[i].header));
+  }
+  if (reception.packets.size() != step.expect_packets.size())
+    report(false, where + " packet count",
+           std::to_string(reception.packets.size()) + " packets, " + std::to_string(step.expect_packets.size()) + " expected");
 }
 
 void run_case_file(const std::filesystem::path& path) {
@@ -144,6 +175,8 @@ void run_case_file(const std::filesystem::path& path) {
   for (const tso::CaseStep& step : file.steps) {
     if (step.action == tso::Action::Send)
       run_send(name, step, file.memory);
+    else if (step.action == tso::Action::ReceiveFrame)
+      run_receive_frame(name, step);
     else
       run_value(name, step);
   }
@@ -159,7 +192,7 @@ uint8_t memory_byte(uint64_t address) {
   return uint8_t((address * 0x9E3779B1ull) >> 13);
 }
 
-RandomSend random_send(std::mt19937_64& random) {
+RandomSend random_send(std::mt19937_64& random, unsigned frame_limit = 2044) {
   auto pick = [&random](uint64_t low, uint64_t high) {
     return std::uniform_int_distribution<uint64_t>(low, high)(random);
   };
@@ -184,7 +217,7 @@ RandomSend random_send(std::mt19937_64& random) {
   flow.destination_port = uint16_t(pick(0, 0xFFFF));
 
   size_t header_length = tso::build_header(flow).size();
-  unsigned mss_limit = unsigned(2044 - header_length);
+  unsigned mss_limit = unsigned(frame_limit - header_length);
   switch (pick(0, 3)) {
     case 0: flow.mss = uint16_t(pick(1, 64)); break;
     case 1: flow.mss = uint16_t(pick(1, mss_limit)); break;
@@ -212,10 +245,10 @@ RandomSend random_send(std::mt19937_64& random) {
   return send;
 }
 
-std::string check_random_send(const RandomSend& send) {
+std::string check_random_send(const RandomSend& send, tso::Image image = tso::Image::Shipping) {
   std::vector<std::vector<uint8_t>> frames;
   tso::Template flow_template = tso::make_template(send.flow);
-  tso::Status status = tso::segment_send(send.descriptor, flow_template, memory_byte, frames);
+  tso::Status status = tso::segment_send(send.descriptor, flow_template, memory_byte, frames, image);
 
   const tso::Descriptor& descriptor = send.descriptor;
   const std::vector<uint8_t> header = tso::build_header(send.flow);
@@ -298,10 +331,11 @@ tso::OuterHeader random_outer(std::mt19937_64& random) {
 
 // The inner frame must be the plain frame of the same template at the inner MSS, so the plain
 // model is the reference for the inner bytes and the outer fields are checked from their rule.
-std::string check_random_encapsulated(RandomSend send, std::mt19937_64& random) {
+std::string check_random_encapsulated(RandomSend send, std::mt19937_64& random, tso::Image image = tso::Image::Upgrade) {
   send.flow.vlan = false;
   size_t header_length = tso::build_header(send.flow).size();
-  if (send.flow.mss <= 50) send.flow.mss = uint16_t(std::min<size_t>(51 + send.flow.mss, 2044 - header_length));
+  size_t limit = tso::template_limit(image);
+  if (send.flow.mss <= 50) send.flow.mss = uint16_t(std::min<size_t>(51 + send.flow.mss, limit - header_length));
   send.flow.encapsulated = true;
   send.flow.outer = random_outer(random);
   tso::Template flow_template = tso::make_template(send.flow);
@@ -321,8 +355,8 @@ std::string check_random_encapsulated(RandomSend send, std::mt19937_64& random) 
 
   std::vector<std::vector<uint8_t>> frames, plain_frames, shipping_frames;
   const tso::Descriptor& descriptor = send.descriptor;
-  tso::Status status = tso::segment_send(descriptor, flow_template, memory_byte, frames, tso::Image::Upgrade);
-  tso::Status plain = tso::segment_send(descriptor, plain_template, memory_byte, plain_frames, tso::Image::Upgrade);
+  tso::Status status = tso::segment_send(descriptor, flow_template, memory_byte, frames, image);
+  tso::Status plain = tso::segment_send(descriptor, plain_template, memory_byte, plain_frames, image);
   tso::Status shipping = tso::segment_send(descriptor, flow_template, memory_byte, shipping_frames);
 
   const uint32_t inner_mss = send.flow.mss - 50u;
@@ -421,6 +455,124 @@ void run_image_rules() {
   report(detail.empty(), "image rules (" + std::to_string(sends) + ")", detail);
 }
 
+// Jumbo image: sends up to the 9,018-byte limit keep every plain and encapsulated rule.
+void run_random_jumbo() {
+  std::mt19937_64 random(9018);
+  std::string detail;
+  int sends = 0;
+  for (; sends < 200 && detail.empty(); ++sends) {
+    RandomSend send = random_send(random, tso::template_limit(tso::Image::Jumbo));
+    detail = sends % 2 ? check_random_send(send, tso::Image::Jumbo) : check_random_encapsulated(send, random, tso::Image::Jumbo);
+  }
+  report(detail.empty(), "random jumbo sends (" + std::to_string(sends) + ")", detail);
+}
+
+// A template within 2,044 bytes gives the same frames in the upgrade and the jumbo image, and the
+// limit alone separates them above that.
+std::string check_jumbo_rules(RandomSend send, std::mt19937_64& random) {
+  auto pick = [&random](unsigned low, unsigned high) { return std::uniform_int_distribution<unsigned>(low, high)(random); };
+  auto outcome = [&send](const tso::Template& flow_template, tso::Image image, std::vector<std::vector<uint8_t>>& frames) {
+    return tso::segment_send(send.descriptor, flow_template, memory_byte, frames, image);
+  };
+  if (pick(0, 1)) {
+    send.flow.vlan = false;
+    send.flow.encapsulated = true;
+    send.flow.outer = random_outer(random);
+  }
+
+  // Keep the segment count small, because each send is made four times.
+  if (send.flow.mss < 500) send.flow.mss = uint16_t(send.flow.mss + 500);
+  tso::Template flow_template = tso::make_template(send.flow);
+  unsigned header_length = tso::template_header_length(flow_template);
+  std::vector<std::vector<uint8_t>> upgrade, jumbo;
+  tso::Status upgrade_status = outcome(flow_template, tso::Image::Upgrade, upgrade);
+  tso::Status jumbo_status = outcome(flow_template, tso::Image::Jumbo, jumbo);
+  if (upgrade_status.result != jumbo_status.result || upgrade_status.segments != jumbo_status.segments || upgrade != jumbo)
+    return "a send within 2,044 bytes differs between the upgrade and the jumbo image";
+
+  // header length plus MSS from 2,045 to 9,018, then above
+  unsigned mss = pick(2045, 9018) - header_length;
+  if (pick(0, 3) == 0) mss = 9018 - header_length;
+  flow_template.words[0] = (flow_template.words[0] & 0xC000FFFFu) | mss << 16;
+  if (outcome(flow_template, tso::Image::Upgrade, upgrade).result != tso::Result::Rejected || !upgrade.empty())
+    return "upgrade sent a template of " + std::to_string(header_length + mss) + " bytes";
+  tso::Status status = outcome(flow_template, tso::Image::Jumbo, jumbo);
+  unsigned segment = tso::template_inner_mss(flow_template, tso::Image::Jumbo);
+  if (status.result != tso::Result::Done || status.segments != uint16_t((send.descriptor.total_length + segment - 1) / segment))
+    return "jumbo image did not send a template of " + std::to_string(header_length + mss) + " bytes";
+  for (const auto& frame : jumbo)
+    if (frame.size() > header_length + mss + 4) return "jumbo frame longer than header length plus MSS";
+  flow_template.words[0] = (flow_template.words[0] & 0xC000FFFFu) | (9019 - header_length + pick(0, 20)) << 16;
+  if (outcome(flow_template, tso::Image::Jumbo, jumbo).result != tso::Result::Rejected || !jumbo.empty())
+    return "jumbo image sent a template above 9,018 bytes";
+  return "";
+}
+
+void run_jumbo_rules() {
+  std::mt19937_64 random(9019);
+  std::string detail;
+  int sends = 0;
+  for (; sends < 100 && detail.empty(); ++sends) detail = check_jumbo_rules(random_send(random), random);
+  report(detail.empty(), "jumbo template rules (" + std::to_string(sends) + ")", detail);
+}
+
+// Every frame length and each image's limit: the packets cover the frame in 2,040-byte pieces, and
+// every header repeats the port, length and result with its index and more bit.
+std::string check_reception(std::mt19937_64& random, unsigned length) {
+  auto pick = [&random](unsigned low, unsigned high) { return std::uniform_int_distribution<unsigned>(low, high)(random); };
+  std::vector<uint8_t> frame(length);
+  for (auto& byte : frame) byte = uint8_t(pick(0, 255));
+  unsigned port = pick(0, 3);
+  bool fcs_good = pick(0, 3) != 0;
+
+  for (tso::Image image : {tso::Image::Shipping, tso::Image::Upgrade, tso::Image::Jumbo}) {
+    tso::Reception reception = tso::receive_frame(port, frame, fcs_good, image);
+    unsigned limit = image == tso::Image::Jumbo ? 9018 : 1522;
+    tso::Delivery wanted = length > limit ? (image == tso::Image::Jumbo ? tso::Delivery::Oversize : tso::Delivery::TooLong)
+                                          : fcs_good ? tso::Delivery::Delivered : tso::Delivery::FcsError;
+    if (reception.delivery != wanted) return std::to_string(length) + " bytes: delivery " + tso::delivery_name(reception.delivery);
+    if (wanted != tso::Delivery::Delivered) {
+      if (!reception.packets.empty()) return std::to_string(length) + " bytes: packets for a dropped frame";
+      continue;
+    }
+
+    uint8_t result = tso::check_frame(frame).result_bits;
+    size_t count = (length + 2039) / 2040;
+    if (reception.packets.size() != count) return std::to_string(length) + " bytes: packet count";
+    size_t next = 0;
+    for (size_t k = 0; k < count; ++k) {
+      const tso::ReceivePacket& packet = reception.packets[k];
+      uint64_t header = packet.header;
+      bool more = k + 1 < count;
+      if (packet.first_byte != next || packet.bytes == 0 || (more && packet.bytes != 2040)) return "packet bytes";
+      next += packet.bytes;
+      if ((header >> 56) != 0x92 || tso::link_crc8(header) != (header & 0xFF)) return "packet type or CRC-8";
+      if (((header >> 48) & 0xFF) != (packet.bytes + 7) / 8) return "packet payload words";
+      if (((header >> 46) & 3) != port || ((header >> 34) & 0xFFF) != (length & 0xFFF) || ((header >> 26) & 0xFF) != result)
+        return "port, length or result";
+      if (((header >> 24) & 3) != length >> 12 || ((header >> 21) & 7) != k || ((header >> 20) & 1) != more)
+        return "length bits 13:12, index or more bit";
+      if (((header >> 8) & 0xFFF) != 0) return "bits 19:8";
+      if (length <= 2040 && ((header >> 8) & 0x3FFFF) != 0) return "a one-packet frame sets bits 25:8";
+    }
+    if (next != length) return "packets do not cover the frame";
+  }
+  return "";
+}
+
+void run_receptions() {
+  std::mt19937_64 random(2040);
+  std::string detail;
+  int frames = 0;
+  for (; frames < 600 && detail.empty(); ++frames) {
+    unsigned length = frames < 40 ? 1500 + 2040 * (frames / 10) + frames % 5 - 2 : unsigned(std::uniform_int_distribution<>(14, 9100)(random));
+    detail = check_reception(random, length);
+  }
+  for (unsigned length : {1522u, 1523u, 2039u, 2040u, 2041u, 8160u, 8161u, 9018u, 9019u})
+    if (detail.empty()) detail = check_reception(random, length);
+  report(detail.empty(), "received-frame deliveries (" + std::to_string(frames + 9) + ")", detail);
+}
+
 void run_random_rejects() {
   std::mt19937_64 random(7);
   std::string detail;
@@ -496,6 +648,9 @@ int main(int argc, char** argv) {
   run_random_sends();
   run_random_encapsulated();
   run_image_rules();
+  run_random_jumbo();
+  run_jumbo_rules();
+  run_receptions();
   run_random_rejects();
   run_illegal_templates();
   run_descriptor_round_trip();
