@@ -18,6 +18,7 @@ std::map<std::string, ScenarioFactory>& scenario_table() {
   return table;
 }
 
+constexpr uint32_t kPortRegisters = 0x001000;
 constexpr uint32_t kQueueWindow = 0x010000;
 constexpr uint32_t kTemplateWindow = 0x100000;
 constexpr double kPi = 3.14159265358979323846;
@@ -163,8 +164,10 @@ void Bench::start() {
   std::string image = option("image", std::string());
   if (image == "upgrade") {
     scoreboard_.set_image(tso::Image::Upgrade);
+  } else if (image == "jumbo") {
+    scoreboard_.set_image(tso::Image::Jumbo);
   } else if (!image.empty() && image != "shipping") {
-    checks_.fail("setup", "+image=" + image + " names no image, use shipping or upgrade");
+    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade or jumbo");
   }
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
@@ -239,20 +242,33 @@ void Bench::read_image() {
     --register_reads_pending_;
     image_read_ = true;
     unsigned image = value >> 16;
+    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo"};
     char text[160];
-    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image,
-                  image == 1 ? "shipping" : image == 2 ? "upgrade" : "neither image");
+    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 3 ? image : 0]);
     note(text);
-    if (image != 1 && image != 2) {
+    if (image < 1 || image > 3) {
       checks_.fail("image", std::string(text) + ", so no model image fits");
       return;
     }
-    scoreboard_.set_image(image == 2 ? tso::Image::Upgrade : tso::Image::Shipping);
-    if (!wanted.empty() && wanted != (image == 2 ? "upgrade" : "shipping")) {
+    scoreboard_.set_image(tso::Image(image));
+    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2);
+    if (!fits) {
       checks_.fail("image", std::string(text) + ", the run asks for the " + wanted + " image");
       return;
     }
     checks_.pass("image");
+  });
+}
+
+void Bench::check_rx_oversize(unsigned port) {
+  ++register_reads_pending_;
+  host_->register_read(0x004, [this, port](uint32_t version) {
+    unsigned image = version >> 16;
+    bool counted = image >= 3;
+    std::string name = counted ? "RX_OVERSIZE " + std::to_string(port)
+                               : "port " + std::to_string(port) + " reserved 0x40 in image " + std::to_string(image);
+    check_register(kPortRegisters + 0x100 * port + 0x40, counted ? scoreboard_.oversize_sent(port) : 0xFFFFFFFF, name);
+    --register_reads_pending_;
   });
 }
 
@@ -273,7 +289,19 @@ int Bench::reset_hold(double now) const {
 
 void Bench::send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool good_fcs, bool expected,
                          unsigned gap_cycles) {
-  if (expected && good_fcs) scoreboard_.expect_received(port, frame, phy_symbols_queued(port));
+  switch (tso::receive_frame(port, frame, good_fcs, scoreboard_.image()).delivery) {
+    case tso::Delivery::Delivered:
+      if (expected) scoreboard_.expect_received(port, frame, phy_symbols_queued(port));
+      break;
+    case tso::Delivery::Oversize:
+      scoreboard_.count_oversize(port);
+      break;
+    case tso::Delivery::FcsError:
+      scoreboard_.count_fcs_error(port);
+      break;
+    case tso::Delivery::TooLong:
+      break;
+  }
   std::deque<int>& queue = phy_receive[port];
   for (unsigned k = 0; k < 7; ++k) queue.push_back(0x155);
   queue.push_back(0x1D5);
@@ -608,6 +636,8 @@ void tb_note(const char* message, double now) {
 }
 
 void tb_part_done() { Bench::instance().part_done(); }
+
+void tb_package_version(int version) { Bench::instance().set_package_version(uint32_t(version)); }
 
 int tb_poll(double now) { return Bench::instance().poll(now); }
 

@@ -102,8 +102,17 @@ class Bench {
   unsigned register_reads_pending() const { return register_reads_pending_; }
 
   // Read VERSION and judge the sends posted after it by the image that bits 31:16 name. With
-  // +image=shipping or +image=upgrade the run also fails unless VERSION names that image.
+  // +image=shipping or +image=jumbo the run also fails unless VERSION names that image, and with
+  // +image=upgrade unless it names the upgrade or a later image, which keeps every upgrade rule.
   void read_image();
+
+  // VERSION of the RTL package, 0 in a netlist build, which keeps no package
+  uint32_t package_version() const { return package_version_; }
+  void set_package_version(uint32_t version) { package_version_ = version; }
+
+  // Read RX_OVERSIZE of a port against the oversize frames sent to it. VERSION is read first,
+  // because the address is reserved (reading 0xFFFFFFFF) before release 3.0.
+  void check_rx_oversize(unsigned port);
   bool image_read() const { return image_read_; }
   bool open_fragment(unsigned port, uint64_t address, unsigned length) const;
 
@@ -116,7 +125,8 @@ class Bench {
   bool phy_clock_running[4] = {true, true, true, true};
   std::deque<int> driver_symbols[4];
 
-  // Queue a frame, given without its FCS, on a PHY's receive pins and expect it at the host.
+  // Queue a frame, given without its FCS, on a PHY's receive pins and expect it at the host, or
+  // dropped and counted as the model's receive rules of the judging image say.
   void send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool good_fcs = true, bool expected = true,
                     unsigned gap_cycles = 12);
   uint64_t phy_symbols_queued(unsigned port) const { return phy_symbols_taken[port] + phy_receive[port].size(); }
@@ -199,6 +209,7 @@ class Bench {
   std::map<uint16_t, tso::Descriptor> open_sends_[4];
   unsigned register_reads_pending_ = 0;
   bool image_read_ = false;
+  uint32_t package_version_ = 0;
   double lane_delay_[kLanes] = {};
   double jitter_ = 0.0;
   double host_ppm_ = 0.0, phy_ppm_ = 0.0, drift_period_ = 0.0;

@@ -566,17 +566,10 @@ void HostLink::receive_packet() {
     case kReadRequests:
       receive_read_requests(packet);
       break;
-    case kReceivedFrame: {
+    case kReceivedFrame:
       use_receive_words(unsigned(packet.size()));
-      unsigned length = unsigned(field(packet[0], 45, 34));
-      if (payload != (length + 7) / 8) error("received frame packet length does not match " + hex(packet[0]));
-      std::vector<uint8_t> bytes;
-      for (unsigned k = 0; k < length && 1 + k / 8 < packet.size(); ++k)
-        bytes.push_back(uint8_t(packet[1 + k / 8] >> (8 * (k % 8))));
-      if (on_received_frame) on_received_frame(unsigned(field(packet[0], 47, 46)), bytes,
-                                               unsigned(field(packet[0], 33, 26)));
+      receive_frame_packet(packet);
       break;
-    }
     case kSendStatus:
       use_receive_words(unsigned(packet.size()));
       receive_statuses(packet);
@@ -594,6 +587,70 @@ void HostLink::receive_packet() {
       break;
     }
   }
+}
+
+// A frame comes in packets of up to 2,040 bytes that repeat its port, length and check result with
+// an index and a more bit. Packets of one port come in order, and other packets may come between.
+void HostLink::receive_frame_packet(const std::vector<uint64_t>& packet) {
+  uint64_t header = packet[0];
+  unsigned port = unsigned(field(header, 47, 46));
+  unsigned length = unsigned(field(header, 45, 34) | field(header, 25, 24) << 12);
+  unsigned index = unsigned(field(header, 23, 21));
+  bool more = field(header, 20, 20) != 0;
+  unsigned payload = unsigned(packet.size() - 1);
+  FrameAssembly& frame = assembly_[port];
+  ++counters_.frame_packets;
+  std::string where = "port " + std::to_string(port) + " received-frame packet " + std::to_string(index) + " (header " +
+                      hex(header) + ")";
+
+  // index sequence and the fields repeated from packet 0
+  if (index == 0) {
+    if (frame.open)
+      error(where + " starts a frame before packet " + std::to_string(frame.next_index) + " of the frame of " +
+            std::to_string(frame.length) + " bytes");
+    frame = FrameAssembly();
+    frame.open = true;
+    frame.first_header = header;
+    frame.length = length;
+    for (const tso::ReceivePacket& expected : tso::receive_packets(port, length, uint8_t(field(header, 33, 26))))
+      frame.expected_headers.push_back(expected.header);
+  } else if (!frame.open) {
+    error(where + " arrives with no frame of its port open");
+    return;
+  } else if (index != frame.next_index) {
+    error(where + " arrives where packet " + std::to_string(frame.next_index) + " was due");
+    frame.open = false;
+    return;
+  } else if ((header ^ frame.first_header) & 0x0000FFFFFF000000ull) {
+    error(where + " does not repeat the port, length and check result of packet 0 (" + hex(frame.first_header) + ")");
+  }
+
+  // shape of the packet against the model's split of the frame
+  if (field(header, 19, 8) != 0) error(where + " has nonzero bits 19:8");
+  if (length == 0 || length > kFrameLimit) error(where + " gives a frame length of " + std::to_string(length) + " bytes");
+  unsigned first_byte = 2040 * index;
+  unsigned carried = length > first_byte ? std::min(2040u, length - first_byte) : 0;
+  if (index >= frame.expected_headers.size()) {
+    error(where + " is beyond the " + std::to_string(frame.expected_headers.size()) + " packets of a " +
+          std::to_string(length) + "-byte frame");
+    frame.open = false;
+    return;
+  }
+  if (more != (index + 1 < frame.expected_headers.size()))
+    error(where + " has the more bit " + (more ? "set on the frame's last packet" : "clear before the frame's last packet"));
+  if (payload != (carried + 7) / 8)
+    error(where + " carries " + std::to_string(payload) + " payload words for " + std::to_string(carried) + " frame bytes");
+  if (header != frame.expected_headers[index])
+    error(where + " differs from the model's header " + hex(frame.expected_headers[index]));
+
+  for (unsigned k = 0; k < carried && 1 + k / 8 < packet.size(); ++k)
+    frame.bytes.push_back(uint8_t(packet[1 + k / 8] >> (8 * (k % 8))));
+  ++frame.next_index;
+  if (more) return;
+
+  frame.open = false;
+  if (frame.next_index > 1) ++counters_.split_frames;
+  if (on_received_frame) on_received_frame(port, frame.bytes, unsigned(field(frame.first_header, 33, 26)));
 }
 
 void HostLink::receive_read_requests(const std::vector<uint64_t>& packet) {
@@ -732,6 +789,15 @@ void HostLink::restart_training() {
   good_training_words_ = 0;
   receive_remaining_ = 0;
   receive_packet_.clear();
+
+  // A frame cut by the link loss is lost, and the card starts the next one at packet 0.
+  for (FrameAssembly& frame : assembly_) {
+    if (!frame.open) continue;
+    ++counters_.frames_cut_by_link_loss;
+    note("frame of " + std::to_string(frame.length) + " bytes cut by the link loss after " +
+         std::to_string(frame.next_index) + " packets");
+    frame.open = false;
+  }
 }
 
 void HostLink::error(const std::string& message) {

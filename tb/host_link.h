@@ -15,6 +15,9 @@ constexpr uint32_t kAlignPattern = 0x3A5C96E1;
 constexpr unsigned kLanes = 10;
 constexpr unsigned kMarkerInterval = 1024;
 
+// longest received frame without FCS that any image delivers
+constexpr unsigned kFrameLimit = 9018;
+
 // The first marker, at block 1,024, carries count 0.
 constexpr unsigned kFirstMarkerCount = 0;
 
@@ -37,6 +40,9 @@ struct LinkCounters {
   uint64_t trainings = 0;
   uint64_t link_downs = 0;
   uint64_t crc_errors = 0;
+  uint64_t frame_packets = 0;
+  uint64_t split_frames = 0;
+  uint64_t frames_cut_by_link_loss = 0;
 };
 
 class HostLink {
@@ -117,6 +123,12 @@ class HostLink {
   bool completion_in_flight() const { return packet_position_ < packet_.size() && packet_is_completion_; }
   bool receiving_packet() const { return receive_phase_ == Phase::Up && receive_remaining_ > 0; }
   unsigned receive_words_left() const { return receive_phase_ == Phase::Up ? receive_remaining_ : 0; }
+
+  // Packet index of the received-frame packet coming in, or -1 when none is
+  int receiving_frame_packet() const {
+    if (!receiving_packet() || receive_packet_.empty() || (receive_packet_[0] >> 56) != 0x92) return -1;
+    return int((receive_packet_[0] >> 21) & 7);
+  }
   unsigned receive_credit_left() const {
     return settings_.receive_buffer_words - uint16_t(receive_used_ - receive_freed_advertised_);
   }
@@ -171,6 +183,7 @@ class HostLink {
   void receive_packet();
   void receive_read_requests(const std::vector<uint64_t>& packet);
   void receive_statuses(const std::vector<uint64_t>& packet);
+  void receive_frame_packet(const std::vector<uint64_t>& packet);
   void take_card_credits(uint32_t update);
   void use_receive_words(unsigned words);
 
@@ -278,6 +291,17 @@ class HostLink {
   std::deque<uint64_t> recent_words_;
   std::vector<uint64_t> receive_packet_;
   unsigned receive_remaining_ = 0;
+
+  // received frame of each port being put together from its packets
+  struct FrameAssembly {
+    bool open = false;
+    uint64_t first_header = 0;
+    unsigned length = 0;
+    unsigned next_index = 0;
+    std::vector<uint64_t> expected_headers;
+    std::vector<uint8_t> bytes;
+  };
+  FrameAssembly assembly_[4];
   std::deque<std::vector<uint64_t>> loopback_sent_;
 };
 

@@ -49,6 +49,12 @@ class Scoreboard {
   unsigned received_waiting(unsigned port) const;
   uint64_t received_seen(unsigned port) const { return received_seen_[port]; }
 
+  // frames sent to a port that the card must drop and count, by the model's receive rules
+  void count_oversize(unsigned port) { ++oversize_sent_[port]; }
+  void count_fcs_error(unsigned port) { ++fcs_errors_sent_[port]; }
+  unsigned oversize_sent(unsigned port) const { return oversize_sent_[port]; }
+  unsigned fcs_errors_sent(unsigned port) const { return fcs_errors_sent_[port]; }
+
   // observations
   void frame(unsigned port, const std::vector<uint8_t>& bytes, double start);
   bool status(uint64_t word);
@@ -139,6 +145,7 @@ class Scoreboard {
   double abandoned_until_ = 0.0;
   std::deque<ExpectedReceive> receive_[4];
   uint64_t received_seen_[4] = {};
+  unsigned oversize_sent_[4] = {}, fcs_errors_sent_[4] = {};
   unsigned done_seen_[4] = {}, ended_seen_[4] = {}, frames_passed_[4] = {};
   double window_start_ = 0.0, window_end_ = 0.0;
   uint64_t window_bytes_[4] = {};

@@ -34,6 +34,7 @@ package tb_dpi_pkg;
   import "DPI-C" function void tb_fail(input string kind, input string message, input real now);
   import "DPI-C" function void tb_note(input string message, input real now);
   import "DPI-C" function void tb_part_done();
+  import "DPI-C" function void tb_package_version(input int version);
   import "DPI-C" function int tb_poll(input real now);
   import "DPI-C" function void tb_timeout(input real now);
 

@@ -198,6 +198,12 @@ module tb_top #(
   end
 `endif
 
+  // Give the bench VERSION from the RTL package
+  // The netlist keeps no package, so a netlist build leaves it 0.
+`ifndef NETLIST
+  initial tb_package_version(int'(tso_pkg::VERSION_VALUE));
+`endif
+
   // run control and watchdog on simulated time
   initial begin
     int timeout_us;

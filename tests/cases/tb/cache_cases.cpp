@@ -55,6 +55,7 @@ class HoldDropCase : public cases::StepCase {
         b.check_register(port_register(p, 0x0C), board.done_seen(p), "SENDS_DONE" + port);
         b.check_register(port_register(p, 0x10), board.ended_seen(p), "SENDS_ABORTED" + port);
         b.check_register(port_register(p, 0x18), board.frames_passed(p), "FRAMES_SENT" + port);
+        b.check_rx_oversize(p);
       }
       return true;
     });

@@ -276,7 +276,7 @@ class FlashCase : public FlashSteps {
   void register_sweep() {
     step("reading every global register", [](Bench& b, double) {
       b.check_register(0x000, 0x4F545331, "ID");
-      b.check_register(0x004, 0x00020000, "VERSION image", 0xFFFF0000);
+      b.check_register(0x004, b.package_version(), "VERSION against the RTL package");
       b.check_register(kScratch, 0, "SCRATCH after reset");
       b.check_register(0x00C, 0xF7, "STATUS");
       b.check_register(0x010, 1, "LINK_TRAININGS");
@@ -309,7 +309,7 @@ class FlashCase : public FlashSteps {
         b.check_register(port_register(p, 0x20), 0, "LAST_SEND_ID" + port);
         b.check_register(port_register(p, 0x38), 0, "MAC_ADDRESS_LOW" + port + " after reset");
         b.check_register(port_register(p, 0x3C), 0, "MAC_ADDRESS_HIGH" + port + " after reset");
-        b.check_register(port_register(p, 0x40), 0xFFFFFFFF, "port" + port + " reserved 0x40");
+        b.check_register(port_register(p, 0x40), oversize_after_reset(b), "port" + port + " 0x40 after reset");
         b.host().register_write(port_register(p, 0x38), 0x44332211u + p);
         b.host().register_write(port_register(p, 0x3C), 0xFFFF6655u);
         b.check_register(port_register(p, 0x38), 0x44332211u + p, "MAC_ADDRESS_LOW" + port);
@@ -324,11 +324,14 @@ class FlashCase : public FlashSteps {
       b.host().register_write(port_register(1, 0x20), 0x1ABCD);
       b.host().register_write(port_register(1, 0x40), 0x1ABCD);
       b.check_register(port_register(1, 0x20), 0, "LAST_SEND_ID 1 after a write");
-      b.check_register(port_register(1, 0x40), 0xFFFFFFFF, "port 1 reserved 0x40 after a write");
+      b.check_register(port_register(1, 0x40), oversize_after_reset(b), "port 1 0x40 after a write");
       return true;
     });
     drain("", 100 * kUs);
   }
+
+  // Port offset 0x40 is reserved before release 3.0 and RX_OVERSIZE, read-only, from it on
+  static uint32_t oversize_after_reset(const Bench& bench) { return (bench.package_version() >> 16) >= 3 ? 0 : 0xFFFFFFFF; }
 
   // An MDIO read that no PHY answers returns the pulled-up line
   void mdio_read() {

@@ -66,6 +66,7 @@ class PortCase : public cases::StepCase {
       bench.check_register(port_register(p, 0x0C), board.done_seen(p), "SENDS_DONE" + port);
       bench.check_register(port_register(p, 0x10), board.ended_seen(p), "SENDS_ABORTED" + port);
       bench.check_register(port_register(p, 0x18), board.frames_passed(p), "FRAMES_SENT" + port);
+      bench.check_rx_oversize(p);
     }
   }
 
@@ -305,6 +306,7 @@ class ReceiveCase : public PortCase {
         b.check_register(port_register(p, 0x28), 0, "RX_DROPPED" + port);
         b.check_register(port_register(p, 0x2C), bad_fcs_[p], "RX_FCS_ERRORS" + port);
         b.check_register(port_register(p, 0x30), 0, "PAUSE_RECEIVED" + port);
+        b.check_rx_oversize(p);
       }
       return true;
     });
@@ -434,6 +436,7 @@ class PauseCase : public PortCase {
         b.check_register(port_register(p, 0x24), unsigned(b.scoreboard().received_seen(p)), "RX_FRAMES" + port);
         b.check_register(port_register(p, 0x34), b.pauses_seen(p), "PAUSE_SENT" + port);
         if (p < 3) b.check_register(port_register(p, 0x28), 0, "RX_DROPPED" + port);
+        b.check_rx_oversize(p);
       }
       unsigned dropped = offered[3] - unsigned(b.scoreboard().received_seen(3));
       b.progress("port 3 dropped " + std::to_string(dropped) + " of " + std::to_string(offered[3]) + " frames");

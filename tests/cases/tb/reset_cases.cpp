@@ -168,7 +168,7 @@ class ResetCase : public cases::StepCase {
   bool done() const override { return stopped_ || StepCase::done(); }
 
  private:
-  // Judge every send by the image that VERSION names, which must be the upgrade.
+  // Judge every send by the image that VERSION names, which must keep the upgrade's rules.
   void read_version() {
     step("reading VERSION", [](Bench& b, double) {
       b.read_image();
@@ -177,8 +177,8 @@ class ResetCase : public cases::StepCase {
     wait("", 100 * kUs, [](Bench& b) { return b.register_reads_pending() == 0; });
     step("", [this](Bench& b, double) {
       if (stopped_) return false;
-      if (b.image_read() && b.scoreboard().image() == tso::Image::Upgrade) return true;
-      b.checks().fail("image", "this case needs the upgrade image (VERSION bits 31:16 reading 2), so it cannot pass here");
+      if (b.image_read() && b.scoreboard().image() >= tso::Image::Upgrade) return true;
+      b.checks().fail("image", "this case needs the upgrade or a later image (VERSION bits 31:16 reading 2 or more), so it cannot pass here");
       stopped_ = true;
       return false;
     });
@@ -414,6 +414,7 @@ class ResetCase : public cases::StepCase {
       bench.check_register(port_register(p, 0x10), board.ended_seen(p), "SENDS_ABORTED" + port);
       bench.check_register(port_register(p, 0x14), 0, "POSTS_DROPPED" + port);
       bench.check_register(port_register(p, 0x18), board.frames_passed(p) + board.frames_lost(p), "FRAMES_SENT" + port);
+      bench.check_rx_oversize(p);
     }
     if (plan_.link_retrains) {
       bench.check_register(0x010, plan_.core ? 1 : 2, "LINK_TRAININGS");

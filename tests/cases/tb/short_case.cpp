@@ -186,7 +186,7 @@ class ShortCase : public bench::Scenario {
 
   void check_registers(Bench& bench) {
     bench.check_register(0x000, 0x4F545331, "ID");
-    bench.check_register(0x004, 0x00020000, "VERSION image", 0xFFFF0000);
+    bench.check_register(0x004, bench.package_version(), "VERSION against the RTL package");
     bench.check_register(0x008, 0, "SCRATCH after reset");
     bench.host().register_write(0x008, 0x5A5AA5A5);
     bench.check_register(0x008, 0x5A5AA5A5, "SCRATCH");

@@ -47,13 +47,15 @@ class VxlanCase : public cases::StepCase {
     wait("", 100 * kUs, [](Bench& b) { return b.register_reads_pending() == 0; });
     step("", [this](Bench& b, double) {
       if (stopped_) return false;
-      upgrade_ = b.image_read() && b.scoreboard().image() == tso::Image::Upgrade;
+      image_ = b.image_read() ? b.scoreboard().image() : tso::Image::Shipping;
+      upgrade_ = image_ >= tso::Image::Upgrade;
       if (upgrade_only_ && !upgrade_) {
-        b.checks().fail("image", "this case needs the upgrade image (VERSION bits 31:16 reading 2), so it cannot pass here");
+        b.checks().fail("image", "this case needs the upgrade or a later image (VERSION bits 31:16 reading 2 or more), so it cannot pass here");
         stopped_ = true;
         return false;
       }
-      b.progress(std::string("judging every send against the ") + (upgrade_ ? "upgrade" : "shipping") + " image");
+      static const char* const names[] = {"", "shipping", "upgrade", "jumbo"};
+      b.progress(std::string("judging every send against the ") + names[unsigned(image_)] + " image");
       return true;
     });
     step("writing templates and MAC addresses", [this](Bench& b, double) {
@@ -81,10 +83,7 @@ class VxlanCase : public cases::StepCase {
     bench.check_register(base + 4 * 60, flow_template.words[60], name + " word 60");
   }
 
-  unsigned inner_mss(uint16_t flow) {
-    tso::Image image = upgrade_ ? tso::Image::Upgrade : tso::Image::Shipping;
-    return std::max(1u, tso::template_inner_mss(traffic_.templates[flow], image));
-  }
+  unsigned inner_mss(uint16_t flow) { return std::max(1u, tso::template_inner_mss(traffic_.templates[flow], image_)); }
 
   // One send of `length` bytes in `fragments` nearly equal fragments, from `alignment` on
   tso::Descriptor send(unsigned port, uint16_t flow, unsigned length, unsigned fragments, unsigned alignment,
@@ -194,6 +193,7 @@ class VxlanCase : public cases::StepCase {
         b.check_register(port_register(p, 0x14), 0, "POSTS_DROPPED" + port);
         b.check_register(port_register(p, 0x18), unsigned(board.frames_seen(p)), "FRAMES_SENT" + port);
         b.check_register(port_register(p, 0x1C), bytes_seen_[p], "BYTES_SENT" + port);
+        b.check_rx_oversize(p);
         if (accepted_[p]) b.check_register(port_register(p, 0x20), 0x10000u | last_id_[p], "LAST_SEND_ID" + port);
       }
       b.check_register(0x010, trainings, "LINK_TRAININGS");
@@ -224,6 +224,7 @@ class VxlanCase : public cases::StepCase {
   bool enabled[4] = {true, true, true, true};
   bool posting_ = false;
   bool upgrade_ = false;
+  tso::Image image_ = tso::Image::Shipping;
   unsigned queue_depth = 12;
   std::deque<tso::Descriptor> planned_[4];
   unsigned accepted_[4] = {};
@@ -283,7 +284,7 @@ class ReservedBitsCase : public VxlanCase {
  private:
   // Count the reads that fall in a rejected send's fragments, which the card is free to make.
   void watch_rejected_reads(Bench& bench) {
-    tso::Image image = upgrade_ ? tso::Image::Upgrade : tso::Image::Shipping;
+    tso::Image image = image_;
     for (unsigned p = 0; p < 4; ++p)
       for (const tso::Descriptor& d : planned_[p])
         if (!tso::template_legal(traffic_.templates[d.flow], image))

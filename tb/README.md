@@ -16,7 +16,7 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-rate` | Builds with production timers and runs the rate case, which is not part of CI |
 | `tb-rate-small` | Runs the rate case with sixteen 64-byte fragments a send, then one, against 70 % of line rate, outside CI |
 | `tb-flash-sector` | Runs the flash case on all sixteen pages of its sector, outside CI (about 13 ms of simulated time) |
-| `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image |
+| `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
@@ -35,12 +35,14 @@ Each run prints its progress with the simulated time and ends with a line `N pas
 | `+rate_warmup_us=`, `+rate_window_us=`, `+rate_target=` | 200, 1000, 1.0 or 0.70 | Rate measurement window and the share it must reach, 1.0 (line rate) for fragments of 256 bytes or more |
 | `+flash_pages=` | 2 | Pages of the update sector that the flash case programs and reads back whole, 2 (the first and last) or 16 |
 | `+flash_id=` | `ef4018` | JEDEC identification that the flash model returns |
-| `+image=` | none | Image, `shipping` or `upgrade`, whose rules judge the sends until a case reads VERSION, and which VERSION must then name |
+| `+image=` | none | Image, `shipping`, `upgrade` or `jumbo`, whose rules judge the sends and received frames until a case reads VERSION. VERSION must then name the shipping image (1) or the jumbo image (3) exactly, or for `upgrade` an image of 2 or more, which keeps every rule of the upgrade. The case then judges by the image that VERSION names |
 | `+flash_image=` | none | File whose first pages the `flash_update` case programs into the primary region, in place of a fixed pattern (`tb-flash-update` gives the upgrade's primary region) |
 
 ## Cases
 
-The model judges every send by the shipping image's rules unless `+image=upgrade` is given or the case reads VERSION first, as `reserved_bits` and the field upgrade cases do. With a plain template the two images give the same frames.
+The model judges every send and received frame by the shipping image's rules unless `+image` is given or the case reads VERSION first, as `reserved_bits`, the field upgrade cases and the jumbo cases do. With a plain template of at most 2,044 bytes (header length plus MSS) and received frames of at most 1,522 bytes, the three images give the same results. `short` and `flash` compare VERSION with `VERSION_VALUE` of the RTL package, which `tb_top.sv` passes to the bench, so they follow the image that the tree builds.
+
+Every port counter check also reads port offset 0x40 after VERSION. From release 3.0 (VERSION bits 31:16 of 3 or more) it is RX_OVERSIZE and must equal the frames sent to the port that the model drops as oversize, and before it the address is reserved and must read `0xFFFFFFFF`. `Bench::send_to_card` asks the model's `receive_frame` what becomes of each frame under the judging image: a delivered frame is expected at the host, and an oversize frame or one with a bad FCS is counted for the port's counter checks.
 
 Every case but `flash` checks each frame, status and received frame against the reference model, and ends with the port counters. The first eleven also run traffic both ways through the whole case.
 
@@ -105,6 +107,8 @@ The host transmitter serializes each 40-bit cycle word on ten lanes at 500 Mb/s 
 
 Both directions follow the training, marker, credit and epoch rules of the interface specification. The first marker after training is at block 1,024 and carries count 0. Completions leave after the round trip plus a random extra, so they return out of order when the extra is non-zero. Received statuses that the host already holds are ignored, as the specification allows after a retrain.
 
+A received frame reaches the host as one or more received-frame packets. Packet `k` of a frame of `F` bytes carries bytes `2,040k` on, 255 payload words for every packet but the last, and its header repeats the port, the frame length (bits 45:34 and, for bits 13:12, bits 25:24) and the check result, with the index in bits 23:21 and bit 20 set while more packets follow. The host puts each port's frame together from its packets, takes receive credits for every packet, and fails the run when a frame's first packet does not have index 0, an index is skipped or repeated, a port starts a new frame before its last one ended, a later packet does not repeat packet 0's port, length and result, the more bit is wrong, the payload words do not match the bytes the packet carries, bits 19:8 are not zero, the length is 0 or above 9,018 bytes, or a header differs in any bit from the model's header (`tso::receive_packets`). Packets of other ports, statuses and read requests may come between. A frame cut by a link loss is dropped and counted, and the card's next packet for that port must start a frame. Only a whole frame goes to the scoreboard, which compares its bytes and check result with the model's, in port order.
+
 The host fails the run on a bad CRC-8 or CRC-32, a missing or wrong marker, an unknown type, a card that exceeds its receive-buffer or read-request credits or frees more posted credits than were used, a tag reused while outstanding, and a read outside every open fragment of its port. A link fault is a failure unless the case has announced it.
 
 ## Flash model
@@ -126,7 +130,7 @@ The flash case was seen to fail on four bad inputs, each in a copy of the tree o
 
 The SRAM model is a 512K x 36 pipelined part with no dead cycles between reads and writes. An address clocked at edge n returns its data 2.5 ns after edge n+1 for capture at edge n+2, write data is taken at edge n+2, and byte enables are taken with the address. Parity bits are stored as written. The model fails the run on a read of a word that was never written, and when the bus differs from what it drives in a read window.
 
-Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. A frame with EtherType 0x8808 is a MAC control frame. It is counted for the port, must be a well-formed 64-byte PAUSE frame from the port's MAC address, and does not go to the scoreboard. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it.
+Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. A frame with EtherType 0x8808 is a MAC control frame. It is counted for the port, must be a well-formed 64-byte PAUSE frame from the port's MAC address, and does not go to the scoreboard. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it. The symbols carry no length limit, so a case sends frames of any length, 9,022 bytes and beyond included.
 
 Each PHY model also counts TXC byte times and records every frame's first byte time and length. At each TX_EN fall it samples whether the port's transmit FIFO holds a whole further frame (`read_available` of `port_mac.transmit_fifo`, which counts committed words only, and a frame is committed whole), the one internal signal that the testbench reads. The netlist builds have no such name and record nothing, so a line-rate judgement there fails.
 
