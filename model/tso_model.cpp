@@ -12,7 +12,9 @@ constexpr unsigned kMinimumHeader = 54;
 constexpr unsigned kMaximumHeader = 188;
 constexpr unsigned kMaximumFrame = 2044;
 constexpr unsigned kJumboFrame = 9018;
+constexpr unsigned kJumboUntagged = 9014;
 constexpr unsigned kMaximumReceive = 1522;
+constexpr unsigned kRuntFrame = 60;
 constexpr unsigned kMinimumFrame = 60;
 constexpr unsigned kFirstOuterWord = 48;
 constexpr unsigned kOuterIpStart = 14;
@@ -151,8 +153,12 @@ uint32_t template_reserved_bits(Image image) {
   return image == Image::Shipping ? kReservedBits | kEncapsulateBit : kReservedBits;
 }
 
-// largest header length plus MSS, the frame without FCS
-unsigned template_limit(Image image) { return image == Image::Jumbo ? kJumboFrame : kMaximumFrame; }
+// Largest header length plus MSS, the frame without FCS. The jumbo limit keeps the IP packet
+// within 9,000 bytes, so it is 4 bytes higher with a VLAN tag.
+unsigned template_limit(Image image, bool vlan) {
+  if (image != Image::Jumbo) return kMaximumFrame;
+  return vlan ? kJumboFrame : kJumboUntagged;
+}
 
 // An encapsulated flow's MSS of 50 or less gives no inner MSS, and its template is illegal.
 unsigned template_inner_mss(const Template& flow_template, Image image) {
@@ -189,7 +195,7 @@ bool template_legal(const Template& flow_template, Image image) {
   unsigned header_length = template_header_length(flow_template);
   unsigned mss = template_mss(flow_template);
   if (header_length < kMinimumHeader || header_length > kMaximumHeader) return false;
-  if (mss == 0 || header_length + mss > template_limit(image)) return false;
+  if (mss == 0 || header_length + mss > template_limit(image, template_vlan(flow_template))) return false;
   if (flow_template.words[0] & template_reserved_bits(image)) return false;
   if (template_encapsulated(flow_template, image) && (flow_template.words[0] & kVlanBit)) return false;
   if (template_inner_mss(flow_template, image) == 0) return false;
@@ -426,15 +432,16 @@ std::vector<ReceivePacket> receive_packets(unsigned port, size_t length, uint8_t
   return packets;
 }
 
-// Oversize goes first, so a frame above the limit is counted there whatever its FCS. The earlier
-// images drop a frame above 1,522 bytes without a counter that this model names.
+// Oversize goes first, so a frame above the limit is counted there whatever its FCS, and a runt
+// (below 64 bytes with its FCS) counts as an FCS error. The earlier images drop a frame above
+// 1,522 bytes in a counter that depends on its length, which this model does not give.
 Reception receive_frame(unsigned port, const std::vector<uint8_t>& frame, bool fcs_good, Image image) {
   Reception reception{Delivery::Delivered, {}, {}};
   if (frame.size() > receive_limit(image)) {
     reception.delivery = image == Image::Jumbo ? Delivery::Oversize : Delivery::TooLong;
     return reception;
   }
-  if (!fcs_good) {
+  if (!fcs_good || frame.size() < kRuntFrame) {
     reception.delivery = Delivery::FcsError;
     return reception;
   }

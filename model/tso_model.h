@@ -31,7 +31,7 @@ struct Template {
 enum class Result : uint8_t { Done = 1, Aborted = 2, Rejected = 3 };
 
 // The value is VERSION bits 31:16 of the image. Bit 10 of the control word is reserved in Shipping.
-// Jumbo keeps every rule of Upgrade and raises the frame limit both ways.
+// Jumbo keeps every rule of Upgrade and raises the frame limits both ways.
 enum class Image : uint8_t { Shipping = 1, Upgrade = 2, Jumbo = 3 };
 
 struct Status {
@@ -102,7 +102,7 @@ std::vector<uint8_t> template_header(const Template& flow_template);
 std::vector<uint8_t> template_outer_header(const Template& flow_template);
 bool template_legal(const Template& flow_template, Image image = Image::Shipping);
 uint32_t template_reserved_bits(Image image);
-unsigned template_limit(Image image);
+unsigned template_limit(Image image, bool vlan = false);
 
 // receive check
 struct ReceiveCheck {

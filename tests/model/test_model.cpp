@@ -334,7 +334,7 @@ tso::OuterHeader random_outer(std::mt19937_64& random) {
 std::string check_random_encapsulated(RandomSend send, std::mt19937_64& random, tso::Image image = tso::Image::Upgrade) {
   send.flow.vlan = false;
   size_t header_length = tso::build_header(send.flow).size();
-  size_t limit = tso::template_limit(image);
+  size_t limit = tso::template_limit(image, false);
   if (send.flow.mss <= 50) send.flow.mss = uint16_t(std::min<size_t>(51 + send.flow.mss, limit - header_length));
   send.flow.encapsulated = true;
   send.flow.outer = random_outer(random);
@@ -461,7 +461,7 @@ void run_random_jumbo() {
   std::string detail;
   int sends = 0;
   for (; sends < 200 && detail.empty(); ++sends) {
-    RandomSend send = random_send(random, tso::template_limit(tso::Image::Jumbo));
+    RandomSend send = random_send(random, tso::template_limit(tso::Image::Jumbo, false));
     detail = sends % 2 ? check_random_send(send, tso::Image::Jumbo) : check_random_encapsulated(send, random, tso::Image::Jumbo);
   }
   report(detail.empty(), "random jumbo sends (" + std::to_string(sends) + ")", detail);
@@ -490,9 +490,10 @@ std::string check_jumbo_rules(RandomSend send, std::mt19937_64& random) {
   if (upgrade_status.result != jumbo_status.result || upgrade_status.segments != jumbo_status.segments || upgrade != jumbo)
     return "a send within 2,044 bytes differs between the upgrade and the jumbo image";
 
-  // header length plus MSS from 2,045 to 9,018, then above
-  unsigned mss = pick(2045, 9018) - header_length;
-  if (pick(0, 3) == 0) mss = 9018 - header_length;
+  // header length plus MSS from 2,045 to the limit of 9,014, or 9,018 with a VLAN tag, then above
+  unsigned limit = send.flow.vlan ? 9018 : 9014;
+  unsigned mss = pick(2045, limit) - header_length;
+  if (pick(0, 3) == 0) mss = limit - header_length;
   flow_template.words[0] = (flow_template.words[0] & 0xC000FFFFu) | mss << 16;
   if (outcome(flow_template, tso::Image::Upgrade, upgrade).result != tso::Result::Rejected || !upgrade.empty())
     return "upgrade sent a template of " + std::to_string(header_length + mss) + " bytes";
@@ -502,9 +503,9 @@ std::string check_jumbo_rules(RandomSend send, std::mt19937_64& random) {
     return "jumbo image did not send a template of " + std::to_string(header_length + mss) + " bytes";
   for (const auto& frame : jumbo)
     if (frame.size() > header_length + mss + 4) return "jumbo frame longer than header length plus MSS";
-  flow_template.words[0] = (flow_template.words[0] & 0xC000FFFFu) | (9019 - header_length + pick(0, 20)) << 16;
+  flow_template.words[0] = (flow_template.words[0] & 0xC000FFFFu) | (limit + 1 - header_length + pick(0, 20)) << 16;
   if (outcome(flow_template, tso::Image::Jumbo, jumbo).result != tso::Result::Rejected || !jumbo.empty())
-    return "jumbo image sent a template above 9,018 bytes";
+    return "jumbo image sent a template above " + std::to_string(limit) + " bytes";
   return "";
 }
 
@@ -529,7 +530,7 @@ std::string check_reception(std::mt19937_64& random, unsigned length) {
     tso::Reception reception = tso::receive_frame(port, frame, fcs_good, image);
     unsigned limit = image == tso::Image::Jumbo ? 9018 : 1522;
     tso::Delivery wanted = length > limit ? (image == tso::Image::Jumbo ? tso::Delivery::Oversize : tso::Delivery::TooLong)
-                                          : fcs_good ? tso::Delivery::Delivered : tso::Delivery::FcsError;
+                                          : fcs_good && length >= 60 ? tso::Delivery::Delivered : tso::Delivery::FcsError;
     if (reception.delivery != wanted) return std::to_string(length) + " bytes: delivery " + tso::delivery_name(reception.delivery);
     if (wanted != tso::Delivery::Delivered) {
       if (!reception.packets.empty()) return std::to_string(length) + " bytes: packets for a dropped frame";
@@ -566,6 +567,7 @@ void run_receptions() {
   int frames = 0;
   for (; frames < 600 && detail.empty(); ++frames) {
     unsigned length = frames < 40 ? 1500 + 2040 * (frames / 10) + frames % 5 - 2 : unsigned(std::uniform_int_distribution<>(14, 9100)(random));
+    if (frames % 50 == 1) length = 58 + frames % 4;
     detail = check_reception(random, length);
   }
   for (unsigned length : {1522u, 1523u, 2039u, 2040u, 2041u, 8160u, 8161u, 9018u, 9019u})

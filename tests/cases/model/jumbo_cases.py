@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Jumbo frame model cases
 #
-# Writes the jumbo_*.case files of this folder for the jumbo image (VERSION bits 31:16 reading 3),
-# whose frame limit is 9,018 bytes without FCS both ways. Every expected frame is calculated here
+# Writes the jumbo_*.case files of this folder for the jumbo image (VERSION bits 31:16 reading 3).
+# Its templates are legal up to header length + MSS of 9,014 bytes, or 9,018 with a VLAN tag, so
+# that the IP packet stays within 9,000 bytes, and it delivers received frames of up to 9,018
+# bytes without FCS, tagged or not. Every expected frame is calculated here
 # from the Interface of the segmentation offload card (sections Send descriptor, Flow template,
 # Encapsulation and Link packets), with the frame and send helpers of vxlan_cases.py in this
 # folder, zlib's CRC-32 and plain ones'-complement sums, never with the C++ model. Host memory is
@@ -16,7 +18,6 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import vxlan_cases as v  # noqa: E402
 
-LIMIT = 9018
 SHIPPING_LIMIT = 2044
 RECEIVE_LIMIT = {"shipping": 1522, "upgrade": 1522, "jumbo": 9018}
 PACKET_BYTES = 2040
@@ -62,7 +63,7 @@ class Memory(v.Memory):
 
 def legal(template, image):
     header, mss = template["header"], template["mss"]
-    limit = LIMIT if image == "jumbo" else SHIPPING_LIMIT
+    limit = (9018 if template["vlan"] else 9014) if image == "jumbo" else SHIPPING_LIMIT
     reserved = 0xC000FC00 if image == "shipping" else 0xC000F800
     control = v.control_word(template)
     if not (54 <= len(header) <= 188 and 1 <= mss <= 0x3FFF):
@@ -229,7 +230,9 @@ def receive(lines, port, frame, fcs, image, result=None, note=""):
         lines.append(f"# above the {RECEIVE_LIMIT[image]}-byte limit: dropped whatever its FCS")
         lines.append("expect_receive " + ("oversize" if image == "jumbo" else "too_long"))
         return
-    if fcs == "bad":
+    if fcs == "bad" or length < 60:
+        if length < 60:
+            lines.append(f"# a runt, {length + 4} bytes with FCS, below 64")
         lines.append("expect_receive fcs_error")
         return
     lines.append(f"expect_receive delivered {result:#04x}")
@@ -246,6 +249,8 @@ def receive(lines, port, frame, fcs, image, result=None, note=""):
 IPV4 = dict(header=v.IPV4_HEADER, ipv6=False, vlan=False, encapsulate=False, outer=v.OUTER)
 IPV6 = dict(header=v.IPV6_HEADER, ipv6=True, vlan=False, encapsulate=False, outer=v.OUTER)
 VLAN = dict(header=v.VLAN_HEADER, ipv6=False, vlan=True, encapsulate=False, outer=v.OUTER)
+VLAN_IPV6 = dict(header=v.IPV6_HEADER[:12] + bytes.fromhex("81000064") + v.IPV6_HEADER[12:], ipv6=True, vlan=True,
+                 encapsulate=False, outer=v.OUTER)
 
 
 def marked_memory(lines, fragments, segment_size, fill=0x5A):
@@ -302,9 +307,10 @@ def case_ipv6():
 
 def case_vxlan():
     lines = ["# Encapsulated jumbo flows. An inner IPv4 flow at an MSS of 8,960 has an inner MSS of 8,910,",
-             "# so a full frame is 50 + 54 + 8,910 = 9,014 bytes, as long as a plain one. At an MSS of",
-             "# 8,964 (54 + 8,964 = 9,018) the full frame is 50 + 54 + 8,914 = 9,018 bytes. An inner IPv6",
-             "# flow at an MSS of 8,940 has an inner MSS of 8,890. The upgrade image rejects the first."]
+             "# so a full frame is 50 + 54 + 8,910 = 9,014 bytes, as long as a plain one, and the largest",
+             "# that an encapsulated template allows, because it has no VLAN tag. MSS 8,961 is rejected.",
+             "# An inner IPv6 flow at an MSS of 8,940 has an inner MSS of 8,890. The upgrade image rejects",
+             "# the first."]
     fragments = [(0x40001, 20000)]
     memory = marked_memory(lines, fragments, 8910)
     template = dict(IPV4, mss=8960, encapsulate=True)
@@ -316,8 +322,8 @@ def case_vxlan():
     lines += ["", "image upgrade"]
     send(lines, memory, template, dict(descriptor, send_id=0x3202), "upgrade")
 
-    lines += ["", "# largest legal encapsulated template, 8,915 bytes give 8,914 and 1"]
-    template = dict(IPV4, mss=8964, encapsulate=True)
+    lines += ["", "# one byte above the limit, 54 + 8,961 = 9,015"]
+    template = dict(IPV4, mss=8961, encapsulate=True)
     lines += template_lines(template) + ["image jumbo"]
     send(lines, memory, template, dict(descriptor, send_id=0x3203, ip_id=0x0100, fragments=[(0x40001, 8915)]), "jumbo")
 
@@ -332,18 +338,21 @@ def case_limits():
     lines = ["# Header length + MSS at the limit of each image. A VLAN IPv4 header (58) with MSS 8,960",
              "# is the largest legal template (9,018 bytes, 9,022 on the wire with FCS) and MSS 8,961 the",
              "# first illegal one. Its 8,961-byte send ends in a one-byte segment padded to 60 bytes.",
-             "# IPv6 (74) is legal up to MSS 8,944, an encapsulated IPv4 flow up to 8,964, and the",
-             "# 14-bit MSS field's largest value is refused. Below 2,045 the upgrade image agrees."]
+             "# Untagged, the limit is 9,014: IPv4 (54) up to MSS 8,960, IPv6 (74) up to 8,940, and a",
+             "# VLAN IPv6 header (78) reaches 9,018 at 8,940. The 14-bit MSS field's largest value is",
+             "# refused. Up to 2,044 bytes the upgrade image agrees."]
     fragments = [(0x50007, 8961)]
     memory = marked_memory(lines, fragments, 8960)
     descriptor = dict(send_id=0x3300, sequence=0x0000FFFF, acknowledge=0x00000001, window=0x0400, ip_id=0x7000,
                       flags=0x11, fragments=fragments)
+    short = [(0x50007, 100)]
     steps = [(VLAN, 8960, False, "jumbo", fragments), (VLAN, 8961, False, "jumbo", fragments),
-             (VLAN, 8960, False, "upgrade", fragments), (IPV6, 8944, False, "jumbo", [(0x50007, 100)]),
-             (IPV6, 8945, False, "jumbo", [(0x50007, 100)]), (IPV4, 8965, True, "jumbo", [(0x50007, 100)]),
-             (IPV4, 0x3FFF, False, "jumbo", [(0x50007, 100)]), (IPV4, 1990, False, "upgrade", [(0x50007, 100)]),
-             (IPV4, 1991, False, "upgrade", [(0x50007, 100)]), (IPV4, 1991, False, "jumbo", [(0x50007, 100)]),
-             (IPV4, 8964, False, "shipping", [(0x50007, 100)])]
+             (VLAN, 8960, False, "upgrade", fragments), (IPV4, 8960, False, "jumbo", short),
+             (IPV4, 8961, False, "jumbo", short), (IPV6, 8940, False, "jumbo", short),
+             (IPV6, 8941, False, "jumbo", short), (VLAN_IPV6, 8940, False, "jumbo", short),
+             (VLAN_IPV6, 8941, False, "jumbo", short), (IPV4, 0x3FFF, False, "jumbo", short),
+             (IPV4, 1990, False, "upgrade", short), (IPV4, 1991, False, "upgrade", short),
+             (IPV4, 1991, False, "jumbo", short), (IPV4, 8960, False, "shipping", short)]
     for k, (flow, mss, encapsulate, image, parts) in enumerate(steps, 1):
         template = dict(flow, mss=mss, encapsulate=encapsulate)
         lines += [""] + template_lines(template) + [f"image {image}"]
@@ -352,16 +361,18 @@ def case_limits():
 
 
 def case_receive():
-    lines = ["# Received frames at the limits. The jumbo image delivers up to 9,018 bytes without FCS in",
-             "# packets of up to 2,040 bytes (255 payload words) and drops a longer frame as oversize",
-             "# whatever its FCS. The upgrade image's limit is 1,522 bytes. Each packet header is",
-             "# 0x92, payload words, port, length bits 11:0, check result, length bits 13:12, packet",
-             "# index, more bit and CRC-8."]
+    lines = ["# Received frames at the limits. The jumbo image delivers up to 9,018 bytes without FCS,",
+             "# tagged or not, in packets of up to 2,040 bytes (255 payload words) and drops a longer",
+             "# frame as oversize whatever its FCS. A runt (below 60 bytes without FCS) counts as an FCS",
+             "# error. The upgrade image's limit is 1,522 bytes. Each packet header is 0x92, payload",
+             "# words, port, length bits 11:0, check result, length bits 13:12, packet index, more bit",
+             "# and CRC-8."]
     cases = []
     # 9,014 and 9,018 bytes, the largest untagged and tagged jumbo frames
     cases.append((0, received_tcp(8960, marks=((0, 0x11), (8959, 0x22))), "good", "jumbo", "MTU 9,000 untagged: "))
     cases.append((1, received_tcp(8960, vlan=True, marks=((0, 0x33),)), "good", "jumbo", "MTU 9,000 with a VLAN tag: "))
     cases.append((2, received_tcp(8936, ipv6=True, marks=((4095, 0x44),)), "good", "jumbo", "IPv6: "))
+    cases.append((3, received_tcp(8964), "good", "jumbo", "untagged at the limit, above an MTU of 9,000: "))
     cases.append((3, received_tcp(8961, vlan=True), "good", "jumbo", "one byte more: "))
     cases.append((3, received_tcp(8964, vlan=True), "good", "jumbo", "9,022 bytes without FCS: "))
     cases.append((0, received_tcp(8961, vlan=True), "bad", "jumbo", "one byte more with a bad FCS: "))
@@ -369,6 +380,9 @@ def case_receive():
     # packet edges and length bits
     for port, payload in ((2, 1986), (3, 1987), (0, 4042), (1, 8106), (2, 8107)):
         cases.append((port, received_tcp(payload), "good", "jumbo", "packet edge: "))
+    # runts
+    cases.append((0, received_tcp(5), "good", "jumbo", "a runt: "))
+    cases.append((1, received_tcp(6), "good", "jumbo", "the shortest frame: "))
     # the upgrade image's limit
     cases.append((0, received_tcp(1464, vlan=True), "good", "upgrade", "largest frame of the upgrade: "))
     cases.append((0, received_tcp(1465, vlan=True), "good", "upgrade", "one byte more in the upgrade: "))

@@ -2,7 +2,7 @@
 
 The model gives the exact frames that the card must send for a descriptor, a flow template and host memory, the status of the send, and the check result of a received frame. It follows the Interface of the segmentation offload card, sections Send descriptor, Flow template and Encapsulation, bit for bit.
 
-The model covers three images, named by VERSION bits 31:16. `tso::Image::Shipping` (1) rejects a send whose control word sets bit 10, which it reserves, and `tso::Image::Upgrade` (2) encapsulates a flow that sets it. `tso::Image::Jumbo` (3) keeps every rule of the upgrade and raises the frame limit both ways to 9,018 bytes without FCS: a template is legal up to header length plus MSS of 9,018 bytes, and a received frame of up to 9,018 bytes is delivered while a longer one is dropped as oversize. Every call that depends on the image takes it as its last argument and defaults to the shipping image, so a testbench that passes none judges the shipping image's frames. With bit 10 clear and header length plus MSS at most 2,044 bytes, the three images give the same frames. The library (`tso_model.h`, namespace `tso`) links into the top-level testbench through DPI, and the `tso_model` program writes expected-frame files for Icarus runs.
+The model covers three images, named by VERSION bits 31:16. `tso::Image::Shipping` (1) rejects a send whose control word sets bit 10, which it reserves, and `tso::Image::Upgrade` (2) encapsulates a flow that sets it. `tso::Image::Jumbo` (3, release 3.0) keeps every rule of the upgrade and raises the frame limits both ways: a template is legal up to header length plus MSS of 9,014 bytes, or 9,018 with a VLAN tag, so that the IP packet stays within 9,000 bytes, and a received frame of up to 9,018 bytes without FCS, tagged or not, is delivered while a longer one is dropped as oversize. Every call that depends on the image takes it as its last argument and defaults to the shipping image, so a testbench that passes none judges the shipping image's frames. With bit 10 clear and header length plus MSS at most 2,044 bytes, the three images give the same frames. The library (`tso_model.h`, namespace `tso`) links into the top-level testbench through DPI, and the `tso_model` program writes expected-frame files for Icarus runs.
 
 ## Building and testing
 
@@ -12,7 +12,7 @@ You build and test the model from the repository root:
 make -f model/model.mk model-build model-test
 ```
 
-The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI object), the program and the test runner go to `build/model`, or to the folder that you give in `MODEL_BUILD`. `model-test` runs every case file in `tests/cases/model` and nine seeded random checks, and ends with the usual pass and fail count. `model-test-fail-once` corrupts each expected value of the case files in turn, changes one value of each generated case file, plants twenty-seven faults in copies of the model, and passes only when every one of them is caught. It takes about half an hour, most of it in the random checks that run for each corrupted value.
+The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI object), the program and the test runner go to `build/model`, or to the folder that you give in `MODEL_BUILD`. `model-test` runs every case file in `tests/cases/model` and nine seeded random checks, and ends with the usual pass and fail count. `model-test-fail-once` corrupts each expected value of the case files in turn, changes one value of each generated case file, plants twenty-nine faults in copies of the model, and passes only when every one of them is caught. It takes about half an hour, most of it in the random checks that run for each corrupted value.
 
 ## Library
 
@@ -27,9 +27,9 @@ The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI
 | `set_outer_header(template, outer)` | Stores 50 outer bytes in words 48 to 60 and sets bit 10. `make_template(flow)` calls it when `flow.encapsulated` is set |
 | `template_legal(template, image)`, `template_encapsulated(template, image)`, `template_inner_mss(template, image)` | Template rules of the image, `image` defaulting to `Image::Shipping` for `template_legal` |
 | `template_reserved_bits(image)` | Control word bits that the image reserves (`0xC000FC00` shipping, `0xC000F800` upgrade and jumbo) |
-| `template_limit(image)` | Largest header length plus MSS, 2,044 bytes, or 9,018 in the jumbo image |
+| `template_limit(image, vlan)` | Largest header length plus MSS, 2,044 bytes, or in the jumbo image 9,014, and 9,018 with a VLAN tag |
 | `check_frame(frame)` | Receive check of a frame without its FCS, with the 8-bit check result |
-| `receive_frame(port, frame, fcs_good, image)` | Delivery of a received frame without its FCS: `Delivered` with the check and its packets, `FcsError`, `Oversize` (jumbo image, above 9,018 bytes whatever the FCS) or `TooLong` (earlier images, above 1,522 bytes) |
+| `receive_frame(port, frame, fcs_good, image)` | Delivery of a received frame without its FCS: `Delivered` with the check and its packets, `FcsError` (bad FCS, or a runt below 60 bytes), `Oversize` (jumbo image, above 9,018 bytes whatever the FCS) or `TooLong` (earlier images, above 1,522 bytes) |
 | `receive_limit(image)` | Longest frame delivered, 1,522 bytes or 9,018 in the jumbo image, without FCS |
 | `receive_packets(port, length, result)` | Received-frame packets of a frame: header word with its CRC-8, first byte and byte count of each |
 | `ethernet_fcs(bytes, length)` | IEEE 802.3 CRC-32, byte `i` of the FCS on the wire is bits `8i+7:8i` |
@@ -41,14 +41,14 @@ A send is rejected, with zero segments and no frames, when its descriptor or its
 |---|---|
 | Fragment lengths do not add up to the total length, or the total is zero | Interface, Send descriptor |
 | Total length above 65,536, no fragment or more than 16, a fragment of length 0 or above 65,536 | Field ranges of the descriptor |
-| Header length below 54 or above 188, MSS of zero, header length plus MSS above 2,044 (9,018 in the jumbo image) | Interface, Flow template |
+| Header length below 54 or above 188, MSS of zero, header length plus MSS above 2,044 (in the jumbo image 9,014, or 9,018 with bit 9 set) | Interface, Flow template |
 | Control word bits 15:11 or 31:30 set, and in the shipping image bit 10 | Interface, Flow template |
 | Upgrade and jumbo images: bit 10 set with bit 9 (inner VLAN tag), or with an MSS of 50 or less | Interface, Flow template |
 | IPv4 IHL below 5, or fewer than 20 bytes from the TCP header start to the header length | Model decision, the per-segment fields would otherwise fall outside the header |
 
 The segment count in the status is 16 bits wide, so a 65,536-segment send (MSS 1) reports 0.
 
-A delivered frame of `F` bytes goes to the host as `ceil(F / 2,040)` received-frame packets (type `0x92`). Packet `k` carries frame bytes `2,040k` up to the frame's end or 2,040 bytes, so every packet but the last has 255 payload words. Each header carries the port in bits 47:46, frame length bits 11:0 in bits 45:34, the check result in bits 33:26, frame length bits 13:12 in bits 25:24, `k` in bits 23:21, and in bit 20 a 1 when more packets of the frame follow. A frame of at most 2,040 bytes is therefore one packet with bits 25:8 zero, as in the earlier images. The model does not say which counter takes a frame that an earlier image drops above 1,522 bytes, and it treats a runt like any other frame.
+A delivered frame of `F` bytes goes to the host as `ceil(F / 2,040)` received-frame packets (type `0x92`). Packet `k` carries frame bytes `2,040k` up to the frame's end or 2,040 bytes, so every packet but the last has 255 payload words. Each header carries the port in bits 47:46, frame length bits 11:0 in bits 45:34, the check result in bits 33:26, frame length bits 13:12 in bits 25:24, `k` in bits 23:21, and in bit 20 a 1 when more packets of the frame follow. A frame of at most 2,040 bytes is therefore one packet with bits 25:8 zero, as in the earlier images. The model does not say which counter takes a frame that an earlier image drops above 1,522 bytes (specification, Jumbo frames, which depends on where the MAC cuts it), and it does not model receive enable in PORT_CONTROL.
 
 ## Case files
 
@@ -91,9 +91,9 @@ The expected values in `tests/cases/model` were worked by hand or with an indepe
 |---|---|
 | `jumbo_ipv4.case` | A 65,536-byte send at MSS 8,960 from an odd address: 8 frames, 7 of 8,960 payload bytes and one of 2,816, sequence and identification across their wrap; the same template rejected by the upgrade |
 | `jumbo_ipv6.case` | IPv6 at MSS 8,940 over two fragments, 3 frames |
-| `jumbo_vxlan.case` | Encapsulated inner IPv4 at MSS 8,960 (inner MSS 8,910) and 8,964 (9,018-byte frames), inner IPv6 at 8,940; the upgrade rejects the first |
-| `jumbo_limits.case` | Header length plus MSS of 9,018 (VLAN IPv4, 9,022 bytes on the wire, and IPv6) sent and 9,019 rejected, encapsulated 9,019 rejected, the largest MSS field value, 2,044 and 2,045 in the upgrade and jumbo images, 9,018 in the shipping image |
-| `jumbo_receive.case` | Received frames of 9,014, 9,018, 9,019 and 9,022 bytes without FCS, oversize and largest frames with a bad FCS, IPv6, the packet edges at 2,040, 2,041, 4,096, 8,160 and 8,161 bytes, and the upgrade's 1,522-byte limit |
+| `jumbo_vxlan.case` | Encapsulated inner IPv4 at MSS 8,960 (inner MSS 8,910, 9,014-byte frames) and 8,961 (rejected), inner IPv6 at 8,940; the upgrade rejects the first |
+| `jumbo_limits.case` | Header length plus MSS of 9,018 with a VLAN tag (IPv4 and IPv6, 9,022 bytes on the wire) and 9,014 without sent, one byte more rejected, the largest MSS field value, 2,044 and 2,045 in the upgrade and jumbo images, 9,014 in the shipping image |
+| `jumbo_receive.case` | Received frames of 9,014 and 9,018 bytes without FCS (untagged and tagged), 9,019 and 9,022 bytes (oversize), oversize and largest frames with a bad FCS, IPv6, a runt, the packet edges at 2,040, 2,041, 4,096, 8,160 and 8,161 bytes, and the upgrade's 1,522-byte limit |
 
 ## Output of tso_model
 
