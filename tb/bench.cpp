@@ -160,6 +160,16 @@ void Bench::start() {
   };
   for (unsigned p = 0; p < 4; ++p) mac_address[p] = 0;
 
+  // planted change of a split received frame's packets, KIND:N
+  std::string planted = option("plant_frame_packet", std::string());
+  if (!planted.empty()) {
+    size_t colon = planted.find(':');
+    host_->plant_frame_packet(planted.substr(0, colon), colon == std::string::npos ? 1 : unsigned(std::atoi(planted.c_str() + colon + 1)));
+  }
+
+  // leave the nth oversize frame out of the expected RX_OVERSIZE
+  oversize_uncounted_ = unsigned(option("plant_oversize_uncounted", 0.0));
+
   // Judge by the named image until a case reads VERSION.
   std::string image = option("image", std::string());
   if (image == "upgrade") {
@@ -294,7 +304,7 @@ void Bench::send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool 
       if (expected) scoreboard_.expect_received(port, frame, phy_symbols_queued(port));
       break;
     case tso::Delivery::Oversize:
-      scoreboard_.count_oversize(port);
+      if (oversize_uncounted_ == 0 || --oversize_uncounted_ != 0) scoreboard_.count_oversize(port);
       break;
     case tso::Delivery::FcsError:
       scoreboard_.count_fcs_error(port);

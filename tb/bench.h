@@ -210,6 +210,7 @@ class Bench {
   unsigned register_reads_pending_ = 0;
   bool image_read_ = false;
   uint32_t package_version_ = 0;
+  unsigned oversize_uncounted_ = 0;
   double lane_delay_[kLanes] = {};
   double jitter_ = 0.0;
   double host_ppm_ = 0.0, phy_ppm_ = 0.0, drift_period_ = 0.0;

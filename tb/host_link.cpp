@@ -568,7 +568,7 @@ void HostLink::receive_packet() {
       break;
     case kReceivedFrame:
       use_receive_words(unsigned(packet.size()));
-      receive_frame_packet(packet);
+      if (plant_packet(packet)) receive_frame_packet(packet);
       break;
     case kSendStatus:
       use_receive_words(unsigned(packet.size()));
@@ -589,6 +589,28 @@ void HostLink::receive_packet() {
   }
 }
 
+// Apply a planted change to a packet that fits it, and say whether the packet is still taken.
+bool HostLink::plant_packet(std::vector<uint64_t>& packet) {
+  if (plant_kind_.empty() || plant_countdown_ == 0) return true;
+  uint64_t& header = packet[0];
+  unsigned index = unsigned(field(header, 23, 21));
+  bool more = field(header, 20, 20) != 0;
+  bool fits = (plant_kind_ == "index" && index >= 1) || (plant_kind_ == "more" && more) ||
+              (plant_kind_ == "length" && field(header, 25, 24) != 0) || (plant_kind_ == "result" && index >= 1) ||
+              (plant_kind_ == "last" && index >= 1 && !more) || (plant_kind_ == "byte" && index >= 1);
+  if (!fits || --plant_countdown_ != 0) return true;
+
+  std::string before = hex(header);
+  if (plant_kind_ == "index") header += uint64_t(1) << 21;
+  if (plant_kind_ == "more") header &= ~(uint64_t(1) << 20);
+  if (plant_kind_ == "length") header &= ~(uint64_t(3) << 24);
+  if (plant_kind_ == "result") header ^= uint64_t(1) << 26;
+  if (plant_kind_ == "byte") packet[1] ^= 0x10;
+  header = with_crc8(header);
+  note("planted fault " + plant_kind_ + " in received-frame packet " + before + ", now " + hex(header));
+  return plant_kind_ != "last";
+}
+
 // A frame comes in packets of up to 2,040 bytes that repeat its port, length and check result with
 // an index and a more bit. Packets of one port come in order, and other packets may come between.
 void HostLink::receive_frame_packet(const std::vector<uint64_t>& packet) {
@@ -602,6 +624,14 @@ void HostLink::receive_frame_packet(const std::vector<uint64_t>& packet) {
   ++counters_.frame_packets;
   std::string where = "port " + std::to_string(port) + " received-frame packet " + std::to_string(index) + " (header " +
                       hex(header) + ")";
+
+  // After a training the rest of a frame cut by the link loss can follow, and is discarded up to the next index 0.
+  if (resynchronizing_[port] && index != 0) {
+    ++counters_.packets_discarded_after_training;
+    note(where + " continues a frame cut by the link loss, discarded");
+    return;
+  }
+  resynchronizing_[port] = false;
 
   // index sequence and the fields repeated from packet 0
   if (index == 0) {
@@ -790,11 +820,13 @@ void HostLink::restart_training() {
   receive_remaining_ = 0;
   receive_packet_.clear();
 
-  // A frame cut by the link loss is lost, and the card starts the next one at packet 0.
-  for (FrameAssembly& frame : assembly_) {
+  // A frame cut by the link loss is lost whole.
+  for (unsigned p = 0; p < 4; ++p) {
+    resynchronizing_[p] = true;
+    FrameAssembly& frame = assembly_[p];
     if (!frame.open) continue;
     ++counters_.frames_cut_by_link_loss;
-    note("frame of " + std::to_string(frame.length) + " bytes cut by the link loss after " +
+    note("port " + std::to_string(p) + " frame of " + std::to_string(frame.length) + " bytes cut by the link loss after " +
          std::to_string(frame.next_index) + " packets");
     frame.open = false;
   }

@@ -43,6 +43,7 @@ struct LinkCounters {
   uint64_t frame_packets = 0;
   uint64_t split_frames = 0;
   uint64_t frames_cut_by_link_loss = 0;
+  uint64_t packets_discarded_after_training = 0;
 };
 
 class HostLink {
@@ -113,6 +114,16 @@ class HostLink {
     corrupt_lane_until_ = until;
   }
   void slip_lane(unsigned lane) { slip_lane_ = int(lane % kLanes); }
+
+  // Change the nth packet of a split received frame (n from 1) as it arrives, to show that the
+  // reassembly checks catch it: "index" steps a later packet's index, "more" clears the more bit
+  // of a packet that has it, "length" clears length bits 13:12 of a packet that has them,
+  // "result" flips a check result bit of a later packet, "last" drops a frame's last packet and
+  // "byte" flips a payload byte of a later packet.
+  void plant_frame_packet(const std::string& kind, unsigned nth) {
+    plant_kind_ = kind;
+    plant_countdown_ = nth;
+  }
 
   // Invert one of the card's lanes as the host receiver samples it, until a time.
   void corrupt_receive_lane(unsigned lane, double until) {
@@ -302,6 +313,10 @@ class HostLink {
     std::vector<uint8_t> bytes;
   };
   FrameAssembly assembly_[4];
+  bool resynchronizing_[4] = {};
+  std::string plant_kind_;
+  unsigned plant_countdown_ = 0;
+  bool plant_packet(std::vector<uint64_t>& packet);
   std::deque<std::vector<uint64_t>> loopback_sent_;
 };
 

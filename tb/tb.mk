@@ -16,7 +16,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
         tb-long-vxlan tb-long-faults
 
 # Build the component self-tests
@@ -103,6 +103,32 @@ TB_VXLAN_CASES := vxlan_short vxlan_mixed vxlan_outer_fields vxlan_mss50 vxlan_i
                   vxlan_reset_sram vxlan_reset_core vxlan_reset_gtx vxlan_reset_link_rx
 tb-vxlan: tb-build
 	@$(call tb_run_cases,$(TB_VXLAN_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=upgrade +timeout_us=4000,0)
+
+# Run the jumbo frame cases of release 3.0, which need the jumbo image and fail on earlier ones
+TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive jumbo_faults jumbo_rewrite
+tb-jumbo: tb-build
+	@$(call tb_run_cases,$(TB_JUMBO_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=jumbo +timeout_us=6000,0)
+
+# Planted changes of split received frames that the host's checks must catch, and an oversize
+# frame left out of the expected RX_OVERSIZE, each on jumbo_receive, outside CI
+TB_JUMBO_FAULTS := packet_index:+plant_frame_packet=index:3 more_bit:+plant_frame_packet=more:3 \
+                   length_bits:+plant_frame_packet=length:2 repeated_result:+plant_frame_packet=result:2 \
+                   lost_last_packet:+plant_frame_packet=last:2 packet_byte:+plant_frame_packet=byte:4 \
+                   oversize_uncounted:+plant_oversize_uncounted=1
+tb-jumbo-faults: tb-build
+	@cd $(TB_BUILD)/short && rm -f jumbo_fault_*.status && \
+	printf '%s\n' $(TB_JUMBO_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
+	  'entry=ENTRY; name=$${entry%%:*}; option=$${entry#*:}; echo "tb: planting $$name in jumbo_receive"; \
+	   ./tb_top +case=jumbo_receive +image=jumbo +timeout_us=6000 $$option > jumbo_fault_$$name.log 2>&1; \
+	   echo $$? > jumbo_fault_$$name.status'; \
+	failures=0; \
+	for entry in $(TB_JUMBO_FAULTS); do \
+	  name=$${entry%%:*}; \
+	  if [ "$$(cat jumbo_fault_$$name.status 2>/dev/null || echo 0)" = 0 ]; then echo "planted fault $$name: NOT caught"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL jumbo_fault_$$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_JUMBO_FAULTS)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
 
 # Run the flash case on a whole 4 KB sector, outside CI
 tb-flash-sector: tb-build

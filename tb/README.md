@@ -17,6 +17,8 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-rate-small` | Runs the rate case with sixteen 64-byte fragments a send, then one, against 70 % of line rate, outside CI |
 | `tb-flash-sector` | Runs the flash case on all sixteen pages of its sector, outside CI (about 13 ms of simulated time) |
 | `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
+| `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
+| `tb-jumbo-faults` | Runs `jumbo_receive` once for each planted change of a split received frame and for an oversize frame left out of the expected count, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
@@ -101,13 +103,39 @@ The long cases of the upgrade are in `long_cases.cpp` and run in `tb-long-vxlan`
 | `long_vxlan_flows_64_large` | As `long_vxlan_flows_64` with a 114-byte inner IPv6 header (40 bytes of TCP options, no VLAN tag), a fill of 43 words | 70 % |
 | `long_vxlan_mix` | Plain and encapsulated flows in turn on every port, sixteen 256-byte fragments a send at odd alignment | Line rate |
 
+## Jumbo frame cases
+
+The jumbo cases read VERSION before they write a template, fail at once unless bits 31:16 read 3, and judge every send and every received frame against the model's jumbo image. They run on all four ports at once. Their templates sit at the release 3.0 limit, header length plus MSS of 9,014 bytes, or 9,018 with a VLAN tag: IPv4 at MSS 8,960, IPv6 at 8,940, IPv4 with 8 bytes of IP options and 12 of TCP options at 8,940, and IPv6 with a VLAN tag at 8,940. Each case ends with the port counters, BYTES_SENT, RX_FRAMES, RX_DROPPED, RX_FCS_ERRORS and RX_OVERSIZE included, against the statuses, the frames at the pins and the frames offered to the card. BYTES_SENT does not count the padding of a frame shorter than 60 bytes, so such a frame is measured by its IP header. Every encapsulated frame also gets the outer check of the field upgrade's cases.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `jumbo_send` | On every port a 65,536-byte send at MSS 8,960 in one fragment or sixteen, IPv6 sends of 8,939, 8,940, 8,947 and 17,880 bytes, one send at each alignment 0 to 7 of 9,000 to 16,091 bytes over the four jumbo flows, and two sixteen-fragment sends of 21,303 and 7,920 bytes with fragments of 1 to 4,097 bytes | Every frame bit-exact. Each 65,536-byte send leaves 7 frames of 9,018 bytes with FCS and one of 2,874 (7 x 8,960 and 2,816 payload bytes) |
+| `jumbo_mixed` | Port 0 alternates jumbo and 1,500-MTU sends of up to 20,000 bytes, the other ports mix them at random, while every port receives jumbo and short frames | Every frame and received frame bit-exact, at least six frames of each size on every port |
+| `jumbo_vxlan` | Encapsulated inner IPv4 at MSS 8,960 (inner MSS 8,910), inner IPv6 with TCP options and inner IPv4 with options at 9,014 bytes, and an encapsulated 1,500-MTU flow, among plain jumbo sends, with a 65,536-byte encapsulated send on every port | Every frame bit-exact and its outer fields right. Each encapsulated 65,536-byte send leaves 7 frames of 9,018 bytes with FCS and one of 3,274 |
+| `jumbo_limits` | On every port a send on each of the templates at the limit (VLAN IPv4 and VLAN IPv6 at 9,018, IPv6 and encapsulated IPv4 at 9,014) and one byte over it (VLAN IPv4 at 9,019, untagged IPv4, IPv6 and encapsulated IPv4 at 9,015), and the largest MSS field value, each between two legal sends. The VLAN IPv4 send of 17,921 bytes ends in a one-byte segment padded to 60 bytes | Each send over the limit rejected with zero segments and nothing on the wire, the sends at the limit bit-exact, at least three 9,022-byte frames with FCS on every port and none longer, the templates read back as written |
+| `jumbo_receive` | Jumbo sends on every port while each port receives frames of 9,014 and 9,018 bytes without FCS (tagged and untagged, IPv4 and IPv6, TCP and UDP), 9,019 and 9,022 bytes and one of 9,100 to 12,100 bytes, an oversize frame and a 9,018-byte frame with a bad FCS, frames at the packet edges (2,040, 2,041, 4,080, 4,081, 4,095, 4,096, 6,120, 6,121, 8,160, 8,161, 8,191 and 8,192 bytes), a jumbo frame with a bad TCP checksum and an IPv4 fragment, then random jumbo and short frames, some back to back | Every delivered frame bit-exact with the model's check result and packet headers, the oversize frames counted in RX_OVERSIZE only, the bad-FCS frame in RX_FCS_ERRORS, RX_DROPPED 0, at least 48 frames delivered in more than one packet |
+| `jumbo_faults` | Traffic both ways, most of it jumbo frames. RXC 2 stops while port 2 sends a jumbo frame with reads outstanding and receives one, two sends are posted to the held port, and RXC restarts before the completions arrive. Then, with host posts held, a lane of the card is inverted at the host for 2 µs while a later packet of a split received frame is on the wire | Every accepted send ends with one status, no frame at the pins is cut or ended with TX_ER, port 2 is released and runs again, the link trains once more (LINK_TRAININGS 2, LINK_FAULTS 1), frames after the faults bit-exact, RX_FRAMES between the frames delivered and those plus the frames allowed to be lost, RX_DROPPED 0 |
+| `jumbo_rewrite` | Flow 9 rewritten from IPv4 at MSS 8,960 to a VLAN tag at MSS 1,460 under a 65,536-byte send on port 1, and back under one on port 2, with sends of flow 9 queued behind each, while ports 0 and 3 send and every port receives | The running send keeps its template for every segment, each queued send uses one template whole (either is accepted), sends posted after the rewrite use the new one |
+
+`tb-jumbo-faults` plants one change at a time in the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). Each run of `jumbo_receive` must fail.
+
+| Planted change | Check that must catch it |
+|---|---|
+| `index`, a later packet's index stepped by one | Index sequence |
+| `more`, the more bit cleared on a packet that has it | More bit, then a packet with no frame open |
+| `length`, length bits 13:12 cleared | Repeated length, payload words, model header |
+| `result`, a check result bit flipped in a later packet | Repeated port, length and result |
+| `last`, a frame's last packet dropped | A new frame before the last one ended |
+| `byte`, a payload byte of a later packet flipped | The scoreboard's frame bytes |
+| `+plant_oversize_uncounted=1` | RX_OVERSIZE against the oversize frames sent |
+
 ## Host link model
 
 The host transmitter serializes each 40-bit cycle word on ten lanes at 500 Mb/s with an edge-aligned 250 MHz clock. The clock drifts sinusoidally against the card's 25 MHz reference, each lane has its own static delay, and each lane edge moves by a small random amount so that the card's delay sweep finds real eye edges. The host receiver samples the card's lanes a quarter clock period after each edge of the card's clock, then finds bit slip, block boundary and lane skew from the alignment pattern alone.
 
 Both directions follow the training, marker, credit and epoch rules of the interface specification. The first marker after training is at block 1,024 and carries count 0. Completions leave after the round trip plus a random extra, so they return out of order when the extra is non-zero. Received statuses that the host already holds are ignored, as the specification allows after a retrain.
 
-A received frame reaches the host as one or more received-frame packets. Packet `k` of a frame of `F` bytes carries bytes `2,040k` on, 255 payload words for every packet but the last, and its header repeats the port, the frame length (bits 45:34 and, for bits 13:12, bits 25:24) and the check result, with the index in bits 23:21 and bit 20 set while more packets follow. The host puts each port's frame together from its packets, takes receive credits for every packet, and fails the run when a frame's first packet does not have index 0, an index is skipped or repeated, a port starts a new frame before its last one ended, a later packet does not repeat packet 0's port, length and result, the more bit is wrong, the payload words do not match the bytes the packet carries, bits 19:8 are not zero, the length is 0 or above 9,018 bytes, or a header differs in any bit from the model's header (`tso::receive_packets`). Packets of other ports, statuses and read requests may come between. A frame cut by a link loss is dropped and counted, and the card's next packet for that port must start a frame. Only a whole frame goes to the scoreboard, which compares its bytes and check result with the model's, in port order.
+A received frame reaches the host as one or more received-frame packets. Packet `k` of a frame of `F` bytes carries bytes `2,040k` on, 255 payload words for every packet but the last, and its header repeats the port, the frame length (bits 45:34 and, for bits 13:12, bits 25:24) and the check result, with the index in bits 23:21 and bit 20 set while more packets follow. The host puts each port's frame together from its packets, takes receive credits for every packet, and fails the run when a frame's first packet does not have index 0, an index is skipped or repeated, a port starts a new frame before its last one ended, a later packet does not repeat packet 0's port, length and result, the more bit is wrong, the payload words do not match the bytes the packet carries, bits 19:8 are not zero, the length is 0 or above 9,018 bytes, or a header differs in any bit from the model's header (`tso::receive_packets`). Packets of other ports, statuses and read requests may come between. When training starts, a frame of which the host holds only some packets is dropped and counted. After training, each port's packets with an index above 0 are discarded and counted up to its first packet with index 0, because the rest of a frame cut by the link loss can still follow, and from there the rules above hold again. Only a whole frame goes to the scoreboard, which compares its bytes and check result with the model's, in port order.
 
 The host fails the run on a bad CRC-8 or CRC-32, a missing or wrong marker, an unknown type, a card that exceeds its receive-buffer or read-request credits or frees more posted credits than were used, a tag reused while outstanding, and a read outside every open fragment of its port. A link fault is a failure unless the case has announced it.
 
