@@ -143,19 +143,26 @@ receive pins to the trailer of its packet at your receiver is at most
 .. code-block:: text
 
    L(F) = 0.5 µs + (ceil(F / 4) + 20) / 75 MHz
-                 + (1,024 + 3 × 193 + ceil(F / 8) + 2) / 78.125 M words/s
+                 + (1,024 + 4 × 193 + ceil(F / 8) + 2) / 67.7 M words/s
 
 The first term is an allowance for the MAC's FCS check and commit in the rx
 domain, the crossing into the link domain, the link's gearbox and your
 deserializer, which take about 0.2 µs together. The second is the commit. The
 MAC receive FIFO passes on whole frames only, the receive check reads the frame
 at one 32-bit word a core cycle and commits it nine cycles after the last word,
-and the synchronizers and the buffer read add about ten cycles. The third is the
-card-to-host path. The arbiter serves the ports in turn, so at most one packet of
-each other port (193 words at most, with header and trailer) goes ahead of the
-frame's own packet of ``ceil(F / 8) + 2`` words, and ahead of these the
-card-to-host FIFO holds at most 1,024 words. Every word leaves at 78.125 M words
-a second.
+and the synchronizers and the buffer read add about ten cycles.
+
+The third term is the card-to-host path. When the frame is committed, the
+card-to-host FIFO holds at most 1,024 words, and the arbiter may have just begun
+a packet of up to 193 words (a 1,522-byte frame with header and trailer). It
+serves the ports in turn, so at most one packet of each other port goes ahead
+of the frame's own packet of ``ceil(F / 8) + 2`` words. Every one of these words
+passes the arbiter, which writes one word a core cycle (75 M words a second) and
+gives read requests and statuses priority over received frames. These take at
+most 0.47 Gb/s (section Card-to-host link load), 7.3 M words a second, which
+leaves received frames 67.7 M words a second. The link sends 78.125 M words a
+second, faster than that, so the sum takes every word at 67.7 M words a second
+and overlaps nothing.
 
 .. list-table:: Latency bound
    :header-rows: 1
@@ -166,26 +173,22 @@ a second.
      - ``L(F)``
    * - 64 bytes
      - 0.48 µs
-     - 20.65 µs
-     - 21.6 µs
+     - 26.69 µs
+     - 27.7 µs
    * - 1,514 bytes
      - 5.32 µs
-     - 22.98 µs
-     - 28.8 µs
+     - 29.38 µs
+     - 35.2 µs
    * - 1,522 bytes
      - 5.35 µs
-     - 22.99 µs
-     - 28.8 µs
+     - 29.40 µs
+     - 35.2 µs
 
-The FIFO term takes the FIFO as full, which it never is while the link is up.
-The link sends a packet faster than the arbiter writes one (78.125 M words a
-second against 75 M), so the FIFO holds at most the packet on the link and what
-the arbiter writes while it goes out, about 390 words. The rest of the term
-covers what the sum leaves out: the packet being written when the frame is
-committed, the read requests and statuses that go ahead of received frames (at
-most 0.47 Gb/s), the arbiter's lower word rate, and the own packet's time on the
-link once it is whole. Counted that way through the arbiter, the worst case for
-a 1,518-byte frame is about 23 µs.
+The FIFO term is the largest and the most cautious. While the link is up the
+FIFO holds little more than the packet on the link and the one being written,
+because the link sends a received-frame packet faster than the arbiter writes
+the next, so a frame that waits behind three other ports' packets with no read
+request in between reaches you in about 18 µs.
 
 The bound holds while you return receive credits as packets arrive. Credits held
 back add their own wait, which the bound does not cover.
@@ -207,7 +210,9 @@ A card that delivers a little below line rate falls further behind with every
 frame, so the latency of its frames grows by that share of the time since the
 traffic began. The judgement sees it once the growth passes ``L(F)`` less the
 latency that the card has without it, which in the long runs is 10.5 to 19.8 µs
-for 1,514 and 1,518-byte frames on four ports.
+for 1,514 and 1,518-byte frames on four ports. The receive buffer's PAUSE
+request level is crossed once about one frame waits in the buffer, so a
+lasting deficit raises PAUSE first.
 
 Core cycle budget
 -----------------

@@ -54,10 +54,10 @@ struct Offer {
 // Latency bound in ns from a frame's end at the receive pins to its last packet at the host, with every
 // receive credit returned at once (Rates, sizes and margins, section Received-frame latency)
 inline double delivery_bound(uint32_t bytes) {
-  const double core_cycle = 1000.0 / 75.0, link_word = 1000.0 / 78.125;
+  const double core_cycle = 1000.0 / 75.0, net_word = 1000.0 / (75.0 - 7.34);
   double commit = ((bytes + 3) / 4 + 20) * core_cycle;
   unsigned words = (bytes + 7) / 8 + 2;
-  return 500.0 + commit + (1024 + 3 * 193 + words) * link_word;
+  return 500.0 + commit + (1024 + 4 * 193 + words) * net_word;
 }
 
 // Send traffic kept sixteen deep on each enabled port
