@@ -181,7 +181,7 @@ Received frames are judged against the latency bound of the budget chapter (Rate
 * Delivery. Every frame of the window must reach the host by the window's close plus its bound `L(F)`. Where host credits flow freely (every long rate case), every frame must also reach the host within `L(F)` of its own end.
 * Share. With the partner sending back to back, the byte times from the first frame's end in the window to the last one's equal the wire bytes of the frames after the first, each 8 bytes of preamble and SFD, its frame with FCS, and a 12-byte gap. The frames that met their deadline are counted against that span, so the share is exactly 100 % when every frame arrives in time. It is judged only when the card sent no PAUSE frame in the window and the partner's queue was never found empty in the span, because either would slow the partner below line rate.
 
-`LongBase::judge_delivery(where, port, from, to, line_rate, within_bound)` prints two `figure` lines for each window: the counts, the share, the span and the window's edges, then the smallest and largest latency against the bound and, for comparison, the share by delivery times between the first and last frame that reached the host in the window. The long rate cases with received frames and the ports of `phy_stop_receive` that keep running use it. On release 2.0, `long_receive +receive_free_delay_ns=59650` delivers 99.38 to 99.40 % of line rate by delivery times, which a 99 % mark passes, and the judgement fails it on every port: 323 or 324 of the 325 frames of the window reach the host by its close plus the bound, and the largest latencies are 36.2 to 45.7 µs against 28.8 µs. That run also fails for the PAUSE frames that the backlog raises, one request a port late in the window, because on release 2.0 the PAUSE level is crossed once about one frame waits in the receive buffer.
+`LongBase::judge_delivery(where, port, from, to, line_rate, within_bound)` prints two `figure` lines for each window: the counts, the share, the span and the window's edges, then the smallest and largest latency against the bound and, for comparison, the share by delivery times between the first and last frame that reached the host in the window. The long rate cases with received frames and the ports of `phy_stop_receive` that keep running use it. On release 2.0, `long_receive +receive_free_delay_ns=59650` delivers 99.38 to 99.40 % of line rate by delivery times, which a 99 % mark passes, and the judgement fails it on every port: 324 of the 325 frames of the window reach the host by its close plus the bound, and the largest latencies are 36.2 to 45.7 µs against 35.2 µs. That run also fails for the PAUSE frames that the backlog raises, one request a port late in the window, because on release 2.0 the PAUSE level is crossed once about one frame waits in the receive buffer.
 
 ## Long runs
 
