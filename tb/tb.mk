@@ -17,7 +17,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 .PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
-        tb-long-vxlan tb-long-faults
+        tb-long-vxlan tb-long-jumbo tb-long-faults
 
 # Build the component self-tests
 tb-selftest-build:
@@ -195,6 +195,12 @@ TB_LONG_VXLAN_CASES := long_vxlan_256 long_vxlan_258 long_vxlan_64x16_receive lo
                        long_vxlan_flows_64 long_vxlan_flows_64_large long_vxlan_mix
 tb-long-vxlan: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_VXLAN_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=upgrade +timeout_us=20000,1)
+
+# Run the jumbo frame long cases of release 3.0, which need the jumbo image, outside CI
+TB_LONG_JUMBO_CASES := long_jumbo_64k long_jumbo_256 long_jumbo_mix long_jumbo_vxlan long_jumbo_receive pause_hold_jumbo \
+                       pause_hold_jumbo_ignored
+tb-long-jumbo: tb-long-build
+	@$(call tb_run_cases,$(TB_LONG_JUMBO_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=jumbo +timeout_us=20000,1)
 
 # Planted faults that the long-run checks must catch, on short windows
 TB_LONG_FAULTS := \

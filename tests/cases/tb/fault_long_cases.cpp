@@ -35,12 +35,7 @@ class FaultBase : public LongBase {
   void keep_partners(Bench& bench) {
     for (unsigned p = 0; p < 4; ++p) {
       if (!partner_on_[p] || (paused_[p] && !ignores_pause_[p]) || bench.phy_receive[p].size() >= 16) continue;
-      cases::ReceiveFrame spec;
-      unsigned count = unsigned(offers_[p].size());
-      spec.vlan = count % 2;
-      spec.payload = 1460;
-      spec.seed = uint8_t(count * 7 + p);
-      offer(bench, p, cases::build_received(spec), !bad_fcs_next_[p]);
+      offer(bench, p, partner_frame(p), !bad_fcs_next_[p]);
       bad_fcs_next_[p] = false;
       if (loss_window_[p]) bench.scoreboard().allow_receive_drops(p, bench.phy_symbols_queued(p));
     }

@@ -28,6 +28,11 @@ struct RatePlan {
   unsigned new_flow_every = 0;
   bool encapsulated = false;
   bool mixed = false;
+  uint16_t mss = 1460;
+  uint16_t alternate_mss = 0;
+  bool jumbo_received = false;
+  unsigned depth = 16;
+  double drain_us = 1500.0;
 };
 
 class LongRateCase : public LongBase {
@@ -45,6 +50,10 @@ class LongRateCase : public LongBase {
     stream_.new_flow_every = plan.new_flow_every;
     stream_.encapsulated = plan.encapsulated;
     stream_.mixed = plan.mixed;
+    stream_.mss = plan.mss;
+    stream_.alternate_mss = plan.alternate_mss;
+    jumbo_received_ = plan.jumbo_received;
+    stream_.depth = plan.depth;
     stream_.flow_count = std::min(kFlows, std::max(64u, unsigned(bench.option("long_flows", double(kFlows)))));
     bench.progress(plan.title + format(", warm-up %.0f us, window %.0f us in %.0f parts", warmup_ / kUs, window_ / kUs,
                                        parts_));
@@ -84,7 +93,7 @@ class LongRateCase : public LongBase {
       report(b);
       return true;
     });
-    drain(1500 * kUs);
+    drain(plan.drain_us * kUs);
     if (plan.receive) {
       step("judging the received frames", [this](Bench& b, double) {
         for (unsigned p = 0; p < 4; ++p)
@@ -220,6 +229,45 @@ bench::ScenarioRegistration long_vxlan_flows_64_large(
 bench::ScenarioRegistration long_vxlan_mix(
     "long_vxlan_mix", rate({"long case: plain and encapsulated flows in turn on every port, 16 fragments of 256 bytes at odd alignment",
                             256, 16, false, false, true, false, 300.0, 4000.0, false, false, 0, false, true}));
+
+// Release 3.0: jumbo flows at MSS 8,960 (9,014-byte frames), 64 KB sends of sixteen 4,096-byte fragments at odd
+// alignment unless stated. A 64 KB send holds the wire for 529 us, so four are kept queued on each port, which
+// still takes 2.1 ms to drain.
+RatePlan jumbo(const std::string& title, unsigned fragment_bytes = 4096) {
+  RatePlan plan{"long case: " + title, fragment_bytes, 16, false, false, true, false};
+  plan.mss = 8960;
+  if (fragment_bytes == 4096) {
+    plan.depth = 4;
+    plan.drain_us = 3000.0;
+  }
+  return plan;
+}
+
+RatePlan jumbo_with(RatePlan plan, uint16_t alternate_mss, bool encapsulated, bool received) {
+  plan.alternate_mss = alternate_mss;
+  plan.encapsulated = encapsulated;
+  plan.receive = received;
+  plan.jumbo_received = received;
+  return plan;
+}
+
+bench::ScenarioRegistration long_jumbo_64k(
+    "long_jumbo_64k", rate(jumbo("jumbo flows, 64 KB sends of sixteen fragments at odd alignment, MSS 8,960")));
+bench::ScenarioRegistration long_jumbo_256(
+    "long_jumbo_256", rate(jumbo("jumbo flows, sixteen 256-byte fragments a send at odd alignment, one 4,150-byte frame a send",
+                                 256)));
+bench::ScenarioRegistration long_jumbo_mix(
+    "long_jumbo_mix", rate(jumbo_with(jumbo("jumbo flows at MSS 8,960 and 1,500-MTU flows at MSS 1,460 in turn on every port, "
+                                            "64 KB sends of sixteen fragments at odd alignment"),
+                                      1460, false, false)));
+bench::ScenarioRegistration long_jumbo_vxlan(
+    "long_jumbo_vxlan", rate(jumbo_with(jumbo("encapsulated jumbo flows at MSS 8,960 (inner 8,910), 64 KB sends of sixteen "
+                                              "fragments at odd alignment"),
+                                        0, true, false)));
+bench::ScenarioRegistration long_jumbo_receive(
+    "long_jumbo_receive", rate(jumbo_with(jumbo("jumbo flows, 64 KB sends at MSS 8,960, and 9,022-byte frames received back "
+                                                "to back on every port"),
+                                          0, false, true)));
 
 // A host lane is corrupted or slipped while every port sends at line rate.
 class RetrainCase : public LongBase {

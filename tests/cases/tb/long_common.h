@@ -60,7 +60,7 @@ inline double delivery_bound(uint32_t bytes) {
   return 500.0 + commit + (1024 + 4 * 193 + words) * net_word;
 }
 
-// Send traffic kept sixteen deep on each enabled port
+// Send traffic kept sixteen deep on each enabled port, or `depth` deep
 class SendStream {
  public:
   unsigned fragment_bytes = 256;
@@ -74,13 +74,18 @@ class SendStream {
   unsigned new_flow_every = 0;
   bool encapsulated = false;
   bool mixed = false;
+  uint16_t alternate_mss = 0;
+  unsigned depth = 16;
   bool enabled[4] = {true, true, true, true};
 
   // The large header is IPv6 with a VLAN tag and 40 bytes of TCP options, 118 bytes and a fill of 31 words.
   // An encapsulated flow has the 54-byte inner IPv4 header and 50 outer bytes, a fill of 28 words, or with large
   // headers the 114-byte inner IPv6 header with 40 bytes of TCP options and no VLAN tag, a fill of 43 words.
+  // With `alternate_mss` set, flows 14 to 17 are plain flows at that MSS, sent in turn with flows 10 to 13.
   tso::Template flow_template(uint16_t flow) const {
-    if (encapsulated || (mixed && flow >= 14 && flow < 18))
+    bool second = flow >= 14 && flow < 18;
+    if (alternate_mss != 0 && second) return cases::flow_template(flow, false, false, 0, 0, alternate_mss);
+    if (encapsulated || (mixed && second))
       return cases::encapsulated_template(flow, large_headers, 0, large_headers ? 40 : 0, mss);
     return large_headers ? cases::flow_template(flow, true, true, 0, 40, mss) : cases::flow_template(flow, false, false, 0, 0, mss);
   }
@@ -91,8 +96,8 @@ class SendStream {
       last_flow_ = uint16_t(flow_count - 1);
     } else {
       for (unsigned p = 0; p < 4; ++p) bench.write_template(uint16_t(10 + p), flow_template(uint16_t(10 + p)));
-      for (unsigned p = 0; mixed && p < 4; ++p) bench.write_template(uint16_t(14 + p), flow_template(uint16_t(14 + p)));
-      last_flow_ = mixed ? 17 : 13;
+      for (unsigned p = 0; in_turn() && p < 4; ++p) bench.write_template(uint16_t(14 + p), flow_template(uint16_t(14 + p)));
+      last_flow_ = in_turn() ? 17 : 13;
     }
     bench.check_register(cases::kTemplateWindow + 0x100 * last_flow_, flow_template(last_flow_).words[0],
                          "last template's control word");
@@ -103,7 +108,7 @@ class SendStream {
     for (bool posted = true; posted;) {
       posted = false;
       for (unsigned p = 0; p < 4; ++p) {
-        if (!enabled[p] || bench.scoreboard().outstanding(p) >= 16) continue;
+        if (!enabled[p] || bench.scoreboard().outstanding(p) >= depth) continue;
         post(bench, p);
         posted = true;
       }
@@ -114,7 +119,7 @@ class SendStream {
     tso::Descriptor d;
     uint32_t index = sends_[p]++;
     d.send_id = uint16_t(index);
-    d.flow = all_flows ? uint16_t((p * flow_count / 4 + index) % flow_count) : uint16_t(10 + p + (mixed && index % 2 ? 4 : 0));
+    d.flow = all_flows ? uint16_t((p * flow_count / 4 + index) % flow_count) : uint16_t(10 + p + (in_turn() && index % 2 ? 4 : 0));
 
     // Alternate eight flows in rotation with flows not sent before, which keeps a reused flow in the entry next to be replaced
     if (all_flows && reused_flows) {
@@ -146,6 +151,7 @@ class SendStream {
     bench.post_send(p, d);
   }
 
+  bool in_turn() const { return mixed || alternate_mss != 0; }
   uint32_t posted(unsigned p) const { return sends_[p]; }
   unsigned templates_written() const { return templates_written_; }
 
@@ -216,18 +222,21 @@ class LongBase : public cases::StepCase {
     return false;
   }
 
-  // Maximum-size frames back to back on every receiving port, 1,514 and 1,518 bytes in turn.
+  // Maximum-size frames back to back on every receiving port
   void keep_receiving(Bench& bench) {
-    for (unsigned p = 0; p < 4; ++p) {
-      while (receive_on_[p] && bench.phy_receive[p].size() < 4000) {
-        cases::ReceiveFrame spec;
-        unsigned count = unsigned(offers_[p].size());
-        spec.vlan = count % 2;
-        spec.payload = 1460;
-        spec.seed = uint8_t(count * 7 + p);
-        offer(bench, p, cases::build_received(spec));
-      }
-    }
+    for (unsigned p = 0; p < 4; ++p)
+      while (receive_on_[p] && bench.phy_receive[p].size() < 4000) offer(bench, p, partner_frame(p));
+  }
+
+  // Build a partner's next frame: 1,514 and 1,518 bytes in turn, or with `jumbo_received_` a tagged
+  // 9,000-byte IP packet, 9,018 bytes (9,022 with FCS) every time.
+  std::vector<uint8_t> partner_frame(unsigned p) const {
+    cases::ReceiveFrame spec;
+    unsigned count = unsigned(offers_[p].size());
+    spec.vlan = jumbo_received_ || count % 2;
+    spec.payload = jumbo_received_ ? 8960 : 1460;
+    spec.seed = uint8_t(count * 7 + p);
+    return cases::build_received(spec);
   }
 
   // Queue a frame at a partner with a 12-byte gap after it, and keep its place for the delivery judgement.
@@ -413,6 +422,7 @@ class LongBase : public cases::StepCase {
         bench.check_register(port_register(p, 0x28), 0, "RX_DROPPED" + port);
         bench.check_register(port_register(p, 0x2C), 0, "RX_FCS_ERRORS" + port);
         bench.check_register(port_register(p, 0x34), 0, "PAUSE_SENT" + port);
+        bench.check_rx_oversize(p);
       }
     }
     bench.check_register(0x010, trainings, "LINK_TRAININGS");
@@ -443,6 +453,7 @@ class LongBase : public cases::StepCase {
   bool posting_ = false;
   bool receiving_ = false;
   bool receive_on_[4] = {true, true, true, true};
+  bool jumbo_received_ = false;
   std::vector<Offer> offers_[4];
   std::vector<Span> spans_[4];
   double last_frame_[4] = {};

@@ -17,8 +17,17 @@ using namespace long_run;
 // the MAC transmitters are busy with send frames, so a PAUSE frame can wait behind a whole send frame.
 class PauseHoldCase : public LongBase {
  public:
-  PauseHoldCase(Bench& bench, bool ignored) : LongBase(bench, 100.0) {
+  PauseHoldCase(Bench& bench, bool ignored, bool jumbo = false) : LongBase(bench, 100.0) {
     cycles_ = std::max(1u, unsigned(bench.option("pause_cycles", 5.0)));
+
+    // Jumbo frames both ways: 64 KB sends at MSS 8,960 and 9,018-byte frames received, so that a PAUSE
+    // frame can wait behind a 9,014-byte send frame.
+    if (jumbo) {
+      stream_.mss = 8960;
+      stream_.fragment_bytes = 4096;
+      stream_.depth = 4;
+      jumbo_received_ = true;
+    }
     hold_ = bench.option("pause_hold_us", 40.0) * kUs;
     unsigned ignoring = unsigned(bench.option("ignore_pause_port", 3.0)) % 4;
     if (ignored) ignores_pause_[ignoring] = announced_[ignoring] = true;
@@ -43,6 +52,7 @@ class PauseHoldCase : public LongBase {
     bench.progress(format("PAUSE hold case: host receive credits withheld %.0f times until every port has sent PAUSE, "
                           "while every port sends at line rate and receives maximum frames back to back",
                           cycles_) +
+                   (jumbo ? ", jumbo frames both ways" : "") +
                    (ignored ? ", the partner of port 3 ignores PAUSE" : ", every partner honors PAUSE"));
     bring_up();
     step("sends and received frames on every port", [this](Bench&, double) {
@@ -90,12 +100,12 @@ class PauseHoldCase : public LongBase {
       for (bool& on : partner_on_) on = false;
       return true;
     });
-    wait("", 100 * kUs, [](Bench& b) {
+    wait("", 200 * kUs, [](Bench& b) {
       for (unsigned p = 0; p < 4; ++p)
         if (!b.phy_receive[p].empty()) return false;
       return true;
     });
-    drain(1000 * kUs);
+    drain((jumbo ? 3000 : 1000) * kUs);
     step("checking counters", [this](Bench& b, double) {
       check_counters(b, false, 1, 0);
       check_host_link(b, 0);
@@ -123,18 +133,13 @@ class PauseHoldCase : public LongBase {
     uint32_t frames = 0, dropped = 0, fcs_errors = 0, pauses_sent = 0;
   };
 
-  // Queue the next frame when the one on the wire is nearly out, 1,514 and 1,518 bytes in turn. A
+  // Queue the next frame when the one on the wire is nearly out. A
   // partner that honors PAUSE queues nothing once a PAUSE frame has ended, so it starts at most the
   // frame that it queued within 16 byte times before.
   void keep_partners(Bench& bench) {
     for (unsigned p = 0; p < 4; ++p) {
       if (!partner_on_[p] || (paused_[p] && !ignores_pause_[p]) || bench.phy_receive[p].size() >= 16) continue;
-      cases::ReceiveFrame spec;
-      unsigned count = unsigned(offers_[p].size());
-      spec.vlan = count % 2;
-      spec.payload = 1460;
-      spec.seed = uint8_t(count * 7 + p);
-      offer(bench, p, cases::build_received(spec));
+      offer(bench, p, partner_frame(p));
       if (announced_[p]) bench.scoreboard().allow_receive_drops(p, bench.phy_symbols_queued(p));
     }
   }
@@ -222,6 +227,12 @@ bench::ScenarioRegistration pause_hold("pause_hold", [](Bench& bench) {
 });
 bench::ScenarioRegistration pause_hold_ignored("pause_hold_ignored", [](Bench& bench) {
   return std::unique_ptr<bench::Scenario>(new PauseHoldCase(bench, true));
+});
+bench::ScenarioRegistration pause_hold_jumbo("pause_hold_jumbo", [](Bench& bench) {
+  return std::unique_ptr<bench::Scenario>(new PauseHoldCase(bench, false, true));
+});
+bench::ScenarioRegistration pause_hold_jumbo_ignored("pause_hold_jumbo_ignored", [](Bench& bench) {
+  return std::unique_ptr<bench::Scenario>(new PauseHoldCase(bench, true, true));
 });
 
 }  // namespace
