@@ -20,6 +20,7 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
 | `tb-jumbo-faults` | Runs `jumbo_receive` once for each planted change of a split received frame and for an oversize frame left out of the expected count, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
+| `tb-long-jumbo` | Runs the jumbo frame long cases of release 3.0 with production timers and `+image=jumbo`, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
 
@@ -203,6 +204,18 @@ Each rate case keeps every port sixteen sends deep, judges each port's gaps and 
 | `retrain_receive` | As `retrain_corrupt`, while every port receives 1,514 and 1,518-byte frames back to back. The partners of ports 0 to 2 honor PAUSE, and port 3's ignores it | As `retrain_corrupt`, and every delivered frame is correct. Frames lost with the link all started before the fault and are the excess of RX_FRAMES over the frames delivered, frames dropped later are counted in RX_DROPPED, and no port behind a partner that honors PAUSE drops a frame |
 | `retrain_host_lane` | As `retrain_receive`, but one of the card's lanes is inverted for 2 µs at the host receiver while a received-frame packet is on the wire, so that the host takes the link down | As `retrain_receive` |
 | `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. Every frame that ended at their pins in the window reaches the host by its close plus the latency bound, and a port that sent no PAUSE in the window delivers exactly line rate. The bound is not held against each frame, because host credits are withheld for part of the window. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
+| `pause_hold`, `pause_hold_ignored` | Every port sends at line rate and receives 1,514 and 1,518-byte frames back to back, while the host withholds its receive credits until every port has sent PAUSE, five times, each cycle shifted by a few microseconds. In `pause_hold_ignored` the partner of port 3 ignores PAUSE | Every port requests and releases PAUSE in every cycle, no frame is lost behind a partner that honors PAUSE, the frames lost behind the one that ignores it are RX_DROPPED, and RX_FRAMES plus RX_DROPPED equals the frames offered |
+
+The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cases.cpp` and run in `tb-long-jumbo` with `+image=jumbo`, so they fail unless VERSION bits 31:16 read 3. Their jumbo flows are IPv4 at MSS 8,960, 9,014-byte frames. A 64 KB send holds the wire for 529 µs, so four are kept queued on each port in place of sixteen.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `long_jumbo_64k` | 64 KB sends of sixteen 4,096-byte fragments at odd alignment, seven 9,014-byte frames and one of 2,870 a send | Line rate on every port |
+| `long_jumbo_256` | Sixteen 256-byte fragments a send at odd alignment on the jumbo flows, one 4,150-byte frame a send, sixteen sends queued | Line rate on every port |
+| `long_jumbo_mix` | 64 KB sends on jumbo flows and on 1,500-MTU flows (MSS 1,460) in turn on every port | Line rate on every port |
+| `long_jumbo_vxlan` | 64 KB sends on encapsulated jumbo flows, MSS 8,960 (inner MSS 8,910), 9,014-byte frames | Line rate on every port |
+| `long_jumbo_receive` | As `long_jumbo_64k`, while every port receives tagged 9,018-byte frames (9,022 with FCS) back to back | Line rate sending, and every received frame delivered within its bound at exactly line rate, no drop, no PAUSE, no CRC error |
+| `pause_hold_jumbo`, `pause_hold_jumbo_ignored` | As `pause_hold` and `pause_hold_ignored`, with 64 KB sends at MSS 8,960 and 9,018-byte frames received, so that a PAUSE frame can wait behind a 9,014-byte send frame | As `pause_hold` |
 
 | Option | Default | Meaning |
 |---|---|---|
