@@ -16,8 +16,8 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
-        tb-long-vxlan tb-long-faults
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
+        tb-long-vxlan tb-long-jumbo tb-long-faults
 
 # Build the component self-tests
 tb-selftest-build:
@@ -104,6 +104,32 @@ TB_VXLAN_CASES := vxlan_short vxlan_mixed vxlan_outer_fields vxlan_mss50 vxlan_i
 tb-vxlan: tb-build
 	@$(call tb_run_cases,$(TB_VXLAN_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=upgrade +timeout_us=4000,0)
 
+# Run the jumbo frame cases of release 3.0, which need the jumbo image and fail on earlier ones
+TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive jumbo_faults jumbo_rewrite
+tb-jumbo: tb-build
+	@$(call tb_run_cases,$(TB_JUMBO_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=jumbo +timeout_us=6000,0)
+
+# Planted changes of split received frames that the host's checks must catch, and an oversize
+# frame left out of the expected RX_OVERSIZE, each on jumbo_receive, outside CI
+TB_JUMBO_FAULTS := packet_index:+plant_frame_packet=index:3 more_bit:+plant_frame_packet=more:3 \
+                   length_bits:+plant_frame_packet=length:2 repeated_result:+plant_frame_packet=result:2 \
+                   lost_last_packet:+plant_frame_packet=last:2 packet_byte:+plant_frame_packet=byte:4 \
+                   oversize_uncounted:+plant_oversize_uncounted=1
+tb-jumbo-faults: tb-build
+	@cd $(TB_BUILD)/short && rm -f jumbo_fault_*.status && \
+	printf '%s\n' $(TB_JUMBO_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
+	  'entry=ENTRY; name=$${entry%%:*}; option=$${entry#*:}; echo "tb: planting $$name in jumbo_receive"; \
+	   ./tb_top +case=jumbo_receive +image=jumbo +timeout_us=6000 $$option > jumbo_fault_$$name.log 2>&1; \
+	   echo $$? > jumbo_fault_$$name.status'; \
+	failures=0; \
+	for entry in $(TB_JUMBO_FAULTS); do \
+	  name=$${entry%%:*}; \
+	  if [ "$$(cat jumbo_fault_$$name.status 2>/dev/null || echo 0)" = 0 ]; then echo "planted fault $$name: NOT caught"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL jumbo_fault_$$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_JUMBO_FAULTS)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
+
 # Run the flash case on a whole 4 KB sector, outside CI
 tb-flash-sector: tb-build
 	@echo "tb: running the flash case on a whole sector, log in $(TB_BUILD)/short/flash_sector.log"
@@ -169,6 +195,12 @@ TB_LONG_VXLAN_CASES := long_vxlan_256 long_vxlan_258 long_vxlan_64x16_receive lo
                        long_vxlan_flows_64 long_vxlan_flows_64_large long_vxlan_mix
 tb-long-vxlan: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_VXLAN_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=upgrade +timeout_us=20000,1)
+
+# Run the jumbo frame long cases of release 3.0, which need the jumbo image, outside CI
+TB_LONG_JUMBO_CASES := long_jumbo_64k long_jumbo_256 long_jumbo_mix long_jumbo_vxlan long_jumbo_receive pause_hold_jumbo \
+                       pause_hold_jumbo_ignored
+tb-long-jumbo: tb-long-build
+	@$(call tb_run_cases,$(TB_LONG_JUMBO_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=jumbo +timeout_us=20000,1)
 
 # Planted faults that the long-run checks must catch, on short windows
 TB_LONG_FAULTS := \

@@ -23,12 +23,16 @@ struct RatePlan {
   bool receive;
   double warmup_us = 300.0;
   double window_us = 4000.0;
-  bool receive_rate_checked = true;
   bool large_headers = false;
   bool reused_flows = false;
   unsigned new_flow_every = 0;
   bool encapsulated = false;
   bool mixed = false;
+  uint16_t mss = 1460;
+  uint16_t alternate_mss = 0;
+  bool jumbo_received = false;
+  unsigned depth = 16;
+  double drain_us = 1500.0;
 };
 
 class LongRateCase : public LongBase {
@@ -46,6 +50,10 @@ class LongRateCase : public LongBase {
     stream_.new_flow_every = plan.new_flow_every;
     stream_.encapsulated = plan.encapsulated;
     stream_.mixed = plan.mixed;
+    stream_.mss = plan.mss;
+    stream_.alternate_mss = plan.alternate_mss;
+    jumbo_received_ = plan.jumbo_received;
+    stream_.depth = plan.depth;
     stream_.flow_count = std::min(kFlows, std::max(64u, unsigned(bench.option("long_flows", double(kFlows)))));
     bench.progress(plan.title + format(", warm-up %.0f us, window %.0f us in %.0f parts", warmup_ / kUs, window_ / kUs,
                                        parts_));
@@ -85,7 +93,14 @@ class LongRateCase : public LongBase {
       report(b);
       return true;
     });
-    drain(1500 * kUs);
+    drain(plan.drain_us * kUs);
+    if (plan.receive) {
+      step("judging the received frames", [this](Bench& b, double) {
+        for (unsigned p = 0; p < 4; ++p)
+          judge_delivery(b, "port " + std::to_string(p) + " receive", p, start_, start_ + window_);
+        return true;
+      });
+    }
     step("checking counters", [this](Bench& b, double) {
       check_counters(b, plan_.receive, 1, 0);
       check_host_link(b, 0);
@@ -114,16 +129,12 @@ class LongRateCase : public LongBase {
         report_parts(bench, where + " send", spans_[p]);
         check_line_rate(bench, where + " send", p, spans_[p][0], target_);
       }
-      if (plan_.receive && plan_.receive_rate_checked) {
-        report_parts(bench, where + " receive", receive_spans_[p]);
-        check_share(bench, where + " receive, " + std::to_string(receive_spans_[p][0].frames) + " frames",
-                    receive_spans_[p][0].share(), 0.99);
+      if (plan_.receive) {
+        std::vector<Span> parts;
+        for (unsigned k = 0; k <= parts_; ++k)
+          parts.push_back(delivery_span(p, spans_[p][k].from, spans_[p][k].to));
+        report_parts(bench, where + " receive by delivery times", parts);
       }
-
-      // A delivery can wait a few microseconds behind other ports' frames, which a short window does not average out.
-      if (plan_.receive && !plan_.receive_rate_checked)
-        bench.progress(where + format(" receive: %.2f %% of line rate, not checked over a window this short",
-                                      100.0 * receive_spans_[p][0].share()));
     }
   }
 
@@ -166,58 +177,97 @@ bench::ScenarioRegistration long_flows_64(
     "long_flows_64", rate({"long case: single 64-byte sends over all 4,096 flows", 64, 1, false, true, true, false}));
 bench::ScenarioRegistration long_flows_64_large(
     "long_flows_64_large", rate({"long case: single 64-byte sends over all 4,096 flows with 118-byte headers", 64, 1, false,
-                                 true, true, false, 300.0, 4000.0, true, true}));
+                                 true, true, false, 300.0, 4000.0, true}));
 bench::ScenarioRegistration long_flows_reused_large(
     "long_flows_reused_large",
     rate({"long case: single 64-byte sends with 118-byte headers, eight reused flows a port between new ones", 64, 1, false,
-          true, true, false, 300.0, 4000.0, true, true, true}));
+          true, true, false, 300.0, 4000.0, true, true}));
 
 bench::ScenarioRegistration long_flows_reused_256(
     "long_flows_reused_256",
     rate({"long case: single 256-byte sends with 118-byte headers, eight reused flows a port between new ones", 256, 1, false,
-          true, true, false, 300.0, 4000.0, true, true, true}));
+          true, true, false, 300.0, 4000.0, true, true}));
 
 // A template write for a new flow every 64 sends on each port, the rate that the specification states
 bench::ScenarioRegistration long_template_writes(
     "long_template_writes",
     rate({"long case: single 256-byte sends, a new flow with its own template write every 64 sends on each port", 256, 1,
-          false, false, true, false, 300.0, 4000.0, true, false, false, 64}));
+          false, false, true, false, 300.0, 4000.0, false, false, 64}));
 
 // reduced form of long_64x16_receive for CI
 bench::ScenarioRegistration receive_load(
     "receive_load", rate({"receive load case: 16 fragments of 64 bytes a send, maximum frames received at line rate on every port",
-                          64, 16, false, false, true, true, 100.0, 300.0, false}));
+                          64, 16, false, false, true, true, 100.0, 300.0}));
 bench::ScenarioRegistration long_receive(
     "long_receive", rate({"long case: maximum frames received back to back on every port", 64, 1, false, false, false, true}));
 
 // Field upgrade: encapsulated flows at MSS 1,460 (inner 1,410), which the upgrade image must carry at the same rates
 bench::ScenarioRegistration long_vxlan_256(
     "long_vxlan_256", rate({"long case: encapsulated flows, 16 fragments of 256 bytes at odd alignment", 256, 16, false, false, true,
-                            false, 300.0, 4000.0, true, false, false, 0, true}));
+                            false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_258(
     "long_vxlan_258", rate({"long case: encapsulated flows, 5 fragments of 258 bytes at address 7 mod 8", 258, 5, true, false, true,
-                            false, 300.0, 4000.0, true, false, false, 0, true}));
+                            false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_64x16_receive(
     "long_vxlan_64x16_receive",
     rate({"long case: encapsulated flows, 16 fragments of 64 bytes a send, maximum frames received at line rate on every port", 64,
-          16, false, false, true, true, 300.0, 4000.0, true, false, false, 0, true}));
+          16, false, false, true, true, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_64x1_receive(
     "long_vxlan_64x1_receive",
     rate({"long case: encapsulated flows, single 64-byte sends, maximum frames received at line rate on every port", 64, 1, false,
-          false, true, true, 300.0, 4000.0, true, false, false, 0, true}));
+          false, true, true, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_256(
     "long_vxlan_flows_256", rate({"long case: single 256-byte sends over all 4,096 flows, every one encapsulated", 256, 1, false, true,
-                                  true, false, 300.0, 4000.0, true, false, false, 0, true}));
+                                  true, false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_64(
     "long_vxlan_flows_64", rate({"long case: single 64-byte sends over all 4,096 flows, every one encapsulated", 64, 1, false, true,
-                                 true, false, 300.0, 4000.0, true, false, false, 0, true}));
+                                 true, false, 300.0, 4000.0, false, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_flows_64_large(
     "long_vxlan_flows_64_large",
     rate({"long case: single 64-byte sends over all 4,096 flows, every one encapsulated with a 114-byte inner IPv6 header", 64, 1,
-          false, true, true, false, 300.0, 4000.0, true, true, false, 0, true}));
+          false, true, true, false, 300.0, 4000.0, true, false, 0, true}));
 bench::ScenarioRegistration long_vxlan_mix(
     "long_vxlan_mix", rate({"long case: plain and encapsulated flows in turn on every port, 16 fragments of 256 bytes at odd alignment",
-                            256, 16, false, false, true, false, 300.0, 4000.0, true, false, false, 0, false, true}));
+                            256, 16, false, false, true, false, 300.0, 4000.0, false, false, 0, false, true}));
+
+// Release 3.0: jumbo flows at MSS 8,960 (9,014-byte frames), 64 KB sends of sixteen 4,096-byte fragments at odd
+// alignment unless stated. A 64 KB send holds the wire for 529 us, so four are kept queued on each port, which
+// still takes 2.1 ms to drain.
+RatePlan jumbo(const std::string& title, unsigned fragment_bytes = 4096) {
+  RatePlan plan{"long case: " + title, fragment_bytes, 16, false, false, true, false};
+  plan.mss = 8960;
+  if (fragment_bytes == 4096) {
+    plan.depth = 4;
+    plan.drain_us = 3000.0;
+  }
+  return plan;
+}
+
+RatePlan jumbo_with(RatePlan plan, uint16_t alternate_mss, bool encapsulated, bool received) {
+  plan.alternate_mss = alternate_mss;
+  plan.encapsulated = encapsulated;
+  plan.receive = received;
+  plan.jumbo_received = received;
+  return plan;
+}
+
+bench::ScenarioRegistration long_jumbo_64k(
+    "long_jumbo_64k", rate(jumbo("jumbo flows, 64 KB sends of sixteen fragments at odd alignment, MSS 8,960")));
+bench::ScenarioRegistration long_jumbo_256(
+    "long_jumbo_256", rate(jumbo("jumbo flows, sixteen 256-byte fragments a send at odd alignment, one 4,150-byte frame a send",
+                                 256)));
+bench::ScenarioRegistration long_jumbo_mix(
+    "long_jumbo_mix", rate(jumbo_with(jumbo("jumbo flows at MSS 8,960 and 1,500-MTU flows at MSS 1,460 in turn on every port, "
+                                            "64 KB sends of sixteen fragments at odd alignment"),
+                                      1460, false, false)));
+bench::ScenarioRegistration long_jumbo_vxlan(
+    "long_jumbo_vxlan", rate(jumbo_with(jumbo("encapsulated jumbo flows at MSS 8,960 (inner 8,910), 64 KB sends of sixteen "
+                                              "fragments at odd alignment"),
+                                        0, true, false)));
+bench::ScenarioRegistration long_jumbo_receive(
+    "long_jumbo_receive", rate(jumbo_with(jumbo("jumbo flows, 64 KB sends at MSS 8,960, and 9,022-byte frames received back "
+                                                "to back on every port"),
+                                          0, false, true)));
 
 // A host lane is corrupted or slipped while every port sends at line rate.
 class RetrainCase : public LongBase {

@@ -16,8 +16,11 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-rate` | Builds with production timers and runs the rate case, which is not part of CI |
 | `tb-rate-small` | Runs the rate case with sixteen 64-byte fragments a send, then one, against 70 % of line rate, outside CI |
 | `tb-flash-sector` | Runs the flash case on all sixteen pages of its sector, outside CI (about 13 ms of simulated time) |
-| `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image |
+| `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
+| `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
+| `tb-jumbo-faults` | Runs `jumbo_receive` once for each planted change of a split received frame and for an oversize frame left out of the expected count, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
+| `tb-long-jumbo` | Runs the jumbo frame long cases of release 3.0 with production timers and `+image=jumbo`, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
 
@@ -31,16 +34,19 @@ Each run prints its progress with the simulated time and ends with a line `N pas
 | `+host_ppm=`, `+phy_ppm=` | 100 | Amplitude of the host clock and RXC drift |
 | `+drift_period_us=` | 300 | Period of the drift |
 | `+round_trip_ns=`, `+round_trip_spread_ns=` | 4000, 0 | Host read round trip and its random extra |
+| `+receive_free_delay_ns=` | 0 | Time from a packet's arrival at the host to the return of its receive credits. Four ports receiving 1,514 and 1,518-byte frames need 62.0 M credit words a second, and the host's 4,096 credit words go round in this delay plus about 6.6 µs in the card and on the link, so 59,650 holds delivery about 0.6 % below line rate |
 | `+rate_fragment_bytes=`, `+rate_fragments=`, `+rate_mss=` | 256, 16, 1460 | Sends of the rate case |
 | `+rate_warmup_us=`, `+rate_window_us=`, `+rate_target=` | 200, 1000, 1.0 or 0.70 | Rate measurement window and the share it must reach, 1.0 (line rate) for fragments of 256 bytes or more |
 | `+flash_pages=` | 2 | Pages of the update sector that the flash case programs and reads back whole, 2 (the first and last) or 16 |
 | `+flash_id=` | `ef4018` | JEDEC identification that the flash model returns |
-| `+image=` | none | Image, `shipping` or `upgrade`, whose rules judge the sends until a case reads VERSION, and which VERSION must then name |
+| `+image=` | none | Image, `shipping`, `upgrade` or `jumbo`, whose rules judge the sends and received frames until a case reads VERSION. VERSION must then name the shipping image (1) or the jumbo image (3) exactly, or for `upgrade` an image of 2 or more, which keeps every rule of the upgrade. The case then judges by the image that VERSION names |
 | `+flash_image=` | none | File whose first pages the `flash_update` case programs into the primary region, in place of a fixed pattern (`tb-flash-update` gives the upgrade's primary region) |
 
 ## Cases
 
-The model judges every send by the shipping image's rules unless `+image=upgrade` is given or the case reads VERSION first, as `reserved_bits` and the field upgrade cases do. With a plain template the two images give the same frames.
+The model judges every send and received frame by the shipping image's rules unless `+image` is given or the case reads VERSION first, as `reserved_bits`, the field upgrade cases and the jumbo cases do. With a plain template of at most 2,044 bytes (header length plus MSS) and received frames of at most 1,522 bytes, the three images give the same results. `short` and `flash` compare VERSION with `VERSION_VALUE` of the RTL package, which `tb_top.sv` passes to the bench, so they follow the image that the tree builds.
+
+Every port counter check also reads port offset 0x40 after VERSION. From release 3.0 (VERSION bits 31:16 of 3 or more) it is RX_OVERSIZE and must equal the frames sent to the port that the model drops as oversize, and before it the address is reserved and must read `0xFFFFFFFF`. `Bench::send_to_card` asks the model's `receive_frame` what becomes of each frame under the judging image: a delivered frame is expected at the host, and an oversize frame or one with a bad FCS is counted for the port's counter checks.
 
 Every case but `flash` checks each frame, status and received frame against the reference model, and ends with the port counters. The first eleven also run traffic both ways through the whole case.
 
@@ -99,11 +105,39 @@ The long cases of the upgrade are in `long_cases.cpp` and run in `tb-long-vxlan`
 | `long_vxlan_flows_64_large` | As `long_vxlan_flows_64` with a 114-byte inner IPv6 header (40 bytes of TCP options, no VLAN tag), a fill of 43 words | 70 % |
 | `long_vxlan_mix` | Plain and encapsulated flows in turn on every port, sixteen 256-byte fragments a send at odd alignment | Line rate |
 
+## Jumbo frame cases
+
+The jumbo cases read VERSION before they write a template, fail at once unless bits 31:16 read 3, and judge every send and every received frame against the model's jumbo image. They run on all four ports at once. Their templates sit at the release 3.0 limit, header length plus MSS of 9,014 bytes, or 9,018 with a VLAN tag: IPv4 at MSS 8,960, IPv6 at 8,940, IPv4 with 8 bytes of IP options and 12 of TCP options at 8,940, and IPv6 with a VLAN tag at 8,940. Each case ends with the port counters, BYTES_SENT, RX_FRAMES, RX_DROPPED, RX_FCS_ERRORS and RX_OVERSIZE included, against the statuses, the frames at the pins and the frames offered to the card. BYTES_SENT does not count the padding of a frame shorter than 60 bytes, so such a frame is measured by its IP header. Every encapsulated frame also gets the outer check of the field upgrade's cases.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `jumbo_send` | On every port a 65,536-byte send at MSS 8,960 in one fragment or sixteen, IPv6 sends of 8,939, 8,940, 8,947 and 17,880 bytes, one send at each alignment 0 to 7 of 9,000 to 16,091 bytes over the four jumbo flows, and two sixteen-fragment sends of 21,303 and 7,920 bytes with fragments of 1 to 4,097 bytes | Every frame bit-exact. Each 65,536-byte send leaves 7 frames of 9,018 bytes with FCS and one of 2,874 (7 x 8,960 and 2,816 payload bytes) |
+| `jumbo_mixed` | Port 0 alternates jumbo and 1,500-MTU sends of up to 20,000 bytes, the other ports mix them at random, while every port receives jumbo and short frames | Every frame and received frame bit-exact, at least six frames of each size on every port |
+| `jumbo_vxlan` | Encapsulated inner IPv4 at MSS 8,960 (inner MSS 8,910), inner IPv6 with TCP options and inner IPv4 with options at 9,014 bytes, and an encapsulated 1,500-MTU flow, among plain jumbo sends, with a 65,536-byte encapsulated send on every port | Every frame bit-exact and its outer fields right. Each encapsulated 65,536-byte send leaves 7 frames of 9,018 bytes with FCS and one of 3,274 |
+| `jumbo_limits` | On every port a send on each of the templates at the limit (VLAN IPv4 and VLAN IPv6 at 9,018, IPv6 and encapsulated IPv4 at 9,014) and one byte over it (VLAN IPv4 at 9,019, untagged IPv4, IPv6 and encapsulated IPv4 at 9,015), and the largest MSS field value, each between two legal sends. The VLAN IPv4 send of 17,921 bytes ends in a one-byte segment padded to 60 bytes | Each send over the limit rejected with zero segments and nothing on the wire, the sends at the limit bit-exact, at least three 9,022-byte frames with FCS on every port and none longer, the templates read back as written |
+| `jumbo_receive` | Jumbo sends on every port while each port receives frames of 9,014 and 9,018 bytes without FCS (tagged and untagged, IPv4 and IPv6, TCP and UDP), 9,019 and 9,022 bytes and one of 9,100 to 12,100 bytes, an oversize frame and a 9,018-byte frame with a bad FCS, frames at the packet edges (2,040, 2,041, 4,080, 4,081, 4,095, 4,096, 6,120, 6,121, 8,160, 8,161, 8,191 and 8,192 bytes), a jumbo frame with a bad TCP checksum and an IPv4 fragment, then random jumbo and short frames, some back to back | Every delivered frame bit-exact with the model's check result and packet headers, the oversize frames counted in RX_OVERSIZE only, the bad-FCS frame in RX_FCS_ERRORS, RX_DROPPED 0, at least 48 frames delivered in more than one packet |
+| `jumbo_faults` | Traffic both ways, most of it jumbo frames. RXC 2 stops while port 2 sends a jumbo frame with reads outstanding and receives one, two sends are posted to the held port, and RXC restarts before the completions arrive. Then, with host posts held, a lane of the card is inverted at the host for 2 µs while a later packet of a split received frame is on the wire | Every accepted send ends with one status, no frame at the pins is cut or ended with TX_ER, port 2 is released and runs again, the link trains once more (LINK_TRAININGS 2, LINK_FAULTS 1), frames after the faults bit-exact, RX_FRAMES between the frames delivered and those plus the frames allowed to be lost, RX_DROPPED 0 |
+| `jumbo_rewrite` | Flow 9 rewritten from IPv4 at MSS 8,960 to a VLAN tag at MSS 1,460 under a 65,536-byte send on port 1, and back under one on port 2, with sends of flow 9 queued behind each, while ports 0 and 3 send and every port receives | The running send keeps its template for every segment, each queued send uses one template whole (either is accepted), sends posted after the rewrite use the new one |
+
+`tb-jumbo-faults` plants one change at a time in the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). Each run of `jumbo_receive` must fail.
+
+| Planted change | Check that must catch it |
+|---|---|
+| `index`, a later packet's index stepped by one | Index sequence |
+| `more`, the more bit cleared on a packet that has it | More bit, then a packet with no frame open |
+| `length`, length bits 13:12 cleared | Repeated length, payload words, model header |
+| `result`, a check result bit flipped in a later packet | Repeated port, length and result |
+| `last`, a frame's last packet dropped | A new frame before the last one ended |
+| `byte`, a payload byte of a later packet flipped | The scoreboard's frame bytes |
+| `+plant_oversize_uncounted=1` | RX_OVERSIZE against the oversize frames sent |
+
 ## Host link model
 
 The host transmitter serializes each 40-bit cycle word on ten lanes at 500 Mb/s with an edge-aligned 250 MHz clock. The clock drifts sinusoidally against the card's 25 MHz reference, each lane has its own static delay, and each lane edge moves by a small random amount so that the card's delay sweep finds real eye edges. The host receiver samples the card's lanes a quarter clock period after each edge of the card's clock, then finds bit slip, block boundary and lane skew from the alignment pattern alone.
 
 Both directions follow the training, marker, credit and epoch rules of the interface specification. The first marker after training is at block 1,024 and carries count 0. Completions leave after the round trip plus a random extra, so they return out of order when the extra is non-zero. Received statuses that the host already holds are ignored, as the specification allows after a retrain.
+
+A received frame reaches the host as one or more received-frame packets. Packet `k` of a frame of `F` bytes carries bytes `2,040k` on, 255 payload words for every packet but the last, and its header repeats the port, the frame length (bits 45:34 and, for bits 13:12, bits 25:24) and the check result, with the index in bits 23:21 and bit 20 set while more packets follow. The host puts each port's frame together from its packets, takes receive credits for every packet, and fails the run when a frame's first packet does not have index 0, an index is skipped or repeated, a port starts a new frame before its last one ended, a later packet does not repeat packet 0's port, length and result, the more bit is wrong, the payload words do not match the bytes the packet carries, bits 19:8 are not zero, the length is 0 or above 9,018 bytes, or a header differs in any bit from the model's header (`tso::receive_packets`). Packets of other ports, statuses and read requests may come between. When training starts, a frame of which the host holds only some packets is dropped and counted. After training, each port's packets with an index above 0 are discarded and counted up to its first packet with index 0, because the rest of a frame cut by the link loss can still follow, and from there the rules above hold again. Only a whole frame goes to the scoreboard, which compares its bytes and check result with the model's, in port order.
 
 The host fails the run on a bad CRC-8 or CRC-32, a missing or wrong marker, an unknown type, a card that exceeds its receive-buffer or read-request credits or frees more posted credits than were used, a tag reused while outstanding, and a read outside every open fragment of its port. A link fault is a failure unless the case has announced it.
 
@@ -126,7 +160,7 @@ The flash case was seen to fail on four bad inputs, each in a copy of the tree o
 
 The SRAM model is a 512K x 36 pipelined part with no dead cycles between reads and writes. An address clocked at edge n returns its data 2.5 ns after edge n+1 for capture at edge n+2, write data is taken at edge n+2, and byte enables are taken with the address. Parity bits are stored as written. The model fails the run on a read of a word that was never written, and when the bus differs from what it drives in a read window.
 
-Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. A frame with EtherType 0x8808 is a MAC control frame. It is counted for the port, must be a well-formed 64-byte PAUSE frame from the port's MAC address, and does not go to the scoreboard. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it.
+Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. A frame with EtherType 0x8808 is a MAC control frame. It is counted for the port, must be a well-formed 64-byte PAUSE frame from the port's MAC address, and does not go to the scoreboard. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it. The symbols carry no length limit, so a case sends frames of any length, 9,022 bytes and beyond included.
 
 Each PHY model also counts TXC byte times and records every frame's first byte time and length. At each TX_EN fall it samples whether the port's transmit FIFO holds a whole further frame (`read_available` of `port_mac.transmit_fifo`, which counts committed words only, and a frame is committed whole), the one internal signal that the testbench reads. The netlist builds have no such name and record nothing, so a line-rate judgement there fails.
 
@@ -141,11 +175,20 @@ A PAUSE frame goes out after the frame on the wire and ahead of any queued send,
 
 `Bench::judge_line_rate(where, port, from, to, target)` does both and prints two `figure` lines for each window. The rate case, every long rate case, the windows of `retrain_corrupt`, `retrain_slip` and `phy_stop_rate` on the ports that keep running, and the `phy` self-test use it. The `phy` self-test puts a PAUSE frame between two of PHY 0's frames, and the self-tests `phy_gap_long` and `phy_gap_pause` plant one 13-byte gap in PHY 0's source, after a send frame or after the PAUSE frame, and must fail it.
 
+## Received-frame judgement
+
+Received frames are judged against the latency bound of the budget chapter (Rates, sizes and margins, section Received-frame latency), over a window at the receive pins. The case times each frame's end at the pins, when the partner's PHY model has taken the frame's last FCS symbol, and its arrival at the host, when the host model takes its packet, both to the host cycle of 8 ns. A frame belongs to the window when its FCS ends in it.
+
+* Delivery. Every frame of the window must reach the host by the window's close plus its bound `L(F)`. Where host credits flow freely (every long rate case), every frame must also reach the host within `L(F)` of its own end.
+* Share. With the partner sending back to back, the byte times from the first frame's end in the window to the last one's equal the wire bytes of the frames after the first, each 8 bytes of preamble and SFD, its frame with FCS, and a 12-byte gap. The frames that met their deadline are counted against that span, so the share is exactly 100 % when every frame arrives in time. It is judged only when the card sent no PAUSE frame in the window and the partner's queue was never found empty in the span, because either would slow the partner below line rate.
+
+`LongBase::judge_delivery(where, port, from, to, line_rate, within_bound)` prints two `figure` lines for each window: the counts, the share, the span and the window's edges, then the smallest and largest latency against the bound and, for comparison, the share by delivery times between the first and last frame that reached the host in the window. The long rate cases with received frames and the ports of `phy_stop_receive` that keep running use it. On release 2.0, `long_receive +receive_free_delay_ns=59650` delivers 99.38 to 99.40 % of line rate by delivery times, which a 99 % mark passes, and the judgement fails it on every port: 324 of the 325 frames of the window reach the host by its close plus the bound, and the largest latencies are 36.2 to 45.7 µs against 35.2 µs. That run also fails for the PAUSE frames that the backlog raises, one request a port late in the window, because on release 2.0 the PAUSE level is crossed once about one frame waits in the receive buffer.
+
 ## Long runs
 
 The long cases run with production timers and are not part of CI. `make -f tb/tb.mk tb-long` builds them in `build/tb/long`, together with `link_word_check.sv`, and runs them four at a time. `make full` runs them too. The build adds one check to the card: a module bound into the link transmitter fails the run when a packet word slot finds no word waiting once its packet has started, and passes each packet that ends complete. The host model counts every CRC-8 and CRC-32 error it sees. Each rate case and the PHY stop cases require none, and the retrain cases report the count.
 
-Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. Received frames are timed by their delivery at the host. After the window the case drains, checks every frame and status against the model and reads the port and link counters.
+Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. After the window the case drains, checks every frame and status against the model, judges every received frame of the window as described above, and reads the port and link counters.
 
 | Case | What happens | What must hold |
 |---|---|---|
@@ -160,7 +203,19 @@ Each rate case keeps every port sixteen sends deep, judges each port's gaps and 
 | `phy_stop_rate` | At line rate, RXC of port 2 stops, two sends are posted to the held port, then RXC restarts | Every open send of port 2 ends, the other ports keep line rate, port 2 sends again after its release |
 | `retrain_receive` | As `retrain_corrupt`, while every port receives 1,514 and 1,518-byte frames back to back. The partners of ports 0 to 2 honor PAUSE, and port 3's ignores it | As `retrain_corrupt`, and every delivered frame is correct. Frames lost with the link all started before the fault and are the excess of RX_FRAMES over the frames delivered, frames dropped later are counted in RX_DROPPED, and no port behind a partner that honors PAUSE drops a frame |
 | `retrain_host_lane` | As `retrain_receive`, but one of the card's lanes is inverted for 2 µs at the host receiver while a received-frame packet is on the wire, so that the host takes the link down | As `retrain_receive` |
-| `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. A port that sent no PAUSE in the window delivers at least 99 % of line rate, and for one that did, whose partner then offered less, every frame offered in the window must be delivered instead. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
+| `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. Every frame that ended at their pins in the window reaches the host by its close plus the latency bound, and a port that sent no PAUSE in the window delivers exactly line rate. The bound is not held against each frame, because host credits are withheld for part of the window. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
+| `pause_hold`, `pause_hold_ignored` | Every port sends at line rate and receives 1,514 and 1,518-byte frames back to back, while the host withholds its receive credits until every port has sent PAUSE, five times, each cycle shifted by a few microseconds. In `pause_hold_ignored` the partner of port 3 ignores PAUSE | Every port requests and releases PAUSE in every cycle, no frame is lost behind a partner that honors PAUSE, the frames lost behind the one that ignores it are RX_DROPPED, and RX_FRAMES plus RX_DROPPED equals the frames offered |
+
+The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cases.cpp` and run in `tb-long-jumbo` with `+image=jumbo`, so they fail unless VERSION bits 31:16 read 3. Their jumbo flows are IPv4 at MSS 8,960, 9,014-byte frames. A 64 KB send holds the wire for 529 µs, so four are kept queued on each port in place of sixteen.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `long_jumbo_64k` | 64 KB sends of sixteen 4,096-byte fragments at odd alignment, seven 9,014-byte frames and one of 2,870 a send | Line rate on every port |
+| `long_jumbo_256` | Sixteen 256-byte fragments a send at odd alignment on the jumbo flows, one 4,150-byte frame a send, sixteen sends queued | Line rate on every port |
+| `long_jumbo_mix` | 64 KB sends on jumbo flows and on 1,500-MTU flows (MSS 1,460) in turn on every port | Line rate on every port |
+| `long_jumbo_vxlan` | 64 KB sends on encapsulated jumbo flows, MSS 8,960 (inner MSS 8,910), 9,014-byte frames | Line rate on every port |
+| `long_jumbo_receive` | As `long_jumbo_64k`, while every port receives tagged 9,018-byte frames (9,022 with FCS) back to back | Line rate sending, and every received frame delivered within its bound at exactly line rate, no drop, no PAUSE, no CRC error |
+| `pause_hold_jumbo`, `pause_hold_jumbo_ignored` | As `pause_hold` and `pause_hold_ignored`, with 64 KB sends at MSS 8,960 and 9,018-byte frames received, so that a PAUSE frame can wait behind a 9,014-byte send frame | As `pause_hold` |
 
 | Option | Default | Meaning |
 |---|---|---|
@@ -178,4 +233,4 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 
 `make -f tb/tb.mk tb-long-faults` runs each planted fault on a short window and fails unless every one is caught.
 
-A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the counters and the host's CRC count. Its receive rate is printed but not checked, because a delivery can wait a few microseconds behind other ports' frames and a window this short does not average that out.
+A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the delivery of the window's received frames as the long cases do, the counters and the host's CRC count.
