@@ -103,7 +103,7 @@ names=(
 mutants=(
   "s/if (!last) flags &= uint8_t(~(kPush | kFinish));/if (!last) flags \&= uint8_t(~kFinish);/"
   "s/return sum == descriptor.total_length;/return sum >= descriptor.total_length;/"
-  "s/header_length + mss > template_limit(image)/header_length + mss > template_limit(image) + 1/"
+  "s/header_length + mss > template_limit(image, /header_length + mss > 1 + template_limit(image, /"
   "s/length == 0 ? kMaximumSend : length/length/"
   "s/if (frame.size() < kMinimumFrame) frame.resize(kMinimumFrame, 0);//"
   "s/(descriptor.ip_id + k) \& 0xFFFF/descriptor.ip_id/"

@@ -77,7 +77,7 @@ No pin resets the core, sram or gtx domain alone, one rx domain without holding 
 
 ## Field upgrade cases
 
-The field upgrade's cases read VERSION before they write a template, judge every send against the upgrade image, and fail at once when VERSION bits 31:16 do not read 2. `tb-vxlan` passes `+image=upgrade`, so the run also fails if VERSION names the shipping image. Besides the model's frames, every encapsulated frame at the pins is checked on its own: outer bytes 20 and 21 are `0x40 0x00`, the outer IPv4 total length and UDP length match the frame, the UDP checksum is zero, the outer IPv4 header sums to `0xFFFF`, the inner header has no VLAN tag, the outer identification equals the inner one for an inner IPv4 flow, and the next segment of a send steps the outer identification by one. Each case then reads every port counter, BYTES_SENT included, against the statuses and the frames seen at the pins.
+The field upgrade's cases read VERSION before they write a template, judge every send against the image that it names, and fail at once when VERSION bits 31:16 read less than 2. Release 3.0 (3) keeps every rule of the upgrade, so they pass there too. `tb-vxlan` passes `+image=upgrade`, so the run also fails if VERSION names the shipping image. Besides the model's frames, every encapsulated frame at the pins is checked on its own: outer bytes 20 and 21 are `0x40 0x00`, the outer IPv4 total length and UDP length match the frame, the UDP checksum is zero, the outer IPv4 header sums to `0xFFFF`, the inner header has no VLAN tag, the outer identification equals the inner one for an inner IPv4 flow, and the next segment of a send steps the outer identification by one. Each case then reads every port counter, BYTES_SENT included, against the statuses and the frames seen at the pins.
 
 | Case | What happens | What must hold |
 |---|---|---|
