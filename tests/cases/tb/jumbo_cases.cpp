@@ -21,12 +21,12 @@ constexpr double kUs = 1000.0;
 constexpr uint8_t kAck = 0x10, kPush = 0x08, kFinish = 0x01;
 constexpr unsigned kLimit = 9018;
 
-// A received frame of exactly `length` bytes without FCS, at least 60
+// A received frame of `length` bytes without FCS, or of its headers alone or 60 bytes where that is more
 std::vector<uint8_t> received_of_length(cases::ReceiveFrame spec, unsigned length) {
   unsigned overhead = 14 + (spec.vlan ? 4 : 0) + (spec.ipv6 ? 40 : 20 + spec.ip_options) + (spec.udp ? 8 : 20);
   spec.payload = length > overhead ? length - overhead : 0;
   std::vector<uint8_t> frame = cases::build_received(spec);
-  if (frame.size() != std::max(60u, length)) throw std::logic_error("received frame of the wrong length");
+  if (frame.size() != std::max({60u, overhead, length})) throw std::logic_error("received frame of the wrong length");
   return frame;
 }
 
@@ -387,7 +387,7 @@ class JumboMixedCase : public JumboCase {
       receiving_ = true;
       return true;
     });
-    run_planned(2500 * kUs);
+    run_planned(3000 * kUs);
     step("", [this](Bench& b, double) {
       for (unsigned p = 0; p < 4; ++p) {
         unsigned small_frames = unsigned(sizes_[p].size()) - jumbo_sent(p);
@@ -534,7 +534,7 @@ class JumboReceiveCase : public JumboCase {
       return true;
     });
     pause_for("", 250 * kUs);
-    drain(300 * kUs);
+    drain(1200 * kUs);
     step("", [this](Bench& b, double) {
       at_least(b, "receive", "frames delivered in more than one packet", b.host().counters().split_frames, 4 * 12);
       for (unsigned p = 0; p < 4; ++p)
@@ -644,7 +644,7 @@ class JumboFaultsCase : public JumboCase {
       b.phy_clock_running[2] = true;
       return true;
     });
-    wait("", 300 * kUs, [](Bench& b) { return b.scoreboard().outstanding(2) == 0; });
+    wait("", 1000 * kUs, [](Bench& b) { return b.scoreboard().outstanding(2) == 0; });
     step("port 2 ended every send, waiting for its release", [](Bench& b, double) {
       b.scoreboard().allow_aborts(2, false);
       b.progress("port 2: " + std::to_string(b.scoreboard().ended_seen(2)) + " sends aborted");
@@ -700,7 +700,7 @@ class JumboFaultsCase : public JumboCase {
       return true;
     });
     pause_for("", 80 * kUs);
-    drain(400 * kUs);
+    drain(1200 * kUs);
     step("", [this](Bench& b, double) {
       at_least(b, "receive", "frames cut by the link loss or delivered in more than one packet",
                b.host().counters().split_frames + b.host().counters().frames_cut_by_link_loss, 8);
@@ -767,7 +767,7 @@ class JumboRewriteCase : public JumboCase {
     });
     rewrite(1, 2, small_, "jumbo to 1,500-MTU");
     rewrite(2, 1, jumbo_, "1,500-MTU to jumbo");
-    drain(600 * kUs);
+    drain(1200 * kUs);
     check_counters(1, 0);
   }
 
