@@ -6,7 +6,7 @@
 # that the IP packet stays within 9,000 bytes, and it delivers received frames of up to 9,018
 # bytes without FCS, tagged or not. Every expected frame is calculated here
 # from the Interface of the segmentation offload card (sections Send descriptor, Flow template,
-# Encapsulation and Link packets), with the frame and send helpers of vxlan_cases.py in this
+# Encapsulation and Packets), with the frame and send helpers of vxlan_cases.py in this
 # folder, zlib's CRC-32 and plain ones'-complement sums, never with the C++ model. Host memory is
 # one fill byte with a marker byte at each segment edge, so that each checksum can be followed by
 # hand from the sums written as comments. With --check it compares the committed case files
