@@ -168,6 +168,14 @@ void Bench::start() {
     host_->plant_frame_packet(planted.substr(0, colon), colon == std::string::npos ? 1 : unsigned(std::atoi(planted.c_str() + colon + 1)));
   }
 
+  // planted break of the host's rule for received frames after training
+  std::string rule = option("plant_training_rule", std::string());
+  if (rule == "keep_partial" || rule == "keep_later") {
+    host_->plant_training_rule(rule);
+  } else if (!rule.empty()) {
+    checks_.fail("setup", "+plant_training_rule=" + rule + " names no planted change, use keep_partial or keep_later");
+  }
+
   // leave the nth oversize frame out of the expected RX_OVERSIZE
   oversize_uncounted_ = unsigned(option("plant_oversize_uncounted", 0.0));
 
@@ -582,6 +590,14 @@ void sram_control_read_seen(int address, double now) {
 }
 
 int tb_reset_hold(double now) { return Bench::instance().reset_hold(now); }
+
+void transmit_copy(int port, int state, double now) {
+  Bench& bench = Bench::instance();
+  bench.set_now(now);
+  bench.transmit_copy(unsigned(port), state != 0);
+}
+
+int tb_plant_copy_kept() { return int(Bench::instance().option("plant_copy_kept", -1.0)); }
 
 int flash_initial_byte(int address) { return bench::flash_image(uint32_t(address)); }
 

@@ -136,6 +136,15 @@ class Bench {
   void allow_truncated(unsigned port, bool allowed) { truncated_allowed_[port] = allowed; }
   unsigned frames_cut(unsigned port) const { return frames_cut_[port]; }
   bool frame_on_wire(unsigned port) const { return on_wire_[port]; }
+  unsigned wire_bytes_so_far(unsigned port) const { return on_wire_[port] ? unsigned(capture_[port].bytes.size()) : 0; }
+
+  // A frame of more than 2,048 bytes going into the port's MAC transmit FIFO, from its 512th word on
+  void transmit_copy(unsigned port, bool jumbo) {
+    copying_jumbo_[port] = jumbo;
+    if (jumbo) ++jumbo_copies_[port];
+  }
+  bool copying_jumbo(unsigned port) const { return copying_jumbo_[port]; }
+  unsigned jumbo_copies(unsigned port) const { return jumbo_copies_[port]; }
   std::function<void(unsigned, uint16_t)> on_pause;
 
   // every send frame seen on a port: length with FCS and start time
@@ -172,7 +181,7 @@ class Bench {
   bool host_clock_running = true;
 
   // domain resets forced through their synchronizers, bit numbers as in tb_top
-  enum Domain { Core = 0, Sram = 1, Gtx = 2, Rx0 = 3, LinkRx = 7, LinkTx = 8, Domains = 9 };
+  enum Domain { Core = 0, Sram = 1, Gtx = 2, Rx0 = 3, LinkRx = 7, LinkTx = 8, GtxPort0 = 9, Domains = 13 };
   void hold_reset(unsigned domain, double duration) { reset_until_[domain] = current_time + duration; }
   bool in_reset(unsigned domain) const { return current_time < reset_until_[domain]; }
   int reset_hold(double now) const;
@@ -218,6 +227,8 @@ class Bench {
   double reset_until_[Domains] = {};
   bool tx_error_allowed_[4] = {};
   bool truncated_allowed_[4] = {};
+  bool copying_jumbo_[4] = {};
+  unsigned jumbo_copies_[4] = {};
   unsigned frames_cut_[4] = {};
   bool on_wire_[4] = {};
   unsigned pauses_seen_[4] = {};

@@ -822,9 +822,9 @@ void HostLink::restart_training() {
 
   // A frame cut by the link loss is lost whole.
   for (unsigned p = 0; p < 4; ++p) {
-    resynchronizing_[p] = true;
+    resynchronizing_[p] = plant_training_rule_ != "keep_later";
     FrameAssembly& frame = assembly_[p];
-    if (!frame.open) continue;
+    if (!frame.open || plant_training_rule_ == "keep_partial") continue;
     ++counters_.frames_cut_by_link_loss;
     note("port " + std::to_string(p) + " frame of " + std::to_string(frame.length) + " bytes cut by the link loss after " +
          std::to_string(frame.next_index) + " packets");

@@ -125,6 +125,10 @@ class HostLink {
     plant_countdown_ = nth;
   }
 
+  // Break the host's rule after training: "keep_partial" keeps a frame of which only some packets
+  // arrived, "keep_later" takes packets with an index above 0 before the next index 0.
+  void plant_training_rule(const std::string& kind) { plant_training_rule_ = kind; }
+
   // Invert one of the card's lanes as the host receiver samples it, until a time.
   void corrupt_receive_lane(unsigned lane, double until) {
     receive_corrupt_lane_ = lane % kLanes;
@@ -139,6 +143,12 @@ class HostLink {
   int receiving_frame_packet() const {
     if (!receiving_packet() || receive_packet_.empty() || (receive_packet_[0] >> 56) != 0x92) return -1;
     return int((receive_packet_[0] >> 21) & 7);
+  }
+
+  // Frame length that the received-frame packet coming in gives, or 0 when none is coming in
+  unsigned receiving_frame_length() const {
+    if (receiving_frame_packet() < 0) return 0;
+    return unsigned((receive_packet_[0] >> 34 & 0xFFF) | (receive_packet_[0] >> 24 & 3) << 12);
   }
   unsigned receive_credit_left() const {
     return settings_.receive_buffer_words - uint16_t(receive_used_ - receive_freed_advertised_);
@@ -314,6 +324,7 @@ class HostLink {
   };
   FrameAssembly assembly_[4];
   bool resynchronizing_[4] = {};
+  std::string plant_training_rule_;
   std::string plant_kind_;
   unsigned plant_countdown_ = 0;
   bool plant_packet(std::vector<uint64_t>& packet);

@@ -108,6 +108,7 @@ void Scoreboard::cut(unsigned port, size_t from, size_t to) {
     if (loss_allowed_[port]) {
       track.lost = true;
       ++lost_[port];
+      lost_frames_[port].push_back(frames[k].bytes);
     } else {
       track.cut = true;
     }
@@ -354,6 +355,7 @@ void Scoreboard::final_check() {
   for (unsigned p = 0; p < 4; ++p) {
     if (!frames_[p].empty() && loss_allowed_[p]) {
       lost_[p] += unsigned(frames_[p].size());
+      for (const ExpectedFrame& frame : frames_[p]) lost_frames_[p].push_back(frame.bytes);
       frames_[p].clear();
     }
     if (!frames_[p].empty()) {

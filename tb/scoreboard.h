@@ -38,6 +38,7 @@ class Scoreboard {
   // Frames handed to the MAC may be lost on the port, as in a gtx reset.
   void allow_frame_loss(unsigned port, bool allowed) { loss_allowed_[port] = allowed; }
   unsigned frames_lost(unsigned port) const { return lost_[port]; }
+  const std::vector<std::vector<uint8_t>>& lost_frames(unsigned port) const { return lost_frames_[port]; }
 
   // A core reset ends every open send without a status, and the frame on the wire may still complete.
   unsigned abandon_open_sends(double until);
@@ -139,6 +140,7 @@ class Scoreboard {
   bool aborts_allowed_[4] = {};
   bool loss_allowed_[4] = {};
   unsigned lost_[4] = {};
+  std::vector<std::vector<uint8_t>> lost_frames_[4];
   std::map<uint16_t, SendTrack> tracks_[4];
   std::map<uint16_t, Alternative> alternatives_[4];
   std::deque<ExpectedFrame> abandoned_[4];

@@ -105,21 +105,27 @@ tb-vxlan: tb-build
 	@$(call tb_run_cases,$(TB_VXLAN_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=upgrade +timeout_us=4000,0)
 
 # Run the jumbo frame cases of release 3.0, which need the jumbo image and fail on earlier ones
-TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive jumbo_faults jumbo_rewrite
+TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive jumbo_faults jumbo_rewrite jumbo_reset_gtx
 tb-jumbo: tb-build
 	@$(call tb_run_cases,$(TB_JUMBO_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=jumbo +timeout_us=6000,0)
 
-# Planted changes of split received frames that the host's checks must catch, and an oversize
-# frame left out of the expected RX_OVERSIZE, each on jumbo_receive, outside CI
-TB_JUMBO_FAULTS := packet_index:+plant_frame_packet=index:3 more_bit:+plant_frame_packet=more:3 \
-                   length_bits:+plant_frame_packet=length:2 repeated_result:+plant_frame_packet=result:2 \
-                   lost_last_packet:+plant_frame_packet=last:2 packet_byte:+plant_frame_packet=byte:4 \
-                   oversize_uncounted:+plant_oversize_uncounted=1
+# Planted faults that the jumbo cases must catch, outside CI: changes of split received frames
+# and an oversize frame left out of RX_OVERSIZE in jumbo_receive, breaks of the host's rule after
+# training in jumbo_faults, and faults of the one-port gtx reset in jumbo_reset_gtx
+TB_JUMBO_FAULTS := packet_index:jumbo_receive:+plant_frame_packet=index:3 more_bit:jumbo_receive:+plant_frame_packet=more:3 \
+                   length_bits:jumbo_receive:+plant_frame_packet=length:2 repeated_result:jumbo_receive:+plant_frame_packet=result:2 \
+                   lost_last_packet:jumbo_receive:+plant_frame_packet=last:2 packet_byte:jumbo_receive:+plant_frame_packet=byte:4 \
+                   oversize_uncounted:jumbo_receive:+plant_oversize_uncounted=1 \
+                   partial_frame_kept:jumbo_faults:+plant_training_rule=keep_partial \
+                   later_packets_taken:jumbo_faults:+plant_training_rule=keep_later \
+                   whole_gtx_reset:jumbo_reset_gtx:+plant_reset_gtx_all=1 port_reset_held:jumbo_reset_gtx:+plant_reset_held=1 \
+                   copy_kept:jumbo_reset_gtx:+plant_copy_kept=1 lost_uncounted:jumbo_reset_gtx:+plant_lost_uncounted=1
 tb-jumbo-faults: tb-build
 	@cd $(TB_BUILD)/short && rm -f jumbo_fault_*.status && \
 	printf '%s\n' $(TB_JUMBO_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
-	  'entry=ENTRY; name=$${entry%%:*}; option=$${entry#*:}; echo "tb: planting $$name in jumbo_receive"; \
-	   ./tb_top +case=jumbo_receive +image=jumbo +timeout_us=6000 $$option > jumbo_fault_$$name.log 2>&1; \
+	  'entry=ENTRY; name=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; option=$${rest#*:}; \
+	   echo "tb: planting $$name in $$case"; \
+	   ./tb_top +case=$$case +image=jumbo +timeout_us=6000 $$option > jumbo_fault_$$name.log 2>&1; \
 	   echo $$? > jumbo_fault_$$name.status'; \
 	failures=0; \
 	for entry in $(TB_JUMBO_FAULTS); do \

@@ -23,6 +23,8 @@ package tb_dpi_pkg;
   import "DPI-C" function void sram_write_seen(input int address, input real now);
   import "DPI-C" function void sram_control_read_seen(input int address, input real now);
   import "DPI-C" function int tb_reset_hold(input real now);
+  import "DPI-C" function void transmit_copy(input int port, input int state, input real now);
+  import "DPI-C" function int tb_plant_copy_kept();
 
   // flash and reboot
   import "DPI-C" function int flash_initial_byte(input int address);

@@ -140,7 +140,7 @@ module tb_top #(
 `ifndef NETLIST
   // The bench forces a domain's reset synchronizer, which asserts at once and releases on the
   // domain's own clock as a lock loss would. Bits: 0 core, 1 sram, 2 gtx, 3 to 6 rx0 to rx3,
-  // 7 link_rx, 8 link_tx.
+  // 7 link_rx, 8 link_tx, 9 to 12 the gtx reset input of one port's MAC alone.
   initial begin
     int hold, previous;
     previous = 0;
@@ -151,8 +151,10 @@ module tb_top #(
 
       // check that each forced reset reached its domain before it ends
       if ((previous & ~hold) != 0) begin
-        logic [8:0] seen;
-        seen = {card.link.core.rst_link_tx, card.rst_link_rx, card.rst_rx, card.rst_gtx, card.rst_sram, card.rst_core};
+        logic [12:0] seen;
+        seen = {card.g_port[3].port_mac.rst_gtx, card.g_port[2].port_mac.rst_gtx, card.g_port[1].port_mac.rst_gtx,
+                card.g_port[0].port_mac.rst_gtx, card.link.core.rst_link_tx, card.rst_link_rx, card.rst_rx, card.rst_gtx,
+                card.rst_sram, card.rst_core};
         if ((previous & ~hold & ~seen) == 0) tb_pass("reset");
         else tb_fail("reset", $sformatf("forced resets 0x%h, domain resets seen 0x%h", previous & ~hold, seen), $realtime);
       end
@@ -193,8 +195,47 @@ module tb_top #(
         release card.link.core.tx_reset_synchronizer.meta;
         release card.link.core.tx_reset_synchronizer.reset;
       end
+
+      // No clock or pin resets one port's transmitter alone, so these force the MAC's input.
+      if (hold[9] && !previous[9]) force card.g_port[0].port_mac.rst_gtx = 1'b1;
+      if (!hold[9] && previous[9]) release card.g_port[0].port_mac.rst_gtx;
+      if (hold[10] && !previous[10]) force card.g_port[1].port_mac.rst_gtx = 1'b1;
+      if (!hold[10] && previous[10]) release card.g_port[1].port_mac.rst_gtx;
+      if (hold[11] && !previous[11]) force card.g_port[2].port_mac.rst_gtx = 1'b1;
+      if (!hold[11] && previous[11]) release card.g_port[2].port_mac.rst_gtx;
+      if (hold[12] && !previous[12]) force card.g_port[3].port_mac.rst_gtx = 1'b1;
+      if (!hold[12] && previous[12]) release card.g_port[3].port_mac.rst_gtx;
       previous = hold;
     end
+  end
+
+  // Report each jumbo frame copy into a MAC transmit FIFO
+  // A copy is reported once 512 words have gone in, which no frame of 1,522 bytes reaches, and
+  // again at its last word.
+  for (genvar p = 0; p < 4; p++) begin : copy_probe
+    int words = 0;
+    always @(posedge card.clk_core) begin
+      if (card.rst_core) begin
+        words <= 0;
+      end else if (card.g_port[p].port_mac.tx_valid && card.g_port[p].port_mac.tx_ready) begin
+        words <= card.g_port[p].port_mac.tx_last ? 0 : words + 1;
+        if (words == 511 && !card.g_port[p].port_mac.tx_last && !card.g_port[p].port_mac.dropping) transmit_copy(p, 1, $realtime);
+        if (card.g_port[p].port_mac.tx_last) transmit_copy(p, 0, $realtime);
+      end
+    end
+  end
+
+  // Planted fault: keep the rest of a copy that a FIFO clear cut, in place of dropping it
+  initial begin
+    int port;
+    port = tb_plant_copy_kept();
+    case (port)
+      0: force card.g_port[0].port_mac.dropping = 1'b0;
+      1: force card.g_port[1].port_mac.dropping = 1'b0;
+      2: force card.g_port[2].port_mac.dropping = 1'b0;
+      3: force card.g_port[3].port_mac.dropping = 1'b0;
+      default: ;
+    endcase
   end
 `endif
 

@@ -30,6 +30,16 @@ std::vector<uint8_t> received_of_length(cases::ReceiveFrame spec, unsigned lengt
   return frame;
 }
 
+// Bytes still to come of the frame on a PHY's receive pins, 0 between frames
+unsigned received_bytes_left(const std::deque<int>& symbols) {
+  unsigned left = 0;
+  for (auto symbol = symbols.begin(); symbol != symbols.end() && *symbol >= 0x100; ++symbol) ++left;
+  return left;
+}
+
+// A send frame longer than 1,522 bytes on the port's transmit pins
+bool jumbo_on_wire(const Bench& bench, unsigned port) { return bench.wire_bytes_so_far(port) > 8 + 1522; }
+
 // Frame bytes that the card handed to its MAC, which BYTES_SENT counts: a frame padded to 60
 // bytes is measured by its IP header.
 unsigned handed_bytes(const std::vector<uint8_t>& body) {
@@ -249,8 +259,12 @@ class JumboCase : public cases::StepCase {
         b.check_register(port_register(p, 0x0C), board.done_seen(p), "SENDS_DONE" + port);
         b.check_register(port_register(p, 0x10), board.ended_seen(p), "SENDS_ABORTED" + port);
         b.check_register(port_register(p, 0x14), 0, "POSTS_DROPPED" + port);
-        b.check_register(port_register(p, 0x18), unsigned(board.frames_seen(p)), "FRAMES_SENT" + port);
-        b.check_register(port_register(p, 0x1C), bytes_seen_[p], "BYTES_SENT" + port);
+        // Frames lost in a transmit FIFO were handed to the MAC, and the planted fault leaves them out.
+        uint32_t lost_frames = board.frames_lost(p), lost_bytes = 0;
+        for (const std::vector<uint8_t>& body : board.lost_frames(p)) lost_bytes += handed_bytes(body);
+        if (b.option("plant_lost_uncounted", 0.0) != 0) lost_frames = lost_bytes = 0;
+        b.check_register(port_register(p, 0x18), unsigned(board.frames_seen(p)) + lost_frames, "FRAMES_SENT" + port);
+        b.check_register(port_register(p, 0x1C), bytes_seen_[p] + lost_bytes, "BYTES_SENT" + port);
         if (accepted_[p]) b.check_register(port_register(p, 0x20), 0x10000u | last_id_[p], "LAST_SEND_ID" + port);
         if (exact_receive) b.check_register(port_register(p, 0x24), unsigned(board.received_seen(p)), "RX_FRAMES" + port);
         b.check_register(port_register(p, 0x28), 0, "RX_DROPPED" + port);
@@ -538,7 +552,7 @@ class JumboReceiveCase : public JumboCase {
     step("", [this](Bench& b, double) {
       at_least(b, "receive", "frames delivered in more than one packet", b.host().counters().split_frames, 4 * 12);
       for (unsigned p = 0; p < 4; ++p)
-        at_least(b, "receive", "port " + std::to_string(p) + " oversize frames offered", b.scoreboard().oversize_sent(p), 4);
+        at_least(b, "receive", "port " + std::to_string(p) + " oversize frames offered", b.scoreboard().oversize_sent(p), 5);
       return true;
     });
     check_counters(1, 0);
@@ -555,13 +569,16 @@ class JumboReceiveCase : public JumboCase {
       return f;
     };
 
-    // The largest frames, 9,018 and 9,022 bytes with FCS, then one byte and four bytes more
+    // The largest frames, 9,018 and 9,022 bytes with FCS, one byte and four bytes more, and
+    // untagged frames of 9,019 bytes with FCS, which are delivered, and 9,023, which are not
     offer(bench, port, received_of_length(spec(false, false, false, 1), 9014));
     offer(bench, port, received_of_length(spec(true, false, false, 2), 9018));
     offer(bench, port, received_of_length(spec(true, true, true, 3), 9018));
     offer(bench, port, received_of_length(spec(true, false, false, 4), 9019));
     offer(bench, port, received_of_length(spec(false, true, false, 5), 9022));
     offer(bench, port, received_of_length(spec(false, false, true, 6), 9014));
+    offer(bench, port, received_of_length(spec(false, false, false, 34), 9015));
+    offer(bench, port, received_of_length(spec(false, true, true, 35), 9019));
 
     // an oversize frame with a bad FCS counts as oversize, the largest with a bad FCS as an FCS error
     offer(bench, port, received_of_length(spec(true, false, true, 7), 9019), false);
@@ -607,10 +624,8 @@ class JumboFaultsCase : public JumboCase {
     pause_for("", 40 * kUs);
 
     // PHY stop with a jumbo frame leaving port 2 and one arriving at it
-    wait("waiting for port 2 to send a jumbo frame with reads outstanding while it receives one", 200 * kUs, [](Bench& b) {
-      const auto& symbols = b.phy_receive[2];
-      return b.frame_on_wire(2) && b.host().pending_reads(2) >= 1 && !symbols.empty() && symbols.front() >= 0x100 &&
-             symbols.size() > 1000;
+    wait("waiting for port 2 to send a jumbo frame with reads outstanding while it receives one", 400 * kUs, [](Bench& b) {
+      return jumbo_on_wire(b, 2) && b.host().pending_reads(2) >= 1 && received_bytes_left(b.phy_receive[2]) > 2048;
     });
     step("stopping RXC 2 and holding every completion for 25 us", [this](Bench& b, double now) {
       b.scoreboard().allow_aborts(2, true);
@@ -664,16 +679,20 @@ class JumboFaultsCase : public JumboCase {
       return true;
     });
     wait("", 50 * kUs, [](Bench& b) { return b.host().posted_backlog() == 0 && !b.host().posted_in_flight(); });
-    wait("waiting for a later packet of a split received frame on the wire, with sends open", 300 * kUs, [](Bench& b) {
-      unsigned open = 0;
-      for (unsigned p = 0; p < 4; ++p) open += b.scoreboard().outstanding(p);
-      return b.host().receiving_frame_packet() >= 1 && open >= 2;
-    });
+    // Fail packet 1 or 2 of a frame of five packets or more, so that later packets of the frame wait in the card.
+    wait("waiting for packet 1 or 2 of a received frame of 6,121 bytes or more on the link, with a jumbo frame on the wire",
+         300 * kUs, [](Bench& b) {
+           bool sending = false;
+           for (unsigned p = 0; p < 4; ++p) sending = sending || jumbo_on_wire(b, p);
+           int index = b.host().receiving_frame_packet();
+           return (index == 1 || index == 2) && b.host().receiving_frame_length() > 3 * 2040 && sending;
+         });
     step("inverting lane 3 of the card at the host receiver for 2 us", [this](Bench& b, double now) {
       b.scoreboard().allow_aborts(true);
       b.host().expect_link_faults(true);
       for (unsigned p = 0; p < 4; ++p) receive_on[p] = false;
-      b.progress("packet " + std::to_string(b.host().receiving_frame_packet()) + " of a received frame on the wire, sends open: " +
+      b.progress("packet " + std::to_string(b.host().receiving_frame_packet()) + " of a received frame of " +
+                 std::to_string(b.host().receiving_frame_length()) + " bytes on the link, sends open: " +
                  std::to_string(b.scoreboard().outstanding(0)) + ", " + std::to_string(b.scoreboard().outstanding(1)) + ", " +
                  std::to_string(b.scoreboard().outstanding(2)) + ", " + std::to_string(b.scoreboard().outstanding(3)));
       b.host().corrupt_receive_lane(3, now + 2 * kUs);
@@ -702,8 +721,11 @@ class JumboFaultsCase : public JumboCase {
     pause_for("", 80 * kUs);
     drain(1200 * kUs);
     step("", [this](Bench& b, double) {
+      const bench::LinkCounters& link = b.host().counters();
       at_least(b, "receive", "frames cut by the link loss or delivered in more than one packet",
-               b.host().counters().split_frames + b.host().counters().frames_cut_by_link_loss, 8);
+               link.split_frames + link.frames_cut_by_link_loss, 8);
+      at_least(b, "receive", "frames cut by the link loss", link.frames_cut_by_link_loss, 1);
+      at_least(b, "receive", "later packets of a cut frame discarded after training", link.packets_discarded_after_training, 1);
       for (unsigned p = 0; p < 4; ++p) check_frames_stored(b, p);
       return true;
     });
@@ -746,6 +768,104 @@ class JumboFaultsCase : public JumboCase {
   bool went_down_ = false;
   bool released_ = false, reading_ = false;
   double next_read_ = 0.0;
+};
+
+// A gtx reset of port 1's MAC alone while a jumbo frame is copied into its transmit FIFO
+class JumboResetGtxCase : public JumboCase {
+ public:
+  explicit JumboResetGtxCase(Bench& bench)
+      : JumboCase(bench, 251, "jumbo gtx reset case: port 1's MAC reset for 2 us while a jumbo frame goes into its transmit FIFO") {
+    add_jumbo_flows(traffic_.templates);
+    mix = {201, 202, 203, 21};
+    largest_send = 24000;
+    receive_gap = 300;
+    bring_up();
+    step("sends and received frames on four ports", [this](Bench&, double) {
+      posting_ = receiving_ = true;
+      return true;
+    });
+    pause_for("", 40 * kUs);
+    wait("waiting for port 1 to copy a jumbo frame into its transmit FIFO with a jumbo frame on the wire", 400 * kUs,
+         [](Bench& b) { return b.copying_jumbo(kPort) && jumbo_on_wire(b, kPort); });
+    step("resetting the transmitter and transmit FIFO of port 1 alone", [this](Bench& b, double now) {
+      reset_at_ = now;
+      b.scoreboard().allow_frame_loss(kPort, true);
+      b.allow_truncated(kPort, true);
+
+      // Planted faults: the whole gtx domain reset, or port 1's reset never released
+      bool whole = b.option("plant_reset_gtx_all", 0.0) != 0;
+      double duration = b.option("plant_reset_held", 0.0) != 0 ? 1e9 : 2 * kUs;
+      b.hold_reset(whole ? unsigned(Bench::Gtx) : unsigned(Bench::GtxPort0) + kPort, duration);
+      for (unsigned p = 0; p < 4; ++p) {
+        frames_at_reset_[p] = b.scoreboard().frames_seen(p);
+        cut_at_reset_[p] = b.frames_cut(p);
+      }
+      copies_at_reset_ = b.jumbo_copies(kPort);
+      b.progress(std::string(whole ? "gtx domain" : "gtx reset of port 1's MAC") + " asserted for 2 us, " +
+                 std::to_string(b.wire_bytes_so_far(kPort)) + " bytes of a frame on port 1's pins");
+      return true;
+    });
+    pause_for("", 3 * kUs);
+    step("reset released: no later frame of port 1 may be cut", [](Bench& b, double) {
+      b.allow_truncated(kPort, false);
+      return true;
+    });
+    wait("waiting for port 1's first frame after the reset", 300 * kUs,
+         [this](Bench& b) { return b.scoreboard().frames_seen(kPort) > frames_at_reset_[kPort]; });
+    step("closing port 1's window for lost frames", [this](Bench& b, double) {
+      b.scoreboard().allow_frame_loss(kPort, false);
+      check_lost(b);
+      return true;
+    });
+    wait("waiting for two more jumbo frames from port 1", 400 * kUs, [this](Bench& b) {
+      return b.jumbo_copies(kPort) >= copies_at_reset_ + 3 && b.scoreboard().frames_seen(kPort) >= frames_at_reset_[kPort] + 3;
+    });
+    step("", [this](Bench& b, double now) {
+      b.progress("port 1 sends again, " + std::to_string(b.scoreboard().frames_seen(kPort) - frames_at_reset_[kPort]) +
+                 " frames in the " + std::to_string(int((now - reset_at_) / kUs)) + " us after the reset");
+      for (unsigned p = 0; p < 4; ++p) {
+        if (p == kPort) continue;
+        std::string port = "port " + std::to_string(p);
+        at_least(b, "figure", port + " frames sent since port 1's reset", b.scoreboard().frames_seen(p) - frames_at_reset_[p], 2);
+        if (b.frames_cut(p) == cut_at_reset_[p] && b.scoreboard().frames_lost(p) == 0) {
+          b.checks().pass("figure");
+        } else {
+          b.checks().fail("figure", port + ": " + std::to_string(b.frames_cut(p) - cut_at_reset_[p]) + " frames cut and " +
+                                        std::to_string(b.scoreboard().frames_lost(p)) + " lost by port 1's reset");
+        }
+      }
+      return true;
+    });
+    drain(1200 * kUs);
+    check_counters(1, 0);
+  }
+
+ private:
+  static constexpr unsigned kPort = 1;
+
+  // Port 1 loses the frame cut on its pins, the frames waiting in its FIFO and the frame being
+  // copied, whole. The frames between the first and the last fit the 16 KB FIFO.
+  void check_lost(Bench& bench) {
+    const auto& lost = bench.scoreboard().lost_frames(kPort);
+    unsigned waiting = 0;
+    for (size_t k = 1; k + 1 < lost.size(); ++k) waiting += unsigned(lost[k].size());
+    std::string text = "port 1 lost " + std::to_string(lost.size()) + " frames at its reset (" +
+                       std::to_string(bench.frames_cut(kPort) - cut_at_reset_[kPort]) + " cut on the wire), the last of " +
+                       std::to_string(lost.empty() ? 0 : lost.back().size()) + " bytes, with " + std::to_string(waiting) +
+                       " bytes between";
+    unsigned cut = bench.frames_cut(kPort) - cut_at_reset_[kPort];
+    if (cut == 1 && lost.size() >= 2 && lost.back().size() > 2048 && waiting <= 16384) {
+      bench.checks().pass("figure");
+      bench.progress(text);
+    } else {
+      bench.checks().fail("figure", text + ", expected the cut frame, at most 16 KB of waiting frames and the jumbo frame in copy");
+    }
+  }
+
+  double reset_at_ = 0.0;
+  uint64_t frames_at_reset_[4] = {};
+  unsigned cut_at_reset_[4] = {};
+  unsigned copies_at_reset_ = 0;
 };
 
 // Flow 9 rewritten from jumbo to 1,500-MTU under a jumbo send on port 1, and back under one on port 2
@@ -820,5 +940,6 @@ bench::ScenarioRegistration jumbo_limits("jumbo_limits", make<JumboLimitsCase>()
 bench::ScenarioRegistration jumbo_receive("jumbo_receive", make<JumboReceiveCase>());
 bench::ScenarioRegistration jumbo_faults("jumbo_faults", make<JumboFaultsCase>());
 bench::ScenarioRegistration jumbo_rewrite("jumbo_rewrite", make<JumboRewriteCase>());
+bench::ScenarioRegistration jumbo_reset_gtx("jumbo_reset_gtx", make<JumboResetGtxCase>());
 
 }  // namespace

@@ -18,7 +18,7 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-flash-sector` | Runs the flash case on all sixteen pages of its sector, outside CI (about 13 ms of simulated time) |
 | `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
 | `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
-| `tb-jumbo-faults` | Runs `jumbo_receive` once for each planted change of a split received frame and for an oversize frame left out of the expected count, each of which must fail, outside CI |
+| `tb-jumbo-faults` | Runs each planted fault of the jumbo cases (table below) in its case, which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
 | `tb-long-jumbo` | Runs the jumbo frame long cases of release 3.0 with production timers and `+image=jumbo`, outside CI |
 
@@ -115,11 +115,14 @@ The jumbo cases read VERSION before they write a template, fail at once unless b
 | `jumbo_mixed` | Port 0 alternates jumbo and 1,500-MTU sends of up to 20,000 bytes, the other ports mix them at random, while every port receives jumbo and short frames | Every frame and received frame bit-exact, at least six frames of each size on every port |
 | `jumbo_vxlan` | Encapsulated inner IPv4 at MSS 8,960 (inner MSS 8,910), inner IPv6 with TCP options and inner IPv4 with options at 9,014 bytes, and an encapsulated 1,500-MTU flow, among plain jumbo sends, with a 65,536-byte encapsulated send on every port | Every frame bit-exact and its outer fields right. Each encapsulated 65,536-byte send leaves 7 frames of 9,018 bytes with FCS and one of 3,274 |
 | `jumbo_limits` | On every port a send on each of the templates at the limit (VLAN IPv4 and VLAN IPv6 at 9,018, IPv6 and encapsulated IPv4 at 9,014) and one byte over it (VLAN IPv4 at 9,019, untagged IPv4, IPv6 and encapsulated IPv4 at 9,015), and the largest MSS field value, each between two legal sends. The VLAN IPv4 send of 17,921 bytes ends in a one-byte segment padded to 60 bytes | Each send over the limit rejected with zero segments and nothing on the wire, the sends at the limit bit-exact, at least three 9,022-byte frames with FCS on every port and none longer, the templates read back as written |
-| `jumbo_receive` | Jumbo sends on every port while each port receives frames of 9,014 and 9,018 bytes without FCS (tagged and untagged, IPv4 and IPv6, TCP and UDP), 9,019 and 9,022 bytes and one of 9,100 to 12,100 bytes, an oversize frame and a 9,018-byte frame with a bad FCS, frames at the packet edges (2,040, 2,041, 4,080, 4,081, 4,095, 4,096, 6,120, 6,121, 8,160, 8,161, 8,191 and 8,192 bytes), a jumbo frame with a bad TCP checksum and an IPv4 fragment, then random jumbo and short frames, some back to back | Every delivered frame bit-exact with the model's check result and packet headers, the oversize frames counted in RX_OVERSIZE only, the bad-FCS frame in RX_FCS_ERRORS, RX_DROPPED 0, at least 48 frames delivered in more than one packet |
-| `jumbo_faults` | Traffic both ways, most of it jumbo frames. RXC 2 stops while port 2 sends a jumbo frame with reads outstanding and receives one, two sends are posted to the held port, and RXC restarts before the completions arrive. Then, with host posts held, a lane of the card is inverted at the host for 2 µs while a later packet of a split received frame is on the wire | Every accepted send ends with one status, no frame at the pins is cut or ended with TX_ER, port 2 is released and runs again, the link trains once more (LINK_TRAININGS 2, LINK_FAULTS 1), frames after the faults bit-exact, RX_FRAMES between the frames delivered and those plus the frames allowed to be lost, RX_DROPPED 0 |
+| `jumbo_receive` | Jumbo sends on every port while each port receives frames of 9,014 and 9,018 bytes without FCS (tagged and untagged, IPv4 and IPv6, TCP and UDP), untagged frames of 9,015 and 9,019 bytes, 9,019 and 9,022 bytes and one of 9,100 to 12,100 bytes, an oversize frame and a 9,018-byte frame with a bad FCS, frames at the packet edges (2,040, 2,041, 4,080, 4,081, 4,095, 4,096, 6,120, 6,121, 8,160, 8,161, 8,191 and 8,192 bytes), a jumbo frame with a bad TCP checksum and an IPv4 fragment, then random jumbo and short frames, some back to back | Every delivered frame bit-exact with the model's check result and packet headers, the oversize frames counted in RX_OVERSIZE only, the bad-FCS frame in RX_FCS_ERRORS, RX_DROPPED 0, at least 48 frames delivered in more than one packet |
+| `jumbo_faults` | Traffic both ways, most of it jumbo frames. RXC 2 stops while port 2 sends a jumbo frame with reads outstanding and receives one, two sends are posted to the held port, and RXC restarts before the completions arrive. Then, with host posts held, a lane of the card is inverted at the host for 2 µs while packet 1 or 2 of a received frame of more than 6,120 bytes is on the link and a port sends a jumbo frame | Every accepted send ends with one status, no frame at the pins is cut or ended with TX_ER, port 2 is released and runs again, the link trains once more (LINK_TRAININGS 2, LINK_FAULTS 1), frames after the faults bit-exact, RX_FRAMES between the frames delivered and those plus the frames allowed to be lost, RX_DROPPED 0. The host drops at least one frame cut by the link loss and discards at least one later packet of it after training, and takes every frame after it whole |
 | `jumbo_rewrite` | Flow 9 rewritten from IPv4 at MSS 8,960 to a VLAN tag at MSS 1,460 under a 65,536-byte send on port 1, and back under one on port 2, with sends of flow 9 queued behind each, while ports 0 and 3 send and every port receives | The running send keeps its template for every segment, each queued send uses one template whole (either is accepted), sends posted after the rewrite use the new one |
+| `jumbo_reset_gtx` | Traffic both ways on every port. The gtx reset input of port 1's MAC alone is held for 2 µs while port 1 sends a jumbo frame and has copied 512 words of the next jumbo frame into its transmit FIFO | Port 1 cuts the frame on its pins and loses the frames waiting in its FIFO (at most 16 KB) and the frame in copy whole, with no part of it on the wire. Its next frames and every status are as the model gives, and it sends three more jumbo frames. The other ports lose and cut nothing and keep sending. FRAMES_SENT and BYTES_SENT count the lost frames as handed to the MAC |
 
-`tb-jumbo-faults` plants one change at a time in the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). Each run of `jumbo_receive` must fail.
+The card resets the gtx domain of all four ports together. No pin or clock resets one port's transmitter alone, so for `jumbo_reset_gtx` `tb_top.sv` forces the `rst_gtx` input of port 1's MAC and releases it 2 µs later. This shows how a FIFO clear treats a frame in copy and that the other ports share no state with the port in reset. `tb_top.sv` also counts the words that each segmenter writes into its MAC transmit FIFO and tells the bench when a frame passes its 512th word and when it ends.
+
+`tb-jumbo-faults` plants one change at a time. In `jumbo_receive` it changes the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). In `jumbo_faults` it breaks the host's rule after training (`+plant_training_rule=keep_partial` or `keep_later`). In `jumbo_reset_gtx` it resets the whole gtx domain (`+plant_reset_gtx_all=1`), never releases port 1's reset (`+plant_reset_held=1`), forces port 1's MAC to keep the rest of a copy cut by the FIFO clear (`+plant_copy_kept=1`, the port number) or leaves the lost frames out of the expected FRAMES_SENT and BYTES_SENT (`+plant_lost_uncounted=1`). Each run must fail.
 
 | Planted change | Check that must catch it |
 |---|---|
@@ -130,6 +133,12 @@ The jumbo cases read VERSION before they write a template, fail at once unless b
 | `last`, a frame's last packet dropped | A new frame before the last one ended |
 | `byte`, a payload byte of a later packet flipped | The scoreboard's frame bytes |
 | `+plant_oversize_uncounted=1` | RX_OVERSIZE against the oversize frames sent |
+| `keep_partial`, the partial frame kept over the training | A new frame before the last one ended, frames cut by the link loss |
+| `keep_later`, packets with an index above 0 taken after training | A packet with no frame open, later packets discarded after training |
+| `+plant_reset_gtx_all=1` | Frames cut on the other ports |
+| `+plant_reset_held=1` | Port 1's first frame after the reset |
+| `+plant_copy_kept=1` | No frame of port 1 cut after the reset, the scoreboard's frame bytes |
+| `+plant_lost_uncounted=1` | FRAMES_SENT and BYTES_SENT of port 1 |
 
 ## Host link model
 
@@ -162,7 +171,7 @@ The SRAM model is a 512K x 36 pipelined part with no dead cycles between reads a
 
 Each PHY model samples TXD and TX_CTL on both TXC edges, so it expects the card's TXC shifted by 90 degrees. It checks the preamble and SFD, TX_ER inside and outside frames, and a gap of at least 12 cycles. A frame with EtherType 0x8808 is a MAC control frame. It is counted for the port, must be a well-formed 64-byte PAUSE frame from the port's MAC address, and does not go to the scoreboard. Its receive side drives a centred RXC at 125 MHz with its own drift, idle unless a case queues symbols, and a case can stop and restart it. The symbols carry no length limit, so a case sends frames of any length, 9,022 bytes and beyond included.
 
-Each PHY model also counts TXC byte times and records every frame's first byte time and length. At each TX_EN fall it samples whether the port's transmit FIFO holds a whole further frame (`read_available` of `port_mac.transmit_fifo`, which counts committed words only, and a frame is committed whole), the one internal signal that the testbench reads. The netlist builds have no such name and record nothing, so a line-rate judgement there fails.
+Each PHY model also counts TXC byte times and records every frame's first byte time and length. At each TX_EN fall it samples whether the port's transmit FIFO holds a whole further frame (`read_available` of `port_mac.transmit_fifo`, which counts committed words only, and a frame is committed whole). Apart from the forced resets, this and the copy count of `jumbo_reset_gtx` (the MAC's transmit handshake) are the only internal signals that the testbench reads. The netlist builds have no such name and record nothing, so a line-rate judgement there fails.
 
 ## Line-rate judgement
 
