@@ -204,6 +204,7 @@ class JumboCase : public cases::StepCase {
     bench.send_to_card(port, frame, good_fcs, true, gap);
     ++offered_[port];
     if (frame.size() > 2040) ++jumbo_offered_[port];
+    if (frame.size() > kLimit) ++oversize_offered_[port];
   }
 
   void run_planned(double limit) {
@@ -307,7 +308,7 @@ class JumboCase : public cases::StepCase {
   uint16_t last_id_[4] = {};
   uint32_t bytes_seen_[4] = {};
   std::vector<unsigned> sizes_[4];
-  unsigned offered_[4] = {}, jumbo_offered_[4] = {};
+  unsigned offered_[4] = {}, jumbo_offered_[4] = {}, oversize_offered_[4] = {};
 
  private:
   bool stopped_ = false;
@@ -552,7 +553,7 @@ class JumboReceiveCase : public JumboCase {
     step("", [this](Bench& b, double) {
       at_least(b, "receive", "frames delivered in more than one packet", b.host().counters().split_frames, 4 * 12);
       for (unsigned p = 0; p < 4; ++p)
-        at_least(b, "receive", "port " + std::to_string(p) + " oversize frames offered", b.scoreboard().oversize_sent(p), 5);
+        at_least(b, "receive", "port " + std::to_string(p) + " oversize frames offered", oversize_offered_[p], 5);
       return true;
     });
     check_counters(1, 0);
