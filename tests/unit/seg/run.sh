@@ -3,7 +3,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/unit/seg}
+BUILD=${BUILD:-$ROOT/build}/unit/seg
 RTL_ROOT=${RTL_ROOT:-$ROOT}
 PACKAGE=${PACKAGE:-$RTL_ROOT/rtl/common/tso_pkg.sv}
 SEED=${SEED:-1}

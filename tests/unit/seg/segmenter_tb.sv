@@ -65,13 +65,21 @@ module segmenter_tb;
     endfunction
 
     // A release 3.0 segment takes one 4 KB slot for a frame of up to 4,092
-    // bytes, two up to 8,188 and three beyond, fixed for the send by its
-    // largest frame, header length plus MSS.
-    function int span();
+    // bytes, two up to 8,188 and three beyond, sized by its own frame, so the
+    // short last segment of a jumbo send can take fewer slots than the others.
+    function int span_of(int frame);
       if (!JUMBO) return 1;
-      if (header_length + mss <= 4092) return 1;
-      if (header_length + mss <= 8188) return 2;
+      if (frame <= 4092) return 1;
+      if (frame <= 8188) return 2;
       return 3;
+    endfunction
+
+    function int span(int index);
+      return span_of(frame_header() + segment_length(index));
+    endfunction
+
+    function int largest_span();
+      return span_of(frame_header() + cut());
     endfunction
   endclass
 
@@ -161,6 +169,7 @@ module segmenter_tb;
   int           slot_holder_index [4];
   int           next_slot = -1;
   int           span_segments [4];
+  int           narrowed_segments = 0;
   int           wrapped_segments [4];
   int           largest_frame;
   int           frames_total;
@@ -465,14 +474,15 @@ module segmenter_tb;
     end
   end
 
-  // Each segment starts where the one before it ended, takes its send's span
+  // Each segment starts where the one before it ended, takes its own span
   // of consecutive slots modulo 4, and finds none of them held by a segment
   // still waiting for its copy.
   task automatic check_slots(SendPlan plan, int index);
     int first = int'(segment.slot);
-    int span  = plan.span();
+    int span  = plan.span(index);
     span_segments[span]++;
     if (first + span > 4) wrapped_segments[span]++;
+    if (span < plan.largest_span()) narrowed_segments++;
 
     // A segment of an aborted send may be discarded before its copy
     if (plan.aborting) begin
@@ -1186,6 +1196,8 @@ module segmenter_tb;
                span_segments[1], span_segments[2], span_segments[3], wrapped_segments[2], wrapped_segments[3]);
       check(span_segments[2] != 0 && span_segments[3] != 0 && wrapped_segments[2] != 0 && wrapped_segments[3] != 0,
             "segments of two and three slots, each also wrapping from slot 3 to slot 0");
+      $display("short segments of jumbo sends in fewer slots than the send's largest frame: %0d", narrowed_segments);
+      check(narrowed_segments != 0, "short segments of jumbo sends take fewer slots than a full segment");
       check(largest_frame == FRAME_LIMIT, $sformatf("largest frame %0d bytes, expected %0d", largest_frame, FRAME_LIMIT));
     end else begin
       $display("jumbo scenarios skipped: %s keeps the 2,044-byte limit", IMAGE);
