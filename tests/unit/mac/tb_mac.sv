@@ -364,13 +364,18 @@ module tb_mac;
     phy_send(frame, 0);
     repeat (200) @(posedge clk_core);
     check_received(first, frame, REASON_NO_ROOM, "9,018 bytes into a FIFO that the core does not read");
-    if (received.size() == first + 2)
-      check(0, "100 bytes into a full FIFO: no last word, the frame is lost without a count");
-    else
+
+    // The receive check counts a frame without room from its last word, so a
+    // frame that finds the FIFO full must still get one. The receiver writes
+    // none for a frame with no word in the FIFO, which is a listed miss.
+    if (received.size() == first + 2) begin
+      check(0, "listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame");
+    end else begin
       check_received(first + 1, frame, REASON_NO_ROOM, "100 bytes into a full FIFO");
+      check(received.size() == first + 3, $sformatf("%0d frames received, expected 3", received.size() - first));
+    end
     make_frame(frame, 300, 62);
     check_received(received.size() - 1, frame, -1, "300 bytes once the FIFO has drained");
-    check(received.size() == first + 3, $sformatf("%0d frames received, expected 3", received.size() - first));
     check(fcs_errors == fcs_before && oversize_frames == oversize_before,
           "no FCS error or oversize pulse for frames without room");
   endtask
