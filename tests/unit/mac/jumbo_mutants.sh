@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${MUTANT_BUILD:-$root/build/unit/mac/jumbo_mutants}
 missed=0
+clean="not run"
 
 # Build a copy of one MAC file with one edit and expect a named failure
 check_mutant() {
@@ -14,7 +15,7 @@ check_mutant() {
                  "$root/rtl/mac/mac_transmit.sv" "$root/rtl/mac/mac_receive.sv" "$root/rtl/mac/mac.sv")
   mkdir -p "$dir"
   sed "$edit" "$root/rtl/mac/$file" > "$dir/$file"
-  if cmp -s "$root/rtl/mac/$file" "$dir/$file"; then
+  if [ -n "$edit" ] && cmp -s "$root/rtl/mac/$file" "$dir/$file"; then
     echo "mutant $name: the edit matched no line"
     missed=$((missed + 1))
     return
@@ -22,15 +23,28 @@ check_mutant() {
   for k in "${!sources[@]}"; do
     [ "$(basename "${sources[$k]}")" = "$file" ] && sources[$k]=$dir/$file
   done
-  echo "mutant $name: building"
+  local label="mutant $name"
+  [ -n "$edit" ] || label="clean copy"
+  echo "$label: building"
   if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_mac -Mdir "$dir/obj" -o Vmutant "${sources[@]}" \
       "$root/sim/prim/IDDRX1F.sv" "$root/sim/prim/ODDRX1F.sv" "$here/tb_mac.sv" > "$dir/build.log" 2>&1; then
-    echo "mutant $name: build failed, see $dir/build.log"
+    echo "$label: build failed, see $dir/build.log"
     missed=$((missed + 1))
     return
   fi
   "$dir/obj/Vmutant" > "$dir/run.log" 2>&1
+  if [ -z "$edit" ]; then
+    if grep -qE "^[0-9]+ passed, 0 failed" "$dir/run.log"; then
+      echo "clean copy: passed ($(grep 'passed,' "$dir/run.log" | tail -1))"
+      clean=passed
+    else
+      grep -E "^FAIL" "$dir/run.log" | head -3 | sed 's/^/    /'
+      echo "clean copy: FAILED ($(grep 'passed,' "$dir/run.log" | tail -1))"
+      clean=failed
+    fi
+    return
+  fi
   grep -E "^FAIL" "$dir/run.log" | head -3 | sed 's/^/    /'
   if grep -qE "^FAIL ($expect)" "$dir/run.log"; then
     echo "mutant $name: caught"
@@ -40,6 +54,10 @@ check_mutant() {
   fi
 }
 
+# Sources unchanged, which must pass
+check_mutant clean mac.sv "" ""
+
+# Planted faults
 check_mutant transmit_4kb mac.sv "transmit FIFO took no word|jumbo transmit" \
   "s/.DEPTH_BITS(12), .OUTPUT_REGISTER(1'b1)) transmit_fifo/.DEPTH_BITS(10), .OUTPUT_REGISTER(1'b1)) transmit_fifo/"
 check_mutant whole_frame_receive mac.sv "[0-9]+ of 2,255 words had passed|9,022 bytes with FCS" \
@@ -55,5 +73,5 @@ check_mutant bad_before_oversize mac_receive.sv "9,023 bytes with a bad FCS" \
 check_mutant oversize_as_fcs mac.sv "[0-9]+ FCS error pulses" \
   "s/assign rx_fcs_error_pulse   = frame_failed \&\& rx_data\[31:30\] == 2'd0;/assign rx_fcs_error_pulse   = frame_failed \&\& !rx_data[31];/"
 
-echo "jumbo mutants: $missed missed"
-test $missed -eq 0
+echo "jumbo mutants: $missed missed, clean copy $clean"
+test $missed -eq 0 && test "$clean" = passed

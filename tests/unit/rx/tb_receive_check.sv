@@ -7,7 +7,7 @@ module tb_receive_check;
   logic clk_core = 0, rst_core = 1;
   always #6667ps clk_core = !clk_core;
 
-  logic        rx_valid = 0, rx_ready, rx_last = 0, rx_fcs_ok = 0;
+  logic        rx_valid = 0, rx_ready, rx_last = 0, rx_fcs_ok = 0, receive_enable = 1;
   logic [31:0] rx_data = 0;
   logic [1:0]  rx_last_bytes = 0;
   logic        rxf_valid, rxf_ready = 1, rxf_first, rxf_last;
@@ -17,7 +17,7 @@ module tb_receive_check;
 
   receive_check #(.PORT(PORT)) dut (
     .clk_core, .rst_core,
-    .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
+    .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok, .receive_enable,
     .rxf_valid, .rxf_ready, .rxf_data, .rxf_first, .rxf_last,
     .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse
   );
@@ -48,6 +48,7 @@ module tb_receive_check;
 
   // Reference ones'-complement sum with the end-around carry taken at every word
   function automatic int ones_sum(input bytes_t data, input int start, input int length, input int initial_sum);
+    /* verilator no_inline_task */
     int sum = initial_sum;
     for (int i = 0; i < length; i += 2) begin
       int word = {data[start+i], (i + 1 < length) ? data[start+i+1] : 8'h00};
@@ -59,6 +60,7 @@ module tb_receive_check;
 
   // Reference CRC-8, polynomial 0x07, one byte at a time
   function automatic logic [7:0] reference_crc8(input bytes_t data);
+    /* verilator no_inline_task */
     logic [7:0] crc = 8'h00;
     foreach (data[n]) begin
       crc ^= data[n];
@@ -74,6 +76,7 @@ module tb_receive_check;
 
   // Build the Ethernet header, with an optional VLAN tag
   function automatic bytes_t ethernet(input bit vlan, input int ether_type);
+    /* verilator no_inline_task */
     bytes_t data = '{8'h02, 8'h00, 8'h5E, 8'h10, 8'h20, 8'h31, 8'h02, 8'h00, 8'h5E, 8'h77, 8'h66, 8'h55};
     if (vlan) begin
       put16(data, 'h8100);
@@ -85,6 +88,7 @@ module tb_receive_check;
 
   // Build a TCP or UDP segment with a zero checksum field
   function automatic bytes_t transport(input bit udp, input int payload, input int seed);
+    /* verilator no_inline_task */
     bytes_t data;
     put16(data, 'h1F90 + seed);
     put16(data, 'hC350);
@@ -116,6 +120,7 @@ module tb_receive_check;
     bit bad_ip;
     bit bad_segment;
     bit fragment;
+    bit corrupt;
     int seed;
   } frame_spec_t;
 
@@ -131,6 +136,7 @@ module tb_receive_check;
     s.bad_segment = 0;
     s.fragment = 0;
     s.seed = payload % 11;
+    s.corrupt = fault && payload == 7;
     return s;
   endfunction
 
@@ -152,6 +158,7 @@ module tb_receive_check;
 
   // Build a whole frame without FCS, padded to 60 bytes with non-zero bytes
   function automatic bytes_t build(input frame_spec_t s);
+    /* verilator no_inline_task */
     bytes_t frame = ethernet(s.vlan, s.ipv6 ? 'h86DD : 'h0800);
     bytes_t segment = transport(s.udp, s.payload, s.seed);
     int protocol = s.udp ? 17 : 6;
@@ -195,7 +202,7 @@ module tb_receive_check;
     if (s.udp && sum == 0) sum = 'hFFFF;
     if (s.udp && s.no_checksum) sum = 0;
     if (s.bad_segment) sum ^= 'h0100;
-    if (fault && s.payload == 7) sum ^= 'h0001;
+    if (s.corrupt) sum ^= 'h0001;
     segment[checksum_at]     = 8'(sum >> 8);
     segment[checksum_at + 1] = 8'(sum);
 
@@ -212,6 +219,7 @@ module tb_receive_check;
 
   // Packet k of a frame of F bytes carries bytes 2,040k onwards, at most 255 words.
   function automatic words_t packet(input bytes_t frame, input logic [7:0] result, input int index);
+    /* verilator no_inline_task */
     words_t words;
     int first = PACKET_BYTES * index;
     int count = (frame.size() - first > PACKET_BYTES ? PACKET_BYTES : frame.size() - first);
@@ -238,8 +246,11 @@ module tb_receive_check;
   endfunction
 
   // Drive one frame, with garbage in the unused lanes of the last beat
+  // Receive enable can be changed together with one beat, so beat 0 changes it
+  // with the frame's first beat and beat 1 in the cycle after that beat is taken.
   int idle_percent = 0;
-  task automatic send(input bytes_t frame, input bit fcs_ok, input logic [1:0] reason = REASON_FCS);
+  task automatic send(input bytes_t frame, input bit fcs_ok, input logic [1:0] reason = REASON_FCS,
+                      input int enable_beat = -1, input bit enable_value = 1);
     int beats = (frame.size() + 3) / 4;
     for (int w = 0; w < beats; w++) begin
       logic [31:0] word = $urandom;
@@ -249,6 +260,7 @@ module tb_receive_check;
         rx_valid = 0;
         @(negedge clk_core);
       end
+      if (w == enable_beat) receive_enable = enable_value;
       rx_valid      = 1;
       rx_data       = word;
       rx_last       = w == beats - 1;
@@ -399,6 +411,76 @@ module tb_receive_check;
     return spec(0, 0, 0, length - 54);
   endfunction
 
+  // Receive enable is taken with the first beat of each frame
+  task automatic check_receive_enable();
+    frame_spec_t s;
+    bytes_t      frame;
+    $display("receive enable: taken at the start of each frame");
+    receive_enable = 0;
+    repeat (4) @(negedge clk_core);
+    send(build(spec(0, 0, 0, 200)), 1);
+    expected_drops++;
+    send(build(spec(1, 1, 1, 30)), 1);
+    expected_drops++;
+    send(build(spec(0, 0, 0, 100)), 0, REASON_FCS);
+    send(build(sized(9018)), 0, REASON_OVERSIZE);
+    send(build(spec(0, 0, 1, 300)), 0, REASON_NO_ROOM);
+    expected_drops++;
+    repeat (30) @(negedge clk_core);
+    check_counts("receive enable: frames started with it clear dropped, each counted once");
+
+    // Set it just after the first beat of a frame, and clear it again just after the first beat
+    send(build(sized(9018)), 1, REASON_FCS, 1, 1);
+    expected_drops++;
+    s = sized(9018);
+    frame = build(s);
+    expect_frame(frame, expected_result(s));
+    send(frame, 1, REASON_FCS, 1, 0);
+    send(build(sized(64)), 1);
+    expected_drops++;
+    drain(40000);
+    repeat (30) @(negedge clk_core);
+    check_counts("receive enable: a frame keeps the value of its first beat");
+
+    // Change it together with the first beat, and clear it late in a jumbo frame
+    s = spec(0, 1, 1, 77);
+    frame = build(s);
+    expect_frame(frame, expected_result(s));
+    send(frame, 1, REASON_FCS, 0, 1);
+    send(build(spec(1, 0, 0, 500)), 1, REASON_FCS, 0, 0);
+    expected_drops++;
+    receive_enable = 1;
+    s = spec(1, 0, 0, 9018 - 74);
+    frame = build(s);
+    expect_frame(frame, expected_result(s));
+    send(frame, 1, REASON_FCS, 2000, 0);
+    receive_enable = 1;
+    deliver(spec(0, 0, 0, 9));
+    drain(40000);
+    check_counts("receive enable: a frame started with it set is delivered whole");
+
+    // Dropped frames give their words back, so three jumbo frames still fit behind four of them
+    ready_percent = 0;
+    receive_enable = 0;
+    for (int i = 0; i < 4; i++) begin
+      send(build(sized(9018)), 1);
+      expected_drops++;
+    end
+    repeat (30) @(negedge clk_core);
+    check(!pause_request && 13'(dut.write_pointer - dut.read_pointer) == 13'd1,
+          $sformatf("receive enable: four dropped jumbo frames leave %0d words in use",
+                    13'(dut.write_pointer - dut.read_pointer)));
+    receive_enable = 1;
+    for (int i = 0; i < 3; i++) deliver(sized(9018));
+    repeat (30) @(negedge clk_core);
+    check(frames_seen == expected_frames && drops_seen == expected_drops,
+          $sformatf("receive enable: three jumbo frames kept after four dropped, %0d of %0d frames, %0d of %0d drops",
+                    frames_seen, expected_frames, drops_seen, expected_drops));
+    ready_percent = 100;
+    drain(40000);
+    check_counts("receive enable: buffer after dropped frames");
+  endtask
+
   initial begin
     frame_spec_t s;
     bytes_t frame;
@@ -518,6 +600,8 @@ module tb_receive_check;
     deliver(spec(1, 1, 1, 1452));
     drain(20000);
     check_counts("last words");
+
+    check_receive_enable();
 
     // Bytes past the IP length are padding, so these frames keep their result
     $display("frames of 1,523 and 1,562 bytes, longer than release 2.0 took");

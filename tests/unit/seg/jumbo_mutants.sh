@@ -7,6 +7,7 @@ build=${MUTANT_BUILD:-$root/build/unit/seg/jumbo_mutants}
 source_file=$root/rtl/seg/segmenter.sv
 package=${PACKAGE:-$root/rtl/common/tso_pkg.sv}
 missed=0
+clean="not run"
 
 # Build a copy of the segmenter with one edit and expect a named failure
 check_mutant() {
@@ -14,21 +15,34 @@ check_mutant() {
   local dir=$build/$name
   mkdir -p "$dir"
   sed "$edit" "$source_file" > "$dir/segmenter.sv"
-  if cmp -s "$source_file" "$dir/segmenter.sv"; then
+  if [ -n "$edit" ] && cmp -s "$source_file" "$dir/segmenter.sv"; then
     echo "mutant $name: the edit matched no line"
     missed=$((missed + 1))
     return
   fi
-  echo "mutant $name: building"
+  local label="mutant $name"
+  [ -n "$edit" ] || label="clean copy"
+  echo "$label: building"
   if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
       --top-module segmenter_tb -Mdir "$dir/obj" -o Vmutant "$package" \
       "$root/rtl/seg/segmenter_fifo.sv" "$root/rtl/seg/line_buffer.sv" "$dir/segmenter.sv" \
       "$here/segmenter_tb.sv" > "$dir/build.log" 2>&1; then
-    echo "mutant $name: build failed, see $dir/build.log"
+    echo "$label: build failed, see $dir/build.log"
     missed=$((missed + 1))
     return
   fi
   "$dir/obj/Vmutant" +seed=1 > "$dir/run.log" 2>&1
+  if [ -z "$edit" ]; then
+    if grep -qE "^[0-9]+ passed, 0 failed" "$dir/run.log"; then
+      echo "clean copy: passed ($(grep 'passed,' "$dir/run.log" | tail -1))"
+      clean=passed
+    else
+      grep -E "^FAIL" "$dir/run.log" | head -3 | sed 's/^/    /'
+      echo "clean copy: FAILED ($(grep 'passed,' "$dir/run.log" | tail -1))"
+      clean=failed
+    fi
+    return
+  fi
   grep -E "^FAIL" "$dir/run.log" | head -3 | sed 's/^/    /'
   if grep -qE "^FAIL at cycle [0-9]+: ($expect)" "$dir/run.log"; then
     echo "mutant $name: caught"
@@ -38,6 +52,10 @@ check_mutant() {
   fi
 }
 
+# Sources unchanged, which must pass
+check_mutant clean "" ""
+
+# Planted faults
 check_mutant limit_9019 "(encapsulated )?send [0-9]+ (result|is stuck|has [0-9]+ frames)|segment of rejected" \
   "s/largest_frame <= 15'(FRAME_LIMIT)/largest_frame <= 15'(FRAME_LIMIT + 1)/"
 check_mutant one_slot_to_4096 "(encapsulated )?send [0-9]+ segment [0-9]+ in slot" \
@@ -53,5 +71,5 @@ check_mutant frame_bytes_11_bits "frame counter pulse does not match" \
 check_mutant half_rate_copy "9,014-byte frames take" \
   "s/(!copy_data_valid || tx_ready);/!copy_data_valid;/"
 
-echo "jumbo mutants: $missed missed"
-test $missed -eq 0
+echo "jumbo mutants: $missed missed, clean copy $clean"
+test $missed -eq 0 && test "$clean" = passed
