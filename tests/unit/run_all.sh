@@ -5,9 +5,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 logs=${BUILD:-$root/build}/unit/logs
 mkdir -p "$logs"
 units=(link fetch qm seg hdr sram mac rx sys xcheck)
+jobs_max=${UNIT_JOBS:-6}
 
-# start every unit in the background
+# start the units in the background, at most jobs_max at a time
 for unit in "${units[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+    wait -n
+  done
   runner="$root/tests/unit/$unit/run.sh"
   if [ ! -f "$runner" ]; then
     echo "unit $unit: no run.sh" > "$logs/$unit.log"
