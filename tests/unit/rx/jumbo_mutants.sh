@@ -66,9 +66,9 @@ check_mutant pause_on_1672 "PAUSE (request|follows)" \
   "s/PAUSE_ON_USED  = 13'd1664;/PAUSE_ON_USED  = 13'd1672;/"
 check_mutant pause_off_1400 "PAUSE (request|follows)" \
   "s/PAUSE_OFF_USED = 13'd1408;/PAUSE_OFF_USED = 13'd1400;/"
-check_mutant room_short "full buffer keeps" \
+check_mutant room_short "full buffer keeps|packet [0-9]+ \\(index 0 of a 1000-byte frame\\)" \
   "s/ROOM_USED = 13'd4091;/ROOM_USED = 13'd4011;/"
-check_mutant segment_sum_26_bits "jumbo checksums: " \
+check_mutant segment_sum_26_bits "packet [0-9]+ \\(index [0-4] of a 9018-byte frame\\)" \
   "s/logic \[28:0\] segment_sum;/logic [25:0] segment_sum;/"
 check_mutant no_room_uncounted "last words: " \
   "s/rx_drop_pulse  <= frame_fcs_ok ? !keep : frame_reason == 2'd2;/rx_drop_pulse  <= frame_fcs_ok \&\& !keep;/"

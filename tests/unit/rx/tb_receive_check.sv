@@ -46,6 +46,9 @@ module tb_receive_check;
     end
   endtask
 
+  // The references and frame builders below read only their arguments, so each is kept
+  // out of line. Inlined at every call they made the generated model four times larger.
+
   // Reference ones'-complement sum with the end-around carry taken at every word
   function automatic int ones_sum(input bytes_t data, input int start, input int length, input int initial_sum);
     /* verilator no_inline_task */
