@@ -32,7 +32,24 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
-  // transport delay, so that short pulses pass unchanged
-  always @(A) Z <= #(TAP_PS * tap) A;
+  // Delay each edge on its own, as a transport delay, so that short pulses pass unchanged
+  // The edges wait in a queue rather than in an intra-assignment delay, which a Verilator
+  // build runs inside the always block, missing the edges that arrive meanwhile.
+  time  edge_time [$];
+  logic edge_value [$];
+  event edge_queued;
+
+  always @(A) begin
+    edge_time.push_back($time + TAP_PS * tap);
+    edge_value.push_back(A);
+    -> edge_queued;
+  end
+
+  initial forever begin
+    while (edge_time.size() == 0) @(edge_queued);
+    if (edge_time[0] > $time) #(edge_time[0] - $time);
+    Z = edge_value.pop_front();
+    void'(edge_time.pop_front());
+  end
 
 endmodule

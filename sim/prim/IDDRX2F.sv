@@ -25,7 +25,8 @@ module IDDRX2F #(
 
   initial {Q3, Q2, Q1, Q0} = '0;
 
-  always @(D) last_change = $realtime;
+  // Name both edges, because a Verilator build never runs a plain @(D) block here
+  always @(posedge D or negedge D) last_change = $realtime;
 
   // sample on both edge clock edges, judged once the hold time has passed
   always @(posedge ECLK or negedge ECLK) begin
