@@ -72,12 +72,42 @@ module tb_host_link;
   logic [9:0] rx_wire = '0;
   logic       rx_clock_wire = 1'b0;
 
-  always @(link_tx_clk_pin) rx_clock_wire <= #(CLOCK_DELAY) link_tx_clk_pin;
+  // Queue each edge with its own delay, because the delays span several bit times
+  time  clock_edge_time [$];
+  logic clock_edge_value [$];
+  event clock_edge_queued;
+
+  always @(link_tx_clk_pin) begin
+    clock_edge_time.push_back($time + CLOCK_DELAY);
+    clock_edge_value.push_back(link_tx_clk_pin);
+    -> clock_edge_queued;
+  end
+
+  initial forever begin
+    while (clock_edge_time.size() == 0) @(clock_edge_queued);
+    if (clock_edge_time[0] > $time) #(clock_edge_time[0] - $time);
+    rx_clock_wire = clock_edge_value.pop_front();
+    void'(clock_edge_time.pop_front());
+  end
 
   for (genvar i = 0; i < 10; i++) begin : loopback
-    always @(link_tx_data_pin[i])
-      rx_wire[i] <= #(CLOCK_DELAY + (lane_skew[i] + 2) * CYCLE_PS + lane_offset[i]
-                      + $urandom_range(2 * JITTER_PS) - JITTER_PS) link_tx_data_pin[i];
+    time  edge_time [$];
+    logic edge_value [$];
+    event edge_queued;
+
+    always @(link_tx_data_pin[i]) begin
+      edge_time.push_back($time + CLOCK_DELAY + (lane_skew[i] + 2) * CYCLE_PS + lane_offset[i]
+                          + $urandom_range(2 * JITTER_PS) - JITTER_PS);
+      edge_value.push_back(link_tx_data_pin[i]);
+      -> edge_queued;
+    end
+
+    initial forever begin
+      while (edge_time.size() == 0) @(edge_queued);
+      if (edge_time[0] > $time) #(edge_time[0] - $time);
+      rx_wire[i] = edge_value.pop_front();
+      void'(edge_time.pop_front());
+    end
   end
 
   assign link_rx_clk_pin  = rx_clock_wire;
