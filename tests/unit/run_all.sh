@@ -6,12 +6,14 @@ logs=${BUILD:-$root/build}/unit/logs
 mkdir -p "$logs"
 units=(link fetch qm seg hdr sram mac rx sys xcheck)
 jobs_max=${UNIT_JOBS:-6}
+running=0
 
 # start the units in the background, at most jobs_max at a time
 for unit in "${units[@]}"; do
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+  if [ "$running" -ge "$jobs_max" ]; then
     wait -n
-  done
+    running=$((running - 1))
+  fi
   runner="$root/tests/unit/$unit/run.sh"
   if [ ! -f "$runner" ]; then
     echo "unit $unit: no run.sh" > "$logs/$unit.log"
@@ -20,6 +22,7 @@ for unit in "${units[@]}"; do
   fi
   echo "unit $unit: started"
   ( bash "$runner" > "$logs/$unit.log" 2>&1; echo $? > "$logs/$unit.status" ) &
+  running=$((running + 1))
 done
 wait
 
