@@ -52,3 +52,18 @@ failing runs in their commit messages and READMEs.
 | Last send id in the card's training words after a link-domain reset | An uncommitted draft of `vxlan_reset_link_rx` that kept eight sends a port open throughout and reset the link_rx domain 0.4 µs after host posts were held, before the card had freed every posted word, so that the descriptor of send 0x1009 was lost in the posted FIFO. The committed case without the wait for freed posted words does not meet that timing and passes | "after the link loss the card names send 0x1008 as the last send of port 1, the host posted 0x1009 last" (the message has since been reworded to "as the last of port 1"), then 0x100a to 0x1010 out of order and SENDS_ACCEPTED 1 reading 16 where 9 were expected |
 | Abort window of the link-domain reset cases | `reset_link_rx`, `reset_link_tx`, `reset_link_clock` with the window closed at link-up, before the resent statuses | "aborted with 0 segments, expected done with 4", 116, 116 and 115 failed |
 | Reference model | `make model-test-fail-once`, 85 corrupted expected values, one generator check and 18 planted model faults | "104 passed, 0 failed" (each fault caught) |
+
+## Unit testbench checks added for release 3.0
+
+Each jumbo mutant script first runs its testbench on the unchanged sources, which
+must pass, and then on RTL copies with one planted fault each, each of which must
+fail on the named check.
+
+| Check | Bad input | Result |
+|---|---|---|
+| Segmenter spans, frame limit, sums and copy rate | `tests/unit/seg/jumbo_mutants.sh`, 8 copies, among them a span fixed for the whole send and a fill slot that advances by one | 8 of 8 caught, for example "send 1177 segment 0 in slot 0, expected slot 2"; clean copy "357478 passed, 0 failed" |
+| Header generator frame limits | `tests/unit/hdr/jumbo_mutants.sh`, 5 copies, among them an untagged template allowed 9,018 bytes | 5 of 5 caught, for example "header length plus MSS 9018 is illegal without a VLAN tag"; clean copy "461 passed, 0 failed" |
+| MAC transmit FIFO, cut-through receive and receive limits | `tests/unit/mac/jumbo_mutants.sh`, 7 copies | 7 of 7 caught; the clean copy fails on the listed miss only ("113 passed, 1 failed") |
+| Receive check delivery, PAUSE levels, room and receive enable | `tests/unit/rx/jumbo_mutants.sh`, 11 copies, among them receive enable taken at every beat and receive enable ignored | 11 of 11 caught, for example "receive enable: a frame started with it set is delivered whole: 58/59 frames, 10/9 drops"; clean copy "358 passed, 0 failed" |
+| Frame that meets a full MAC receive FIFO | The release 3.0 MAC, whose receiver writes no last word for a frame with no word in the FIFO | "FAIL listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame", "113 passed, 1 failed" |
+| Host link unit testbench in Verilator | `+bad_crc`, as in the first table | the same counts as in Icarus, "572 passed, 17 failed", exit 1 |
