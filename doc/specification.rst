@@ -793,7 +793,9 @@ The MAC receive FIFO passes each frame on as it arrives, so a whole jumbo frame
 need not wait in it, and the receive check stores the frame in the receive
 buffer at line rate. The MAC ends every frame with a last word that says
 whether the frame is good and, when it is not, why (bad FCS, too long, no room
-in the FIFO, or a PAUSE frame). The receive check drops a frame that is not
+in the FIFO, or a PAUSE frame). A frame that finds the FIFO full before its
+first word gets its last word once the FIFO has room again, between later
+frames. The receive check drops a frame that is not
 good and rewinds its buffer to the frame's start, so none of it reaches you.
 The counters are kept as before, with RX_OVERSIZE for frames that are too
 long.

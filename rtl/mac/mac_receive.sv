@@ -99,6 +99,19 @@ module mac_receive
   logic        final_write;
   logic [35:0] final_data;
 
+  // Report each frame that found the FIFO full before its first word by a last word of its own
+  // These words go between frames, at most every other cycle because the space flag is a cycle old.
+  // The count saturates, so a stall of the reader over 255 such frames loses the rest uncounted.
+  logic [7:0] missed;
+  wire        missed_write = missed != '0 && state == IDLE && !final_write && !write_enable && write_space;
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) missed <= '0;
+    else if (frame_end && end_write && !opened && !write_space) begin
+      if (missed != '1) missed <= missed + 1'b1;
+    end else if (missed_write) missed <= missed - 1'b1;
+  end
+
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
       write_enable <= 1'b0;
@@ -113,13 +126,18 @@ module mac_receive
         write_commit <= 1'b1;
         write_data   <= final_data;
       end
+      if (missed_write) begin
+        write_enable <= 1'b1;
+        write_commit <= 1'b1;
+        write_data   <= {2'd3, 1'b1, 1'b0, REASON_NO_ROOM, 30'd0};
+      end
     end
   end
 
   // End every frame that has a word in the FIFO with a last word, which needs no space check
   // The space flag keeps three words in hand and data words are four cycles apart, so every data word
   // written leaves room for the last one. A frame with no word in the FIFO is closed
-  // only when the flag shows room, and is lost uncounted otherwise.
+  // only when the flag shows room, and is counted in missed otherwise.
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
       final_write <= 1'b0;

@@ -366,10 +366,9 @@ module tb_mac;
     check_received(first, frame, REASON_NO_ROOM, "9,018 bytes into a FIFO that the core does not read");
 
     // The receive check counts a frame without room from its last word, so a
-    // frame that finds the FIFO full must still get one. The receiver writes
-    // none for a frame with no word in the FIFO, which is a listed miss.
+    // frame that finds the FIFO full must still get one once the FIFO has room
     if (received.size() == first + 2) begin
-      check(0, "listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame");
+      check(0, "100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame");
     end else begin
       check_received(first + 1, frame, REASON_NO_ROOM, "100 bytes into a full FIFO");
       check(received.size() == first + 3, $sformatf("%0d frames received, expected 3", received.size() - first));
