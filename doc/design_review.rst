@@ -14,7 +14,8 @@ found by the long fault cases of release 1.1, and row 50 by building the
 two-image flash file. Row 52 comes from reading the rebuild of release 2.0,
 rows 53 to 63 from the review of the jumbo-frame specification of release 3.0
 before its RTL was merged, and row 64 from reading the RTL against the
-specification while writing it. Every
+specification while writing it. Rows 65 and 66 were found by the unit
+testbenches of release 3.0. Every
 fault is fixed in the design and no requirement was eased, and a row whose fix
 falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
@@ -561,7 +562,7 @@ testbench, and a row whose test does not exist yet says so.
      - The level is taken on every word written. PAUSE is requested below 640
        free words and released at 768, derived in Rates, sizes and margins,
        section Receive buffer and PAUSE.
-     - ``receive_check_tb`` (buffer-full phase and the PAUSE level follower),
+     - ``tb_receive_check`` (buffer-full phase and the PAUSE level follower),
        long cases ``pause_hold`` (no frame dropped) and ``pause_hold_ignored``,
        and the planted long fault ``pause_hold_ignored``.
    * - 49
@@ -611,7 +612,7 @@ testbench, and a row whose test does not exist yet says so.
        offered span is checked against the wire arithmetic with both edges at
        frame starts.
      - The long cases with received traffic. The check was seen to fail with
-       the host returning credits half a percent too slowly (``runs/checks.md``).
+       the host returning credits half a percent too slowly (``runs/rate-04``).
    * - 53
      - A host that frees a jumbo frame's credits only when the whole frame is
        in, with a 1,024-word receive buffer, holds 1,024 credits after four
@@ -629,8 +630,8 @@ testbench, and a row whose test does not exist yet says so.
        budget no longer holds.
      - Low
      - The slot count is taken per segment from its own frame length.
-     - ``segmenter_tb`` (short sends on a jumbo flow take one slot) and the
-       top-level case with jumbo and 1,500-MTU flows interleaved on one port.
+     - ``segmenter_tb`` (each segment's span from its own frame) and
+       ``jumbo_mixed`` (jumbo and 1,500-MTU flows interleaved on one port).
    * - 55
      - A limit of 9,018 bytes on header length plus MSS let an untagged IPv4
        template with an MSS of 8,961 send 9,019-byte frames with FCS (a 9,001-byte
@@ -640,8 +641,8 @@ testbench, and a row whose test does not exist yet says so.
        9,018 with a VLAN tag, which keeps every IP packet within 9,000 bytes. The
        receive limit of 9,022 bytes with FCS for tagged and untagged frames is
        kept as a stated tolerance.
-     - ``header_generator_tb`` and the top-level jumbo limit case (largest legal
-       and first illegal template, tagged and untagged).
+     - ``header_generator_tb`` and ``jumbo_limits`` (largest legal and first
+       illegal template, tagged and untagged).
    * - 56
      - A gtx reset while a 9,014-byte segment is being copied into its transmit
        FIFO could let the rest of the segment be committed as a frame of its own
@@ -650,8 +651,8 @@ testbench, and a row whose test does not exist yet says so.
      - The MAC drops the rest of a frame cut by a transmit FIFO reset, as it
        already did, and the specification says so and counts the segment as
        handed to the MAC.
-     - Top-level jumbo fault case with a gtx reset during the copy of a jumbo
-       segment.
+     - ``jumbo_reset_gtx``, a gtx reset of one port's MAC during the copy of a
+       jumbo segment.
    * - 57
      - The clock and reset plan still gave the MAC FIFOs of release 2.0, whose
        receive FIFO commits whole frames and so could never pass a frame longer
@@ -669,8 +670,8 @@ testbench, and a row whose test does not exist yet says so.
      - Each dropped frame is counted once by a stated precedence, the MAC stores
        nothing past byte 9,018, receive enable is taken at a frame's start, and
        runts count as FCS errors.
-     - ``tb_mac`` and ``receive_check_tb``, and the top-level jumbo receive case
-       with frames of 9,018, 9,022 and 9,023 bytes.
+     - ``tb_mac`` and ``tb_receive_check``, and ``jumbo_receive`` with frames
+       of 9,018, 9,019, 9,022 and 9,023 bytes.
    * - 59
      - A jumbo frame cut by a link loss after some of its packets had reached
        the host left the host without a rule, and the rest of the frame could
@@ -679,8 +680,9 @@ testbench, and a row whose test does not exist yet says so.
      - The host discards partial frames when training starts and packets with
        an index above 0 until the next index 0. The specification says that the
        whole card-to-host FIFO is lost with a link loss.
-     - Host model in the top-level testbench, top-level jumbo fault case with a
-       retrain during split deliveries.
+     - Host model in the top-level testbench, and ``jumbo_faults``, whose lane
+       fault cuts a split delivery so that the host discards a partial frame
+       and later packets.
    * - 60
      - With four ports receiving jumbo frames in step, a full 1,024-word
        card-to-host FIFO (13.1 µs) stood ahead of every read request, so
@@ -720,4 +722,25 @@ testbench, and a row whose test does not exist yet says so.
      - Medium
      - The receive check takes the bit at each frame's start and drops and
        counts the frame when it is clear.
-     - ``receive_check_tb``. The top-level testbench does not clear the bit.
+     - ``tb_receive_check`` (a frame started with the bit clear is dropped and
+       counted, one already started is delivered whole). The top-level
+       testbench does not clear the bit.
+   * - 65
+     - A frame that found the MAC receive FIFO full before its first word got
+       no last word, so the receive check never counted it in RX_DROPPED.
+     - Low
+     - The MAC counts such frames and writes a last word with reason no room
+       for each once the FIFO has room, between later frames. The count
+       saturates at 255.
+     - ``tb_mac`` (receive with no room in the FIFO while the core side waits).
+   * - 66
+     - The simulation models of DELAYF and IDDRX2F ran differently in
+       Verilator: the delay line missed edges at taps of 80 and above, and the
+       capture window never checked an edge. Training in the top-level
+       Verilator runs therefore never met a real eye edge.
+     - Medium
+     - Both models were corrected and give the same edge times in Icarus and
+       Verilator. The link unit testbench runs in Verilator with the same taps
+       and results as in Icarus.
+     - The link unit testbench, and every top-level case through ``make ci``
+       with the corrected models.
