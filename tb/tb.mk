@@ -197,8 +197,8 @@ tb-long-vxlan: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_VXLAN_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=upgrade +timeout_us=20000,1)
 
 # Run the jumbo frame long cases of release 3.0, which need the jumbo image, outside CI
-TB_LONG_JUMBO_CASES := long_jumbo_64k long_jumbo_256 long_jumbo_mix long_jumbo_vxlan long_jumbo_receive pause_hold_jumbo \
-                       pause_hold_jumbo_ignored
+TB_LONG_JUMBO_CASES := long_jumbo_64k long_jumbo_256 long_jumbo_mix long_jumbo_vxlan long_jumbo_receive long_jumbo_64x16_receive \
+                       long_jumbo_64x1_receive pause_hold_jumbo pause_hold_jumbo_ignored
 tb-long-jumbo: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_JUMBO_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=jumbo +timeout_us=20000,1)
 
@@ -211,7 +211,9 @@ TB_LONG_FAULTS := \
   host_lane_limit:retrain_host_lane:+retrain_limit_us=100 \
   pause_ignored:retrain_receive:+plant_ignore_pause=0 \
   receive_while_held:phy_stop_receive:+plant_receive_while_held=1 \
-  pause_hold_ignored:pause_hold:+plant_ignore_pause=0
+  pause_hold_ignored:pause_hold:+plant_ignore_pause=0 \
+  jumbo_receive_late:long_jumbo_64x16_receive:+receive_free_delay_ns=100000 \
+  jumbo_small_send_slow:long_jumbo_64x16_receive:+round_trip_ns=30000
 tb-long-faults: tb-long-build
 	@cd $(TB_BUILD)/long && rm -f fault_*.status && \
 	printf '%s\n' $(TB_LONG_FAULTS) | xargs -P $(TB_LONG_JOBS) -I ENTRY sh -c \

@@ -269,6 +269,22 @@ bench::ScenarioRegistration long_jumbo_receive(
                                                 "to back on every port"),
                                           0, false, true)));
 
+// Single and sixteen-fragment 64-byte sends on the jumbo flows while every port receives 9,022-byte frames back to
+// back, so that read requests and statuses share the card-to-host path with five-packet frames
+RatePlan jumbo_small_receive(const std::string& title, unsigned fragments) {
+  RatePlan plan{"long case: " + title, 64, fragments, false, false, true, true};
+  plan.mss = 8960;
+  plan.jumbo_received = true;
+  return plan;
+}
+
+bench::ScenarioRegistration long_jumbo_64x16_receive(
+    "long_jumbo_64x16_receive", rate(jumbo_small_receive("jumbo flows, sixteen 64-byte fragments a send, and 9,022-byte "
+                                                         "frames received back to back on every port", 16)));
+bench::ScenarioRegistration long_jumbo_64x1_receive(
+    "long_jumbo_64x1_receive", rate(jumbo_small_receive("jumbo flows, single 64-byte sends, and 9,022-byte frames received "
+                                                        "back to back on every port", 1)));
+
 // A host lane is corrupted or slipped while every port sends at line rate.
 class RetrainCase : public LongBase {
  public:
