@@ -28,7 +28,9 @@ class PauseHoldCase : public LongBase {
       stream_.depth = 4;
       jumbo_received_ = true;
     }
-    hold_ = bench.option("pause_hold_us", 40.0) * kUs;
+    // Hold the credits 250 us after the last PAUSE when a partner ignores it, because its port still has 2,431
+    // words of the receive buffer free at its request, which 9,018-byte frames fill within about 230 us.
+    hold_ = bench.option("pause_hold_us", ignored ? 250.0 : 40.0) * kUs;
     unsigned ignoring = unsigned(bench.option("ignore_pause_port", 3.0)) % 4;
     if (ignored) ignores_pause_[ignoring] = announced_[ignoring] = true;
 
@@ -84,7 +86,9 @@ class PauseHoldCase : public LongBase {
         cycle_start_ = 0.0;
         return true;
       });
-      wait("waiting for every port to release PAUSE", 400 * kUs, [this](Bench&) {
+      // Allow a full buffer behind a partner that ignores PAUSE 1,500 us to drain below the release level,
+      // since it gains only its share of the link's spare quarter on the frames that still arrive.
+      wait("waiting for every port to release PAUSE", (ignored ? 1500 : 400) * kUs, [this](Bench&) {
         for (unsigned p = 0; p < 4; ++p)
           if (paused_[p]) return false;
         return true;

@@ -186,7 +186,7 @@ Received frames are judged against the latency bound of the budget chapter (Rate
 
 ## Long runs
 
-The long cases run with production timers and are not part of CI. `make -f tb/tb.mk tb-long` builds them in `build/tb/long`, together with `link_word_check.sv`, and runs them four at a time. `make full` runs them too. The build adds one check to the card: a module bound into the link transmitter fails the run when a packet word slot finds no word waiting once its packet has started, and passes each packet that ends complete. The host model counts every CRC-8 and CRC-32 error it sees. Each rate case and the PHY stop cases require none, and the retrain cases report the count.
+The long cases run with production timers and are not part of CI. `make -f tb/tb.mk tb-long` builds them in `build/tb/long`, together with `link_word_check.sv`, and runs them four at a time (`TB_LONG_JOBS`). `make rate` runs every long target six at a time, and `make full` runs `make rate`. The build adds one check to the card: a module bound into the link transmitter fails the run when a packet word slot finds no word waiting once its packet has started, and passes each packet that ends complete. The host model counts every CRC-8 and CRC-32 error it sees. Each rate case and the PHY stop cases require none, and the retrain cases report the count.
 
 Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. After the window the case drains, checks every frame and status against the model, judges every received frame of the window as described above, and reads the port and link counters.
 
@@ -204,7 +204,7 @@ Each rate case keeps every port sixteen sends deep, judges each port's gaps and 
 | `retrain_receive` | As `retrain_corrupt`, while every port receives 1,514 and 1,518-byte frames back to back. The partners of ports 0 to 2 honor PAUSE, and port 3's ignores it | As `retrain_corrupt`, and every delivered frame is correct. Frames lost with the link all started before the fault and are the excess of RX_FRAMES over the frames delivered, frames dropped later are counted in RX_DROPPED, and no port behind a partner that honors PAUSE drops a frame |
 | `retrain_host_lane` | As `retrain_receive`, but one of the card's lanes is inverted for 2 µs at the host receiver while a received-frame packet is on the wire, so that the host takes the link down | As `retrain_receive` |
 | `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. Every frame that ended at their pins in the window reaches the host by its close plus the latency bound, and a port that sent no PAUSE in the window delivers exactly line rate. The bound is not held against each frame, because host credits are withheld for part of the window. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
-| `pause_hold`, `pause_hold_ignored` | Every port sends at line rate and receives 1,514 and 1,518-byte frames back to back, while the host withholds its receive credits until every port has sent PAUSE, five times, each cycle shifted by a few microseconds. In `pause_hold_ignored` the partner of port 3 ignores PAUSE | Every port requests and releases PAUSE in every cycle, no frame is lost behind a partner that honors PAUSE, the frames lost behind the one that ignores it are RX_DROPPED, and RX_FRAMES plus RX_DROPPED equals the frames offered |
+| `pause_hold`, `pause_hold_ignored` | Every port sends at line rate and receives 1,514 and 1,518-byte frames back to back, while the host withholds its receive credits until every port has sent PAUSE and 40 µs longer, five times, each cycle shifted by a few microseconds. In `pause_hold_ignored` the partner of port 3 ignores PAUSE, and the credits stay withheld 250 µs after the last PAUSE, longer than that partner takes to fill the 2,431 words of its receive buffer that are still free at its request. Its port then has up to 1,500 µs to release PAUSE, because the full buffer drains only at the port's share of the link's spare capacity while its partner goes on sending | Every port requests and releases PAUSE in every cycle, no frame is lost behind a partner that honors PAUSE, at least one frame is lost behind the one that ignores it, the frames lost are RX_DROPPED, and RX_FRAMES plus RX_DROPPED equals the frames offered |
 
 The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cases.cpp` and run in `tb-long-jumbo` with `+image=jumbo`, so they fail unless VERSION bits 31:16 read 3. Their jumbo flows are IPv4 at MSS 8,960, 9,014-byte frames. A 64 KB send holds the wire for 529 µs, so four are kept queued on each port in place of sixteen.
 
@@ -215,6 +215,7 @@ The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cas
 | `long_jumbo_mix` | 64 KB sends on jumbo flows and on 1,500-MTU flows (MSS 1,460) in turn on every port | Line rate on every port |
 | `long_jumbo_vxlan` | 64 KB sends on encapsulated jumbo flows, MSS 8,960 (inner MSS 8,910), 9,014-byte frames | Line rate on every port |
 | `long_jumbo_receive` | As `long_jumbo_64k`, while every port receives tagged 9,018-byte frames (9,022 with FCS) back to back | Line rate sending, and every received frame delivered within its bound at exactly line rate, no drop, no PAUSE, no CRC error |
+| `long_jumbo_64x16_receive`, `long_jumbo_64x1_receive` | Sixteen 64-byte fragments a send, or one, on the jumbo flows, sixteen sends queued, while every port receives tagged 9,018-byte frames (9,022 with FCS) back to back. Read requests and statuses then go ahead of five-packet frames on the card-to-host path | 70 % sending, and every received frame delivered within its bound at exactly line rate, no drop, no PAUSE, no CRC error |
 | `pause_hold_jumbo`, `pause_hold_jumbo_ignored` | As `pause_hold` and `pause_hold_ignored`, with 64 KB sends at MSS 8,960 and 9,018-byte frames received, so that a PAUSE frame can wait behind a 9,014-byte send frame | As `pause_hold` |
 
 | Option | Default | Meaning |
@@ -222,6 +223,7 @@ The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cas
 | `+long_warmup_us=`, `+long_window_us=`, `+long_parts=` | 300, 4000, 4 | Rate window and its parts |
 | `+long_target=` | 1.0 or 0.70 | Share that the sends must reach |
 | `+long_flows=` | 4096 | Flows of the flow cases, at least 64, which shortens their template writes |
+| `+pause_cycles=`, `+pause_hold_us=` | 5, 40 or 250 | Credit hold cycles of the PAUSE hold cases, and how long the credits stay withheld after every port has sent PAUSE, 250 µs where a partner ignores PAUSE |
 | `+fault_lane=`, `+retrain_limit_us=` | 3, 1000 | Lane of the retrain cases and their limit |
 | `+stop_port=` | 2 | Port of `phy_stop_rate` and `phy_stop_receive` |
 | `+ignore_pause_port=` | 3 | Port of `retrain_receive` whose partner ignores PAUSE |
@@ -231,6 +233,18 @@ The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cas
 
 An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the lane skews, and with `+verilator+seed+N`, which sets the lane jitter that the pin model draws with `$urandom`. `retrain_corrupt@2` is the second seed of the retrain case, and its log is `retrain_corrupt_seed2.log`.
 
-`make -f tb/tb.mk tb-long-faults` runs each planted fault on a short window and fails unless every one is caught.
+`make -f tb/tb.mk tb-long-faults` runs each planted fault on a 300 µs window and fails unless every one is caught.
+
+| Planted fault | Case and option | Check that must catch it |
+|---|---|---|
+| `link_dry` | `long_64x16_receive`, `+plant_link_dry=3000` | Packet word check in the link transmitter |
+| `status_error` | `long_64x16_receive`, `+plant_status_error=1` | Host CRC count |
+| `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
+| `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
+| `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | Frames dropped behind a partner that honors PAUSE |
+| `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Frames of the held port |
+| `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | Frames dropped behind a partner that honors PAUSE |
+| `jumbo_receive_late` | `long_jumbo_64x16_receive`, `+receive_free_delay_ns=100000`, so that the host's credits carry about 60 % of the 9,022-byte frames | Receive delivery and latency, and the scoreboard once the partner, which ignores PAUSE in the rate cases, overfills the receive buffer |
+| `jumbo_small_send_slow` | `long_jumbo_64x16_receive`, `+round_trip_ns=30000`, so that sixteen tags of 64 bytes carry about 25 % of line rate | Send share against 70 % |
 
 A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the delivery of the window's received frames as the long cases do, the counters and the host's CRC count.
