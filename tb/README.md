@@ -19,6 +19,8 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
 | `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
 | `tb-jumbo-faults` | Runs `jumbo_receive` once for each planted change of a split received frame and for an oversize frame left out of the expected count, each of which must fail, outside CI |
+| `tb-long` | Builds with production timers and the link packet word check, and runs the long rate, retrain, PHY stop and PAUSE hold cases, outside CI |
+| `tb-long-faults` | Runs each planted fault of the long cases on a 300 µs window, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
 | `tb-long-jumbo` | Runs the jumbo frame long cases of release 3.0 with production timers and `+image=jumbo`, outside CI |
 
