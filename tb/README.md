@@ -237,16 +237,16 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 
 `make -f tb/tb.mk tb-long-faults` runs each planted fault on a 300 µs window and fails unless every one is caught.
 
-| Planted fault | Case and option | Check that must catch it |
+| Planted fault | Case and option | Check that caught it in rate run 5 |
 |---|---|---|
-| `link_dry` | `long_64x16_receive`, `+plant_link_dry=3000` | Packet word check in the link transmitter |
-| `status_error` | `long_64x16_receive`, `+plant_status_error=1` | Host CRC count |
+| `link_dry` | `long_64x16_receive`, `+plant_link_dry=3000` | Packet word check in the link transmitter, "no beat at a packet slot" |
+| `status_error` | `long_64x16_receive`, `+plant_status_error=1` | Host CRC-32 check, which takes the link down |
 | `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
 | `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
-| `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | Frames dropped behind a partner that honors PAUSE |
-| `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Frames of the held port |
-| `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | Frames dropped behind a partner that honors PAUSE |
-| `jumbo_receive_late` | `long_jumbo_64x16_receive`, `+receive_free_delay_ns=100000`, so that the host's credits carry about 60 % of the 9,022-byte frames | Receive delivery and latency, and the scoreboard once the partner, which ignores PAUSE in the rate cases, overfills the receive buffer |
+| `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and the fault is not caught |
+| `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Scoreboard, a frame of the held port |
+| `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | PAUSE release wait, then the scoreboard and the count of frames dropped behind a partner that honors PAUSE |
+| `jumbo_receive_late` | `long_jumbo_64x16_receive`, `+receive_free_delay_ns=100000`, so that the host's credits carry about 60 % of the 9,022-byte frames | Scoreboard, once the partner, which ignores PAUSE in the rate cases, overfills the receive buffer, then receive delivery and latency |
 | `jumbo_small_send_slow` | `long_jumbo_64x16_receive`, `+round_trip_ns=30000`, so that sixteen tags of 64 bytes carry about 25 % of line rate | Send share against 70 % |
 
 A reduced form, `receive_load`, runs in `tb-all` with short timers: `long_64x16_receive` over a 300 µs window, without the packet word check, which only the long build carries. It checks the send rate, every frame and received frame, the delivery of the window's received frames as the long cases do, the counters and the host's CRC count.
