@@ -203,6 +203,7 @@ tb-long-jumbo: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_JUMBO_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=jumbo +timeout_us=20000,1)
 
 # Planted faults that the long-run checks must catch, on short windows
+# An entry is NAME:CASE:OPTIONS, the options separated by commas.
 TB_LONG_FAULTS := \
   link_dry:long_64x16_receive:+plant_link_dry=3000 \
   status_error:long_64x16_receive:+plant_status_error=1 \
@@ -210,6 +211,7 @@ TB_LONG_FAULTS := \
   retrain_limit:retrain_corrupt:+retrain_limit_us=100 \
   host_lane_limit:retrain_host_lane:+retrain_limit_us=100 \
   pause_ignored:retrain_receive:+plant_ignore_pause=0 \
+  pause_ignored_held:retrain_receive:+plant_ignore_pause=0,+credit_hold_us=300 \
   receive_while_held:phy_stop_receive:+plant_receive_while_held=1 \
   pause_hold_ignored:pause_hold:+plant_ignore_pause=0 \
   jumbo_receive_late:long_jumbo_64x16_receive:+receive_free_delay_ns=100000 \
@@ -217,7 +219,7 @@ TB_LONG_FAULTS := \
 tb-long-faults: tb-long-build
 	@cd $(TB_BUILD)/long && rm -f fault_*.status && \
 	printf '%s\n' $(TB_LONG_FAULTS) | xargs -P $(TB_LONG_JOBS) -I ENTRY sh -c \
-	  'entry=ENTRY; name=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; option=$${rest#*:}; \
+	  'entry=ENTRY; name=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; option=$$(echo $${rest#*:} | tr , " "); \
 	   echo "tb: planting $$name in $$case"; \
 	   ./tb_top +case=$$case $$option +long_window_us=300 +long_parts=1 +timeout_us=20000 > fault_$$name.log 2>&1; \
 	   echo $$? > fault_$$name.status'; \

@@ -187,6 +187,21 @@ class RetrainFaultCase : public FaultBase {
       posting_ = true;
       return true;
     });
+
+    // Withhold host receive credits after the training, so that a receive buffer behind a partner that
+    // ignores PAUSE overflows even where it holds the whole outage.
+    double credit_hold = bench.option("credit_hold_us", 0.0) * kUs;
+    if (receive && credit_hold > 0.0) {
+      step("withholding host receive credits", [](Bench& b, double) {
+        b.host().withhold_receive_credits(true);
+        return true;
+      });
+      pause_for("", credit_hold);
+      step("returning the credits", [](Bench& b, double) {
+        b.host().withhold_receive_credits(false);
+        return true;
+      });
+    }
     wait("waiting for a new send done on every port", 1000 * kUs, [this](Bench&) {
       for (unsigned p = 0; p < 4; ++p)
         if (first_done_[p] < 0 || first_frame_[p] < 0) return false;

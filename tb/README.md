@@ -230,12 +230,13 @@ The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cas
 | `+stop_port=` | 2 | Port of `phy_stop_rate` and `phy_stop_receive` |
 | `+ignore_pause_port=` | 3 | Port of `retrain_receive` whose partner ignores PAUSE |
 | `+plant_ignore_pause=P`, `+plant_receive_while_held=1` | off | Let port P's partner in `retrain_receive` ignore PAUSE unannounced, or let the stopped port's partner in `phy_stop_receive` go on sending while the port is held |
+| `+credit_hold_us=` | 0 | Time for which the host withholds its receive credits once the link of `retrain_receive` or `retrain_host_lane` is up again |
 | `+plant_bad_fcs=P` | off | In `phy_stop_receive`, let port P's partner send one frame with a bad FCS at the stop, which the card drops, so the port's receive judgement must fail |
 | `+plant_link_dry=N`, `+plant_status_error=1` | off | Withhold the transmitter's beat at packet word slot N, or flip a bit of a status packet at the host |
 
 An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the lane skews, and with `+verilator+seed+N`, which sets the lane jitter that the pin model draws with `$urandom`. `retrain_corrupt@2` is the second seed of the retrain case, and its log is `retrain_corrupt_seed2.log`.
 
-`make -f tb/tb.mk tb-long-faults` runs each planted fault on a 300 µs window and fails unless every one is caught.
+`make -f tb/tb.mk tb-long-faults` runs each planted fault on a 300 µs window and fails unless every one is caught. An entry `NAME:CASE:OPTIONS` in `TB_LONG_FAULTS` separates its options with commas.
 
 | Planted fault | Case and option | Check that caught it in rate run 5 |
 |---|---|---|
@@ -244,6 +245,7 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 | `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
 | `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
 | `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and the fault is not caught |
+| `pause_ignored_held` | `retrain_receive`, `+plant_ignore_pause=0`, `+credit_hold_us=300` | Added after rate run 5 and run alone: the scoreboard and the count of frames dropped behind a partner that honors PAUSE (port 0 dropped 18). The same case with `+credit_hold_us=300` alone passed |
 | `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Scoreboard, a frame of the held port |
 | `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | PAUSE release wait, then the scoreboard and the count of frames dropped behind a partner that honors PAUSE |
 | `jumbo_receive_late` | `long_jumbo_64x16_receive`, `+receive_free_delay_ns=100000`, so that the host's credits carry about 60 % of the 9,022-byte frames | Scoreboard, once the partner, which ignores PAUSE in the rate cases, overfills the receive buffer, then receive delivery and latency |

@@ -57,6 +57,17 @@ given an outage or a credit hold longer than about 280 µs. The check of
 therefore not seen to fail on release 3.0, although the planted fault
 `pause_hold_ignored` fails the same kind of check in the PAUSE hold case.
 
+After this run `retrain_receive` gained `+credit_hold_us=N`, which withholds
+host receive credits for N µs once the link is up again, and `tb-long-faults`
+a further entry, `pause_ignored_held` (`+plant_ignore_pause=0,+credit_hold_us=300`),
+beside the one that is not caught. It was run alone on a 300 µs window and
+failed as it should: port 0 dropped 18 of 187 frames, which the scoreboard and
+the count of frames dropped behind a partner that honors PAUSE caught (5,187
+passed, 122 failed). The same case with `+credit_hold_us=300` and no planted
+fault passed (5,099 passed, 0 failed), with port 3, whose partner ignores PAUSE
+by the case's own setting, dropping 18 frames. `make rate` was not run again
+with the new entry.
+
 ## Jumbo cases
 
 Send share is the share of line rate at the transmit pins over the window,
