@@ -245,7 +245,7 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 | `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
 | `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
 | `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and the fault is not caught |
-| `pause_ignored_held` | `retrain_receive`, `+plant_ignore_pause=0`, `+credit_hold_us=300` | Added after rate run 5 and run alone: the scoreboard and the count of frames dropped behind a partner that honors PAUSE (port 0 dropped 18). The same case with `+credit_hold_us=300` alone passed |
+| `pause_ignored_held` | `retrain_receive`, `+plant_ignore_pause=0`, `+credit_hold_us=300` | Added after rate run 5, caught in a later run of `tb-long-faults` at the same RTL: the scoreboard and the count of frames dropped behind a partner that honors PAUSE (port 0 dropped 18). The same case with `+credit_hold_us=300` alone passed |
 | `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Scoreboard, a frame of the held port |
 | `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | PAUSE release wait, then the scoreboard and the count of frames dropped behind a partner that honors PAUSE |
 | `jumbo_receive_late` | `long_jumbo_64x16_receive`, `+receive_free_delay_ns=100000`, so that the host's credits carry about 60 % of the 9,022-byte frames | Scoreboard, once the partner, which ignores PAUSE in the rate cases, overfills the receive buffer, then receive delivery and latency |

@@ -65,8 +65,10 @@ failed as it should: port 0 dropped 18 of 187 frames, which the scoreboard and
 the count of frames dropped behind a partner that honors PAUSE caught (5,187
 passed, 122 failed). The same case with `+credit_hold_us=300` and no planted
 fault passed (5,099 passed, 0 failed), with port 3, whose partner ignores PAUSE
-by the case's own setting, dropping 18 frames. `make rate` was not run again
-with the new entry.
+by the case's own setting, dropping 18 frames. `make rate` was not run again,
+but `make -f tb/tb.mk tb-long-faults TB_LONG_JOBS=6` was, at commit 5c1e99a,
+in 6 min 49 s: "10 passed, 1 failed", `pause_ignored` not caught and
+`pause_ignored_held` caught.
 
 ## Jumbo cases
 
