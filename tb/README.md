@@ -253,7 +253,7 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 | `status_error` | `long_64x16_receive`, `+plant_status_error=1` | Host CRC-32 check, which takes the link down |
 | `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
 | `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
-| `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and the fault is not caught |
+| `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and only its later PAUSE release differs, which no check bounds. `tb-long-faults` runs it and shows its exit, listed and not counted |
 | `pause_ignored_held` | `retrain_receive`, `+plant_ignore_pause=0`, `+credit_hold_us=300` | Added after rate run 5, caught in a later run of `tb-long-faults` at the same RTL: the scoreboard and the count of frames dropped behind a partner that honors PAUSE (port 0 dropped 18). The same case with `+credit_hold_us=300` alone passed |
 | `receive_while_held` | `phy_stop_receive`, `+plant_receive_while_held=1` | Scoreboard, a frame of the held port |
 | `pause_hold_ignored` | `pause_hold`, `+plant_ignore_pause=0` | PAUSE release wait, then the scoreboard and the count of frames dropped behind a partner that honors PAUSE |
