@@ -61,6 +61,10 @@ module mac_receive
   wire        push_write = push && pending_valid;
   wire        end_write = frame_end && (fill != '0 || pending_valid);
 
+  // Give no frame a data word while a lost frame's last word is still owed, so the words stay in order
+  logic [7:0] closes_owed;
+  wire        room = write_space && closes_owed == '0;
+
   // Expected PAUSE bytes by position
   function automatic logic pause_byte_ok(input logic [4:0] index, input logic [7:0] value);
     case (index)
@@ -98,6 +102,7 @@ module mac_receive
   // CRC check and the pointer adders in separate cycles.
   logic        final_write;
   logic [35:0] final_data;
+  wire         owed_write = closes_owed != '0 && write_space && !final_write;
 
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
@@ -105,13 +110,17 @@ module mac_receive
       write_data   <= '0;
       write_commit <= 1'b0;
     end else begin
-      write_enable <= push_write && !overflow && write_space;
+      write_enable <= push_write && !overflow && room;
       write_data   <= {2'd3, 1'b0, 1'b0, pending};
       write_commit <= 1'b0;
       if (final_write) begin
         write_enable <= 1'b1;
         write_commit <= 1'b1;
         write_data   <= final_data;
+      end else if (owed_write) begin
+        write_enable <= 1'b1;
+        write_commit <= 1'b1;
+        write_data   <= {2'd3, 1'b1, 1'b0, REASON_NO_ROOM, 30'h0};
       end
     end
   end
@@ -119,19 +128,29 @@ module mac_receive
   // End every frame that has a word in the FIFO with a last word, which needs no space check
   // The space flag keeps three words in hand and data words are four cycles apart, so every data word
   // written leaves room for the last one. A frame with no word in the FIFO is closed
-  // only when the flag shows room, and is lost uncounted otherwise.
+  // only when the flag shows room.
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
       final_write <= 1'b0;
       final_data  <= '0;
     end else begin
-      final_write <= frame_end && end_write && (opened || write_space);
+      final_write <= frame_end && end_write && (opened || room);
       if (frame_end) begin
         if (fill != '0) final_data <= {fill - 2'd1, 1'b1, passed, 8'h00, partial};
         else            final_data <= {2'd3, 1'b1, passed, pending};
         if (!passed) final_data[31:30] <= reason;
       end
     end
+  end
+
+  // Owe a no-room last word to a frame that ends with no word in the FIFO and no room
+  // The owed words are written once the flag shows room again, so that each such frame is counted.
+  // The count stops at 255, far beyond the frames that arrive while the receive check stalls.
+  wire lost = frame_end && end_write && !opened && !room;
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) closes_owed <= '0;
+    else if (lost && !owed_write && closes_owed != '1) closes_owed <= closes_owed + 1'b1;
+    else if (!lost && owed_write) closes_owed <= closes_owed - 1'b1;
   end
 
   always_ff @(posedge clk_rx or posedge reset) begin
@@ -201,8 +220,8 @@ module mac_receive
             // Pack the byte that leaves the delay line
             // A word refused for lack of space ends the frame's data, and its last word says so.
             if (push) begin
-              if (push_write && !write_space) overflow <= 1'b1;
-              if (push_write && write_space && !overflow) opened <= 1'b1;
+              if (push_write && !room) overflow <= 1'b1;
+              if (push_write && room && !overflow) opened <= 1'b1;
               case (fill)
                 2'd0: partial[7:0]   <= pushed;
                 2'd1: partial[15:8]  <= pushed;
