@@ -65,12 +65,12 @@ module segmenter_tb;
     endfunction
 
     // A release 3.0 segment takes one 4 KB slot for a frame of up to 4,092
-    // bytes, two up to 8,188 and three beyond, fixed for the send by its
-    // largest frame, header length plus MSS.
-    function int span();
-      if (!JUMBO) return 1;
-      if (header_length + mss <= 4092) return 1;
-      if (header_length + mss <= 8188) return 2;
+    // bytes, two up to 8,188 and three beyond. The frame is the segment's own,
+    // its header and the smaller of the MSS and the rest of the send.
+    function int span(int index);
+      int frame = frame_header() + segment_length(index);
+      if (!JUMBO || frame <= 4092) return 1;
+      if (frame <= 8188) return 2;
       return 3;
     endfunction
   endclass
@@ -470,7 +470,7 @@ module segmenter_tb;
   // still waiting for its copy.
   task automatic check_slots(SendPlan plan, int index);
     int first = int'(segment.slot);
-    int span  = plan.span();
+    int span  = plan.span(index);
     span_segments[span]++;
     if (first + span > 4) wrapped_segments[span]++;
 
