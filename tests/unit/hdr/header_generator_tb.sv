@@ -50,6 +50,8 @@ module header_generator_tb;
   localparam bit    UPGRADE     = RELEASE >= 2;
   localparam bit    JUMBO       = RELEASE >= 3;
   localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
+  // Release 3.0 keeps an untagged IP packet within 9,000 bytes, 4 bytes below the frame limit
+  localparam int    UNTAGGED_LIMIT = JUMBO ? FRAME_LIMIT - 4 : FRAME_LIMIT;
   localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
 
   // Read the outer bit by position, because the shipping image's context has no such field.
@@ -747,15 +749,15 @@ module header_generator_tb;
     s.ip_id = 16'hFFFF;
     run_encapsulated("jumbo vxlan ipv4", 710, t, o, s, 2 * 8910 + 11);
 
-    $display("test: jumbo vxlan, 54 plus MSS 8,964 gives 9,018-byte frames, plus 8,965 is illegal");
-    t = make_template(1'b0, 1'b0, 0, 0, 8964);
+    $display("test: jumbo vxlan, 54 plus MSS 8,960 gives 9,014-byte frames, plus 8,961 is illegal");
+    t = make_template(1'b0, 1'b0, 0, 0, 8960);
     o = make_outer();
     store_encapsulated(711, t, o);
-    run_encapsulated("jumbo vxlan 9,018", 711, t, o, make_send(), 8914 + 1);
-    t = make_template(1'b0, 1'b0, 0, 0, 8965);
+    run_encapsulated("jumbo vxlan 9,014", 711, t, o, make_send(), 8910 + 1);
+    t = make_template(1'b0, 1'b0, 0, 0, 8961);
     store_encapsulated(712, t, make_outer());
     request_context(712, make_send(), result, cycles);
-    check(result.error, "encapsulated header 54 plus MSS 8,965 (9,019 bytes) is illegal");
+    check(result.error, "encapsulated header 54 plus MSS 8,961 (9,015 bytes) is illegal");
 
     $display("test: jumbo vxlan, inner IPv6 74 plus MSS 8,940");
     t = make_template(1'b1, 1'b0, 0, 0, 8940);
@@ -905,13 +907,13 @@ module header_generator_tb;
     store_control(22, 54, 0);
     request_context(22, make_send(), result, cycles);
     check(result.error, "MSS 0 is illegal");
-    store_control(23, 100, FRAME_LIMIT + 1 - 100);
+    store_control(23, 100, UNTAGGED_LIMIT + 1 - 100);
     request_context(23, make_send(), result, cycles);
-    check(result.error, $sformatf("header length plus MSS %0d is illegal", FRAME_LIMIT + 1));
-    store_control(24, 100, FRAME_LIMIT - 100);
+    check(result.error, $sformatf("untagged header length plus MSS %0d is illegal", UNTAGGED_LIMIT + 1));
+    store_control(24, 100, UNTAGGED_LIMIT - 100);
     request_context(24, make_send(), result, cycles);
-    check(!result.error && int'(result.mss) == FRAME_LIMIT - 100,
-          $sformatf("header length plus MSS %0d is legal", FRAME_LIMIT));
+    check(!result.error && int'(result.mss) == UNTAGGED_LIMIT - 100,
+          $sformatf("untagged header length plus MSS %0d is legal", UNTAGGED_LIMIT));
     if (JUMBO) begin
       store_control(25, 100, 1945);
       request_context(25, make_send(), result, cycles);
