@@ -13,10 +13,11 @@ module tb_receive_check;
   logic        rxf_valid, rxf_ready = 1, rxf_first, rxf_last;
   logic [63:0] rxf_data;
   logic        pause_request, rx_frame_pulse, rx_drop_pulse;
+  logic        receive_enable = 1;
   logic [15:0] pause_quanta;
 
   receive_check #(.PORT(PORT)) dut (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core, .receive_enable,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
     .rxf_valid, .rxf_ready, .rxf_data, .rxf_first, .rxf_last,
     .pause_request, .pause_quanta, .rx_frame_pulse, .rx_drop_pulse
@@ -394,6 +395,84 @@ module tb_receive_check;
                     expected_frames, drops_seen, expected_drops, expected.size()));
   endtask
 
+  // Change receive enable once the next frame's first beat has been taken
+  event change_enable;
+  bit   enable_next;
+  initial forever begin
+    @(change_enable);
+    @(posedge clk_core iff (rx_valid && rx_ready));
+    @(negedge clk_core);
+    receive_enable = enable_next;
+  end
+
+  // Receive enable is taken at each frame's first beat
+  task automatic receive_enable_cases();
+    frame_spec_t s;
+    bytes_t      frame;
+    $display("receive enable cleared and set in mid-frame");
+    receive_enable = 0;
+    send(build(spec(0, 0, 0, 20)), 1);
+    expected_drops++;
+    enable_next = 1;
+    -> change_enable;
+    send(build(spec(0, 0, 0, 500)), 1);
+    expected_drops++;
+    check(receive_enable, "receive enable set in mid-frame");
+    s = spec(0, 0, 1, 500);
+    frame = build(s);
+    expect_frame(frame, expected_result(s));
+    enable_next = 0;
+    -> change_enable;
+    send(frame, 1);
+    check(!receive_enable, "receive enable cleared in mid-frame");
+    receive_enable = 1;
+    deliver(spec(0, 0, 0, 30));
+    drain(20000);
+    check_counts("receive enable");
+  endtask
+
+  // Run the reset cases in their own process
+  // A long initial block is split between C++ functions by Verilator 5.046, which can leave a
+  // fork's join state behind in another one, and the model then does not compile.
+  event reset_cases_start, reset_cases_done;
+  initial begin
+    @(reset_cases_start);
+    $display("reset in mid-frame and a frame in the first cycle after it");
+    fork
+      send(build(sized(9018)), 1);
+      begin
+        repeat (600) @(negedge clk_core);
+        rst_core = 1;
+      end
+    join_any
+    @(negedge clk_core);
+    check(!rx_ready && !rxf_valid, "no transfer while reset in mid-frame");
+    disable fork;
+    rx_valid = 0;
+    rx_last  = 0;
+    repeat (3) @(negedge clk_core);
+    expected = {};
+    collecting = {};
+    frames_seen = 0;
+    drops_seen = 0;
+    expected_frames = 0;
+    expected_drops = 0;
+    stored_lengths.delete();
+
+    // Present the first beat while reset is still held, then release it
+    fork
+      deliver(spec(0, 0, 0, 10));
+      begin
+        @(negedge clk_core);
+        #1ps rst_core = 0;
+      end
+    join
+    deliver(spec(1, 0, 1, 11));
+    drain(20000);
+    check_counts("after reset");
+    -> reset_cases_done;
+  end
+
   // An IPv4 TCP frame of exactly the given length without FCS
   function automatic frame_spec_t sized(input int length);
     return spec(0, 0, 0, length - 54);
@@ -519,6 +598,8 @@ module tb_receive_check;
     drain(20000);
     check_counts("last words");
 
+    receive_enable_cases();
+
     // Bytes past the IP length are padding, so these frames keep their result
     $display("frames of 1,523 and 1,562 bytes, longer than release 2.0 took");
     s = spec(0, 1, 0, 1464);
@@ -640,39 +721,8 @@ module tb_receive_check;
           $sformatf("PAUSE follows the words in use from outside (%0d failures in %0d checks above the request level, %0d below the release level, %0d between)",
                     level_failures, level_checks_on, level_checks_off, level_checks_between));
 
-    $display("reset in mid-frame and a frame in the first cycle after it");
-    fork
-      send(build(sized(9018)), 1);
-      begin
-        repeat (600) @(negedge clk_core);
-        rst_core = 1;
-      end
-    join_any
-    @(negedge clk_core);
-    check(!rx_ready && !rxf_valid, "no transfer while reset in mid-frame");
-    disable fork;
-    rx_valid = 0;
-    rx_last  = 0;
-    repeat (3) @(negedge clk_core);
-    expected = {};
-    collecting = {};
-    frames_seen = 0;
-    drops_seen = 0;
-    expected_frames = 0;
-    expected_drops = 0;
-    stored_lengths.delete();
-
-    // Present the first beat while reset is still held, then release it
-    fork
-      deliver(spec(0, 0, 0, 10));
-      begin
-        @(negedge clk_core);
-        #1ps rst_core = 0;
-      end
-    join
-    deliver(spec(1, 0, 1, 11));
-    drain(20000);
-    check_counts("after reset");
+    -> reset_cases_start;
+    @(reset_cases_done);
 
     check(pause_mismatches == 0 && lowest_free < FREE_ON,
           $sformatf("PAUSE request follows the free words on every cycle (%0d mismatches, lowest %0d words free)",
