@@ -199,7 +199,7 @@ rate:
 # The whole MAC is timed as well, because its FIFOs' depths and modes are set
 # where mac instantiates them and the units alone keep the defaults.
 OOC_SEED ?= 1
-OOC_UNITS := segmenter fetch host_link_core mac_transmit mac_receive mac receive_check sram_controller header_generator
+OOC_UNITS := segmenter fetch host_link_core mac_transmit mac_receive mac receive_check sram_controller header_generator queue_manager
 ooc:
 	mkdir -p $(BUILD)/ooc
 	status=0; \
@@ -219,7 +219,9 @@ ooc:
 	bash flow/ooc.sh receive_check $(OOC_SEED) clk_core=100 -- rtl/rx/*.sv > $(BUILD)/ooc/receive_check.txt 2>&1 & first=$$!; \
 	bash flow/ooc.sh sram_controller $(OOC_SEED) clk_core=100 clk_sram=133 -- rtl/sram/*.sv > $(BUILD)/ooc/sram_controller.txt 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	bash flow/ooc.sh header_generator $(OOC_SEED) clk_core=100 -- rtl/hdr/*.sv > $(BUILD)/ooc/header_generator.txt 2>&1 || status=1; \
+	bash flow/ooc.sh header_generator $(OOC_SEED) clk_core=100 -- rtl/hdr/*.sv > $(BUILD)/ooc/header_generator.txt 2>&1 & first=$$!; \
+	bash flow/ooc.sh queue_manager $(OOC_SEED) clk_core=100 -- rtl/qm/*.sv > $(BUILD)/ooc/queue_manager.txt 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
 	cat $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit).txt); \
 	exit $$status
 

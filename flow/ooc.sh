@@ -34,6 +34,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "${PLA
   --json "$build/$top.json" --sdc "$build/clocks.sdc" --report "$build/report.json" \
   -l "$build/nextpnr.log" > /dev/null 2>&1 || status=$?
 grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" "$build/nextpnr.log" | sed 's/^Info: *//' || true
-grep -E "Max frequency" "$build/nextpnr.log" | tail -${#clocks[@]} | sed 's/^Info: *//;s/^ERROR: *//'
+# Print the routed figures only
+# A clock with no register path of its own (clk_gtx90) has no line after routing, so counting lines
+# from the end would take a placement estimate of another clock.
+awk '/Routing complete/ {routed = 1} routed && /Max frequency/' "$build/nextpnr.log" | sed 's/^Info: *//;s/^ERROR: *//'
 echo "ooc $top: nextpnr exit $status"
 exit $status
