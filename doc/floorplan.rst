@@ -126,9 +126,10 @@ one seed of a later netlist did not finish routing in 31 minutes.
 Block RAM use
 -------------
 
-Jumbo frames raise each port from 18 to 40 block RAMs, and the device from 90 to
-178 of its 208. The stores of one port are listed below with the instance names
-that the pre-place script matches after synthesis (port 0 shown).
+Each port holds 40 block RAMs in its quadrant, and the device uses 178 of its
+208 (Rates, sizes and margins, section Block RAMs). The stores of one port are
+listed below with the instance names that the pre-place script matches after
+synthesis (port 0 shown).
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +159,85 @@ that the pre-place script matches after synthesis (port 0 shown).
      -
      - 40
 
-A port fills 40 of the 54 EBR sites of a left quadrant (74 %) and 40 of the 50 of
-a right one (80 %). The four ports take 160 sites, and 48 remain: 14 in each left
-quadrant and 10 in each right one. The shared units need 18 of them (6 for the
-link FIFOs, 8 for the send queues, one each for the posted-write staging, the
-counters, the status ring and the SRAM response queue). They are not held, so
-each takes a free site near its own logic.
+A port fills 40 of the 54 EBR sites of a left quadrant (74 %) and 40 of the 50
+of a right one (80 %). The four ports take 160 sites and leave 48, 14 in each
+left quadrant and 10 in each right one. The shared units need 18 of them: 6 for
+the link FIFOs, 8 for the descriptor queues, and one each for the posted-write
+staging, the counters, the status keep and the SRAM responses. They are not
+held, so each takes a free site near its own logic. The line buffers and the
+fetch ring of a port stay in its own quadrant, so the segmenter's rotator and
+checksum loop never reach across the die.
 
-The quadrants are those of release 2.0. Each already offers at least 50 sites,
-so the added line-buffer, MAC transmit FIFO and receive-buffer block RAMs fit in
-the quadrant of their port, and no region had to grow or move. What changes is
-how full the EBR rows are. In release 2.0 a port used about a third of its
-quadrant's sites, and the shared units took most of theirs from the middle of
-rows 22 and 46. Now a port uses three quarters or more, and the shared units take
-the sites that the ports leave. The regions were not narrowed to keep the middle
-columns free for the queue manager, because that would leave a right port 48
-sites for its 40 block RAMs and steer the placer where its timing does not ask.
-The line buffers and the fetch ring of a port stay in its own quadrant, so the
-segmenter's rotator and checksum loop never reach across the die.
+The pre-place script reported these counts on the synthesized release 3.0
+netlist, with nextpnr stopped before placement, and ``make check-fixed``
+reports the same counts from the script's own tables (``runs/ooc-04``, section
+Floorplan). A placed and routed release 3.0 netlist is not part of that record.
+
+Changes from release 2.0
+------------------------
+
+Jumbo frames need larger stores on every port (specification, section Jumbo
+frames), and the stores that grew are block RAMs that the floorplan holds in the
+port's quadrant. The four regions, the pins beside them and the rule that only
+block RAMs are held are those of release 2.0, and ``make check-fixed`` compares
+the regions with releases 1.1 and 2.0. What moved is the content of each region.
+
+.. list-table:: Block RAMs held in one port's region
+   :header-rows: 1
+
+   * - Store
+     - Release 2.0
+     - Release 3.0
+     - Reason
+   * - Line buffer
+     - 4
+     - 8
+     - Four slots of 4 KB, so that a 9,018-byte frame spans at most three slots
+   * - MAC transmit FIFO
+     - 2
+     - 8
+     - 4,096 words of 36 bits, so that a 9,018-byte frame (2,255 words) is sent
+       while the next one is stored whole
+   * - Receive buffer
+     - 4
+     - 16
+     - 4,096 words of 64 bits (32 KB), for a jumbo frame and the 2,328 words
+       that can follow a PAUSE request
+   * - MAC receive FIFO, fetch ring and flow cache
+     - 8
+     - 8
+     - Unchanged. The receive FIFO now passes each frame on as it arrives
+   * - Port total
+     - 18
+     - 40
+     -
+
+In release 2.0 a port took a third of its quadrant's sites (18 of 54, or 18
+of 50), and 136 sites were free for the 18 shared block RAMs. Now the ports
+leave 48 sites, so the shared block RAMs have far less choice, and those of the
+queue manager and the link may be placed farther from their logic than before.
+The regions did not have to grow, because every quadrant already offered at
+least 50 sites for the 40 block RAMs of its port. They were not moved either,
+because each must stay beside its port's RGMII balls, and a region that gave up
+its middle columns to the shared units would hold a right port's 40 block RAMs
+in fewer than 50 sites.
+
+The pre-place script changed with the stores. In release 2.0 it held every
+block RAM under a port's hierarchy and stopped only when a port matched none.
+It now names each store with its count, and it stops on a store that matches no
+block RAM or a different count, on a block RAM of a port that no store names,
+and on a region with fewer EBR sites than the block RAMs it holds. A store that
+grows again therefore stops the run until the script and this document are
+brought up to date.
+
+The larger transmit FIFO also changes a timing path next to the pins. Its
+4,096 words take eight 512 × 36 block RAMs, and the read word passes a LUT that
+selects among them before the read-data register, so the register cannot be
+moved into the block RAM. Out of context the path takes 6.48 ns on seed 1,
+5.05 ns of it the block RAM's clock-to-output time, which leaves 1.5 ns of the
+8 ns clk_gtx period (``runs/ooc-04``). Because the FIFO's block RAMs are held in
+the port's quadrant, the placer can put the select LUT and the register beside
+them and the MAC's output cells.
 
 Completion write path
 ---------------------
