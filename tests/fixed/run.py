@@ -73,6 +73,9 @@ CASES = [
     ("RX_FRAMES moved onto RX_OVERSIZE",
      lambda tree: edit(tree, INTERFACE, "   * - ``0x24``\n     - RX_FRAMES", "   * - ``0x40``\n     - RX_FRAMES"),
      1, r"Port registers of doc/interface.rst has 2 rows at ``0x40``"),
+    ("RX_FRAMES moved in the RTL",
+     lambda tree: edit_pattern(tree, PACKAGE, r"(localparam logic \[7:0\] PR_RX_FRAMES\s*=\s*)8'h24;", r"\g<1>8'h44;"),
+     1, r"CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44"),
     ("new register in the used global block",
      lambda tree: edit(tree, INTERFACE, "   * - ``0x020``\n     - MDIO_COMMAND",
                        "   * - ``0x01C``\n     - CARD_TEMPERATURE\n     - RO\n     - Bits 7:0 degrees\n"
