@@ -1,0 +1,146 @@
+# Out-of-context timing 4
+
+Every unit whose RTL changed in release 3.0, timed alone with `flow/ooc.sh` on
+seeds 1, 2 and 3 (`--threads 1`, static placer), against the targets of
+`make ooc`: a third above each clock, 100 MHz for the 75 MHz core logic and
+167 MHz for the 125 MHz logic (gtx, rx, link_rx and link_tx). The RTL is that of
+commit b35d0a3, which later commits of this record do not change. Release 2.0
+(commit 423804e) was timed again with the same script on the same machine, from
+`git archive`, so that each unit has a figure to compare with. The queue
+manager is timed for the first time, and `make ooc` now includes it.
+
+Each run was `bash flow/ooc.sh UNIT SEED CLOCK=MHZ ... -- FILES`, with the
+clocks and files that `make ooc` gives the unit, at most five at once.
+
+## Results
+
+Fmax in MHz after routing, seeds 1, 2 and 3.
+
+| Unit | Clock | Target | Release 3.0 | Release 2.0 (423804e) | Worst path, release 3.0 seed 1 | Result |
+|---|---|---|---|---|---|---|
+| Segmenter | clk_core | 100 | 142.94, 144.49, 137.38 | SEG20 | Copy queue read pointer to the copy word count's clock enable, 7.00 ns, 6 LUTs (1.71 ns logic) | met |
+| Header generator and flow cache | clk_core | 100 | 110.05, 111.57, 114.32 | HDR20 | Send header word through the field patch into the IP checksum adder, 9.09 ns, 8 steps (2.49 ns logic) | met |
+| MAC transmit | clk_gtx | 167 | 199.56, 207.43, 207.86 | MTX20 | Read enable, 5.01 ns, 5 LUTs | met |
+| MAC receive | clk_rx | 167 | 179.63, 175.53, 181.85 | MRX20 | Receive control to the clock enable of `passed`, 5.57 ns, 6 LUTs | met |
+| Whole MAC | clk_gtx | 167 | 154.23, 153.12, 154.18 | 161.50, 162.58, 165.62 | Transmit FIFO block RAM output through its select LUT to the read-data register, 6.48 ns, 5.05 ns of it the block RAM's clock-to-output | **missed** |
+| | clk_core | 100 | 150.49, 154.04, 155.47 | 154.34, 151.17, 153.63 | Receive FIFO block RAM output to the held word, 6.64 ns | met |
+| | rgmii_rxc | 167 | 189.61, 187.41, 183.45 | 181.42, 177.68, 172.86 | Receive FIFO write pointer through the space compare's carry chain, 5.27 ns | met |
+| Receive check | clk_core | 100 | 123.76, 116.44, 123.37 | RX20 | Parsed protocol flag to the buffer's write data, 8.08 ns, 8 steps (2.12 ns logic) | met |
+| Host link core | clk_link_rx | 167 | 141.18, 146.20, 147.36 | 164.77, 164.85, 160.15 | `up` through the header decode and the CRC state's enable into the framing state, 7.08 ns, 6 LUTs (1.71 ns logic, 5.38 ns routing) | **missed** |
+| | clk_link_tx | 167 | 154.89, 157.85, 170.10 | 157.06, 164.50, 158.48 | Card-to-host FIFO read data into the trailer CRC terms, 6.46 ns, 6 LUTs (1.71 ns logic) | **missed** on seeds 1 and 2 |
+| | clk_core | 100 | 154.42, 158.30, 152.49 | 161.29, 162.79, 153.40 | Posted FIFO block RAM output to its read register, 6.48 ns | met |
+| Queue manager | clk_core | 100 | 106.10, 108.61, 107.69 | 108.25, 114.18, 103.90 | Card-to-host arbiter: the credit compare that limits the status count into `credit_used`, 9.43 ns through carry chains | met |
+
+The release 2.0 figures of the host link core on seeds 1 and 2 equal those of
+`runs/ooc-03` at commit c4371ee and cf12031 to the last digit, because its
+netlist did not change between them, and so do the MAC transmitter's. The
+header generator's release 2.0 figures in the README (111.46 and 113.29 on
+seeds 1 and 2, `runs/release-2.0`) come from commit 51fc2c2 with the same
+header generator RTL.
+
+Sizes after packing, release 3.0, seed 1:
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| Segmenter | 1,489 | 917 | 32 | 8 |
+| Header generator and flow cache | 1,960 | 1,039 | 32 | 2 |
+| MAC transmit | 451 | 229 | 0 | 0 |
+| MAC receive | 305 | 274 | 0 | 0 |
+| Whole MAC | 1,127 | 1,143 | 0 | 10 |
+| Receive check | 1,290 | 797 | 0 | 16 |
+| Host link core | 5,853 | 4,320 | 2 | 6 |
+| Queue manager | 5,129 | 2,415 | 35 | 11 |
+
+## Whole MAC, clk_gtx
+
+The whole MAC misses 167 MHz on every seed, and so does release 2.0, which is
+timed here for the first time as a whole. In both the worst path starts at the
+transmit FIFO's block RAM, whose read word is registered in the fabric, not in
+the block RAM's own output register:
+
+    clk-to-q  5.05  5.05 Source transmit_fifo.memory.0.1.DOB7
+    routing   1.11  6.15 Net transmit_fifo.memory.0.1_DOB7[0] (46,46) -> (46,47)
+    logic     0.21  6.36 Source transmit_fifo.memory_data_LUT4_Z_34.F
+    routing   0.12  6.48 Net transmit_fifo.memory_data[16] (46,47) -> (46,47)
+    5.25 ns logic, 1.23 ns routing
+
+The block RAM's clock-to-output time of 5.05 ns leaves 0.94 ns of the 5.99 ns
+period for routing and setup. Release 2.0's 1,024-word FIFO was two block RAMs
+side by side and reached the register directly (6.04 to 6.19 ns). Release 3.0's
+4,096-word FIFO is eight 512 × 36 block RAMs in depth, so a LUT selects the
+read word first (6.48 ns on seed 1). The whole MAC runs clk_gtx at
+125 MHz in the device, where the same path leaves 1.5 ns of the 8 ns period.
+
+No fix was made. Taking the read word from the block RAM's output register
+would need the DP16KD instantiated with an output register and a FIFO built as
+nine 4,096 × 4 block RAMs, one more a port, which changes the stores that the
+floorplan counts. That is not a local change.
+
+## Host link core
+
+The host link core still misses 167 MHz on link_rx and on link_tx, as listed in
+the README's known issues since release 1.1. Release 3.0 adds one core-domain
+register to it (`c2h_frame_room`, the compare of the card-to-host FIFO's free
+words against 383) and changes no link_rx or link_tx logic, yet link_rx falls
+from 160 to 165 MHz to 141 to 147 MHz on all three seeds. The worst paths have
+the logic depth of release 2.0's, five or six LUTs with at most 1.71 ns of
+logic, and differ in routing: 5.08 to 5.38 ns on release 3.0 against 4.36 to
+4.57 ns on release 2.0. On seeds 1 and 3 the path runs from the `up` flag through the framing
+decode of `header_word` and the shared clock enable of the CRC state into
+`frame`, and its cells lie up to 13 columns apart:
+
+    clk-to-q  0.46  0.46 Source receiver.up_TRELLIS_FF_Q.Q
+    routing   0.90  1.36 Net rx_up (66,65) -> (70,66)
+    routing   1.60  3.76 Net receiver.c_marker_slot_LUT4_D_Z[1] (70,66) -> (79,74)
+    routing   1.39  6.00 Net receiver.crc_state_TRELLIS_FF_Q_CE[1] (79,74) -> (71,67)
+    1.71 ns logic, 5.38 ns routing
+
+The changed netlist moved the static placer's result, not the logic. No RTL was
+changed. Registering the framing decode a cycle earlier would shorten the path
+but changes the receiver's pipeline, which is not a local change.
+
+## Growth of the header generator and the segmenter
+
+`make unit-size UNIT_SIZE_AGAINST=423804e` at commit 56b4987 (RTL as at
+b35d0a3), 25 s:
+
+| Unit | Commit | TRELLIS_COMB | LUT4 | CCU2C | distributed RAM | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| header_generator | 56b4987 | 1960 | 1210 | 208 | 32 | 1039 | 2 |
+| header_generator | 423804e | 1931 | 1193 | 202 | 32 | 1030 | 2 |
+| header_generator | growth | +1.5 % | +1.4 % | +3.0 % | +0.0 % | +0.9 % | +0.0 % |
+| segmenter | 56b4987 | 1489 | 733 | 219 | 32 | 917 | 8 |
+| segmenter | 423804e | 1245 | 645 | 162 | 29 | 817 | 4 |
+| segmenter | growth | +19.6 % | +13.6 % | +35.2 % | +10.3 % | +12.2 % | +100.0 % |
+
+The segmenter grows by a fifth in LUTs and doubles its block RAMs for the
+16 KB line buffer, its span choice and its 15-bit frame lengths. The growth
+limit of a tenth belongs to the field upgrade against release 1.1
+(specification, section Size and closure of the field upgrade), and the
+specification sets none for release 3.0.
+
+## Floorplan
+
+`make synth` at commit 56b4987 reported 178 block RAMs of 208 (LUT4 28,157,
+CCU2C 4,241, TRELLIS_FF 25,856, 6 min 9 s). nextpnr then packed that netlist
+with the real LPF and ran the floorplan's pre-place script, followed by a
+second pre-place script that only ends the process, so that nothing was placed:
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/synth/ouachita.json \
+      --lpf constraints/ouachita.lpf --placer static --threads 1 --pre-place flow/floorplan.py \
+      --pre-place <(printf 'import os, sys\nsys.stdout.flush()\nos._exit(0)\n') -l build/floorplan/nextpnr.log
+
+    floorplan: port 0 region holds 40 block RAMs in 54 EBR sites (line buffer 8, MAC transmit FIFO 8, MAC receive FIFO 2, receive buffer 16, fetch ring 4, flow cache 2)
+    floorplan: port 1 region holds 40 block RAMs in 54 EBR sites (...)
+    floorplan: port 2 region holds 40 block RAMs in 50 EBR sites (...)
+    floorplan: port 3 region holds 40 block RAMs in 50 EBR sites (...)
+    floorplan: 18 shared block RAMs placed freely in 48 EBR sites left by the ports
+
+Every store matched its stated count on every port, and no port block RAM was
+left out of a store. `make check-fixed` reads the same counts from the script's
+tables and finds the regions unchanged from releases 1.1 and 2.0.
+
+## Not run
+
+Seeds beyond 3, and fetch and the SRAM controller, whose RTL release 3.0 does
+not change. No whole-device place and route was run for this record.
