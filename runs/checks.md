@@ -52,3 +52,6 @@ failing runs in their commit messages and READMEs.
 | Last send id in the card's training words after a link-domain reset | An uncommitted draft of `vxlan_reset_link_rx` that kept eight sends a port open throughout and reset the link_rx domain 0.4 µs after host posts were held, before the card had freed every posted word, so that the descriptor of send 0x1009 was lost in the posted FIFO. The committed case without the wait for freed posted words does not meet that timing and passes | "after the link loss the card names send 0x1008 as the last send of port 1, the host posted 0x1009 last" (the message has since been reworded to "as the last of port 1"), then 0x100a to 0x1010 out of order and SENDS_ACCEPTED 1 reading 16 where 9 were expected |
 | Abort window of the link-domain reset cases | `reset_link_rx`, `reset_link_tx`, `reset_link_clock` with the window closed at link-up, before the resent statuses | "aborted with 0 segments, expected done with 4", 116, 116 and 115 failed |
 | Reference model | `make model-test-fail-once`, 85 corrupted expected values, one generator check and 18 planted model faults | "104 passed, 0 failed" (each fault caught) |
+| Receive enable taken at a frame's first beat, receive check testbench | A copy of the receive check that takes receive enable on every beat | "FAIL packet 55 (index 0 of a 542-byte frame) matches", "329 passed, 1 failed" |
+| A frame without room in the MAC receive FIFO is counted, MAC testbench | The MAC of commit e990256, which loses a frame that ends with no word in a full FIFO | "FAIL 100 bytes into a full FIFO: no last word, the frame is lost without a count", "113 passed, 2 failed" |
+| `make check-fixed`, a register moved in the RTL only | `tests/fixed/run.py` case 4, PR_RX_FRAMES at 0x44 in the package | "CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44", exit 1 |

@@ -18,25 +18,29 @@ Fmax in MHz after routing, seeds 1, 2 and 3.
 
 | Unit | Clock | Target | Release 3.0 | Release 2.0 (423804e) | Worst path, release 3.0 seed 1 | Result |
 |---|---|---|---|---|---|---|
-| Segmenter | clk_core | 100 | 142.94, 144.49, 137.38 | SEG20 | Copy queue read pointer to the copy word count's clock enable, 7.00 ns, 6 LUTs (1.71 ns logic) | met |
-| Header generator and flow cache | clk_core | 100 | 110.05, 111.57, 114.32 | HDR20 | Send header word through the field patch into the IP checksum adder, 9.09 ns, 8 steps (2.49 ns logic) | met |
-| MAC transmit | clk_gtx | 167 | 199.56, 207.43, 207.86 | MTX20 | Read enable, 5.01 ns, 5 LUTs | met |
-| MAC receive | clk_rx | 167 | 179.63, 175.53, 181.85 | MRX20 | Receive control to the clock enable of `passed`, 5.57 ns, 6 LUTs | met |
+| Segmenter | clk_core | 100 | 142.94, 144.49, 137.38 | 147.12, 148.26, 159.49 | Copy queue read pointer to the copy word count's clock enable, 7.00 ns, 6 LUTs (1.71 ns logic) | met |
+| Header generator and flow cache | clk_core | 100 | 110.05, 111.57, 114.32 | 111.46, 113.29, 117.92 | Send header word through the field patch into the IP checksum adder, 9.09 ns, 8 steps (2.49 ns logic) | met |
+| MAC transmit | clk_gtx | 167 | 199.56, 207.43, 207.86 | 199.56, 207.43, 207.86 | Read enable, 5.01 ns, 5 LUTs | met |
+| MAC receive | clk_rx | 167 | 179.63, 175.53, 181.85 | 190.88, 195.96, 198.69 | Receive control to the clock enable of `passed`, 5.57 ns, 6 LUTs | met |
 | Whole MAC | clk_gtx | 167 | 154.23, 153.12, 154.18 | 161.50, 162.58, 165.62 | Transmit FIFO block RAM output through its select LUT to the read-data register, 6.48 ns, 5.05 ns of it the block RAM's clock-to-output | **missed** |
 | | clk_core | 100 | 150.49, 154.04, 155.47 | 154.34, 151.17, 153.63 | Receive FIFO block RAM output to the held word, 6.64 ns | met |
 | | rgmii_rxc | 167 | 189.61, 187.41, 183.45 | 181.42, 177.68, 172.86 | Receive FIFO write pointer through the space compare's carry chain, 5.27 ns | met |
-| Receive check | clk_core | 100 | 123.76, 116.44, 123.37 | RX20 | Parsed protocol flag to the buffer's write data, 8.08 ns, 8 steps (2.12 ns logic) | met |
+| Receive check | clk_core | 100 | 123.76, 116.44, 123.37 | 118.37, 116.52, 121.58 | Parsed protocol flag to the buffer's write data, 8.08 ns, 8 steps (2.12 ns logic) | met |
 | Host link core | clk_link_rx | 167 | 141.18, 146.20, 147.36 | 164.77, 164.85, 160.15 | `up` through the header decode and the CRC state's enable into the framing state, 7.08 ns, 6 LUTs (1.71 ns logic, 5.38 ns routing) | **missed** |
 | | clk_link_tx | 167 | 154.89, 157.85, 170.10 | 157.06, 164.50, 158.48 | Card-to-host FIFO read data into the trailer CRC terms, 6.46 ns, 6 LUTs (1.71 ns logic) | **missed** on seeds 1 and 2 |
 | | clk_core | 100 | 154.42, 158.30, 152.49 | 161.29, 162.79, 153.40 | Posted FIFO block RAM output to its read register, 6.48 ns | met |
 | Queue manager | clk_core | 100 | 106.10, 108.61, 107.69 | 108.25, 114.18, 103.90 | Card-to-host arbiter: the credit compare that limits the status count into `credit_used`, 9.43 ns through carry chains | met |
 
-The release 2.0 figures of the host link core on seeds 1 and 2 equal those of
-`runs/ooc-03` at commit c4371ee and cf12031 to the last digit, because its
-netlist did not change between them, and so do the MAC transmitter's. The
-header generator's release 2.0 figures in the README (111.46 and 113.29 on
-seeds 1 and 2, `runs/release-2.0`) come from commit 51fc2c2 with the same
-header generator RTL.
+Release 2.0 timed again gives the figures already recorded wherever the
+unit's netlist is the same: the host link core's and the receive check's of
+`runs/ooc-03` (seeds 1 and 2), and the header generator's (111.46 and 113.29)
+and the segmenter's (147.12) of `runs/release-2.0`, to the last digit. The MAC
+transmitter's RTL is unchanged since `runs/ooc-03`, and both releases repeat its
+199.56 and 207.43 MHz. The MAC receiver, which release 3.0 gives a 14-bit frame
+count, the last-word reasons and the owed no-room words, loses about 15 MHz on
+every seed and keeps 8 MHz or more above its target. The spread between seeds of one netlist (the segmenter's
+147 to 159 MHz, the queue manager's 104 to 114 MHz) is placement noise, and a
+change of a few MHz between releases is within it.
 
 Sizes after packing, release 3.0, seed 1:
 
@@ -139,6 +143,42 @@ second pre-place script that only ends the process, so that nothing was placed:
 Every store matched its stated count on every port, and no port block RAM was
 left out of a store. `make check-fixed` reads the same counts from the script's
 tables and finds the regions unchanged from releases 1.1 and 2.0.
+
+## Planted faults and the fixed interface
+
+`make mutants MUTANT_JOBS=4` at commit cad57d9, beside other jobs on a
+15-core machine with a load average of 14 to 30:
+
+    mutants: 26 rows and 9 clean runs of their checks, 4 at a time
+    mutant 25: caught in 62 s, line now 211
+    mutant 26: caught in 210 s
+    mutant 27: caught in 172 s
+    mutant 28: caught in 179 s
+    mutant 30: caught in 56 s
+    mutant 31: caught in 53 s
+    mutant 32: caught in 175 s
+    mutants: wall time 1247 s
+    mutants: 26 passed, 0 failed
+
+The lines of the nine clean runs, each "passed without a fault", and of rows 2
+to 24, each caught, are left out above. Rows 1, 19, 22 and 29 are listed as
+equivalent and not run, and row 4 is the
+fault in the constraints (an SRAM data pin's I/O type), caught by the pin check.
+Row 12 is caught by the fetch unit test's lint step (two signals left unused),
+before its simulation. The run took 20 min 47 s, against the 12 minutes that
+CI allows this chain. The earlier run of the same table, before row 29 was
+found equivalent, took 22 min 15 s. The nine clean runs and the seven
+Verilator builds of the header generator testbench (each 3 to 5 minutes here)
+and four of the whole design (4 to 6 minutes) make up most of it, so the chain
+stays above 12 minutes on this machine whatever the order of the jobs.
+
+`make check-fixed` at commit 56b4987 passed (1,182 checks against releases 1.1
+and 2.0) and caught every planted copy:
+
+    fixed test 2: RX_FRAMES moved to 0x44: passed (exit 1, 'RX_FRAMES (Port registers) at ``0x24`` moved to ``0x44``')
+    fixed test 4: RX_FRAMES moved in the RTL: passed (exit 1, 'CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44')
+    fixed test 12: pin moved: passed (exit 1, 'constraint pin rgmii_rxc[0]: K4 became K5')
+    18 passed, 0 failed
 
 ## Not run
 
