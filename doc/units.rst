@@ -408,10 +408,12 @@ frame with its FCS up to 9,022 bytes and stops storing a longer frame at the
 first byte past that limit. Every frame that has a word in the FIFO ends with
 a last word. The FIFO's space flag keeps three words in hand and the data words
 of a frame are four rx cycles apart, so a data word written always leaves room
-for that last word. A frame that ends with no word in the FIFO while the flag
-shows no room is owed a last word of reason 2, which the receiver writes as
-soon as the flag shows room again. No later frame writes a word before the
-owed last words, so each lost frame is still counted, up to 255 owed at once.
+for that last word. A good frame that ends with no word in the FIFO while the
+flag shows no room is owed a last word of reason 2, which the receiver writes
+as soon as the flag shows room again. No later frame writes a word before the
+owed last words, so each such frame is still counted in RX_DROPPED, up to 255
+owed at once. A bad or oversize frame lost in the same way is not counted, and
+a lost PAUSE frame still reaches the transmitter through the rx-domain toggle.
 That needs the core side stalled for about 1,000 words, which the receive check
 never does.
 
