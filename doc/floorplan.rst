@@ -234,7 +234,7 @@ The larger transmit FIFO also changes a timing path next to the pins. Its
 4,096 words take eight 512 × 36 block RAMs, and the read word passes a LUT that
 selects among them before the read-data register in the fabric, where release
 2.0's two block RAMs fed the register directly. Out of context the path takes
-6.48 ns on seed 1,
+6.49 ns on seed 1,
 5.05 ns of it the block RAM's clock-to-output time, which leaves 1.5 ns of the
 8 ns clk_gtx period (``runs/ooc-04``). Because the FIFO's block RAMs are held in
 the port's quadrant, the placer can put the select LUT and the register beside

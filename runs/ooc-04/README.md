@@ -4,7 +4,9 @@ Every unit whose RTL changed in release 3.0, timed alone with `flow/ooc.sh` on
 seeds 1, 2 and 3 (`--threads 1`, static placer), against the targets of
 `make ooc`: a third above each clock, 100 MHz for the 75 MHz core logic and
 167 MHz for the 125 MHz logic (gtx, rx, link_rx and link_tx). The RTL is that of
-commit b35d0a3, which later commits of this record do not change. Release 2.0
+commit b35d0a3, except for the MAC receiver, which commit 6bf2234 changed once
+more; the MAC receiver and the whole MAC were timed again at 6bf2234, and their
+rows give those runs. Release 2.0
 (commit 423804e) was timed again with the same script on the same machine, from
 `git archive`, so that each unit has a figure to compare with. The queue
 manager is timed for the first time, and `make ooc` now includes it.
@@ -21,10 +23,10 @@ Fmax in MHz after routing, seeds 1, 2 and 3.
 | Segmenter | clk_core | 100 | 142.94, 144.49, 137.38 | 147.12, 148.26, 159.49 | Copy queue read pointer to the copy word count's clock enable, 7.00 ns, 6 LUTs (1.71 ns logic) | met |
 | Header generator and flow cache | clk_core | 100 | 110.05, 111.57, 114.32 | 111.46, 113.29, 117.92 | Send header word through the field patch into the IP checksum adder, 9.09 ns, 8 steps (2.49 ns logic) | met |
 | MAC transmit | clk_gtx | 167 | 199.56, 207.43, 207.86 | 199.56, 207.43, 207.86 | Read enable, 5.01 ns, 5 LUTs | met |
-| MAC receive | clk_rx | 167 | 179.63, 175.53, 181.85 | 190.88, 195.96, 198.69 | Receive control to the clock enable of `passed`, 5.57 ns, 6 LUTs | met |
-| Whole MAC | clk_gtx | 167 | 154.23, 153.12, 154.18 | 161.50, 162.58, 165.62 | Transmit FIFO block RAM output through its select LUT to the read-data register, 6.48 ns, 5.05 ns of it the block RAM's clock-to-output | **missed** |
-| | clk_core | 100 | 150.49, 154.04, 155.47 | 154.34, 151.17, 153.63 | Receive FIFO block RAM output to the held word, 6.64 ns | met |
-| | rgmii_rxc | 167 | 189.61, 187.41, 183.45 | 181.42, 177.68, 172.86 | Receive FIFO write pointer through the space compare's carry chain, 5.27 ns | met |
+| MAC receive | clk_rx | 167 | 182.42, 187.09, 174.98 | 190.88, 195.96, 198.69 | Receive control to the clock enable of the space flag, 5.48 ns, 5 LUTs (1.50 ns logic) | met |
+| Whole MAC | clk_gtx | 167 | 154.18, 154.18, 154.97 | 161.50, 162.58, 165.62 | Transmit FIFO block RAM output through its select LUT to the read-data register, 6.49 ns, 5.05 ns of it the block RAM's clock-to-output | **missed** |
+| | clk_core | 100 | 153.66, 158.23, 150.26 | 154.34, 151.17, 153.63 | Receive FIFO block RAM output to the held word, 6.51 ns | met |
+| | rgmii_rxc | 167 | 176.77, 179.08, 175.65 | 181.42, 177.68, 172.86 | Receive control to the PAUSE quanta's clock enable, 5.66 ns, 5 LUTs | met |
 | Receive check | clk_core | 100 | 123.76, 116.44, 123.37 | 118.37, 116.52, 121.58 | Parsed protocol flag to the buffer's write data, 8.08 ns, 8 steps (2.12 ns logic) | met |
 | Host link core | clk_link_rx | 167 | 141.18, 146.20, 147.36 | 164.77, 164.85, 160.15 | `up` through the header decode and the CRC state's enable into the framing state, 7.08 ns, 6 LUTs (1.71 ns logic, 5.38 ns routing) | **missed** |
 | | clk_link_tx | 167 | 154.89, 157.85, 170.10 | 157.06, 164.50, 158.48 | Card-to-host FIFO read data into the trailer CRC terms, 6.46 ns, 6 LUTs (1.71 ns logic) | **missed** on seeds 1 and 2 |
@@ -37,8 +39,10 @@ unit's netlist is the same: the host link core's and the receive check's of
 and the segmenter's (147.12) of `runs/release-2.0`, to the last digit. The MAC
 transmitter's RTL is unchanged since `runs/ooc-03`, and both releases repeat its
 199.56 and 207.43 MHz. The MAC receiver, which release 3.0 gives a 14-bit frame
-count, the last-word reasons and the owed no-room words, loses about 15 MHz on
-every seed and keeps 8 MHz or more above its target. The spread between seeds of one netlist (the segmenter's
+count, the last-word reasons and the owed no-room words, loses 9 to 24 MHz
+against release 2.0 and stays at least 7.9 MHz above its target. At b35d0a3,
+before its owed words were limited to good frames, it reached 179.63, 175.53
+and 181.85 MHz, and the whole MAC's clk_gtx 154.23, 153.12 and 154.18 MHz. The spread between seeds of one netlist (the segmenter's
 147 to 159 MHz, the queue manager's 104 to 114 MHz) is placement noise, and a
 change of a few MHz between releases is within it.
 
@@ -49,8 +53,8 @@ Sizes after packing, release 3.0, seed 1:
 | Segmenter | 1,489 | 917 | 32 | 8 |
 | Header generator and flow cache | 1,960 | 1,039 | 32 | 2 |
 | MAC transmit | 451 | 229 | 0 | 0 |
-| MAC receive | 305 | 274 | 0 | 0 |
-| Whole MAC | 1,127 | 1,143 | 0 | 10 |
+| MAC receive (b35d0a3) | 305 | 274 | 0 | 0 |
+| Whole MAC (b35d0a3) | 1,127 | 1,143 | 0 | 10 |
 | Receive check | 1,290 | 797 | 0 | 16 |
 | Host link core | 5,853 | 4,320 | 2 | 6 |
 | Queue manager | 5,129 | 2,415 | 35 | 11 |
@@ -62,17 +66,17 @@ timed here for the first time as a whole. In both the worst path starts at the
 transmit FIFO's block RAM, whose read word is registered in the fabric, not in
 the block RAM's own output register:
 
-    clk-to-q  5.05  5.05 Source transmit_fifo.memory.0.1.DOB7
-    routing   1.11  6.15 Net transmit_fifo.memory.0.1_DOB7[0] (46,46) -> (46,47)
-    logic     0.21  6.36 Source transmit_fifo.memory_data_LUT4_Z_34.F
-    routing   0.12  6.48 Net transmit_fifo.memory_data[16] (46,47) -> (46,47)
+    clk-to-q  5.05  5.05 Source transmit_fifo.memory.0.7.DOB3
+    routing   1.11  6.16 Net transmit_fifo.memory.0.3_DOB3[1] (44,46) -> (45,47)
+    logic     0.21  6.36 Source transmit_fifo.memory_data_LUT4_Z_29.F
+    routing   0.12  6.49 Net transmit_fifo.memory_data[30] (45,47) -> (45,47)
     5.25 ns logic, 1.23 ns routing
 
 The block RAM's clock-to-output time of 5.05 ns leaves 0.94 ns of the 5.99 ns
 period for routing and setup. Release 2.0's 1,024-word FIFO was two block RAMs
 side by side and reached the register directly (6.04 to 6.19 ns). Release 3.0's
 4,096-word FIFO is eight 512 × 36 block RAMs in depth, so a LUT selects the
-read word first (6.48 ns on seed 1). The whole MAC runs clk_gtx at
+read word first (6.49 ns on seed 1). The whole MAC runs clk_gtx at
 125 MHz in the device, where the same path leaves 1.5 ns of the 8 ns period.
 
 No fix was made. Taking the read word from the block RAM's output register
