@@ -59,6 +59,12 @@ Sizes after packing, release 3.0, seed 1:
 | Host link core | 5,853 | 4,320 | 2 | 6 |
 | Queue manager | 5,129 | 2,415 | 35 | 11 |
 
+`make ooc` at commit df1d56b (RTL of 6bf2234, seed 1, 10 min 45 s) ran all ten
+units, the queue manager among them, and repeated every seed 1 figure above to
+the last digit, fetch (118.72 and 271.81 MHz) and the SRAM controller (137.65
+and 165.34 MHz) as in `runs/ooc-03`. It ends with exit 2 because the host link
+core and the whole MAC miss their targets.
+
 ## Whole MAC, clk_gtx
 
 The whole MAC misses 167 MHz on every seed, and so does release 2.0, which is
