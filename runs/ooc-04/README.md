@@ -4,12 +4,12 @@ Every unit whose RTL changed in release 3.0, timed alone with `flow/ooc.sh` on
 seeds 1, 2 and 3 (`--threads 1`, static placer), against the targets of
 `make ooc`: a third above each clock, 100 MHz for the 75 MHz core logic and
 167 MHz for the 125 MHz logic (gtx, rx, link_rx and link_tx). The RTL is that of
-commit b35d0a3, except for the MAC receiver, which commit 6bf2234 changed once
-more; the MAC receiver and the whole MAC were timed again at 6bf2234, and their
-rows give those runs. Release 2.0
-(commit 423804e) was timed again with the same script on the same machine, from
-`git archive`, so that each unit has a figure to compare with. The queue
-manager is timed for the first time, and `make ooc` now includes it.
+commit b35d0a3. Commit 6bf2234 changed the MAC receiver once more, so the MAC
+receiver and the whole MAC were timed again there, and their rows give those
+runs. Release 2.0 (commit 423804e) was timed again with the same script on the
+same machine, from `git archive`, so that each unit has a figure to compare
+with. The queue manager is timed for the first time, and `make ooc` now
+includes it.
 
 Each run was `bash flow/ooc.sh UNIT SEED CLOCK=MHZ ... -- FILES`, with the
 clocks and files that `make ooc` gives the unit, at most five at once.
@@ -42,9 +42,10 @@ transmitter's RTL is unchanged since `runs/ooc-03`, and both releases repeat its
 count, the last-word reasons and the owed no-room words, loses 9 to 24 MHz
 against release 2.0 and stays at least 7.9 MHz above its target. At b35d0a3,
 before its owed words were limited to good frames, it reached 179.63, 175.53
-and 181.85 MHz, and the whole MAC's clk_gtx 154.23, 153.12 and 154.18 MHz. The spread between seeds of one netlist (the segmenter's
-147 to 159 MHz, the queue manager's 104 to 114 MHz) is placement noise, and a
-change of a few MHz between releases is within it.
+and 181.85 MHz, and the whole MAC's clk_gtx 154.23, 153.12 and 154.18 MHz.
+The spread between seeds of one netlist (the segmenter's 147 to 159 MHz, the
+queue manager's 104 to 114 MHz) is placement noise, and a change of a few MHz
+between releases is within it.
 
 Sizes after packing, release 3.0, seed 1:
 
