@@ -41,9 +41,9 @@ check_mutant() {
 check_mutant limit_9019 "(encapsulated )?send [0-9]+ (result|is stuck|has [0-9]+ frames)|segment of rejected" \
   "s/largest_frame <= 15'(FRAME_LIMIT)/largest_frame <= 15'(FRAME_LIMIT + 1)/"
 check_mutant one_slot_to_4096 "(encapsulated )?send [0-9]+ segment [0-9]+ in slot" \
-  "s/if (largest_frame <= 15'(SLOT_BYTES - 4)) begin/if (largest_frame <= 15'(SLOT_BYTES)) begin/"
+  "s/if (largest_frame <= 15'(SLOT_BYTES - 4))$/if (largest_frame <= 15'(SLOT_BYTES))/"
 check_mutant advance_by_one "(encapsulated )?send [0-9]+ segment [0-9]+ in slot" \
-  "s/fill_slot    <= fill_slot + send_span;/fill_slot    <= fill_slot + 2'd1;/"
+  "s/fill_slot    <= fill_slot + segment_span;/fill_slot    <= fill_slot + 2'd1;/"
 check_mutant no_slot_carry "(encapsulated )?send [0-9]+ frame [0-9]+ (has|bytes differ)" \
   "s/piece.word_start    <= {segment_slot + segment_fill\[13:12\], segment_fill\[11:2\]};/piece.word_start    <= {segment_slot, segment_fill[11:2]};/"
 check_mutant sum_26_bits "(encapsulated )?send [0-9]+ segment [0-9]+ payload sum" \

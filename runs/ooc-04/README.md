@@ -157,31 +157,33 @@ tables and finds the regions unchanged from releases 1.1 and 2.0.
 
 ## Planted faults and the fixed interface
 
-`make mutants MUTANT_JOBS=4` at commit cad57d9, beside other jobs on a
-15-core machine with a load average of 14 to 30:
+`make mutants MUTANT_JOBS=4` at commit df1d56b (RTL of 6bf2234), beside other
+jobs on a 15-core machine with a load average of 14 to 30:
 
     mutants: 26 rows and 9 clean runs of their checks, 4 at a time
-    mutant 25: caught in 62 s, line now 211
-    mutant 26: caught in 210 s
-    mutant 27: caught in 172 s
-    mutant 28: caught in 179 s
-    mutant 30: caught in 56 s
-    mutant 31: caught in 53 s
-    mutant 32: caught in 175 s
-    mutants: wall time 1247 s
+    mutant 25: caught in 51 s, line now 212
+    mutant 26: caught in 159 s
+    mutant 27: caught in 167 s
+    mutant 28: caught in 162 s
+    mutant 30: caught in 48 s
+    mutant 31: caught in 43 s
+    mutant 32: caught in 158 s
+    mutants: wall time 1034 s
     mutants: 26 passed, 0 failed
 
 The lines of the nine clean runs, each "passed without a fault", and of rows 2
 to 24, each caught, are left out above. Rows 1, 19, 22 and 29 are listed as
-equivalent and not run, and row 4 is the
-fault in the constraints (an SRAM data pin's I/O type), caught by the pin check.
-Row 12 is caught by the fetch unit test's lint step (two signals left unused),
-before its simulation. The run took 20 min 47 s, against the 12 minutes that
-CI allows this chain. The earlier run of the same table, before row 29 was
-found equivalent, took 22 min 15 s. The nine clean runs and the seven
-Verilator builds of the header generator testbench (each 3 to 5 minutes here)
-and four of the whole design (4 to 6 minutes) make up most of it, so the chain
-stays above 12 minutes on this machine whatever the order of the jobs.
+equivalent and not run, and row 4 is the fault in the constraints (an SRAM data
+pin's I/O type), caught by the pin check. Row 12 is caught by the fetch unit
+test's lint step (two signals left unused), before its simulation.
+
+The run took 17 min 14 s, against the 12 minutes that CI allows this chain.
+Two earlier runs of the table on this machine took 22 min 15 s (at commit
+56b4987, when row 29 was still run and missed) and 20 min 47 s (at cad57d9,
+26 caught). The nine clean runs and the seven Verilator builds of the header
+generator testbench (3 to 5 minutes each here) and four of the whole design
+(4 to 6 minutes) make up most of it, so on this machine the chain stays above
+12 minutes whatever the order of the jobs.
 
 `make check-fixed` at commit 56b4987 passed (1,182 checks against releases 1.1
 and 2.0) and caught every planted copy:
