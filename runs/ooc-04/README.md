@@ -179,7 +179,7 @@ test's lint step (two signals left unused), before its simulation.
 
 The run took 17 min 14 s, against the 12 minutes that CI allows this chain.
 Two earlier runs of the table on this machine took 22 min 15 s (at commit
-56b4987, when row 29 was still run and missed) and 20 min 47 s (at cad57d9,
+bdf3591, when row 29 was still run and missed) and 20 min 47 s (at cad57d9,
 26 caught). The nine clean runs and the seven Verilator builds of the header
 generator testbench (3 to 5 minutes each here) and four of the whole design
 (4 to 6 minutes) make up most of it, so on this machine the chain stays above
