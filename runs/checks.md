@@ -63,7 +63,9 @@ fail on the named check.
 |---|---|---|
 | Segmenter spans, frame limit, sums and copy rate | `tests/unit/seg/jumbo_mutants.sh`, 8 copies, among them a span fixed for the whole send and a fill slot that advances by one | 8 of 8 caught, for example "send 1177 segment 0 in slot 0, expected slot 2"; clean copy "357478 passed, 0 failed" |
 | Header generator frame limits | `tests/unit/hdr/jumbo_mutants.sh`, 5 copies, among them an untagged template allowed 9,018 bytes | 5 of 5 caught, for example "header length plus MSS 9018 is illegal without a VLAN tag"; clean copy "461 passed, 0 failed" |
-| MAC transmit FIFO, cut-through receive and receive limits | `tests/unit/mac/jumbo_mutants.sh`, 7 copies | 7 of 7 caught; the clean copy fails on the listed miss only ("113 passed, 1 failed") |
+| MAC transmit FIFO, cut-through receive and receive limits | `tests/unit/mac/jumbo_mutants.sh`, 7 copies | 7 of 7 caught; the clean copy failed only on the frame lost into a full FIFO ("113 passed, 1 failed"), fixed since (next row) |
 | Receive check delivery, PAUSE levels, room and receive enable | `tests/unit/rx/jumbo_mutants.sh`, 11 copies, among them receive enable taken at every beat and receive enable ignored | 11 of 11 caught, for example "receive enable: a frame started with it set is delivered whole: 58/59 frames, 10/9 drops"; clean copy "358 passed, 0 failed" |
-| Frame that meets a full MAC receive FIFO | The release 3.0 MAC, whose receiver writes no last word for a frame with no word in the FIFO | "FAIL listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame", "113 passed, 1 failed" |
+| Frame that meets a full MAC receive FIFO | The MAC of commit e990256, whose receiver writes no last word for a frame with no word in the FIFO | "FAIL listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame", "113 passed, 1 failed"; the message has since lost its "listed miss" prefix |
 | Host link unit testbench in Verilator | `+bad_crc`, as in the first table | the same counts as in Icarus, "572 passed, 17 failed", exit 1 |
+| `make check-fixed`, a register moved in the RTL only | `tests/fixed/run.py` case 4, PR_RX_FRAMES at 0x44 in the package | "CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44", exit 1 |
+| `tb-long-faults`, entries listed as seen by no check of their case | A stand-in `tb_top` that exits 0 for `link_dry`, `pause_ignored` and `pause_hold_ignored` and 1 for the rest | "planted fault link_dry: NOT caught (exit 0)", `pause_ignored` shown as listed and not counted, "8 passed, 2 failed", exit 1 |
