@@ -6,7 +6,9 @@ over a ten-lane LVDS link. For each send the card fetches the fragments, packs
 them through a byte-lane rotator into line buffers, cuts them at the flow's MSS,
 builds IPv4 or IPv6 and TCP headers from a per-flow template in external SRAM,
 fills in both checksums and transmits on one of four RGMII ports. Received
-frames are checked and passed to the host. All RTL is SystemVerilog.
+frames are checked and passed to the host. Release 3.0 carries frames of up to
+9,018 bytes (MTU 9,000, 9,022 with a VLAN tag) both ways on every port. All RTL
+is SystemVerilog.
 
 ## Documents
 
@@ -34,13 +36,15 @@ the tools, is
 It lints the RTL and checks the interface document's register tables against
 it, checks that pins, I/O settings, banks, clocks, floorplan and registers are
 those of the shipping image, runs the reference-model tests and the ten unit
-testbenches, runs the 24 pin-level top-level cases and the 12 cases of the field
-upgrade against the reference model, synthesizes the
+testbenches, runs the 24 pin-level top-level cases, the 12 cases of the field
+upgrade and the 8 jumbo frame cases against the reference model, synthesizes the
 whole design, checks every clock crossing of the netlist against the crossing
 table, packs it with the real pin constraints and checks that the planted
-faults of `tests/mutants.csv` are caught. The long steps run side by side, and
-the whole took 807 s with package installation in `.ci/run` on a fresh clone
-of commit 75bd574. It ends with a line `ci: N passed, N failed`.
+faults of `tests/mutants.csv` are caught. The long steps run side by side. At
+commit e876815 the whole took 1,463 s (`ci: 2346 passed, 1 failed`, row 29 of
+the planted faults, since listed as equivalent) while other simulations shared
+the build machine's cores, and the planted faults, at 1,411 s, were the longest
+chain. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
@@ -57,12 +61,14 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 | `make flash` | Two-image SPI flash file: the shipping image as fallback, refused unless its SHA-256 is the one in `flow/shipping_image.txt` (`SHIPPING_BIT=file`, or else rebuilt from the shipping commit), and this tree as primary, assembled by ecpmulti and read back by `scripts/check_flash.py` |
 | `make check-fixed` | Pins, I/O settings, banks, clocks, floorplan and registers against the shipping commit (also run by CI) |
 | `make crossings` | Structural check of every clock crossing of the synthesized netlist (also run by `make pack`) |
-| `make ooc` | Out-of-context timing of the segmenter, fetch, host link core, MAC transmitter, receive check, SRAM controller and header generator |
+| `make ooc` | Out-of-context timing of the segmenter, fetch, host link core, MAC transmitter, MAC receiver, whole MAC, receive check, SRAM controller, header generator and queue manager |
 | `make unit-size` | Synthesized sizes of the header generator and the segmenter, each alone; `UNIT_SIZE_AGAINST=commit` adds the growth against another commit |
 | `make four-state` | Four-state run of the short-timer netlist in Icarus, about half an hour |
 | `make four-state-rtl` | Four-state run of the short-timer RTL as Yosys elaborates it, about 7 minutes |
 | `make -f tb/tb.mk tb-long` | Long rate, retrain and PHY-stop cases with production timers |
 | `make -f tb/tb.mk tb-vxlan tb-long-vxlan` | The field upgrade's top-level and long cases |
+| `make -f tb/tb.mk tb-jumbo tb-long-jumbo` | The jumbo frame top-level and long cases of release 3.0 |
+| `make -f tb/tb.mk tb-jumbo-faults tb-long-faults` | Planted faults of the jumbo and long cases, each of which must fail its case |
 | `make model` | The Murphi models (needs the Debian package `rumur`) |
 
 ## Releases
@@ -89,6 +95,15 @@ each seed's summary records the netlist and placement digests that show where a
 rebuild elsewhere departs (`runs/pnr-05`). A rebuild of release 1.0 on another
 machine was reported to place seed 4 differently; that was not reproduced here.
 
+Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, meant as the next
+primary image beside the shipping fallback, with everything of release 2.0
+kept. Its RTL is that of commit 00685ba. Its release run, `make full` on a fresh
+clone of that commit, is not yet recorded, so release 3.0 is open and the
+figures in the table of release 3.0 below come from the runs that each row
+names. Commits e990256 to 00685ba changed only the MAC receiver's count of
+frames that find its FIFO full, so the seed sweep and rate runs at e990256 are
+of the same design but that counter.
+
 | Requirement | Target | Release 1.1 | Release 2.0 |
 |---|---|---|---|
 | Line rate on every port, MSS 1,460, fragments of 256 bytes or more at any alignment, judged at the pins (every gap 12 bytes, share exactly 100 %) | 100 % | 100.0000 % on every port: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, one 256-byte fragment a send over 4,096 flows, reused flows, a new flow every 64 sends | 100.0000 % on every port with encapsulated flows: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, 4,096 encapsulated flows each missing the flow cache, plain and encapsulated flows in turn; the plain cases as in release 1.1 |
@@ -111,6 +126,30 @@ machine was reported to place seed 4 differently; that was not reproduced here.
 | Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) |
 | Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI |
 | Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) |
+
+
+### Release 3.0, jumbo frames
+
+| Target | Figure | Run |
+|---|---|---|
+| Frames of up to 9,018 bytes, 9,022 tagged, sent and received on every port | Every frame of the 8 jumbo cases equal to the reference model's, on all four ports at once: a 65,536-byte send at MSS 8,960 (seven 9,018-byte frames and one of 2,874), IPv6 at MSS 8,940, alignments 0 to 7, sixteen-fragment sends, jumbo and 1,500-MTU flows on one port, encapsulated jumbo flows, a PHY stop and a retrain with jumbo frames both ways, a template rewrite under a jumbo send, a gtx reset of one port's MAC during a jumbo copy | `make ci`, `tb-jumbo` 8 passed |
+| Template limit | Header length plus MSS at most 9,014 bytes, 9,018 with a VLAN tag, so IPv4 MSS 8,960 and IPv6 MSS 8,940 are legal; 9,015 and 9,019 are rejected with a status | `jumbo_limits`, `header_generator_tb` |
+| Longer received frames dropped and counted | 9,019 to 9,022 bytes with FCS delivered, 9,023 bytes dropped and counted in RX_OVERSIZE (port offset 0x40) | `jumbo_receive`, `tb_mac` |
+| Delivery of a received jumbo frame | Packets of up to 255 payload words with a packet index and a more bit, defined in the interface document (Packets); the host reassembles them, and after training discards partial frames and packets with an index above 0 until the next index 0 | `jumbo_receive`, `jumbo_faults` |
+| Line rate at MSS 8,960, judged at the pins | 100.0000 % on every port: 64 KB sends of sixteen fragments at odd alignment, sixteen 256-byte fragments a send (one 4,150-byte frame), jumbo and 1,500-MTU flows in turn, encapsulated jumbo flows | `runs/rate-05` |
+| Release 2.0's 1,500-MTU cases | The 19 long cases of release 1.1 and the 8 of the upgrade pass; 64-byte fragments at 86.94 % with sixteen a send | `runs/rate-05` |
+| 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the 74.08 µs bound | `runs/rate-05` |
+| 64-byte sends under jumbo receive | 77.59 to 77.61 % with sixteen a send, 92.84 to 96.90 % with one, against 70 % | `runs/rate-05` |
+| PAUSE with jumbo frames both ways | No frame lost behind a partner that honors PAUSE in five hold cycles; behind one that ignores it 15 of 58 frames dropped and counted in RX_DROPPED | `runs/rate-05` |
+| Receive buffer and PAUSE levels | 4,096 × 64-bit buffer a port, PAUSE requested below 2,432 free words, 103 words (824 bytes) to spare after a 9,022-byte send frame ahead of the PAUSE frame and a 9,022-byte frame behind it (Rates, sizes and margins, section Receive buffer and PAUSE) | derivation |
+| Block RAMs | 178 of 208 DP16KD, every store sized in Rates, sizes and margins, section Block RAMs | `runs/pnr-06` |
+| Received-frame delivery judged exactly | Every frame of the window delivered within the stated latency bound, and the delivered span equal to the wire arithmetic; a host 0.6 % slow in freeing credits fails it where the 99 % mark passed | `runs/rate-04` |
+| Planted faults in the jumbo logic | Rows 25 to 28 and 30 to 32 of `tests/mutants.csv` (receive limit, receive lengths, PAUSE levels, segment span, frame limit, VLAN detection) caught; row 29 is equivalent and listed | `make ci` |
+| Review of the jumbo specification before its RTL | Rows 53 to 63 of the review table | `doc/design_review.rst` |
+| Pins, I/O settings, banks, clocks and registers of the shipping image | `make check-fixed` against ed22700 and 423804e, 1,199 checks passed, new registers only in reserved ranges; 18 planted copies caught, among them a moved register | `make ci`, `runs/checks.md` |
+| Seed sweep | Every seed meets every clock with no hold violation; seed 4 with 7.2 % on clk_gtx (134.01 MHz), seeds 1, 2 and 3 with 2.3, 9.2 and 10.0 %; every crossing within its routed bound | `runs/pnr-06` |
+| Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver, receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04` |
+| Utilization | 43,361 TRELLIS_COMB, 25,788 TRELLIS_FF and 178 DP16KD on seed 4, against 41,119, 24,894 and 90 in release 2.0 | `runs/pnr-06` |
 
 ## Status
 
@@ -160,10 +199,17 @@ commit.
   `make check-fixed` in CI, and closes on every seed (`runs/release-2.0`).
 - `make flash` builds the two-image flash file from the recorded shipping
   image and the upgrade, and reads it back byte for byte (`runs/release-2.0`).
+- Release 3.0 meets the jumbo frame targets of its table above in CI and in the
+  long, sweep and out-of-context runs named there, but for the two
+  out-of-context misses below.
 
 ### Open
 
-The host link core stays short of its out-of-context target, the SRAM card I/O
+Release 3.0 has no release run yet, so its bitstream, flash file, coverage,
+netlist smoke test and four-state runs are not recorded. The whole MAC misses
+its out-of-context target on clk_gtx, PORT_CONTROL's transmit enable bit has no
+effect, and the received-frame latency bound was not derived again for frames of
+several packets. The host link core stays short of its out-of-context target, the SRAM card I/O
 figures are still assumed, a primary image that fails to load is left until the
 next power-up, and the PAUSE margin rests on assumed cable and partner figures.
 These and the other known issues are listed below, each with its reason.
@@ -178,7 +224,16 @@ These and the other known issues are listed below, each with its reason.
 | The header generator's growth of 8.4 % leaves 1.6 % of its LUTs to the limit (`runs/growth-01`) | Two ways of writing the same logic differ by about 30 LUTs, so a later change to the unit must be measured again |
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
-| Host link core misses the out-of-context target of 167 MHz (link_rx 164.77 and 164.85, link_tx 157.06 and 164.50 MHz on seeds 1 and 2, commit 950e783) | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
+| Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
+| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3, and release 2.0, timed whole for the first time, 161.50 to 165.62 (`runs/ooc-04`) | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. The block RAM's own output register would remove most of it, at the cost of a read cycle and of the floorplan's counts. Not tried. The whole device meets clk_gtx at 134.01 MHz on seed 4 (`runs/pnr-06`) |
+| PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
+| The received-frame latency bound (Rates, sizes and margins, section Received-frame latency) counts one packet of each other port ahead of a frame | A jumbo frame of five packets can wait behind a packet of each other port for each of its own. The bound holds in the runs because its commit term no longer applies to release 3.0's receive path, which stores a frame as it arrives; the largest latency seen, 73.26 µs, is 98.9 % of the 74.08 µs bound (`runs/rate-05`). Not derived again |
+| A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
+| `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
+| `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
+| `jumbo_faults` requires that packets with an index above 0 reach the host after training | The specification says they can follow, so an RTL that dropped them would be correct and fail the case |
+| The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
+| The planted faults take 17 to 24 minutes, beyond the 12 that CI gives the chain, and CI took 24 minutes at commit e876815 | Measured while other jobs shared the machine: nine clean-tree builds and the header generator and whole-design Verilator builds take most of the time |
 | SRAM card I/O figures are assumed, and the read setup margin is 0.8 ns (Interface timing budgets, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The falling edge of clk_sram_capture would centre the read window at the cost of a crossing |
 | A rebuild of release 1.0 on another machine placed seed 4 differently (placement checksum 0xf79b52cb, clk_gtx 125.90 MHz, another bitstream) | Not reproduced here: netlist, placement, routing and bitstream repeat exactly with any placer thread count, core count, glibc FMA path and Yosys install path (`runs/pnr-05`). The other machine's tool builds were not compared. Each seed's summary now records the netlist and placement digests that such a comparison needs |
 | The flow cache holds one entry at a time for the next send | If a template write drops send N's entry while N waits, N's own fill can evict N+1's entry, which costs N+1 a second fill. Rare, and not measured |
@@ -186,7 +241,7 @@ These and the other known issues are listed below, each with its reason.
 | `hold_drop` cannot see a hold that outlives its send only until the next send lookup ends | It fails only when a dropped send's entry is never replaced within twenty fills or a later send stalls for 40 µs |
 | The line-rate judgement reads the transmit FIFO's `read_available` inside the card | It separates a gap that the transmitter chose from one that waited for a frame. The netlist keeps no such name, so rate windows are judged on the RTL only. A gap after an empty FIFO is counted but not judged |
 | A port that the card has paused is judged by delivery in `phy_stop_receive`, and the time spent paused is not bounded | Its partner offers less while paused; `pause_hold` checks that PAUSE is released but not how quickly |
-| The PAUSE level leaves 72 bytes to spare, on assumed figures (Rates, sizes and margins, section Receive buffer and PAUSE) | 100 m of cable, the PHY's latency and a partner reaction of two pause quanta are assumed. A template whose header length plus MSS exceeds 1,590 bytes delays PAUSE past the spare. The simulated partner reacts within 16 byte times, so the derived worst case is not simulated |
+| The PAUSE level leaves 72 bytes to spare in releases 1.1 and 2.0 and 824 bytes in release 3.0, on assumed figures (Rates, sizes and margins, section Receive buffer and PAUSE) | 100 m of cable, the PHY's latency and a partner reaction of two pause quanta are assumed. In releases 1.1 and 2.0 a template whose header length plus MSS exceeds 1,590 bytes delays PAUSE past the spare. The simulated partner reacts within 16 byte times, so the derived worst case is not simulated |
 | The long fault cases hold host posts before each fault, and only `retrain_corrupt` runs a second seed | The host model loses a post that a link loss cuts on the wire. Seed 2 gives the times of seed 1, because the delay sweep has a fixed length |
 | A template write holds every later posted packet for about 1.89 µs | The posted decoder waits for each burst's SRAM acknowledgement. Line rate holds with one new flow every 64 sends on each port (`long_template_writes`); higher template-write rates were not measured |
 | Icarus 13 cannot parse the RTL itself | Named struct patterns, `'{default}` on unpacked arrays, member selects of struct-array elements and enum conditionals. The four-state runs use the synthesized netlist or the Yosys-elaborated RTL |

@@ -51,8 +51,9 @@ buffer words are in use, about 100 µs into the outage at line rate, and its
 remaining 2,432 words take another 156 µs to fill, so the 32 KB buffer of
 release 3.0 holds the whole outage. With the 8 KB buffer of release 2.0 the
 same entry was caught (rate run 4). The card is right, and the planted input
-is no longer a fault for it. The entry stays in the list and fails until it is
-given an outage or a credit hold longer than about 280 µs. The check of
+is no longer a fault for it. The entry stays in the list. Since commit 0a53bc8
+`tb-long-faults` still runs and shows it, but leaves it out of its count as
+seen by no check of its case on this image. The check of
 `retrain_receive` for frames dropped behind a partner that honors PAUSE is
 therefore not seen to fail on release 3.0, although the planted fault
 `pause_hold_ignored` fails the same kind of check in the PAUSE hold case.
