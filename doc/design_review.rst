@@ -15,7 +15,8 @@ two-image flash file. Row 52 comes from reading the rebuild of release 2.0,
 rows 53 to 63 from the review of the jumbo-frame specification of release 3.0
 before its RTL was merged, and row 64 from reading the RTL against the
 specification while writing it. Rows 65 and 66 were found by the unit
-testbenches of release 3.0. Every
+testbenches of release 3.0, row 67 while wiring receive enable, and row 68 in
+the long jumbo cases. Every
 fault is fixed in the design and no requirement was eased, and a row whose fix
 falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
@@ -744,3 +745,21 @@ testbench, and a row whose test does not exist yet says so.
        and results as in Icarus.
      - The link unit testbench, and every top-level case through ``make ci``
        with the corrected models.
+   * - 67
+     - PORT_CONTROL's transmit enable bit is written and read back but reaches
+       nothing, so clearing it leaves the port sending.
+     - Low
+     - Not built. The specification does not say what clearing the bit stops,
+       and the README lists it as a known issue.
+     - None.
+   * - 68
+     - The received-frame latency bound counts one packet of each other port
+       ahead of a frame, but a jumbo frame of five packets can wait behind a
+       packet of each other port for each of its own. The long cases reached
+       98.9 % of the bound.
+     - Low
+     - Not derived again. The bound still holds in the runs because its commit
+       term no longer applies to the release 3.0 receive path, and the README
+       lists it as a known issue.
+     - ``long_jumbo_64x1_receive`` and ``long_jumbo_64x16_receive`` judge every
+       frame against the bound.
