@@ -184,59 +184,72 @@ credits run short.
 Received-frame latency
 ----------------------
 
-A received frame reaches you as one packet once all of it has been checked. For
-a frame of ``F`` bytes without FCS, the time from the end of its FCS at the RGMII
-receive pins to the trailer of its packet at your receiver is at most
+A received frame reaches you as packets of up to 255 payload words once all of
+it has been checked. For a frame of ``F`` bytes without FCS, with ``W =
+ceil(F / 8)`` payload words in ``n = ceil(W / 255)`` packets, the time from the
+end of its FCS at the RGMII receive pins to the trailer of its last packet at
+your receiver is at most
 
 .. code-block:: text
 
-   L(F) = 0.5 µs + (ceil(F / 4) + 20) / 75 MHz
-                 + (1,024 + 4 × 193 + ceil(F / 8) + 2) / 67.7 M words/s
+   L(F) = 0.5 µs + (30 + n) / 75 MHz
+                 + (1,024 + 257 + 3 × 257 × n + W + 2n) / 67.7 M words/s
 
-The first term is an allowance for the MAC's FCS check and commit in the rx
-domain, the crossing into the link domain, the link's gearbox and your
-deserializer, which take about 0.2 µs together. The second is the commit. The
-MAC receive FIFO passes on whole frames only, the receive check reads the frame
-at one 32-bit word a core cycle and commits it nine cycles after the last word,
-and the synchronizers and the buffer read add about ten cycles.
+The first term is an allowance for the crossing of the MAC receive FIFO's
+pointers into the core domain, the link's gearbox and your deserializer, which
+take about 0.2 µs together. The second is the commit. The MAC receive FIFO
+passes each word on as it arrives, so the receive check holds all but the last
+words of the frame when its FCS ends. It then writes one packet header a cycle
+and commits the frame, about 20 cycles plus one a packet, and the buffer read
+adds about ten.
 
 The third term is the card-to-host path. When the frame is committed, the
 card-to-host FIFO holds at most 1,024 words, and the arbiter may have just begun
-a packet of up to 193 words (a 1,522-byte frame with header and trailer). It
-serves the ports in turn, so at most one packet of each other port goes ahead
-of the frame's own packet of ``ceil(F / 8) + 2`` words. Every one of these words
-passes the arbiter, which writes one word a core cycle (75 M words a second) and
-gives read requests and statuses priority over received frames. These take at
-most 0.47 Gb/s (section Card-to-host link load), 7.3 M words a second, which
-leaves received frames 67.7 M words a second. The link sends 78.125 M words a
-second, faster than that, so the sum takes every word at 67.7 M words a second
-and overlaps nothing.
+a packet of up to 257 words. It serves the ports in turn, one packet at a time,
+so at most one packet of each other port goes ahead of each of the frame's own
+packets, which carry ``W + 2n`` words with their headers and trailers. Every one
+of these words passes the arbiter, which writes one word a core cycle (75 M
+words a second) and gives read requests and statuses priority over received
+frames. These take at most 0.47 Gb/s (section Card-to-host link load), 7.3 M
+words a second, which leaves received frames 67.7 M words a second. The link
+sends 78.125 M words a second, faster than that, so the sum takes every word at
+67.7 M words a second and overlaps nothing.
 
 .. list-table:: Latency bound
    :header-rows: 1
 
    * - Frame without FCS
+     - Packets
      - Commit
      - Card-to-host path
      - ``L(F)``
    * - 64 bytes
-     - 0.48 µs
-     - 26.69 µs
-     - 27.7 µs
+     - 1
+     - 0.41 µs
+     - 30.48 µs
+     - 31.4 µs
    * - 1,514 bytes
-     - 5.32 µs
-     - 29.38 µs
-     - 35.2 µs
+     - 1
+     - 0.41 µs
+     - 33.17 µs
+     - 34.1 µs
    * - 1,522 bytes
-     - 5.35 µs
-     - 29.40 µs
-     - 35.2 µs
+     - 1
+     - 0.41 µs
+     - 33.18 µs
+     - 34.1 µs
+   * - 9,018 bytes
+     - 5
+     - 0.47 µs
+     - 92.73 µs
+     - 93.7 µs
 
-The FIFO term is the largest and the most cautious. While the link is up the
-FIFO holds little more than the packet on the link and the one being written,
-because the link sends a received-frame packet faster than the arbiter writes
-the next, so a frame that waits behind three other ports' packets with no read
-request in between reaches you in about 18 µs.
+The FIFO term and the other ports' packets are the most cautious parts. While
+the link is up the FIFO holds little more than the packet on the link and the
+one being written, because the arbiter adds a received-frame packet only while
+at most 129 beats wait in it. Four ports that commit 9,018-byte frames together
+send their packets in turn, so each frame's last packet reaches you after about
+four frames' worth of packets, 4 × 1,138 words or 67 µs.
 
 The bound holds while you return receive credits as packets arrive. Credits held
 back add their own wait, which the bound does not cover.

@@ -753,13 +753,14 @@ testbench, and a row whose test does not exist yet says so.
        and the README lists it as a known issue.
      - None.
    * - 68
-     - The received-frame latency bound counts one packet of each other port
+     - The received-frame latency bound counted one packet of each other port
        ahead of a frame, but a jumbo frame of five packets can wait behind a
        packet of each other port for each of its own. The long cases reached
        98.9 % of the bound.
      - Low
-     - Not derived again. The bound still holds in the runs because its commit
-       term no longer applies to the release 3.0 receive path, and the README
-       lists it as a known issue.
+     - The bound is derived again with one packet of each other port ahead of
+       each of the frame's own packets and the release 3.0 commit, 93.7 µs for
+       a 9,018-byte frame, and the long cases use it. Rate run 5 judged by the
+       earlier 74.08 µs, which its frames met.
      - ``long_jumbo_64x1_receive`` and ``long_jumbo_64x16_receive`` judge every
        frame against the bound.

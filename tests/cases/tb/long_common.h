@@ -55,9 +55,9 @@ struct Offer {
 // receive credit returned at once (Rates, sizes and margins, section Received-frame latency)
 inline double delivery_bound(uint32_t bytes) {
   const double core_cycle = 1000.0 / 75.0, net_word = 1000.0 / (75.0 - 7.34);
-  double commit = ((bytes + 3) / 4 + 20) * core_cycle;
-  unsigned words = (bytes + 7) / 8 + 2;
-  return 500.0 + commit + (1024 + 4 * 193 + words) * net_word;
+  unsigned payload = (bytes + 7) / 8, packets = (payload + 254) / 255;
+  double commit = (30 + packets) * core_cycle;
+  return 500.0 + commit + (1024 + 257 + 3 * 257 * packets + payload + 2 * packets) * net_word;
 }
 
 // Send traffic kept sixteen deep on each enabled port, or `depth` deep

@@ -138,7 +138,7 @@ of the same design but that counter.
 | Delivery of a received jumbo frame | Packets of up to 255 payload words with a packet index and a more bit, defined in the interface document (Packets); the host reassembles them, and after training discards partial frames and packets with an index above 0 until the next index 0 | `jumbo_receive`, `jumbo_faults` |
 | Line rate at MSS 8,960, judged at the pins | 100.0000 % on every port: 64 KB sends of sixteen fragments at odd alignment, sixteen 256-byte fragments a send (one 4,150-byte frame), jumbo and 1,500-MTU flows in turn, encapsulated jumbo flows | `runs/rate-05` |
 | Release 2.0's 1,500-MTU cases | The 19 long cases of release 1.1 and the 8 of the upgrade pass; 64-byte fragments at 86.94 % with sixteen a send | `runs/rate-05` |
-| 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the 74.08 µs bound | `runs/rate-05` |
+| 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the bound, 74.08 µs in that run and 93.7 µs as derived since | `runs/rate-05` |
 | 64-byte sends under jumbo receive | 77.59 to 77.61 % with sixteen a send, 92.84 to 96.90 % with one, against 70 % | `runs/rate-05` |
 | PAUSE with jumbo frames both ways | No frame lost behind a partner that honors PAUSE in five hold cycles; behind one that ignores it 15 of 58 frames dropped and counted in RX_DROPPED | `runs/rate-05` |
 | Receive buffer and PAUSE levels | 4,096 × 64-bit buffer a port, PAUSE requested below 2,432 free words, 103 words (824 bytes) to spare after a 9,022-byte send frame ahead of the PAUSE frame and a 9,022-byte frame behind it (Rates, sizes and margins, section Receive buffer and PAUSE) | derivation |
@@ -207,9 +207,8 @@ commit.
 
 Release 3.0 has no release run yet, so its bitstream, flash file, coverage,
 netlist smoke test and four-state runs are not recorded. The whole MAC misses
-its out-of-context target on clk_gtx, PORT_CONTROL's transmit enable bit has no
-effect, and the received-frame latency bound was not derived again for frames of
-several packets. The host link core stays short of its out-of-context target, the SRAM card I/O
+its out-of-context target on clk_gtx, and PORT_CONTROL's transmit enable bit
+has no effect. The host link core stays short of its out-of-context target, the SRAM card I/O
 figures are still assumed, a primary image that fails to load is left until the
 next power-up, and the PAUSE margin rests on assumed cable and partner figures.
 These and the other known issues are listed below, each with its reason.
@@ -227,7 +226,7 @@ These and the other known issues are listed below, each with its reason.
 | Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
 | The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3, and release 2.0, timed whole for the first time, 161.50 to 165.62 (`runs/ooc-04`) | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. The block RAM's own output register would remove most of it, at the cost of a read cycle and of the floorplan's counts. Not tried. The whole device meets clk_gtx at 134.01 MHz on seed 4 (`runs/pnr-06`) |
 | PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
-| The received-frame latency bound (Rates, sizes and margins, section Received-frame latency) counts one packet of each other port ahead of a frame | A jumbo frame of five packets can wait behind a packet of each other port for each of its own. The bound holds in the runs because its commit term no longer applies to release 3.0's receive path, which stores a frame as it arrives; the largest latency seen, 73.26 µs, is 98.9 % of the 74.08 µs bound (`runs/rate-05`). Not derived again |
+| The release 3.0 long runs judged received frames by the latency bound of release 2.0's receive path, 74.08 µs for a 9,018-byte frame and 35.2 µs for 1,514 bytes | The bound was derived again afterwards for frames of several packets (Rates, sizes and margins, section Received-frame latency): 93.7 and 34.1 µs. The earlier figures are stricter for jumbo frames and 1.1 µs looser for frames of one packet, whose largest latency in the runs was 16.38 µs; the largest of a jumbo frame was 73.26 µs (`runs/rate-05`) |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
