@@ -224,7 +224,7 @@ These and the other known issues are listed below, each with its reason.
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
 | Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
-| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3, and release 2.0, timed whole for the first time, 161.50 to 165.62 (`runs/ooc-04`) | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. The block RAM's own output register would remove most of it, at the cost of a read cycle and of the floorplan's counts. Not tried. The whole device meets clk_gtx at 134.01 MHz on seed 4 (`runs/pnr-06`) |
+| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3, and release 2.0, timed whole for the first time, 161.50 to 165.62 (`runs/ooc-04`) | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select would remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 134.01 MHz on seed 4 (`runs/pnr-06`) |
 | PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
 | The release 3.0 long runs judged received frames by the latency bound of release 2.0's receive path, 74.08 µs for a 9,018-byte frame and 35.2 µs for 1,514 bytes | The bound was derived again afterwards for frames of several packets (Rates, sizes and margins, section Received-frame latency): 93.7 and 34.1 µs. The earlier figures are stricter for jumbo frames and 1.1 µs looser for frames of one packet, whose largest latency in the runs was 16.38 µs; the largest of a jumbo frame was 73.26 µs (`runs/rate-05`) |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
