@@ -193,7 +193,7 @@ your receiver is at most
 .. code-block:: text
 
    L(F) = 0.5 µs + (30 + n) / 75 MHz
-                 + (1,024 + 257 + 3 × 257 × n + W + 2n) / 67.7 M words/s
+                 + (1,024 + 257 + 3 × 257 × n + W + 2n) / 67.66 M words/s
 
 The first term is an allowance for the crossing of the MAC receive FIFO's
 pointers into the core domain, the link's gearbox and your deserializer, which
@@ -210,10 +210,10 @@ so at most one packet of each other port goes ahead of each of the frame's own
 packets, which carry ``W + 2n`` words with their headers and trailers. Every one
 of these words passes the arbiter, which writes one word a core cycle (75 M
 words a second) and gives read requests and statuses priority over received
-frames. These take at most 0.47 Gb/s (section Card-to-host link load), 7.3 M
-words a second, which leaves received frames 67.7 M words a second. The link
+frames. These take at most 0.47 Gb/s (section Card-to-host link load), 7.34 M
+words a second, which leaves received frames 67.66 M words a second. The link
 sends 78.125 M words a second, faster than that, so the sum takes every word at
-67.7 M words a second and overlaps nothing.
+67.66 M words a second and overlaps nothing.
 
 .. list-table:: Latency bound
    :header-rows: 1
@@ -270,10 +270,11 @@ receive pins:
 A card that delivers a little below line rate falls further behind with every
 frame, so the latency of its frames grows by that share of the time since the
 traffic began. The judgement sees it once the growth passes ``L(F)`` less the
-latency that the card has without it, which in the long runs is 10.5 to 19.8 µs
-for 1,514 and 1,518-byte frames on four ports. The receive buffer's PAUSE
-request level is crossed once about one frame waits in the buffer, so a
-lasting deficit raises PAUSE first.
+latency that the card has without it, which was 10.5 to 19.8 µs for 1,514 and
+1,518-byte frames on four ports in rate run 4 (release 2.0) and at most
+16.38 µs in rate run 5. In release 2.0 the PAUSE request level was crossed once
+about one frame waited in the buffer, so a lasting deficit raised PAUSE first.
+Release 3.0's level is crossed only at 1,664 words in use.
 
 Core cycle budget
 -----------------

@@ -17,7 +17,7 @@ before its RTL was merged, and row 64 from reading the RTL against the
 specification while writing it. Rows 65 and 66 were found by the unit
 testbenches of release 3.0, row 67 while wiring receive enable, and row 68 in
 the long jumbo cases. Every
-fault is fixed in the design and no requirement was eased, and a row whose fix
+fault but row 67 is fixed in the design and no requirement was eased, and a row whose fix
 falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
 testbench, and a row whose test does not exist yet says so.
@@ -611,9 +611,9 @@ testbench, and a row whose test does not exist yet says so.
      - Delivery is judged exactly: every frame offered in the window is
        delivered within the latency bound of Rates, sizes and margins, and the
        offered span is checked against the wire arithmetic with both edges at
-       frame starts.
+       frame ends.
      - The long cases with received traffic. The check was seen to fail with
-       the host returning credits half a percent too slowly (``runs/rate-04``).
+       the host returning credits about 0.6 % too slowly (``runs/rate-04``).
    * - 53
      - A host that frees a jumbo frame's credits only when the whole frame is
        in, with a 1,024-word receive buffer, holds 1,024 credits after four
@@ -692,8 +692,9 @@ testbench, and a row whose test does not exist yet says so.
      - Medium
      - The arbiter adds a received-frame packet only while at most 129 beats
        wait in the FIFO, so a request waits behind at most two packets (6.6 µs).
-     - Long case with 64-byte sends under 9,022-byte frames received on every
-       port.
+     - ``long_jumbo_64x16_receive`` and ``long_jumbo_64x1_receive`` in
+       ``tb-long-jumbo``, outside CI (77.59 to 77.61 % and 92.84 to 96.90 %,
+       ``runs/rate-05``).
    * - 61
      - The host-to-card table missed the heaviest jumbo send, sixteen 258-byte
        fragments at 7 mod 8 in one 4,182-byte frame, 4.55 Gb/s.
@@ -708,7 +709,8 @@ testbench, and a row whose test does not exist yet says so.
      - Rates, sizes and margins derives the send path: 60.4 µs a frame in the
        line buffer against 72.3 µs on the wire, and each frame whole in the FIFO
        13.2 µs into the one ahead of it.
-     - Long jumbo line-rate cases judged by the 12-byte gap check.
+     - ``long_jumbo_64k``, ``long_jumbo_256``, ``long_jumbo_mix`` and
+       ``long_jumbo_vxlan``, every gap 12 bytes (``runs/rate-05``).
    * - 63
      - The floorplan still gave 18 block RAMs a port and about 52 sites a
        quadrant, where the right-hand quadrants offer 50.
@@ -730,17 +732,19 @@ testbench, and a row whose test does not exist yet says so.
      - A frame that found the MAC receive FIFO full before its first word got
        no last word, so the receive check never counted it in RX_DROPPED.
      - Low
-     - The MAC counts such frames and writes a last word with reason no room
-       for each once the FIFO has room, between later frames. The count
-       saturates at 255.
+     - The MAC counts such frames that end good and writes a last word with
+       reason no room for each once the FIFO has room, between later frames.
+       The count saturates at 255, and a bad or oversize frame lost that way
+       stays uncounted.
      - ``tb_mac`` (receive with no room in the FIFO while the core side waits).
+       The count limit and the uncounted bad frame are not tested.
    * - 66
      - The simulation models of DELAYF and IDDRX2F ran differently in
        Verilator: the delay line missed edges at taps of 80 and above, and the
        capture window never checked an edge. Training in the top-level
        Verilator runs therefore never met a real eye edge.
      - Medium
-     - Both models were corrected and give the same edge times in Icarus and
+     - Both models were corrected and give the same taps in Icarus and
        Verilator. The link unit testbench runs in Verilator with the same taps
        and results as in Icarus.
      - The link unit testbench, and every top-level case through ``make ci``
@@ -761,6 +765,7 @@ testbench, and a row whose test does not exist yet says so.
      - The bound is derived again with one packet of each other port ahead of
        each of the frame's own packets and the release 3.0 commit, 93.7 µs for
        a 9,018-byte frame, and the long cases use it. Rate run 5 judged by the
-       earlier 74.08 µs, which its frames met.
+       earlier 74.08 µs, which its frames met. No long case has run with the
+       new bound yet.
      - ``long_jumbo_64x1_receive`` and ``long_jumbo_64x16_receive`` judge every
        frame against the bound.

@@ -146,7 +146,7 @@ module mac_receive
   // Owe a no-room last word to a frame that ends with no word in the FIFO and no room
   // The owed words are written once the flag shows room again, so that each such frame is counted.
   // The count stops at 255, far beyond the frames that arrive while the receive check stalls. Only a
-  // frame whose reason is no room is owed, because a bad, oversize or PAUSE frame counts elsewhere.
+  // frame whose reason is no room is owed. A PAUSE frame needs no word, and a bad or oversize one goes uncounted.
   wire lost = frame_end && end_write && !opened && !room && reason == REASON_NO_ROOM;
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) closes_owed <= '0;

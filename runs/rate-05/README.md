@@ -77,7 +77,8 @@ Send share is the share of line rate at the transmit pins over the window,
 the same on every port unless a range is given. Receive latency is the largest
 of the window's frames, from the end of the FCS at the receive pins to the
 packet's trailer at the host, against the bound of Rates, sizes and margins,
-section Received-frame latency, which is 74.08 µs for a 9,018-byte frame.
+section Received-frame latency, as that section gave it at the time, 74.08 µs for
+a 9,018-byte frame. The bound has since been derived again (93.7 µs).
 Every receiving port delivered 55 frames of the window at exactly 100 % of line
 rate (488,268 byte times for 488,268 wire bytes), with no PAUSE frame.
 
