@@ -40,11 +40,10 @@ testbenches, runs the 24 pin-level top-level cases, the 12 cases of the field
 upgrade and the 8 jumbo frame cases against the reference model, synthesizes the
 whole design, checks every clock crossing of the netlist against the crossing
 table, packs it with the real pin constraints and checks that the planted
-faults of `tests/mutants.csv` are caught. The long steps run side by side. At
-commit e876815 the whole took 1,463 s (`ci: 2346 passed, 1 failed`, row 29 of
-the planted faults, since listed as equivalent) while other simulations shared
-the build machine's cores, and the planted faults, at 1,411 s, were the longest
-chain. It ends with a line `ci: N passed, N failed`.
+faults of `tests/mutants.csv` are caught. The long steps run side by side. On
+a fresh clone of commit 00685ba, as the first step of `make full`, it took
+981 s and ended `ci: 2348 passed, 0 failed`, and the planted faults, at 929 s,
+were the longest chain. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
@@ -238,7 +237,7 @@ These and the other known issues are listed below, each with its reason.
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
 | `jumbo_faults` requires that packets with an index above 0 reach the host after training | The specification says they can follow, so an RTL that dropped them would be correct and fail the case |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
-| The planted faults take 17 to 24 minutes, beyond the 12 that CI gives the chain, and CI took 24 minutes at commit e876815 | Measured while other jobs shared the machine: nine clean-tree builds and the header generator and whole-design Verilator builds take most of the time |
+| The planted faults take 15.5 minutes of CI's 16.4 on a fresh clone of commit 00685ba, and 17 to 24 minutes while other jobs share the machine | Nine clean-tree builds and the header generator and whole-design Verilator builds take most of the time |
 | SRAM card I/O figures are assumed, and the read setup margin is 0.8 ns (Interface timing budgets, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The falling edge of clk_sram_capture would centre the read window at the cost of a crossing |
 | A rebuild of release 1.0 on another machine placed seed 4 differently (placement checksum 0xf79b52cb, clk_gtx 125.90 MHz, another bitstream) | Not reproduced here: netlist, placement, routing and bitstream repeat exactly with any placer thread count, core count, glibc FMA path and Yosys install path (`runs/pnr-05`). The other machine's tool builds were not compared. Each seed's summary now records the netlist and placement digests that such a comparison needs |
 | The flow cache holds one entry at a time for the next send | If a template write drops send N's entry while N waits, N's own fill can evict N+1's entry, which costs N+1 a second fill. Rare, and not measured |
