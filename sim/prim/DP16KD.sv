@@ -64,6 +64,7 @@ module DP16KD #(
 );
   // The array is kept as 18-bit words, as INITVAL lays it out. A 36-bit
   // port is the write side (A) or read side (B) of the pseudo-dual-port mode.
+  // A 4-bit port takes the low or high nibble of a 9-bit half, leaving its ninth bit.
   wire wide = DATA_WIDTH_A == 36;
 
   logic [17:0] memory [1024];
@@ -93,8 +94,9 @@ module DP16KD #(
 
   // Check the configuration
   initial begin
-    if (!(DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)))
-      $fatal(1, "DP16KD model supports equal port widths of 9, 18 or 36 only");
+    if (!(DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 ||
+                                           DATA_WIDTH_A == 36)))
+      $fatal(1, "DP16KD model supports equal port widths of 4, 9, 18 or 36 only");
     if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
       $fatal(1, "DP16KD model supports REGMODE \"NOREG\" and \"OUTREG\" only");
     if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
@@ -152,6 +154,11 @@ module DP16KD #(
       end
       if (!WEA || WRITEMODE_A == "READBEFOREWRITE") read_a <= memory[address_a[13:4]];
       else if (WRITEMODE_A == "WRITETHROUGH")     read_a <= data_a;
+    end else if (enable_a && DATA_WIDTH_A == 4) begin
+      if (WEA) memory[address_a[13:4]][9 * address_a[3] + 4 * address_a[2] +: 4] <= data_a[3:0];
+      if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+        read_a <= {14'd0, memory[address_a[13:4]][9 * address_a[3] + 4 * address_a[2] +: 4]};
+      else if (WRITEMODE_A == "WRITETHROUGH") read_a <= {14'd0, data_a[3:0]};
     end else if (enable_a) begin
       if (WEA) memory[address_a[13:4]][9 * address_a[3] +: 9] <= data_a[8:0];
       if (!WEA || WRITEMODE_A == "READBEFOREWRITE") read_a <= {9'd0, memory[address_a[13:4]][9 * address_a[3] +: 9]};
@@ -174,6 +181,11 @@ module DP16KD #(
       end
       if (!WEB || WRITEMODE_B == "READBEFOREWRITE") read_b <= memory[address_b[13:4]];
       else if (WRITEMODE_B == "WRITETHROUGH")     read_b <= data_b;
+    end else if (enable_b && DATA_WIDTH_B == 4) begin
+      if (WEB) memory[address_b[13:4]][9 * address_b[3] + 4 * address_b[2] +: 4] <= data_b[3:0];
+      if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+        read_b <= {14'd0, memory[address_b[13:4]][9 * address_b[3] + 4 * address_b[2] +: 4]};
+      else if (WRITEMODE_B == "WRITETHROUGH") read_b <= {14'd0, data_b[3:0]};
     end else if (enable_b) begin
       if (WEB) memory[address_b[13:4]][9 * address_b[3] +: 9] <= data_b[8:0];
       if (!WEB || WRITEMODE_B == "READBEFOREWRITE") read_b <= {9'd0, memory[address_b[13:4]][9 * address_b[3] +: 9]};
