@@ -30,10 +30,11 @@ module mac_frame_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit as its own parity, not as a chain through the bits above it
+  // Written as a chain, the decode mapped to one LUT a bit in series, ten levels that set clk_rx.
   function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] value;
-    value[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < POINTER_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

@@ -308,7 +308,7 @@ module receive_check
       segment_fold   <= '0;
       segment_length <= '0;
       length_fits    <= 1'b0;
-      header_fields  <= '0;
+      header_fields  <= {PT_RX_FRAME, 8'd0, PORT, 12'd0, 8'd0, 2'd0, 3'd0, 1'b0, 12'd0};
       header_offset  <= '0;
     end else begin
       header_masked <= aligned_valid && header_region ? aligned_word : '0;
@@ -340,6 +340,8 @@ module receive_check
 
       // Build the header of packet header_index, with the frame length's top bits, the packet index
       // and a flag for further packets behind the check result
+      // The reset value carries the constant fields, so that they become constants and are not
+      // shared as one register by the four ports.
       header_fields <= {PT_RX_FRAME, last_packet ? group_words : 8'd255, PORT, frame_length[11:0], check_result,
                         frame_length[13:12], header_index, !last_packet, 12'd0};
       header_offset <= {1'b0, header_index, 8'd0};
