@@ -96,12 +96,14 @@ machine was reported to place seed 4 differently; that was not reproduced here.
 
 Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, meant as the next
 primary image beside the shipping fallback, with everything of release 2.0
-kept. Its RTL is that of commit 00685ba. Its release run, `make full` on a fresh
-clone of that commit, is not yet recorded, so release 3.0 is open and the
-figures in the table of release 3.0 below come from the runs that each row
-names. Commits e990256 to 00685ba changed only the MAC receiver's count of
-frames that find its FIFO full, so the seed sweep and rate runs at e990256 are
-of the same design but that counter.
+kept. Its RTL is that of commit 82e960f. The first release run, at commit
+00685ba, failed its seed sweep (`runs/pnr-07`), and commit 82e960f fixes the two
+causes found in its reports. The release run of 82e960f is not yet recorded, so
+release 3.0 is open and the figures in the table of release 3.0 below come from
+the runs that each row names. Commits e990256 to 82e960f changed the MAC
+receiver's count of frames that find its FIFO full, the constant fields of the
+receive check's packet header and the MAC FIFOs' Gray decode, so the seed sweep
+and rate runs at e990256 are of the same function but not the same netlist.
 
 | Requirement | Target | Release 1.1 | Release 2.0 |
 |---|---|---|---|
