@@ -38,8 +38,8 @@ released.
 
 No seed reported a hold violation. The clk_core and Gray decode paths that
 failed the run at 00685ba (`runs/pnr-07`) are gone. Every failing clock is now
-the MAC receiver's framing logic. On seed 3 the path runs from the register
-that samples RX_CTL beside the port's pins, through four LUTs beside the pins,
+the MAC receiver's framing logic. On seed 3 the path runs from a register of
+the sampled RX_CTL beside the port's pins, through four LUTs beside the pins,
 across the die and through three more LUTs into a clock enable of the
 receiver, 9.21 ns in all:
 
