@@ -41,8 +41,8 @@ upgrade and the 8 jumbo frame cases against the reference model, synthesizes the
 whole design, checks every clock crossing of the netlist against the crossing
 table, packs it with the real pin constraints and checks that the planted
 faults of `tests/mutants.csv` are caught. The long steps run side by side. On
-a fresh clone of commit 00685ba, as the first step of `make full`, it took
-981 s and ended `ci: 2348 passed, 0 failed`, and the planted faults, at 929 s,
+a fresh clone of commit 82e960f, as the first step of `make full`, it took
+1,016 s and ended `ci: 2348 passed, 0 failed`, and the planted faults, at 971 s,
 were the longest chain. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
@@ -96,14 +96,15 @@ machine was reported to place seed 4 differently; that was not reproduced here.
 
 Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, meant as the next
 primary image beside the shipping fallback, with everything of release 2.0
-kept. Its RTL is that of commit 82e960f. The first release run, at commit
-00685ba, failed its seed sweep (`runs/pnr-07`), and commit 82e960f fixes the two
-causes found in its reports. The release run of 82e960f is not yet recorded, so
-release 3.0 is open and the figures in the table of release 3.0 below come from
-the runs that each row names. Commits e990256 to 82e960f changed the MAC
-receiver's count of frames that find its FIFO full, the constant fields of the
-receive check's packet header and the MAC FIFOs' Gray decode, so the seed sweep
-and rate runs at e990256 are of the same function but not the same netlist.
+kept. Its RTL is that of commit 82e960f, and it is not released. Its first
+release run, at commit 00685ba, failed its seed sweep (`runs/pnr-07`), and
+commit 82e960f fixes the two causes found in its reports. The release run of
+82e960f (`runs/release-3.0`) passed CI, coverage, the netlist smoke test, both
+four-state runs and every rate and long run, and failed its seed sweep: seeds
+4, 2 and 3 each miss a clk_rx clock on the MAC receiver's framing logic, so no
+bitstream or flash file of release 3.0 was built. The table of release 3.0
+below gives the figures of that run where it made them, and of the runs that
+each row names otherwise.
 
 | Requirement | Target | Release 1.1 | Release 2.0 |
 |---|---|---|---|
@@ -133,24 +134,25 @@ and rate runs at e990256 are of the same function but not the same netlist.
 
 | Target | Figure | Run |
 |---|---|---|
-| Frames of up to 9,018 bytes, 9,022 tagged, sent and received on every port | Every frame of the 8 jumbo cases equal to the reference model's, on all four ports at once: a 65,536-byte send at MSS 8,960 (seven 9,018-byte frames and one of 2,874), IPv6 at MSS 8,940, alignments 0 to 7, sixteen-fragment sends, jumbo and 1,500-MTU flows on one port, encapsulated jumbo flows, a PHY stop and a retrain with jumbo frames both ways, a template rewrite under a jumbo send, a gtx reset of one port's MAC during a jumbo copy | `tb-jumbo`, 8 cases in `make ci` |
+| Frames of up to 9,018 bytes, 9,022 tagged, sent and received on every port | Every frame of the 8 jumbo cases equal to the reference model's, on all four ports at once: a 65,536-byte send at MSS 8,960 (seven 9,018-byte frames and one of 2,874), IPv6 at MSS 8,940, alignments 0 to 7, sixteen-fragment sends, jumbo and 1,500-MTU flows on one port, encapsulated jumbo flows, a PHY stop and a retrain with jumbo frames both ways, a template rewrite under a jumbo send, a gtx reset of one port's MAC during a jumbo copy | `tb-jumbo`, 8 cases in `make ci`, `runs/release-3.0` |
 | Template limit | Header length plus MSS at most 9,014 bytes, 9,018 with a VLAN tag, so IPv4 MSS 8,960 and IPv6 MSS 8,940 are legal; 9,015 and 9,019 are rejected with a status | `jumbo_limits`, `header_generator_tb` |
 | Longer received frames dropped and counted | 9,018, 9,019 and 9,022 bytes with FCS delivered, 9,023 bytes and more dropped and counted in RX_OVERSIZE (port offset 0x40) | `jumbo_receive`, `tb_mac` |
 | Delivery of a received jumbo frame | Packets of up to 255 payload words with a packet index and a more bit, defined in the interface document (Packets); the host reassembles them, and after training discards partial frames and packets with an index above 0 until the next index 0 | `jumbo_receive`, `jumbo_faults` |
-| Line rate at MSS 8,960, judged at the pins | 100.0000 % on every port: 64 KB sends of sixteen fragments at odd alignment, sixteen 256-byte fragments a send (one 4,150-byte frame), jumbo and 1,500-MTU flows in turn, encapsulated jumbo flows | `runs/rate-05` |
-| Release 2.0's 1,500-MTU cases | The 19 long cases of release 1.1 and the 8 of the upgrade pass; 64-byte fragments at 86.94 to 86.95 % with sixteen a send | `runs/rate-05` |
-| 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the bound, 74.08 µs in that run and 93.7 µs as derived since | `runs/rate-05` |
-| 64-byte sends under jumbo receive | 77.59 to 77.61 % with sixteen a send, 92.84 to 96.90 % with one, against 70 % | `runs/rate-05` |
-| PAUSE with jumbo frames both ways | No frame lost behind a partner that honors PAUSE in five hold cycles; behind one that ignores it 15 of 58 frames dropped and counted in RX_DROPPED | `runs/rate-05` |
+| Line rate at MSS 8,960, judged at the pins | 100.0000 % on every port: 64 KB sends of sixteen fragments at odd alignment, sixteen 256-byte fragments a send (one 4,150-byte frame), jumbo and 1,500-MTU flows in turn, encapsulated jumbo flows | `runs/release-3.0` |
+| Release 2.0's 1,500-MTU cases | The 19 long cases of release 1.1 and the 8 of the upgrade pass; 64-byte fragments at 86.94 to 86.95 % with sixteen a send | `runs/release-3.0` |
+| 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the 93.70 µs bound | `runs/release-3.0` |
+| 64-byte sends under jumbo receive | 77.59 to 77.61 % with sixteen a send, 92.84 to 96.90 % with one, against 70 %; largest latency 73.26 µs against 93.70 µs | `runs/release-3.0` |
+| PAUSE with jumbo frames both ways | No frame lost behind a partner that honors PAUSE in five hold cycles; behind one that ignores it 15 of 58 frames dropped and counted in RX_DROPPED | `runs/rate-05`, and passed again in `runs/release-3.0` |
 | Receive buffer and PAUSE levels | 4,096 × 64-bit buffer a port, PAUSE requested below 2,432 free words, 103 words (824 bytes) to spare after a 9,022-byte send frame ahead of the PAUSE frame and a 9,022-byte frame behind it (Rates, sizes and margins, section Receive buffer and PAUSE) | derivation |
 | Block RAMs | 178 of 208 DP16KD, every store sized in Rates, sizes and margins, section Block RAMs | `runs/pnr-06` |
 | Received-frame delivery judged exactly | Every frame of the window delivered within the stated latency bound, and the delivered span equal to the wire arithmetic; a host 0.6 % slow in freeing credits fails it where the 99 % mark passed | `runs/rate-04` |
 | Planted faults in the jumbo logic | Rows 25 to 28 and 30 to 32 of `tests/mutants.csv` (receive limit, receive lengths, frame keep decision, PAUSE levels, segment span, frame limit, VLAN detection) caught; row 29 is equivalent and listed | `runs/ooc-04` |
 | Review of the jumbo specification before its RTL was merged | Rows 53 to 63 of the review table | `doc/design_review.rst` |
 | Pins, I/O settings, banks, clocks and registers of the shipping image | `make check-fixed` against ed22700 and 423804e, 1,182 checks passed at commit 56b4987, with RX_OVERSIZE in the earlier images' reserved range; 18 planted copies caught, among them a register moved in the document and one moved in the RTL | `runs/ooc-04` |
-| Seed sweep | Every seed meets every clock with no hold violation; seed 4 with 7.2 % on clk_gtx (134.01 MHz), seeds 1, 2 and 3 with 2.3, 9.2 and 10.0 %; every crossing within its routed bound | `runs/pnr-06` |
-| Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver, receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04` |
-| Utilization | 43,361 TRELLIS_COMB, 25,788 TRELLIS_FF and 178 DP16KD on seed 4, against 41,119, 24,894 and 90 in release 2.0 | `runs/pnr-06` |
+| Seed sweep | **Not met** at 82e960f: seeds 4, 2 and 3 miss clk_rx[1] (116.32 MHz), clk_rx[3] (121.70) and clk_rx[1] (108.54); seed 1 not finished. At e990256 every seed met every clock, seed 4 with 7.2 % on clk_gtx (`runs/pnr-06`) | `runs/release-3.0` |
+| Coverage, netlist smoke test, four-state runs | 94.5 % of RTL lines; 51 passed; netlist and RTL each 19 passed, all 108 pins known | `runs/release-3.0` |
+| Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver, receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04`, `runs/ooc-05` |
+| Utilization | 43,466 TRELLIS_COMB, 25,819 TRELLIS_FF and 178 DP16KD on seed 4, against 41,119, 24,894 and 90 in release 2.0 | `runs/release-3.0` |
 
 ## Status
 
@@ -204,18 +206,16 @@ commit.
   `make check-fixed` in CI, and closes on every seed (`runs/release-2.0`).
 - `make flash` builds the two-image flash file from the recorded shipping
   image and the upgrade, and reads it back byte for byte (`runs/release-2.0`).
-- Release 3.0 meets the jumbo frame targets of its table above in the
-  long, sweep, out-of-context and planted-fault runs named there, but for the
-  two out-of-context misses below.
+- Release 3.0 meets the jumbo frame targets of its table above in its release
+  run and the runs named there, except the seed sweep and the two
+  out-of-context misses below.
 
 ### Open
 
-Release 3.0 has no release run yet, so its bitstream, flash file, coverage,
-netlist smoke test and four-state runs are not recorded. The whole MAC misses
-its out-of-context target on clk_gtx, PORT_CONTROL's transmit enable bit has no
-effect, and the long cases have not yet run against the received-frame latency
-bound derived after rate run 5, in which `make rate` ended with exit 2 on
-`pause_ignored`, now listed. The host link core stays short of its out-of-context target, the SRAM card I/O
+Release 3.0 is not released: its seed sweep misses clk_rx on three of four
+seeds, on the MAC receiver's framing logic, so its bitstream and flash file were
+not built. The whole MAC misses its out-of-context target on clk_gtx, and
+PORT_CONTROL's transmit enable bit has no effect. The host link core stays short of its out-of-context target, the SRAM card I/O
 figures are still assumed, a primary image that fails to load is left until the
 next power-up, and the PAUSE margin rests on assumed cable and partner figures.
 These and the other known issues are listed below, each with its reason.
@@ -231,9 +231,9 @@ These and the other known issues are listed below, each with its reason.
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
 | Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
-| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3, and release 2.0, timed whole for the first time, 161.50 to 165.62 (`runs/ooc-04`) | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 134.01 MHz on seed 4 (`runs/pnr-06`) |
+| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3 (`runs/ooc-04`), 139.12, 153.23 and 154.39 at 82e960f (`runs/ooc-05`), and release 2.0, timed whole for the first time, 161.50 to 165.62 | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 132.49 to 145.12 MHz in the release run's sweep (`runs/release-3.0`) |
 | PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
-| The release 3.0 long runs judged received frames by the latency bound of release 2.0's receive path, 74.08 µs for a 9,018-byte frame and 35.2 µs for 1,514 bytes | The bound was derived again afterwards for frames of several packets (Rates, sizes and margins, section Received-frame latency): 93.7 and 34.1 µs. The earlier figures are stricter for jumbo frames and 1.1 µs looser for frames of one packet, whose largest latency in the 64-byte cases of rate run 5 was 16.38 µs; the largest of a jumbo frame was 73.26 µs (`runs/rate-05`) |
+| Release 3.0's seed sweep fails: clk_rx[1] 116.32 MHz on seed 4, clk_rx[3] 121.70 on seed 2 and clk_rx[1] 108.54 on seed 3 against 125, at commit 82e960f (`runs/release-3.0`) | The MAC receiver's framing logic runs seven LUTs deep from the registers of the sampled RX_CTL, which sit beside the port's pins, into its clock enables, so the path crosses the die. Out of context, with no pins, it reaches 175 to 187 MHz. A second register stage for the samples would let the first stay by the pins and the logic start beside itself. It is not in release 3.0's RTL. The sweep of commit e990256, before the receiver's count of frames lost to a full FIFO, met every clock (`runs/pnr-06`) |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
