@@ -146,9 +146,9 @@ each row names otherwise.
 | Receive buffer and PAUSE levels | 4,096 × 64-bit buffer a port, PAUSE requested below 2,432 free words, 103 words (824 bytes) to spare after a 9,022-byte send frame ahead of the PAUSE frame and a 9,022-byte frame behind it (Rates, sizes and margins, section Receive buffer and PAUSE) | derivation |
 | Block RAMs | 178 of 208 DP16KD, every store sized in Rates, sizes and margins, section Block RAMs | `runs/pnr-06` |
 | Received-frame delivery judged exactly | Every frame of the window delivered within the stated latency bound, and the delivered span equal to the wire arithmetic; a host 0.6 % slow in freeing credits fails it where the 99 % mark passed | `runs/rate-04` |
-| Planted faults in the jumbo logic | Rows 25 to 28 and 30 to 32 of `tests/mutants.csv` (receive limit, receive lengths, frame keep decision, PAUSE levels, segment span, frame limit, VLAN detection) caught; row 29 is equivalent and listed | `runs/ooc-04` |
+| Planted faults in the jumbo logic | Rows 25 to 28 and 30 to 32 of `tests/mutants.csv` (receive limit, receive lengths, frame keep decision, PAUSE levels, segment span, frame limit, VLAN detection) caught; row 29 is equivalent and listed | `runs/release-3.0` |
 | Review of the jumbo specification before its RTL was merged | Rows 53 to 63 of the review table | `doc/design_review.rst` |
-| Pins, I/O settings, banks, clocks and registers of the shipping image | `make check-fixed` against ed22700 and 423804e, 1,182 checks passed at commit 56b4987, with RX_OVERSIZE in the earlier images' reserved range; 18 planted copies caught, among them a register moved in the document and one moved in the RTL | `runs/ooc-04` |
+| Pins, I/O settings, banks, clocks and registers of the shipping image | `make check-fixed` against ed22700 and 423804e, 1,200 checks passed, with RX_OVERSIZE in the earlier images' reserved range; 18 planted copies caught, among them a register moved in the document and one moved in the RTL (`runs/ooc-04`) | `runs/release-3.0` |
 | Seed sweep | **Not met** at 82e960f: seeds 4, 2 and 3 miss clk_rx[1] (116.32 MHz), clk_rx[3] (121.70) and clk_rx[1] (108.54); seed 1 not finished. At e990256 every seed met every clock, seed 4 with 7.2 % on clk_gtx (`runs/pnr-06`) | `runs/release-3.0` |
 | Coverage, netlist smoke test, four-state runs | 94.5 % of RTL lines; 51 passed; netlist and RTL each 19 passed, all 108 pins known | `runs/release-3.0` |
 | Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver, receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04`, `runs/ooc-05` |
