@@ -5,9 +5,10 @@ commit 82e960f with an empty `build/` folder. The shipping bitstream given was
 rebuilt on this machine from commit ed22700 with `make bitstream` in its own
 worktree, and it equals the release 1.1 record byte for byte (1,117,259 bytes,
 SHA-256 842d23d7…8e00). Every simulation step passed, and the seed sweep
-failed: seeds 4, 2 and 3 each miss one clk_rx clock. The run was stopped after
-the sweep, while seed 1 was still routing, so the bitstream, flash file and
-update case of this commit were not built. Release 3.0 is therefore not
+failed: every seed misses one clk_rx clock. The run was stopped while seed 1
+was still routing, and seed 1 was reported afterwards with
+`scripts/report_timing.py` on its finished outputs. The bitstream, flash file
+and update case of this commit were not built, so release 3.0 is not
 released.
 
 | Step | Result |
@@ -18,23 +19,23 @@ released.
 | Four-state run of the netlist | 19 passed, 0 failed, all 19 pin groups known after reset |
 | Four-state run of the RTL | 19 passed, 0 failed, all 19 pin groups known after reset |
 | Rate, flash and long runs | `tb-rate` 564 checks, `tb-flash-sector` 102, `tb-long` 19 cases, `tb-long-vxlan` 8, `tb-long-jumbo` 9 and `tb-long-faults` 10, all passed, with `pause_ignored` shown and not counted |
-| Seed sweep | Failed: seeds 4, 2 and 3 each miss a clk_rx clock, seed 1 not finished |
+| Seed sweep | Failed: every seed misses a clk_rx clock |
 | Bitstream, flash file, update case | Not run |
 
 ## Seed sweep
 
-| Clock | Target MHz | Seed 4 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| clk_core | 75 | 85.22 | 82.86 | 81.02 |
-| clk_gtx | 125 | 138.77 | 132.49 | 145.12 |
-| clk_link_rx | 125 | 146.09 | 149.52 | 145.31 |
-| clk_link_tx | 125 | 155.21 | 147.30 | 140.96 |
-| clk_rx[0] | 125 | 151.03 | 137.55 | 129.35 |
-| clk_rx[1] | 125 | **116.32** | 130.01 | **108.54** |
-| clk_rx[2] | 125 | 150.97 | 155.16 | 149.45 |
-| clk_rx[3] | 125 | 133.87 | **121.70** | 135.21 |
-| clk_sram | 100 | 120.80 | 127.71 | 112.52 |
-| Router1 time (s) | | 2,774.5 | 818.7 | 1,908.6 |
+| Clock | Target MHz | Seed 4 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| clk_core | 75 | 85.22 | 86.83 | 82.86 | 81.02 |
+| clk_gtx | 125 | 138.77 | 142.23 | 132.49 | 145.12 |
+| clk_link_rx | 125 | 146.09 | 147.15 | 149.52 | 145.31 |
+| clk_link_tx | 125 | 155.21 | 148.63 | 147.30 | 140.96 |
+| clk_rx[0] | 125 | 151.03 | 157.33 | 137.55 | 129.35 |
+| clk_rx[1] | 125 | **116.32** | **123.50** | 130.01 | **108.54** |
+| clk_rx[2] | 125 | 150.97 | 153.63 | 155.16 | 149.45 |
+| clk_rx[3] | 125 | 133.87 | 146.37 | **121.70** | 135.21 |
+| clk_sram | 100 | 120.80 | 119.92 | 127.71 | 112.52 |
+| Router1 time (s) | | 2,774.5 | 3,709.2 | 818.7 | 1,908.6 |
 
 No seed reported a hold violation. The clk_core and Gray decode paths that
 failed the run at 00685ba (`runs/pnr-07`) are gone. Every failing clock is now
@@ -60,6 +61,7 @@ without `src` attributes).
 | Seed | After packing | After placement | After routing | Placement digest |
 |---|---|---|---|---|
 | 4 | 0xbe090e7e | 0x2bb60c89 | 0xd1ad0b3a | a684f22ec4bd8b9b… |
+| 1 | 0xbe090e7e | 0x0fafd676 | 0x715f4ec4 | 37929a15ac49581a… |
 | 2 | 0xbe090e7e | 0xcfb99a76 | 0x7ddef770 | 8ff7d45790d87bfc… |
 | 3 | 0xbe090e7e | 0x99130658 | 0x8e177778 | c6df01b1982273db… |
 
