@@ -232,7 +232,7 @@ These and the other known issues are listed below, each with its reason.
 | Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
 | The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3 (`runs/ooc-04`), 139.12, 153.23 and 154.39 at 82e960f (`runs/ooc-05`), and release 2.0, timed whole for the first time, 161.50 to 165.62 | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 132.49 to 145.12 MHz in the release run's sweep (`runs/release-3.0`) |
 | PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
-| Release 3.0's seed sweep fails: clk_rx[1] 116.32 MHz on seed 4, 123.50 on seed 1, clk_rx[3] 121.70 on seed 2 and clk_rx[1] 108.54 on seed 3 against 125, at commit 82e960f (`runs/release-3.0`) | The MAC receiver's framing logic runs seven LUTs deep from the registers of the sampled RX_CTL, which sit beside the port's pins, into its clock enables, so the path crosses the die. Out of context, with no pins, it reaches 175 to 187 MHz. A second register stage for the samples would let the first stay by the pins and the logic start beside itself. It is not in release 3.0's RTL. The sweep of commit e990256, before the receiver's count of frames lost to a full FIFO, met every clock (`runs/pnr-06`) |
+| Release 3.0's seed sweep fails: clk_rx[1] 116.32 MHz on seed 4, 123.50 on seed 1, clk_rx[3] 121.70 on seed 2 and clk_rx[1] 108.54 on seed 3 against 125, at commit 82e960f (`runs/release-3.0`) | The MAC receiver's framing logic runs seven LUTs deep from the registers of the sampled RX_CTL, which sit beside the port's pins, into its clock enables, so the path crosses the die. Out of context, with no pins, it reaches 175 to 187 MHz. A second register stage for the samples, tried outside main, did not help: the placer kept it and the first LUTs by the pins, and seed 4 reached 114.36 MHz (`runs/pnr-08`). Shorter logic into the clock enables, or a region for the receiver beside its pins, are still to try. The sweep of commit e990256, before the receiver's count of frames lost to a full FIFO, met every clock (`runs/pnr-06`) |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
