@@ -78,9 +78,9 @@ release is built with `make full` on a fresh clone of its commit with an empty
 `build/`, and its record under `runs/` gives every figure below. Release 2.0's
 first run, at commit 0b1a6da, failed its last step on a clash of testbench
 options. Commit 423804e fixes the testbench only, and its run passed every step
-with the same bitstream and flash file (`runs/release-2.0`). The commits after
-it change the testbenches and documents only, so the RTL, constraints and flow
-on main are those of release 2.0.
+with the same bitstream and flash file (`runs/release-2.0`). Main now holds
+the RTL of release 3.0, which is not released, so a board built from main today
+is built from commit 423804e for release 2.0 or ed22700 for release 1.1.
 
 | Release | Commit | Image | Bitstream (seed 4, compressed) | Record |
 |---|---|---|---|---|
@@ -212,10 +212,11 @@ commit.
 
 ### Open
 
-Release 3.0 is not released: its seed sweep misses clk_rx on every seed, on the MAC receiver's framing logic, so its bitstream and flash file were
-not built. The whole MAC misses its out-of-context target on clk_gtx, and
-PORT_CONTROL's transmit enable bit has no effect. The host link core stays short of its out-of-context target, the SRAM card I/O
-figures are still assumed, a primary image that fails to load is left until the
+Release 3.0 is not released: its seed sweep misses clk_rx on every seed, on
+the MAC receiver's framing logic, so its bitstream and flash file were not
+built. The whole MAC misses its out-of-context target on clk_gtx, and
+PORT_CONTROL's transmit enable bit has no effect. The host link core stays
+short of its out-of-context target, the SRAM card I/O figures are still assumed, a primary image that fails to load is left until the
 next power-up, and the PAUSE margin rests on assumed cable and partner figures.
 These and the other known issues are listed below, each with its reason.
 
