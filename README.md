@@ -41,9 +41,9 @@ upgrade and the 8 jumbo frame cases against the reference model, synthesizes the
 whole design, checks every clock crossing of the netlist against the crossing
 table, packs it with the real pin constraints and checks that the planted
 faults of `tests/mutants.csv` are caught. The long steps run side by side. On
-a fresh clone of commit 82e960f, as the first step of `make full`, it took
-1,016 s and ended `ci: 2348 passed, 0 failed`, and the planted faults, at 971 s,
-were the longest chain. It ends with a line `ci: N passed, N failed`.
+a fresh clone of commit d881025, called by `.ci/run` with an empty HOME, it
+took 911 s and ended `ci: 2348 passed, 0 failed`, and the planted faults were
+the longest chain. In the release run of 82e960f it took 1,016 s. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
