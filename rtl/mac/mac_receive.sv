@@ -56,10 +56,28 @@ module mac_receive
   // Hold the four newest bytes back, so that the FCS never enters the FIFO
   wire        push = state == DATA && rx_valid && delay_fill == 3'd4 && !oversize;
   wire [7:0]  pushed = delay[31:24];
-  wire        frame_end = state == DATA && !rx_valid;
-  wire        good = crc == CRC_RESIDUE && !bad && long_enough;
   wire        push_write = push && pending_valid;
-  wire        end_write = frame_end && (fill != '0 || pending_valid);
+
+  // Judge a frame in the cycle after its last byte, its closing cycle, from registers alone
+  // The sampled RX_CTL register stays beside the pins, so only one gate lies between it and the
+  // closing flag, and the CRC compare is registered in the same cycle. The state machine is idle in
+  // the closing cycle and clears the frame's flags only at its end, so they still hold the frame's
+  // values. The closing flag starts clear from configuration, like the state.
+  /* verilator lint_off PROCASSINIT */
+  logic       closing = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic       crc_ok;
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      closing <= 1'b0;
+      crc_ok  <= 1'b0;
+    end else begin
+      closing <= state == DATA && !rx_valid;
+      crc_ok  <= crc == CRC_RESIDUE;
+    end
+  end
+  wire        good = crc_ok && !bad && long_enough;
+  wire        end_write = closing && (fill != '0 || pending_valid);
 
   // Give no frame a data word while a lost frame's last word is still owed, so the words stay in order
   logic [7:0] closes_owed;
@@ -98,8 +116,8 @@ module mac_receive
   wire passed = good && !oversize && !pause_match && !overflow;
 
   // Write full words one byte late, so that the last word can carry the end flags
-  // Every FIFO write is registered, and the last word follows the frame end by a cycle, to keep the
-  // CRC check and the pointer adders in separate cycles.
+  // Every FIFO write is registered, and the last word is written in the cycle after the closing
+  // cycle, to keep the CRC check and the pointer adders in separate cycles.
   logic        final_write;
   logic [35:0] final_data;
   wire         owed_write = closes_owed != '0 && write_space && !final_write;
@@ -134,8 +152,8 @@ module mac_receive
       final_write <= 1'b0;
       final_data  <= '0;
     end else begin
-      final_write <= frame_end && end_write && (opened || room);
-      if (frame_end) begin
+      final_write <= end_write && (opened || room);
+      if (closing) begin
         if (fill != '0) final_data <= {fill - 2'd1, 1'b1, passed, 8'h00, partial};
         else            final_data <= {2'd3, 1'b1, passed, pending};
         if (!passed) final_data[31:30] <= reason;
@@ -147,7 +165,7 @@ module mac_receive
   // The owed words are written once the flag shows room again, so that each such frame is counted.
   // The count stops at 255, far beyond the frames that arrive while the receive check stalls. Only a
   // frame whose reason is no room is owed. A PAUSE frame needs no word, and a bad or oversize one goes uncounted.
-  wire lost = frame_end && end_write && !opened && !room && reason == REASON_NO_ROOM;
+  wire lost = end_write && !opened && !room && reason == REASON_NO_ROOM;
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) closes_owed <= '0;
     else if (lost && !owed_write && closes_owed != '1) closes_owed <= closes_owed + 1'b1;
@@ -254,7 +272,7 @@ module mac_receive
   logic [15:0] held_quanta = '0;
   /* verilator lint_on PROCASSINIT */
   always_ff @(posedge clk_rx) begin
-    if (frame_end && good && !oversize && pause_match) begin
+    if (closing && good && !oversize && pause_match) begin
       toggle      <= !toggle;
       held_quanta <= quanta;
     end
