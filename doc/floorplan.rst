@@ -77,7 +77,9 @@ no block RAM or another count, when a block RAM under a port's hierarchy belongs
 to no store, or when a region has fewer EBR sites than the block RAMs it holds.
 A renamed or added memory therefore cannot silently fall out of the floorplan.
 The logic is left to the timing-driven static placer, which follows the block
-RAMs and the pins. The link, queue manager and SRAM controller are not held;
+RAMs and the pins. The MAC receive FIFOs are held apart from their quadrants,
+in EBR row 46 beside the receive balls (section MAC receive FIFO beside the
+receive balls). The link, queue manager and SRAM controller are not held;
 their I/O cells fix their edges.
 
 .. list-table::
@@ -239,6 +241,39 @@ selects among them before the read-data register in the fabric, where release
 8 ns clk_gtx period (``runs/ooc-04``). Because the FIFO's block RAMs are held in
 the port's quadrant, the placer can put the select LUT and the register beside
 them and the MAC's output cells.
+
+MAC receive FIFO beside the receive balls
+-----------------------------------------
+
+The receive balls of ports 1 and 3 lie at tile rows 47 to 53, on the upper edge
+of their lower quadrants, and the nearest EBR row inside those quadrants is row
+70, 17 rows or more away. With the receive FIFO held in its quadrant, the placer
+put it in row 70 (port 1 at columns 42 and 46 on seed 4 of the release run of
+82e960f, ``runs/release-3.0``) and spread the MAC receiver between the register
+of the sampled RX_CTL beside the balls and the FIFO. The framing logic then
+crossed 20 to 40 columns inside one clk_rx cycle, and every seed of that run
+missed clk_rx of port 1 or 3 (108.54 to 123.50 MHz against 125). Ports 0 and 2,
+whose FIFOs the placer put in row 46 beside their balls, met clk_rx on every
+seed.
+
+The pre-place script therefore holds each port's MAC receive FIFO, and only that
+store, in a box of EBR row 46 at its own edge: columns 1 to 14 on the left for
+ports 0 and 1, and columns 110 to 125 on the right for ports 2 and 3. Row 46 lies
+between the receive balls of the two ports of an edge, at most seven rows from
+any of them. Each box holds five EBR sites (columns 4, 6, 8, 10 and 13 on the
+left, 111, 114, 116, 118 and 120 on the right) for the four block RAMs of its two
+ports, and the script stops when a box has fewer sites than it must hold. The
+receive FIFOs of ports 1 and 3 thus sit in the upper quadrants' EBR row, outside
+their own quadrants, while every other store of a port stays in its quadrant.
+The quadrants themselves, and the rule that only block RAMs are held, are
+unchanged.
+
+The FIFO's core side reads into the receive check, which stays in the port's
+quadrant, so the long wire now carries the FIFO's read word and its Gray-coded
+write pointer in the core clock domain (13.3 ns) instead of the framing logic in
+the 8 ns clk_rx domain. The read word is registered in the fabric after the
+block RAM, and the write pointer crosses through the synchronizer whose routed
+delay the crossing check bounds (Clock and reset plan).
 
 Completion write path
 ---------------------

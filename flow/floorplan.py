@@ -9,6 +9,20 @@ QUADRANTS = {
     3: (64, 48, 125, 94),   # lower right, bank 3
 }
 
+# MAC receive FIFO boxes, beside the receive balls
+# The receive balls of ports 1 and 3 lie at tile rows 47 to 53, at the top edge of
+# their quadrants, whose nearest EBR row (70) is 17 or more rows away, so a
+# receiver between its pins and its FIFO crossed the die. EBR row 46 lies beside
+# the receive balls of both ports of an edge, and each box holds the five sites
+# of that row nearest its edge for the four block RAMs of the two ports' FIFOs.
+RECEIVE_FIFO_STORE = "MAC receive FIFO"
+RECEIVE_FIFO_BOXES = {
+    0: (1, 40, 14, 52),     # left edge, row 46, columns 4 to 13
+    1: (1, 40, 14, 52),
+    2: (110, 40, 125, 52),  # right edge, row 46, columns 111 to 120
+    3: (110, 40, 125, 52),
+}
+
 # block RAMs of one port by instance name, with the count of each store
 STORES = {
     "line buffer": ("g_port[{port}].segment_engine.buffer.", 8),
@@ -19,12 +33,15 @@ STORES = {
     "flow cache": ("g_port[{port}].header_engine.cache.", 2),
 }
 
-# create one region a port
+# create one region a port, and one for each port's receive FIFO
 for port, (x0, y0, x1, y1) in QUADRANTS.items():
     ctx.createRectangularRegion(f"port{port}", x0, y0, x1, y1)
+for port, (x0, y0, x1, y1) in RECEIVE_FIFO_BOXES.items():
+    ctx.createRectangularRegion(f"port{port}_receive_fifo", x0, y0, x1, y1)
 
 # count the EBR sites of each region
 sites = {port: 0 for port in QUADRANTS}
+fifo_sites = {port: 0 for port in RECEIVE_FIFO_BOXES}
 total_sites = 0
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) != "DP16KD":
@@ -34,6 +51,9 @@ for bel in ctx.getBels():
     for port, (x0, y0, x1, y1) in QUADRANTS.items():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             sites[port] += 1
+    for port, (x0, y0, x1, y1) in RECEIVE_FIFO_BOXES.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            fifo_sites[port] += 1
 
 # constrain the block RAMs of each store by their hierarchical name
 # A block RAM under a port's hierarchy that no store names stops the run, so that
@@ -54,13 +74,16 @@ for name, cell in ctx.cells:
     if owner is None:
         shared += 1
         continue
-    ctx.constrainCellToRegion(name, f"port{owner[0]}")
+    if owner[1] == RECEIVE_FIFO_STORE:
+        ctx.constrainCellToRegion(name, f"port{owner[0]}_receive_fifo")
+    else:
+        ctx.constrainCellToRegion(name, f"port{owner[0]}")
     counts[owner] += 1
 
 # report each region against its stated stores and its sites
 for port in QUADRANTS:
-    held = sum(counts[(port, store)] for store in STORES)
-    listing = ", ".join(f"{store} {counts[(port, store)]}" for store in STORES)
+    held = sum(counts[(port, store)] for store in STORES if store != RECEIVE_FIFO_STORE)
+    listing = ", ".join(f"{store} {counts[(port, store)]}" for store in STORES if store != RECEIVE_FIFO_STORE)
     print(f"floorplan: port {port} region holds {held} block RAMs in {sites[port]} EBR sites ({listing})")
     for store, (pattern, stated) in STORES.items():
         if counts[(port, store)] == 0:
@@ -69,6 +92,14 @@ for port in QUADRANTS:
             problems.append(f"{store} of port {port}: {counts[(port, store)]} block RAMs matched, {stated} stated")
     if held > sites[port]:
         problems.append(f"port {port}: {held} block RAMs for {sites[port]} EBR sites")
+# the receive FIFO boxes are shared by the two ports of an edge
+for box in sorted(set(RECEIVE_FIFO_BOXES.values())):
+    ports = [port for port, other in RECEIVE_FIFO_BOXES.items() if other == box]
+    held = sum(counts[(port, RECEIVE_FIFO_STORE)] for port in ports)
+    offered = fifo_sites[ports[0]]
+    print(f"floorplan: receive FIFOs of ports {ports} hold {held} block RAMs in {offered} EBR sites of columns {box[0]} to {box[2]}, rows {box[1]} to {box[3]}")
+    if held > offered:
+        problems.append(f"receive FIFOs of ports {ports}: {held} block RAMs for {offered} EBR sites")
 free = total_sites - sum(counts.values())
 print(f"floorplan: {shared} shared block RAMs placed freely in {free} EBR sites left by the ports")
 
