@@ -175,12 +175,16 @@ module tb_mac;
     for (int k = 0; k < 4; k++) image.push_back(fcs[8*k +: 8]);
   endfunction
 
-  // Drive one frame on the receive pins, centred between RXC edges
-  task automatic phy_send(input byte unsigned bytes[$], input bit corrupt);
-    byte unsigned stream[$] = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+  // Build the receive wire bytes of one frame: preamble, SFD, frame and FCS
+  function automatic void phy_stream(output byte unsigned stream[$], input byte unsigned bytes[$], input bit corrupt);
     logic [31:0] fcs = reference_fcs(bytes);
+    stream = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
     foreach (bytes[i]) stream.push_back(bytes[i]);
     for (int k = 0; k < 4; k++) stream.push_back(fcs[8*k +: 8] ^ ((corrupt && k == 2) ? 8'h10 : 8'h00));
+  endfunction
+
+  // Drive bytes on the receive pins, centred between RXC edges, then hold RX_CTL low for gap cycles
+  task automatic phy_drive(input byte unsigned stream[$], input int gap);
     foreach (stream[i]) begin
       @(negedge phy_rxc);
       #2000ps;
@@ -194,8 +198,27 @@ module tb_mac;
     #2000ps;
     rgmii_rx_ctl = 0;
     rgmii_rxd = 0;
-    repeat (12) @(posedge phy_rxc);
+    repeat (gap) @(posedge phy_rxc);
   endtask
+
+  // Drive one frame on the receive pins with a 12-byte gap after it
+  task automatic phy_send(input byte unsigned bytes[$], input bit corrupt);
+    byte unsigned stream[$];
+    phy_stream(stream, bytes, corrupt);
+    phy_drive(stream, 12);
+  endtask
+
+  // Record the RX_CTL low time before each receive burst, in RXC cycles
+  int receive_gaps[$];
+  int receive_quiet = 0;
+  always @(posedge phy_rxc) begin
+    if (rgmii_rx_ctl) begin
+      if (receive_quiet != 0) receive_gaps.push_back(receive_quiet);
+      receive_quiet = 0;
+    end else begin
+      receive_quiet++;
+    end
+  end
 
   // Collect received frames from the core side
   // The last word of a frame that is not good gives the reason in data bits 31:30
@@ -408,6 +431,185 @@ module tb_mac;
           "no FCS error or oversize pulse for the frame cut by the reset");
   endtask
 
+  // Bursts for the short-gap cases, each with its gap after it and the frame expected from it
+  // A burst that must deliver nothing has reason -2.
+  byte unsigned bursts[$][$], burst_frames[$][$];
+  int           burst_gaps[$], burst_reasons[$];
+  string        burst_names[$];
+
+  function automatic void add_burst(input byte unsigned stream[$], input int gap, input byte unsigned sent[$],
+                                    input int reason, input string name);
+    bursts.push_back(stream);
+    burst_gaps.push_back(gap);
+    burst_frames.push_back(sent);
+    burst_reasons.push_back(reason);
+    burst_names.push_back(name);
+  endfunction
+
+  // Add one frame given its length without FCS
+  function automatic void add_frame(input int length, input int seed, input bit corrupt, input int gap);
+    byte unsigned frame[$], stream[$];
+    int reason = corrupt || length < 60 ? REASON_FCS : -1;
+    make_frame(frame, length, seed);
+    phy_stream(stream, frame, corrupt);
+    add_burst(stream, gap, frame, reason, $sformatf("%0d bytes with %s FCS, then %0d idle", length + 4,
+                                                    corrupt ? "a bad" : "its", gap));
+  endfunction
+
+  function automatic void pause_frame(output byte unsigned frame[$], input logic [15:0] quanta);
+    frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h99, 8'h99, 8'h99, 8'h99, 8'h99,
+              8'h88, 8'h08, 8'h00, 8'h01, quanta[15:8], quanta[7:0]};
+    while (frame.size() < 60) frame.push_back(8'h00);
+  endfunction
+
+  // Drive the bursts back to back, then check their gaps and the delivered frames in order
+  task automatic run_bursts(input string name);
+    int first = received.size();
+    int expected_count = 0;
+    receive_gaps = {};
+    foreach (bursts[i]) phy_drive(bursts[i], burst_gaps[i]);
+    repeat (400) @(posedge clk_core);
+    for (int i = 1; i < bursts.size(); i++)
+      check(i < receive_gaps.size() && receive_gaps[i] == burst_gaps[i - 1],
+            $sformatf("%s: RX_CTL low for %0d cycles before burst %0d, expected %0d", name,
+                      i < receive_gaps.size() ? receive_gaps[i] : -1, i, burst_gaps[i - 1]));
+    foreach (bursts[i]) begin
+      if (burst_reasons[i] == -2) continue;
+      check_received(first + expected_count, burst_frames[i], burst_reasons[i],
+                     $sformatf("%s: burst %0d, %s", name, i, burst_names[i]));
+      expected_count++;
+    end
+    check(received.size() == first + expected_count,
+          $sformatf("%s: %0d last words, expected %0d", name, received.size() - first, expected_count));
+    bursts = {};
+    burst_gaps = {};
+    burst_frames = {};
+    burst_reasons = {};
+    burst_names = {};
+  endtask
+
+  // Good frames of 64, 65, 67, 1,518 and 9,018 bytes with FCS, 1 or 2 idle cycles apart
+  task automatic receive_back_to_back();
+    int fcs_before = fcs_errors, oversize_before = oversize_frames;
+    int lengths[$] = '{60, 61, 1514, 9014, 63, 60, 61};
+    $display("receive: good frames 1 and 2 idle cycles apart");
+    foreach (lengths[i]) add_frame(lengths[i], 80 + i, 0, i == lengths.size() - 1 ? 12 : 1);
+    run_bursts("1-cycle gaps");
+    lengths = '{9014, 61, 60, 1514, 63, 9014, 60};
+    foreach (lengths[i]) add_frame(lengths[i], 90 + i, 0, i == lengths.size() - 1 ? 12 : 2);
+    run_bursts("2-cycle gaps");
+    lengths = '{60, 1514, 61, 63, 60};
+    foreach (lengths[i]) add_frame(lengths[i], 100 + i, 0, i == lengths.size() - 1 ? 12 : 1 + i % 2);
+    run_bursts("mixed 1- and 2-cycle gaps");
+    check(fcs_errors == fcs_before && oversize_frames == oversize_before,
+          $sformatf("%0d FCS error and %0d oversize pulses for good frames 1 or 2 cycles apart",
+                    fcs_errors - fcs_before, oversize_frames - oversize_before));
+  endtask
+
+  // A good PAUSE frame between data frames 1 idle cycle apart
+  task automatic receive_pause_back_to_back();
+    byte unsigned frame[$], stream[$];
+    int   pause_before = pauses_received, fcs_before = fcs_errors;
+    logic toggle_before = dut.receive_pause_toggle;
+    $display("receive: PAUSE frame 1 idle cycle after and before data frames");
+    add_frame(60, 110, 0, 1);
+    pause_frame(frame, 16'h0203);
+    phy_stream(stream, frame, 0);
+    add_burst(stream, 1, frame, REASON_PAUSE, "PAUSE frame with quanta 0x0203, then 1 idle");
+    add_frame(100, 111, 0, 12);
+    run_bursts("PAUSE between data frames");
+    check(pauses_received - pause_before == 1,
+          $sformatf("%0d PAUSE received pulses for one PAUSE frame 1 cycle from its neighbours",
+                    pauses_received - pause_before));
+    check(dut.receive_pause_toggle != toggle_before && dut.receive_pause_quanta == 16'h0203,
+          $sformatf("PAUSE toggle %0d to %0d with quanta 0x%04h, expected one change with 0x0203",
+                    toggle_before, dut.receive_pause_toggle, dut.receive_pause_quanta));
+    check(fcs_errors == fcs_before, "no FCS error pulse around the PAUSE frame");
+  endtask
+
+  // Bad and good FCS, and runts, 1 idle cycle apart, each judged on its own
+  task automatic receive_mixed_back_to_back();
+    int fcs_before = fcs_errors, oversize_before = oversize_frames;
+    $display("receive: bad FCS and runts 1 idle cycle from good frames");
+    add_frame(100, 120, 1, 1);
+    add_frame(100, 121, 0, 1);
+    add_frame(80, 122, 0, 1);
+    add_frame(72, 123, 1, 1);
+    add_frame(61, 124, 0, 1);
+    add_frame(1514, 125, 1, 1);
+    add_frame(63, 126, 0, 12);
+    run_bursts("bad FCS beside good frames");
+    check(fcs_errors - fcs_before == 3, $sformatf("%0d FCS error pulses for 3 bad frames among good ones",
+                                                 fcs_errors - fcs_before));
+    fcs_before = fcs_errors;
+    add_frame(59, 130, 0, 1);
+    add_frame(60, 131, 0, 1);
+    add_frame(60, 132, 0, 1);
+    add_frame(59, 133, 0, 1);
+    add_frame(59, 134, 0, 1);
+    add_frame(60, 135, 0, 12);
+    run_bursts("63-byte runts beside 64-byte frames");
+    check(fcs_errors - fcs_before == 3, $sformatf("%0d FCS error pulses for 3 runts among 64-byte frames",
+                                                 fcs_errors - fcs_before));
+    check(oversize_frames == oversize_before, "no oversize pulse for short frames 1 cycle apart");
+  endtask
+
+  // Bursts that end in the preamble or start with a wrong byte deliver nothing
+  task automatic receive_stray_bursts();
+    byte unsigned stream[$], frame[$], none[$];
+    int fcs_before = fcs_errors;
+    $display("receive: bursts without an SFD or with a wrong first byte, 1 idle cycle from good frames");
+    add_burst('{8'h55, 8'h55, 8'h55, 8'h55, 8'h55}, 1, none, -2, "preamble without SFD, then 1 idle");
+    add_frame(60, 140, 0, 1);
+    add_burst('{8'h55}, 2, none, -2, "one preamble byte, then 2 idle");
+    add_frame(61, 141, 0, 1);
+    make_frame(frame, 100, 142);
+    phy_stream(stream, frame, 0);
+    stream[0] = 8'h0F;
+    add_burst(stream, 1, none, -2, "104-byte frame with first byte 0x0F, then 1 idle");
+    add_frame(100, 143, 0, 1);
+    phy_stream(stream, frame, 0);
+    stream[3] = 8'hA5;
+    add_burst(stream, 1, none, -2, "104-byte frame with 0xA5 in its preamble, then 1 idle");
+    add_frame(64, 144, 0, 12);
+    run_bursts("stray bursts");
+    check(fcs_errors == fcs_before, $sformatf("%0d FCS error pulses for bursts without a frame",
+                                              fcs_errors - fcs_before));
+  endtask
+
+  // An rx reset in the closing cycle of a good frame cuts it, and the next frame stands alone
+  task automatic receive_reset_closing();
+    byte unsigned frame[$];
+    int first = received.size();
+    int fcs_before = fcs_errors, oversize_before = oversize_frames;
+    $display("receive: rx reset in the cycle after a frame's last byte");
+    make_frame(frame, 200, 150);
+    fork
+      phy_send(frame, 0);
+      begin
+        // Count the pins to the closing cycle: IDDR, its output and the sampled RX_CTL take three edges
+        @(negedge rgmii_rx_ctl);
+        repeat (4) @(posedge phy_rxc);
+        #1000ps;
+        check(dut.receiver.closing && dut.receiver.state == 0,
+              "rx reset raised 4 RXC edges after RX_CTL fell lands in the closing cycle");
+        rst_rx = 1;
+        repeat (20) @(posedge phy_rxc);
+        rst_rx = 0;
+      end
+    join
+    repeat (12) @(posedge phy_rxc);
+    make_frame(frame, 120, 151);
+    phy_send(frame, 0);
+    repeat (400) @(posedge clk_core);
+    check_received(first, frame, REASON_FCS, "frame cut by an rx reset in its closing cycle");
+    check_received(first + 1, frame, -1, "frame after an rx reset in the closing cycle");
+    check(received.size() == first + 2, $sformatf("%0d frames received around the closing-cycle reset, expected 2",
+                                                 received.size() - first));
+    check(fcs_errors == fcs_before && oversize_frames == oversize_before,
+          "no FCS error or oversize pulse for the frame cut in its closing cycle");
+  endtask
+
   initial begin
     byte unsigned frame[$], expected[$];
     int lengths[$] = '{1, 59, 60, 61, 64, 100, 1514};
@@ -553,6 +755,11 @@ module tb_mac;
     receive_jumbo();
     receive_no_room();
     receive_reset();
+    receive_back_to_back();
+    receive_pause_back_to_back();
+    receive_mixed_back_to_back();
+    receive_stray_bursts();
+    receive_reset_closing();
     check(early_starts == 0, $sformatf("%0d data frames started before all of them was in the FIFO", early_starts));
 
     $display("%0d passed, %0d failed", passed, failed);
