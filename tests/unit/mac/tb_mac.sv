@@ -450,10 +450,11 @@ module tb_mac;
   function automatic void add_frame(input int length, input int seed, input bit corrupt, input int gap);
     byte unsigned frame[$], stream[$];
     int reason = corrupt || length < 60 ? REASON_FCS : -1;
+    string fcs_name = "its";
+    if (corrupt) fcs_name = "a bad";
     make_frame(frame, length, seed);
     phy_stream(stream, frame, corrupt);
-    add_burst(stream, gap, frame, reason, $sformatf("%0d bytes with %s FCS, then %0d idle", length + 4,
-                                                    corrupt ? "a bad" : "its", gap));
+    add_burst(stream, gap, frame, reason, $sformatf("%0d bytes with %s FCS, then %0d idle", length + 4, fcs_name, gap));
   endfunction
 
   function automatic void pause_frame(output byte unsigned frame[$], input logic [15:0] quanta);
