@@ -68,6 +68,8 @@ check_mutant length_kept_by_next_byte mac_receive.sv "63-byte runts beside 64-by
   "s/^          long_enough   <= 1'b0;/          if (!rx_valid) long_enough <= 1'b0;/"
 check_mutant pause_match_kept_by_next_byte mac_receive.sv "PAUSE between data frames: burst 1" \
   "s/^          pause_match   <= 1'b1;/          if (!rx_valid) pause_match <= 1'b1;/"
+check_mutant oversize_kept_by_next_byte mac_receive.sv "9,023-byte frames beside 64-byte frames: burst" \
+  "s/^          oversize      <= 1'b0;/          if (!rx_valid) oversize <= 1'b0;/"
 check_mutant wrong_first_byte_as_sfd mac_receive.sv "stray bursts: [0-9]+ last words" \
   "s/            else                       state <= DISCARD;/            else                       state <= DATA;/"
 check_mutant limit_1517 mac_receive.sv "[0-9]+ FCS error and [0-9]+ oversize pulses for good frames 1 or 2" \

@@ -431,7 +431,7 @@ module tb_mac;
           "no FCS error or oversize pulse for the frame cut by the reset");
   endtask
 
-  // Bursts for the short-gap cases, each with its gap after it and the frame expected from it
+  // Short-gap bursts and their expected frames
   // A burst that must deliver nothing has reason -2.
   byte unsigned bursts[$][$], burst_frames[$][$];
   int           burst_gaps[$], burst_reasons[$];
@@ -449,7 +449,7 @@ module tb_mac;
   // Add one frame given its length without FCS
   function automatic void add_frame(input int length, input int seed, input bit corrupt, input int gap);
     byte unsigned frame[$], stream[$];
-    int reason = corrupt || length < 60 ? REASON_FCS : -1;
+    int reason = length + 4 > 9022 ? REASON_OVERSIZE : corrupt || length < 60 ? REASON_FCS : -1;
     string fcs_name = "its";
     if (corrupt) fcs_name = "a bad";
     make_frame(frame, length, seed);
@@ -463,7 +463,7 @@ module tb_mac;
     while (frame.size() < 60) frame.push_back(8'h00);
   endfunction
 
-  // Drive the bursts back to back, then check their gaps and the delivered frames in order
+  // Drive the bursts, then check their gaps and frames in order
   task automatic run_bursts(input string name);
     int first = received.size();
     int expected_count = 0;
@@ -528,10 +528,10 @@ module tb_mac;
     check(fcs_errors == fcs_before, "no FCS error pulse around the PAUSE frame");
   endtask
 
-  // Bad and good FCS, and runts, 1 idle cycle apart, each judged on its own
+  // Bad FCS, runts and oversize frames 1 idle cycle from good ones
   task automatic receive_mixed_back_to_back();
     int fcs_before = fcs_errors, oversize_before = oversize_frames;
-    $display("receive: bad FCS and runts 1 idle cycle from good frames");
+    $display("receive: bad FCS, runts and oversize frames 1 idle cycle from good frames");
     add_frame(100, 120, 1, 1);
     add_frame(100, 121, 0, 1);
     add_frame(80, 122, 0, 1);
@@ -553,6 +553,15 @@ module tb_mac;
     check(fcs_errors - fcs_before == 3, $sformatf("%0d FCS error pulses for 3 runts among 64-byte frames",
                                                  fcs_errors - fcs_before));
     check(oversize_frames == oversize_before, "no oversize pulse for short frames 1 cycle apart");
+    fcs_before = fcs_errors;
+    add_frame(9019, 136, 0, 1);
+    add_frame(60, 137, 0, 1);
+    add_frame(9019, 138, 1, 1);
+    add_frame(61, 139, 0, 12);
+    run_bursts("9,023-byte frames beside 64-byte frames");
+    check(oversize_frames - oversize_before == 2 && fcs_errors == fcs_before,
+          $sformatf("%0d oversize and %0d FCS error pulses for 2 oversize frames among good ones",
+                    oversize_frames - oversize_before, fcs_errors - fcs_before));
   endtask
 
   // Bursts that end in the preamble or start with a wrong byte deliver nothing
@@ -588,7 +597,7 @@ module tb_mac;
     fork
       phy_send(frame, 0);
       begin
-        // Count the pins to the closing cycle: IDDR, its output and the sampled RX_CTL take three edges
+        // Raise the reset 4 RXC edges after RX_CTL falls, because the IDDR and the sampled RX_CTL take 3
         @(negedge rgmii_rx_ctl);
         repeat (4) @(posedge phy_rxc);
         #1000ps;
