@@ -66,6 +66,8 @@ fail on the named check.
 | MAC transmit FIFO, cut-through receive and receive limits | `tests/unit/mac/jumbo_mutants.sh`, 7 copies | 7 of 7 caught; the clean copy failed only on the frame lost into a full FIFO ("113 passed, 1 failed"), fixed since (next row) |
 | Receive check delivery, PAUSE levels, room and receive enable | `tests/unit/rx/jumbo_mutants.sh`, 11 copies, among them receive enable taken at every beat and receive enable ignored | 11 of 11 caught, for example "receive enable: a frame started with it set is delivered whole: 58/59 frames, 10/9 drops"; clean copy "358 passed, 0 failed" |
 | Frame that meets a full MAC receive FIFO | The MAC of commit e990256, whose receiver writes no last word for a frame with no word in the FIFO | "FAIL listed miss, RTL: 100 bytes into a full FIFO end with no last word, so RX_DROPPED misses the frame", "113 passed, 1 failed"; the message has since lost its "listed miss" prefix |
+| MAC receiver closing cycle, frames 1 and 2 idle cycles apart | `tests/unit/mac/closing_mutants.sh`, 10 copies, among them the last word written from the frame end instead of the closing flag, the CRC or the runt flag kept through the closing cycle, and no closing word after an rx reset | 10 of 10 caught, for example "1-cycle gaps: burst 1, 65 bytes with its FCS, then 1 idle: good 1, 65 bytes, expected good with 61 bytes"; clean copy "219 passed, 0 failed" |
+| MAC testbench gap and reset timing | A copy of `tb_mac.sv` that drives every short gap one cycle longer and raises the rx reset a cycle before the closing cycle | all 39 gap checks and the closing-cycle check fail, for example "1-cycle gaps: RX_CTL low for 2 cycles before burst 1, expected 1", "179 passed, 40 failed" |
 | Host link unit testbench in Verilator | `+bad_crc`, as in the first table | the same counts as in Icarus, "572 passed, 17 failed", exit 1 |
 | `make check-fixed`, a register moved in the RTL only | `tests/fixed/run.py` case 4, PR_RX_FRAMES at 0x44 in the package | "CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44", exit 1 |
 | `tb-long-faults`, entries listed as seen by no check of their case | A stand-in `tb_top` that exits 0 for `link_dry`, `pause_ignored` and `pause_hold_ignored` and 1 for the rest | "planted fault link_dry: NOT caught (exit 0)", `pause_ignored` shown as listed and not counted, "8 passed, 2 failed", exit 1 |
