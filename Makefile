@@ -6,8 +6,10 @@ STAGE := python3 scripts/stage.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/ouachita.lpf
-SEED ?= 4
-SEEDS := 4 1 2 3
+# Commit seed 2, the first of the sweep. Seed 4, committed up to release 2.0, met
+# every clock of release 3.0 but clk_link_rx only 4.2 % above target (runs/pnr-09).
+SEED ?= 2
+SEEDS := 2 4 1 3
 
 PACKAGE_FILE := rtl/common/tso_pkg.sv
 RTL := $(PACKAGE_FILE) $(filter-out $(PACKAGE_FILE),$(sort $(wildcard rtl/*/*.sv)))

@@ -17,8 +17,8 @@ before its RTL was merged, and row 64 from reading the RTL against the
 specification while writing it. Rows 65 and 66 were found by the unit
 testbenches of release 3.0, row 67 while wiring receive enable, and row 68 in
 the long jumbo cases. Row 69 comes from the seed sweep of release 3.0's first
-full release run, and rows 70 to 75 from the review of its fix, which moved the
-MAC receive FIFOs out of the quadrants of ports 1 and 3. Every
+full release run, row 70 from the review of a floorplan change proposed to fix
+it, and row 71 from that review's reading of the RTL fix. Every
 fault but row 67 is fixed in the design and no requirement was eased, and a row whose fix
 falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
@@ -777,63 +777,34 @@ testbench, and a row whose test does not exist yet says so.
        register of the sampled RX_CTL beside the balls through seven LUTs
        into clock enables, and the receive FIFOs of ports 1 and 3 sat in EBR
        row 70, 17 or more rows from their receive balls, so the placer spread
-       the receiver between the two.
+       those receivers between the two.
      - High
      - The receiver judges a frame in the cycle after its last byte, from a
-       registered frame end and a registered CRC compare (2f828ed), and the
-       floorplan holds each receive FIFO in EBR row 46 beside its receive balls
-       (4d61ebc, 3f15116). A second register stage for the samples was tried
-       first and did not help (``runs/pnr-08``).
-     - The seed sweeps of ``runs/pnr-09`` and the release run of 2a52b9c
+       registered frame end and a registered CRC compare (2f828ed). A second
+       register stage for the samples was tried first and did not help
+       (``runs/pnr-08``). Holding the receive FIFOs beside the receive balls
+       was tried with the fix and dropped (row 70).
+     - The seed sweep of ``runs/pnr-09`` and the release run of release 3.0
        (``runs/release-3.0``).
    * - 70
-     - ``make check-fixed`` read only the quadrants and the store counts, so a
-       receive FIFO box on the wrong edge of the die passed as changed
-       floorplan code.
+     - A proposed change held each port's MAC receive FIFO in EBR row 46
+       beside its receive balls, outside the quadrants of ports 1 and 3. Its
+       review found that ``make check-fixed`` read the boxes as code and passed
+       one on the wrong edge of the die, that the pre-place script counted the
+       box sites twice, that the move lengthened core-clock paths from the
+       unregistered FIFO read word and into its read enable, and that the
+       transmit FIFOs of ports 0 and 2 would compete for the box sites.
      - Medium
-     - The check reads the boxes as data, requires each beside its port's
-       receive balls, fails boxes of two ports that partly overlap and counts
-       each box's sites against its ports' receive FIFOs.
-     - Fixed-interface tests 17 to 21.
+     - Each finding was fixed on a branch, and then the change was dropped. The
+       RTL fix of row 69 alone met every clock on all four seeds, and the
+       boxes built from EBR sites slowed the placer's refinement several times
+       over (``runs/pnr-09``). The floorplan stays that of release 2.0.
+     - The seed sweep of ``runs/pnr-09``.
    * - 71
-     - The pre-place script counted a box's EBR sites in the box and again in
-       the quadrant around it, so a quadrant whose stores grew could pass the
-       count and fail later in the placer.
-     - Medium
-     - Each region is built from EBR sites, the box sites are left out of the
-       quadrants, and two boxes that overlap without being the same box stop
-       the run.
-     - The script stopped on a box one site short and on two overlapping boxes
-       (``runs/checks.md``); fixed-interface test 21.
-   * - 72
-     - Moving the receive FIFO of ports 1 and 3 lengthens core-clock paths: the
-       unregistered read word into the MAC's holding registers and the read
-       enable formed from the receive check's ready signal.
-     - Low
-     - The paths are stated in Floorplan and timed by every seed. The read
-       enable was left combinational.
-     - clk_core in the seed sweeps of ``runs/pnr-09`` and the release run.
-   * - 73
-     - With the box sites contested, the transmit FIFOs of ports 0 and 2 could be
-       pushed away from their output cells, and clk_gtx already had the least
-       margin.
-     - Low
-     - None needed if the sweep meets clk_gtx. The box sites are now outside
-       the quadrants, so the transmit FIFOs no longer compete for them.
-     - clk_gtx in the seed sweeps of ``runs/pnr-09`` and the release run.
-   * - 74
-     - The floorplan document still described every store in its quadrant, the
-       old site counts and the old regions, and named a placement that no
-       committed record showed.
-     - Low
-     - Floorplan brought up to date, and the placement of the receive FIFOs in
-       the release run of 82e960f recorded in ``runs/pnr-09``.
-     - Not a test; the document.
-   * - 75
      - The MAC testbench always left a 12-byte gap between received frames, so
-       the closing-cycle judgement was never tried with the next frame close
-       behind, after a frame cut in its preamble, or with a reset in the
-       closing cycle.
+       the closing-cycle judgement of row 69 was never tried with the next
+       frame close behind, after a frame cut in its preamble, or with a reset
+       in the closing cycle.
      - Medium
      - The MAC testbench sends frames one and two idle cycles apart: good
        frames of every last-word length up to 9,018 bytes, a PAUSE frame

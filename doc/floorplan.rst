@@ -3,9 +3,7 @@ Floorplan
 
 The floorplan follows the pins. Ports 0 and 1 have their RGMII balls on the left
 edge and ports 2 and 3 on the right, so each port's engines sit in the quadrant of
-its MAC and take their block RAMs from the EBR rows of that quadrant. The MAC
-receive FIFO alone sits in EBR row 46 beside the receive balls, which for ports 1
-and 3 lies in the quadrant above. The link
+its MAC and take their block RAMs from the EBR rows of that quadrant. The link
 receiver sits by bank 6 in the lower left, the link transmitter by bank 3 in the
 lower right, the SRAM controller under the top banks, and the queue manager, which
 every port talks to, in the centre. The only long path is the completion write
@@ -73,18 +71,13 @@ Regions
 -------
 
 The flow's nextpnr pre-place script (``flow/floorplan.py``) holds the block RAMs
-of each port in the quadrant of its MAC pins, and the MAC receive FIFO of each
-port in a box of EBR row 46 beside its receive balls. Each region is a set of
-EBR sites, and a box's sites are left out of the quadrant around it, so no site
-belongs to two regions. The script names each of the port's stores with its
-count of block RAMs (table below) and stops the run when a store matches no
-block RAM or another count, when a block RAM under a port's hierarchy belongs to
-no store, when two boxes overlap without being the same box, or when a region
-has fewer EBR sites than the block RAMs it holds.
+of each port in the quadrant of its MAC pins. It names each of the port's stores
+with its count of block RAMs (table below) and stops the run when a store matches
+no block RAM or another count, when a block RAM under a port's hierarchy belongs
+to no store, or when a region has fewer EBR sites than the block RAMs it holds.
 A renamed or added memory therefore cannot silently fall out of the floorplan.
 The logic is left to the timing-driven static placer, which follows the block
-RAMs and the pins (section MAC receive FIFO beside the receive balls for the
-boxes). The link, queue manager and SRAM controller are not held;
+RAMs and the pins. The link, queue manager and SRAM controller are not held;
 their I/O cells fix their edges.
 
 .. list-table::
@@ -100,38 +93,26 @@ their I/O cells fix their edges.
      - 1 to 62
      - 1 to 47
      - 22, 46
-     - 49
-     - 38
+     - 54
+     - 40
    * - ``port1``
      - 1 to 62
      - 48 to 94
      - 70, 82
      - 54
-     - 38
+     - 40
    * - ``port2``
      - 64 to 125
      - 1 to 47
      - 22, 46
-     - 45
-     - 38
+     - 50
+     - 40
    * - ``port3``
      - 64 to 125
      - 48 to 94
      - 70, 82
      - 50
-     - 38
-   * - ``receive_fifo0``, ports 0 and 1
-     - 1 to 14
-     - 40 to 52
-     - 46
-     - 5
-     - 4
-   * - ``receive_fifo1``, ports 2 and 3
-     - 110 to 125
-     - 40 to 52
-     - 46
-     - 5
-     - 4
+     - 40
 
 Regions that held every cell of a unit were tried first and dropped. They left
 carry chains split between a region and the rest of the die, which neither the
@@ -145,8 +126,7 @@ one seed of a later netlist did not finish routing in 31 minutes.
 Block RAM use
 -------------
 
-Each port holds 40 block RAMs, 38 in its quadrant and 2 in its receive FIFO
-box, and the device uses 178 of its
+Each port holds 40 block RAMs in its quadrant, and the device uses 178 of its
 208 (Rates, sizes and margins, section Block RAMs). The stores of one port are
 listed below with the instance names that the pre-place script matches after
 synthesis (port 0 shown).
@@ -179,30 +159,28 @@ synthesis (port 0 shown).
      -
      - 40
 
-A port fills 38 of the 49, 54, 45 and 50 EBR sites that its quadrant keeps
-outside the boxes, and the four receive FIFOs take 4 of the 5 sites of each
-box. The four ports take 160 sites and leave 48: 11, 16, 7 and 12 in the
-quadrants and one in each box. The shared units need 18 of them: 6 for
+A port fills 40 of the 54 EBR sites of a left quadrant (74 %) and 40 of the 50
+of a right one (80 %). The four ports take 160 sites and leave 48, 14 in each
+left quadrant and 10 in each right one. The shared units need 18 of them: 6 for
 the link FIFOs, 8 for the descriptor queues, and one each for the posted-write
 staging, the counters, the status keep and the SRAM responses. They are not
 held, so each takes a free site near its own logic. The line buffers and the
 fetch ring of a port stay in its own quadrant, so the segmenter's rotator and
 checksum loop never reach across the die.
 
-The pre-place script reported these counts on the synthesized netlist of
-commit 3f15116, with nextpnr stopped before placement, and ``make check-fixed``
-reports the same counts from the script's own tables (``runs/pnr-09``).
+The pre-place script reported these counts on the synthesized release 3.0
+netlist, with nextpnr stopped before placement, and ``make check-fixed``
+reports the same counts from the script's own tables (``runs/ooc-04``, section
+Floorplan). A placed and routed release 3.0 netlist is not part of that record.
 
 Changes from release 2.0
 ------------------------
 
 Jumbo frames need larger stores on every port (specification, section Jumbo
 frames), and the stores that grew are block RAMs that the floorplan holds in the
-port's quadrant. The four quadrants, the pins beside them and the rule that only
+port's quadrant. The four regions, the pins beside them and the rule that only
 block RAMs are held are those of release 2.0, and ``make check-fixed`` compares
-the quadrants with releases 1.1 and 2.0. What moved is the content of each
-quadrant, and the MAC receive FIFOs, which left their quadrants for the two
-boxes of row 46 (next section but one).
+the regions with releases 1.1 and 2.0. What moved is the content of each region.
 
 .. list-table:: Block RAMs held in one port's region
    :header-rows: 1
@@ -262,42 +240,6 @@ selects among them before the read-data register in the fabric, where release
 the port's quadrant, the placer can put the select LUT and the register beside
 them and the MAC's output cells.
 
-MAC receive FIFO beside the receive balls
------------------------------------------
-
-The receive balls of ports 1 and 3 lie at tile rows 47 to 53, on the upper edge
-of their lower quadrants, and the nearest EBR row inside those quadrants is row
-70, 17 rows or more away. With the receive FIFO held in its quadrant, the placer
-put it in row 70 (port 1 at columns 42 and 46 on seed 4 of the release run of
-82e960f, ``runs/release-3.0``) and spread the MAC receiver between the register
-of the sampled RX_CTL beside the balls and the FIFO. The framing logic then
-crossed 20 to 40 columns inside one clk_rx cycle, and every seed of that run
-missed clk_rx of port 1 or 3 (108.54 to 123.50 MHz against 125). Ports 0 and 2,
-whose FIFOs the placer put in row 46 beside their balls, met clk_rx on every
-seed.
-
-The pre-place script therefore holds each port's MAC receive FIFO, and only that
-store, in a box of EBR row 46 at its own edge: columns 1 to 14 on the left for
-ports 0 and 1, and columns 110 to 125 on the right for ports 2 and 3. Row 46 lies
-between the receive balls of the two ports of an edge, at most seven rows from
-any of them. Each box holds five EBR sites (columns 4, 6, 8, 10 and 13 on the
-left, 111, 114, 116, 118 and 120 on the right) for the four block RAMs of its two
-ports, and the script stops when a box has fewer sites than it must hold. The
-receive FIFOs of ports 1 and 3 thus sit in the upper quadrants' EBR row, outside
-their own quadrants, while every other store of a port stays in its quadrant.
-The quadrants themselves, and the rule that only block RAMs are held, are
-unchanged.
-
-The FIFO's core side stays in the MAC, and its output feeds the receive check in
-the port's quadrant, so for ports 1 and 3 the distance now lies on core-clock
-paths (13.3 ns) instead of the framing logic's 8 ns clk_rx paths. The FIFO has
-no output register. Its read word passes the block RAM's clock-to-output time
-and one select LUT into the MAC's two holding registers, and the read enable is
-formed from the receive check's ready signal, the holding count and the
-FIFO's available flag. The write pointer crosses to the core side through its
-synchronizer, whose routed delay the crossing check bounds (Clock and reset
-plan). The seed sweeps time all of these paths (``runs/pnr-09``).
-
 Completion write path
 ---------------------
 
@@ -319,5 +261,5 @@ posted FIFO is written at the left edge and read at the centre. Both are
 dual-clock EBRs whose pointers cross through synchronizers, so their long wires
 carry only data held in the memory and Gray-coded pointers, which the crossing
 bounds in Clock and reset plan limit. Each port's TXC, TXD and TX_CTL output cells
-and RXC input are fixed by the pin plan. The MAC transmit FIFO sits in the port's
-quadrant and the receive FIFO in the box beside the receive balls.
+and RXC input are fixed by the pin plan, and the MAC's FIFOs sit next to them in
+the port's quadrant.

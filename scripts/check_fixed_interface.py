@@ -121,14 +121,14 @@ def ebr_sites():
     return sites
 
 
-# Column and tile row of the RGMII balls of each port, and of its receive balls alone
+# Column and tile row of the RGMII balls of each port
 def rgmii_balls(pins):
     path = os.path.join(arguments.database, "iodb.json")
     try:
         balls = json.load(open(path))["packages"][BALL_PACKAGE]
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"fixed: cannot read the {BALL_PACKAGE} balls from {path}: {error}")
-    found, receive = {}, {}
+    found = {}
     for key, ball in pins.items():
         match = re.fullmatch(r"rgmii_(\w+)\[(\d+)\]", key[1])
         if key[0] != "pin" or not match:
@@ -137,42 +137,31 @@ def rgmii_balls(pins):
         port = index // 4 if match.group(1) in ("txd", "rxd") else index
         if ball not in balls:
             sys.exit(f"fixed: ball {ball} of {key[1]} is not in {BALL_PACKAGE}")
-        place = (balls[ball]["col"], balls[ball]["row"])
-        found.setdefault(port, []).append(place)
-        if match.group(1).startswith("rx"):
-            receive.setdefault(port, []).append(place)
-    if not found or not receive:
+        found.setdefault(port, []).append((balls[ball]["col"], balls[ball]["row"]))
+    if not found:
         sys.exit("fixed: no RGMII ball located")
-    return found, receive
+    return found
 
 
-# Floorplan regions, stated block RAM stores, receive FIFO boxes and the code that applies them
+# Floorplan regions, stated block RAM stores and the code that applies them
 def floorplan(text, source):
     tree = ast.parse(text)
-    data = {}
+    regions = stores = None
     data_lines = set()
     for node in tree.body:
         if isinstance(node, ast.Assign) and isinstance(node.targets[0], ast.Name):
-            name = node.targets[0].id
-            if name not in ("QUADRANTS", "STORES", "RECEIVE_FIFO_BOXES", "RECEIVE_FIFO_STORE"):
+            if node.targets[0].id == "QUADRANTS":
+                regions = ast.literal_eval(node.value)
+            elif node.targets[0].id == "STORES":
+                stores = ast.literal_eval(node.value)
+            else:
                 continue
-            try:
-                data[name] = ast.literal_eval(node.value)
-            except ValueError:
-                sys.exit(f"fixed: {name} in {source} is not a literal")
             data_lines.update(range(node.lineno, node.end_lineno + 1))
-    if not data.get("QUADRANTS"):
+    if not regions:
         sys.exit(f"fixed: no QUADRANTS in {source}")
-    boxes = data.get("RECEIVE_FIFO_BOXES")
-    for port, box in list(data["QUADRANTS"].items()) + list((boxes or {}).items()):
-        if not (isinstance(box, tuple) and len(box) == 4 and all(isinstance(value, int) for value in box)
-                and box[0] <= box[2] and box[1] <= box[3]):
-            sys.exit(f"fixed: unparsed rectangle {box!r} of port {port} in {source}")
-    if ("RECEIVE_FIFO_BOXES" in data) != ("RECEIVE_FIFO_STORE" in data):
-        sys.exit(f"fixed: {source} has one of RECEIVE_FIFO_BOXES and RECEIVE_FIFO_STORE without the other")
     code = [line.strip() for number, line in enumerate(text.splitlines(), 1)
             if number not in data_lines and line.strip() and not line.strip().startswith("#")]
-    return data["QUADRANTS"], data.get("STORES"), boxes or {}, data.get("RECEIVE_FIFO_STORE"), code
+    return regions, stores, code
 
 
 def box_text(box):
@@ -180,48 +169,32 @@ def box_text(box):
     return f"columns {x0}-{x1}, rows {y0}-{y1}"
 
 
-def inside(site, box):
-    x0, y0, x1, y1 = box
-    return x0 <= site[0] <= x1 and y0 <= site[1] <= y1
-
-
 def sites_in(box, sites):
-    return sum(1 for site in sites if inside(site, box))
-
-
-# A rectangle is beside a port's balls when its rows overlap theirs and it reaches their edge
-def beside(box, places, edge_columns):
-    columns = {column for column, _ in places}
-    rows = [row for _, row in places]
     x0, y0, x1, y1 = box
-    ok = bool(rows) and y0 <= max(rows) and y1 >= min(rows) and \
-        ((columns <= {0} and x0 <= edge_columns[0]) or (columns <= {126} and x1 >= edge_columns[1]))
-    return ok, f"columns {sorted(columns)}, rows {min(rows, default='-')}-{max(rows, default='-')}"
+    return sum(1 for column, row in sites if x0 <= column <= x1 and y0 <= row <= y1)
 
 
 # Regions may move or grow for the block RAMs, but each port's region stays by its
 # own pins, overlaps no other region and holds the block RAMs stated for the port.
-# A port's receive FIFO may be held in a box of its own beside the port's receive
-# balls. Boxes are shared by the ports of one edge or apart, and a quadrant offers
-# only its sites outside every box.
-def compare_floorplan(commit, sites, balls, receive_balls):
-    release_regions, _, release_boxes, _, release_code = floorplan(release_file(commit, FLOORPLAN),
-                                                                   f"{commit}:{FLOORPLAN}")
-    regions, stores, boxes, box_store, code = floorplan(current_file(FLOORPLAN), FLOORPLAN)
+def compare_floorplan(commit, sites, balls):
+    release_regions, _, release_code = floorplan(release_file(commit, FLOORPLAN), f"{commit}:{FLOORPLAN}")
+    regions, stores, code = floorplan(current_file(FLOORPLAN), FLOORPLAN)
     edge_columns = (min(column for column, _ in sites), max(column for column, _ in sites))
-    boxed = {site for site in sites if any(inside(site, box) for box in boxes.values())}
     for port in sorted(release_regions):
         if port not in regions:
             check(False, f"floorplan region of port {port} gone")
             continue
         before, now = tuple(release_regions[port]), tuple(regions[port])
         if before != now:
-            outside = sites_in(now, sites - boxed)
             note(f"floorplan port {port}: {box_text(before)} ({sites_in(before, sites)} EBR sites) became "
-                 f"{box_text(now)} ({sites_in(now, sites)} EBR sites)"
-                 + (f", {outside} of them outside the receive FIFO boxes" if outside != sites_in(now, sites) else ""))
-        ok, where = beside(now, balls.get(port, []), edge_columns)
-        check(ok, f"floorplan port {port}: {box_text(now)} is not beside its RGMII balls ({where})")
+                 f"{box_text(now)} ({sites_in(now, sites)} EBR sites)")
+        columns = {column for column, _ in balls.get(port, [])}
+        rows = [row for _, row in balls.get(port, [])]
+        x0, y0, x1, y1 = now
+        beside = bool(rows) and y0 <= max(rows) and y1 >= min(rows) and \
+            ((columns <= {0} and x0 <= edge_columns[0]) or (columns <= {126} and x1 >= edge_columns[1]))
+        check(beside, f"floorplan port {port}: {box_text(now)} is not beside its RGMII balls "
+                      f"(columns {sorted(columns)}, rows {min(rows, default='-')}-{max(rows, default='-')})")
     for port in sorted(set(regions) - set(release_regions)):
         note(f"floorplan region of port {port} is new")
     ports = sorted(regions)
@@ -231,68 +204,20 @@ def compare_floorplan(commit, sites, balls, receive_balls):
             apart = a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
             check(apart, f"floorplan regions of ports {first} and {second} overlap")
 
-    # receive FIFO boxes, each beside its own port's receive balls
-    if boxes:
-        check(stores is not None and box_store in stores,
-              f"floorplan RECEIVE_FIFO_STORE '{box_store}' names no store of STORES")
-    for port in sorted(boxes):
-        box = tuple(boxes[port])
-        label = f"floorplan {box_store} of port {port}"
-        if port not in regions:
-            check(False, f"{label}: {box_text(box)} is for a port without a region")
-            continue
-        ok, where = beside(box, receive_balls.get(port, []), edge_columns)
-        check(ok, f"{label}: {box_text(box)} is not beside its RGMII receive balls ({where})")
-        if port not in release_boxes:
-            note(f"{label}: {box_text(box)} ({sites_in(box, sites)} EBR sites) is new against {commit[:7]}")
-        elif tuple(release_boxes[port]) != box:
-            note(f"{label}: {box_text(release_boxes[port])} became {box_text(box)} ({sites_in(box, sites)} EBR sites)")
-        away = sum(1 for site in sites if inside(site, box) and not inside(site, regions[port]))
-        if away:
-            note(f"{label}: {box_text(box)}, outside the port's quadrant {box_text(regions[port])} "
-                 f"({away} of its {sites_in(box, sites)} EBR sites)")
-        else:
-            note(f"{label}: {box_text(box)}, apart from the port's other stores in EBR sites of its quadrant "
-                 f"{box_text(regions[port])}")
-    for port in sorted(set(release_boxes) - set(boxes)):
-        note(f"floorplan receive FIFO box of port {port} ({box_text(release_boxes[port])}) is gone, "
-             f"so its store is counted in the port's quadrant")
-    owners = sorted(boxes)
-    for index, first in enumerate(owners):
-        for second in owners[index + 1:]:
-            a, b = tuple(boxes[first]), tuple(boxes[second])
-            apart = a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
-            check(a == b or apart, f"floorplan {box_store} boxes of ports {first} and {second} partly overlap "
-                                   f"({box_text(a)} and {box_text(b)})")
-
-    # block RAMs stated for each port against the EBR sites of its region outside the boxes
+    # block RAMs stated for each port against the EBR sites of its region
     if stores:
         taken = 0
         for port in ports:
-            held = {name: count for name, (_, count) in stores.items() if not (port in boxes and name == box_store)}
-            need = sum(held.values())
-            offered = sites_in(regions[port], sites - boxed)
+            need = sum(count for _, count in stores.values())
+            offered = sites_in(regions[port], sites)
             taken += need
-            listing = ", ".join(f"{name} {count}" for name, count in held.items())
-            apart = " outside the receive FIFO boxes" if boxed & {site for site in sites if inside(site, regions[port])} else ""
-            check(need <= offered, f"floorplan port {port}: {need} block RAMs stated, {offered} EBR sites in its region{apart}")
+            listing = ", ".join(f"{name} {count}" for name, (_, count) in stores.items())
+            check(need <= offered, f"floorplan port {port}: {need} block RAMs stated, {offered} EBR sites in its region")
             if need <= offered:
-                note(f"floorplan port {port}: {need} block RAMs ({listing}) in {offered} EBR sites{apart}")
-
-        # receive FIFOs against the EBR sites of each box, once for the ports sharing it
-        for box in sorted({tuple(box) for box in boxes.values()}):
-            sharing = [port for port in owners if tuple(boxes[port]) == box]
-            need = stores[box_store][1] * len(sharing) if box_store in stores else 0
-            offered = sites_in(box, sites)
-            taken += need
-            label = f"floorplan {box_store} box {box_text(box)} of port{'s' if len(sharing) > 1 else ''} " + \
-                " and ".join(map(str, sharing))
-            check(need <= offered, f"{label}: {need} block RAMs stated, {offered} EBR sites in the box")
-            if need <= offered:
-                note(f"{label}: {need} block RAMs in {offered} EBR sites")
+                note(f"floorplan port {port}: {need} block RAMs ({listing}) in {offered} EBR sites")
         note(f"floorplan: {len(sites) - taken} of {len(sites)} EBR sites left to the shared units")
 
-    # code other than the regions, stores and boxes, reported line by line
+    # code other than the regions and stores, reported line by line
     changes = [line for line in difflib.unified_diff(release_code, code, lineterm="", n=0)
                if line[:1] in "+-" and not line.startswith(("+++", "---"))]
     added = sum(1 for line in changes if line[0] == "+")
@@ -586,7 +511,7 @@ def pll_frequencies(settings, reference):
 
 sites = ebr_sites()
 current_lpf = lpf_settings(current_file(LPF), LPF)
-balls, receive_balls = rgmii_balls(current_lpf)
+balls = rgmii_balls(current_lpf)
 current_sources = []
 for root, _, names in os.walk(os.path.join(arguments.tree, "rtl")):
     for name in sorted(names):
@@ -606,7 +531,7 @@ for commit in arguments.commit:
     note(f"{len(release_lpf)} constraint settings compared")
 
     # floorplan regions and code
-    count, changed = compare_floorplan(commit, sites, balls, receive_balls)
+    count, changed = compare_floorplan(commit, sites, balls)
     note(f"{count} floorplan regions compared, {changed} lines of floorplan code differ")
 
     # register tables and address map of the interface document

@@ -61,16 +61,6 @@ def region(tree, port, box):
     edit_pattern(tree, FLOORPLAN, rf"^(\s*{port}: )\([\d, ]+\)", rf"\g<1>{box}")
 
 
-# Move one port's box within the receive FIFO table
-def receive_box(tree, port, box):
-    edit_pattern(tree, FLOORPLAN, rf"^(RECEIVE_FIFO_BOXES = \{{\n(?:.*\n)*?\s*{port}: )\([\d, ]+\)", rf"\g<1>{box}")
-
-
-def receive_boxes(tree, boxes):
-    for port, box in boxes.items():
-        receive_box(tree, port, box)
-
-
 # name, edit of the copy, expected exit, text the output must hold
 # Every copy first gets release 3.0's register, so that the cases hold before
 # and after the interface document lists it.
@@ -124,23 +114,6 @@ CASES = [
      r"floorplan port 3: \d+ block RAMs stated, 25 EBR sites in its region"),
     ("floorplan regions overlap",
      lambda tree: region(tree, 1, "(1, 40, 62, 94)"), 1, r"floorplan regions of ports 0 and 1 overlap"),
-    ("receive FIFO boxes widened, still beside the receive balls",
-     lambda tree: receive_boxes(tree, {0: "(1, 40, 16, 52)", 1: "(1, 40, 16, 52)"}), 0,
-     r"floorplan MAC receive FIFO of port 1: columns 1-16, rows 40-52, outside the port's quadrant "
-     r"columns 1-62, rows 48-94 \(6 of its 6 EBR sites\)"),
-    ("receive FIFO box on the far edge",
-     lambda tree: receive_box(tree, 1, "(96, 40, 108, 52)"), 1,
-     r"floorplan MAC receive FIFO of port 1: columns 96-108, rows 40-52 is not beside its RGMII receive balls"),
-    ("receive FIFO boxes partly overlap",
-     lambda tree: receive_boxes(tree, {0: "(1, 40, 6, 52)", 1: "(1, 40, 8, 52)"}), 1,
-     r"floorplan MAC receive FIFO boxes of ports 0 and 1 partly overlap"),
-    ("receive FIFO box too small",
-     lambda tree: receive_boxes(tree, {0: "(1, 40, 8, 52)", 1: "(1, 40, 8, 52)"}), 1,
-     r"floorplan MAC receive FIFO box columns 1-8, rows 40-52 of ports 0 and 1: 4 block RAMs stated, "
-     r"3 EBR sites in the box"),
-    ("receive FIFO box taking its quadrant's sites",
-     lambda tree: receive_boxes(tree, {2: "(93, 40, 125, 52)", 3: "(93, 40, 125, 52)"}), 1,
-     r"floorplan port 2: \d+ block RAMs stated, 37 EBR sites in its region outside the receive FIFO boxes"),
     ("floorplan code that no longer stops",
      lambda tree: edit_pattern(tree, FLOORPLAN, r"^    raise RuntimeError.*$", "    print(problems)"), 1,
      r"floorplan code no longer constrains block RAMs to regions or stops"),

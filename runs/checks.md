@@ -72,4 +72,3 @@ fail on the named check.
 | `make check-fixed`, a register moved in the RTL only | `tests/fixed/run.py` case 4, PR_RX_FRAMES at 0x44 in the package | "CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44", exit 1 |
 | `tb-long-faults`, entries listed as seen by no check of their case | A stand-in `tb_top` that exits 0 for `link_dry`, `pause_ignored` and `pause_hold_ignored` and 1 for the rest | "planted fault link_dry: NOT caught (exit 0)", `pause_ignored` shown as listed and not counted, "8 passed, 2 failed", exit 1 |
 | DP16KD simulation model, port width check | The release 3.0 netlist, whose line buffer lanes take 4-bit ports, before the model accepted them (release run of 00685ba) | "FATAL: sim/prim/DP16KD.sv:97: DP16KD model supports equal port widths of 9, 18 or 36 only" for each lane block RAM, "four-state: FAILED (exit 1, bench gave no summary, 0 of 19 pin groups passed)" |
-| Floorplan pre-place script, receive FIFO boxes | `flow/floorplan.py` of 3f15116 with the left box cut to columns 1 to 7, and with port 1's box at columns 1 to 9 beside port 0's at 1 to 14, on the synthesized netlist with nextpnr stopped after the script | "RuntimeError: floorplan: 1 problems, first: receive FIFO box of ports [0, 1]: 4 block RAMs for 2 EBR sites" and "... receive FIFO boxes (1, 40, 9, 52) and (1, 40, 14, 52) overlap without being the same box" |
