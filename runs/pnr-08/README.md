@@ -1,6 +1,6 @@
 # A second register stage for the received RGMII samples, tried on 82e960f
 
-The release run of 82e960f (`runs/release-3.0`) missed a clk_rx clock on every
+The release run of 82e960f (`runs/release-3.0/run-82e960f`) missed a clk_rx clock on every
 seed, on paths from the registers of the sampled RX_CTL beside the port's pins
 through seven LUTs of the MAC receiver's framing logic into its clock enables.
 This run tried one change in a scratch clone of commit 60e79dc, whose RTL is

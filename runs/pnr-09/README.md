@@ -1,6 +1,6 @@
 # Fixes of the clk_rx misses of the first release 3.0 run
 
-The release run of 82e960f (`runs/release-3.0`, first run) missed clk_rx of
+The release run of 82e960f (`runs/release-3.0/run-82e960f`) missed clk_rx of
 port 1 or 3 on every seed. Two causes were read from its reports. The framing
 logic ran from the register of the sampled RX_CTL beside the balls through seven
 LUTs into clock enables, and the receive FIFOs of ports 1 and 3 sat in EBR row
