@@ -231,9 +231,12 @@ These and the other known issues are listed below, each with its reason.
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
 | Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
-| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3 (`runs/ooc-04`), 139.12, 153.23 and 154.39 at 82e960f (`runs/ooc-05`), and release 2.0, timed whole for the first time, 161.50 to 165.62 | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 132.49 to 145.12 MHz in the release run's sweep (`runs/release-3.0`) |
+| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3 (`runs/ooc-04`), 139.12, 153.23 and 154.39 at 82e960f (`runs/ooc-05`), 153.23, 152.51 and 146.43 with the receiver of release 3.0 (`runs/pnr-09`), and release 2.0, timed whole for the first time, 161.50 to 165.62 | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 132.49 to 145.12 MHz in the release run's sweep (`runs/release-3.0`) |
 | PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
-| Release 3.0's seed sweep fails: clk_rx[1] 116.32 MHz on seed 4, 123.50 on seed 1, clk_rx[3] 121.70 on seed 2 and clk_rx[1] 108.54 on seed 3 against 125, at commit 82e960f (`runs/release-3.0`) | The MAC receiver's framing logic runs seven LUTs deep from the registers of the sampled RX_CTL, which sit beside the port's pins, into its clock enables, so the path crosses the die. Out of context, with no pins, it reaches 175 to 187 MHz. A second register stage for the samples, tried outside main, did not help: the placer kept it and the first LUTs by the pins, and seed 4 reached 114.36 MHz (`runs/pnr-08`). Shorter logic into the clock enables, or a region for the receiver beside its pins, are still to try. The sweep of commit e990256, before the receiver's count of frames lost to a full FIFO, met every clock (`runs/pnr-06`) |
+| Seed 4, the committed seed of releases 1.0 to 2.0, meets every clock of release 3.0 but clk_link_rx only 4.2 % above target (130.31 MHz), so seed 2 is committed for release 3.0 (`runs/pnr-09`) | The limiting path is the link receiver's deskew search, eight LUTs from `spread` to `best_spread` placed whole in two columns, the same logic that misses the host link core's out-of-context target. It was not changed for release 3.0 |
+| The sampled RX_CTL still reaches the MAC receiver's clock enables through up to five LUTs (byte push, state machine, PAUSE field match), from a register that sits beside the pins | Only the frame judgement was moved into the closing cycle. Every seed meets clk_rx at 139.84 MHz or more (`runs/pnr-09`), and the receiver alone reaches 177.09 to 205.76 MHz out of context |
+| The card-to-host FIFO's block RAM is not held by the floorplan | On two seeds of trial runs the placer put it at column 48, row 46, and clk_link_tx missed at 114.47 and 115.57 MHz on the path from its read register to the link transmitter (`runs/pnr-08`, `runs/pnr-09`). Neither was the release configuration |
+| The MAC testbench's short-gap phases do not send no-room or owed last words, RX_ER or frames with no idle cycle between them | The closing cycle also gates the owed-word count, so a fault there is seen only by the 12-byte-gap phases |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
