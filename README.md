@@ -43,7 +43,8 @@ table, packs it with the real pin constraints and checks that the planted
 faults of `tests/mutants.csv` are caught. The long steps run side by side. On
 a fresh clone of commit d881025, called by `.ci/run` with an empty HOME, it
 took 911 s and ended `ci: 2348 passed, 0 failed`, and the planted faults were
-the longest chain. In the release run of 82e960f it took 1,016 s. It ends with a line `ci: N passed, N failed`.
+the longest chain. In the release run of release 3.0 (commit d0b8edc) it took
+948 s. It ends with a line `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
@@ -55,7 +56,7 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 | `make ci` | Everything CI runs |
 | `make full` | Every full-size result from committed files: CI, then side by side the four-seed sweep, coverage (at least 90 %), the netlist smoke test, the four-state runs of the netlist and the RTL, and the rate, flash and long runs, then the bitstream and one summary |
 | `make pnr SEED=n` | Place and route one seed of the whole design, with timing summary, netlist and placement digests and placement picture. nextpnr runs with `--threads 1`; `PNR_THREADS=n` changes only the speed, not the placement (`runs/pnr-05`) |
-| `make seeds` | Seeds 4, 1, 2 and 3 side by side; the committed seed is 4 |
+| `make seeds` | Seeds 2, 4, 1 and 3 side by side; the committed seed is 2 (4 up to release 2.0) |
 | `make bitstream` | Bitstream of the committed seed, with its size and SHA-256 |
 | `make flash` | Two-image SPI flash file: the shipping image as fallback, refused unless its SHA-256 is the one in `flow/shipping_image.txt` (`SHIPPING_BIT=file`, or else rebuilt from the shipping commit), and this tree as primary, assembled by ecpmulti and read back by `scripts/check_flash.py` |
 | `make check-fixed` | Pins, I/O settings, banks, clocks, floorplan and registers against the shipping commit (also run by CI) |
@@ -72,21 +73,22 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 
 ## Releases
 
-Release 1.1 is the shipping image, and release 2.0 is the field upgrade, which
-a board loads as its primary image with release 1.1 kept as the fallback. Each
-release is built with `make full` on a fresh clone of its commit with an empty
-`build/`, and its record under `runs/` gives every figure below. Release 2.0's
-first run, at commit 0b1a6da, failed its last step on a clash of testbench
-options. Commit 423804e fixes the testbench only, and its run passed every step
-with the same bitstream and flash file (`runs/release-2.0`). Main now holds
-the RTL of release 3.0, which is not released, so a board built from main today
-is built from commit 423804e for release 2.0 or ed22700 for release 1.1.
+Release 1.1 is the shipping image. Release 2.0 is the field upgrade with VXLAN,
+and release 3.0 adds jumbo frames to it. A board loads release 3.0, or 2.0, as
+its primary image with release 1.1 kept as the fallback. Each release is built
+with `make full` on a fresh clone of its commit with an empty `build/`, and its
+record under `runs/` gives every figure below. Release 2.0's first run, at
+commit 0b1a6da, failed its last step on a clash of testbench options. Commit
+423804e fixes the testbench only, and its run passed every step with the same
+bitstream and flash file (`runs/release-2.0`). Main holds the RTL of release
+3.0.
 
-| Release | Commit | Image | Bitstream (seed 4, compressed) | Record |
+| Release | Commit | Image | Bitstream (committed seed, compressed) | Record |
 |---|---|---|---|---|
+| 3.0 | d0b8edc | Jumbo frames, VERSION 0x0003_0001 | seed 2, 1,380,911 bytes, SHA-256 5ebe6dec…490c | `runs/release-3.0` |
 | 1.1 | ed22700 | Shipping image, VERSION 0x0001_0001 | 1,117,259 bytes, SHA-256 842d23d7…8e00 | `runs/release-1.1` |
-| 2.0 | 423804e | Field upgrade (VXLAN), VERSION 0x0002_0001 | 1,128,216 bytes, SHA-256 8e96ef6e…67e9 | `runs/release-2.0` |
-| 1.0 | a5411e9 | Superseded by 1.1 | 1,111,085 bytes, SHA-256 f546a9ab…4c196cc3 | `runs/release-1.0` |
+| 2.0 | 423804e | Field upgrade (VXLAN), VERSION 0x0002_0001 | seed 4, 1,128,216 bytes, SHA-256 8e96ef6e…67e9 | `runs/release-2.0` |
+| 1.0 | a5411e9 | Superseded by 1.1 | seed 4, 1,111,085 bytes, SHA-256 f546a9ab…4c196cc3 | `runs/release-1.0` |
 
 A rebuild on the build machine reproduces the netlist, the placement, the
 routing and the bitstream of a seed exactly, with any placer thread count, and
@@ -94,40 +96,38 @@ each seed's summary records the netlist and placement digests that show where a
 rebuild elsewhere departs (`runs/pnr-05`). A rebuild of release 1.0 on another
 machine was reported to place seed 4 differently; that was not reproduced here.
 
-Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, meant as the next
-primary image beside the shipping fallback, with everything of release 2.0
-kept. Its RTL is that of commit 82e960f, and it is not released. Its first
-release run, at commit 00685ba, failed its seed sweep (`runs/pnr-07`), and
-commit 82e960f fixes the two causes found in its reports. The release run of
-82e960f (`runs/release-3.0`) passed CI, coverage, the netlist smoke test, both
-four-state runs and every rate and long run, and failed its seed sweep: every
-seed misses a clk_rx clock on the MAC receiver's framing logic, so no
-bitstream or flash file of release 3.0 was built. The table of release 3.0
-below gives the figures of that run where it made them, and of the runs that
-each row names otherwise.
+Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, with everything of
+release 2.0 kept. Its first release runs failed their seed sweeps: at 00685ba
+(`runs/pnr-07`) on two causes that 82e960f fixed, and at 82e960f
+(`runs/release-3.0/run-82e960f`) on the MAC receiver's framing logic, which
+commit 2f828ed fixed (`runs/pnr-09`). The release run of d0b8edc passed every
+step (`runs/release-3.0`). Its committed seed is 2, because seed 4, committed
+up to release 2.0, meets every clock with only 4.2 % on clk_link_rx. The table
+of release 3.0 below gives the figures of that run where it made them, and of
+the runs that each row names otherwise.
 
-| Requirement | Target | Release 1.1 | Release 2.0 |
-|---|---|---|---|
-| Line rate on every port, MSS 1,460, fragments of 256 bytes or more at any alignment, judged at the pins (every gap 12 bytes, share exactly 100 %) | 100 % | 100.0000 % on every port: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, one 256-byte fragment a send over 4,096 flows, reused flows, a new flow every 64 sends | 100.0000 % on every port with encapsulated flows: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, 4,096 encapsulated flows each missing the flow cache, plain and encapsulated flows in turn; the plain cases as in release 1.1 |
-| 64-byte fragments | at least 70 % | 86.95 % with sixteen a send and 100.0000 % with one, both under line-rate receive; 100.0000 % and 99.68 % over 4,096 flows; 100.0000 % with reused flows | encapsulated: 90.89 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % over 4,096 flows with 54-byte inner headers and 87.90 % with 114-byte inner IPv6 headers, the fill ceiling; the plain cases as in release 1.1 |
-| Received frames checked and delivered | line rate | 100.00 % delivered on every port; with host credits withheld no frame dropped behind a partner that honors PAUSE | as release 1.1 (receive path unchanged) |
-| Host link retrains after a loss of alignment | within 1 ms | link up 232.4 µs after a host-to-card lane fault (both seeds) and 234.2 µs after a card-to-host one; sends back at line rate | as release 1.1; encapsulated sends open over a lane fault end with one status each (`vxlan_faults`) |
-| A stopped PHY clock aborts that port cleanly | other ports keep running | 16 of 16 open sends aborted 4.4 to 37.8 µs after the stop; other ports at 100.0000 % and delivering every received frame | as release 1.1; encapsulated sends open over a PHY stop abort cleanly (`vxlan_faults`) |
-| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) |
-| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) |
-| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz |
-| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) |
-| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % |
-| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed |
-| Pins, I/O standards and banks | | 833 pin checks against the Trellis database, 64 of 64 SRAM pins registered in their I/O cells | the same, and `make check-fixed` finds pins, I/O settings, banks, clocks, floorplan and registers unchanged from release 1.1 (532 checks) |
-| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % |
-| Smoke test on the synthesized netlist | passes | 51 passed | 51 passed |
-| Four-state runs, no unknown control output after reset | passes | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known |
-| Planted faults caught by CI, one in constraints | at least three | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed |
-| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 |
-| Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) |
-| Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI |
-| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) |
+| Requirement | Target | Release 1.1 | Release 2.0 | Release 3.0 |
+|---|---|---|---|---|
+| Line rate on every port, MSS 1,460, fragments of 256 bytes or more at any alignment, judged at the pins (every gap 12 bytes, share exactly 100 %) | 100 % | 100.0000 % on every port: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, one 256-byte fragment a send over 4,096 flows, reused flows, a new flow every 64 sends | 100.0000 % on every port with encapsulated flows: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, 4,096 encapsulated flows each missing the flow cache, plain and encapsulated flows in turn; the plain cases as in release 1.1 | 100.0000 % on every port in the 19 long cases of release 1.1 and the 8 of the upgrade, and at MSS 8,960 (table below) |
+| 64-byte fragments | at least 70 % | 86.95 % with sixteen a send and 100.0000 % with one, both under line-rate receive; 100.0000 % and 99.68 % over 4,096 flows; 100.0000 % with reused flows | encapsulated: 90.89 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % over 4,096 flows with 54-byte inner headers and 87.90 % with 114-byte inner IPv6 headers, the fill ceiling; the plain cases as in release 1.1 | 86.94 to 86.95 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % and 99.68 to 99.69 % over 4,096 flows; 77.56 to 77.59 % with sixteen a send under jumbo receive |
+| Received frames checked and delivered | line rate | 100.00 % delivered on every port; with host credits withheld no frame dropped behind a partner that honors PAUSE | as release 1.1 (receive path unchanged) | every frame of each window delivered within its latency bound, exactly 100.0000 % of line rate, jumbo frames included |
+| Host link retrains after a loss of alignment | within 1 ms | link up 232.4 µs after a host-to-card lane fault (both seeds) and 234.2 µs after a card-to-host one; sends back at line rate | as release 1.1; encapsulated sends open over a lane fault end with one status each (`vxlan_faults`) | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate |
+| A stopped PHY clock aborts that port cleanly | other ports keep running | 16 of 16 open sends aborted 4.4 to 37.8 µs after the stop; other ports at 100.0000 % and delivering every received frame | as release 1.1; encapsulated sends open over a PHY stop abort cleanly (`vxlan_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; a PHY stop with jumbo frames in flight both ways in CI (`jumbo_faults`) |
+| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) | 81.91 MHz on the committed seed 2 (79.45 to 86.51 on the others) |
+| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) | 146.37 MHz (126.52 to 128.55) |
+| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz | clk_gtx 136.61 MHz (133.03 to 147.25); clk_rx 139.84 to 164.47 MHz |
+| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) | 137.02 and 142.78 MHz (130.31 to 139.80 and 143.10 to 149.12) |
+| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % | every seed meets every clock with no hold violation; seed 2 with 9.2 % margin, seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 % |
+| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed | 1,069 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed |
+| Pins, I/O standards and banks | | 833 pin checks against the Trellis database, 64 of 64 SRAM pins registered in their I/O cells | the same, and `make check-fixed` finds pins, I/O settings, banks, clocks, floorplan and registers unchanged from release 1.1 (532 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1 and 2.0 (1,200 checks) |
+| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % | 94.5 % |
+| Smoke test on the synthesized netlist | passes | 51 passed | 51 passed | 51 passed |
+| Four-state runs, no unknown control output after reset | passes | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known |
+| Planted faults caught by CI, one in constraints | at least three | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 26 of 26 runnable rows of 30 caught, 4 equivalent and listed |
+| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 | 43,452 TRELLIS_COMB and 178 DP16KD on seed 2 |
+| Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) | not a target of this release |
+| Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI | `make check-fixed` against ed22700 and 423804e, in CI |
+| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | 6,534,889 bytes, SHA-256 be702fb7…45f1, release 3.0 as the primary, 20 checks passed; update case 23 passed |
 
 
 ### Release 3.0, jumbo frames
@@ -141,18 +141,19 @@ each row names otherwise.
 | Line rate at MSS 8,960, judged at the pins | 100.0000 % on every port: 64 KB sends of sixteen fragments at odd alignment, sixteen 256-byte fragments a send (one 4,150-byte frame), jumbo and 1,500-MTU flows in turn, encapsulated jumbo flows | `runs/release-3.0` |
 | Release 2.0's 1,500-MTU cases | The 19 long cases of release 1.1 and the 8 of the upgrade pass; 64-byte fragments at 86.94 to 86.95 % with sixteen a send | `runs/release-3.0` |
 | 9,022-byte frames received back to back under jumbo sends | Every frame delivered, exactly 100.0000 % of line rate on every port, largest latency 66.16 µs against the 93.70 µs bound | `runs/release-3.0` |
-| 64-byte sends under jumbo receive | 77.59 to 77.61 % with sixteen a send, 92.84 to 96.90 % with one, against 70 %; largest latency 73.26 µs against 93.70 µs | `runs/release-3.0` |
+| 64-byte sends under jumbo receive | 77.56 to 77.59 % with sixteen a send, 92.99 to 96.88 % with one, against 70 %; largest latency 73.31 µs against 93.70 µs | `runs/release-3.0` |
 | PAUSE with jumbo frames both ways | No frame lost behind a partner that honors PAUSE in five hold cycles; behind one that ignores it 15 of 58 frames dropped and counted in RX_DROPPED | `runs/rate-05`, and passed again in `runs/release-3.0` |
 | Receive buffer and PAUSE levels | 4,096 × 64-bit buffer a port, PAUSE requested below 2,432 free words, 103 words (824 bytes) to spare after a 9,022-byte send frame ahead of the PAUSE frame and a 9,022-byte frame behind it (Rates, sizes and margins, section Receive buffer and PAUSE) | derivation |
-| Block RAMs | 178 of 208 DP16KD, every store sized in Rates, sizes and margins, section Block RAMs | `runs/pnr-06` |
+| Block RAMs | 178 of 208 DP16KD, every store sized in Rates, sizes and margins, section Block RAMs | `runs/release-3.0` |
 | Received-frame delivery judged exactly | Every frame of the window delivered within the stated latency bound, and the delivered span equal to the wire arithmetic; a host 0.6 % slow in freeing credits fails it where the 99 % mark passed | `runs/rate-04` |
 | Planted faults in the jumbo logic | Rows 25 to 28 and 30 to 32 of `tests/mutants.csv` (receive limit, receive lengths, frame keep decision, PAUSE levels, segment span, frame limit, VLAN detection) caught; row 29 is equivalent and listed | `runs/release-3.0` |
-| Review of the jumbo specification before its RTL was merged | Rows 53 to 63 of the review table | `doc/design_review.rst` |
+| Review of the jumbo specification before its RTL was merged | Rows 53 to 63 of the review table; rows 64 to 71 from the RTL, the long cases and the release runs | `doc/design_review.rst` |
 | Pins, I/O settings, banks, clocks and registers of the shipping image | `make check-fixed` against ed22700 and 423804e, 1,200 checks passed, with RX_OVERSIZE in the earlier images' reserved range; 18 planted copies caught, among them a register moved in the document and one moved in the RTL (`runs/ooc-04`) | `runs/release-3.0` |
-| Seed sweep | **Not met** at 82e960f: seeds 4, 1, 2 and 3 miss clk_rx[1] (116.32 MHz), clk_rx[1] (123.50), clk_rx[3] (121.70) and clk_rx[1] (108.54). At e990256 every seed met every clock, seed 4 with 7.2 % on clk_gtx (`runs/pnr-06`) | `runs/release-3.0` |
+| Seed sweep | Every seed meets every clock with no hold violation and every routed crossing within its bound. Committed seed 2 with 9.2 % on its worst clock (clk_core 81.91 MHz); seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 %. Fixed after the misses of 00685ba and 82e960f (`runs/pnr-07`, `runs/pnr-09`) | `runs/release-3.0` |
+| Flash file with release 3.0 as the primary | 6,534,889 bytes, SHA-256 be702fb7…45f1: the shipping image at 0x000100 with boot address 0x400000, release 3.0 at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs release 3.0's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | `runs/release-3.0` |
 | Coverage, netlist smoke test, four-state runs | 94.5 % of RTL lines; 51 passed; netlist and RTL each 19 passed, all 108 pins known | `runs/release-3.0` |
-| Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver, receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04`, `runs/ooc-05` |
-| Utilization | 43,466 TRELLIS_COMB, 25,819 TRELLIS_FF and 178 DP16KD on seed 4, against 41,119, 24,894 and 90 in release 2.0 | `runs/release-3.0` |
+| Out-of-context timing, a third above the clock | Met by the segmenter, header generator, MAC transmitter, MAC receiver (177.09 to 205.76 MHz against 167 with the closing-cycle judgement, `runs/pnr-09`), receive check and queue manager; missed by the whole MAC on clk_gtx and by the host link core (known issues) | `runs/ooc-04`, `runs/ooc-05`, `runs/pnr-09` |
+| Utilization | 43,452 TRELLIS_COMB, 25,827 TRELLIS_FF and 178 DP16KD on seed 2, against 41,119, 24,894 and 90 in release 2.0 | `runs/release-3.0` |
 
 ## Status
 
@@ -191,8 +192,9 @@ commit.
   47 from the review of the field upgrade's specification before its RTL, and
   rows 48 to 51 from the long fault cases, the flash file and the upgrade's
   reset cases. Row 52 comes from the rebuild of release 2.0, rows 53 to 63 from
-  the review of the jumbo specification, and rows 64 to 68 from the release 3.0
-  work.
+  the review of the jumbo specification, rows 64 to 68 from the release 3.0
+  work, and rows 69 to 71 from its failed seed sweep and the review of the
+  fixes tried for it.
 - The flow cache keeps the next send's entry with a registered victim choice;
   the header generator is timed out of context at 117.05 MHz against 100
   (`runs/ooc-03`), and 111.46 and 113.29 MHz with the upgrade (`runs/release-2.0`).
@@ -207,17 +209,18 @@ commit.
 - `make flash` builds the two-image flash file from the recorded shipping
   image and the upgrade, and reads it back byte for byte (`runs/release-2.0`).
 - Release 3.0 meets the jumbo frame targets of its table above in its release
-  run and the runs named there, except the seed sweep and the two
-  out-of-context misses below.
+  run of d0b8edc and the runs named there, except the two out-of-context
+  misses below, and `make flash` builds its flash file beside the shipping
+  image (`runs/release-3.0`).
 
 ### Open
 
-Release 3.0 is not released: its seed sweep misses clk_rx on every seed, on
-the MAC receiver's framing logic, so its bitstream and flash file were not
-built. The whole MAC misses its out-of-context target on clk_gtx, and
-PORT_CONTROL's transmit enable bit has no effect. The host link core stays
-short of its out-of-context target, the SRAM card I/O figures are still assumed, a primary image that fails to load is left until the
-next power-up, and the PAUSE margin rests on assumed cable and partner figures.
+Release 3.0 is released from commit d0b8edc, with seed 2 committed because seed
+4 has only 4.2 % on clk_link_rx. The whole MAC misses its out-of-context target
+on clk_gtx, and PORT_CONTROL's transmit enable bit has no effect. The host link
+core stays short of its out-of-context target, the SRAM card I/O figures are
+still assumed, a primary image that fails to load is left until the next
+power-up, and the PAUSE margin rests on assumed cable and partner figures.
 These and the other known issues are listed below, each with its reason.
 
 ## Known issues
