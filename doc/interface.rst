@@ -223,10 +223,12 @@ bytes is one packet with bits 25:20 clear, as in earlier images, whose frames
 are at most 1,522 bytes. Bits 19:8 are zero.
 
 When training starts, you discard every frame of which you hold only some
-packets, because the card does not send the rest again. The packets of a frame
-that had not all left the card at a link loss can still follow after training,
-so a port's first packets after training can carry a packet index above 0. You
-discard each such packet up to the next one with index 0.
+packets, because the card does not send the rest again. The packets of such a
+frame that had not begun to leave the card's receive buffer follow after
+training, in index order and ahead of the port's next frame, so a port's first
+packets after training can carry a packet index above 0 (Specification of the
+segmentation offload card, section Jumbo frames). You discard each such packet
+up to the next one with index 0.
 
 In a posted write, the two half-enable bits of the first and the last payload word
 say which 32-bit halves are written (bit 16 or 18 for bits 31:0, bit 17 or 19 for
@@ -404,7 +406,10 @@ encapsulated flow (section Encapsulation). Segment ``k`` has the sequence number
 ``seq + k * MSS`` and the IPv4 identification ``id + k``, both modulo their
 field width. PSH and FIN are set
 only on the last segment, and only when the descriptor sets them. Every other flag
-is copied into every segment.
+is copied into every segment. For a UDP flow (section UDP flows) the card uses
+only the identification of words 1 and 2, and the sequence number,
+acknowledgement number, window and flags are not used, so you may write any
+value in them.
 
 Flow template
 -------------
@@ -433,14 +438,16 @@ template window.
    * - Bits
      - Field
    * - 7:0
-     - Header length in bytes (Ethernet, optional VLAN tag, IP and TCP headers)
+     - Header length in bytes (Ethernet, optional VLAN tag, IP header, and TCP or UDP header)
    * - 8
      - IPv6 (0 for IPv4)
    * - 9
      - VLAN tag present
    * - 10
      - Encapsulation in the upgrade (section Encapsulation). Reserved in the shipping image
-   * - 15:11
+   * - 11
+     - UDP flow in release 4.0 (section UDP flows). Reserved in earlier images
+   * - 15:12
      - Reserved
    * - 29:16
      - MSS in bytes
@@ -448,9 +455,9 @@ template window.
      - Reserved
 
 The header is a complete frame header as it will be sent. The IP header starts
-at byte 14, or 18 with a VLAN tag. The TCP header follows a 40-byte IPv6 header
-or an IPv4 header of IHL words. The card writes these fields for each segment and
-copies every other byte.
+at byte 14, or 18 with a VLAN tag. The TCP header, or the UDP header of a UDP
+flow, follows a 40-byte IPv6 header or an IPv4 header of IHL words. The card
+writes these fields of a TCP flow for each segment and copies every other byte.
 
 .. list-table:: Per-segment fields
    :header-rows: 1
@@ -492,7 +499,8 @@ outer fields are given in section Encapsulation.
 The TCP checksum uses the IPv4 pseudo-header (source, destination, zero, protocol
 6, TCP length) or the IPv6 one (source, destination, 32-bit upper-layer length,
 three zero bytes, next header 6). A frame shorter than 60 bytes is padded with
-zero bytes to 60 before the FCS, and the padding is outside both checksums.
+zero bytes to 60 before the FCS, and the padding is outside both checksums, for
+TCP and UDP flows alike.
 
 A template is legal when it keeps every rule of the table for the image that
 runs. The card checks the template when a send starts, and a send whose template
@@ -509,26 +517,32 @@ for.
      - Shipping image
      - Upgrade, release 2.0
      - Release 3.0
+     - Release 4.0
    * - Header length
      - 54 to 188 bytes
      - 54 to 188 bytes
      - 54 to 188 bytes
+     - 54 to 188 bytes, or 42 to 188 when bit 11 is set
    * - MSS
      - At least 1
+     - At least 1, and at least 51 when bit 10 is set
      - At least 1, and at least 51 when bit 10 is set
      - At least 1, and at least 51 when bit 10 is set
    * - Header length plus MSS
      - At most 2,044 bytes
      - At most 2,044 bytes
      - At most 9,014 bytes, or 9,018 with bit 9 set (an IP packet of at most 9,000 bytes)
+     - At most 9,014 bytes, or 9,018 with bit 9 set
    * - Control word bits 15:11 and 31:30
      - Clear
      - Clear
      - Clear
+     - Bits 15:12 and 31:30 clear, bit 11 free
    * - Control word bit 10
      - Clear
      - Clear when bit 9 is set, so an encapsulated flow has no inner VLAN tag
      - Clear when bit 9 is set
+     - Clear when bit 9 is set, and free with bit 11 (an encapsulated UDP flow)
 
 The card checks no other template byte, so the outer bytes of an encapsulated
 flow are sent as you wrote them, apart from the outer fields that it writes.
@@ -536,7 +550,7 @@ flow are sent as you wrote them, apart from the outer fields that it writes.
 Encapsulation
 ~~~~~~~~~~~~~
 
-In the upgrade image and in release 3.0 (VERSION bits 31:16 read 2 or 3), a
+In the upgrade image and in releases 3.0 and 4.0 (VERSION bits 31:16 read 2 or more), a
 template with control word bit 10 set is encapsulated. Each segment is the plain
 segment of the same template, built with the inner MSS (the template's MSS less
 50) and with both inner checksums, preceded by 50 outer bytes. The frame is the
@@ -622,6 +636,69 @@ outer IPv4 packet within 9,000 bytes.
 The shipping image does not define bit 10, so it rejects every send on a flow
 that sets it, and it never reads template words 48 to 60 for a send.
 
+UDP flows
+~~~~~~~~~
+
+In release 4.0 (VERSION bits 31:16 read 4), a template with control word bit 11
+set is a UDP flow. The header is Ethernet with an optional VLAN tag, IPv4 or
+IPv6, and an 8-byte UDP header at the place of the TCP header, so the UDP
+header starts at byte 14 + IHL × 4 (18 + IHL × 4 with a VLAN tag) for IPv4 and
+at byte 54 (58) for IPv6. You keep the header length at that offset plus 8, so
+that the header ends with the UDP header, and you write 17 in the IPv4
+protocol or the IPv6 next header. The card checks neither.
+
+Each segment is a complete datagram of ``P`` payload bytes, where ``P`` is the
+MSS, or the rest of the send for the last segment, and no datagram is an IP
+fragment. The card writes the fields below and copies every other byte, the
+ports and the IPv4 flags and fragment offset included, so you keep MF clear and
+the offset zero in the template.
+
+.. list-table:: Per-segment fields of a UDP flow
+   :header-rows: 1
+
+   * - Header
+     - Field
+     - Value
+   * - IPv4
+     - Total length
+     - IP header length + 8 + ``P``
+   * - IPv4
+     - Identification
+     - Descriptor identification + segment index, modulo 65,536
+   * - IPv4
+     - Header checksum
+     - Over the IPv4 header with the fields above
+   * - IPv6
+     - Payload length
+     - 8 + ``P``
+   * - UDP, bytes 0 to 3
+     - Source and destination ports
+     - Copied
+   * - UDP, bytes 4 and 5
+     - Length
+     - 8 + ``P``
+   * - UDP, bytes 6 and 7
+     - Checksum
+     - Over the pseudo-header, the UDP header with bytes 6 and 7 taken as zero, and the payload, and ``0xFFFF`` when the result is ``0x0000``
+
+The UDP checksum uses the IPv4 pseudo-header (source, destination, zero,
+protocol 17, UDP length) or the IPv6 one (source, destination, 32-bit UDP
+length, three zero bytes, next header 17), with 17 whatever the template holds.
+It is always computed, over IPv4 as over IPv6. A result of ``0x0000`` is sent
+as ``0xFFFF``, its equal in ones' complement, because a zero field means no
+checksum (User Datagram Protocol, section Fields). None of the TCP fields of
+the Per-segment fields table is written. A frame of a UDP flow is at least
+42 + 1 = 43 bytes and is padded to 60 by the rule above.
+
+With bits 10 and 11 both set the flow is an encapsulated UDP flow. Each inner
+datagram is built as above with the inner MSS (the MSS less 50), and it is
+wrapped in the outer header of section Encapsulation with the same outer
+fields, so the outer identification is again the descriptor identification
+plus the segment index. Its smallest frame is 50 + 42 + 1 = 93 bytes.
+
+Releases 1.1 to 3.0 do not define bit 11, so they reject every send on a flow
+that sets it (result 3, zero segments, nothing on the wire).
+
 SRAM bus
 --------
 
@@ -675,7 +752,7 @@ ignored.
    * - ``0x004``
      - VERSION
      - RO
-     - Bits 31:16 image (1 shipping, 2 upgrade, 3 release 3.0), bits 15:0 revision
+     - Bits 31:16 image (1 shipping, 2 upgrade, 3 release 3.0, 4 release 4.0), bits 15:0 revision, so ``0x00040001`` in release 4.0
    * - ``0x008``
      - SCRATCH
      - RW
@@ -731,7 +808,7 @@ ignored.
    * - ``0x00``
      - PORT_CONTROL
      - RW
-     - Bit 0 transmit enable (reset 1), bit 1 receive enable (reset 1)
+     - Bit 0 transmit enable (reset 1), bit 1 receive enable (reset 1). Transmit enable acts from release 4.0 on (section Stopping a port), and earlier images only store it
    * - ``0x04``
      - PORT_STATUS
      - RO
@@ -805,6 +882,30 @@ enter, drops the flow from every flow cache, and retires the update only when th
 SRAM controller has acknowledged the burst. A register read of the template window
 returns the SRAM word.
 
+Stopping a port
+~~~~~~~~~~~~~~~
+
+To stop a port's send frames without losing any, you clear transmit enable in
+PORT_CONTROL. From release 4.0 on, no send frame starts on the port while the
+bit is clear. The frame on the wire ends whole, and PAUSE frames still go out,
+so the port's receive side keeps its flow control. The port goes on taking
+descriptors, and its segmenter hands frames to the MAC transmit FIFO until the
+FIFO is full (16 KB) and then waits, so the sends keep their order and none is
+aborted. A status is sent when the last segment of its send has been handed to
+the MAC, so a send can report done while its frames still wait in the FIFO, and
+FRAMES_SENT and BYTES_SENT count those frames. Once a register read that follows
+the write has returned, no further send frame starts. When you set the bit
+again, the waiting frames leave at line rate, each 12 byte times after the one
+before.
+
+A port flush still aborts the port's sends while transmit is disabled. You cause
+one by asserting the PHY's reset in PHY_RESET, which stops RXC (Specification of
+the segmentation offload card, section Faults and aborts). The frames already in
+the FIFO stay there and leave when you set the bit again, and a frame whose copy
+into the FIFO had begun but not ended is dropped and ends its send as aborted.
+Releases 1.1 to 3.0 store the bit and read it back but send as if it were set,
+so you check VERSION before you rely on it.
+
 Ordering and collisions
 -----------------------
 
@@ -823,12 +924,13 @@ it says that the order is free, a testbench must accept either outcome.
        sram reset falls inside the update. Which one is free.
    * - Template update and a send already running
      - The running send keeps the template that it copied when it started, for
-       every segment, its encapsulation bit and outer bytes included.
-   * - Update that changes control word bit 10, and sends of the flow queued
-       before it
-     - Each send is plain or encapsulated whole, and which one is free, so a
-       queued send can leave in the other form. You wait for the statuses of
-       every earlier send on the flow before you change bit 10.
+       every segment, its encapsulation and UDP bits and outer bytes included.
+   * - Update that changes control word bit 10 or bit 11, and sends of the
+       flow queued before it
+     - Each send is plain or encapsulated, and TCP or UDP, whole, and which one
+       is free, so a queued send can leave in the other form. You wait for the
+       statuses of every earlier send on the flow before you change bit 10 or
+       bit 11.
    * - Update of words 48 to 60 after the update that sets bit 10
      - A send that starts between the two updates is encapsulated with the old
        outer bytes. You write words 48 to 60 in the same update as the control
@@ -862,6 +964,14 @@ it says that the order is free, a testbench must accept either outcome.
      - Frames not yet started wait for the pause to expire, and the frame on the
        wire completes. The status is sent when the last segment has been handed
        to the MAC, which can be before the pause ends.
+   * - Transmit enable cleared during a send
+     - As for a received PAUSE, until you set the bit again. A frame starts only
+       while the bit is set and no received PAUSE holds the port. A PAUSE frame
+       that is due starts either way.
+   * - Transmit enable cleared and a port flush, a link loss or a gtx reset
+     - The flush or the link loss aborts the sends as usual, and the frames in
+       the transmit FIFO stay there. A gtx reset empties the FIFO (the
+       specification, Resets). Either way the bit keeps its value.
    * - Send status lost by a retrain
      - It is sent again after training, by the status keep rule in Epochs and
        retraining. You may receive a status twice and ignore the repeat.

@@ -273,7 +273,15 @@ to the MAC and the send result.
 
 When ``context.outer`` is set, the segmenter puts the payload at slot byte
 header length + 50, behind the outer header, and cuts segments at MSS − 50. It
-rejects such a send with zero segments when the MSS is 50 or less.
+rejects such a send with zero segments when the MSS is 50 or less. A UDP flow
+needs nothing else of the segmenter.
+
+The segmenter also takes ``transmit_enable`` (PORT_CONTROL bit 0, core
+domain). When the port's sends are aborted (``port_flush`` or
+``link_down_pulse``) while the bit is clear, a copy that has begun but not
+ended is cut. The segmenter pulses ``tx_drop`` to the MAC, the frame counts
+neither in the status's segments nor in FRAMES_SENT and BYTES_SENT, and its
+send ends with an aborted status.
 
 header_generator
 ----------------
@@ -313,6 +321,19 @@ identification, flags (``0x40 0x00``) and header checksum, the UDP length and a
 zero UDP checksum, and then writes the header from slot byte 50. The pass takes 13 more cycles
 than a plain one (14 when the header length is 0 or 3 modulo 4), and the copy
 at send start takes 13 more.
+
+When control word bit 11 is set, the send context marks a UDP flow, and the
+header is located as for TCP, with the UDP header at the TCP header's word and
+lane. The pass writes UDP bytes 4 and 5 (length, 8 plus the payload) and bytes
+6 and 7 (checksum) and none of the TCP fields. The checksum starts from 17
+plus the UDP length in place of 6 plus the TCP length, covers the 8 UDP bytes in
+place of the data offset, and a folded result of ``0x0000`` is written as
+``0xFFFF``. The IP lengths use 8 in place of the TCP header length. The pass
+writes exactly ``ceil(header length / 4)`` slot words, the last one masked, so
+that a header shorter than 56 bytes never writes over payload. The floor of 14
+words applies only to the copy into the send context. A template is legal from
+a header length of 42 when bit 11 is set, and bits 15:12 and 31:30 stay
+reserved.
 
 sram_controller
 ---------------
@@ -377,6 +398,12 @@ One per port: transmit with RGMII, and receive into a dual-clock FIFO.
    * - ``pause_request``, ``pause_quanta[15:0]``, ``mac_address[47:0]``
      - in, core
      - Send PAUSE while the receive buffer is short
+   * - ``transmit_enable``
+     - in, core
+     - PORT_CONTROL bit 0, level, through two gtx flops (``transmit_enable_sync``) that clear to disabled in a gtx reset
+   * - ``tx_drop``
+     - in, core
+     - Discard the words of the frame being written into the transmit FIFO, which is then not committed
    * - ``pause_received_pulse``, ``pause_sent_pulse``, ``rx_fcs_error_pulse``, ``rx_oversize_pulse``
      - out, core
      - Counter pulses
@@ -390,7 +417,8 @@ register six gtx cycles after the FIFO shows the frame.
 
 PAUSE takes the next start when it is due, the queued frame follows it after its
 own 12-byte gap, and a received PAUSE holds every frame until its quanta have
-run out. The PAUSE decision, the start and the read enable are built from flags
+run out. A clear ``transmit_enable`` holds every send frame in the same way,
+at the same decision register, and never a PAUSE frame. The PAUSE decision, the start and the read enable are built from flags
 registered a cycle before. The FIFO's pointer comparison ends in a register of
 its own, so it reaches neither the read enable nor a clock enable in the same
 cycle.
