@@ -327,6 +327,12 @@ none unlisted (``runs/xcheck-01``).
      - ``g_port[*].port_mac.request_sync[0]``
    * - core
      - gtx
+     - Transmit enable (PORT_CONTROL bit 0), each port
+     - Two flops, level, cleared to disabled by the gtx reset
+     - Latency 2
+     - ``g_port[*].port_mac.transmit_enable_sync[0]``
+   * - core
+     - gtx
      - PAUSE quanta and MAC address (64 bits), each port
      - Quasi-static, three flops, taken when two samples agree
      - Stable for 3 gtx cycles before use

@@ -146,6 +146,32 @@ parity error. It is aborted when a completion for it comes back with the error
 bit, when its port is held for a stopped PHY clock, or when the link goes down.
 Otherwise it is done.
 
+Transmit enable
+~~~~~~~~~~~~~~~
+
+Bit 0 of PORT_CONTROL (transmit enable, reset value 1) holds the port's send
+frames in its MAC from release 4.0 on. Releases 1.1 to 3.0 store the bit and
+read it back, but it has no effect in them. The bit crosses from the core
+domain into clk_gtx through a two-flop synchronizer of each port, and the
+transmitter treats a clear bit as it treats a received PAUSE. While the bit is
+clear, no send frame starts on the wire, a frame that has started ends whole,
+and PAUSE frames go out as usual, so the port's receive side keeps its flow
+control. A frame starts only while the bit is set and no received PAUSE holds
+the port.
+
+The rest of the port runs on. The segmenter copies frames into the MAC
+transmit FIFO until the FIFO is full and then waits, so sends keep their order
+and none is aborted. A send's status is sent when its last segment has been
+handed complete to the MAC, as always, so a send can report done while its
+frames still wait in the FIFO, and FRAMES_SENT and BYTES_SENT already count
+them. Further sends queue behind it up to the 16 that you may have outstanding.
+
+A frame can still start up to 0.1 µs after the write that clears the bit has
+reached PORT_CONTROL, which is before a register read that follows the write
+returns. When the bit is set again, the first waiting frame starts within
+0.1 µs, after any PAUSE frame on the wire and once no received PAUSE holds the
+port, and the frames behind it follow at line rate, 12 gap bytes apart.
+
 Flow templates and the flow cache
 ---------------------------------
 
@@ -258,10 +284,24 @@ receiver in reset. While the port is held:
   have arrived, and its slots that are not yet on their way to the MAC are
   discarded,
 * the transmitter keeps running on the gtx clock, so frames already in the MAC
-  leave complete.
+  leave complete, once transmit enable is set when it is clear.
 
 The port is released when RXC has run steadily for 75,000 core cycles (1 ms) and
 the port holds no send. The other three ports are not affected.
+
+Faults while transmit is disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port flush, for a stopped PHY clock or for a PHY reset that you assert in
+PHY_RESET (which stops RXC), and a link loss abort the port's queued and
+running sends while transmit enable is clear, by the rules above. Frames whose
+copy into the transmit FIFO has ended stay in the FIFO, count as handed to the
+MAC, and leave when you set the bit again. A frame whose copy has begun but not
+ended when the sends are aborted is dropped, because the copy could otherwise
+wait for room until the bit is set again. The MAC discards the words of that
+frame already written, the frame does not count as handed to the MAC, and its
+send ends with an aborted status. The abort
+therefore ends, and the port is released, without waiting for the bit.
 
 Link loss
 ~~~~~~~~~
@@ -353,7 +393,12 @@ the core, but each is tested alone.
        and fails its FCS at the PHY's link partner. Frames waiting in a
        transmit FIFO (at most 16 KB a port) are lost after they were counted as
        handed to the MAC, and TCP recovers them. The segmenters
-       wait (``tx_ready`` low) until the FIFOs run again.
+       wait (``tx_ready`` low) until the FIFOs run again. The transmit enable
+       synchronizers clear to disabled, and take the bit from PORT_CONTROL,
+       which keeps its value, within two gtx cycles after the reset, before a
+       frame can be whole in the emptied FIFO. A port whose bit is clear thus
+       stays stopped, loses the frames that waited in its FIFO, and sends
+       PAUSE frames as before.
    * - rx0 to rx3
      - One MAC receiver and both sides of its receive FIFO.
      - A frame being received is dropped without being counted. Transmit and the
@@ -819,10 +864,23 @@ rx domain, or a PHY clock that stops, cuts the frame being received, and the
 receive check drops the part already stored without counting it.
 
 A link loss clears the card-to-host FIFO, so every packet in it is lost with the
-packet on the wire, and a frame of which some packets have already reached you
-is lost whole. The packets of that frame still in its receive buffer can follow
-after training, and you discard them (Interface of the segmentation offload
-card, section Packets).
+packet on the wire. The card-to-host arbiter takes each received frame out of
+its receive buffer one packet at a time. At the link loss it reads the rest of
+the packet that it is taking out of the buffer and discards it, and it takes no
+packet until the link is up again. A packet that it had not begun stays in the
+buffer. For a frame of ``n`` packets of which packet ``k`` is the last that the
+arbiter began before the loss:
+
+* packets 0 to ``k`` reach you only if they passed the link before it went down,
+* packets ``k + 1`` to ``n − 1`` follow after training, each once, in index order,
+  before any later packet of the port, with the frame's port, length and check
+  result,
+* the port's later frames follow whole from index 0, in order.
+
+When ``k`` is ``n − 1`` nothing of the frame follows, and a frame of which the
+arbiter had begun no packet is delivered whole. A frame of which you hold only
+some packets is lost whole, because you discard the packets that follow
+(Interface of the segmentation offload card, section Packets).
 
 Size and closure
 ~~~~~~~~~~~~~~~~
@@ -832,6 +890,64 @@ RAMs). It keeps the pins, I/O settings, banks and clocks of the shipping image.
 The floorplan changes only where the new block RAMs need room (Floorplan,
 section Block RAM use), and it is packed as the primary image beside the
 shipping image.
+
+Release 4.0
+-----------
+
+Release 4.0 adds UDP segmentation on every port and puts the transmit enable
+bit into effect (section Transmit enable). It is loaded as the primary image in
+place of release 3.0, and the shipping image stays the fallback. Everything
+that release 3.0 does, release 4.0 does in the same way, VXLAN and jumbo frames
+included, with the same pins, I/O settings, banks, clocks and registers.
+VERSION reads ``0x0004_0001``, so bits 31:16 read 4.
+
+UDP flows
+~~~~~~~~~
+
+A flow whose template sets control word bit 11 is a UDP flow. A send on it is
+cut at the MSS exactly as a TCP send, and each segment leaves as a complete UDP
+datagram of MSS payload bytes, or the rest of the send for the last one, behind
+an Ethernet header with an optional VLAN tag, an IPv4 or IPv6 header and an
+8-byte UDP header. The card writes the IP lengths, the IPv4 identification and
+header checksum, the UDP length and the UDP checksum of each datagram, and it
+copies the ports and every other byte from the template. A UDP checksum that
+comes out as zero is sent as ``0xFFFF``. The card never fragments a datagram,
+and the descriptor's sequence number, acknowledgement number, window and flags
+are not used for a UDP flow. The fields, the header layout and the legal
+template are given in the Interface of the segmentation offload card, sections
+Flow template and UDP flows.
+
+The smallest legal header of a UDP flow is 42 bytes (IPv4 without a VLAN tag),
+against 54 for TCP, and the frame limit of release 3.0 applies unchanged, so an
+IPv4 flow can use an MSS of up to 8,972 and an IPv6 flow up to 8,952. A datagram
+of fewer than 18 payload bytes over IPv4 without a VLAN tag makes a frame
+shorter than 60 bytes, which is padded with zeros outside both checksums (a
+one-byte payload gives a 43-byte frame, sent as 60 bytes).
+
+A flow that sets bits 10 and 11 is an encapsulated UDP flow. Its inner
+datagrams are cut at the MSS less 50 and wrapped in the outer Ethernet, IPv4,
+UDP and VXLAN headers of the field upgrade, with the same outer fields and
+rules (section Encapsulated flows).
+
+TCP, UDP and encapsulated flows of both kinds run side by side on every port.
+Bit 11 is copied into the send context with the rest of the template when a
+send starts, so a rewrite between TCP and UDP follows the rule for bit 10: it
+changes only the sends that start after the write has retired, and you wait
+for the statuses of every earlier send on the flow before you change the bit.
+
+The receive path is that of release 3.0, which already checks UDP checksums.
+The rates of UDP sends, and the smallest MSS at which a port keeps line rate,
+are derived in Rates, sizes and margins, section UDP sends.
+
+Fallback
+~~~~~~~~
+
+Releases 1.1 to 3.0 do not define bit 11, so they reject every send of a UDP
+flow as a send with a reserved bit set (result 3, zero segments, nothing on the
+wire), and a template written for release 4.0 fails visibly in an earlier
+image. You read VERSION after each configuration and set bit 11 only when bits
+31:16 read 4 or more, and likewise rely on transmit enable only then. After a
+fallback you segment UDP flows in software.
 
 Protocol models
 ---------------
