@@ -164,6 +164,133 @@ by that room, and the segmenter then fills the frame after B, which is whole in
 the FIFO 13.2 µs into B. Every frame is therefore whole in the FIFO about 59 µs
 before the one ahead of it ends, and each gap is exactly 12 bytes.
 
+UDP sends
+---------
+
+A UDP flow (release 4.0) carries an 8-byte UDP header in place of the 20-byte
+TCP header, so its frames are 12 bytes shorter than those of a TCP flow at the
+same MSS, and a frame of the largest legal MSS is again 9,014 bytes. At line
+rate a port carries the figures below, and the core has
+``75 MHz × 8 ns × wire bytes = 0.6 × wire bytes`` cycles for each frame.
+
+.. list-table:: UDP frames at line rate, one port
+   :header-rows: 1
+
+   * - MSS
+     - Header
+     - Frame
+     - Wire bytes
+     - Frames a second
+     - Payload
+     - Core cycles a frame
+   * - 1,316 (seven 188-byte transport-stream packets)
+     - 42 bytes (IPv4)
+     - 1,358
+     - 1,382
+     - 90,449
+     - 119.0 MB/s
+     - 829.2
+   * - 1,472
+     - 42 bytes (IPv4)
+     - 1,514
+     - 1,538
+     - 81,274
+     - 119.6 MB/s
+     - 922.8
+   * - 8,972
+     - 42 bytes (IPv4)
+     - 9,014
+     - 9,038
+     - 13,830
+     - 124.1 MB/s
+     - 5,422.8
+   * - 1,452
+     - 62 bytes (IPv6)
+     - 1,514
+     - 1,538
+     - 81,274
+     - 118.0 MB/s
+     - 922.8
+   * - 8,952
+     - 62 bytes (IPv6)
+     - 9,014
+     - 9,038
+     - 13,830
+     - 123.8 MB/s
+     - 5,422.8
+   * - 188 (one transport-stream packet)
+     - 42 bytes (IPv4)
+     - 230
+     - 254
+     - 492,126
+     - 92.5 MB/s
+     - 152.4
+
+A 65,536-byte send at an MSS of 1,316 is 50 datagrams, 49 of 1,316 bytes and
+one of 1,052, which take 67,636 frame bytes and 68,836 wire bytes (95.2 % of
+them payload). At an MSS of 8,972 it is seven datagrams of 8,972 bytes and one
+of 2,732, 65,872 frame bytes and 66,064 wire bytes, 0.15 % fewer than the TCP
+send at an MSS of 8,960. The host link carries the same descriptor and
+completions for a send of either kind, so the host-to-card load rises by at
+most that share, and the jumbo send of section Host-to-card link load stays at
+4.16 Gb/s. The SRAM fills do not change, because a UDP header is shorter than a
+TCP one. A frame of 9,014 bytes takes three line-buffer slots, and the
+derivation of section Jumbo frames on the send path holds with 8,972 payload
+bytes in place of 8,960 (2,243 fill cycles in place of 2,240).
+
+The smallest MSS at which a port keeps line rate follows from the work that
+each segment costs in the port stages. The figures below are counted from the
+RTL of the release 3.0 header generator and segmenter, not measured, for a
+UDP segment of ``M`` payload bytes behind a header of ``H`` bytes, ``h =
+ceil(H / 4)`` header words and a frame of ``F = H + M`` bytes.
+
+.. list-table:: Core cycles a segment, IPv4 UDP header of 42 bytes (h = 11)
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - M = 1
+     - M = 188
+     - M = 1,316
+   * - Slot fill, four bytes a cycle, with about four cycles to open, cut and close the segment
+     - ``ceil(M / 4) + 4``
+     - 5
+     - 51
+     - 333
+   * - Header pass (set-up, one cycle a header word, fold, the two checksum writes and the hand-over)
+     - ``h + 7``
+     - 18
+     - 18
+     - 18
+   * - Line-buffer port shared by the header writes and the copy to the MAC (``h`` words and two checksum words, then one word a cycle and two cycles between copies)
+     - ``h + 2 + ceil(F / 4) + 2``
+     - 26
+     - 73
+     - 355
+   * - Wire time at line rate, a frame of at least 60 bytes
+     - ``0.6 × (max(F, 60) + 24)``
+     - 50.4
+     - 152.4
+     - 829.2
+
+Four slots let the fill, the header pass and the copy of different segments
+overlap, so the busiest stage sets the rate, and that is the shared line-buffer
+port. It needs about ``0.25 F + 15`` cycles against ``0.6 F + 14.4`` on the
+wire, so every stage stays below the wire time at every MSS down to 1, where
+the shortest padded frame leaves 24 of its 50.4 cycles. In sends of many
+datagrams the port stages therefore hold line rate at every legal MSS in
+principle. A send of one datagram also meets the per-send bound of section Core
+cycle budget only when its frame takes at least 200 wire bytes (120 cycles),
+which is an MSS of at least 134 over IPv4. For IPv6 (``h = 16``, no IPv4
+checksum write) the header pass grows by five cycles and the port by four, and
+the conclusion holds.
+
+The release requires line rate at an MSS of 188 (one transport-stream packet a
+datagram) and above. The long case ``long_udp_smallest_mss`` sends
+65,536-byte sends on all four ports at decreasing MSS values and judges each
+by the gap rule of section Line rate and wire bytes, and the release record
+states the smallest MSS at which every port keeps exactly 100 %.
+
 Card-to-host link load
 ----------------------
 
