@@ -32,7 +32,8 @@ a warm-up:
   leaves the span one byte time long, which fails.
 
 Sends of 64-byte fragments must reach a share of 70 % by the same count, and the
-gap rule applies to them as well.
+gap rule applies to them as well. The gap rule judges a gap only while transmit
+enable is set and no received PAUSE holds the port.
 
 In release 3.0 a full IPv4 segment at an MSS of 8,960 is a 9,014-byte frame
 (9,038 wire bytes), and a 65,536-byte send is seven such frames and one of
@@ -230,11 +231,39 @@ A 65,536-byte send at an MSS of 1,316 is 50 datagrams, 49 of 1,316 bytes and
 one of 1,052, which take 67,636 frame bytes and 68,836 wire bytes (95.2 % of
 them payload). At an MSS of 8,972 it is seven datagrams of 8,972 bytes and one
 of 2,732, 65,872 frame bytes and 66,064 wire bytes, 0.15 % fewer than the TCP
-send at an MSS of 8,960. The host link carries the same descriptor and
-completions for a send of either kind, so the host-to-card load rises by at
-most that share, and the jumbo send of section Host-to-card link load stays at
-4.16 Gb/s. The SRAM fills do not change, because a UDP header is shorter than a
-TCP one. A frame of 9,014 bytes takes three line-buffer slots, and the
+send at an MSS of 8,960, so the jumbo send of section Host-to-card link load
+stays at 4.16 Gb/s. The host link carries the same descriptor and completions
+for a send of either kind, but a short send loses a larger share of its wire
+bytes with the 12 header bytes, so its load rises further.
+
+.. list-table:: Host-to-card load of UDP sends, four ports, 42-byte header
+   :header-rows: 1
+
+   * - Send
+     - Wire bytes a send
+     - Sends a second a port
+     - Words a send
+     - Load
+   * - 1 × 256 bytes, odd address
+     - 298 + 24 = 322 (334 for TCP)
+     - 388,199
+     - 35 + 7 = 42
+     - 4.17 Gb/s (83 %), against 4.02 for TCP
+   * - 5 × 258 bytes at address 7 mod 8, one frame
+     - 1,332 + 24 = 1,356
+     - 92,183
+     - 5 × 36 + 11 = 191
+     - 4.51 Gb/s (90 %)
+   * - 16 × 258 bytes at address 7 mod 8, one 4,170-byte frame
+     - 4,170 + 24 = 4,194
+     - 29,804
+     - 16 × 36 + 22 = 598
+     - 4.56 Gb/s (91.3 %)
+
+The last is the largest UDP load, because 258 bytes at 7 mod 8 is the fragment
+with the most words a byte, and sixteen in one frame share one header. Every
+case fits the 5.0 Gb/s of the link. The SRAM fills do not change, because a UDP
+header is shorter than a TCP one. A frame of 9,014 bytes takes three line-buffer slots, and the
 derivation of section Jumbo frames on the send path holds with 8,972 payload
 bytes in place of 8,960 (2,243 fill cycles in place of 2,240).
 
@@ -285,11 +314,31 @@ which is an MSS of at least 134 over IPv4. For IPv6 (``h = 16``, no IPv4
 checksum write) the header pass grows by five cycles and the port by four, and
 the conclusion holds.
 
-The release requires line rate at an MSS of 188 (one transport-stream packet a
-datagram) and above. The long case ``long_udp_smallest_mss`` sends
-65,536-byte sends on all four ports at decreasing MSS values and judges each
-by the gap rule of section Line rate and wire bytes, and the release record
-states the smallest MSS at which every port keeps exactly 100 %.
+An encapsulated UDP flow adds the 13 outer words to the header pass and to the
+shared line-buffer port, about ``0.25 F + 28`` cycles for a frame of
+``F = 50 + H + M`` bytes, which is at least 93 bytes and never padded. This
+stays below the wire time at every inner MSS, so in sends of many datagrams
+every inner MSS holds line rate in principle. A send of one datagram meets the
+per-send bound at a 176-byte frame, an inner MSS of at least 84 behind a 42-byte
+inner header (a template MSS of 134). These encapsulated figures are counted
+from the stage formulas above, not from the RTL, and not measured.
+
+The rate requirements of the card are TCP requirements. For UDP flows release
+4.0 targets line rate at a template MSS of 1,316 and above, over IPv4 and IPv6,
+plain, tagged and encapsulated, and line rate down to an MSS of 188 (one
+transport-stream packet a datagram) over IPv4. The long case
+``long_udp_smallest_mss`` steps the MSS down on all four ports over 42-byte
+IPv4 UDP headers, with 65,536-byte sends of sixteen 4 KB fragments, and judges
+each MSS by the gap rule of section Line rate and wire bytes. The smallest MSS
+at which every port keeps exactly 100 % is the measured figure, and the
+release record states it.
+
+A send of one 64-byte fragment behind a 42-byte IPv4 UDP header is a 106-byte
+frame of 130 wire bytes. At 70 % of line rate a port takes 673,077 of them a
+second, which leaves ``75 MHz / 673,077 = 111`` core cycles a send, below the
+120 cycles within which every port stage finishes a send (section Core cycle
+budget). UDP sends of 64-byte fragments are therefore not a target of release
+4.0, and they are not measured unless a run says so.
 
 Card-to-host link load
 ----------------------

@@ -270,7 +270,7 @@ Read-request, status and credit words
    * - 59:44
      - Send id
    * - 43:28
-     - Segments handed complete to the port's MAC
+     - Segments handed complete to the port's MAC, modulo 65,536
    * - 27:0
      - Zero
 
@@ -522,7 +522,7 @@ for.
      - 54 to 188 bytes
      - 54 to 188 bytes
      - 54 to 188 bytes
-     - 54 to 188 bytes, or 42 to 188 when bit 11 is set
+     - 54 to 188 bytes, or with bit 11 set 42 to 188 and exactly the UDP header's offset plus 8 (section UDP flows)
    * - MSS
      - At least 1
      - At least 1, and at least 51 when bit 10 is set
@@ -552,7 +552,7 @@ Encapsulation
 
 In the upgrade image and in releases 3.0 and 4.0 (VERSION bits 31:16 read 2 or more), a
 template with control word bit 10 set is encapsulated. Each segment is the plain
-segment of the same template, built with the inner MSS (the template's MSS less
+TCP segment, or in release 4.0 the UDP datagram, of the same template, built with the inner MSS (the template's MSS less
 50) and with both inner checksums, preceded by 50 outer bytes. The frame is the
 outer header, the inner header and the payload, in that order. The outer header
 is Ethernet without a VLAN tag, IPv4 without options, UDP and VXLAN.
@@ -624,8 +624,9 @@ and the inner MSS is 50 bytes less, every full segment of an encapsulated flow
 is exactly as long as the plain full segment of the same template. A send can
 have more segments than on a plain flow, and then its last frame is shorter
 (Rates, sizes and margins, section Encapsulated sends). An
-encapsulated frame is at least 105 bytes, so it is never padded. BYTES_SENT
-counts the outer bytes.
+encapsulated frame is at least 105 bytes, or 93 bytes for an encapsulated UDP
+flow (section UDP flows), so it is never padded. BYTES_SENT counts the outer
+bytes.
 
 The outer IPv4 packet of a full segment is header length + MSS − 14 bytes. For
 an encapsulated template you therefore keep the header length plus the MSS at
@@ -643,9 +644,31 @@ In release 4.0 (VERSION bits 31:16 read 4), a template with control word bit 11
 set is a UDP flow. The header is Ethernet with an optional VLAN tag, IPv4 or
 IPv6, and an 8-byte UDP header at the place of the TCP header, so the UDP
 header starts at byte 14 + IHL × 4 (18 + IHL × 4 with a VLAN tag) for IPv4 and
-at byte 54 (58) for IPv6. You keep the header length at that offset plus 8, so
-that the header ends with the UDP header, and you write 17 in the IPv4
-protocol or the IPv6 next header. The card checks neither.
+at byte 54 (58) for IPv6, with IHL taken from header byte 14 (18). The header
+length must equal that offset plus 8, so that the header ends with the UDP
+header, and a send whose template breaks this is rejected (result 3, zero
+segments, nothing on the wire).
+
+.. list-table:: Header length of a UDP flow
+   :header-rows: 1
+
+   * - Header
+     - Header length
+     - With a VLAN tag
+   * - IPv4, IHL 5 (no options)
+     - 42
+     - 46
+   * - IPv4, IHL 5 to 15
+     - 14 + IHL × 4 + 8, 42 to 82
+     - 18 + IHL × 4 + 8, 46 to 86
+   * - IPv6
+     - 62
+     - 66
+
+The range of 42 to 188 bytes in the Legal template table stays as the outer
+bound. You write 17 in the IPv4 protocol or the IPv6 next header, which the
+card does not check. A TCP flow keeps the rule of release 3.0, in which the
+header length is checked only against 54 to 188 bytes.
 
 Each segment is a complete datagram of ``P`` payload bytes, where ``P`` is the
 MSS, or the rest of the send for the last segment, and no datagram is an IP
@@ -688,7 +711,9 @@ It is always computed, over IPv4 as over IPv6. A result of ``0x0000`` is sent
 as ``0xFFFF``, its equal in ones' complement, because a zero field means no
 checksum (User Datagram Protocol, section Fields). None of the TCP fields of
 the Per-segment fields table is written. A frame of a UDP flow is at least
-42 + 1 = 43 bytes and is padded to 60 by the rule above.
+42 + 1 = 43 bytes and is padded to 60 by the rule above. BYTES_SENT counts a
+padded frame by its length before padding (43 bytes for a one-byte IPv4
+datagram), as for TCP.
 
 With bits 10 and 11 both set the flow is an encapsulated UDP flow. Each inner
 datagram is built as above with the inner MSS (the MSS less 50), and it is
@@ -893,16 +918,29 @@ descriptors, and its segmenter hands frames to the MAC transmit FIFO until the
 FIFO is full (16 KB) and then waits, so the sends keep their order and none is
 aborted. A status is sent when the last segment of its send has been handed to
 the MAC, so a send can report done while its frames still wait in the FIFO, and
-FRAMES_SENT and BYTES_SENT count those frames. Once a register read that follows
-the write has returned, no further send frame starts. When you set the bit
-again, the waiting frames leave at line rate, each 12 byte times after the one
-before.
+FRAMES_SENT and BYTES_SENT count those frames. A send frame can still start
+up to 0.5 µs after the end of the write packet's trailer at the card's link
+receive pins. When you set the bit again, the first waiting frame
+starts within 0.5 µs of the same point, and the waiting frames leave at line
+rate, each 12 byte times after the one before (Specification of the
+segmentation offload card, section Transmit enable).
 
-A port flush still aborts the port's sends while transmit is disabled. You cause
-one by asserting the PHY's reset in PHY_RESET, which stops RXC (Specification of
-the segmentation offload card, section Faults and aborts). The frames already in
-the FIFO stay there and leave when you set the bit again, and a frame whose copy
-into the FIFO had begun but not ended is dropped and ends its send as aborted.
+While the bit is clear, the statuses of sends whose frames do not fit the
+16 KB FIFO wait for the bit. You must therefore not wait for a status while the
+bit is clear, and you change control word bit 10 or 11 of a flow (section
+Ordering and collisions) only with transmit enabled. A port stopped for any
+time with reads in flight does not trip the read timeout, because the
+completions still arrive and free their tags.
+
+A port flush or a link loss still aborts the port's sends while transmit is
+disabled. You can cause a flush by asserting the PHY's reset in PHY_RESET,
+which is assumed to stop RXC (a property of the PHY that has not been checked
+against its data sheet). The frames already whole in the FIFO stay there and
+leave when you set the bit again. A copy into the FIFO that belongs to an
+aborted send and has begun but not ended is cut in any cycle in which the bit
+is clear until the copy ends, also when you clear the bit after the abort. The
+frame is then dropped, is not counted as handed to the MAC, and its send ends
+as aborted. A copy that is not part of an aborted send is never cut.
 Releases 1.1 to 3.0 store the bit and read it back but send as if it were set,
 so you check VERSION before you rely on it.
 
@@ -930,7 +968,7 @@ it says that the order is free, a testbench must accept either outcome.
      - Each send is plain or encapsulated, and TCP or UDP, whole, and which one
        is free, so a queued send can leave in the other form. You wait for the
        statuses of every earlier send on the flow before you change bit 10 or
-       bit 11.
+       bit 11, with transmit enable set, because statuses can wait for the bit.
    * - Update of words 48 to 60 after the update that sets bit 10
      - A send that starts between the two updates is encapsulated with the old
        outer bytes. You write words 48 to 60 in the same update as the control
@@ -968,10 +1006,20 @@ it says that the order is free, a testbench must accept either outcome.
      - As for a received PAUSE, until you set the bit again. A frame starts only
        while the bit is set and no received PAUSE holds the port. A PAUSE frame
        that is due starts either way.
-   * - Transmit enable cleared and a port flush, a link loss or a gtx reset
-     - The flush or the link loss aborts the sends as usual, and the frames in
-       the transmit FIFO stay there. A gtx reset empties the FIFO (the
-       specification, Resets). Either way the bit keeps its value.
+   * - Transmit enable clear, before or after a port flush or a link loss
+     - The flush or the link loss aborts the sends as usual, and the frames
+       whole in the transmit FIFO stay there and leave when the bit is set. A
+       copy of the aborted send that has begun but not ended is cut in any
+       cycle in which the bit is clear, until the copy ends. Its frame is
+       dropped and not counted as handed to the MAC, and its send ends with an
+       aborted status that counts only the segments before it. The bit keeps
+       its value.
+   * - Transmit enable clear and a gtx reset
+     - The reset empties the transmit FIFO (the specification, Resets), and the
+       port stays stopped. The bit keeps its value.
+   * - Transmit enable clear and a core reset
+     - PORT_CONTROL returns to its reset value, so transmit is enabled again,
+       and the transmit FIFO is emptied.
    * - Send status lost by a retrain
      - It is sent again after training, by the status keep rule in Epochs and
        retraining. You may receive a status twice and ignore the repeat.

@@ -165,12 +165,24 @@ and none is aborted. A send's status is sent when its last segment has been
 handed complete to the MAC, as always, so a send can report done while its
 frames still wait in the FIFO, and FRAMES_SENT and BYTES_SENT already count
 them. Further sends queue behind it up to the 16 that you may have outstanding.
+The statuses of sends whose frames do not fit the transmit FIFO (about 16 KB)
+therefore wait for the bit, so you must not wait for a status while the bit is
+clear. You change control word bit 10 or 11 of a flow, which needs the
+statuses of its earlier sends, only with transmit enabled.
 
-A frame can still start up to 0.1 µs after the write that clears the bit has
-reached PORT_CONTROL, which is before a register read that follows the write
-returns. When the bit is set again, the first waiting frame starts within
-0.1 µs, after any PAUSE frame on the wire and once no received PAUSE holds the
-port, and the frames behind it follow at line rate, 12 gap bytes apart.
+A port stopped for any time with reads in flight does not trip the 100 µs read
+timeout, because the completions still arrive and free their tags, and fetch
+issues no read for which its ring has no room.
+
+Both bounds below are counted from the end of the trailer of the register
+write packet at the card's link receive pins. After a write that clears the
+bit, a send frame can still start for up to 0.5 µs. After a write that sets
+it, the first waiting frame starts within 0.5 µs, after any PAUSE frame on the
+wire and once no received PAUSE holds the port, and the frames behind it follow
+at line rate, 12 gap bytes apart. Each bound allows about 0.3 µs for the link
+receiver, the posted FIFO and the register write, and 0.1 µs for the crossing
+into clk_gtx and the start decision of the transmitter. These allowances are
+the specification's and were not counted from RTL.
 
 Flow templates and the flow cache
 ---------------------------------
@@ -284,7 +296,7 @@ receiver in reset. While the port is held:
   have arrived, and its slots that are not yet on their way to the MAC are
   discarded,
 * the transmitter keeps running on the gtx clock, so frames already in the MAC
-  leave complete, once transmit enable is set when it is clear.
+  leave complete, once transmit enable is set if it is clear.
 
 The port is released when RXC has run steadily for 75,000 core cycles (1 ms) and
 the port holds no send. The other three ports are not affected.
@@ -292,16 +304,23 @@ the port holds no send. The other three ports are not affected.
 Faults while transmit is disabled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A port flush, for a stopped PHY clock or for a PHY reset that you assert in
-PHY_RESET (which stops RXC), and a link loss abort the port's queued and
-running sends while transmit enable is clear, by the rules above. Frames whose
-copy into the transmit FIFO has ended stay in the FIFO, count as handed to the
-MAC, and leave when you set the bit again. A frame whose copy has begun but not
-ended when the sends are aborted is dropped, because the copy could otherwise
-wait for room until the bit is set again. The MAC discards the words of that
-frame already written, the frame does not count as handed to the MAC, and its
-send ends with an aborted status. The abort
-therefore ends, and the port is released, without waiting for the bit.
+A port flush and a link loss abort the port's queued and running sends by the
+rules above whether transmit enable is set or clear. A flush follows a stopped
+PHY clock, and so a PHY reset that you assert in PHY_RESET, which is assumed to
+stop RXC (a property of the PHY, whose data sheet has not been checked, and not
+a figure of the Board hand-off). Frames whose copy into the transmit FIFO has
+ended count as handed to the MAC, stay in the FIFO, and leave when the bit is
+set.
+
+A copy into the transmit FIFO that belongs to an aborted send, and that has
+begun but not ended, is cut in any cycle in which the bit is clear, from the
+abort until the copy ends, whether the bit was cleared before or after the
+abort. Without the cut the copy could wait for room in a full FIFO until the
+bit is set again. The MAC discards the words of that frame already written, the
+frame does not count as handed to the MAC, and its send ends with an aborted
+status that counts only the segments before it. A copy that is not part of an
+aborted send is never cut. The abort therefore ends, and the port is released,
+without waiting for the bit.
 
 Link loss
 ~~~~~~~~~
@@ -572,7 +591,7 @@ Encapsulated flows
 ~~~~~~~~~~~~~~~~~~
 
 In the upgrade, a flow whose template sets bit 10 of the control word is
-encapsulated. Each inner TCP segment is then built exactly as a plain segment of
+encapsulated. Each inner segment (TCP, or from release 4.0 also UDP) is then built exactly as a plain segment of
 the same template would be, with both inner checksums, and is wrapped in outer
 Ethernet, IPv4, UDP and VXLAN headers of 50 bytes (14 + 20 + 8 + 8). The outer
 header carries no VLAN tag, and its IPv4 header has no options. The outer bytes
@@ -599,7 +618,8 @@ at most). A long send can be cut into more segments than on a plain flow, and
 then it takes more frames and more wire bytes (a 65,536-byte send at an MSS of
 1,460 takes 47 frames instead of 45 and 3.6 % more wire bytes, Rates, sizes and
 margins, section Encapsulated sends). The smallest encapsulated frame is
-50 + 54 + 1 = 105 bytes, so an encapsulated frame is never padded.
+50 + 54 + 1 = 105 bytes for a TCP flow and 50 + 42 + 1 = 93 bytes for a UDP flow
+of release 4.0, so an encapsulated frame is never padded.
 
 The outer IPv4 packet of a full segment is header length + MSS − 14 bytes. With a
 54-byte inner header and an MSS of 1,460 it is 36 + 54 + 1,410 = 1,500 bytes. For
@@ -917,7 +937,12 @@ are not used for a UDP flow. The fields, the header layout and the legal
 template are given in the Interface of the segmentation offload card, sections
 Flow template and UDP flows.
 
-The smallest legal header of a UDP flow is 42 bytes (IPv4 without a VLAN tag),
+The header of a UDP flow must end exactly after the UDP header. Its length
+must equal 14 + IHL × 4 + 8 for IPv4, with IHL taken from header byte 14, or
+14 + 40 + 8 = 62 for IPv6, each 4 bytes more with a VLAN tag (IHL from byte
+18), and a send whose template breaks this is rejected (result 3). An IPv4
+header without options therefore needs 42 bytes (46 tagged) and an IPv6 header
+62 (66 tagged). The smallest legal header of a UDP flow is thus 42 bytes,
 against 54 for TCP, and the frame limit of release 3.0 applies unchanged, so an
 IPv4 flow can use an MSS of up to 8,972 and an IPv6 flow up to 8,952. A datagram
 of fewer than 18 payload bytes over IPv4 without a VLAN tag makes a frame
@@ -927,17 +952,28 @@ one-byte payload gives a 43-byte frame, sent as 60 bytes).
 A flow that sets bits 10 and 11 is an encapsulated UDP flow. Its inner
 datagrams are cut at the MSS less 50 and wrapped in the outer Ethernet, IPv4,
 UDP and VXLAN headers of the field upgrade, with the same outer fields and
-rules (section Encapsulated flows).
+rules (section Encapsulated flows). Its smallest frame is 50 + 42 + 1 = 93
+bytes, which is never padded.
 
 TCP, UDP and encapsulated flows of both kinds run side by side on every port.
 Bit 11 is copied into the send context with the rest of the template when a
 send starts, so a rewrite between TCP and UDP follows the rule for bit 10: it
 changes only the sends that start after the write has retired, and you wait
-for the statuses of every earlier send on the flow before you change the bit.
+for the statuses of every earlier send on the flow, with transmit enabled,
+before you change the bit.
 
 The receive path is that of release 3.0, which already checks UDP checksums.
-The rates of UDP sends, and the smallest MSS at which a port keeps line rate,
-are derived in Rates, sizes and margins, section UDP sends.
+
+The rate requirements of the card (line rate at an MSS of 1,460 with fragments
+of 256 bytes or more, and 70 % with 64-byte fragments) are TCP requirements.
+For UDP flows release 4.0 targets line rate at a template MSS of 1,316 and
+above, over IPv4 and IPv6, plain, tagged and encapsulated, and it targets line
+rate down to an MSS of 188 (one transport-stream packet a datagram) over IPv4.
+The smallest MSS at which every port keeps line rate is measured by the long
+case ``long_udp_smallest_mss``, and the release record states it. UDP sends of
+64-byte fragments are not a target of this release and are not measured unless
+a run says so. The figures are derived in Rates, sizes and margins, section UDP
+sends.
 
 Fallback
 ~~~~~~~~

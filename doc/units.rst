@@ -270,6 +270,9 @@ to the MAC and the send result.
    * - ``port_flush``, ``link_down_pulse``, ``segmenter_idle``
      - in, in, out
      - Abort and drain
+   * - ``transmit_enable``, ``tx_drop``
+     - in, out
+     - PORT_CONTROL bit 0, and the cut of a copy of an aborted send to the MAC
 
 When ``context.outer`` is set, the segmenter puts the payload at slot byte
 header length + 50, behind the outer header, and cuts segments at MSS − 50. It
@@ -278,10 +281,13 @@ needs nothing else of the segmenter.
 
 The segmenter also takes ``transmit_enable`` (PORT_CONTROL bit 0, core
 domain). When the port's sends are aborted (``port_flush`` or
-``link_down_pulse``) while the bit is clear, a copy that has begun but not
-ended is cut. The segmenter pulses ``tx_drop`` to the MAC, the frame counts
-neither in the status's segments nor in FRAMES_SENT and BYTES_SENT, and its
-send ends with an aborted status.
+``link_down_pulse``) while a copy to the MAC has begun but not ended, the
+segmenter sets a flag (copy of an aborted send) that stays set until that copy
+ends. In every cycle in which the flag is set and the bit is clear, it cuts the
+copy and pulses ``tx_drop`` to the MAC, whether the bit was cleared before or
+after the abort. The frame then counts neither in the status's segments nor in
+FRAMES_SENT and BYTES_SENT, and its send ends with an aborted status. A copy
+made while the flag is clear is never cut.
 
 header_generator
 ----------------
@@ -331,9 +337,10 @@ place of the data offset, and a folded result of ``0x0000`` is written as
 ``0xFFFF``. The IP lengths use 8 in place of the TCP header length. The pass
 writes exactly ``ceil(header length / 4)`` slot words, the last one masked, so
 that a header shorter than 56 bytes never writes over payload. The floor of 14
-words applies only to the copy into the send context. A template is legal from
-a header length of 42 when bit 11 is set, and bits 15:12 and 31:30 stay
-reserved.
+words applies only to the copy into the send context. When bit 11 is set, a
+template is legal only when its header length is 42 to 188 and equals the UDP
+header's offset plus 8 (14 or 18, plus IHL × 4 from header byte 14 or 18 for
+IPv4 or 40 for IPv6, plus 8), and bits 15:12 and 31:30 stay reserved.
 
 sram_controller
 ---------------
