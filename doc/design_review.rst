@@ -18,9 +18,11 @@ specification while writing it. Rows 65 and 66 were found by the unit
 testbenches of release 3.0, row 67 while wiring receive enable, and row 68 in
 the long jumbo cases. Row 69 comes from the seed sweep of release 3.0's first
 full release run, row 70 from the review of a floorplan change proposed to fix
-it, and row 71 from that review's reading of the RTL fix. Every
-fault but row 67 is fixed in the design and no requirement was eased, and a row whose fix
-falls short says so. A test
+it, and row 71 from that review's reading of the RTL fix. Rows 72 to 79 come
+from the review of the release 4.0 specification (UDP flows and transmit
+enable) before its RTL was written, and their fixes are in the specification
+only. Every other fault but row 67 is fixed in the design and no requirement
+was eased, and a row whose fix falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
 testbench, and a row whose test does not exist yet says so.
 
@@ -815,3 +817,105 @@ testbench, and a row whose test does not exist yet says so.
        tried with short gaps.
      - ``tb_mac`` receive phases with short gaps, and
        ``tests/unit/mac/closing_mutants.sh`` (``runs/checks.md``).
+   * - 72
+     - Transmit enable is set, and a port's transmit FIFO holds ten
+       1,514-byte frames (3,790 words), one on the wire, while the copy of a
+       9,014-byte segment (2,254 words) of the next send has written the 306
+       free words and waits. A link loss or a flush aborts that send, and you
+       then clear the bit. The frame on the wire ends, the copy still needs
+       1,569 words that never come free, and the abort never ends, so the port
+       is never released. The specification cut only a copy that was running
+       when the abort came with the bit clear.
+     - High
+     - A copy that belongs to an aborted send and has begun but not ended is
+       cut in any cycle in which the bit is clear, until the copy ends. The
+       segmenter keeps a flag from the abort to the end of the copy and pulses
+       ``tx_drop`` while the flag is set and the bit is clear. Other copies are
+       never cut. Link loss is added to the collision row and to Stopping a
+       port.
+     - ``txen_clear_after_abort``, and the other ``txen_*`` cases with a flush
+       and a link loss while the bit is clear. No test exists yet.
+   * - 73
+     - The specification made line rate at an MSS of 188 a requirement of UDP
+       flows and said nothing of the requirements' 256-byte and 64-byte
+       fragment cases for UDP. One 64-byte fragment behind a 42-byte IPv4 UDP
+       header is a 106-byte frame of 130 wire bytes, which at 70 % of line rate
+       leaves 111 core cycles a send, below the 120 within which each port
+       stage finishes a send.
+     - Medium
+     - The rate requirements are stated as TCP requirements. Release 4.0
+       targets line rate for UDP at a template MSS of 1,316 and above (IPv4 and
+       IPv6, plain, tagged and encapsulated) and down to 188, and measures the
+       smallest line-rate MSS. The 111-cycle bound is stated as derived, and UDP
+       sends of 64-byte fragments are not a target and not measured. The
+       smallest inner MSS of encapsulated UDP flows is derived, not measured.
+     - ``long_udp_smallest_mss`` and the long UDP rate cases. No test exists
+       yet.
+   * - 74
+     - With transmit enable clear, a 65,536-byte send at an MSS of 1,460 makes
+       45 frames (67,966 bytes), of which only the first 16 KB fit the
+       transmit FIFO, so its status waits for the bit. A host that waits for
+       that status before it changes bit 10 or 11 of the flow, as the rewrite
+       rule asked, waits for ever.
+     - Medium
+     - The specification says that statuses of sends whose frames do not fit
+       the FIFO wait for the bit, that you must not wait for a status while the
+       bit is clear, and that you change bits 10 and 11 with transmit enabled.
+       A port stopped with reads in flight does not trip the read timeout.
+     - A ``txen_*`` case with a send larger than the FIFO while the bit is
+       clear. No test exists yet.
+   * - 75
+     - An IPv6 UDP template with a header length of 42 was legal, because only
+       the range 42 to 188 was checked. The UDP header belongs at bytes 54 to
+       61, so the card wrote the UDP length and checksum over payload bytes and
+       sent a datagram with no UDP header.
+     - Low to medium
+     - A UDP send is rejected (result 3) unless its header length is exactly
+       the UDP header's offset plus 8: 42 for IPv4 without options (46
+       tagged), 14 + IHL × 4 + 8 in general, and 62 for IPv6 (66 tagged). The
+       42 to 188 range stays as the outer bound. TCP keeps the rule of release
+       3.0, so an IPv6 TCP template of 54 to 73 bytes is still legal and sends
+       broken frames, which stays a known issue.
+     - ``udp_short_header`` and ``header_generator_tb``. No test exists yet.
+   * - 76
+     - The UDP section said that the host-to-card load rises by at most
+       0.15 %, the share of the jumbo send. One 256-byte fragment behind a
+       42-byte header is 322 wire bytes against 334, so its load rises from
+       4.02 to 4.17 Gb/s, and sixteen 258-byte fragments at 7 mod 8 in one
+       4,170-byte frame take 4.56 Gb/s (91.3 %).
+     - Low
+     - Rates, sizes and margins gives the UDP loads (4.17, 4.51 and
+       4.56 Gb/s), all within the 5.0 Gb/s of the link.
+     - The derivation in Rates, sizes and margins, section UDP sends. No long
+       case loads the link with these UDP sends yet.
+   * - 77
+     - A 65,536-byte send at an MSS of 1 has 65,536 segments, which the 16-bit
+       segment count of the status word reads as 0.
+     - Low
+     - The interface states that the count is modulo 65,536.
+     - No test exists yet, and none is planned in CI, because such a send takes
+       about 44 ms on the wire.
+   * - 78
+     - The field upgrade's text still said that encapsulated flows carry inner
+       TCP segments and that the smallest encapsulated frame is 105 bytes, where
+       an encapsulated UDP flow's is 50 + 42 + 1 = 93 bytes. The collision row
+       for transmit enable did not name the cut frame and its aborted send, and
+       Stopping a port left out link loss.
+     - Low
+     - The text says inner TCP or UDP segments and 93 bytes (never padded). The
+       collision rows name the cut frame, its aborted send, a gtx reset and a
+       core reset, and Stopping a port covers link loss.
+     - A ``udp_*`` case with the smallest encapsulated UDP frame and the
+       ``txen_*`` cases. No test exists yet.
+   * - 79
+     - The flush that you cause through PHY_RESET relies on a PHY in reset
+       stopping RXC, which no board or PHY figure supports, and the transmit
+       enable bounds were counted from PORT_CONTROL, which a testbench at the
+       pins cannot see.
+     - Low
+     - The stopped RXC is marked as an assumption about the PHY, whose data
+       sheet has not been checked. Both bounds (0.5 µs) are counted from the
+       end of the register write packet's trailer at the card's link receive
+       pins.
+     - The ``txen_*`` cases, which measure both bounds at the pins. No test
+       exists yet.
