@@ -101,11 +101,12 @@ struct TemplateState {
   bool ipv6 = false;
   bool vlan = false;
   bool encapsulate = false;
+  bool udp = false;
   std::vector<uint8_t> outer;
   std::map<unsigned, uint32_t> overrides;
 
   Template build() const {
-    Template flow_template = make_template(header, uint16_t(mss), ipv6, vlan);
+    Template flow_template = make_template(header, uint16_t(mss), ipv6, vlan, udp);
     for (size_t k = 0; k < outer.size(); ++k) flow_template.words[48 + k / 4] |= uint32_t(outer[k]) << (8 * (k % 4));
     if (encapsulate) flow_template.words[0] |= 1u << 10;
     if (header_length) flow_template.words[0] = (flow_template.words[0] & ~0xFFu) | *header_length;
@@ -190,6 +191,9 @@ CaseFile read_case(std::istream& input) {
     } else if (keyword == "encapsulate") {
       reader.need(1);
       state.encapsulate = reader.number(1, 1);
+    } else if (keyword == "udp") {
+      reader.need(1);
+      state.udp = reader.number(1, 1);
     } else if (keyword == "outer") {
       state.outer = reader.hex_bytes(1);
       if (state.outer.size() > 52) reader.fail("outer header longer than 52 bytes");
@@ -201,8 +205,10 @@ CaseFile read_case(std::istream& input) {
         image = Image::Upgrade;
       } else if (reader.tokens[1] == "jumbo") {
         image = Image::Jumbo;
+      } else if (reader.tokens[1] == "udp") {
+        image = Image::Udp;
       } else {
-        reader.fail("image takes shipping, upgrade or jumbo");
+        reader.fail("image takes shipping, upgrade, jumbo or udp");
       }
     } else if (keyword == "template_word") {
       reader.need(2);

@@ -9,6 +9,7 @@ namespace tso {
 namespace {
 
 constexpr unsigned kMinimumHeader = 54;
+constexpr unsigned kMinimumUdpHeader = 42;
 constexpr unsigned kMaximumHeader = 188;
 constexpr unsigned kMaximumFrame = 2044;
 constexpr unsigned kJumboFrame = 9018;
@@ -21,7 +22,10 @@ constexpr unsigned kOuterIpStart = 14;
 constexpr unsigned kOuterUdpStart = 34;
 constexpr uint32_t kVlanBit = 1u << 9;
 constexpr uint32_t kEncapsulateBit = 1u << 10;
-constexpr uint32_t kReservedBits = 0xC000F800u;
+constexpr uint32_t kUdpBit = 1u << 11;
+constexpr uint32_t kReservedBits = 0xC000F000u;
+constexpr unsigned kTcpHeader = 20;
+constexpr unsigned kUdpHeader = 8;
 constexpr uint32_t kMaximumSend = 65536;
 constexpr unsigned kMaximumFragments = 16;
 constexpr uint8_t kPush = 0x08;
@@ -61,14 +65,14 @@ uint16_t fold(uint32_t sum) {
 struct Layout {
   unsigned ip_start;
   unsigned ip_length;
-  unsigned tcp_start;
+  unsigned l4_start;
 };
 
 Layout header_layout(const std::vector<uint8_t>& header, bool ipv6, bool vlan) {
   Layout layout;
   layout.ip_start = vlan ? 18 : 14;
   layout.ip_length = ipv6 ? 40 : 4 * (header[layout.ip_start] & 0x0F);
-  layout.tcp_start = layout.ip_start + layout.ip_length;
+  layout.l4_start = layout.ip_start + layout.ip_length;
   return layout;
 }
 
@@ -148,15 +152,27 @@ bool template_encapsulated(const Template& flow_template, Image image) {
   return image != Image::Shipping && (flow_template.words[0] & kEncapsulateBit);
 }
 
-// Bit 10 is reserved in the shipping image, so a fallen-back board rejects an encapsulated flow.
+bool template_udp(const Template& flow_template, Image image) {
+  return image >= Image::Udp && (flow_template.words[0] & kUdpBit);
+}
+
+unsigned template_minimum_header(const Template& flow_template, Image image) {
+  return template_udp(flow_template, image) ? kMinimumUdpHeader : kMinimumHeader;
+}
+
+// Bit 10 is reserved in the shipping image and bit 11 before release 4.0, so that a fallen-back
+// board rejects a flow written for a later image.
 uint32_t template_reserved_bits(Image image) {
-  return image == Image::Shipping ? kReservedBits | kEncapsulateBit : kReservedBits;
+  uint32_t reserved = kReservedBits;
+  if (image == Image::Shipping) reserved |= kEncapsulateBit;
+  if (image < Image::Udp) reserved |= kUdpBit;
+  return reserved;
 }
 
 // Largest header length plus MSS, the frame without FCS. The jumbo limit keeps the IP packet
 // within 9,000 bytes, so it is 4 bytes higher with a VLAN tag.
 unsigned template_limit(Image image, bool vlan) {
-  if (image != Image::Jumbo) return kMaximumFrame;
+  if (image < Image::Jumbo) return kMaximumFrame;
   return vlan ? kJumboFrame : kJumboUntagged;
 }
 
@@ -189,12 +205,12 @@ std::vector<uint8_t> template_header(const Template& flow_template) {
   return header;
 }
 
-// A header too short for its own IP and TCP headers is refused as well, because the per-segment
-// fields would otherwise land in the payload.
+// A header too short for its own IP and TCP or UDP headers is refused as well, because the
+// per-segment fields would otherwise land in the payload.
 bool template_legal(const Template& flow_template, Image image) {
   unsigned header_length = template_header_length(flow_template);
   unsigned mss = template_mss(flow_template);
-  if (header_length < kMinimumHeader || header_length > kMaximumHeader) return false;
+  if (header_length < template_minimum_header(flow_template, image) || header_length > kMaximumHeader) return false;
   if (mss == 0 || header_length + mss > template_limit(image, template_vlan(flow_template))) return false;
   if (flow_template.words[0] & template_reserved_bits(image)) return false;
   if (template_encapsulated(flow_template, image) && (flow_template.words[0] & kVlanBit)) return false;
@@ -202,21 +218,24 @@ bool template_legal(const Template& flow_template, Image image) {
 
   std::vector<uint8_t> header = template_header(flow_template);
   Layout layout = header_layout(header, template_ipv6(flow_template), template_vlan(flow_template));
-  return layout.ip_length >= 20 && layout.tcp_start + 20 <= header_length;
+  unsigned l4_header = template_udp(flow_template, image) ? kUdpHeader : kTcpHeader;
+  return layout.ip_length >= 20 && layout.l4_start + l4_header <= header_length;
 }
 
-Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan) {
+Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan, bool udp) {
   if (header.size() > 255) throw std::invalid_argument("header length field is 8 bits");
 
   Template flow_template;
   flow_template.words[0] = uint32_t(header.size()) | uint32_t(ipv6) << 8 | uint32_t(vlan) << 9 |
-                           uint32_t(mss & 0x3FFF) << 16;
+                           uint32_t(udp) << 11 | uint32_t(mss & 0x3FFF) << 16;
   for (size_t k = 0; k < std::min<size_t>(header.size(), kMaximumHeader); ++k)
     flow_template.words[1 + k / 4] |= uint32_t(header[k]) << (8 * (k % 4));
   return flow_template;
 }
 
 std::vector<uint8_t> build_header(const FlowHeader& flow) {
+  if (flow.udp && !flow.tcp_options.empty()) throw std::invalid_argument("a UDP flow has no TCP options");
+  const uint8_t protocol = flow.udp ? 17 : 6;
   std::vector<uint8_t> header(flow.destination_mac.begin(), flow.destination_mac.end());
   header.insert(header.end(), flow.source_mac.begin(), flow.source_mac.end());
 
@@ -230,7 +249,7 @@ std::vector<uint8_t> build_header(const FlowHeader& flow) {
     header.insert(header.end(), {0x86, 0xDD});
     uint32_t first = 6u << 28 | uint32_t(flow.traffic_class) << 20 | (flow.flow_label & 0xFFFFF);
     header.insert(header.end(), {uint8_t(first >> 24), uint8_t(first >> 16), uint8_t(first >> 8),
-                                 uint8_t(first), 0, 0, 6, flow.hop_limit});
+                                 uint8_t(first), 0, 0, protocol, flow.hop_limit});
     header.insert(header.end(), flow.ipv6_source.begin(), flow.ipv6_source.end());
     header.insert(header.end(), flow.ipv6_destination.begin(), flow.ipv6_destination.end());
   } else {
@@ -238,10 +257,17 @@ std::vector<uint8_t> build_header(const FlowHeader& flow) {
     options.resize((options.size() + 3) / 4 * 4, 0);
     header.insert(header.end(), {0x08, 0x00});
     header.insert(header.end(), {uint8_t(0x40 | (5 + options.size() / 4)), flow.traffic_class, 0, 0, 0, 0,
-                                 0x40, 0x00, flow.hop_limit, 6, 0, 0});
+                                 0x40, 0x00, flow.hop_limit, protocol, 0, 0});
     header.insert(header.end(), flow.ipv4_source.begin(), flow.ipv4_source.end());
     header.insert(header.end(), flow.ipv4_destination.begin(), flow.ipv4_destination.end());
     header.insert(header.end(), options.begin(), options.end());
+  }
+
+  // UDP header
+  if (flow.udp) {
+    header.insert(header.end(), {uint8_t(flow.source_port >> 8), uint8_t(flow.source_port),
+                                 uint8_t(flow.destination_port >> 8), uint8_t(flow.destination_port), 0, 0, 0, 0});
+    return header;
   }
 
   // TCP header
@@ -269,7 +295,7 @@ std::vector<uint8_t> build_outer_header(const OuterHeader& outer) {
 }
 
 Template make_template(const FlowHeader& flow) {
-  Template flow_template = make_template(build_header(flow), flow.mss, flow.ipv6, flow.vlan);
+  Template flow_template = make_template(build_header(flow), flow.mss, flow.ipv6, flow.vlan, flow.udp);
   if (flow.encapsulated) set_outer_header(flow_template, build_outer_header(flow.outer));
   return flow_template;
 }
@@ -294,8 +320,9 @@ Status segment_send(const Descriptor& descriptor, const Template& flow_template,
   const bool encapsulated = template_encapsulated(flow_template, image);
   const std::vector<uint8_t> outer = template_outer_header(flow_template);
   const bool ipv6 = template_ipv6(flow_template);
+  const bool udp = template_udp(flow_template, image);
   const Layout layout = header_layout(header, ipv6, template_vlan(flow_template));
-  const unsigned tcp_header_length = header_length - layout.tcp_start;
+  const unsigned l4_header_length = header_length - layout.l4_start;
   const uint32_t count = (descriptor.total_length + mss - 1) / mss;
 
   for (uint32_t k = 0; k < count; ++k) {
@@ -307,27 +334,40 @@ Status segment_send(const Descriptor& descriptor, const Template& flow_template,
     frame.insert(frame.end(), payload.begin() + offset, payload.begin() + offset + length);
 
     // IP fields
+    const uint32_t l4_length = l4_header_length + length;
     if (ipv6) {
-      put16(frame, layout.ip_start + 4, tcp_header_length + length);
+      put16(frame, layout.ip_start + 4, l4_length);
     } else {
-      put16(frame, layout.ip_start + 2, layout.ip_length + tcp_header_length + length);
+      put16(frame, layout.ip_start + 2, layout.ip_length + l4_length);
       put16(frame, layout.ip_start + 4, (descriptor.ip_id + k) & 0xFFFF);
       put16(frame, layout.ip_start + 10, 0);
-      uint32_t sum = add_bytes(0, frame, layout.ip_start, layout.tcp_start);
+      uint32_t sum = add_bytes(0, frame, layout.ip_start, layout.l4_start);
       put16(frame, layout.ip_start + 10, uint16_t(~fold(sum)));
     }
 
+    // UDP fields
+    if (udp) {
+      put16(frame, layout.l4_start + 4, l4_length);
+      put16(frame, layout.l4_start + 6, 0);
+      uint32_t sum = pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 17);
+      uint16_t checksum = uint16_t(~fold(add_bytes(sum, frame, layout.l4_start, frame.size())));
+
+      // A computed zero goes out as 0xFFFF, because zero means no checksum over IPv4.
+      put16(frame, layout.l4_start + 6, checksum == 0 ? 0xFFFF : checksum);
+
     // TCP fields
-    uint8_t flags = descriptor.tcp_flags;
-    if (!last) flags &= uint8_t(~(kPush | kFinish));
-    put32(frame, layout.tcp_start + 4, descriptor.sequence + offset);
-    put32(frame, layout.tcp_start + 8, descriptor.acknowledge);
-    frame[layout.tcp_start + 13] = flags;
-    put16(frame, layout.tcp_start + 14, descriptor.window);
-    put16(frame, layout.tcp_start + 16, 0);
-    uint32_t sum = pseudo_header_sum(frame, layout.ip_start, ipv6, tcp_header_length + length, 6);
-    sum = add_bytes(sum, frame, layout.tcp_start, frame.size());
-    put16(frame, layout.tcp_start + 16, uint16_t(~fold(sum)));
+    } else {
+      uint8_t flags = descriptor.tcp_flags;
+      if (!last) flags &= uint8_t(~(kPush | kFinish));
+      put32(frame, layout.l4_start + 4, descriptor.sequence + offset);
+      put32(frame, layout.l4_start + 8, descriptor.acknowledge);
+      frame[layout.l4_start + 13] = flags;
+      put16(frame, layout.l4_start + 14, descriptor.window);
+      put16(frame, layout.l4_start + 16, 0);
+      uint32_t sum = pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 6);
+      sum = add_bytes(sum, frame, layout.l4_start, frame.size());
+      put16(frame, layout.l4_start + 16, uint16_t(~fold(sum)));
+    }
 
     // outer headers
     if (encapsulated) {
@@ -411,7 +451,7 @@ ReceiveCheck check_frame(const std::vector<uint8_t>& frame) {
 }
 
 // received-frame delivery
-unsigned receive_limit(Image image) { return image == Image::Jumbo ? kJumboFrame : kMaximumReceive; }
+unsigned receive_limit(Image image) { return image >= Image::Jumbo ? kJumboFrame : kMaximumReceive; }
 
 // A frame goes to the host in packets of up to 2,040 bytes (255 payload words), each header
 // repeating the port, length and check result with the packet index and a more bit.
@@ -438,7 +478,7 @@ std::vector<ReceivePacket> receive_packets(unsigned port, size_t length, uint8_t
 Reception receive_frame(unsigned port, const std::vector<uint8_t>& frame, bool fcs_good, Image image) {
   Reception reception{Delivery::Delivered, {}, {}};
   if (frame.size() > receive_limit(image)) {
-    reception.delivery = image == Image::Jumbo ? Delivery::Oversize : Delivery::TooLong;
+    reception.delivery = image >= Image::Jumbo ? Delivery::Oversize : Delivery::TooLong;
     return reception;
   }
   if (!fcs_good || frame.size() < kRuntFrame) {

@@ -31,8 +31,9 @@ struct Template {
 enum class Result : uint8_t { Done = 1, Aborted = 2, Rejected = 3 };
 
 // The value is VERSION bits 31:16 of the image. Bit 10 of the control word is reserved in Shipping.
-// Jumbo keeps every rule of Upgrade and raises the frame limits both ways.
-enum class Image : uint8_t { Shipping = 1, Upgrade = 2, Jumbo = 3 };
+// Jumbo keeps every rule of Upgrade and raises the frame limits both ways. Udp keeps every rule of
+// Jumbo and defines bit 11, which the earlier images reserve.
+enum class Image : uint8_t { Shipping = 1, Upgrade = 2, Jumbo = 3, Udp = 4 };
 
 struct Status {
   Result result;
@@ -82,6 +83,7 @@ struct FlowHeader {
   uint16_t source_port = 0;
   uint16_t destination_port = 0;
   std::vector<uint8_t> tcp_options;
+  bool udp = false;
   uint16_t mss = 1460;
   bool encapsulated = false;
   OuterHeader outer;
@@ -91,12 +93,14 @@ std::vector<uint8_t> build_header(const FlowHeader& flow);
 std::vector<uint8_t> build_outer_header(const OuterHeader& outer);
 void set_outer_header(Template& flow_template, const std::vector<uint8_t>& outer);
 Template make_template(const FlowHeader& flow);
-Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan);
+Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan, bool udp = false);
 unsigned template_header_length(const Template& flow_template);
 unsigned template_mss(const Template& flow_template);
 bool template_ipv6(const Template& flow_template);
 bool template_vlan(const Template& flow_template);
 bool template_encapsulated(const Template& flow_template, Image image);
+bool template_udp(const Template& flow_template, Image image);
+unsigned template_minimum_header(const Template& flow_template, Image image);
 unsigned template_inner_mss(const Template& flow_template, Image image);
 std::vector<uint8_t> template_header(const Template& flow_template);
 std::vector<uint8_t> template_outer_header(const Template& flow_template);
