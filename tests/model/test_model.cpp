@@ -526,10 +526,11 @@ std::string check_reception(std::mt19937_64& random, unsigned length) {
   unsigned port = pick(0, 3);
   bool fcs_good = pick(0, 3) != 0;
 
-  for (tso::Image image : {tso::Image::Shipping, tso::Image::Upgrade, tso::Image::Jumbo}) {
+  for (tso::Image image : {tso::Image::Shipping, tso::Image::Upgrade, tso::Image::Jumbo, tso::Image::Udp}) {
     tso::Reception reception = tso::receive_frame(port, frame, fcs_good, image);
-    unsigned limit = image == tso::Image::Jumbo ? 9018 : 1522;
-    tso::Delivery wanted = length > limit ? (image == tso::Image::Jumbo ? tso::Delivery::Oversize : tso::Delivery::TooLong)
+    bool jumbo = image == tso::Image::Jumbo || image == tso::Image::Udp;
+    unsigned limit = jumbo ? 9018 : 1522;
+    tso::Delivery wanted = length > limit ? (jumbo ? tso::Delivery::Oversize : tso::Delivery::TooLong)
                                           : fcs_good && length >= 60 ? tso::Delivery::Delivered : tso::Delivery::FcsError;
     if (reception.delivery != wanted) return std::to_string(length) + " bytes: delivery " + tso::delivery_name(reception.delivery);
     if (wanted != tso::Delivery::Delivered) {
@@ -629,6 +630,493 @@ void run_descriptor_round_trip() {
   report(detail.empty(), "descriptor round trip (500)", detail);
 }
 
+
+// UDP flows in release 4.0, worked by hand. Each frame is written out without its FCS, which is
+// judged by the CRC-32 residue, and its checksums are summed again here as a check on the typing.
+std::vector<uint8_t> from_hex(const std::string& text) {
+  std::vector<uint8_t> bytes;
+  std::string digits;
+  for (char c : text)
+    if (c != ' ') digits += c;
+  for (size_t i = 0; i + 1 < digits.size(); i += 2) bytes.push_back(uint8_t(std::stoul(digits.substr(i, 2), nullptr, 16)));
+  return bytes;
+}
+
+unsigned word_at(const std::vector<uint8_t>& bytes, size_t at) { return unsigned(bytes[at]) << 8 | bytes[at + 1]; }
+
+uint32_t word_sum(const std::vector<uint8_t>& bytes, size_t begin, size_t end, uint32_t sum = 0) {
+  for (size_t i = begin; i < end; i += 2) sum += unsigned(bytes[i]) << 8 | (i + 1 < end ? bytes[i + 1] : 0);
+  return sum;
+}
+
+unsigned folded(uint32_t sum) {
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  return sum;
+}
+
+// Both checksums of a frame without FCS sum to 0xFFFF, and the UDP checksum field is never zero.
+std::string udp_sums(const std::vector<uint8_t>& frame, bool ipv6, bool vlan, size_t inner = 0) {
+  size_t ip = inner + (vlan ? 18 : 14);
+  size_t udp = ip + (ipv6 ? 40 : 4 * (frame[ip] & 0x0F));
+  unsigned udp_length = word_at(frame, udp + 4);
+  uint32_t pseudo = ipv6 ? word_sum(frame, ip + 8, ip + 40) : word_sum(frame, ip + 12, ip + 20);
+  if (!ipv6 && folded(word_sum(frame, ip, udp)) != 0xFFFF) return "IPv4 header sum";
+  if (folded(word_sum(frame, udp, udp + udp_length, pseudo + udp_length + 17)) != 0xFFFF) return "UDP sum";
+  if (word_at(frame, udp + 6) == 0) return "UDP checksum field of zero";
+  return "";
+}
+
+void check_hand_send(const std::string& name, const tso::Template& flow_template, const tso::Descriptor& descriptor,
+                     const tso::Memory& memory, const std::vector<std::string>& expected, bool ipv6, bool vlan,
+                     bool encapsulated = false) {
+  std::vector<std::vector<uint8_t>> frames;
+  tso::Status status = tso::segment_send(descriptor, flow_template, memory, frames, tso::Image::Udp);
+  report(status.result == tso::Result::Done && status.segments == expected.size() && frames.size() == expected.size(),
+         name + " status", std::string(tso::result_name(status.result)) + " " + std::to_string(status.segments));
+
+  for (size_t k = 0; k < expected.size() && k < frames.size(); ++k) {
+    std::string test = name + " frame " + std::to_string(k);
+    std::vector<uint8_t> wanted = from_hex(expected[k]);
+    std::string typing = udp_sums(wanted, ipv6, vlan, encapsulated ? 50 : 0);
+    if (!typing.empty()) {
+      report(false, test, "expected frame fails its own " + typing);
+      continue;
+    }
+    std::vector<uint8_t> body(frames[k].begin(), frames[k].end() - std::min<size_t>(4, frames[k].size()));
+    std::string detail = first_difference(body, wanted);
+    if (detail.empty() && tso::ethernet_fcs(frames[k].data(), frames[k].size()) != 0x2144DF1C) detail = "FCS residue";
+    report(detail.empty(), test, detail);
+  }
+}
+
+// The low byte of the address, so that a fragment at 0x1001 reads 01, 02, 03 and so on.
+uint8_t address_byte(uint64_t address) { return uint8_t(address); }
+
+tso::Descriptor one_fragment(uint16_t send_id, uint16_t ip_id, uint64_t address, uint32_t length) {
+  tso::Descriptor descriptor;
+  descriptor.send_id = send_id;
+  descriptor.flow = 40;
+  descriptor.ip_id = ip_id;
+  descriptor.total_length = length;
+  descriptor.fragments.push_back({address, length});
+  return descriptor;
+}
+
+// The card writes the IPv4 total length, identification and checksum and the UDP length and
+// checksum, so the template carries other values there. Sequence, acknowledgement, window and
+// flags are set to show that a UDP flow does not use them.
+void run_udp_ipv4() {
+  std::vector<uint8_t> header = from_hex("020000000002 020000000001 0800 4500ffff12344000 40115555 c0a80001 c0a80002 1388 1389 abcd ef01");
+  tso::Template flow_template = tso::make_template(header, 24, false, false, true);
+  tso::Descriptor descriptor = one_fragment(0x0101, 0xFFFF, 0x1001, 40);
+  descriptor.sequence = 0x11223344;
+  descriptor.acknowledge = 0x55667788;
+  descriptor.window = 0x99AA;
+  descriptor.tcp_flags = 0x19;
+
+  // Segment 0, 24 bytes 01 to 18: total length 52 (0x34), identification 0xffff.
+  //   IPv4 words 4500 0034 ffff 4000 4011 0000 c0a8 0001 c0a8 0002 = 0x34697, folded 0x469a, checksum 0xb965
+  //   pseudo-header c0a8 0001 c0a8 0002 0011 0020 = 0x18184, UDP header and payload 0xb7cd
+  //   total 0x23951, folded 0x3953, checksum 0xc6ac
+  // Segment 1, 16 bytes 19 to 28: total length 44 (0x2c), identification 0x0000, padded to 60.
+  //   IPv4 words sum 0x24690, folded 0x4692, checksum 0xb96d
+  //   pseudo-header 0x1817c with UDP length 0x18, UDP header and payload 0x12831
+  //   total 0x2a9ad, folded 0xa9af, checksum 0x5650
+  std::vector<std::string> expected = {
+      "020000000002 020000000001 0800 45000034ffff40004011b965c0a80001c0a80002 138813890020c6ac"
+      " 0102030405060708090a0b0c0d0e0f101112131415161718",
+      "020000000002 020000000001 0800 4500002c000040004011b96dc0a80001c0a80002 1388138900185650"
+      " 191a1b1c1d1e1f202122232425262728 0000",
+  };
+  check_hand_send("udp ipv4", flow_template, descriptor, address_byte, expected, false, false);
+
+  // other TCP fields, same frames
+  tso::Descriptor other = descriptor;
+  other.sequence = 0;
+  other.acknowledge = 0xFFFFFFFF;
+  other.window = 0;
+  other.tcp_flags = 0xFF;
+  std::vector<std::vector<uint8_t>> first, second;
+  tso::segment_send(descriptor, flow_template, address_byte, first, tso::Image::Udp);
+  tso::segment_send(other, flow_template, address_byte, second, tso::Image::Udp);
+  report(!first.empty() && first == second, "udp ipv4 ignores sequence, acknowledgement, window and flags");
+}
+
+// IPv6 behind a VLAN tag, so the UDP header starts at byte 58 and the header is 66 bytes.
+void run_udp_ipv6() {
+  std::vector<uint8_t> header = from_hex(
+      "020000000002 020000000001 8100 2005 86dd 60000000 beef 11 40 20010db8000000000000000000000001"
+      " 20010db8000000000000000000000002 1389 2710 0102 0304");
+  tso::Template flow_template = tso::make_template(header, 16, true, true, true);
+  tso::Descriptor descriptor = one_fragment(0x0202, 7, 0x2000, 30);
+
+  // Segment 0, 16 bytes 00 to 0f: payload length and UDP length 24 (0x18).
+  //   pseudo-header: addresses 0x5b6e, length 0x0000 + 0x0018, next header 0x11, sum 0x5b9e
+  //   UDP header and payload 0x72f1, total 0xce8f, checksum 0x3170
+  // Segment 1, 14 bytes 10 to 1d: length 22 (0x16).
+  //   pseudo-header 0x5b9c, UDP header and payload 0xd550, total 0x130ec, folded 0x30ed, checksum 0xcf12
+  std::vector<std::string> expected = {
+      "020000000002 020000000001 8100 2005 86dd 60000000 0018 11 40 20010db8000000000000000000000001"
+      " 20010db8000000000000000000000002 1389 2710 0018 3170 000102030405060708090a0b0c0d0e0f",
+      "020000000002 020000000001 8100 2005 86dd 60000000 0016 11 40 20010db8000000000000000000000001"
+      " 20010db8000000000000000000000002 1389 2710 0016 cf12 101112131415161718191a1b1c1d",
+  };
+  check_hand_send("udp ipv6", flow_template, descriptor, address_byte, expected, true, true);
+}
+
+// Encapsulated UDP: MSS 80, so the inner datagrams carry 30 bytes each, and the outer fields are
+// those of release 2.0.
+void run_udp_encapsulated() {
+  std::vector<uint8_t> inner = from_hex("020000000004 020000000003 0800 45000000 00000000 40110000 c0a80101 c0a80102 0fa0 0fa1 00000000");
+  std::vector<uint8_t> outer = from_hex(
+      "02005e00000a 02005e00000b 0800 4500 0000 0000 4000 4011 0000 0a000001 0a000002 c000 12b5 0000 0000"
+      " 08000000 00006400");
+  tso::Template flow_template = tso::make_template(inner, 80, false, false, true);
+  tso::set_outer_header(flow_template, outer);
+  tso::Descriptor descriptor = one_fragment(0x0303, 0x0010, 0x3000, 50);
+
+  // Segment 0, 30 bytes 00 to 1d, inner frame 72 bytes.
+  //   inner IPv4: total length 58 (0x3a), words 0x208ae, folded 0x08b0, checksum 0xf74f
+  //   inner UDP: length 38 (0x26), pseudo-header 0x1838a, header and payload 0xf248,
+  //   total 0x275d2, folded 0x75d4, checksum 0x8a2b
+  //   outer IPv4: total length 36 + 72 = 108 (0x6c), identification 0x0010, words 0xd990, checksum 0x266f
+  //   outer UDP: length 16 + 72 = 88 (0x58), checksum zero
+  // Segment 1, 20 bytes 1e to 31, inner frame 62 bytes.
+  //   inner IPv4: total length 48 (0x30), words 0x208a5, folded 0x08a7, checksum 0xf758
+  //   inner UDP: length 28 (0x1c), pseudo-header 0x18380, header and payload 0x1a6ed,
+  //   total 0x32a6d, folded 0x2a70, checksum 0xd58f
+  //   outer IPv4: total length 98 (0x62), identification 0x0011, words 0xd987, checksum 0x2678
+  //   outer UDP: length 78 (0x4e)
+  std::vector<std::string> expected = {
+      "02005e00000a 02005e00000b 0800 4500006c001040004011266f0a0000010a000002 c00012b500580000 0800000000006400"
+      " 020000000004 020000000003 0800 4500003a001000004011f74fc0a80101c0a80102 0fa00fa100268a2b"
+      " 000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d",
+      "02005e00000a 02005e00000b 0800 4500006200114000401126780a0000010a000002 c00012b5004e0000 0800000000006400"
+      " 020000000004 020000000003 0800 45000030001100004011f758c0a80101c0a80102 0fa00fa1001cd58f"
+      " 1e1f202122232425262728292a2b2c2d2e2f3031",
+  };
+  check_hand_send("udp encapsulated", flow_template, descriptor, address_byte, expected, false, false, true);
+
+  // outer fields of release 2.0
+  std::vector<uint8_t> frame = from_hex(expected[0]);
+  uint32_t sum = word_sum(frame, 14, 34);
+  report(folded(sum) == 0xFFFF && word_at(frame, 40) == 0 && word_at(frame, 18) == 0x0010,
+         "udp encapsulated outer fields of the expected frame");
+}
+
+// The payload 41 42 162f makes the UDP sum fold to 0xffff, so the checksum computes to zero.
+//   pseudo-header c0a8 0001 c0a8 0002 0011 000c = 0x18170
+//   UDP 1388 1389 000c 0000 4142 162f = 0x7e8e, total 0x1fffe, folded 0xffff, checksum 0x0000
+// The frame carries 0xffff in its place. IPv4 total length 32 (0x20), identification 0x0200,
+// words 0x24884, folded 0x4886, checksum 0xb779.
+const char* const kPlainUdpHeader = "020000000002 020000000001 0800 4500000000004000 40110000 c0a80001 c0a80002 1388 1389 00000000";
+
+void run_udp_zero_checksum() {
+  tso::Template flow_template = tso::make_template(from_hex(kPlainUdpHeader), 1460, false, false, true);
+  tso::Descriptor descriptor = one_fragment(0x0404, 0x0200, 0x4000, 4);
+  auto memory = [](uint64_t address) -> uint8_t {
+    static const uint8_t payload[] = {0x41, 0x42, 0x16, 0x2f};
+    return address >= 0x4000 && address < 0x4004 ? payload[address - 0x4000] : 0xEE;
+  };
+  std::vector<std::string> expected = {
+      "020000000002 020000000001 0800 45000020020040004011b779c0a80001c0a80002 13881389000cffff 4142162f"
+      " 0000000000000000000000000000",
+  };
+  check_hand_send("udp zero checksum", flow_template, descriptor, memory, expected, false, false);
+}
+
+// One payload byte 7f: 43 bytes padded with 17 zero bytes to 60, outside both checksums.
+//   IPv4 total length 29 (0x1d), identification 0x0300, words 0x24981, folded 0x4983, checksum 0xb67c
+//   pseudo-header 0x1816d with UDP length 9, UDP 1388 1389 0009 0000 7f00 = 0xa61a,
+//   total 0x22787, folded 0x2789, checksum 0xd876
+void run_udp_one_byte() {
+  tso::Template flow_template = tso::make_template(from_hex(kPlainUdpHeader), 1460, false, false, true);
+  tso::Descriptor descriptor = one_fragment(0x0505, 0x0300, 0x507F, 1);
+  std::vector<std::string> expected = {
+      "020000000002 020000000001 0800 4500001d030040004011b67cc0a80001c0a80002 138813890009d876 7f"
+      " 0000000000000000000000000000000000",
+  };
+  check_hand_send("udp one byte", flow_template, descriptor, address_byte, expected, false, false);
+}
+
+tso::Status send_status(const tso::Template& flow_template, const tso::Descriptor& descriptor, tso::Image image,
+                        std::vector<std::vector<uint8_t>>& frames) {
+  frames.assign(1, std::vector<uint8_t>(1));
+  return tso::segment_send(descriptor, flow_template, address_byte, frames, image);
+}
+
+bool sent(const tso::Template& flow_template, const tso::Descriptor& descriptor, tso::Image image, unsigned segments) {
+  std::vector<std::vector<uint8_t>> frames;
+  tso::Status status = send_status(flow_template, descriptor, image, frames);
+  return status.result == tso::Result::Done && status.segments == segments && frames.size() == segments;
+}
+
+bool rejected(const tso::Template& flow_template, const tso::Descriptor& descriptor, tso::Image image) {
+  std::vector<std::vector<uint8_t>> frames;
+  tso::Status status = send_status(flow_template, descriptor, image, frames);
+  return status.result == tso::Result::Rejected && status.segments == 0 && frames.empty();
+}
+
+// The smallest UDP header is 42 bytes (IPv4 without VLAN tag), 46 with a tag, 62 and 66 for
+// IPv6. One byte less is rejected, and so is a TCP header below 54 bytes in release 4.0.
+void run_udp_header_minimum() {
+  tso::Descriptor descriptor = one_fragment(0x0606, 0, 0x6000, 100);
+  std::vector<uint8_t> header = from_hex(kPlainUdpHeader);
+  tso::Template flow_template = tso::make_template(header, 1460, false, false, true);
+  report(sent(flow_template, descriptor, tso::Image::Udp, 1), "udp header of 42 bytes sent");
+
+  flow_template.words[0] = (flow_template.words[0] & ~0xFFu) | 41;
+  report(rejected(flow_template, descriptor, tso::Image::Udp), "udp header length of 41 rejected");
+  header.pop_back();
+  report(rejected(tso::make_template(header, 1460, false, false, true), descriptor, tso::Image::Udp),
+         "udp header of 41 bytes rejected");
+
+  struct Shape {
+    bool ipv6, vlan;
+    unsigned smallest;
+  };
+  for (Shape shape : {Shape{false, true, 46}, Shape{true, false, 62}, Shape{true, true, 66}}) {
+    tso::FlowHeader flow;
+    flow.udp = true;
+    flow.ipv6 = shape.ipv6;
+    flow.vlan = shape.vlan;
+    tso::Template built = tso::make_template(flow);
+    std::string name = std::string("udp ") + (shape.ipv6 ? "ipv6" : "ipv4") + (shape.vlan ? " vlan" : "") + " header of " +
+                       std::to_string(shape.smallest);
+    report(tso::template_header_length(built) == shape.smallest && sent(built, descriptor, tso::Image::Udp, 1),
+           name + " bytes sent");
+    built.words[0] -= 1;
+    report(rejected(built, descriptor, tso::Image::Udp), name + " less one rejected");
+  }
+
+  std::vector<uint8_t> tcp = from_hex(kPlainUdpHeader);
+  tcp[23] = 6;
+  tcp.resize(53, 0);
+  tcp[46] = 0x50;
+  report(rejected(tso::make_template(tcp, 1460, false, false), descriptor, tso::Image::Udp),
+         "tcp header of 53 bytes rejected in release 4.0");
+}
+
+// Bit 11 is a reserved bit before release 4.0, with or without bit 10.
+void run_udp_earlier_images() {
+  tso::Descriptor descriptor = one_fragment(0x0707, 0, 0x7000, 100);
+  tso::Template flow_template = tso::make_template(from_hex(kPlainUdpHeader), 1460, false, false, true);
+  tso::Template encapsulated = flow_template;
+  tso::set_outer_header(encapsulated, std::vector<uint8_t>(50, 0));
+  struct Earlier {
+    tso::Image image;
+    const char* name;
+  };
+  for (Earlier earlier : {Earlier{tso::Image::Shipping, "shipping"}, Earlier{tso::Image::Upgrade, "upgrade"},
+                          Earlier{tso::Image::Jumbo, "release 3.0"}}) {
+    report(rejected(flow_template, descriptor, earlier.image), std::string("udp rejected by the ") + earlier.name + " image");
+    report(rejected(encapsulated, descriptor, earlier.image),
+           std::string("encapsulated udp rejected by the ") + earlier.name + " image");
+  }
+  report(tso::template_reserved_bits(tso::Image::Jumbo) == 0xC000F800u &&
+             tso::template_reserved_bits(tso::Image::Udp) == 0xC000F000u,
+         "reserved bits of release 3.0 and 4.0");
+  report(sent(encapsulated, descriptor, tso::Image::Udp, 1), "encapsulated udp sent by release 4.0");
+}
+
+// Header length plus MSS of 9,014 bytes, or 9,018 with a VLAN tag, is the largest. With the fill
+// byte 5a and 8,972 payload bytes, the IPv4 total length is 9,000 (0x2328) and the UDP length
+// 8,980 (0x2314). Identification 0x0400.
+//   IPv4 words 0x26d8c, folded 0x6d8e, checksum 0x9271
+//   pseudo-header 0x1a478, UDP header and payload 1388 1389 2314 + 4,486 words of 5a5a = 0x62f8f41
+//   total 0x63133b9, folded 0x39ea, checksum 0xc615
+void run_udp_frame_limit() {
+  auto fill = [](uint64_t) -> uint8_t { return 0x5A; };
+  for (bool vlan : {false, true}) {
+    std::vector<uint8_t> header = from_hex(kPlainUdpHeader);
+    if (vlan) header.insert(header.begin() + 12, {0x81, 0x00, 0x00, 0x64});
+    const unsigned ip = vlan ? 18 : 14, udp = ip + 20, limit = vlan ? 9018 : 9014;
+    const std::string name = std::string("udp frame limit ") + std::to_string(limit);
+    tso::Template flow_template = tso::make_template(header, uint16_t(limit - header.size()), false, vlan, true);
+    tso::Descriptor descriptor = one_fragment(0x0808, 0x0400, 0x8000, 8972 + 100);
+
+    std::vector<std::vector<uint8_t>> frames;
+    tso::Status status = tso::segment_send(descriptor, flow_template, fill, frames, tso::Image::Udp);
+    std::string detail;
+    if (status.result != tso::Result::Done || status.segments != 2 || frames.size() != 2) {
+      detail = "status";
+    } else {
+      const std::vector<uint8_t>& frame = frames[0];
+      if (frame.size() != limit + 4) detail = "frame length " + std::to_string(frame.size());
+      else if (word_at(frame, ip + 2) != 9000 || word_at(frame, ip + 4) != 0x0400 || word_at(frame, ip + 10) != 0x9271)
+        detail = "IPv4 fields";
+      else if (word_at(frame, udp + 4) != 8980 || word_at(frame, udp + 6) != 0xC615) detail = "UDP fields";
+      else if (tso::ethernet_fcs(frame.data(), frame.size()) != 0x2144DF1C) detail = "FCS residue";
+      else if (!udp_sums(std::vector<uint8_t>(frame.begin(), frame.end() - 4), false, vlan).empty()) detail = "sums";
+    }
+    report(detail.empty(), name + " sent", detail);
+
+    flow_template.words[0] += 1u << 16;
+    report(rejected(flow_template, descriptor, tso::Image::Udp), name + " plus one rejected");
+  }
+}
+
+// random UDP sends
+RandomSend random_udp_send(std::mt19937_64& random, unsigned frame_limit) {
+  RandomSend send = random_send(random, frame_limit);
+  send.flow.udp = true;
+  send.flow.tcp_options.clear();
+  unsigned largest = frame_limit - unsigned(tso::build_header(send.flow).size());
+  if (send.flow.mss > largest || std::uniform_int_distribution<>(0, 3)(random) == 0) send.flow.mss = uint16_t(largest);
+  return send;
+}
+
+// Fields are judged from the UDP rules alone, and the frames must not depend on the descriptor's
+// TCP fields.
+std::string check_random_udp(RandomSend send, std::mt19937_64& random) {
+  std::vector<std::vector<uint8_t>> frames, others;
+  tso::Template flow_template = tso::make_template(send.flow);
+
+  // garbage in the written UDP fields
+  const unsigned ip_start = send.flow.vlan ? 18 : 14;
+  const unsigned udp_start = ip_start + (send.flow.ipv6 ? 40 : 20 + unsigned(send.flow.ip_options.size()));
+  for (unsigned i = udp_start + 4; i < udp_start + 8; ++i)
+    flow_template.words[1 + i / 4] |= uint32_t(std::uniform_int_distribution<>(0, 255)(random)) << (8 * (i % 4));
+  const std::vector<uint8_t> header = tso::template_header(flow_template);
+
+  tso::Status status = tso::segment_send(send.descriptor, flow_template, memory_byte, frames, tso::Image::Udp);
+  tso::Descriptor other = send.descriptor;
+  other.sequence = ~other.sequence;
+  other.acknowledge = ~other.acknowledge;
+  other.window = uint16_t(~other.window);
+  other.tcp_flags = uint8_t(~other.tcp_flags);
+  tso::segment_send(other, flow_template, memory_byte, others, tso::Image::Udp);
+  if (frames != others) return "frames depend on the descriptor's TCP fields";
+
+  const tso::Descriptor& descriptor = send.descriptor;
+  const unsigned mss = send.flow.mss;
+  const uint32_t count = (descriptor.total_length + mss - 1) / mss;
+  if (status.result != tso::Result::Done) return "not done";
+  if (status.segments != uint16_t(count) || frames.size() != count) return "segment count";
+
+  std::vector<uint8_t> payload;
+  for (const tso::Fragment& fragment : descriptor.fragments)
+    for (uint32_t i = 0; i < fragment.length; ++i) payload.push_back(memory_byte(fragment.address + i));
+
+  const uint8_t good = uint8_t((send.flow.ipv6 ? 0x2A : 0x27) | (send.flow.vlan ? 0x40 : 0));
+  for (uint32_t k = 0; k < count; ++k) {
+    const std::vector<uint8_t>& frame = frames[k];
+    uint32_t offset = k * mss;
+    uint32_t length = std::min<uint32_t>(mss, descriptor.total_length - offset);
+    size_t body = header.size() + length;
+    if (frame.size() != std::max<size_t>(body, 60) + 4) return "frame length";
+    if (tso::ethernet_fcs(frame.data(), frame.size()) != 0x2144DF1C) return "FCS residue";
+    if (!std::equal(payload.begin() + offset, payload.begin() + offset + length, frame.begin() + header.size()))
+      return "payload bytes";
+    if (std::any_of(frame.begin() + body, frame.end() - 4, [](uint8_t byte) { return byte != 0; })) return "padding";
+
+    if (word_at(frame, udp_start + 4) != 8 + length) return "UDP length";
+    if (send.flow.ipv6 && word_at(frame, ip_start + 4) != 8 + length) return "IPv6 payload length";
+    if (!send.flow.ipv6 && word_at(frame, ip_start + 2) != udp_start - ip_start + 8 + length) return "IPv4 total length";
+    if (!send.flow.ipv6 && word_at(frame, ip_start + 4) != uint16_t(descriptor.ip_id + k)) return "identification";
+    std::string sums = udp_sums(std::vector<uint8_t>(frame.begin(), frame.begin() + body), send.flow.ipv6, send.flow.vlan);
+    if (!sums.empty()) return sums;
+
+    // untouched template bytes
+    for (size_t i = 0; i < header.size(); ++i) {
+      size_t ip = i - ip_start, udp = i - udp_start;
+      bool written = send.flow.ipv6 ? (i >= ip_start && ip >= 4 && ip < 6)
+                                    : (i >= ip_start && ((ip >= 2 && ip < 6) || (ip >= 10 && ip < 12)));
+      written = written || (i >= udp_start && udp >= 4 && udp < 8);
+      if (!written && frame[i] != header[i]) return "template byte " + std::to_string(i);
+    }
+
+    if (tso::check_frame(std::vector<uint8_t>(frame.begin(), frame.end() - 4)).result_bits != good)
+      return "receive check of a sent datagram";
+  }
+  return "";
+}
+
+// Release 4.0 limits, half of the sends encapsulated
+void run_random_udp() {
+  std::mt19937_64 random(4011);
+  std::string detail;
+  int sends = 0;
+  for (; sends < 300 && detail.empty(); ++sends) {
+    RandomSend send = random_udp_send(random, sends % 3 ? 2044 : 9014);
+    detail = sends % 2 ? check_random_udp(send, random) : check_random_encapsulated(send, random, tso::Image::Udp);
+  }
+  report(detail.empty(), "random udp sends (" + std::to_string(sends) + ")", detail);
+}
+
+// A TCP flow gives the same frames in release 3.0 and 4.0, and a UDP flow keeps the release 3.0
+// template rules apart from its smallest header.
+std::string check_udp_rules(const RandomSend& tcp_send, std::mt19937_64& random) {
+  auto pick = [&random](unsigned low, unsigned high) { return std::uniform_int_distribution<unsigned>(low, high)(random); };
+  const tso::Descriptor& descriptor = tcp_send.descriptor;
+  auto outcome = [&descriptor](const tso::Template& flow_template, tso::Image image, std::vector<std::vector<uint8_t>>& frames) {
+    return tso::segment_send(descriptor, flow_template, memory_byte, frames, image);
+  };
+  auto refused = [&outcome](const tso::Template& flow_template, tso::Image image) {
+    std::vector<std::vector<uint8_t>> frames{{1}};
+    tso::Status status = outcome(flow_template, image, frames);
+    return status.result == tso::Result::Rejected && status.segments == 0 && frames.empty();
+  };
+
+  // TCP in both releases
+  tso::Template tcp_template = tso::make_template(tcp_send.flow);
+  if (pick(0, 1)) tcp_template.words[0] = (tcp_template.words[0] & 0xC000FFFFu) | uint32_t(pick(1, 8960)) << 16;
+  std::vector<std::vector<uint8_t>> jumbo, udp_image;
+  tso::Status jumbo_status = outcome(tcp_template, tso::Image::Jumbo, jumbo);
+  tso::Status udp_status = outcome(tcp_template, tso::Image::Udp, udp_image);
+  if (jumbo_status.result != udp_status.result || jumbo_status.segments != udp_status.segments || jumbo != udp_image)
+    return "a TCP send differs between release 3.0 and 4.0";
+
+  // bit 11 reserved before release 4.0
+  RandomSend send = tcp_send;
+  send.flow.udp = true;
+  send.flow.tcp_options.clear();
+  tso::Template flow_template = tso::make_template(send.flow);
+  for (tso::Image image : {tso::Image::Shipping, tso::Image::Upgrade, tso::Image::Jumbo})
+    if (!refused(flow_template, image)) return "an image before release 4.0 sent bit 11";
+  if (refused(flow_template, tso::Image::Udp)) return "release 4.0 rejected a legal UDP template";
+
+  // reserved bits of release 4.0
+  static const int reserved[] = {12, 13, 14, 15, 30, 31};
+  tso::Template marked = flow_template;
+  marked.words[0] |= 1u << reserved[pick(0, 5)];
+  if (!refused(marked, tso::Image::Udp)) return "release 4.0 sent a reserved bit";
+
+  // header length outside the UDP header, and above 188
+  unsigned header_length = tso::template_header_length(flow_template);
+  tso::Template shortened = flow_template;
+  shortened.words[0] = (shortened.words[0] & ~0xFFu) | (header_length - pick(1, 8));
+  if (!refused(shortened, tso::Image::Udp)) return "release 4.0 sent a header that ends inside the UDP header";
+  tso::Template longest = flow_template;
+  longest.words[0] = (longest.words[0] & 0xC000FF00u) | 189 | 1u << 16;
+  if (!refused(longest, tso::Image::Udp)) return "release 4.0 sent a header of 189 bytes";
+
+  // MSS of zero and header length plus MSS one above the limit
+  unsigned limit = send.flow.vlan ? 9018 : 9014;
+  tso::Template sized = flow_template;
+  sized.words[0] &= 0xC000FFFFu;
+  if (!refused(sized, tso::Image::Udp)) return "release 4.0 sent an MSS of zero";
+  sized.words[0] |= (limit + 1 - header_length) << 16;
+  if (!refused(sized, tso::Image::Udp)) return "release 4.0 sent a UDP template above the frame limit";
+
+  // bit 10: not with bit 9, and an MSS of at least 51
+  tso::Template encapsulated = flow_template;
+  encapsulated.words[0] = (encapsulated.words[0] & 0xC000FFFFu) | 1u << 10 | uint32_t(pick(51, 2000)) << 16;
+  if (refused(encapsulated, tso::Image::Udp) != send.flow.vlan)
+    return send.flow.vlan ? "release 4.0 sent bit 10 with bit 9" : "release 4.0 rejected encapsulated UDP";
+  encapsulated.words[0] = (encapsulated.words[0] & 0xC000FFFFu) | pick(1, 50) << 16;
+  if (!refused(encapsulated, tso::Image::Udp)) return "release 4.0 sent encapsulated UDP with an MSS of 50 or less";
+  return "";
+}
+
+void run_udp_rules() {
+  std::mt19937_64 random(4012);
+  std::string detail;
+  int sends = 0;
+  for (; sends < 200 && detail.empty(); ++sends) detail = check_udp_rules(random_send(random), random);
+  report(detail.empty(), "udp template rules (" + std::to_string(sends) + ")", detail);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -656,6 +1144,17 @@ int main(int argc, char** argv) {
   run_random_rejects();
   run_illegal_templates();
   run_descriptor_round_trip();
+
+  run_udp_ipv4();
+  run_udp_ipv6();
+  run_udp_encapsulated();
+  run_udp_zero_checksum();
+  run_udp_one_byte();
+  run_udp_header_minimum();
+  run_udp_earlier_images();
+  run_udp_frame_limit();
+  run_random_udp();
+  run_udp_rules();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
