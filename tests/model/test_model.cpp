@@ -4,6 +4,7 @@
 #include <filesystem>
 #include <fstream>
 #include <random>
+#include <sstream>
 #include <string>
 
 #include "tso_case.h"
@@ -956,6 +957,35 @@ void run_udp_frame_limit() {
   }
 }
 
+// The case statements udp and image udp give bit 11 and release 4.0, as in the one-byte send above.
+void run_udp_case_statements() {
+  std::istringstream text(
+      "fill byte 0x7f\n"
+      "image udp\n"
+      "udp 1\n"
+      "header 020000000002 020000000001 0800 4500000000004000 40110000 c0a80001 c0a80002 1388 1389 00000000\n"
+      "send_id 0x0505\n"
+      "ip_id 0x0300\n"
+      "fragment 0x5000 1\n"
+      "send\n"
+      "expect_status done 1\n");
+  std::string detail;
+  try {
+    tso::CaseFile file = tso::read_case(text);
+    const tso::CaseStep& step = file.steps.at(0);
+    if (step.image != tso::Image::Udp) detail = "image";
+    else if ((step.flow_template.words[0] & 0xFFFFF800u) != (1460u << 16 | 1u << 11)) detail = "control word";
+    std::vector<std::vector<uint8_t>> frames;
+    auto read = [&file](uint64_t address) { return file.memory.read(address); };
+    tso::segment_send(step.descriptor, step.flow_template, read, frames, step.image);
+    if (detail.empty() && (frames.size() != 1 || frames[0].size() != 64 || word_at(frames[0], 40) != 0xD876))
+      detail = "frame";
+  } catch (const std::exception& error) {
+    detail = error.what();
+  }
+  report(detail.empty(), "udp case statements", detail);
+}
+
 // random UDP sends
 RandomSend random_udp_send(std::mt19937_64& random, unsigned frame_limit) {
   RandomSend send = random_send(random, frame_limit);
@@ -1153,6 +1183,7 @@ int main(int argc, char** argv) {
   run_udp_header_minimum();
   run_udp_earlier_images();
   run_udp_frame_limit();
+  run_udp_case_statements();
   run_random_udp();
   run_udp_rules();
 
