@@ -15,57 +15,60 @@ if [ ! -x "$runner" ]; then
   exit 1
 fi
 
-# corrupt one expected value at a time
-for case_file in tests/cases/model/*.case; do
-  name=$(basename "$case_file")
-  for line in $(grep -n '^expect_' "$case_file" | cut -d: -f1); do
-    rm -rf "$work/cases"
-    cp -r tests/cases/model "$work/cases"
-    # A delivery name is replaced by another one, any other value has its last digit stepped.
-    awk -v target="$line" 'NR == target {
-        token = $NF
-        if (token == "fcs_error") $NF = "oversize"
-        else if (token == "oversize") $NF = "too_long"
-        else if (token == "too_long") $NF = "fcs_error"
-        else {
-          digit = index("0123456789abcdef", tolower(substr(token, length(token), 1)))
-          $NF = substr(token, 1, length(token) - 1) substr("123456789abcdef0", digit, 1)
-        }
-      } { print }' "$case_file" > "$work/cases/$name"
+# Give "faults" as the argument to plant the model faults alone, without the case-file part.
+if [ "${1:-}" != faults ]; then
+  # corrupt one expected value at a time
+  for case_file in tests/cases/model/*.case; do
+    name=$(basename "$case_file")
+    for line in $(grep -n '^expect_' "$case_file" | cut -d: -f1); do
+      rm -rf "$work/cases"
+      cp -r tests/cases/model "$work/cases"
+      # A delivery name is replaced by another one, any other value has its last digit stepped.
+      awk -v target="$line" 'NR == target {
+          token = $NF
+          if (token == "fcs_error") $NF = "oversize"
+          else if (token == "oversize") $NF = "too_long"
+          else if (token == "too_long") $NF = "fcs_error"
+          else {
+            digit = index("0123456789abcdef", tolower(substr(token, length(token), 1)))
+            $NF = substr(token, 1, length(token) - 1) substr("123456789abcdef0", digit, 1)
+          }
+        } { print }' "$case_file" > "$work/cases/$name"
 
-    "$runner" "$work/cases" > "$work/log"
-    failures=$(grep -c '^FAIL' "$work/log")
-    if [ "$failures" -eq 1 ] && grep -q "^FAIL  $name:$line " "$work/log"; then
-      caught=$((caught + 1))
-      echo "caught  $name:$line"
-    else
-      missed=$((missed + 1))
-      echo "MISSED  $name:$line ($failures failures)"
-    fi
+      "$runner" "$work/cases" > "$work/log"
+      failures=$(grep -c '^FAIL' "$work/log")
+      if [ "$failures" -eq 1 ] && grep -q "^FAIL  $name:$line " "$work/log"; then
+        caught=$((caught + 1))
+        echo "caught  $name:$line"
+      else
+        missed=$((missed + 1))
+        echo "MISSED  $name:$line ($failures failures)"
+      fi
+    done
   done
-done
 
-# change one byte of a generated case file, which its generator must see
-rm -rf "$work/cases"
-cp -r tests/cases/model "$work/cases"
-sed -i '0,/^expect_frame/s/^expect_frame 02/expect_frame 03/' "$work/cases/vxlan_ipv4.case"
-if python3 tests/cases/model/vxlan_cases.py --check "$work/cases" > "$work/log"; then
-  missed=$((missed + 1))
-  echo "MISSED  edited vxlan_ipv4.case"
-else
-  caught=$((caught + 1))
-  echo "caught  edited vxlan_ipv4.case by vxlan_cases.py --check"
-fi
+  # change one byte of a generated case file, which its generator must see
+  rm -rf "$work/cases"
+  cp -r tests/cases/model "$work/cases"
+  sed -i '0,/^expect_frame/s/^expect_frame 02/expect_frame 03/' "$work/cases/vxlan_ipv4.case"
+  if python3 tests/cases/model/vxlan_cases.py --check "$work/cases" > "$work/log"; then
+    missed=$((missed + 1))
+    echo "MISSED  edited vxlan_ipv4.case"
+  else
+    caught=$((caught + 1))
+    echo "caught  edited vxlan_ipv4.case by vxlan_cases.py --check"
+  fi
 
-rm -rf "$work/cases"
-cp -r tests/cases/model "$work/cases"
-sed -i '0,/^expect_packet 0x92/s/^expect_packet 0x92/expect_packet 0x93/' "$work/cases/jumbo_receive.case"
-if python3 tests/cases/model/jumbo_cases.py --check "$work/cases" > "$work/log"; then
-  missed=$((missed + 1))
-  echo "MISSED  edited jumbo_receive.case"
-else
-  caught=$((caught + 1))
-  echo "caught  edited jumbo_receive.case by jumbo_cases.py --check"
+  rm -rf "$work/cases"
+  cp -r tests/cases/model "$work/cases"
+  sed -i '0,/^expect_packet 0x92/s/^expect_packet 0x92/expect_packet 0x93/' "$work/cases/jumbo_receive.case"
+  if python3 tests/cases/model/jumbo_cases.py --check "$work/cases" > "$work/log"; then
+    missed=$((missed + 1))
+    echo "MISSED  edited jumbo_receive.case"
+  else
+    caught=$((caught + 1))
+    echo "caught  edited jumbo_receive.case by jumbo_cases.py --check"
+  fi
 fi
 
 # plant faults in copies of the model, one name and one sed expression each
@@ -99,6 +102,20 @@ names=(
   "length bits 13:12 left out of the packet header"
   "jumbo image does not encapsulate"
   "jumbo image rejects bit 10"
+  "UDP checksum of zero sent as zero"
+  "bit 11 accepted before release 4.0"
+  "release 4.0 does not read bit 11"
+  "UDP flow sent with TCP fields"
+  "smallest UDP header of 54 bytes"
+  "UDP header needs 20 bytes"
+  "UDP length without the UDP header"
+  "UDP checksum field summed as copied"
+  "UDP pseudo-header with protocol 6"
+  "UDP checksum over the header alone"
+  "release 4.0 keeps the 1,522-byte receive limit"
+  "release 4.0 keeps the 2,044-byte template limit"
+  "encapsulated UDP rejected"
+  "IPv6 payload length counts the UDP header twice"
 )
 mutants=(
   "s/if (!last) flags &= uint8_t(~(kPush | kFinish));/if (!last) flags \&= uint8_t(~kFinish);/"
@@ -114,22 +131,36 @@ mutants=(
   "s/return mss > kOuterLength ? mss - kOuterLength : 0;/return mss > kOuterLength ? mss - kOuterLength : 1;/"
   "s/return image != Image::Shipping \&\& /return /"
   "s/if (flow_template.words\[0\] & template_reserved_bits(image)) return false;/if (image == Image::Upgrade \&\& (flow_template.words[0] \& template_reserved_bits(image))) return false;/"
-  "s/kReservedBits | kEncapsulateBit : kReservedBits;/kReservedBits : kReservedBits;/"
-  "s/kEncapsulateBit : kReservedBits;/kEncapsulateBit : 0u;/"
-  "s/kReservedBits = 0xC000F800u;/kReservedBits = 0x0000F800u;/"
+  "s/if (image == Image::Shipping) reserved |= kEncapsulateBit;//"
+  "s/  return reserved;/  return image == Image::Upgrade ? 0u : reserved;/"
+  "s/kReservedBits = 0xC000F000u;/kReservedBits = 0x0000F000u;/"
   "s/if (template_encapsulated(flow_template, image) \&\& (flow_template.words\[0\] \& kVlanBit)) return false;//"
   "s/put16(frame, kOuterIpStart + 6, 0x4000);//"
   "s/return vlan ? kJumboFrame : kJumboUntagged;/return vlan ? kJumboFrame + 1 : kJumboUntagged + 1;/"
-  "s/if (image != Image::Jumbo) return kMaximumFrame;/return kMaximumFrame;/"
+  "s/if (image < Image::Jumbo) return kMaximumFrame;/return kMaximumFrame;/"
   "s/return vlan ? kJumboFrame : kJumboUntagged;/return kJumboFrame;/"
   "s/if (!fcs_good || frame.size() < kRuntFrame) {/if (!fcs_good) {/"
-  "s/image == Image::Jumbo ? kJumboFrame : kMaximumReceive/image == Image::Jumbo ? kJumboFrame + 1 : kMaximumReceive/"
+  "s/image >= Image::Jumbo ? kJumboFrame : kMaximumReceive/image >= Image::Jumbo ? kJumboFrame + 1 : kMaximumReceive/"
   "s/if (frame.size() > receive_limit(image)) {/if (fcs_good \&\& frame.size() > receive_limit(image)) {/"
   "s/(length + kPacketFrameBytes - 1) \/ kPacketFrameBytes/(length + 2047) \/ 2048/;s/k \* kPacketFrameBytes/k * 2048/;s/std::min<size_t>(kPacketFrameBytes,/std::min<size_t>(2048,/"
   "s/bool more = k + 1 < count;/bool more = true;/"
   "s/uint64_t((length >> 12) \& 3) << 24 | //"
   "s/return image != Image::Shipping \&\& /return image == Image::Upgrade \&\& /"
-  "s/return image == Image::Shipping ? kReservedBits | kEncapsulateBit : kReservedBits;/return image != Image::Upgrade ? kReservedBits | kEncapsulateBit : kReservedBits;/"
+  "s/if (image == Image::Shipping) reserved |= kEncapsulateBit;/if (image != Image::Upgrade) reserved |= kEncapsulateBit;/"
+  "s/checksum == 0 ? 0xFFFF : checksum/checksum/"
+  "s/if (image < Image::Udp) reserved |= kUdpBit;//"
+  "s/return image >= Image::Udp \&\& (flow_template.words\[0\] \& kUdpBit);/return false;/"
+  "s/const bool udp = template_udp(flow_template, image);/const bool udp = false;/"
+  "s/kMinimumUdpHeader = 42;/kMinimumUdpHeader = 54;/"
+  "s/? kUdpHeader : kTcpHeader;/? kTcpHeader : kTcpHeader;/"
+  "s/put16(frame, layout.l4_start + 4, l4_length);/put16(frame, layout.l4_start + 4, length);/"
+  "s/put16(frame, layout.l4_start + 6, 0);//"
+  "s/pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 17)/pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 6)/"
+  "s/add_bytes(sum, frame, layout.l4_start, frame.size())));/add_bytes(sum, frame, layout.l4_start, header_length)));/"
+  "s/image >= Image::Jumbo ? kJumboFrame : kMaximumReceive/image == Image::Jumbo ? kJumboFrame : kMaximumReceive/"
+  "s/if (image < Image::Jumbo) return kMaximumFrame;/if (image != Image::Jumbo) return kMaximumFrame;/"
+  "s/\& (flow_template.words\[0\] \& kVlanBit)) return false;/\& (flow_template.words[0] \& (kVlanBit | kUdpBit))) return false;/"
+  "s/put16(frame, layout.ip_start + 4, l4_length);/put16(frame, layout.ip_start + 4, l4_header_length + l4_length);/"
 )
 if [ "${#names[@]}" -ne "${#mutants[@]}" ]; then
   echo "fault names and expressions differ in count"
