@@ -104,9 +104,10 @@ SRAM
 ----
 
 The SRAM is a 512K × 36 synchronous pipelined part with ZBT (no-turnaround)
-timing, clocked at 100 MHz by ``sram_clk``, which the card forwards inverted
-so that the SRAM samples each access in the middle of its 10 ns cycle. The card
-holds ADV/LD# and OE# low. The timing budget assumes these figures of the part
+timing, clocked at 100 MHz by ``sram_clk``. The card forwards that clock from a
+second PLL output, so the SRAM samples each access 4 ns after the card changed
+address, controls and write data, and read data reaches the card's capture edge
+11 ns after the SRAM edge that drives it. The card holds ADV/LD# and OE# low. The timing budget assumes these figures of the part
 and the board:
 
 .. list-table::
@@ -125,10 +126,14 @@ and the board:
    * - Board delay each way (assumed)
      - 0.5 ns, about 75 mm
 
-Read capture works for any round trip from the card's clock output back to its
-data inputs between 5 ns and 14.8 ns, against 8.0 ns to 9.7 ns with the figures
-above. A part with a longer clock to output or a longer board still fits as long
-as the round trip stays in that range.
+The read round trip runs from the card's clock output through the board and the
+SRAM's clock to output back to the card's data inputs. Read capture works for
+any round trip up to 9.2 ns, with the next data starting at least 2.3 ns after
+the following SRAM edge. The figures above give 7.7 ns and 5.0 ns, which leaves
+1.5 ns and 2.7 ns. Address, controls and write data keep 1.7 ns of setup and
+4.7 ns of hold at the SRAM. A part with a longer clock to output or a longer
+board still fits as long as the round trip stays within those limits (Timing
+budgets of the external interfaces, section SRAM).
 
 SPI flash
 ---------

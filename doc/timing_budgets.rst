@@ -212,31 +212,36 @@ The controller runs in the sram domain at 100 MHz and issues one access a cycle
 from an in-order queue. Every SRAM pin is registered in its I/O cell. Address,
 controls and write data leave through ODDRX1F cells with both halves equal, so
 they change on the rising edge of clk_sram at the cell. The SRAM clock leaves
-through an ODDRX1F of the same kind with its halves set to 0 and 1, so it is
-clk_sram inverted and the SRAM clocks each access half a cycle after the card
-launched it. Because clock and data come from the same cell type on the same
-clock network, the fabric routing no longer enters the pin timing, and only the
-skew between output cells does. ADV/LD# is held low and OE# low, so every access
-is a single load. Write data follows its address by two cycles, as a pipelined
-ZBT part takes it.
+through an ODDRX1F of the same kind, clocked by clk_sram_capture with its halves
+set to 1 and 0. clk_sram_capture is PLL A's ``CLKOS3``, 100 MHz and two VCO
+steps (4 ns) after clk_sram, so the SRAM clocks each access 4 ns after the card
+launched it. Because clock and data leave through the same cell type on two
+outputs of one PLL, the fabric routing does not enter the pin timing, and only
+the skew between output cells and the phase between the two outputs do. ADV/LD#
+is held low and OE# low, so every access is a single load. Write data follows
+its address by two cycles, as a pipelined ZBT part takes it.
 
 A pipelined ZBT part puts the data of an address on the bus after the SRAM edge
 that follows the address edge. Each DQ pin is read by an IDDRX1F clocked by
 clk_sram, and the controller uses only its falling-edge sample. That edge comes
-2.5 cycles after the address edge at the pins and 10 ns after the clk_sram
-falling edge that makes the SRAM edge on which the data is driven, so the duty
-cycle of clk_sram cancels out of the read path. The IDDRX1F presents the sample
-at the next rising edge. Each DQ pin has its own OFS1P3BX tristate register,
-which nextpnr places in the I/O cell next to the ODDRX1F and the IDDRX1F. The
-three cells of a DQ pin share the controller's sram-side hold, which follows the
-sram reset and the core reset, so DQ is released as soon as either reset starts. The other output cells have no reset, because an ODDRX1F resets
-to 0 and would assert CE# and WE#. Their pins take the idle levels of the fabric
-flops behind them at the first clk_sram edge of a reset.
+2.5 cycles after the address edge at the pins and 11 ns after the
+clk_sram_capture edge that makes the SRAM edge on which the data is driven. The
+IDDRX1F presents the sample at the next rising edge. Each DQ pin has its own
+OFS1P3BX tristate register, which nextpnr places in the I/O cell next to the
+ODDRX1F and the IDDRX1F. The three cells of a DQ pin share the controller's
+sram-side hold, which follows the sram reset and the core reset, so DQ is
+released as soon as either reset starts. The other output cells have no reset,
+because an ODDRX1F resets to 0 and would assert CE# and WE#. Their pins take the
+idle levels of the fabric flops behind them at the first clk_sram edge of a
+reset.
 
 The paths between the fabric and the I/O cells are ordinary clk_sram paths,
 which nextpnr times. The worst of them runs from a DQ input cell through the
 parity check into the response queue, 7.55 ns of the 10 ns cycle on the
-committed seed (``runs/pnr-03``, commit 051b84e).
+committed seed (``runs/pnr-03``, commit 051b84e). No data passes between
+clk_sram_capture and clk_sram. The only cell on clk_sram_capture is the SRAM
+clock's output cell, whose inputs are constants, and the crossing check holds
+that (Clock and reset plan, section Clock crossings).
 
 The I/O cells add one cycle to the controller's pipeline. The table gives the
 clk_sram rising edges of one access, counted from the edge (E1) on which the
@@ -252,14 +257,14 @@ controller issues it.
      - Fabric flops take the address and controls
      - Fabric flops take the address and controls
    * - E2
-     - Address at the pins (SRAM edge 5 ns later)
+     - Address at the pins (SRAM edge 4 ns later)
      - Address at the pins
    * - E3
      -
      - Fabric flops take the write data and the DQ enable
    * - E4
-     - SRAM drives the data after its edge at E3 + 5 ns
-     - Write data and DQ enable at the pins, taken at the SRAM edge at E4 + 5 ns
+     - SRAM drives the data after its edge at E3 + 4 ns
+     - Write data and DQ enable at the pins, taken at the SRAM edge at E4 + 4 ns
    * - E4 + 5 ns
      - IDDRX1F samples DQ on the falling edge
      -
@@ -296,41 +301,52 @@ it should be confirmed.
      - 1 edge
      - (assumed) the pipelined ZBT data slot, to be confirmed in the chosen
        part's data sheet
-   * - ODDRX1F clock to pad at LVCMOS33, from the clk_sram edge at the cell
+   * - ODDRX1F clock to pad at LVCMOS33, from the clock edge at the cell
      - 2.5 ns to 3.5 ns
      - (assumed) the output register tCO rows of ECP5 and ECP5-5G Family Data
        Sheet, section External Switching Characteristics, table General I/O
        Pin Parameters, at speed grade 7, not shown by the stored pages
-   * - Skew between two ODDRX1F outputs on clk_sram across banks 0 and 1
+   * - Skew between two ODDRX1F outputs across banks 0 and 1
      - ±0.5 ns
      - (assumed) the GDDRX1 aligned transmit figures tDIA and tDIB of the same
        data sheet section, which bound data against a forwarded clock from the
        same cells. ECP5 and ECP5-5G High-Speed I/O Interface, section DDR Clock
        to Out Constraints for Transmit Interfaces, defines them but quotes only
        the GDDRX2 edge-clock example (0.16 ns at 400 MHz). The figure also
-       covers clock arrival between the DQ input cells and the clock output cell
+       covers the arrival of clk_sram at the DQ input cells against that of
+       clk_sram_capture at the clock output cell
+   * - Phase of clk_sram_capture against clk_sram
+     - ±0.1 ns
+     - (assumed) ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL timing, not
+       confirmed, the figure taken for ``CLKOS`` against ``CLKOP`` in RGMII
+       transmit
    * - IDDRX1F window at the pad, from the clk_sram edge at the cell
      - Setup 1.0 ns, hold 0.5 ns
      - (assumed) the data sheet's GDDRX1 receive figures refer to a clock on a
        PCLK pin, not to a clock at the cell
-   * - Duty cycle of clk_sram at the output cells
+   * - Duty cycle of clk_sram at the DQ input cells
      - ±0.2 ns
      - (assumed) PLL A ``CLKOS2`` and the primary clock network
    * - Board, each way, and mismatch between SRAM clock and other traces
      - 0.5 ns, 0.2 ns
      - (assumed) about 75 mm, traces matched within about 30 mm
 
-The write path is timed at the SRAM from the two edges of clk_sram at the
-output cells. Address, controls and write data change 2.5 ns to 3.5 ns after the
-rising edge, and the SRAM clock rises the same delay after the falling edge, so
-each SRAM edge sits half a cycle after the change, less the skew between cells,
-the duty cycle and the trace mismatch.
+The write path is timed at the SRAM from the rising edges of clk_sram and
+clk_sram_capture at the output cells. Address, controls and write data change
+2.5 ns to 3.5 ns after the clk_sram edge, and the SRAM clock rises the same delay
+after the clk_sram_capture edge, so each SRAM edge sits 4 ns after the change
+and 6 ns before the next one, less the skew between cells, the phase between
+the clocks and the trace mismatch. Both are rising edges, so the duty cycle does
+not enter.
 
-The read path is timed from the clk_sram falling edge at the clock output cell
-that makes SRAM edge n+1 (the edge that drives the data) to the falling edge at
-the DQ input cells 10 ns later. The read round trip (clock out, board, clock to
-output, board) is 7.7 ns at most (3.5 + 0.5 + 3.2 + 0.5) and the next data
-starts 5.0 ns at least after the following SRAM edge (2.5 + 0.5 + 1.5 + 0.5).
+The read path is timed from the clk_sram_capture rising edge at the clock output
+cell that makes SRAM edge n+1 (the edge that drives the data) to the clk_sram
+falling edge at the DQ input cells 11 ns later. The read round trip (clock out,
+board, clock to output, board) is 7.7 ns at most (3.5 + 0.5 + 3.2 + 0.5), and
+the next data starts 5.0 ns at least after the following SRAM edge
+(2.5 + 0.5 + 1.5 + 0.5), which is 1.0 ns before the capture edge. Setup and hold
+each also carry the skew, the phase and the duty cycle of clk_sram, because
+the capture takes a falling edge.
 
 .. list-table:: Budget
    :header-rows: 1
@@ -340,46 +356,94 @@ starts 5.0 ns at least after the following SRAM edge (2.5 + 0.5 + 1.5 + 0.5).
      - Used
      - Margin
    * - Address, controls and write data, setup at the SRAM
-     - 5.0 ns (half cycle)
-     - 0.5 ns skew + 0.2 ns duty cycle + 0.2 ns mismatch + 1.5 ns setup
-     - 2.6 ns
+     - 4.0 ns (SRAM edge after the change)
+     - 0.5 ns skew + 0.1 ns phase + 0.2 ns mismatch + 1.5 ns setup
+     - 1.7 ns
    * - Address, controls and write data, hold at the SRAM
-     - 5.0 ns (half cycle)
-     - 0.5 ns skew + 0.2 ns duty cycle + 0.2 ns mismatch + 0.5 ns hold
-     - 3.6 ns
+     - 6.0 ns (next change after the SRAM edge)
+     - 0.5 ns skew + 0.1 ns phase + 0.2 ns mismatch + 0.5 ns hold
+     - 4.7 ns
    * - Read data, setup at the IDDRX1F falling edge
-     - 10.0 ns
-     - 7.7 ns round trip + 0.5 ns skew + 1.0 ns setup
-     - 0.8 ns
+     - 11.0 ns
+     - 7.7 ns round trip + 0.5 ns skew + 0.1 ns phase + 0.2 ns duty cycle + 1.0 ns setup
+     - 1.5 ns
    * - Read data, hold at the IDDRX1F falling edge
-     - 5.0 ns (next data after the following SRAM edge)
-     - 0.5 ns skew + 0.5 ns hold
-     - 4.0 ns
+     - 4.0 ns (next data 5.0 ns after the following SRAM edge)
+     - 0.5 ns skew + 0.1 ns phase + 0.2 ns duty cycle + 0.5 ns hold
+     - 2.7 ns
    * - Card releases DQ before the SRAM drives a read one cycle after a write
-     - SRAM low impedance 39.0 ns after the write's address edge at the pins
-       (E2 + 35 ns + 2.5 + 0.5 + 1.0)
+     - SRAM low impedance 37.9 ns after the write's address edge at the pins
+       (E2 + 34 ns + 2.5 + 0.5 + 1.0 − 0.1)
      - Card driver off 34.0 ns after it at the SRAM (E2 + 30 ns + 3.5 + 0.5)
-     - 5.0 ns
+     - 3.9 ns
    * - SRAM releases DQ before the card drives a write two cycles after a read
      - Card drives 53.0 ns after the read's address edge at the pins
        (E2 + 50 ns + 2.5 + 0.5)
-     - SRAM high impedance 32.0 ns after it (E2 + 25 ns + 3.5 + 0.5 + 3.0)
-     - 21.0 ns
+     - SRAM high impedance 31.1 ns after it (E2 + 24 ns + 3.5 + 0.5 + 3.0 + 0.1)
+     - 21.9 ns
 
-With these cell figures, capture on the falling edge works for any read round
-trip up to 8.5 ns, with the next data starting at least 1.0 ns after the
-following SRAM edge. The rising edge 5 ns later would need the next data to
-start at least 6.0 ns after that SRAM edge, against the 5.0 ns above, so that
-edge is not used. The setup
-margin is the smallest in the budget. If the data sheet figures prove worse,
-the falling edge of clk_sram_capture (2 ns later) centres the window, at the
-cost of a crossing from clk_sram_capture to clk_sram behind the input cells.
+The phase of clk_sram_capture is chosen from these figures. With the SRAM edge
+``p`` ns after the clk_sram rising edge, the capture edge comes ``15 − p`` ns
+after the SRAM edge that drives the data, so the read setup margin is
+``5.5 − p`` ns and the read hold margin ``p − 1.3`` ns. The write setup margin
+is ``p − 2.3`` ns and the write hold margin ``8.7 − p`` ns. Both read margins
+reach 1.5 ns for ``p`` from 2.8 to 4.0 ns, and the write setup for ``p`` of
+3.8 ns or more. PLL A sets ``p`` in coarse steps of one VCO period (2 ns) and
+fine steps of an eighth of it. Two coarse steps (``SRAM_CAPTURE_STEPS`` 2) give
+``p`` = 4.0 ns, the one setting in which every SRAM margin is at least 1.5 ns.
+The read setup margin then sits at exactly 1.5 ns, and the next fine step
+(3.75 ns) would raise it to 1.75 ns by taking the write setup to 1.45 ns.
+
+With these cell figures, capture works for any read round trip up to 9.2 ns,
+with the next data starting at least 2.3 ns after the following SRAM edge. The
+rising edge of clk_sram 5 ns later would need the next data to start at least
+7.3 ns after that SRAM edge, against the 5.0 ns above, so that edge is not
+used.
+
+The read data is not captured by a clk_sram_capture edge in the DQ input cells
+themselves, which would keep the write timing. An ECP5 I/O cell has one clock
+for its input, output and tristate registers, and nextpnr stops packing with
+"IOLOGIC has conflicting clocks" when the IDDRX1F of a DQ pin takes another
+clock than its ODDRX1F and OFS1P3BX. Moving the DQ output cells as well would
+take the write data setup down by the same amount and add crossings both ways.
+Moving the SRAM clock earlier gives the read the same gain with no crossing,
+at a cost of 0.9 ns of the write setup (2.6 ns before).
 
 Both SRAM models of the testbenches drive read data with the lumped round trip
-of 7.7 ns and 5.0 ns, measured from the SRAM clock at the card's pins, and the
-IDDRX1F model samples on the exact falling edge. The unit testbench of the
-controller also drives a round trip of 10.5 ns, past the capture edge, as a
-planted fault that its checks must catch.
+of 7.7 ns and 5.0 ns, measured from the SRAM clock at the card's pins. Their
+cells have no delay, so ``sram_clk`` rises 4.0 ns after each clk_sram rising
+edge and the IDDRX1F model samples on the exact falling edge. The table gives
+the read edges at the card's pins for a model, for the data driven after the
+``sram_clk`` edge at E3 + 4 ns.
+
+.. list-table:: Read data edges for the testbench models
+   :header-rows: 1
+
+   * - Edge
+     - After that ``sram_clk`` edge
+     - After the clk_sram rising edge E3
+   * - Latest start of valid data in the budget (round trip)
+     - 7.7 ns
+     - 11.7 ns
+   * - Capture, clk_sram falling edge
+     - 11.0 ns
+     - 15.0 ns
+   * - Earliest end of valid data in the budget (5.0 ns after the next ``sram_clk`` edge)
+     - 15.0 ns
+     - 19.0 ns
+
+Data that becomes valid later than 11.0 ns after its ``sram_clk`` edge, or that
+changes earlier than 1.0 ns after the next one, is captured wrongly in
+simulation. A planted fault must therefore lie beyond one of those two edges,
+and a round trip between 7.7 ns and 11.0 ns passes in simulation although the
+budget does not allow it. With the unit model the early edge shows as expected:
+data that changes 1.1 ns after the next edge passes, and 0.9 ns fails. The
+late edge cannot be reached, because the unit model's drive of one edge reads
+its word after the next edge has replaced it once the round trip passes 10 ns.
+Round trips up to 9.9 ns pass and from 10.1 ns fail with the next word, so its
+planted fault ``round_trip_long`` (10.5 ns) fails through the model rather than
+at the capture edge. The top-level model waits out its delays inside its clock
+process and cannot drive later than one period either.
 
 MDIO
 ----

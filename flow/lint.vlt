@@ -17,8 +17,5 @@ lint_off -rule PINCONNECTEMPTY
 // The header generator takes the whole send record but needs only its header fields
 lint_off -rule UNUSEDSIGNAL -file "*rtl/hdr/header_generator.sv" -match "*context_request*"
 
-// The spare capture clock is wired to the controller so the budget can select it without a pin change
-lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/sram_controller.sv" -match "*clk_sram_capture*"
-
 // Read data is taken on the falling edge alone, so the rising-edge outputs of the DQ input cells stay open
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/sram_controller.sv" -match "*dq_rise_unused*"

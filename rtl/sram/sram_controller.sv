@@ -323,8 +323,8 @@ module sram_controller
   // OFS1P3BX into the I/O cell only when it drives a single pad. The three
   // cells of a pin share sram_hold, so DQ is released as soon as a reset
   // starts. Read data is taken on the falling clk_sram edge, 2.5 cycles after
-  // the address edge at the pins, and IDDRX1F passes it on at the next rising
-  // edge.
+  // the address edge at the pins and 11 ns after the SRAM edge that drives it,
+  // and IDDRX1F passes it on at the next rising edge.
   logic [35:0] dq_pad_out;
   logic [35:0] dq_tristate;
   logic [35:0] dq_pad_in;
@@ -384,7 +384,11 @@ module sram_controller
     end
   end
 
-  // Forward the SRAM clock inverted
-  ODDRX1F clock_forward (.D0(1'b0), .D1(1'b1), .SCLK(clk_sram), .RST(1'b0), .Q(sram_clk));
+  // Forward the SRAM clock from clk_sram_capture
+  // The SRAM clock rises with clk_sram_capture, 4 ns after clk_sram, so read
+  // data meets the falling-edge capture 11 ns after the SRAM edge that drives
+  // it. The DQ input cells stay on clk_sram, because an I/O cell has one clock
+  // for its input, output and tristate registers.
+  ODDRX1F clock_forward (.D0(1'b1), .D1(1'b0), .SCLK(clk_sram_capture), .RST(1'b0), .Q(sram_clk));
 
 endmodule

@@ -2,7 +2,7 @@
 module clocks_resets #(
   parameter int PORTS              = 4,
   parameter bit SHORT_TIMERS       = 0,
-  parameter int SRAM_CAPTURE_STEPS = 1
+  parameter int SRAM_CAPTURE_STEPS = 2
 ) (
   input  logic              ref_clk_25,
 
@@ -69,7 +69,7 @@ module clocks_resets #(
   logic lock_a, lock_b;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  // PLL A, VCO 500 MHz: 125, 125 at 90 degrees, 100 and 100 MHz
+  // PLL A, VCO 500 MHz: 125, 125 at 90 degrees, 100, and 100 MHz 4 ns later for the SRAM clock
   // CPHASE is DIV - 1 for zero phase, and each further step is one VCO period (2 ns).
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),

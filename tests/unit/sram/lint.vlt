@@ -1,6 +1,5 @@
 `verilator_config
 lint_off -rule UNUSEDPARAM -file "*tso_pkg.sv"
-lint_off -rule UNUSEDSIGNAL -file "*sram_controller.sv" -match "*'clk_sram_capture'*"
 lint_off -rule PINCONNECTEMPTY -file "*sram_controller.sv" -match "*write_ready*"
 lint_off -rule PINCONNECTEMPTY -file "*sram_controller.sv" -match "*write_room*"
 lint_off -file "*sim/prim/*"

@@ -13,7 +13,7 @@ module sram_controller_tb;
   always #6.667 clk_core = ~clk_core;
   always #5 clk_sram = ~clk_sram;
   initial begin
-    #2.5;
+    #4;
     forever #5 clk_sram_capture = ~clk_sram_capture;
   end
 
