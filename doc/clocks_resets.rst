@@ -33,12 +33,12 @@ Clock domains
    * - sram
      - 100 MHz
      - PLL A ``CLKOS2``
-     - SRAM controller, forwarded SRAM clock (inverted)
+     - SRAM controller and every SRAM I/O cell but the clock's
      - ``clocks.pll_a.CLKOS2``
    * - sram capture
-     - 100 MHz, 2 ns after sram
+     - 100 MHz, 4 ns after sram
      - PLL A ``CLKOS3``
-     - Reserved for read capture, not used by the controller
+     - The output cell of the forwarded SRAM clock only
      - ``clocks.pll_a.CLKOS3``
    * - gtx
      - 125 MHz
@@ -87,7 +87,7 @@ Clock domains
      - 25 MHz, ``CLKI_DIV`` 1, ``CLKFB_DIV`` 5 on ``CLKOP``
      - 500 MHz
      - ``CLKOP`` 4 (125 MHz), ``CLKOS`` 4 with one extra phase step (125 MHz, +2 ns),
-       ``CLKOS2`` 5 (100 MHz), ``CLKOS3`` 5 with one extra phase step (100 MHz, +2 ns)
+       ``CLKOS2`` 5 (100 MHz), ``CLKOS3`` 5 with two extra phase steps (100 MHz, +4 ns)
    * - B
      - 25 MHz, ``CLKI_DIV`` 1, ``CLKFB_DIV`` 10 on ``CLKOP``
      - 750 MHz
@@ -98,6 +98,17 @@ period, which is 2 ns in PLL A. That step is a quarter of the 8 ns gtx period, s
 ``CLKOS`` of PLL A is the 90-degree copy. PLL A sits in the upper-left corner next
 to the reference ball, and PLL B in the upper-right corner, fed over the primary
 clock network.
+
+The SRAM clock is the one place where the phase between two outputs of one PLL
+is used. Its output cell runs on clk_sram_capture, so the SRAM edges come 4 ns
+after the clk_sram edges and the read data meets the falling-edge capture on
+clk_sram 11 ns after the SRAM edge that drives it (Timing budgets of the external
+interfaces, section SRAM). The capture itself stays on clk_sram, because the
+input, output and tristate registers of a DQ pin share the one clock of its I/O
+cell, and nextpnr rejects a DQ pin whose IDDRX1F has another clock than its
+ODDRX1F. No data passes between clk_sram_capture and clk_sram, so the two are
+still treated as asynchronous, and the crossing table holds clk_sram_capture to
+the SRAM clock's cell alone.
 
 Reset sequence
 --------------
@@ -186,7 +197,9 @@ reset flops, and logic that joins two registers of the other domain in front of
 a listed register fails, because it can glitch. A pattern that matches no
 crossing fails as well. In a pattern ``*`` matches any text and ``[low:high]``
 any index in that range, and an unpacked array is flattened with element 0 in
-its highest bits. Output pins and the delay controls of the DELAYF cells are
+its highest bits. A row may instead name its elements with ``clock only``.
+Every element clocked by that row's source domain must then match one of them,
+and each must take nothing but constants. Output pins and the delay controls of the DELAYF cells are
 not checked. On commit 857a97c the check accepted 1,029 crossings and found
 none unlisted (``runs/xcheck-01``).
 
@@ -385,6 +398,12 @@ none unlisted (``runs/xcheck-01``).
      - Two flops each
      - Sampled 2 core cycles late, allowed for in Timing budgets of the external interfaces
      - ``clocks.mdio.mdio_sync[0]`` ``clocks.flash.miso_sync[0]``
+   * - sram capture
+     - sram
+     - Forwarded SRAM clock, against the read capture
+     - No data crosses. clk_sram_capture clocks only the SRAM clock's ODDRX1F, whose inputs are constants, and read data returns through the pads into the DQ input cells on clk_sram
+     - Fixed phase of 4 ns from PLL A, no routed path between the domains, read window in Timing budgets of the external interfaces
+     - clock only ``sram.clock_forward``
    * - async
      - sram, rx0 to rx3, receive edge
      - SRAM read data, RGMII receive data and control, link receive lanes

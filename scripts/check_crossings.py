@@ -153,17 +153,21 @@ def read_plan(path):
             if name not in known:
                 raise CheckError(f"crossing row {number} ({row['Signal or FIFO']}) names "
                                  f"unknown domain '{name}'")
-        found = re.findall(r"(from\s+)?``(.+?)``", row["Receiving registers"])
-        patterns = [(bool(source), text) for source, text in found]
-        if not patterns:
+        found = re.findall(r"(from\s+|clock only\s+)?``(.+?)``", row["Receiving registers"])
+        patterns = [(prefix.startswith("from"), text) for prefix, text in found
+                    if not prefix.startswith("clock")]
+        clock_only = [text for prefix, text in found if prefix.startswith("clock")]
+        if not patterns and not clock_only:
             raise CheckError(f"crossing row {number} ({row['Signal or FIFO']}) names no "
                              f"receiving registers")
         allowances.append({
             "row": number,
             "signal": row["Signal or FIFO"],
+            "origins": set(origins),
             "pairs": {(a, b) for a in origins for b in targets if a != b},
             "patterns": [(("from " if source else "") + p, source, glob_regex(p))
                          for source, p in patterns],
+            "clock_only": [("clock only " + p, glob_regex(p)) for p in clock_only],
             "matched": set(),
         })
     return sources, domains, allowances
@@ -328,6 +332,7 @@ class Checker:
         self.allowances = allowances
         self.errors = []
         self.domain_of = {}
+        self.takes_data = defaultdict(bool)
         self.memo = {}
         self.clock_cache = {}
 
@@ -481,7 +486,29 @@ class Checker:
             elif cell_type not in COMBINATIONAL and cell_type not in IGNORED_INPUTS:
                 self.errors.append(f"{name}: cell type {cell_type} has no model in the check")
         self.follow_reset_chains(crossings)
+        self.check_clock_only()
         return crossings
+
+    def check_clock_only(self):
+        """A domain that a row names with 'clock only' clocks the named elements
+        alone, and those take nothing but constants."""
+        for allowance in self.allowances:
+            if not allowance["clock_only"]:
+                continue
+            for element, domain in sorted(self.domain_of.items()):
+                if domain not in allowance["origins"]:
+                    continue
+                labels = self.element_labels(element) if element in self.netlist.cells else [element]
+                named = [text for text, regex in allowance["clock_only"]
+                         if any(regex.match(label) for label in labels)]
+                if not named:
+                    self.errors.append(f"{element}: clocked by {domain}, which row {allowance['row']} "
+                                       f"({allowance['signal']}) keeps for its clock-only elements")
+                    continue
+                allowance["matched"].update(named)
+                if self.takes_data[element]:
+                    self.errors.append(f"{element}: clock-only element of row {allowance['row']} "
+                                       f"takes a signal, not a constant")
 
     def check_cell(self, name, cell):
         cell_type = cell["type"]
@@ -515,6 +542,7 @@ class Checker:
             if domain is None:
                 continue
             self.domain_of.setdefault(element, domain)
+            self.takes_data[element] |= any(isinstance(b, int) for b in bits)
             for origin, names in self.gather(bits).items():
                 if origin == domain:
                     continue
@@ -676,6 +704,7 @@ def main():
         print(f"UNLISTED {crossing['kind']} {crossing['from']} -> {crossing['to']}: "
               f"{crossing['element']} from {crossing['source']}{note}")
     stale = [(a, p) for a in allowances for p, _, _ in a["patterns"] if p not in a["matched"]]
+    stale += [(a, p) for a in allowances for p, _ in a["clock_only"] if p not in a["matched"]]
     for allowance, pattern in stale:
         print(f"STALE row {allowance['row']} ({allowance['signal']}): no crossing matches {pattern}")
     errors = sorted(set(checker.errors))

@@ -74,6 +74,34 @@ else
   result 1 "hazard case synthesis"
 fi
 
+# a domain kept for one clock-only cell passes with that cell alone, and fails
+# with a flop of its own, with data into the cell, or with a pattern that names
+# no cell of the domain
+echo "xcheck: synthesizing and checking the clock-only case"
+cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
+for top in clock_only clock_only_broken; do
+  yosys -q -l "$build/${top}_yosys.log" -p "read_slang -v $cells_bb $cases/clock_only.sv --top $top; \
+      synth_ecp5 -nowidelut -top $top; write_json $build/$top.json" > /dev/null 2>&1 \
+    || tail -20 "$build/${top}_yosys.log"
+done
+$check "$build/clock_only.json" "$cases/clock_only.rst" > "$build/clock_only.log" 2>&1
+code=$?
+sed 's/^/    /' "$build/clock_only.log"
+test $code = 0 && grep -q 'sequential elements per domain: a 1, c 1$' "$build/clock_only.log"
+result $? "clock-only cell alone on its domain passes"
+$check "$build/clock_only_broken.json" "$cases/clock_only.rst" > "$build/clock_only_broken.log" 2>&1
+code=$?
+sed 's/^/    /' "$build/clock_only_broken.log"
+test $code = 1 && grep -q '^ERROR held: clocked by c, which row 2' "$build/clock_only_broken.log" \
+  && grep -q '^ERROR forward: clock-only element of row 2 takes a signal' "$build/clock_only_broken.log"
+result $? "flop on a clock-only domain and data into the clock cell fail"
+sed 's/clock only ``forward``/clock only ``no_such_cell``/' "$cases/clock_only.rst" > "$build/clock_only_stale.rst"
+$check "$build/clock_only.json" "$build/clock_only_stale.rst" > "$build/clock_only_stale.log" 2>&1
+code=$?
+test $code = 1 && grep -q '^STALE row 2 .*clock only no_such_cell' "$build/clock_only_stale.log" \
+  && grep -q '^ERROR forward: clocked by c' "$build/clock_only_stale.log"
+result $? "clock-only pattern that names no cell fails"
+
 # a check that cannot run fails
 echo "xcheck: checking missing and broken inputs"
 $check "$build/no_such.json" "$cases/clocks.rst" > "$build/missing.log" 2>&1
