@@ -24,6 +24,7 @@ INTERFACE = "doc/interface.rst"
 SPECIFICATION = "doc/specification.rst"
 PACKAGE = "rtl/common/tso_pkg.sv"
 UPDATE_CONTROL = "rtl/sys/flash_access.sv"
+SRAM_CONTROLLER = "rtl/sram/sram_controller.sv"
 BALL_PACKAGE = "CABGA554"
 passed = 0
 failures = []
@@ -494,8 +495,47 @@ def plls(texts, source):
     return found
 
 
+# Ports of the SRAM clock's output cell, which set the SRAM clock's source and polarity
+def sram_clock_cell(text, source):
+    match = re.search(r"ODDRX1F\s+clock_forward\s*\((.*?)\);", text, re.S)
+    if not match:
+        sys.exit(f"fixed: no SRAM clock output cell clock_forward in {source}")
+    ports = re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(1))
+    if not ports:
+        sys.exit(f"fixed: no ports parsed on the SRAM clock output cell in {source}")
+    return {("SRAM clock cell", os.path.basename(SRAM_CONTROLLER), port): " ".join(value.split())
+            for port, value in ports}
+
+
+# The one clock change allowed against the releases: the SRAM clock leaves on
+# clk_sram_capture two VCO steps after clk_sram, so the read capture falls 1 ns
+# later against the SRAM's edges. It is accepted only whole.
+READ_CAPTURE_CHANGE = {
+    ("PLL", "clocks_resets.sv", "SRAM_CAPTURE_STEPS"): ("1", "2"),
+    ("SRAM clock cell", "sram_controller.sv", "SCLK"): ("clk_sram", "clk_sram_capture"),
+    ("SRAM clock cell", "sram_controller.sv", "D0"): ("1'b0", "1'b1"),
+    ("SRAM clock cell", "sram_controller.sv", "D1"): ("1'b1", "1'b0"),
+}
+
+
+def compare_clocks(before, now):
+    whole = all(before.get(key) == old and now.get(key) == new for key, (old, new) in READ_CAPTURE_CHANGE.items())
+    if whole:
+        global passed
+        passed += len(READ_CAPTURE_CHANGE)
+        note("read-capture change: SRAM_CAPTURE_STEPS 1 became 2 and the SRAM clock cell moved from clk_sram to "
+             "clk_sram_capture with its halves 1 and 0, allowed (Timing budgets of the external interfaces, "
+             "section SRAM)")
+        before = {key: value for key, value in before.items() if key not in READ_CAPTURE_CHANGE}
+        now = {key: value for key, value in now.items() if key not in READ_CAPTURE_CHANGE}
+    elif any(before.get(key) != now.get(key) for key in READ_CAPTURE_CHANGE):
+        note("read-capture change not made exactly: "
+             + ", ".join(f"{key[2]} {before.get(key)} became {now.get(key)}" for key in READ_CAPTURE_CHANGE))
+    compare("clock", before, now)
+
+
 def pll_frequencies(settings, reference):
-    instances = sorted({key[1] for key in settings if key[2] == "CLKFB_DIV"})
+    instances = sorted({key[1] for key in settings if key[0] == "PLL" and key[2] == "CLKFB_DIV"})
     for instance in instances:
         value = lambda name: settings.get(("PLL", instance, name))
         try:
@@ -520,6 +560,7 @@ for root, _, names in os.walk(os.path.join(arguments.tree, "rtl")):
             if "EHXPLLL" in text:
                 current_sources.append((os.path.join(root, name), text))
 current_plls = plls(current_sources, arguments.tree)
+current_plls.update(sram_clock_cell(current_file(SRAM_CONTROLLER), SRAM_CONTROLLER))
 
 for commit in arguments.commit:
     start_passed, start_failed = passed, len(failures)
@@ -551,8 +592,9 @@ for commit in arguments.commit:
     # PLL settings, which set every clock frequency
     release_sources = [(path, release_file(commit, path)) for path in release_files(commit, r"rtl/.*\.sv")]
     release_plls = plls([(path, text) for path, text in release_sources if "EHXPLLL" in text], commit)
-    compare("clock", release_plls, current_plls)
-    note(f"{len(release_plls)} PLL settings compared")
+    release_plls.update(sram_clock_cell(release_file(commit, SRAM_CONTROLLER), f"{commit}:{SRAM_CONTROLLER}"))
+    compare_clocks(release_plls, current_plls)
+    note(f"{len(release_plls)} PLL and SRAM clock cell settings compared")
     note(f"against {commit[:7]}: {passed - start_passed} kept, {len(failures) - start_failed} changed")
 
 reference = float(current_lpf.get(("frequency", "ref_clk_25"), "0 MHz").split()[0])

@@ -15,6 +15,8 @@ INTERFACE = "doc/interface.rst"
 PACKAGE = "rtl/common/tso_pkg.sv"
 FLOORPLAN = "flow/floorplan.py"
 LPF = "constraints/ouachita.lpf"
+CLOCKS = "rtl/sys/clocks_resets.sv"
+SRAM_CONTROLLER = "rtl/sram/sram_controller.sv"
 
 OVERSIZE_ROW = """   * - ``0x40``
      - RX_OVERSIZE
@@ -117,6 +119,22 @@ CASES = [
     ("floorplan code that no longer stops",
      lambda tree: edit_pattern(tree, FLOORPLAN, r"^    raise RuntimeError.*$", "    print(problems)"), 1,
      r"floorplan code no longer constrains block RAMs to regions or stops"),
+    ("read-capture change named and allowed", lambda tree: None, 0,
+     r"read-capture change: SRAM_CAPTURE_STEPS 1 became 2 and the SRAM clock cell moved from clk_sram to "
+     r"clk_sram_capture with its halves 1 and 0, allowed"),
+    ("SRAM clock phase beyond the allowed change",
+     lambda tree: edit_pattern(tree, CLOCKS, r"SRAM_CAPTURE_STEPS = 2", "SRAM_CAPTURE_STEPS = 3"),
+     1, r"CHANGED clock PLL clocks_resets.sv SRAM_CAPTURE_STEPS: 1 became 3"),
+    ("SRAM clock cell back on clk_sram with the new phase kept",
+     lambda tree: edit_pattern(tree, SRAM_CONTROLLER, r"\.SCLK\(clk_sram_capture\)", ".SCLK(clk_sram)"),
+     1, r"CHANGED clock PLL clocks_resets.sv SRAM_CAPTURE_STEPS: 1 became 2"),
+    ("SRAM clock inverted again on clk_sram_capture",
+     lambda tree: edit_pattern(tree, SRAM_CONTROLLER, r"clock_forward \(\.D0\(1'b1\), \.D1\(1'b0\)",
+                               "clock_forward (.D0(1'b0), .D1(1'b1)"),
+     1, r"CHANGED clock SRAM clock cell sram_controller.sv SCLK: clk_sram became clk_sram_capture"),
+    ("another PLL A phase changed beside the allowed change",
+     lambda tree: edit_pattern(tree, CLOCKS, r"\.CLKOS2_CPHASE\(4\)", ".CLKOS2_CPHASE(5)"),
+     1, r"CHANGED clock PLL clocks_resets.sv:pll_a CLKOS2_CPHASE: 4 became 5"),
     ("address map row unparsed",
      lambda tree: edit(tree, INTERFACE, "   * - ``0x200000`` to ``0x2FFFFF``", "   * - above ``0x200000``"),
      1, r"unparsed address map range 'above ``0x200000``'"),
