@@ -445,6 +445,13 @@ planted fault ``round_trip_long`` (10.5 ns) fails through the model rather than
 at the capture edge. The top-level model waits out its delays inside its clock
 process and cannot drive later than one period either.
 
+The SRAM's release before a write moves 1 ns earlier as well. In simulation the
+card drives a write 26.0 ns after the SRAM edge that follows the last read data,
+so the unit testbench's planted fault ``contention`` (high impedance 26.0 ns
+after that edge) now ends exactly as the card drives and passes, while 26.3 ns
+fails. The unit planted faults run only through the unit Makefile's ``faults``
+target, which neither CI nor the full run calls.
+
 MDIO
 ----
 
