@@ -640,7 +640,13 @@ int phy_receive_symbol(int port) {
   return symbol;
 }
 
-int phy_clock_running(int port) { return Bench::instance().phy_clock_running[port] ? 1 : 0; }
+int phy_clock_running(int port) {
+  Bench& bench = Bench::instance();
+  bool held = bench.phy_reset_stops_clock && bench.phy_in_reset(unsigned(port));
+  return bench.phy_clock_running[port] && !held ? 1 : 0;
+}
+
+void phy_reset_pins(int levels) { Bench::instance().phy_reset_levels = unsigned(levels) & 0xF; }
 
 int driver_symbol(int port) {
   auto& queue = Bench::instance().driver_symbols[port];

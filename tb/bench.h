@@ -125,6 +125,11 @@ class Bench {
   bool phy_clock_running[4] = {true, true, true, true};
   std::deque<int> driver_symbols[4];
 
+  // PHY reset pins (active low). A PHY in reset is assumed to stop RXC, which a case turns on.
+  unsigned phy_reset_levels = 0xF;
+  bool phy_reset_stops_clock = false;
+  bool phy_in_reset(unsigned port) const { return (phy_reset_levels >> port & 1) == 0; }
+
   // Queue a frame, given without its FCS, on a PHY's receive pins and expect it at the host, or
   // dropped and counted as the model's receive rules of the judging image say.
   void send_to_card(unsigned port, const std::vector<uint8_t>& frame, bool good_fcs = true, bool expected = true,

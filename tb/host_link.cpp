@@ -151,6 +151,7 @@ void HostLink::build_block() {
       break;
     case Phase::Up:
       for (unsigned w = 0; w < 5; ++w) {
+        block_word_ = w;
         if (w == 0 && transmit_block_ != 0 && transmit_block_ % kMarkerInterval == 0) {
           unsigned count = transmit_markers_++ + kFirstMarkerCount + (corrupt_marker_ ? 1 : 0);
           corrupt_marker_ = false;
@@ -202,6 +203,13 @@ uint64_t HostLink::next_link_word() {
     if (packet_position_ == packet_.size()) {
       receive_freed_advertised_ = uint16_t(packet_trailer_credit_ >> 16);
       request_slots_freed_advertised_ = uint8_t(packet_trailer_credit_ >> 8);
+
+      // The pins lay a cycle word out about 10 ns after it is taken, 8 ns a cycle of 40 bits.
+      if (packet_sent_) {
+        unsigned cycles = (64 * (block_word_ + 1) + 39) / 40;
+        packet_sent_(now_ + 10.0 + 8.0 * cycles);
+        packet_sent_ = nullptr;
+      }
     }
     return word;
   }
@@ -262,6 +270,7 @@ bool HostLink::start_packet() {
     posted_used_ = uint16_t(posted_used_ + head.words.size());
     if (head.register_read) register_used_ = uint8_t(register_used_ + 1);
     words = std::move(head.words);
+    packet_sent_ = std::move(head.sent);
   }
   if (settings_.loopback) loopback_sent_.push_back(words);
 
@@ -273,6 +282,7 @@ bool HostLink::start_packet() {
   packet_position_ = 0;
   packet_trailer_credit_ = credit;
   packet_is_completion_ = take_completion;
+  if (take_completion) packet_sent_ = nullptr;
   ++counters_.packets_sent;
   return true;
 }
@@ -306,10 +316,11 @@ void HostLink::post_write(uint32_t address, const std::vector<uint64_t>& words, 
   posted_queue_.push_back(std::move(packet));
 }
 
-void HostLink::register_write(uint32_t address, uint32_t value) {
+void HostLink::register_write(uint32_t address, uint32_t value, std::function<void(double)> sent) {
   bool upper = address & 4;
   unsigned halves = upper ? 2 : 1;
   post_write(address & ~7u, {upper ? uint64_t(value) << 32 : uint64_t(value)}, halves, halves);
+  posted_queue_.back().sent = std::move(sent);
 }
 
 void HostLink::register_read(uint32_t address, std::function<void(uint32_t)> done) {
@@ -629,9 +640,34 @@ void HostLink::receive_frame_packet(const std::vector<uint64_t>& packet) {
   if (resynchronizing_[port] && index != 0) {
     ++counters_.packets_discarded_after_training;
     note(where + " continues a frame cut by the link loss, discarded");
+    if (!judge_cut_tails_) return;
+
+    // Planted faults: the first packet of a run taken twice, or the second packet of a run lost, once
+    unsigned nth = ++tail_packets_seen_;
+    if (plant_cut_tail_ == "drop" && tail_[port].open && tail_[port].packets == 1) {
+      plant_cut_tail_.clear();
+      note("planted fault: packet " + std::to_string(index) + " of the run after training lost");
+      return;
+    }
+    if (plant_cut_tail_ == "byte" && nth == 1) {
+      std::vector<uint64_t> changed = packet;
+      changed[1] ^= 0x10;
+      note("planted fault: a payload byte of packet " + std::to_string(index) + " of the run after training flipped");
+      judge_tail_packet(port, changed);
+      return;
+    }
+    if (judge_tail_packet(port, packet) && plant_cut_tail_ == "repeat" && nth == 1) {
+      note("planted fault: packet " + std::to_string(index) + " of the run after training taken twice");
+      judge_tail_packet(port, packet);
+    }
     return;
   }
+  if (resynchronizing_[port] && judge_cut_tails_ && tail_[port].open)
+    error(where + " starts a frame while the run of the frame cut by the link loss stopped before its last packet, at " +
+          std::to_string(tail_[port].next_index));
+  if (resynchronizing_[port]) cut_[port] = FrameAssembly();
   resynchronizing_[port] = false;
+  tail_[port].open = false;
 
   // index sequence and the fields repeated from packet 0
   if (index == 0) {
@@ -681,6 +717,61 @@ void HostLink::receive_frame_packet(const std::vector<uint64_t>& packet) {
   frame.open = false;
   if (frame.next_index > 1) ++counters_.split_frames;
   if (on_received_frame) on_received_frame(port, frame.bytes, unsigned(field(frame.first_header, 33, 26)));
+}
+
+// Judge one packet of the run that may follow after training: indices m to n - 1 in order, m above
+// every packet of the frame taken before the loss, the frame's length and check result repeated, the
+// more bit on all but the last. Say whether it was taken.
+bool HostLink::judge_tail_packet(unsigned port, const std::vector<uint64_t>& packet) {
+  uint64_t header = packet[0];
+  unsigned length = unsigned(field(header, 45, 34) | field(header, 25, 24) << 12);
+  unsigned index = unsigned(field(header, 23, 21));
+  bool more = field(header, 20, 20) != 0;
+  unsigned result = unsigned(field(header, 33, 26));
+  TailRun& run = tail_[port];
+  const FrameAssembly& held = cut_[port];
+  std::string where = "port " + std::to_string(port) + " packet " + std::to_string(index) + " of a " + std::to_string(length) +
+                      "-byte frame after training (header " + hex(header) + ")";
+
+  if (!run.open) {
+    if (run.seen) {
+      error(where + " follows a run that already ended, a repeat or a second run");
+      return false;
+    }
+    run = TailRun();
+    run.seen = run.open = true;
+    run.header = header;
+    run.next_index = index;
+  }
+  if (index != run.next_index) {
+    error(where + " arrives where packet " + std::to_string(run.next_index) + " of the run was due");
+    run.open = false;
+    return false;
+  }
+  if ((header ^ run.header) & 0x0000FFFFFF000000ull)
+    error(where + " does not repeat the port, length and check result of the run's first packet (" + hex(run.header) + ")");
+
+  std::vector<tso::ReceivePacket> expected = tso::receive_packets(port, length, uint8_t(result));
+  if (index >= expected.size()) {
+    error(where + " is beyond the " + std::to_string(expected.size()) + " packets of its frame");
+    run.open = false;
+    return false;
+  }
+  unsigned first_byte = 2040 * index;
+  unsigned carried = std::min(2040u, length - first_byte);
+  if (header != expected[index].header) error(where + " differs from the model's header " + hex(expected[index].header));
+  if (more != (index + 1 < expected.size()))
+    error(where + " has the more bit " + (more ? "set on the frame's last packet" : "clear before the frame's last packet"));
+  if (packet.size() - 1 != (carried + 7) / 8)
+    error(where + " carries " + std::to_string(packet.size() - 1) + " payload words for " + std::to_string(carried) + " bytes");
+
+  std::vector<uint8_t> bytes;
+  for (unsigned k = 0; k < carried && 1 + k / 8 < packet.size(); ++k) bytes.push_back(uint8_t(packet[1 + k / 8] >> (8 * (k % 8))));
+  ++run.next_index;
+  ++run.packets;
+  if (!more) run.open = false;
+  if (on_cut_tail) on_cut_tail(port, length, index, result, bytes, held.open ? held.bytes : std::vector<uint8_t>());
+  return true;
 }
 
 void HostLink::receive_read_requests(const std::vector<uint64_t>& packet) {
@@ -823,6 +914,8 @@ void HostLink::restart_training() {
   // A frame cut by the link loss is lost whole.
   for (unsigned p = 0; p < 4; ++p) {
     resynchronizing_[p] = plant_training_rule_ != "keep_later";
+    tail_[p] = TailRun();
+    if (assembly_[p].open) cut_[p] = assembly_[p];
     FrameAssembly& frame = assembly_[p];
     if (!frame.open || plant_training_rule_ == "keep_partial") continue;
     ++counters_.frames_cut_by_link_loss;

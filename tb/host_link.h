@@ -76,7 +76,9 @@ class HostLink {
   // host requests
   void post_write(uint32_t address, const std::vector<uint64_t>& words, unsigned first_halves = 3,
                   unsigned last_halves = 3);
-  void register_write(uint32_t address, uint32_t value);
+  // `sent` is given the time at which the packet's trailer ends at the card's receive pins, within
+  // the lane skew.
+  void register_write(uint32_t address, uint32_t value, std::function<void(double)> sent = nullptr);
   void register_read(uint32_t address, std::function<void(uint32_t)> done);
 
   // card's training content
@@ -129,6 +131,19 @@ class HostLink {
   // arrived, "keep_later" takes packets with an index above 0 before the next index 0.
   void plant_training_rule(const std::string& kind) { plant_training_rule_ = kind; }
 
+  // Judge the packets of a frame cut by a link loss that follow after training, by the rule for
+  // jumbo frames: one run of packets m to n - 1 of one frame at most, before the port's next index
+  // 0. The packets are still discarded, and on_cut_tail is given each of them to match its bytes.
+  void judge_cut_tails(bool judged) { judge_cut_tails_ = judged; }
+
+  // Change the packets of a run as they arrive: "repeat" takes the first packet after training
+  // twice, "drop" loses the second packet of the first run that has one, "byte" flips a payload
+  // byte of the first packet after training.
+  void plant_cut_tail(const std::string& kind) { plant_cut_tail_ = kind; }
+
+  // A run of a port that has not reached its last packet
+  bool cut_tail_open(unsigned port) const { return tail_[port].open; }
+
   // Invert one of the card's lanes as the host receiver samples it, until a time.
   void corrupt_receive_lane(unsigned lane, double until) {
     receive_corrupt_lane_ = lane % kLanes;
@@ -168,12 +183,18 @@ class HostLink {
   std::function<uint8_t(uint64_t)> memory;
   std::function<void()> on_link_down;
 
+  // A packet of the run after training: port, frame length, packet index, check result, the packet's
+  // frame bytes, and the bytes of the frame that the host held open at the link loss (empty if none)
+  std::function<void(unsigned, unsigned, unsigned, unsigned, const std::vector<uint8_t>&, const std::vector<uint8_t>&)>
+      on_cut_tail;
+
  private:
   enum class Phase { Align, Words, Up };
 
   struct PostedPacket {
     std::vector<uint64_t> words;
     bool register_read = false;
+    std::function<void(double)> sent;
   };
 
   struct PendingRead {
@@ -231,6 +252,8 @@ class HostLink {
   size_t packet_position_ = 0;
   uint32_t packet_trailer_credit_ = 0;
   bool packet_is_completion_ = false;
+  std::function<void(double)> packet_sent_;
+  unsigned block_word_ = 0;
   bool prefer_completion_ = true;
   std::deque<PostedPacket> posted_queue_;
   std::multimap<double, PendingRead> completions_;
@@ -325,6 +348,21 @@ class HostLink {
   FrameAssembly assembly_[4];
   bool resynchronizing_[4] = {};
   std::string plant_training_rule_;
+
+  // run of a cut frame after training, and the frame open at the link loss
+  struct TailRun {
+    bool seen = false;
+    bool open = false;
+    uint64_t header = 0;
+    unsigned next_index = 0;
+    unsigned packets = 0;
+  };
+  TailRun tail_[4];
+  FrameAssembly cut_[4];
+  bool judge_cut_tails_ = false;
+  std::string plant_cut_tail_;
+  unsigned tail_packets_seen_ = 0;
+  bool judge_tail_packet(unsigned port, const std::vector<uint64_t>& packet);
   std::string plant_kind_;
   unsigned plant_countdown_ = 0;
   bool plant_packet(std::vector<uint64_t>& packet);

@@ -313,9 +313,118 @@ unsigned Scoreboard::received_waiting(unsigned port) const {
                                 [](const ExpectedReceive& entry) { return !entry.droppable; }));
 }
 
+void Scoreboard::link_lost() {
+  for (unsigned p = 0; p < 4; ++p) {
+    after_loss_[p] = true;
+    loss_limit_[p] = receive_[p].size();
+    tail_at_[p] = -1;
+  }
+}
+
+// Frames ahead of position `at` may have been lost with the link only if they were stored before
+// it went down, and apart from the oldest, which the host may hold in part, only as many as fit
+// the card-to-host FIFO and the packet on the link (1,024 + 256 words).
+bool Scoreboard::lost_ahead(unsigned port, size_t at, const std::vector<uint8_t>& held, const std::string& where) {
+  auto& queue = receive_[port];
+  if (!held.empty() && (queue.empty() || queue[0].bytes.size() < held.size() ||
+                        !std::equal(held.begin(), held.end(), queue[0].bytes.begin()))) {
+    checks_.fail("receive", where + ": the frame held in part at the link loss is not the port's oldest frame not delivered");
+    return false;
+  }
+  if (at > loss_limit_[port]) {
+    checks_.fail("receive", where + ": " + std::to_string(at) + " frames ahead of it passed over, " +
+                                std::to_string(loss_limit_[port]) + " were stored at the link loss");
+    return false;
+  }
+  unsigned words = 0;
+  for (size_t k = 1; k < at; ++k) {
+    size_t size = queue[k].bytes.size();
+    words += unsigned((size + 2039) / 2040 + (size + 7) / 8);
+  }
+  if (words > 1024 + 256) {
+    checks_.fail("receive", where + ": frames of " + std::to_string(words) +
+                                " link words lost whole ahead of it, more than the card-to-host FIFO and one packet hold");
+    return false;
+  }
+  return true;
+}
+
+// Drop the frames lost with the link, and let no frame stored before it be passed over from now on.
+void Scoreboard::resume_in_order(unsigned port, size_t lost) {
+  auto& queue = receive_[port];
+  queue.erase(queue.begin(), queue.begin() + lost);
+  lost_with_link_[port] += unsigned(lost);
+  for (size_t k = 0; k < queue.size() && k + lost < loss_limit_[port]; ++k) queue[k].droppable = false;
+  after_loss_[port] = false;
+  tail_at_[port] = -1;
+}
+
+void Scoreboard::cut_tail(unsigned port, unsigned length, unsigned index, unsigned result, const std::vector<uint8_t>& bytes,
+                          const std::vector<uint8_t>& held) {
+  auto& queue = receive_[port];
+  std::string where = "port " + std::to_string(port) + " packet " + std::to_string(index) + " of a " + std::to_string(length) +
+                      "-byte frame after training";
+  if (!after_loss_[port]) {
+    checks_.fail("receive", where + " belongs to no frame cut by a link loss");
+    return;
+  }
+  size_t offset = 2040u * index;
+  auto fits = [&](const ExpectedReceive& entry) {
+    return entry.bytes.size() == length && offset + bytes.size() <= length &&
+           std::equal(bytes.begin(), bytes.end(), entry.bytes.begin() + offset);
+  };
+
+  // The first packet of the run names the frame: the oldest one still in the card's buffer.
+  if (tail_at_[port] < 0) {
+    size_t at = 0;
+    while (at < std::min(queue.size(), loss_limit_[port]) && !fits(queue[at])) ++at;
+    if (at == std::min(queue.size(), loss_limit_[port])) {
+      checks_.fail("receive", where + " matches no frame stored at the link loss and not delivered");
+      return;
+    }
+    if (!lost_ahead(port, at, held, where)) return;
+    if (at == 0 && !held.empty() && offset < held.size()) {
+      checks_.fail("receive", where + " repeats bytes that the host took before the link loss, up to byte " +
+                                  std::to_string(held.size()));
+      return;
+    }
+    tail_at_[port] = int(at);
+  }
+
+  const ExpectedReceive& entry = queue[size_t(tail_at_[port])];
+  if (!fits(entry)) {
+    checks_.fail("receive", where + ": its bytes differ from the frame named by the run's first packet");
+    return;
+  }
+  if (tso::check_frame(entry.bytes).result_bits != result) {
+    checks_.fail("receive", where + ": check result differs from the model's");
+    return;
+  }
+  checks_.pass("receive");
+  if (offset + bytes.size() < length) return;
+  ++tails_matched_[port];
+  resume_in_order(port, size_t(tail_at_[port]) + 1);
+}
+
 void Scoreboard::received(unsigned port, const std::vector<uint8_t>& bytes, unsigned result) {
   ++received_seen_[port];
   auto& queue = receive_[port];
+
+  // the first whole frame after a link loss with no run before it
+  if (after_loss_[port]) {
+    std::string where = "port " + std::to_string(port) + " first frame of " + std::to_string(bytes.size()) + " bytes after training";
+    if (tail_at_[port] >= 0) {
+      checks_.fail("receive", where + " arrives before the run of the cut frame ended");
+    }
+    size_t first = 0;
+    while (first < queue.size() && queue[first].bytes != bytes) ++first;
+    if (first < queue.size() && lost_ahead(port, first, {}, where)) {
+      resume_in_order(port, first);
+    } else {
+      after_loss_[port] = false;
+    }
+  }
+
   size_t at = 0;
   while (at < queue.size() && queue[at].bytes != bytes && queue[at].droppable) ++at;
   std::string where = "port " + std::to_string(port) + " received frame of " + std::to_string(bytes.size()) + " bytes";

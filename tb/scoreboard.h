@@ -50,6 +50,15 @@ class Scoreboard {
   unsigned received_waiting(unsigned port) const;
   uint64_t received_seen(unsigned port) const { return received_seen_[port]; }
 
+  // Link loss with the rule for jumbo frames: frames not received whole may be lost, the rest of the
+  // oldest frame still in the card's buffer may follow in one run (cut_tail, after the host's own
+  // checks of the run), and then every later frame must come whole and in order.
+  void link_lost();
+  void cut_tail(unsigned port, unsigned length, unsigned index, unsigned result, const std::vector<uint8_t>& bytes,
+                const std::vector<uint8_t>& held);
+  unsigned lost_with_link(unsigned port) const { return lost_with_link_[port]; }
+  unsigned tails_matched(unsigned port) const { return tails_matched_[port]; }
+
   // frames sent to a port that the card must drop and count, by the model's receive rules
   void count_oversize(unsigned port) { ++oversize_sent_[port]; }
   void count_fcs_error(unsigned port) { ++fcs_errors_sent_[port]; }
@@ -125,6 +134,8 @@ class Scoreboard {
   };
 
   bool frame_matches(const std::vector<uint8_t>& bytes, const ExpectedFrame& expected) const;
+  bool lost_ahead(unsigned port, size_t at, const std::vector<uint8_t>& held, const std::string& where);
+  void resume_in_order(unsigned port, size_t lost);
   bool may_cut(unsigned port, uint16_t send_id) const;
   bool take_alternative(unsigned port, uint16_t send_id, const std::vector<uint8_t>& bytes);
   void cut(unsigned port, size_t from, size_t to);
@@ -147,6 +158,10 @@ class Scoreboard {
   double abandoned_until_ = 0.0;
   std::deque<ExpectedReceive> receive_[4];
   uint64_t received_seen_[4] = {};
+  bool after_loss_[4] = {};
+  size_t loss_limit_[4] = {};
+  int tail_at_[4] = {-1, -1, -1, -1};
+  unsigned lost_with_link_[4] = {}, tails_matched_[4] = {};
   unsigned oversize_sent_[4] = {}, fcs_errors_sent_[4] = {};
   unsigned done_seen_[4] = {}, ended_seen_[4] = {}, frames_passed_[4] = {};
   double window_start_ = 0.0, window_end_ = 0.0;

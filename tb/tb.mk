@@ -16,7 +16,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-txen tb-txen-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
         tb-long-vxlan tb-long-jumbo tb-long-faults
 
 # Build the component self-tests
@@ -109,6 +109,30 @@ TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive 
 tb-jumbo: tb-build
 	@$(call tb_run_cases,$(TB_JUMBO_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=jumbo +timeout_us=6000,0)
 
+# Run the transmit enable cases of release 4.0, which fail on earlier images, where the bit has no effect
+TB_TXEN_CASES := txen_stop txen_flush txen_clear_after_abort
+tb-txen: tb-build
+	@$(call tb_run_cases,$(TB_TXEN_CASES),$(TB_BUILD)/short,$(TB_JOBS),+timeout_us=3000,1)
+
+# Planted faults that the transmit enable cases must catch, outside CI: PORT_CONTROL written with
+# transmit enable left set in place of clearing it
+TB_TXEN_FAULTS := txen_unchanged_stop:txen_stop:+plant_txen_unchanged=1 txen_unchanged_flush:txen_flush:+plant_txen_unchanged=1
+tb-txen-faults: tb-build
+	@cd $(TB_BUILD)/short && rm -f txen_fault_*.status && \
+	printf '%s\n' $(TB_TXEN_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
+	  'entry=ENTRY; name=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; option=$${rest#*:}; \
+	   echo "tb: planting $$name in $$case"; \
+	   ./tb_top +case=$$case +timeout_us=3000 $$option > txen_fault_$$name.log 2>&1; \
+	   echo $$? > txen_fault_$$name.status'; \
+	failures=0; \
+	for entry in $(TB_TXEN_FAULTS); do \
+	  name=$${entry%%:*}; \
+	  if [ "$$(cat txen_fault_$$name.status 2>/dev/null || echo 0)" = 0 ]; then echo "planted fault $$name: NOT caught"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL txen_fault_$$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_TXEN_FAULTS)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
+
 # Planted faults that the jumbo cases must catch, outside CI: changes of split received frames
 # and an oversize frame left out of RX_OVERSIZE in jumbo_receive, breaks of the host's rule after
 # training in jumbo_faults, and faults of the one-port gtx reset in jumbo_reset_gtx
@@ -118,6 +142,8 @@ TB_JUMBO_FAULTS := packet_index:jumbo_receive:+plant_frame_packet=index:3 more_b
                    oversize_uncounted:jumbo_receive:+plant_oversize_uncounted=1 \
                    partial_frame_kept:jumbo_faults:+plant_training_rule=keep_partial \
                    later_packets_taken:jumbo_faults:+plant_training_rule=keep_later \
+                   cut_tail_repeat:jumbo_faults:+plant_cut_tail=repeat cut_tail_drop:jumbo_faults:+plant_cut_tail=drop \
+                   cut_tail_byte:jumbo_faults:+plant_cut_tail=byte \
                    whole_gtx_reset:jumbo_reset_gtx:+plant_reset_gtx_all=1 port_reset_held:jumbo_reset_gtx:+plant_reset_held=1 \
                    copy_kept:jumbo_reset_gtx:+plant_copy_kept=1 lost_uncounted:jumbo_reset_gtx:+plant_lost_uncounted=1
 tb-jumbo-faults: tb-build

@@ -17,6 +17,7 @@ package tb_dpi_pkg;
   import "DPI-C" function void phy_frame_end(input int port, input real now);
   import "DPI-C" function int phy_receive_symbol(input int port);
   import "DPI-C" function int phy_clock_running(input int port);
+  import "DPI-C" function void phy_reset_pins(input int levels);
   import "DPI-C" function int driver_symbol(input int port);
 
   // SRAM writes and domain resets

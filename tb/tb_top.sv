@@ -59,6 +59,11 @@ module tb_top #(
   pullup (mdio);
   pullup (flash_miso);
 
+  // Report the PHY reset pins
+`ifndef NETLIST
+  always @(phy_reset_n) phy_reset_pins(int'(phy_reset_n));
+`endif
+
   // Take the flash clock from the MCLK ball of the USRMCLK model
   // The ball has no port on the card, and the flat netlist does not keep the
   // model's instance name, so the netlist build leaves the flash clock low.

@@ -616,6 +616,16 @@ class JumboFaultsCase : public JumboCase {
     largest_send = 24000;
     jumbo_share = 80;
     receive_gap = 300;
+
+    // Judge the rest of a received frame cut by the link loss by the rule for jumbo frames.
+    Bench* judged = &bench;
+    bench.host().judge_cut_tails(true);
+    bench.host().plant_cut_tail(bench.option("plant_cut_tail", std::string()));
+    bench.host().on_cut_tail = [judged](unsigned port, unsigned length, unsigned index, unsigned result,
+                                        const std::vector<uint8_t>& bytes, const std::vector<uint8_t>& held) {
+      judged->scoreboard().cut_tail(port, length, index, result, bytes, held);
+    };
+    bench.host().on_link_down = [judged]() { judged->scoreboard().link_lost(); };
     bring_up();
     step("sends and received frames on four ports, host round trip 6 us", [this](Bench& b, double) {
       b.host().settings().round_trip_ns = 6000.0;
@@ -703,10 +713,7 @@ class JumboFaultsCase : public JumboCase {
       if (!b.host().up()) went_down_ = true;
       return went_down_ && b.host().up();
     });
-    step("link up again", [](Bench& b, double) {
-      for (unsigned p = 0; p < 4; ++p) b.scoreboard().allow_receive_drops(p, b.phy_symbols_taken[p] + 1);
-      return true;
-    });
+
     wait("waiting for a status of every open send", 300 * kUs, [](Bench& b) {
       for (unsigned p = 0; p < 4; ++p)
         if (b.scoreboard().outstanding(p) != 0) return false;
@@ -727,7 +734,17 @@ class JumboFaultsCase : public JumboCase {
                link.split_frames + link.frames_cut_by_link_loss, 8);
       at_least(b, "receive", "frames cut by the link loss", link.frames_cut_by_link_loss, 1);
       at_least(b, "receive", "later packets of a cut frame discarded after training", link.packets_discarded_after_training, 1);
-      for (unsigned p = 0; p < 4; ++p) check_frames_stored(b, p);
+      unsigned matched = 0;
+      for (unsigned p = 0; p < 4; ++p) {
+        matched += b.scoreboard().tails_matched(p);
+        b.progress("port " + std::to_string(p) + ": " + std::to_string(b.scoreboard().lost_with_link(p)) +
+                   " frames lost with the link, " + std::to_string(b.scoreboard().tails_matched(p)) +
+                   " of them with their last packets after training");
+        if (b.host().cut_tail_open(p))
+          b.checks().fail("receive", "port " + std::to_string(p) + ": the run of a cut frame after training never reached its last packet");
+        check_frames_stored(b, p);
+      }
+      at_least(b, "receive", "runs of a cut frame after training matched to their frame", matched, 1);
       return true;
     });
     check_counters(2, 1, false);

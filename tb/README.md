@@ -19,6 +19,8 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-vxlan` | Builds with `SHORT_TIMERS=1` and runs the field upgrade's cases with `+image=upgrade`. They fail on the shipping image and pass on the upgrade and on release 3.0 |
 | `tb-jumbo` | Builds with `SHORT_TIMERS=1` and runs the jumbo frame cases of release 3.0 with `+image=jumbo`. They fail unless VERSION bits 31:16 read 3 |
 | `tb-jumbo-faults` | Runs each planted fault of the jumbo cases (table below) in its case, which must fail, outside CI |
+| `tb-txen` | Builds with `SHORT_TIMERS=1` and runs the transmit enable cases of release 4.0. They fail on earlier images, which store the bit without effect |
+| `tb-txen-faults` | Runs each planted fault of the transmit enable cases, which must fail, outside CI |
 | `tb-long` | Builds with production timers and the link packet word check, and runs the long rate, retrain, PHY stop and PAUSE hold cases, outside CI |
 | `tb-long-faults` | Runs each planted fault of the long cases on a 300 µs window, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
@@ -124,7 +126,7 @@ The jumbo cases read VERSION before they write a template, fail at once unless b
 
 The card resets the gtx domain of all four ports together. No pin or clock resets one port's transmitter alone, so for `jumbo_reset_gtx` `tb_top.sv` forces the `rst_gtx` input of port 1's MAC and releases it 2 µs later. This shows how a FIFO clear treats a frame in copy and that the other ports share no state with the port in reset. `tb_top.sv` also counts the words that each segmenter writes into its MAC transmit FIFO and tells the bench when a frame passes its 512th word and when it ends.
 
-`tb-jumbo-faults` plants one change at a time. In `jumbo_receive` it changes the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). In `jumbo_faults` it breaks the host's rule after training (`+plant_training_rule=keep_partial` or `keep_later`). In `jumbo_reset_gtx` it resets the whole gtx domain (`+plant_reset_gtx_all=1`), never releases port 1's reset (`+plant_reset_held=1`), forces port 1's MAC to keep the rest of a copy cut by the FIFO clear (`+plant_copy_kept=1`, the port number) or leaves the lost frames out of the expected FRAMES_SENT and BYTES_SENT (`+plant_lost_uncounted=1`). Each run must fail.
+`tb-jumbo-faults` plants one change at a time. In `jumbo_receive` it changes the packets of split received frames as the host takes them (`+plant_frame_packet=KIND:N`, the Nth packet that fits), or leaves the first oversize frame out of the expected RX_OVERSIZE (`+plant_oversize_uncounted=1`). In `jumbo_faults` it breaks the host's rule after training (`+plant_training_rule=keep_partial` or `keep_later`), or changes the run of a cut frame after training (`+plant_cut_tail=repeat`, `drop` or `byte`). In `jumbo_reset_gtx` it resets the whole gtx domain (`+plant_reset_gtx_all=1`), never releases port 1's reset (`+plant_reset_held=1`), forces port 1's MAC to keep the rest of a copy cut by the FIFO clear (`+plant_copy_kept=1`, the port number) or leaves the lost frames out of the expected FRAMES_SENT and BYTES_SENT (`+plant_lost_uncounted=1`). Each run must fail.
 
 | Planted change | Check that must catch it |
 |---|---|
@@ -137,10 +139,27 @@ The card resets the gtx domain of all four ports together. No pin or clock reset
 | `+plant_oversize_uncounted=1` | RX_OVERSIZE against the oversize frames sent |
 | `keep_partial`, the partial frame kept over the training | A new frame before the last one ended, frames cut by the link loss |
 | `keep_later`, packets with an index above 0 taken after training | A packet with no frame open, later packets discarded after training |
+| `repeat`, the first packet after training taken twice | A packet after the run ended |
+| `drop`, the second packet of a run lost | Index sequence of the run |
+| `byte`, a payload byte of the first packet after training flipped | The run's bytes against the frames stored at the link loss |
 | `+plant_reset_gtx_all=1` | Frames cut on the other ports |
 | `+plant_reset_held=1` | Port 1's first frame after the reset |
 | `+plant_copy_kept=1` | No frame of port 1 cut after the reset, the scoreboard's frame bytes |
 | `+plant_lost_uncounted=1` | FRAMES_SENT and BYTES_SENT of port 1 |
+
+`jumbo_faults` judges the packets that follow a link loss by the rule for jumbo frames. Before a port's first packet 0 after training there is at most one run of one frame, packets m to n - 1 in order with the more bit on all but the last, the frame's length and check result, and the bytes from 2,040 x m on. The frame is the oldest one stored at the loss and not delivered, m lies above every packet of it that the host took before the loss, and the frames lost whole ahead of it fit the card-to-host FIFO and one packet. Every frame stored after it then comes whole and in order.
+
+## Transmit enable cases
+
+The transmit enable cases time each PORT_CONTROL write from the end of its packet's trailer at the card's link receive pins, which the host model gives within the lane skew, and judge the 0.5 µs bounds of the specification from there. A case that asserts a PHY reset through PHY_RESET also stops that PHY's RXC, as the specification assumes.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `txen_stop` | 64 KB sends at MSS 1,460 on every port and maximum frames received back to back. Port 1's bit is cleared in the middle of a send, the host withholds its receive credits until port 1 sends PAUSE, and the bit is set again | No send frame of port 1 starts from 0.5 µs after the clear until the set, the frame on the wire ends whole, port 1 sends PAUSE meanwhile, its first frame starts within 0.5 µs of the set and the rest follow at line rate, the other ports keep line rate by the gap check, every frame and status, counters |
+| `txen_flush` | Port 2's bit cleared, then nine 1,514-byte frames, a 20,000-byte jumbo send whose copy waits for room, and a 3,000-byte send. PHY 2's reset is asserted, released, and the bit set | The first send done with 9 segments, the others aborted with 0, port 2 released with the bit clear, the nine frames leave whole at line rate within 0.5 µs of the set, the jumbo frame never on the wire, later sends done, FRAMES_SENT and BYTES_SENT without the cut frame |
+| `txen_clear_after_abort` | A PAUSE of 0xFFFF quanta holds port 3 while its FIFO fills and a jumbo copy waits, a link loss aborts the sends, and the bit is cleared after training. Then the same on port 1 with RXC stopped and the bit cleared 1 µs after the flush is seen | Each port ends every send with one status and is released without the bit being set, the waiting frames leave whole after PAUSE 0 and the bit |
+
+`tb-txen-faults` runs `txen_stop` and `txen_flush` with `+plant_txen_unchanged=1`, which writes PORT_CONTROL with the bit left set, and each run must fail.
 
 ## Host link model
 
