@@ -40,13 +40,14 @@ lint: $(BUILD)/rtl.f
 	verilator --lint-only -Wall --timescale-override 1ns/1ps --top-module ouachita_top flow/lint.vlt -f $(BUILD)/rtl.f $(PRIM_MODELS)
 	python3 scripts/check_registers.py doc/interface.rst rtl/common/tso_pkg.sv rtl/qm/queue_register_file.sv
 
-# pins, clocks, floorplan and registers kept from the shipping image and release 2.0
+# pins, clocks, floorplan, registers and control word kept from the shipping image and releases 2.0 and 3.0
 # The check then runs on copies of the tree with one planted change each.
 SHIPPING_RECORD := flow/shipping_image.txt
 SHIPPING_COMMIT ?= $(shell awk '$$1 == "commit" {print $$2}' $(SHIPPING_RECORD))
 SHIPPING_SHA256 ?= $(shell awk '$$1 == "sha256" {print $$2}' $(SHIPPING_RECORD))
 FIELD_UPGRADE_COMMIT := 423804e36426a00ee0e623417d6aae6b07bbb46f
-FIXED_RELEASES ?= $(SHIPPING_COMMIT) $(FIELD_UPGRADE_COMMIT)
+JUMBO_COMMIT := d0b8edc27408a36810f2004daae277235e642a09
+FIXED_RELEASES ?= $(SHIPPING_COMMIT) $(FIELD_UPGRADE_COMMIT) $(JUMBO_COMMIT)
 check-fixed:
 	python3 scripts/check_fixed_interface.py $(foreach commit,$(FIXED_RELEASES),--commit $(commit))
 	python3 tests/fixed/run.py $(FIXED_RELEASES)

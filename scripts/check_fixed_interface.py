@@ -236,7 +236,8 @@ def compare_floorplan(commit, sites, balls):
 def tables(text, titles, source):
     found = {}
     for title in titles:
-        start = text.find(f".. list-table:: {title}")
+        found_title = re.search(rf"\.\. list-table:: {re.escape(title)}(?=\n| \()", text)
+        start = found_title.start() if found_title else -1
         if start < 0:
             sys.exit(f"fixed: table '{title}' missing from {source}")
         end = text.find(".. list-table::", start + 1)
@@ -549,6 +550,44 @@ def pll_frequencies(settings, reference):
             sys.exit(f"fixed: cannot derive the frequencies of {instance}: {error}")
 
 
+# Template control word bits: a release's fields kept, new fields only from its reserved bits
+# Bit 11 is the only bit that this tree takes from the reserved bits of earlier releases.
+TAKEN_CONTROL_BITS = {11: "UDP flow"}
+
+
+def control_bits(text, source):
+    bits = {}
+    for key, row in tables(text, ("Control word",), source)["Control word"].items():
+        span = re.fullmatch(r"(\d+)(?::(\d+))?", key)
+        if not span or not row:
+            sys.exit(f"fixed: unparsed control word row '{key}' in {source}")
+        high, low = int(span.group(1)), int(span.group(2) or span.group(1))
+        field = re.split(r" \(|\. ", row[0])[0]
+        for bit in range(low, high + 1):
+            if bit in bits:
+                check(False, f"control word bit {bit} listed twice in {source}")
+            bits[bit] = field
+    if sorted(bits) != list(range(32)):
+        check(False, f"control word of {source} does not list bits 0 to 31 once each")
+    return bits
+
+
+def compare_control_word(commit, release_text, text):
+    before = control_bits(release_text, f"{commit}:{INTERFACE}")
+    now = control_bits(text, INTERFACE)
+    for bit in range(32):
+        old, new = before.get(bit), now.get(bit)
+        if old == "Reserved" and new != "Reserved":
+            taken = TAKEN_CONTROL_BITS.get(bit)
+            check(taken is not None and new.startswith(taken),
+                  f"control word bit {bit}: reserved in the release, now '{new}'")
+            if taken is not None and new.startswith(taken):
+                note(f"control word bit {bit} taken from the reserved bits of {commit[:7]}: {new}")
+        else:
+            check(old == new, f"control word bit {bit}: '{old}' became '{new}'")
+    return len(before)
+
+
 sites = ebr_sites()
 current_lpf = lpf_settings(current_file(LPF), LPF)
 balls = rgmii_balls(current_lpf)
@@ -578,6 +617,10 @@ for commit in arguments.commit:
     # register tables and address map of the interface document
     rows, new_registers, port_block = compare_registers(commit, release_file(commit, INTERFACE), current_file(INTERFACE))
     note(f"{rows} rows of {INTERFACE} compared, {len(new_registers)} new registers")
+
+    # template control word
+    count = compare_control_word(commit, release_file(commit, INTERFACE), current_file(INTERFACE))
+    note(f"{count} control word bits compared")
 
     # update control tables of the specification, word for word
     titles = ("FLASH_CONTROL", "FLASH_DATA", "Commands passed to the flash")
