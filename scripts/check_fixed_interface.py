@@ -508,6 +508,29 @@ def sram_clock_cell(text, source):
             for port, value in ports}
 
 
+# Clock nets and parameters of the clock and SRAM units at the top level
+# An override of SRAM_CAPTURE_STEPS or a clock port wired to another net would
+# move the SRAM clock without changing either unit's own source.
+TOP = "rtl/top/ouachita_top.sv"
+
+
+def top_clock_wiring(text, source):
+    settings = {}
+    for module in ("clocks_resets", "sram_controller"):
+        match = re.search(rf"\b{module}\s*(#\s*\((.*?)\)\s*)?\w+\s*\((.*?)\);", text, re.S)
+        if not match:
+            sys.exit(f"fixed: no {module} instance in {source}")
+        for name, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(2) or ""):
+            settings[("top", module, "parameter " + name)] = " ".join(value.split())
+        for port in re.finditer(r"\.(\w+)\s*(\(([^()]*)\))?", match.group(3)):
+            if port.group(1).startswith("clk_"):
+                net = port.group(3) if port.group(2) else port.group(1)
+                settings[("top", module, port.group(1))] = " ".join(net.split())
+    if not any(key[2] == "clk_sram_capture" for key in settings):
+        sys.exit(f"fixed: clk_sram_capture not found on the clock and SRAM units in {source}")
+    return settings
+
+
 # The one clock change allowed against the releases: the SRAM clock leaves on
 # clk_sram_capture two VCO steps after clk_sram, so the read capture falls 1 ns
 # later against the SRAM's edges. It is accepted only whole.
@@ -600,6 +623,7 @@ for root, _, names in os.walk(os.path.join(arguments.tree, "rtl")):
                 current_sources.append((os.path.join(root, name), text))
 current_plls = plls(current_sources, arguments.tree)
 current_plls.update(sram_clock_cell(current_file(SRAM_CONTROLLER), SRAM_CONTROLLER))
+current_plls.update(top_clock_wiring(current_file(TOP), TOP))
 
 for commit in arguments.commit:
     start_passed, start_failed = passed, len(failures)
@@ -636,6 +660,7 @@ for commit in arguments.commit:
     release_sources = [(path, release_file(commit, path)) for path in release_files(commit, r"rtl/.*\.sv")]
     release_plls = plls([(path, text) for path, text in release_sources if "EHXPLLL" in text], commit)
     release_plls.update(sram_clock_cell(release_file(commit, SRAM_CONTROLLER), f"{commit}:{SRAM_CONTROLLER}"))
+    release_plls.update(top_clock_wiring(release_file(commit, TOP), f"{commit}:{TOP}"))
     compare_clocks(release_plls, current_plls)
     note(f"{len(release_plls)} PLL and SRAM clock cell settings compared")
     note(f"against {commit[:7]}: {passed - start_passed} kept, {len(failures) - start_failed} changed")

@@ -227,7 +227,7 @@ module sram_controller
   );
 
   // Issue one access a cycle
-  // The inverted SRAM clock shifts the card's write data half a cycle late
+  // The SRAM clock leaves 4 ns after clk_sram, which shifts the card's write data late
   // against the ZBT data slot, so a write waits two cycles after a read and a
   // read waits one cycle after a write, to avoid both sides driving DQ.
   logic [1:0] recent_read;
