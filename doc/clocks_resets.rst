@@ -316,9 +316,9 @@ none unlisted (``runs/xcheck-01``).
    * - core, gtx
      - gtx, core
      - MAC transmit FIFO, 4,096 × 36 bits, each port
-     - ``mac_frame_fifo``, Gray pointers through two flops, frame committed at its end, both sides reset together, each side open only when the other is out of reset
-     - Pointer bit skew below 13.3 ns, latency 2
-     - ``g_port[*].port_mac.transmit_fifo.commit_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.read_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.memory.*`` ``g_port[*].port_mac.transmit_fifo.read_release.chain[*]`` ``g_port[*].port_mac.transmit_fifo.write_release.chain[*]``
+     - ``mac_frame_fifo``, Gray pointers through two flops, frame committed at its end, both sides reset together, each side open only when the other is out of reset, read through the block RAM output registers
+     - Pointer bit skew below 13.3 ns, latency 2, and one more read cycle for the output register
+     - ``g_port[*].port_mac.transmit_fifo.commit_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.read_gray_sync[13:25]`` ``g_port[*].port_mac.transmit_fifo.registered.block[*].ram`` ``g_port[*].port_mac.transmit_fifo.read_release.chain[*]`` ``g_port[*].port_mac.transmit_fifo.write_release.chain[*]``
    * - core
      - gtx
      - PAUSE request, each port
@@ -342,7 +342,7 @@ none unlisted (``runs/xcheck-01``).
      - MAC receive FIFO, 1,024 × 36 bits
      - ``mac_frame_fifo`` in cut-through mode, whose commit registers follow every write, so the Gray write pointer crosses through two flops one step at a time. Nothing is taken back, and both sides reset together
      - Pointer bit skew below 8 ns, latency 2
-     - ``g_port[*].port_mac.receive_fifo.commit_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.read_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.memory.*`` ``g_port[*].port_mac.receive_fifo.read_release.chain[*]`` ``g_port[*].port_mac.receive_fifo.write_release.chain[*]``
+     - ``g_port[*].port_mac.receive_fifo.commit_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.read_gray_sync[11:21]`` ``g_port[*].port_mac.receive_fifo.inferred.memory.*`` ``g_port[*].port_mac.receive_fifo.read_release.chain[*]`` ``g_port[*].port_mac.receive_fifo.write_release.chain[*]``
    * - rx0 to rx3
      - core
      - PAUSE received (toggle) for PAUSE_RECEIVED

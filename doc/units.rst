@@ -395,11 +395,15 @@ registered a cycle before. The FIFO's pointer comparison ends in a register of
 its own, so it reaches neither the read enable nor a clock enable in the same
 cycle.
 
-The FIFO returns a word three gtx cycles after its read enable (block RAM read,
-output register and the transmitter's own word register). The transmitter reads
-each word after the first one byte time before the word ahead of it has been
-sent, so the word is in place one cycle before it is needed. The MAC testbench
-checks that cycle and the exact gap at the pins.
+The FIFO puts a word on its read data three gtx cycles after the read enable:
+the block RAM read, the block RAM's own output register, and the select between
+the two block RAMs in depth into a fabric register. The transmitter takes the
+word into its next-word register a cycle later. It raises the read enable for
+word n + 2 in the third byte time of word n, so word n + 2 is in place one
+cycle before word n + 1 has been sent. Whether word n + 2 belongs to the frame
+is decided from the last flag of word n + 1, which is then still on the FIFO's
+read data. The MAC testbench checks every word read against the word written
+four cycles after its read, the cycle to spare, and the exact gap at the pins.
 
 The receive FIFO runs cut-through: its core side sees every word once the
 write pointer has crossed, so a frame streams into the receive check while it

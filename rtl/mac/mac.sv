@@ -69,7 +69,7 @@ module mac (
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  mac_frame_fifo #(.WIDTH(36), .DEPTH_BITS(12), .OUTPUT_REGISTER(1'b1)) transmit_fifo (
+  mac_frame_fifo #(.WIDTH(36), .DEPTH_BITS(12), .BLOCK_RAM_REGISTERED(1'b1)) transmit_fifo (
     .write_clock(clk_core), .write_reset(rst_core),
     .write_enable(transmit_write_enable), .write_data({tx_last_bytes, tx_last, 1'b0, tx_data}),
     .write_commit(tx_last), .write_drop(1'b0),

@@ -49,7 +49,7 @@ module mac_transmit
   logic [15:0] pause_value;
   logic [4:0]  pause_index;
   logic [7:0]  pause_next;
-  logic [1:0]  read_pending;
+  logic [2:0]  read_pending;
   logic [31:0] next_word;
   logic        next_last;
   logic [1:0]  next_last_byte;
@@ -104,12 +104,16 @@ module mac_transmit
   // Fold the staged byte into the CRC as it moves to the output
   wire [31:0] crc_next = crc_pending ? crc32_byte(crc, stage_byte) : crc;
 
-  // Fetch the next frame's first word during the FCS and gap, and each later word a byte early
-  // read_enable is a flop that drives the block RAM's clock enable directly, and its input sees
-  // only flags registered a cycle before. A word reaches next_word three cycles after read_enable,
-  // one cycle before the word ahead of it has been sent.
-  wire fetch_first = fetch_window && queued && !first_fetched;
-  wire fetch_next  = fetch_slot && !next_last;
+  // Fetch the next frame's first word during the FCS and gap, and each later word at the first byte
+  // of the word two before it
+  // read_enable is a flop that drives the block RAMs' clock enables directly, and its input sees
+  // only registers. A word reaches read_data three cycles after read_enable and next_word a cycle
+  // later, one cycle before the word ahead of it has been sent. The word before the one to fetch
+  // is then still at read_data, so its last flag is taken from there.
+  wire arriving     = read_pending[2];
+  wire next_is_last = arriving ? read_data[33] : next_last;
+  wire fetch_first  = fetch_window && queued && !first_fetched;
+  wire fetch_next   = fetch_slot && !next_is_last;
 
   // Start at the last gap byte, or later from IDLE, with PAUSE first when it is due
   wire start = start_window && (pause_due || (frame_ready && !abort));
@@ -128,22 +132,22 @@ module mac_transmit
       frame_ready    <= 1'b0;
     end else begin
       read_enable  <= fetch_first || fetch_next;
-      read_pending <= {read_pending[0], read_enable};
+      read_pending <= {read_pending[1:0], read_enable};
       queued       <= frame_available;
 
       // Open the first-word window after the FCS has begun
       // By then the frame's last read has reached the FIFO's available flag, so a one-cycle-old
       // queued flag names the next frame and never a word of the frame being sent.
       fetch_window <= state == CHECK || state == GAP || state == IDLE;
-      fetch_slot   <= !sending_pause && ((state == PREAMBLE && count == 4'd5) ||
-                                         (state == DATA && byte_index == 2'd1 && !word_last));
+      fetch_slot   <= !sending_pause && ((state == PREAMBLE && count == 4'd4) ||
+                                         (state == DATA && byte_index == 2'd0 && !word_last));
       frame_ready  <= first_fetched && !paused && !abort;
 
       // Hold the first word for its frame, and drop it when a core reset clears the FIFO
       if (abort || (state == PREAMBLE && !sending_pause)) first_fetched <= 1'b0;
       else if (fetch_first)                              first_fetched <= 1'b1;
 
-      if (read_pending[1]) begin
+      if (arriving) begin
         next_word      <= read_data[31:0];
         next_last      <= read_data[33];
         next_last_byte <= read_data[35:34];

@@ -28,7 +28,7 @@ check_mutant() {
   echo "$label: building"
   if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_mac -Mdir "$dir/obj" -o Vmutant "${sources[@]}" \
-      "$root/sim/prim/IDDRX1F.sv" "$root/sim/prim/ODDRX1F.sv" "$here/tb_mac.sv" > "$dir/build.log" 2>&1; then
+      "$root/sim/prim/DP16KD.sv" "$root/sim/prim/IDDRX1F.sv" "$root/sim/prim/ODDRX1F.sv" "$here/tb_mac.sv" > "$dir/build.log" 2>&1; then
     echo "$label: build failed, see $dir/build.log"
     missed=$((missed + 1))
     return

@@ -28,7 +28,7 @@ check_mutant() {
   echo "$label: building"
   if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_mac -Mdir "$dir/obj" -o Vmutant "${sources[@]}" \
-      "$root/sim/prim/IDDRX1F.sv" "$root/sim/prim/ODDRX1F.sv" "$here/tb_mac.sv" > "$dir/build.log" 2>&1; then
+      "$root/sim/prim/DP16KD.sv" "$root/sim/prim/IDDRX1F.sv" "$root/sim/prim/ODDRX1F.sv" "$here/tb_mac.sv" > "$dir/build.log" 2>&1; then
     echo "$label: build failed, see $dir/build.log"
     missed=$((missed + 1))
     return
@@ -59,7 +59,7 @@ check_mutant clean mac.sv "" ""
 
 # Planted faults
 check_mutant transmit_4kb mac.sv "transmit FIFO took no word|jumbo transmit" \
-  "s/.DEPTH_BITS(12), .OUTPUT_REGISTER(1'b1)) transmit_fifo/.DEPTH_BITS(10), .OUTPUT_REGISTER(1'b1)) transmit_fifo/"
+  "s/.DEPTH_BITS(12), .BLOCK_RAM_REGISTERED(1'b1)) transmit_fifo/.DEPTH_BITS(10), .BLOCK_RAM_REGISTERED(1'b0)) transmit_fifo/"
 check_mutant whole_frame_receive mac.sv "[0-9]+ of 2,255 words had passed|9,022 bytes with FCS" \
   "s/.CUT_THROUGH(1'b1)) receive_fifo/.CUT_THROUGH(1'b0)) receive_fifo/"
 check_mutant limit_9023 mac_receive.sv "9,023 bytes with FCS" \

@@ -118,11 +118,18 @@ module tb_mac;
     end
   end
 
-  // Require each FIFO word in next_word a cycle before the transmitter takes it
-  // State codes of the transmitter: 1 is PREAMBLE, 2 is DATA.
-  int gtx_cycle = 0, last_load = -100, handovers = 0;
+  // Record every word written into the transmit FIFO, in order
+  logic [35:0] written_words[$];
+  always @(posedge clk_core) if (dut.transmit_write_enable) written_words.push_back({tx_last_bytes, tx_last, 1'b0, tx_data});
+
+  // Follow each FIFO read into next_word, three gtx cycles to read_data and one more to next_word
+  // Each word read must be the next one written, and must be in next_word a cycle before the
+  // transmitter takes it. State codes of the transmitter: 1 is PREAMBLE, 2 is DATA.
+  int         gtx_cycle = 0, last_load = -100, handovers = 0, words_checked = 0, word_mismatches = 0;
+  logic [4:0] reads_seen = '0;
   always @(posedge clk_gtx) begin
     gtx_cycle++;
+    reads_seen = {reads_seen[3:0], dut.transmitter.read_enable};
     if (!dut.transmitter.sending_pause &&
         ((dut.transmitter.state == 1 && dut.transmitter.count == 7) ||
          (dut.transmitter.state == 2 && dut.transmitter.word_done && !dut.transmitter.word_last))) begin
@@ -130,7 +137,21 @@ module tb_mac;
       if (gtx_cycle - last_load < 2)
         check(0, $sformatf("FIFO word loaded %0d cycle before it was taken", gtx_cycle - last_load));
     end
-    if (dut.transmitter.read_pending[1]) last_load = gtx_cycle;
+    if (reads_seen[3]) last_load = gtx_cycle;
+    if (reads_seen[4]) begin
+      logic [34:0] held, expected;
+      held = {dut.transmitter.next_last_byte, dut.transmitter.next_last, dut.transmitter.next_word};
+      expected = '0;
+      if (words_checked < written_words.size())
+        expected = {written_words[words_checked][35:33], written_words[words_checked][31:0]};
+      if (words_checked >= written_words.size() || held != expected) begin
+        word_mismatches++;
+        if (word_mismatches <= 3)
+          check(0, $sformatf("FIFO word %0d in next_word 4 cycles after its read is 0x%09h, written 0x%09h",
+                             words_checked, held, expected));
+      end
+      words_checked++;
+    end
   end
 
   // Send one frame into the transmit stream
@@ -771,6 +792,10 @@ module tb_mac;
     receive_stray_bursts();
     receive_reset_closing();
     check(early_starts == 0, $sformatf("%0d data frames started before all of them was in the FIFO", early_starts));
+    $display("transmit: %0d FIFO words followed into next_word", words_checked);
+    check(word_mismatches == 0 && words_checked == written_words.size() && words_checked > 5000,
+          $sformatf("%0d of %0d transmit FIFO words read, %0d of them not the word written",
+                    words_checked, written_words.size(), word_mismatches));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
