@@ -231,14 +231,16 @@ grows again therefore stops the run until the script and this document are
 brought up to date.
 
 The larger transmit FIFO also changes a timing path next to the pins. Its
-4,096 words take eight 512 × 36 block RAMs, and the read word passes a LUT that
-selects among them before the read-data register in the fabric, where release
-2.0's two block RAMs fed the register directly. Out of context the path takes
-6.49 ns on seed 1,
-5.05 ns of it the block RAM's clock-to-output time, which leaves 1.5 ns of the
-8 ns clk_gtx period (``runs/ooc-04``). Because the FIFO's block RAMs are held in
-the port's quadrant, the placer can put the select LUT and the register beside
-them and the MAC's output cells.
+4,096 words take eight 2,048 × 9 block RAMs, two in depth and four in width,
+and the read word passes a LUT that selects between the two in depth, where
+release 2.0's two block RAMs fed the read-data register directly. Read from the
+block RAM array, that path took 6.49 ns out of context, 5.05 ns of it the block
+RAM's clock-to-output time (``runs/ooc-04``). Each block RAM's word is therefore
+taken through the block RAM's own output register, 0.78 ns after the clock,
+before the select and the fabric register, at the cost of one read cycle, and
+the whole MAC meets its out-of-context target (``runs/ooc-06``). Because the
+FIFO's block RAMs are held in the port's quadrant, the placer can put the
+select LUT and the register beside them and the MAC's output cells.
 
 Completion write path
 ---------------------

@@ -405,6 +405,10 @@ is decided from the last flag of word n + 1, which is then still on the FIFO's
 read data. The MAC testbench checks every word read against the word written
 four cycles after its read, the cycle to spare, and the exact gap at the pins.
 
+The first 18 bytes of a PAUSE frame are loaded into a shift register during the
+preamble and shifted out one a byte time, followed by zeros up to the 60-byte
+minimum, so no byte lookup sits in front of the transmitter's byte register.
+
 The receive FIFO runs cut-through: its core side sees every word once the
 write pointer has crossed, so a frame streams into the receive check while it
 arrives, and the receiver never takes a word back. The receiver counts the

@@ -25,7 +25,8 @@ module mac_transmit
   output logic        tx_enable,
   output logic        tx_error
 );
-  localparam int MIN_FRAME = 60;
+  localparam int MIN_FRAME   = 60;
+  localparam int PAUSE_BYTES = 18;
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP, ABORT} state_t;
 
@@ -47,8 +48,7 @@ module mac_transmit
   logic [1:0]  byte_index;
   logic        sending_pause;
   logic [15:0] pause_value;
-  logic [4:0]  pause_index;
-  logic [7:0]  pause_next;
+  logic [8*PAUSE_BYTES-1:0] pause_body;
   logic [2:0]  read_pending;
   logic [31:0] next_word;
   logic        next_last;
@@ -73,32 +73,14 @@ module mac_transmit
   wire         paused = paused_slots != '0;
   logic        pause_due;
 
-  // Build the PAUSE frame body
-  function automatic logic [7:0] pause_byte(input logic [4:0] index, input logic [15:0] quanta,
-                                            input logic [47:0] source);
-    case (index)
-      5'd0:  return 8'h01;
-      5'd1:  return 8'h80;
-      5'd2:  return 8'hC2;
-      5'd5:  return 8'h01;
-      5'd6:  return source[47:40];
-      5'd7:  return source[39:32];
-      5'd8:  return source[31:24];
-      5'd9:  return source[23:16];
-      5'd10: return source[15:8];
-      5'd11: return source[7:0];
-      5'd12: return 8'h88;
-      5'd13: return 8'h08;
-      5'd15: return 8'h01;
-      5'd16: return quanta[15:8];
-      5'd17: return quanta[7:0];
-      default: return 8'h00;
-    endcase
+  // Build the PAUSE frame's leading bytes, the first in the low byte
+  function automatic logic [8*PAUSE_BYTES-1:0] pause_header(input logic [15:0] quanta, input logic [47:0] source);
+    return {quanta[7:0], quanta[15:8], 8'h01, 8'h00, 8'h08, 8'h88,
+            source[7:0], source[15:8], source[23:16], source[31:24], source[39:32], source[47:40],
+            8'h01, 8'h00, 8'h00, 8'hC2, 8'h80, 8'h01};
   endfunction
 
-  // The PAUSE byte is looked up a cycle ahead from its own small index, to keep the frame length
-  // counter out of the byte multiplexer.
-  wire [7:0] frame_byte = sending_pause ? pause_next : word[8*byte_index +: 8];
+  wire [7:0] frame_byte = sending_pause ? pause_body[7:0] : word[8*byte_index +: 8];
   wire       word_done  = byte_index == (word_last ? word_last_byte : 2'd3);
 
   // Fold the staged byte into the CRC as it moves to the output
@@ -169,8 +151,6 @@ module mac_transmit
       byte_index        <= '0;
       sending_pause     <= 1'b0;
       pause_value       <= '0;
-      pause_index       <= '0;
-      pause_next        <= '0;
       slot_count        <= '0;
       paused_slots      <= '0;
       refresh_slots     <= '0;
@@ -223,8 +203,6 @@ module mac_transmit
           stage_load   <= 1'b1;
           stage_enable <= 1'b1;
           count       <= count + 1'b1;
-          pause_index <= 5'd1;
-          pause_next  <= pause_byte(5'd0, pause_value, mac_address);
           if (count == 4'd7) begin
             length          <= '0;
             minimum_reached <= 1'b0;
@@ -239,8 +217,6 @@ module mac_transmit
         DATA: begin
           stage_byte <= frame_byte;
           stage_load <= 1'b1;
-          pause_next <= pause_byte(pause_index, pause_value, mac_address);
-          if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
           if (sending_pause) begin
             if (minimum_reached) begin
               count <= '0;
@@ -317,6 +293,14 @@ module mac_transmit
       if (abort && !sending_pause && (state == PREAMBLE || state == DATA || state == PAD || state == CHECK))
         state <= ABORT;
     end
+  end
+
+  // Load the PAUSE frame's leading bytes during the preamble and shift one out each data byte
+  // A byte lookup from a running index took six LUTs in front of the staged byte and set clk_gtx.
+  // Zeros follow the 18 bytes up to the 60-byte minimum.
+  always_ff @(posedge clk_gtx) begin
+    if (state == PREAMBLE) pause_body <= pause_header(pause_value, mac_address);
+    else                   pause_body <= pause_body >> 8;
   end
 
   // Select the output byte from registers only
