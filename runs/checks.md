@@ -72,3 +72,4 @@ fail on the named check.
 | `make check-fixed`, a register moved in the RTL only | `tests/fixed/run.py` case 4, PR_RX_FRAMES at 0x44 in the package | "CHANGED RTL constant PR_RX_FRAMES: 0x24 became 0x44", exit 1 |
 | `tb-long-faults`, entries listed as seen by no check of their case | A stand-in `tb_top` that exits 0 for `link_dry`, `pause_ignored` and `pause_hold_ignored` and 1 for the rest | "planted fault link_dry: NOT caught (exit 0)", `pause_ignored` shown as listed and not counted, "8 passed, 2 failed", exit 1 |
 | DP16KD simulation model, port width check | The release 3.0 netlist, whose line buffer lanes take 4-bit ports, before the model accepted them (release run of 00685ba) | "FATAL: sim/prim/DP16KD.sv:97: DP16KD model supports equal port widths of 9, 18 or 36 only" for each lane block RAM, "four-state: FAILED (exit 1, bench gave no summary, 0 of 19 pin groups passed)" |
+| MAC transmit FIFO read latency, word by word | `tests/unit/mac/read_mutants.sh`, 4 copies: the transmitter taking the read data a cycle early, a FIFO with one more read register, each later word read a byte late, and the last flag taken from the next-word register | 4 of 4 caught, for example "FIFO word 0 in next_word 4 cycles after its read is 0x000000000, written 0x100000001" and "FIFO word loaded 1 cycle before it was taken"; clean copy "220 passed, 0 failed". The first form of the word check, whose variables were initialized once in their declaration, passed the first two copies (`runs/ooc-06`) |
