@@ -25,7 +25,8 @@ module mac_transmit
   output logic        tx_enable,
   output logic        tx_error
 );
-  localparam int MIN_FRAME = 60;
+  localparam int MIN_FRAME   = 60;
+  localparam int PAUSE_BYTES = 18;
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP, ABORT} state_t;
 
@@ -47,9 +48,8 @@ module mac_transmit
   logic [1:0]  byte_index;
   logic        sending_pause;
   logic [15:0] pause_value;
-  logic [4:0]  pause_index;
-  logic [7:0]  pause_next;
-  logic [1:0]  read_pending;
+  logic [8*PAUSE_BYTES-1:0] pause_body;
+  logic [2:0]  read_pending;
   logic [31:0] next_word;
   logic        next_last;
   logic [1:0]  next_last_byte;
@@ -73,43 +73,29 @@ module mac_transmit
   wire         paused = paused_slots != '0;
   logic        pause_due;
 
-  // Build the PAUSE frame body
-  function automatic logic [7:0] pause_byte(input logic [4:0] index, input logic [15:0] quanta,
-                                            input logic [47:0] source);
-    case (index)
-      5'd0:  return 8'h01;
-      5'd1:  return 8'h80;
-      5'd2:  return 8'hC2;
-      5'd5:  return 8'h01;
-      5'd6:  return source[47:40];
-      5'd7:  return source[39:32];
-      5'd8:  return source[31:24];
-      5'd9:  return source[23:16];
-      5'd10: return source[15:8];
-      5'd11: return source[7:0];
-      5'd12: return 8'h88;
-      5'd13: return 8'h08;
-      5'd15: return 8'h01;
-      5'd16: return quanta[15:8];
-      5'd17: return quanta[7:0];
-      default: return 8'h00;
-    endcase
+  // Build the PAUSE frame's leading bytes, the first in the low byte
+  function automatic logic [8*PAUSE_BYTES-1:0] pause_header(input logic [15:0] quanta, input logic [47:0] source);
+    return {quanta[7:0], quanta[15:8], 8'h01, 8'h00, 8'h08, 8'h88,
+            source[7:0], source[15:8], source[23:16], source[31:24], source[39:32], source[47:40],
+            8'h01, 8'h00, 8'h00, 8'hC2, 8'h80, 8'h01};
   endfunction
 
-  // The PAUSE byte is looked up a cycle ahead from its own small index, to keep the frame length
-  // counter out of the byte multiplexer.
-  wire [7:0] frame_byte = sending_pause ? pause_next : word[8*byte_index +: 8];
+  wire [7:0] frame_byte = sending_pause ? pause_body[7:0] : word[8*byte_index +: 8];
   wire       word_done  = byte_index == (word_last ? word_last_byte : 2'd3);
 
   // Fold the staged byte into the CRC as it moves to the output
   wire [31:0] crc_next = crc_pending ? crc32_byte(crc, stage_byte) : crc;
 
-  // Fetch the next frame's first word during the FCS and gap, and each later word a byte early
-  // read_enable is a flop that drives the block RAM's clock enable directly, and its input sees
-  // only flags registered a cycle before. A word reaches next_word three cycles after read_enable,
-  // one cycle before the word ahead of it has been sent.
-  wire fetch_first = fetch_window && queued && !first_fetched;
-  wire fetch_next  = fetch_slot && !next_last;
+  // Fetch the next frame's first word during the FCS and gap, and each later word at the first byte
+  // of the word two before it
+  // read_enable is a flop that drives the block RAMs' clock enables directly, and its input sees
+  // only registers. A word reaches read_data three cycles after read_enable and next_word a cycle
+  // later, one cycle before the word ahead of it has been sent. The word before the one to fetch
+  // is then still at read_data, so its last flag is taken from there.
+  wire arriving     = read_pending[2];
+  wire next_is_last = arriving ? read_data[33] : next_last;
+  wire fetch_first  = fetch_window && queued && !first_fetched;
+  wire fetch_next   = fetch_slot && !next_is_last;
 
   // Start at the last gap byte, or later from IDLE, with PAUSE first when it is due
   wire start = start_window && (pause_due || (frame_ready && !abort));
@@ -128,22 +114,22 @@ module mac_transmit
       frame_ready    <= 1'b0;
     end else begin
       read_enable  <= fetch_first || fetch_next;
-      read_pending <= {read_pending[0], read_enable};
+      read_pending <= {read_pending[1:0], read_enable};
       queued       <= frame_available;
 
       // Open the first-word window after the FCS has begun
       // By then the frame's last read has reached the FIFO's available flag, so a one-cycle-old
       // queued flag names the next frame and never a word of the frame being sent.
       fetch_window <= state == CHECK || state == GAP || state == IDLE;
-      fetch_slot   <= !sending_pause && ((state == PREAMBLE && count == 4'd5) ||
-                                         (state == DATA && byte_index == 2'd1 && !word_last));
+      fetch_slot   <= !sending_pause && ((state == PREAMBLE && count == 4'd4) ||
+                                         (state == DATA && byte_index == 2'd0 && !word_last));
       frame_ready  <= first_fetched && !paused && !abort;
 
       // Hold the first word for its frame, and drop it when a core reset clears the FIFO
       if (abort || (state == PREAMBLE && !sending_pause)) first_fetched <= 1'b0;
       else if (fetch_first)                              first_fetched <= 1'b1;
 
-      if (read_pending[1]) begin
+      if (arriving) begin
         next_word      <= read_data[31:0];
         next_last      <= read_data[33];
         next_last_byte <= read_data[35:34];
@@ -165,8 +151,6 @@ module mac_transmit
       byte_index        <= '0;
       sending_pause     <= 1'b0;
       pause_value       <= '0;
-      pause_index       <= '0;
-      pause_next        <= '0;
       slot_count        <= '0;
       paused_slots      <= '0;
       refresh_slots     <= '0;
@@ -219,8 +203,6 @@ module mac_transmit
           stage_load   <= 1'b1;
           stage_enable <= 1'b1;
           count       <= count + 1'b1;
-          pause_index <= 5'd1;
-          pause_next  <= pause_byte(5'd0, pause_value, mac_address);
           if (count == 4'd7) begin
             length          <= '0;
             minimum_reached <= 1'b0;
@@ -235,8 +217,6 @@ module mac_transmit
         DATA: begin
           stage_byte <= frame_byte;
           stage_load <= 1'b1;
-          pause_next <= pause_byte(pause_index, pause_value, mac_address);
-          if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
           if (sending_pause) begin
             if (minimum_reached) begin
               count <= '0;
@@ -313,6 +293,14 @@ module mac_transmit
       if (abort && !sending_pause && (state == PREAMBLE || state == DATA || state == PAD || state == CHECK))
         state <= ABORT;
     end
+  end
+
+  // Load the PAUSE frame's leading bytes during the preamble and shift one out each data byte
+  // A byte lookup from a running index took six LUTs in front of the staged byte and set clk_gtx.
+  // Zeros follow the 18 bytes up to the 60-byte minimum.
+  always_ff @(posedge clk_gtx) begin
+    if (state == PREAMBLE) pause_body <= pause_header(pause_value, mac_address);
+    else                   pause_body <= pause_body >> 8;
   end
 
   // Select the output byte from registers only
