@@ -1,7 +1,9 @@
 // SRAM controller testbench
 `timescale 1ns / 1ps
 
-module sram_controller_tb;
+module sram_controller_tb #(
+  parameter int SRAM_CAPTURE_STEPS = 2
+);
   import tso_pkg::*;
 
   logic clk_core = 1'b0;
@@ -12,8 +14,9 @@ module sram_controller_tb;
 
   always #6.667 clk_core = ~clk_core;
   always #5 clk_sram = ~clk_sram;
+  // Delay the SRAM clock by PLL A's steps of one VCO period (2 ns)
   initial begin
-    #4;
+    #(2.0 * SRAM_CAPTURE_STEPS);
     forever #5 clk_sram_capture = ~clk_sram_capture;
   end
 
@@ -38,7 +41,8 @@ module sram_controller_tb;
 
   zbt_sram_model model (
     .sram_clk, .sram_a, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_bw_n,
-    .controller_drives (!dut.dq_tristate[0])
+    .controller_drives (!dut.dq_tristate[0]),
+    .capture_clock     (clk_sram)
   );
 
   int    passed = 0;
@@ -325,6 +329,7 @@ module sram_controller_tb;
     end
     void'($value$plusargs("fault=%s", fault));
     if (fault != "") $display("fault injected: %s", fault);
+    $display("SRAM clock %0d ns after clk_sram", 2 * SRAM_CAPTURE_STEPS);
 
     // Preload the read regions
     for (int i = 0; i < 4; i++)
@@ -440,6 +445,12 @@ module sram_controller_tb;
     check(model.write_parity_errors == 0, $sformatf("%0d words written with bad parity", model.write_parity_errors));
     check(model.contention_events == 0, $sformatf("bus driven from both sides for %0d samples",
                                                   model.contention_events));
+    check(model.captures_checked > 1000 && model.read_setup_violations == 0 && model.read_hold_violations == 0,
+          $sformatf("%0d read captures checked, %0d inside the setup and %0d inside the hold of the read window",
+                    model.captures_checked, model.read_setup_violations, model.read_hold_violations));
+    check(model.write_setup_violations == 0 && model.write_hold_violations == 0,
+          $sformatf("address and controls inside the setup %0d times and the hold %0d times of the write window",
+                    model.write_setup_violations, model.write_hold_violations));
     $display("%0d SRAM accesses, %0d acknowledgements", model.operations, acks);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

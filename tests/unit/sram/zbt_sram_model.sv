@@ -13,7 +13,8 @@ module zbt_sram_model (
   input  wire        sram_adv_ld_n,
   input  wire        sram_oe_n,
   input  wire [3:0]  sram_bw_n,
-  input  wire        controller_drives
+  input  wire        controller_drives,
+  input  wire        capture_clock
 );
 
   // Assumed part and board figures
@@ -25,10 +26,24 @@ module zbt_sram_model (
   int  read_latency  = 1;
   int  write_latency = 2;
 
+  // Windows of the SRAM timing budget, uncertainty plus setup or hold
+  // Read: 0.5 skew + 0.1 phase + 0.2 duty cycle + 1.0 setup or 0.5 hold at the IDDRX1F.
+  // Write: 0.5 skew + 0.1 phase + 0.2 mismatch + 1.5 setup or 0.5 hold at the SRAM.
+  localparam real READ_SETUP  = 1.8;
+  localparam real READ_HOLD   = 1.3;
+  localparam real WRITE_SETUP = 2.3;
+  localparam real WRITE_HOLD  = 1.3;
+  localparam real ROUNDING    = 0.001;
+
   logic [35:0] memory [int];
   int          write_parity_errors = 0;
   int          contention_events = 0;
   int          operations = 0;
+  int          read_setup_violations = 0;
+  int          read_hold_violations = 0;
+  int          write_setup_violations = 0;
+  int          write_hold_violations = 0;
+  int          captures_checked = 0;
   bit          log_write [$];
   int          log_address [$];
   logic [31:0] log_data [$];
@@ -51,13 +66,14 @@ module zbt_sram_model (
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
-    if (fault == "round_trip_long") begin
-      valid_delay = 10.5;
-      hold_delay = 8.0;
-      release_delay = 10.3;
-    end
+    if (fault == "valid_late") valid_delay = 11.1;
+    if (fault == "hold_short") hold_delay = 0.9;
     if (fault == "latency") read_latency = 2;
-    if (fault == "contention") high_z_delay = 26.0;
+    if (fault == "contention") high_z_delay = 26.3;
+    void'($value$plusargs("valid_delay=%f", valid_delay));
+    void'($value$plusargs("hold_delay=%f", hold_delay));
+    void'($value$plusargs("high_z_delay=%f", high_z_delay));
+    $display("model: read data valid %.2f ns and invalid %.2f ns after the next edge", valid_delay, hold_delay);
     for (int k = 0; k < 3; k++) pipeline.push_back('{1'b0, 1'b0, 0, 4'hF});
   end
 
@@ -104,18 +120,21 @@ module zbt_sram_model (
       memory[due.address] = word;
     end
 
-    // Drive read data after the round trip
+    // End the data of the previous edge, then drive this edge's word
+    // Each drive keeps its own copy of the word, so a round trip past the next edge
+    // still drives the word of its own edge.
     if (read_due.valid && !read_due.write && !sram_oe_n) begin
-      logic [35:0] word;
-      word = read_word(read_due.address);
       fork
+        automatic logic [35:0] word = read_word(read_due.address);
         begin
           #(low_z_delay) sram_side_driving = 1'b1;
         end
         begin
-          #(hold_delay) drive_value = 'x;
+          #(hold_delay) end_data(invalid(word));
           drive_enable = 1'b1;
-          #(valid_delay - hold_delay) drive_value = word;
+        end
+        begin
+          #(valid_delay) start_data(word);
         end
       join_none
     end else begin
@@ -124,11 +143,82 @@ module zbt_sram_model (
           #(high_z_delay) sram_side_driving = 1'b0;
         end
         begin
-          #(hold_delay) drive_value = 'x;
+          #(hold_delay) end_data(invalid(drive_value));
           #(release_delay - hold_delay) drive_enable = 1'b0;
         end
       join_none
     end
+  end
+
+  // Stand in for X, which Verilator does not keep
+  // The complement of a word breaks every parity bit, so a capture of it never passes.
+  function automatic logic [35:0] invalid(input logic [35:0] word);
+`ifdef VERILATOR
+    return ~word;
+`else
+    return 'x;
+`endif
+  endfunction
+
+  // Track the valid word for the capture window
+  bit      data_valid = 1'b0;
+  bit      data_captured = 1'b0;
+  realtime data_start;
+  realtime capture_time;
+
+  task automatic start_data(input logic [35:0] word);
+    drive_value = word;
+    drive_enable = 1'b1;
+    data_valid = 1'b1;
+    data_captured = 1'b0;
+    data_start = $realtime;
+  endtask
+
+  task automatic end_data(input logic [35:0] value);
+    if (data_valid && data_captured && $realtime - capture_time < READ_HOLD - ROUNDING) begin
+      read_hold_violations++;
+      if (read_hold_violations < 4)
+        $display("FAIL: read data ended %.2f ns after the capture at %.2f ns", $realtime - capture_time, capture_time);
+    end
+    drive_value = value;
+    data_valid = 1'b0;
+  endtask
+
+  // Check each capture edge inside valid data against the read window
+  always @(negedge capture_clock) begin
+    if (data_valid) begin
+      captures_checked++;
+      if ($realtime - data_start < READ_SETUP - ROUNDING) begin
+        read_setup_violations++;
+        if (read_setup_violations < 4)
+          $display("FAIL: read data valid %.2f ns before the capture at %.2f ns", $realtime - data_start, $realtime);
+      end
+      data_captured = 1'b1;
+      capture_time = $realtime;
+    end
+  end
+
+  // Check the address and controls against the write window at each SRAM edge
+  realtime control_change = -100.0;
+  realtime last_edge = -100.0;
+
+  always @(sram_a or sram_ce_n or sram_we_n or sram_bw_n) begin
+    if ($realtime - last_edge < WRITE_HOLD - ROUNDING) begin
+      write_hold_violations++;
+      if (write_hold_violations < 4)
+        $display("FAIL: address or controls changed %.2f ns after the SRAM edge", $realtime - last_edge);
+    end
+    control_change = $realtime;
+  end
+
+  always @(posedge sram_clk) begin
+    if ($realtime - control_change < WRITE_SETUP - ROUNDING) begin
+      write_setup_violations++;
+      if (write_setup_violations < 4)
+        $display("FAIL: address or controls changed %.2f ns before the SRAM edge at %.2f ns",
+                 $realtime - control_change, $realtime);
+    end
+    last_edge = $realtime;
   end
 
   // Flag both sides driving the bus at the SRAM pins
