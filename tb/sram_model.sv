@@ -32,14 +32,33 @@ module sram_model #(
 
   assign dq = (drive_enable && !oe_n) ? drive_value : 36'bz;
 
+  // Release 3.5 clock out + 0.5 board + 3.0 tCHZ + 0.5 board after the edge
+  localparam real DATA_RELEASE = 7.5;
+
+  // Take the read data edges from the parameters or the run options
+  real clock_to_data = CLOCK_TO_DATA;
+  real data_hold = DATA_HOLD;
+
   initial begin
     for (int k = 0; k < 524288; k++) memory[k] = '0;
+    if ($value$plusargs("sram_clock_to_data_ns=%f", clock_to_data) | $value$plusargs("sram_data_hold_ns=%f", data_hold))
+      $display("sram: read data valid %.2f ns after its edge and invalid %.2f ns after the next", clock_to_data, data_hold);
   end
 
-  // An address clocked at edge n is read out after edge n+1 for capture before edge n+2, and
-  // write data is taken at edge n+2. The drive delays lump the read round trip of the SRAM
-  // timing budget from the card's clock output cell to the card's DQ pins (clock out, board,
-  // clock to output, board).
+  // Stand in for X, which Verilator does not keep
+  // The complement of a word breaks every parity bit, so a capture of it never passes.
+  function automatic logic [35:0] invalid(input logic [35:0] word);
+`ifdef VERILATOR
+    return ~word;
+`else
+    return 'x;
+`endif
+  endfunction
+
+  // An address clocked at edge n is read out after edge n+1, and write data is taken at edge n+2.
+  // The drive delays lump the read round trip of the SRAM timing budget from the card's clock
+  // output cell to the card's DQ pins (clock out, board, clock to output, board). Read data is
+  // valid CLOCK_TO_DATA after edge n+1 and invalid DATA_HOLD after edge n+2.
   always @(posedge clk) begin
     operation_t  current;
     logic [35:0] sampled;
@@ -89,14 +108,26 @@ module sram_model #(
     before_previous = previous;
     previous = current;
 
-    // drive after the clock-to-data time
-    #(DATA_HOLD);
-    if (!read_now) drive_enable = 1'b0;
-    #(CLOCK_TO_DATA - DATA_HOLD);
-    if (read_now) begin
-      drive_value = read_value;
-      drive_enable = 1'b1;
-    end
+    // End the previous word, then drive this edge's word
+    // Each drive keeps its own copy of the word, so the data can come later than the next edge.
+    fork
+      automatic logic        reading = read_now;
+      automatic logic [35:0] word = read_value;
+      begin
+        #(data_hold);
+        drive_value = invalid(reading ? word : drive_value);
+        if (reading) drive_enable = 1'b1;
+        if (!reading) begin
+          #(data_hold < DATA_RELEASE ? DATA_RELEASE - data_hold : 0.0);
+          drive_enable = 1'b0;
+        end
+      end
+      if (reading) begin
+        #(clock_to_data);
+        drive_value = word;
+        drive_enable = 1'b1;
+      end
+    join_none
   end
 
 endmodule

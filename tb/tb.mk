@@ -17,7 +17,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 .PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-txen tb-txen-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
-        tb-long-vxlan tb-long-jumbo tb-long-faults
+        tb-long-vxlan tb-long-jumbo tb-long-faults tb-sram-faults
 
 # Build the component self-tests
 tb-selftest-build:
@@ -269,4 +269,24 @@ tb-long-faults: tb-long-build
 	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL fault_$$name.log | cut -c 16-)"; fi; \
 	done; \
 	echo "$$(( $(words $(TB_LONG_FAULTS)) - listed - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
+
+# Planted faults of the SRAM read timing on the short case, outside CI: read data valid 11.1 ns after
+# its SRAM edge, past the capture at 11.0 ns, and invalid 0.9 ns after the next edge, before the
+# capture at 1.0 ns. An entry is NAME:OPTIONS.
+TB_SRAM_FAULTS := valid_late:+sram_clock_to_data_ns=11.1 hold_short:+sram_data_hold_ns=0.9
+tb-sram-faults: tb-build
+	@cd $(TB_BUILD)/short && rm -f sram_fault_*.status && \
+	printf '%s\n' $(TB_SRAM_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
+	  'entry=ENTRY; name=$${entry%%:*}; option=$${entry#*:}; \
+	   echo "tb: planting $$name in the short case"; \
+	   ./tb_top +case=short $$option > sram_fault_$$name.log 2>&1; \
+	   echo $$? > sram_fault_$$name.status'; \
+	failures=0; \
+	for entry in $(TB_SRAM_FAULTS); do \
+	  name=$${entry%%:*}; status=$$(cat sram_fault_$$name.status 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ] || [ "$$status" = none ]; then echo "planted fault $$name: NOT caught (exit $$status)"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL sram_fault_$$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_SRAM_FAULTS)) - failures )) passed, $$failures failed"; \
 	test $$failures -eq 0
