@@ -409,12 +409,19 @@ take the write data setup down by the same amount and add crossings both ways.
 Moving the SRAM clock earlier gives the read the same gain with no crossing,
 at a cost of 0.9 ns of the write setup (2.6 ns before).
 
-Both SRAM models of the testbenches drive read data with the lumped round trip
-of 7.7 ns and 5.0 ns, measured from the SRAM clock at the card's pins. Their
-cells have no delay, so ``sram_clk`` rises 4.0 ns after each clk_sram rising
-edge and the IDDRX1F model samples on the exact falling edge. The table gives
-the read edges at the card's pins for a model, for the data driven after the
-``sram_clk`` edge at E3 + 4 ns.
+Both SRAM models of the testbenches drive read data with the lumped round trip,
+measured from the SRAM clock at the card's pins. A read word becomes valid 7.7 ns
+after the ``sram_clk`` edge that drives it and invalid 5.0 ns after the next
+edge, also when the next edge drives another word. Each drive keeps its own copy
+of the word, so the valid edge can be moved past the next ``sram_clk`` edge (the
+unit model's ``+valid_delay`` and ``+hold_delay``, the card model's
+``+sram_clock_to_data_ns`` and ``+sram_data_hold_ns``). Invalid data is X in a
+four-state simulator. Verilator keeps no X, so there the models drive the
+complement of the word, whose parity bits are all wrong. The models' cells have
+no delay, so ``sram_clk`` rises 4.0 ns after each clk_sram rising edge and the
+IDDRX1F model samples on the exact falling edge. The table gives the read edges
+at the card's pins for a model, for the data driven after the ``sram_clk`` edge
+at E3 + 4 ns.
 
 .. list-table:: Read data edges for the testbench models
    :header-rows: 1
@@ -433,24 +440,68 @@ the read edges at the card's pins for a model, for the data driven after the
      - 19.0 ns
 
 Data that becomes valid later than 11.0 ns after its ``sram_clk`` edge, or that
-changes earlier than 1.0 ns after the next one, is captured wrongly in
-simulation. A planted fault must therefore lie beyond one of those two edges,
-and a round trip between 7.7 ns and 11.0 ns passes in simulation although the
-budget does not allow it. With the unit model the early edge shows as expected:
-data that changes 1.1 ns after the next edge passes, and 0.9 ns fails. The
-late edge cannot be reached, because the unit model's drive of one edge reads
-its word after the next edge has replaced it once the round trip passes 10 ns.
-Round trips up to 9.9 ns pass and from 10.1 ns fail with the next word, so its
-planted fault ``round_trip_long`` (10.5 ns) fails through the model rather than
-at the capture edge. The top-level model waits out its delays inside its clock
-process and cannot drive later than one period either.
+ends earlier than 1.0 ns after the next one, is captured wrongly, and a read
+check fails. The unit model also checks the capture against the budget's read
+window. Every clk_sram falling edge inside valid data must come at least 1.8 ns
+after the data became valid and 1.3 ns before it ends (skew, phase, duty cycle
+and the IDDRX1F setup or hold). This is the budget's limit of a 9.2 ns round
+trip and a next word 2.3 ns after the following SRAM edge. At each ``sram_clk``
+rising edge the unit model checks the address and controls against the write
+window, 2.3 ns of setup and 1.3 ns of hold (skew, phase, trace mismatch and the
+SRAM's setup or hold). The card model has no clk_sram and checks only the data,
+so there a round trip up to 10.9 ns passes.
+
+The table gives the runs of both testbenches against each edge. The unit runs
+are the testbench's ``faults`` target, and the card runs the short case, with
+``tb-sram-faults`` for the two planted faults.
+
+.. list-table:: Runs at the read data edges
+   :header-rows: 1
+
+   * - Read data or clock
+     - Unit testbench
+     - Card testbench, short case
+   * - Valid 7.7 ns, invalid 5.0 ns after the next edge
+     - Passes (29 checks)
+     - Passes (390 checks)
+   * - Valid 9.2 ns
+     - Passes
+     - Not run
+   * - Valid 10.9 ns
+     - Fails the read window, data correct
+     - Passes
+   * - Valid 11.1 ns (planted ``valid_late``)
+     - Fails, read words return with parity errors
+     - Fails, template words read back wrong
+   * - Invalid 2.3 ns after the next edge
+     - Passes
+     - Not run
+   * - Invalid 1.1 ns after the next edge
+     - Fails the read window, data correct
+     - Passes
+   * - Invalid 0.9 ns after the next edge (planted ``hold_short``)
+     - Fails, read words return with parity errors
+     - Fails, template words read back wrong
+   * - SRAM clock 2 ns after clk_sram (planted ``capture_steps_1``)
+     - Fails the write window, address 2.0 ns before the SRAM edge
+     - Not run
+   * - SRAM clock 6 ns after clk_sram (planted ``capture_steps_3``)
+     - Fails the read window, data 1.3 ns before the capture
+     - Not run
+
+The unit testbench takes ``SRAM_CAPTURE_STEPS`` as a parameter and delays its
+clk_sram_capture by 2 ns a step, so the two clock faults are builds of the
+testbench with the parameter set to 1 and 3. With one step the reads are still
+captured inside valid data, with 0.7 ns of hold margin in the budget, and only
+the write setup fails. Neither clock fault is planted in the card testbench,
+because its model has no window check and both would pass there.
 
 The SRAM's release before a write moves 1 ns earlier as well. In simulation the
-card drives a write 26.0 ns after the SRAM edge that follows the last read data,
-so the unit testbench's planted fault ``contention`` (high impedance 26.0 ns
-after that edge) now ends exactly as the card drives and passes, while 26.3 ns
-fails. The unit planted faults run only through the unit Makefile's ``faults``
-target, which neither CI nor the full run calls.
+card drives a write 26.0 ns after the SRAM edge that follows the last read data.
+The unit testbench's planted fault ``contention`` therefore holds the bus 26.3 ns
+after that edge and fails, while 26.0 ns passes. The unit test wrapper runs the
+``faults`` target after the test, so CI runs every planted fault of the unit
+testbench, about 80 s from a clean build. ``tb-sram-faults`` runs outside CI.
 
 MDIO
 ----
