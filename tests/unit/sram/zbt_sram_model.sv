@@ -144,7 +144,7 @@ module zbt_sram_model (
         end
         begin
           #(hold_delay) end_data(invalid(drive_value));
-          #(release_delay - hold_delay) drive_enable = 1'b0;
+          #(release_delay > hold_delay ? release_delay - hold_delay : 0.0) drive_enable = 1'b0;
         end
       join_none
     end
