@@ -498,10 +498,11 @@ because its model has no window check and both would pass there.
 
 The SRAM's release before a write moves 1 ns earlier as well. In simulation the
 card drives a write 26.0 ns after the SRAM edge that follows the last read data.
-The unit testbench's planted fault ``contention`` therefore holds the bus 26.3 ns
-after that edge and fails, while 26.0 ns passes. The unit test wrapper runs the
-``faults`` target after the test, so CI runs every planted fault of the unit
-testbench, about 90 s from a clean build with three builds of the testbench. ``tb-sram-faults`` runs outside CI.
+The unit testbench's planted fault ``contention`` therefore holds the bus 26.3
+ns after that edge and fails, while 26.0 ns passes. The unit test wrapper runs
+the ``faults`` target after the test, so CI runs every planted fault of the unit
+testbench, about 90 s from a clean build with three builds of the testbench.
+``tb-sram-faults`` runs outside CI.
 
 MDIO
 ----
