@@ -53,7 +53,7 @@ package tso_pkg;
   localparam logic [23:0] TEMPLATE_BASE      = 24'h100000;   // + flow * 0x100
 
   localparam logic [31:0] ID_VALUE       = 32'h4F545331;
-  localparam logic [31:0] VERSION_VALUE  = 32'h0003_0001;
+  localparam logic [31:0] VERSION_VALUE  = 32'h0004_0001;
   localparam logic [31:0] REBOOT_KEY     = 32'h5245424F;
   localparam logic [31:0] UNMAPPED_VALUE = 32'hFFFFFFFF;
 

@@ -33,8 +33,9 @@ module flow_cache
   input  logic          sram_reset_pulse
 );
 
-  // Every legal fill needs words 0 to 14, so words 0 to 13 are requested before
-  // the control word has come back. Word 14 waits for it, since it may be last.
+  // Every fill reads words 0 to 14, so words 0 to 13 are requested before the
+  // control word has come back. Word 14 waits for it, since it may be last.
+  // A UDP header of 42 to 52 bytes needs fewer words and still reads 15.
   localparam logic [5:0] BLIND_WORDS = 6'd14;
   localparam logic [5:0] LAST_HEADER_WORD = 6'd47;
   localparam logic [5:0] FIRST_OUTER_WORD = 6'd48;

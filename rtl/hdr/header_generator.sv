@@ -64,10 +64,12 @@ module header_generator
   logic        ipv6;
   logic        vlan;
   logic        outer;
+  logic        udp;
   logic        reserved_set;
   logic [3:0]  ip_words;
   logic [3:0]  tcp_words;
   logic [5:0]  header_words;
+  logic [5:0]  copy_words;
   // Keep the send's header in LUT RAM so the cache keeps both block RAMs
   // Header words take entries 0 to 46 and the outer words 47 to 59.
   (* ram_style = "distributed" *)
@@ -95,6 +97,8 @@ module header_generator
   logic [7:0]  ip_header_bytes;
   logic [7:0]  tcp_header_bytes;
   logic [7:0]  udp_base_bytes;
+  logic [7:0]  pseudo_base;
+  logic        udp_length_wrong;
   logic [3:0]  last_word_mask;
   logic [5:0]  ip_sum_word;
   logic [5:0]  tcp_sum_word;
@@ -118,6 +122,7 @@ module header_generator
   logic        add_valid;
   logic [23:0] ip_sum, tcp_sum;
   logic [16:0] ip_fold, tcp_fold;
+  logic        udp_sum_zero;
 
   // Copy progress
   logic [3:0]  copy_entry;
@@ -160,8 +165,8 @@ module header_generator
   // Copy the outer words after the header words of an encapsulated flow
   logic copy_jump, copy_last;
 
-  assign copy_jump = outer && copy_word == header_words;
-  assign copy_last = outer ? copy_word == OUTER_LAST + 6'd1 : copy_word == header_words;
+  assign copy_jump = outer && copy_word == copy_words;
+  assign copy_last = outer ? copy_word == OUTER_LAST + 6'd1 : copy_word == copy_words;
 
   assign cache_read_enable  = (state == LOOKUP) || (state == COPY);
   assign cache_read_address = (state == LOOKUP) ? {lookup_entry, 6'd0}
@@ -179,9 +184,11 @@ module header_generator
   // as well, because an encapsulated frame carries no inner VLAN tag.
   // Allow 4 bytes less than the frame limit without a VLAN tag, which keeps the
   // IP packet within 9,000 bytes.
-  assign illegal = header_length < 8'd54 || header_length > 8'd188
+  // A UDP header must end exactly 8 bytes after the IP header, since no data
+  // offset tells where it ends.
+  assign illegal = header_length < (udp ? 8'd42 : 8'd54) || header_length > 8'd188
                    || 15'(header_length) + 15'(mss) > 15'(FRAME_LIMIT) - (vlan ? 15'd0 : 15'd4)
-                   || mss == '0 || reserved_set;
+                   || mss == '0 || reserved_set || udp_length_wrong;
 
   always_comb begin
     send_context.header_length = header_length;
@@ -191,19 +198,17 @@ module header_generator
   end
 
   // Size the copy and the header pass
-  // Shorter headers are illegal, so copying at least 14 words costs nothing
-  // and keeps the control word off the block RAM output path.
+  // The copy takes at least 14 words, which keeps the control word off the
+  // block RAM output path. The pass writes the header words alone, because a
+  // 42-byte header is followed by payload in slot word 11.
   logic [5:0] length_words;
+  logic [5:0] copy_length_words;
 
   always_comb begin
     logic [6:0] words;
     words = 7'((9'(header_length) + 9'd3) >> 2);
-    if (words < 7'd14)
-      length_words = 6'd14;
-    else if (words > 7'd47)
-      length_words = 6'd47;
-    else
-      length_words = words[5:0];
+    length_words      = (words > 7'd47) ? 6'd47 : words[5:0];
+    copy_length_words = (words < 7'd14) ? 6'd14 : length_words;
   end
 
   // Patch one header word
@@ -211,7 +216,7 @@ module header_generator
   logic [31:0] patched;
   logic [15:0] high_half, low_half;
   logic        ip_low_in, pseudo_low_in, tcp_low_in;
-  logic        at_ip_fields, at_zero_high, at_outer_flags, at_length_low;
+  logic        at_ip_fields, at_zero_high, at_outer_flags, at_length_low, at_udp_sum;
   logic [4:1]  at_tcp_word;
 
   assign template_word = context_words[word];
@@ -226,6 +231,8 @@ module header_generator
     end
     if (at_zero_high)
       high_half = at_outer_flags ? 16'h4000 : 16'h0000;
+    if (at_udp_sum)
+      high_half = '0;
     if (at_length_low)
       low_half = segment_tcp_length;
 
@@ -258,6 +265,7 @@ module header_generator
       ipv6              <= 1'b0;
       vlan              <= 1'b0;
       outer             <= 1'b0;
+      udp               <= 1'b0;
       reserved_set      <= 1'b0;
       ip_words          <= 4'd5;
       tcp_words         <= 4'd5;
@@ -308,13 +316,16 @@ module header_generator
             ipv6          <= cache_read_data[8];
             vlan          <= cache_read_data[9];
             outer         <= cache_read_data[10];
-            reserved_set  <= |{cache_read_data[31:30], cache_read_data[15:11]}
+            udp           <= cache_read_data[11];
+            reserved_set  <= |{cache_read_data[31:30], cache_read_data[15:12]}
                              || (cache_read_data[10] && cache_read_data[9]);
             mss           <= cache_read_data[29:16];
+            if (cache_read_data[11])
+              tcp_words <= 4'd2;
           end else begin
             if (!ipv6 && copy_word - 6'd1 == ip_word)
               ip_words <= cache_read_data[19:16];
-            if (copy_word - 6'd1 == tcp_word + 6'd3)
+            if (!udp && copy_word - 6'd1 == tcp_word + 6'd3)
               tcp_words <= cache_read_data[23:20];
             if (copy_last)
               state <= CONTEXT;
@@ -371,6 +382,7 @@ module header_generator
 
   always_ff @(posedge clk_core) begin
     header_words      <= length_words;
+    copy_words        <= copy_length_words;
     stream_last_word  <= header_words - {5'd0, !extra_word};
     ip_word           <= vlan ? 6'd4 : 6'd3;
     tcp_word          <= (vlan ? 6'd4 : 6'd3) + (ipv6 ? 6'd10 : 6'(ip_words));
@@ -380,6 +392,8 @@ module header_generator
     ip_header_bytes   <= ipv6 ? 8'd40 : {2'b00, ip_words, 2'b00};
     tcp_header_bytes  <= {2'b00, tcp_words, 2'b00};
     udp_base_bytes    <= header_length + 8'd16;
+    pseudo_base       <= (udp ? 8'd17 : 8'd6) + {2'b00, tcp_words, 2'b00};
+    udp_length_wrong  <= udp && header_length != {tcp_word + 6'd2, 2'b10};
     case (header_length[1:0] + {outer, 1'b0})
       2'd0:    last_word_mask <= 4'b1111;
       2'd1:    last_word_mask <= 4'b0001;
@@ -465,8 +479,10 @@ module header_generator
     at_zero_high  <= (!ipv6 && next_word == ip_word + 6'd3) || next_word == OUTER_IP_FLAGS
                      || next_word == OUTER_IP_SUM || next_word == OUTER_UDP_SUM;
     at_outer_flags <= next_word == OUTER_IP_FLAGS;
-    at_length_low <= (ipv6 && next_word == ip_word + 6'd1) || next_word == OUTER_UDP_LENGTH;
-    at_tcp_word[1]   <= next_word == tcp_word + 6'd1;
+    at_length_low <= (ipv6 && next_word == ip_word + 6'd1) || next_word == OUTER_UDP_LENGTH
+                     || (udp && next_word == tcp_word + 6'd1);
+    at_udp_sum    <= udp && next_word == tcp_word + 6'd2;
+    at_tcp_word[1]   <= !udp && next_word == tcp_word + 6'd1;
     at_tcp_word[4:2] <= (state == HEADER) ? at_tcp_word[3:1] : 3'd0;
   end
 
@@ -479,8 +495,7 @@ module header_generator
       pseudo_high_in <= 1'b0;
       tcp_high_in    <= 1'b0;
       ip_sum         <= '0;
-      tcp_sum        <= 24'(current.payload_sum) + 24'd6
-                        + 24'(tcp_header_bytes) + 24'(current.payload_length);
+      tcp_sum        <= 24'(current.payload_sum) + 24'(pseudo_base) + 24'(current.payload_length);
     end else begin
       if (state == HEADER) begin
         ip_high_in     <= ip_low_in;
@@ -502,6 +517,13 @@ module header_generator
     tcp_fold <= 17'(tcp_sum[15:0]) + 17'(tcp_sum[23:16]);
   end
 
+  // Send a zero UDP checksum as 0xFFFF
+  // The fold is at most 0x100FE, so the checksum is zero only for a fold of
+  // exactly 0xFFFF. The fold is final from WRITE_IP on, so the flag is ready
+  // for WRITE_TCP and the compare stays off the checksum adder.
+  always_ff @(posedge clk_core)
+    udp_sum_zero <= udp && tcp_fold == 17'h0FFFF;
+
   // Write the slot
   logic [15:0] ip_checksum, tcp_checksum, header_checksum;
   logic [31:0] shifted;
@@ -509,7 +531,7 @@ module header_generator
   assign ip_checksum  = ~(ip_fold[15:0] + 16'(ip_fold[16]));
   assign tcp_checksum = ~(tcp_fold[15:0] + 16'(tcp_fold[16]));
 
-  assign header_checksum = (state == WRITE_TCP) ? tcp_checksum : ip_checksum;
+  assign header_checksum = (state == WRITE_TCP) ? tcp_checksum | {16{udp_sum_zero}} : ip_checksum;
 
   // Place each header word half a word on, after the 50 outer bytes
   assign shifted = {high_half[7:0], high_half[15:8], carry_half[7:0], carry_half[15:8]};
@@ -529,7 +551,7 @@ module header_generator
     tcp_sum_passed <= state == HEADER && at_tcp_word[4];
     if (state == HEADER && at_zero_high)
       ip_sum_word <= write_word;
-    if (state == HEADER && (outer ? tcp_sum_passed : at_tcp_word[4]))
+    if (state == HEADER && (udp ? at_udp_sum : outer ? tcp_sum_passed : at_tcp_word[4]))
       tcp_sum_word <= write_word;
   end
 
@@ -568,7 +590,7 @@ module header_generator
           header_write_enable  <= !abort;
           header_write_address <= 9'(tcp_sum_word);
           header_write_data    <= {2{header_checksum[7:0], header_checksum[15:8]}};
-          header_write_mask    <= outer ? 4'b0011 : 4'b1100;
+          header_write_mask    <= (outer != udp) ? 4'b0011 : 4'b1100;
         end
         default: ;
       endcase
