@@ -45,14 +45,15 @@ module header_generator_tb;
   int failed = 0;
   string fault = "";
 
-  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 release 3.0)
+  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 and 4 releases 3.0 and 4.0)
   localparam int    RELEASE     = int'(VERSION_VALUE[31:16]);
   localparam bit    UPGRADE     = RELEASE >= 2;
   localparam bit    JUMBO       = RELEASE >= 3;
   localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
   // Release 3.0 allows 4 bytes less without a VLAN tag, so the IP packet stays within 9,000 bytes
   localparam int    UNTAGGED_LIMIT = JUMBO ? FRAME_LIMIT - 4 : FRAME_LIMIT;
-  localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
+  localparam string IMAGE       = RELEASE >= 4 ? "release 4.0" : JUMBO ? "release 3.0"
+                                : UPGRADE ? "upgrade image" : "shipping image";
 
   // Read the outer bit by position, because the shipping image's context has no such field.
   function automatic bit context_outer(input context_t value);
@@ -672,10 +673,11 @@ module header_generator_tb;
       run_send("plain vlan in the upgrade", 610, t, s, 1500, 1460, longest);
     end
 
-    $display("test: vxlan, reserved control bits 15:11 and 31:30 are rejected");
+    $display("test: vxlan, reserved control bits 15:11 and 31:30 are rejected (15:12 and 31:30 in release 4.0)");
     foreach (reserved_bits[k]) begin
       bit encapsulate;
       encapsulate = k % 2;
+      if (RELEASE >= 4 && reserved_bits[k] == 11) continue;
       t = make_template(1'b0, 1'b0, 0, 0, 1460);
       if (encapsulate) store_encapsulated(611 + k, t, make_outer());
       else store_template(611 + k, t);

@@ -2,12 +2,13 @@
 module segmenter_tb;
   import tso_pkg::*;
 
-  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 release 3.0)
+  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 and 4 releases 3.0 and 4.0)
   localparam int    RELEASE     = int'(VERSION_VALUE[31:16]);
   localparam bit    UPGRADE     = RELEASE >= 2;
   localparam bit    JUMBO       = RELEASE >= 3;
   localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
-  localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
+  localparam string IMAGE       = RELEASE >= 4 ? "release 4.0" : JUMBO ? "release 3.0"
+                                : UPGRADE ? "upgrade image" : "shipping image";
 
   class SendPlan;
     int           id;
