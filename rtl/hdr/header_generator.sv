@@ -320,12 +320,10 @@ module header_generator
             reserved_set  <= |{cache_read_data[31:30], cache_read_data[15:12]}
                              || (cache_read_data[10] && cache_read_data[9]);
             mss           <= cache_read_data[29:16];
-            if (cache_read_data[11])
-              tcp_words <= 4'd2;
           end else begin
             if (!ipv6 && copy_word - 6'd1 == ip_word)
               ip_words <= cache_read_data[19:16];
-            if (!udp && copy_word - 6'd1 == tcp_word + 6'd3)
+            if (copy_word - 6'd1 == tcp_word + 6'd3)
               tcp_words <= cache_read_data[23:20];
             if (copy_last)
               state <= CONTEXT;
@@ -376,9 +374,12 @@ module header_generator
   // Derive field positions from the copied template
   // An encapsulated header ending in lanes 0 or 3 of a word leaves its last
   // bytes in the next slot word, so its pass takes one more word.
-  logic extra_word;
+  // A UDP header is two words, and the data offset is not read for it.
+  logic       extra_word;
+  logic [3:0] l4_words;
 
   assign extra_word = outer && header_length[1] == header_length[0];
+  assign l4_words   = udp ? 4'd2 : tcp_words;
 
   always_ff @(posedge clk_core) begin
     header_words      <= length_words;
@@ -386,13 +387,13 @@ module header_generator
     stream_last_word  <= header_words - {5'd0, !extra_word};
     ip_word           <= vlan ? 6'd4 : 6'd3;
     tcp_word          <= (vlan ? 6'd4 : 6'd3) + (ipv6 ? 6'd10 : 6'(ip_words));
-    tcp_end_word      <= tcp_word + 6'(tcp_words);
+    tcp_end_word      <= tcp_word + 6'(l4_words);
     pseudo_first_word <= ip_word + (ipv6 ? 6'd2 : 6'd3);
     pseudo_end_word   <= ip_word + (ipv6 ? 6'd10 : 6'd5);
     ip_header_bytes   <= ipv6 ? 8'd40 : {2'b00, ip_words, 2'b00};
-    tcp_header_bytes  <= {2'b00, tcp_words, 2'b00};
+    tcp_header_bytes  <= {2'b00, l4_words, 2'b00};
     udp_base_bytes    <= header_length + 8'd16;
-    pseudo_base       <= (udp ? 8'd17 : 8'd6) + {2'b00, tcp_words, 2'b00};
+    pseudo_base       <= (udp ? 8'd17 : 8'd6) + {2'b00, l4_words, 2'b00};
     udp_length_wrong  <= udp && header_length != {tcp_word + 6'd2, 2'b10};
     case (header_length[1:0] + {outer, 1'b0})
       2'd0:    last_word_mask <= 4'b1111;
