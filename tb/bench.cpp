@@ -261,16 +261,18 @@ void Bench::read_image() {
     --register_reads_pending_;
     image_read_ = true;
     unsigned image = value >> 16;
-    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo"};
+    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo", "udp"};
     char text[160];
-    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 3 ? image : 0]);
+    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 4 ? image : 0]);
     note(text);
-    if (image < 1 || image > 3) {
+    if (image < 1 || image > 4) {
       checks_.fail("image", std::string(text) + ", so no model image fits");
       return;
     }
-    scoreboard_.set_image(tso::Image(image));
-    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2);
+    // Judge release 4.0 by the rules of release 3.0, which it keeps, while the model knows no image 4
+    scoreboard_.set_image(tso::Image(std::min(image, 3u)));
+    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2) ||
+                (wanted == "jumbo" && image >= 3);
     if (!fits) {
       checks_.fail("image", std::string(text) + ", the run asks for the " + wanted + " image");
       return;

@@ -83,8 +83,8 @@ class JumboCase : public cases::StepCase {
     wait("", 100 * kUs, [](Bench& b) { return b.register_reads_pending() == 0; });
     step("", [this](Bench& b, double) {
       if (stopped_) return false;
-      if (!b.image_read() || b.scoreboard().image() != tso::Image::Jumbo) {
-        b.checks().fail("image", "this case needs the jumbo image (VERSION bits 31:16 reading 3), so it cannot pass here");
+      if (!b.image_read() || b.scoreboard().image() < tso::Image::Jumbo) {
+        b.checks().fail("image", "this case needs the jumbo or a later image (VERSION bits 31:16 reading 3 or more), so it cannot pass here");
         stopped_ = true;
         return false;
       }

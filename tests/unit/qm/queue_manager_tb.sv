@@ -449,7 +449,7 @@ module queue_manager_tb;
     post_write(REG_SCRATCH, '{64'h0000_0000_1234_5678});
     expect_register(REG_SCRATCH, 32'h1234_5678, "SCRATCH");
     expect_register(REG_ID, ID_VALUE, "ID");
-    expect_register(REG_VERSION, 32'h0003_0001, "VERSION of release 3.0");
+    expect_register(REG_VERSION, 32'h0004_0001, "VERSION of release 4.0");
     expect_register(REG_STATUS, 32'h0000_00D7, "STATUS");
     expect_register(REG_LINK_TRAININGS, 32'd3, "LINK_TRAININGS");
     post_write(REG_PHY_RESET, '{64'h0000_0000_0000_0005});
