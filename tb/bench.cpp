@@ -269,8 +269,7 @@ void Bench::read_image() {
       checks_.fail("image", std::string(text) + ", so no model image fits");
       return;
     }
-    // Judge release 4.0 by the rules of release 3.0, which it keeps, while the model knows no image 4
-    scoreboard_.set_image(tso::Image(std::min(image, 3u)));
+    scoreboard_.set_image(tso::Image(image));
     bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2) ||
                 (wanted == "jumbo" && image >= 3);
     if (!fits) {
