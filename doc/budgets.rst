@@ -262,8 +262,9 @@ bytes with the 12 header bytes, so its load rises further.
 
 The last is the largest UDP load, because 258 bytes at 7 mod 8 is the fragment
 with the most words a byte, and sixteen in one frame share one header. Every
-case fits the 5.0 Gb/s of the link. The SRAM fills do not change, because a UDP
-header is shorter than a TCP one. A frame of 9,014 bytes takes three line-buffer slots, and the
+case fits the 5.0 Gb/s of the link. The SRAM fills do not grow, because a fill
+reads at least 14 header words and a UDP header is shorter than a TCP one. A
+frame of 9,014 bytes takes three line-buffer slots, and the
 derivation of section Jumbo frames on the send path holds with 8,972 payload
 bytes in place of 8,960 (2,243 fill cycles in place of 2,240).
 
@@ -486,7 +487,9 @@ the host's round trip exceeds 8 KB / 118 MB/s = 69 µs.
 SRAM template fills
 -------------------
 
-A fill reads the control word and ``ceil(header length / 4)`` header words. Every
+A fill reads the control word and ``ceil(header length / 4)`` header words, and at
+least 14 of them, so the shortest UDP header fills as many words as a 54-byte
+TCP header. Every
 send misses in the worst case (sends spread over all 4,096 flows). The SRAM does
 100 M words a second, but the SRAM controller's arbiter takes one request word a
 core cycle, so fills and template writes together get at most 75 M words a

@@ -189,8 +189,9 @@ Flow templates and the flow cache
 
 A template is 64 SRAM words at word address ``flow * 64``. Each port's flow cache
 keeps 16 templates and fills a missing one with the control word and
-``ceil(header length / 4)`` header words, so a fill is 15 words for a 54-byte
-IPv4 header and 48 words at the 188-byte limit. The lookup starts when the send
+``ceil(header length / 4)`` header words, or 14 header words for a header
+shorter than 53 bytes, so a fill is 15 words for a UDP header of 42 bytes and a
+TCP header of 54 bytes, and 48 words at the 188-byte limit. The lookup starts when the send
 is the next one that the segmenter will take (the oldest send that fetch holds,
 or the head of the queue when fetch holds none), so the fill overlaps the
 previous send. The head of the queue alone can be sixteen sends ahead, and a
