@@ -185,8 +185,10 @@ void Bench::start() {
     scoreboard_.set_image(tso::Image::Upgrade);
   } else if (image == "jumbo") {
     scoreboard_.set_image(tso::Image::Jumbo);
+  } else if (image == "udp") {
+    scoreboard_.set_image(tso::Image::Udp);
   } else if (!image.empty() && image != "shipping") {
-    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade or jumbo");
+    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade, jumbo or udp");
   }
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
@@ -261,16 +263,16 @@ void Bench::read_image() {
     --register_reads_pending_;
     image_read_ = true;
     unsigned image = value >> 16;
-    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo"};
+    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo", "udp"};
     char text[160];
-    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 3 ? image : 0]);
+    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 4 ? image : 0]);
     note(text);
-    if (image < 1 || image > 3) {
+    if (image < 1 || image > 4) {
       checks_.fail("image", std::string(text) + ", so no model image fits");
       return;
     }
     scoreboard_.set_image(tso::Image(image));
-    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2);
+    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2) || (wanted == "jumbo" && image >= 3);
     if (!fits) {
       checks_.fail("image", std::string(text) + ", the run asks for the " + wanted + " image");
       return;

@@ -102,8 +102,8 @@ class Bench {
   unsigned register_reads_pending() const { return register_reads_pending_; }
 
   // Read VERSION and judge the sends posted after it by the image that bits 31:16 name. With
-  // +image=shipping or +image=jumbo the run also fails unless VERSION names that image, and with
-  // +image=upgrade unless it names the upgrade or a later image, which keeps every upgrade rule.
+  // +image=shipping or +image=udp the run also fails unless VERSION names that image, and with
+  // +image=upgrade or +image=jumbo unless it names that or a later image, which keeps its rules.
   void read_image();
 
   // VERSION of the RTL package, 0 in a netlist build, which keeps no package
