@@ -17,7 +17,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 .PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
-        tb-long-vxlan tb-long-jumbo tb-long-faults
+        tb-long-vxlan tb-long-jumbo tb-long-udp tb-long-faults
 
 # Build the component self-tests
 tb-selftest-build:
@@ -208,6 +208,12 @@ TB_LONG_JUMBO_CASES := long_jumbo_64k long_jumbo_256 long_jumbo_mix long_jumbo_v
 tb-long-jumbo: tb-long-build
 	@$(call tb_run_cases,$(TB_LONG_JUMBO_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=jumbo +timeout_us=20000,1)
 
+# Run the UDP long cases of release 4.0, which need the UDP image, outside CI
+TB_LONG_UDP_CASES := long_udp_smallest_mss long_udp_1316 long_udp_1472 long_udp_256 long_udp_8972 long_udp_258_8972 \
+                     long_udp_tcp long_udp_vxlan
+tb-long-udp: tb-long-build
+	@$(call tb_run_cases,$(TB_LONG_UDP_CASES),$(TB_BUILD)/long,$(TB_LONG_JOBS),+image=udp +timeout_us=40000,1)
+
 # Planted faults that the long-run checks must catch, on short windows
 # An entry is NAME:CASE:OPTIONS, the options separated by commas.
 TB_LONG_FAULTS := \
@@ -221,7 +227,9 @@ TB_LONG_FAULTS := \
   receive_while_held:phy_stop_receive:+plant_receive_while_held=1 \
   pause_hold_ignored:pause_hold:+plant_ignore_pause=0 \
   jumbo_receive_late:long_jumbo_64x16_receive:+receive_free_delay_ns=100000 \
-  jumbo_small_send_slow:long_jumbo_64x16_receive:+round_trip_ns=30000
+  jumbo_small_send_slow:long_jumbo_64x16_receive:+round_trip_ns=30000 \
+  udp_rate_mark:long_udp_1316:+image=udp,+long_target=1.01 \
+  udp_smallest_mark:long_udp_smallest_mss:+image=udp,+long_target=1.01,+udp_steps=2
 # Entries that no check of their case can see on this image, run and shown but not counted
 # On release 3.0 the 32 KB receive buffer holds every frame that a partner ignoring PAUSE sends
 # through the retrain of retrain_receive, and only the later PAUSE release differs, which no check

@@ -60,6 +60,33 @@ inline double delivery_bound(uint32_t bytes) {
   return 500.0 + commit + (1024 + 257 + 3 * 257 * packets + payload + 2 * packets) * net_word;
 }
 
+// Template of a UDP flow with the addresses and ports of the plain flows, so its header ends right after the
+// 8-byte UDP header (42 bytes for IPv4, 62 for IPv6, four more with a VLAN tag)
+inline tso::Template udp_template(uint16_t flow, bool ipv6, bool vlan, bool encapsulated, uint16_t mss) {
+  tso::FlowHeader header;
+  header.udp = true;
+  header.ipv6 = ipv6;
+  header.vlan = vlan;
+  header.vlan_tci = uint16_t(0x2000 | flow);
+  header.destination_mac = {0x02, 0x00, 0x5E, 0x10, uint8_t(flow >> 8), uint8_t(flow)};
+  header.source_mac = {0x02, 0x00, 0x5E, 0x20, 0x00, 0x01};
+  header.ipv4_source = {192, 168, 1, 10};
+  header.ipv4_destination = {192, 168, uint8_t(flow >> 8), uint8_t(flow)};
+  for (unsigned k = 0; k < 16; ++k) {
+    header.ipv6_source[k] = uint8_t(0x20 + k);
+    header.ipv6_destination[k] = uint8_t(0x90 + k + flow);
+  }
+  header.traffic_class = 0x28;
+  header.flow_label = 0x12345u + flow;
+  header.hop_limit = 61;
+  header.source_port = uint16_t(40000 + flow);
+  header.destination_port = 5004;
+  header.mss = mss;
+  header.encapsulated = encapsulated;
+  header.outer = cases::outer_header(flow);
+  return tso::make_template(header);
+}
+
 // Send traffic kept sixteen deep on each enabled port, or `depth` deep
 class SendStream {
  public:
@@ -77,14 +104,26 @@ class SendStream {
   uint16_t alternate_mss = 0;
   unsigned depth = 16;
   bool enabled[4] = {true, true, true, true};
+  bool udp = false;
+  bool header_mix = false;
+  std::vector<uint16_t> mss_steps;
+  unsigned step = 0;
 
   // The large header is IPv6 with a VLAN tag and 40 bytes of TCP options, 118 bytes and a fill of 31 words.
   // An encapsulated flow has the 54-byte inner IPv4 header and 50 outer bytes, a fill of 28 words, or with large
   // headers the 114-byte inner IPv6 header with 40 bytes of TCP options and no VLAN tag, a fill of 43 words.
   // With `alternate_mss` set, flows 14 to 17 are plain flows at that MSS, sent in turn with flows 10 to 13.
+  // With `udp` set, flows 10 to 13 are UDP flows, and with `header_mix` also the ports' flows are IPv4, tagged
+  // IPv4, IPv6 and tagged IPv6 in turn (untagged when encapsulated). With `mss_steps` set, flows 10 + 4 k
+  // to 13 + 4 k are IPv4 UDP flows at step k's MSS, and each port posts on its flow of step `step`.
   tso::Template flow_template(uint16_t flow) const {
     bool second = flow >= 14 && flow < 18;
+    if (!mss_steps.empty()) return udp_template(flow, false, false, false, mss_steps[(flow - 10) / 4 % mss_steps.size()]);
     if (alternate_mss != 0 && second) return cases::flow_template(flow, false, false, 0, 0, alternate_mss);
+    if (udp && !all_flows) {
+      unsigned port = (flow - 10) % 4;
+      return udp_template(flow, header_mix && port >= 2, header_mix && !encapsulated && port % 2, encapsulated, mss);
+    }
     if (encapsulated || (mixed && second))
       return cases::encapsulated_template(flow, large_headers, 0, large_headers ? 40 : 0, mss);
     return large_headers ? cases::flow_template(flow, true, true, 0, 40, mss) : cases::flow_template(flow, false, false, 0, 0, mss);
@@ -98,6 +137,8 @@ class SendStream {
       for (unsigned p = 0; p < 4; ++p) bench.write_template(uint16_t(10 + p), flow_template(uint16_t(10 + p)));
       for (unsigned p = 0; in_turn() && p < 4; ++p) bench.write_template(uint16_t(14 + p), flow_template(uint16_t(14 + p)));
       last_flow_ = in_turn() ? 17 : 13;
+      for (unsigned f = 14; f < 10 + 4 * mss_steps.size(); ++f) bench.write_template(uint16_t(f), flow_template(uint16_t(f)));
+      if (mss_steps.size() > 1) last_flow_ = uint16_t(9 + 4 * mss_steps.size());
     }
     bench.check_register(cases::kTemplateWindow + 0x100 * last_flow_, flow_template(last_flow_).words[0],
                          "last template's control word");
@@ -120,6 +161,7 @@ class SendStream {
     uint32_t index = sends_[p]++;
     d.send_id = uint16_t(index);
     d.flow = all_flows ? uint16_t((p * flow_count / 4 + index) % flow_count) : uint16_t(10 + p + (in_turn() && index % 2 ? 4 : 0));
+    if (!mss_steps.empty()) d.flow = uint16_t(10 + 4 * step + p);
 
     // Alternate eight flows in rotation with flows not sent before, which keeps a reused flow in the entry next to be replaced
     if (all_flows && reused_flows) {

@@ -23,6 +23,7 @@ The targets are in `tb/tb.mk`. Run them from the repository root with `make -f t
 | `tb-long-faults` | Runs each planted fault of the long cases on a 300 µs window, each of which must fail, outside CI |
 | `tb-long-vxlan` | Runs the field upgrade's long rate cases with production timers and `+image=upgrade`, outside CI |
 | `tb-long-jumbo` | Runs the jumbo frame long cases of release 3.0 with production timers and `+image=jumbo`, outside CI |
+| `tb-long-udp` | Runs the UDP long cases of release 4.0 with production timers and `+image=udp`, outside CI |
 
 Each run prints its progress with the simulated time and ends with a line `N passed, N failed`. A frame check covers one whole frame, a status check one send, a register check one read. Any failure, and the watchdog on simulated time, makes the run exit non-zero. You can pass run options through `TB_ARGS` (for example `TB_ARGS=+seed=5`).
 
@@ -229,10 +230,24 @@ The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cas
 | `long_jumbo_64x16_receive`, `long_jumbo_64x1_receive` | Sixteen 64-byte fragments a send, or one, on the jumbo flows, sixteen sends queued, while every port receives tagged 9,018-byte frames (9,022 with FCS) back to back. Read requests and statuses then go ahead of five-packet frames on the card-to-host path | 70 % sending, and every received frame delivered within its bound at exactly line rate, no drop, no PAUSE, no CRC error |
 | `pause_hold_jumbo`, `pause_hold_jumbo_ignored` | As `pause_hold` and `pause_hold_ignored`, with 64 KB sends at MSS 8,960 and 9,018-byte frames received, so that a PAUSE frame can wait behind a 9,014-byte send frame | As `pause_hold` |
 
+The UDP long cases of release 4.0 are in `udp_long_cases.cpp` and run in `tb-long-udp` with `+image=udp`, so they fail unless VERSION bits 31:16 read 4. Each case also fails on its own unless the image read defines UDP flows. In every case each port receives 1,514 and 1,518-byte frames back to back (9,018-byte frames in `long_udp_8972`), and every received frame must reach the host within its bound at exactly line rate, with no drop, no PAUSE and no CRC error. Every send frame is judged against the model, and each port's sends by the 12-byte gap rule and the exact share of line rate over a 4,000 µs window. UDP flows have 42-byte IPv4 headers unless stated, and 64 KB sends are sixteen 4,096-byte fragments at odd alignment, four queued on each port.
+
+| Case | What happens | What must hold |
+|---|---|---|
+| `long_udp_1316` | 64 KB sends at MSS 1,316, seven transport-stream packets a datagram, 49 frames of 1,358 bytes and one of 1,094 a send | Line rate on every port |
+| `long_udp_1472` | 64 KB sends at MSS 1,472, with IPv4, tagged IPv4, IPv6 and tagged IPv6 headers on ports 0 to 3 | Line rate on every port |
+| `long_udp_256` | Sixteen 256-byte fragments a send at MSS 1,316, three frames of 1,358 bytes and one of 190 a send, sixteen sends queued | Line rate on every port |
+| `long_udp_8972` | 64 KB sends at MSS 8,972, 9,014-byte frames, while every port receives tagged 9,018-byte frames | Line rate on every port |
+| `long_udp_258_8972` | Sixteen 258-byte fragments at address 7 mod 8 at MSS 8,972, one 4,170-byte frame a send, the largest host-to-card load of UDP sends | Line rate on every port |
+| `long_udp_tcp` | UDP flows at MSS 1,316 and TCP flows at MSS 1,460 in turn on every port, sixteen 256-byte fragments a send | Line rate on every port |
+| `long_udp_vxlan` | 64 KB sends on encapsulated UDP flows at MSS 1,472 (inner MSS 1,422), inner IPv4 on ports 0 and 1 and inner IPv6 on ports 2 and 3 | Line rate on every port |
+| `long_udp_smallest_mss` | 64 KB sends with the MSS stepped down on every port: 1,316, 512, 256, 188, 128, 94, 64 and 40. Each step has its own flows, two sends are queued on each port, and a step's 400 µs window opens 10 µs after every port has sent its first full datagram of the step. Stepping stops after a step below MSS 188 that a port misses | Line rate on every port at every step down to MSS 188. The smallest MSS at which every port held line rate, with every step above it, is printed as a figure, and marked as an upper bound when it is the last step |
+
 | Option | Default | Meaning |
 |---|---|---|
 | `+long_warmup_us=`, `+long_window_us=`, `+long_parts=` | 300, 4000, 4 | Rate window and its parts |
 | `+long_target=` | 1.0 or 0.70 | Share that the sends must reach |
+| `+udp_steps=`, `+udp_required_mss=` | 8, 188 | Steps of `long_udp_smallest_mss` taken from the start of its list, and the smallest MSS at which line rate is required (in that case `+long_window_us=` sets each step's window, 400 µs by default) |
 | `+long_flows=` | 4096 | Flows of the flow cases, at least 64, which shortens their template writes |
 | `+pause_cycles=`, `+pause_hold_us=` | 5, 40 or 250 | Credit hold cycles of the PAUSE hold cases, and how long the credits stay withheld after every port has sent PAUSE, 250 µs where a partner ignores PAUSE |
 | `+fault_lane=`, `+retrain_limit_us=` | 3, 1000 | Lane of the retrain cases and their limit |
