@@ -220,17 +220,22 @@ class UdpSmallestMssCase : public LongBase {
       return true;
     });
     for (unsigned k = 0; k < steps_.size(); ++k) {
-      step("", [this, k](Bench& b, double) {
+      step("", [this, k](Bench& b, double now) {
         if (stopped_) return true;
+        switched_ = now;
         stream_.step = k;
         for (unsigned p = 0; p < 4; ++p) first_new_[p] = -1.0;
         b.progress(format("MSS %.0f: posting on its flows, waiting for its first full datagram on every port", steps_[k]));
         return true;
       });
-      wait("", 8000 * kUs, [this](Bench&) {
+      // Stop stepping if a port sends no full datagram of the step, as a card that rejects UDP flows does.
+      step("", [this, k](Bench& b, double now) {
         if (stopped_) return true;
-        for (unsigned p = 0; p < 4; ++p)
-          if (first_new_[p] < 0.0) return false;
+        if (std::all_of(first_new_, first_new_ + 4, [](double start) { return start >= 0.0; })) return true;
+        if (now < switched_ + 5000 * kUs) return false;
+        b.checks().fail("step", format("MSS %.0f: no full datagram on every port within 5,000 us", steps_[k]));
+        stopped_ = true;
+        tried_ = k + 1;
         return true;
       });
       step("", [this, k](Bench& b, double now) {
@@ -303,15 +308,16 @@ class UdpSmallestMssCase : public LongBase {
     if (smallest_ != 0 && smallest_ <= required_) {
       bench.checks().pass("smallest mss");
     } else {
-      bench.checks().fail("smallest mss", "line rate held on every port down to " + figure + ", required down to MSS " +
-                                              std::to_string(required_));
+      bench.checks().fail("smallest mss", (smallest_ ? "line rate held on every port down to " + figure + " only"
+                                                     : std::string("line rate held at no step")) +
+                                              ", required down to MSS " + std::to_string(required_));
     }
   }
 
   std::vector<uint16_t> steps_;
   double window_ = 0.0, target_ = 1.0;
   unsigned required_ = 188;
-  double earliest_ = 0.0, from_ = 0.0, receive_from_ = 0.0, receive_to_ = 0.0;
+  double earliest_ = 0.0, switched_ = 0.0, from_ = 0.0, receive_from_ = 0.0, receive_to_ = 0.0;
   double first_new_[4] = {-1.0, -1.0, -1.0, -1.0};
   unsigned smallest_ = 0, tried_ = 0;
   bool stopped_ = false;

@@ -241,7 +241,7 @@ The UDP long cases of release 4.0 are in `udp_long_cases.cpp` and run in `tb-lon
 | `long_udp_258_8972` | Sixteen 258-byte fragments at address 7 mod 8 at MSS 8,972, one 4,170-byte frame a send, the largest host-to-card load of UDP sends | Line rate on every port |
 | `long_udp_tcp` | UDP flows at MSS 1,316 and TCP flows at MSS 1,460 in turn on every port, sixteen 256-byte fragments a send | Line rate on every port |
 | `long_udp_vxlan` | 64 KB sends on encapsulated UDP flows at MSS 1,472 (inner MSS 1,422), inner IPv4 on ports 0 and 1 and inner IPv6 on ports 2 and 3 | Line rate on every port |
-| `long_udp_smallest_mss` | 64 KB sends with the MSS stepped down on every port: 1,316, 512, 256, 188, 128, 94, 64 and 40. Each step has its own flows, two sends are queued on each port, and a step's 400 µs window opens 10 µs after every port has sent its first full datagram of the step. Stepping stops after a step below MSS 188 that a port misses | Line rate on every port at every step down to MSS 188. The smallest MSS at which every port held line rate, with every step above it, is printed as a figure, and marked as an upper bound when it is the last step |
+| `long_udp_smallest_mss` | 64 KB sends with the MSS stepped down on every port: 1,316, 512, 256, 188, 128, 94, 64 and 40. Each step has its own flows, two sends are queued on each port, and a step's 400 µs window opens 10 µs after every port has sent its first full datagram of the step. Stepping stops after a step below MSS 188 that a port misses, or when a port sends no full datagram of a step within 5,000 µs | Line rate on every port at every step down to MSS 188. The smallest MSS at which every port held line rate, with every step above it, is printed as a figure, and marked as an upper bound when it is the last step |
 
 | Option | Default | Meaning |
 |---|---|---|
