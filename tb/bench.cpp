@@ -185,8 +185,10 @@ void Bench::start() {
     scoreboard_.set_image(tso::Image::Upgrade);
   } else if (image == "jumbo") {
     scoreboard_.set_image(tso::Image::Jumbo);
+  } else if (image == "udp") {
+    scoreboard_.set_image(tso::Image::Udp);
   } else if (!image.empty() && image != "shipping") {
-    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade or jumbo");
+    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade, jumbo or udp");
   }
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
