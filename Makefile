@@ -62,7 +62,7 @@ unit:
 # short top-level test
 sim:
 	@mkdir -p $(BUILD)/tb/short
-	$(MAKE) --no-print-directory -f tb/tb.mk tb-all tb-vxlan tb-jumbo TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
+	$(MAKE) --no-print-directory -f tb/tb.mk tb-all tb-vxlan tb-jumbo tb-udp TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=8
 
 # synthesis of the whole design
 synth: $(BUILD)/rtl.f

@@ -185,8 +185,19 @@ void Bench::start() {
     scoreboard_.set_image(tso::Image::Upgrade);
   } else if (image == "jumbo") {
     scoreboard_.set_image(tso::Image::Jumbo);
+  } else if (image == "udp") {
+    scoreboard_.set_image(tso::Image::Udp);
   } else if (!image.empty() && image != "shipping") {
-    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade or jumbo");
+    checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade, jumbo or udp");
+  }
+
+  // planted change of the expected frames of UDP flows
+  std::string udp_plant = option("plant_udp", std::string());
+  if (udp_plant.empty() || udp_plant == "checksum" || udp_plant == "zero" || udp_plant == "identification" ||
+      udp_plant == "tcp_fields" || udp_plant == "padded_bytes" || udp_plant == "seen_checksum" || udp_plant == "seen_length") {
+    scoreboard_.plant_udp(udp_plant);
+  } else {
+    checks_.fail("setup", "+plant_udp=" + udp_plant + " names no planted change, use checksum, zero, identification, tcp_fields, padded_bytes, seen_checksum or seen_length");
   }
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
@@ -226,6 +237,12 @@ void Bench::post_send(unsigned port, const tso::Descriptor& descriptor) {
   host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
 }
 
+void Bench::post_send_as(unsigned port, const tso::Descriptor& descriptor, const tso::Descriptor& judged) {
+  scoreboard_.expect_send(port, judged, templates_[descriptor.flow], host_memory);
+  open_sends_[port][descriptor.send_id] = descriptor;
+  host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
+}
+
 void Bench::post_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& other) {
   scoreboard_.expect_send_either(port, descriptor, templates_[descriptor.flow], other, host_memory);
   open_sends_[port][descriptor.send_id] = descriptor;
@@ -261,16 +278,19 @@ void Bench::read_image() {
     --register_reads_pending_;
     image_read_ = true;
     unsigned image = value >> 16;
-    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo"};
+    static const char* const names[] = {"no image", "shipping", "upgrade", "jumbo", "udp"};
     char text[160];
-    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 3 ? image : 0]);
+    std::snprintf(text, sizeof text, "VERSION 0x%08x: image %u (%s)", value, image, names[image <= 4 ? image : 0]);
     note(text);
-    if (image < 1 || image > 3) {
+    if (image < 1 || image > 4) {
       checks_.fail("image", std::string(text) + ", so no model image fits");
       return;
     }
     scoreboard_.set_image(tso::Image(image));
-    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2);
+
+    // Every later image keeps the rules of an earlier one but the shipping image.
+    unsigned asked = unsigned(std::find(names, names + 5, wanted) - names);
+    bool fits = wanted.empty() || image == asked || (asked >= 2 && asked <= 4 && image >= asked);
     if (!fits) {
       checks_.fail("image", std::string(text) + ", the run asks for the " + wanted + " image");
       return;

@@ -98,12 +98,15 @@ class Bench {
   void write_template(uint16_t flow, const tso::Template& flow_template);
   void post_send(unsigned port, const tso::Descriptor& descriptor);
   void post_send_either(unsigned port, const tso::Descriptor& descriptor, const tso::Template& other);
+
+  // Post one descriptor and expect the frames and status of another with the same send ID
+  void post_send_as(unsigned port, const tso::Descriptor& descriptor, const tso::Descriptor& judged);
   void check_register(uint32_t address, uint32_t expected, const std::string& name, uint32_t mask = ~0u);
   unsigned register_reads_pending() const { return register_reads_pending_; }
 
   // Read VERSION and judge the sends posted after it by the image that bits 31:16 name. With
-  // +image=shipping or +image=jumbo the run also fails unless VERSION names that image, and with
-  // +image=upgrade unless it names the upgrade or a later image, which keeps every upgrade rule.
+  // +image=shipping the run also fails unless VERSION names that image, and with +image=upgrade,
+  // jumbo or udp unless it names that or a later image, which keeps every rule of the earlier one.
   void read_image();
 
   // VERSION of the RTL package, 0 in a netlist build, which keeps no package

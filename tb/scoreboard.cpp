@@ -42,6 +42,7 @@ tso::Status Scoreboard::expect_send(unsigned port, const tso::Descriptor& descri
                                     const tso::Template& flow_template, const tso::Memory& memory) {
   std::vector<std::vector<uint8_t>> frames;
   tso::Status status = tso::segment_send(descriptor, flow_template, memory, frames, image_);
+  plant(frames, descriptor, flow_template);
   for (size_t k = 0; k < frames.size(); ++k)
     expect_frame(port, std::move(frames[k]), descriptor.send_id, unsigned(k));
   expect_status(port, descriptor.send_id, status.result, status.segments);
@@ -61,7 +62,47 @@ void Scoreboard::expect_send_either(unsigned port, const tso::Descriptor& descri
   expect_send(port, descriptor, before, memory);
   Alternative alternative;
   alternative.status = tso::segment_send(descriptor, after, memory, alternative.frames, image_);
+  plant(alternative.frames, descriptor, after);
   alternatives_[port][descriptor.send_id] = std::move(alternative);
+}
+
+void Scoreboard::plant(std::vector<std::vector<uint8_t>>& frames, const tso::Descriptor& descriptor,
+                       const tso::Template& flow_template) const {
+  bool expected = plant_udp_ == "checksum" || plant_udp_ == "zero" || plant_udp_ == "identification" || plant_udp_ == "tcp_fields";
+  if (!expected || !tso::template_udp(flow_template, image_)) return;
+  auto get16 = [](const std::vector<uint8_t>& f, size_t at) { return unsigned(f[at]) << 8 | f[at + 1]; };
+  auto put16 = [](std::vector<uint8_t>& f, size_t at, unsigned value) {
+    f[at] = uint8_t(value >> 8);
+    f[at + 1] = uint8_t(value);
+  };
+  for (std::vector<uint8_t>& frame : frames) {
+    // find the UDP header behind the outer header, a VLAN tag and the IP header
+    size_t ip = tso::template_encapsulated(flow_template, image_) ? tso::kOuterLength : 0;
+    ip += get16(frame, ip + 12) == 0x8100 ? 18 : 14;
+    bool ipv6 = (frame[ip] >> 4) == 6;
+    size_t udp = ipv6 ? ip + 40 : ip + 4 * (frame[ip] & 0x0F);
+    size_t body = frame.size() - 4;
+
+    if (plant_udp_ == "checksum") {
+      put16(frame, udp + 6, get16(frame, udp + 6) ^ 0x0100);
+    } else if (plant_udp_ == "zero") {
+      if (get16(frame, udp + 6) == 0xFFFF) put16(frame, udp + 6, 0);
+    } else if (plant_udp_ == "identification") {
+      if (ipv6) continue;
+      put16(frame, ip + 4, (get16(frame, ip + 4) + 1) & 0xFFFF);
+      put16(frame, ip + 10, 0);
+      uint32_t sum = 0;
+      for (size_t k = ip; k < udp; k += 2) sum += get16(frame, k);
+      while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+      put16(frame, ip + 10, ~sum & 0xFFFF);
+    } else if (plant_udp_ == "tcp_fields") {
+      put16(frame, udp + 4, descriptor.sequence >> 16);
+      put16(frame, udp + 6, descriptor.sequence & 0xFFFF);
+    }
+
+    uint32_t fcs = tso::ethernet_fcs(frame.data(), body);
+    for (unsigned k = 0; k < 4; ++k) frame[body + k] = uint8_t(fcs >> (8 * k));
+  }
 }
 
 bool Scoreboard::frame_matches(const std::vector<uint8_t>& bytes, const ExpectedFrame& expected) const {

@@ -21,6 +21,12 @@ class Scoreboard {
   void set_image(tso::Image image) { image_ = image; }
   tso::Image image() const { return image_; }
 
+  // Planted change of the expected frames of every UDP send: the UDP checksum, a computed zero
+  // sent as zero, the IPv4 identification, or TCP fields written over the UDP header. The cases
+  // read the other planted changes, which alter what their own checks see.
+  void plant_udp(const std::string& kind) { plant_udp_ = kind; }
+  const std::string& planted_udp() const { return plant_udp_; }
+
   // expectations
   tso::Status expect_send(unsigned port, const tso::Descriptor& descriptor, const tso::Template& flow_template,
                           const tso::Memory& memory);
@@ -124,6 +130,8 @@ class Scoreboard {
     bool droppable;
   };
 
+  void plant(std::vector<std::vector<uint8_t>>& frames, const tso::Descriptor& descriptor,
+             const tso::Template& flow_template) const;
   bool frame_matches(const std::vector<uint8_t>& bytes, const ExpectedFrame& expected) const;
   bool may_cut(unsigned port, uint16_t send_id) const;
   bool take_alternative(unsigned port, uint16_t send_id, const std::vector<uint8_t>& bytes);
@@ -131,6 +139,7 @@ class Scoreboard {
 
   Checks& checks_;
   tso::Image image_ = tso::Image::Shipping;
+  std::string plant_udp_;
   std::deque<ExpectedFrame> frames_[4];
   std::deque<ExpectedStatus> statuses_[4];
   std::map<uint16_t, uint64_t> held_[4];

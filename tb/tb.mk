@@ -16,7 +16,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
                -j $(TB_JOBS) --build-jobs $(TB_JOBS) -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb -I$(TB_ROOT)/model" \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
+.PHONY: tb-selftest-build tb-selftest tb-build tb-short tb-all tb-vxlan tb-jumbo tb-jumbo-faults tb-udp tb-udp-faults tb-rate-build tb-rate tb-rate-small tb-flash-sector tb-flash-update tb-long-build tb-long \
         tb-long-vxlan tb-long-jumbo tb-long-faults
 
 # Build the component self-tests
@@ -108,6 +108,36 @@ tb-vxlan: tb-build
 TB_JUMBO_CASES := jumbo_send jumbo_mixed jumbo_vxlan jumbo_limits jumbo_receive jumbo_faults jumbo_rewrite jumbo_reset_gtx
 tb-jumbo: tb-build
 	@$(call tb_run_cases,$(TB_JUMBO_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=jumbo +timeout_us=6000,0)
+
+# Run the UDP cases of release 4.0, which need the UDP image and fail on earlier ones
+TB_UDP_CASES := udp_send udp_limits udp_short_header udp_mixed udp_vxlan udp_rewrite
+tb-udp: tb-build
+	@$(call tb_run_cases,$(TB_UDP_CASES),$(TB_BUILD)/short,$(TB_JOBS),+image=udp +timeout_us=6000,0)
+
+# Planted faults that the UDP cases must catch, outside CI: changes of the expected UDP frames
+# (checksum, a computed zero left at zero, IPv4 identification, TCP fields over the UDP header),
+# padded frames counted whole in BYTES_SENT, and changes of the frames that the frame-alone UDP
+# and inner UDP checks see
+TB_UDP_FAULTS := checksum:udp_send:+plant_udp=checksum identification:udp_send:+plant_udp=identification \
+                 zero:udp_limits:+plant_udp=zero tcp_fields:udp_limits:+plant_udp=tcp_fields \
+                 padded_bytes:udp_limits:+plant_udp=padded_bytes seen_checksum:udp_limits:+plant_udp=seen_checksum \
+                 seen_length:udp_limits:+plant_udp=seen_length inner_checksum:udp_vxlan:+plant_udp=seen_checksum \
+                 inner_length:udp_vxlan:+plant_udp=seen_length rewrite_checksum:udp_rewrite:+plant_udp=checksum
+tb-udp-faults: tb-build
+	@cd $(TB_BUILD)/short && rm -f udp_fault_*.status && \
+	printf '%s\n' $(TB_UDP_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
+	  'entry=ENTRY; name=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; option=$${rest#*:}; \
+	   echo "tb: planting $$name in $$case"; \
+	   ./tb_top +case=$$case +image=udp +timeout_us=6000 $$option > udp_fault_$$name.log 2>&1; \
+	   echo $$? > udp_fault_$$name.status'; \
+	failures=0; \
+	for entry in $(TB_UDP_FAULTS); do \
+	  name=$${entry%%:*}; \
+	  if [ "$$(cat udp_fault_$$name.status 2>/dev/null || echo 0)" = 0 ]; then echo "planted fault $$name: NOT caught"; failures=$$((failures + 1)); \
+	  else echo "planted fault $$name: caught, $$(grep -a -m 1 FAIL udp_fault_$$name.log | cut -c 16-)"; fi; \
+	done; \
+	echo "$$(( $(words $(TB_UDP_FAULTS)) - failures )) passed, $$failures failed"; \
+	test $$failures -eq 0
 
 # Planted faults that the jumbo cases must catch, outside CI: changes of split received frames
 # and an oversize frame left out of RX_OVERSIZE in jumbo_receive, breaks of the host's rule after

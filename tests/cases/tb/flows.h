@@ -8,7 +8,7 @@
 
 namespace cases {
 
-inline tso::Template flow_template(uint16_t flow, bool ipv6, bool vlan, unsigned ip_options, unsigned tcp_options,
+inline tso::FlowHeader flow_header(uint16_t flow, bool ipv6, bool vlan, unsigned ip_options, unsigned tcp_options,
                                    uint16_t mss) {
   tso::FlowHeader header;
   header.ipv6 = ipv6;
@@ -38,6 +38,19 @@ inline tso::Template flow_template(uint16_t flow, bool ipv6, bool vlan, unsigned
   header.source_port = uint16_t(40000 + flow);
   header.destination_port = 443;
   header.mss = mss;
+  return header;
+}
+
+inline tso::Template flow_template(uint16_t flow, bool ipv6, bool vlan, unsigned ip_options, unsigned tcp_options,
+                                   uint16_t mss) {
+  return tso::make_template(flow_header(flow, ipv6, vlan, ip_options, tcp_options, mss));
+}
+
+// UDP flow of release 4.0 (control word bit 11), to a port other than VXLAN's 4789
+inline tso::Template udp_template(uint16_t flow, bool ipv6, bool vlan, unsigned ip_options, uint16_t mss) {
+  tso::FlowHeader header = flow_header(flow, ipv6, vlan, ip_options, 0, mss);
+  header.udp = true;
+  header.destination_port = 5004;
   return tso::make_template(header);
 }
 
@@ -59,6 +72,13 @@ inline tso::OuterHeader outer_header(uint16_t flow) {
 inline tso::Template encapsulated_template(uint16_t flow, bool ipv6, unsigned ip_options, unsigned tcp_options,
                                            uint16_t mss) {
   tso::Template result = flow_template(flow, ipv6, false, ip_options, tcp_options, mss);
+  tso::set_outer_header(result, tso::build_outer_header(outer_header(flow)));
+  return result;
+}
+
+// Encapsulated UDP flow: bits 10 and 11 set, inner MSS = MSS - 50
+inline tso::Template encapsulated_udp_template(uint16_t flow, bool ipv6, unsigned ip_options, uint16_t mss) {
+  tso::Template result = udp_template(flow, ipv6, false, ip_options, mss);
   tso::set_outer_header(result, tso::build_outer_header(outer_header(flow)));
   return result;
 }

@@ -73,7 +73,7 @@ class JumboCase : public cases::StepCase {
   bool done() const override { return stopped_ || StepCase::done(); }
 
  protected:
-  // Read VERSION before any template, and stop unless it names the jumbo image.
+  // Read VERSION before any template, and stop unless it names the jumbo or a later image.
   void bring_up() {
     wait("waiting for the link", 200 * kUs, [](Bench& b) { return b.host().up(); });
     step("reading VERSION", [](Bench& b, double) {
@@ -83,12 +83,12 @@ class JumboCase : public cases::StepCase {
     wait("", 100 * kUs, [](Bench& b) { return b.register_reads_pending() == 0; });
     step("", [this](Bench& b, double) {
       if (stopped_) return false;
-      if (!b.image_read() || b.scoreboard().image() != tso::Image::Jumbo) {
-        b.checks().fail("image", "this case needs the jumbo image (VERSION bits 31:16 reading 3), so it cannot pass here");
+      if (!b.image_read() || b.scoreboard().image() < tso::Image::Jumbo) {
+        b.checks().fail("image", "this case needs the jumbo or a later image (VERSION bits 31:16 reading 3 or more), so it cannot pass here");
         stopped_ = true;
         return false;
       }
-      b.progress("judging every send and received frame against the jumbo image");
+      b.progress("judging every send and received frame against the image that VERSION names");
       return true;
     });
     step("writing templates and MAC addresses", [this](Bench& b, double) {

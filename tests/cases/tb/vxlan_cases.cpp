@@ -54,7 +54,7 @@ class VxlanCase : public cases::StepCase {
         stopped_ = true;
         return false;
       }
-      static const char* const names[] = {"", "shipping", "upgrade", "jumbo"};
+      static const char* const names[] = {"", "shipping", "upgrade", "jumbo", "udp"};
       b.progress(std::string("judging every send against the ") + names[unsigned(image_)] + " image");
       return true;
     });
