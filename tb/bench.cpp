@@ -194,10 +194,11 @@ void Bench::start() {
   // planted change of the expected frames of UDP flows
   std::string udp_plant = option("plant_udp", std::string());
   if (udp_plant.empty() || udp_plant == "checksum" || udp_plant == "zero" || udp_plant == "identification" ||
-      udp_plant == "tcp_fields" || udp_plant == "padded_bytes" || udp_plant == "seen_checksum" || udp_plant == "seen_length") {
+      udp_plant == "tcp_fields" || udp_plant == "padded_bytes" || udp_plant == "seen_checksum" ||
+      udp_plant == "seen_length" || udp_plant == "seen_zero" || udp_plant == "seen_padding") {
     scoreboard_.plant_udp(udp_plant);
   } else {
-    checks_.fail("setup", "+plant_udp=" + udp_plant + " names no planted change, use checksum, zero, identification, tcp_fields, padded_bytes, seen_checksum or seen_length");
+    checks_.fail("setup", "+plant_udp=" + udp_plant + " names no planted change, use checksum, zero, identification, tcp_fields, padded_bytes or seen_ with checksum, length, zero or padding");
   }
 
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",

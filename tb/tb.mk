@@ -122,7 +122,9 @@ TB_UDP_FAULTS := checksum:udp_send:+plant_udp=checksum identification:udp_send:+
                  zero:udp_limits:+plant_udp=zero tcp_fields:udp_limits:+plant_udp=tcp_fields \
                  padded_bytes:udp_limits:+plant_udp=padded_bytes seen_checksum:udp_limits:+plant_udp=seen_checksum \
                  seen_length:udp_limits:+plant_udp=seen_length inner_checksum:udp_vxlan:+plant_udp=seen_checksum \
-                 inner_length:udp_vxlan:+plant_udp=seen_length rewrite_checksum:udp_rewrite:+plant_udp=checksum
+                 seen_zero:udp_limits:+plant_udp=seen_zero seen_padding:udp_limits:+plant_udp=seen_padding \
+                 inner_length:udp_vxlan:+plant_udp=seen_length inner_zero:udp_vxlan:+plant_udp=seen_zero \
+                 rewrite_checksum:udp_rewrite:+plant_udp=checksum
 tb-udp-faults: tb-build
 	@cd $(TB_BUILD)/short && rm -f udp_fault_*.status && \
 	printf '%s\n' $(TB_UDP_FAULTS) | xargs -P $(TB_JOBS) -I ENTRY sh -c \
