@@ -191,6 +191,16 @@ void Bench::start() {
     checks_.fail("setup", "+image=" + image + " names no image, use shipping, upgrade, jumbo or udp");
   }
 
+  // planted change of the expected frames of UDP flows
+  std::string udp_plant = option("plant_udp", std::string());
+  if (udp_plant.empty() || udp_plant == "checksum" || udp_plant == "zero" || udp_plant == "identification" ||
+      udp_plant == "tcp_fields" || udp_plant == "padded_bytes" || udp_plant == "seen_checksum" ||
+      udp_plant == "seen_length" || udp_plant == "seen_zero" || udp_plant == "seen_padding") {
+    scoreboard_.plant_udp(udp_plant);
+  } else {
+    checks_.fail("setup", "+plant_udp=" + udp_plant + " names no planted change, use checksum, zero, identification, tcp_fields, padded_bytes or seen_ with checksum, length, zero or padding");
+  }
+
   std::printf("case %s, seed %u, lane skews (ns)%s, jitter %.0f ps, host drift %.0f ppm, PHY drift %.0f ppm\n",
               case_name_.c_str(), seed, skews.c_str(), jitter_ * 1000.0, host_ppm_, phy_ppm_);
   auto factory = scenario_table().find(case_name_);
@@ -224,6 +234,12 @@ void Bench::write_template(uint16_t flow, const tso::Template& flow_template) {
 
 void Bench::post_send(unsigned port, const tso::Descriptor& descriptor) {
   scoreboard_.expect_send(port, descriptor, templates_[descriptor.flow], host_memory);
+  open_sends_[port][descriptor.send_id] = descriptor;
+  host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
+}
+
+void Bench::post_send_as(unsigned port, const tso::Descriptor& descriptor, const tso::Descriptor& judged) {
+  scoreboard_.expect_send(port, judged, templates_[descriptor.flow], host_memory);
   open_sends_[port][descriptor.send_id] = descriptor;
   host_->post_write(kQueueWindow + port * 0x1000u, tso::encode_descriptor(descriptor));
 }
@@ -272,8 +288,10 @@ void Bench::read_image() {
       return;
     }
     scoreboard_.set_image(tso::Image(image));
-    bool fits = wanted.empty() || wanted == names[image] || (wanted == "upgrade" && image >= 2) ||
-                (wanted == "jumbo" && image >= 3);
+
+    // Every later image keeps the rules of an earlier one but the shipping image.
+    unsigned asked = unsigned(std::find(names, names + 5, wanted) - names);
+    bool fits = wanted.empty() || image == asked || (asked >= 2 && asked <= 4 && image >= asked);
     if (!fits) {
       checks_.fail("image", std::string(text) + ", the run asks for the " + wanted + " image");
       return;

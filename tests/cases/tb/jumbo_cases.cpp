@@ -73,7 +73,7 @@ class JumboCase : public cases::StepCase {
   bool done() const override { return stopped_ || StepCase::done(); }
 
  protected:
-  // Read VERSION before any template, and stop unless it names the jumbo image.
+  // Read VERSION before any template, and stop unless it names the jumbo or a later image.
   void bring_up() {
     wait("waiting for the link", 200 * kUs, [](Bench& b) { return b.host().up(); });
     step("reading VERSION", [](Bench& b, double) {
@@ -88,7 +88,7 @@ class JumboCase : public cases::StepCase {
         stopped_ = true;
         return false;
       }
-      b.progress("judging every send and received frame against the jumbo image");
+      b.progress("judging every send and received frame against the image that VERSION names");
       return true;
     });
     step("writing templates and MAC addresses", [this](Bench& b, double) {
