@@ -8,6 +8,8 @@ module mac (
   input  logic [31:0] tx_data,
   input  logic        tx_last,
   input  logic [1:0]  tx_last_bytes,
+  input  logic        tx_drop,
+  input  logic        transmit_enable,
 
   input  logic        clk_gtx,
   input  logic        clk_gtx90,
@@ -52,8 +54,10 @@ module mac (
   (* async_reg = "true" *) logic [1:0] transmit_reset_seen;
 
   // Accept a frame only while both FIFO sides run, and drop the rest of a frame cut by a reset
+  // A frame that the segmenter cuts with tx_drop ends there, so its written words are given up
+  // and neither in_frame nor dropping outlives it.
   assign tx_ready = transmit_open && (dropping || transmit_space);
-  assign transmit_write_enable = tx_valid && tx_ready && !dropping;
+  assign transmit_write_enable = tx_valid && tx_ready && !dropping && !tx_drop;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -62,9 +66,11 @@ module mac (
       dropping            <= 1'b0;
     end else begin
       transmit_reset_seen <= {transmit_reset_seen[0], transmit_write_reset};
-      if (tx_valid && tx_ready) in_frame <= !tx_last;
-      if (transmit_reset_seen[1] && in_frame) dropping <= 1'b1;
-      else if (tx_valid && tx_ready && tx_last) dropping <= 1'b0;
+      if (tx_drop)                    in_frame <= 1'b0;
+      else if (tx_valid && tx_ready) in_frame <= !tx_last;
+      if (tx_drop)                                      dropping <= 1'b0;
+      else if (transmit_reset_seen[1] && in_frame)      dropping <= 1'b1;
+      else if (tx_valid && tx_ready && tx_last)         dropping <= 1'b0;
     end
   end
 
@@ -72,7 +78,7 @@ module mac (
   mac_frame_fifo #(.WIDTH(36), .DEPTH_BITS(12), .BLOCK_RAM_REGISTERED(1'b1)) transmit_fifo (
     .write_clock(clk_core), .write_reset(rst_core),
     .write_enable(transmit_write_enable), .write_data({tx_last_bytes, tx_last, 1'b0, tx_data}),
-    .write_commit(tx_last), .write_drop(1'b0),
+    .write_commit(tx_last), .write_drop(tx_drop),
     .write_space(transmit_space), .write_open(transmit_open), .write_side_reset(transmit_write_reset),
     .read_clock(clk_gtx), .read_reset(rst_gtx),
     .read_enable(transmit_read_enable), .read_data(transmit_read_data),
@@ -109,6 +115,13 @@ module mac (
     end
   end
 
+  // Bring transmit enable into the gtx domain, disabled until the bit has crossed after a gtx reset
+  (* async_reg = "true" *) logic [1:0] transmit_enable_sync;
+  always_ff @(posedge clk_gtx or posedge rst_gtx) begin
+    if (rst_gtx) transmit_enable_sync <= '0;
+    else         transmit_enable_sync <= {transmit_enable_sync[0], transmit_enable};
+  end
+
   // Bring received PAUSE events into the gtx domain
   logic        receive_pause_toggle;
   logic [15:0] receive_pause_quanta;
@@ -133,6 +146,7 @@ module mac (
   logic       tx_enable, tx_error, pause_sent_gtx;
   mac_transmit transmitter (
     .clk_gtx, .reset(rst_gtx), .abort(abort_sync[1]),
+    .transmit_enable(transmit_enable_sync[1]),
     .frame_available(transmit_available), .read_enable(transmit_read_enable),
     .read_data(transmit_read_data),
     .pause_request(request_sync[2]), .pause_quanta(gtx_quanta), .mac_address(gtx_address),

@@ -7,6 +7,7 @@ module mac_transmit
   input  logic        clk_gtx,
   input  logic        reset,
   input  logic        abort,
+  input  logic        transmit_enable,
 
   input  logic        frame_available,
   output logic        read_enable,
@@ -123,7 +124,7 @@ module mac_transmit
       fetch_window <= state == CHECK || state == GAP || state == IDLE;
       fetch_slot   <= !sending_pause && ((state == PREAMBLE && count == 4'd4) ||
                                          (state == DATA && byte_index == 2'd0 && !word_last));
-      frame_ready  <= first_fetched && !paused && !abort;
+      frame_ready  <= first_fetched && !paused && transmit_enable && !abort;
 
       // Hold the first word for its frame, and drop it when a core reset clears the FIFO
       if (abort || (state == PREAMBLE && !sending_pause)) first_fetched <= 1'b0;

@@ -44,6 +44,8 @@ module segmenter
   output logic [31:0]  tx_data,
   output logic         tx_last,
   output logic [1:0]   tx_last_bytes,
+  output logic         tx_drop,
+  input  logic         transmit_enable,
 
   // queue manager
   output logic         result_valid,
@@ -239,6 +241,7 @@ module segmenter
   logic        copy_drop;
   logic        copy_report;
   logic        copy_done;
+  logic        copy_aborted;
   logic [3:0]  copy_protect;
 
   // planner controls
@@ -618,7 +621,7 @@ module segmenter
   // Free every slot of a segment's span when its copy ends or it is dropped.
   always_comb begin
     in_use_next = slot_in_use;
-    if (copy_done)
+    if (copy_done || tx_drop)
       in_use_next = in_use_next & ~slot_members[copy_slot];
     if (copy_drop)
       in_use_next = in_use_next & ~slot_members[copy_queue_head.slot];
@@ -887,7 +890,12 @@ module segmenter
   // Header writes own the shared port, so a copy read waits for a free cycle.
   assign copy_read = copy_active && copy_words_left != '0 && !header_write_enable &&
                      (!copy_data_valid || tx_ready);
-  assign copy_done = tx_valid && tx_ready && tx_last;
+  assign copy_done = tx_valid && tx_ready && tx_last && !tx_drop;
+
+  // Cut a copy of an aborted send while transmit is disabled
+  // Without the cut the copy could wait for room in a full FIFO until the bit is set again, and
+  // the abort would not end. The MAC gives up the words written, and the send ends aborted.
+  assign tx_drop = copy_aborted && !transmit_enable;
 
   assign tx_valid      = copy_data_valid;
   assign tx_last       = copy_data_last;
@@ -899,6 +907,7 @@ module segmenter
       copy_data_valid  <= 1'b0;
       copy_segments    <= '0;
       copy_lost        <= 1'b0;
+      copy_aborted     <= 1'b0;
       result_valid     <= 1'b0;
       frame_sent_pulse <= 1'b0;
     end else begin
@@ -906,17 +915,25 @@ module segmenter
 
       if (copy_start)
         copy_active <= 1'b1;
-      else if (copy_done)
+      else if (copy_done || tx_drop)
         copy_active <= 1'b0;
 
-      if (copy_read)
+      if (tx_drop)
+        copy_data_valid <= 1'b0;
+      else if (copy_read)
         copy_data_valid <= 1'b1;
       else if (tx_ready)
         copy_data_valid <= 1'b0;
 
+      // Mark a copy that has begun when the port's sends are aborted, until it ends
+      if (copy_done || tx_drop)
+        copy_aborted <= 1'b0;
+      else if (abort_all && (copy_active || copy_start))
+        copy_aborted <= 1'b1;
+
       if (copy_done)
         copy_segments <= copy_segments + 16'd1;
-      if (copy_drop)
+      if (copy_drop || tx_drop)
         copy_lost <= 1'b1;
       if (copy_report) begin
         copy_segments <= '0;

@@ -215,7 +215,7 @@ module ouachita_top
     logic [8:0]  header_write_address;
     logic [31:0] header_write_data;
     logic [3:0]  header_write_mask;
-    logic        tx_valid, tx_ready, tx_last;
+    logic        tx_valid, tx_ready, tx_last, tx_drop;
     logic [31:0] tx_data;
     logic [1:0]  tx_last_bytes;
     logic        rx_valid, rx_ready, rx_last, rx_fcs_ok;
@@ -239,7 +239,8 @@ module ouachita_top
       .segment_valid, .segment_ready, .segment,
       .header_write_enable, .header_write_slot, .header_write_address, .header_write_data,
       .header_write_mask, .header_done_valid, .header_done_slot,
-      .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
+      .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes, .tx_drop,
+      .transmit_enable(port_control[p][0]),
       .result_valid(result_valid[p]), .result_ready(result_ready[p]), .result(result[p]),
       .frame_sent_pulse(frame_sent_pulse[p]), .frame_bytes(frame_bytes[p]),
       .port_flush(port_flush[p]), .link_down_pulse, .segmenter_idle(segmenter_idle[p])
@@ -277,7 +278,8 @@ module ouachita_top
 
     mac port_mac (
       .clk_core, .rst_core,
-      .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
+      .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes, .tx_drop,
+      .transmit_enable(port_control[p][0]),
       .clk_gtx, .clk_gtx90, .rst_gtx,
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[4*p +: 4]),
       .rgmii_rxc(rgmii_rxc[p]), .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),

@@ -31,6 +31,7 @@ module tb_mac;
 
   mac dut (
     .clk_core, .rst_core, .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
+    .tx_drop(1'b0), .transmit_enable(1'b1),
     .clk_gtx, .clk_gtx90, .rst_gtx, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .rgmii_rxc(phy_rxc), .rgmii_rx_ctl, .rgmii_rxd, .clk_rx, .rst_rx,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,

@@ -133,6 +133,8 @@ module segmenter_tb;
   logic [31:0]  tx_data;
   logic         tx_last;
   logic [1:0]   tx_last_bytes;
+  logic         tx_drop;
+  logic         transmit_enable = 1'b1;
   logic         result_valid;
   logic         result_ready = 1'b0;
   send_result_t result;
