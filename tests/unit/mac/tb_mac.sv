@@ -28,10 +28,11 @@ module tb_mac;
   logic [15:0] pause_quanta = 16'h0100;
   logic [47:0] mac_address = 48'h02_11_22_33_44_55;
   logic        pause_received_pulse, pause_sent_pulse, rx_fcs_error_pulse, rx_oversize_pulse;
+  logic        transmit_enable = 1, tx_drop = 0;
 
   mac dut (
     .clk_core, .rst_core, .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_last_bytes,
-    .tx_drop(1'b0), .transmit_enable(1'b1),
+    .tx_drop, .transmit_enable,
     .clk_gtx, .clk_gtx90, .rst_gtx, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .rgmii_rxc(phy_rxc), .rgmii_rx_ctl, .rgmii_rxd, .clk_rx, .rst_rx,
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_last_bytes, .rx_fcs_ok,
@@ -64,7 +65,15 @@ module tb_mac;
 
   // Count the frames committed to the transmit FIFO
   int commits = 0;
-  always @(posedge clk_core) if (tx_valid && tx_ready && tx_last) commits++;
+  always @(posedge clk_core) if (tx_valid && tx_ready && tx_last && !tx_drop) commits++;
+
+  // Time the changes of transmit enable
+  // The MAC's share of the specification's 0.5 us bounds is 0.1 us, for the crossing into
+  // clk_gtx and the start decision. It is judged here at the first TXC edge of the preamble.
+  localparam time ENABLE_BOUND = 100ns;
+  time enable_fall_time = 0, enable_rise_time = 0;
+  always @(negedge transmit_enable) enable_fall_time = $time;
+  always @(posedge transmit_enable) enable_rise_time = $time;
 
   // Decode the transmit pins, one byte per TXC cycle
   byte unsigned wire_frames[$][$];
@@ -77,7 +86,14 @@ module tb_mac;
   int           data_frames_sent = 0, pause_frames_sent = 0, exact_gaps = 0;
   bit           queued_at_gap = 0, paused_in_gap = 0, committed_at_start = 0;
   int           early_starts = 0;
+  time          pin_start_time = 0, wire_starts[$];
+  bit           started_disabled = 0;
+  int           disabled_starts = 0;
   always @(posedge rgmii_txc) begin
+    if (rgmii_tx_ctl && !in_frame) begin
+      pin_start_time   = $time;
+      started_disabled = !transmit_enable && $time - enable_fall_time > ENABLE_BOUND;
+    end
     low_nibble  = rgmii_txd;
     enable_rise = rgmii_tx_ctl;
   end
@@ -105,9 +121,15 @@ module tb_mac;
         else begin
           // A data frame leaves only once all of it is in the transmit FIFO
           if (!committed_at_start) early_starts++;
+          if (started_disabled) begin
+            disabled_starts++;
+            check(0, $sformatf("data frame %0d started %0t ps after transmit enable was cleared",
+                               data_frames_sent, pin_start_time - enable_fall_time));
+          end
           data_frames_sent++;
         end
         wire_frames.push_back(current);
+        wire_starts.push_back(pin_start_time);
         current = {};
         idle_cycles = 0;
         queued_at_gap = commits > data_frames_sent;
@@ -115,13 +137,23 @@ module tb_mac;
       end
       in_frame = 0;
       idle_cycles++;
-      if (dut.transmitter.paused_slots != '0) paused_in_gap = 1;
+      if (dut.transmitter.paused_slots != '0 || !transmit_enable) paused_in_gap = 1;
     end
   end
 
   // Record every word written into the transmit FIFO, in order
+  // A tx_drop gives up the words of its frame already written, and any word offered with it
   logic [35:0] written_words[$];
-  always @(posedge clk_core) if (dut.transmit_write_enable) written_words.push_back({tx_last_bytes, tx_last, 1'b0, tx_data});
+  int          words_in_frame = 0;
+  always @(posedge clk_core) begin
+    if (tx_drop) begin
+      repeat (words_in_frame) void'(written_words.pop_back());
+      words_in_frame = 0;
+    end else if (dut.transmit_write_enable) begin
+      written_words.push_back({tx_last_bytes, tx_last, 1'b0, tx_data});
+      words_in_frame = tx_last ? 0 : words_in_frame + 1;
+    end
+  end
 
   // Follow each FIFO read into next_word, three gtx cycles to read_data and one more to next_word
   // Each word read must be the next one written, and must be in next_word a cycle before the
@@ -642,6 +674,260 @@ module tb_mac;
           "no FCS error or oversize pulse for the frame cut in its closing cycle");
   endtask
 
+  // Write a frame's first words, then cut it with tx_drop
+  // The cut comes with word `words` on the stream when with_word is set, and in a cycle without
+  // a word otherwise. A word that waits 200 cycles for tx_ready is cut where it stands.
+  task automatic send_cut(input byte unsigned bytes[$], input int words, input bit with_word, output bit stalled);
+    int total = (bytes.size() + 3) / 4;
+    int waited = 0;
+    stalled = 0;
+    for (int w = 0; w <= words && w < total; w++) begin
+      logic [31:0] word = 0;
+      for (int k = 0; k < 4; k++)
+        if (4 * w + k < bytes.size()) word[8*k +: 8] = bytes[4*w+k];
+      @(negedge clk_core);
+      tx_valid      = with_word || w < words;
+      tx_data       = word;
+      tx_last       = (w == total - 1);
+      tx_last_bytes = 2'((bytes.size() - 1) % 4);
+      tx_drop       = (w == words);
+      @(posedge clk_core);
+      if (w == words) break;
+      while (!tx_ready && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 200) begin
+        stalled = 1;
+        @(negedge clk_core);
+        tx_drop = 1;
+        @(posedge clk_core);
+        break;
+      end
+    end
+    @(negedge clk_core);
+    tx_drop  = 0;
+    tx_valid = 0;
+    tx_last  = 0;
+  endtask
+
+  // Check the wire frames from first on against frames of the given lengths and seeds
+  task automatic check_wire(input int first, input int lengths[$], input int seeds[$], input string what);
+    byte unsigned frame[$], expected[$];
+    check(wire_frames.size() == first + lengths.size(),
+          $sformatf("%s: %0d wire frames, expected %0d", what, wire_frames.size(), first + lengths.size()));
+    foreach (lengths[i]) begin
+      make_frame(frame, lengths[i], seeds[i]);
+      wire_image(expected, frame);
+      if (first + i < wire_frames.size())
+        check(same(wire_frames[first + i], expected),
+              $sformatf("%s: wire frame %0d (%0d bytes, %0d on the wire) preamble, data and FCS", what, first + i,
+                        lengths[i], wire_frames[first + i].size()));
+    end
+  endtask
+
+  // Check that the wire frame at index is a PAUSE frame with the given quanta
+  task automatic check_pause_frame(input int index, input logic [15:0] quanta, input string what);
+    byte unsigned frame[$], expected[$];
+    frame = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55,
+              8'h88, 8'h08, 8'h00, 8'h01, quanta[15:8], quanta[7:0]};
+    wire_image(expected, frame);
+    check(index < wire_frames.size() && same(wire_frames[index], expected),
+          $sformatf("%s: wire frame %0d is a PAUSE frame with quanta 0x%04h", what, index, quanta));
+  endtask
+
+  // Count the gtx edges until the transmitter's start decision sees a change of transmit enable
+  // Call it a nanosecond after a gtx edge at which the bit changed. The bit crosses through
+  // exactly two flops (transmit_enable_sync).
+  task automatic check_crossing(input bit value);
+    int edges = 0;
+    while (dut.transmitter.transmit_enable !== value && edges < 10) begin
+      @(posedge clk_gtx);
+      #1000ps;
+      edges++;
+    end
+    check(edges == 2, $sformatf("transmit enable %0d reached the start decision after %0d gtx edges, expected 2",
+                                value, edges));
+  endtask
+
+  // Clear transmit enable under a frame, send PAUSE while it is clear, and set it again
+  task automatic transmit_disable();
+    byte unsigned frame[$];
+    int   lengths[$] = '{1514, 200, 64, 300, 100};
+    int   seeds[$]   = '{160, 161, 162, 163, 164};
+    int   data_before, pause_before;
+    time  latency;
+    $display("transmit enable: cleared under a frame, PAUSE while clear, set again");
+    wire_frames = {};
+    wire_starts = {};
+    gaps = {};
+    fork
+      foreach (lengths[i]) begin
+        make_frame(frame, lengths[i], seeds[i]);
+        send_frame(frame);
+      end
+      begin
+        wait (in_frame);
+        repeat (20) @(posedge clk_gtx);
+        #1000ps;
+        transmit_enable = 0;
+        check_crossing(0);
+      end
+    join
+    repeat (2500) @(posedge clk_gtx);
+    check_wire(0, '{1514}, '{160}, "frame on the wire as transmit enable clears");
+
+    // Request PAUSE with four frames waiting
+    data_before  = data_frames_sent;
+    pause_before = pause_frames_sent;
+    pause_request = 1;
+    wait_frames(2, 4000);
+    pause_request = 0;
+    wait_frames(3, 4000);
+    repeat (500) @(posedge clk_gtx);
+    check(pause_frames_sent - pause_before == 2 && data_frames_sent == data_before,
+          $sformatf("%0d PAUSE and %0d data frames sent on request with transmit enable clear, expected 2 and 0",
+                    pause_frames_sent - pause_before, data_frames_sent - data_before));
+    check_pause_frame(1, 16'h0100, "transmit enable clear");
+    check_pause_frame(2, 16'h0000, "transmit enable clear");
+
+    // Set the bit just after a gtx edge, so the crossing takes its longest
+    @(posedge clk_gtx);
+    #1000ps;
+    transmit_enable = 1;
+    check_crossing(1);
+    wait_frames(7, 20000);
+    check_wire(3, lengths[1:4], seeds[1:4], "waiting frames after transmit enable is set");
+    if (wire_starts.size() > 3) begin
+      latency = wire_starts[3] - enable_rise_time;
+      $display("transmit enable: first waiting frame at the pins %0t ps after the bit was set", latency);
+      check(latency <= ENABLE_BOUND,
+            $sformatf("first waiting frame started %0t ps after transmit enable was set", latency));
+    end
+    for (int i = 4; i < gaps.size(); i++)
+      check(gaps[i] == 12, $sformatf("gap of %0d bytes before waiting frame %0d after transmit enable is set", gaps[i], i));
+    check(gaps.size() == 7, $sformatf("%0d gaps recorded around transmit enable, expected 7", gaps.size()));
+  endtask
+
+  // A gtx reset while the bit is clear empties the FIFO and keeps the port stopped
+  task automatic transmit_disable_gtx_reset();
+    byte unsigned frame[$];
+    int data_before, pause_before;
+    $display("transmit enable: gtx reset while clear");
+    wire_frames = {};
+    wire_starts = {};
+    gaps = {};
+    @(negedge clk_core);
+    transmit_enable = 0;
+    repeat (10) @(posedge clk_core);
+    make_frame(frame, 100, 170);
+    send_frame(frame);
+    make_frame(frame, 200, 171);
+    send_frame(frame);
+    repeat (200) @(posedge clk_gtx);
+    data_before = data_frames_sent;
+
+    #1000ps;
+    rst_gtx = 1;
+    repeat (3) @(posedge clk_gtx);
+    #1000ps;
+    check(dut.transmit_enable_sync == 2'b00,
+          $sformatf("transmit_enable_sync is %b in a gtx reset, expected 00", dut.transmit_enable_sync));
+    repeat (10) @(posedge clk_gtx);
+    #1000ps;
+    rst_gtx = 0;
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk_gtx);
+      #1000ps;
+      check(dut.transmit_enable_sync == 2'b00,
+            $sformatf("transmit_enable_sync is %b %0d gtx cycles after a gtx reset with the bit clear",
+                      dut.transmit_enable_sync, i + 1));
+    end
+
+    // Forget the words and frames that the reset discarded
+    written_words  = written_words[0:words_checked - 1];
+    words_in_frame = 0;
+    commits        = data_frames_sent;
+
+    make_frame(frame, 150, 172);
+    send_frame(frame);
+    repeat (2500) @(posedge clk_gtx);
+    check(data_frames_sent == data_before && wire_frames.size() == 0,
+          $sformatf("%0d frames sent after a gtx reset with transmit enable clear", wire_frames.size()));
+
+    pause_before  = pause_frames_sent;
+    pause_request = 1;
+    wait_frames(1, 4000);
+    pause_request = 0;
+    wait_frames(2, 4000);
+    repeat (200) @(posedge clk_gtx);
+    check(pause_frames_sent - pause_before == 2 && data_frames_sent == data_before,
+          $sformatf("%0d PAUSE and %0d data frames after a gtx reset with transmit enable clear, expected 2 and 0",
+                    pause_frames_sent - pause_before, data_frames_sent - data_before));
+    check_pause_frame(0, 16'h0100, "after a gtx reset");
+
+    @(negedge clk_core);
+    transmit_enable = 1;
+    wait_frames(3, 4000);
+    repeat (500) @(posedge clk_gtx);
+    check_wire(2, '{150}, '{172}, "gtx reset with transmit enable clear, then set");
+  endtask
+
+  // tx_drop gives up the frame being written, with the FIFO running and with it full
+  task automatic transmit_drop();
+    byte unsigned frame[$];
+    int  lengths[$], seeds[$];
+    bit  stalled;
+    $display("tx_drop: frames cut after their first words, with their last word, and in a full FIFO");
+    wire_frames = {};
+    wire_starts = {};
+    gaps = {};
+    make_frame(frame, 400, 180);
+    send_cut(frame, 40, 0, stalled);
+    make_frame(frame, 120, 181);
+    send_frame(frame);
+    make_frame(frame, 300, 182);
+    send_cut(frame, 20, 1, stalled);
+    make_frame(frame, 64, 183);
+    send_frame(frame);
+    make_frame(frame, 200, 184);
+    send_cut(frame, 49, 1, stalled);
+    make_frame(frame, 90, 185);
+    send_frame(frame);
+    make_frame(frame, 61, 186);
+    send_cut(frame, 0, 1, stalled);
+    make_frame(frame, 61, 187);
+    send_frame(frame);
+    wait_frames(4, 4000);
+    repeat (500) @(posedge clk_gtx);
+    check_wire(0, '{120, 64, 90, 61}, '{181, 183, 185, 187}, "frames after cut frames");
+
+    // Fill the FIFO while transmit is disabled, cut the frame that waits, and write one more
+    @(negedge clk_core);
+    transmit_enable = 0;
+    lengths = {};
+    seeds   = {};
+    for (int i = 0; i < 10; i++) begin
+      lengths.push_back(1514);
+      seeds.push_back(190 + i);
+      make_frame(frame, 1514, 190 + i);
+      send_frame(frame);
+    end
+    make_frame(frame, 1514, 200);
+    send_cut(frame, 1000, 1, stalled);
+    check(stalled, "the frame after ten 1,514-byte frames waits on tx_ready low with transmit enable clear");
+    lengths.push_back(100);
+    seeds.push_back(201);
+    make_frame(frame, 100, 201);
+    send_frame(frame);
+    repeat (100) @(posedge clk_gtx);
+    @(negedge clk_core);
+    transmit_enable = 1;
+    wait_frames(4 + 11, 40000);
+    repeat (500) @(posedge clk_gtx);
+    check_wire(4, lengths, seeds, "frames around a frame cut in a full FIFO");
+  endtask
+
   initial begin
     byte unsigned frame[$], expected[$];
     int lengths[$] = '{1, 59, 60, 61, 64, 100, 1514};
@@ -792,6 +1078,10 @@ module tb_mac;
     receive_mixed_back_to_back();
     receive_stray_bursts();
     receive_reset_closing();
+    transmit_disable();
+    transmit_disable_gtx_reset();
+    transmit_drop();
+    check(disabled_starts == 0, $sformatf("%0d data frames started with transmit enable clear", disabled_starts));
     check(early_starts == 0, $sformatf("%0d data frames started before all of them was in the FIFO", early_starts));
     $display("transmit: %0d FIFO words followed into next_word", words_checked);
     check(word_mismatches == 0 && words_checked == written_words.size() && words_checked > 5000,

@@ -30,6 +30,7 @@ module segmenter_tb;
     bit           aborting;
     bit           started;
     bit           finished;
+    int           cut_mode;
 
     function new(int send_id);
       id       = send_id;
@@ -98,6 +99,12 @@ module segmenter_tb;
   int          chunk_gap_limit       = 3;
   int          header_gap_limit      = 2;
   int          corrupt_send          = -1;
+
+  // Hold tx_ready low in one frame once 40 of its bytes are taken
+  int          stall_id              = -1;
+  int          stall_index           = -1;
+  bit          copy_stalled;
+  int          drops_seen;
 
   int passed = 0;
   int failed = 0;
@@ -295,6 +302,42 @@ module segmenter_tb;
     end
   endtask
 
+  // Abort a send while its copy to the MAC waits on tx_ready low
+  // Transmit enable is cleared before the abort, after it, or not at all.
+  localparam int CUT_NONE = 0, CUT_CLEAR_BEFORE = 1, CUT_CLEAR_AFTER = 2, CUT_ENABLED = 3;
+
+  task automatic abort_stalled_copy(SendPlan plan);
+    int waited = 0;
+    int drops_before = drops_seen;
+    while (!copy_stalled && waited < 5000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    check(copy_stalled, $sformatf("%s: copy of segment %0d waits on tx_ready low before the abort",
+                                  plan.name(), stall_index));
+    repeat (random_range(1, 20)) @(negedge clk_core);
+    if (plan.cut_mode == CUT_CLEAR_BEFORE) begin
+      transmit_enable = 1'b0;
+      repeat (random_range(1, 20)) @(negedge clk_core);
+      check(drops_seen == drops_before,
+            $sformatf("%s: tx_drop with transmit enable clear before the abort", plan.name()));
+    end
+    raise_flush(plan);
+    if (plan.cut_mode != CUT_CLEAR_BEFORE) begin
+      repeat (random_range(1, 40)) @(negedge clk_core);
+      check(drops_seen == drops_before,
+            $sformatf("%s: tx_drop after the abort with transmit enable set", plan.name()));
+    end
+    if (plan.cut_mode == CUT_CLEAR_AFTER)
+      transmit_enable = 1'b0;
+    if (plan.cut_mode == CUT_ENABLED) begin
+      repeat (200) @(negedge clk_core);
+      check(drops_seen == drops_before,
+            $sformatf("%s: tx_drop for a stalled copy with transmit enable set", plan.name()));
+      stall_id = -1;
+    end
+  endtask
+
   task automatic send_one(SendPlan plan);
     send_info_t info = '0;
     chunk_t     value;
@@ -353,7 +396,10 @@ module segmenter_tb;
         present_chunk(value);
 
         // Flush at any cycle after a chunk that does not end the send.
-        if (i == plan.flush_at) begin
+        if (i == plan.flush_at && plan.cut_mode != CUT_NONE) begin
+          abort_stalled_copy(plan);
+          ended = 1'b1;
+        end else if (i == plan.flush_at) begin
           repeat (random_range(0, 150)) @(negedge clk_core);
           raise_flush(plan);
           ended = 1'b1;
@@ -565,11 +611,29 @@ module segmenter_tb;
   //--------------------------------------------------------------------------
   // MAC sink
 
+  // Take tx_drop at the rising edge like the MAC, because transmit enable can change after a falling edge
+  bit cut_at_edge;
+  always @(posedge clk_core) begin
+    if (tx_drop) begin
+      drops_seen++;
+      cut_at_edge = 1'b1;
+      check(!transmit_enable, "tx_drop with transmit enable set");
+    end
+  end
+
   initial begin
     logic [7:0] frame[$];
     forever begin
       @(negedge clk_core);
-      tx_ready = chance(tx_ready_percent);
+      copy_stalled = frame.size() >= 40 && int'({frame[1], frame[0]}) == stall_id &&
+                     int'({frame[3], frame[2]}) == stall_index;
+      tx_ready = !copy_stalled && chance(tx_ready_percent);
+
+      // Give up the words of a cut frame, like the MAC
+      if (cut_at_edge) begin
+        cut_at_edge = 1'b0;
+        frame.delete();
+      end
       if (tx_valid && tx_ready) begin
         automatic int count = tx_last ? int'(tx_last_bytes) + 1 : 4;
         for (int lane = 0; lane < count; lane++)
@@ -832,6 +896,115 @@ module segmenter_tb;
       plans.push_back(plan);
     end
     run_plans("sixteen 512-byte chunks", plans);
+  endtask
+
+  task automatic wait_finished(SendPlan plan, int limit);
+    for (int waited = 0; waited < limit && !plan.finished; waited++) @(negedge clk_core);
+  endtask
+
+  // Cut the copy of an aborted send while transmit is disabled, and no other copy
+  task automatic scenario_cut_copy();
+    int    modes[] = '{CUT_CLEAR_BEFORE, CUT_CLEAR_AFTER, CUT_ENABLED};
+    string mode_names[] = '{"", "transmit enable cleared before the abort", "transmit enable cleared after the abort",
+                            "transmit enable set"};
+    int    start_cycle  = cycle_count;
+    int    start_failed = failed;
+    int    cuts         = 0;
+    segment_ready_percent = 80;
+    tx_ready_percent      = 50;
+    foreach (modes[m])
+      for (int link = 0; link < 2; link++)
+        repeat (3) begin
+          SendPlan plan = new_plan(54, 100);
+          SendPlan after;
+          int      drops_before = drops_seen;
+          string   what;
+          repeat (4) add_chunk(plan, random_range(0, 7), 200);
+          plan.flush_at  = 2;
+          plan.link_down = link;
+          plan.cut_mode  = modes[m];
+          what = $sformatf("%s, %s, %s", plan.name(), link ? "link down" : "port flush", mode_names[modes[m]]);
+          stall_id    = plan.id;
+          stall_index = 2;
+          plan_by_id[plan.id] = plan;
+          pending_plans.push_back(plan);
+          progress_cycle = cycle_count;
+
+          // The abort ends without waiting for the bit
+          wait_finished(plan, 6000);
+          check(plan.finished, $sformatf("%s: no status while the copy waits", what));
+          for (int waited = 0; waited < 2000 && (port_flush || !segmenter_idle); waited++) @(negedge clk_core);
+          check(!port_flush && segmenter_idle, $sformatf("%s: port not idle while the copy waits", what));
+          if (modes[m] == CUT_ENABLED) begin
+            check(drops_seen == drops_before && plan.frames_seen == 3,
+                  $sformatf("%s: %0d tx_drop pulses and %0d frames, expected none and 3",
+                            what, drops_seen - drops_before, plan.frames_seen));
+          end else begin
+            check(drops_seen - drops_before == 1 && plan.frames_seen == 2,
+                  $sformatf("%s: %0d tx_drop pulses and %0d frames, expected 1 and 2",
+                            what, drops_seen - drops_before, plan.frames_seen));
+            cuts += drops_seen - drops_before;
+          end
+          repeat (50) begin
+            @(negedge clk_core);
+            check(!tx_valid, $sformatf("%s: copy goes on after the abort ended", what));
+          end
+          stall_id = -1;
+          if (!plan.finished) begin
+            transmit_enable = 1'b1;
+            wait_finished(plan, 6000);
+          end
+          plan_by_id.delete(plan.id);
+
+          // Copy the next send with the bit still clear
+          drops_before = drops_seen;
+          after = new_plan(54, 100);
+          repeat (2) add_chunk(after, random_range(0, 7), 150);
+          plan_by_id[after.id] = after;
+          pending_plans.push_back(after);
+          progress_cycle = cycle_count;
+          wait_result(after);
+          check(drops_seen == drops_before && after.frames_seen == 3,
+                $sformatf("%s: next send with %0d tx_drop pulses and %0d of 3 frames",
+                          what, drops_seen - drops_before, after.frames_seen));
+          plan_by_id.delete(after.id);
+          transmit_enable = 1'b1;
+        end
+
+    // A stalled copy of a send that is not aborted is never cut
+    repeat (4) begin
+      SendPlan plan = new_plan(54, 100);
+      int      drops_before = drops_seen;
+      int      waited = 0;
+      repeat (4) add_chunk(plan, random_range(0, 7), 200);
+      stall_id    = plan.id;
+      stall_index = 1;
+      plan_by_id[plan.id] = plan;
+      pending_plans.push_back(plan);
+      progress_cycle = cycle_count;
+      while (!copy_stalled && waited < 5000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      check(copy_stalled, $sformatf("%s: copy of segment 1 waits on tx_ready low", plan.name()));
+      transmit_enable = 1'b0;
+      repeat (200) @(negedge clk_core);
+      check(drops_seen == drops_before && copy_stalled,
+            $sformatf("%s: stalled copy without an abort cut with transmit enable clear", plan.name()));
+      stall_id = -1;
+      repeat (random_range(0, 100)) @(negedge clk_core);
+      transmit_enable = 1'b1;
+      progress_cycle = cycle_count;
+      wait_result(plan);
+      check(drops_seen == drops_before && plan.frames_seen == 8,
+            $sformatf("%s: %0d tx_drop pulses and %0d of 8 frames without an abort",
+                      plan.name(), drops_seen - drops_before, plan.frames_seen));
+      plan_by_id.delete(plan.id);
+    end
+    $display("%-40s %5d cuts %8d cycles %0d failures", "copy of an aborted send cut", cuts,
+             cycle_count - start_cycle, failed - start_failed);
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
   endtask
 
   task automatic scenario_errors(int count);
@@ -1179,6 +1352,10 @@ module segmenter_tb;
     scenario_errors(200);
     scenario_rejected(100);
     scenario_flush(150);
+    if (RELEASE >= 4)
+      scenario_cut_copy();
+    else
+      $display("transmit enable scenario skipped: %s only stores the bit", IMAGE);
     scenario_cuts(200);
     if (UPGRADE) begin
       scenario_outer_lanes();
