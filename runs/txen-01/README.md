@@ -40,6 +40,8 @@ tree before the change, so its column compares with release 3.0.
 | `tb-txen-faults` | both planted faults caught, 2 passed |
 | The 24 cases of `tb-all` | all passed |
 | `rate` | 100.0000 % on every port, every judged gap 12 byte times, 564 passed |
+| `jumbo_send`, `jumbo_reset_gtx` (jumbo image) | 251 and 226 passed, 0 failed |
+| `vxlan_short`, `vxlan_reset_gtx` (upgrade image) | 1,077 and 360 passed, 0 failed |
 
 Figures from the cases: the first waiting frame starts 0.288 µs (`txen_stop`),
 0.334 µs (`txen_flush`) and 0.291 and 0.287 µs (`txen_clear_after_abort`) after
@@ -50,4 +52,5 @@ at line rate once the bit is set.
 
 The cut starts in the cycle after the abort, because the flag is a register.
 Neither unit testbench sets the bit clear or drives `tx_drop`, so the cut and
-the start gate are checked only by the top-level cases.
+the start gate are checked only by the top-level cases. The other jumbo and
+upgrade cases, the long cases and the planted-fault table were not run.
