@@ -20,8 +20,9 @@ the long jumbo cases. Row 69 comes from the seed sweep of release 3.0's first
 full release run, row 70 from the review of a floorplan change proposed to fix
 it, and row 71 from that review's reading of the RTL fix. Rows 72 to 79 come
 from the review of the release 4.0 specification (UDP flows and transmit
-enable) before its RTL was written, and their fixes are in the specification
-only. Every other fault but row 67 is fixed in the design and no requirement
+enable) before its RTL was written. Rows 80 to 83 come from the review of
+release 3.0, and rows 84 and 85 from the review of the SRAM clock change made
+for row 82. Every fault is fixed in the design and no requirement
 was eased, and a row whose fix falls short says so. A test
 named here is a unit testbench (with its phase) or a case of the top-level
 testbench, and a row whose test does not exist yet says so.
@@ -757,9 +758,9 @@ testbench, and a row whose test does not exist yet says so.
      - PORT_CONTROL's transmit enable bit is written and read back but reaches
        nothing, so clearing it leaves the port sending.
      - Low
-     - Not built. The specification does not say what clearing the bit stops,
-       and the README lists it as a known issue.
-     - None.
+     - Not built in release 3.0, because the specification did not say what
+       clearing the bit stops. Release 4.0 specifies and builds it (row 80).
+     - The tests of row 80.
    * - 68
      - The received-frame latency bound counted one packet of each other port
        ahead of a frame, but a jumbo frame of five packets can wait behind a
@@ -833,8 +834,10 @@ testbench, and a row whose test does not exist yet says so.
        ``tx_drop`` while the flag is set and the bit is clear. Other copies are
        never cut. Link loss is added to the collision row and to Stopping a
        port.
-     - ``txen_clear_after_abort``, and the other ``txen_*`` cases with a flush
-       and a link loss while the bit is clear. No test exists yet.
+     - ``txen_clear_after_abort`` (a link loss under a received PAUSE, and a
+       PHY clock stop with the bit cleared 1 µs later) and ``txen_flush``.
+       ``segmenter_tb`` cut phases with the bit cleared before and after a
+       flush and a link loss. Planted-fault row 34.
    * - 73
      - The specification made line rate at an MSS of 188 a requirement of UDP
        flows and said nothing of the requirements' 256-byte and 64-byte
@@ -849,8 +852,8 @@ testbench, and a row whose test does not exist yet says so.
        smallest line-rate MSS. The 111-cycle bound is stated as derived, and UDP
        sends of 64-byte fragments are not a target and not measured. The
        smallest inner MSS of encapsulated UDP flows is derived, not measured.
-     - ``long_udp_smallest_mss`` and the long UDP rate cases. No test exists
-       yet.
+     - ``long_udp_smallest_mss`` and the seven other cases of ``tb-long-udp``
+       (``runs/rate-06``).
    * - 74
      - With transmit enable clear, a 65,536-byte send at an MSS of 1,460 makes
        45 frames (67,966 bytes), of which only the first 16 KB fit the
@@ -862,8 +865,8 @@ testbench, and a row whose test does not exist yet says so.
        the FIFO wait for the bit, that you must not wait for a status while the
        bit is clear, and that you change bits 10 and 11 with transmit enabled.
        A port stopped with reads in flight does not trip the read timeout.
-     - A ``txen_*`` case with a send larger than the FIFO while the bit is
-       clear. No test exists yet.
+     - ``txen_stop`` holds 64 KB sends while the bit is clear, but does not
+       check that their statuses wait. No case checks it.
    * - 75
      - An IPv6 UDP template with a header length of 42 was legal, because only
        the range 42 to 188 was checked. The UDP header belongs at bytes 54 to
@@ -876,7 +879,7 @@ testbench, and a row whose test does not exist yet says so.
        42 to 188 range stays as the outer bound. TCP keeps the rule of release
        3.0, so an IPv6 TCP template of 54 to 73 bytes is still legal and sends
        broken frames, which stays a known issue.
-     - ``udp_short_header`` and ``header_generator_tb``. No test exists yet.
+     - ``udp_short_header`` and the UDP phases of ``header_generator_tb``.
    * - 76
      - The UDP section said that the host-to-card load rises by at most
        0.15 %, the share of the jumbo send. One 256-byte fragment behind a
@@ -886,8 +889,9 @@ testbench, and a row whose test does not exist yet says so.
      - Low
      - Rates, sizes and margins gives the UDP loads (4.17, 4.51 and
        4.56 Gb/s), all within the 5.0 Gb/s of the link.
-     - The derivation in Rates, sizes and margins, section UDP sends. No long
-       case loads the link with these UDP sends yet.
+     - ``long_udp_256`` and ``long_udp_258_8972`` (sixteen 258-byte fragments
+       at 7 mod 8 in one 4,170-byte frame), both at line rate
+       (``runs/rate-06``).
    * - 77
      - A 65,536-byte send at an MSS of 1 has 65,536 segments, which the 16-bit
        segment count of the status word reads as 0.
@@ -905,8 +909,8 @@ testbench, and a row whose test does not exist yet says so.
      - The text says inner TCP or UDP segments and 93 bytes (never padded). The
        collision rows name the cut frame, its aborted send, a gtx reset and a
        core reset, and Stopping a port covers link loss.
-     - A ``udp_*`` case with the smallest encapsulated UDP frame and the
-       ``txen_*`` cases. No test exists yet.
+     - ``udp_vxlan`` (93-byte encapsulated UDP frames) and the ``txen_*``
+       cases.
    * - 79
      - The flush that you cause through PHY_RESET relies on a PHY in reset
        stopping RXC, which no board or PHY figure supports, and the transmit
@@ -917,5 +921,88 @@ testbench, and a row whose test does not exist yet says so.
        sheet has not been checked. Both bounds (0.5 µs) are counted from the
        end of the register write packet's trailer at the card's link receive
        pins.
-     - The ``txen_*`` cases, which measure both bounds at the pins. No test
-       exists yet.
+     - ``txen_stop`` and ``txen_flush``, which measure both bounds at the
+       pins (``runs/txen-01``). No case keeps RXC running through a PHY reset.
+   * - 80
+     - Transmit enable in PORT_CONTROL, named in the interface since release
+       1.0, resets to 1 and reads back but stops nothing, so a driver that
+       clears it to stop a port keeps sending. On release 3.0's RTL
+       ``txen_stop`` sees 13 frames start on the stopped port while the bit is
+       clear.
+     - High
+     - The specification says what the bit does (section Transmit enable). The
+       bit crosses into clk_gtx through two flops of each port and holds the
+       start of send frames like a received PAUSE, PAUSE frames still go out,
+       and the copy of an aborted send is cut while the bit is clear (row 72).
+     - ``txen_stop``, ``txen_flush``, ``txen_clear_after_abort`` and
+       ``tb-txen-faults`` (``runs/txen-01``). ``tb_mac`` and ``segmenter_tb``
+       transmit-enable phases with 12 planted faults caught
+       (``runs/checks.md``). Planted-fault rows 33 and 34.
+   * - 81
+     - The timing margin of release 3.0 was thin where its sweep did not look.
+       Seed 4 met clk_link_rx by 4.2 % through the eight-LUT deskew search
+       from ``spread`` to ``best_spread``. Trial seeds missed clk_link_tx at
+       114.47 and 115.57 MHz from the card-to-host FIFO's block RAM, which no
+       region holds. Out of context the whole MAC reached 146 to 155 MHz
+       against 167 through the transmit FIFO's block RAM word and a select
+       LUT, and the host link core 141 to 170 MHz.
+     - Medium
+     - The deskew search works on thermometer reaches with timed steps from
+       flags registered a cycle ahead, four LUTs at most, with the same cycles
+       and results. Each card-to-host beat is staged in a register beside the
+       link transmitter. The MAC reads its transmit FIFO through the block
+       RAMs' output registers and shifts the PAUSE bytes from a register. The
+       host link core maps to four LUT levels at most.
+     - ``runs/ooc-06`` (whole MAC 185.46 to 192.60 MHz), ``runs/ooc-07`` (host
+       link core) and the seed sweep of the release run. ``tb_host_link`` checks
+       every alignment against a search over all reference phases, and
+       ``tb_mac`` follows every FIFO word into the transmitter.
+   * - 82
+     - The SRAM read window had 0.8 ns of setup margin and 4.0 ns of hold
+       margin on assumed I/O figures, so a board 0.8 ns worse than assumed
+       reads wrong data. Capturing on clk_sram_capture is not possible, because
+       a DQ pin's input, output and tristate registers share one clock
+       (nextpnr stops with conflicting IOLOGIC clocks).
+     - Medium
+     - The SRAM clock leaves from clk_sram_capture, 4 ns after clk_sram, and
+       the capture stays on the falling edge of clk_sram, so no data crosses
+       between the two clocks. Read setup and hold become 1.5 and 2.7 ns, write
+       setup and hold 1.7 and 4.7 ns (Timing budgets of the external
+       interfaces, section SRAM). The crossing table lists clk_sram_capture as a
+       clock-only domain.
+     - ``make crossings`` (clock-only row), ``make check-fixed`` (the change
+       named and allowed whole), ``sram_controller_tb`` with the read edges of
+       the budget and its planted faults ``valid_late``, ``hold_short``,
+       ``capture_steps_1`` and ``capture_steps_3``, ``tb-sram-faults``, and
+       planted-fault row 35.
+   * - 83
+     - ``jumbo_faults`` required that packets with an index above 0 of a
+       received frame cut by a link loss reach the host after training, which
+       the specification left open, so a correct card that dropped them would
+       have failed.
+     - Low
+     - The specification gives the exact rule (section Jumbo frames), and the
+       case judges exactly that rule: the packets of one frame that follow
+       training, in order, ending at its last packet, with the frame's bytes.
+     - ``jumbo_faults`` and its planted faults ``cut_tail`` repeat, drop and
+       byte in ``tb-jumbo-faults``.
+   * - 84
+     - ``make check-fixed`` read ``SRAM_CAPTURE_STEPS`` and the SRAM clock
+       cell's ports from the units' own source, so an override of the
+       parameter at the top level (the SRAM edge at 6 ns, read setup −0.5 ns)
+       or ``clk_sram_capture`` wired to clk_sram (read hold −1.3 ns) passed.
+     - Medium
+     - The check also compares the clock nets and parameters of the clock
+       and SRAM unit instances at the top level with each release.
+     - ``tests/fixed/run.py`` copies with each change, both caught.
+   * - 85
+     - The top-level SRAM model held read data until the next word replaced
+       it, 17.7 ns after the driving edge on back-to-back reads, so a wrong
+       SRAM clock phase of 2 or 6 ns passed every case.
+     - Low
+     - Both models drive each read word valid 7.7 ns after its edge and
+       invalid 5.0 ns after the next edge, and the unit model checks the read
+       and write windows of the budget. The top-level model has no clk_sram,
+       so it does not judge a phase change.
+     - ``sram_controller_tb`` faults ``capture_steps_1`` and
+       ``capture_steps_3``; ``tb-sram-faults`` (``valid_late``, ``hold_short``).
