@@ -182,6 +182,9 @@ def locate(lines, row):
     matches = [k for k, text in enumerate(lines) if text.strip() == row["original"]]
     return matches[0] if len(matches) == 1 else None
 
+GIT_DIR = subprocess.run(["git", "rev-parse", "--absolute-git-dir"], capture_output=True, text=True).stdout.strip()
+
+
 def run_row(row, tracked, timeout, logs):
     # copy the tree and plant the fault, or leave it clean for a baseline
     work = tempfile.mkdtemp(prefix=f"mutant{row['id']}_")
@@ -209,6 +212,8 @@ def run_row(row, tracked, timeout, logs):
         environment = {name: value for name, value in os.environ.items()
                        if name not in ("BUILD", "TB_BUILD", "MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
         environment["BUILD"] = os.path.join(work, "build")
+        # Let checks that read earlier releases (check-fixed) find the history from the copy.
+        environment["GIT_DIR"] = GIT_DIR
         start = time.time()
         log_path = os.path.join(logs, f"mutant{row['id']}.log")
         with open(log_path, "w") as log:
