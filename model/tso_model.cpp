@@ -205,8 +205,9 @@ std::vector<uint8_t> template_header(const Template& flow_template) {
   return header;
 }
 
-// A header too short for its own IP and TCP or UDP headers is refused as well, because the
-// per-segment fields would otherwise land in the payload.
+// A header too short for its own IP and TCP headers is refused as well, because the per-segment
+// fields would otherwise land in the payload. A UDP header length must end exactly after the
+// 8-byte UDP header, so that no template byte sits between the UDP header and the payload.
 bool template_legal(const Template& flow_template, Image image) {
   unsigned header_length = template_header_length(flow_template);
   unsigned mss = template_mss(flow_template);
@@ -218,8 +219,9 @@ bool template_legal(const Template& flow_template, Image image) {
 
   std::vector<uint8_t> header = template_header(flow_template);
   Layout layout = header_layout(header, template_ipv6(flow_template), template_vlan(flow_template));
-  unsigned l4_header = template_udp(flow_template, image) ? kUdpHeader : kTcpHeader;
-  return layout.ip_length >= 20 && layout.l4_start + l4_header <= header_length;
+  if (layout.ip_length < 20) return false;
+  if (template_udp(flow_template, image)) return layout.l4_start + kUdpHeader == header_length;
+  return layout.l4_start + kTcpHeader <= header_length;
 }
 
 Template make_template(const std::vector<uint8_t>& header, uint16_t mss, bool ipv6, bool vlan, bool udp) {

@@ -116,6 +116,7 @@ names=(
   "release 4.0 keeps the 2,044-byte template limit"
   "encapsulated UDP rejected"
   "IPv6 payload length counts the UDP header twice"
+  "UDP header length only has to hold the UDP header"
 )
 mutants=(
   "s/if (!last) flags &= uint8_t(~(kPush | kFinish));/if (!last) flags \&= uint8_t(~kFinish);/"
@@ -152,7 +153,7 @@ mutants=(
   "s/return image >= Image::Udp \&\& (flow_template.words\[0\] \& kUdpBit);/return false;/"
   "s/const bool udp = template_udp(flow_template, image);/const bool udp = false;/"
   "s/kMinimumUdpHeader = 42;/kMinimumUdpHeader = 54;/"
-  "s/? kUdpHeader : kTcpHeader;/? kTcpHeader : kTcpHeader;/"
+  "s/return layout.l4_start + kUdpHeader == header_length;/return layout.l4_start + kTcpHeader <= header_length;/"
   "s/put16(frame, layout.l4_start + 4, l4_length);/put16(frame, layout.l4_start + 4, length);/"
   "s/put16(frame, layout.l4_start + 6, 0);//"
   "s/pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 17)/pseudo_header_sum(frame, layout.ip_start, ipv6, l4_length, 6)/"
@@ -161,6 +162,7 @@ mutants=(
   "s/if (image < Image::Jumbo) return kMaximumFrame;/if (image != Image::Jumbo) return kMaximumFrame;/"
   "s/\& (flow_template.words\[0\] \& kVlanBit)) return false;/\& (flow_template.words[0] \& (kVlanBit | kUdpBit))) return false;/"
   "s/put16(frame, layout.ip_start + 4, l4_length);/put16(frame, layout.ip_start + 4, l4_header_length + l4_length);/"
+  "s/return layout.l4_start + kUdpHeader == header_length;/return layout.l4_start + kUdpHeader <= header_length;/"
 )
 if [ "${#names[@]}" -ne "${#mutants[@]}" ]; then
   echo "fault names and expressions differ in count"

@@ -898,6 +898,106 @@ void run_udp_header_minimum() {
          "tcp header of 53 bytes rejected in release 4.0");
 }
 
+// A UDP header length must be the UDP header's offset plus 8 exactly: 14 (18 tagged) + IHL x 4
+// or + 40, + 8. The IPv4 header below has IHL 6 with the option 01010100, so the smallest and
+// only legal length is 46 (50 tagged). One segment of the 8 bytes 01 to 08, identification 0x0600:
+//   IPv4 total length 40 (0x28), words 0x24f8d, folded 0x4f8f, checksum 0xb070
+//   pseudo-header c0a8 0001 c0a8 0002 0011 0010 = 0x18174, UDP 1388 1389 0010 0000 + payload 0x3735
+//   total 0x1b8a9, folded 0xb8aa, checksum 0x4755
+// The frame is 54 bytes (58 tagged), padded to 60.
+// The IPv6 header below gives 62 (66 tagged). One segment of the 10 bytes 20 to 29:
+//   payload length and UDP length 18 (0x12)
+//   pseudo-header: addresses 0x5b75, length 0x12, next header 0x11, sum 0x5b98
+//   UDP 1389 2710 0012 0000 + payload 0xef64, total 0x14afc, folded 0x4afd, checksum 0xb502
+const char* const kOptionUdpHeader =
+    "020000000002 020000000001 0800 46000000 00004000 40110000 c0a80001 c0a80002 01010100 1388 1389 00000000";
+const char* const kIpv6UdpHeader =
+    "020000000002 020000000001 86dd 60000000 0000 11 40 20010db8000000000000000000000001"
+    " 20010db8000000000000000000000002 1389 2710 00000000";
+
+std::vector<uint8_t> tagged(std::vector<uint8_t> header) {
+  header.insert(header.begin() + 12, {0x81, 0x00, 0x00, 0x64});
+  return header;
+}
+
+tso::Template with_length(tso::Template flow_template, unsigned header_length) {
+  flow_template.words[0] = (flow_template.words[0] & ~0xFFu) | header_length;
+  return flow_template;
+}
+
+void run_udp_header_exact() {
+  // IPv4 with IHL 6, sent at 46 and 50 tagged
+  tso::Descriptor descriptor = one_fragment(0x0909, 0x0600, 0x1001, 8);
+  std::vector<uint8_t> option = from_hex(kOptionUdpHeader);
+  check_hand_send("udp ipv4 ihl 6 header of 46", tso::make_template(option, 1460, false, false, true), descriptor,
+                  address_byte, {"020000000002 020000000001 0800 46000028060040004011b070c0a80001c0a8000201010100"
+                                 " 1388138900104755 0102030405060708 000000000000"},
+                  false, false);
+  check_hand_send("udp ipv4 ihl 6 tagged header of 50", tso::make_template(tagged(option), 1460, false, true, true),
+                  descriptor, address_byte,
+                  {"020000000002 020000000001 81000064 0800 46000028060040004011b070c0a80001c0a8000201010100"
+                   " 1388138900104755 0102030405060708 0000"},
+                  false, true);
+
+  // IPv6, sent at 62 and 66 tagged
+  tso::Descriptor ipv6_descriptor = one_fragment(0x0a0a, 0x1234, 0x2020, 10);
+  std::vector<uint8_t> ipv6 = from_hex(kIpv6UdpHeader);
+  check_hand_send("udp ipv6 header of 62", tso::make_template(ipv6, 1460, true, false, true), ipv6_descriptor,
+                  address_byte,
+                  {"020000000002 020000000001 86dd 60000000 0012 11 40 20010db8000000000000000000000001"
+                   " 20010db8000000000000000000000002 138927100012b502 20212223242526272829"},
+                  true, false);
+  check_hand_send("udp ipv6 tagged header of 66", tso::make_template(tagged(ipv6), 1460, true, true, true),
+                  ipv6_descriptor, address_byte,
+                  {"020000000002 020000000001 81000064 86dd 60000000 0012 11 40 20010db8000000000000000000000001"
+                   " 20010db8000000000000000000000002 138927100012b502 20212223242526272829"},
+                  true, true);
+
+  // any other length rejected, shorter by the length field and longer by eight template bytes
+  struct Shape {
+    const char* name;
+    std::vector<uint8_t> header;
+    bool ipv6, vlan;
+    std::vector<unsigned> lengths;
+  };
+  std::vector<uint8_t> plain = from_hex(kPlainUdpHeader);
+  const std::vector<Shape> shapes = {
+      {"ipv4 ihl 5", plain, false, false, {43, 46, 50}},
+      {"ipv4 ihl 5 tagged", tagged(plain), false, true, {42, 45, 47, 50}},
+      {"ipv4 ihl 6", option, false, false, {42, 45, 47, 50, 54}},
+      {"ipv4 ihl 6 tagged", tagged(option), false, true, {42, 46, 49, 51, 58}},
+      {"ipv6", ipv6, true, false, {42, 46, 54, 61, 63, 70}},
+      {"ipv6 tagged", tagged(ipv6), true, true, {42, 46, 62, 65, 67, 74}},
+  };
+  for (const Shape& shape : shapes) {
+    std::vector<uint8_t> longer = shape.header;
+    longer.resize(shape.header.size() + 8, 0x5A);
+    tso::Template flow_template = tso::make_template(longer, 1460, shape.ipv6, shape.vlan, true);
+    for (unsigned length : shape.lengths)
+      report(rejected(with_length(flow_template, length), descriptor, tso::Image::Udp),
+             std::string("udp ") + shape.name + " header length " + std::to_string(length) + " rejected");
+    report(sent(with_length(flow_template, unsigned(shape.header.size())), descriptor, tso::Image::Udp, 1),
+           std::string("udp ") + shape.name + " header length " + std::to_string(shape.header.size()) + " sent");
+  }
+
+  // encapsulated UDP holds the inner header to the same rule
+  tso::Template encapsulated = tso::make_template(plain, 1460, false, false, true);
+  tso::set_outer_header(encapsulated, std::vector<uint8_t>(50, 0));
+  report(sent(encapsulated, descriptor, tso::Image::Udp, 1), "encapsulated udp inner header length 42 sent");
+  tso::Template padded = tso::make_template(option, 1460, false, false, true);
+  padded.words[0] = (padded.words[0] & ~0xFFu) | 50;
+  tso::set_outer_header(padded, std::vector<uint8_t>(50, 0));
+  report(rejected(padded, descriptor, tso::Image::Udp), "encapsulated udp inner ihl 6 header length 50 rejected");
+
+  // A TCP flow keeps the release 3.0 rule, so a header longer than its TCP header is still sent.
+  std::vector<uint8_t> tcp = from_hex(kPlainUdpHeader);
+  tcp[23] = 6;
+  tcp.resize(58, 0);
+  tcp[46] = 0x50;
+  report(sent(tso::make_template(tcp, 1460, false, false), descriptor, tso::Image::Udp, 1),
+         "tcp header of 58 bytes with a 20-byte tcp header sent in release 4.0");
+}
+
 // Bit 11 is a reserved bit before release 4.0, with or without bit 10.
 void run_udp_earlier_images() {
   tso::Descriptor descriptor = one_fragment(0x0707, 0, 0x7000, 100);
@@ -1112,11 +1212,14 @@ std::string check_udp_rules(const RandomSend& tcp_send, std::mt19937_64& random)
   marked.words[0] |= 1u << reserved[pick(0, 5)];
   if (!refused(marked, tso::Image::Udp)) return "release 4.0 sent a reserved bit";
 
-  // header length outside the UDP header, and above 188
+  // header length other than the UDP header's end, and above 188
   unsigned header_length = tso::template_header_length(flow_template);
   tso::Template shortened = flow_template;
   shortened.words[0] = (shortened.words[0] & ~0xFFu) | (header_length - pick(1, 8));
   if (!refused(shortened, tso::Image::Udp)) return "release 4.0 sent a header that ends inside the UDP header";
+  tso::Template lengthened = flow_template;
+  lengthened.words[0] = (lengthened.words[0] & ~0xFFu) | (header_length + pick(1, 8));
+  if (!refused(lengthened, tso::Image::Udp)) return "release 4.0 sent a header that ends after the UDP header";
   tso::Template longest = flow_template;
   longest.words[0] = (longest.words[0] & 0xC000FF00u) | 189 | 1u << 16;
   if (!refused(longest, tso::Image::Udp)) return "release 4.0 sent a header of 189 bytes";
@@ -1181,6 +1284,7 @@ int main(int argc, char** argv) {
   run_udp_zero_checksum();
   run_udp_one_byte();
   run_udp_header_minimum();
+  run_udp_header_exact();
   run_udp_earlier_images();
   run_udp_frame_limit();
   run_udp_case_statements();
