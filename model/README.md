@@ -12,7 +12,7 @@ You build and test the model from the repository root:
 make -f model/model.mk model-build model-test
 ```
 
-The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI object), the program and the test runner go to `build/model`, or to the folder that you give in `MODEL_BUILD`. `model-test` runs every case file in `tests/cases/model`, the UDP sends worked by hand in the test program and eleven seeded random checks, and ends with the usual pass and fail count. `model-test-fail-once` corrupts each expected value of the case files in turn, changes one value of each generated case file, plants forty-three faults in copies of the model, and passes only when every one of them is caught. It takes about half an hour, most of it in the random checks that run for each corrupted value. To plant the faults alone (about ten minutes), you run `bash tests/model/fail_once.sh faults`.
+The library (`libtso_model.a`, compiled with `-fPIC` so that it links into a DPI object), the program and the test runner go to `build/model`, or to the folder that you give in `MODEL_BUILD`. `model-test` runs every case file in `tests/cases/model`, the UDP sends worked by hand in the test program and eleven seeded random checks, and ends with the usual pass and fail count. `model-test-fail-once` corrupts each expected value of the case files in turn, changes one value of each generated case file, plants forty-four faults in copies of the model, and passes only when every one of them is caught. It takes about half an hour, most of it in the random checks that run for each corrupted value. To plant the faults alone (about ten minutes), you run `bash tests/model/fail_once.sh faults`.
 
 ## Library
 
@@ -45,9 +45,10 @@ A send is rejected, with zero segments and no frames, when its descriptor or its
 | Header length below 54 (42 for a UDP flow in release 4.0) or above 188, MSS of zero, header length plus MSS above 2,044 (in release 3.0 and 4.0 9,014, or 9,018 with bit 9 set) | Interface, Flow template |
 | Control word bits 15:12 or 31:30 set, bit 11 before release 4.0, and in the shipping image bit 10 | Interface, Flow template |
 | Upgrade, release 3.0 and 4.0: bit 10 set with bit 9 (inner VLAN tag), or with an MSS of 50 or less | Interface, Flow template |
-| IPv4 IHL below 5, or fewer than 20 bytes (8 for a UDP flow) from the TCP or UDP header start to the header length | Model decision, the per-segment fields would otherwise fall outside the header |
+| Release 4.0, bit 11: header length other than the UDP header's offset plus 8, which is 14 (18 with bit 9) + IHL × 4 from header byte 14 (18), or + 40 for IPv6, + 8 | Interface, UDP flows |
+| IPv4 IHL below 5, or fewer than 20 bytes from the TCP header start to the header length | Model decision, the per-segment fields would otherwise fall outside the header |
 
-The last rule makes the smallest legal header 42 bytes for UDP over IPv4 without a VLAN tag, 46 with one, and 62 and 66 for IPv6, and it alone would reject a 41-byte header. A TCP header below 54 bytes fails both rules.
+The UDP rule gives 42 bytes for UDP over IPv4 without a VLAN tag, 46 with one, and 62 and 66 for IPv6, so an IPv6 UDP template of 42 or 70 bytes is rejected. A TCP header below 54 bytes fails both of the last rules, and a TCP header longer than its IP and TCP headers is sent as before.
 
 The segment count in the status is 16 bits wide, so a 65,536-segment send (MSS 1) reports 0.
 
@@ -59,7 +60,7 @@ A UDP flow (release 4.0, bit 11) is cut at the MSS exactly as a TCP flow, and ea
 |---|---|
 | IPv4 total length, identification, header checksum | As for TCP: IP header length + UDP length, descriptor identification + segment index |
 | IPv6 payload length | UDP length |
-| UDP length (UDP bytes 4 and 5) | Header length − UDP header start + segment payload, which is 8 + segment payload when the header ends with the UDP header |
+| UDP length (UDP bytes 4 and 5) | 8 + segment payload |
 | UDP checksum (UDP bytes 6 and 7) | Over the IPv4 pseudo-header (protocol 17) or the IPv6 one (next header 17), the UDP header with the checksum zero and the payload. A computed 0x0000 is sent as 0xFFFF |
 
 The descriptor's sequence, acknowledgement, window and flags are not used, so they change no byte of a UDP frame. A frame below 60 bytes is padded as for TCP. An encapsulated UDP flow (bits 10 and 11) gets the 50 outer bytes of an encapsulated TCP flow around each datagram, at an inner MSS of MSS − 50. A testbench makes a UDP template with `FlowHeader::udp` set and `make_template(flow)`, or with `make_template(header, mss, ipv6, vlan, true)`, and judges it with `Image::Udp`. The descriptor is built as for TCP.
@@ -101,7 +102,7 @@ Expectations follow the step they judge, and each is one test of `model-test`:
 | `expect_receive delivered RESULT`, `expect_receive fcs_error`, `expect_receive oversize`, `expect_receive too_long` | Delivery of the last `receive_frame`, with its check result when delivered |
 | `expect_packet W` | The next received-frame packet header of the last `receive_frame`, CRC-8 included. A delivered frame needs one for each packet |
 
-The UDP sends in `tests/model/test_model.cpp` (IPv4, IPv6 behind a VLAN tag, encapsulated, a checksum that computes to zero, a one-byte payload, the smallest headers and the frame limits) carry their frames as literal bytes without FCS, worked by hand with the word sums in the comments. The test sums each literal frame's checksums again before it compares, and judges the FCS by its CRC-32 residue.
+The UDP sends in `tests/model/test_model.cpp` (IPv4, IPv6 behind a VLAN tag, encapsulated, a checksum that computes to zero, a one-byte payload, the smallest headers, IPv4 with IHL 6 and IPv6 at the only legal UDP header lengths, and the frame limits) carry their frames as literal bytes without FCS, worked by hand with the word sums in the comments. The test sums each literal frame's checksums again before it compares, and judges the FCS by its CRC-32 residue.
 
 The expected values in `tests/cases/model` were worked by hand or with an independent calculation (zlib's CRC-32 and plain ones'-complement sums), never with this model. The `vxlan_*.case` files are generated by `vxlan_cases.py` in the same folder, a separate Python calculation from the interface rules that also writes the outer lengths, identification and checksum sums as comments. The `jumbo_*.case` files are generated in the same way by `jumbo_cases.py`, which takes its frame helpers from `vxlan_cases.py`. Their host memory is one fill byte with a marker at each segment edge, so each IPv4 and TCP checksum can be followed from the word sums in the comments, and only the FCS needs the CRC. `model-test` runs both generators with `--check` first, so a case file that no longer matches its calculation fails.
 
