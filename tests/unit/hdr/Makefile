@@ -7,7 +7,7 @@ PACKAGE ?= $(RTL_ROOT)/rtl/common/tso_pkg.sv
 RTL     := $(PACKAGE) $(RTL_ROOT)/rtl/hdr/flow_cache.sv $(RTL_ROOT)/rtl/hdr/header_generator.sv
 FAULTS  := payload_sum flags ip_id vlan options ipv6 hit budget no_parity illegal no_invalidate keep stale_responses no_link_down no_hold_release
 
-.PHONY: test lint faults vxlan jumbo hold_mutants outer_mutants jumbo_mutants
+.PHONY: test lint faults vxlan jumbo udp hold_mutants outer_mutants jumbo_mutants
 
 test: $(BUILD)/Vheader_generator_tb
 	$(BUILD)/Vheader_generator_tb | tee $(BUILD)/test.log
@@ -27,6 +27,11 @@ vxlan: $(BUILD)/Vheader_generator_tb
 jumbo: $(BUILD)/Vheader_generator_tb
 	$(BUILD)/Vheader_generator_tb +case=jumbo | tee $(BUILD)/jumbo.log
 	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/jumbo.log
+
+# Run the UDP cases of release 4.0 alone, which fail on an earlier image because it rejects bit 11
+udp: $(BUILD)/Vheader_generator_tb
+	$(BUILD)/Vheader_generator_tb +case=udp | tee $(BUILD)/udp.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/udp.log
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module header_generator

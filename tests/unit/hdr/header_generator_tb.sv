@@ -45,14 +45,16 @@ module header_generator_tb;
   int failed = 0;
   string fault = "";
 
-  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 release 3.0)
+  // Pick the image's rules from VERSION bits 31:16 (1 shipping, 2 upgrade, 3 and 4 releases 3.0 and 4.0)
   localparam int    RELEASE     = int'(VERSION_VALUE[31:16]);
   localparam bit    UPGRADE     = RELEASE >= 2;
   localparam bit    JUMBO       = RELEASE >= 3;
+  localparam bit    UDP         = RELEASE >= 4;
   localparam int    FRAME_LIMIT = JUMBO ? 9018 : 2044;
   // Release 3.0 allows 4 bytes less without a VLAN tag, so the IP packet stays within 9,000 bytes
   localparam int    UNTAGGED_LIMIT = JUMBO ? FRAME_LIMIT - 4 : FRAME_LIMIT;
-  localparam string IMAGE       = JUMBO ? "release 3.0" : UPGRADE ? "upgrade image" : "shipping image";
+  localparam string IMAGE       = RELEASE >= 4 ? "release 4.0" : JUMBO ? "release 3.0"
+                                : UPGRADE ? "upgrade image" : "shipping image";
 
   // Read the outer bit by position, because the shipping image's context has no such field.
   function automatic bit context_outer(input context_t value);
@@ -122,8 +124,12 @@ module header_generator_tb;
         if (burst_outer) outer_fills++;
       end
       if (int'(fill_request.address) != burst_flow * 64 + fill_word_expected(burst_words)
-          || fill_request.write)
+          || fill_request.write) begin
+        if (fill_order_errors < 3)
+          $display("  fill of flow %0d: request %0d reads word %0d, expected %0d", burst_flow, burst_words,
+                   int'(fill_request.address) - burst_flow * 64, fill_word_expected(burst_words));
         fill_order_errors++;
+      end
       if (burst_outer && fill_request.last && int'(fill_request.address) != burst_flow * 64 + 60)
         outer_end_errors++;
       pending_address.push_back(int'(fill_request.address));
@@ -192,24 +198,43 @@ module header_generator_tb;
     end
   end
 
-  // Slot memory
+  // Slot memory, with the lanes that each header pass wrote
   logic [7:0] slot_bytes [4][2048];
+  logic [3:0] slot_lanes [4][512];
   int         header_writes;
 
   always @(posedge clk_core) begin
     if (header_write_enable) begin
       header_writes++;
+      slot_lanes[header_write_slot][header_write_address] <= slot_lanes[header_write_slot][header_write_address]
+                                                             | header_write_mask;
       for (int lane = 0; lane < 4; lane++)
         if (header_write_mask[lane])
           slot_bytes[header_write_slot][4 * int'(header_write_address) + lane] <= header_write_data[8 * lane +: 8];
     end
   end
 
+  // Check that the pass wrote slot bytes 0 to bytes - 1 and no other lane of any word
+  function automatic bit check_lanes(input int slot, input int bytes, input string what);
+    bit good = 1'b1;
+    for (int w = 0; w < 512; w++) begin
+      logic [3:0] want;
+      for (int lane = 0; lane < 4; lane++) want[lane] = 4 * w + lane < bytes;
+      if (slot_lanes[slot][w] !== want) begin
+        if (good) $display("  %s: slot word %0d written in lanes %04b, expected %04b (%0d header bytes, %0d words)",
+                           what, w, slot_lanes[slot][w], want, bytes, (bytes + 3) / 4);
+        good = 1'b0;
+      end
+    end
+    return good;
+  endfunction
+
   // Templates
   typedef struct {
     int         length;
     bit         ipv6;
     bit         vlan;
+    bit         udp;
     int         mss;
     logic [7:0] bytes [188];
   } template_t;
@@ -223,6 +248,7 @@ module header_generator_tb;
     for (int k = 0; k < 188; k++) t.bytes[k] = 8'($urandom);
     t.ipv6 = ipv6;
     t.vlan = vlan;
+    t.udp  = 1'b0;
     t.mss  = mss;
     ip = vlan ? 18 : 14;
     if (vlan) begin
@@ -249,9 +275,24 @@ module header_generator_tb;
     return t;
   endfunction
 
+  // A UDP template ends with the 8-byte UDP header, which sits where the TCP header would
+  function automatic template_t make_udp_template(input bit ipv6, input bit vlan, input int ip_option_words,
+                                                  input int mss);
+    template_t t;
+    int        ip;
+    t = make_template(ipv6, vlan, ip_option_words, 0, mss);
+    t.udp = 1'b1;
+    ip = vlan ? 18 : 14;
+    if (ipv6) t.bytes[ip + 6] = 8'd17;
+    else t.bytes[ip + 9] = 8'd17;
+    t.length = t.length - 12;
+    t.bytes[t.length + 4] = 8'($urandom);
+    return t;
+  endfunction
+
   task automatic store_template(input int flow, input template_t t);
     logic [31:0] control;
-    control = 32'(t.length) | (32'(t.ipv6) << 8) | (32'(t.vlan) << 9) | (32'(t.mss) << 16);
+    control = 32'(t.length) | (32'(t.ipv6) << 8) | (32'(t.vlan) << 9) | (32'(t.udp) << 11) | (32'(t.mss) << 16);
     sram_words[flow * 64] = control;
     for (int w = 1; w < 64; w++) begin
       logic [31:0] value;
@@ -303,6 +344,10 @@ module header_generator_tb;
     logic [7:0] flags;
     logic [7:0] pseudo [];
     int sum;
+    if (t.udp) begin
+      expected_udp_header(t, s, index, payload, header);
+      return;
+    end
     header = t.bytes;
     ip = (t.vlan && fault != "vlan") ? 18 : 14;
     if (t.ipv6) begin
@@ -364,6 +409,66 @@ module header_generator_tb;
     header[tcp + 17] = 8'(~sum);
   endfunction
 
+  // UDP checksum as computed, before a zero is replaced
+  function automatic logic [15:0] udp_checksum(input logic [7:0] header [188], input bit ipv6, input int ip,
+                                               input int udp, input logic [7:0] payload []);
+    logic [7:0] pseudo [];
+    int length;
+    int base;
+    length = 8 + payload.size();
+    if (ipv6) begin
+      pseudo = new[40 + length];
+      for (int k = 0; k < 32; k++) pseudo[k] = header[ip + 8 + k];
+      {pseudo[32], pseudo[33], pseudo[34], pseudo[35]} = 32'(length);
+      {pseudo[36], pseudo[37], pseudo[38], pseudo[39]} = 32'd17;
+    end else begin
+      pseudo = new[12 + length];
+      for (int k = 0; k < 8; k++) pseudo[k] = header[ip + 12 + k];
+      pseudo[8] = 8'h00;
+      pseudo[9] = 8'd17;
+      {pseudo[10], pseudo[11]} = 16'(length);
+    end
+    base = pseudo.size() - length;
+    for (int k = 0; k < 8; k++) pseudo[base + k] = header[udp + k];
+    pseudo[base + 6] = 8'h00;
+    pseudo[base + 7] = 8'h00;
+    for (int k = 0; k < payload.size(); k++) pseudo[base + 8 + k] = payload[k];
+    return ~16'(fold(byte_sum(pseudo, 0, pseudo.size())));
+  endfunction
+
+  // Per-segment fields of a UDP flow: IP lengths with 8 for the UDP header, IPv4
+  // identification and header checksum, UDP length and checksum, every other byte copied
+  function automatic void expected_udp_header(input template_t t, input send_t s, input int index,
+                                              input logic [7:0] payload [], output logic [7:0] header [188]);
+    int ip;
+    int ip_length;
+    int udp;
+    int length;
+    int sum;
+    logic [15:0] ip_id;
+    logic [15:0] checksum;
+    header = t.bytes;
+    ip = t.vlan ? 18 : 14;
+    ip_length = t.ipv6 ? 40 : 4 * int'(t.bytes[ip][3:0]);
+    udp = ip + ip_length;
+    length = 8 + payload.size();
+    ip_id = s.ip_id + 16'(index);
+
+    if (t.ipv6) begin
+      {header[ip + 4], header[ip + 5]} = 16'(length);
+    end else begin
+      {header[ip + 2], header[ip + 3]} = 16'(ip_length + length);
+      {header[ip + 4], header[ip + 5]} = ip_id;
+      {header[ip + 10], header[ip + 11]} = 16'h0000;
+      sum = fold(byte_sum(header, ip, ip_length));
+      {header[ip + 10], header[ip + 11]} = ~16'(sum);
+    end
+
+    {header[udp + 4], header[udp + 5]} = 16'(length);
+    checksum = udp_checksum(header, t.ipv6, ip, udp, payload);
+    {header[udp + 6], header[udp + 7]} = (checksum == 16'h0000) ? 16'hFFFF : checksum;
+  endfunction
+
   function automatic logic [15:0] payload_sum(input logic [7:0] payload []);
     logic [31:0] sum = 0;
     for (int k = 0; k < payload.size(); k++)
@@ -406,6 +511,7 @@ module header_generator_tb;
     sum = payload_sum(payload);
     if (fault == "payload_sum") sum ^= 16'h0001;
     for (int k = 0; k < 2048; k++) slot_bytes[slot][k] = 8'hEE;
+    for (int w = 0; w < 512; w++) slot_lanes[slot][w] = 4'b0000;
     segment.slot           = 2'(slot);
     segment.offset         = 17'(offset);
     segment.payload_length = $bits(segment.payload_length)'(length);
@@ -453,6 +559,7 @@ module header_generator_tb;
           && !context_outer(result),
           $sformatf("%s context (error %0d, length %0d, mss %0d, outer %0d)", name, result.error,
                     result.header_length, result.mss, context_outer(result)));
+    if (result.error) return;
     while (offset < total) begin
       int          length;
       bit          last;
@@ -467,6 +574,8 @@ module header_generator_tb;
       expected_header(t, s, offset, index, last, payload, expected);
       check(compare_header(t, index % 4, expected, $sformatf("%s segment %0d", name, index)),
             $sformatf("%s segment %0d header", name, index));
+      check(check_lanes(index % 4, t.length, $sformatf("%s segment %0d", name, index)),
+            $sformatf("%s segment %0d writes exactly the header's %0d words", name, index, (t.length + 3) / 4));
       offset += length;
       index++;
     end
@@ -549,6 +658,7 @@ module header_generator_tb;
           && context_outer(result),
           $sformatf("%s context (error %0d, length %0d, mss %0d, outer %0d), expected length %0d, mss %0d, outer 1",
                     name, result.error, result.header_length, result.mss, context_outer(result), t.length, t.mss));
+    if (result.error) return;
     while (offset < total) begin
       int          length;
       bit          last;
@@ -564,6 +674,9 @@ module header_generator_tb;
       outer = expected_outer(o, t.length + length, s.ip_id + 16'(index));
       check(compare_encapsulated(t, index % 4, outer, inner, $sformatf("%s segment %0d", name, index)),
             $sformatf("%s segment %0d outer and inner headers", name, index));
+      check(check_lanes(index % 4, 50 + t.length, $sformatf("%s segment %0d", name, index)),
+            $sformatf("%s segment %0d writes exactly the outer and inner header's %0d words", name, index,
+                      (50 + t.length + 3) / 4));
       offset += length;
       index++;
     end
@@ -672,10 +785,11 @@ module header_generator_tb;
       run_send("plain vlan in the upgrade", 610, t, s, 1500, 1460, longest);
     end
 
-    $display("test: vxlan, reserved control bits 15:11 and 31:30 are rejected");
+    $display("test: vxlan, reserved control bits 15:11 and 31:30 are rejected (15:12 and 31:30 in release 4.0)");
     foreach (reserved_bits[k]) begin
       bit encapsulate;
       encapsulate = k % 2;
+      if (RELEASE >= 4 && reserved_bits[k] == 11) continue;
       t = make_template(1'b0, 1'b0, 0, 0, 1460);
       if (encapsulate) store_encapsulated(611 + k, t, make_outer());
       else store_template(611 + k, t);
@@ -767,6 +881,277 @@ module header_generator_tb;
     run_encapsulated("jumbo vxlan ipv6", 713, t, o, make_send(), 2 * 8890);
   endtask
 
+
+  // UDP flows of release 4.0
+  // Store a template with another header length in its control word
+  task automatic store_length(input int flow, input template_t t, input int length);
+    store_template(flow, t);
+    sram_words[flow * 64][7:0] = 8'(length);
+  endtask
+
+  task automatic expect_rejected(input int flow, input string what);
+    context_t result;
+    int       cycles;
+    request_context(flow, make_send(), result, cycles);
+    check(result.error, $sformatf("%s is illegal", what));
+  endtask
+
+  task automatic expect_legal(input int flow, input template_t t, input string what);
+    context_t result;
+    int       cycles;
+    request_context(flow, make_send(), result, cycles);
+    check(!result.error && int'(result.header_length) == t.length && int'(result.mss) == t.mss,
+          $sformatf("%s is legal (error %0d, length %0d, mss %0d)", what, result.error, result.header_length,
+                    result.mss));
+  endtask
+
+  // Send one segment with the given payload
+  task automatic run_payload(input string name, input int flow, input template_t t, input send_t s,
+                             input logic [7:0] payload [], output logic [7:0] expected [188]);
+    context_t result;
+    int       cycles;
+    request_context(flow, s, result, cycles);
+    check(!result.error && int'(result.header_length) == t.length,
+          $sformatf("%s context (error %0d, length %0d)", name, result.error, result.header_length));
+    expected_header(t, s, 0, 0, 1'b1, payload, expected);
+    if (result.error) return;
+    run_segment(2, 0, payload.size(), 1'b1, 1'b1, payload, cycles);
+    check(compare_header(t, 2, expected, name), $sformatf("%s header", name));
+    check(check_lanes(2, t.length, name), $sformatf("%s writes exactly the header's %0d words", name,
+                                                    (t.length + 3) / 4));
+  endtask
+
+  // Descriptor TCP fields that a UDP flow must not use
+  function automatic send_t junk_send();
+    send_t s;
+    s = make_send();
+    s.flags = 8'hFF;
+    return s;
+  endfunction
+
+  // Wrong header lengths of IPv4 (42), IPv4 tagged (46), IHL 6 (46), IHL 6 tagged (50), IPv6 (62), IPv6 tagged (66)
+  int udp_wrong_lengths [6][6] = '{'{43, 46, 50, 54, 62, 188}, '{42, 45, 47, 50, 54, 66},
+                                   '{42, 45, 47, 50, 54, 62}, '{42, 46, 49, 51, 54, 58},
+                                   '{42, 54, 61, 63, 66, 70}, '{42, 46, 62, 65, 67, 74}};
+
+  task automatic run_udp_cases();
+    template_t t;
+    template_t tcp;
+    outer_t    o;
+    send_t     s;
+    int        longest;
+    int        words_before;
+
+    check(VERSION_VALUE == 32'h0004_0001, $sformatf("VERSION %08x is release 4.0, 0x00040001", VERSION_VALUE));
+    if (!UDP) $display("  %s rejects control bit 11, so every UDP send below fails its context", IMAGE);
+
+    $display("test: udp, IPv4 42-byte header, three segments, identification wrap, TCP fields not used");
+    t = make_udp_template(1'b0, 1'b0, 0, 100);
+    store_template(800, t);
+    s = junk_send();
+    s.ip_id = 16'hFFFE;
+    words_before = fill_words;
+    run_send("udp ipv4", 800, t, s, 250, 100, longest);
+    $display("  fill read %0d words for a 42-byte header", fill_words - words_before);
+    s = junk_send();
+    s.sequence_number = ~s.sequence_number;
+    s.acknowledge = ~s.acknowledge;
+    s.window = ~s.window;
+    s.flags = 8'h00;
+    run_send("udp ipv4 other TCP fields", 800, t, s, 150, 100, longest);
+
+    $display("test: udp, one-byte payload, a 43-byte datagram");
+    run_send("udp one byte", 800, t, junk_send(), 1, 100, longest);
+
+    $display("test: udp, IPv4 with a VLAN tag, 46-byte header, odd payload");
+    t = make_udp_template(1'b0, 1'b1, 0, 64);
+    store_template(801, t);
+    run_send("udp vlan", 801, t, junk_send(), 64 + 37, 64, longest);
+
+    $display("test: udp, IPv4 with IHL 6 (46) and IHL 15 (82, 86 tagged)");
+    t = make_udp_template(1'b0, 1'b0, 1, 200);
+    store_template(802, t);
+    run_send("udp ihl 6", 802, t, junk_send(), 455, 200, longest);
+    t = make_udp_template(1'b0, 1'b0, 10, 300);
+    store_template(803, t);
+    run_send("udp ihl 15", 803, t, junk_send(), 601, 300, longest);
+    t = make_udp_template(1'b0, 1'b1, 10, 536);
+    store_template(804, t);
+    run_send("udp ihl 15 vlan", 804, t, junk_send(), 1100, 536, longest);
+
+    $display("test: udp, IPv6 62-byte header and 66 with a VLAN tag");
+    t = make_udp_template(1'b1, 1'b0, 0, 120);
+    store_template(805, t);
+    run_send("udp ipv6", 805, t, junk_send(), 241, 120, longest);
+    t = make_udp_template(1'b1, 1'b1, 0, 1400);
+    store_template(806, t);
+    run_send("udp ipv6 vlan", 806, t, junk_send(), 3000, 1400, longest);
+
+    // The pseudo-header takes 17 whatever the template's protocol or next header holds
+    $display("test: udp, pseudo-header protocol 17 with 6 in the template");
+    t = make_udp_template(1'b0, 1'b0, 0, 100);
+    t.bytes[23] = 8'd6;
+    store_template(807, t);
+    run_send("udp ipv4 protocol byte 6", 807, t, junk_send(), 150, 100, longest);
+    t = make_udp_template(1'b1, 1'b0, 0, 100);
+    t.bytes[20] = 8'd6;
+    store_template(808, t);
+    run_send("udp ipv6 next header 6", 808, t, junk_send(), 150, 100, longest);
+
+    // Choose the last two payload bytes so that the sum folds to 0xFFFF
+    $display("test: udp, a checksum that computes to zero is written as 0xFFFF");
+    for (int shape = 0; shape < 4; shape++) begin
+      logic [7:0] payload [];
+      logic [7:0] expected [188];
+      logic [7:0] header [188];
+      logic [15:0] raw;
+      int ip;
+      string name;
+      t = make_udp_template(shape[1], shape[0], 0, 1460);
+      store_template(810 + shape, t);
+      s = junk_send();
+      payload = new[2 * (1 + $urandom_range(40))];
+      foreach (payload[k]) payload[k] = 8'($urandom);
+      payload[payload.size() - 2] = 8'h00;
+      payload[payload.size() - 1] = 8'h00;
+      expected_header(t, s, 0, 0, 1'b1, payload, header);
+      ip = shape[0] ? 18 : 14;
+      raw = udp_checksum(header, shape[1], ip, t.length - 8, payload);
+      {payload[payload.size() - 2], payload[payload.size() - 1]} = raw;
+      raw = udp_checksum(header, shape[1], ip, t.length - 8, payload);
+      name = $sformatf("udp zero checksum, %s%s", shape[1] ? "ipv6" : "ipv4", shape[0] ? " vlan" : "");
+      check(raw == 16'h0000, $sformatf("%s: payload chosen for a zero checksum (%04x)", name, raw));
+      run_payload(name, 810 + shape, t, s, payload, expected);
+      check({expected[t.length - 2], expected[t.length - 1]} == 16'hFFFF, $sformatf("%s: expected 0xFFFF", name));
+    end
+
+    $display("test: udp, header length 42 legal and 41 rejected");
+    t = make_udp_template(1'b0, 1'b0, 0, 1460);
+    store_template(820, t);
+    expect_legal(820, t, "udp header length 42");
+    store_length(821, t, 41);
+    expect_rejected(821, "udp header length 41");
+    tcp = make_template(1'b0, 1'b0, 0, 0, 1460);
+    store_length(822, tcp, 42);
+    expect_rejected(822, "tcp header length 42");
+
+    // Header length must be the UDP header's offset plus 8 exactly
+    $display("test: udp, header length equal to the UDP header's offset plus 8, every other length rejected");
+    foreach (udp_wrong_lengths[n]) begin
+      bit    ipv6;
+      bit    vlan;
+      int    options;
+      string name;
+      ipv6 = n >= 4;
+      vlan = n % 2;
+      options = (n == 2 || n == 3) ? 1 : 0;
+      t = make_udp_template(ipv6, vlan, options, 1000);
+      name = $sformatf("udp %s%s%s", ipv6 ? "ipv6" : "ipv4", options ? " ihl 6" : "", vlan ? " vlan" : "");
+      store_template(830 + 8 * n, t);
+      expect_legal(830 + 8 * n, t, $sformatf("%s header length %0d", name, t.length));
+      foreach (udp_wrong_lengths[n][k]) begin
+        store_length(831 + 8 * n + k, t, udp_wrong_lengths[n][k]);
+        expect_rejected(831 + 8 * n + k, $sformatf("%s header length %0d", name, udp_wrong_lengths[n][k]));
+      end
+    end
+
+    $display("test: udp, header length plus MSS up to 9,014, or 9,018 with a VLAN tag");
+    t = make_udp_template(1'b0, 1'b0, 0, 8972);
+    store_template(880, t);
+    run_send("udp 42 plus 8,972", 880, t, junk_send(), 8972 + 9, 8972, longest);
+    t.mss = 8973;
+    store_template(881, t);
+    expect_rejected(881, "udp header 42 plus MSS 8,973 (9,015 bytes)");
+    t = make_udp_template(1'b0, 1'b1, 0, 8972);
+    store_template(882, t);
+    expect_legal(882, t, "udp vlan header 46 plus MSS 8,972");
+    t.mss = 8973;
+    store_template(883, t);
+    expect_rejected(883, "udp vlan header 46 plus MSS 8,973 (9,019 bytes)");
+    t = make_udp_template(1'b0, 1'b0, 0, 0);
+    store_template(884, t);
+    expect_rejected(884, "udp MSS 0");
+
+    $display("test: udp, control bits 15:12 and 31:30 rejected with bit 11");
+    foreach (reserved_bits[k]) begin
+      if (reserved_bits[k] == 11) continue;
+      t = make_udp_template(1'b0, 1'b0, 0, 1460);
+      store_template(890 + k, t);
+      sram_words[(890 + k) * 64][reserved_bits[k]] = 1'b1;
+      expect_rejected(890 + k, $sformatf("udp with control bit %0d", reserved_bits[k]));
+    end
+
+    $display("test: udp vxlan, bits 10 and 11, inner IPv4 42 and IPv6 62, outer fields as for TCP");
+    t = make_udp_template(1'b0, 1'b0, 0, 1460);
+    o = make_outer();
+    store_encapsulated(900, t, o);
+    s = junk_send();
+    s.ip_id = 16'hFFFF;
+    run_encapsulated("udp vxlan ipv4", 900, t, o, s, 3000);
+    t = make_udp_template(1'b1, 1'b0, 0, 300);
+    o = make_outer();
+    store_encapsulated(901, t, o);
+    run_encapsulated("udp vxlan ipv6", 901, t, o, junk_send(), 601);
+    t = make_udp_template(1'b0, 1'b0, 10, 200);
+    o = make_outer();
+    store_encapsulated(902, t, o);
+    run_encapsulated("udp vxlan ihl 15", 902, t, o, junk_send(), 400);
+    t = make_udp_template(1'b0, 1'b0, 0, 51);
+    o = make_outer();
+    store_encapsulated(903, t, o);
+    run_encapsulated("udp vxlan mss 51", 903, t, o, junk_send(), 3);
+
+    $display("test: udp vxlan, a VLAN tag and a header past the UDP header are rejected");
+    t = make_udp_template(1'b0, 1'b1, 0, 1460);
+    store_encapsulated(904, t, make_outer());
+    expect_rejected(904, "encapsulated udp with a VLAN tag");
+    t = make_udp_template(1'b0, 1'b0, 0, 1460);
+    t.length = 46;
+    store_encapsulated(905, t, make_outer());
+    expect_rejected(905, "encapsulated udp ipv4 header length 46");
+
+    $display("test: udp, template rewritten from TCP to UDP and back");
+    tcp = make_template(1'b0, 1'b0, 0, 0, 200);
+    t = make_udp_template(1'b0, 1'b0, 0, 200);
+    for (int k = 0; k < 3; k++) begin
+      bit udp_turn;
+      udp_turn = k == 1;
+      store_template(910, udp_turn ? t : tcp);
+      invalidate_flow = 12'd910;
+      invalidate_valid = 1'b1;
+      wait_cycles(1);
+      invalidate_valid = 1'b0;
+      run_send(udp_turn ? "rewritten to udp" : (k == 0 ? "tcp before rewrite" : "rewritten to tcp"), 910,
+               udp_turn ? t : tcp, junk_send(), 300, 200, longest);
+    end
+
+    $display("test: udp, random sends with fill stalls");
+    ready_percent = 60;
+    for (int n = 0; n < 30; n++) begin
+      int flow;
+      int mss;
+      bit ipv6;
+      bit vlan;
+      ipv6 = 1'($urandom_range(1));
+      vlan = 1'($urandom_range(1));
+      flow = 920 + $urandom_range(3);
+      mss = 1 + $urandom_range(300);
+      t = make_udp_template(ipv6, vlan, ipv6 ? 0 : $urandom_range(10), mss);
+      store_template(flow, t);
+      invalidate_flow = 12'(flow);
+      invalidate_valid = 1'b1;
+      wait_cycles(1);
+      invalidate_valid = 1'b0;
+      head_flow = 12'(920 + $urandom_range(3));
+      head_flow_valid = 1'($urandom_range(1));
+      s = junk_send();
+      s.flags = 8'($urandom);
+      run_send($sformatf("udp random %0d", n), flow, t, s, 1 + $urandom_range(3 * mss), mss, longest);
+    end
+    head_flow_valid = 1'b0;
+    ready_percent = 100;
+  endtask
+
   int shipping_reserved [3] = '{10, 12, 30};
 
   // Tests
@@ -802,6 +1187,16 @@ module header_generator_tb;
     if ($test$plusargs("case=jumbo")) begin
       if (JUMBO) run_jumbo_cases();
       else check(1'b0, $sformatf("jumbo cases need release 3.0, VERSION bits 31:16 read %0d", RELEASE));
+      check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
+      check(outer_end_errors == 0, $sformatf("%0d encapsulated fills not ending at word 60", outer_end_errors));
+      $display("%0d fill bursts, %0d fill words", fill_bursts, fill_words);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    // Run the UDP cases alone with +case=udp, on any image
+    if ($test$plusargs("case=udp")) begin
+      run_udp_cases();
       check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
       check(outer_end_errors == 0, $sformatf("%0d encapsulated fills not ending at word 60", outer_end_errors));
       $display("%0d fill bursts, %0d fill words", fill_bursts, fill_words);
@@ -1215,6 +1610,14 @@ module header_generator_tb;
     else $display("encapsulated cases skipped: the shipping image rejects control bit 10");
     if (JUMBO) run_jumbo_cases();
     else $display("jumbo cases skipped: %s keeps the 2,044-byte limit", IMAGE);
+    if (UDP) begin
+      run_udp_cases();
+    end else begin
+      $display("test: %s rejects a legal UDP template (control bit 11)", IMAGE);
+      store_template(799, make_udp_template(1'b0, 1'b0, 0, 1460));
+      expect_rejected(799, $sformatf("udp header length 42 in %s", IMAGE));
+      $display("udp cases skipped: %s does not define control bit 11", IMAGE);
+    end
 
     check(fill_order_errors == 0, $sformatf("%0d fill words out of order", fill_order_errors));
     check(outer_end_errors == 0, $sformatf("%0d encapsulated fills not ending at word 60", outer_end_errors));
