@@ -7,7 +7,7 @@ PACKAGE ?= $(RTL_ROOT)/rtl/common/tso_pkg.sv
 RTL     := $(PACKAGE) $(RTL_ROOT)/rtl/hdr/flow_cache.sv $(RTL_ROOT)/rtl/hdr/header_generator.sv
 FAULTS  := payload_sum flags ip_id vlan options ipv6 hit budget no_parity illegal no_invalidate keep stale_responses no_link_down no_hold_release
 
-.PHONY: test lint faults vxlan jumbo udp hold_mutants outer_mutants jumbo_mutants
+.PHONY: test lint faults vxlan jumbo udp hold_mutants outer_mutants jumbo_mutants udp_mutants
 
 test: $(BUILD)/Vheader_generator_tb
 	$(BUILD)/Vheader_generator_tb | tee $(BUILD)/test.log
@@ -80,3 +80,7 @@ outer_mutants:
 # Build header generator copies with jumbo faults
 jumbo_mutants:
 	MUTANT_BUILD=$(BUILD)/jumbo_mutants PACKAGE=$(PACKAGE) bash jumbo_mutants.sh
+
+# Build header generator copies with UDP faults
+udp_mutants:
+	MUTANT_BUILD=$(BUILD)/udp_mutants PACKAGE=$(PACKAGE) bash udp_mutants.sh

@@ -952,7 +952,8 @@ module header_generator_tb;
     s.ip_id = 16'hFFFE;
     words_before = fill_words;
     run_send("udp ipv4", 800, t, s, 250, 100, longest);
-    $display("  fill read %0d words for a 42-byte header", fill_words - words_before);
+    check(fill_words - words_before == 12, $sformatf("udp ipv4 fill read %0d words, expected 1 + 11",
+                                                     fill_words - words_before));
     s = junk_send();
     s.sequence_number = ~s.sequence_number;
     s.acknowledge = ~s.acknowledge;
