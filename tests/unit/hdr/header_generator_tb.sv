@@ -120,7 +120,8 @@ module header_generator_tb;
         flow_bursts[burst_flow] = flow_bursts.exists(burst_flow) ? flow_bursts[burst_flow] + 1 : 1;
         control = sram_read(burst_flow * 64);
         burst_outer = UPGRADE && control[10];
-        burst_outer_after = 1 + (int'(control[7:0]) + 3) / 4;
+        // A fill reads at least 14 header words (specification, Flow templates and the flow cache).
+        burst_outer_after = 1 + ((int'(control[7:0]) + 3) / 4 < 14 ? 14 : (int'(control[7:0]) + 3) / 4);
         if (burst_outer) outer_fills++;
       end
       if (int'(fill_request.address) != burst_flow * 64 + fill_word_expected(burst_words)
@@ -952,7 +953,7 @@ module header_generator_tb;
     s.ip_id = 16'hFFFE;
     words_before = fill_words;
     run_send("udp ipv4", 800, t, s, 250, 100, longest);
-    check(fill_words - words_before == 12, $sformatf("udp ipv4 fill read %0d words, expected 1 + 11",
+    check(fill_words - words_before == 15, $sformatf("udp ipv4 fill read %0d words, expected 1 + 14",
                                                      fill_words - words_before));
     s = junk_send();
     s.sequence_number = ~s.sequence_number;
