@@ -235,6 +235,46 @@ module tb_host_link;
     end
   end
 
+  // Check each lane alignment against a search over all eight reference
+  // phases, the first one with the smallest spread winning.
+  int alignments = 0;
+
+  always @(posedge dut.core.receiver.align.aligned) begin : deskew_check
+    logic [2:0] lane_phase [10];
+    logic [2:0] lane_delay [10];
+    logic [2:0] expected_candidate;
+    logic [2:0] expected_spread;
+    string      lanes;
+    expected_candidate = '0;
+    expected_spread    = 3'd7;
+    for (int i = 0; i < 10; i++) begin
+      lane_phase[i] = dut.core.receiver.align.phase[i];
+      lane_delay[i] = dut.core.receiver.align.delay[i];
+    end
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] spread;
+      spread = '0;
+      for (int i = 0; i < 10; i++) if (3'(lane_phase[i] - 3'(c)) > spread) spread = 3'(lane_phase[i] - 3'(c));
+      if (spread < expected_spread) begin
+        expected_spread    = spread;
+        expected_candidate = 3'(c);
+      end
+    end
+    alignments++;
+    lanes = "";
+    for (int i = 0; i < 10; i++) begin
+      lanes = {lanes, $sformatf(" %0d/%0d/%0d", dut.core.receiver.align.slip[i], lane_phase[i], lane_delay[i])};
+      check(lane_delay[i] == 3'(expected_spread - 3'(lane_phase[i] - expected_candidate)),
+            $sformatf("alignment %0d lane %0d delay %0d, search gives %0d", alignments, i, lane_delay[i],
+                      3'(expected_spread - 3'(lane_phase[i] - expected_candidate))));
+    end
+    check(dut.core.receiver.align.block_end == 3'(expected_candidate + expected_spread),
+          $sformatf("alignment %0d block end %0d, search gives %0d", alignments,
+                    dut.core.receiver.align.block_end, 3'(expected_candidate + expected_spread)));
+    $display("%0t alignment %0d: reference phase %0d, spread %0d, slip/phase/delay%s", $realtime, alignments,
+             expected_candidate, expected_spread, lanes);
+  end
+
   // ------------------------------------------------------------------
   // card-to-host packets
 
