@@ -96,10 +96,10 @@ module host_link_core
   logic        posted_write_enable;
   logic [65:0] posted_write_data;
   logic        posted_write_commit;
-  logic [9:0]  posted_write_free;
+  logic        posted_write_full;
   logic        tag_done_write;
   logic [6:0]  tag_done_data;
-  logic [3:0]  tag_done_free;
+  logic        tag_done_full;
   logic [7:0]  rx_rdreq_limit;
   logic [15:0] rx_rxbuf_limit;
   logic [3:0]  rx_status_valid;
@@ -116,11 +116,11 @@ module host_link_core
     .epoch(rx_epoch), .restart(rx_restart), .aligned(rx_aligned), .peer_alive(rx_peer_alive),
     .ready(rx_ready), .peer_ready(rx_peer_ready), .up(rx_up),
     .queue_clear(rx_queue_clear),
-    .posted_write_enable, .posted_write_data, .posted_write_commit, .posted_write_free,
+    .posted_write_enable, .posted_write_data, .posted_write_commit, .posted_write_full,
     .ring_write_enable(receiver_ring_enable), .ring_write_port(receiver_ring_port),
     .ring_write_address(receiver_ring_address), .ring_write_data(receiver_ring_data),
     .tag_lookup_tag, .tag_lookup_base, .tag_lookup_words,
-    .tag_done_write, .tag_done_data, .tag_done_free,
+    .tag_done_write, .tag_done_data, .tag_done_full,
     .rdreq_credit_limit(rx_rdreq_limit), .rxbuf_credit_limit(rx_rxbuf_limit),
     .host_status_valid(rx_status_valid), .host_status_id(rx_status_id)
   );
@@ -241,7 +241,7 @@ module host_link_core
   link_fifo #(.WIDTH(66), .ADDR_BITS(9)) posted_fifo (
     .write_clk(clk_link_rx), .write_reset(rst_link_rx | rx_queue_clear),
     .write_enable(posted_write_enable), .write_data(posted_write_data),
-    .write_commit(posted_write_commit), .write_active(), .write_free(posted_write_free),
+    .write_commit(posted_write_commit), .write_active(), .write_free(), .write_full(posted_write_full),
     .read_clk(clk_core), .read_reset(rst_core),
     .read_valid(posted_valid), .read_ready(posted_ready),
     .read_data({posted_first, posted_last, posted_data}),
@@ -269,7 +269,7 @@ module host_link_core
   link_fifo #(.WIDTH(7), .ADDR_BITS(3)) tag_done_fifo (
     .write_clk(clk_link_rx), .write_reset(rst_link_rx | rx_queue_clear),
     .write_enable(tag_done_write), .write_data(tag_done_data),
-    .write_commit(tag_done_write), .write_active(), .write_free(tag_done_free),
+    .write_commit(tag_done_write), .write_active(), .write_free(), .write_full(tag_done_full),
     .read_clk(clk_core), .read_reset(rst_core),
     .read_valid(tag_done_valid), .read_ready(1'b1), .read_data(tag_done_read),
     .read_pop_pulse()
@@ -326,7 +326,7 @@ module host_link_core
     .write_enable(c2h_write_enable),
     .write_data({c2h_last, c2h_last && c2h_last_half, c2h_data}),
     .write_commit(c2h_write_enable && c2h_last), .write_active(c2h_write_active),
-    .write_free(c2h_write_free),
+    .write_free(c2h_write_free), .write_full(),
     .read_clk(clk_link_tx), .read_reset(rst_link_tx | tx_queue_clear),
     .read_valid(c2h_read_valid), .read_ready(c2h_read_ready), .read_data(c2h_read_data),
     .read_pop_pulse()

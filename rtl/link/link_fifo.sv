@@ -11,6 +11,7 @@ module link_fifo #(
   input  logic             write_commit,
   output logic             write_active,
   output logic [ADDR_BITS:0] write_free,
+  output logic             write_full,
 
   input  logic             read_clk,
   input  logic             read_reset,
@@ -29,6 +30,7 @@ module link_fifo #(
   logic [ADDR_BITS:0] commit_gray_sync;
   logic [ADDR_BITS:0] commit_sync;
   logic [ADDR_BITS:0] read_pointer;
+  logic [ADDR_BITS:0] read_pointer_next;
   logic [ADDR_BITS:0] read_gray;
   logic [ADDR_BITS:0] read_gray_sync;
   logic [ADDR_BITS:0] read_sync;
@@ -69,7 +71,13 @@ module link_fifo #(
     end
   end
 
-  assign write_free = (ADDR_BITS + 1)'(DEPTH) - (write_pointer - read_sync);
+  // Count the free words in one subtraction, from the read pointer moved on
+  // by the depth, and tell a full FIFO by an equal compare alone.
+  logic [ADDR_BITS:0] write_limit;
+
+  assign write_limit = {~read_sync[ADDR_BITS], read_sync[ADDR_BITS-1:0]};
+  assign write_free  = write_limit - write_pointer;
+  assign write_full  = (write_limit == write_pointer);
 
   link_sync_bit #(.WIDTH(ADDR_BITS + 1)) read_pointer_synchronizer (
     .clk(write_clk), .reset(write_local_reset),
@@ -95,6 +103,7 @@ module link_fifo #(
   always_ff @(posedge read_clk) begin
     if (read_local_reset) begin
       read_pointer       <= '0;
+      read_pointer_next  <= (ADDR_BITS + 1)'(1);
       read_gray          <= '0;
       commit_sync        <= '0;
       fetched            <= 1'b0;
@@ -105,11 +114,12 @@ module link_fifo #(
       read_pop_pulse     <= read_fetch;
       commit_sync        <= gray_to_binary(commit_gray_sync);
       fetched            <= read_fetch;
-      filled_after_fetch <= (read_pointer + 1'b1 != commit_sync);
+      filled_after_fetch <= (read_pointer_next != commit_sync);
       filled_after_hold  <= (read_pointer != commit_sync);
       if (read_fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+        read_pointer      <= read_pointer_next;
+        read_pointer_next <= read_pointer_next + 1'b1;
+        read_gray         <= read_pointer_next ^ (read_pointer_next >> 1);
       end
     end
   end

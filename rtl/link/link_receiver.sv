@@ -22,7 +22,7 @@ module link_receiver #(
   output logic        posted_write_enable,
   output logic [65:0] posted_write_data,
   output logic        posted_write_commit,
-  input  logic [9:0]  posted_write_free,
+  input  logic        posted_write_full,
 
   output logic        ring_write_enable,
   output logic [1:0]  ring_write_port,
@@ -34,7 +34,7 @@ module link_receiver #(
 
   output logic        tag_done_write,
   output logic [6:0]  tag_done_data,
-  input  logic [3:0]  tag_done_free,
+  input  logic        tag_done_full,
 
   output logic [7:0]  rdreq_credit_limit,
   output logic [15:0] rxbuf_credit_limit,
@@ -77,6 +77,7 @@ module link_receiver #(
   logic [2:0]  fault_cause;
   // verilator lint_on UNUSEDSIGNAL
   logic [TRAIN_TIMEOUT_BITS-1:0] train_timer;
+  logic        train_timeout;
   logic [3:0]  good_words;
   logic [15:0] host_rxbuf_size;
   logic [7:0]  host_rdreq_slots;
@@ -238,7 +239,6 @@ module link_receiver #(
   logic        c_valid;
   logic [63:0] c_word;
   logic [2:0]  c_slot;
-  logic        c_marker_slot;
   logic        c_slot_zero;
   logic        c_posted;
   logic        c_completion;
@@ -248,12 +248,16 @@ module link_receiver #(
   logic [9:0]  c_expected;
   logic [31:0] c_crc_word;
   logic [31:0] c_crc_half;
-  logic        c_header_good;
-  logic        c_idle_good;
   logic        c_marker_good;
   logic        c_training_good;
-  logic        c_between_fault;
   logic [2:0]  c_between_code;
+  logic        c_marker;
+  logic        c_frame;
+  logic        c_header_frame;
+  logic        c_idle_frame;
+  logic        c_marker_fault;
+  logic        c_frame_fault;
+  logic        c_enter_up;
   logic        b_crc8_ok;
 
   assign b_crc8_ok = (b_crc8_syndrome == 8'd0);
@@ -262,7 +266,6 @@ module link_receiver #(
     c_valid         <= b_valid;
     c_word          <= b_word;
     c_slot          <= b_slot;
-    c_marker_slot   <= b_marker_slot;
     c_slot_zero     <= b_slot_zero;
     c_posted        <= b_posted;
     c_completion    <= b_completion;
@@ -272,11 +275,19 @@ module link_receiver #(
     c_expected      <= b_expected;
     c_crc_word      <= b_crc_word[0] ^ b_crc_word[1] ^ b_crc_word[2] ^ b_crc_word[3];
     c_crc_half      <= b_crc_half[0] ^ b_crc_half[1];
-    c_header_good   <= b_crc8_ok && (b_posted || b_completion);
-    c_idle_good     <= b_crc8_ok && b_idle;
     c_marker_good   <= b_crc8_ok && b_marker && b_marker_count;
     c_training_good <= b_crc8_ok && b_training_index;
-    c_between_fault <= !b_crc8_ok || b_marker || b_training || !(b_idle || b_posted || b_completion);
+
+    // Combine the slot with the word checks for the framing below, which
+    // then adds only the link state and its own state.
+    c_marker        <= b_valid && b_marker_slot;
+    c_frame         <= b_valid && !b_marker_slot;
+    c_header_frame  <= b_valid && !b_marker_slot && b_crc8_ok && (b_posted || b_completion);
+    c_idle_frame    <= b_valid && !b_marker_slot && b_crc8_ok && b_idle;
+    c_marker_fault  <= b_valid && b_marker_slot && !(b_crc8_ok && b_marker && b_marker_count);
+    c_frame_fault   <= b_valid && !b_marker_slot &&
+                       (!b_crc8_ok || b_marker || b_training || !(b_idle || b_posted || b_completion));
+    c_enter_up      <= b_valid && b_crc8_ok && b_idle && b_slot_zero;
     if (!b_crc8_ok) c_between_code <= FAULT_CRC8;
     else if (b_marker) c_between_code <= FAULT_MARKER;
     else if (b_training) c_between_code <= FAULT_TRAINING;
@@ -287,21 +298,19 @@ module link_receiver #(
   logic live;
   logic marker_word;
   logic marker_good;
-  logic frame_word;
   logic idle_word;
   logic header_word;
   logic payload_word;
   logic trailer_word;
   logic good_training;
 
-  assign live          = c_valid && (state == UP);
-  assign marker_word   = live && c_marker_slot;
+  assign live          = (state == UP);
+  assign marker_word   = live && c_marker;
   assign marker_good   = c_marker_good;
-  assign frame_word    = live && !c_marker_slot;
-  assign idle_word     = frame_word && (frame == BETWEEN) && c_idle_good;
-  assign header_word   = frame_word && (frame == BETWEEN) && c_header_good;
-  assign payload_word  = frame_word && (frame == PAYLOAD);
-  assign trailer_word  = frame_word && (frame == TRAILER);
+  assign idle_word     = live && c_idle_frame && (frame == BETWEEN);
+  assign header_word   = live && c_header_frame && (frame == BETWEEN);
+  assign payload_word  = live && c_frame && (frame == PAYLOAD);
+  assign trailer_word  = live && c_frame && (frame == TRAILER);
   assign good_training = c_training_good;
 
   // ------------------------------------------------------------------
@@ -325,6 +334,8 @@ module link_receiver #(
   logic [9:0]  completion_base;
   logic        completion_mismatch;
   logic        lookup_mismatch;
+  logic        length_unexpected;
+  logic        length_nonzero;
 
   logic        trailer_check;
   logic [31:0] trailer_calculated;
@@ -358,9 +369,18 @@ module link_receiver #(
   logic        block_words_bad;
   logic [1:0]  bad_blocks;
 
+  // Compare the header's length with its address a cycle before the tag
+  // lookup returns, which leaves only the table's word count to the lookup
+  // cycle. A header is followed by at least one word, so the compare is taken
+  // before the next header can load the fields.
+  always_ff @(posedge clk) begin
+    length_unexpected <= (10'(completion_length) != completion_expected);
+    length_nonzero    <= (completion_length != 8'd0);
+  end
+
   assign lookup_mismatch = !completion_stale &&
-                           (completion_error ? (completion_length != 8'd0)
-                                             : (10'(completion_length) != completion_expected ||
+                           (completion_error ? length_nonzero
+                                             : (length_unexpected ||
                                                 completion_length != 8'(tag_lookup_words)));
 
   // Data stages load every cycle and only their valid bits follow the
@@ -397,6 +417,7 @@ module link_receiver #(
       frame               <= BETWEEN;
       fault_cause         <= '0;
       train_timer         <= '0;
+      train_timeout       <= 1'b0;
       good_words          <= '0;
       block_words_good    <= 1'b0;
       block_words_bad     <= 1'b0;
@@ -451,6 +472,10 @@ module link_receiver #(
       trailer_result      <= trailer_check;
       queue_clear         <= !((state == TRAIN) || (state == UP));
 
+      // Flag the last cycle of the training time a cycle ahead. The timer
+      // starts from zero in every training.
+      train_timeout <= (state == TRAIN) && (train_timer == TRAIN_TIMEOUT_BITS'((1 << TRAIN_TIMEOUT_BITS) - 2));
+
       // Write posted words two cycles late, so that the commit, taken two
       // cycles after the trailer, never takes in the next packet's header.
       posted_stage_enable  <= (header_word && c_posted) || (payload_word && !packet_completion);
@@ -464,8 +489,8 @@ module link_receiver #(
 
       // Judge an overflow a cycle late, off the framing path. The link goes
       // down for it anyway, and both sides of the FIFO are cleared.
-      overflow <= (posted_write_enable && posted_write_free == 10'd0) ||
-                  (tag_done_write && tag_done_free == 4'd0);
+      overflow <= (posted_write_enable && posted_write_full) ||
+                  (tag_done_write && tag_done_full);
 
       // check the completion against the tag table
       if (lookup_step2) begin
@@ -475,10 +500,14 @@ module link_receiver #(
       end
 
       // Hold the framing at rest outside the up state, so that entering it
-      // needs no term here.
-      if (state != UP) begin
+      // needs no term here. A trailer ends the packet.
+      if (state != UP || trailer_word) begin
         frame     <= BETWEEN;
         crc_state <= '1;
+      end else begin
+        if (header_word) frame <= c_length_zero ? TRAILER : PAYLOAD;
+        if (payload_word && payload_last) frame <= TRAILER;
+        if (header_word || payload_word) crc_state <= c_crc_word ^ link_crc32_word(crc_state, 64'h0);
       end
 
       // headers
@@ -487,8 +516,6 @@ module link_receiver #(
         payload_last      <= c_length_one;
         payload_index     <= '0;
         packet_completion <= c_completion;
-        if (c_length_zero) frame <= TRAILER;
-        else frame <= PAYLOAD;
       end
       if (header_word && c_completion) begin
         completion_tag      <= c_word[47:42];
@@ -499,17 +526,11 @@ module link_receiver #(
         tag_lookup_tag      <= c_word[47:42];
       end
 
-      // payload and trailer
-      if (header_word || payload_word) crc_state <= c_crc_word ^ link_crc32_word(crc_state, 64'h0);
+      // payload
       if (payload_word) begin
         payload_remaining <= payload_remaining - 1'b1;
         payload_last      <= (payload_remaining == 8'd2);
         payload_index     <= payload_index + 1'b1;
-        if (payload_last) frame <= TRAILER;
-      end
-      if (trailer_word) begin
-        crc_state <= '1;
-        frame     <= BETWEEN;
       end
 
       case (state)
@@ -533,7 +554,7 @@ module link_receiver #(
         // training words
         TRAIN: begin
           train_timer <= train_timer + 1'b1;
-          if (&train_timer) state <= START;
+          if (train_timeout) state <= START;
 
           // Restart after four blocks in a row that are neither a pattern nor
           // five good training words, because the receiver has lost its
@@ -569,7 +590,7 @@ module link_receiver #(
             end else begin
               good_words <= '0;
               if (peer_ready) begin
-                if (c_idle_good && c_slot_zero) begin
+                if (c_enter_up) begin
                   state           <= UP;
                   block_count     <= '0;
                   marker_expected <= '0;
@@ -626,11 +647,9 @@ module link_receiver #(
   always_comb begin
     fault      = 1'b0;
     fault_code = '0;
-    if (marker_word) begin
-      if (!marker_good) begin
-        fault = 1'b1; fault_code = FAULT_MARKER;
-      end
-    end else if (frame_word && frame == BETWEEN && c_between_fault) begin
+    if (live && c_marker_fault) begin
+      fault = 1'b1; fault_code = FAULT_MARKER;
+    end else if (live && c_frame_fault && frame == BETWEEN) begin
       fault = 1'b1; fault_code = c_between_code;
     end
     if (trailer_result && !trailer_match) begin
