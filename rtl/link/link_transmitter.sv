@@ -208,6 +208,14 @@ module link_transmitter (
     end
   end
 
+  // Stage each beat from the FIFO in a register beside this logic, because
+  // the FIFO's block RAM and read register can be placed far away. The
+  // stage takes a beat only when it is empty, so the FIFO's read enable is a
+  // register as well. That passes a beat every two cycles, and the packet
+  // words take one every three cycles at most.
+  logic         staged_valid;
+  logic [129:0] staged;
+
   // Hold one beat with the CRC-32 terms of each of its words, taken with the
   // credit that its trailer would carry. A packet word then only adds the
   // running CRC's own term. The whole packet is in the FIFO before its first
@@ -239,35 +247,50 @@ module link_transmitter (
   assign taken_word   = half ? beat_high : beat_low;
   assign taken_last   = half ? beat_last : beat_single;
   assign beat_done    = take && (half || beat_single);
-  assign beat_load    = packet_valid && (!beat_valid || beat_done);
-  assign packet_ready = beat_load;
+  assign beat_load    = staged_valid && (!beat_valid || beat_done);
+  assign packet_ready = !staged_valid;
+
+  always_ff @(posedge clk) begin
+    if (packet_valid && !staged_valid) staged <= packet_data;
+  end
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_low          <= packet_data[63:0];
-      beat_high         <= packet_data[127:64];
-      beat_last         <= packet_data[129];
-      beat_single       <= packet_data[128];
-      beat_crc_low      <= link_crc32_word(32'h0, packet_data[63:0]);
-      beat_crc_high     <= link_crc32_word(32'h0, packet_data[127:64]);
-      beat_trailer_low  <= link_crc32_trailer(32'h0, packet_data[63:0], 32'h0) ^ credit_term;
-      beat_trailer_high <= link_crc32_trailer(32'h0, packet_data[127:64], 32'h0) ^ credit_term;
+      beat_low          <= staged[63:0];
+      beat_high         <= staged[127:64];
+      beat_last         <= staged[129];
+      beat_single       <= staged[128];
+      beat_crc_low      <= link_crc32_word(32'h0, staged[63:0]);
+      beat_crc_high     <= link_crc32_word(32'h0, staged[127:64]);
+      beat_trailer_low  <= link_crc32_trailer(32'h0, staged[63:0], 32'h0) ^ credit_term;
+      beat_trailer_high <= link_crc32_trailer(32'h0, staged[127:64], 32'h0) ^ credit_term;
       beat_credit       <= credit_held;
     end
   end
 
 `ifndef SYNTHESIS
   // A packet word is sent at every slot once the packet has started, so the
-  // FIFO must have the next beat in place by then.
-  always_ff @(posedge clk)
+  // FIFO must have the next beat in place by then. Two word slots can follow
+  // each other, so a beat that ends inside a packet must find the next one
+  // staged already.
+  always_ff @(posedge clk) begin
     if (!reset && take && frame == PACKET)
       assert (beat_valid) else $error("link_transmitter: no beat at a packet slot");
+    if (!reset && beat_done && !taken_last)
+      assert (staged_valid) else $error("link_transmitter: no beat staged behind a beat ending inside a packet");
+  end
 `endif
 
   always_ff @(posedge clk) begin
-    if (reset || mode != UP) beat_valid <= 1'b0;
-    else if (beat_load) beat_valid <= 1'b1;
-    else if (beat_done) beat_valid <= 1'b0;
+    if (reset || mode != UP) begin
+      staged_valid <= 1'b0;
+      beat_valid   <= 1'b0;
+    end else begin
+      if (packet_valid && !staged_valid) staged_valid <= 1'b1;
+      else if (beat_load) staged_valid <= 1'b0;
+      if (beat_load) beat_valid <= 1'b1;
+      else if (beat_done) beat_valid <= 1'b0;
+    end
   end
 
   // word generator
