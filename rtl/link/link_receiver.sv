@@ -78,6 +78,7 @@ module link_receiver #(
   // verilator lint_on UNUSEDSIGNAL
   logic [TRAIN_TIMEOUT_BITS-1:0] train_timer;
   logic        train_timeout;
+  logic        train_restart;
   logic [3:0]  good_words;
   logic [15:0] host_rxbuf_size;
   logic [7:0]  host_rdreq_slots;
@@ -258,6 +259,7 @@ module link_receiver #(
   logic        c_marker_fault;
   logic        c_frame_fault;
   logic        c_enter_up;
+  logic        c_other_word;
   logic        b_crc8_ok;
 
   assign b_crc8_ok = (b_crc8_syndrome == 8'd0);
@@ -288,6 +290,7 @@ module link_receiver #(
     c_frame_fault   <= b_valid && !b_marker_slot &&
                        (!b_crc8_ok || b_marker || b_training || !(b_idle || b_posted || b_completion));
     c_enter_up      <= b_valid && b_crc8_ok && b_idle && b_slot_zero;
+    c_other_word    <= b_valid && !(b_crc8_ok && b_training_index) && !(b_crc8_ok && b_idle && b_slot_zero);
     if (!b_crc8_ok) c_between_code <= FAULT_CRC8;
     else if (b_marker) c_between_code <= FAULT_MARKER;
     else if (b_training) c_between_code <= FAULT_TRAINING;
@@ -554,7 +557,6 @@ module link_receiver #(
         // training words
         TRAIN: begin
           train_timer <= train_timer + 1'b1;
-          if (train_timeout) state <= START;
 
           // Restart after four blocks in a row that are neither a pattern nor
           // five good training words, because the receiver has lost its
@@ -565,15 +567,13 @@ module link_receiver #(
             block_words_bad  <= c_valid && !good_training;
             if (block_normal || block_inverse || (block_words_good && !block_words_bad))
               bad_blocks <= '0;
-            else if (&bad_blocks) state <= START;
-            else bad_blocks <= bad_blocks + 1'b1;
+            else if (!(&bad_blocks)) bad_blocks <= bad_blocks + 1'b1;
           end else if (c_valid) begin
             if (good_training) block_words_good <= 1'b1;
             else block_words_bad <= 1'b1;
           end
 
           if (block_valid && block_inverse) peer_alive <= 1'b1;
-          if (block_valid && block_normal && peer_alive) state <= START;
           if (c_valid) begin
             if (good_training) begin
               peer_alive <= 1'b1;
@@ -589,19 +589,20 @@ module link_receiver #(
               end
             end else begin
               good_words <= '0;
-              if (peer_ready) begin
-                if (c_enter_up) begin
-                  state           <= UP;
-                  block_count     <= '0;
-                  marker_expected <= '0;
-                  rxbuf_freed     <= c_word[55:40];
-                  rdreq_freed     <= c_word[39:32];
-                end else begin
-                  state <= START;
-                end
+              if (peer_ready && c_enter_up) begin
+                block_count     <= '0;
+                marker_expected <= '0;
+                rxbuf_freed     <= c_word[55:40];
+                rdreq_freed     <= c_word[39:32];
               end
             end
           end
+
+          // Go up on the first idle word after the peer is ready, and
+          // restart on any other word then, on the training timeout, after
+          // four bad blocks, or on a normal pattern once the peer was seen.
+          if (peer_ready && c_enter_up) state <= UP;
+          else if (train_restart) state <= START;
         end
 
         UP: begin
@@ -640,6 +641,15 @@ module link_receiver #(
       if (transmitter_reset) state <= START;
     end
   end
+
+  // ------------------------------------------------------------------
+  // restart of the training
+
+  logic block_bad;
+
+  assign block_bad     = !(block_normal || block_inverse || (block_words_good && !block_words_bad));
+  assign train_restart = (peer_ready && c_other_word) || train_timeout ||
+                         (block_valid && ((block_bad && &bad_blocks) || (block_normal && peer_alive)));
 
   // ------------------------------------------------------------------
   // faults while up, first listed wins

@@ -44,6 +44,7 @@ module link_transmitter (
 
   mode_t  mode;
   mode_t  mode_decided;
+  logic   mode_up;
   frame_t frame;
 
   logic [2:0]  cycle;
@@ -103,7 +104,7 @@ module link_transmitter (
     credit_term <= link_crc32_trailer(32'h0, 64'h0, credit);
   end
 
-  assign up = (mode == UP);
+  assign up = mode_up;
 
   // Catch each restart of the receiver when it arrives. The decision below
   // samples once a block, and a short reset of the receiver flips the toggle
@@ -282,7 +283,7 @@ module link_transmitter (
 `endif
 
   always_ff @(posedge clk) begin
-    if (reset || mode != UP) begin
+    if (reset || !mode_up) begin
       staged_valid <= 1'b0;
       beat_valid   <= 1'b0;
     end else begin
@@ -298,6 +299,7 @@ module link_transmitter (
     if (reset) begin
       cycle          <= '0;
       mode           <= ALIGN;
+      mode_up        <= 1'b0;
       frame          <= BETWEEN;
       half           <= 1'b0;
       inverse        <= 1'b0;
@@ -314,11 +316,13 @@ module link_transmitter (
       queue_clear    <= 1'b1;
     end else begin
       cycle       <= cycle + 1'b1;
-      queue_clear <= (mode != UP);
+      queue_clear <= !mode_up;
 
-      // start of a block
+      // Start a block. The up state is kept in a flag of its own as well,
+      // which the framing and the beat stage read with no decode.
       if (generate_word && slot == 3'd0) begin
         mode    <= mode_decided;
+        mode_up <= (mode_decided == UP);
         inverse <= inverse_decided;
         if (mode_decided == ALIGN) begin
           inverse_blocks <= (restart_decided || !inverse) ? 5'd0
@@ -349,7 +353,7 @@ module link_transmitter (
 
       // Hold the framing at rest outside the up state, so that entering it
       // needs no term here.
-      if (mode != UP) begin
+      if (!mode_up) begin
         frame     <= BETWEEN;
         half      <= 1'b0;
         crc_state <= '1;
