@@ -18,8 +18,10 @@ verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
 # run the three groups of steps side by side
 for part in 1 2 3; do
   echo "running part $part"
-  ( "$build/obj/tb_host_link" +part=$part "$@" > "$build/tb_host_link_$part.log" 2>&1
-    echo $? > "$build/tb_host_link_$part.status" ) &
+  # keep the exit code of a run that an RTL assertion stops, which set -e would drop
+  ( status=0
+    "$build/obj/tb_host_link" +part=$part "$@" > "$build/tb_host_link_$part.log" 2>&1 || status=$?
+    echo $status > "$build/tb_host_link_$part.status" ) &
 done
 wait
 
