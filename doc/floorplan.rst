@@ -260,6 +260,20 @@ The card-to-host FIFO is written at the centre and read at the right edge, and t
 posted FIFO is written at the left edge and read at the centre. Both are
 dual-clock EBRs whose pointers cross through synchronizers, so their long wires
 carry only data held in the memory and Gray-coded pointers, which the crossing
-bounds in Clock and reset plan limit. Each port's TXC, TXD and TX_CTL output cells
+bounds in Clock and reset plan limit.
+
+The card-to-host FIFO's block RAM is shared and not held, so the placer can put
+it, and the read register beside it, far from the link transmitter. On two
+trial seeds of release 3.0 it sat at column 48, row 46, and clk_link_tx missed
+at 114.47 and 115.57 MHz on the path from that register through the CRC-32 beat
+terms (``runs/pnr-08``, ``runs/pnr-09``). The transmitter takes each beat into
+a stage register of its own before any logic, and the FIFO's read enable is
+that stage's empty flag. The read word therefore crosses the die with no LUT
+on its way, and the read enable leaves a register and passes only the FIFO's
+own enable logic, so a far block RAM adds only wire to these paths. The
+floorplan does not hold that block RAM, and its regions are those of release
+2.0 (``runs/ooc-07``).
+
+Each port's TXC, TXD and TX_CTL output cells
 and RXC input are fixed by the pin plan, and the MAC's FIFOs sit next to them in
 the port's quadrant.
