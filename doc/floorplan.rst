@@ -163,8 +163,9 @@ A port fills 40 of the 54 EBR sites of a left quadrant (74 %) and 40 of the 50
 of a right one (80 %). The four ports take 160 sites and leave 48, 14 in each
 left quadrant and 10 in each right one. The shared units need 18 of them: 6 for
 the link FIFOs, 8 for the descriptor queues, and one each for the posted-write
-staging, the counters, the status keep and the SRAM responses. They are not
-held, so each takes a free site near its own logic. The line buffers and the
+staging, the counters, the status keep and the SRAM responses. The four block
+RAMs of the card-to-host FIFO are held in the port 3 region (section Other
+paths). The others are not held, so each takes a free site near its own logic. The line buffers and the
 fetch ring of a port stay in its own quadrant, so the segmenter's rotator and
 checksum loop never reach across the die.
 
@@ -264,17 +265,18 @@ dual-clock EBRs whose pointers cross through synchronizers, so their long wires
 carry only data held in the memory and Gray-coded pointers, which the crossing
 bounds in Clock and reset plan limit.
 
-The card-to-host FIFO's block RAM is shared and not held, so the placer can put
-it, and the read register beside it, far from the link transmitter. On two
-trial seeds of release 3.0 it sat at column 48, row 46, and clk_link_tx missed
-at 114.47 and 115.57 MHz on the path from that register through the CRC-32 beat
-terms (``runs/pnr-08``, ``runs/pnr-09``). The transmitter takes each beat into
-a stage register of its own before any logic, and the FIFO's read enable is
-that stage's empty flag. The read word therefore crosses the die with no LUT
-on its way, and the read enable leaves a register and passes only the FIFO's
-own enable logic, so a far block RAM adds only wire to these paths. The
-floorplan does not hold that block RAM, and its regions are those of release
-2.0 (``runs/ooc-07``).
+The card-to-host FIFO's four block RAMs are held in the region of port 3, the
+lower-right quadrant beside bank 3 and the link transmitter, and take four of
+its ten free EBR sites. Placed freely, they sat mid-die: on two trial seeds of
+release 3.0 at column 48, row 46, where clk_link_tx missed at 114.47 and
+115.57 MHz through the CRC-32 beat terms (``runs/pnr-08``, ``runs/pnr-09``),
+and in a trial sweep of release 4.0 between columns 37 and 62. There the
+transmitter's beat stage register, which takes each beat before any logic,
+was placed by the block RAMs and clk_link_tx missed at 120.92 MHz on seed 1
+and met 125.20 MHz on seed 2, with 3.8 to 4.2 ns of routing from the stage
+register to the CRC terms at column 88 (``runs/pnr-10``). The other shared
+block RAMs are not held. The FIFO's write side is in the core domain, whose
+75 MHz period leaves room for the longer wires from the centre.
 
 Each port's TXC, TXD and TX_CTL output cells
 and RXC input are fixed by the pin plan, and the MAC's FIFOs sit next to them in

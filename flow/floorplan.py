@@ -19,6 +19,13 @@ STORES = {
     "flow cache": ("g_port[{port}].header_engine.cache.", 2),
 }
 
+# shared block RAMs held in a port's quadrant, with the count of each store
+# The card-to-host FIFO feeds the link transmitter by bank 3 every beat, and
+# placed freely it landed mid-die, four columns of routing from the CRC terms.
+SHARED_STORES = {
+    "card-to-host FIFO": ("link.core.c2h_fifo.", 4, 3),
+}
+
 # create one region a port
 for port, (x0, y0, x1, y1) in QUADRANTS.items():
     ctx.createRectangularRegion(f"port{port}", x0, y0, x1, y1)
@@ -52,14 +59,23 @@ for name, cell in ctx.cells:
         if owner is None and name.startswith((f"g_port[{port}].", f"fetcher.port[{port}].")):
             problems.append(f"block RAM {name} of port {port} is in no store")
     if owner is None:
+        for store, (pattern, _, port) in SHARED_STORES.items():
+            if name.startswith(pattern):
+                owner = (port, store)
+    if owner is None:
         shared += 1
         continue
     ctx.constrainCellToRegion(name, f"port{owner[0]}")
-    counts[owner] += 1
+    counts[owner] = counts.get(owner, 0) + 1
 
 # report each region against its stated stores and its sites
+for store, (pattern, stated, port) in SHARED_STORES.items():
+    found = counts.get((port, store), 0)
+    print(f"floorplan: {store}: {found} block RAMs held in the port {port} region")
+    if found != stated:
+        problems.append(f"{store}: {found} block RAMs matched {pattern}, {stated} stated")
 for port in QUADRANTS:
-    held = sum(counts[(port, store)] for store in STORES)
+    held = sum(count for (owner, _), count in counts.items() if owner == port)
     listing = ", ".join(f"{store} {counts[(port, store)]}" for store in STORES)
     print(f"floorplan: port {port} region holds {held} block RAMs in {sites[port]} EBR sites ({listing})")
     for store, (pattern, stated) in STORES.items():
