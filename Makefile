@@ -194,7 +194,7 @@ four-state-rtl: $(BUILD)/rtl.f
 	$(call full_step,four-state-rtl,SOURCE=rtl bash verif/four_state.sh)
 
 rate:
-	$(call full_step,rate,$(MAKE) --no-print-directory -k -f tb/tb.mk tb-rate tb-flash-sector tb-sram-faults tb-long tb-long-vxlan tb-long-jumbo tb-long-udp tb-long-faults TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=4 TB_LONG_JOBS=6)
+	$(call full_step,rate,$(MAKE) --no-print-directory -k -f tb/tb.mk tb-rate tb-flash-sector tb-sram-faults tb-jumbo-faults tb-udp-faults tb-txen-faults tb-long tb-long-vxlan tb-long-jumbo tb-long-udp tb-long-faults TB_BUILD=$(abspath $(BUILD))/tb TB_JOBS=4 TB_LONG_JOBS=6)
 
 # out-of-context timing of the units, a third above their clocks
 # Fetch uses the heap placer: out of context the static placer did not spread
