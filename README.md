@@ -7,8 +7,10 @@ them through a byte-lane rotator into line buffers, cuts them at the flow's MSS,
 builds IPv4 or IPv6 and TCP headers from a per-flow template in external SRAM,
 fills in both checksums and transmits on one of four RGMII ports. Received
 frames are checked and passed to the host. Release 3.0 carries frames of up to
-9,018 bytes (MTU 9,000, 9,022 with a VLAN tag) both ways on every port. All RTL
-is SystemVerilog.
+9,018 bytes (MTU 9,000, 9,022 with a VLAN tag) both ways on every port. Release
+4.0 also cuts UDP sends into datagrams on every port, for the MPEG transport
+streams and RTP of video-streaming appliances, and puts PORT_CONTROL's
+transmit enable bit into effect. All RTL is SystemVerilog.
 
 ## Documents
 
@@ -34,10 +36,12 @@ the tools, is
     make ci
 
 It lints the RTL and checks the interface document's register tables against
-it, checks that pins, I/O settings, banks, clocks, floorplan and registers are
-those of the shipping image, runs the reference-model tests and the ten unit
-testbenches, runs the 24 pin-level top-level cases, the 12 cases of the field
-upgrade and the 8 jumbo frame cases against the reference model, synthesizes the
+it, checks that pins, I/O settings, banks, clocks, floorplan, registers and the
+template control word are those of releases 1.1, 2.0 and 3.0, runs the
+reference-model tests and the ten unit testbenches, runs the 24 pin-level
+top-level cases, the 12 cases of the field upgrade, the 8 jumbo frame cases, the
+6 UDP cases and the 3 transmit-enable cases against the reference model,
+synthesizes the
 whole design, checks every clock crossing of the netlist against the crossing
 table, packs it with the real pin constraints and checks that the planted
 faults of `tests/mutants.csv` are caught. The long steps run side by side. On
@@ -59,7 +63,7 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 | `make seeds` | Seeds 2, 4, 1 and 3 side by side; the committed seed is 2 (4 up to release 2.0) |
 | `make bitstream` | Bitstream of the committed seed, with its size and SHA-256 |
 | `make flash` | Two-image SPI flash file: the shipping image as fallback, refused unless its SHA-256 is the one in `flow/shipping_image.txt` (`SHIPPING_BIT=file`, or else rebuilt from the shipping commit), and this tree as primary, assembled by ecpmulti and read back by `scripts/check_flash.py` |
-| `make check-fixed` | Pins, I/O settings, banks, clocks, floorplan and registers against the shipping commit (also run by CI) |
+| `make check-fixed` | Pins, I/O settings, banks, clocks, floorplan, registers and template control word against releases 1.1, 2.0 and 3.0, with the SRAM clock change of release 4.0 named and allowed (also run by CI) |
 | `make crossings` | Structural check of every clock crossing of the synthesized netlist (also run by `make pack`) |
 | `make ooc` | Out-of-context timing of the segmenter, fetch, host link core, MAC transmitter, MAC receiver, whole MAC, receive check, SRAM controller, header generator and queue manager |
 | `make unit-size` | Synthesized sizes of the header generator and the segmenter, each alone; `UNIT_SIZE_AGAINST=commit` adds the growth against another commit |
@@ -68,7 +72,9 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 | `make -f tb/tb.mk tb-long` | Long rate, retrain and PHY-stop cases with production timers |
 | `make -f tb/tb.mk tb-vxlan tb-long-vxlan` | The field upgrade's top-level and long cases |
 | `make -f tb/tb.mk tb-jumbo tb-long-jumbo` | The jumbo frame top-level and long cases of release 3.0 |
-| `make -f tb/tb.mk tb-jumbo-faults tb-long-faults` | Planted faults of the jumbo and long cases, each of which must fail its case |
+| `make -f tb/tb.mk tb-udp tb-long-udp` | The UDP top-level and long cases of release 4.0 |
+| `make -f tb/tb.mk tb-txen` | The transmit-enable cases of release 4.0 |
+| `make -f tb/tb.mk tb-jumbo-faults tb-udp-faults tb-txen-faults tb-sram-faults tb-long-faults` | Planted faults of the top-level and long cases, each of which must fail its case (run by `make full`) |
 | `make model` | The Murphi models (needs the Debian package `rumur`) |
 
 ## Releases
@@ -233,20 +239,26 @@ These and the other known issues are listed below, each with its reason.
 | The header generator's growth of 8.4 % leaves 1.6 % of its LUTs to the limit (`runs/growth-01`) | Two ways of writing the same logic differ by about 30 LUTs, so a later change to the unit must be measured again |
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
-| Host link core misses the out-of-context target of 167 MHz: link_rx 141.18, 146.20 and 147.36, link_tx 154.89, 157.85 and 170.10 MHz on seeds 1 to 3 in release 3.0 (`runs/ooc-04`), against 164.77 and 164.85, 157.06 and 164.50 MHz in release 2.0 | Six-LUT paths with about three quarters of the delay in routing: the transmitter's CRC-32 beat terms from the card-to-host FIFO register, its CRC-32 state, and the alignment state machine. Release 3.0's link_rx path, from `up` through the header decode into the framing state, has release 2.0's logic depth and 5.38 ns of its 7.08 ns in routing. All pass 125 MHz on the whole device. Five changes raised them from 120 and 131 MHz |
-| The whole MAC misses its out-of-context target of 167 MHz on clk_gtx: 154.18, 154.18 and 154.97 MHz on seeds 1 to 3 (`runs/ooc-04`), 139.12, 153.23 and 154.39 at 82e960f (`runs/ooc-05`), 153.23, 152.51 and 146.43 with the receiver of release 3.0 (`runs/pnr-09`), and release 2.0, timed whole for the first time, 161.50 to 165.62 | The transmit FIFO's read word leaves the block RAM 5.05 ns after the clock and passes a select LUT among its eight block RAMs before the fabric register, 6.49 ns in all. Registering each block RAM's word in its own output register ahead of the select might remove most of it, at the cost of a read cycle. Not tried. The whole device meets clk_gtx at 132.49 to 145.12 MHz in the release run's sweep (`runs/release-3.0`) |
-| PORT_CONTROL bit 0, transmit enable, is stored and read back but has no effect | The interface names the bit, but the specification does not say what clearing it stops (new sends, queued segments, frames in the transmit FIFO or PAUSE frames), so it was not built. Found while wiring receive enable (review row 64); the same since release 1.0 |
-| Seed 4, the committed seed of releases 1.0 to 2.0, meets every clock of release 3.0 but clk_link_rx only 4.2 % above target (130.31 MHz), so seed 2 is committed for release 3.0 (`runs/pnr-09`) | The limiting path is the link receiver's deskew search, eight LUTs from `spread` to `best_spread` placed whole in two columns, the same logic that misses the host link core's out-of-context target. It was not changed for release 3.0 |
-| The sampled RX_CTL still reaches the MAC receiver's clock enables through up to five LUTs (byte push, state machine, PAUSE field match), from a register that sits beside the pins | Only the frame judgement was moved into the closing cycle. Every seed meets clk_rx at 139.84 MHz or more (`runs/pnr-09`), and the receiver alone reaches 177.09 to 205.76 MHz out of context |
-| The card-to-host FIFO's block RAM is not held by the floorplan | On two seeds of trial runs the placer put it at column 48, row 46, and clk_link_tx missed at 114.47 and 115.57 MHz on the path from its read register to the link transmitter (`runs/pnr-08`, `runs/pnr-09`). Neither was the release configuration |
+| Seed 4, the committed seed of releases 1.0 to 2.0, stays uncommitted; seed 2 is committed as in release 3.0 | Release 3.0's reason (4.2 % on clk_link_rx through the deskew search) is fixed, and the search now maps to four LUTs (`runs/ooc-07`). The committed seed was not changed again, so the release record compares with release 3.0 directly |
+| The MAC receiver's data-word write enable and push flags still reach six LUT levels in the whole-device netlist, and the receive FIFO's write-side space compare reaches seven to nine | Yosys maps the shorter paths up to the design's deepest path, so the receiver alone maps to three levels and to six in the device after the changes of commit 92f7349 (seven to eight before). Registering the push condition a byte ahead could bring them to four. Not tried |
+| The card-to-host FIFO's four block RAMs take four of the ten free EBR sites of the port 3 region | They are held there because placed freely they pulled the link transmitter's beat stage away from its CRC terms (Floorplan, section Other paths). The write side, in the core domain, crosses from the centre |
 | The MAC testbench's short-gap phases do not send no-room or owed last words, RX_ER or frames with no idle cycle between them | The closing cycle also gates the owed-word count, so a fault there is seen only by the 12-byte-gap phases |
 | A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
-| `jumbo_faults` requires that packets with an index above 0 reach the host after training | The specification says they can follow, so an RTL that dropped them would be correct and fail the case |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
 | The planted faults take 15.5 minutes of CI's 16.4 on a fresh clone of commit 00685ba, and 17 to 24 minutes while other jobs share the machine | Nine clean-tree builds and the header generator and whole-design Verilator builds take most of the time |
-| SRAM card I/O figures are assumed, and the read setup margin is 0.8 ns (Interface timing budgets, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The falling edge of clk_sram_capture would centre the read window at the cost of a crossing |
+| SRAM card I/O figures are assumed, and the smallest SRAM margins are read setup 1.5 ns and write setup 1.7 ns (Timing budgets of the external interfaces, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The SRAM clock leaves on clk_sram_capture 4 ns after clk_sram, because a DQ pin's input, output and tristate registers share one clock, so the capture cannot move to clk_sram_capture. Read setup sits exactly on the 1.5 ns bar, and no tool times the skew between the two clock networks |
+| The card testbench's SRAM model has no clk_sram and checks read data only | A round trip of up to 10.9 ns or a wrong SRAM clock phase passes there. The read and write windows of the budget are checked in the SRAM unit testbench, whose planted faults include both phases (`sram_controller_tb` faults) |
+| `reserved_bits` and `vxlan_reserved` set bit 11 on TCP templates, which release 4.0 reads as UDP flows whose 54-byte header is not the UDP header length | The sends are still rejected, by the exact UDP header-length rule rather than as a reserved bit, and the model expects exactly that. Bits 12 to 15, 30 and 31 are still tested as reserved |
+| The reference model refuses templates whose IPv4 IHL is below 5 or whose TCP header runs past the header length, and the RTL accepts them | Release 3.0's TCP rule is kept (an IPv6 TCP template of 54 to 73 bytes sends broken frames), and a tagged UDP header of 42 bytes with IHL 4 passes the exact UDP rule. No case uses such a template |
+| UDP sends of 64-byte fragments are not a target and were not measured | The customer's 70 % requirement names TCP sends. The per-send bound for one 64-byte fragment behind a 42-byte UDP header is 111 core cycles (Rates, sizes and margins, section UDP sends) |
+| The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
+| With transmit enable clear, no case checks that the statuses of a send larger than the transmit FIFO wait for the bit (review row 74) | `txen_stop` holds 64 KB sends while the bit is clear but judges only the frames, statuses and counters after it is set again |
+| `txen_stop` withholds the host's receive credits for every port, so all four ports send PAUSE while port 1 is stopped | The link's receive credits are shared by the ports |
+| The segmenter's guard on a `tx_drop` in the cycle of the copy's last word is not exercised by a unit test | The unit testbench always holds `tx_ready` low at the cut |
+| The flush that the specification offers while transmit is disabled relies on a PHY in reset stopping RXC | An assumption about the PHY; its data sheet was not checked, and no case keeps RXC running in a PHY reset |
+| A 65,536-byte send at an MSS of 1 reports its segment count modulo 65,536 | The status field is 16 bits (Interface, Send status); no case sends one, because it takes about 44 ms on the wire |
 | A rebuild of release 1.0 on another machine placed seed 4 differently (placement checksum 0xf79b52cb, clk_gtx 125.90 MHz, another bitstream) | Not reproduced here: netlist, placement, routing and bitstream repeat exactly with any placer thread count, core count, glibc FMA path and Yosys install path (`runs/pnr-05`). The other machine's tool builds were not compared. Each seed's summary now records the netlist and placement digests that such a comparison needs |
 | The flow cache holds one entry at a time for the next send | If a template write drops send N's entry while N waits, N's own fill can evict N+1's entry, which costs N+1 a second fill. Rare, and not measured |
 | The reused-flow long cases do not show the eviction of review row 29 | `long_flows_reused_256` reads line rate with and without the held entry, because sixteen queued sends hide the second fill. The header generator unit case is the check |
