@@ -331,8 +331,9 @@ transport-stream packet a datagram) over IPv4. The long case
 ``long_udp_smallest_mss`` steps the MSS down on all four ports over 42-byte
 IPv4 UDP headers, with 65,536-byte sends of sixteen 4 KB fragments, and judges
 each MSS by the gap rule of section Line rate and wire bytes. The smallest MSS
-at which every port keeps exactly 100 % is the measured figure, and the
-release record states it.
+at which every port keeps exactly 100 % is the measured figure. Every step
+from 1,316 down to 40 held exactly line rate on every port, so the figure is 40
+or less (``runs/rate-06``).
 
 A send of one 64-byte fragment behind a 42-byte IPv4 UDP header is a 106-byte
 frame of 130 wire bytes. At 70 % of line rate a port takes 673,077 of them a

@@ -971,7 +971,10 @@ For UDP flows release 4.0 targets line rate at a template MSS of 1,316 and
 above, over IPv4 and IPv6, plain, tagged and encapsulated, and it targets line
 rate down to an MSS of 188 (one transport-stream packet a datagram) over IPv4.
 The smallest MSS at which every port keeps line rate is measured by the long
-case ``long_udp_smallest_mss``, and the release record states it. UDP sends of
+case ``long_udp_smallest_mss``. It steps the MSS from 1,316 down to 40 over
+42-byte IPv4 headers, and every port held exactly line rate at every step, so
+the smallest line-rate MSS is 40 or less (82-byte frames), well below the
+target of 188 (``runs/rate-06``). Smaller values were not tried. UDP sends of
 64-byte fragments are not a target of this release and are not measured unless
 a run says so. The figures are derived in Rates, sizes and margins, section UDP
 sends.
