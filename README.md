@@ -80,17 +80,19 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 ## Releases
 
 Release 1.1 is the shipping image. Release 2.0 is the field upgrade with VXLAN,
-and release 3.0 adds jumbo frames to it. A board loads release 3.0, or 2.0, as
-its primary image with release 1.1 kept as the fallback. Each release is built
+release 3.0 adds jumbo frames to it, and release 4.0 adds UDP segmentation and
+transmit enable. A board loads release 4.0, 3.0 or 2.0 as its primary image
+with release 1.1 kept as the fallback. Each release is built
 with `make full` on a fresh clone of its commit with an empty `build/`, and its
 record under `runs/` gives every figure below. Release 2.0's first run, at
 commit 0b1a6da, failed its last step on a clash of testbench options. Commit
 423804e fixes the testbench only, and its run passed every step with the same
 bitstream and flash file (`runs/release-2.0`). Main holds the RTL of release
-3.0.
+4.0.
 
 | Release | Commit | Image | Bitstream (committed seed, compressed) | Record |
 |---|---|---|---|---|
+| 4.0 | 6563c70 | UDP segmentation and transmit enable, VERSION 0x0004_0001 | not built yet: seeds 2, 1 and 3 of the release run were still routing when this landed | `runs/release-4.0` |
 | 3.0 | d0b8edc | Jumbo frames, VERSION 0x0003_0001 | seed 2, 1,380,911 bytes, SHA-256 5ebe6dec…490c | `runs/release-3.0` |
 | 1.1 | ed22700 | Shipping image, VERSION 0x0001_0001 | 1,117,259 bytes, SHA-256 842d23d7…8e00 | `runs/release-1.1` |
 | 2.0 | 423804e | Field upgrade (VXLAN), VERSION 0x0002_0001 | seed 4, 1,128,216 bytes, SHA-256 8e96ef6e…67e9 | `runs/release-2.0` |
@@ -102,6 +104,18 @@ each seed's summary records the netlist and placement digests that show where a
 rebuild elsewhere departs (`runs/pnr-05`). A rebuild of release 1.0 on another
 machine was reported to place seed 4 differently; that was not reproduced here.
 
+Release 4.0 is the UDP image, VERSION 0x0004_0001, with everything of
+release 3.0 kept: UDP sends cut into datagrams on every port, transmit enable
+in effect, the SRAM read window centred, and the timing fixes of the release
+3.0 review. A trial sweep before its last fixes missed clk_link_tx and clk_rx
+on seed 1 (`runs/pnr-10`); commits 92f7349 and 1acf44f fix the two causes.
+Its release run of commit 6563c70 (`runs/release-4.0`) passed CI, coverage,
+the netlist smoke test, both four-state runs and every rate, long and
+planted-fault case, and seed 4 met every clock with 5.6 % margin, but seeds 2,
+1 and 3 were still routing when this landed, so its bitstream and flash file
+are not recorded. The table of release 4.0 below gives the figures of that run
+and of the runs that each row names.
+
 Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, with everything of
 release 2.0 kept. Its first release runs failed their seed sweeps: at 00685ba
 (`runs/pnr-07`) on two causes that 82e960f fixed, and at 82e960f
@@ -112,29 +126,46 @@ up to release 2.0, meets every clock with only 4.2 % on clk_link_rx. The table
 of release 3.0 below gives the figures of that run where it made them, and of
 the runs that each row names otherwise.
 
-| Requirement | Target | Release 1.1 | Release 2.0 | Release 3.0 |
-|---|---|---|---|---|
-| Line rate on every port, MSS 1,460, fragments of 256 bytes or more at any alignment, judged at the pins (every gap 12 bytes, share exactly 100 %) | 100 % | 100.0000 % on every port: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, one 256-byte fragment a send over 4,096 flows, reused flows, a new flow every 64 sends | 100.0000 % on every port with encapsulated flows: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, 4,096 encapsulated flows each missing the flow cache, plain and encapsulated flows in turn; the plain cases as in release 1.1 | 100.0000 % on every port in the 19 long cases of release 1.1 and the 8 of the upgrade, and at MSS 8,960 (table below) |
-| 64-byte fragments | at least 70 % | 86.95 % with sixteen a send and 100.0000 % with one, both under line-rate receive; 100.0000 % and 99.68 % over 4,096 flows; 100.0000 % with reused flows | encapsulated: 90.89 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % over 4,096 flows with 54-byte inner headers and 87.90 % with 114-byte inner IPv6 headers, the fill ceiling; the plain cases as in release 1.1 | 86.94 to 86.95 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % and 99.68 to 99.69 % over 4,096 flows; 77.56 to 77.59 % with sixteen a send under jumbo receive |
-| Received frames checked and delivered | line rate | 100.00 % delivered on every port; with host credits withheld no frame dropped behind a partner that honors PAUSE | as release 1.1 (receive path unchanged) | every frame of each window delivered within its latency bound, exactly 100.0000 % of line rate, jumbo frames included |
-| Host link retrains after a loss of alignment | within 1 ms | link up 232.4 µs after a host-to-card lane fault (both seeds) and 234.2 µs after a card-to-host one; sends back at line rate | as release 1.1; encapsulated sends open over a lane fault end with one status each (`vxlan_faults`) | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate |
-| A stopped PHY clock aborts that port cleanly | other ports keep running | 16 of 16 open sends aborted 4.4 to 37.8 µs after the stop; other ports at 100.0000 % and delivering every received frame | as release 1.1; encapsulated sends open over a PHY stop abort cleanly (`vxlan_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; a PHY stop with jumbo frames in flight both ways in CI (`jumbo_faults`) |
-| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) | 81.91 MHz on the committed seed 2 (79.45 to 86.51 on the others) |
-| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) | 146.37 MHz (126.52 to 128.55) |
-| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz | clk_gtx 136.61 MHz (133.03 to 147.25); clk_rx 139.84 to 164.47 MHz |
-| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) | 137.02 and 142.78 MHz (130.31 to 139.80 and 143.10 to 149.12) |
-| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % | every seed meets every clock with no hold violation; seed 2 with 9.2 % margin, seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 % |
-| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed | 1,069 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed |
-| Pins, I/O standards and banks | | 833 pin checks against the Trellis database, 64 of 64 SRAM pins registered in their I/O cells | the same, and `make check-fixed` finds pins, I/O settings, banks, clocks, floorplan and registers unchanged from release 1.1 (532 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1 and 2.0 (1,200 checks) |
-| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % | 94.5 % |
-| Smoke test on the synthesized netlist | passes | 51 passed | 51 passed | 51 passed |
-| Four-state runs, no unknown control output after reset | passes | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known |
-| Planted faults caught by CI, one in constraints | at least three | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 26 of 26 runnable rows of 30 caught, 4 equivalent and listed |
-| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 | 43,452 TRELLIS_COMB and 178 DP16KD on seed 2 |
-| Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) | not a target of this release |
-| Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI | `make check-fixed` against ed22700 and 423804e, in CI |
-| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | 6,534,889 bytes, SHA-256 be702fb7…45f1, release 3.0 as the primary, 20 checks passed; update case 23 passed |
+| Requirement | Target | Release 1.1 | Release 2.0 | Release 3.0 | Release 4.0 |
+|---|---|---|---|---|---|
+| Line rate on every port, MSS 1,460, fragments of 256 bytes or more at any alignment, judged at the pins (every gap 12 bytes, share exactly 100 %) | 100 % | 100.0000 % on every port: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, one 256-byte fragment a send over 4,096 flows, reused flows, a new flow every 64 sends | 100.0000 % on every port with encapsulated flows: 16 × 256 bytes at odd alignment, 5 × 258 bytes at 7 mod 8, 4,096 encapsulated flows each missing the flow cache, plain and encapsulated flows in turn; the plain cases as in release 1.1 | 100.0000 % on every port in the 19 long cases of release 1.1 and the 8 of the upgrade, and at MSS 8,960 (table below) | 100.0000 % on every port in the long cases of releases 1.1 to 3.0 (`runs/release-4.0`), and with UDP at MSS 1,316, 1,472 and 8,972 (table below) |
+| 64-byte fragments | at least 70 % | 86.95 % with sixteen a send and 100.0000 % with one, both under line-rate receive; 100.0000 % and 99.68 % over 4,096 flows; 100.0000 % with reused flows | encapsulated: 90.89 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % over 4,096 flows with 54-byte inner headers and 87.90 % with 114-byte inner IPv6 headers, the fill ceiling; the plain cases as in release 1.1 | 86.94 to 86.95 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % and 99.68 to 99.69 % over 4,096 flows; 77.56 to 77.59 % with sixteen a send under jumbo receive | 86.94 to 86.95 % with sixteen a send and 100.0000 % with one under line-rate receive; 100.0000 % and 99.68 to 99.69 % over 4,096 flows; 77.56 to 77.58 % with sixteen a send under jumbo receive; encapsulated 90.88 to 90.89 % with sixteen a send |
+| Received frames checked and delivered | line rate | 100.00 % delivered on every port; with host credits withheld no frame dropped behind a partner that honors PAUSE | as release 1.1 (receive path unchanged) | every frame of each window delivered within its latency bound, exactly 100.0000 % of line rate, jumbo frames included | every frame of each window delivered within its latency bound, under UDP sends as well (`tb-long-udp`) |
+| Host link retrains after a loss of alignment | within 1 ms | link up 232.4 µs after a host-to-card lane fault (both seeds) and 234.2 µs after a card-to-host one; sends back at line rate | as release 1.1; encapsulated sends open over a lane fault end with one status each (`vxlan_faults`) | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate |
+| A stopped PHY clock aborts that port cleanly | other ports keep running | 16 of 16 open sends aborted 4.4 to 37.8 µs after the stop; other ports at 100.0000 % and delivering every received frame | as release 1.1; encapsulated sends open over a PHY stop abort cleanly (`vxlan_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; a PHY stop with jumbo frames in flight both ways in CI (`jumbo_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; other ports at 100.0000 %; a flush while transmit is disabled aborts cleanly (`txen_flush`) |
+| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) | 81.91 MHz on the committed seed 2 (79.45 to 86.51 on the others) | 79.23 MHz on seed 4; seeds 2, 1 and 3 still routing |
+| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) | 146.37 MHz (126.52 to 128.55) | 117.11 MHz on seed 4 |
+| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz | clk_gtx 136.61 MHz (133.03 to 147.25); clk_rx 139.84 to 164.47 MHz | clk_gtx 148.32 MHz and clk_rx 144.36 to 193.20 MHz on seed 4 |
+| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) | 137.02 and 142.78 MHz (130.31 to 139.80 and 143.10 to 149.12) | 175.78 and 159.08 MHz on seed 4 |
+| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % | every seed meets every clock with no hold violation; seed 2 with 9.2 % margin, seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 % | seed 4 meets every clock with no hold violation and 5.6 % margin; seeds 2, 1 and 3 still routing |
+| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed | 1,069 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | 1,073 receiving registers accepted, none unlisted; every routed crossing within its bound on seed 4 |
+| Pins, I/O standards and banks | | 833 pin checks against the Trellis database, 64 of 64 SRAM pins registered in their I/O cells | the same, and `make check-fixed` finds pins, I/O settings, banks, clocks, floorplan and registers unchanged from release 1.1 (532 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1 and 2.0 (1,200 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1, 2.0 and 3.0 but the SRAM clock cell's phase, which it names (1,948 checks) |
+| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % | 94.5 % | 95.3 % |
+| Smoke test on the synthesized netlist | passes | 51 passed | 51 passed | 51 passed | 51 passed |
+| Four-state runs, no unknown control output after reset | passes | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known |
+| Planted faults caught by CI, one in constraints | at least three | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 26 of 26 runnable rows of 30 caught, 4 equivalent and listed | 34 of 34 runnable rows of 38 caught, 4 equivalent and listed |
+| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 | 43,452 TRELLIS_COMB and 178 DP16KD on seed 2 | 43,594 TRELLIS_COMB, 26,480 TRELLIS_FF and 178 DP16KD on seed 4 |
+| Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) | not a target of this release | not a target; header generator +4.1 %, segmenter −0.1 % against release 3.0 (`runs/ooc-08`) |
+| Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI | `make check-fixed` against ed22700 and 423804e, in CI | `make check-fixed` against ed22700, 423804e and d0b8edc, in CI; the card-to-host FIFO's block RAMs held in the port 3 region |
+| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | 6,534,889 bytes, SHA-256 be702fb7…45f1, release 3.0 as the primary, 20 checks passed; update case 23 passed | not built yet (needs seed 2's bitstream) |
 
+
+### Release 4.0, UDP segmentation and transmit enable
+
+| Target | Figure | Run |
+|---|---|---|
+| UDP datagrams on every port, each equal to the reference model: IPv4 and IPv6, tagged, encapsulated | Every frame of the 6 UDP cases equal to the model's, on all four ports at once: 65,536-byte sends at MSS 1,316 (50 datagrams), 1,472 and 8,972 over IPv4 and 1,452 and 8,952 over IPv6, alignments 0 to 7, sixteen-fragment sends, a VLAN-tagged flow, UDP and TCP flows on one port, a rewrite between TCP and UDP under a 48 KB send, encapsulated UDP down to 93-byte frames, the descriptor's TCP fields set on UDP sends, datagrams whose checksum computes to zero sent with 0xFFFF | `tb-udp` in `make ci`, `runs/release-4.0` |
+| Smallest and largest UDP headers | 42 bytes legal and 41 rejected; 9,014 and 9,018 bytes (tagged) of header plus MSS sent and one byte more rejected; a header length other than the UDP header's offset plus 8 rejected (IPv6 at 42, IPv4 IHL 6 at 42); a one-byte payload sent as a 60-byte frame and counted as 43 in BYTES_SENT | `udp_limits`, `udp_short_header`, `header_generator_tb` |
+| Bit 11 rejected by earlier images | Releases 1.1 to 3.0 reject a UDP template as a reserved bit (model tests and `header_generator_tb` on the release 3.0 RTL); `make check-fixed` allows only bit 11 to be taken from the control word's reserved bits | model tests, `make check-fixed` |
+| Line rate with UDP at MSS 1,316 and above, judged at the pins, under line-rate receive with delivery judged exactly | 100.0000 % on every port, every judged gap 12 byte times, and every received frame delivered at exactly line rate within its latency bound, in the 8 cases of `tb-long-udp`: MSS 1,316 and 1,472 with 64 KB sends of sixteen fragments at odd alignment, IPv4, tagged and IPv6 on different ports, sixteen 256-byte fragments a send, MSS 8,972 under jumbo receive, sixteen 258-byte fragments at 7 mod 8 in one 4,170-byte frame, UDP and TCP flows in turn, encapsulated UDP flows | `tb-long-udp`, `runs/release-4.0` |
+| Smallest MSS at which a port holds line rate with UDP | Every step from MSS 1,316 down to 40 (82-byte frames) held exactly line rate on every port, so the smallest line-rate MSS is 40 or less, against the target of 188; smaller values were not tried | `long_udp_smallest_mss`, `runs/release-4.0` |
+| Transmit enable | No send frame starts while the bit is clear, the frame on the wire ends whole, PAUSE still goes out, the port resumes 0.287 to 0.334 µs after the write packet against the 0.5 µs bound and then at line rate, the other ports stay at line rate, every send ends once; a flush while clear aborts with the cut copy dropped; a link loss or PHY stop with the bit cleared after it ends every send without the bit | `txen_stop`, `txen_flush`, `txen_clear_after_abort` in `make ci`; `tb-txen-faults` |
+| SRAM read margins at least 1.5 ns in the budget | Read setup 1.5 ns and hold 2.7 ns (0.8 and 4.0 ns in release 3.0), write setup 1.7 ns and hold 4.7 ns, with the SRAM clock leaving on clk_sram_capture 4 ns after clk_sram; both SRAM models drive read data at the budget's edges, and a read valid just past the capture or invalid just before it fails | Timing budgets of the external interfaces, SRAM; `sram_controller_tb` faults; `tb-sram-faults` |
+| Every seed 5 % above every clock | Seed 4 meets every clock with no hold violation, every routed crossing within its bound and 5.6 % margin on its worst clock (clk_core 79.23 MHz), clk_link_rx at 175.78 and clk_link_tx at 159.08 MHz; seeds 2, 1 and 3 were still routing when this landed. The trial sweep before the last fixes missed clk_link_tx and clk_rx on seed 1 (`runs/pnr-10`) | `runs/release-4.0` |
+| Whole MAC and host link core a third above their clocks out of context | Whole MAC clk_gtx 187.30, rgmii_rxc 195.50 MHz; host link core clk_link_rx 184.37, clk_link_tx 182.02 MHz, against 167 | `runs/ooc-08`, `runs/ooc-06`, `runs/ooc-07` |
+| Planted faults in the new logic | Rows 33 to 41 of `tests/mutants.csv`: the transmit-enable synchronizer and cut, the SRAM clock phase, and in the UDP logic the zero checksum sent as 0xFFFF, the pseudo-header sum, the TCP fields held off a UDP header, the exact UDP header length, the per-segment identification and the UDP header length; every row caught by its named check | `runs/release-4.0` |
+| Review of the UDP and transmit-enable specification before its RTL | Rows 72 to 79 of the review table; rows 80 to 85 from the review of release 3.0 and of the SRAM clock change | `doc/design_review.rst` |
+| Size | 43,594 TRELLIS_COMB, 26,480 TRELLIS_FF and 178 DP16KD on seed 4; header generator +4.1 % and segmenter −0.1 % in LUTs against release 3.0 | `runs/release-4.0`, `runs/ooc-08` |
 
 ### Release 3.0, jumbo frames
 
@@ -185,28 +216,33 @@ commit.
   plain and encapsulated flows on one port, a rewrite between them under 64 KB
   sends, MSS 50 and 51, inner VLAN tags, the written outer fields, a PHY stop, a
   lane fault, and sram, core, gtx and link_rx resets with encapsulated and plain
-  sends open and received traffic.
+  sends open and received traffic. It also runs the 8 jumbo cases, the 6 UDP
+  cases of release 4.0 and its 3 transmit-enable cases.
 - Every unit testbench and the reference-model tests pass, the header
   generator and segmenter testbenches follow the image's VERSION, and every
   check was seen to fail on a bad input (`runs/checks.md`).
-- The planted-fault table has 30 rows. Row 8 left it because the field upgrade
-  rewrote its line, and row 16 because release 3.0 rewrote the segment sum's
-  fold. Rows 25 to 32 were drawn in the jumbo logic. `make mutants` catches the
-  26 runnable rows, and rows 1, 19, 22 and 29 are equivalent and listed
-  (`runs/ooc-04`).
+- The planted-fault table has 38 rows. Row 8 left it because the field upgrade
+  rewrote its line, row 16 because release 3.0 rewrote the segment sum's fold,
+  and row 24 because release 4.0 rewrote the start of the TCP checksum sum.
+  Rows 25 to 32 were drawn in the jumbo logic, rows 33 and 34 in transmit
+  enable, row 35 in the SRAM clock phase and rows 36 to 41 in the UDP logic.
+  `make mutants` catches the 34 runnable rows, and rows 1, 19, 22 and 29 are
+  equivalent and listed (`runs/release-4.0`).
 - The review table carries rows 31 to 38 from reading release 1.0, rows 39 to
   47 from the review of the field upgrade's specification before its RTL, and
   rows 48 to 51 from the long fault cases, the flash file and the upgrade's
   reset cases. Row 52 comes from the rebuild of release 2.0, rows 53 to 63 from
   the review of the jumbo specification, rows 64 to 68 from the release 3.0
   work, and rows 69 to 71 from its failed seed sweep and the review of the
-  fixes tried for it.
+  fixes tried for it. Rows 72 to 79 come from the review of the release 4.0
+  specification before its RTL, rows 80 to 83 from the review of release 3.0,
+  and rows 84 and 85 from the review of the SRAM clock change.
 - The flow cache keeps the next send's entry with a registered victim choice;
   the header generator is timed out of context at 117.05 MHz against 100
   (`runs/ooc-03`), and 111.46 and 113.29 MHz with the upgrade (`runs/release-2.0`).
-- Out of context, every timed unit but the host link core is a third above its
-  clock (`runs/ooc-03`). The whole MAC was not timed there, and timed whole in
-  `runs/ooc-04` it misses clk_gtx in releases 2.0 and 3.0.
+- Out of context, every timed unit is a third above its clock on the RTL of
+  release 4.0, the whole MAC and the host link core included (`runs/ooc-08`).
+  Releases 2.0 and 3.0 missed on both (`runs/ooc-04`).
 - Both Murphi models run to completion (`runs/models.md`).
 - The field upgrade grows the header generator by 8.4 % and the segmenter by
   3.0 % in LUTs with no block RAM added (`runs/growth-01`), keeps the pins, I/O
@@ -216,18 +252,16 @@ commit.
   image and the upgrade, and reads it back byte for byte (`runs/release-2.0`).
 - Release 3.0 meets the jumbo frame targets of its table above in its release
   run of d0b8edc and the runs named there, except the two out-of-context
-  misses below, and `make flash` builds its flash file beside the shipping
-  image (`runs/release-3.0`).
+  misses that release 4.0 fixed, and `make flash` builds its flash file
+  beside the shipping image (`runs/release-3.0`).
+- Release 4.0 meets the targets of its table above in every step of its release run that had ended when this landed: CI, coverage, the netlist smoke test, both four-state runs, every rate, long and planted-fault case, and seed 4 of the sweep (`runs/release-4.0`).
 
 ### Open
 
-Release 3.0 is released from commit d0b8edc, with seed 2 committed because seed
-4 has only 4.2 % on clk_link_rx. The whole MAC misses its out-of-context target
-on clk_gtx, and PORT_CONTROL's transmit enable bit has no effect. The host link
-core stays short of its out-of-context target, the SRAM card I/O figures are
-still assumed, a primary image that fails to load is left until the next
-power-up, and the PAUSE margin rests on assumed cable and partner figures.
-These and the other known issues are listed below, each with its reason.
+The release run of release 4.0 (commit 6563c70) had not ended when this landed. Seeds 2, 1 and 3 were still routing, so the bitstream, the flash file with release 4.0 as the primary and the update case with its first pages are not built, and the bar of every seed 5 % above every clock is shown on seed 4 only. Release 3.0 (d0b8edc) stays the recorded primary image until that run ends. The SRAM card I/O figures are still assumed, a primary image that
+fails to load is left until the next power-up, and the PAUSE margin rests on
+assumed cable and partner figures. These and the other known issues are listed
+below, each with its reason.
 
 ## Known issues
 
@@ -247,7 +281,7 @@ These and the other known issues are listed below, each with its reason.
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
-| The planted faults take 15.5 minutes of CI's 16.4 on a fresh clone of commit 00685ba, and 17 to 24 minutes while other jobs share the machine | Nine clean-tree builds and the header generator and whole-design Verilator builds take most of the time |
+| CI took 1,957 s in the release run of release 4.0, above the 20 minutes that it aims at | The planted faults, four at a time, took 1,906 s of it, and every other chain ended within 495 s. Seven header generator rows each build that testbench again. From commit 8993811 they run eight at a time; that was not timed on a fresh clone |
 | SRAM card I/O figures are assumed, and the smallest SRAM margins are read setup 1.5 ns and write setup 1.7 ns (Timing budgets of the external interfaces, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The SRAM clock leaves on clk_sram_capture 4 ns after clk_sram, because a DQ pin's input, output and tristate registers share one clock, so the capture cannot move to clk_sram_capture. Read setup sits exactly on the 1.5 ns bar, and no tool times the skew between the two clock networks |
 | The card testbench's SRAM model has no clk_sram and checks read data only | A round trip of up to 10.9 ns or a wrong SRAM clock phase passes there. The read and write windows of the budget are checked in the SRAM unit testbench, whose planted faults include both phases (`sram_controller_tb` faults) |
 | `reserved_bits` and `vxlan_reserved` set bit 11 on TCP templates, which release 4.0 reads as UDP flows whose 54-byte header is not the UDP header length | The sends are still rejected, by the exact UDP header-length rule rather than as a reserved bit, and the model expects exactly that. Bits 12 to 15, 30 and 31 are still tested as reserved |
