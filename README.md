@@ -48,7 +48,10 @@ faults of `tests/mutants.csv` are caught. The long steps run side by side. On
 a fresh clone of commit d881025, called by `.ci/run` with an empty HOME, it
 took 911 s and ended `ci: 2348 passed, 0 failed`, and the planted faults were
 the longest chain. In the release run of release 3.0 (commit d0b8edc) it took
-948 s. It ends with a line `ci: N passed, N failed`.
+948 s, and in that of release 4.0 (commit 6563c70) 1,957 s, of which the
+planted faults, four at a time, took 1,906 s. They run eight at a time from
+commit 8993811, which was not timed on a fresh clone. It ends with a line
+`ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13
