@@ -235,9 +235,7 @@ unit-size:
 	python3 scripts/unit_size.py --build $(BUILD)/unit_size $(if $(UNIT_SIZE_AGAINST),--against $(UNIT_SIZE_AGAINST))
 
 # planted faults that the checks must catch
-# Run eight at a time, because the other CI chains end after about eight
-# minutes and the planted faults took 1,906 s of release 4.0's CI four at a time.
-MUTANT_JOBS ?= 8
+MUTANT_JOBS ?= 4
 mutants:
 	python3 scripts/mutants.py run tests/mutants.csv -j $(MUTANT_JOBS)
 

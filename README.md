@@ -49,8 +49,7 @@ a fresh clone of commit d881025, called by `.ci/run` with an empty HOME, it
 took 911 s and ended `ci: 2348 passed, 0 failed`, and the planted faults were
 the longest chain. In the release run of release 3.0 (commit d0b8edc) it took
 948 s, and in that of release 4.0 (commit 6563c70) 1,957 s, of which the
-planted faults, four at a time, took 1,906 s. They run eight at a time from
-commit 8993811, which was not timed on a fresh clone. It ends with a line
+planted faults, four at a time, took 1,906 s. It ends with a line
 `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
@@ -284,7 +283,7 @@ below, each with its reason.
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
-| CI took 1,957 s in the release run of release 4.0, above the 20 minutes that it aims at | The planted faults, four at a time, took 1,906 s of it, and every other chain ended within 495 s. Seven header generator rows each build that testbench again. From commit 8993811 they run eight at a time; that was not timed on a fresh clone |
+| CI took 1,957 s in the release run of release 4.0, above the 20 minutes that it aims at | The planted faults, four at a time, took 1,906 s of it, and every other chain ended within 495 s. Seven header generator rows each build that testbench again. Eight at a time was tried in a commit and withdrawn untimed, because a row's check then risks its 900-s time-out, which counts as a miss |
 | SRAM card I/O figures are assumed, and the smallest SRAM margins are read setup 1.5 ns and write setup 1.7 ns (Timing budgets of the external interfaces, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The SRAM clock leaves on clk_sram_capture 4 ns after clk_sram, because a DQ pin's input, output and tristate registers share one clock, so the capture cannot move to clk_sram_capture. Read setup sits exactly on the 1.5 ns bar, and no tool times the skew between the two clock networks |
 | The card testbench's SRAM model has no clk_sram and checks read data only | A round trip of up to 10.9 ns or a wrong SRAM clock phase passes there. The read and write windows of the budget are checked in the SRAM unit testbench, whose planted faults include both phases (`sram_controller_tb` faults) |
 | `reserved_bits` and `vxlan_reserved` set bit 11 on TCP templates, which release 4.0 reads as UDP flows whose 54-byte header is not the UDP header length | The sends are still rejected, by the exact UDP header-length rule rather than as a reserved bit, and the model expects exactly that. Bits 12 to 15, 30 and 31 are still tested as reserved |
