@@ -989,8 +989,14 @@ it says that the order is free, a testbench must accept either outcome.
      - The descriptor is dropped whole and counted in POSTS_DROPPED. It gets no
        status and does not change LAST_SEND_ID, even if a slot frees before its
        doorbell.
-   * - Descriptor posted to a held port, or while the link is down
+   * - Descriptor posted to a held port
      - The send is accepted and ends with an aborted status.
+   * - Posted packet or register read in the card at a link loss
+     - A packet still in the posted FIFO is lost, and the rest of a packet that
+       the card has begun to take is dropped, so a descriptor cut by the loss is
+       never completed by the words of a later packet. A register read taken
+       before the loss gets no completion. Every packet after training is
+       decoded from its own header.
    * - Completion for a send that was aborted while its port was held
      - The tag is still outstanding. The completion is written to the ring and
        its data discarded, and the tag is then free.

@@ -259,8 +259,10 @@ applies to it.
    started, or when it finds no room in the MAC receive FIFO or in the receive
    buffer. The enable bit is taken at the start of each frame.
 
-A good PAUSE frame is counted in PAUSE_RECEIVED and acted on by the
-transmitter, and it is not passed to you.
+A good PAUSE frame is counted in PAUSE_RECEIVED and is not passed to you. The
+transmitter then starts no new frame for pause_time × 512 bit times from the
+end of the PAUSE frame (IEEE 802.3, Annex 31B), except one that it had decided
+within 1,024 bit times of that end.
 
 The receive check asks its MAC to send PAUSE (quanta 0xFFFF) while fewer than
 19,456 bytes (2,432 of the 4,096 buffer words) are free, and to release it
@@ -277,9 +279,9 @@ Faults and aborts
 
 Every send that the card accepts ends with exactly one status (done, aborted or
 rejected) unless the core domain is reset, which is described under Resets. A
-descriptor posted to a port that is held, or while the link is down, is accepted
-and ends with an aborted status. A frame on the wire is not cut silently. It is
-either completed or ended with TX_ER. Slots that have already been handed to the
+descriptor posted to a port that is held is accepted and ends with an aborted
+status. A frame on the wire is not cut silently. It is either completed or
+ended with TX_ER. Slots that have already been handed to the
 MAC are always completed, and the other slots of an aborted send are discarded.
 
 Stopped PHY clock
@@ -332,6 +334,9 @@ offload card, section Link words, on a read that has been outstanding for 100 µ
 core cycles. Both link domains are then reset, and the card:
 
 * frees all tags and drops the read requests that have not left the card,
+* takes nothing more from the posted FIFO until the link is up again, drops the
+  rest of a posted packet that it has begun to take, and drops the completion
+  of every register read that has not left the card,
 * ends all started and queued sends with an aborted status, keeping the
   frames already handed to the MACs,
 * toggles its epoch at the start of the next training, so a completion for a read
@@ -345,7 +350,12 @@ that followed the send id named in your training words, or all of them when you
 name none. A send whose descriptor was still in the posted FIFO when the link
 went down is lost with the FIFO and gets no status. After training the card's
 training words name the last send that it accepted on each port, so you post
-again each later send of that port that has no status. A lost marker is seen
+again each later send of that port that has no status. Every packet that you
+post after training is decoded from its own header. A register write or
+template update posted after your last completed register read may have been
+lost, and a register write of several words may have been applied only in part,
+so you post each of them again. A register read still pending at the loss is
+not answered, and you post it again. A lost marker is seen
 within 65.5 µs and a stalled read within 117 µs, and training takes about 250
 µs, so the link is back within 1 ms (Rates, sizes and margins, section Link
 retraining).

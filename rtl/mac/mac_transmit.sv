@@ -65,12 +65,15 @@ module mac_transmit
   logic        quanta_set;
   logic        refresh_expired;
 
-  // Pause timers count in slots of 512 bit times (64 bytes)
+  // Pause timers count in slots of 512 bit times (64 bytes). The received pause counts its slots from
+  // its own reception, so that it holds the transmitter for the whole time that it asks.
   logic [5:0]  slot_count;
+  logic [5:0]  paused_slot_count;
   logic [15:0] paused_slots;
   logic [15:0] refresh_slots;
   logic        pause_advertised;
   wire         slot_tick = &slot_count;
+  wire         paused_slot_tick = &paused_slot_count;
   wire         paused = paused_slots != '0;
   logic        pause_due;
 
@@ -153,6 +156,7 @@ module mac_transmit
       sending_pause     <= 1'b0;
       pause_value       <= '0;
       slot_count        <= '0;
+      paused_slot_count <= '0;
       paused_slots      <= '0;
       refresh_slots     <= '0;
       pause_advertised  <= 1'b0;
@@ -183,9 +187,10 @@ module mac_transmit
       crc_pending <= state == DATA || state == PAD;
 
       // Run the pause timers
-      slot_count <= slot_count + 1'b1;
-      if (pause_received)              paused_slots <= pause_received_quanta;
-      else if (slot_tick && paused)    paused_slots <= paused_slots - 1'b1;
+      slot_count        <= slot_count + 1'b1;
+      paused_slot_count <= pause_received ? 6'd0 : paused_slot_count + 1'b1;
+      if (pause_received)                  paused_slots <= pause_received_quanta;
+      else if (paused_slot_tick && paused) paused_slots <= paused_slots - 1'b1;
       if (slot_tick && refresh_slots != '0) refresh_slots <= refresh_slots - 1'b1;
 
       // Count frame bytes up to the 60-byte minimum, so the end tests read one flag

@@ -144,6 +144,7 @@ module queue_manager
     .clk_core               (clk_core),
     .rst_core               (rst_core),
     .registers_ready        (registers_ready),
+    .link_up                (link_up),
     .posted_valid           (posted_valid),
     .posted_ready           (posted_ready),
     .posted_data            (posted_data),

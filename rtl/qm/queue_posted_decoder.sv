@@ -5,6 +5,7 @@ module queue_posted_decoder
   input  logic          clk_core,
   input  logic          rst_core,
   input  logic          registers_ready,
+  input  logic          link_up,
 
   // posted stream
   input  logic          posted_valid,
@@ -106,6 +107,7 @@ module queue_posted_decoder
   logic [7:0]    read_tag;
   logic [23:0]   read_address;
   logic [31:0]   read_result;
+  logic          read_dropped;
 
   assign header_type     = posted_data[63:56];
   assign header_length   = posted_data[55:48];
@@ -125,16 +127,19 @@ module queue_posted_decoder
   assign issue_offset = issue_previous + 6'd1 + {4'd0, staging_read[33:32]};
   assign issue_last   = {1'b0, issue_index} == fill_count - 7'd1;
 
-  // Accept header and payload words
+  // Accept header and payload words while the link is up. A link loss clears the posted FIFO, and the
+  // words that it still holds at the loss are lost with it.
   always_comb begin
     posted_ready = 1'b0;
-    case (state)
-      DECODE_HEADER:  posted_ready = registers_ready;
-      DECODE_WORDS:   posted_ready = (in_global || in_ports) ? phase : 1'b1;
-      DECODE_DISCARD: posted_ready = 1'b1;
-      DECODE_FILL:    posted_ready = phase;
-      default: ;
-    endcase
+    if (link_up) begin
+      case (state)
+        DECODE_HEADER:  posted_ready = registers_ready;
+        DECODE_WORDS:   posted_ready = (in_global || in_ports) ? phase : 1'b1;
+        DECODE_DISCARD: posted_ready = 1'b1;
+        DECODE_FILL:    posted_ready = phase;
+        default: ;
+      endcase
+    end
   end
 
   assign header_taken = state == DECODE_HEADER && posted_valid && posted_ready;
@@ -142,7 +147,7 @@ module queue_posted_decoder
 
   // Stage the enabled halves of a template update
   always_comb begin
-    staging_write       = state == DECODE_FILL && posted_valid && halves[phase];
+    staging_write       = state == DECODE_FILL && posted_valid && link_up && halves[phase];
     staging_write_index = fill_count[5:0];
     staging_write_entry = {fill_count == 7'd0 ? 2'd0 : 2'(fill_offset - last_offset - 6'd1), half_data};
   end
@@ -221,6 +226,7 @@ module queue_posted_decoder
       read_tag               <= '0;
       read_address           <= '0;
       read_result            <= '0;
+      read_dropped           <= 1'b0;
     end else begin
       queue_write_valid     <= 1'b0;
       register_write_valid  <= 1'b0;
@@ -238,6 +244,7 @@ module queue_posted_decoder
             first_word   <= 1'b1;
             phase        <= 1'b0;
             read_tag     <= posted_data[23:16];
+            read_dropped <= 1'b0;
             read_address <= {header_address, 2'b00};
             fill_count   <= '0;
             if (header_type == PT_POSTED_WRITE && !posted_last) begin
@@ -255,7 +262,7 @@ module queue_posted_decoder
         end
 
         DECODE_WORDS: begin
-          if (posted_valid) begin
+          if (posted_valid && link_up) begin
             if (in_global || in_ports) begin
               register_write_valid   <= halves[phase];
               register_write_address <= half_address;
@@ -279,7 +286,7 @@ module queue_posted_decoder
         DECODE_DISCARD: if (word_taken && posted_last) state <= DECODE_HEADER;
 
         DECODE_FILL: begin
-          if (posted_valid) phase <= !phase;
+          if (posted_valid && link_up) phase <= !phase;
           if (staging_write) begin
             fill_count  <= fill_count + 7'd1;
             last_offset <= fill_offset;
@@ -335,7 +342,9 @@ module queue_posted_decoder
         end
 
         DECODE_COMPLETE: begin
-          if (completion_space) begin
+          if (read_dropped || !link_up) begin
+            state <= DECODE_HEADER;
+          end else if (completion_space) begin
             completion_push <= 1'b1;
             completion_tag  <= read_tag;
             completion_data <= read_result;
@@ -353,6 +362,15 @@ module queue_posted_decoder
         state          <= DECODE_BURST;
       end
       if (sram_reset_pulse && (state == DECODE_SRAM_READ || state == DECODE_SRAM_WAIT)) state <= DECODE_SRAM_READ;
+
+      // A link loss cuts the packet being taken, whose rest the posted FIFO has lost or will lose, and drops
+      // the completion of a register read taken before it, which the host no longer waits for. A read
+      // still runs to its end, so that a late register or SRAM answer never meets a later read.
+      if (!link_up) begin
+        if (state == DECODE_WORDS || state == DECODE_FILL || state == DECODE_DISCARD) state <= DECODE_HEADER;
+        if (state == DECODE_READ || state == DECODE_READ_WAIT || state == DECODE_SRAM_READ
+            || state == DECODE_SRAM_WAIT || state == DECODE_COMPLETE) read_dropped <= 1'b1;
+      end
     end
   end
 
