@@ -17,9 +17,16 @@ to 60. With the 54-byte IPv4 header and an MSS of 1,460, a full segment takes
 bytes)`` frames a second.
 
 A port is at line rate when every frame that is ready follows the one before it
-after exactly 12 gap bytes (96 bit times). The long simulation runs judge this at
-the RGMII transmit pins, counting TXC byte times, over a window that opens after
-a warm-up:
+after exactly 12 gap bytes (96 bit times). The simulation runs judge this at the
+RGMII transmit pins, counting TXC byte times, over a window that opens after a
+warm-up. The warm-up starts when the sends start on all four ports together,
+from empty buffers, once the link is up and every port has been released. It is
+200 µs in the rate case (``tb-rate`` and ``tb-rate-small``), whose sends are
+sixteen 256-byte fragments at odd alignment and sixteen or one 64-byte
+fragments, and 300 µs in the long rate cases (``tb-long`` and the other long
+targets) for their own sends, except ``long_udp_smallest_mss``, which opens the
+window of each step 10 µs after every port has sent its first full datagram of
+the step. No warm-up is given for other sends. In the window:
 
 * Every gap after a frame at whose end the port's transmit FIFO already held a
   whole further frame must be exactly 12 byte times, from the fall of TX_EN
@@ -429,8 +436,27 @@ at most 129 beats wait in it. Four ports that commit 9,018-byte frames together
 send their packets in turn, so each frame's last packet reaches you after about
 four frames' worth of packets, 4 × 1,138 words or 67 µs.
 
-The bound holds while you return receive credits as packets arrive. Credits held
-back add their own wait, which the bound does not cover.
+The bound assumes that the card never waits for receive credits. That holds when
+you return the credits of each packet as it arrives and your training words give
+a receive buffer of at least 985 words. The arbiter takes the credits of a
+packet, one for each word that it writes, when it begins to write the packet
+into the card-to-host FIFO at one word a core cycle (75 M words a second). A
+full packet takes 256 credits. Once it is whole, its trailer leaves the card
+within 3.3 µs (257 words at 78.125 M words/s and a few cycles for the FIFO's
+pointer crossing). Its credits reach the arbiter again at most 3 µs after its
+trailer has left the card (assumed, a host figure). That covers your
+deserializer, the wait for your next idle word or trailer, which carries the
+credit update, and the card's link receiver and its crossing into the core
+domain. When the arbiter begins a packet, the oldest packet that still holds
+credits therefore ended its write less than 3.3 + 3 = 6.3 µs earlier. That
+packet holds at most 256 credits, and the packets written after it, statuses
+included, at most 75 M words/s × 6.3 µs = 473. With the 256 credits of the
+packet being begun, the buffer needs 256 + 473 + 256 = 985 words.
+
+With a smaller buffer the arbiter can wait for credits, which ``L(F)`` does not
+count. With the 257 words that the interface allows at least, every packet
+waits up to 6.3 µs for the credits of the packet before it. Credits that you
+hold back add their own wait, which the bound does not cover either.
 
 The long simulation runs judge delivery by this bound over a window at the
 receive pins:

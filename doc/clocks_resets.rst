@@ -167,6 +167,11 @@ is released 1 ms after its RXC starts. What a reset of one domain alone does to
 the card and to the host is given in Specification of the segmentation offload
 card, section Resets.
 
+For simulation only, the top-level parameter ``SHORT_TIMERS=1`` shortens the
+power-on, PHY hold, clock-monitor and training timers (the training timeout and
+the dwell on each delay tap). Their figures are then free, and only their order
+holds. The 100 µs read timeout keeps its length in every build.
+
 Clock crossings
 ---------------
 

@@ -36,11 +36,12 @@ pattern in every block, bit 0 of the pattern in the first bit time of the block.
 The pattern is ``ALIGN_PATTERN = 0x3A5C96E1`` while the sender's own receiver is
 not yet aligned, and its inverse (``0xC5A3691E``) once it is. The 32 rotations of
 the pattern and of its inverse are all distinct, so a receiver finds its bit slip
-(0 to 3), its cycle within the block (0 to 7) and the skew between lanes (within
-±2 cycles) from the pattern alone. The receiver sweeps each lane's DELAYF taps,
-finds the window of taps over which the lane samples the same nibbles block after
-block, sets the centre of that window, then slips the lane and delays it to the
-latest lane.
+(0 to 3), its cycle within the block (0 to 7) and the skew between lanes from
+the pattern alone. The lanes may arrive up to four cycles (16 bit times) apart,
+earliest to latest. The receiver sweeps each lane's DELAYF taps, finds the
+window of taps over which the lane samples the same nibbles block after block,
+sets the centre of that window, then slips the lane and delays it to the latest
+lane.
 
 A side moves to the word phase when its own receiver is aligned and it has seen
 either the inverse pattern or a valid training word from its peer, and it has
@@ -130,7 +131,8 @@ significant bit first.
 A marker replaces word 0 of every 1,024th block, counting from block 0. It is
 inserted below the packet layer and may fall inside a packet, so the receiver
 removes it before framing. Its count starts at 0 after each training and is
-incremented by one for every marker. A marker word in any other position, a
+incremented by one for every marker. The first marker replaces word 0 of block
+1,024 and carries count 0. A marker word in any other position, a
 missing marker, a wrong count, a bad CRC-8 on any control word, a bad packet
 CRC-32, an unknown type or a training word after the link is up takes the link
 down, and both sides start training again.
@@ -232,8 +234,9 @@ up to the next one with index 0.
 
 In a posted write, the two half-enable bits of the first and the last payload word
 say which 32-bit halves are written (bit 16 or 18 for bits 31:0, bit 17 or 19 for
-bits 63:32). When the packet has one payload word both pairs apply. Every other
-word writes both halves. A posted write with no payload is legal and does nothing.
+bits 63:32). When the packet has one payload word, both pairs apply, and a half
+is written only when both pairs enable it. Every other word writes both halves.
+A posted write with no payload is legal and does nothing.
 
 A read completion carries the bytes of one read. Its first byte is at byte lane
 ``address[2:0]`` of payload word 0, and it has
@@ -493,6 +496,12 @@ writes these fields of a TCP flow for each segment and copies every other byte.
      - Checksum
      - Over the pseudo-header, the TCP header and the payload
 
+The TCP header length is four times the data offset in the template's TCP
+header (the upper four bits of its byte 12). You keep the header length of the
+control word equal to the TCP header's offset plus that length. The card does
+not check this, and a template that breaks it sends malformed frames, because
+the IP length and the TCP checksum follow the data offset.
+
 For an encapsulated flow these are the fields of the inner headers, and the
 outer fields are given in section Encapsulation.
 
@@ -738,8 +747,9 @@ Registers
 
 The register space has a 24-bit byte address. Registers are 32 bits wide at
 addresses that are multiples of 4. A read of an unmapped address returns
-``0xFFFFFFFF``, and a write to it is ignored. Ranges marked reserved behave as
-unmapped. The upgrade image adds no register. Release 3.0 adds RX_OVERSIZE at
+``0xFFFFFFFF``, and a write to it is ignored. The queue window is write only,
+and a read of it returns ``0xFFFFFFFF`` as well. Ranges marked reserved behave
+as unmapped. The upgrade image adds no register. Release 3.0 adds RX_OVERSIZE at
 port offset ``0x40``, in a range that earlier images reserve, and every other
 register has the same address and meaning in every image. Bits that a
 register does not name read as zero, and a write to a read-only register is
@@ -1065,23 +1075,28 @@ was not made.
      - Set when
    * - 0
      - 26
-     - The IPv4 header checksum is correct
+     - The IPv4 header checksum is correct, and the whole IP packet lies in the
+       frame
    * - 1
      - 27
      - The TCP or UDP checksum is correct, or the frame is UDP over IPv4 with a
        checksum field of zero
    * - 2
      - 28
-     - The frame carries IPv4
+     - The EtherType, behind the VLAN tag if there is one, is ``0x0800`` and
+       the IP version is 4
    * - 3
      - 29
-     - The frame carries IPv6
+     - The EtherType, behind the VLAN tag if there is one, is ``0x86DD`` and
+       the IP version is 6
    * - 4
      - 30
-     - The IP packet carries TCP (not for a fragment)
+     - The IP packet carries TCP and lies whole in the frame (not for a
+       fragment)
    * - 5
      - 31
-     - The IP packet carries UDP (not for a fragment)
+     - The IP packet carries UDP and lies whole in the frame (not for a
+       fragment)
    * - 6
      - 32
      - The frame has a VLAN tag
@@ -1092,5 +1107,7 @@ was not made.
 The IPv4 header may carry options. An IPv6 packet whose next header is not TCP or
 UDP has bits 4 and 5 clear. A fragment (IPv4 more-fragments bit set or a non-zero
 offset) has bits 1, 4 and 5 clear. The TCP and UDP checksums cover the IP
-payload as the IP header gives its length, never the Ethernet padding, and a
-frame shorter than that length has bit 1 clear.
+payload as the IP header gives its length, never the Ethernet padding. A frame
+that ends before that length has bits 0, 1, 4 and 5 clear (``0x04`` for IPv4
+TCP and ``0x08`` for IPv6 UDP without a VLAN tag), and it is still delivered
+whole.

@@ -239,17 +239,20 @@ card, section Ordering and collisions.
 Receive path
 ------------
 
-Each MAC receiver checks the preamble and the FCS in its own rx domain and passes
-the frame without FCS into its receive FIFO. The receive check parses Ethernet,
-one VLAN tag, IPv4 and IPv6, checks the IPv4 header checksum and the TCP or UDP
-checksum, and stores the frame in the port's 32 KB buffer. The frame then goes
+Each MAC receiver takes a frame at its SFD (``0xD5``), after any number of
+preamble bytes (``0x55``) or none, and ignores RX_ER on those bytes. It checks
+the FCS in its own rx domain and passes the frame without FCS into its receive
+FIFO. The receive check parses Ethernet, one VLAN tag, IPv4 and IPv6, checks the
+IPv4 header checksum and the TCP or UDP checksum, and stores the frame in the
+port's 32 KB buffer. The frame then goes
 to you as one received-frame packet, or as several for a frame longer than 2,040
 bytes, with its port, length and check result (Interface of the segmentation
 offload card, sections Packets and Received-frame check result). A frame is
 passed on only after all of it has been checked.
 
-A dropped frame is counted once, in the first counter of this list that
-applies to it.
+A burst that ends before an SFD, or that has a byte other than ``0x55`` before
+its SFD, is not a frame and is dropped without being counted. A dropped frame
+is counted once, in the first counter of this list that applies to it.
 
 #. RX_OVERSIZE, when the frame is longer than 9,022 bytes with its FCS. The MAC
    stores none of it past byte 9,018.
@@ -517,8 +520,9 @@ cannot write the fallback region or change the flash's protection. The card hold
 a program or erase command and its three address bytes until the last of them
 has been written, and pulls chip select low only when the address is allowed.
 The flash therefore sees no byte of a refused transaction. The refused bit is
-set by the byte that is refused and stays set, also after you deselect, until
-you select the flash again.
+set by the byte that is refused, which is the command byte of a command that is
+not passed and the last address byte of a program or erase below 0x400000. It
+stays set, also after you deselect, until you select the flash again.
 
 .. list-table:: FLASH_CONTROL (``0x030``)
    :header-rows: 1

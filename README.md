@@ -279,7 +279,7 @@ below, each with its reason.
 | The MAC receiver's data-word write enable and push flags still reach six LUT levels in the whole-device netlist, and the receive FIFO's write-side space compare reaches seven to nine | Yosys maps the shorter paths up to the design's deepest path, so the receiver alone maps to three levels and to six in the device after the changes of commit 92f7349 (seven to eight before). Registering the push condition a byte ahead could bring them to four. Not tried |
 | The card-to-host FIFO's four block RAMs take four of the ten free EBR sites of the port 3 region | They are held there because placed freely they pulled the link transmitter's beat stage away from its CRC terms (Floorplan, section Other paths). The write side, in the core domain, crosses from the centre |
 | The MAC testbench's short-gap phases do not send no-room or owed last words, RX_ER or frames with no idle cycle between them | The closing cycle also gates the owed-word count, so a fault there is seen only by the 12-byte-gap phases |
-| A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at four times the line rate except in a core reset. Frames of four bytes or fewer leave no word and are not counted |
+| A bad or oversize frame that finds the MAC receive FIFO full before its first word is lost uncounted, and a good one is counted in RX_DROPPED only up to 255 such frames in a row | The FIFO fills only while the receive check does not read it, which it does at 2.4 times the line rate (32 bits a core cycle at 75 MHz) except for a few cycles at the end of each frame and in a core reset. Frames of four bytes or fewer leave no word and are not counted |
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
@@ -288,6 +288,7 @@ below, each with its reason.
 | The card testbench's SRAM model has no clk_sram and checks read data only | A round trip of up to 10.9 ns or a wrong SRAM clock phase passes there. The read and write windows of the budget are checked in the SRAM unit testbench, whose planted faults include both phases (`sram_controller_tb` faults) |
 | `reserved_bits` and `vxlan_reserved` set bit 11 on TCP templates, which release 4.0 reads as UDP flows whose 54-byte header is not the UDP header length | The sends are still rejected, by the exact UDP header-length rule rather than as a reserved bit, and the model expects exactly that. Bits 12 to 15, 30 and 31 are still tested as reserved |
 | The reference model refuses templates whose IPv4 IHL is below 5 or whose TCP header runs past the header length, and the RTL accepts them | Release 3.0's TCP rule is kept (an IPv6 TCP template of 54 to 73 bytes sends broken frames), and a tagged UDP header of 42 bytes with IHL 4 passes the exact UDP rule. No case uses such a template |
+| For a received frame that ends before its IP length, the reference model gives check result 0x00 where the card gives 0x04 (IPv4) or 0x08 (IPv6), and the model sets bit 2 only for an IHL of 5 or more and a total length that lies in the frame | The interface document gives the card's result (bits 2 and 3 from the EtherType and IP version alone). The model's own test expects 0x00, and no top-level case sends such a frame, so no check compares the two |
 | UDP sends of 64-byte fragments are not a target and were not measured | The customer's 70 % requirement names TCP sends. The per-send bound for one 64-byte fragment behind a 42-byte UDP header is 111 core cycles (Rates, sizes and margins, section UDP sends) |
 | The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
 | With transmit enable clear, no case checks that the statuses of a send larger than the transmit FIFO wait for the bit (review row 74) | `txen_stop` holds 64 KB sends while the bit is clear but judges only the frames, statuses and counters after it is set again |
