@@ -464,12 +464,13 @@ module fetch_port
         intake_abort <= 1'b1;
 
       // check the fragment sum and queue the send information
+      // A link loss in this cycle aborts the send, which ISSUE would no longer see.
       if (state == CHECK) begin
         info_write     <= info_write + 5'd1;
         entry_issuing  <= '0;
         fragment_index <= '0;
         split_state    <= SPLIT_LOAD;
-        state          <= send_accepted ? ISSUE : FINISH;
+        state          <= send_accepted && !link_down_pulse ? ISSUE : FINISH;
         finish_rejected <= !send_accepted && !intake_abort;
       end
 
