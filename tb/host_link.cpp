@@ -20,6 +20,7 @@ constexpr uint8_t kReadRequests = 0x91;
 constexpr uint8_t kReceivedFrame = 0x92;
 constexpr uint8_t kSendStatus = 0x93;
 constexpr uint8_t kRegisterCompletion = 0x94;
+constexpr uint8_t kUnknownType = 0x77;
 
 uint64_t field(uint64_t word, unsigned high, unsigned low) {
   return (word >> low) & ((uint64_t(1) << (high - low + 1)) - 1);
@@ -210,7 +211,30 @@ uint64_t HostLink::next_link_word() {
         packet_sent_(now_ + 10.0 + 8.0 * cycles);
         packet_sent_ = nullptr;
       }
+
+      // count down to the unknown control word, a word taking 12.8 ns at the pins
+      if (!packet_is_completion_ && unknown_packets_ > 0 && --unknown_packets_ == 0) {
+        unknown_idle_left_ = int(unknown_idle_words_);
+        unknown_after_ = now_ + 10.0 + 12.8 * (block_word_ + 1);
+      }
     }
+    return word;
+  }
+
+  // send the unknown control word after its idle words
+  if (unknown_idle_left_ > 0) {
+    --unknown_idle_left_;
+    return idle_word();
+  }
+  if (unknown_idle_left_ == 0) {
+    unknown_idle_left_ = -1;
+    unknown_packets_ = -1;
+    uint64_t word = with_crc8(uint64_t(kUnknownType) << 56);
+    char text[160];
+    std::snprintf(text, sizeof text, "control word %s of an unknown type starts at the pins %.1f ns after the last posted packet, %zu posts dropped",
+                  hex(word).c_str(), now_ + 10.0 + 12.8 * block_word_ - unknown_after_, posted_queue_.size());
+    note(text);
+    posted_queue_.clear();
     return word;
   }
   if (start_packet()) return next_link_word();

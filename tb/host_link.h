@@ -81,6 +81,10 @@ class HostLink {
   void register_write(uint32_t address, uint32_t value, std::function<void(double)> sent = nullptr);
   void register_read(uint32_t address, std::function<void(uint32_t)> done);
 
+  // tag of the next register read, which a case can set to reuse a tag
+  unsigned next_register_tag() const { return next_register_tag_ & 0xFF; }
+  void reuse_register_tag(unsigned tag) { next_register_tag_ = tag & 0xFF; }
+
   // card's training content
   bool card_last_send_valid(unsigned port) const { return card_last_valid_[port]; }
   uint16_t card_last_send_id(unsigned port) const { return card_last_id_[port]; }
@@ -99,6 +103,15 @@ class HostLink {
   void hold_completions(double until) { completion_hold_until_ = until; }
   void corrupt_next_status(unsigned bit) { corrupt_status_bit_ = int(bit % 64); }
   void corrupt_next_credit_idle(unsigned bit) { corrupt_idle_bit_ = int(bit % 64); }
+
+  // Send a control word of an unknown type once `packets` more posted packets have ended and
+  // `idle_words` idle words have followed them. Posts not yet begun are then dropped, so that none
+  // of them reaches the card after training unless the case posts it again.
+  void send_unknown_word(unsigned packets, unsigned idle_words) {
+    unknown_packets_ = int(packets);
+    unknown_idle_words_ = idle_words;
+    unknown_idle_left_ = packets == 0 ? int(idle_words) : -1;
+  }
   void keep_completion_over_training(unsigned port, double latest_delay) {
     keep_port_ = int(port);
     keep_latest_delay_ = latest_delay;
@@ -268,6 +281,10 @@ class HostLink {
   double completion_hold_until_ = 0.0;
   int corrupt_status_bit_ = -1;
   int corrupt_idle_bit_ = -1;
+  int unknown_packets_ = -1;
+  unsigned unknown_idle_words_ = 0;
+  int unknown_idle_left_ = -1;
+  double unknown_after_ = 0.0;
   std::vector<uint32_t> corrupted_statuses_;
   bool status_packet_corrupted_ = false;
   unsigned last_status_bit_ = 0;

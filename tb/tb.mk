@@ -94,7 +94,7 @@ endef
 # Run every CI case
 TB_ALL_CASES := short flash flash_update reset_core reset_sram reset_gtx reset_rx reset_link_rx reset_link_tx reset_link_clock \
                 status_error credit_error late_completion host_stall phy_stop drift template_rewrite queue_full \
-                receive pause training_loss receive_load hold_drop reserved_bits pause_timing
+                receive pause training_loss receive_load hold_drop reserved_bits pause_timing link_loss_posted
 tb-all: tb-build
 	@$(call tb_run_cases,$(TB_ALL_CASES),$(TB_BUILD)/short,$(TB_JOBS),,0)
 

@@ -76,6 +76,7 @@ Every case but `flash` checks each frame, status and received frame against the 
 | `pause` | Host receive credits withheld while every port receives at line rate, port 3's partner ignoring PAUSE | PAUSE sent and released on every port, port 3's drops counted |
 | `reserved_bits` | VERSION read first, then on every port nine plain sends, each followed by a send on a template that sets control bit 10 (IPv4 and IPv6 inner flows with complete outer headers), one of bits 11 to 15, bit 30 or bit 31, and a 16-fragment send on a reserved-bit flow | In the shipping image every send on those flows rejected with zero segments and no frame on the wire, the plain sends bit-exact, the templates read back as written, the port counters including BYTES_SENT. In the upgrade the bit-10 flows are sent encapsulated |
 | `pause_timing` | PAUSE frames from the partner into port 1, then port 2, timed from the last FCS byte at the receive pins. Three times a port a PAUSE of 3 to 40 quanta, on an idle port or during the last send frame, with two 1,460-byte sends posted as it ends. Then a PAUSE of 0xFFFF quanta holds four sends until their statuses show them in the MAC, and PAUSE frames of 1 to 8 quanta release them one at a time, the next one held again by 0xFFFF quanta during each frame, their ends moved by idle byte times | No send frame starts from 1,024 ns after a PAUSE until pause_time × 512 ns after its end. The first waiting frame starts within 500 ns of that, or of its send's status when it reached the MAC later. Every frame and status, PAUSE_RECEIVED and the port counters |
+| `link_loss_posted` | Six rounds on port 0, each of three six-word descriptors posted back to back and a control word of an unknown type 0 to 38.4 ns after descriptor 3 (or 2), so that the loss cuts a descriptor in the posted decoder. One round puts a SCRATCH read between descriptors 2 and 3. After each training SCRATCH is written and read, and the sends that the training words do not name are posted again | The training words name a prefix of the round's sends and LAST_SEND_ID agrees, each send accepted before the loss ends aborted, no send that the card did not accept has a status before it is posted again, every send posted again is done and bit-exact, every SCRATCH read after training returns the new value (the tag of the read before the loss reused), that read is never answered after training, the counters, LINK_TRAININGS 7 and LINK_FAULTS 6 |
 | `hold_drop` | Port 2 waits on the completions of a 6,000-byte send while the template of the send behind it (flow 300) is fetched early, then RXC 2 stops, so both sends are dropped by the port flush. Twenty sends on other flows follow, at most four open, then one on flow 300. The same again on port 1 with a host lane fault in place of the PHY stop | No 40 µs without a send done, flow 300's template filled again for its last send (SRAM reads of its control word), every frame and status, counters |
 | `flash` | A read of every global register and of the port registers that traffic does not change, writes to the writable ones and to read-only and unmapped addresses, an MDIO read that no PHY answers, then through FLASH_CONTROL and FLASH_DATA: the flash identification with a byte written while one shifts, a 4 KB erase at 0x400000 with register accesses while it runs, the first and last page of that sector programmed and read back with the heads of two erased pages, program and erase commands below 0x400000 and commands outside the table, then a wrong reboot key and the key written twice | Each register as the interface specification gives it, the identification `EF 40 18`, the status with write in progress during the erase and the erase ended by the flash model, every byte read back, each refused transaction reported in FLASH_CONTROL with no erase or program below 0x400000 and the shipping image unchanged, one PROGRAMN pulse of 128 core cycles measured at the pin |
 
