@@ -1091,12 +1091,12 @@ was not made.
        the IP version is 6
    * - 4
      - 30
-     - The IP packet carries TCP and lies whole in the frame (not for a
-       fragment)
+     - The IP packet carries TCP with at least 20 bytes of IP payload and lies
+       whole in the frame (not for a fragment)
    * - 5
      - 31
-     - The IP packet carries UDP and lies whole in the frame (not for a
-       fragment)
+     - The IP packet carries UDP with at least 8 bytes of IP payload and lies
+       whole in the frame (not for a fragment)
    * - 6
      - 32
      - The frame has a VLAN tag
