@@ -184,8 +184,8 @@ the routed design must meet. Latency is counted in destination cycles.
 The timing summary of every place-and-route run (``scripts/report_timing.py``)
 lists the worst routed delay between each pair of clocks and fails a run whose
 crossing delay reaches the period of the faster clock. In the seed sweep of
-commit 4e2fd75 the largest was 6.3 ns, from the core to the gtx domain,
-against 8 ns. That check bounds the whole path; the skew between the bits of
+release 4.0 (commit 1aedac1) the largest was 7.37 ns, from the core to the
+clk_rx[1] domain on seed 4, against 8 ns, and 6.20 ns on the committed seed 2. That check bounds the whole path; the skew between the bits of
 one pointer is smaller and is not reported separately.
 
 The structure of every crossing is checked on the synthesized netlist by

@@ -38,7 +38,7 @@ the tools, is
 It lints the RTL and checks the interface document's register tables against
 it, checks that pins, I/O settings, banks, clocks, floorplan, registers and the
 template control word are those of releases 1.1, 2.0 and 3.0, runs the
-reference-model tests and the ten unit testbenches, runs the 24 pin-level
+reference-model tests and the ten unit testbenches, runs the 26 pin-level
 top-level cases, the 12 cases of the field upgrade, the 8 jumbo frame cases, the
 6 UDP cases and the 3 transmit-enable cases against the reference model,
 synthesizes the
@@ -48,8 +48,8 @@ faults of `tests/mutants.csv` are caught. The long steps run side by side. On
 a fresh clone of commit d881025, called by `.ci/run` with an empty HOME, it
 took 911 s and ended `ci: 2348 passed, 0 failed`, and the planted faults were
 the longest chain. In the release run of release 3.0 (commit d0b8edc) it took
-948 s, and in that of release 4.0 (commit 6563c70) 1,957 s, of which the
-planted faults, four at a time, took 1,906 s. It ends with a line
+948 s, and in that of release 4.0 (commit 1aedac1) 1,248 s, with the planted
+faults, four at a time, the longest chain. It ends with a line
 `ci: N passed, N failed`.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with
@@ -94,7 +94,7 @@ bitstream and flash file (`runs/release-2.0`). Main holds the RTL of release
 
 | Release | Commit | Image | Bitstream (committed seed, compressed) | Record |
 |---|---|---|---|---|
-| 4.0 | 6563c70 | UDP segmentation and transmit enable, VERSION 0x0004_0001 | not built yet: seeds 2, 1 and 3 of the release run were still routing when this landed | `runs/release-4.0` |
+| 4.0 | 1aedac1 | UDP segmentation and transmit enable, VERSION 0x0004_0001 | seed 2, 1,383,365 bytes, SHA-256 99749bd5…373a | `runs/release-4.0` |
 | 3.0 | d0b8edc | Jumbo frames, VERSION 0x0003_0001 | seed 2, 1,380,911 bytes, SHA-256 5ebe6dec…490c | `runs/release-3.0` |
 | 1.1 | ed22700 | Shipping image, VERSION 0x0001_0001 | 1,117,259 bytes, SHA-256 842d23d7…8e00 | `runs/release-1.1` |
 | 2.0 | 423804e | Field upgrade (VXLAN), VERSION 0x0002_0001 | seed 4, 1,128,216 bytes, SHA-256 8e96ef6e…67e9 | `runs/release-2.0` |
@@ -111,12 +111,15 @@ release 3.0 kept: UDP sends cut into datagrams on every port, transmit enable
 in effect, the SRAM read window centred, and the timing fixes of the release
 3.0 review. A trial sweep before its last fixes missed clk_link_tx and clk_rx
 on seed 1 (`runs/pnr-10`); commits 92f7349 and 1acf44f fix the two causes.
-Its release run of commit 6563c70 (`runs/release-4.0`) passed CI, coverage,
-the netlist smoke test, both four-state runs and every rate, long and
-planted-fault case, and seed 4 met every clock with 5.6 % margin, but seeds 2,
-1 and 3 were still routing when this landed, so its bitstream and flash file
-are not recorded. The table of release 4.0 below gives the figures of that run
-and of the runs that each row names.
+Its first release run, of commit 6563c70, did not end before the build machine
+was replaced (`runs/release-4.0/run-6563c70`). The release commit 1aedac1 adds
+three mends: the posted decoder drops a packet that a link loss cuts and the
+completion of a register read taken before the loss, a received PAUSE holds
+the transmitter for its whole pause_time × 512 bit times from its own
+reception, and fetch aborts a send whose check cycle meets the link loss. Its
+release run passed every step (`runs/release-4.0`), and every seed meets every
+clock by at least 9.2 %. The table of release 4.0 below gives the figures of
+that run and of the runs that each row names.
 
 Release 3.0 is the jumbo frame image, VERSION 0x0003_0001, with everything of
 release 2.0 kept. Its first release runs failed their seed sweeps: at 00685ba
@@ -135,21 +138,21 @@ the runs that each row names otherwise.
 | Received frames checked and delivered | line rate | 100.00 % delivered on every port; with host credits withheld no frame dropped behind a partner that honors PAUSE | as release 1.1 (receive path unchanged) | every frame of each window delivered within its latency bound, exactly 100.0000 % of line rate, jumbo frames included | every frame of each window delivered within its latency bound, under UDP sends as well (`tb-long-udp`) |
 | Host link retrains after a loss of alignment | within 1 ms | link up 232.4 µs after a host-to-card lane fault (both seeds) and 234.2 µs after a card-to-host one; sends back at line rate | as release 1.1; encapsulated sends open over a lane fault end with one status each (`vxlan_faults`) | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate | link up 232.2 to 233.6 µs after a lane fault; sends back at line rate |
 | A stopped PHY clock aborts that port cleanly | other ports keep running | 16 of 16 open sends aborted 4.4 to 37.8 µs after the stop; other ports at 100.0000 % and delivering every received frame | as release 1.1; encapsulated sends open over a PHY stop abort cleanly (`vxlan_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; a PHY stop with jumbo frames in flight both ways in CI (`jumbo_faults`) | 16 of 16 open sends aborted 18.6 to 37.7 µs after the stop; other ports at 100.0000 %; a flush while transmit is disabled aborts cleanly (`txen_flush`) |
-| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) | 81.91 MHz on the committed seed 2 (79.45 to 86.51 on the others) | 79.23 MHz on seed 4; seeds 2, 1 and 3 still routing |
-| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) | 146.37 MHz (126.52 to 128.55) | 117.11 MHz on seed 4 |
-| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz | clk_gtx 136.61 MHz (133.03 to 147.25); clk_rx 139.84 to 164.47 MHz | clk_gtx 148.32 MHz and clk_rx 144.36 to 193.20 MHz on seed 4 |
-| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) | 137.02 and 142.78 MHz (130.31 to 139.80 and 143.10 to 149.12) | 175.78 and 159.08 MHz on seed 4 |
-| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % | every seed meets every clock with no hold violation; seed 2 with 9.2 % margin, seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 % | seed 4 meets every clock with no hold violation and 5.6 % margin; seeds 2, 1 and 3 still routing |
-| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed | 1,069 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | 1,073 receiving registers accepted, none unlisted; every routed crossing within its bound on seed 4 |
+| clk_core | 75 MHz | 88.77 MHz on the committed seed 4 (86.30 to 88.90 on the others) | 86.20 MHz on the committed seed 4 (85.40 to 87.87 on the others) | 81.91 MHz on the committed seed 2 (79.45 to 86.51 on the others) | 85.48 MHz on the committed seed 2 (81.93 to 85.12 on the others) |
+| clk_sram | 100 MHz | 127.53 MHz (122.58 to 131.89) | 150.97 MHz (118.57 to 128.98) | 146.37 MHz (126.52 to 128.55) | 118.96 MHz (117.58 to 120.60) |
+| clk_gtx, clk_rx[0] to clk_rx[3] | 125 MHz | clk_gtx 146.56 MHz (148.24 to 155.11); clk_rx 144.26 to 171.73 MHz | clk_gtx 141.60 MHz (134.90 to 143.64); clk_rx 133.12 to 155.45 MHz | clk_gtx 136.61 MHz (133.03 to 147.25); clk_rx 139.84 to 164.47 MHz | clk_gtx 149.03 MHz (140.59 to 149.39); clk_rx 146.22 to 190.66 MHz |
+| clk_link_rx, clk_link_tx | 125 MHz | 140.88 and 152.67 MHz (136.65 to 152.21 and 141.52 to 150.69) | 141.82 and 146.22 MHz (139.86 to 145.33 and 141.04 to 150.44) | 137.02 and 142.78 MHz (130.31 to 139.80 and 143.10 to 149.12) | 165.81 and 143.80 MHz (155.59 to 159.72 and 142.01 to 149.10) |
+| Every clock with hold, committed seed with 5 % margin and two of three others | | every seed meets every clock with no hold violation; seed 4 with 12.7 % margin, seeds 1, 2 and 3 with 18.0, 9.3 and 10.9 % | every seed meets every clock with no hold violation; seed 4 with 10.6 % margin, seeds 1, 2 and 3 with 6.5, 7.5 and 7.9 % | every seed meets every clock with no hold violation; seed 2 with 9.2 % margin, seeds 4, 1 and 3 with 4.2, 5.9 and 9.9 % | every seed meets every clock with no hold violation; seed 2 with 14.0 % margin, seeds 4, 1 and 3 with 9.2, 13.5 and 12.5 % |
+| Every clock crossing listed, synchronized and bounded | | 1,029 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | the same, every routed crossing within its bound on every seed | 1,069 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed | 1,073 receiving registers accepted, none unlisted; every routed crossing within its bound on every seed, the largest 7.37 ns against 8 ns |
 | Pins, I/O standards and banks | | 833 pin checks against the Trellis database, 64 of 64 SRAM pins registered in their I/O cells | the same, and `make check-fixed` finds pins, I/O settings, banks, clocks, floorplan and registers unchanged from release 1.1 (532 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1 and 2.0 (1,200 checks) | the same, and `make check-fixed` finds them unchanged from releases 1.1, 2.0 and 3.0 but the SRAM clock cell's phase, which it names (1,948 checks) |
-| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % | 94.5 % | 95.3 % |
+| Line coverage of the RTL by the testbench | at least 90 % | 95.4 % | 95.4 % | 94.5 % | 95.4 % |
 | Smoke test on the synthesized netlist | passes | 51 passed | 51 passed | 51 passed | 51 passed |
 | Four-state runs, no unknown control output after reset | passes | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known | netlist and RTL each 19 passed, all 108 pins known |
 | Planted faults caught by CI, one in constraints | at least three | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 20 of 20 runnable rows of 23 caught, 3 equivalent and listed | 26 of 26 runnable rows of 30 caught, 4 equivalent and listed | 34 of 34 runnable rows of 38 caught, 4 equivalent and listed |
-| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 | 43,452 TRELLIS_COMB and 178 DP16KD on seed 2 | 43,594 TRELLIS_COMB, 26,480 TRELLIS_FF and 178 DP16KD on seed 4 |
+| Size, LUTs and block RAMs (estimates) | about 54,100 LUTs, 122 EBRs | 40,105 TRELLIS_COMB and 90 DP16KD on seed 4 | 41,119 TRELLIS_COMB and 90 DP16KD on seed 4 | 43,452 TRELLIS_COMB and 178 DP16KD on seed 2 | 43,663 TRELLIS_COMB, 26,505 TRELLIS_FF and 178 DP16KD on seed 2 |
 | Growth of the header generators and segmenters | at most 10 % in LUTs, no block RAM added | | header generator +8.4 %, segmenter +3.0 % in TRELLIS_COMB, block RAMs unchanged (`runs/growth-01`) | not a target of this release | not a target; header generator +4.1 %, segmenter −0.1 % against release 3.0 (`runs/ooc-08`) |
 | Same pins, clocks and floorplan | | | `make check-fixed` against ed22700, in CI | `make check-fixed` against ed22700 and 423804e, in CI | `make check-fixed` against ed22700, 423804e and d0b8edc, in CI; the card-to-host FIFO's block RAMs held in the port 3 region |
-| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | 6,534,889 bytes, SHA-256 be702fb7…45f1, release 3.0 as the primary, 20 checks passed; update case 23 passed | not built yet (needs seed 2's bitstream) |
+| Flash file: shipping image as fallback, upgrade as primary | | | 6,330,905 bytes, SHA-256 25a27ee9…4162: the shipping image at 0x000100 with boot address 0x400000, the upgrade at 0x400100, each equal byte for byte to its regenerated image, 20 checks passed; update control programs the upgrade's first sixteen pages into the primary region, reads them back equal and is refused at the fallback region (23 passed) | 6,534,889 bytes, SHA-256 be702fb7…45f1, release 3.0 as the primary, 20 checks passed; update case 23 passed | 6,534,889 bytes, SHA-256 8d6862d9…fe90b, release 4.0 as the primary, 20 checks passed; update case 23 passed |
 
 
 ### Release 4.0, UDP segmentation and transmit enable
@@ -163,11 +166,13 @@ the runs that each row names otherwise.
 | Smallest MSS at which a port holds line rate with UDP | Every step from MSS 1,316 down to 40 (82-byte frames) held exactly line rate on every port, so the smallest line-rate MSS is 40 or less, against the target of 188; smaller values were not tried | `long_udp_smallest_mss`, `runs/release-4.0` |
 | Transmit enable | No send frame starts while the bit is clear, the frame on the wire ends whole, PAUSE still goes out, the port resumes 0.287 to 0.334 µs after the write packet against the 0.5 µs bound and then at line rate, the other ports stay at line rate, every send ends once; a flush while clear aborts with the cut copy dropped; a link loss or PHY stop with the bit cleared after it ends every send without the bit | `txen_stop`, `txen_flush`, `txen_clear_after_abort` in `make ci`; `tb-txen-faults` |
 | SRAM read margins at least 1.5 ns in the budget | Read setup 1.5 ns and hold 2.7 ns (0.8 and 4.0 ns in release 3.0), write setup 1.7 ns and hold 4.7 ns, with the SRAM clock leaving on clk_sram_capture 4 ns after clk_sram; both SRAM models drive read data at the budget's edges, and a read valid just past the capture or invalid just before it fails | Timing budgets of the external interfaces, SRAM; `sram_controller_tb` faults; `tb-sram-faults` |
-| Every seed 5 % above every clock | Seed 4 meets every clock with no hold violation, every routed crossing within its bound and 5.6 % margin on its worst clock (clk_core 79.23 MHz), clk_link_rx at 175.78 and clk_link_tx at 159.08 MHz; seeds 2, 1 and 3 were still routing when this landed. The trial sweep before the last fixes missed clk_link_tx and clk_rx on seed 1 (`runs/pnr-10`) | `runs/release-4.0` |
-| Whole MAC and host link core a third above their clocks out of context | Whole MAC clk_gtx 187.30, rgmii_rxc 195.50 MHz; host link core clk_link_rx 184.37, clk_link_tx 182.02 MHz, against 167 | `runs/ooc-08`, `runs/ooc-06`, `runs/ooc-07` |
+| Every seed 5 % above every clock | Every seed meets every clock with no hold violation and every routed crossing within its bound: committed seed 2 with 14.0 % on its worst clock (clk_core 85.48 MHz), seeds 4, 1 and 3 with 9.2 % (clk_core 81.93), 13.5 % (clk_core 85.12) and 12.5 % (clk_gtx 140.59). The trial sweep before the last fixes missed clk_link_tx and clk_rx on seed 1 (`runs/pnr-10`) | `runs/release-4.0` |
+| A link loss that cuts a posted packet | The rest of the cut packet is dropped, so a SCRATCH write and read after training are applied and answered, a register read taken before the loss is never answered after it, each send accepted before the loss ends aborted, and the sends that the training words do not name are done when posted again; the cut lands after 0 to 4 payload words of a descriptor | `link_loss_posted` in `make ci`, `runs/release-4.0` |
+| A received PAUSE holds for pause_time × 512 bit times (IEEE 802.3, Annex 31B) | No send frame started from 1,024 ns after a PAUSE of 1 to 40 quanta until its end, and the first waiting frame started 95 to 104 ns after it, against a 500-ns bound | `pause_timing` in `make ci`, `runs/release-4.0` |
+| Whole MAC and host link core a third above their clocks out of context | Whole MAC clk_gtx 197.28, rgmii_rxc 187.37 MHz with the pause-timer mend; host link core clk_link_rx 184.37, clk_link_tx 182.02 MHz, against 167 | `runs/ooc-09`, `runs/ooc-08`, `runs/ooc-06`, `runs/ooc-07` |
 | Planted faults in the new logic | Rows 33 to 41 of `tests/mutants.csv`: the transmit-enable synchronizer and cut, the SRAM clock phase, and in the UDP logic the zero checksum sent as 0xFFFF, the pseudo-header sum, the TCP fields held off a UDP header, the exact UDP header length, the per-segment identification and the UDP header length; every row caught by its named check | `runs/release-4.0` |
 | Review of the UDP and transmit-enable specification before its RTL | Rows 72 to 79 of the review table; rows 80 to 85 from the review of release 3.0 and of the SRAM clock change | `doc/design_review.rst` |
-| Size | 43,594 TRELLIS_COMB, 26,480 TRELLIS_FF and 178 DP16KD on seed 4; header generator +4.1 % and segmenter −0.1 % in LUTs against release 3.0 | `runs/release-4.0`, `runs/ooc-08` |
+| Size | 43,663 TRELLIS_COMB, 26,505 TRELLIS_FF and 178 DP16KD on seed 2; header generator +4.1 % and segmenter −0.1 % in LUTs against release 3.0 | `runs/release-4.0`, `runs/ooc-08` |
 
 ### Release 3.0, jumbo frames
 
@@ -204,7 +209,7 @@ commit.
 - Every port reaches line rate by a check that fails at a 13-byte gap
   (release 1.0's transmitter reads 99.9310 % and fails it, `runs/checks.md`),
   in both releases.
-- CI runs 24 top-level cases and the 12 cases of the field upgrade on all four
+- CI runs 26 top-level cases and the 12 cases of the field upgrade on all four
   ports at once against the reference model: IPv4 and IPv6, alignments 0 to 7,
   single- and sixteen-fragment sends, 65,536-byte sends, host stalls,
   out-of-order completions, a reset of each clock domain alone in mid-traffic,
@@ -214,7 +219,8 @@ commit.
   the update control writing the primary region and refused at the fallback
   region, a loss of alignment in training on either side, 64-byte sends under
   line-rate receive, a held flow-cache entry dropped by a flush and a link loss,
-  reserved control bits, and for the upgrade encapsulated IPv4 and IPv6 flows,
+  reserved control bits, a link loss that cuts a posted descriptor, the hold of
+  a received PAUSE judged at the pins, and for the upgrade encapsulated IPv4 and IPv6 flows,
   plain and encapsulated flows on one port, a rewrite between them under 64 KB
   sends, MSS 50 and 51, inner VLAN tags, the written outer fields, a PHY stop, a
   lane fault, and sram, core, gtx and link_rx resets with encapsulated and plain
@@ -243,7 +249,8 @@ commit.
   the header generator is timed out of context at 117.05 MHz against 100
   (`runs/ooc-03`), and 111.46 and 113.29 MHz with the upgrade (`runs/release-2.0`).
 - Out of context, every timed unit is a third above its clock on the RTL of
-  release 4.0, the whole MAC and the host link core included (`runs/ooc-08`).
+  release 4.0, the whole MAC and the host link core included (`runs/ooc-08`,
+  and `runs/ooc-09` for the units that the release commit's mends changed).
   Releases 2.0 and 3.0 missed on both (`runs/ooc-04`).
 - Both Murphi models run to completion (`runs/models.md`).
 - The field upgrade grows the header generator by 8.4 % and the segmenter by
@@ -256,13 +263,18 @@ commit.
   run of d0b8edc and the runs named there, except the two out-of-context
   misses that release 4.0 fixed, and `make flash` builds its flash file
   beside the shipping image (`runs/release-3.0`).
-- Release 4.0 meets the targets of its table above in every step of its release run that had ended when this landed: CI, coverage, the netlist smoke test, both four-state runs, every rate, long and planted-fault case, and seed 4 of the sweep (`runs/release-4.0`).
+- Release 4.0 meets the targets of its table above in its release run of
+  1aedac1, every step passed: every seed 5 % above every clock (9.2 % and more),
+  coverage, the netlist smoke test, both four-state runs, every rate, long and
+  planted-fault case, the bitstream, the flash file beside the shipping image
+  and the update case (`runs/release-4.0`). It is the primary image.
 
 ### Open
 
-The release run of release 4.0 (commit 6563c70) had not ended when this landed. Seeds 2, 1 and 3 were still routing, so the bitstream, the flash file with release 4.0 as the primary and the update case with its first pages are not built, and the bar of every seed 5 % above every clock is shown on seed 4 only. Release 3.0 (d0b8edc) stays the recorded primary image until that run ends. The SRAM card I/O figures are still assumed, a primary image that
-fails to load is left until the next power-up, and the PAUSE margin rests on
-assumed cable and partner figures. These and the other known issues are listed
+Release 4.0's figures come from its release commit 1aedac1, whose RTL main
+holds. The SRAM card I/O figures are still assumed, a primary image that fails
+to load is left until the next power-up, and the PAUSE margin rests on assumed
+cable and partner figures. These and the other known issues are listed
 below, each with its reason.
 
 ## Known issues
@@ -283,11 +295,16 @@ below, each with its reason.
 | `pause_ignored` of `tb-long-faults` is seen by no check of `retrain_receive` on release 3.0, and is listed, run and not counted | The 32 KB receive buffer holds every frame of the 232 µs retrain, so only the later PAUSE release differs, which no check bounds. `pause_ignored_held`, with host credits withheld as well, is caught (`runs/rate-05`) |
 | `jumbo_reset_gtx` resets one port's MAC by forcing its gtx reset input, and reads the MAC's `dropping` flag | The device resets the gtx domain of all four ports together, and no pin resets one alone. The forces work on the RTL only, so a netlist run of the case would time out |
 | The jumbo long cases run seed 1 only, with four partners that start together, and none runs on the netlist | Kept to the cases that the release asks for. The card-to-host FIFO is not filled by a case of its own |
-| CI took 1,957 s in the release run of release 4.0, above the 20 minutes that it aims at | The planted faults, four at a time, took 1,906 s of it, and every other chain ended within 495 s. Seven header generator rows each build that testbench again. Eight at a time was tried in a commit and withdrawn untimed, because a row's check then risks its 900-s time-out, which counts as a miss |
+| CI took 1,248 s in the release run of release 4.0, above the 20 minutes that it aims at, and 2,298 s when it last ran on a clean clone of main, at commit f3fd2b5 | The planted faults, four at a time, are the longest chain, and seven header generator rows each build that testbench again. Eight at a time was tried in a commit and withdrawn untimed, because a row's check then risks its 900-s time-out, which counts as a miss |
 | SRAM card I/O figures are assumed, and the smallest SRAM margins are read setup 1.5 ns and write setup 1.7 ns (Timing budgets of the external interfaces, SRAM) | The ECP5 family data sheet's I/O timing tables for ODDRX1F and IDDRX1F at grade 7 were not available. The SRAM clock leaves on clk_sram_capture 4 ns after clk_sram, because a DQ pin's input, output and tristate registers share one clock, so the capture cannot move to clk_sram_capture. Read setup sits exactly on the 1.5 ns bar, and no tool times the skew between the two clock networks |
 | The card testbench's SRAM model has no clk_sram and checks read data only | A round trip of up to 10.9 ns or a wrong SRAM clock phase passes there. The read and write windows of the budget are checked in the SRAM unit testbench, whose planted faults include both phases (`sram_controller_tb` faults) |
 | `reserved_bits` and `vxlan_reserved` set bit 11 on TCP templates, which release 4.0 reads as UDP flows whose 54-byte header is not the UDP header length | The sends are still rejected, by the exact UDP header-length rule rather than as a reserved bit, and the model expects exactly that. Bits 12 to 15, 30 and 31 are still tested as reserved |
 | The reference model refuses templates whose IPv4 IHL is below 5 or whose TCP header runs past the header length, and the RTL accepts them | Release 3.0's TCP rule is kept (an IPv6 TCP template of 54 to 73 bytes sends broken frames), and a tagged UDP header of 42 bytes with IHL 4 passes the exact UDP rule. No case uses such a template |
+| The host model keeps a pending register read's callback over a training | The interface has the host drop every pending completion when training starts. `link_loss_posted` checks on its own that no read from before a loss is answered after it, and the other cases would take a stale completion as an answer |
+| `link_loss_posted` cuts a descriptor after 0 to 4 of its six payload words, never after 5, and whether its read before the loss is still in the posted decoder or already answered depends on the seed | The loss reaches the posted decoder about one descriptor's time after it reaches the link, and the case sends its fault within 40 ns of the last descriptor |
+| In the first part of `pause_timing` only PAUSE frames of 33 and 40 quanta find frames waiting at their end, and no case uses the 1,024-bit-time allowance for a frame already decided | A send posted at a PAUSE's end takes about 16.5 µs to reach the pins, so shorter pauses are judged only by the second part, whose frames wait in the MAC |
+| The 985-word receive buffer above which the received-frame latency bound needs no credit wait rests on an assumed 3 µs host credit return (Rates, sizes and margins, section Received-frame latency) | The testbench has no option for a smaller receive buffer, so no case runs one |
+| The PAUSE refresh timer still runs on the free-running slot count | A refresh can go out up to one slot (512 bit times) before half the quanta time, which only sends PAUSE sooner |
 | For a received frame that ends before its IP length, the reference model gives check result 0x00 where the card gives 0x04 (IPv4) or 0x08 (IPv6), and the model sets bit 2 only for an IHL of 5 or more and a total length that lies in the frame | The interface document gives the card's result (bits 2 and 3 from the EtherType and IP version alone). The model's own test expects 0x00, and no top-level case sends such a frame, so no check compares the two |
 | UDP sends of 64-byte fragments are not a target and were not measured | The customer's 70 % requirement names TCP sends. The per-send bound for one 64-byte fragment behind a 42-byte UDP header is 111 core cycles (Rates, sizes and margins, section UDP sends) |
 | The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
