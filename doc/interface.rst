@@ -1075,12 +1075,13 @@ was not made.
      - Set when
    * - 0
      - 26
-     - The IPv4 header checksum is correct, and the whole IP packet lies in the
-       frame
+     - The IPv4 header checksum is correct, the IHL is at least 5, the total
+       length covers the header, and the whole IP packet lies in the frame
    * - 1
      - 27
      - The TCP or UDP checksum is correct, or the frame is UDP over IPv4 with a
-       checksum field of zero
+       checksum field of zero. A UDP checksum field of zero over IPv6 is never
+       correct (RFC 8200)
    * - 2
      - 28
      - The EtherType, behind the VLAN tag if there is one, is ``0x0800`` and

@@ -400,51 +400,62 @@ Status segment_send(const Descriptor& descriptor, const Template& flow_template,
 // receive check
 ReceiveCheck check_frame(const std::vector<uint8_t>& frame) {
   ReceiveCheck check{};
-  if (frame.size() < 14) return check;
 
   // Ethernet and VLAN
   unsigned ip_start = 14;
-  unsigned ether_type = get16(frame, 12);
+  unsigned ether_type = frame.size() >= 14 ? get16(frame, 12) : 0;
   if (ether_type == 0x8100) {
     check.vlan = true;
-    if (frame.size() < 18) return check;
-    ether_type = get16(frame, 16);
+    ether_type = frame.size() >= 18 ? get16(frame, 16) : 0;
     ip_start = 18;
   }
-  const size_t available = frame.size() - ip_start;
+  const size_t available = frame.size() > ip_start ? frame.size() - ip_start : 0;
+
+  // IP version
+  // Bits 2 and 3 take only the EtherType and the version, so a frame that ends before its IP length
+  // keeps them while bits 0, 1, 4 and 5 stay clear.
+  const unsigned version = available > 0 ? frame[ip_start] >> 4 : 0;
+  check.ipv4 = ether_type == 0x0800 && version == 4;
+  check.ipv6 = ether_type == 0x86DD && version == 6;
 
   // IP header
+  // An IPv4 header with IHL below 5, or a total length below the header, counts as a packet that is
+  // not whole, as in the card.
+  bool whole = false;
   unsigned protocol = 0;
+  size_t l4_start = 0;
   uint32_t l4_length = 0;
   bool fragment = false;
-  if (ether_type == 0x0800 && available >= 20 && (frame[ip_start] >> 4) == 4) {
-    unsigned ip_length = 4 * (frame[ip_start] & 0x0F);
+  if (check.ipv4 && available >= 20) {
+    unsigned header_length = 4 * (frame[ip_start] & 0x0F);
     unsigned total_length = get16(frame, ip_start + 2);
-    if (ip_length >= 20 && total_length >= ip_length && total_length <= available) {
-      check.ipv4 = true;
-      check.ip_checksum_ok = fold(add_bytes(0, frame, ip_start, ip_start + ip_length)) == 0xFFFF;
+    if (header_length >= 20 && total_length >= header_length && total_length <= available) {
+      whole = true;
+      check.ip_checksum_ok = fold(add_bytes(0, frame, ip_start, ip_start + header_length)) == 0xFFFF;
       protocol = frame[ip_start + 9];
       fragment = (get16(frame, ip_start + 6) & 0x3FFF) != 0;
-      l4_length = total_length - ip_length;
+      l4_start = ip_start + header_length;
+      l4_length = total_length - header_length;
     }
-  } else if (ether_type == 0x86DD && available >= 40 && (frame[ip_start] >> 4) == 6) {
+  } else if (check.ipv6 && available >= 40) {
     unsigned payload_length = get16(frame, ip_start + 4);
     if (40 + payload_length <= available) {
-      check.ipv6 = true;
+      whole = true;
       protocol = frame[ip_start + 6];
+      l4_start = ip_start + 40;
       l4_length = payload_length;
     }
   }
 
   // TCP or UDP
-  check.tcp = (check.ipv4 || check.ipv6) && !fragment && protocol == 6 && l4_length >= 20;
-  check.udp = (check.ipv4 || check.ipv6) && !fragment && protocol == 17 && l4_length >= 8;
+  check.tcp = whole && !fragment && protocol == 6 && l4_length >= 20;
+  check.udp = whole && !fragment && protocol == 17 && l4_length >= 8;
   if (check.tcp || check.udp) {
-    unsigned l4_start = ip_start + (check.ipv6 ? 40 : 4 * (frame[ip_start] & 0x0F));
     uint32_t sum = pseudo_header_sum(frame, ip_start, check.ipv6, l4_length, protocol);
     sum = add_bytes(sum, frame, l4_start, l4_start + l4_length);
-    bool unused_udp_checksum = check.udp && check.ipv4 && get16(frame, l4_start + 6) == 0;
-    check.l4_checksum_ok = unused_udp_checksum || fold(sum) == 0xFFFF;
+    // A zero UDP checksum field means no checksum over IPv4 and is never valid over IPv6 (RFC 8200).
+    bool zero_udp_checksum = check.udp && get16(frame, l4_start + 6) == 0;
+    check.l4_checksum_ok = zero_udp_checksum ? check.ipv4 : fold(sum) == 0xFFFF;
   }
 
   check.result_bits = uint8_t(check.ip_checksum_ok | check.l4_checksum_ok << 1 | check.ipv4 << 2 |

@@ -305,7 +305,6 @@ below, each with its reason.
 | In the first part of `pause_timing` only PAUSE frames of 33 and 40 quanta find frames waiting at their end, and no case uses the 1,024-bit-time allowance for a frame already decided | A send posted at a PAUSE's end takes about 16.5 µs to reach the pins, so shorter pauses are judged only by the second part, whose frames wait in the MAC |
 | The 985-word receive buffer above which the received-frame latency bound needs no credit wait rests on an assumed 3 µs host credit return (Rates, sizes and margins, section Received-frame latency) | The testbench has no option for a smaller receive buffer, so no case runs one |
 | The PAUSE refresh timer still runs on the free-running slot count | A refresh can go out up to one slot (512 bit times) before half the quanta time, which only sends PAUSE sooner |
-| For a received frame that ends before its IP length, the reference model gives check result 0x00 where the card gives 0x04 (IPv4) or 0x08 (IPv6), and the model sets bit 2 only for an IHL of 5 or more and a total length that lies in the frame | The interface document gives the card's result (bits 2 and 3 from the EtherType and IP version alone). The model's own test expects 0x00, and no top-level case sends such a frame, so no check compares the two |
 | UDP sends of 64-byte fragments are not a target and were not measured | The customer's 70 % requirement names TCP sends. The per-send bound for one 64-byte fragment behind a 42-byte UDP header is 111 core cycles (Rates, sizes and margins, section UDP sends) |
 | The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
 | With transmit enable clear, no case checks that the statuses of a send larger than the transmit FIFO wait for the bit (review row 74) | `txen_stop` holds 64 KB sends while the bit is clear but judges only the frames, statuses and counters after it is set again |
