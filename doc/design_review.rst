@@ -936,7 +936,7 @@ testbench, and a row whose test does not exist yet says so.
        and the copy of an aborted send is cut while the bit is clear (row 72).
      - ``txen_stop``, ``txen_flush``, ``txen_clear_after_abort`` and
        ``tb-txen-faults`` (``runs/txen-01``). ``tb_mac`` and ``segmenter_tb``
-       transmit-enable phases with 12 planted faults caught
+       transmit-enable phases with 13 planted faults caught
        (``runs/checks.md``). Planted-fault rows 33 and 34.
    * - 81
      - The timing margin of release 3.0 was thin where its sweep did not look.

@@ -320,8 +320,9 @@ set.
 
 A copy into the transmit FIFO that belongs to an aborted send, and that has
 begun but not ended, is cut in any cycle in which the bit is clear, from the
-abort until the copy ends, whether the bit was cleared before or after the
-abort. Without the cut the copy could wait for room in a full FIFO until the
+cycle after the abort until the copy ends, whether the bit was cleared before
+or after the abort. A copy whose last word is taken in the cycle of the abort
+has ended and is not cut. Without the cut the copy could wait for room in a full FIFO until the
 bit is set again. The MAC discards the words of that frame already written, the
 frame does not count as handed to the MAC, and its send ends with an aborted
 status that counts only the segments before it. A copy that is not part of an

@@ -31,6 +31,11 @@ module segmenter_tb;
     bit           started;
     bit           finished;
     int           cut_mode;
+    int           boundary_offset;
+    bit           abort_at_boundary;
+    int           boundary_cycle;
+    int           result_code;
+    int           result_segments;
 
     function new(int send_id);
       id       = send_id;
@@ -105,6 +110,15 @@ module segmenter_tb;
   int          stall_index           = -1;
   bit          copy_stalled;
   int          drops_seen;
+  int          frame_pulses;
+
+  // Frame in the MAC sink, and the cycles of the last cut and the last word
+  logic [7:0]  frame[$];
+  int          drop_cycle;
+  int          drop_bytes;
+  bit          drop_with_word;
+  bit          drop_at_last;
+  int          last_word_cycle;
 
   int passed = 0;
   int failed = 0;
@@ -304,7 +318,7 @@ module segmenter_tb;
 
   // Abort a send while its copy to the MAC waits on tx_ready low
   // Transmit enable is cleared before the abort, after it, or not at all.
-  localparam int CUT_NONE = 0, CUT_CLEAR_BEFORE = 1, CUT_CLEAR_AFTER = 2, CUT_ENABLED = 3;
+  localparam int CUT_NONE = 0, CUT_CLEAR_BEFORE = 1, CUT_CLEAR_AFTER = 2, CUT_ENABLED = 3, CUT_LAST_WORD = 4;
 
   task automatic abort_stalled_copy(SendPlan plan);
     int waited = 0;
@@ -336,6 +350,62 @@ module segmenter_tb;
             $sformatf("%s: tx_drop for a stalled copy with transmit enable set", plan.name()));
       stall_id = -1;
     end
+  endtask
+
+  // Meet the last word of a streaming copy with the cut, one cycle before it, in its cycle or one after
+  // The copy is held on tx_ready low until the header generator is quiet, because header writes hold
+  // copy reads. Released with tx_ready high, it then takes one word a cycle, so the cycle of its last
+  // word is known. Either the abort comes first and the bit is cleared at the boundary, or the bit is
+  // cleared first and the abort comes at the boundary, a cycle ahead since the flag is registered.
+  task automatic cut_near_last_word(SendPlan plan);
+    int frame_words  = (plan.frame_header() + plan.segment_length(stall_index) + 3) / 4;
+    int lead         = plan.abort_at_boundary ? 1 - plan.boundary_offset : -plan.boundary_offset;
+    int drops_before = drops_seen;
+    int waited       = 0;
+    int quiet        = 0;
+    bit found        = 1'b0;
+
+    // Hold the copy until the header generator is quiet
+    while (!copy_stalled && waited < 5000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    check(copy_stalled, $sformatf("%s: copy of segment %0d held on tx_ready low", plan.name(), stall_index));
+    for (waited = 0; waited < 3000 && quiet < 40; waited++) begin
+      @(negedge clk_core);
+      if (header_write_enable || header_done_valid || segment_valid || header_jobs_slot.size() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    check(quiet >= 40, $sformatf("%s: header generator quiet before the copy streams", plan.name()));
+
+    // Abort or clear the bit while the copy is held
+    if (plan.abort_at_boundary)
+      transmit_enable = 1'b0;
+    else
+      raise_flush(plan);
+    repeat (random_range(1, 10)) @(negedge clk_core);
+    check(drops_seen == drops_before && copy_stalled,
+          $sformatf("%s: held copy cut before the boundary", plan.name()));
+
+    // Stream the rest and act at the negative edge ahead of the chosen cycle
+    tx_ready_percent = 100;
+    stall_id         = -1;
+    for (waited = 0; waited < 200 && !found; waited++) begin
+      @(negedge clk_core);
+      found = tx_valid && frame.size() >= 4 && int'({frame[1], frame[0]}) == plan.id &&
+              int'({frame[3], frame[2]}) == stall_index &&
+              frame_words - 1 - frame.size() / 4 == (lead < 0 ? 0 : lead);
+    end
+    check(found, $sformatf("%s: streaming copy reaches word %0d of %0d", plan.name(),
+                           frame_words - 1 - (lead < 0 ? 0 : lead), frame_words));
+    if (lead < 0) @(negedge clk_core);
+    plan.boundary_cycle = cycle_count;
+    if (plan.abort_at_boundary)
+      raise_flush(plan);
+    else
+      transmit_enable = 1'b0;
   endtask
 
   task automatic send_one(SendPlan plan);
@@ -396,7 +466,10 @@ module segmenter_tb;
         present_chunk(value);
 
         // Flush at any cycle after a chunk that does not end the send.
-        if (i == plan.flush_at && plan.cut_mode != CUT_NONE) begin
+        if (i == plan.flush_at && plan.cut_mode == CUT_LAST_WORD) begin
+          cut_near_last_word(plan);
+          ended = 1'b1;
+        end else if (i == plan.flush_at && plan.cut_mode != CUT_NONE) begin
           abort_stalled_copy(plan);
           ended = 1'b1;
         end else if (i == plan.flush_at) begin
@@ -611,66 +684,64 @@ module segmenter_tb;
   //--------------------------------------------------------------------------
   // MAC sink
 
-  // Take tx_drop at the rising edge like the MAC, because transmit enable can change after a falling edge
-  bit cut_at_edge;
+  // Take each word and tx_drop at the rising edge like the MAC
+  // Transmit enable can change after a falling edge, and a cut wins over the word of its cycle, the last
+  // word included, so a frame is complete only when its last word is taken without tx_drop.
   always @(posedge clk_core) begin
     if (tx_drop) begin
       drops_seen++;
-      cut_at_edge = 1'b1;
+      drop_cycle     = cycle_count;
+      drop_bytes     = frame.size();
+      drop_with_word = tx_valid && tx_ready;
+      drop_at_last   = tx_valid && tx_ready && tx_last;
       check(!transmit_enable, "tx_drop with transmit enable set");
+      frame.delete();
+    end else if (tx_valid && tx_ready) begin
+      automatic int count = tx_last ? int'(tx_last_bytes) + 1 : 4;
+      for (int lane = 0; lane < count; lane++)
+        frame.push_back(tx_data[8*lane +: 8]);
+      if (tx_last) begin
+        automatic int      id    = int'({frame[1], frame[0]});
+        automatic int      index = int'({frame[3], frame[2]});
+        automatic SendPlan plan  = plan_by_id.exists(id) ? plan_by_id[id] : null;
+        last_word_cycle = cycle_count;
+        frame_lengths.push_back(frame.size());
+        if (frame.size() > largest_frame) largest_frame = frame.size();
+        frames_total++;
+        foreach (slot_held[k])
+          if (slot_held[k] && slot_holder_id[k] == id && slot_holder_index[k] == index) slot_held[k] = 1'b0;
+        check(plan != null, $sformatf("frame with unknown send id %0d", id));
+        if (plan != null) begin
+          automatic int length   = plan.segment_length(index);
+          automatic int first    = index * plan.cut();
+          automatic int header   = plan.frame_header();
+          automatic bit matching = 1'b1;
+          check(!plan.finished && index == plan.frames_seen,
+                $sformatf("%s frame %0d out of order", plan.name(), index));
+          check(frame.size() == header + length && first + length <= plan.payload.size(),
+                $sformatf("%s frame %0d has %0d bytes, expected %0d",
+                          plan.name(), index, frame.size(), header + length));
+          if (frame.size() == header + length && first + length <= plan.payload.size()) begin
+            for (int i = 0; i < header; i++)
+              if (frame[i] != header_byte(id, index, i)) matching = 1'b0;
+            for (int i = 0; i < length; i++)
+              if (frame[header + i] != plan.payload[first + i]) matching = 1'b0;
+            check(matching, $sformatf("%s frame %0d bytes differ", plan.name(), index));
+          end
+          plan.frames_seen++;
+        end
+        progress_cycle = cycle_count;
+        frame.delete();
+      end
     end
   end
 
   initial begin
-    logic [7:0] frame[$];
     forever begin
       @(negedge clk_core);
       copy_stalled = frame.size() >= 40 && int'({frame[1], frame[0]}) == stall_id &&
                      int'({frame[3], frame[2]}) == stall_index;
       tx_ready = !copy_stalled && chance(tx_ready_percent);
-
-      // Give up the words of a cut frame, like the MAC
-      if (cut_at_edge) begin
-        cut_at_edge = 1'b0;
-        frame.delete();
-      end
-      if (tx_valid && tx_ready) begin
-        automatic int count = tx_last ? int'(tx_last_bytes) + 1 : 4;
-        for (int lane = 0; lane < count; lane++)
-          frame.push_back(tx_data[8*lane +: 8]);
-        if (tx_last) begin
-          automatic int      id    = int'({frame[1], frame[0]});
-          automatic int      index = int'({frame[3], frame[2]});
-          automatic SendPlan plan  = plan_by_id.exists(id) ? plan_by_id[id] : null;
-          frame_lengths.push_back(frame.size());
-          if (frame.size() > largest_frame) largest_frame = frame.size();
-          frames_total++;
-          foreach (slot_held[k])
-            if (slot_held[k] && slot_holder_id[k] == id && slot_holder_index[k] == index) slot_held[k] = 1'b0;
-          check(plan != null, $sformatf("frame with unknown send id %0d", id));
-          if (plan != null) begin
-            automatic int length   = plan.segment_length(index);
-            automatic int first    = index * plan.cut();
-            automatic int header   = plan.frame_header();
-            automatic bit matching = 1'b1;
-            check(!plan.finished && index == plan.frames_seen,
-                  $sformatf("%s frame %0d out of order", plan.name(), index));
-            check(frame.size() == header + length && first + length <= plan.payload.size(),
-                  $sformatf("%s frame %0d has %0d bytes, expected %0d",
-                            plan.name(), index, frame.size(), header + length));
-            if (frame.size() == header + length && first + length <= plan.payload.size()) begin
-              for (int i = 0; i < header; i++)
-                if (frame[i] != header_byte(id, index, i)) matching = 1'b0;
-              for (int i = 0; i < length; i++)
-                if (frame[header + i] != plan.payload[first + i]) matching = 1'b0;
-              check(matching, $sformatf("%s frame %0d bytes differ", plan.name(), index));
-            end
-            plan.frames_seen++;
-          end
-          progress_cycle = cycle_count;
-          frame.delete();
-        end
-      end
     end
   end
 
@@ -678,6 +749,7 @@ module segmenter_tb;
     forever begin
       @(negedge clk_core);
       if (frame_sent_pulse) begin
+        frame_pulses++;
         check(frame_lengths.size() != 0 && int'(frame_bytes) == frame_lengths[0],
               "frame counter pulse does not match the frame");
         if (frame_lengths.size() != 0)
@@ -721,8 +793,10 @@ module segmenter_tb;
                   $sformatf("%s result %0d with %0d segments, expected done",
                             plan.name(), result.result, result.segments));
           end
-          plan.finished  = 1'b1;
-          progress_cycle = cycle_count;
+          plan.result_code     = int'(result.result);
+          plan.result_segments = int'(result.segments);
+          plan.finished        = 1'b1;
+          progress_cycle       = cycle_count;
           results_seen++;
         end
       end
@@ -1003,6 +1077,85 @@ module segmenter_tb;
       plan_by_id.delete(plan.id);
     end
     $display("%-40s %5d cuts %8d cycles %0d failures", "copy of an aborted send cut", cuts,
+             cycle_count - start_cycle, failed - start_failed);
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
+  endtask
+
+  // Cut a copy of an aborted send at the boundary of its last word, with tx_ready high
+  // A cut before or in the cycle of the last word drops the frame, which then counts neither in the
+  // status nor as a frame sent. A copy whose last word was taken has ended and is never cut.
+  task automatic scenario_cut_last_word();
+    int    offsets[] = '{-1, 0, 1};
+    string offset_names[] = '{"one cycle before", "in the cycle of", "one cycle after"};
+    int    start_cycle  = cycle_count;
+    int    start_failed = failed;
+    int    cuts         = 0;
+    int    kept         = 0;
+    int    number       = 0;
+    segment_ready_percent = 80;
+    tx_ready_percent      = 80;
+    for (int by_abort = 0; by_abort < 2; by_abort++)
+      foreach (offsets[o])
+        for (int link = 0; link < 2; link++) begin
+          SendPlan plan = new_plan(54, 100 + number % 4);
+          int      drops_before  = drops_seen;
+          int      pulses_before = frame_pulses;
+          bit      cut           = offsets[o] <= 0;
+          int      frames        = cut ? 2 : 3;
+          int      frame_words;
+          string   abort_name = "port flush";
+          string   order;
+          string   what;
+          number++;
+          repeat (4) add_chunk(plan, random_range(0, 7), 200);
+          plan.flush_at          = 2;
+          plan.link_down         = link;
+          plan.cut_mode          = CUT_LAST_WORD;
+          plan.boundary_offset   = offsets[o];
+          plan.abort_at_boundary = by_abort;
+          frame_words = (plan.frame_header() + plan.segment_length(2) + 3) / 4;
+          if (link) abort_name = "link down";
+          order = by_abort ? {"transmit enable cleared, then ", abort_name}
+                           : {abort_name, ", then transmit enable cleared"};
+          what = $sformatf("%s, %s, cut due %s the last word", plan.name(), order, offset_names[o]);
+          $display("  %s", what);
+          stall_id    = plan.id;
+          stall_index = 2;
+          plan_by_id[plan.id] = plan;
+          pending_plans.push_back(plan);
+          progress_cycle = cycle_count;
+          wait_finished(plan, 6000);
+          check(plan.finished, $sformatf("%s: no status", what));
+          for (int waited = 0; waited < 2000 && (port_flush || !segmenter_idle); waited++) @(negedge clk_core);
+          check(!port_flush && segmenter_idle, $sformatf("%s: port not idle", what));
+
+          // Judge the cycle of the cut against the last word
+          if (cut) begin
+            check(drops_seen - drops_before == 1 && drop_cycle == plan.boundary_cycle + by_abort &&
+                  drop_with_word && drop_at_last == (offsets[o] == 0) &&
+                  drop_bytes == 4 * (frame_words - 1 + offsets[o]),
+                  $sformatf("%s: %0d tx_drop pulses, at cycle %0d with word %0d of %0d taken %0b, expected one at cycle %0d",
+                            what, drops_seen - drops_before, drop_cycle, drop_bytes / 4, frame_words,
+                            drop_with_word, plan.boundary_cycle + by_abort));
+            cuts += drops_seen - drops_before;
+          end else begin
+            check(drops_seen == drops_before && last_word_cycle == plan.boundary_cycle - 1 + by_abort,
+                  $sformatf("%s: %0d tx_drop pulses, last word at cycle %0d, expected none and cycle %0d",
+                            what, drops_seen - drops_before, last_word_cycle, plan.boundary_cycle - 1 + by_abort));
+            kept++;
+          end
+          check(plan.frames_seen == frames && frame_pulses - pulses_before == frames,
+                $sformatf("%s: %0d frames and %0d frame pulses, expected %0d", what, plan.frames_seen,
+                          frame_pulses - pulses_before, frames));
+          check(plan.result_code == int'(STATUS_ABORTED) && plan.result_segments == frames,
+                $sformatf("%s: result %0d with %0d segments, expected aborted with %0d", what,
+                          plan.result_code, plan.result_segments, frames));
+          plan_by_id.delete(plan.id);
+          transmit_enable  = 1'b1;
+          tx_ready_percent = 80;
+        end
+    $display("%-40s %5d cuts %3d kept %8d cycles %0d failures", "cut at the last word of a copy", cuts, kept,
              cycle_count - start_cycle, failed - start_failed);
     segment_ready_percent = 80;
     tx_ready_percent      = 80;
@@ -1353,9 +1506,10 @@ module segmenter_tb;
     scenario_errors(200);
     scenario_rejected(100);
     scenario_flush(150);
-    if (RELEASE >= 4)
+    if (RELEASE >= 4) begin
       scenario_cut_copy();
-    else
+      scenario_cut_last_word();
+    end else
       $display("transmit enable scenario skipped: %s only stores the bit", IMAGE);
     scenario_cuts(200);
     if (UPGRADE) begin

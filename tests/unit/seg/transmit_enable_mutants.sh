@@ -68,6 +68,8 @@ check_mutant copy_goes_on "send [0-9]+, .*(copy goes on|port not idle|no status)
   "s/else if (copy_done || tx_drop)\$/else if (copy_done)/"
 check_mutant slots_kept "send [0-9]+, .*(port not idle|no status)|send [0-9]+ is stuck" \
   "s/^    if (copy_done || tx_drop)\$/    if (copy_done)/"
+check_mutant last_word_counted "send [0-9]+, .*, cut due in the cycle of the last word" \
+  "s/assign copy_done = tx_valid \&\& tx_ready \&\& tx_last \&\& !tx_drop;/assign copy_done = tx_valid \&\& tx_ready \&\& tx_last;/"
 
 echo "transmit enable mutants: $missed missed, clean copy $clean"
 test $missed -eq 0 && test "$clean" = passed

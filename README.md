@@ -309,7 +309,6 @@ below, each with its reason.
 | The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
 | With transmit enable clear, no case checks that the statuses of a send larger than the transmit FIFO wait for the bit (review row 74) | `txen_stop` holds 64 KB sends while the bit is clear but judges only the frames, statuses and counters after it is set again |
 | `txen_stop` withholds the host's receive credits for every port, so all four ports send PAUSE while port 1 is stopped | The link's receive credits are shared by the ports |
-| The segmenter's guard on a `tx_drop` in the cycle of the copy's last word is not exercised by a unit test | The unit testbench always holds `tx_ready` low at the cut |
 | The flush that the specification offers while transmit is disabled relies on a PHY in reset stopping RXC | An assumption about the PHY; its data sheet was not checked, and no case keeps RXC running in a PHY reset |
 | A 65,536-byte send at an MSS of 1 reports its segment count modulo 65,536 | The status field is 16 bits (Interface, Send status); no case sends one, because it takes about 44 ms on the wire |
 | A rebuild of release 1.0 on another machine placed seed 4 differently (placement checksum 0xf79b52cb, clk_gtx 125.90 MHz, another bitstream) | Not reproduced here: netlist, placement, routing and bitstream repeat exactly with any placer thread count, core count, glibc FMA path and Yosys install path (`runs/pnr-05`). The other machine's tool builds were not compared. Each seed's summary now records the netlist and placement digests that such a comparison needs |

@@ -74,4 +74,4 @@ fail on the named check.
 | DP16KD simulation model, port width check | The release 3.0 netlist, whose line buffer lanes take 4-bit ports, before the model accepted them (release run of 00685ba) | "FATAL: sim/prim/DP16KD.sv:97: DP16KD model supports equal port widths of 9, 18 or 36 only" for each lane block RAM, "four-state: FAILED (exit 1, bench gave no summary, 0 of 19 pin groups passed)" |
 | MAC transmit FIFO read latency, word by word | `tests/unit/mac/read_mutants.sh`, 4 copies: the transmitter taking the read data a cycle early, a FIFO with one more read register, each later word read a byte late, and the last flag taken from the next-word register | 4 of 4 caught, for example "FIFO word 0 in next_word 4 cycles after its read is 0x000000000, written 0x100000001" and "FIFO word loaded 1 cycle before it was taken"; clean copy "220 passed, 0 failed". The first form of the word check, whose variables were initialized once in their declaration, passed the first two copies (`runs/ooc-06`) |
 | MAC transmit enable and tx_drop | `tests/unit/mac/transmit_enable_mutants.sh`, 6 copies: the start gate removed, the synchronizer bypassed, one synchronizer flop, the synchronizer reset to enabled, PAUSE frames held by a clear bit, and the FIFO's write drop tied off | 6 of 6 caught, for example "data frame 22 started 12145000 ps after transmit enable was cleared", "transmit enable 1 reached the start decision after 0 gtx edges, expected 2" and "transmit_enable_sync is 11 in a gtx reset, expected 00"; clean copy "304 passed, 0 failed" |
-| Segmenter cut of the copy of an aborted send | `tests/unit/seg/transmit_enable_mutants.sh`, 6 copies: tx_drop never pulsed, the flag set only when the bit is already clear at the abort, the flag never cleared, every copy cut while the bit is clear, the copy going on after the cut, and the slots kept after the cut | 6 of 6 caught, for example "send 1907, port flush, transmit enable cleared before the abort: no status while the copy waits" and "send 1925, link down, transmit enable cleared after the abort: 0 tx_drop pulses and 2 frames, expected 1 and 2"; clean copy "352322 passed, 0 failed" |
+| Segmenter cut of the copy of an aborted send | `tests/unit/seg/transmit_enable_mutants.sh`, 7 copies: tx_drop never pulsed, the flag set only when the bit is already clear at the abort, the flag never cleared, every copy cut while the bit is clear, the copy going on after the cut, the slots kept after the cut, and the last word counted when tx_drop falls in its cycle | 7 of 7 caught, for example "send 1907, port flush, transmit enable cleared before the abort: no status while the copy waits" and "send 1925, link down, transmit enable cleared after the abort: 0 tx_drop pulses and 2 frames, expected 1 and 2", and for the last one "send 1949, port flush, then transmit enable cleared, cut due in the cycle of the last word: result 2 with 3 segments, expected aborted with 2"; clean copy "390258 passed, 0 failed" |
