@@ -865,8 +865,9 @@ testbench, and a row whose test does not exist yet says so.
        the FIFO wait for the bit, that you must not wait for a status while the
        bit is clear, and that you change bits 10 and 11 with transmit enabled.
        A port stopped with reads in flight does not trip the read timeout.
-     - ``txen_stop`` holds 64 KB sends while the bit is clear, but does not
-       check that their statuses wait. No case checks it.
+     - ``txen_stop``: no done status of a send whose frames behind the stop
+       exceed the 4,096-word transmit FIFO reaches the host between the clear
+       and the set.
    * - 75
      - An IPv6 UDP template with a header length of 42 was legal, because only
        the range 42 to 188 was checked. The UDP header belongs at bytes 54 to

@@ -1,5 +1,6 @@
 // Transmit enable cases
 #include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <map>
 #include <memory>
@@ -16,6 +17,7 @@ constexpr double kBound = 500.0;
 constexpr double kPauseFrame = 84 * 8.0;
 constexpr uint32_t kEnabled = 0x3, kDisabled = 0x2;
 constexpr uint16_t kSmallFlow = 30, kJumboFlow = 31;
+constexpr uint64_t kFifoWords = 4096;
 
 // A PAUSE frame from a port's partner, without FCS
 std::vector<uint8_t> pause_frame(unsigned port, uint16_t quanta) {
@@ -34,6 +36,7 @@ class TxenBase : public LongBase {
     bench.on_frame = [this, frames](unsigned port, size_t bytes, double start) {
       frames(port, bytes, start);
       starts_[port].push_back(start);
+      lengths_[port].push_back(uint32_t(bytes));
     };
     bench.on_frame_bytes = [this](unsigned port, const std::vector<uint8_t>& body, double) {
       bytes_seen_[port] += uint32_t(body.size() - 4);
@@ -43,9 +46,12 @@ class TxenBase : public LongBase {
       if (quanta != 0) pause_times_[port].push_back(bench.now());
     };
     auto statuses = bench.host().on_status;
-    bench.host().on_status = [this, statuses](uint64_t word) {
+    bench.host().on_status = [this, statuses, &bench](uint64_t word) {
       unsigned port = unsigned(word >> 62);
-      results_[port][uint16_t(word >> 44)] = {unsigned(word >> 60 & 3), unsigned(uint16_t(word >> 28))};
+      uint16_t id = uint16_t(word >> 44);
+      Arrival arrival = {id, unsigned(word >> 60 & 3), unsigned(uint16_t(word >> 28)), bench.now()};
+      if (results_[port].count(id) == 0) arrivals_[port].push_back(arrival);
+      results_[port][id] = {arrival.result, arrival.segments};
       statuses(word);
     };
     every_tick = [this](Bench& b, double now) {
@@ -170,6 +176,57 @@ class TxenBase : public LongBase {
     });
   }
 
+  // A send's status is sent once its last segment is whole in the transmit FIFO, and no frame leaves
+  // while the bit is clear. A send is therefore done before the set only if its frames that had not
+  // started 0.5 us after the clear, with those of earlier sends behind the same stop, fit the FIFO's
+  // 4,096 words. Frames are mapped to sends by the segment counts of the statuses in queue order, so
+  // this runs once every frame and status of the port has been seen.
+  void check_held_statuses(Bench& bench, const std::string& where, unsigned port, double cleared, double set) {
+    const std::vector<uint32_t>& lengths = lengths_[port];
+    size_t held_from = size_t(std::lower_bound(starts_[port].begin(), starts_[port].end(), cleared + kBound) - starts_[port].begin());
+    uint64_t end = 0, segments = 0;
+    for (const Arrival& arrival : arrivals_[port]) segments += arrival.segments;
+    if (segments != lengths.size()) {
+      bench.checks().fail("transmit enable", where + format(": %.0f send frames at the pins against %.0f segments in the "
+                                                            "statuses, so the statuses held by the stop cannot be judged",
+                                                            double(lengths.size()), double(segments)));
+      return;
+    }
+
+    // Judge each done status against the frames still waiting behind the stop up to its send's last
+    unsigned larger = 0, reported = 0;
+    for (const Arrival& arrival : arrivals_[port]) {
+      uint64_t first = std::max<uint64_t>(end, held_from);
+      end += arrival.segments;
+      uint64_t words = 0, frames = end > first ? end - first : 0;
+      for (size_t k = held_from; k < end; ++k) words += (lengths[k] - 4 + 3) / 4;
+      bool clear = arrival.time >= cleared && arrival.time < set;
+      bool larger_than_fifo = words > kFifoWords;
+      reported += clear;
+      if (arrival.result != 1 || arrival.time < cleared || (!larger_than_fifo && !clear)) continue;
+
+      char id[16];
+      std::snprintf(id, sizeof id, "0x%04x", arrival.send_id);
+      std::string text = where + " send " + id +
+                         format(": %.0f of its frames not started 0.5 us after the clear, %.0f words with those ahead of it "
+                                "against the %.0f-word transmit FIFO, done at the host %.1f us ",
+                                double(frames), double(words), double(kFifoWords), std::abs(arrival.time - set) / kUs);
+      text += arrival.time < set ? "before the write that set the bit" : "after the write that set the bit";
+      larger += larger_than_fifo;
+      if (larger_than_fifo && clear) {
+        bench.checks().fail("transmit enable", text + ", which needs its last segment in the FIFO while no frame may leave");
+      } else {
+        bench.checks().pass("transmit enable");
+        bench.progress("figure " + text);
+      }
+    }
+    bench.progress(where + format(": %.0f statuses reached the host in the %.1f us from the clear to the set", double(reported),
+                                  (set - cleared) / kUs));
+    if (larger == 0)
+      bench.checks().fail("transmit enable", where + ": no done send had more frames behind the stop than the transmit FIFO "
+                                                     "holds, so the wait of its status was not judged");
+  }
+
   void check_send_counters(Bench& bench, unsigned port) {
     bench.check_register(port_register(port, 0x1C), bytes_seen_[port], "BYTES_SENT " + std::to_string(port));
     bench.check_register(port_register(port, 0x28), 0, "RX_DROPPED " + std::to_string(port));
@@ -183,6 +240,15 @@ class TxenBase : public LongBase {
   bool paused_[4] = {};
   bool keep_enabled_ = false;
   std::map<uint16_t, std::pair<unsigned, unsigned>> results_[4];
+
+  // First status of each send at the host, in arrival order, and every send frame's length with FCS
+  struct Arrival {
+    uint16_t send_id;
+    unsigned result, segments;
+    double time;
+  };
+  std::vector<Arrival> arrivals_[4];
+  std::vector<uint32_t> lengths_[4];
 };
 
 // Transmit enable cleared on one port in the middle of a 64 KB send, with line rate both ways on
@@ -201,9 +267,12 @@ class TxenStopCase : public TxenBase {
       return true;
     });
     pause_for("", warmup_);
-    wait("waiting for the middle of a 64 KB send on port 1", 800 * kUs, [](Bench& b) {
+
+    // Stop about 14 frames before the end of the send. They overfill the transmit FIFO, so its status
+    // must wait for the bit, and a status that does not wait reaches the host before the set.
+    wait("waiting for the last third of a 64 KB send on port 1", 800 * kUs, [](Bench& b) {
       uint64_t seen = b.scoreboard().frames_seen(kPort);
-      return seen >= 20 && seen % 45 >= 15 && seen % 45 <= 30;
+      return seen % 45 >= 31 && seen % 45 <= 33;
     });
     step("clearing transmit enable of port 1 and withholding host receive credits", [this](Bench& b, double now) {
       asked_ = now;
@@ -249,6 +318,10 @@ class TxenStopCase : public TxenBase {
       return true;
     });
     drain(2000 * kUs);
+    step("judging the statuses held by the stop", [this](Bench& b, double) {
+      check_held_statuses(b, "port 1", kPort, cleared_, set_);
+      return true;
+    });
     step("checking counters", [this](Bench& b, double) {
       check_counters(b, false, 1, 0);
       for (unsigned p = 0; p < 4; ++p) check_send_counters(b, p);

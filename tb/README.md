@@ -158,7 +158,7 @@ The transmit enable cases time each PORT_CONTROL write from the end of its packe
 
 | Case | What happens | What must hold |
 |---|---|---|
-| `txen_stop` | 64 KB sends at MSS 1,460 on every port and maximum frames received back to back. Port 1's bit is cleared in the middle of a send, the host withholds its receive credits until port 1 sends PAUSE, and the bit is set again | No send frame of port 1 starts from 0.5 µs after the clear until the set, the frame on the wire ends whole, port 1 sends PAUSE meanwhile, its first frame starts within 0.5 µs of the set and the rest follow at line rate, the other ports keep line rate by the gap check, every frame and status, counters |
+| `txen_stop` | 64 KB sends at MSS 1,460 on every port and maximum frames received back to back. Port 1's bit is cleared 14 frames before the end of a send, the host withholds its receive credits until port 1 sends PAUSE, and the bit is set again | No send frame of port 1 starts from 0.5 µs after the clear until the set, the frame on the wire ends whole, port 1 sends PAUSE meanwhile, its first frame starts within 0.5 µs of the set and the rest follow at line rate, the other ports keep line rate by the gap check. No done status reaches the host between the clear and the set for a send whose frames not started 0.5 µs after the clear, with those ahead of it, exceed the 4,096-word transmit FIFO, and at least one such send is judged. Every frame and status, counters |
 | `txen_flush` | Port 2's bit cleared, then nine 1,514-byte frames, a 20,000-byte jumbo send whose copy waits for room, and a 3,000-byte send. PHY 2's reset is asserted, released, and the bit set | The first send done with 9 segments, the others aborted with 0, port 2 released with the bit clear, the nine frames leave whole at line rate within 0.5 µs of the set, the jumbo frame never on the wire, later sends done, FRAMES_SENT and BYTES_SENT without the cut frame |
 | `txen_clear_after_abort` | A PAUSE of 0xFFFF quanta holds port 3 while its FIFO fills and a jumbo copy waits, a link loss aborts the sends, and the bit is cleared after training. Then the same on port 1 with RXC stopped and the bit cleared 1 µs after the flush is seen | Each port ends every send with one status and is released without the bit being set, the waiting frames leave whole after PAUSE 0 and the bit |
 
