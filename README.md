@@ -163,7 +163,7 @@ the runs that each row names otherwise.
 | Bit 11 rejected by earlier images | Releases 1.1 to 3.0 reject a UDP template as a reserved bit (model tests and `header_generator_tb` on the release 3.0 RTL); `make check-fixed` allows only bit 11 to be taken from the control word's reserved bits | model tests, `make check-fixed` |
 | Line rate with UDP at MSS 1,316 and above, judged at the pins, under line-rate receive with delivery judged exactly | 100.0000 % on every port, every judged gap 12 byte times, and every received frame delivered at exactly line rate within its latency bound, in the 8 cases of `tb-long-udp`: MSS 1,316 and 1,472 with 64 KB sends of sixteen fragments at odd alignment, IPv4, tagged and IPv6 on different ports, sixteen 256-byte fragments a send, MSS 8,972 under jumbo receive, sixteen 258-byte fragments at 7 mod 8 in one 4,170-byte frame, UDP and TCP flows in turn, encapsulated UDP flows | `tb-long-udp`, `runs/release-4.0` |
 | Smallest MSS at which a port holds line rate with UDP | Every step from MSS 1,316 down to 40 (82-byte frames) held exactly line rate on every port, so the smallest line-rate MSS is 40 or less, against the target of 188; smaller values were not tried | `long_udp_smallest_mss`, `runs/release-4.0` |
-| Transmit enable | No send frame starts while the bit is clear, the frame on the wire ends whole, PAUSE still goes out, the port resumes 0.287 to 0.334 µs after the write packet against the 0.5 µs bound and then at line rate, the other ports stay at line rate, every send ends once; a flush while clear aborts with the cut copy dropped; a link loss or PHY stop with the bit cleared after it ends every send without the bit | `txen_stop`, `txen_flush`, `txen_clear_after_abort` in `make ci`; `tb-txen-faults` |
+| Transmit enable | No send frame starts while the bit is clear, the frame on the wire ends whole, PAUSE still goes out, the port resumes 0.287 to 0.334 µs after the write packet against the 0.5 µs bound and then at line rate, the other ports stay at line rate, every send ends once (release run of 1aedac1); from commit b6e20c6 `txen_stop` also finds no done status of a send larger than the transmit FIFO while the bit is clear, its port resuming 0.284 and 0.300 µs after the write packets; a flush while clear aborts with the cut copy dropped; a link loss or PHY stop with the bit cleared after it ends every send without the bit | `txen_stop`, `txen_flush`, `txen_clear_after_abort` in `make ci`; `tb-txen-faults` |
 | SRAM read margins at least 1.5 ns in the budget | Read setup 1.5 ns and hold 2.7 ns (0.8 and 4.0 ns in release 3.0), write setup 1.7 ns and hold 4.7 ns, with the SRAM clock leaving on clk_sram_capture 4 ns after clk_sram; both SRAM models drive read data at the budget's edges, and a read valid just past the capture or invalid just before it fails | Timing budgets of the external interfaces, SRAM; `sram_controller_tb` faults; `tb-sram-faults` |
 | Every seed 5 % above every clock | Every seed meets every clock with no hold violation and every routed crossing within its bound: committed seed 2 with 14.0 % on its worst clock (clk_core 85.48 MHz), seeds 4, 1 and 3 with 9.2 % (clk_core 81.93), 13.5 % (clk_core 85.12) and 12.5 % (clk_gtx 140.59). The trial sweep before the last fixes missed clk_link_tx and clk_rx on seed 1 (`runs/pnr-10`) | `runs/release-4.0` |
 | A link loss that cuts a posted packet | The rest of the cut packet is dropped, so a SCRATCH write and read after training are applied and answered, a register read taken before the loss is never answered after it, each send accepted before the loss ends aborted, and the sends that the training words do not name are done when posted again; the cut lands after 0 to 4 payload words of a descriptor | `link_loss_posted` in `make ci`, `runs/release-4.0` |
@@ -306,7 +306,7 @@ below, each with its reason.
 | The PAUSE refresh timer still runs on the free-running slot count | A refresh can go out up to one slot (512 bit times) before half the quanta time, which only sends PAUSE sooner |
 | UDP sends of 64-byte fragments are not a target and were not measured | The customer's 70 % requirement names TCP sends. The per-send bound for one 64-byte fragment behind a 42-byte UDP header is 111 core cycles (Rates, sizes and margins, section UDP sends) |
 | The smallest line-rate UDP MSS is an upper bound | `long_udp_smallest_mss` steps down to MSS 40 and holds line rate at every step, so smaller values were not tried |
-| With transmit enable clear, no case checks that the statuses of a send larger than the transmit FIFO wait for the bit (review row 74) | `txen_stop` holds 64 KB sends while the bit is clear but judges only the frames, statuses and counters after it is set again |
+| `txen_stop` judges each status by its arrival at the host | A status sent in the last few microseconds before the bit is set reaches the host after the set and is not judged |
 | `txen_stop` withholds the host's receive credits for every port, so all four ports send PAUSE while port 1 is stopped | The link's receive credits are shared by the ports |
 | The flush that the specification offers while transmit is disabled relies on a PHY in reset stopping RXC | An assumption about the PHY; its data sheet was not checked, and no case keeps RXC running in a PHY reset |
 | A 65,536-byte send at an MSS of 1 reports its segment count modulo 65,536 | The status field is 16 bits (Interface, Send status); no case sends one, because it takes about 44 ms on the wire |
