@@ -235,7 +235,7 @@ TB_LONG_JOBS ?= 4
 TB_LONG_CASES := long_258 long_64x16_receive long_64x1_receive long_flows_256 long_flows_64 long_flows_64_large long_flows_reused_large \
                  long_flows_reused_256 long_template_writes long_receive \
                  retrain_corrupt retrain_slip phy_stop_rate retrain_receive retrain_host_lane phy_stop_receive retrain_corrupt@2 \
-                 pause_hold pause_hold_ignored
+                 pause_hold pause_hold_ignored long_port_mix long_port_mix_small_reads
 tb-long: tb-long-build
 	@cd $(TB_BUILD)/long && rm -f *.status && \
 	printf '%s\n' $(TB_LONG_CASES) | xargs -P $(TB_LONG_JOBS) -I ENTRY sh -c \
@@ -278,6 +278,7 @@ TB_LONG_FAULTS := \
   link_dry:long_64x16_receive:+plant_link_dry=3000 \
   status_error:long_64x16_receive:+plant_status_error=1 \
   rate_mark:long_258:+long_target=1.01 \
+  mix_warmup_short:long_port_mix_small_reads:+long_warmup_us=800 \
   retrain_limit:retrain_corrupt:+retrain_limit_us=100 \
   host_lane_limit:retrain_host_lane:+retrain_limit_us=100 \
   pause_ignored:retrain_receive:+plant_ignore_pause=0 \

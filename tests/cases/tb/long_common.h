@@ -87,9 +87,24 @@ inline tso::Template udp_template(uint16_t flow, bool ipv6, bool vlan, bool enca
   return tso::make_template(header);
 }
 
-// Send traffic kept sixteen deep on each enabled port, or `depth` deep
+// A send shape of one port: `fragments` fragments of `smallest` to `largest` bytes (drawn for each fragment),
+// 8 KB apart, each at an odd address (1, 3, 5 and 7 in turn), at 7 mod 8, at a drawn address or word aligned,
+// kept `depth` deep
+struct PortShape {
+  unsigned fragments = 16;
+  unsigned smallest = 256, largest = 256;
+  char placement = 'o';  // 'o' odd, 's' 7 mod 8, 'a' any, 'w' word aligned
+  unsigned depth = 16;
+};
+
+// Send traffic kept sixteen deep on each enabled port, or `depth` deep, or with `per_port` set in each port's own shape
 class SendStream {
  public:
+  bool per_port = false;
+  bool one_flow = false;  // with `per_port`, every port sends on flow 10
+  PortShape shapes[4];
+  uint32_t shape_seed = 1;
+
   unsigned fragment_bytes = 256;
   unsigned fragments = 16;
   bool address_7 = false;
@@ -149,7 +164,7 @@ class SendStream {
     for (bool posted = true; posted;) {
       posted = false;
       for (unsigned p = 0; p < 4; ++p) {
-        if (!enabled[p] || bench.scoreboard().outstanding(p) >= depth) continue;
+        if (!enabled[p] || bench.scoreboard().outstanding(p) >= (per_port ? shapes[p].depth : depth)) continue;
         post(bench, p);
         posted = true;
       }
@@ -185,6 +200,12 @@ class SendStream {
 
     // Fragments never share a 64-bit word, at odd alignments or all at 7 mod 8.
     uint64_t base = 0x0000100000000000ull * (p + 1) + uint64_t(index % 256) * 0x20000;
+    if (per_port) {
+      if (one_flow) d.flow = 10;
+      place_shape(p, index, base, d);
+      bench.post_send(p, d);
+      return;
+    }
     for (unsigned k = 0; k < fragments; ++k) {
       uint64_t address = address_7 ? base + k * 512ull + 7 : base + k * (fragment_bytes + 64ull) + 1 + 2 * ((k + index) % 4);
       d.fragments.push_back({address, fragment_bytes});
@@ -193,12 +214,38 @@ class SendStream {
     bench.post_send(p, d);
   }
 
+  // Fragments of a port's own shape, 8 KB apart in the send's 128 KB, with the sequence running on over the
+  // port's sends. Sizes and drawn addresses come from a hash of the seed, port, send and fragment.
+  void place_shape(unsigned p, uint32_t index, uint64_t base, tso::Descriptor& d) {
+    const PortShape& shape = shapes[p];
+    d.sequence = sequence_[p];
+    for (unsigned k = 0; k < shape.fragments; ++k) {
+      uint64_t draw = mix_hash((uint64_t(shape_seed) << 40) ^ (uint64_t(p) << 36) ^ (uint64_t(index) << 8) ^ k);
+      unsigned bytes = shape.smallest + unsigned(draw % (shape.largest - shape.smallest + 1));
+      unsigned offset = shape.placement == 'o' ? 1 + 2 * ((k + index) % 4)
+                        : shape.placement == 's' ? 7
+                        : shape.placement == 'a' ? unsigned(draw >> 32) % 8
+                                                 : 0;
+      d.fragments.push_back({base + k * 8192ull + offset, bytes});
+      d.total_length += bytes;
+    }
+    sequence_[p] += d.total_length;
+  }
+
+  static uint64_t mix_hash(uint64_t x) {
+    x += 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    return x ^ (x >> 31);
+  }
+
   bool in_turn() const { return mixed || alternate_mss != 0; }
   uint32_t posted(unsigned p) const { return sends_[p]; }
   unsigned templates_written() const { return templates_written_; }
 
  private:
   uint32_t sends_[4] = {};
+  uint32_t sequence_[4] = {};
   unsigned templates_written_ = 0;
   uint16_t last_flow_ = 13;
 };

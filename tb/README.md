@@ -221,7 +221,7 @@ Received frames are judged against the latency bound of the budget chapter (Rate
 
 The long cases run with production timers and are not part of CI. `make -f tb/tb.mk tb-long` builds them in `build/tb/long`, together with `link_word_check.sv`, and runs them four at a time (`TB_LONG_JOBS`). `make rate` runs every long target six at a time, and `make full` runs `make rate`. The build adds one check to the card: a module bound into the link transmitter fails the run when a packet word slot finds no word waiting once its packet has started, and passes each packet that ends complete. The host model counts every CRC-8 and CRC-32 error it sees. Each rate case and the PHY stop cases require none, and the retrain cases report the count.
 
-Each rate case keeps every port sixteen sends deep, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. After the window the case drains, checks every frame and status against the model, judges every received frame of the window as described above, and reads the port and link counters.
+Each rate case keeps every port sixteen sends deep unless its row says otherwise, judges each port's gaps and share of line rate as the rate case does, and prints the share over the parts of the window so that you can see the figure is steady. After the window the case drains, checks every frame and status against the model, judges every received frame of the window as described above, and reads the port and link counters.
 
 | Case | What happens | What must hold |
 |---|---|---|
@@ -237,6 +237,8 @@ Each rate case keeps every port sixteen sends deep, judges each port's gaps and 
 | `retrain_receive` | As `retrain_corrupt`, while every port receives 1,514 and 1,518-byte frames back to back. The partners of ports 0 to 2 honor PAUSE, and port 3's ignores it | As `retrain_corrupt`, and every delivered frame is correct. Frames lost with the link all started before the fault and are the excess of RX_FRAMES over the frames delivered, frames dropped later are counted in RX_DROPPED, and no port behind a partner that honors PAUSE drops a frame |
 | `retrain_host_lane` | As `retrain_receive`, but one of the card's lanes is inverted for 2 µs at the host receiver while a received-frame packet is on the wire, so that the host takes the link down | As `retrain_receive` |
 | `phy_stop_receive` | As `phy_stop_rate`, while every port receives maximum frames back to back. Host receive credits are withheld from shortly before the stop until the port is held, so that frames wait in the card, and the stopped PHY sends nothing more until the port is released | As `phy_stop_rate`, and the other ports deliver every frame. Every frame that ended at their pins in the window reaches the host by its close plus the latency bound, and a port that sent no PAUSE in the window delivers exactly line rate. The bound is not held against each frame, because host credits are withheld for part of the window. The stopped port delivers the frames waiting in the card, loses at most the frame on the wire at the stop and counts no drop for it, as for a reset of its rx domain. RX_DROPPED stays 0, and PAUSE_SENT equals the PAUSE frames seen at the port's pins |
+| `long_port_mix` | A send shape of its own on each port (`mix_cases.cpp`), each fragment 8 KB after the one before: port 0 sixteen 256-byte fragments at odd addresses, five sends outstanding; port 1 five 258-byte fragments at 7 mod 8, eight outstanding; port 2 one 256-byte fragment at an odd address, fourteen outstanding; port 3 four fragments of 1,024 to 1,324 bytes at drawn addresses, five outstanding. The window of 2,000 µs opens 1,500 µs after the sends start, the warm-up that Rates, sizes and margins gives for any mix. `+mix=` sets other shapes, `FRAGMENTSxBYTES[-LARGEST]PLACEMENT[DEPTH]` for each port, comma separated, with placement `o` (odd), `s` (7 mod 8), `a` (drawn) or `w` (word aligned); a mix that does not parse fails the case | Line rate on every port, and each port's gaps other than 12 byte times from the start of the sends are printed with the time of the last |
+| `long_port_mix_small_reads` | As `long_port_mix`, port 0 four 258-byte fragments at 7 mod 8 beside three ports of four 314-byte fragments at 7 mod 8, sixteen outstanding on each, the mix with the longest start found | As `long_port_mix` |
 | `pause_hold`, `pause_hold_ignored` | Every port sends at line rate and receives 1,514 and 1,518-byte frames back to back, while the host withholds its receive credits until every port has sent PAUSE and 40 µs longer, five times, each cycle shifted by a few microseconds. In `pause_hold_ignored` the partner of port 3 ignores PAUSE, and the credits stay withheld 250 µs after the last PAUSE, longer than that partner takes to fill the 2,431 words of its receive buffer that are still free at its request. Its port then has up to 1,500 µs to release PAUSE, because the full buffer drains only at the port's share of the link's spare capacity while its partner goes on sending | Every port requests and releases PAUSE in every cycle, no frame is lost behind a partner that honors PAUSE, at least one frame is lost behind the one that ignores it, the frames lost are RX_DROPPED, and RX_FRAMES plus RX_DROPPED equals the frames offered |
 
 The jumbo frame long cases of release 3.0 are in `long_cases.cpp` and `pause_cases.cpp` and run in `tb-long-jumbo` with `+image=jumbo`, so they fail unless VERSION bits 31:16 read 3. Their jumbo flows are IPv4 at MSS 8,960, 9,014-byte frames. A 64 KB send holds the wire for 529 µs, so four are kept queued on each port in place of sixteen.
@@ -288,6 +290,7 @@ An entry `CASE@N` in `TB_LONG_CASES` runs a case with `+seed=N`, which sets the 
 | `link_dry` | `long_64x16_receive`, `+plant_link_dry=3000` | Packet word check in the link transmitter, "no beat at a packet slot" |
 | `status_error` | `long_64x16_receive`, `+plant_status_error=1` | Host CRC-32 check, which takes the link down |
 | `rate_mark` | `long_258`, `+long_target=1.01` | Send share |
+| `mix_warmup_short` | `long_port_mix_small_reads`, `+long_warmup_us=800`, a window that opens before port 0 gets its share | Send share of port 0 (added after rate run 5 and caught in rate run 7) |
 | `retrain_limit`, `host_lane_limit` | `retrain_corrupt`, `retrain_host_lane`, `+retrain_limit_us=100` | Retrain time |
 | `pause_ignored` | `retrain_receive`, `+plant_ignore_pause=0` | None. Release 3.0's 32 KB receive buffer holds the frames of the 232 µs outage, so port 0 drops nothing and only its later PAUSE release differs, which no check bounds. `tb-long-faults` runs it and shows its exit, listed and not counted |
 | `pause_ignored_held` | `retrain_receive`, `+plant_ignore_pause=0`, `+credit_hold_us=300` | Added after rate run 5, caught in a later run of `tb-long-faults` at the same RTL: the scoreboard and the count of frames dropped behind a partner that honors PAUSE (port 0 dropped 18). The same case with `+credit_hold_us=300` alone passed |
