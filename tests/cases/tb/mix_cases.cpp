@@ -90,7 +90,11 @@ class LongMixCase : public LongBase {
       }
       return true;
     });
-    drain(3000 * kUs);
+    // Drain for the longest port's outstanding bytes on the wire, at 8.5 ns a byte with headers, and 500 us more
+    double drain_us = 0.0;
+    for (const PortShape& shape : stream_.shapes)
+      drain_us = std::max(drain_us, shape.depth * shape.fragments * shape.largest * 0.0085);
+    drain((drain_us + 500.0) * kUs);
     step("checking counters", [this](Bench& b, double) {
       check_counters(b, false, 1, 0);
       check_host_link(b, 0);
