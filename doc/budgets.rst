@@ -26,7 +26,7 @@ sixteen 256-byte fragments at odd alignment and sixteen or one 64-byte
 fragments, and 300 µs in the long rate cases (``tb-long`` and the other long
 targets) for their own sends, except ``long_udp_smallest_mss``, which opens the
 window of each step 10 µs after every port has sent its first full datagram of
-the step. No warm-up is given for other sends. In the window:
+the step, and the two mix cases below, which take 1,500 µs. In the window:
 
 * Every gap after a frame at whose end the port's transmit FIFO already held a
   whole further frame must be exactly 12 byte times, from the fall of TX_EN
@@ -41,6 +41,24 @@ the step. No warm-up is given for other sends. In the window:
 Sends of 64-byte fragments must reach a share of 70 % by the same count, and the
 gap rule applies to them as well. The gap rule judges a gap only while transmit
 enable is set and no received PAUSE holds the port.
+
+For any sends of fragments of 256 bytes or more at an MSS of 1,460, in any mix
+across the ports, the warm-up is 1,500 µs, provided that the host keeps at least
+four sends outstanding on each port and answers each read within the 4 µs round
+trip of section Fetch window. With three outstanding, single 256-byte sends
+miss line rate even when every port sends them (``runs/rate-07``).
+``long_port_mix`` and ``long_port_mix_small_reads`` in ``tb-long`` judge their
+windows after this warm-up.
+
+A mix needs longer than the same sends on every port because fetch grants one
+read a turn, round-robin, whatever the read's length. Until the other ports have
+filled their fetch rings, line buffers and transmit FIFOs and ask only for what
+they send, a port of short reads beside ports of longer ones gets less of the
+link than its line rate needs. The longest start found is that of one port of
+four 258-byte fragments at 7 mod 8 (36-word completions) beside three ports of
+four 314-byte fragments at 7 mod 8 (43-word completions): the frame after the
+first port's last gap longer than 12 byte times starts 946 µs after the sends
+start (``runs/rate-07``).
 
 In release 3.0 a full IPv4 segment at an MSS of 8,960 is a 9,014-byte frame
 (9,038 wire bytes), and a 65,536-byte send is seven such frames and one of

@@ -70,7 +70,7 @@ the checkout; stages are keyed on the content of their inputs, not on dates.
 | `make unit-size` | Synthesized sizes of the header generator and the segmenter, each alone; `UNIT_SIZE_AGAINST=commit` adds the growth against another commit |
 | `make four-state` | Four-state run of the short-timer netlist in Icarus, about half an hour |
 | `make four-state-rtl` | Four-state run of the short-timer RTL as Yosys elaborates it, about 7 minutes |
-| `make -f tb/tb.mk tb-long` | Long rate, retrain and PHY-stop cases with production timers |
+| `make -f tb/tb.mk tb-long` | Long rate, mix, retrain and PHY-stop cases with production timers |
 | `make -f tb/tb.mk tb-vxlan tb-long-vxlan` | The field upgrade's top-level and long cases |
 | `make -f tb/tb.mk tb-jumbo tb-long-jumbo` | The jumbo frame top-level and long cases of release 3.0 |
 | `make -f tb/tb.mk tb-udp tb-long-udp` | The UDP top-level and long cases of release 4.0 |
@@ -225,6 +225,12 @@ commit.
   lane fault, and sram, core, gtx and link_rx resets with encapsulated and plain
   sends open and received traffic. It also runs the 8 jumbo cases, the 6 UDP
   cases of release 4.0 and its 3 transmit-enable cases.
+- Line rate on every port for any mix of send shapes across the ports after a
+  1,500 µs warm-up from empty buffers, with at least four sends outstanding on
+  each port: the longest start found is 946.4 µs, one port of 258-byte reads
+  beside three of 314-byte reads, and `long_port_mix`, `long_port_mix_small_reads`,
+  seven further mixes and twelve drawn ones held exactly line rate after it
+  (`runs/rate-07`, test commits f01ba80 and fac3d9b on the RTL of 1aedac1).
 - Every unit testbench and the reference-model tests pass, the header
   generator and segmenter testbenches follow the image's VERSION, and every
   check was seen to fail on a bad input (`runs/checks.md`).
@@ -285,6 +291,7 @@ below, each with its reason.
 | A rejected send's fragments are still read over the host link | The rejection is taken when the send's template is copied, after fetch has started; in `reserved_bits` 142,384 of the payload bytes read belong to rejected sends. The specification does not forbid it |
 | The header generator's growth of 8.4 % leaves 1.6 % of its LUTs to the limit (`runs/growth-01`) | Two ways of writing the same logic differ by about 30 LUTs, so a later change to the unit must be measured again |
 | No link_tx, rx or host-clock reset runs with encapsulated flows, and the frame that a core or gtx reset cuts is plain or encapsulated by chance. `vxlan_rewrite` accepts either whole outcome for a queued send, and the long upgrade cases run seed 2 outside `make full`, with the same traffic plans as seed 1 | Kept to the cases that the upgrade changes, because the receive path and the link and rx domains are unchanged. Received traffic runs in `vxlan_reset_core`, `vxlan_reset_gtx`, `vxlan_reset_link_rx`, `long_vxlan_64x16_receive` and `long_vxlan_64x1_receive` |
+| After a start from empty buffers, a port of short reads beside ports of longer reads runs below line rate for up to 946.4 µs (`runs/rate-07`), so the warm-up for any mix is 1,500 µs, against the 200 and 300 µs of the rate and long cases' own sends | Fetch grants one read a turn, round-robin, whatever its length, so until the other ports' buffers are full each port takes the link in proportion to its completion length. A grant weighted by completion length would shorten it; not built. The 1,500 µs rests on a search of mixes, not a proof, and no mix ran under received traffic, at another MSS, with another host round trip or on the netlist |
 | `make check-fixed` compares the rows of the address map and the update control tables word for word | A reworded row fails and must be checked by hand; register rows are compared by name, access, fields and reset values |
 | Seed 4, the committed seed of releases 1.0 to 2.0, stays uncommitted; seed 2 is committed as in release 3.0 | Release 3.0's reason (4.2 % on clk_link_rx through the deskew search) is fixed, and the search now maps to four LUTs (`runs/ooc-07`). The committed seed was not changed again, so the release record compares with release 3.0 directly |
 | The MAC receiver's data-word write enable and push flags still reach six LUT levels in the whole-device netlist, and the receive FIFO's write-side space compare reaches seven to nine | Yosys maps the shorter paths up to the design's deepest path, so the receiver alone maps to three levels and to six in the device after the changes of commit 92f7349 (seven to eight before). Registering the push condition a byte ahead could bring them to four. Not tried |
